@@ -1,0 +1,83 @@
+# Block flow through placement, included by the top Makefile
+
+FLOW_DESIGN ?= gfast_fec
+FLOW_DIR ?= build/flow
+FLOW_RTL_DIR ?= rtl
+FLOW_THREADS ?= 8
+PYTHON_EXE ?= python3
+
+# Yosys's ABC can hang with a long TMPDIR, so the tools get /tmp.
+FLOW_ENV = FLOW_ROOT=$(CURDIR) FLOW_DESIGN=$(FLOW_DESIGN) FLOW_DIR=$(abspath $(FLOW_DIR)) \
+  FLOW_RTL_DIR=$(abspath $(FLOW_RTL_DIR)) FLOW_THREADS=$(FLOW_THREADS) TMPDIR=/tmp
+FLOW_SETUP = flow/lib/kit.tcl flow/$(FLOW_DESIGN)/setup.tcl
+FLOW_LIB = $(FLOW_SETUP) flow/lib/stage.tcl
+FLOW_SETTINGS = $(FLOW_DESIGN) threads=$(FLOW_THREADS) $(shell yosys -V) $(shell openroad -version)
+
+# $(call flow_sum,files): checksum of the files and settings. A stage reruns only
+# when the content of its inputs changes: the checksum file is rewritten only when
+# it differs, so the fresh dates of a new checkout rebuild nothing.
+flow_sum = mkdir -p $(@D) && { sha256sum $(1); echo '$(FLOW_SETTINGS)'; } > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# $(call flow_run,tool command,stage): run a stage, keep its log, show its end on failure
+flow_run = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
+  start=$$(date +%s) && \
+  if $(FLOW_ENV) $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1; then \
+    echo "$(2): $$(( $$(date +%s) - start )) s"; \
+  else \
+    rm -f $@; tail -30 $(FLOW_DIR)/logs/$(2).log; echo "$(2) failed, see $(FLOW_DIR)/logs/$(2).log"; exit 1; \
+  fi
+
+OPENROAD_STAGE = openroad -exit -no_init -no_splash flow/stages/$(1).tcl
+
+.PHONY: synth floorplan global_place place place-check flow-clean
+
+PLACE_ODB = $(FLOW_DIR)/place.odb
+PLACE_DEF = $(FLOW_DIR)/place.def
+
+synth: $(FLOW_DIR)/synth.odb
+floorplan: $(FLOW_DIR)/floorplan.odb
+global_place: $(FLOW_DIR)/global_place.odb
+place: $(PLACE_ODB)
+
+$(FLOW_DIR)/%.sum: FORCE
+	@$(call flow_sum,$(FLOW_STAGE_INPUTS_$*))
+
+FLOW_STAGE_INPUTS_synth = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)) flow/stages/synth.tcl $(FLOW_SETUP)
+FLOW_STAGE_INPUTS_synth_odb = flow/stages/synth_odb.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_floorplan = flow/stages/floorplan.tcl flow/$(FLOW_DESIGN)/floorplan.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_scan = flow/stages/scan.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_pdn = flow/stages/pdn.tcl flow/$(FLOW_DESIGN)/pdn.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_global_place = flow/stages/global_place.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_place = flow/stages/place.tcl constraints/func.sdc $(FLOW_LIB)
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sum
+	@$(call flow_run,yosys -c flow/stages/synth.tcl,synth)
+
+$(FLOW_DIR)/synth.odb: $(FLOW_DIR)/synth.v $(FLOW_DIR)/synth_odb.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,synth_odb),synth_odb)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/synth.odb $(FLOW_DIR)/floorplan.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,floorplan),floorplan)
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/scan.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,scan),scan)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/pdn.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,pdn),pdn)
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,global_place),global_place)
+
+$(PLACE_ODB): $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/place.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,place),place)
+
+# Unconstrained endpoints, names that match nothing, illegal macros, unconnected
+# supplies and the grid, from the stages' reports
+place-check: place
+	tclsh flow/check_reports.tcl $(FLOW_DIR)/reports
+
+flow-clean:
+	rm -rf $(FLOW_DIR)
+
+FORCE:

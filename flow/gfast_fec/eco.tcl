@@ -1,0 +1,1 @@
+# gfast_fec engineering changes on the frozen design's database

@@ -1,0 +1,188 @@
+# Steps common to the OpenROAD stages
+
+source $::env(FLOW_ROOT)/flow/lib/kit.tcl
+source $::env(FLOW_ROOT)/flow/$::env(FLOW_DESIGN)/setup.tcl
+
+set flow_dir $::env(FLOW_DIR)
+set report_dir $flow_dir/reports
+file mkdir $report_dir
+
+# A pinned thread count keeps placement and repair repeatable from run to run.
+set_thread_count $::env(FLOW_THREADS)
+
+proc read_timing_views {} {
+  define_corners {*}$::kit_corners
+  foreach corner $::kit_corners {
+    read_liberty -corner $corner $::kit_cell_lib($corner)
+    foreach macro $::macros {
+      read_liberty -corner $corner [kit_macro_lib $macro $corner]
+    }
+  }
+}
+
+proc read_physical_views {} {
+  read_lef $::kit_tech_lef
+  read_lef $::kit_cell_lef
+  foreach macro $::macros {
+    read_lef [kit_macro_lef $macro]
+  }
+}
+
+proc open_stage {stage} {
+  read_timing_views
+  read_db $::flow_dir/$stage.odb
+  source $::kit_rc_script
+  set_dont_use $::dont_use
+}
+
+proc save_stage {stage} {
+  write_db $::flow_dir/$stage.odb
+}
+
+# Report writer for the checks that CI reads: every section opens with a
+# header line, so a missing section is noticed.
+proc report_section {file title lines} {
+  puts $file "== $title"
+  foreach line $lines {
+    puts $file $line
+  }
+}
+
+# One site of padding on each side for scan flops, 4:1 muxes and every cell with
+# five or more signal pins, read from the masters that the kit's LEF defined.
+proc padded_masters {} {
+  set names {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] ne "CORE"} {
+        continue
+      }
+      set signal_pins 0
+      set scan 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] in {SIGNAL CLOCK}} {
+          incr signal_pins
+        }
+        if {[$mterm getName] eq "SCD"} {
+          set scan 1
+        }
+      }
+      set name [$master getName]
+      if {$signal_pins >= 5 || $scan || [string match *mux4* $name]} {
+        lappend names $name
+      }
+    }
+  }
+  return [lsort $names]
+}
+
+proc apply_padding {} {
+  set_placement_padding -masters [padded_masters] -left 1 -right 1
+}
+
+# Read a mode's SDC and keep every name in it that matched nothing.
+proc read_constraints {sdc} {
+  set ::unmatched_names {}
+  rename ::sta::sta_warn ::sta::flow_sta_warn
+  proc ::sta::sta_warn {id message} {
+    if {[string match "*not found*" $message]} {
+      lappend ::unmatched_names "STA-$id $message"
+    }
+    ::sta::flow_sta_warn $id $message
+  }
+  set failed [catch {read_sdc $sdc} message]
+  rename ::sta::sta_warn {}
+  rename ::sta::flow_sta_warn ::sta::sta_warn
+  if {$failed} {
+    error $message
+  }
+}
+
+# Macros must sit inside the core on the manufacturing grid, be fixed, keep
+# their orientation and keep the spacing between them.
+proc macro_problems {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set spacing [expr {round($::macro_spacing * [$block getDbUnitsPerMicron])}]
+  set problems {}
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend problems "$name not fixed ([$inst getPlacementStatus])"
+    }
+    if {[$inst getOrient] ni {R0 MX}} {
+      lappend problems "$name orientation [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      lappend problems "$name off the manufacturing grid"
+    }
+    foreach other $placed {
+      lassign $other other_name x0 y0 x1 y1
+      set gap_x [expr {max($x0 - [$box xMax], [$box xMin] - $x1)}]
+      set gap_y [expr {max($y0 - [$box yMax], [$box yMin] - $y1)}]
+      if {max($gap_x, $gap_y) < $spacing} {
+        lappend problems "$name within $::macro_spacing um of $other_name"
+      }
+    }
+    lappend placed [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $problems
+}
+
+# Supply pins that reach no supply net, after cells have been added
+proc unconnected_supply_pins {} {
+  set missing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend missing "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $missing
+}
+
+# Endpoints that no constraint reaches. A scan data input that nothing drives
+# yet (chains are stitched after placement) is listed apart from the rest.
+proc unconstrained_endpoints {} {
+  set report [file join $::report_dir unconstrained.rpt]
+  check_setup -verbose -unconstrained_endpoints > $report
+  set file [open $report]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  set driven {}
+  set floating {}
+  foreach line $lines {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "NULL" : [$pin net]}]
+    set drivers 0
+    if {$net ne "NULL"} {
+      set drivers [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==output"]] \
+        + [llength [get_ports -quiet -of_objects $net -filter "direction==input"]]}]
+    }
+    if {$drivers == 0 && [string match */SCD $name]} {
+      lappend floating $name
+    } else {
+      lappend driven $name
+    }
+  }
+  return [list $driven $floating]
+}

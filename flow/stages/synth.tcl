@@ -1,0 +1,63 @@
+# Synthesis with Yosys: slang front end, flat netlist with the RTL's register names
+
+yosys -import
+source $::env(FLOW_ROOT)/flow/lib/kit.tcl
+source $::env(FLOW_ROOT)/flow/$::env(FLOW_DESIGN)/setup.tcl
+set out $::env(FLOW_DIR)
+set reports $out/reports
+
+# cells and macros as black boxes from their slow views
+read_liberty -overwrite -setattr liberty_cell -lib $kit_cell_lib(slow)
+foreach macro $macros {
+  read_liberty -overwrite -setattr liberty_cell -lib [kit_macro_lib $macro slow]
+}
+
+read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top $design {*}$rtl_files
+setattr -unset init
+hierarchy -check -top $design
+
+# coarse, flattened
+synth -flatten -top $design -run :fine -extra-map $kit_platform/../common/lcu_kogge_stone.v
+synth -top $design -run fine:check -noabc
+chformal -remove
+delete t:\$print
+opt -purge
+
+# registers to the kit's flops
+set liberty_args [list -liberty $kit_cell_lib(slow)]
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+techmap -map $kit_platform/cells_latch.v
+dfflibmap {*}$liberty_args {*}$dont_use_args
+opt
+setundef -zero
+
+# Name every register after the RTL signal it drives, so constraints, scan
+# stitching and reports can find it.
+splitnets
+yosys rename -wire -suffix _reg t:sg13g2_*df* t:sg13g2_dl*
+
+# ABC with the platform's area script, which maps for delay
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell sg13g2_buf_4"
+puts $file "set_load 6.0"
+close $file
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+  -constr $constraints -D [expr {round($clock_period * 1000)}]
+
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+insbuf -buf sg13g2_buf_1 A X
+
+tee -o $reports/synth_check.rpt check
+tee -o $reports/synth_stat.rpt stat {*}$liberty_args \
+  -liberty [kit_macro_lib $macro_deinterleave slow] \
+  -liberty [kit_macro_lib $macro_codeword slow] \
+  -liberty [kit_macro_lib $macro_reorder slow]
+check -assert -mapped
+
+write_verilog -noexpr -nohex -nodec -noattr $out/synth.v
