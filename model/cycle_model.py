@@ -1,0 +1,881 @@
+"""Cycle model of the deinterleave read-out, the lanes and the reorder RAM ports."""
+
+import bisect
+from collections import deque
+from dataclasses import dataclass, replace
+
+import numpy as np
+
+from . import deinterleave, latency, tracker
+
+NEVER = 1 << 40
+IDLE, ACTIVE, WAITING = 0, 1, 2
+
+
+@dataclass
+class Timing:
+    write_delay: int = 2
+    done_delay: int = 1
+    step_cycles: int = 2
+    word_delay: int = 4
+    read_latency: int = 2
+    pop_delay: int = 1
+    bm_extra: int = latency.BM_EXTRA
+    forney_pipe: int = latency.FORNEY_PIPE
+    correction_cycles: int = latency.CORRECTION_CYCLES
+    ring_words: int = 64
+    pw_depth: int = 2
+    egress_words: int = 3
+    ack_pipe: int = latency.ACK_PIPE
+
+
+@dataclass
+class LineConfig:
+    n: int = 255
+    r: int = 16
+    d: int = 16
+    dtu_period: int = 8644
+    dint_delay: int = 0
+    buf_base: int = 0
+    buf_slots: int = 1
+
+    @property
+    def t(self):
+        return self.r // 2
+
+    @property
+    def payload(self):
+        return self.d * (self.n - self.r)
+
+    @property
+    def slot_words(self):
+        return (self.payload + 7) // 8
+
+    @property
+    def contract(self):
+        return latency.Contract(self.n, self.r, self.d, self.dtu_period)
+
+
+@dataclass(frozen=True)
+class Rules:
+    """Arbitration choices.
+
+    key: how urgent a line is. "margin" is the read index minus the write index, in units, while
+    the line's next block is being written, and nothing otherwise. "slack" is the cycles left
+    before the next block could reach the first unread unit at the full pair rate, including the
+    cycles until that block may start (DTU_PERIOD after this one), and lines go strictly by it.
+    "urgent" goes by slack only below threshold cycles and serves the oldest block otherwise.
+    tie: "line" breaks ties by the lowest line, "age" by the oldest block.
+    syndrome: "round_robin" or "fifo" across lines, or "priority" in the read-out's order.
+    bank: which client goes first on a reorder bank, corrections ("cr") or payload writes ("pw").
+    queue: finished syndrome sets that can leave their line contexts before the solver takes them.
+    ring: for D = 1 and 2 (stride 1), "restart" puts every block at address 0, "wrap" carries the
+    address on across blocks so the RAM is one ring of 1,024 units. Urgency is counted as for
+    "restart" either way, so the ring only adds lead.
+    done: the read-out learns of a finished block when its last unit is "written", or when the
+    last pair is "taken", one cycle sooner where that pair completes two units.
+    release: a good DTU in order goes to egress at its acknowledgment ("ack") or as soon as its
+    last codeword is done ("done"); the acknowledgment keeps its fixed time either way.
+    """
+
+    key: str = "urgent"
+    tie: str = "age"
+    syndrome: str = "priority"
+    bank: str = "pw"
+    queue: int = 2
+    threshold: int = latency.URGENT
+    ring: str = "wrap"
+    done: str = "taken"
+    release: str = "ack"
+    errors: int = None
+
+
+SPECIFIED = Rules(key="margin", tie="line", syndrome="round_robin", bank="cr", queue=0, ring="restart",
+                  done="written")
+PROPOSED = Rules()
+
+
+class Block:
+    __slots__ = (
+        "line", "seq", "tag", "geometry", "steps", "start", "last_byte", "done_cycle",
+        "read_issue", "reads", "step", "lane_base", "wr_index", "cw_done", "overrun", "lost",
+        "slot_base", "margin_units", "margin_cycles", "sid", "failed", "resident", "ring_base",
+    )
+
+    def __init__(self, line, seq, geometry, steps, start):
+        self.line = line
+        self.seq = seq
+        self.tag = seq % tracker.TAGS
+        self.geometry = geometry
+        self.steps = steps
+        self.start = start
+        self.last_byte = None
+        self.done_cycle = None
+        self.read_issue = [NEVER] * geometry.units
+        self.reads = 0
+        self.step = 0
+        self.lane_base = 0
+        self.wr_index = 0
+        self.cw_done = [None] * geometry.d
+        self.overrun = False
+        self.lost = False
+        self.slot_base = None
+        self.margin_units = None
+        self.margin_cycles = None
+        self.sid = seq % tracker.SID_MODULUS
+        self.failed = False
+        self.resident = 0
+        self.ring_base = 0
+
+
+class Word:
+    __slots__ = ("block", "line", "codeword", "index", "count", "written", "data", "left", "last")
+
+    def __init__(self, block, codeword, index, count, last):
+        self.block = block
+        self.line = block.line
+        self.codeword = codeword
+        self.index = index
+        self.count = count
+        self.last = last
+        self.written = NEVER
+        self.data = NEVER
+        self.left = count
+
+
+class Solved:
+    __slots__ = ("block", "codeword", "ready", "chien_end", "remaining", "last_write", "queued")
+
+    def __init__(self, block, codeword, ready):
+        self.block = block
+        self.codeword = codeword
+        self.ready = ready
+        self.chien_end = NEVER
+        self.remaining = 0
+        self.last_write = 0
+        self.queued = False
+
+
+class Lane:
+    def __init__(self, index):
+        self.index = index
+        self.rings = [deque() for _ in range(4)]
+        self.context = [IDLE] * 4
+        self.current = None
+        self.prefetch = None
+        self.finished = deque()
+        self.solving = []
+        self.corrections = deque()
+        self.correction_free = 0
+        self.bm_free = 0
+        self.chien_free = 0
+        self.payload_writes = deque()
+        self.bytes = 0
+        self.bytes_by_line = [0] * 4
+        self.turn = 0
+        self.writes = 0
+        self.reads = 0
+        self.idle = 0
+        self.stall_context = 0
+        self.stall_payload = 0
+
+
+class Urgency(dict):
+    """Urgency of each line in one cycle, worked out when first asked for."""
+
+    def __init__(self, simulation, t):
+        super().__init__()
+        self.simulation = simulation
+        self.t = t
+
+    def __missing__(self, index):
+        value = self.simulation._urgency(index, self.t)
+        self[index] = value
+        return value
+
+
+class Simulation:
+    """One run over a stream. Lines without a configuration are disabled.
+
+    sids and failed give, per line, the SID of each DTU in order and the DTU indices whose
+    codeword 1 fails; by default SIDs count from 0 and every codeword decodes with t corrections.
+    """
+
+    def __init__(self, configs, stream, rules=PROPOSED, timing=None, sids=None, failed=None, use_tracker=True):
+        self.configs = configs
+        self.stream = stream
+        self.rules = rules
+        self.timing = timing or Timing()
+        self.sids = sids or {}
+        self.failed = failed or {}
+        self.lines = [index for index, c in enumerate(configs) if c is not None]
+        self.geometry = {}
+        self.steps = {}
+        self.last_position = {}
+        for index in self.lines:
+            c = configs[index]
+            geometry = deinterleave.Geometry(c.d, c.n)
+            self.geometry[index] = geometry
+            self.steps[index] = deinterleave.read_steps(geometry)
+            self.last_position[index] = deinterleave.unit_last_position(geometry).tolist()
+
+        # Deinterleavers
+        self.blocks = {index: [] for index in self.lines}
+        self.open_block = {index: None for index in self.lines}
+        self.received = {index: 0 for index in self.lines}
+        self.next_unit = {index: 0 for index in self.lines}
+        self.write_queue = {index: deque() for index in self.lines}
+        self.last_write_slot = {index: -1 for index in self.lines}
+        self.wrap = {index: self.rules.ring == "wrap" and configs[index].d <= 2 for index in self.lines}
+        self.written_total = {index: 0 for index in self.lines}
+        self.read_total = {index: 0 for index in self.lines}
+        self.occupant = {index: [None] * deinterleave.RAM_WORDS for index in self.lines if self.wrap[index]}
+
+        # Read-out
+        self.current = {index: None for index in self.lines}
+        self.pending = {index: None for index in self.lines}
+        self.engine_free = 0
+        self.lane_next = {index: 0 for index in self.lines}
+        self.credit = [[self.timing.ring_words] * 4 for _ in range(2)]
+        self.peak_ring = [[0] * 4 for _ in range(2)]
+        self.deliveries = {}
+        self.credit_returns = {}
+        self.done_events = {}
+        self.lost_blocks = 0
+
+        # Lanes and reorder buffer
+        self.lanes = [Lane(k) for k in range(2)]
+        self.reserved = {}
+        self.egress = None
+
+        # Tracker
+        self.use_tracker = use_tracker
+        settings = [None] * 4
+        for index in self.lines:
+            c = configs[index]
+            settings[index] = tracker.LineSettings(
+                n=c.n, r=c.r, d=c.d, dint_delay=c.dint_delay, buf_base=c.buf_base, buf_slots=c.buf_slots
+            )
+        self.tracker = tracker.Tracker(
+            settings, egress=False, ack_pipe=self.timing.ack_pipe, early=self.rules.release == "done"
+        )
+        self.tracker_events = {}
+        self.by_tag = {}
+        self.by_sid = {}
+        self.acks_seen = 0
+
+        # Records
+        self.horizon = stream.cycles + 400000
+        self.port_a = {index: [] for index in self.lines}
+        self.port_b = {index: [] for index in self.lines}
+        self.bank_use = [dict(cr=0, pw=0, egress=0) for _ in range(2)]
+        self.bank_cycles = [[] for _ in range(2)]
+        self.pool_peak_words = 0
+        self.pool_peak_slots = {index: 0 for index in self.lines}
+        self.pool_peak_bytes = 0
+        self.resident_bytes = 0
+        self.pool_changed = False
+        self.cycle = 0
+
+    # Input and deinterleaver writes
+    def _input(self, t):
+        if t >= self.stream.cycles:
+            return
+        index = int(self.stream.line[t])
+        if index < 0:
+            return
+        count = int(self.stream.count[t])
+        c = self.configs[index]
+        if self.stream.start[t]:
+            seq = len(self.blocks[index])
+            block = Block(index, seq, self.geometry[index], self.steps[index], t)
+            if index in self.sids:
+                block.sid = self.sids[index][seq] % tracker.SID_MODULUS
+            block.failed = seq in self.failed.get(index, ())
+            if seq > 0:
+                previous = self.blocks[index][-1]
+                block.ring_base = (previous.ring_base + previous.geometry.units) % deinterleave.RAM_WORDS
+            self.blocks[index].append(block)
+            self.open_block[index] = block
+            self.received[index] = 0
+            self.next_unit[index] = 0
+        block = self.open_block[index]
+        if block is None:
+            return
+        self.received[index] += count
+        positions = self.last_position[index]
+        while self.next_unit[index] < len(positions) and positions[self.next_unit[index]] < self.received[index]:
+            slot = max(t + self.timing.write_delay, self.last_write_slot[index] + 1)
+            self.last_write_slot[index] = slot
+            self.write_queue[index].append((slot, block, self.next_unit[index]))
+            self.next_unit[index] += 1
+        if self.received[index] == c.d * c.n:
+            block.last_byte = t
+            self.open_block[index] = None
+            self._schedule(self.tracker_events, t + 2, ("end", block))
+
+            # The read-out may start before a queued last unit is written, because it reads that
+            # unit last; waiting for it would cost the one cycle that D = 3 cannot spare.
+            if self.rules.done == "taken":
+                block.done_cycle = t + self.timing.write_delay
+                self._schedule(self.done_events, block.done_cycle + self.timing.done_delay, block)
+
+    def _writes(self, t):
+        for index in self.lines:
+            queue = self.write_queue[index]
+            while queue and queue[0][0] == t:
+                _, block, unit = queue.popleft()
+                self.port_a[index].append(t)
+                if self.wrap[index]:
+                    self._check_ring(index, block, unit, t)
+                else:
+                    previous = self.blocks[index][block.seq - 1] if block.seq > 0 else None
+                    if previous is not None and not previous.lost:
+                        self._check_lead(previous, unit, t)
+                self.written_total[index] += 1
+                block.wr_index = unit + 1
+                if self.rules.done == "written" and unit == block.geometry.units - 1:
+                    block.done_cycle = t
+                    self._schedule(self.done_events, t + self.timing.done_delay, block)
+
+    def _check_ring(self, index, block, unit, t):
+        """With the RAM as one ring, a write must not reach a unit that was not read yet."""
+        address = (block.ring_base + unit) % deinterleave.RAM_WORDS
+        occupant = self.occupant[index][address]
+        self.occupant[index][address] = (block, unit)
+        if occupant is None:
+            return
+        previous, old_unit = occupant
+        lead = deinterleave.RAM_WORDS - (self.written_total[index] - self.read_total[index])
+        if previous.margin_units is None or lead < previous.margin_units:
+            previous.margin_units = lead
+        issued = previous.read_issue[old_unit]
+        if issued < t:
+            if previous.margin_cycles is None or t - issued < previous.margin_cycles:
+                previous.margin_cycles = t - issued
+        elif not previous.overrun and not previous.lost:
+            previous.overrun = True
+            self._schedule(self.tracker_events, t, ("overrun", previous))
+
+    def _check_lead(self, previous, unit, t):
+        """Unit m of a block overwrites index m of the block before, so that read must come first."""
+        issued = previous.read_issue[unit]
+        reads_before = bisect.bisect_left(previous.read_issue, t)
+        if reads_before < len(previous.read_issue):
+            lead = reads_before - unit
+            if previous.margin_units is None or lead < previous.margin_units:
+                previous.margin_units = lead
+        if issued < t:
+            if previous.margin_cycles is None or t - issued < previous.margin_cycles:
+                previous.margin_cycles = t - issued
+        elif not previous.overrun:
+            previous.overrun = True
+            self._schedule(self.tracker_events, t, ("overrun", previous))
+
+    # Read-out
+    def _block_done(self, t):
+        for block in self.done_events.pop(t, []):
+            index = block.line
+            block.lane_base = self.lane_next[index]
+            self.lane_next[index] = (self.lane_next[index] + self.configs[index].d) % 2
+            if self.current[index] is None:
+                self.current[index] = block
+            elif self.pending[index] is None:
+                self.pending[index] = block
+            else:
+                lost = self.pending[index]
+                lost.lost = True
+                self.lost_blocks += 1
+                if not lost.overrun:
+                    lost.overrun = True
+                    self._schedule(self.tracker_events, t, ("overrun", lost))
+                self.pending[index] = block
+
+    def _urgency(self, index, t):
+        """Smaller is more urgent; the read-out and, with the priority rule, the syndrome unit use it."""
+        block = self.current[index]
+        writing = self.open_block[index]
+        if self.rules.key == "margin":
+            if block is None or writing is None or writing.seq <= block.seq:
+                return NEVER
+            return block.reads - writing.wr_index
+        c = self.configs[index]
+        if block is None:
+            # Words still in the rings must make room before the next block is read.
+            if writing is not None:
+                return (c.d * c.n - self.received[index]) // 2
+            if not self.blocks[index]:
+                return NEVER
+            return max(0, self.blocks[index][-1].start + c.dtu_period - t) + c.d * c.n // 2
+        if self.pending[index] is not None:
+            return -NEVER
+        if writing is not None and writing.seq > block.seq:
+            return 2 * (block.reads - writing.wr_index)
+        return max(0, block.start + c.dtu_period - t) + 2 * block.reads
+
+    def _tie(self, index, block):
+        return block.done_cycle if self.rules.tie == "age" else index
+
+    def _order(self, index, block, urgency):
+        """Sort key of a line for the read-out, and of a ring head word for the syndrome unit."""
+        value = urgency[index]
+        if self.rules.key == "urgent":
+            if value < self.rules.threshold:
+                return (0, value, index)
+            return (1, self._tie(index, block), index)
+        return (value, self._tie(index, block), index)
+
+    def _readout(self, t, urgency):
+        for lane, index in self.credit_returns.pop(t, []):
+            self.credit[lane][index] += 1
+        if t < self.engine_free:
+            return
+        best = None
+        for index in self.lines:
+            block = self.current[index]
+            if block is None:
+                continue
+            step = block.steps[block.step]
+            if any(self.credit[(block.lane_base + w[0]) % 2][index] < 1 for w in step.words):
+                continue
+            key = self._order(index, block, urgency)
+            if best is None or key < best[0]:
+                best = (key, index)
+        if best is None:
+            return
+
+        index = best[1]
+        block = self.current[index]
+        step = block.steps[block.step]
+        for offset, k in enumerate(step.indices):
+            block.read_issue[k] = t + offset
+            self.port_b[index].append(t + offset)
+        block.reads += len(step.indices)
+        self.read_total[index] += len(step.indices)
+        last_word = block.geometry.words_per_codeword - 1
+        for codeword, word_index, count in step.words:
+            lane = (block.lane_base + codeword) % 2
+            self.credit[lane][index] -= 1
+            used = self.timing.ring_words - self.credit[lane][index]
+            self.peak_ring[lane][index] = max(self.peak_ring[lane][index], used)
+            word = Word(block, codeword, word_index, count, word_index == last_word)
+            self._schedule(self.deliveries, t + self.timing.word_delay, (lane, word))
+        block.step += 1
+        if block.step == len(block.steps):
+            self.current[index] = self.pending[index]
+            self.pending[index] = None
+        self.engine_free = t + self.timing.step_cycles
+
+    # Lanes
+    def _lane_cycle(self, lane, t, writing, urgency):
+        for word in writing:
+            word.written = t
+            lane.rings[word.line].append(word)
+            lane.writes += 1
+
+        # Solver takes the oldest finished syndrome set
+        if lane.finished and lane.finished[0].ready <= t and lane.bm_free <= t:
+            self._solve(lane, lane.finished.popleft(), t)
+
+        # Syndrome unit, one byte per cycle
+        if lane.current is None and lane.prefetch is not None:
+            lane.current = lane.prefetch
+            lane.prefetch = None
+        word = lane.current
+        consumed = False
+        if word is not None and word.data <= t:
+            go = True
+            if word.left == word.count:
+                go = self._start_word(lane, word)
+            if go:
+                consumed = True
+                word.left -= 1
+                lane.bytes += 1
+                lane.bytes_by_line[word.line] += 1
+                if word.left == 0:
+                    if word.last:
+                        lane.context[word.line] = WAITING
+                        lane.finished.append(Solved(word.block, word.codeword, t + 1))
+                        self._queue_finished(lane)
+                    lane.current = None
+        if not consumed and any(lane.rings):
+            lane.idle += 1
+
+        # Next word into the prefetch register on a cycle without a ring write
+        if lane.prefetch is None and not writing:
+            choice = self._choose_word(lane, t, urgency)
+            if choice is not None:
+                word = lane.rings[choice].popleft()
+                word.data = t + self.timing.read_latency
+                lane.prefetch = word
+                lane.reads += 1
+                self._schedule(self.credit_returns, t + self.timing.pop_delay, (lane.index, choice))
+
+        # Codewords done
+        if lane.solving:
+            still = []
+            for solved in lane.solving:
+                if solved.chien_end <= t and solved.remaining == 0 and solved.last_write < t:
+                    self._codeword_done(solved, t)
+                else:
+                    still.append(solved)
+            lane.solving = still
+
+    def _start_word(self, lane, word):
+        c = self.configs[word.line]
+        payload = word.index * 4 < c.n - c.r
+        if word.index == 0 and lane.context[word.line] != IDLE:
+            lane.stall_context += 1
+            return False
+        if payload and len(lane.payload_writes) >= self.timing.pw_depth:
+            lane.stall_payload += 1
+            return False
+        lane.context[word.line] = ACTIVE
+        if payload:
+            first = word.codeword * (c.n - c.r) + word.index * 4
+            count = min(word.count, c.n - c.r - word.index * 4)
+            lane.payload_writes.append([word.block, first, count, None])
+        return True
+
+    def _solve(self, lane, solved, t):
+        block = solved.block
+        c = self.configs[block.line]
+        if not solved.queued:
+            lane.context[block.line] = IDLE
+        self._queue_finished(lane)
+        chien_start = max(t + c.r + c.t + self.timing.bm_extra, lane.chien_free)
+        lane.bm_free = chien_start
+        lane.chien_free = chien_start + c.n
+        solved.chien_end = chien_start + c.n + self.timing.forney_pipe
+        errors = c.t if self.rules.errors is None else min(self.rules.errors, c.t)
+        if block.failed and solved.codeword == 1:
+            errors = 0
+        # Errors on the first payload bytes are found last by the Chien search.
+        for position in range(errors):
+            if position < c.n - c.r:
+                emit = chien_start + (c.n - 1 - position) + self.timing.forney_pipe
+                lane.corrections.append((emit, solved, solved.codeword * (c.n - c.r) + position))
+                solved.remaining += 1
+        lane.solving.append(solved)
+
+    def _queue_finished(self, lane):
+        """Finished syndrome sets leave their line contexts while the queue has room."""
+        queued = sum(1 for solved in lane.finished if solved.queued)
+        for solved in lane.finished:
+            if queued >= self.rules.queue:
+                return
+            if not solved.queued:
+                solved.queued = True
+                lane.context[solved.block.line] = IDLE
+                queued += 1
+
+    def _eligible(self, lane, index, t):
+        ring = lane.rings[index]
+        if not ring or ring[0].written >= t:
+            return False
+        if ring[0].index > 0 or lane.context[index] == IDLE:
+            return True
+
+        # The next codeword of the line being finished may follow without a gap only when the
+        # solver will take the finished context at once.
+        current = lane.current
+        if current is None or current.line != index or not current.last or lane.context[index] != ACTIVE:
+            return False
+        if self.rules.queue > sum(1 for solved in lane.finished if solved.queued):
+            return True
+        return not lane.finished and lane.bm_free <= t + current.left
+
+    def _choose_word(self, lane, t, urgency):
+        candidates = [index for index in self.lines if self._eligible(lane, index, t)]
+        if not candidates:
+            return None
+        if self.rules.syndrome == "round_robin":
+            for offset in range(4):
+                index = (lane.turn + offset) % 4
+                if index in candidates:
+                    lane.turn = (index + 1) % 4
+                    return index
+        if self.rules.syndrome == "fifo":
+            return min(candidates, key=lambda i: (lane.rings[i][0].written, i))
+        if self.rules.key == "urgent":
+            return min(candidates, key=lambda i: self._order(i, lane.rings[i][0].block, urgency))
+        return min(candidates, key=lambda i: (self._word_key(i, lane.rings[i][0].block, t, urgency),
+                                              self._tie(i, lane.rings[i][0].block), i))
+
+    def _word_key(self, index, block, t, urgency):
+        """A block already read out competes by its own restart time, not by its line's next block."""
+        if block is self.current[index] or self.rules.key == "margin":
+            return urgency[index]
+        return max(0, block.start + self.configs[index].dtu_period - t)
+
+    def _codeword_done(self, solved, t):
+        block = solved.block
+        block.cw_done[solved.codeword] = t
+        if self.use_tracker:
+            ok = not (block.failed and solved.codeword == 1)
+            self.tracker.codeword_done(block.line, block.tag, solved.codeword, ok, t, fixed=ok, sid=block.sid)
+
+    # Reorder buffer ports
+    def _reorder(self, t):
+        used = [None, None]
+        for bank in self.reserved.pop(t, []):
+            used[bank] = "cr"
+        if self.rules.bank == "cr":
+            self._corrections(t, used)
+            self._payload(t, used)
+        else:
+            self._payload(t, used)
+            self._corrections(t, used)
+        self._egress(t, used)
+        for bank in (0, 1):
+            if used[bank] is not None:
+                self.bank_use[bank][used[bank]] += 1
+                self.bank_cycles[bank].append(t)
+
+    def _corrections(self, t, used):
+        for lane in self.lanes:
+            if not lane.corrections or lane.corrections[0][0] > t or lane.correction_free > t:
+                continue
+            _, solved, offset = lane.corrections[0]
+            base = solved.block.slot_base
+            if base is None:
+                lane.corrections.popleft()
+                solved.remaining -= 1
+                solved.last_write = max(solved.last_write, t)
+                continue
+
+            # Read now, write the corrected word two cycles later on the same bank.
+            bank = (base + (offset >> 3)) & 1
+            if used[bank] is None and bank not in self.reserved.get(t + 2, []):
+                used[bank] = "cr"
+                self.reserved.setdefault(t + 2, []).append(bank)
+                lane.corrections.popleft()
+                lane.correction_free = t + self.timing.correction_cycles
+                solved.remaining -= 1
+                solved.last_write = max(solved.last_write, t + 2)
+
+    def _payload(self, t, used):
+        for lane in self.lanes:
+            if not lane.payload_writes:
+                continue
+            entry = lane.payload_writes[0]
+            block, first, count, left = entry
+            if block.slot_base is None:
+                lane.payload_writes.popleft()
+                continue
+            if left is None:
+                left = sorted({block.slot_base + (first >> 3), block.slot_base + ((first + count - 1) >> 3)})
+                entry[3] = left
+            for address in list(left):
+                if used[address & 1] is None:
+                    used[address & 1] = "pw"
+                    left.remove(address)
+            if not left:
+                lane.payload_writes.popleft()
+                block.resident += count
+                self.resident_bytes += count
+                self.pool_peak_bytes = max(self.pool_peak_bytes, self.resident_bytes)
+
+    def _egress(self, t, used):
+        if self.egress is None and self.tracker.release_queue:
+            release = self.tracker.release_queue.pop(0)
+            c = self.configs[release.line]
+            block = self.by_sid.get((release.line, release.sid))
+            self.egress = dict(
+                release=release, base=c.buf_base + release.slot * c.slot_words, words=c.slot_words,
+                read=0, data=[], beats=(c.payload + 3) // 4, sent=0, block=block,
+            )
+        if self.egress is None:
+            return
+        e = self.egress
+        beat_word = e["sent"] // 2
+        if e["sent"] < e["beats"] and beat_word < len(e["data"]) and e["data"][beat_word] <= t:
+            e["sent"] += 1
+            if e["sent"] == e["beats"]:
+                self._release_resident(e["block"])
+                self.tracker.sent(e["release"].line, e["release"].slot, t)
+                self.pool_changed = True
+                self.egress = None
+                return
+        if e["read"] < e["words"] and e["read"] - beat_word < self.timing.egress_words:
+            address = e["base"] + e["read"]
+            if used[address & 1] is None:
+                used[address & 1] = "egress"
+                e["data"].append(t + self.timing.read_latency)
+                e["read"] += 1
+
+    def _release_resident(self, block):
+        if block is not None:
+            self.resident_bytes -= block.resident
+            block.resident = 0
+            block.slot_base = None
+
+    # Tracker
+    def _tracker_cycle(self, t):
+        for kind, block in self.tracker_events.pop(t, []):
+            self.pool_changed = True
+            if kind == "end":
+                c = self.configs[block.line]
+                slot = self.tracker.dtu_end(block.line, block.tag, block.last_byte, t) if self.use_tracker else 0
+                if slot is not None:
+                    block.slot_base = c.buf_base + slot * c.slot_words
+                self.by_tag[(block.line, block.tag)] = block
+                self.by_sid[(block.line, block.sid)] = block
+            elif kind == "overrun" and self.use_tracker:
+                self.tracker.overrun(block.line, block.tag, t)
+        if not self.use_tracker:
+            return
+        before = (len(self.tracker.acks), len(self.tracker.releases))
+        self.tracker.advance(t)
+        if not self.pool_changed and before == (len(self.tracker.acks), len(self.tracker.releases)):
+            return
+        self.pool_changed = False
+
+        # Dropped DTUs give their pages back when decided; released ones after egress.
+        for index in self.lines:
+            for tag, record in self.tracker.lines[index].pending.items():
+                if record.outcome is not None and record.outcome not in ("released", "waiting"):
+                    self._release_resident(self.by_tag.get((index, tag)))
+        acks = self.tracker.acks
+        while self.acks_seen < len(acks):
+            ack = acks[self.acks_seen]
+            self.acks_seen += 1
+            block = self.by_tag.get((ack.line, ack.tag))
+            if block is not None and ack.outcome not in ("released", "waiting"):
+                self._release_resident(block)
+        words = 0
+        for index in self.lines:
+            held = sum(1 for owner in self.tracker.lines[index].slots if owner is not None)
+            self.pool_peak_slots[index] = max(self.pool_peak_slots[index], held)
+            words += held * self.configs[index].slot_words
+        self.pool_peak_words = max(self.pool_peak_words, words)
+
+    @staticmethod
+    def _schedule(table, cycle, item):
+        table.setdefault(cycle, []).append(item)
+
+    def _quiet(self, t, ignore_input=False):
+        if t < self.stream.cycles and not ignore_input:
+            return False
+        if any(self.open_block[i] for i in self.lines):
+            return False
+        if any(self.write_queue[i] for i in self.lines) or self.done_events or self.deliveries:
+            return False
+        if self.credit_returns or self.reserved:
+            return False
+        if any(self.current[i] or self.pending[i] for i in self.lines):
+            return False
+        for lane in self.lanes:
+            if lane.current or lane.prefetch or lane.finished or lane.solving or lane.corrections:
+                return False
+            if lane.payload_writes or any(lane.rings):
+                return False
+        if self.egress or self.tracker.release_queue or self.tracker_events:
+            return False
+        return True
+
+    def run(self):
+        active = np.nonzero(self.stream.line >= 0)[0]
+        t = 0
+        while t < self.horizon:
+            self._input(t)
+            self._writes(t)
+            self._block_done(t)
+            urgency = Urgency(self, t)
+            self._readout(t, urgency)
+            arriving = self.deliveries.pop(t, [])
+            for lane in self.lanes:
+                self._lane_cycle(lane, t, [word for k, word in arriving if k == lane.index], urgency)
+            self._reorder(t)
+            self._tracker_cycle(t)
+            if t % 16 == 0 and self._quiet(t, ignore_input=True):
+                following = bisect.bisect_right(active, t)
+                due = self.tracker._next_event() if self.use_tracker else None
+                if following == len(active) and due is None:
+                    break
+                target = int(active[following]) if following < len(active) else NEVER
+                if due is not None:
+                    target = min(target, due)
+                if target > t + 1:
+                    t = target - 1
+            t += 1
+        self.cycle = t
+        return Result(self)
+
+
+class Result:
+    """Figures of one run."""
+
+    def __init__(self, simulation):
+        s = simulation
+        self.simulation = s
+        self.cycles = s.cycle
+
+        # Port use is averaged over the cycles that carry traffic.
+        cycles = max(s.stream.cycles, 1)
+        self.lines = {}
+        for index in s.lines:
+            c = s.configs[index]
+            blocks = [b for b in s.blocks[index] if b.last_byte is not None]
+            done = [max(b.cw_done) - b.last_byte for b in blocks if None not in b.cw_done]
+            units = [b.margin_units for b in blocks if b.margin_units is not None]
+            lead = [b.margin_cycles for b in blocks if b.margin_cycles is not None]
+            worst = max(done) if done else None
+            self.lines[index] = dict(
+                dtus=len(blocks),
+                overrun=sum(1 for b in blocks if b.overrun),
+                undecoded=sum(1 for b in blocks if None in b.cw_done),
+                decode_max=worst,
+                decode_min=min(done) if done else None,
+                lead_units=min(units) if units else None,
+                lead_cycles=min(lead) if lead else None,
+                port_a=len(s.port_a[index]) / cycles,
+                port_b=len(s.port_b[index]) / cycles,
+                port_a_peak=window_peak(s.port_a[index]),
+                port_b_peak=window_peak(s.port_b[index]),
+                required=None if worst is None else max(0, worst + s.timing.ack_pipe - 2 * c.n - latency.ACK_OFFSET),
+                pool_slots=s.pool_peak_slots[index],
+            )
+        self.lanes = []
+        for lane in s.lanes:
+            self.lanes.append(dict(
+                bytes=lane.bytes,
+                by_line=list(lane.bytes_by_line),
+                writes=lane.writes,
+                reads=lane.reads,
+                per_byte=(lane.writes + lane.reads) / max(lane.bytes, 1),
+                idle=lane.idle,
+                stall_context=lane.stall_context,
+                stall_payload=lane.stall_payload,
+            ))
+        self.banks = []
+        for bank in (0, 1):
+            use = s.bank_use[bank]
+            self.banks.append(dict(
+                cr=use["cr"] / cycles, pw=use["pw"] / cycles, egress=use["egress"] / cycles,
+                total=sum(use.values()) / cycles, peak=window_peak(s.bank_cycles[bank]),
+            ))
+        self.ring_peak = [list(row) for row in s.peak_ring]
+        self.pool_peak_words = s.pool_peak_words
+        self.pool_peak_bytes = s.pool_peak_bytes
+        self.counters = {index: s.tracker.counters(index) for index in s.lines} if s.use_tracker else {}
+        self.outcomes = {}
+        for ack in s.tracker.acks:
+            self.outcomes[ack.outcome] = self.outcomes.get(ack.outcome, 0) + 1
+
+    @property
+    def overruns(self):
+        return sum(line["overrun"] for line in self.lines.values())
+
+
+def window_peak(cycles, window=256):
+    """Highest use of a port over any window of that many cycles."""
+    if not cycles:
+        return 0.0
+    array = np.sort(np.asarray(cycles))
+    ends = np.searchsorted(array, array + window)
+    return float((ends - np.arange(len(array))).max()) / window
+
+
+def with_delay(configs, delays):
+    return [None if c is None else replace(c, dint_delay=delays[i]) for i, c in enumerate(configs)]

@@ -1,0 +1,89 @@
+"""Smallest safe DINT_DELAY of each line from the traffic contract."""
+
+import math
+from dataclasses import dataclass
+
+ACK_OFFSET = 40
+ACK_PIPE = 2
+BM_EXTRA = 4
+FORNEY_PIPE = 3
+CORRECTION_CYCLES = 3
+
+# A line counts as urgent when its next block could reach its first unread unit within this
+# many cycles at the full pair rate.
+URGENT = 256
+
+# From the last byte on the pins to the first byte in a lane (capture, unit write, block done,
+# read step, ring write, ring read), plus the codeword-done cycle. Measured with one line alone.
+PIPELINE = 17
+
+
+@dataclass
+class Contract:
+    n: int
+    r: int
+    d: int
+    dtu_period: int
+
+    @property
+    def lane_share(self):
+        """Bytes of one block that the busier lane decodes: its codewords alternate lanes."""
+        return math.ceil(self.d / 2) * self.n
+
+    @property
+    def fastest_block(self):
+        """Cycles to receive one DTU at the full pair rate."""
+        return math.ceil(self.d * self.n / 2)
+
+
+def overtaking(lines, x, wait, steady=False):
+    """Younger blocks of each other line that can be decoded ahead of line x's block.
+
+    Blocks are decoded oldest first, so a younger block of line l goes ahead only while it is
+    urgent, that is when the next DTU of line l has started or will within URGENT cycles. That
+    happens at most once per DTU_PERIOD of line l, and in general the first time can be at once,
+    because the younger block may have started before x's last byte. With steady traffic, where
+    every DTU of a line spreads over its whole period, the first time is a full period away.
+    """
+    first = 0 if steady else 1
+    return {index: (wait + URGENT) // line.dtu_period + first
+            for index, line in enumerate(lines) if line is not None and index != x}
+
+
+def decode_time(lines, x, steady=False, limit=1 << 22):
+    """Cycles from line x's last byte to its last codeword done.
+
+    Every enabled line may have one block ahead of x on the busier lane, plus the younger blocks
+    that overtake; a line with odd D alternates its extra codeword between the lanes. After the
+    last syndrome, the solver may still hold the last codeword of every line.
+    """
+    own = lines[x]
+    t = own.r // 2
+    # Both lanes may correct in one bank at once, between payload writes, so each correction
+    # can take two cycles more than its own read-modify-write.
+    solver = (own.r + t + BM_EXTRA) + (CORRECTION_CYCLES + 2) * t
+    solver += sum(line.n + FORNEY_PIPE for line in lines if line is not None)
+    wait = PIPELINE
+    while wait < limit:
+        work = PIPELINE + own.lane_share
+        for index, count in overtaking(lines, x, wait, steady).items():
+            line = lines[index]
+            work += math.ceil((1 + count) * line.d / 2) * line.n
+        if work <= wait:
+            return wait + solver
+        wait = work
+    return None
+
+
+def dint_delay(lines, x, steady=False):
+    """Smallest DINT_DELAY that leaves every codeword of line x done before its acknowledgment."""
+    wait = decode_time(lines, x, steady)
+    if wait is None:
+        return None
+    return max(0, wait + ACK_PIPE - 2 * lines[x].n - ACK_OFFSET)
+
+
+def feasible(lines, clock_hz=105.984e6, rate_sum_bps=1.6e9):
+    """The contract itself: the rate sum and at most one pair per cycle on average."""
+    total = sum(line.d * line.n / line.dtu_period for line in lines if line is not None)
+    return total <= rate_sum_bps / 8 / clock_hz

@@ -1,0 +1,329 @@
+"""Checks of the reference model: RS codec, deinterleave addressing, tracker rules, cycle model."""
+
+import random
+
+import numpy as np
+import pytest
+
+from . import cycle_model, deinterleave, latency, rs, tracker, traffic
+
+
+# Field and generator
+def test_field_tables():
+    assert rs.gf_alpha_pow(8) == 0x1D
+    assert rs.gf_alpha_pow(255) == 1
+    assert len(set(rs.EXP[:255])) == 255
+    for a in range(1, 256):
+        assert rs.gf_mul(a, rs.gf_inv(a)) == 1
+
+
+def test_generator_roots():
+    assert rs.generator(2) == [0x02, 0x03, 0x01]
+    for r in range(2, 17):
+        g = rs.generator(r)
+        assert len(g) == r + 1 and g[-1] == 1
+        for i in range(r):
+            assert rs.poly_eval(g, rs.gf_alpha_pow(i)) == 0
+        assert rs.poly_eval(g, rs.gf_alpha_pow(r)) != 0
+
+
+# Codec on known words
+def test_all_zero_codeword():
+    for n, r in ((255, 16), (32, 2), (100, 7)):
+        word = [0] * n
+        assert rs.encode([0] * (n - r), n, r) == word
+        decoded = rs.decode(word, n, r)
+        assert decoded.ok and not decoded.fixed and decoded.corrected == word
+
+
+def test_encoded_word_has_zero_syndromes():
+    generator = random.Random(5)
+    for r in range(2, 17):
+        n = generator.randint(max(32, r + 2), 255)
+        message = [generator.randrange(256) for _ in range(n - r)]
+        codeword = rs.encode(message, n, r)
+        assert codeword[: n - r] == message
+        assert not any(rs.syndromes(codeword, r))
+        assert rs.decode(codeword, n, r).ok
+
+
+def test_single_error_value_and_place():
+    n, r = 255, 16
+    codeword = rs.encode(list(range(n - r)), n, r)
+    received = list(codeword)
+    received[0] ^= 0x5A
+    decoded = rs.decode(received, n, r)
+    assert decoded.ok and decoded.positions == [0] and decoded.values == [0x5A]
+    assert decoded.corrected == codeword
+
+
+@pytest.mark.parametrize("r", range(2, 17))
+def test_random_errors_up_to_t(r):
+    generator = random.Random(100 + r)
+    t = r // 2
+    for n in (32, 33, 128, 254, 255):
+        if n - r < 2:
+            continue
+        for _ in range(12):
+            codeword = rs.encode([generator.randrange(256) for _ in range(n - r)], n, r)
+            received = list(codeword)
+            places = generator.sample(range(n), generator.randint(0, t))
+            for place in places:
+                received[place] ^= generator.randrange(1, 256)
+            decoded = rs.decode(received, n, r)
+            assert decoded.ok, (n, r, places)
+            assert decoded.corrected == codeword
+            assert sorted(decoded.positions) == sorted(places)
+            assert decoded.length == len(places)
+
+
+def test_burst_on_first_bytes():
+    n, r = 255, 16
+    generator = random.Random(9)
+    codeword = rs.encode([generator.randrange(256) for _ in range(n - r)], n, r)
+    received = list(codeword)
+    for place in range(8):
+        received[place] ^= 0xFF
+    assert rs.decode(received, n, r).corrected == codeword
+
+
+def test_beyond_t_fails_or_lands_on_a_codeword():
+    generator = random.Random(11)
+    reasons = set()
+    for r in (2, 4, 8, 16):
+        n = 64
+        t = r // 2
+        for _ in range(150):
+            codeword = rs.encode([generator.randrange(256) for _ in range(n - r)], n, r)
+            received = list(codeword)
+            places = generator.sample(range(n), t + 1 + generator.randint(0, 2))
+            for place in places:
+                received[place] ^= generator.randrange(1, 256)
+            decoded = rs.decode(received, n, r)
+            if decoded.ok:
+                # A miscorrection still ends on a codeword within t of what was received.
+                assert not any(rs.syndromes(decoded.corrected, r))
+                assert sum(a != b for a, b in zip(decoded.corrected, received)) <= t
+                assert decoded.corrected != codeword
+            else:
+                assert decoded.corrected == received
+                reasons.add(decoded.reason)
+    assert "root count differs from locator degree" in reasons
+
+
+def test_locator_longer_than_t():
+    # A word whose only non-zero syndrome is the last one needs a locator of degree R.
+    for r in (2, 9, 16):
+        n = 255
+        partial = [1]
+        for i in range(r - 1):
+            partial = rs.poly_mul(partial, [rs.gf_alpha_pow(i), 1])
+        scale = rs.gf_inv(rs.poly_eval(partial, rs.gf_alpha_pow(r - 1)))
+        coefficients = [rs.gf_mul(scale, c) for c in partial] + [0] * (n - len(partial))
+        word = coefficients[::-1]
+        assert rs.syndromes(word, r) == [0] * (r - 1) + [1]
+        decoded = rs.decode(word, n, r)
+        assert not decoded.ok and decoded.length == r and decoded.reason == "locator degree above t"
+
+
+def classic_locator(s):
+    """Berlekamp-Massey with inverses, for comparison."""
+    c, b = [1], [1]
+    length, shift, previous = 0, 1, 1
+    for step in range(len(s)):
+        delta = s[step]
+        for i in range(1, length + 1):
+            if i < len(c):
+                delta ^= rs.gf_mul(c[i], s[step - i])
+        if delta == 0:
+            shift += 1
+            continue
+        scale = rs.gf_div(delta, previous)
+        update = c + [0] * max(0, len(b) + shift - len(c))
+        for i, coefficient in enumerate(b):
+            update[i + shift] ^= rs.gf_mul(scale, coefficient)
+        if 2 * length <= step:
+            b, length, previous, shift = c, step + 1 - length, delta, 1
+        else:
+            shift += 1
+        c = update
+    return c, length
+
+
+def test_inverse_free_locator_matches_classic():
+    generator = random.Random(21)
+    for _ in range(200):
+        r = generator.randint(2, 16)
+        n = 255
+        codeword = rs.encode([generator.randrange(256) for _ in range(n - r)], n, r)
+        received = list(codeword)
+        for place in generator.sample(range(n), generator.randint(1, r)):
+            received[place] ^= generator.randrange(1, 256)
+        s = rs.syndromes(received, r)
+        free, free_length = rs.berlekamp_massey(s)
+        classic, classic_length = classic_locator(s)
+        assert free_length == classic_length
+        free = rs.normalise(free)
+        size = max(len(free), len(classic))
+        assert free + [0] * (size - len(free)) == classic + [0] * (size - len(classic))
+
+
+def test_reference_paper_form_is_off_by_x():
+    rows, recovered = rs.forney_comparison(seed=3)
+    assert recovered
+    for _, x, error, ours, paper, scaled in rows:
+        assert ours == error
+        assert scaled == error
+        assert paper != error or x == 1
+
+
+# Deinterleave addressing
+def test_every_geometry_in_place():
+    assert deinterleave.check_all(blocks=4) == sum(
+        1 for d in range(1, 17) for n in range(32, 256) if deinterleave.legal(d, n)
+    )
+
+
+@pytest.mark.parametrize("d,n", [(1, 255), (2, 32), (3, 255), (15, 255), (16, 255), (5, 37), (16, 254)])
+def test_read_steps_match_packing(d, n):
+    geometry = deinterleave.Geometry(d, n)
+    identity = np.arange(d)[:, None] * 256 + np.arange(n)[None, :]
+    units = deinterleave.units_in_arrival_order(deinterleave.interleave(identity), geometry)
+    read_order = np.empty_like(units)
+    if geometry.ring:
+        read_order = units
+    else:
+        k = np.arange(geometry.units)
+        row, column = k // geometry.columns, k % geometry.columns
+        read_order = units[column * geometry.rows + row]
+    rebuilt = [[] for _ in range(d)]
+    for step in deinterleave.read_steps(geometry):
+        if geometry.ring:
+            rebuilt[0].extend(read_order[step.indices[0]][: step.words[0][2]].tolist())
+            continue
+        first = read_order[step.indices[0]]
+        second = read_order[step.indices[1]] if len(step.indices) == 2 else np.full(4, -1)
+        for codeword, index, count in step.words:
+            low = codeword % 2
+            assert index == step.indices[0] % geometry.columns // 2
+            rebuilt[codeword].extend([first[low], first[low + 2], second[low], second[low + 2]][:count])
+    assert np.array_equal(np.array(rebuilt), identity)
+    assert np.array_equal(deinterleave.words_from_units(read_order, geometry), identity)
+
+
+def test_stride_chain():
+    geometry = deinterleave.Geometry(16, 255)
+    assert geometry.units == 1024 and geometry.modulus == 1023
+    assert deinterleave.stride(geometry, 0) == 1
+    assert deinterleave.stride(geometry, 1) == 8
+    assert deinterleave.stride(geometry, 2) == 64
+    writes = deinterleave.write_addresses(geometry, 1)
+    assert writes[8] == deinterleave.stride(geometry, 2)
+    assert np.array_equal(deinterleave.read_addresses(geometry, 0), writes)
+
+
+def test_unit_written_at_its_last_byte():
+    for d, n in ((3, 255), (16, 255), (1, 33)):
+        geometry = deinterleave.Geometry(d, n)
+        last = deinterleave.unit_last_position(geometry)
+        assert np.all(np.diff(last) > 0) or d % 2 == 1
+        assert last[-1] == d * n - 1
+
+
+# Tracker rules
+def run_line(sids, failed=(), slots=4, giveup=0, d=2, delay=100, spacing=300):
+    settings = tracker.LineSettings(n=64, r=8, d=d, dint_delay=delay, buf_slots=slots, giveup=giveup)
+    model = tracker.Tracker([settings, None, None, None])
+    cycle = 0
+    for count, sid in enumerate(sids):
+        cycle += spacing
+        tag = count % tracker.TAGS
+        model.dtu_end(0, tag, cycle - 2, cycle)
+        for codeword in range(d):
+            model.codeword_done(0, tag, codeword, not (count in failed and codeword == 1), cycle + 50, sid=sid)
+        model.advance(cycle + spacing - 1)
+    model.advance(cycle + 100000)
+    return model
+
+
+def test_gap_filled_by_retransmission():
+    model = run_line([0, 1, 2, 3, 1], failed={1})
+    assert model.lines[0].delivered == [0, 1, 2, 3]
+    assert [a.outcome for a in model.acks] == ["released", "BAD", "waiting", "waiting", "released"]
+
+
+def test_acknowledgment_time():
+    model = run_line([0])
+    assert model.acks[0].cycle == 298 + 100 + 2 * 64 + 40
+
+
+def test_duplicates_of_delivered_and_waiting():
+    model = run_line([0, 2, 2, 0, 1], slots=4)
+    assert [a.outcome for a in model.acks] == ["released", "waiting", "DUP", "DUP", "released"]
+    assert model.lines[0].delivered == [0, 1, 2]
+    assert all(a.good for a in model.acks)
+
+
+def test_no_room_to_wait():
+    model = run_line([0, 2, 3], slots=2)
+    assert [a.outcome for a in model.acks] == ["released", "waiting", "NOROOM"]
+    assert not model.acks[2].good
+
+
+def test_give_up():
+    model = run_line([0, 2, 3], giveup=1000, spacing=300)
+    assert model.lines[0].delivered == [0, 2, 3]
+    assert model.counters(0)["LOST"] == 1
+
+
+def test_failed_header_has_no_sid():
+    settings = tracker.LineSettings(n=64, r=8, d=2, dint_delay=100)
+    model = tracker.Tracker([settings, None, None, None])
+    model.dtu_end(0, 0, 98, 100)
+    model.codeword_done(0, 0, 0, False, 150)
+    model.codeword_done(0, 0, 1, True, 150)
+    model.advance(10000)
+    assert model.acks[0].sid_valid is False and model.acks[0].sid == 0 and not model.acks[0].good
+
+
+def test_late_dtu():
+    settings = tracker.LineSettings(n=64, r=8, d=2, dint_delay=10)
+    model = tracker.Tracker([settings, None, None, None])
+    model.dtu_end(0, 0, 98, 100)
+    model.codeword_done(0, 0, 0, True, 150, sid=0)
+    model.codeword_done(0, 0, 1, True, 98 + 10 + 128 + 40 - 1, sid=0)
+    model.advance(10000)
+    assert model.acks[0].outcome == "LATE"
+
+
+def test_disable_releases_waiting():
+    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=100, buf_slots=4)
+    model = tracker.Tracker([settings, None, None, None])
+    model.dtu_end(0, 0, 98, 100)
+    model.codeword_done(0, 0, 0, True, 150, sid=3)
+    model.advance(1000)
+    assert model.acks[0].outcome == "waiting"
+    model.disable(0, 1001)
+    model.advance(5000)
+    assert model.lines[0].delivered == [3]
+    assert model.counters(0)["LOST"] == 3
+    assert not model.busy(0)
+
+
+def test_enable_loads_start_sid():
+    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=100, start_sid=1500)
+    model = tracker.Tracker([settings, None, None, None])
+    assert model.lines[0].expected == 1500
+
+
+# Cycle model
+def test_one_line_at_full_rate_keeps_ahead():
+    period = traffic.dtu_period(16, 255, traffic.RATE_SUM_BPS)
+    configs = [cycle_model.LineConfig(n=255, r=16, d=16, dtu_period=period, buf_slots=4), None, None, None]
+    contracts = [configs[0].contract, None, None, None]
+    configs = cycle_model.with_delay(configs, [latency.dint_delay(contracts, 0), 0, 0, 0])
+    stream = traffic.build([traffic.Plan(0, 16, 255, period, 0, 4, burst=True)])
+    result = cycle_model.Simulation(configs, stream).run()
+    assert result.overruns == 0
+    assert result.outcomes == {"released": 4}
+    assert result.lines[0]["decode_max"] <= latency.decode_time(contracts, 0)
