@@ -1,0 +1,196 @@
+// AXI4-Stream egress: one packet per released DTU, four payload bytes per beat.
+// The fetch side reads a DTU's words from the reorder buffer into a two-word queue and reserves an entry
+// for each read the reorder buffer has taken, so that the fixed-latency data lands in order. The beat side
+// splits each word into two beats and frees the slot when the last beat of the packet is taken. Fetching
+// runs ahead into the next DTU while the current packet drains.
+module axis_egress (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [3:0][10:0]  cfg_buf_base,
+  input  logic [3:0][8:0]   cfg_slot_words,
+  input  logic [3:0][11:0]  cfg_payload,
+
+  // released DTUs from the tracker
+  input  logic              release_valid,
+  input  logic [1:0]        release_line,
+  input  logic [3:0]        release_slot,
+  output logic              release_ready,
+  output logic              free_valid,
+  output logic [1:0]        free_line,
+  output logic [3:0]        free_slot,
+
+  // reorder buffer reads
+  output logic              read_valid,
+  output logic [10:0]       read_address,
+  input  logic              read_taken,
+  input  logic              read_data_valid,
+  input  logic [63:0]       read_data,
+
+  output logic [31:0]       m_axis_tdata,
+  output logic [3:0]        m_axis_tkeep,
+  output logic [1:0]        m_axis_tuser,
+  output logic              m_axis_tlast,
+  output logic              m_axis_tvalid,
+  input  logic              m_axis_tready
+);
+
+  typedef enum logic [1:0] {
+    FETCH_IDLE,
+    FETCH_START,
+    FETCH_READ
+  } fetch_state_t;
+
+  fetch_state_t  fetch_state;
+  logic [1:0]    fetch_line;
+  logic [3:0]    fetch_slot;
+  logic [8:0]    words_left;
+
+  // word queue: entries are reserved at the read, filled when the data comes back
+  logic [63:0]   entry_data [2];
+  logic [1:0]    entry_last;
+  logic [1:0][1:0] entry_line;
+  logic [1:0][3:0] entry_slot;
+  logic [1:0]    reserve_pointer;
+  logic [1:0]    fill_pointer;
+  logic [1:0]    drain_pointer;
+  logic          queue_room;
+  logic          head_ready;
+
+  // beat side
+  logic          half;
+  logic [1:0]    head_line;
+  logic [3:0]    head_slot;
+  logic          head_last;
+  logic [2:0]    head_payload;
+  logic          final_half;
+  logic          last_beat;
+  logic [3:0]    last_keep;
+  logic          load;
+  logic [3:0]    out_slot;
+
+  // ---------------------------------------------------------------------------------------------
+  // Fetch
+
+  assign release_ready = fetch_state == FETCH_IDLE;
+  assign queue_room = (reserve_pointer - drain_pointer) != 2'd2;
+  assign read_valid = fetch_state == FETCH_READ && queue_room;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state <= FETCH_IDLE;
+      fetch_line <= 2'd0;
+      fetch_slot <= 4'd0;
+      words_left <= 9'd0;
+      read_address <= 11'd0;
+      reserve_pointer <= 2'd0;
+    end else begin
+      case (fetch_state)
+        FETCH_IDLE: begin
+          if (release_valid) begin
+            fetch_line <= release_line;
+            fetch_slot <= release_slot;
+            fetch_state <= FETCH_START;
+          end
+        end
+        FETCH_START: begin
+          read_address <= cfg_buf_base[fetch_line] + 11'(fetch_slot * cfg_slot_words[fetch_line]);
+          words_left <= cfg_slot_words[fetch_line];
+          fetch_state <= FETCH_READ;
+        end
+        FETCH_READ: begin
+          if (read_taken) begin
+            read_address <= read_address + 11'd1;
+            words_left <= words_left - 9'd1;
+            reserve_pointer <= reserve_pointer + 2'd1;
+            if (words_left == 9'd1)
+              fetch_state <= FETCH_IDLE;
+          end
+        end
+        default: begin
+          fetch_state <= FETCH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken) begin
+      entry_last[reserve_pointer[0]] <= words_left == 9'd1;
+      entry_line[reserve_pointer[0]] <= fetch_line;
+      entry_slot[reserve_pointer[0]] <= fetch_slot;
+    end
+    if (read_data_valid)
+      entry_data[fill_pointer[0]] <= read_data;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_pointer <= 2'd0;
+    end else if (read_data_valid) begin
+      fill_pointer <= fill_pointer + 2'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Beats
+
+  assign head_ready = fill_pointer != drain_pointer;
+  assign head_line = entry_line[drain_pointer[0]];
+  assign head_slot = entry_slot[drain_pointer[0]];
+  assign head_last = entry_last[drain_pointer[0]];
+  assign head_payload = cfg_payload[head_line][2:0];
+
+  // The last word carries one beat when the payload ends in its lower half.
+  assign final_half = !(head_last && head_payload != 3'd0 && head_payload <= 3'd4);
+  assign last_beat = head_last && half == final_half;
+
+  always_comb begin
+    case (head_payload[1:0])
+      2'd1: last_keep = 4'b0001;
+      2'd2: last_keep = 4'b0011;
+      2'd3: last_keep = 4'b0111;
+      default: last_keep = 4'b1111;
+    endcase
+  end
+
+  // tready arrives late in the cycle, so it only gates the load of registers prepared beforehand.
+  assign load = head_ready && (!m_axis_tvalid || m_axis_tready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_pointer <= 2'd0;
+      half <= 1'b0;
+      m_axis_tvalid <= 1'b0;
+      m_axis_tdata <= 32'd0;
+      m_axis_tkeep <= 4'd0;
+      m_axis_tuser <= 2'd0;
+      m_axis_tlast <= 1'b0;
+      out_slot <= 4'd0;
+      free_valid <= 1'b0;
+      free_line <= 2'd0;
+      free_slot <= 4'd0;
+    end else begin
+      free_valid <= m_axis_tvalid && m_axis_tready && m_axis_tlast;
+      free_line <= m_axis_tuser;
+      free_slot <= out_slot;
+      if (load) begin
+        m_axis_tvalid <= 1'b1;
+        m_axis_tdata <= half ? entry_data[drain_pointer[0]][63:32] : entry_data[drain_pointer[0]][31:0];
+        m_axis_tkeep <= last_beat ? last_keep : 4'b1111;
+        m_axis_tuser <= head_line;
+        m_axis_tlast <= last_beat;
+        out_slot <= head_slot;
+        if (half == final_half) begin
+          drain_pointer <= drain_pointer + 2'd1;
+          half <= 1'b0;
+        end else begin
+          half <= 1'b1;
+        end
+      end else if (m_axis_tready) begin
+        m_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+endmodule
