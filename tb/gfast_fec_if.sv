@@ -1,0 +1,35 @@
+// Signals of gfast_fec as the testbench drives and samples them
+interface gfast_fec_if;
+  logic clk = 0;
+  logic pclk = 0;
+  logic rst_n = 0;
+  logic presetn = 0;
+  logic [15:0] fin_data = 0;
+  logic [1:0] fin_valid = 0;
+  logic [1:0] fin_line = 0;
+  logic fin_start = 0;
+  logic [31:0] m_axis_tdata;
+  logic [3:0] m_axis_tkeep;
+  logic [1:0] m_axis_tuser;
+  logic m_axis_tlast;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 0;
+  logic [3:0] ack_valid;
+  logic [47:0] ack_sid;
+  logic [3:0] ack_good;
+  logic [3:0] ack_sid_valid;
+  logic [11:0] paddr = 0;
+  logic psel = 0;
+  logic penable = 0;
+  logic pwrite = 0;
+  logic [31:0] pwdata = 0;
+  logic [3:0] pstrb = 0;
+  logic [2:0] pprot = 0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [7:0] scan_in = 0;
+  logic [7:0] scan_out;
+endinterface
