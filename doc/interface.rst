@@ -1,0 +1,510 @@
+======================
+gfast_fec interface
+======================
+
+gfast_fec takes the four lines' byte stream on its west edge, delivers
+decoded DTUs and acknowledgments on its east edge, and is set up over APB4 on
+its north edge. Everything below is what a testbench sees at the ports. How
+the block works, and the derivation of its figures, is in the specification
+(gfast_fec specification).
+
+
+Ports
+=====
+
+All ``func`` budgets are measured against the mean register clock arrival,
+with 0.283 ns setup and 0.05 ns hold uncertainty. Every input is driven by
+``sg13g2_buf_4`` and every output drives 20 fF. In ``shift`` every port gets
+25% of the 40 ns period.
+
+West edge, input stream
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``fin_data[15:0]``
+     - in
+     - ``clk``
+     - Byte pair. ``[7:0]`` comes first in stream order.
+   * - ``fin_valid[1:0]``
+     - in
+     - ``clk``
+     - ``2'b11`` a pair, ``2'b01`` a single byte in ``[7:0]``, ``2'b00``
+       nothing. ``2'b10`` is illegal.
+   * - ``fin_line[1:0]``
+     - in
+     - ``clk``
+     - Line of the pair.
+   * - ``fin_start``
+     - in
+     - ``clk``
+     - First pair of a DTU. Ignored unless ``fin_valid`` is ``2'b11``.
+
+Input delay is 3.8 ns. There is no backpressure.
+
+East edge, AXI4-Stream
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``m_axis_tdata[31:0]``
+     - out
+     - ``clk``
+     - Four payload bytes, the earliest in ``[7:0]``.
+   * - ``m_axis_tkeep[3:0]``
+     - out
+     - ``clk``
+     - ``4'b1111`` on every beat but the last, which has the valid bytes
+       contiguous from bit 0.
+   * - ``m_axis_tuser[1:0]``
+     - out
+     - ``clk``
+     - Line of the packet.
+   * - ``m_axis_tlast``
+     - out
+     - ``clk``
+     - Last beat of a DTU.
+   * - ``m_axis_tvalid``
+     - out
+     - ``clk``
+     - Beat valid.
+   * - ``m_axis_tready``
+     - in
+     - ``clk``
+     - Sink ready.
+
+Input and output delay are 4.7 ns.
+
+East edge, acknowledgments
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``ack_valid[3:0]``
+     - out
+     - ``clk``
+     - One per line, high for one cycle per acknowledgment.
+   * - ``ack_sid[47:0]``
+     - out
+     - ``clk``
+     - SID of line l in ``[12l+11:12l]``, 0 when ``ack_sid_valid`` is low.
+   * - ``ack_good[3:0]``
+     - out
+     - ``clk``
+     - The DTU was taken (good, or a duplicate).
+   * - ``ack_sid_valid[3:0]``
+     - out
+     - ``clk``
+     - The header codeword decoded, so ``ack_sid`` is the DTU's SID.
+
+Output delay is 4.7 ns. The fields are valid only with ``ack_valid``.
+
+North edge, APB4
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``paddr[11:0]``
+     - in
+     - ``pclk``
+     - Byte address. ``paddr[1:0]`` is ignored.
+   * - ``psel``, ``penable``, ``pwrite``
+     - in
+     - ``pclk``
+     - APB4 control.
+   * - ``pwdata[31:0]``, ``pstrb[3:0]``
+     - in
+     - ``pclk``
+     - Write data and byte strobes.
+   * - ``pprot[2:0]``
+     - in
+     - ``pclk``
+     - Ignored.
+   * - ``prdata[31:0]``
+     - out
+     - ``pclk``
+     - Read data, 0 on an error.
+   * - ``pready``, ``pslverr``
+     - out
+     - ``pclk``
+     - End of the access, and its error flag.
+
+Input and output delay are 9.0 ns of the 20 ns period.
+
+North edge, clocks, resets and test
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``
+     - in
+     - Core clock, 105.984 MHz (9.435 ns) in ``func``, 25 MHz in ``shift``.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously.
+   * - ``pclk``
+     - in
+     - APB clock, 50 MHz in ``func``, asynchronous to ``clk``, 25 MHz in
+       ``shift``.
+   * - ``presetn``
+     - in
+     - APB reset, active low, asserted asynchronously.
+   * - ``scan_en``
+     - in
+     - Scan shift enable.
+   * - ``test_mode``
+     - in
+     - Opens every clock gate and passes the raw resets. Low in normal
+       operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - Eight scan chains, seven on ``clk`` and chain 7 on ``pclk``.
+
+
+Input stream
+============
+
+A DTU of a line is D x N bytes, sent in interleaved order: stream position q,
+counted from the DTU's ``fin_start`` pair, carries byte q div D of codeword
+q mod D. A pair never spans two DTUs, so a DTU of odd length ends with a single
+byte (``fin_valid = 2'b01``). Pairs of different lines may alternate in any
+cycle. The last-byte cycle of a DTU is the cycle in which its last byte is on
+the ``fin_*`` pins, so the first clock edge that samples it ends that cycle.
+
+The payload of codeword c is its first N - R bytes, at DTU byte offsets
+c (N - R) to c (N - R) + N - R - 1. The DTU's header is the first two payload
+bytes of codeword 0, after correction, and its SID is
+``{byte1[3:0], byte0}``.
+
+Each line has a traffic contract. Consecutive DTU starts are at least
+DTU_PERIOD cycles apart, and the four lines' rates add up to at most 1.6 Gb/s.
+The contract also needs 4 DTU_PERIOD > DINT_DELAY + 2N + 40, so that no more
+than four DTUs of a line await their acknowledgment. The block does not check
+that at enable.
+
+The following input is dropped and counted in the line's FRAMING counter. The
+data of the line's open DTU is unaffected unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Input
+     - Outcome
+   * - ``fin_valid = 2'b10``
+     - Dropped.
+   * - Bytes of a line with no open DTU (no start seen, or all D x N bytes
+       received)
+     - Dropped.
+   * - A single byte anywhere but the last byte of an odd-length DTU
+     - Dropped. The DTU goes on without it.
+   * - A pair where only the last byte of an odd-length DTU is missing
+     - Dropped. The DTU still waits for its single last byte.
+   * - A start while the line's DTU is incomplete
+     - The incomplete DTU is discarded without acknowledgment, and a new DTU
+       opens with this pair.
+   * - Bytes of a disabled line
+     - Ignored and not counted.
+
+A start less than DTU_PERIOD cycles after the line's previous start is counted
+in CONTRACT, and the DTU is taken as usual.
+
+
+Output stream
+=============
+
+Every delivered DTU leaves as one packet of its P = D (N - R) payload bytes,
+header included, in DTU byte order. The packet has ceil(P/4) beats with four
+bytes each except the last. ``m_axis_tuser`` carries the line on every beat.
+While ``m_axis_tvalid`` is high and ``m_axis_tready`` low, the beat holds
+stable. Packets of different lines never interleave.
+
+A line's packets leave in SID order, with no SID twice. A SID is missing from
+the sequence only where LOST counts it (a gap given up, or released at a
+disable). The order between lines is the order in which their DTUs were
+released, and DTUs of different lines released in the same cycle leave in line
+order.
+
+
+Acknowledgments
+===============
+
+Every DTU that ends on an enabled line is acknowledged on its line's channel,
+exactly once, unless it was discarded (see the table of outcomes). If its last
+byte is sampled at clock edge k, ``ack_valid[l]`` is sampled high at edge
+k + L and low at the edges before and after, where
+
+.. math::
+
+   L = \mathrm{DINT\_DELAY} + 2N + 40
+
+with the line's DINT_DELAY and N. A bench counts edges from the one that
+samples the last byte to the first one that samples ``ack_valid`` high, and
+that count must be exactly L for every DTU. Two DTUs of one line never have
+acknowledgments in the same cycle. Every line may have one in the same cycle
+as the others.
+
+``ack_good`` is high when the DTU was taken: released, kept waiting behind a
+gap, or recognised as a duplicate of a waiting or already delivered DTU. It
+is low for a DTU with a failed codeword, an overrun, a late finish, or no room
+in the pool. ``ack_sid_valid`` is high when the header codeword decoded. When
+it is low, ``ack_sid`` is 0 and the far end identifies the DTU by its
+acknowledgment time.
+
+
+Registers
+=========
+
+The register file is 32 bits wide on word addresses. Per-line registers
+repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
+``presetn`` changes no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 60
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4746_0001
+   * - 0x004
+     - LINE_EN
+     - RW
+     - ``[3:0]`` enable of line 3 to 0. Always writable. Reset 0.
+   * - 0x008
+     - STATUS
+     - RO
+     - ``[3:0]`` busy, ``[7:4]`` enabled, per line.
+   * - 0x00C
+     - CFG_ERR
+     - RO
+     - ``[3:0]`` the last attempt to enable the line was refused. Kept until
+       the next write to LINE_EN.
+   * - 0x010
+     - FRAMING
+     - RO, write clears
+     - Byte l: framing errors of line l, 8 bits, saturating.
+   * - 0x014
+     - CONTRACT
+     - RO, write clears
+     - Byte l: contract events of line l, 8 bits, saturating.
+   * - +0x00
+     - CODE
+     - RW*
+     - ``[7:0]`` N, ``[12:8]`` R, ``[20:16]`` D. Reset N = 255, R = 16,
+       D = 16.
+   * - +0x04
+     - DTU_PERIOD
+     - RW*
+     - ``[15:0]`` cycles. Reset 8,644.
+   * - +0x08
+     - DINT_DELAY
+     - RW*
+     - ``[15:0]`` cycles. Reset: the smallest safe value in the
+       specification (Acknowledgment timing).
+   * - +0x0C
+     - START_SID
+     - RW*
+     - ``[11:0]`` expected SID loaded at an enable from idle. Reset 0.
+   * - +0x10
+     - BUF
+     - RW*
+     - ``[10:0]`` BUF_BASE in 8-byte words, ``[19:16]`` BUF_SLOTS (1 to 15).
+       Reset BUF_BASE = 512 l, BUF_SLOTS = 1.
+   * - +0x14
+     - GIVEUP
+     - RW*
+     - ``[23:0]`` cycles a gap may wait, 0 for never. Reset 0.
+   * - +0x18
+     - EXP_SID
+     - RO
+     - ``[11:0]`` expected SID.
+   * - +0x1C
+     - PAYLOAD
+     - RO
+     - ``[11:0]`` P = D (N - R), ``[24:16]`` SLOT_WORDS = ceil(P/8).
+   * - +0x20
+     - GOOD
+     - RO, write clears
+     - ``[15:0]`` DTUs delivered.
+   * - +0x24
+     - BAD
+     - RO, write clears
+     - ``[15:0]`` DTUs with a failed codeword.
+   * - +0x28
+     - LATE
+     - RO, write clears
+     - ``[15:0]`` DTUs not finished at their acknowledgment.
+   * - +0x2C
+     - OVERRUN
+     - RO, write clears
+     - ``[15:0]`` DTUs that lost data in the deinterleaver.
+   * - +0x30
+     - NOROOM
+     - RO, write clears
+     - ``[15:0]`` good DTUs refused for lack of a slot or of waiting room.
+   * - +0x34
+     - LOST
+     - RO, write clears
+     - ``[15:0]`` SIDs skipped by a give-up or a disable.
+   * - +0x38
+     - DUP
+     - RO, write clears
+     - ``[15:0]`` duplicates acknowledged good and dropped.
+   * - +0x3C
+     - CW
+     - RO, write clears
+     - ``[15:0]`` CW_FIXED, codewords with at least one byte corrected,
+       ``[31:16]`` CW_FAIL, codewords that failed.
+
+Counters are 16 bits unless stated and saturate. A write to a counter register
+clears the fields whose bytes are strobed, whatever the data, and an event in
+the same cycle is kept. RW* registers are writable only while the line is
+disabled and not busy. Reads have no side effects. ``pstrb`` selects the bytes
+of a write, and a write with ``pstrb = 0`` changes nothing.
+
+Setting an enable bit is refused when the line's configuration is invalid:
+N < 32 or N > 255, R < 2 or R > 16, N - R < 2, D < 1 or D > 16,
+D x N > 4,080, BUF_SLOTS = 0, BUF_BASE + BUF_SLOTS x SLOT_WORDS > 2,048, or a
+buffer region that overlaps an enabled line's. The bit stays 0, the line's
+CFG_ERR bit is set and the access ends with ``pslverr``. Bits of the same write
+that are not refused take effect.
+
+An enable that finds the line idle loads EXP_SID from START_SID. After a
+retrain, START_SID must be the SID of the far end's first DTU. To resume a
+link that kept its SID sequence, software waits until the line is idle and
+copies EXP_SID into START_SID before the enable.
+
+APB accesses
+------------
+
+Each access crosses into the core domain over a four-phase handshake and waits
+with ``pready`` low. The number of ``pclk`` cycles depends on the two
+synchronizers in each direction and is not fixed, so a bench must accept any.
+An access ends at once (``pready`` high in the first cycle of its access phase)
+with ``pslverr`` high and no effect in these cases.
+
+* The core is in reset.
+* After either reset ends, until the other domain's reset state and the
+  core's acknowledge have crossed. An access in the first ``pclk`` cycle after
+  ``rst_n`` or ``presetn`` rises is always in this window.
+* The acknowledge of the previous access is still high.
+
+Other access errors end with ``pslverr`` after the normal wait: an unmapped
+address (reads return 0, writes are ignored), a write to a read-only register
+(ID, STATUS, CFG_ERR, EXP_SID, PAYLOAD), an RW* write to a line that is
+enabled or busy (ignored), and a refused enable.
+
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one address or
+resource, or says that their order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - APB access during ``rst_n``
+     - Ends at once with ``pslverr``, ``prdata`` 0, no effect.
+   * - APB access during ``presetn``
+     - The bridge is in reset and does not answer, as the APB master is
+       reset too. An access whose request had reached the core before
+       ``presetn`` fell is finished by the core with its full data, so a
+       write lands completely or not at all.
+   * - Access in the first cycle after a reset ends
+     - Ends with ``pslverr`` and no effect (see APB accesses). The first
+       access after that window is carried out normally.
+   * - ``rst_n`` alone in mid-traffic
+     - Every line is disabled and every register reset. DTUs in flight get
+       no acknowledgment, a packet in progress is cut off without
+       ``m_axis_tlast``, and ``ack_valid`` and ``m_axis_tvalid`` stay low
+       until the lines are enabled again.
+   * - ``presetn`` alone in mid-traffic
+     - Traffic, acknowledgments and registers are unaffected.
+   * - Write to CODE, DTU_PERIOD, DINT_DELAY, START_SID, BUF or GIVEUP of an
+       enabled or busy line
+     - Ignored, with ``pslverr``.
+   * - Enable with an invalid configuration or an overlapping buffer region
+     - Refused as described above.
+   * - Enable bit cleared in mid-DTU
+     - The incomplete DTU is discarded at once without acknowledgment and
+       the line's input is ignored. DTUs that had ended keep their
+       acknowledgment time and disposition. Once none is pending, waiting
+       DTUs are released in SID order and EXP_SID moves past each, with
+       skipped SIDs counted in LOST. STATUS shows the line busy until its
+       last acknowledgment and packet have left.
+   * - Enable bit set while the line is still busy
+     - Intake resumes with the same configuration and EXP_SID is kept.
+   * - DTU with a SID already delivered (d >= 2048)
+     - Acknowledged good, dropped, DUP + 1.
+   * - DTU with the SID of a waiting DTU
+     - Acknowledged good, dropped, DUP + 1, whatever its distance from
+       EXP_SID. The waiting copy is delivered once.
+   * - DTU ahead of a gap with no free slot left after it
+     - Acknowledged bad, dropped, NOROOM + 1. The far end sends it again.
+   * - DTU ending with no free slot in its line
+     - Decoded and acknowledged bad, NOROOM + 1, data dropped.
+   * - Gap given up (waiting GIVEUP cycles)
+     - EXP_SID jumps to the nearest waiting SID, LOST counts the skipped
+       SIDs, and the waiting DTUs leave in order. A later copy of a skipped
+       SID is acknowledged good and dropped.
+   * - Failed header codeword
+     - Acknowledged bad with ``ack_sid_valid`` low and ``ack_sid`` 0, never
+       under another DTU's SID.
+   * - DTU not finished at its acknowledgment time
+     - Acknowledged bad, LATE + 1, data dropped.
+   * - A fifth DTU of a line ending while four await acknowledgment, or a DTU
+       whose tag is still taken by a late DTU
+     - Discarded without acknowledgment, CONTRACT + 1. The DTUs already in
+       flight are unaffected.
+   * - Two lanes writing one reorder bank in one cycle
+     - Corrections first, then payload writes, lane 0 before lane 1, then the
+       egress. The order is internal and not visible at the ports.
+   * - Several acknowledgments due in one cycle
+     - Each line has its own channel, so all four can be high in one cycle.
+       One line never has two.
+   * - Several lines releasing DTUs in one cycle
+     - Their packets leave in line order, each whole.
+   * - ``m_axis_tready`` held low
+     - The beat holds. Acknowledgments keep their times. Released DTUs keep
+       their slots, so later good DTUs of a line with no free slot are
+       acknowledged bad (NOROOM).
+   * - Overrun in the deinterleaver
+     - The DTU that lost data is acknowledged bad, OVERRUN + 1.

@@ -1,0 +1,946 @@
+=========================
+gfast_fec specification
+=========================
+
+gfast_fec decodes the upstream Reed-Solomon FEC of the four G.fast lines of a
+DPU chip and tracks their retransmissions. It takes the byte stream of the
+trellis decoder on its west edge, undoes the block interleaving of each line,
+decodes every codeword in one of two decoder lanes, decides for each DTU
+whether it is good, and delivers the good DTUs of each line in sequence ID
+(SID) order on an AXI4-Stream port on its east edge. Every DTU is acknowledged
+on its line's acknowledgment channel a fixed number of cycles after its last
+byte, because the return channel carries the acknowledgment in a set symbol
+slot. The block is one flat hard macro on IHP SG13G2 with eight SRAMs, clocked
+at 105.984 MHz, with about |cell_count| standard cells.
+
+Ports and registers are specified in the interface document
+(gfast_fec interface). This document explains how the block works and derives
+its main sizes and margins.
+
+
+Design
+======
+
+Data flow
+---------
+
+A byte pair arrives on ``fin_*`` in every cycle at most, tagged with its line.
+The pair is registered at the edge and written into the line's deinterleave
+RAM, where a whole DTU (one interleave block) is collected. When the last
+unit of a block has been written, the read-out moves the block, codeword by
+codeword, into the rings of the two lanes. Each lane computes the syndromes of
+a codeword from its ring at one byte per cycle, and passes the raw payload on
+to the reorder buffer as it reads it. The lane's key-equation solver then
+finds the error locations and values, and corrects the payload in the reorder
+buffer by read-modify-write. The DTU tracker collects the codeword results of
+each DTU, acknowledges the DTU at its fixed time, and releases good DTUs in SID
+order to the egress, which reads them out of the reorder buffer as one
+AXI4-Stream packet each.
+
+::
+
+     west                          logic band                              east
+    fin_* --> fin_capture --> dint_line x4 --> dint_readout --> fec_lane 0 --+
+                                  |                         \-> fec_lane 1 --+
+                           2P 1024x32 RAM                       256x32 RAM   |
+                            (one per line)                     (one per lane)|
+                                                                             v
+                       m_axis_* <-- axis_egress <-- reorder_buffer <-- dtu_tracker --> ack_*
+                                                    2 x 1P 1024x64
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Unit
+     - Modules
+     - Function
+   * - Input
+     - ``fin_capture``
+     - Registers the west ports with no logic in front of the flops.
+   * - Deinterleaver
+     - ``dint_line`` x4, ``dint_readout``
+     - In-place block deinterleave per line on a two-port RAM, and the
+       read-out that feeds the lanes from all four lines.
+   * - Lanes
+     - ``fec_lane`` x2 with ``syndrome_unit``, ``kes``, ``chien_forney``
+     - One 256-byte ring per line in the lane's RAM, per-line syndrome
+       contexts, inverse-free Berlekamp-Massey, Chien search and Forney values.
+   * - DTU tracker
+     - ``dtu_tracker``, ``reorder_buffer``, ``axis_egress``
+     - Records per DTU, acknowledgments, SID order, the reorder pool on two
+       1024x64 banks, and the egress.
+   * - Registers
+     - ``apb_bridge`` (``pclk``), ``fec_regs`` (``clk``)
+     - APB4 slave and the register file, joined by a four-phase handshake.
+   * - Wrappers
+     - ``sram_*``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
+     - Every RAM, clock gate and synchronizer sits behind one.
+
+The lane count is the top parameter ``LANES``. It is 2, because two lanes give
+the throughput the four lines need and the eight RAMs are sized for two.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 8 16 16
+
+   * - Use
+     - Kit macro
+     - Count
+     - Size (um)
+     - Clock-to-out, slow
+   * - Deinterleave, one per line
+     - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 4
+     - 685.49 x 385.37
+     - 7.41 ns
+   * - Codeword rings, one per lane
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 2
+     - 416.64 x 118.78
+     - 5.13 ns
+   * - Reorder pool, two banks
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``
+     - 2
+     - 784.48 x 336.46
+     - 7.27 ns
+
+The deinterleave RAM has two ports because the in-place scheme writes and
+reads every unit. A line at the full pair rate needs one write per cycle on
+port A, and the read-out needs port B to catch up after a block ends. A 1024x32
+RAM holds up to 1,024 units of four bytes, which covers D x N up to 4,080
+bytes with the dummy rows and columns of odd D and N. Every RAM read is
+registered at the macro's pins with no logic in between, ``A_DLY`` is tied
+high and the BIST pins are tied off in the wrappers.
+
+The reorder pool is 2,048 words of 8 bytes (16 KB), with the bank chosen by
+bit 0 of the word address. The pool serves payload writes from both lanes, the
+lanes' corrections and the egress reads. When two of them want one bank in
+one cycle, corrections go first, then payload writes (lane 0 before lane 1),
+then the egress.
+
+
+Codes and decoding
+==================
+
+Field and generator
+-------------------
+
+A DTU is D codewords of N bytes, with R check bytes each (N from 32 to 255, R
+from 2 to 16, D from 1 to 16, D x N at most 4,080 and N - R at least 2). The
+field and generator are those of ITU-T G.9701. GF(256) is built on
+p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D) with alpha = 0x02, and
+
+.. math::
+
+   g(x) = \prod_{i=0}^{R-1} (x - \alpha^i).
+
+Byte p of a codeword (p = 0 is sent first) is the coefficient of x^(N-1-p), so
+a shortened code simply has fewer leading zero coefficients. The payload is the
+first N - R bytes, and the DTU header is the first two payload bytes of
+codeword 0. Its SID is ``{byte1[3:0], byte0}``.
+
+Syndromes and error locations
+-----------------------------
+
+The lane evaluates the received word at the generator's roots by Horner's
+rule, one byte per cycle:
+
+.. math::
+
+   S_k = r(\alpha^k), \qquad S_k \leftarrow S_k \alpha^k + r_p, \qquad k = 0 \ldots R-1.
+
+Inverse-free Berlekamp-Massey runs over all R syndromes at one iteration per
+cycle and gives the locator Lambda(x) with Lambda_0 = 1 and degree L. The
+codeword fails when L > t = floor(R/2). The evaluator is
+
+.. math::
+
+   \Omega(x) = S(x)\Lambda(x)\ \mathrm{mod}\ x^R, \qquad S(x) = \sum_{k=0}^{R-1} S_k x^k .
+
+Chien search tests the degree positions e = 0 to N-1, one per cycle, with
+x = alpha^(-e). A root at e is an error at byte p = N-1-e with locator
+X = alpha^e. The codeword also fails when the number of roots found differs
+from L, which catches a locator whose roots fall in the part that shortening
+removed.
+
+Error values for roots from alpha^0
+-----------------------------------
+
+With syndromes S_k for k = b to b+R-1, a single error of value Y at locator X
+contributes Y X^(b+k) to S_(b+k). Working Omega out at X^-1 gives the general
+Forney form
+
+.. math::
+
+   Y_j = X_j^{\,1-b}\, \frac{\Omega(X_j^{-1})}{\Lambda'(X_j^{-1})} .
+
+The reference paper (Iliev and Hristov, *Analysis of Reed-Solomon Codes:
+Application to Digital Video Broadcasting Systems*, section III.C, equation 12)
+gives Y = Omega(X^-1) / sigma'(X^-1). That is the case b = 1 of a generator
+with roots from alpha^1 (its section II uses alpha^1 to alpha^32). G.9701's
+roots start at alpha^0, so b = 0 and every value needs the factor X_j. In
+characteristic 2 the formal derivative keeps only the odd terms, so
+x Lambda'(x) is the odd part of Lambda, and we compute
+
+.. math::
+
+   Y = \frac{\Omega(x)}{\Lambda_{odd}(x)}\Big|_{x = X^{-1}}, \qquad
+   \Lambda_{odd}(x) = \sum_{i\ \mathrm{odd}} \Lambda_i x^i ,
+
+which needs no extra multiplier. The corrected byte is the raw byte XOR Y.
+
+As an example take R = 2 and one error of value 0x10 at e = 3, so
+X = alpha^3 = 0x08. The syndromes are S_0 = 0x10 and S_1 = 0x80, the locator is
+1 + 0x08 x, and Omega = 0x10 (its x term cancels). Lambda_odd(X^-1) = 1 gives
+Y = 0x10. The paper's form divides by Lambda'(X^-1) = 0x08 instead and gives
+0x02, which is wrong by exactly X.
+
+
+Deinterleaving
+==============
+
+Units and addresses
+-------------------
+
+The interleaver sends byte j of codeword i at stream position q = j D + i. We
+store a block in units of two codewords by two columns, one unit per 32-bit
+word, with a dummy row where D is odd and a dummy column where N is odd. With
+Dh = ceil(D/2) and Nh = ceil(N/2) a block has W = Dh Nh units. A unit is
+written when its last real byte arrives, so the units of a block are written
+in the order m = J Dh + I (unit I of the rows, J of the columns) and read in
+codeword order k = I Nh + J.
+
+The block is deinterleaved in place. Block b writes unit m at address
+m s_b mod (W-1), and the last unit at W-1, with s_0 = 1 and
+s_(b+1) = s_b Dh mod (W-1). Since W = Dh Nh is 1 modulo W-1,
+
+.. math::
+
+   k D_h = I N_h D_h + J D_h \equiv I + J D_h = m \quad (\mathrm{mod}\ W-1),
+
+so the unit with read index k sits at k s_(b+1). Block b is therefore read at
+the addresses in the order that block b+1 writes them, and each write lands
+on a unit that has just been read. Dh and W-1 are coprime, so every stride is a
+permutation. The deinterleaver captures s_(b+1) as the address of unit m = Dh
+of block b. D = 1 needs no deinterleaving, and its units are four consecutive
+bytes of the one codeword in a plain ring.
+
+Each line keeps a one-column staging register of D bytes and a one-entry write
+queue for the pair that completes two units at the end of an odd column. The
+line's context (address, stride, row, column) is selected and updated in the
+cycle of the line change, so line changes cost no bubble.
+
+Worked example, D = 3 and N = 5
+-------------------------------
+
+Here Dh = 2, Nh = 3, W = 6 and W-1 = 5. Row 3 and column 5 are dummies. The
+units complete at these stream positions:
+
+====  ==========  ===========  =================  ============
+m     unit (I,J)  codewords    columns            completed at
+====  ==========  ===========  =================  ============
+0     (0,0)       0, 1         0, 1               q = 4
+1     (1,0)       2            0, 1               q = 5
+2     (0,1)       0, 1         2, 3               q = 10
+3     (1,1)       2            2, 3               q = 11
+4     (0,2)       0, 1         4                  q = 13
+5     (1,2)       2            4                  q = 14
+====  ==========  ===========  =================  ============
+
+The strides run 1, 2, 4, 3, 1 and so on. The first three blocks use these
+addresses:
+
+=======  ======  ========================  ==========================
+Block    Stride  Write address of m = 0-5  Read address of k = 0-5
+=======  ======  ========================  ==========================
+0        1       0 1 2 3 4 5               0 2 4 1 3 5
+1        2       0 2 4 1 3 5               0 4 3 2 1 5
+2        4       0 4 3 2 1 5               0 3 1 4 2 5
+=======  ======  ========================  ==========================
+
+Each block's write order is the read order of the block before it. Unit (0,0)
+is the word {(1,1), (0,1), (1,0), (0,0)} from byte 3 down to byte 0, where
+(row, column) names a byte.
+
+Read-out and lanes
+------------------
+
+For D >= 2 the read-out reads two units in a two-cycle step and packs the four
+bytes of codeword 2I and of codeword 2I+1 into one word each, for two lanes.
+Codeword c of a DTU goes to lane (n + c) mod 2, where the per-line count n
+advances by D at every block. With D = 3 the lanes get codewords 0, 1, 0 from
+the first block and 1, 0, 1 from the second, so odd D loads both lanes
+equally. A codeword starts at a word boundary of its ring and takes ceil(N/4)
+words.
+
+The read-out serves the line whose read pointer has the least margin over its
+write pointer, and switches lines only between steps. A line's next block
+waits in a one-entry pending register. A write that reaches a unit not yet
+read is an overrun, and the DTU that lost data is acknowledged bad and
+counted.
+
+
+DTU tracker
+===========
+
+Dispositions
+------------
+
+A DTU is good when all D codewords decode, no overrun touched it, it was not
+late, and it holds a slot in the reorder pool. The tracker keeps an expected
+SID E per line. At its acknowledgment time a good DTU with SID s and
+d = (s - E) mod 4096 is handled as follows.
+
+1. If a waiting DTU of the line has SID s, the DTU is a duplicate. It is
+   acknowledged good and dropped, and DUP counts it. This check comes before
+   the distance, d = 0 included.
+2. With d = 0 the DTU is released to the egress and E increments. Waiting DTUs
+   whose SID then equals E follow, one release step per cycle.
+3. With 1 <= d < 2048 the DTU is ahead of a gap. It waits in its slot if at
+   least one other slot of the line stays free, and is otherwise acknowledged
+   bad and dropped (NOROOM).
+4. With d >= 2048 the SID was delivered already. The DTU is acknowledged good
+   and dropped (DUP).
+
+A bad DTU is dropped and acknowledged bad. When the header codeword failed,
+the acknowledgment carries ``ack_sid_valid`` low and SID 0, and the far end
+identifies the DTU by its acknowledgment time. The tracker never substitutes
+the expected SID.
+
+Per line and per cycle at most one of the disposition, a release step and a
+give-up changes E. The disposition always goes first, because its
+acknowledgment cannot wait, and a release step or give-up that finds the
+expected SID busy waits a cycle.
+
+Reorder pool and capacity
+-------------------------
+
+Each line owns BUF_SLOTS slots (1 to 15) of SLOT_WORDS = ceil(P/8) words from
+word BUF_BASE of the pool, where P = D (N - R) is the DTU's payload. A DTU
+takes the lowest free slot of its line at its last byte and keeps it until it
+is dropped or its packet has left. Because one slot of the line always stays
+free for decoding, at most BUF_SLOTS - 1 DTUs of a line wait behind a gap. An
+enable is refused when the line's region leaves the pool or overlaps an
+enabled line's region.
+
+The pool holds 2,048 words, which bounds what can wait. The table gives the
+worst cases of four lines sharing the pool equally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 16 18 18
+
+   * - D, N, R
+     - P (bytes)
+     - SLOT_WORDS
+     - Slots in the pool
+     - Slots per line, four lines
+     - DTUs that can wait per line
+   * - 16, 255, 16
+     - 3,824
+     - 478
+     - 4
+     - 1
+     - 0
+   * - 16, 255, 2
+     - 4,048
+     - 506
+     - 4
+     - 1
+     - 0
+   * - 8, 255, 16
+     - 1,912
+     - 239
+     - 8
+     - 2
+     - 1
+   * - 8, 200, 16
+     - 1,472
+     - 184
+     - 11
+     - 2
+     - 1
+   * - 4, 255, 16
+     - 956
+     - 120
+     - 17
+     - 4
+     - 3
+   * - 1, 255, 16
+     - 239
+     - 30
+     - 68
+     - 15
+     - 14
+
+Four lines at the largest DTU can each decode but not wait, because two slots
+of 478 words for each of four lines would need 3,824 words. In that
+configuration a good DTU behind a gap is acknowledged bad and sent again, so
+nothing is lost, but the line falls back to resending everything behind a gap.
+A line can keep one DTU waiting on all four lines only while P is at most
+2,048 bytes. Two lines at the largest DTU get two slots each and keep one DTU
+waiting. How many waiting DTUs a line needs is the number that arrive between
+a failed DTU and its retransmission, which depends on the far end's
+retransmission delay. Software sets BUF_BASE and BUF_SLOTS from that figure.
+
+Tags and DTUs in flight
+-----------------------
+
+Each line numbers the DTUs it takes with a two-bit tag. The tag names the
+DTU's record in the tracker and travels with its codewords through the read-out and the lanes, so
+a tag stays taken from the DTU's last byte until both its acknowledgment has
+gone and its last codeword report has come. A DTU that ends while its line's
+next tag is still taken is discarded. It gets no record and no
+acknowledgment, CONTRACT counts it, its block is not handed to the read-out
+and the tag count does not move. A late DTU (one not finished at its
+acknowledgment time) is acknowledged bad and gives up its slot at once. Its
+remaining payload writes and corrections are dropped, and its remaining
+codeword reports are only counted off, which may happen in the cycle of the
+acknowledgment itself.
+
+Give-up, disable and enable
+---------------------------
+
+When a line's oldest waiting DTU has waited GIVEUP cycles, E jumps to the
+nearest waiting SID, LOST counts the skipped SIDs, and the release steps go
+on from there. GIVEUP = 0 turns this off.
+
+Clearing a line's enable bit discards its incomplete DTU at once, without an
+acknowledgment, and the line ignores its input. DTUs that had ended keep their
+acknowledgment time and disposition. Once none is pending, the waiting DTUs
+are released in SID order, and E moves past each of them as after a give-up,
+with the skipped SIDs counted as LOST. The line is busy until its last
+acknowledgment and packet have left.
+
+Setting the enable bit of an idle line loads E from START_SID and restarts the
+deinterleaver's stride chain. After a retrain, START_SID must be the first SID
+the far end sends. To resume a link that kept its sequence, software copies
+EXP_SID into START_SID while the line is idle, because it cannot know whether
+the line went idle before the enable. Setting the bit while the line is still
+busy resumes intake with the same configuration and keeps E.
+
+The far end must never have more than 2,048 DTUs unacknowledged. Otherwise an
+old retransmission lands in the ahead half of the SID window and is taken for
+a new DTU.
+
+
+Traffic contract and acknowledgment timing
+==========================================
+
+Traffic contract
+----------------
+
+The stream carries at most one byte pair per cycle, of one line, with no
+backpressure. A line may send at the full pair rate within a DTU, and lines
+may alternate on any pair. The contract is per line: consecutive DTU starts
+are at least DTU_PERIOD cycles apart. At 400 Mb/s a line sends 0.4718 bytes
+per cycle, so a 4,080-byte DTU takes 8,648 cycles. The reset value of
+DTU_PERIOD, 8,644 cycles, corresponds to 400.2 Mb/s. The four lines' rates add
+up to at most 1.6 Gb/s. A start that comes sooner is counted under CONTRACT
+and the DTU is still taken.
+
+Acknowledgment latency
+----------------------
+
+Every DTU is acknowledged exactly L = DINT_DELAY + 2N + 40 cycles after the
+cycle that carried its last byte, which is the requirement's bound taken as
+the constant. A DTU not finished by then is late. Because tags
+are two bits, no more than four DTUs of a line may lie between last byte and
+acknowledgment, which the contract keeps when
+
+.. math::
+
+   4\,\mathrm{DTU\_PERIOD} > \mathrm{DINT\_DELAY} + 2N + 40 .
+
+Small DTUs at a high rate come closest. A 32-byte DTU (D = 1, N = 32) at
+400 Mb/s arrives every 67.8 cycles, so DINT_DELAY must stay below
+4 x 67.8 - 104, about 167 cycles. The block does not check this at enable, and
+a DTU that would need a fifth tag is discarded as described under Tags.
+
+Smallest safe DINT_DELAY
+------------------------
+
+DINT_DELAY must cover the longest time from a DTU's last byte to its last
+codeword report, less 2N + 40. That time is set by the read-out's margin
+arbitration, the other lines' blocks that the lanes decode first, the
+syndromes, Berlekamp-Massey, Chien search and Forney, and the corrections. The
+worst case of the traffic contract is four lines ending DTUs together at
+N = 255 and D = 16 at 1.6 Gb/s, and one line at the full pair rate for a whole
+DTU. The cycle model derives the value, and it is the reset value of
+DINT_DELAY:
+
+========================================  =======================
+Smallest safe DINT_DELAY                  |dint_delay_min|
+Worst read-out margin                     |readout_margin|
+Peak ring use per (lane, line)            |peak_ring_words|
+Peak reorder pool use                     |peak_pool|
+Lane RAM port use                         |lane_port_use|
+========================================  =======================
+
+These come from ``python3 -m model.cycle_model``. The workload bench run
+(``+test=workload``) and ``+test=fullrate`` must show no late DTU at that
+value.
+
+
+Protocol models
+===============
+
+Retransmission tracking is a main job of the block, so we model-checked the
+tracker's protocol before trusting its RTL. Two Murphi models, checked with
+rumur, are in ``model/murphi`` and ``make model`` runs them (outside CI).
+
+The message model follows one line: the far-end sender with its window of
+unacknowledged DTUs, the line, the tracker's records, slots, expected SID,
+waiting DTUs and release queue, and the return channel, on which an
+acknowledgment can be lost. Every transmission gets one acknowledgment slot
+in order, and an empty slot (lost, discarded or from a disabled line) counts
+as a negative acknowledgment, after which the sender retransmits. A DTU can
+end good, with a failed codeword, with a failed header, or be lost to a
+framing error. The line can also retrain, be disabled and enabled again, and
+give up a gap. A message that a state does not expect is an error. For example
+the sender stops when an acknowledgment names another DTU than the one it sent
+in that slot.
+
+The pipeline model is the tracker cycle by cycle. Every unit reads the
+registered tables and writes the next state: records by tag, the pending
+acknowledgments in order, slots, the expected SID, waiting DTUs, the release
+queue and the egress. A lane writes each codeword's payload and reports the
+codeword done in a later cycle. The only stalls are the ones stated above: a
+lane reports a codeword only after its payload write was accepted, the egress
+holds while ``m_axis_tready`` is low, and the expected SID has one writer per
+cycle. There are no bypasses, so an allocation does not see a slot freed in
+the same cycle.
+
+Both models check the same properties.
+
+* Ownership. A slot is held by exactly one record, the release queue, the
+  egress, or as a waiting DTU, and never by two. One slot of the line stays
+  free while DTUs wait.
+* Data. Every DTU carries its data identity (its place in the sender's
+  sequence, with twice the SID range), and a delivered DTU must be the one
+  sent with that SID, with its own payload, delivered once. A good DTU dropped
+  as already delivered must really be behind the delivered ones.
+* Order. DTUs leave in SID order, and a gap is skipped only by a give-up or a
+  disable.
+* Progress. From every reachable state the line must drain to idle within a
+  bound when the far end stops sending new DTUs but keeps retransmitting what
+  is missing, nothing more is lost, the lanes run and ``m_axis_tready`` stays
+  high. Passing shows that such a path always exists.
+
+Results
+-------
+
+All runs are at the committed sizes, on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 12 8 12
+
+   * - Run
+     - Size
+     - States
+     - Time
+     - Result
+   * - ``messages``
+     - one line, sender window 2, 3 slots, 2 tags, SIDs modulo 8
+     - 143,296
+     - 10 s
+     - pass
+   * - ``messages_window3``
+     - as above with window 3 and 2 slots
+     - 574,902
+     - 56 s
+     - pass
+   * - ``pipeline``
+     - one line, one lane, one codeword per DTU, 3 slots, 2 tags, window 2
+     - 63,598
+     - 29 s
+     - pass
+   * - ``messages_seeded``
+     - no duplicate check against waiting DTUs
+     - under 1,000
+     - 0 s
+     - caught (the stored copy never drains)
+   * - ``messages_header``
+     - failed header acknowledged under the expected SID
+     - under 200
+     - 0 s
+     - caught (acknowledgment names another DTU)
+   * - ``pipeline_seeded``
+     - lane reports a codeword done before its payload write
+     - under 200
+     - 0 s
+     - caught (egress reads payload never written)
+
+Findings
+--------
+
+The models first followed the rules as the plan wrote them. Each
+counterexample below changed a rule, and each is a directed bench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Finding
+     - Counterexample
+     - Rule now
+   * - Disable release left E at the gap (message model)
+     - SID 0 is lost, SID 1 waits. The line is disabled, and once nothing is
+       pending SID 1 is released, with E still 0. The line is enabled again
+       while SID 1 is still being sent. SID 0 comes back, has d = 0 and is
+       released after SID 1.
+     - The release at disable moves E past every released DTU, as a give-up,
+       and LOST counts the skipped SIDs.
+   * - A DTU beyond the tags in flight reused a pending tag (pipeline)
+     - A and B of one line are pending, on tags 0 and 1. C ends and is
+       discarded, but its block is still read out under tag 0, and C's
+       payload overwrites A's slot. A is delivered with C's data.
+     - The discarded DTU's block is not read out and the tag count does not
+       move.
+   * - A late DTU freed its tag too early (pipeline)
+     - A is acknowledged late while its codewords are still in the lanes, and
+       its record is freed. A later DTU takes the same tag and counts A's
+       codeword reports as its own, so it is judged complete before its own
+       payload is written.
+     - The tag stays taken until the late DTU's last codeword report. The
+       first form of this rule also missed a report that came in the
+       acknowledgment's own cycle, which left the tag taken for good. The
+       progress check found that.
+   * - A duplicate met the release step (pipeline)
+     - SID 1 waits for SID 0, and a second copy of SID 1 is decoded. The gap
+       closes (or is given up), and in the cycle in which the release step
+       sends SID 1 the copy's acknowledgment sees E = 1 and d = 0. Both are
+       released.
+     - The waiting DTUs are searched before the distance is used, d = 0
+       included.
+   * - Give-up met the release step (pipeline)
+     - SID 1 waits and the give-up moves E to 1. In the next cycle the
+       release step sends SID 1 while the give-up, still due, writes E = 1
+       again. E stays at 1, and a later copy of SID 1 is delivered twice.
+     - One writer of E per line and cycle: disposition, then release step,
+       then give-up.
+
+These become the following bench tests. Every delivered packet is compared
+with the reference model, and every acknowledgment is checked for its time,
+SID and good bit.
+
+* ``+test=reconfig``: SID 0 corrupted, SID 1 good and waiting. Disable the line
+  with ``m_axis_tready`` low, so it stays busy, wait until SID 1's
+  acknowledgment has gone, enable the line again, release ``tready``, then
+  resend SID 0 and send SID 2. SID 1 and SID 2 are delivered, SID 0 is
+  acknowledged good and dropped, DUP and LOST count 1 each, and EXP_SID ends
+  at 3.
+* ``+test=errors``: five DTUs of one line (D = 1, N = 32, DTU_PERIOD 16,
+  DINT_DELAY 150) end back to back, within one acknowledgment latency. The fifth gets no acknowledgment and
+  CONTRACT counts 1, and the first four are delivered with their own data.
+* ``+test=errors``: DINT_DELAY 0 on a line while the other three lines keep
+  the lanes busy, so its DTUs are late. Four more DTUs of that line follow at
+  the full pair rate. No packet may carry another DTU's data, late DTUs are
+  acknowledged bad, and a DTU that ends while its tag is still taken is
+  discarded and counted under CONTRACT.
+* ``+test=retrans``: SID 0 corrupted, SID 1 good and waiting, the
+  acknowledgment of SID 1 ignored by the bench's far end so that it resends
+  SID 1. Repeat with GIVEUP stepped over the cycles around the copy's
+  acknowledgment time, so that the give-up and the release step meet the
+  copy's disposition in every alignment. SID 1 is delivered once, the copy is
+  acknowledged good, and DUP counts 1.
+* ``+test=retrans``: GIVEUP 1, SID 0 lost, SID 1 good. After the give-up SID 1
+  is delivered once and EXP_SID is 2, and a resent SID 1 is acknowledged good
+  and dropped.
+
+What the models leave out
+-------------------------
+
+The message model runs one line, because lines share no tracker state now that
+slots are per line. It has two tags instead of four, a window of at most
+three DTUs, and SIDs modulo 8 with the same split into ahead and behind halves
+as 4,096. Timing is not modelled, so acknowledgments are only in order, the
+contract and the give-up timer are free choices, and counters are not checked.
+It was also run once with three slots and a window of three, without the
+pause and resume rules, and passed with 3,066,576 states in 250 s on two
+threads. That is too close to the five-minute budget to be part of ``make
+model``.
+
+The pipeline model runs one line, one lane and one codeword per DTU, so it
+does not cover two lanes reporting codewords of one DTU in one cycle, nor the
+order between lines in the release queue and the egress. It leaves out the
+reorder RAM banks and their arbitration, the read-out and the rings' flow
+control, bad codewords, failed headers, and disable and enable, which the
+message model covers. The model with two lanes and two codewords per DTU passed
+310,000 states in 200 s without the progress check and was still growing, so
+we cut it to one lane. The bench covers what is left out (``+test=aligned``,
+``+test=backpressure``, ``+test=workload``).
+
+Decisions
+---------
+
+Writing the models needed these decisions, which the rules above now state.
+The far end's window is at most half the SID space. START_SID is the far
+end's first SID after a retrain, and software copies EXP_SID into it to resume
+without one. Progress is shown with one fair schedule, so it proves that a
+path to idle exists from every state. Payload writes address the slot that the
+record holds in the cycle they are issued, and allocation does not see a slot
+freed in the same cycle.
+
+
+Clocks, resets, modes and test
+==============================
+
+Clocks
+------
+
+``clk`` (105.984 MHz, 9.435 ns) runs everything but the APB slave, which runs
+on ``pclk`` (50 MHz, asynchronous to ``clk``). The crossings are the APB
+request and acknowledge of the four-phase handshake, their held payloads, the
+reset synchronizers in both directions, and the two resets. Clock gates sit on
+each lane (open while any line is enabled or the lane is busy), each
+``dint_line`` (open while its line is enabled or busy, or the read-out holds
+its block) and the tracker with the egress (open while any line is enabled or
+busy). Their enables come from registers, and ``test_mode`` opens them all.
+
+Reset of one domain
+-------------------
+
+Both resets are active low, asserted asynchronously and released
+synchronously inside the block. Each is also synchronized into the other
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Core domain (``clk``)
+     - APB domain (``pclk``)
+   * - ``rst_n`` alone
+     - Every line is disabled, every register returns to its reset value, and
+       every DTU in the block is discarded without acknowledgment. A packet in
+       progress is cut off. ``ack_valid`` and ``m_axis_tvalid`` are low and
+       the input is ignored until the reset is released.
+     - The bridge keeps running. Accesses end at once with ``pslverr`` while
+       the core is in reset, and after the release until the handshake is
+       idle. The core ignores a request until it has seen it low once, so no
+       held access is replayed.
+   * - ``presetn`` alone
+     - Traffic and registers are unaffected. An access the core has already
+       started is finished with the held payload, which has no reset. A
+       request not yet seen is dropped.
+     - The bridge and the request are cleared. Accesses end with ``pslverr``
+       after the release until the core's acknowledge reads low.
+
+Modes and test
+--------------
+
+The block has two modes. In ``func`` both clocks run at speed, and in
+``shift`` both ``clk`` and ``pclk`` run at 40 ns (25 MHz) for scan shift. Both
+domains have full scan with muxed-D flops in eight chains, seven on ``clk`` and
+one on ``pclk``, and no chain ends on a synchronizer's first stage.
+``test_mode`` opens every clock gate and makes each reset synchronizer pass
+the raw reset, so that scan controls the resets. ``scan_en`` selects the scan
+path.
+
+
+Floorplan and clocking
+======================
+
+Outline and utilization
+-----------------------
+
+The outline is fixed at RTL freeze as a rectangle at 1.6:1, long east-west,
+sized for 52% starting utilization, defined as (synthesized cell area + macro
+area) / core area. The eight macros cover 4 x 264,167 + 2 x 49,488 +
+2 x 263,946 = 1,683,538 um2. With the plan's 0.600 mm2 of cells the core needs
+(0.600 + 1.684) / 0.52 = 4.391 mm2. The floorplan script makes the die 1.6:1
+with core margins of 10.08 um (x) and 11.34 um (y) and solves
+
+.. math::
+
+   (1.6\,H - 2 \cdot 10.08)(H - 2 \cdot 11.34) = A_{core}
+
+for the die height H, which gives a die of about 2,679 x 1,674 um and a core
+of about 2,659 x 1,652 um. The script then rounds the core to whole sites
+(0.48 um) and rows (3.78 um). At the first synthesis its report replaces the
+plan's figures:
+
+=====================  =============================
+Cell area              |cell_area|
+Die                    |die_w| x |die_h|
+Core                   |core_w| x |core_h|
+North channel          |north_channel|
+Logic band             |logic_band|
+=====================  =============================
+
+
+Macro rows and the logic band
+-----------------------------
+
+The deinterleave RAMs and reorder banks stand in two rows along the north and
+south core edges, with their pins facing the middle (R0 in the north row, MX in
+the south). West to east each row holds two deinterleave RAMs, 40 um apart,
+and one reorder bank at the east end. Lines 0 and 1 are in the north row and
+lines 2 and 3 in the south. Every macro keeps a halo of 40 um. The row is
+2 x 685.49 + 784.48 = 2,155.46 um of macros, which leaves a north channel of
+|north_channel| between the second deinterleave RAM and the reorder bank. The
+APB, clock, reset and scan pins and the clock trunk come down this channel,
+and it must be at least 200 um wide.
+
+Between the rows lies a logic band of |logic_band| (the core height less the
+two 385.37 um rows, and 80 um less inside the halos), along which data flows
+from west to east. The input and deinterleavers are at the west end, the lanes in the middle
+with their codeword RAMs stacked at the band's centre (lane 0's above, MX, and
+lane 1's below, R0), and the tracker and egress at the east end. The
+``fin_*`` pins are spread on Metal3 along the west edge of the band, and
+``m_axis_*`` and ``ack_*`` along its east edge.
+
+Clock tree and manufacturability rules
+--------------------------------------
+
+The clock trunk enters from the north channel. Every clock net that drives
+clock buffers or gates is routed on Metal4 and Metal5 only, and leaf nets are
+free. The RAM clock pins are placed about 0.7 ns ahead of the register tree
+at the slow corner (see RAM timing below) and checked at the fast corner.
+
+Scan flops, 4:1 muxes and cells with five or more signal pins get one site of
+padding on each side, with the list read from the kit's LEF. Every fourth
+Metal5 track, at a pitch of 0.42 um counted from the core origin, stays empty
+across the block for the chip's buses, and TopMetal2 is not used. The macros'
+bottom edges sit on the 1.68 um period of those tracks so that the RAM grid's
+straps fall between them.
+
+The power grid has Metal1 follow-pin rails, TopMetal1 straps that also carry
+the block's power pins, and Metal5 straps at most 1.0 um wide between reserved
+tracks. A rail reaches TopMetal1 through a via stack whose Metal5 landing
+(0.62 um) must sit between reserved tracks, which only about a quarter of the
+rail positions allow. Each rail is therefore tied under every TopMetal1 strap
+by a short vertical Metal2 staple to a rail of the same net whose stack lands
+legally. Metal5 straps also cross each RAM to reach its Metal4 supply pins.
+Static IR drop must stay within 3% (36 mV) on each rail, fed at the TopMetal1
+pins.
+
+
+Sizes and margins
+=================
+
+Throughput
+----------
+
+Each lane decodes one byte per cycle, so two lanes give
+2 x 8 bit x 105.984 MHz = 1,695.7 Mb/s coded, the same as the input's pair
+rate. Four lines at 400 Mb/s need 1,600 Mb/s, which leaves 6.0% for the
+read-out and the lane switching. The workload bench run prints the measured
+figure as ``FIGURE coded_mbps``, and the goal is at least 1,600.
+
+RAM timing
+----------
+
+The period is 9.435 ns. Setup uncertainty takes 0.283 ns, and we derate the
+macro's clock-to-out by 5% for OCV. What is left for the wire and the
+capture flop's setup, with no logic after the RAM, is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - RAM
+     - Clock-to-out, slow
+     - With 5% OCV
+     - Left, clocks aligned
+     - Left, RAM clock 0.7 ns early
+   * - 2P 1024x32
+     - 7.41 ns
+     - 7.78 ns
+     - 1.37 ns
+     - 2.07 ns
+   * - 1P 1024x64
+     - 7.27 ns
+     - 7.63 ns
+     - 1.52 ns
+     - 2.22 ns
+   * - 1P 256x32
+     - 5.13 ns
+     - 5.39 ns
+     - 3.77 ns
+     - 4.47 ns
+
+This is why every read port is registered at the macro. The clock lead costs
+the paths into the RAM the same 0.7 ns, so address, data and enables come
+from flops with little logic in front of the macro.
+
+RAM hold and the clock lead
+---------------------------
+
+Address and data hold at the slow corner is 0.85 to 1.05 ns (``A_DIN``
+0.908 ns), to which the hold uncertainty adds 0.05 ns, while a flop's
+clock-to-Q is 0.32 to 0.44 ns. With the RAM clock a lead t ahead of the
+launching flop, the hold slack at a RAM pin before wire delay is
+
+.. math::
+
+   t + t_{CQ} - (t_{hold} + 0.05\ \mathrm{ns}).
+
+With the 0.5 ns lead first planned, ``A_DIN`` misses by up to 0.14 ns (hold
+0.908 ns and clock-to-Q 0.32 ns), and the worst pins by up to 0.28 ns. With
+0.7 ns, ``A_DIN`` has 0.06 ns in hand and the 1.05 ns pins miss by at most
+0.08 ns, which delay cells repair. The clock tree sets the lead at the slow
+corner, and hold is checked at slow and fast on every RAM input pin. The
+measured worst hold slack at a RAM pin is |ram_hold_slack|.
+
+Port budgets
+------------
+
+All budgets are in ``func``, measured against the mean register clock
+arrival, with 0.283 ns setup uncertainty. Every input is driven by
+``sg13g2_buf_4`` and every output sees 20 fF.
+
+=======================================  ==========  ===========  =====================
+Ports                                    Period      Outside      Left inside
+=======================================  ==========  ===========  =====================
+``fin_*`` in                             9.435 ns    3.8 ns       5.35 ns to a flop
+``m_axis_*``, ``ack_*`` out              9.435 ns    4.7 ns       4.45 ns from a flop
+``m_axis_tready`` in                     9.435 ns    4.7 ns       4.45 ns
+APB in and out (``pclk``)                20 ns       9.0 ns       10.72 ns
+Scan ports, every port in ``shift``      40 ns       25%          29.72 ns
+=======================================  ==========  ===========  =====================
+
+``fin_*`` goes straight into flops and every east output comes straight from a
+flop, so the margins are mostly wire. ``m_axis_tready`` is the one input on the
+east edge, and the egress uses it only to hold or advance the beat.
+
+Acknowledgment latency
+----------------------
+
+At N = 255 the latency L = DINT_DELAY + 2N + 40 is DINT_DELAY + 550 cycles,
+which is 5.19 us plus DINT_DELAY x 9.435 ns. The smallest safe DINT_DELAY
+(|dint_delay_min|) sets the figure. A line may not send DTUs faster than
+(DINT_DELAY + 2N + 40) / 4 cycles apart, because of the four tags.
+
+
+Figures still to come
+=====================
+
+Figures marked (plan) are the plan's estimates and are replaced at the first
+synthesis; the others come from the run named with them. They are defined
+here once.
+
+.. |cell_count| replace:: 31,000 (plan)
+.. |cell_area| replace:: 0.600 mm2 (plan)
+.. |die_w| replace:: 2,679 um (plan)
+.. |die_h| replace:: 1,674 um (plan)
+.. |core_w| replace:: 2,659 um (plan)
+.. |core_h| replace:: 1,652 um (plan)
+.. |north_channel| replace:: 463 um (plan)
+.. |logic_band| replace:: 881 um (plan)
+.. |dint_delay_min| replace:: *to come from the cycle model*
+.. |readout_margin| replace:: *to come from the cycle model*
+.. |peak_ring_words| replace:: *to come from the cycle model*
+.. |peak_pool| replace:: *to come from the cycle model*
+.. |lane_port_use| replace:: *to come from the cycle model*
+.. |ram_hold_slack| replace:: *to come from the clock tree run*
