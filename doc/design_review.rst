@@ -6,17 +6,23 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each worked concrete cases through
 it and reported only faults they could show. A second review of the plan
 added six cases. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it. Bench runs are named by
-their ``+test`` plusarg, ``python3 -m model.cycle_model`` is the cycle model,
-``make model`` runs the Murphi models of the tracker, and flow runs are the
-placement run's checks unless named otherwise.
+reason for none, and the test or run that covers it.
+
+Bench runs are named by their ``+test`` plusarg, and ``+test=random`` runs
+with seeds 1 to 3. The cycle model runs as ``python3 -m model.report`` with
+``--report``, ``--pool`` or ``--rules``, and ``make model`` checks the Murphi
+models of the tracker. Flow checks are the placement stage's
+(``make place-check``) and ``scripts/check_floorplan.py``. In the latest bench
+run on the RTL, ``workload``, ``fullrate``, ``codes``, ``tracker``, ``resets``
+and ``random`` seed 1 pass, while ``fourlines``, ``control`` and ``random``
+seeds 2 and 3 fail. The rows say where that matters.
 
 First review
 ============
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 9 33 24
+   :widths: 4 30 9 31 26
 
    * - #
      - Failing case
@@ -27,9 +33,11 @@ First review
      - Four lines at 400 Mb/s with D = 1, N = 255 send every codeword to
        lane 0, which needs 1.887 bytes per cycle against 1.0.
      - serious
-     - Codewords go to the lanes alternately by a running count per line.
-     - ``+test=depth`` (all lines at D = 1, then D = 15), ``+test=workload``,
-       ``python3 -m model.cycle_model``
+     - Codewords go to the lanes alternately by a running count per line,
+       which advances by D when a block's first step is taken.
+     - ``--report`` (lanes equal at D = 1, 2.6% apart at D = 15).
+       ``+test=fourlines`` has a phase of four lines at D = 1, but the run
+       fails in its first phase (see 4).
    * - 2
      - One line at the full pair rate needs every access of a single-port
        deinterleave RAM for its writes (D = 1, N = 255), so the read-out
@@ -37,15 +45,16 @@ First review
      - serious
      - Two-port RAM with writes on port A and the read-out on port B, D = 1 as
        a ring of four-byte units, and a per-line traffic contract
-       (DTU_PERIOD).
-     - ``+test=fullrate`` (back-to-back DTUs at D/N = 1/255, 3/255, 15/255,
-       16/255, no overrun), ``python3 -m model.cycle_model``
+       (DTU_PERIOD). The RTL's read-out needs DTU_PERIOD >= 2 ceil(N/4) at
+       D = 1, which the contract now states.
+     - ``+test=fullrate`` (back to back at D/N 16/255, 15/255, 3/255, 1/255,
+       1/33 and 2/32, no overrun), passes. ``--report`` (port B peak 0.99).
    * - 3
      - With N = 255 the units of the last column never complete under the
        odd-column rule and are lost when the next DTU starts.
      - serious
      - A unit is written when its last real byte arrives.
-     - ``+test=depth`` (every byte of odd N compared, byte 254 included)
+     - ``+test=codes`` (odd N up to 255, every byte compared), passes.
    * - 4
      - Four lines ending blocks together at D = 8, N = 200 hold all four slots
        of each lane until their corrections are copied out, long after each
@@ -54,17 +63,18 @@ First review
      - One 256-byte ring per line per lane. Raw payload goes to the reorder
        buffer as the syndromes read it, and corrections follow there by
        read-modify-write.
-     - ``+test=aligned`` (D = 8, N = 200 and D = 16, N = 255, peak ring use),
-       ``python3 -m model.cycle_model``
+     - ``--report`` shows no overrun, but only with the read-out and lane
+       rules the model proposes. ``+test=fourlines`` fails: line 0's first
+       DTU overruns when four lines end D = 16 DTUs together. Open in the
+       specification.
    * - 5
      - Two-byte ring writes, syndrome reads and copy-out reads need 256
        accesses for 255 bytes of one codeword, so a lane cannot keep one byte
        per cycle.
      - serious
      - The read-out packs two units into one 32-bit write, and one read serves
-       the syndromes and the raw copy, about 0.5 accesses per byte.
-     - ``python3 -m model.cycle_model`` (port use), ``+test=fullrate`` (lane
-       never idle while a ring holds bytes)
+       the syndromes and the raw copy.
+     - ``--report`` (0.502 accesses per byte), ``+test=fullrate``.
    * - 6
      - With D = 2, N = 32 the next codeword of a line starts in another slot
        while the last word of the previous one is in the pipeline, and one
@@ -72,25 +82,27 @@ First review
      - moderate
      - One ring per line, consumed strictly in order, so a context always
        belongs to one codeword.
-     - ``+test=switching`` (line change on every pair, syndromes and
-       corrections compared)
+     - ``+test=fullrate`` (D = 2, N = 32 back to back) passes.
+       ``+test=random`` changes lines on every pair. Seed 3 fails with a
+       D = 2 DTU acknowledged bad, cause not yet traced.
    * - 7
      - Four lines at D = 16, N = 255, R = 16 fill 15,296 of 16,384 bytes with
        DTUs in decoding, so a good DTU behind a gap has no room.
      - moderate
-     - Replaced by per-line slots with one slot kept for decoding (second
-       review, case 1). A good DTU without room is acknowledged bad and sent
-       again, so it is never lost.
-     - ``+test=retrans`` (four aligned lines, one corrupted DTU and its
-       retransmission, in-order delivery, peak pool use), ``make model``
+     - Per-line slots with one kept for decoding (second review, case 1).
+       Still open. At that configuration each line has one slot, and every
+       second DTU is refused even without a gap.
+     - ``+test=workload`` (delivered 661.5 of 1,600.9 Mb/s), ``--pool``.
+       Open in the specification.
    * - 8
      - Line 0 ends a DTU and line 1 then holds the stream at the full pair
        rate for as long as it likes, so line 0's decoding waits without bound.
      - serious
      - The per-line traffic contract bounds every burst, and the specification
-       derives the smallest safe DINT_DELAY from it.
-     - ``python3 -m model.cycle_model``, ``+test=fullrate`` (one line at the
-       contract's limit after the others end DTUs, no late acknowledgment)
+       derives the smallest safe DINT_DELAY from it (33,209 for any legal
+       traffic at four lines).
+     - ``--report``. ``+test=fourlines`` (line 0 alone at the full pair rate
+       after the others end DTUs) fails (see 4).
    * - 9
      - Line 0 is disabled ten cycles after a DTU ends and set to D = 1,
        N = 32, R = 2. The old block is read out and timed with the new
@@ -99,27 +111,36 @@ First review
      - The enable bit is always writable and stops intake. The line stays busy
        until its last acknowledgment and packet have left, and configuration
        writes end with ``pslverr`` until then.
-     - ``+test=reconfig`` (disable and reprogram one pair after a DTU ends,
-       enable again at once)
+     - ``+test=control`` (disable one pair after a DTU ends, refused
+       reprogram, enable at once). The run fails at a later step, where it
+       still expects the plan's outcome for a fifth DTU.
    * - 10
      - After three accesses both toggles are 1. ``rst_n`` alone clears one and
        the core replays the last access, and ``presetn`` alone makes the core
        run an access from payload registers being reset.
      - serious
      - Four-phase handshake, each reset synchronized into the other domain,
-       payload held without reset, and ``pslverr`` until both domains are out
-       of reset and the handshake is idle.
+       payload held without reset, and ``pslverr`` until 9 ``pclk`` edges
+       after either side leaves reset. An ``rst_n`` pulse shorter than about
+       two ``clk`` cycles can still let an errored access take effect, so
+       ``rst_n`` must be held low for 4 ``pclk`` cycles.
      - ``+test=resets`` (each reset alone in mid-access and mid-traffic, odd
-       and even access counts, an access in the first cycle after release)
+       and even access counts, an access in the first cycle after release),
+       passes. The short pulse is not tested.
    * - 11
      - Reserved Metal5 tracks every 1.68 um and rails every 3.78 um leave a
        legal via stack landing for only about a quarter of the rails, so most
        rows would float.
      - serious
-     - Short vertical Metal2 staples under each TopMetal1 strap tie every rail
-       to a same-net rail whose stack lands between reserved tracks.
-     - Placement run's checks (unconnected supply), power grid check with the
-       reserved tracks as blockages, rules check on the routed database
+     - The planned fix does not work. The rails with a legal landing are one
+       rail in four and all of one net, so Metal2 staples to a same-net rail
+       have nothing to reach for the other net. The grid instead runs a
+       0.8 um Metal2 stripe under each TopMetal1 strap with a Via1 on every
+       rail of that net, and stacks to TopMetal1 only where a Metal5 strap
+       crosses.
+     - ``make place-check`` (no unconnected supply, grid check passes for
+       both nets, no Metal5 grid shape within 0.24 um of a reserved track).
+       IR drop and the rules check on the routed database are not run yet.
    * - 12
      - Three codeword RAMs and a reorder bank in the north row need 2,344 to
        2,424 um against a core about 2,345 um wide.
@@ -127,8 +148,8 @@ First review
      - The codeword RAMs move into the logic band. Each row holds two
        deinterleave RAMs and a reorder bank (2,155 um of macros), with a
        channel of at least 200 um.
-     - Placement run's checks (floorplan: macro spacing, halos, pin sides,
-       channel width)
+     - ``make place-check``, ``scripts/check_floorplan.py`` (north channel
+       727.6 um, closest macros 40.3 um apart).
    * - 13
      - ``A_DIN`` hold of 0.908 ns at slow plus 50 ps uncertainty against a
        0.5 ns RAM clock lead and 0.32 to 0.44 ns clock-to-Q misses hold at
@@ -136,23 +157,23 @@ First review
      - moderate
      - Lead of about 0.7 ns at slow, checked at fast, with the rest repaired
        by delay cells.
-     - Clock tree run's hold report at slow and fast, signoff timing (not run
-       yet)
+     - The clock tree run's hold report at slow and fast. Not run yet,
+       because the clock tree is not built.
    * - 14
      - The reference paper's Forney form assumes roots from alpha^1. With
        G.9701's roots from alpha^0 every error value is wrong by X_j.
      - moderate
      - The specification gives the form for roots from alpha^0, and the model
        and RTL follow it.
-     - ``+test=errors`` (random patterns of up to t errors for every R from 2
-       to 16, against the model)
+     - ``+test=codes`` (every R from 2 to 16 with 0 to t errors and more than
+       t, against the reference decoder), passes.
 
 Second review
 =============
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 9 33 24
+   :widths: 4 30 9 31 26
 
    * - #
      - Failing case
@@ -160,55 +181,55 @@ Second review
      - Fix
      - Covered by
    * - 1
-     - With four lines each reserving a maximum DTU, 64 bytes of the pool are
-       left, so a good DTU behind a gap never finds room and is refused.
+     - Each of four lines reserves a maximum DTU, which leaves 64 bytes of the
+       pool, so a good DTU behind a gap never finds room and everything after
+       a failed DTU is refused until it comes back.
      - serious
      - Each line owns BUF_SLOTS slots of its own DTU size, one kept for
        decoding, and an enable whose region leaves the pool or overlaps
-       another is refused. The specification publishes the capacity. Four
-       lines at D = 16, N = 255 still get one slot each, so none can wait
-       there. That is a limit of the 16 KB pool, and such DTUs are resent
-       rather than lost.
-     - ``+test=retrans``, ``make model``
+       another is refused. Still open at the standard configuration, where
+       one slot per line refuses every second DTU. Releasing a slot when its
+       DTU is decoded is planned, but the model shows it is not enough alone.
+     - ``+test=workload``, ``+test=tracker`` (two to eight slots per line),
+       ``--pool``. Open in the specification.
    * - 2
-     - After a retrain the far end restarts at SID 0 while the line still
-       expects 1500, so new DTUs look delivered and are dropped.
+     - A line expecting SID 1500 is retrained and the far end restarts at 0,
+       so the new DTUs look delivered and are dropped.
      - serious
-     - START_SID register, loaded into the expected SID at every enable from
-       idle. The far end starts at START_SID, and software copies EXP_SID into
-       it to resume without a retrain.
-     - ``+test=reconfig``, ``make model`` (retrain to any SID)
+     - START_SID, loaded into the expected SID when a line is enabled from
+       idle. Software copies EXP_SID into it to resume without a retrain.
+     - ``+test=control`` (reprogram once idle, start from START_SID),
+       ``make model`` (retrain to any SID). A retrain with a DTU waiting is
+       not in the bench yet.
    * - 3
-     - Two DTUs with failed headers in a row are both acknowledged under the
+     - Two DTUs in a row lose their header. Both are acknowledged under the
        expected SID, so the second is never resent.
      - serious
-     - ``ack_sid_valid`` output, low when the header failed, with SID 0. The
-       far end goes by the acknowledgment time.
-     - ``+test=errors`` (two failed headers in a row), ``make model`` (the
-       seeded substitution is caught)
+     - ``ack_sid_valid`` is low and the SID 0 when the header failed. The far
+       end goes by the acknowledgment time.
+     - ``+test=tracker`` (two failed headers in a row), ``+test=codes``,
+       ``make model`` (the seeded substitution is caught).
    * - 4
-     - A second copy of a waiting DTU, sent because its acknowledgment was
-       lost, also waits, is never released and holds its slot for good.
+     - A waiting DTU is sent again because its acknowledgment was lost. The
+       copy also waits, is never released and keeps its slot.
      - serious
      - A good DTU whose SID is already waiting is a duplicate and dropped.
-       The pipeline model showed the check must come before the distance,
-       d = 0 included.
-     - ``+test=retrans``, ``make model``
+       The check comes before the distance, d = 0 included.
+     - ``+test=tracker``, ``make model`` (the seeded omission is caught).
    * - 5
-     - A line whose modem stops in mid-DTU never reaches the next DTU
-       boundary, so it stays busy and cannot be reconfigured without a core
-       reset.
+     - A modem stops in mid-DTU. The line never reaches the next DTU
+       boundary, stays busy, and can only be freed by a core reset.
      - serious
      - Clearing the enable discards the incomplete DTU at once, without an
        acknowledgment. Completed DTUs drain as usual.
-     - ``+test=reconfig`` (stop a line in mid-DTU, disable, reprogram)
+     - ``+test=control`` (a modem that stops in mid-DTU, then a disable). The
+       run fails at its later fifth-DTU step.
    * - 6
-     - ``presetn`` falls just before the core captures a write, and its
-       asynchronous clear changes the held data and strobe inside the setup
-       window of live core registers.
+     - ``presetn`` falls just before the core captures a write and clears the
+       held data and strobe inside the setup window of live core registers.
      - serious
-     - Payload registers have no reset. ``presetn`` reaches the core only
-       through a synchronizer, and the core finishes an access it has started
-       with the unchanged payload.
-     - ``+test=resets`` (``presetn`` around a write to LINE_EN), signoff's
-       clock-domain crossing check
+     - The payload registers have no reset. ``presetn`` reaches the core only
+       through a synchronizer, and a request the core has accepted is carried
+       out exactly once with its own data.
+     - ``+test=resets`` (``presetn`` while a write to line 3 waits), passes.
+       The sign-off crossing check has not run yet.

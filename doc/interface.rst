@@ -135,7 +135,7 @@ North edge, APB4
    * - ``psel``, ``penable``, ``pwrite``
      - in
      - ``pclk``
-     - APB4 control.
+     - APB4 control. ``penable`` is not read.
    * - ``pwdata[31:0]``, ``pstrb[3:0]``
      - in
      - ``pclk``
@@ -147,7 +147,7 @@ North edge, APB4
    * - ``prdata[31:0]``
      - out
      - ``pclk``
-     - Read data, 0 on an error.
+     - Read data, 0 on writes and on errors.
    * - ``pready``, ``pslverr``
      - out
      - ``pclk``
@@ -170,7 +170,8 @@ North edge, clocks, resets and test
      - Core clock, 105.984 MHz (9.435 ns) in ``func``, 25 MHz in ``shift``.
    * - ``rst_n``
      - in
-     - Core reset, active low, asserted asynchronously.
+     - Core reset, active low, asserted asynchronously, held low for at
+       least 4 ``pclk`` cycles.
    * - ``pclk``
      - in
      - APB clock, 50 MHz in ``func``, asynchronous to ``clk``, 25 MHz in
@@ -207,12 +208,13 @@ bytes of codeword 0, after correction, and its SID is
 
 Each line has a traffic contract. Consecutive DTU starts are at least
 DTU_PERIOD cycles apart, and the four lines' rates add up to at most 1.6 Gb/s.
-The contract also needs 4 DTU_PERIOD > DINT_DELAY + 2N + 40, so that no more
-than four DTUs of a line await their acknowledgment. The block does not check
-that at enable.
+A line with D = 1 also needs DTU_PERIOD >= 2 ceil(N/4). The contract also
+needs 4 DTU_PERIOD > DINT_DELAY + 2N + 40, so that no more than four DTUs of a
+line await their acknowledgment. The block does not check these at enable.
 
-The following input is dropped and counted in the line's FRAMING counter. The
-data of the line's open DTU is unaffected unless stated.
+The following input is dropped and counted in the line's FRAMING counter,
+which counts at most one event per cycle. The data of the line's open DTU is
+unaffected unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -227,16 +229,21 @@ data of the line's open DTU is unaffected unless stated.
      - Dropped.
    * - A single byte anywhere but the last byte of an odd-length DTU
      - Dropped. The DTU goes on without it.
-   * - A pair where only the last byte of an odd-length DTU is missing
-     - Dropped. The DTU still waits for its single last byte.
+   * - A pair when only one byte of the DTU remains
+     - Byte ``[7:0]`` is taken as the DTU's last byte and the DTU ends. Byte
+       ``[15:8]`` is dropped.
    * - A start while the line's DTU is incomplete
      - The incomplete DTU is discarded without acknowledgment, and a new DTU
-       opens with this pair.
+       opens with this pair. The discarded DTU uses no tag. Units it had
+       written stay in the RAM, and if they overwrote unread units of an
+       earlier DTU, that DTU is acknowledged bad as an overrun.
    * - Bytes of a disabled line
      - Ignored and not counted.
 
-A start less than DTU_PERIOD cycles after the line's previous start is counted
-in CONTRACT, and the DTU is taken as usual.
+``fin_start`` with ``fin_valid = 2'b01`` is not a start, and the byte is
+treated as data. A start less than DTU_PERIOD cycles after the line's previous
+start is counted in CONTRACT, and the DTU is taken as usual. The first start
+after an enable is not checked.
 
 
 Output stream
@@ -250,9 +257,11 @@ stable. Packets of different lines never interleave.
 
 A line's packets leave in SID order, with no SID twice. A SID is missing from
 the sequence only where LOST counts it (a gap given up, or released at a
-disable). The order between lines is the order in which their DTUs were
-released, and DTUs of different lines released in the same cycle leave in line
-order.
+disable). Each line offers the egress one DTU at a time, and the egress takes
+the oldest offer, the lower line first when offers come in the same cycle. The
+order between lines is therefore the order of their offers. A line's next
+in-order DTU is offered only when its previous one has been taken, so under
+backpressure it can leave after DTUs of other lines that were judged later.
 
 
 Acknowledgments
@@ -285,7 +294,7 @@ Registers
 =========
 
 The register file is 32 bits wide on word addresses. Per-line registers
-repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
+repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
 ``presetn`` changes no register.
 
 .. list-table::
@@ -303,7 +312,8 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
    * - 0x004
      - LINE_EN
      - RW
-     - ``[3:0]`` enable of line 3 to 0. Always writable. Reset 0.
+     - ``[3:0]`` enable of line 3 to 0. Always writable. A write without
+       ``pstrb[0]`` changes nothing. Reset 0.
    * - 0x008
      - STATUS
      - RO
@@ -311,8 +321,8 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
    * - 0x00C
      - CFG_ERR
      - RO
-     - ``[3:0]`` the last attempt to enable the line was refused. Kept until
-       the next write to LINE_EN.
+     - ``[3:0]`` lines whose enable was refused by the last write to LINE_EN
+       with ``pstrb[0]``. Every such write replaces it. Reset 0.
    * - 0x010
      - FRAMING
      - RO, write clears
@@ -333,12 +343,12 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
    * - +0x08
      - DINT_DELAY
      - RW*
-     - ``[15:0]`` cycles. Reset: the smallest safe value in the
-       specification (Acknowledgment timing).
+     - ``[15:0]`` cycles. Reset 33,209.
    * - +0x0C
      - START_SID
      - RW*
-     - ``[11:0]`` expected SID loaded at an enable from idle. Reset 0.
+     - ``[11:0]`` expected SID loaded when the line is enabled from idle.
+       Reset 0.
    * - +0x10
      - BUF
      - RW*
@@ -355,11 +365,12 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
    * - +0x1C
      - PAYLOAD
      - RO
-     - ``[11:0]`` P = D (N - R), ``[24:16]`` SLOT_WORDS = ceil(P/8).
+     - ``[11:0]`` P = D (N - R), ``[24:16]`` SLOT_WORDS = ceil(P/8). Updated
+       before the write to CODE that changes them ends.
    * - +0x20
      - GOOD
      - RO, write clears
-     - ``[15:0]`` DTUs delivered.
+     - ``[15:0]`` DTUs delivered, counted when the last beat is taken.
    * - +0x24
      - BAD
      - RO, write clears
@@ -367,11 +378,13 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
    * - +0x28
      - LATE
      - RO, write clears
-     - ``[15:0]`` DTUs not finished at their acknowledgment.
+     - ``[15:0]`` DTUs not finished at their acknowledgment, or ending on a
+       tag that a late DTU still holds.
    * - +0x2C
      - OVERRUN
      - RO, write clears
-     - ``[15:0]`` DTUs that lost data in the deinterleaver.
+     - ``[15:0]`` DTUs that lost data in the deinterleaver, or whose tag a
+       fifth DTU took.
    * - +0x30
      - NOROOM
      - RO, write clears
@@ -387,46 +400,65 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``;
    * - +0x3C
      - CW
      - RO, write clears
-     - ``[15:0]`` CW_FIXED, codewords with at least one byte corrected,
-       ``[31:16]`` CW_FAIL, codewords that failed.
+     - ``[15:0]`` CW_FIXED, codewords decoded with at least one correction
+       (check bytes included), ``[31:16]`` CW_FAIL, codewords that failed.
+       Only codewords of DTUs with a record count.
 
 Counters are 16 bits unless stated and saturate. A write to a counter register
-clears the fields whose bytes are strobed, whatever the data, and an event in
-the same cycle is kept. RW* registers are writable only while the line is
-disabled and not busy. Reads have no side effects. ``pstrb`` selects the bytes
-of a write, and a write with ``pstrb = 0`` changes nothing.
+clears a field when any of its bytes is strobed, whatever the data:
+``pstrb[1:0]`` for the 16-bit counters and CW_FIXED, ``pstrb[3:2]`` for
+CW_FAIL, and ``pstrb[l]`` for line l's FRAMING and CONTRACT. An event in the
+clearing cycle still counts, so the field then reads 1. A DTU acknowledged bad
+is counted once, under the first that applies of OVERRUN, LATE, BAD and
+NOROOM. Reads have no side effects.
 
-Setting an enable bit is refused when the line's configuration is invalid:
-N < 32 or N > 255, R < 2 or R > 16, N - R < 2, D < 1 or D > 16,
-D x N > 4,080, BUF_SLOTS = 0, BUF_BASE + BUF_SLOTS x SLOT_WORDS > 2,048, or a
-buffer region that overlaps an enabled line's. The bit stays 0, the line's
-CFG_ERR bit is set and the access ends with ``pslverr``. Bits of the same write
-that are not refused take effect.
+RW* registers are writable only while the line is disabled and not busy.
+Whether such a write is refused depends on the address and the line's state
+alone, so a refused write ends with ``pslverr`` even with ``pstrb = 0``.
+Otherwise ``pstrb`` selects the bytes of a write, and a write with
+``pstrb = 0`` changes nothing.
+
+Only enable bits that go from 0 to 1 are checked, line 0 first. Setting one is
+refused when the line's configuration is invalid: N < 32, R < 2 or R > 16,
+D < 1 or D > 16, BUF_SLOTS = 0, or BUF_BASE + BUF_SLOTS x SLOT_WORDS > 2,048.
+These limits and the field widths already keep D x N at most 4,080 and N - R at
+least 16. It is also refused when the line's buffer region overlaps the region
+of a line that stays enabled, of a busy line even when that line is disabled,
+or of a lower line accepted in the same write. Regions are half-open ranges of
+words from BUF_BASE, so adjacent regions and a region that ends exactly at
+word 2,048 are allowed. A refused bit stays 0, the line's CFG_ERR bit is set
+and the access ends with ``pslverr``. Bits of the same write that are not
+refused take effect.
 
 An enable that finds the line idle loads EXP_SID from START_SID. After a
 retrain, START_SID must be the SID of the far end's first DTU. To resume a
 link that kept its SID sequence, software waits until the line is idle and
-copies EXP_SID into START_SID before the enable.
+copies EXP_SID into START_SID before the enable. STATUS shows a line busy
+while it has an incomplete DTU, a DTU awaiting its acknowledgment or judgment,
+or any slot in use.
 
 APB accesses
 ------------
 
-Each access crosses into the core domain over a four-phase handshake and waits
-with ``pready`` low. The number of ``pclk`` cycles depends on the two
-synchronizers in each direction and is not fixed, so a bench must accept any.
-An access ends at once (``pready`` high in the first cycle of its access phase)
-with ``pslverr`` high and no effect in these cases.
+An access starts on the first ``pclk`` cycle with ``psel`` (``penable`` and
+``pprot`` are not read). It crosses into the core domain over a four-phase
+handshake and waits with ``pready`` low, for about 10 ``pclk`` cycles. The
+number depends on the synchronizers in each direction and is not fixed, so a
+bench must accept any. An access ends in the next cycle, the first of its
+access phase, with ``pslverr`` high, ``prdata`` 0 and no effect in these cases.
 
 * The core is in reset.
-* After either reset ends, until the other domain's reset state and the
-  core's acknowledge have crossed. An access in the first ``pclk`` cycle after
-  ``rst_n`` or ``presetn`` rises is always in this window.
-* The acknowledge of the previous access is still high.
+* Fewer than 9 ``pclk`` edges have passed since ``presetn`` rose, or since the
+  bridge saw the core leave reset. An access in the first ``pclk`` cycle after
+  either reset rises is always in this window.
+* The acknowledge of the previous access still reads high. Because ``pready``
+  waits for it to fall, this never happens to back-to-back accesses.
 
 Other access errors end with ``pslverr`` after the normal wait: an unmapped
 address (reads return 0, writes are ignored), a write to a read-only register
 (ID, STATUS, CFG_ERR, EXP_SID, PAYLOAD), an RW* write to a line that is
-enabled or busy (ignored), and a refused enable.
+enabled or busy (ignored), and a refused enable. ``prdata`` is 0 on every
+write and on every access that ends with ``pslverr``.
 
 
 Where requests meet
@@ -443,11 +475,18 @@ resource, or says that their order is free.
      - Outcome
    * - APB access during ``rst_n``
      - Ends at once with ``pslverr``, ``prdata`` 0, no effect.
+   * - ``rst_n`` during an APB access
+     - The access ends with ``pslverr`` once the bridge sees the core in
+       reset, or normally if it had completed before. A held request is never
+       carried out after the core's release.
+   * - ``rst_n`` pulse shorter than 4 ``pclk`` cycles near an access start
+     - Outside the specification. The access may be carried out once after
+       the core's release while it ends with ``pslverr``.
    * - APB access during ``presetn``
-     - The bridge is in reset and does not answer, as the APB master is
-       reset too. An access whose request had reached the core before
-       ``presetn`` fell is finished by the core with its full data, so a
-       write lands completely or not at all.
+     - The bridge is in reset and does not answer, as the APB master is reset
+       too. A request that the core accepted before it saw ``presetn`` is
+       carried out exactly once with its own data, so a write lands
+       completely or not at all. Any other request is not carried out.
    * - Access in the first cycle after a reset ends
      - Ends with ``pslverr`` and no effect (see APB accesses). The first
        access after that window is carried out normally.
@@ -460,9 +499,13 @@ resource, or says that their order is free.
      - Traffic, acknowledgments and registers are unaffected.
    * - Write to CODE, DTU_PERIOD, DINT_DELAY, START_SID, BUF or GIVEUP of an
        enabled or busy line
-     - Ignored, with ``pslverr``.
+     - Ignored, with ``pslverr``, whatever ``pstrb``.
    * - Enable with an invalid configuration or an overlapping buffer region
      - Refused as described above.
+   * - Two enables with overlapping regions in one write
+     - If the lower line is accepted, the higher one is refused.
+   * - Counter cleared in the cycle of an event
+     - The field reads 1 afterwards.
    * - Enable bit cleared in mid-DTU
      - The incomplete DTU is discarded at once without acknowledgment and
        the line's input is ignored. DTUs that had ended keep their
@@ -481,30 +524,38 @@ resource, or says that their order is free.
      - Acknowledged bad, dropped, NOROOM + 1. The far end sends it again.
    * - DTU ending with no free slot in its line
      - Decoded and acknowledged bad, NOROOM + 1, data dropped.
-   * - Gap given up (waiting GIVEUP cycles)
-     - EXP_SID jumps to the nearest waiting SID, LOST counts the skipped
-       SIDs, and the waiting DTUs leave in order. A later copy of a skipped
-       SID is acknowledged good and dropped.
+   * - Gap given up
+     - GIVEUP cycles after EXP_SID last moved, EXP_SID jumps to the nearest
+       waiting SID, a few cycles later for a distant one. LOST counts the
+       skipped SIDs, and the waiting DTUs leave in order. A later copy of a
+       skipped SID is acknowledged good and dropped.
    * - Failed header codeword
      - Acknowledged bad with ``ack_sid_valid`` low and ``ack_sid`` 0, never
        under another DTU's SID.
    * - DTU not finished at its acknowledgment time
      - Acknowledged bad, LATE + 1, data dropped.
-   * - A fifth DTU of a line ending while four await acknowledgment, or a DTU
-       whose tag is still taken by a late DTU
-     - Discarded without acknowledgment, CONTRACT + 1. The DTUs already in
-       flight are unaffected.
+   * - A fifth DTU of a line ending while four await acknowledgment
+     - The fifth DTU is discarded without acknowledgment, CONTRACT + 1. The
+       oldest of the four, which shares its tag, is acknowledged bad,
+       OVERRUN + 1. The other three are unaffected.
+   * - A DTU ending on a tag that a late DTU still holds
+     - Acknowledged bad, LATE + 1.
    * - Two lanes writing one reorder bank in one cycle
      - Corrections first, then payload writes, lane 0 before lane 1, then the
        egress. The order is internal and not visible at the ports.
    * - Several acknowledgments due in one cycle
      - Each line has its own channel, so all four can be high in one cycle.
        One line never has two.
-   * - Several lines releasing DTUs in one cycle
+   * - Several lines offering DTUs in one cycle
      - Their packets leave in line order, each whole.
    * - ``m_axis_tready`` held low
-     - The beat holds. Acknowledgments keep their times. Released DTUs keep
-       their slots, so later good DTUs of a line with no free slot are
-       acknowledged bad (NOROOM).
+     - The beat holds. Acknowledgments keep their times. A line's next
+       in-order DTU parks in its slot until the line's offer is taken, and
+       EXP_SID moves only then. Released DTUs keep their slots, so later good
+       DTUs of a line with no free slot are acknowledged bad (NOROOM).
    * - Overrun in the deinterleaver
      - The DTU that lost data is acknowledged bad, OVERRUN + 1.
+   * - A block finishing while the line's previous block still waits for the
+       read-out
+     - The waiting block is dropped and its DTU is acknowledged bad,
+       OVERRUN + 1.

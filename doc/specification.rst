@@ -11,7 +11,7 @@ whether it is good, and delivers the good DTUs of each line in sequence ID
 on its line's acknowledgment channel a fixed number of cycles after its last
 byte, because the return channel carries the acknowledgment in a set symbol
 slot. The block is one flat hard macro on IHP SG13G2 with eight SRAMs, clocked
-at 105.984 MHz, with about |cell_count| standard cells.
+at 105.984 MHz, with |cell_count| standard cells at its first synthesis.
 
 Ports and registers are specified in the interface document
 (gfast_fec interface). This document explains how the block works and derives
@@ -26,8 +26,8 @@ Data flow
 
 A byte pair arrives on ``fin_*`` in every cycle at most, tagged with its line.
 The pair is registered at the edge and written into the line's deinterleave
-RAM, where a whole DTU (one interleave block) is collected. When the last
-unit of a block has been written, the read-out moves the block, codeword by
+RAM, where a whole DTU (one interleave block) is collected. In the cycle after
+a block's last byte the read-out takes it over and moves it, codeword by
 codeword, into the rings of the two lanes. Each lane computes the syndromes of
 a codeword from its ring at one byte per cycle, and passes the raw payload on
 to the reorder buffer as it reads it. The lane's key-equation solver then
@@ -66,11 +66,14 @@ Units
      - In-place block deinterleave per line on a two-port RAM, and the
        read-out that feeds the lanes from all four lines.
    * - Lanes
-     - ``fec_lane`` x2 with ``syndrome_unit``, ``kes``, ``chien_forney``
+     - ``fec_lane`` x2 with ``syndrome_unit``, ``kes``, ``chien_forney``,
+       ``correction_queue``
      - One 256-byte ring per line in the lane's RAM, per-line syndrome
-       contexts, inverse-free Berlekamp-Massey, Chien search and Forney values.
+       contexts, inverse-free Berlekamp-Massey, Chien search and Forney
+       values, and the queue of corrections to the reorder pool.
    * - DTU tracker
-     - ``dtu_tracker``, ``reorder_buffer``, ``axis_egress``
+     - ``dtu_tracker`` with ``dtu_line`` x4, ``reorder_buffer``,
+       ``axis_egress``
      - Records per DTU, acknowledgments, SID order, the reorder pool on two
        1024x64 banks, and the egress.
    * - Registers
@@ -80,8 +83,9 @@ Units
      - ``sram_*``, ``clock_gate``, ``sync_2ff``, ``reset_sync``
      - Every RAM, clock gate and synchronizer sits behind one.
 
-The lane count is the top parameter ``LANES``. It is 2, because two lanes give
-the throughput the four lines need and the eight RAMs are sized for two.
+The block has exactly two lanes. The top parameter ``LANES`` is 2 and must
+stay so, because the read-out is built for two lanes and the eight RAMs are
+sized for two. Two lanes also give the throughput the four lines need.
 
 Memories
 --------
@@ -119,12 +123,14 @@ bytes with the dummy rows and columns of odd D and N. Every RAM read is
 registered at the macro's pins with no logic in between, ``A_DLY`` is tied
 high and the BIST pins are tied off in the wrappers.
 
-The reorder pool is 2,048 words of 8 bytes (16 KB), with the bank chosen by
-bit 0 of the word address. The pool serves payload writes from both lanes, the
-lanes' corrections and the egress reads. When two of them want one bank in
-one cycle, corrections go first, then payload writes (lane 0 before lane 1),
-then the egress.
+The two ports of a deinterleave RAM meet on one word only after an overrun has
+already been flagged. The wrapper then drops the port B read, because the
+macro's result for a read and a write of one address in one cycle is
+undefined.
 
+The reorder pool is 2,048 words of 8 bytes (16 KB), with the bank chosen by
+bit 0 of the word address. Its clients and their order are given under Reorder
+pool and capacity.
 
 Codes and decoding
 ==================
@@ -203,6 +209,39 @@ Y = 0x10. The paper's form divides by Lambda'(X^-1) = 0x08 instead and gives
 0x02, which is wrong by exactly X.
 
 
+Lane timing
+-----------
+
+A lane fetches syndrome work from its rings round robin over the lines, but
+skips a line whose last codeword still waits for the solver, unless the solver
+takes that line next. The solver's results come out in the order it takes
+codewords, which is in order within a line but not across lines. The Chien
+search takes a single cycle when L = 0 or L > t, and the locator is held to
+nine coefficients, which is exact whenever L <= t. A codeword counts as fixed
+when it decodes with L > 0, so corrections that fall only in check bytes count
+too. Every word that carries payload is written to the reorder pool at byte
+offset c (N - R) + 4w of the DTU, for word w of codeword c.
+
+From the last syndrome byte to the codeword's report, with the solver free, a
+lane takes the cycles below (W is the wait for a reorder bank).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Codeword
+     - Cycles
+   * - No search needed (L = 0 or L > t)
+     - R + t + 8
+   * - Searched, no error found
+     - R + t + N + 7
+   * - k corrections
+     - R + t + N + 8 + k + W
+
+The bench measured 66 to 74 cycles at N = 32 and 291 to 299 at N = 255. When
+four lines end blocks together, codewords queue at the Chien search for up to
+about 4N cycles (1,047 cycles measured at N = 255).
+
 Deinterleaving
 ==============
 
@@ -229,13 +268,22 @@ so the unit with read index k sits at k s_(b+1). Block b is therefore read at
 the addresses in the order that block b+1 writes them, and each write lands
 on a unit that has just been read. Dh and W-1 are coprime, so every stride is a
 permutation. The deinterleaver captures s_(b+1) as the address of unit m = Dh
-of block b. D = 1 needs no deinterleaving, and its units are four consecutive
-bytes of the one codeword in a plain ring.
+of block b. For D <= 2 the stride is always 1, so write and read order agree
+and every block is written from address 0 up. For D = 1 a unit is four
+consecutive bytes of the one codeword.
 
 Each line keeps a one-column staging register of D bytes and a one-entry write
 queue for the pair that completes two units at the end of an odd column. The
 line's context (address, stride, row, column) is selected and updated in the
 cycle of the line change, so line changes cost no bubble.
+
+The stride chain goes back to s = 1 only while the line is disabled and the
+read-out holds none of its blocks. The line's two-bit tag keeps counting
+across a disable, and only a reset clears it. A DTU cut short by a new start
+or by a disable uses no tag and no stride step. Its units already written stay
+in the RAM, and they are flagged as an overrun if they land on unread data.
+The values derived from the line's configuration (Dh, Nh, W and the like)
+settle 3 cycles after the line's clock starts running.
 
 Worked example, D = 3 and N = 5
 -------------------------------
@@ -272,19 +320,39 @@ is the word {(1,1), (0,1), (1,0), (0,0)} from byte 3 down to byte 0, where
 Read-out and lanes
 ------------------
 
+The line hands a block to the read-out in the cycle after its last byte,
+before a queued last unit is written. That is safe because the read-out takes
+read index W-1 last, and for small D every cycle counts. A line's next block
+waits in a one-entry pending register. A block that finishes while another
+still waits there replaces it, and the older DTU is acknowledged bad as an
+overrun.
+
 For D >= 2 the read-out reads two units in a two-cycle step and packs the four
 bytes of codeword 2I and of codeword 2I+1 into one word each, for two lanes.
 Codeword c of a DTU goes to lane (n + c) mod 2, where the per-line count n
-advances by D at every block. With D = 3 the lanes get codewords 0, 1, 0 from
-the first block and 1, 0, 1 from the second, so odd D loads both lanes
-equally. A codeword starts at a word boundary of its ring and takes ceil(N/4)
-words.
+advances by D when the block's first step is taken. A lost block does not
+advance it. With D = 3 the lanes get codewords 0, 1, 0 from the first block
+and 1, 0, 1 from the second, so odd D loads both lanes equally. A codeword
+starts at a word boundary of its ring and takes ceil(N/4) words.
 
-The read-out serves the line whose read pointer has the least margin over its
-write pointer, and switches lines only between steps. A line's next block
-waits in a one-entry pending register. A write that reaches a unit not yet
-read is an overrun, and the DTU that lost data is acknowledged bad and
-counted.
+D = 1 also takes two cycles per step and sends one word, so the read-out moves
+four bytes where the stream brings up to four. A line that sends D = 1 DTUs
+back to back at the full pair rate therefore needs
+
+.. math::
+
+   \mathrm{DTU\_PERIOD} \ge 2 \lceil N/4 \rceil ,
+
+which is one cycle more than the DTU itself takes when N mod 4 is 1 or 2
+(N = 33 needs 18 cycles, and N = 255 needs 128, the same as its arrival).
+
+The read-out serves one line per step and switches lines only between steps.
+Lines with a block waiting in the pending register, or one that has just
+finished, go first. Among the rest it serves the line with the least margin,
+which is the read index less the write index of the block being written (less
+0 when none is). The margin order is registered, so it is one cycle old, and a
+tie goes to the lower line. A write that reaches a unit not yet read is an
+overrun, and the DTU that lost data is acknowledged bad and counted.
 
 
 DTU tracker
@@ -294,14 +362,20 @@ Dispositions
 ------------
 
 A DTU is good when all D codewords decode, no overrun touched it, it was not
-late, and it holds a slot in the reorder pool. The tracker keeps an expected
-SID E per line. At its acknowledgment time a good DTU with SID s and
+late, and it holds a slot in the reorder pool. The tracker decides in the
+cycle before the acknowledgment, together with the room check. A codeword
+report, an overrun or a lost block counts toward the decision only when its
+pulse comes at least 3 cycles before the acknowledgment cycle, and a DTU whose
+last report comes later is late. The DTU's SID is taken from its first report
+of codeword 0.
+
+The tracker keeps an expected SID E per line. A good DTU with SID s and
 d = (s - E) mod 4096 is handled as follows.
 
 1. If a waiting DTU of the line has SID s, the DTU is a duplicate. It is
    acknowledged good and dropped, and DUP counts it. This check comes before
    the distance, d = 0 included.
-2. With d = 0 the DTU is released to the egress and E increments. Waiting DTUs
+2. With d = 0 the DTU is handed to the egress and E increments. Waiting DTUs
    whose SID then equals E follow, one release step per cycle.
 3. With 1 <= d < 2048 the DTU is ahead of a gap. It waits in its slot if at
    least one other slot of the line stays free, and is otherwise acknowledged
@@ -319,16 +393,38 @@ give-up changes E. The disposition always goes first, because its
 acknowledgment cannot wait, and a release step or give-up that finds the
 expected SID busy waits a cycle.
 
+Egress offers
+-------------
+
+Each line offers the egress one DTU at a time. The egress takes the oldest
+offer, and the lower line first when two lines offer in the same cycle. While
+a line's offer is still occupied, its next in-order DTU parks in its own slot
+without the room check, and E advances only when that DTU is handed over. So
+under egress backpressure EXP_SID lags the DTUs already judged in order, and
+packets of different lines leave in the order of their offers rather than of
+their acknowledgments. The egress reads the pool with a two-word prefetch at
+one 8-byte word every 2 cycles, which keeps one beat per cycle on the port.
+
 Reorder pool and capacity
 -------------------------
 
 Each line owns BUF_SLOTS slots (1 to 15) of SLOT_WORDS = ceil(P/8) words from
 word BUF_BASE of the pool, where P = D (N - R) is the DTU's payload. A DTU
 takes the lowest free slot of its line at its last byte and keeps it until it
-is dropped or its packet has left. Because one slot of the line always stays
-free for decoding, at most BUF_SLOTS - 1 DTUs of a line wait behind a gap. An
-enable is refused when the line's region leaves the pool or overlaps an
-enabled line's region.
+is dropped or its packet has left. The slot address is known at most about 5
+cycles after the DTU's end, and payload writes that come sooner are held. One
+slot of the line always stays free for decoding, so at most BUF_SLOTS - 1 DTUs
+of a line wait behind a gap. An enable is refused when the line's region
+leaves the pool or overlaps the region of another line that is enabled or
+busy.
+
+The pool's two banks serve payload writes from both lanes, the lanes'
+corrections and the egress. A lower-priority client yields to a
+higher-priority request, in the order corrections, payload writes (lane 0
+first), egress. One correction read is done per cycle. A payload write that
+straddles both banks waits until it has both, and a lane's correction waits
+behind its own held payload write. Each lane issues at most one payload write
+every 3 cycles.
 
 The pool holds 2,048 words, which bounds what can wait. The table gives the
 worst cases of four lines sharing the pool equally.
@@ -380,51 +476,68 @@ worst cases of four lines sharing the pool equally.
      - 15
      - 14
 
-Four lines at the largest DTU can each decode but not wait, because two slots
-of 478 words for each of four lines would need 3,824 words. In that
-configuration a good DTU behind a gap is acknowledged bad and sent again, so
-nothing is lost, but the line falls back to resending everything behind a gap.
-A line can keep one DTU waiting on all four lines only while P is at most
-2,048 bytes. Two lines at the largest DTU get two slots each and keep one DTU
-waiting. How many waiting DTUs a line needs is the number that arrive between
-a failed DTU and its retransmission, which depends on the far end's
-retransmission delay. Software sets BUF_BASE and BUF_SLOTS from that figure.
+Four lines at the largest DTU get one slot each, because two slots of 478
+words for each of four lines would need 3,824 words. A line can keep one DTU
+waiting on all four lines only while P is at most 2,048 bytes, and two lines
+at the largest DTU get two slots each. How many waiting DTUs a line needs is
+the number that arrive between a failed DTU and its retransmission, which
+depends on the far end's retransmission delay. Software sets BUF_BASE and
+BUF_SLOTS from that figure.
+
+At the standard four-line configuration one slot per line is not even enough
+for decoding. A DTU holds its slot from its end until its packet has left,
+about 9,150 + 956 cycles, which is longer than the 8,644-cycle DTU period, so
+every second DTU is refused. The workload run shows this, and Open items gives
+the figures.
 
 Tags and DTUs in flight
 -----------------------
 
-Each line numbers the DTUs it takes with a two-bit tag. The tag names the
-DTU's record in the tracker and travels with its codewords through the read-out and the lanes, so
-a tag stays taken from the DTU's last byte until both its acknowledgment has
-gone and its last codeword report has come. A DTU that ends while its line's
-next tag is still taken is discarded. It gets no record and no
-acknowledgment, CONTRACT counts it, its block is not handed to the read-out
-and the tag count does not move. A late DTU (one not finished at its
-acknowledgment time) is acknowledged bad and gives up its slot at once. Its
-remaining payload writes and corrections are dropped, and its remaining
-codeword reports are only counted off, which may happen in the cycle of the
-acknowledgment itself.
+Each line numbers its DTUs with a two-bit tag that counts at every block. The
+tag names the DTU's record in the tracker and travels with its codewords
+through the read-out and the lanes, so a tag stays taken from the DTU's last
+byte until both its acknowledgment has gone and its last codeword report has
+come.
+
+A fifth DTU that ends while four of its line still await acknowledgment gets
+the tag of the oldest of them. It is discarded without acknowledgment and
+counted under CONTRACT, but its block is still read out and decoded. Its
+reports can't be told apart from the older DTU's, so that DTU is marked as
+overrun and acknowledged bad, and the discarded DTU's D reports are added to
+what the tag still owes. A DTU whose tag still owes reports from a DTU that
+was late is acknowledged bad and counted as LATE.
+
+A late DTU is acknowledged bad and gives up its slot at once. Its remaining
+payload writes and corrections are dropped, and its remaining codeword reports
+are only counted off, which may happen in the cycle of the acknowledgment
+itself.
+
+Each acknowledged bad DTU is counted once, under the first that applies of
+OVERRUN, LATE, BAD and NOROOM.
 
 Give-up, disable and enable
 ---------------------------
 
-When a line's oldest waiting DTU has waited GIVEUP cycles, E jumps to the
-nearest waiting SID, LOST counts the skipped SIDs, and the release steps go
-on from there. GIVEUP = 0 turns this off.
+The give-up timer of a line runs while a DTU of the line waits, and restarts
+whenever E advances, so it measures the current gap rather than the age of the
+oldest waiting DTU. When it reaches GIVEUP, the tracker searches forward from
+E one SID per cycle, and E jumps to the nearest waiting SID when the search
+finds it, a few cycles after the timer ran out. LOST counts the skipped SIDs,
+and the release steps go on from there. GIVEUP = 0 turns this off.
 
 Clearing a line's enable bit discards its incomplete DTU at once, without an
 acknowledgment, and the line ignores its input. DTUs that had ended keep their
 acknowledgment time and disposition. Once none is pending, the waiting DTUs
 are released in SID order, and E moves past each of them as after a give-up,
-with the skipped SIDs counted as LOST. The line is busy until its last
-acknowledgment and packet have left.
+with the skipped SIDs counted as LOST. The line is busy while it has an open
+DTU, an open record, a judgment in progress or any slot in use.
 
-Setting the enable bit of an idle line loads E from START_SID and restarts the
-deinterleaver's stride chain. After a retrain, START_SID must be the first SID
-the far end sends. To resume a link that kept its sequence, software copies
-EXP_SID into START_SID while the line is idle, because it cannot know whether
-the line went idle before the enable. Setting the bit while the line is still
-busy resumes intake with the same configuration and keeps E.
+Setting the enable bit of an idle line loads E from START_SID. After a retrain,
+START_SID must be the first SID the far end sends. To resume a link that kept
+its sequence, software copies EXP_SID into START_SID while the line is idle,
+because it cannot know whether the line went idle before the enable. Setting
+the bit while the line is still busy resumes intake with the same
+configuration and keeps E.
 
 The far end must never have more than 2,048 DTUs unacknowledged. Otherwise an
 old retransmission lands in the ahead half of the SID window and is taken for
@@ -440,20 +553,21 @@ Traffic contract
 The stream carries at most one byte pair per cycle, of one line, with no
 backpressure. A line may send at the full pair rate within a DTU, and lines
 may alternate on any pair. The contract is per line: consecutive DTU starts
-are at least DTU_PERIOD cycles apart. At 400 Mb/s a line sends 0.4718 bytes
-per cycle, so a 4,080-byte DTU takes 8,648 cycles. The reset value of
-DTU_PERIOD, 8,644 cycles, corresponds to 400.2 Mb/s. The four lines' rates add
-up to at most 1.6 Gb/s. A start that comes sooner is counted under CONTRACT
-and the DTU is still taken.
+are at least DTU_PERIOD cycles apart, counted from start to start. At 400 Mb/s
+a line sends 0.4718 bytes per cycle, so a 4,080-byte DTU takes 8,648 cycles.
+The reset value of DTU_PERIOD, 8,644 cycles, corresponds to 400.2 Mb/s. The
+four lines' rates add up to at most 1.6 Gb/s, and a line with D = 1 also needs
+DTU_PERIOD >= 2 ceil(N/4) (see Read-out and lanes). A start that comes sooner
+than DTU_PERIOD is counted under CONTRACT and the DTU is still taken. The first
+start after an enable is not checked.
 
 Acknowledgment latency
 ----------------------
 
 Every DTU is acknowledged exactly L = DINT_DELAY + 2N + 40 cycles after the
 cycle that carried its last byte, which is the requirement's bound taken as
-the constant. A DTU not finished by then is late. Because tags
-are two bits, no more than four DTUs of a line may lie between last byte and
-acknowledgment, which the contract keeps when
+the constant. Because tags are two bits, no more than four DTUs of a line may
+lie between last byte and acknowledgment, which the contract keeps when
 
 .. math::
 
@@ -462,31 +576,107 @@ acknowledgment, which the contract keeps when
 Small DTUs at a high rate come closest. A 32-byte DTU (D = 1, N = 32) at
 400 Mb/s arrives every 67.8 cycles, so DINT_DELAY must stay below
 4 x 67.8 - 104, about 167 cycles. The block does not check this at enable, and
-a DTU that would need a fifth tag is discarded as described under Tags.
+a fifth DTU is handled as described under Tags. At the reset values the
+condition holds with 34,576 against 33,759 cycles.
 
 Smallest safe DINT_DELAY
 ------------------------
 
 DINT_DELAY must cover the longest time from a DTU's last byte to its last
-codeword report, less 2N + 40. That time is set by the read-out's margin
-arbitration, the other lines' blocks that the lanes decode first, the
-syndromes, Berlekamp-Massey, Chien search and Forney, and the corrections. The
-worst case of the traffic contract is four lines ending DTUs together at
-N = 255 and D = 16 at 1.6 Gb/s, and one line at the full pair rate for a whole
-DTU. The cycle model derives the value, and it is the reset value of
-DINT_DELAY:
+codeword report, less 2N + 40, plus the cut-off before the acknowledgment.
+The cycle model bounds that time for line x in two parts. While line x waits
+for its codewords to be read and syndromed, the busier lane decodes its own
+ceil(D_x/2) codewords, one block of every other line that went ahead, and the
+younger blocks of other lines that overtake because they became urgent. That
+wait is the fixed point of
 
-========================================  =======================
-Smallest safe DINT_DELAY                  |dint_delay_min|
-Worst read-out margin                     |readout_margin|
-Peak ring use per (lane, line)            |peak_ring_words|
-Peak reorder pool use                     |peak_pool|
-Lane RAM port use                         |lane_port_use|
-========================================  =======================
+.. math::
 
-These come from ``python3 -m model.cycle_model``. The workload bench run
-(``+test=workload``) and ``+test=fullrate`` must show no late DTU at that
-value.
+   \tau_s = 17 + \lceil D_x/2 \rceil N_x
+          + \sum_{l \ne x} \lceil (1+k_l) D_l / 2 \rceil N_l ,
+   \qquad
+   k_l = \left\lfloor \frac{\tau_s + 256}{P_l} \right\rfloor + 1 ,
+
+with P_l the DTU_PERIOD of line l. The 17 cycles run from the last byte on the
+pins to the first byte in a lane. A younger block overtakes at most once per
+DTU_PERIOD, and for any legal traffic the first time can be at once, which the
++1 in k_l covers. With steady traffic, where every DTU spreads over its whole
+period, the +1 is dropped. The solver then adds Berlekamp-Massey, the
+corrections of up to t_x errors at 5 cycles each, and a Chien and Forney queue
+that may hold the last codeword of every line:
+
+.. math::
+
+   \tau = \tau_s + (R_x + t_x + 4) + 5 t_x + \sum_l (N_l + 3),
+   \qquad
+   \mathrm{DINT\_DELAY}_{min} = \tau + 2 - 2 N_x - 40 .
+
+``python3 -m model.report --report`` evaluates this and runs the worst cases
+through the cycle model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Configuration (D = 16, N = 255, R = 16)
+     - Last byte to last report
+     - DINT_DELAY
+     - Acknowledgment after last byte
+   * - Four lines at 400 Mb/s (DTU_PERIOD 8,644), any legal traffic
+     - 33,757
+     - 33,209
+     - 33,759
+   * - Four lines at 400 Mb/s, steady traffic
+     - 9,277
+     - 8,729
+     - 9,279
+   * - One line alone at 1.6 Gb/s (DTU_PERIOD 2,163)
+     - 2,383
+     - 1,835
+     - 2,385
+
+The reset value of DINT_DELAY is 33,209, which is safe for any legal traffic
+at the standard four-line configuration. At N = 255 the latency is
+DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,759 cycles
+(318.5 us) after the last byte. The steady figure of 8,729 is not safe
+for every legal sender, because a line that sends slowly and then at full
+speed reaches 10,804 cycles of decoding. Software may set the smaller value
+only where it knows the traffic is steady. A dominant neighbour raises the
+bound beyond the reset value (a 0.1 Gb/s line beside one at 1.5 Gb/s needs
+38,813), so software derives DINT_DELAY from the model for every other mix.
+
+The cycle model also gives the margins below. They hold with the read-out and
+lane rules that the model proposes, not yet with the RTL's (see Open items).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - Read lead over the writer, one line back to back
+     - 2 cycles at D = 3, 8 at D = 15 and 16
+   * - Read lead, one line at 1.6 Gb/s
+     - 25 cycles at D = 3, 122 at D = 15, 131 at D = 16
+   * - Read lead, four lines ending DTUs together
+     - 286 cycles (96 units)
+   * - Read lead, one line slow then fast at D = 16
+     - 7 cycles
+   * - Peak ring use per (lane, line)
+     - |peak_ring_words|
+   * - Peak reorder pool use
+     - |peak_pool|
+   * - Codeword RAM port use
+     - |lane_port_use|
+   * - Reorder bank use, four lines together
+     - |bank_use|
+   * - Deinterleave RAM use, one line back to back
+     - |dint_port_use|
+   * - Lane balance at 400 Mb/s
+     - |lane_balance|
+
+The workload run (``+test=workload``) and ``+test=fullrate`` must show no late
+DTU at the value they program.
 
 
 Protocol models
@@ -583,7 +773,7 @@ Findings
 --------
 
 The models first followed the rules as the plan wrote them. Each
-counterexample below changed a rule, and each is a directed bench test.
+counterexample below changed a rule.
 
 .. list-table::
    :header-rows: 1
@@ -603,17 +793,21 @@ counterexample below changed a rule, and each is a directed bench test.
      - A and B of one line are pending, on tags 0 and 1. C ends and is
        discarded, but its block is still read out under tag 0, and C's
        payload overwrites A's slot. A is delivered with C's data.
-     - The discarded DTU's block is not read out and the tag count does not
-       move.
+     - The model's fix kept C's block from the read-out. The RTL reads it
+       out and instead marks A as overrun, so A is acknowledged bad and never
+       delivered, and C's reports are owed on the tag. A variant of the
+       pipeline model with the RTL's rule found that the owed count was
+       missing (2,858 states) and passed with it (5,172 states).
    * - A late DTU freed its tag too early (pipeline)
      - A is acknowledged late while its codewords are still in the lanes, and
        its record is freed. A later DTU takes the same tag and counts A's
        codeword reports as its own, so it is judged complete before its own
        payload is written.
-     - The tag stays taken until the late DTU's last codeword report. The
-       first form of this rule also missed a report that came in the
-       acknowledgment's own cycle, which left the tag taken for good. The
-       progress check found that.
+     - The tag owes the late DTU's reports until they have come, and a DTU
+       that ends on such a tag is acknowledged bad (LATE). The first form of
+       this rule also missed a report that came in the acknowledgment's own
+       cycle, which left the tag taken for good. The progress check found
+       that.
    * - A duplicate met the release step (pipeline)
      - SID 1 waits for SID 0, and a second copy of SID 1 is decoded. The gap
        closes (or is given up), and in the cycle in which the release step
@@ -628,33 +822,26 @@ counterexample below changed a rule, and each is a directed bench test.
      - One writer of E per line and cycle: disposition, then release step,
        then give-up.
 
-These become the following bench tests. Every delivered packet is compared
-with the reference model, and every acknowledgment is checked for its time,
-SID and good bit.
+The committed pipeline model still has the plan's form of the tag rule, so
+``make model`` does not yet check the RTL's. The counterexamples are covered
+by these bench steps, in which every delivered packet is compared with the
+reference model and every acknowledgment is checked for its time, SID and good
+bit.
 
-* ``+test=reconfig``: SID 0 corrupted, SID 1 good and waiting. Disable the line
-  with ``m_axis_tready`` low, so it stays busy, wait until SID 1's
-  acknowledgment has gone, enable the line again, release ``tready``, then
-  resend SID 0 and send SID 2. SID 1 and SID 2 are delivered, SID 0 is
-  acknowledged good and dropped, DUP and LOST count 1 each, and EXP_SID ends
-  at 3.
-* ``+test=errors``: five DTUs of one line (D = 1, N = 32, DTU_PERIOD 16,
-  DINT_DELAY 150) end back to back, within one acknowledgment latency. The fifth gets no acknowledgment and
-  CONTRACT counts 1, and the first four are delivered with their own data.
-* ``+test=errors``: DINT_DELAY 0 on a line while the other three lines keep
-  the lanes busy, so its DTUs are late. Four more DTUs of that line follow at
-  the full pair rate. No packet may carry another DTU's data, late DTUs are
-  acknowledged bad, and a DTU that ends while its tag is still taken is
-  discarded and counted under CONTRACT.
-* ``+test=retrans``: SID 0 corrupted, SID 1 good and waiting, the
-  acknowledgment of SID 1 ignored by the bench's far end so that it resends
-  SID 1. Repeat with GIVEUP stepped over the cycles around the copy's
-  acknowledgment time, so that the give-up and the release step meet the
-  copy's disposition in every alignment. SID 1 is delivered once, the copy is
-  acknowledged good, and DUP counts 1.
-* ``+test=retrans``: GIVEUP 1, SID 0 lost, SID 1 good. After the give-up SID 1
-  is delivered once and EXP_SID is 2, and a resent SID 1 is acknowledged good
-  and dropped.
+* ``+test=tracker``: corrupted DTUs with good DTUs waiting behind them,
+  copies of a waiting and of a delivered DTU, two failed headers
+  in a row, a give-up after 2,500 cycles followed by the late retransmission,
+  a disable with DTUs waiting, and the egress held off.
+* ``+test=control``: a disable one pair after a DTU ends with a refused
+  reprogram and an enable at once, a reprogram once idle that starts from
+  START_SID, a modem that stops in mid-DTU, a fifth DTU pending, and a late
+  DTU.
+
+Not in the bench yet are the retrain to an arbitrary START_SID with a waiting
+DTU and the egress held, and GIVEUP stepped over the cycles around a copy's
+acknowledgment, so that the give-up and the release step meet the copy's
+disposition in every alignment. ``+test=control`` still expects the plan's
+outcome for the fifth DTU (the first four delivered) and fails there.
 
 What the models leave out
 -------------------------
@@ -671,13 +858,13 @@ model``.
 
 The pipeline model runs one line, one lane and one codeword per DTU, so it
 does not cover two lanes reporting codewords of one DTU in one cycle, nor the
-order between lines in the release queue and the egress. It leaves out the
-reorder RAM banks and their arbitration, the read-out and the rings' flow
-control, bad codewords, failed headers, and disable and enable, which the
-message model covers. The model with two lanes and two codewords per DTU passed
-310,000 states in 200 s without the progress check and was still growing, so
-we cut it to one lane. The bench covers what is left out (``+test=aligned``,
-``+test=backpressure``, ``+test=workload``).
+order between lines in the egress. It leaves out the reorder RAM banks and
+their arbitration, the read-out and the rings' flow control, bad codewords,
+failed headers, and disable and enable, which the message model covers. The
+model with two lanes and two codewords per DTU passed 310,000 states in 200 s
+without the progress check and was still growing, so we cut it to one lane.
+The bench covers what is left out (``+test=fourlines``, ``+test=tracker``,
+``+test=workload``, ``+test=random``).
 
 Decisions
 ---------
@@ -706,12 +893,36 @@ each lane (open while any line is enabled or the lane is busy), each
 its block) and the tracker with the egress (open while any line is enabled or
 busy). Their enables come from registers, and ``test_mode`` opens them all.
 
+Register access
+---------------
+
+An APB access starts on the first ``pclk`` cycle with ``psel``, because
+``penable`` is not read. The bridge refuses it when the core is in reset (as
+seen through a synchronizer), when its settle counter has not run out, or when
+the previous access's acknowledge still reads high. A refused access ends in
+the next cycle, the first of its access phase, with ``pslverr`` high and
+``prdata`` 0. Otherwise the bridge loads the payload registers (address, data,
+strobes, direction) and raises ``req``.
+
+The core brings ``req`` through two flops. When it sees ``req`` while idle and
+the APB side is not in reset, it copies the payload into its own command
+registers, carries the access out, loads the response and raises ``ack``.
+Seeing ``ack``, the bridge drops ``req`` and takes the read data, and it raises
+``pready`` only once ``ack`` reads low again, so back-to-back accesses never
+meet a busy handshake. An access takes about 10 ``pclk`` cycles.
+
+The settle counter reloads to 7 at the bridge's reset and while the core is in
+reset, so the first access is accepted 9 ``pclk`` edges after the bridge's
+reset ends or after it sees the core's reset end. After its own reset the core
+waits until it has seen ``req`` low once, so a request held across the reset is
+never carried out again.
+
 Reset of one domain
 -------------------
 
 Both resets are active low, asserted asynchronously and released
 synchronously inside the block. Each is also synchronized into the other
-domain.
+domain. ``rst_n`` must stay low for at least 4 ``pclk`` cycles (80 ns).
 
 .. list-table::
    :header-rows: 1
@@ -725,16 +936,24 @@ domain.
        every DTU in the block is discarded without acknowledgment. A packet in
        progress is cut off. ``ack_valid`` and ``m_axis_tvalid`` are low and
        the input is ignored until the reset is released.
-     - The bridge keeps running. Accesses end at once with ``pslverr`` while
-       the core is in reset, and after the release until the handshake is
-       idle. The core ignores a request until it has seen it low once, so no
-       held access is replayed.
+     - The bridge keeps running. An access in flight ends with ``pslverr``
+       once the bridge sees the core in reset, or normally if it had
+       completed before. Accesses are refused until 9 ``pclk`` edges after
+       the bridge sees the reset end.
    * - ``presetn`` alone
-     - Traffic and registers are unaffected. An access the core has already
-       started is finished with the held payload, which has no reset. A
-       request not yet seen is dropped.
-     - The bridge and the request are cleared. Accesses end with ``pslverr``
-       after the release until the core's acknowledge reads low.
+     - Traffic and registers are unaffected. The payload registers have no
+       reset. A request the core accepted before it saw the APB reset is
+       carried out exactly once with its own data, and any other is not
+       carried out.
+     - The bridge and ``req`` are cleared. Accesses are refused until 9
+       ``pclk`` edges after the release.
+
+With an ``rst_n`` pulse shorter than about two ``clk`` cycles that comes
+within about two ``clk`` cycles of an access start, the core can be out of
+reset and idle again before the request reaches it. It then carries the access
+out once, while the bridge, which has seen the reset, ends the access with
+``pslverr``. APB4 allows an errored write to have taken effect. Holding
+``rst_n`` low for the 4-cycle minimum avoids the case.
 
 Modes and test
 --------------
@@ -757,26 +976,37 @@ Outline and utilization
 The outline is fixed at RTL freeze as a rectangle at 1.6:1, long east-west,
 sized for 52% starting utilization, defined as (synthesized cell area + macro
 area) / core area. The eight macros cover 4 x 264,167 + 2 x 49,488 +
-2 x 263,946 = 1,683,538 um2. With the plan's 0.600 mm2 of cells the core needs
-(0.600 + 1.684) / 0.52 = 4.391 mm2. The floorplan script makes the die 1.6:1
-with core margins of 10.08 um (x) and 11.34 um (y) and solves
+2 x 263,946 = 1,683,538 um2. With the first synthesis's |cell_area| of cells
+the core needs (1.079 + 1.684) / 0.52 = 5.313 mm2. The floorplan script makes
+the die 1.6:1 with core margins of 10.08 um (x) and 11.34 um (y) and solves
 
 .. math::
 
    (1.6\,H - 2 \cdot 10.08)(H - 2 \cdot 11.34) = A_{core}
 
-for the die height H, which gives a die of about 2,679 x 1,674 um and a core
-of about 2,659 x 1,652 um. The script then rounds the core to whole sites
-(0.48 um) and rows (3.78 um). At the first synthesis its report replaces the
-plan's figures:
+for the die height H, then rounds the core to whole sites (0.48 um) and rows
+(3.78 um). The first synthesis gives these figures:
 
-=====================  =============================
-Cell area              |cell_area|
-Die                    |die_w| x |die_h|
-Core                   |core_w| x |core_h|
-North channel          |north_channel|
-Logic band             |logic_band|
-=====================  =============================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - First synthesis
+   * - Cell area
+     - |cell_area|
+   * - Die
+     - |die_w| x |die_h| (1.5992:1)
+   * - Core
+     - |core_w| x |core_h|
+   * - Starting utilization
+     - 0.5197
+   * - North channel
+     - |north_channel|
+   * - Logic band
+     - |logic_band|
+   * - Closest macros
+     - 40.3 um apart
 
 
 Macro rows and the logic band
@@ -808,26 +1038,85 @@ clock buffers or gates is routed on Metal4 and Metal5 only, and leaf nets are
 free. The RAM clock pins are placed about 0.7 ns ahead of the register tree
 at the slow corner (see RAM timing below) and checked at the fast corner.
 
+
 Scan flops, 4:1 muxes and cells with five or more signal pins get one site of
 padding on each side, with the list read from the kit's LEF. Every fourth
 Metal5 track, at a pitch of 0.42 um counted from the core origin, stays empty
-across the block for the chip's buses, and TopMetal2 is not used. The macros'
-bottom edges sit on the 1.68 um period of those tracks so that the RAM grid's
-straps fall between them.
+across the block for the chip's buses, and TopMetal2 is not used. That
+reserves 1,096 Metal5 tracks. The macros' bottom edges sit on the 1.68 um
+period of those tracks so that the RAM grid's straps fall between them.
 
-The power grid has Metal1 follow-pin rails, TopMetal1 straps that also carry
-the block's power pins, and Metal5 straps at most 1.0 um wide between reserved
-tracks. A rail reaches TopMetal1 through a via stack whose Metal5 landing
-(0.62 um) must sit between reserved tracks, which only about a quarter of the
-rail positions allow. Each rail is therefore tied under every TopMetal1 strap
-by a short vertical Metal2 staple to a rail of the same net whose stack lands
-legally. Metal5 straps also cross each RAM to reach its Metal4 supply pins.
-Static IR drop must stay within 3% (36 mV) on each rail, fed at the TopMetal1
-pins.
+The power grid has Metal1 follow-pin rails, TopMetal1 straps 4 um wide every
+75.6 um that also carry the block's power pins, and Metal5 straps 1.0 um wide,
+every 40.32 um per net, centred between reserved tracks. A via stack from a
+rail to TopMetal1 would need a Metal5 landing (0.62 um) between reserved
+tracks. With the tracks counted from the core origin and rails every 3.78 um,
+only one rail in four has such a position, and all of those rails are of one
+net, so tying each rail to a same-net neighbour with a legal stack does not
+work. Instead a 0.8 um Metal2 stripe runs under each TopMetal1 strap, with a
+Via1 on every rail of that strap's net. The stripe reaches TopMetal1 only
+where a Metal5 strap of the net crosses it, so every stack lands on a strap.
+The RAMs get their own grid with a 40 um halo, with Metal5 straps across each
+RAM to reach its Metal4 supply pins. None of the 18,422 Metal5 grid shapes
+comes closer than 0.24 um to a reserved track. Static IR drop must stay within
+3% (36 mV) on each rail, fed at the TopMetal1 pins.
 
 
 Sizes and margins
 =================
+
+Size
+----
+
+The first synthesis of the integrated RTL has |cell_count| cells without the
+buffers that ABC inserts and placement removes (150,548 with them), on
+|cell_area|. It also has 10,619 scan flops. The plan's figure of about 31,000
+cells is corrected to about 70,000. Most of the difference sits in the lanes'
+solvers and syndrome contexts, the tracker's per-line tables and the register
+file's counters. The unit figures below come from each unit's own synthesis,
+so they do not add up exactly to the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 36
+
+   * - Unit
+     - Cells
+     - Flops
+     - Largest parts
+   * - ``fec_lane`` (each of 2)
+     - 15,000
+     - 2,718
+     - ``kes`` 5,400, ``syndrome_unit`` 3,200, lane logic 3,200,
+       ``correction_queue`` 1,900, ``chien_forney`` 1,600
+   * - ``dtu_tracker``
+     - 15,000
+     - 2,341
+     - 3,500 per line
+   * - ``fec_regs``
+     - 7,100
+     - 1,269
+     - counters 3,200
+   * - ``dint_line`` (each of 4)
+     - 1,600
+     - 351
+     -
+   * - ``dint_readout``
+     - 3,500
+     - 550
+     -
+   * - ``reorder_buffer``
+     - 2,300
+     -
+     -
+   * - ``axis_egress``
+     - 840
+     -
+     -
+   * - ``apb_bridge``
+     - 263
+     -
+     -
 
 Throughput
 ----------
@@ -835,8 +1124,23 @@ Throughput
 Each lane decodes one byte per cycle, so two lanes give
 2 x 8 bit x 105.984 MHz = 1,695.7 Mb/s coded, the same as the input's pair
 rate. Four lines at 400 Mb/s need 1,600 Mb/s, which leaves 6.0% for the
-read-out and the lane switching. The workload bench run prints the measured
-figure as ``FIGURE coded_mbps``, and the goal is at least 1,600.
+read-out and the lane switching. The workload run (``+test=workload``) counts
+the coded bits of the DTUs whose acknowledgment matched over two DTU periods
+and prints ``FIGURE coded_mbps``. The goal is at least 1,600.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Measured
+     - Note
+   * - ``coded_mbps``
+     - 1,600.9
+     - meets the goal
+   * - ``delivered_mbps``
+     - 661.5
+     - every second DTU refused for room (Open items)
 
 RAM timing
 ----------
@@ -912,35 +1216,152 @@ Scan ports, every port in ``shift``      40 ns       25%          29.72 ns
 
 ``fin_*`` goes straight into flops and every east output comes straight from a
 flop, so the margins are mostly wire. ``m_axis_tready`` is the one input on the
-east edge, and the egress uses it only to hold or advance the beat.
-
-Acknowledgment latency
-----------------------
-
-At N = 255 the latency L = DINT_DELAY + 2N + 40 is DINT_DELAY + 550 cycles,
-which is 5.19 us plus DINT_DELAY x 9.435 ns. The smallest safe DINT_DELAY
-(|dint_delay_min|) sets the figure. A line may not send DTUs faster than
-(DINT_DELAY + 2N + 40) / 4 cycles apart, because of the four tags.
+east edge, and the egress uses it only to hold or advance the beat. At
+placement it reaches its registers with 2.03 ns of slack.
 
 
-Figures still to come
-=====================
+Open items
+==========
 
-Figures marked (plan) are the plan's estimates and are replaced at the first
-synthesis; the others come from the run named with them. They are defined
-here once.
+These gaps remain in the design as built. Where one misses a requirement, the
+requirement stands unchanged.
 
-.. |cell_count| replace:: 31,000 (plan)
-.. |cell_area| replace:: 0.600 mm2 (plan)
-.. |die_w| replace:: 2,679 um (plan)
-.. |die_h| replace:: 1,674 um (plan)
-.. |core_w| replace:: 2,659 um (plan)
-.. |core_h| replace:: 1,652 um (plan)
-.. |north_channel| replace:: 463 um (plan)
-.. |logic_band| replace:: 881 um (plan)
-.. |dint_delay_min| replace:: *to come from the cycle model*
-.. |readout_margin| replace:: *to come from the cycle model*
-.. |peak_ring_words| replace:: *to come from the cycle model*
-.. |peak_pool| replace:: *to come from the cycle model*
-.. |lane_port_use| replace:: *to come from the cycle model*
-.. |ram_hold_slack| replace:: *to come from the clock tree run*
+Reorder pool capacity
+---------------------
+
+At the standard configuration (four lines, D = 16, N = 255, R = 16) each line
+gets one 478-word slot. A DTU holds it from its end until its packet has left,
+about 9,150 + 956 cycles, which is longer than the 8,644-cycle DTU period, so
+every second DTU is refused (NOROOM). The workload run delivers 661.5 Mb/s of
+1,600.9 Mb/s coded, and no good DTU can wait behind a gap. The cycle model
+(``python3 -m model.report --pool``, line 0 losing one DTU that comes back two
+DTUs later) gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Pool
+     - Slot released
+     - DTUs refused (NOROOM)
+     - Bytes written and not yet sent
+   * - One slot per line, 2,048 words
+     - at acknowledgment
+     - 23 of 28
+     - 15,296
+   * - One slot per line, 2,048 words
+     - when decoded
+     - 21 of 28
+     - 15,296
+   * - Four slots per line, unbounded
+     - at acknowledgment
+     - 0
+     - 26,286
+   * - Four slots per line, unbounded
+     - when decoded
+     - 0
+     - 22,738
+
+The planned remedy is to release a DTU's slot as soon as it is decoded instead
+of at its acknowledgment. The model shows that it is not enough alone. Decoding
+(9,248 cycles) plus the egress still outlasts the DTU period, so each line
+needs two slots (3,824 words against 2,048), and an ideal page pool would need
+22.7 KB to 26.3 KB with retransmissions against the 16 KB of the two banks.
+
+Read-out and lane rules
+-----------------------
+
+The cycle model found the rules below insufficient and proposes a change for
+each. The margins in Smallest safe DINT_DELAY assume the proposed rules, which
+are not yet in the RTL. ``python3 -m model.report --rules`` compares them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 34 30
+
+   * - Rule
+     - As built
+     - Failing case
+     - Proposed
+   * - 1
+     - Syndrome fetch round robin over the lines
+     - Overruns when one line bursts after the others end their DTUs
+     - Serve the rings in the read-out's order
+   * - 2
+     - Read-out ties go to the lower line
+     - Decoding takes up to 15,848 cycles
+     - Break ties by the oldest block
+   * - 3
+     - Margin counted only while the next block is written
+     - Overruns at D = 3, N = 66 with a slow-then-fast sender
+     - Count urgency in cycles, including the time to the next start
+   * - 4
+     - Corrections before payload writes on a reorder bank
+     - Overruns and late DTUs at D = 15 back to back
+     - Payload writes first
+   * - 5
+     - Syndrome contexts held until the solver takes them
+     - Overruns when short and long codewords share a lane
+     - A two-entry queue of finished syndrome sets
+   * - 6
+     - D <= 2 restarts at address 0
+     - Read lead of 1 cycle, and overruns at D = 1 with a slow-then-fast
+       sender
+     - Keep D <= 2 as a ring over the whole RAM
+   * - 8
+     - Two-bit tags
+     - Small DTUs at high rates are capped (D = 1, N = 32 at 400 Mb/s
+       needs DINT_DELAY below about 167)
+     - None yet
+   * - 10
+     - One DINT_DELAY reset value
+     - A 0.1 Gb/s line beside one at 1.5 Gb/s needs 38,813, above the reset
+       value
+     - Software sets DINT_DELAY from the model for such mixes
+
+The model still counts reports up to 2 cycles before the acknowledgment,
+where the RTL needs 3, so every DINT_DELAY figure it derives is one cycle
+short until it is rerun. ``+test=fourlines`` fails with an overrun on line 0
+when four lines end D = 16 DTUs together, and ``+test=random`` seed 3 with a
+D = 2 DTU acknowledged bad. Both are expected to follow from these rules but
+have not been traced yet.
+
+Block size
+----------
+
+The block has 70,431 cells against the requirement's figure of about 31,000. The lanes
+(2 x 15,000), the tracker (15,000) and the register file (7,100) are where it
+could shrink. The RTL is being pipelined for timing, which adds cells, so the
+figure is not final.
+
+Placement timing
+----------------
+
+Placement timing is not closed. At the slow corner, before the RTL's
+pipelining and without timing repair, the worst setup slack is -8.2 ns, on the
+lanes' hand-off from syndromes to solver, the register file's enable checks
+and the tracker's judgment. The pipelining of these paths is in progress.
+
+
+Figures
+=======
+
+The figures used above are defined here once. The sizes and floorplan come
+from the first synthesis and placement (``make place-check``), and the port
+use from ``python3 -m model.report --report`` and ``--pool``.
+
+.. |cell_count| replace:: 70,431
+.. |cell_area| replace:: 1.079 mm2
+.. |die_w| replace:: 2,943.84 um
+.. |die_h| replace:: 1,840.86 um
+.. |core_w| replace:: 2,923.68 um
+.. |core_h| replace:: 1,818.18 um
+.. |north_channel| replace:: 727.6 um
+.. |logic_band| replace:: 1,046 um
+.. |peak_ring_words| replace:: all 64 words whenever more than one line is active
+.. |peak_pool| replace:: 1,912 of 2,048 words with one slot per line
+.. |lane_port_use| replace:: 0.502 accesses per byte
+.. |bank_use| replace:: payload 0.31, corrections 0.06, egress 0.11, total 0.48 (peak 0.68 over 256 cycles)
+.. |dint_port_use| replace:: port A 0.50, port B 0.50 (peak 0.99 over 256 cycles)
+.. |lane_balance| replace:: equal at D = 1, 2.6% apart at D = 15 over 5 DTUs (1% takes about 28 DTUs per line)
+.. |ram_hold_slack| replace:: not yet measured (clock tree not built)
