@@ -17,6 +17,7 @@ module dint_line (
   input  logic        in_start,
   input  logic        rd_busy,
   input  logic [10:0] rd_index,
+  input  logic [3:0]  tag_taken,
   output logic        ram_a_wen,
   output logic [9:0]  ram_a_addr,
   output logic [31:0] ram_a_din,
@@ -111,6 +112,8 @@ module dint_line (
   logic        line_live;
   logic [15:0] spacing;
   logic        spacing_armed;
+  logic [3:0]  taken_seen;
+  logic        discard_held;
 
   // Input decode
   logic pair_valid;
@@ -133,6 +136,7 @@ module dint_line (
   logic byte1_ends;
   logic pair_taken;
   logic dtu_complete;
+  logic discard;
   logic dropped;
 
   assign row_odd = row[0];
@@ -144,6 +148,10 @@ module dint_line (
   assign byte1_ends = !odd_length && at_last_column && at_second_last_row;
   assign pair_taken = data_cycle && pair_valid && !byte0_ends;
   assign dtu_complete = data_cycle && (byte0_ends || (pair_valid && byte1_ends));
+
+  // A DTU ending while its tag is still taken is discarded here. It is not handed to the read-out and
+  // keeps its tag for the next DTU. The stride moves on as usual, because no read depends on it.
+  assign discard = dtu_complete && taken_seen[tag];
 
   // A lone byte is legal only as the last byte of an odd-length DTU, and a pair never reaches past
   // the end. Anything else is dropped and counted.
@@ -242,7 +250,12 @@ module dint_line (
       line_live <= 1'b0;
       spacing <= 16'd0;
       spacing_armed <= 1'b0;
+      taken_seen <= 4'd0;
+      discard_held <= 1'b0;
     end else begin
+      // The tracker's view is a cycle old. A tag only becomes taken by this line's own dtu_end, so
+      // the delay can only discard a DTU whose tag was freed in the last cycle.
+      taken_seen <= tag_taken;
       // DTU framing
       if (!cfg_enable) begin
         dtu_open <= 1'b0;
@@ -287,7 +300,8 @@ module dint_line (
         if (block_end) begin
           unit_index <= 10'd0;
           unit_address <= 10'd0;
-          tag <= tag + 2'd1;
+          if (!discard && !discard_held)
+            tag <= tag + 2'd1;
           stride <= next_stride;
         end else begin
           unit_index <= unit_index + 10'd1;
@@ -306,8 +320,14 @@ module dint_line (
       // Events
       // The block is handed over with its last byte, one cycle before a queued last unit is
       // written, because the read-out takes that unit last and every cycle counts for small D.
-      dtu_end <= dtu_complete;
-      blk_done <= dtu_complete;
+      // A queued last unit is written in the cycle after the last byte.
+      if (load && block_end)
+        discard_held <= 1'b0;
+      else if (discard)
+        discard_held <= 1'b1;
+
+      dtu_end <= dtu_complete && !discard;
+      blk_done <= dtu_complete && !discard;
       dtu_abort <= dtu_open && (!cfg_enable || start);
       dtu_tag <= tag;
       framing <= dropped;
@@ -318,7 +338,7 @@ module dint_line (
         spacing <= 16'd1;
         spacing_armed <= 1'b1;
       end else begin
-        contract <= 1'b0;
+        contract <= discard;
         if (!cfg_enable) begin
           spacing_armed <= 1'b0;
         end

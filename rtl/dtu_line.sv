@@ -57,6 +57,9 @@ module dtu_line #(
   output logic [3:0]             slot_valid,
   output logic [3:0][10:0]       slot_addr,
 
+  // tags the deinterleaver must not hand out yet
+  output logic [3:0]             tag_taken,
+
   output logic                   ack_valid,
   output logic                   ack_good,
   output logic [11:0]            ack_sid,
@@ -235,6 +238,9 @@ module dtu_line #(
       // a dropped block never reports
       if (blk_lost && blk_lost_tag == 2'(r))
         owed_next[r] = owed_next[r] > 6'(cfg_d) ? owed_next[r] - 6'(cfg_d) : 6'd0;
+      // a discarded block that still reached the lanes reports under the older DTU's tag
+      if (collision && dtu_tag == 2'(r))
+        owed_next[r] = owed_next[r] > 6'd47 ? 6'd63 : owed_next[r] + 6'(cfg_d);
     end
   end
 
@@ -251,9 +257,16 @@ module dtu_line #(
     end
   end
 
-  // A DTU ending on a tag that is still waiting for its acknowledgment breaks the traffic contract.
-  // We discard it and mark the older DTU too, because the discarded one's payload and reports carry
-  // the same tag.
+  // A tag is taken from its DTU's end until the acknowledgment is out and every report has come in.
+  // The deinterleaver discards a DTU ending on a taken tag before it reaches the read-out, so a
+  // collision here is only a guard. Should one get through, we discard it and mark the older DTU too,
+  // because the discarded one's payload and reports carry the same tag.
+  always_comb begin
+    for (int r = 0; r < TAGS; r++) begin
+      tag_taken[r] = (record_open[r] && !judge[r]) || record_owed[r] != 6'd0;
+    end
+  end
+
   assign collision = dtu_end && record_open[dtu_tag] && !judge[dtu_tag];
   assign open_record = dtu_end && !collision;
   assign due_time = now + 17'(cfg_dint_delay) + 17'({cfg_n, 1'b0}) + FREEZE_OFFSET;

@@ -40,6 +40,7 @@ module dtu_tracker #(
   output logic [3:0][3:0]        slot_owned,
   output logic [3:0][3:0]        slot_valid,
   output logic [3:0][3:0][10:0]  slot_addr,
+  output logic [3:0][3:0]        tag_taken,
 
   // egress
   output logic                   release_valid,
@@ -158,6 +159,7 @@ module dtu_tracker #(
       .slot_owned     (slot_owned[l]),
       .slot_valid     (slot_valid[l]),
       .slot_addr      (slot_addr[l]),
+      .tag_taken      (tag_taken[l]),
       .ack_valid      (ack_valid[l]),
       .ack_good       (ack_good[l]),
       .ack_sid        (ack_sid[12*l +: 12]),

@@ -228,6 +228,7 @@ module gfast_fec #(
   logic [3:0]        overrun;
   logic [3:0][1:0]   overrun_tag;
   logic [3:0]        dint_busy;
+  logic [3:0][3:0]   tag_taken;
   logic [3:0]        ram_b_ren;
   logic [3:0][9:0]   ram_b_addr;
   logic [3:0][31:0]  ram_b_dout;
@@ -271,6 +272,7 @@ module gfast_fec #(
       .in_start       (line_selected & cap_start),
       .rd_busy        (rd_busy[line]),
       .rd_index       (rd_index[line]),
+      .tag_taken      (tag_taken[line]),
       .ram_a_wen      (ram_a_wen),
       .ram_a_addr     (ram_a_addr),
       .ram_a_din      (ram_a_din),
@@ -484,6 +486,7 @@ module gfast_fec #(
     .slot_owned     (slot_owned),
     .slot_valid     (slot_valid),
     .slot_addr      (slot_addr),
+    .tag_taken      (tag_taken),
     .release_valid  (release_valid),
     .release_line   (release_line),
     .release_slot   (release_slot),
