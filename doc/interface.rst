@@ -383,8 +383,7 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x2C
      - OVERRUN
      - RO, write clears
-     - ``[15:0]`` DTUs that lost data in the deinterleaver, or whose tag a
-       fifth DTU took.
+     - ``[15:0]`` DTUs that lost data in the deinterleaver.
    * - +0x30
      - NOROOM
      - RO, write clears
@@ -535,11 +534,10 @@ resource, or says that their order is free.
    * - DTU not finished at its acknowledgment time
      - Acknowledged bad, LATE + 1, data dropped.
    * - A fifth DTU of a line ending while four await acknowledgment
-     - The fifth DTU is discarded without acknowledgment, CONTRACT + 1. The
-       oldest of the four, which shares its tag, is acknowledged bad,
-       OVERRUN + 1. The other three are unaffected.
+     - The fifth DTU is discarded without acknowledgment and never read out,
+       CONTRACT + 1. The four in flight are unaffected.
    * - A DTU ending on a tag that a late DTU still holds
-     - Acknowledged bad, LATE + 1.
+     - Discarded without acknowledgment, CONTRACT + 1.
    * - Two lanes writing one reorder bank in one cycle
      - Corrections first, then payload writes, lane 0 before lane 1, then the
        egress. The order is internal and not visible at the ports.

@@ -499,13 +499,13 @@ through the read-out and the lanes, so a tag stays taken from the DTU's last
 byte until both its acknowledgment has gone and its last codeword report has
 come.
 
-A fifth DTU that ends while four of its line still await acknowledgment gets
-the tag of the oldest of them. It is discarded without acknowledgment and
-counted under CONTRACT, but its block is still read out and decoded. Its
-reports can't be told apart from the older DTU's, so that DTU is marked as
-overrun and acknowledged bad, and the discarded DTU's D reports are added to
-what the tag still owes. A DTU whose tag still owes reports from a DTU that
-was late is acknowledged bad and counted as LATE.
+A fifth DTU that ends while four of its line still await acknowledgment
+would need the tag of the oldest of them. The tracker tells each deinterleaver
+which tags are taken (a record open and not yet judged, or codeword reports
+still owed), so the fifth DTU is discarded without acknowledgment and counted
+under CONTRACT, its block is never handed to the read-out, and the tag count
+does not move. The four DTUs in flight are unaffected. A DTU whose tag still
+owes reports from a DTU that was late is discarded the same way.
 
 A late DTU is acknowledged bad and gives up its slot at once. Its remaining
 payload writes and corrections are dropped, and its remaining codeword reports
@@ -793,11 +793,9 @@ counterexample below changed a rule.
      - A and B of one line are pending, on tags 0 and 1. C ends and is
        discarded, but its block is still read out under tag 0, and C's
        payload overwrites A's slot. A is delivered with C's data.
-     - The model's fix kept C's block from the read-out. The RTL reads it
-       out and instead marks A as overrun, so A is acknowledged bad and never
-       delivered, and C's reports are owed on the tag. A variant of the
-       pipeline model with the RTL's rule found that the owed count was
-       missing (2,858 states) and passed with it (5,172 states).
+     - C's block is kept from the read-out and the tag count does not move,
+       so A keeps its tag. The RTL does the same through the tracker's
+       taken-tag flags.
    * - A late DTU freed its tag too early (pipeline)
      - A is acknowledged late while its codewords are still in the lanes, and
        its record is freed. A later DTU takes the same tag and counts A's
@@ -840,8 +838,8 @@ bit.
 Not in the bench yet are the retrain to an arbitrary START_SID with a waiting
 DTU and the egress held, and GIVEUP stepped over the cycles around a copy's
 acknowledgment, so that the give-up and the release step meet the copy's
-disposition in every alignment. ``+test=control`` still expects the plan's
-outcome for the fifth DTU (the first four delivered) and fails there.
+disposition in every alignment. ``+test=control`` checks the fifth DTU's outcome (the
+first four delivered, the fifth discarded).
 
 What the models leave out
 -------------------------
