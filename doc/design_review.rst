@@ -112,8 +112,7 @@ First review
        until its last acknowledgment and packet have left, and configuration
        writes end with ``pslverr`` until then.
      - ``+test=control`` (disable one pair after a DTU ends, refused
-       reprogram, enable at once). The run fails at a later step, where it
-       still expects the plan's outcome for a fifth DTU.
+       reprogram, enable at once), which passes.
    * - 10
      - After three accesses both toggles are 1. ``rst_n`` alone clears one and
        the core replays the last access, and ``presetn`` alone makes the core
@@ -222,8 +221,8 @@ Second review
      - serious
      - Clearing the enable discards the incomplete DTU at once, without an
        acknowledgment. Completed DTUs drain as usual.
-     - ``+test=control`` (a modem that stops in mid-DTU, then a disable). The
-       run fails at its later fifth-DTU step.
+     - ``+test=control`` (a modem that stops in mid-DTU, then a disable), which
+       passes.
    * - 6
      - ``presetn`` falls just before the core captures a write and clears the
        held data and strobe inside the setup window of live core registers.
