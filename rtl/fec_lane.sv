@@ -63,6 +63,7 @@ module fec_lane
   logic [5:0] write_pointer [LINES];
   logic [5:0] read_pointer [LINES];
   logic [6:0] ring_words [LINES];
+  logic [LINES-1:0] ring_occupied;
 
   // descriptors, {last_cw, cw, tag}
   logic [6:0] descriptor [LINES][DESCRIPTORS];
@@ -72,8 +73,10 @@ module fec_lane
   // fetch
   logic [5:0]       word_index [LINES];
   logic [5:0]       word_following [LINES];
+  logic [LINES-1:0] word_first;
   logic [LINES-1:0] word_last;
-  logic [LINES-1:0] word_payload;
+  logic [3:0]       word_mask [LINES];
+  logic [3:0]       mask_following [LINES];
   logic [1:0]       current_tag [LINES];
   logic [3:0]       current_cw [LINES];
   logic             current_last_cw [LINES];
@@ -87,8 +90,16 @@ module fec_lane
   logic             fetch_fire;
   logic             fetch_first;
   logic             fetch_last_word;
-  logic [5:0]       fetch_word;
-  logic [6:0]       fetch_descriptor;
+
+  // the fetched word, one cycle later
+  logic [1:0]       fetched_line;
+  logic [5:0]       fetched_word;
+  logic             fetched_first;
+  logic             fetched_last;
+  logic [1:0]       fetched_last_index;
+  logic [3:0]       fetched_mask;
+  logic [2:0]       fetched_pointer;
+  logic [6:0]       fetched_descriptor;
 
   // lines whose last word is fetched but not yet taken by the solver, in solver order
   logic [LINES-1:0] pending;
@@ -111,9 +122,11 @@ module fec_lane
   logic [31:0]            queue_data [QUEUE_DEPTH];
   logic [1:0]             queue_line [QUEUE_DEPTH];
   logic [5:0]             queue_word [QUEUE_DEPTH];
+  logic                   queue_first [QUEUE_DEPTH];
   logic                   queue_last [QUEUE_DEPTH];
   logic [1:0]             queue_last_index [QUEUE_DEPTH];
-  logic                   queue_has_payload [QUEUE_DEPTH];
+  logic [3:0]             queue_mask [QUEUE_DEPTH];
+  logic [11:0]            queue_offset [QUEUE_DEPTH];
   logic [1:0]             queue_tag [QUEUE_DEPTH];
   logic [3:0]             queue_cw [QUEUE_DEPTH];
   logic                   queue_last_cw [QUEUE_DEPTH];
@@ -127,12 +140,9 @@ module fec_lane
   logic [1:0]  byte_index;
   logic [1:0]  head_line;
   logic [31:0] head_data;
-  logic [5:0]  head_word;
   logic [3:0]  head_cw;
   logic        head_last;
   logic        head_ready;
-  logic [7:0]  head_payload_length;
-  logic [7:0]  head_word_offset;
   logic        head_has_payload;
   logic        head_first;
   logic [1:0]  head_last_index;
@@ -152,6 +162,7 @@ module fec_lane
   logic [15:0]                syndrome_header;
   logic [CODEWORD_BITS-1:0]   syndrome_descriptor;
   logic                       syndrome_take;
+  logic                       solver_idle;
   logic                       result_valid;
   logic [T_MAX:0][7:0]        locator;
   logic [T_MAX-1:0][7:0]      evaluator;
@@ -194,8 +205,8 @@ module fec_lane
   // behind a held context while other lines have words.
   always_comb begin
     for (int l = 0; l < LINES; l++)
-      eligible[l] = ring_words[l] != 7'd0 && !pending[l];
-    fallback = pending_count != 3'd0 && ring_words[pending_line[pending_head]] != 7'd0;
+      eligible[l] = ring_occupied[l] && !pending[l];
+    fallback = pending_count != 3'd0 && ring_occupied[pending_line[pending_head]];
     fetch_found = 1'b0;
     fetch_line = pending_line[pending_head];
     for (int offset = 1; offset <= LINES; offset++) begin
@@ -209,16 +220,17 @@ module fec_lane
   end
 
   assign fetch_fire = fetch_found && !rw_valid && queue_count != 3'(QUEUE_DEPTH);
-  assign fetch_word = word_index[fetch_line];
-  assign fetch_first = fetch_word == 6'd0;
+  assign fetch_first = word_first[fetch_line];
   assign fetch_last_word = word_last[fetch_line];
-  assign fetch_descriptor = descriptor[fetch_line][descriptor_read[fetch_line][2:0]];
 
-  // The last-word and payload flags of each line's next word are kept in flops to
-  // shorten the fetch path.
+  // The first and last flags and the payload mask of each line's next word are
+  // kept in flops to shorten the fetch path.
   always_comb begin
-    for (int l = 0; l < LINES; l++)
+    for (int l = 0; l < LINES; l++) begin
       word_following[l] = word_last[l] ? 6'd0 : word_index[l] + 6'd1;
+      for (int i = 0; i < 4; i++)
+        mask_following[l][i] = {word_following[l], 2'b00} + 8'(i) < payload_length[l];
+    end
   end
 
   // ring and fetch state
@@ -228,27 +240,31 @@ module fec_lane
         write_pointer[l] <= '0;
         read_pointer[l] <= '0;
         ring_words[l] <= '0;
+        ring_occupied[l] <= 1'b0;
         descriptor_write[l] <= '0;
         descriptor_read[l] <= '0;
         word_index[l] <= '0;
+        word_first[l] <= 1'b1;
         word_last[l] <= 1'b0;
-        word_payload[l] <= 1'b1;
+        word_mask[l] <= 4'b1111;
       end
-      sequence_next <= '0;
       fetch_last <= '0;
     end else begin
       for (int l = 0; l < LINES; l++) begin
         if (rw_valid && rw_line == 2'(l)) begin
           write_pointer[l] <= write_pointer[l] + 6'd1;
           ring_words[l] <= ring_words[l] + 7'd1;
+          ring_occupied[l] <= 1'b1;
           if (rw_first)
             descriptor_write[l] <= descriptor_write[l] + 4'd1;
         end else if (fetch_fire && fetch_line == 2'(l)) begin
           read_pointer[l] <= read_pointer[l] + 6'd1;
           ring_words[l] <= ring_words[l] - 7'd1;
+          ring_occupied[l] <= ring_words[l] != 7'd1;
           word_index[l] <= word_following[l];
+          word_first[l] <= word_last[l];
           word_last[l] <= word_following[l] == 6'((cfg_n[l] - 8'd1) >> 2);
-          word_payload[l] <= {word_following[l], 2'b00} < payload_length[l];
+          word_mask[l] <= mask_following[l];
           if (fetch_first)
             descriptor_read[l] <= descriptor_read[l] + 4'd1;
         end
@@ -259,12 +275,31 @@ module fec_lane
         if (rw_first)
           assert (descriptor_write[rw_line] - descriptor_read[rw_line] != 4'd8);
       end
-      if (fetch_fire) begin
+      if (fetch_fire)
         fetch_last <= fetch_line;
-        if (fetch_first)
-          sequence_next <= sequence_next + 4'd1;
-      end
     end
+  end
+
+  // The fetch only moves the ring state. What the word queue needs is captured
+  // here and looked up in the next cycle, so fetch_line drives few loads.
+  always_ff @(posedge clk) begin
+    fetched_line <= fetch_line;
+    fetched_word <= word_index[fetch_line];
+    fetched_first <= fetch_first;
+    fetched_last <= fetch_last_word;
+    fetched_last_index <= fetch_last_word ? 2'(cfg_n[fetch_line] - 8'd1) : 2'd3;
+    fetched_mask <= word_mask[fetch_line];
+    fetched_pointer <= descriptor_read[fetch_line][2:0];
+  end
+
+  assign fetched_descriptor = descriptor[fetched_line][fetched_pointer];
+
+  // codeword sequence, counted at each first word
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      sequence_next <= '0;
+    else if (read_valid[0] && fetched_first)
+      sequence_next <= sequence_next + 4'd1;
   end
 
   // descriptors
@@ -272,8 +307,8 @@ module fec_lane
     for (int l = 0; l < LINES; l++) begin
       if (rw_valid && rw_first && rw_line == 2'(l))
         descriptor[l][descriptor_write[l][2:0]] <= {rw_last_cw, rw_cw, rw_tag};
-      if (fetch_fire && fetch_first && fetch_line == 2'(l)) begin
-        {current_last_cw[l], current_cw[l], current_tag[l]} <= fetch_descriptor;
+      if (read_valid[0] && fetched_first && fetched_line == 2'(l)) begin
+        {current_last_cw[l], current_cw[l], current_tag[l]} <= fetched_descriptor;
         current_sequence[l] <= sequence_next;
       end
     end
@@ -361,7 +396,7 @@ module fec_lane
     end
   end
 
-  // word queue, slot allocated at the fetch
+  // word queue, slot allocated at the fetch and written in the next two cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_alloc <= '0;
@@ -384,22 +419,26 @@ module fec_lane
   end
 
   always_ff @(posedge clk) begin
-    if (fetch_fire) begin
-      queue_line[queue_alloc] <= fetch_line;
-      queue_word[queue_alloc] <= fetch_word;
-      queue_last[queue_alloc] <= fetch_last_word;
-      queue_last_index[queue_alloc] <= fetch_last_word ? 2'(cfg_n[fetch_line] - 8'd1) : 2'd3;
-      queue_has_payload[queue_alloc] <= word_payload[fetch_line];
-      if (fetch_first) begin
-        {queue_last_cw[queue_alloc], queue_cw[queue_alloc], queue_tag[queue_alloc]} <= fetch_descriptor;
-        queue_sequence[queue_alloc] <= sequence_next;
+    if (read_valid[0]) begin
+      queue_line[read_slot[0]] <= fetched_line;
+      queue_word[read_slot[0]] <= fetched_word;
+      queue_first[read_slot[0]] <= fetched_first;
+      queue_last[read_slot[0]] <= fetched_last;
+      queue_last_index[read_slot[0]] <= fetched_last_index;
+      queue_mask[read_slot[0]] <= fetched_mask;
+      if (fetched_first) begin
+        {queue_last_cw[read_slot[0]], queue_cw[read_slot[0]], queue_tag[read_slot[0]]} <= fetched_descriptor;
+        queue_sequence[read_slot[0]] <= sequence_next;
       end else begin
-        queue_last_cw[queue_alloc] <= current_last_cw[fetch_line];
-        queue_cw[queue_alloc] <= current_cw[fetch_line];
-        queue_tag[queue_alloc] <= current_tag[fetch_line];
-        queue_sequence[queue_alloc] <= current_sequence[fetch_line];
+        queue_last_cw[read_slot[0]] <= current_last_cw[fetched_line];
+        queue_cw[read_slot[0]] <= current_cw[fetched_line];
+        queue_tag[read_slot[0]] <= current_tag[fetched_line];
+        queue_sequence[read_slot[0]] <= current_sequence[fetched_line];
       end
     end
+    if (read_valid[1])
+      queue_offset[read_slot[1]] <= queue_cw[read_slot[1]] * payload_length[queue_line[read_slot[1]]]
+                                    + {4'd0, queue_word[read_slot[1]], 2'b00};
     if (read_valid[2])
       queue_data[read_slot[2]] <= memory_read_data;
   end
@@ -407,14 +446,11 @@ module fec_lane
   // byte engine on the queue head
   assign head_line = queue_line[queue_head];
   assign head_data = queue_data[queue_head];
-  assign head_word = queue_word[queue_head];
   assign head_cw = queue_cw[queue_head];
   assign head_last = queue_last[queue_head];
   assign head_ready = queue_count != 3'd0 && queue_filled[queue_head];
-  assign head_payload_length = payload_length[head_line];
-  assign head_word_offset = {head_word, 2'b00};
-  assign head_has_payload = queue_has_payload[queue_head];
-  assign head_first = head_word == 6'd0;
+  assign head_has_payload = queue_mask[queue_head][0];
+  assign head_first = queue_first[queue_head];
   assign head_last_index = queue_last_index[queue_head];
 
   // A word waits for a free payload register, and a codeword for a free context.
@@ -438,28 +474,34 @@ module fec_lane
 
   // payload write
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       pw_valid <= 1'b0;
+    else if (payload_load)
+      pw_valid <= 1'b1;
+    else if (pw_ready)
+      pw_valid <= 1'b0;
+  end
+
+  // While no write is offered, the payload fields follow a ready queue head, so
+  // only pw_valid waits for the byte engine's decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       pw_line <= '0;
       pw_tag <= '0;
       pw_offset <= '0;
       pw_mask <= '0;
       pw_sequence <= '0;
-    end else if (payload_load) begin
-      pw_valid <= 1'b1;
+    end else if (!pw_valid && head_ready) begin
       pw_line <= head_line;
       pw_tag <= queue_tag[queue_head];
-      pw_offset <= head_cw * head_payload_length + {4'd0, head_word_offset};
-      for (int i = 0; i < 4; i++)
-        pw_mask[i] <= head_word_offset + 8'(i) < head_payload_length;
+      pw_offset <= queue_offset[queue_head];
+      pw_mask <= queue_mask[queue_head];
       pw_sequence <= queue_sequence[queue_head];
-    end else if (pw_ready) begin
-      pw_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (payload_load)
+    if (!pw_valid && head_ready)
       pw_data <= head_data;
   end
 
@@ -482,7 +524,8 @@ module fec_lane
     .syndrome            (syndrome),
     .syndrome_header     (syndrome_header),
     .syndrome_descriptor (syndrome_descriptor),
-    .syndrome_take       (syndrome_take)
+    .syndrome_take       (syndrome_take),
+    .solver_idle         (solver_idle)
   );
 
   // Berlekamp-Massey
@@ -496,6 +539,7 @@ module fec_lane
     .check_count        (cfg_r[syndrome_line]),
     .descriptor_in      ({syndrome_line, syndrome_header, syndrome_descriptor}),
     .syndrome_take      (syndrome_take),
+    .idle               (solver_idle),
     .result_valid       (result_valid),
     .locator            (locator),
     .evaluator          (evaluator),
