@@ -1318,11 +1318,23 @@ are not yet in the RTL. ``python3 -m model.report --rules`` compares them.
      - Software sets DINT_DELAY from the model for such mixes
 
 The model still counts reports up to 2 cycles before the acknowledgment,
-where the RTL needs 3, so every DINT_DELAY figure it derives is one cycle
-short until it is rerun. ``+test=fourlines`` fails with an overrun on line 0
-when four lines end D = 16 DTUs together, and ``+test=random`` seed 3 with a
-D = 2 DTU acknowledged bad. Both are expected to follow from these rules but
-have not been traced yet.
+where the RTL needs 3, and its Berlekamp-Massey term is one cycle shorter
+than the pipelined lane's. Every DINT_DELAY figure it derives is therefore two
+cycles short until it is rerun, and the reset value of 33,209 should become
+33,211.
+
+Two bench failures were traced to these rules. In ``+test=fourlines`` four
+lines end D = 16 DTUs together and line 0 then sends its next DTU at the full
+pair rate. The lanes fetch round robin (rule 1), the rings of lines 1 to 3
+take three quarters of each lane, and the read-out moves line 0's old block at
+only 0.13 to 0.25 units per cycle against the writer's 0.5. From cycle 13,968
+the writer overtakes it and 770 units are lost, so 12 codewords fail. The
+cycle model gives 3 overrun DTUs with round robin lanes and none when the
+lanes take the read-out's most urgent line first. In ``+test=random`` seed 3
+a D = 2 DTU starts on the pair after the previous one ended. The read-out
+grants nothing in the first cycle of another line's read step, so its first
+read of unit 0 meets the new block's write of unit 0 on one clock edge
+(rule 6), and the DTU is acknowledged bad for an overrun.
 
 Block size
 ----------
