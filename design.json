@@ -69,6 +69,7 @@
       "+test=tracker",
       "+test=control",
       "+test=resets",
+      "+test=retrain",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

@@ -835,11 +835,10 @@ bit.
   START_SID, a modem that stops in mid-DTU, a fifth DTU pending, and a late
   DTU.
 
-Not in the bench yet are the retrain to an arbitrary START_SID with a waiting
-DTU and the egress held, and GIVEUP stepped over the cycles around a copy's
-acknowledgment, so that the give-up and the release step meet the copy's
-disposition in every alignment. ``+test=control`` checks the fifth DTU's outcome (the
-first four delivered, the fifth discarded).
+``+test=retrain`` covers a retrain to an arbitrary START_SID with a DTU
+waiting and the egress held, and GIVEUP stepped from 6 cycles before to 5
+after a copy's acknowledgment. ``+test=control`` checks the fifth DTU's
+outcome (the first four delivered, the fifth discarded).
 
 What the models leave out
 -------------------------

@@ -247,18 +247,22 @@ package bench_pkg;
     endfunction
 
     // Egress checks
+    // A packet starts when its first beat is presented. Its offer was made no earlier than its
+    // release and than the offer of the line's previous packet, and an offer still standing was
+    // made no later than its release or the presentation of its line's previous packet, since the
+    // egress takes an offer before it presents it. The egress takes the oldest offer, the lower
+    // line first in one cycle, so an offer surely older than this packet's must not still stand.
     function void packet_start(int l);
       dtu_c x;
       dtu_c head;
-      int tolerance;
       pkt_active = 1;
       pkt_line = l;
       pkt_pos = 0;
       pkt_bad = 0;
       pkt_dtu = null;
-      if (lines[l].sendq.size() == 0)
+      if (lines[l].sendq.size() == 0 || lines[l].sendq[0].presented)
         void'(lines[l].release_early(MARGIN));
-      if (lines[l].sendq.size() == 0) begin
+      if (lines[l].sendq.size() == 0 || lines[l].sendq[0].presented) begin
         fail($sformatf("packet on line %0d with no DTU released", l));
         return;
       end
@@ -266,15 +270,32 @@ package bench_pkg;
       pkt_dtu = x;
       if (!x.rel_fuzzy && now_edge < x.rel_edge)
         fail($sformatf("%s starts at edge %0d, before its acknowledgment at %0d", x.name(), now_edge, x.rel_edge));
+      x.offer_lo = x.rel_lo > lines[l].last_offer_lo ? x.rel_lo : lines[l].last_offer_lo;
+      x.offer_hi = offer_bound(l, x);
       for (int m = 0; m < 4; m++) begin
+        bit exact;
         if (m == l || lines[m].sendq.size() == 0)
           continue;
         head = lines[m].sendq[0];
-        tolerance = (head.rel_fuzzy || x.rel_fuzzy) ? 64 : 0;
-        if (head.rel_edge + tolerance < x.rel_edge)
-          fail($sformatf("%s (released at %0d) sent before %s (released at %0d)",
-                         x.name(), x.rel_edge, head.name(), head.rel_edge));
+        if (head.presented)
+          continue;
+        head.offer_hi = offer_bound(m, head);
+        exact = head.rel_exact && x.rel_exact && head.offer_hi == head.rel_lo && x.offer_hi == x.offer_lo;
+        if (head.offer_hi < x.offer_lo || (exact && m < l && head.offer_hi == x.offer_lo))
+          fail($sformatf("%s (offered from %0d) sent before %s (offered by %0d)",
+                         x.name(), x.offer_lo, head.name(), head.offer_hi));
       end
+      lines[l].on_present(x);
+    endfunction
+
+    // latest edge at which a DTU of line l can have been offered
+    function longint offer_bound(int l, dtu_c x);
+      longint bound;
+      bound = x.rel_hi;
+      if (lines[l].last_present >= 0 && lines[l].last_present + OFFER_SLACK >= x.rel_lo &&
+          lines[l].last_present + OFFER_SLACK > bound)
+        bound = lines[l].last_present + OFFER_SLACK;
+      return bound;
     endfunction
 
     function void egress_step();
@@ -292,11 +313,10 @@ package bench_pkg;
       held_tkeep = vif.m_axis_tkeep;
       held_tuser = vif.m_axis_tuser;
       held_tlast = vif.m_axis_tlast;
+      if (vif.m_axis_tvalid === 1'b1 && !pkt_active)
+        packet_start(int'(vif.m_axis_tuser));
       if (!(vif.m_axis_tvalid && vif.m_axis_tready))
         return;
-
-      if (!pkt_active)
-        packet_start(int'(vif.m_axis_tuser));
       if (int'(vif.m_axis_tuser) != pkt_line)
         fail($sformatf("m_axis_tuser changed from %0d to %0d inside a packet", pkt_line, vif.m_axis_tuser));
       contiguous = (vif.m_axis_tkeep == 4'b0001 || vif.m_axis_tkeep == 4'b0011 ||
@@ -470,6 +490,9 @@ package bench_pkg;
           rdata = vif.prdata;
           slverr = vif.pslverr;
           ended = 1;
+          if ((write || slverr) && rdata != 0)
+            fail($sformatf("%s of %03h ended with prdata %08h, pslverr %0d", write ? "write" : "read",
+                           addr, rdata, slverr));
           break;
         end
         waited++;
@@ -496,6 +519,8 @@ package bench_pkg;
       bit [31:0] merged;
       bit [3:0] refused;
       bit [3:0] was_enabled;
+      bit [3:0] was_busy;
+      bit [3:0] accepted;
       line_model_c m;
       word = addr & 12'hFFC;
       if (!is_mapped(word))
@@ -504,19 +529,26 @@ package bench_pkg;
         if (!strb[0])
           return 0;
         refused = 0;
-        for (int i = 0; i < 4; i++)
+        accepted = 0;
+        for (int i = 0; i < 4; i++) begin
           was_enabled[i] = lines[i].enabled;
+          was_busy[i] = lines[i].busy();
+        end
         for (int i = 0; i < 4; i++) begin
           if (data[i] && !was_enabled[i]) begin
             bit clash;
             clash = 0;
             for (int j = 0; j < 4; j++)
-              if (j != i && was_enabled[j] && data[j] && regions_overlap(i, j))
+              if (j != i && regions_overlap(i, j) &&
+                  ((was_enabled[j] && data[j]) || was_busy[j] || (j < i && accepted[j])))
                 clash = 1;
-            if (!lines[i].config_valid() || clash)
+            if (!lines[i].config_valid() || clash) begin
               refused[i] = 1;
-            else
+            end
+            else begin
+              accepted[i] = 1;
               lines[i].on_enable();
+            end
           end
           else if (!data[i] && was_enabled[i]) begin
             if (lines[i].open_handle != null)
@@ -529,32 +561,37 @@ package bench_pkg;
         return refused != 0;
       end
       if (word == A_FRAMING || word == A_CONTRACT) begin
-        for (int i = 0; i < 4; i++) begin
-          lines[i].count[word == A_FRAMING ? C_FRAMING : C_CONTRACT] = 0;
-          lines[i].known[word == A_FRAMING ? C_FRAMING : C_CONTRACT] = 1;
-        end
+        for (int i = 0; i < 4; i++)
+          if (strb[i]) begin
+            lines[i].count[word == A_FRAMING ? C_FRAMING : C_CONTRACT] = 0;
+            lines[i].known[word == A_FRAMING ? C_FRAMING : C_CONTRACT] = 1;
+          end
         return 0;
       end
       if (word < 12'h100)
-        return 0;
+        return 1;
       l = (word - 12'h100) >> 6;
       offset = word & 12'h3F;
       m = lines[l];
       if (offset >= R_GOOD) begin
         if (offset == R_CW) begin
-          m.count[C_FIXED] = 0;
-          m.count[C_FAIL] = 0;
-          m.known[C_FIXED] = 1;
-          m.known[C_FAIL] = 1;
+          if (strb[1:0] != 0) begin
+            m.count[C_FIXED] = 0;
+            m.known[C_FIXED] = 1;
+          end
+          if (strb[3:2] != 0) begin
+            m.count[C_FAIL] = 0;
+            m.known[C_FAIL] = 1;
+          end
         end
-        else begin
+        else if (strb[1:0] != 0) begin
           m.count[(offset - R_GOOD) / 4] = 0;
           m.known[(offset - R_GOOD) / 4] = 1;
         end
         return 0;
       end
       if (offset >= R_EXP_SID)
-        return 0;
+        return 1;
       if (m.enabled || m.busy())
         return 1;
       expect_reg(word, 0, old_value, mask);
@@ -840,12 +877,10 @@ package bench_pkg;
       vif.presetn = 1;
       @(negedge vif.clk);
       vif.rst_n = 1;
-      model_reset(0);
+      model_reset(DINT_DELAY_RESET);
       monitor_on = 1;
       wait_edges(8);
       wait_apb_ready();
-      reg_read(line_reg(0, R_DINT), value);
-      model_reset(int'(value[15:0]));
       check_all_regs();
     endtask
 
@@ -1246,6 +1281,12 @@ package bench_pkg;
       reg_check(12'hFFC);
       reg_write(12'h020, 32'h1234_5678);
       reg_write(12'h300, 32'h1234_5678);
+      reg_write(A_ID, 32'h1234_5678);
+      reg_write(A_STATUS, 32'hFFFF_FFFF);
+      reg_write(A_CFG_ERR, 32'hFFFF_FFFF, 4'b0001);
+      reg_write(line_reg(2, R_EXP_SID), 32'hFFFF_FFFF);
+      reg_write(line_reg(2, R_PAYLOAD), 32'hFFFF_FFFF, 4'b0000);
+      reg_check(A_ID);
       apb_transfer(0, 12'h002, 0, 0, 0, value, slverr, ended);
       if (value != ID_VALUE || slverr)
         fail($sformatf("read of 002 gave %08h, pslverr %0d", value, slverr));
@@ -1295,7 +1336,13 @@ package bench_pkg;
       reg_write(line_reg(1, R_CODE), {11'b0, 5'd4, 3'b0, 5'd8, 8'd128});
       reg_check(line_reg(1, R_CODE));
       reg_check(A_STATUS);
+      set_enables(4'b0000);
+      reg_write(line_reg(1, R_BUF), {12'b0, 4'd2, 5'b0, 11'd300});
+      set_enables(4'b0011);
+      reg_check(A_CFG_ERR);
+      reg_check(A_LINE_EN);
       set_enables(4'b0001);
+      reg_write(line_reg(1, R_BUF), {12'b0, 4'd2, 5'b0, 11'd512});
 
       // disable one pair after a DTU ends, a refused reprogram, re-enable at once
       stream_mode = MODE_ROUND;
@@ -1360,7 +1407,6 @@ package bench_pkg;
       set_enables(4'b0001);
       x.abandoned = 1;
       source_cur[2] = null;
-      lines[2].known[C_FRAMING] = 0;
       wait_idle(4'b0100);
       set_enables(4'b0101);
       send(clean_dtu(2, 0));
@@ -1402,20 +1448,24 @@ package bench_pkg;
       wait_drained();
       reg_check(A_CONTRACT);
 
-      // a fifth DTU pending is discarded
+      // A fifth DTU pending is discarded before the read-out, and the four in flight keep
+      // their tags. The fifth comes again, and so does the first, as a copy of a delivered DTU.
       configure_line(1, 32, 2, 1, 16, 300, 0, 512, 15, 0);
       set_enables(4'b1111);
       source_spacing[1] = 16;
       source_next[1] = edge_count + 4;
       tag_guard = 0;
-      for (int k = 0; k < 6; k++)
+      for (int k = 0; k < 5; k++)
         send(clean_dtu(1, k));
       wait_drained();
       tag_guard = 1;
+      if (lines[1].count[C_OVERRUN] != 0 || lines[1].count[C_CONTRACT] != 1)
+        fail("model: the fifth DTU did not meet a pending tag");
+      send(clean_dtu(1, 0));
       send(clean_dtu(1, 4));
-      send(clean_dtu(1, 5));
       wait_drained();
       reg_check(A_CONTRACT);
+      reg_check(line_reg(1, R_EXP_SID), 0);
 
       // late DTU
       set_enables(4'b1110);
@@ -1428,9 +1478,16 @@ package bench_pkg;
       wait_drained();
       wait_edges(4000);
 
-      // counters read and cleared
+      // counters read and cleared, each field by its own strobes
       set_enables(4'b0000);
       wait_idle(4'hF);
+      check_all_regs();
+      reg_write(line_reg(0, R_GOOD), 32'hFFFF_FFFF, 4'b1100);
+      reg_write(line_reg(0, R_CW), 32'h0000_0000, 4'b0100);
+      reg_write(line_reg(1, R_CW), 32'hFFFF_FFFF, 4'b0010);
+      reg_write(line_reg(1, 12'h2C), 32'h0000_0000, 4'b0001);
+      reg_write(A_FRAMING, 32'h0000_0000, 4'b1000);
+      reg_write(A_CONTRACT, 32'hFFFF_FFFF, 4'b0101);
       check_all_regs();
       for (int l = 0; l < 4; l++)
         for (int offset = R_GOOD; offset <= R_CW; offset += 4)
@@ -1488,7 +1545,7 @@ package bench_pkg;
       if (!ended)
         fail("the access after presetn did not end");
       else if (!slverr)
-        lines[3].period = 1234 + preceding;
+        fail("a write in the first cycle after presetn ended without pslverr");
       wait_apb_ready();
       reg_read(line_reg(3, R_GIVEUP), value);
       if (value == new_giveup)
@@ -1519,10 +1576,43 @@ package bench_pkg;
       // access in the first cycle after the reset
       @(negedge vif.pclk);
       apb_transfer(0, A_ID, 0, 0, 1, rdata, slverr, ended);
-      if (ended && !slverr && rdata != ID_VALUE)
-        fail($sformatf("first read after rst_n gave %08h", rdata));
+      if (!ended)
+        fail("the access after rst_n did not end");
+      else if (!slverr)
+        fail($sformatf("a read in the first cycle after rst_n ended without pslverr (%08h)", rdata));
       wait_apb_ready();
       check_all_regs();
+    endtask
+
+    // rst_n held low for the shortest legal time (4 pclk cycles) from a few clk cycles before to a
+    // few after an access starts: the access ends with pslverr and is never carried out
+    task short_reset_near_access(int offset);
+      bit [31:0] rdata;
+      bit slverr;
+      bit ended;
+      int low_cycles;
+      low_cycles = int'($ceil(80.0 / period_ns));
+      @(negedge vif.pclk);
+      fork
+        begin
+          if (offset < 0) begin
+            repeat (-offset) @(negedge vif.clk);
+            @(negedge vif.pclk);
+          end
+          apb_transfer(1, line_reg(3, R_GIVEUP), 900 + offset, 4'hF, 1, rdata, slverr, ended);
+        end
+        begin
+          if (offset > 0)
+            repeat (offset) @(negedge vif.clk);
+          core_reset(low_cycles);
+        end
+      join
+      if (!ended)
+        fail($sformatf("access %0d clk cycles from a short rst_n did not end", offset));
+      else if (!slverr)
+        fail($sformatf("access %0d clk cycles from a short rst_n ended without pslverr", offset));
+      wait_apb_ready();
+      reg_check(line_reg(3, R_GIVEUP));
     endtask
 
     task test_resets();
@@ -1543,8 +1633,8 @@ package bench_pkg;
       apb_transfer(0, line_reg(1, R_CODE), 0, 0, 1, rdata, slverr, ended);
       if (!ended)
         fail("the access after presetn did not end");
-      else if (!slverr && rdata != {11'b0, 5'd3, 3'b0, 5'd8, 8'd77})
-        fail($sformatf("first read after presetn gave %08h", rdata));
+      else if (!slverr)
+        fail($sformatf("a read in the first cycle after presetn ended without pslverr (%08h)", rdata));
       wait_apb_ready();
 
       // vif.presetn in mid-access, after odd and even access counts
@@ -1566,8 +1656,8 @@ package bench_pkg;
           apb_transfer(0, A_ID, 0, 0, 1, rdata, slverr, ended);
           if (!ended)
             fail("the access after rst_n did not end");
-          else if (!slverr && rdata != ID_VALUE)
-            fail($sformatf("first read after rst_n gave %08h", rdata));
+          else if (!slverr)
+            fail($sformatf("a read in the first cycle after rst_n ended without pslverr (%08h)", rdata));
         end
       join
       wait_apb_ready();
@@ -1576,6 +1666,8 @@ package bench_pkg;
       // vif.rst_n in mid-access, after odd and even access counts
       core_reset_in_access(3);
       core_reset_in_access(4);
+      for (int offset = -6; offset <= 6; offset += 3)
+        short_reset_near_access(offset);
 
       // the block runs again after the resets
       reset_setup();
@@ -1604,6 +1696,114 @@ package bench_pkg;
       check_all_regs();
     endtask
 
+    // EXP_SID read back against the range that parked DTUs leave open
+    task check_exp_sid(int l);
+      bit [31:0] value;
+      int low;
+      int high;
+      int newest;
+      lines[l].parked_range(low, high);
+      newest = lines[l].exp_sid;
+      reg_read(line_reg(l, R_EXP_SID), value);
+      $display("line %0d: EXP_SID %0d with %0d released, %0d to %0d of them parked", l, value[11:0], newest, low, high);
+      if (((newest - int'(value[11:0])) & 12'hFFF) < low || ((newest - int'(value[11:0])) & 12'hFFF) > high)
+        fail($sformatf("line %0d: EXP_SID %0d, expected %0d less %0d to %0d parked DTUs", l, value[11:0],
+                       newest, low, high));
+    endtask
+
+    // Retrain to another START_SID with a DTU waiting and the egress held
+    task retrain_phase();
+      dtu_c x;
+      configure_line(0, 64, 8, 2, 64, 400, 100, 0, 6, 0);
+      configure_line(1, 64, 8, 2, 64, 400, 3000, 512, 6, 0);
+      set_enables(4'b0011);
+      stream_mode = MODE_ROUND;
+      for (int l = 0; l < 2; l++) begin
+        source_spacing[l] = 150;
+        source_next[l] = edge_count + 4;
+      end
+
+      // with the egress held, EXP_SID moves only as offers are handed over
+      ready_mode = READY_OFF;
+      for (int k = 0; k < 3; k++) begin
+        send(sporadic_dtu(0, 100 + k, 1));
+        send(sporadic_dtu(1, 3000 + k, 1));
+      end
+      send(failing_dtu(0, 103, 1));
+      x = clean_dtu(0, 104);
+      send(x);
+      while (!x.acked)
+        @(posedge vif.clk);
+      wait_edges(20);
+      check_exp_sid(0);
+      check_exp_sid(1);
+
+      // disabled with SID 104 waiting: once idle, EXP_SID has moved past it and LOST counts 103
+      set_enables(4'b0010);
+      wait_edges(100);
+      reg_write(line_reg(0, R_START), 2900);
+      reg_check(A_STATUS);
+      ready_mode = READY_RANDOM;
+      ready_percent = 70;
+      wait_idle(4'b0001);
+      reg_check(line_reg(0, R_EXP_SID));
+
+      // retrain from SID 2900, one DTU ahead of its gap and a copy of a delivered one
+      reg_write(line_reg(0, R_START), 2900);
+      set_enables(4'b0011);
+      reg_check(line_reg(0, R_EXP_SID));
+      send(sporadic_dtu(0, 2901, 1));
+      send(clean_dtu(0, 2900));
+      send(clean_dtu(0, 2901));
+      send(sporadic_dtu(0, 2902, 1));
+      send(clean_dtu(1, 3003));
+      wait_drained();
+      set_enables(4'b0000);
+      wait_idle(4'b0011);
+      check_counters(4'b0011);
+      if (lines[0].count[C_LOST] != 1 || lines[0].count[C_DUP] != 1)
+        fail("model: the retrain sequence on line 0 did not run as planned");
+    endtask
+
+    // Each line gives up its gap a few cycles before or after a copy of the waiting DTU is
+    // acknowledged, so that the give-up, the release step and the copy's disposition meet in
+    // every order. The copy is always a duplicate and the waiting DTU leaves once.
+    task giveup_round(int round);
+      localparam int GIVEUP_BASE = 400;
+      dtu_c x;
+      for (int l = 0; l < 4; l++)
+        configure_line(l, 32, 4, 1, 16, 100, 0, 512 * l, 4, GIVEUP_BASE + 4 * round + l - 6);
+      set_enables(4'hF);
+      stream_mode = MODE_ROUND;
+      for (int l = 0; l < 4; l++) begin
+        source_spacing[l] = 200;
+        source_next[l] = edge_count + 8 + 40 * l;
+        send_spaced(l, failing_dtu(l, 0, 0));
+        send_spaced(l, clean_dtu(l, 1));
+
+        // its acknowledgment comes GIVEUP_BASE cycles after the first copy's
+        send_spaced(l, clean_dtu(l, 1), GIVEUP_BASE - 200);
+        send_spaced(l, clean_dtu(l, 0), 200);
+        send_spaced(l, clean_dtu(l, 2));
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      for (int l = 0; l < 4; l++)
+        if (lines[l].count[C_LOST] != round + 1 || lines[l].count[C_DUP] != 2 * round + 2)
+          fail($sformatf("model: line %0d did not give up its gap in round %0d", l, round));
+    endtask
+
+    task test_retrain();
+      watchdog_edges = 60000;
+      retrain_phase();
+      clear_counters();
+      ready_mode = READY_ON;
+      for (int round = 0; round < 3; round++)
+        giveup_round(round);
+      check_counters(4'hF);
+    endtask
+
     // Random configurations, errors, retransmissions and egress stalls
     task random_round();
       int n[4];
@@ -1627,7 +1827,7 @@ package bench_pkg;
       dint = total + 900;
       for (int l = 0; l < 4; l++) begin
         slot_words = (d[l] * (n[l] - r[l]) + 7) / 8;
-        configure_line(l, n[l], r[l], d[l], 64, dint, rng.range(0, 4095), 512 * l,
+        configure_line(l, n[l], r[l], d[l], (dint + 2 * n[l] + 40) / 4 + 16, dint, rng.range(0, 4095), 512 * l,
                        512 / slot_words > 15 ? 15 : 512 / slot_words,
                        rng.chance(50) ? 0 : 3 * (dint + 2 * n[l] + 40) + rng.range(5000, 9000));
       end
@@ -1703,6 +1903,7 @@ package bench_pkg;
         "control": test_control();
         "resets": test_resets();
         "random": test_random();
+        "retrain": test_retrain();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

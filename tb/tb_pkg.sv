@@ -11,6 +11,11 @@ package tb_pkg;
   localparam int SLOT_HAS = 2;
   localparam int SLOT_MAYBE = 3;
 
+  // a chained or parked release reaches the offer register within this many cycles
+  localparam int OFFER_SLACK = 6;
+  localparam int FUZZY_RELEASE = 64;
+  localparam int DINT_DELAY_RESET = 33209;
+
   localparam int C_GOOD = 0;
   localparam int C_BAD = 1;
   localparam int C_LATE = 2;
@@ -166,6 +171,15 @@ package tb_pkg;
     longint free_edge;
     longint rel_edge;
     longint wait_edge;
+    longint rel_lo;
+    longint rel_hi;
+    longint present_edge;
+    longint offer_lo;
+    longint offer_hi;
+    bit rel_exact;
+    bit presented;
+    int tag;
+    bit victim;
     int slot;
     bit rel_fuzzy;
     bit expect_late;
@@ -217,6 +231,15 @@ package tb_pkg;
       free_edge = -1;
       rel_edge = -1;
       wait_edge = -1;
+      rel_lo = -1;
+      rel_hi = -1;
+      present_edge = -1;
+      offer_lo = -1;
+      offer_hi = -1;
+      rel_exact = 0;
+      presented = 0;
+      tag = -1;
+      victim = 0;
       slot = SLOT_UNSET;
       rel_fuzzy = 0;
       expect_late = 0;
@@ -484,6 +507,11 @@ package tb_pkg;
     dtu_c open_handle;
     longint last_start;
     int remaining_pairs;
+    int tag_count;
+    longint timer_lo;
+    longint timer_hi;
+    longint last_present;
+    longint last_offer_lo;
 
     function new(int line, int dint_default);
       this.line = line;
@@ -515,6 +543,11 @@ package tb_pkg;
       open_handle = null;
       last_start = -1;
       remaining_pairs = 1 << 30;
+      tag_count = 0;
+      timer_lo = 0;
+      timer_hi = 0;
+      last_present = -1;
+      last_offer_lo = -1;
     endfunction
 
     function int payload();
@@ -607,6 +640,38 @@ package tb_pkg;
       x.t_start = t;
     endfunction
 
+    // Released DTUs whose first beat has not been presented: the first may sit in the offer
+    // register or already be taken, every further one is parked and not yet counted in EXP_SID.
+    function int unpresented();
+      int count;
+      count = 0;
+      foreach (sendq[i])
+        if (!sendq[i].presented)
+          count++;
+      return count;
+    endfunction
+
+    function void parked_range(output int low, output int high);
+      int recent;
+      int count;
+      recent = 0;
+      count = unpresented();
+      foreach (sendq[i])
+        if (sendq[i].presented && sendq[i].present_edge >= now_edge - MARGIN)
+          recent++;
+      low = count >= 2 ? count - 2 : 0;
+      high = count + recent >= 1 ? count + recent - 1 : 0;
+    endfunction
+
+    // EXP_SID as the register shows it, and whether parked DTUs leave it open
+    function void visible_exp_sid(output int value, output bit sure);
+      int low;
+      int high;
+      parked_range(low, high);
+      value = (exp_sid - high) & 12'hFFF;
+      sure = low == high;
+    endfunction
+
     // called at the edge two cycles after the last byte was sampled
     function void on_end(dtu_c x, int egress_line, int egress_beats_left);
       int sure;
@@ -616,20 +681,25 @@ package tb_pkg;
         open_dtu = 0;
         open_handle = null;
       end
-      if (pend.size() >= 4) begin
-        foreach (ack_due[due])
-          if (due <= now_edge + MARGIN)
-            ambiguous($sformatf("tag limit of %s", x.name()));
-        add(C_CONTRACT, 1);
-        x.discarded = 1;
-        if (x.fixed_count > 0 || x.fail_count > 0) begin
-          known[C_FIXED] = 0;
-          known[C_FAIL] = 0;
+      x.tag = tag_count;
+      foreach (pend[i])
+        if (pend[i].tag == x.tag) begin
+          dtu_c older;
+          older = pend[i];
+          foreach (ack_due[due])
+            if (due <= now_edge + MARGIN)
+              ambiguous($sformatf("tag limit of %s", x.name()));
+          add(C_CONTRACT, 1);
+          x.discarded = 1;
+          x.slot = SLOT_NONE;
+          if (x.fixed_count > 0 || x.fail_count > 0) begin
+            known[C_FIXED] = 0;
+            known[C_FAIL] = 0;
+          end
+          note($sformatf("%s ends on the tag of %s and is discarded", x.name(), older.name()));
+          return;
         end
-        x.slot = SLOT_NONE;
-        note($sformatf("%s ends with four DTUs pending and is discarded", x.name()));
-        return;
-      end
+      tag_count = (tag_count + 1) % 4;
       pend.push_back(x);
       x.ack_edge = x.t_last + latency();
       ack_due[x.ack_edge] = x;
@@ -655,18 +725,42 @@ package tb_pkg;
       x.free_edge = now_edge;
     endfunction
 
-    function void release_one(dtu_c x, bit fuzzy);
+    function void moved();
+      timer_lo = now_edge;
+      timer_hi = now_edge;
+    endfunction
+
+    function void start_waiting(dtu_c x);
+      int low;
+      int high;
+      if (waiting.size() == 0) begin
+        parked_range(low, high);
+        timer_hi = now_edge;
+        if (high == 0)
+          timer_lo = now_edge;
+      end
+      x.wait_edge = now_edge;
+      waiting.push_back(x);
+    endfunction
+
+    // index counts the steps of a release chain, fuzzy marks a give-up or disable release
+    function void release_one(dtu_c x, bit fuzzy, int index);
       x.rel_edge = now_edge;
       x.rel_fuzzy = fuzzy;
+      x.rel_exact = !fuzzy && index == 0;
+      x.rel_lo = fuzzy ? now_edge - FUZZY_RELEASE : now_edge;
+      x.rel_hi = fuzzy ? now_edge + FUZZY_RELEASE : now_edge + (index == 0 ? 0 : 2 * index + OFFER_SLACK);
       x.released = 1;
       sendq.push_back(x);
-      add(C_GOOD, 1);
       exp_sid = (exp_sid + 1) & 12'hFFF;
+      moved();
     endfunction
 
     function void release_chain(dtu_c x, bit fuzzy);
       bit found;
-      release_one(x, fuzzy);
+      int index;
+      index = 0;
+      release_one(x, fuzzy, index);
       do begin
         found = 0;
         foreach (waiting[i])
@@ -674,7 +768,8 @@ package tb_pkg;
             dtu_c w;
             w = waiting[i];
             waiting.delete(i);
-            release_one(w, fuzzy);
+            index++;
+            release_one(w, fuzzy, index);
             found = 1;
             break;
           end
@@ -706,7 +801,6 @@ package tb_pkg;
     // a packet appeared while DTUs wait: a give-up or disable release that the model
     // would make within the next cycles is taken now
     function bit release_early(int window);
-      longint oldest;
       if (waiting.size() == 0)
         return 0;
       if (!enabled && pend.size() == 0) begin
@@ -715,14 +809,22 @@ package tb_pkg;
       end
       if (giveup == 0)
         return 0;
-      oldest = waiting[0].wait_edge;
-      foreach (waiting[i])
-        if (waiting[i].wait_edge < oldest)
-          oldest = waiting[i].wait_edge;
-      if (now_edge + window >= oldest + giveup) begin
+      if (now_edge + window >= timer_lo + giveup) begin
         give_up();
         return 1;
       end
+      return 0;
+    endfunction
+
+    // room for a DTU that must wait behind a gap; returns 0 or 1, or 2 when the outcome is open
+    function int room_for(dtu_c x);
+      int sure;
+      int unsure;
+      slot_use(now_edge, x, sure, unsure);
+      if (buf_slots - 1 - sure - unsure >= 1)
+        return 1;
+      if (buf_slots - 1 - sure >= 1)
+        return 2;
       return 0;
     endfunction
 
@@ -731,8 +833,9 @@ package tb_pkg;
                          output int want_sid, output bit sid_matters);
       int distance;
       bit duplicate;
-      int sure;
-      int unsure;
+      int room;
+      int parked_low;
+      int parked_high;
       foreach (pend[i])
         if (pend[i] == x) begin
           pend.delete(i);
@@ -745,6 +848,14 @@ package tb_pkg;
       sid_matters = 1;
       want_good = 0;
 
+      // a fifth DTU took the tag, so its reports are mixed with this DTU's
+      if (x.victim) begin
+        add(C_OVERRUN, 1);
+        add(C_FIXED, x.fixed_count);
+        add(C_FAIL, x.fail_count);
+        drop(x);
+        return;
+      end
       if (x.expect_late) begin
         add(C_LATE, 1);
         if (x.fixed_count > 0 || x.fail_count > 0) begin
@@ -788,8 +899,32 @@ package tb_pkg;
 
       distance = (x.hdr_sid - exp_sid) & 12'hFFF;
       if (distance == 0) begin
-        want_good = 1;
-        release_chain(x, 0);
+        // With parked DTUs ahead of it, EXP_SID still lags, so the DTU is judged as one
+        // behind a gap and needs room to wait.
+        parked_range(parked_low, parked_high);
+        if (parked_high == 0) begin
+          want_good = 1;
+        end
+        else begin
+          room = room_for(x);
+          if (room == 1) begin
+            want_good = 1;
+          end
+          else if (room == 2 || parked_low == 0) begin
+            ambiguous($sformatf("EXP_SID behind parked DTUs for %s", x.name()));
+            want_good = seen_good;
+          end
+          else begin
+            want_good = 0;
+          end
+        end
+        if (want_good) begin
+          release_chain(x, 0);
+        end
+        else begin
+          add(C_NOROOM, 1);
+          drop(x);
+        end
       end
       else if (distance < 2048) begin
         duplicate = 0;
@@ -802,20 +937,16 @@ package tb_pkg;
           drop(x);
         end
         else begin
-          slot_use(now_edge, x, sure, unsure);
-          if (buf_slots - 1 - sure - unsure >= 1) begin
-            want_good = 1;
-          end
-          else if (buf_slots - 1 - sure >= 1) begin
+          room = room_for(x);
+          if (room == 2) begin
             ambiguous($sformatf("waiting room for %s", x.name()));
             want_good = seen_good;
           end
           else begin
-            want_good = 0;
+            want_good = room == 1;
           end
           if (want_good) begin
-            x.wait_edge = now_edge;
-            waiting.push_back(x);
+            start_waiting(x);
           end
           else begin
             add(C_NOROOM, 1);
@@ -830,9 +961,20 @@ package tb_pkg;
       end
     endfunction
 
+    // first beat of x on the pins at this edge; a parked DTU behind it is handed over about now
+    function void on_present(dtu_c x);
+      x.presented = 1;
+      x.present_edge = now_edge;
+      last_present = now_edge;
+      last_offer_lo = x.offer_lo;
+      if (unpresented() > 0 && waiting.size() > 0 && timer_hi < now_edge + OFFER_SLACK)
+        timer_hi = now_edge + OFFER_SLACK;
+    endfunction
+
     // last beat of x accepted at this edge
     function void on_sent(dtu_c x);
       x.free_edge = now_edge;
+      add(C_GOOD, 1);
       if (sendq.size() > 0)
         if (sendq[0] == x)
           void'(sendq.pop_front());
@@ -841,7 +983,6 @@ package tb_pkg;
 
     // give-up timer and release of waiting DTUs of a disabled line
     function void tick();
-      longint oldest;
       if (waiting.size() == 0)
         return;
       if (!enabled && pend.size() == 0) begin
@@ -851,11 +992,7 @@ package tb_pkg;
       end
       if (giveup == 0)
         return;
-      oldest = waiting[0].wait_edge;
-      foreach (waiting[i])
-        if (waiting[i].wait_edge < oldest)
-          oldest = waiting[i].wait_edge;
-      if (now_edge >= oldest + giveup) begin
+      if (now_edge >= timer_hi + giveup) begin
         foreach (ack_due[due])
           if (due >= now_edge - MARGIN && due <= now_edge + MARGIN)
             ambiguous($sformatf("give-up on line %0d next to an acknowledgment", line));
@@ -863,11 +1000,14 @@ package tb_pkg;
       end
     endfunction
 
-    // an enable that goes from 0 to 1
+    // an enable that goes from 0 to 1; the first start after it is not held to DTU_PERIOD
     function void on_enable();
-      if (!busy())
+      if (!busy()) begin
         exp_sid = start_sid;
+        moved();
+      end
       enabled = 1;
+      last_start = -1;
     endfunction
 
     // a disable: the open DTU is discarded
@@ -958,7 +1098,14 @@ package tb_pkg;
         12'h0C: value = {20'b0, 12'(m.start_sid)};
         12'h10: value = {12'b0, 4'(m.buf_slots), 5'b0, 11'(m.buf_base)};
         12'h14: value = {8'b0, 24'(m.giveup)};
-        12'h18: value = {20'b0, 12'(m.exp_sid)};
+        12'h18: begin
+          int visible;
+          bit sure;
+          m.visible_exp_sid(visible, sure);
+          value = {20'b0, 12'(visible)};
+          if (!sure)
+            mask = 0;
+        end
         12'h1C: value = {7'b0, 9'(m.slot_words()), 4'b0, 12'(m.payload())};
         12'h3C: begin
           value = {16'(m.count[C_FAIL]), 16'(m.count[C_FIXED])};
