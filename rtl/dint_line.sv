@@ -104,6 +104,7 @@ module dint_line (
   logic [1:0]  tag;
   logic        queue_valid;
   logic        queue_last_column;
+  logic        queue_first_unit;
   logic [7:0]  queue_low;
   logic [7:0]  queue_high;
   logic [15:0] staging [8];
@@ -170,6 +171,7 @@ module dint_line (
   logic stage_write;
   logic straddle;
   logic hold_write;
+  logic hold_first;
 
   assign first_unit = data_cycle
                    && (byte0_ends
@@ -179,6 +181,11 @@ module dint_line (
   assign stage_write = start
                     || (pair_taken && !row_odd && !at_last_row && !column_odd && !at_last_column);
   assign hold_write = straddle || (pair_taken && row_odd && !at_second_last_row);
+
+  // With D <= 2 unit 0 waits a cycle in the write queue. A block that starts right after the previous
+  // one would otherwise write unit 0 on the edge where a read-out busy with another line's step reads
+  // it. Units of D <= 2 end at most every second pair, so the queue is always free here.
+  assign hold_first = first_unit && short_column && unit_index == 10'd0 && !queue_valid;
 
   // Unit words
   logic [15:0] staged_pair;
@@ -193,8 +200,9 @@ module dint_line (
 
   // Write port
   // The queued unit always drains in the next cycle, because a pair that ends two units is followed
-  // by an even column, where at most one unit ends per pair. A queued unit holds two bytes, either
-  // the last row of an odd column or a unit of the last column.
+  // by an even column, where at most one unit ends per pair. A queued unit holds two bytes, the last
+  // row of an odd column, a unit of the last column, or the second column of a held unit 0, whose
+  // first column is still in staging then.
   logic        load;
   logic [31:0] queue_word;
   logic [31:0] load_word;
@@ -204,10 +212,17 @@ module dint_line (
   logic [9:0]  address_next;
   logic        restart;
 
-  assign queue_word = queue_last_column
-                    ? {16'h0000, queue_high, queue_low}
-                    : {8'h00, queue_high, 8'h00, queue_low};
-  assign load = queue_valid || first_unit;
+  always_comb begin
+    if (queue_first_unit) begin
+      queue_word = {queue_high, queue_low, staging[0]};
+    end else if (queue_last_column) begin
+      queue_word = {16'h0000, queue_high, queue_low};
+    end else begin
+      queue_word = {8'h00, queue_high, 8'h00, queue_low};
+    end
+  end
+
+  assign load = queue_valid || (first_unit && !hold_first);
   assign load_word = queue_valid ? queue_word : first_word;
   assign block_end = load && unit_index == last_unit;
   assign address_step = unit_address + stride;
@@ -285,7 +300,7 @@ module dint_line (
       if (queue_valid) begin
         queue_valid <= first_unit;
       end else begin
-        queue_valid <= second_unit;
+        queue_valid <= second_unit || hold_first;
       end
 
       // Unit write and address step
@@ -367,13 +382,19 @@ module dint_line (
       held_byte <= in_data[15:8];
     end
     if (queue_valid && first_unit) begin
+      queue_first_unit <= 1'b0;
       queue_last_column <= 1'b1;
       queue_low <= low_byte;
       queue_high <= high_byte;
     end else if (second_unit) begin
+      queue_first_unit <= 1'b0;
       queue_last_column <= 1'b0;
       queue_low <= staging_last;
       queue_high <= in_data[15:8];
+    end else if (hold_first) begin
+      queue_first_unit <= 1'b1;
+      queue_low <= low_byte;
+      queue_high <= high_byte;
     end
     if (load) begin
       ram_a_din <= load_word;

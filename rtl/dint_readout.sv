@@ -4,7 +4,8 @@
 // the two codewords of a row pair leave as 32-bit words for the two lanes. Every line keeps its own
 // read pointer and step position, so the engine may change line at any step boundary without a
 // bubble. Among lines whose target rings have room, the one with the least margin over its writer
-// goes first. A finished block waits in a one-entry pending register until its first step.
+// goes first, and the lanes are told which line is closest to an overrun so that they drain its rings
+// first. A finished block waits in a one-entry pending register until its first step.
 module dint_readout (
   input  logic             clk,
   input  logic             rst_n,
@@ -23,6 +24,7 @@ module dint_readout (
   output logic [3:0][10:0] rd_index,
   output logic [3:0]       blk_lost,
   output logic [3:0][1:0]  blk_lost_tag,
+  output logic [3:0]       urgent_line,
   output logic [1:0]       rw_valid,
   output logic [1:0][1:0]  rw_line,
   output logic [1:0][31:0] rw_data,
@@ -367,6 +369,47 @@ module dint_readout (
           end
         end
       end
+    end
+  end
+
+  // Most urgent line for the lanes
+  // Only a line whose next block is being written can be overrun, and we name it to the lanes only
+  // once its margin is below 128 units (256 cycles at the full pair rate). Earlier, it would hold
+  // off the other lines' codewords for no gain. The lanes see this two cycles after the margins,
+  // which is ample against writers that gain at most half a unit per cycle.
+  logic [LINES-1:0] close;
+  logic [LINES-1:0] at_risk;
+  logic [LINES-1:0] least_margin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close <= '0;
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        close[line] <= wr_active[line] && margin[line] < 12'sd128;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      at_risk[line] = close[line] && (current_valid[line] || pending_valid[line]);
+    end
+    for (int line = 0; line < LINES; line++) begin
+      least_margin[line] = at_risk[line];
+      for (int other = 0; other < LINES; other++) begin
+        if (other != line && at_risk[other] && !precede[line][other]) begin
+          least_margin[line] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      urgent_line <= '0;
+    end else begin
+      urgent_line <= least_margin;
     end
   end
 

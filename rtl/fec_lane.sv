@@ -21,6 +21,7 @@ module fec_lane
   input  logic                    rw_last_cw,
   output logic                    ring_pop,
   output logic [1:0]              ring_pop_line,
+  input  logic [LINES-1:0]        urgent_line,
 
   // payload writes
   output logic                    pw_valid,
@@ -84,6 +85,7 @@ module fec_lane
   logic [3:0]       sequence_next;
   logic [1:0]       fetch_last;
   logic [LINES-1:0] eligible;
+  logic [LINES-1:0] urgent_seen;
   logic             fallback;
   logic             fetch_found;
   logic [1:0]       fetch_line;
@@ -200,15 +202,31 @@ module fec_lane
         payload_length[l] <= cfg_n[l] - {3'b000, cfg_r[l]};
   end
 
-  // Lines with a codeword waiting for the solver are skipped, except the one the
-  // solver takes next. A prefetched first word would otherwise stall the byte engine
-  // behind a held context while other lines have words.
+  // The read-out's most urgent line comes from the far side of the logic band, so
+  // it is registered here first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      urgent_seen <= '0;
+    else
+      urgent_seen <= urgent_line;
+  end
+
+  // The line the read-out finds closest to an overrun goes first, and the others
+  // round robin. Lines with a codeword waiting for the solver are skipped, except
+  // the one the solver takes next. A prefetched first word would otherwise stall
+  // the byte engine behind a held context while other lines have words.
   always_comb begin
     for (int l = 0; l < LINES; l++)
       eligible[l] = ring_occupied[l] && !pending[l];
     fallback = pending_count != 3'd0 && ring_occupied[pending_line[pending_head]];
     fetch_found = 1'b0;
     fetch_line = pending_line[pending_head];
+    for (int l = 0; l < LINES; l++) begin
+      if (!fetch_found && urgent_seen[l] && eligible[l]) begin
+        fetch_found = 1'b1;
+        fetch_line = 2'(l);
+      end
+    end
     for (int offset = 1; offset <= LINES; offset++) begin
       if (!fetch_found && eligible[fetch_last + offset[1:0]]) begin
         fetch_found = 1'b1;
