@@ -1281,7 +1281,7 @@ are not yet in the RTL. ``python3 -m model.report --rules`` compares them.
      - Failing case
      - Proposed
    * - 1
-     - Syndrome fetch round robin over the lines
+     - Syndrome fetch round robin over the lines (now fixed: urgent line first)
      - Overruns when one line bursts after the others end their DTUs
      - Serve the rings in the read-out's order
    * - 2
@@ -1322,18 +1322,17 @@ than the pipelined lane's. Every DINT_DELAY figure it derives is therefore two
 cycles short until it is rerun, and the reset value of 33,209 should become
 33,211.
 
-Two bench failures were traced to these rules. In ``+test=fourlines`` four
-lines end D = 16 DTUs together and line 0 then sends its next DTU at the full
-pair rate. The lanes fetch round robin (rule 1), the rings of lines 1 to 3
-take three quarters of each lane, and the read-out moves line 0's old block at
-only 0.13 to 0.25 units per cycle against the writer's 0.5. From cycle 13,968
-the writer overtakes it and 770 units are lost, so 12 codewords fail. The
-cycle model gives 3 overrun DTUs with round robin lanes and none when the
-lanes take the read-out's most urgent line first. In ``+test=random`` seed 3
-a D = 2 DTU starts on the pair after the previous one ended. The read-out
-grants nothing in the first cycle of another line's read step, so its first
-read of unit 0 meets the new block's write of unit 0 on one clock edge
-(rule 6), and the DTU is acknowledged bad for an overrun.
+Two bench failures were traced to rules 1 and 6, and both rules are now in
+the RTL. The read-out ranks the line with the least margin below 128 units as
+urgent, and each lane fetches from that line first when its ring holds a word.
+A D <= 2 block holds its unit 0 one cycle in the write queue, so a read-out
+that starts one cycle late still reads unit 0 before the next block writes it.
+``+test=random`` seeds 1 to 3 pass with these changes. In ``+test=fourlines``
+four lines end D = 16 DTUs together and line 0 then sends at the full pair
+rate. Line 0 no longer overruns, but lines 1 to 3 each get one DTU
+acknowledged LATE, because the run's DINT_DELAY of 8,600 is below the value
+that such a burst needs (33,209), and the run's later D = 1 phase ends in the
+watchdog for a reason not yet traced. Rules 2 to 5, 8 and 10 are still open.
 
 Block size
 ----------
