@@ -1,8 +1,11 @@
 // Register file of the block in the core clock domain, with the per-line configuration, the enable
 // checks and the event counters. An APB access arrives from apb_bridge as a four-phase request: we
-// copy its held payload when the synchronised req is seen, carry the access out in the next cycle,
-// and hold the response with ack high until req drops. After a core reset a request is ignored until
-// req has been seen low once, so an access held across the reset is never carried out again.
+// copy its held payload when the synchronised req is seen, decode the address into registered selects
+// in the next cycle, and check and carry the access out in the one after. A write to CODE or BUF
+// then works out the line's P and SLOT_WORDS and the overlap of its buffer region with every other
+// line's, one operation per cycle, and ack rises only when that is done. After a core reset a request
+// is ignored until req has been seen low once, so an access held across the reset is never carried
+// out again.
 
 module fec_regs #(
   parameter logic [15:0] DINT_DELAY_RESET = 16'd8192
@@ -60,13 +63,13 @@ module fec_regs #(
   localparam logic [11:0] RESET_PAYLOAD    = 12'd3824;
   localparam logic [8:0]  RESET_SLOT_WORDS = 9'd478;
 
-  // global registers
-  localparam logic [11:0] ADDR_ID       = 12'h000;
-  localparam logic [11:0] ADDR_LINE_EN  = 12'h004;
-  localparam logic [11:0] ADDR_STATUS   = 12'h008;
-  localparam logic [11:0] ADDR_CFG_ERR  = 12'h00C;
-  localparam logic [11:0] ADDR_FRAMING  = 12'h010;
-  localparam logic [11:0] ADDR_CONTRACT = 12'h014;
+  // global registers, by word
+  localparam logic [2:0] WORD_ID       = 3'd0;
+  localparam logic [2:0] WORD_LINE_EN  = 3'd1;
+  localparam logic [2:0] WORD_STATUS   = 3'd2;
+  localparam logic [2:0] WORD_CFG_ERR  = 3'd3;
+  localparam logic [2:0] WORD_FRAMING  = 3'd4;
+  localparam logic [2:0] WORD_CONTRACT = 3'd5;
 
   // per-line registers at 0x100 + 0x40 * line, by word
   localparam logic [3:0] LINE_PAGE      = 4'h1;
@@ -78,10 +81,9 @@ module fec_regs #(
   localparam logic [3:0] REG_GIVEUP     = 4'h5;
   localparam logic [3:0] REG_EXP_SID    = 4'h6;
   localparam logic [3:0] REG_PAYLOAD    = 4'h7;
-  localparam logic [3:0] REG_GOOD       = 4'h8;
   localparam logic [3:0] REG_CW         = 4'hF;
 
-  // 16-bit counters of a line, GOOD to DUP at REG_GOOD + index
+  // 16-bit counters of a line; GOOD to DUP and CW_FIXED sit at 0x20 + 4 * index
   localparam int COUNT_GOOD     = 0;
   localparam int COUNT_BAD      = 1;
   localparam int COUNT_LATE     = 2;
@@ -93,15 +95,26 @@ module fec_regs #(
   localparam int COUNT_CW_FAIL  = 8;
   localparam int COUNTERS       = 9;
 
-  // handshake states
-  localparam logic [1:0] STATE_WAIT_LOW = 2'd0;
-  localparam logic [1:0] STATE_IDLE     = 2'd1;
-  localparam logic [1:0] STATE_EXECUTE  = 2'd2;
+  // handshake states; the last one also stands for the unused codes
+  localparam logic [2:0] STATE_WAIT_LOW = 3'd0;
+  localparam logic [2:0] STATE_IDLE     = 3'd1;
+  localparam logic [2:0] STATE_DECODE   = 3'd2;
+  localparam logic [2:0] STATE_EXECUTE  = 3'd3;
+  localparam logic [2:0] STATE_DERIVE   = 3'd4;
+
+  // steps of the derived values, one per cycle; LOAD, REGION and LIMIT run once for every line
+  localparam logic [2:0] STEP_DATA_BYTES = 3'd0;
+  localparam logic [2:0] STEP_PAYLOAD    = 3'd1;
+  localparam logic [2:0] STEP_SLOT_WORDS = 3'd2;
+  localparam logic [2:0] STEP_LOAD       = 3'd3;
+  localparam logic [2:0] STEP_REGION     = 3'd4;
+  localparam logic [2:0] STEP_LIMIT      = 3'd5;
 
   logic        req_sync;
   logic        apb_down;
-  logic [1:0]  state;
+  logic [2:0]  state;
   logic        accept;
+  logic        decode;
   logic        execute;
 
   logic [11:2] command_addr;
@@ -110,67 +123,116 @@ module fec_regs #(
   logic        command_write;
   logic [1:0]  command_line;
   logic [3:0]  command_register;
+  logic [2:0]  command_word;
   logic        line_page;
+  logic        global_page;
 
-  logic [31:0] read_data;
-  logic [31:0] write_data;
+  // decoded in the DECODE cycle
+  logic        select_config;
+  logic        select_counter;
+  logic        select_line_en;
+  logic        select_framing;
+  logic        select_contract;
   logic        mapped;
   logic        read_only;
-  logic        line_config;
-  logic        access_error;
+  logic        config_access;
+  logic        counter_read;
+  logic        exp_sid_read;
+  logic        status_read;
+  logic        framing_read;
+  logic        contract_read;
+  logic [3:0]  line_select;
+  logic        config_strobe;
+  logic        enable_strobe;
+  logic        clear_low;
+  logic        clear_high;
+  logic        framing_clear;
+  logic        contract_clear;
+  logic [31:0] config_data;
+
+  // the access, in the EXECUTE cycle
+  logic [31:0] counter_data;
+  logic [31:0] live_data;
   logic [3:0]  rw_allowed;
-  logic [3:0]  config_select;
-  logic        counter_select;
-  logic        counter_write;
-  logic        line_en_write;
+  logic [3:0]  config_write;
+  logic [3:0]  set_request;
+  logic [3:0]  enable_accepted;
+  logic [3:0]  enable_refused;
+  logic        access_error;
+  logic        derive_needed;
+  logic [7:0]  counter_hit;
 
-  logic [3:0]       cfg_error;
-  logic [3:0]       set_request;
-  logic [3:0]       enable_accepted;
-  logic [3:0]       enable_refused;
-  logic [3:0]       config_valid;
-  logic [3:0][11:0] region_end;
-  logic [15:0]      regions_overlap;
+  logic [3:0] cfg_error;
+  logic [3:0] config_valid;
+  logic [5:0] pair_overlap;
+  logic [15:0] regions_overlap;
 
+  logic [2:0]  derive_step;
   logic [1:0]  derive_line;
-  logic [7:0]  derive_n;
-  logic [4:0]  derive_r;
-  logic [4:0]  derive_d;
+  logic        derive_own;
+  logic [12:0] derive_value;
+  logic [10:0] derive_operand;
+  logic [11:0] derive_end;
+  logic [10:0] derive_base;
+  logic        derive_code_ok;
+  logic        derive_overlap;
   logic [7:0]  derive_data_bytes;
-  logic [12:0] derive_payload;
+  logic [11:0] derive_payload;
   logic [8:0]  derive_slot_words;
+  logic [12:0] derive_region_words;
   logic [13:0] derive_limit;
-  logic        derive_valid;
 
   // counter k of line l at index COUNTERS * l + k
   logic [4*COUNTERS-1:0][15:0] event_count;
+  logic [4*COUNTERS-1:0]       event_pulse;
   logic [4*COUNTERS-1:0][11:0] event_increment;
   logic [4*COUNTERS-1:0]       event_clear;
   logic [COUNTERS-1:0][15:0]   line_counts;
   logic [3:0][7:0] framing_count;
   logic [3:0][7:0] contract_count;
-  logic [3:0]      framing_clear;
-  logic [3:0]      contract_clear;
 
-  function automatic logic [31:0] write_bytes(input logic [31:0] current, input logic [31:0] data,
-                                              input logic [3:0] strobe);
-    for (int b = 0; b < 4; b++)
+  // A field that starts at bit 0 takes each byte of the write data under its own strobe.
+  function automatic logic [23:0] write_bytes(input logic [23:0] current, input logic [23:0] data,
+                                              input logic [2:0] strobe);
+    for (int b = 0; b < 3; b++)
       write_bytes[8*b +: 8] = strobe[b] ? data[8*b +: 8] : current[8*b +: 8];
   endfunction
 
-  // Clear first, then add, so an event in the clearing cycle is kept.
-  function automatic logic [15:0] count_up16(input logic [15:0] count, input logic [11:0] increment,
-                                             input logic clear);
-    logic [16:0] sum;
-    sum = (clear ? 17'd0 : {1'b0, count}) + {5'd0, increment};
-    count_up16 = sum[16] ? 16'hFFFF : sum[15:0];
+  // bit of pair_overlap for two different lines
+  function automatic logic [2:0] pair_index(input logic [1:0] line, input logic [1:0] other);
+    logic [2:0] high;
+    logic [2:0] low;
+    high = 3'(line > other ? line : other);
+    low  = 3'(line > other ? other : line);
+    pair_index = high * (high - 3'd1) / 3'd2 + low;
   endfunction
 
-  function automatic logic [7:0] count_up8(input logic [7:0] count, input logic increment,
-                                           input logic clear);
-    logic [8:0] sum;
-    sum = (clear ? 9'd0 : {1'b0, count}) + {8'd0, increment};
-    count_up8 = sum[8] ? 8'hFF : sum[7:0];
+  // A clear keeps the event of its own cycle.
+  function automatic logic [15:0] count_event(input logic [15:0] count, input logic event_in,
+                                              input logic clear);
+    if (clear)
+      count_event = {15'd0, event_in};
+    else
+      count_event = count + {15'd0, event_in && count != 16'hFFFF};
+  endfunction
+
+  // The clear selects after the adder, which keeps the decoded strobe off the carry chain.
+  function automatic logic [15:0] count_add(input logic [15:0] count, input logic [11:0] increment,
+                                            input logic clear);
+    logic [16:0] sum;
+    sum = {1'b0, count} + {5'd0, increment};
+    if (clear)
+      count_add = {4'd0, increment};
+    else
+      count_add = sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
+  function automatic logic [7:0] count_event8(input logic [7:0] count, input logic event_in,
+                                              input logic clear);
+    if (clear)
+      count_event8 = {7'd0, event_in};
+    else
+      count_event8 = count + {7'd0, event_in && count != 8'hFF};
   endfunction
 
   // request synchroniser
@@ -182,13 +244,16 @@ module fec_regs #(
 
   // handshake
   assign accept  = state == STATE_IDLE && req_sync && !apb_down;
+  assign decode  = state == STATE_DECODE;
   assign execute = state == STATE_EXECUTE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state    <= STATE_WAIT_LOW;
-      ack      <= 1'b0;
-      apb_down <= 1'b1;
+      state       <= STATE_WAIT_LOW;
+      ack         <= 1'b0;
+      apb_down    <= 1'b1;
+      derive_step <= STEP_DATA_BYTES;
+      derive_line <= 2'd0;
     end else begin
       apb_down <= apb_in_reset;
       case (state)
@@ -200,11 +265,32 @@ module fec_regs #(
         end
         STATE_IDLE: begin
           if (accept)
-            state <= STATE_EXECUTE;
+            state <= STATE_DECODE;
+        end
+        STATE_DECODE: begin
+          state <= STATE_EXECUTE;
+        end
+        STATE_EXECUTE: begin
+          derive_step <= STEP_DATA_BYTES;
+          derive_line <= command_line;
+          if (derive_needed) begin
+            state <= STATE_DERIVE;
+          end else begin
+            state <= STATE_WAIT_LOW;
+            ack   <= 1'b1;
+          end
         end
         default: begin
-          state <= STATE_WAIT_LOW;
-          ack   <= 1'b1;
+          if (derive_step == STEP_LIMIT) begin
+            derive_step <= STEP_LOAD;
+            derive_line <= derive_line + 2'd1;
+            if (derive_line + 2'd1 == command_line) begin
+              state <= STATE_WAIT_LOW;
+              ack   <= 1'b1;
+            end
+          end else begin
+            derive_step <= derive_step + 3'd1;
+          end
         end
       endcase
     end
@@ -220,13 +306,91 @@ module fec_regs #(
     end
   end
 
-  // decode
   assign line_page        = command_addr[11:8] == LINE_PAGE;
+  assign global_page      = command_addr[11:5] == 7'd0;
   assign command_line     = command_addr[7:6];
   assign command_register = command_addr[5:2];
-  assign rw_allowed       = ~cfg_enable & ~line_busy;
-  assign write_data       = write_bytes(read_data, command_wdata, command_strb);
+  assign command_word     = command_addr[4:2];
 
+  // ---------------------------------------------------------------------------------------------
+  // DECODE: selects of the addressed register, and write strobes that are high in the EXECUTE cycle
+
+  assign select_config   = line_page && command_register <= REG_GIVEUP;
+  assign select_counter  = line_page && command_register[3];
+  assign select_line_en  = global_page && command_word == WORD_LINE_EN;
+  assign select_framing  = global_page && command_word == WORD_FRAMING;
+  assign select_contract = global_page && command_word == WORD_CONTRACT;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mapped         <= 1'b0;
+      read_only      <= 1'b0;
+      config_access  <= 1'b0;
+      counter_read   <= 1'b0;
+      exp_sid_read   <= 1'b0;
+      status_read    <= 1'b0;
+      framing_read   <= 1'b0;
+      contract_read  <= 1'b0;
+      line_select    <= 4'd0;
+      config_strobe  <= 1'b0;
+      enable_strobe  <= 1'b0;
+      clear_low      <= 1'b0;
+      clear_high     <= 1'b0;
+      framing_clear  <= 1'b0;
+      contract_clear <= 1'b0;
+    end else begin
+      if (decode) begin
+        mapped        <= line_page || (global_page && command_word <= WORD_CONTRACT);
+        read_only     <= (line_page && (command_register == REG_EXP_SID || command_register == REG_PAYLOAD))
+                         || (global_page && (command_word == WORD_ID || command_word == WORD_STATUS
+                                             || command_word == WORD_CFG_ERR));
+        config_access <= select_config;
+        counter_read  <= select_counter;
+        exp_sid_read  <= line_page && command_register == REG_EXP_SID;
+        status_read   <= global_page && command_word == WORD_STATUS;
+        framing_read  <= select_framing;
+        contract_read <= select_contract;
+        line_select   <= 4'd1 << command_line;
+      end
+      config_strobe  <= decode && command_write && select_config;
+      enable_strobe  <= decode && command_write && select_line_en && command_strb[0];
+      clear_low      <= decode && command_write && select_counter && command_strb[1:0] != 2'd0;
+      clear_high     <= decode && command_write && select_counter && command_register == REG_CW
+                        && command_strb[3:2] != 2'd0;
+      framing_clear  <= decode && command_write && select_framing;
+      contract_clear <= decode && command_write && select_contract;
+    end
+  end
+
+  // read data: configuration and the registers that only an access changes
+  always_comb begin
+    config_data = 32'd0;
+    if (line_page) begin
+      case (command_register)
+        REG_CODE:       config_data = {11'd0, cfg_d[command_line], 3'd0, cfg_r[command_line],
+                                       cfg_n[command_line]};
+        REG_DTU_PERIOD: config_data = {16'd0, cfg_dtu_period[command_line]};
+        REG_DINT_DELAY: config_data = {16'd0, cfg_dint_delay[command_line]};
+        REG_START_SID:  config_data = {20'd0, cfg_start_sid[command_line]};
+        REG_BUF:        config_data = {12'd0, cfg_buf_slots[command_line], 5'd0, cfg_buf_base[command_line]};
+        REG_GIVEUP:     config_data = {8'd0, cfg_giveup[command_line]};
+        REG_PAYLOAD:    config_data = {7'd0, cfg_slot_words[command_line], 4'd0, cfg_payload[command_line]};
+        default:        config_data = 32'd0;
+      endcase
+    end else if (global_page) begin
+      case (command_word)
+        WORD_ID:      config_data = ID_VALUE;
+        WORD_LINE_EN: config_data = {28'd0, cfg_enable};
+        WORD_CFG_ERR: config_data = {28'd0, cfg_error};
+        default:      config_data = 32'd0;
+      endcase
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // EXECUTE: read data, access rights, line enable checks and writes
+
+  // read data: counters
   always_comb begin
     line_counts = '0;
     for (int line = 0; line < 4; line++) begin
@@ -235,99 +399,32 @@ module fec_regs #(
           line_counts[index] = event_count[COUNTERS * line + index];
       end
     end
+    if (command_register == REG_CW)
+      counter_data = {line_counts[COUNT_CW_FAIL], line_counts[COUNT_CW_FIXED]};
+    else
+      counter_data = {16'd0, line_counts[command_register[2:0]]};
   end
 
-  always_comb begin
-    read_data      = 32'd0;
-    mapped         = 1'b1;
-    read_only      = 1'b0;
-    line_config    = 1'b0;
-    counter_select = 1'b0;
-    if (line_page) begin
-      case (command_register)
-        REG_CODE: begin
-          read_data   = {11'd0, cfg_d[command_line], 3'd0, cfg_r[command_line], cfg_n[command_line]};
-          line_config = 1'b1;
-        end
-        REG_DTU_PERIOD: begin
-          read_data   = {16'd0, cfg_dtu_period[command_line]};
-          line_config = 1'b1;
-        end
-        REG_DINT_DELAY: begin
-          read_data   = {16'd0, cfg_dint_delay[command_line]};
-          line_config = 1'b1;
-        end
-        REG_START_SID: begin
-          read_data   = {20'd0, cfg_start_sid[command_line]};
-          line_config = 1'b1;
-        end
-        REG_BUF: begin
-          read_data   = {12'd0, cfg_buf_slots[command_line], 5'd0, cfg_buf_base[command_line]};
-          line_config = 1'b1;
-        end
-        REG_GIVEUP: begin
-          read_data   = {8'd0, cfg_giveup[command_line]};
-          line_config = 1'b1;
-        end
-        REG_EXP_SID: begin
-          read_data = {20'd0, exp_sid[command_line]};
-          read_only = 1'b1;
-        end
-        REG_PAYLOAD: begin
-          read_data = {7'd0, cfg_slot_words[command_line], 4'd0, cfg_payload[command_line]};
-          read_only = 1'b1;
-        end
-        REG_CW: begin
-          read_data      = {line_counts[COUNT_CW_FAIL], line_counts[COUNT_CW_FIXED]};
-          counter_select = 1'b1;
-        end
-        default: begin
-          read_data      = {16'd0, line_counts[command_register[2:0]]};
-          counter_select = 1'b1;
-        end
-      endcase
-    end else begin
-      case ({command_addr, 2'b00})
-        ADDR_ID: begin
-          read_data = ID_VALUE;
-          read_only = 1'b1;
-        end
-        ADDR_LINE_EN: begin
-          read_data = {28'd0, cfg_enable};
-        end
-        ADDR_STATUS: begin
-          read_data = {24'd0, cfg_enable, line_busy};
-          read_only = 1'b1;
-        end
-        ADDR_CFG_ERR: begin
-          read_data = {28'd0, cfg_error};
-          read_only = 1'b1;
-        end
-        ADDR_FRAMING: begin
-          read_data = framing_count;
-        end
-        ADDR_CONTRACT: begin
-          read_data = contract_count;
-        end
-        default: begin
-          mapped = 1'b0;
-        end
-      endcase
-    end
-  end
+  // Read data that changes without an access. The selects are one-hot, so the sources are ORed.
+  assign live_data = ({32{counter_read}} & counter_data)
+                     | ({32{exp_sid_read}} & {20'd0, exp_sid[command_line]})
+                     | ({32{status_read}} & {24'd0, cfg_enable, line_busy})
+                     | ({32{framing_read}} & framing_count)
+                     | ({32{contract_read}} & contract_count);
 
-  assign counter_write = execute && command_write && line_page && counter_select;
+  assign rw_allowed   = ~cfg_enable & ~line_busy;
+  assign config_write = {4{config_strobe}} & line_select & rw_allowed;
 
-  // line enable checks
-  assign line_en_write = execute && command_write && !line_page && {command_addr, 2'b00} == ADDR_LINE_EN;
-  assign set_request   = {4{line_en_write}} & write_data[3:0] & ~cfg_enable;
+  // An enable is only set through strobe 0, so the write data bits are the enables asked for.
+  assign set_request = {4{enable_strobe}} & command_wdata[3:0] & ~cfg_enable;
 
   always_comb begin
     for (int line = 0; line < 4; line++) begin
       for (int other = 0; other < 4; other++) begin
-        regions_overlap[4 * line + other] = other != line
-                                            && {1'b0, cfg_buf_base[line]} < region_end[other]
-                                            && {1'b0, cfg_buf_base[other]} < region_end[line];
+        if (other == line)
+          regions_overlap[4 * line + other] = 1'b0;
+        else
+          regions_overlap[4 * line + other] = pair_overlap[pair_index(2'(line), 2'(other))];
       end
     end
   end
@@ -342,7 +439,7 @@ module fec_regs #(
       clash = 1'b0;
       for (int other = 0; other < 4; other++) begin
         if (regions_overlap[4 * line + other]
-            && (line_busy[other] || (cfg_enable[other] && write_data[other]) || enable_accepted[other]))
+            && (line_busy[other] || (cfg_enable[other] && command_wdata[other]) || enable_accepted[other]))
           clash = 1'b1;
       end
       enable_accepted[line] = set_request[line] && config_valid[line] && !clash;
@@ -350,17 +447,24 @@ module fec_regs #(
     end
   end
 
-  // configuration writes
-  always_comb begin
-    for (int line = 0; line < 4; line++)
-      config_select[line] = execute && command_write && line_page && line_config
-                            && command_line == 2'(line) && rw_allowed[line];
-  end
-
   assign access_error = !mapped
                         || (command_write && (read_only
-                                              || (line_config && !rw_allowed[command_line])
+                                              || (config_access && (line_select & ~rw_allowed) != 4'd0)
                                               || enable_refused != 4'd0));
+
+  assign derive_needed = config_write != 4'd0
+                         && (command_register == REG_CODE || command_register == REG_BUF);
+
+  // Response, held while ack is high. The configuration part of the read data cannot change before
+  // the access is carried out, so it is loaded a cycle early to keep it off the counter read mux.
+  always_ff @(posedge clk) begin
+    if (decode)
+      rsp_rdata <= config_data;
+    if (execute) begin
+      rsp_rdata  <= command_write ? 32'd0 : rsp_rdata | live_data;
+      rsp_slverr <= access_error;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -378,33 +482,41 @@ module fec_regs #(
         cfg_giveup[line]     <= 24'd0;
       end
     end else begin
-      if (line_en_write && command_strb[0]) begin
-        cfg_enable <= write_data[3:0] & (cfg_enable | enable_accepted);
+      if (enable_strobe) begin
+        cfg_enable <= command_wdata[3:0] & (cfg_enable | enable_accepted);
         cfg_error  <= enable_refused;
       end
       for (int line = 0; line < 4; line++) begin
-        if (config_select[line]) begin
+        if (config_write[line]) begin
           case (command_register)
             REG_CODE: begin
-              cfg_n[line] <= write_data[7:0];
-              cfg_r[line] <= write_data[12:8];
-              cfg_d[line] <= write_data[20:16];
+              if (command_strb[0])
+                cfg_n[line] <= command_wdata[7:0];
+              if (command_strb[1])
+                cfg_r[line] <= command_wdata[12:8];
+              if (command_strb[2])
+                cfg_d[line] <= command_wdata[20:16];
             end
             REG_DTU_PERIOD: begin
-              cfg_dtu_period[line] <= write_data[15:0];
+              cfg_dtu_period[line] <= 16'(write_bytes(24'(cfg_dtu_period[line]), command_wdata[23:0],
+                                                      command_strb[2:0]));
             end
             REG_DINT_DELAY: begin
-              cfg_dint_delay[line] <= write_data[15:0];
+              cfg_dint_delay[line] <= 16'(write_bytes(24'(cfg_dint_delay[line]), command_wdata[23:0],
+                                                      command_strb[2:0]));
             end
             REG_START_SID: begin
-              cfg_start_sid[line] <= write_data[11:0];
+              cfg_start_sid[line] <= 12'(write_bytes(24'(cfg_start_sid[line]), command_wdata[23:0],
+                                                     command_strb[2:0]));
             end
             REG_BUF: begin
-              cfg_buf_base[line]  <= write_data[10:0];
-              cfg_buf_slots[line] <= write_data[19:16];
+              cfg_buf_base[line] <= 11'(write_bytes(24'(cfg_buf_base[line]), command_wdata[23:0],
+                                                    command_strb[2:0]));
+              if (command_strb[2])
+                cfg_buf_slots[line] <= command_wdata[19:16];
             end
             default: begin
-              cfg_giveup[line] <= write_data[23:0];
+              cfg_giveup[line] <= write_bytes(cfg_giveup[line], command_wdata[23:0], command_strb[2:0]);
             end
           endcase
         end
@@ -412,96 +524,140 @@ module fec_regs #(
     end
   end
 
-  // Derived values and checks, worked out for one line per cycle in turn. Stage one gives P and
-  // SLOT_WORDS, stage two the buffer region from the SLOT_WORDS of the line's previous turn, so all
-  // has settled eight cycles after a write. The handshake carries out the next access at least 17
-  // cycles later.
-  // D*N <= 4080 and N-R >= 2 follow from the field widths and the limits on N, R and D.
-  always_comb begin
-    derive_n          = cfg_n[derive_line];
-    derive_r          = cfg_r[derive_line];
-    derive_d          = cfg_d[derive_line];
-    derive_data_bytes = derive_n - 8'(derive_r);
-    derive_payload    = 13'(derive_d) * 13'(derive_data_bytes);
-    derive_slot_words = 9'((derive_payload + 13'd7) >> 3);
-    derive_limit      = 14'(cfg_buf_base[derive_line])
-                        + 14'(cfg_buf_slots[derive_line]) * 14'(cfg_slot_words[derive_line]);
-    derive_valid      = derive_n >= 8'd32
-                        && derive_r >= 5'd2 && derive_r <= 5'd16
-                        && derive_d >= 5'd1 && derive_d <= 5'd16
-                        && cfg_buf_slots[derive_line] != 4'd0
-                        && derive_limit <= 14'd2048;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      derive_line <= 2'd0;
-      for (int line = 0; line < 4; line++) begin
-        cfg_payload[line]    <= RESET_PAYLOAD;
-        cfg_slot_words[line] <= RESET_SLOT_WORDS;
-        region_end[line]     <= 12'(512 * line) + 12'(RESET_SLOT_WORDS);
-        config_valid[line]   <= 1'b1;
-      end
-    end else begin
-      derive_line                 <= derive_line + 2'd1;
-      cfg_payload[derive_line]    <= derive_payload[11:0];
-      cfg_slot_words[derive_line] <= derive_slot_words;
-      region_end[derive_line]     <= derive_limit[11:0];
-      config_valid[derive_line]   <= derive_valid;
-    end
-  end
-
   // counter events and clears
+  assign counter_hit = 8'd1 << command_register[2:0];
+
   always_comb begin
     for (int line = 0; line < 4; line++) begin
-      event_increment[COUNTERS * line + COUNT_GOOD]     = {11'd0, ev_good[line]};
-      event_increment[COUNTERS * line + COUNT_BAD]      = {11'd0, ev_bad[line]};
-      event_increment[COUNTERS * line + COUNT_LATE]     = {11'd0, ev_late[line]};
-      event_increment[COUNTERS * line + COUNT_OVERRUN]  = {11'd0, ev_overrun[line]};
-      event_increment[COUNTERS * line + COUNT_NOROOM]   = {11'd0, ev_noroom[line]};
+      event_pulse[COUNTERS * line + COUNT_GOOD]         = ev_good[line];
+      event_pulse[COUNTERS * line + COUNT_BAD]          = ev_bad[line];
+      event_pulse[COUNTERS * line + COUNT_LATE]         = ev_late[line];
+      event_pulse[COUNTERS * line + COUNT_OVERRUN]      = ev_overrun[line];
+      event_pulse[COUNTERS * line + COUNT_NOROOM]       = ev_noroom[line];
+      event_pulse[COUNTERS * line + COUNT_LOST]         = 1'b0;
+      event_pulse[COUNTERS * line + COUNT_DUP]          = ev_dup[line];
+      event_pulse[COUNTERS * line + COUNT_CW_FIXED]     = 1'b0;
+      event_pulse[COUNTERS * line + COUNT_CW_FAIL]      = 1'b0;
+      event_increment[COUNTERS * line + COUNT_GOOD]     = 12'd0;
+      event_increment[COUNTERS * line + COUNT_BAD]      = 12'd0;
+      event_increment[COUNTERS * line + COUNT_LATE]     = 12'd0;
+      event_increment[COUNTERS * line + COUNT_OVERRUN]  = 12'd0;
+      event_increment[COUNTERS * line + COUNT_NOROOM]   = 12'd0;
       event_increment[COUNTERS * line + COUNT_LOST]     = ev_lost[line] ? ev_lost_n[line] : 12'd0;
-      event_increment[COUNTERS * line + COUNT_DUP]      = {11'd0, ev_dup[line]};
+      event_increment[COUNTERS * line + COUNT_DUP]      = 12'd0;
       event_increment[COUNTERS * line + COUNT_CW_FIXED] = {10'd0, ev_cw_fixed[line]};
       event_increment[COUNTERS * line + COUNT_CW_FAIL]  = {10'd0, ev_cw_fail[line]};
 
-      for (int index = 0; index < COUNT_CW_FIXED; index++)
-        event_clear[COUNTERS * line + index] = counter_write && command_line == 2'(line)
-                                               && command_register == REG_GOOD + 4'(index)
-                                               && command_strb[1:0] != 2'd0;
-      event_clear[COUNTERS * line + COUNT_CW_FIXED] = counter_write && command_line == 2'(line)
-                                                      && command_register == REG_CW
-                                                      && command_strb[1:0] != 2'd0;
-      event_clear[COUNTERS * line + COUNT_CW_FAIL]  = counter_write && command_line == 2'(line)
-                                                      && command_register == REG_CW
-                                                      && command_strb[3:2] != 2'd0;
-
-      framing_clear[line]  = execute && command_write && !line_page
-                             && {command_addr, 2'b00} == ADDR_FRAMING && command_strb[line];
-      contract_clear[line] = execute && command_write && !line_page
-                             && {command_addr, 2'b00} == ADDR_CONTRACT && command_strb[line];
+      for (int index = 0; index <= COUNT_CW_FIXED; index++)
+        event_clear[COUNTERS * line + index] = clear_low && line_select[line] && counter_hit[index];
+      event_clear[COUNTERS * line + COUNT_CW_FAIL] = clear_high && line_select[line];
     end
   end
 
+  // LOST and the codeword counters take more than one at a time, so they go through a full adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_count    <= '0;
       framing_count  <= '0;
       contract_count <= '0;
     end else begin
-      for (int slot = 0; slot < 4 * COUNTERS; slot++)
-        event_count[slot] <= count_up16(event_count[slot], event_increment[slot], event_clear[slot]);
+      for (int slot = 0; slot < 4 * COUNTERS; slot++) begin
+        if (slot % COUNTERS == COUNT_LOST || slot % COUNTERS >= COUNT_CW_FIXED)
+          event_count[slot] <= count_add(event_count[slot], event_increment[slot], event_clear[slot]);
+        else
+          event_count[slot] <= count_event(event_count[slot], event_pulse[slot], event_clear[slot]);
+      end
       for (int line = 0; line < 4; line++) begin
-        framing_count[line]  <= count_up8(framing_count[line], ev_framing[line], framing_clear[line]);
-        contract_count[line] <= count_up8(contract_count[line], ev_contract[line], contract_clear[line]);
+        framing_count[line]  <= count_event8(framing_count[line], ev_framing[line],
+                                             framing_clear && command_strb[line]);
+        contract_count[line] <= count_event8(contract_count[line], ev_contract[line],
+                                             contract_clear && command_strb[line]);
       end
     end
   end
 
-  // response, held while ack is high
+  // ---------------------------------------------------------------------------------------------
+  // DERIVE: P and SLOT_WORDS of the line just written, then the buffer region of each line in turn,
+  // starting with that line. Its own region decides its validity, and every other region the overlap
+  // of that pair, so the derived values of the other lines never need a change. A field is loaded
+  // into derive_operand a step before its operation, so every operation starts from registers.
+  // D*N <= 4080 and N-R >= 2 follow from the field widths and the limits on N, R and D.
+
+  assign derive_own          = derive_line == command_line;
+  assign derive_data_bytes   = cfg_n[derive_line] - 8'(cfg_r[derive_line]);
+  assign derive_payload      = 12'(derive_operand[4:0] * derive_value[7:0]);
+  assign derive_slot_words   = derive_value[11:3] + 9'(derive_value[2:0] != 3'd0);
+  assign derive_region_words = derive_operand[3:0] * derive_value[8:0];
+  assign derive_limit        = 14'(derive_operand) + 14'(derive_value);
+  assign derive_overlap      = {1'b0, derive_base} < derive_limit[11:0]
+                               && {1'b0, derive_operand} < derive_end;
+
+  // BUF_BASE of the line just written, through the one-hot line_select to keep it off the wide
+  // fanout of the address
+  always_comb begin
+    derive_base = 11'd0;
+    for (int line = 0; line < 4; line++)
+      derive_base = derive_base | ({11{line_select[line]}} & cfg_buf_base[line]);
+  end
+
   always_ff @(posedge clk) begin
-    if (execute) begin
-      rsp_rdata  <= command_write ? 32'd0 : read_data;
-      rsp_slverr <= access_error;
+    if (state == STATE_DERIVE) begin
+      case (derive_step)
+        STEP_DATA_BYTES: begin
+          derive_value   <= 13'(derive_data_bytes);
+          derive_operand <= 11'(cfg_d[derive_line]);
+          derive_code_ok <= cfg_n[derive_line] >= 8'd32
+                            && cfg_r[derive_line] >= 5'd2 && cfg_r[derive_line] <= 5'd16
+                            && cfg_d[derive_line] >= 5'd1 && cfg_d[derive_line] <= 5'd16;
+        end
+        STEP_PAYLOAD: begin
+          derive_value <= 13'(derive_payload);
+        end
+        STEP_LOAD: begin
+          derive_value   <= 13'(cfg_slot_words[derive_line]);
+          derive_operand <= 11'(cfg_buf_slots[derive_line]);
+        end
+        STEP_REGION: begin
+          derive_value   <= derive_region_words;
+          derive_operand <= cfg_buf_base[derive_line];
+          if (derive_own)
+            derive_code_ok <= derive_code_ok && derive_operand[3:0] != 4'd0;
+        end
+        STEP_LIMIT: begin
+          if (derive_own)
+            derive_end <= derive_limit[11:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_overlap <= 6'd0;
+      for (int line = 0; line < 4; line++) begin
+        cfg_payload[line]    <= RESET_PAYLOAD;
+        cfg_slot_words[line] <= RESET_SLOT_WORDS;
+        config_valid[line]   <= 1'b1;
+      end
+    end else if (state == STATE_DERIVE) begin
+      case (derive_step)
+        STEP_PAYLOAD: begin
+          cfg_payload[command_line] <= derive_payload;
+        end
+        STEP_SLOT_WORDS: begin
+          cfg_slot_words[command_line] <= derive_slot_words;
+        end
+        STEP_LIMIT: begin
+          if (derive_own)
+            config_valid[command_line] <= derive_code_ok && derive_limit <= 14'd2048;
+          else
+            pair_overlap[pair_index(command_line, derive_line)] <= derive_overlap;
+        end
+        default: begin
+        end
+      endcase
     end
   end
 
