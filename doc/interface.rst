@@ -441,7 +441,7 @@ APB accesses
 
 An access starts on the first ``pclk`` cycle with ``psel`` (``penable`` and
 ``pprot`` are not read). It crosses into the core domain over a four-phase
-handshake and waits with ``pready`` low, for about 10 ``pclk`` cycles. The
+handshake and waits with ``pready`` low, for 9 to 11 ``pclk`` cycles, or up to 18 for a write to CODE or BUF. The
 number depends on the synchronizers in each direction and is not fixed, so a
 bench must accept any. An access ends in the next cycle, the first of its
 access phase, with ``pslverr`` high, ``prdata`` 0 and no effect in these cases.

@@ -906,7 +906,7 @@ the APB side is not in reset, it copies the payload into its own command
 registers, carries the access out, loads the response and raises ``ack``.
 Seeing ``ack``, the bridge drops ``req`` and takes the read data, and it raises
 ``pready`` only once ``ack`` reads low again, so back-to-back accesses never
-meet a busy handshake. An access takes about 10 ``pclk`` cycles.
+meet a busy handshake. An access takes 9 to 11 ``pclk`` cycles. A write to CODE or BUF takes up to 18, because the core then recomputes P, SLOT_WORDS and every line's buffer region and overlaps, one step per cycle, before it acknowledges.
 
 The settle counter reloads to 7 at the bridge's reset and while the core is in
 reset, so the first access is accepted 9 ``pclk`` edges after the bridge's
