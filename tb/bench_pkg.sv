@@ -3,7 +3,9 @@ package bench_pkg;
   import tb_pkg::*;
 
   class bench_c;
-    localparam int WORKLOAD_DINT_DELAY = 8600;
+    // The workload's traffic is steady, so it takes the specification's steady-traffic value
+    // (8,729) plus the two cycles by which the model's latencies are short.
+    localparam int WORKLOAD_DINT_DELAY = 8731;
     localparam int WORKLOAD_PERIOD = 8644;
     localparam int WORKLOAD_PAIRS = 8160;
     localparam int ERROR_LIMIT = 10;
@@ -1010,7 +1012,7 @@ package bench_pkg;
         for (int k = 0; k < rounds + (l == 0 ? bursts : 0); k++)
           send(sporadic_dtu(l, k, rng.range(0, 4)));
       end
-      wait_drained();
+      wait_drained((rounds + bursts) * period + dint + 2 * n + 20000);
       set_enables(4'h0);
       wait_idle(4'hF);
       for (int l = 0; l < 4; l++) begin
@@ -1020,13 +1022,16 @@ package bench_pkg;
       check_counters(4'hF);
     endtask
 
-    // Four lines at 400 Mb/s with one codeword per DTU, so that both lanes must share the load
+    // Four lines with one codeword per DTU, so that both lanes must share the load
+    // At 400 Mb/s (DTU_PERIOD 540) even steady traffic needs a DINT_DELAY of 2,354, and four tags
+    // allow at most 1,609, so we run at DTU_PERIOD 660 (328 Mb/s). The model's steady bound there
+    // is 1,589, and we add the two cycles that the model is known to be short.
     task single_codeword_phase(int count);
       int period;
       clear_counters();
-      period = 540;
+      period = 660;
       for (int l = 0; l < 4; l++)
-        configure_line(l, 255, 16, 1, period, 1000, 100 * l, 512 * l, 15, 0);
+        configure_line(l, 255, 16, 1, period, 1591, 100 * l, 512 * l, 15, 0);
       set_enables(4'hF);
       pattern_origin = edge_count + 16;
       pattern_count = 0;
@@ -1034,7 +1039,7 @@ package bench_pkg;
       pattern_pairs = 4 * 128;
       stream_mode = MODE_PATTERN;
       for (int l = 0; l < 4; l++) begin
-        source_next[l] = pattern_origin + 135 * l;
+        source_next[l] = pattern_origin + period / 4 * l;
         source_spacing[l] = period;
         for (int k = 0; k < count; k++)
           send(sporadic_dtu(l, 100 * l + k, 1));
@@ -1051,10 +1056,13 @@ package bench_pkg;
     endtask
 
     task test_four_lines();
-      watchdog_edges = 100000;
+      watchdog_edges = 160000;
       ready_mode = READY_ON;
       tag_guard = 0;
-      aligned_phase(16, 255, 16, 8600, WORKLOAD_PERIOD, 1, 1, 2);
+      // Line 0's full-rate DTU after the aligned ends is not steady traffic, so the lines need
+      // the DINT_DELAY that is safe for any legal traffic. That is the reset value plus the two
+      // cycles that the model is known to be short.
+      aligned_phase(16, 255, 16, DINT_DELAY_RESET + 2, WORKLOAD_PERIOD, 1, 1, 2);
       aligned_phase(8, 200, 8, 6600, 6780, 2, 2, 0);
       single_codeword_phase(12);
     endtask
@@ -1495,6 +1503,68 @@ package bench_pkg;
       reg_write(A_FRAMING, 1);
       reg_write(A_CONTRACT, 1);
       check_all_regs();
+
+      overlap_cases();
+    endtask
+
+    task write_buffer(int l, int base, int slots);
+      reg_write(line_reg(l, R_BUF), {12'b0, 4'(slots), 5'b0, 11'(base)});
+    endtask
+
+    // The model must agree with the refusals that the case intends, so that a fault shared by
+    // the model and the RTL still shows.
+    task expect_enables(bit [3:0] mask, bit [3:0] refused);
+      set_enables(mask);
+      if (cfg_err != refused)
+        fail($sformatf("model refuses lines %b of enable %b, the case expects %b", cfg_err, mask, refused));
+      reg_check(A_LINE_EN);
+      reg_check(A_CFG_ERR);
+    endtask
+
+    // Buffer regions met exactly and by one word, from above and below, on idle lines
+    task overlap_cases();
+      for (int l = 0; l < 4; l++) begin
+        reg_write(line_reg(l, R_CODE), {11'b0, 5'd16, 3'b0, 5'd16, 8'd255});
+        write_buffer(l, 512 * l, 1);
+      end
+
+      // line 0 written above and below an enabled line 3 (478 words at 1,000)
+      write_buffer(3, 1000, 1);
+      expect_enables(4'b1000, 4'b0000);
+      write_buffer(0, 1478, 1);
+      expect_enables(4'b1001, 4'b0000);
+      expect_enables(4'b1000, 4'b0000);
+      write_buffer(0, 1477, 1);
+      expect_enables(4'b1001, 4'b0001);
+      write_buffer(0, 522, 1);
+      expect_enables(4'b1001, 4'b0000);
+      expect_enables(4'b1000, 4'b0000);
+      write_buffer(0, 523, 1);
+      expect_enables(4'b1001, 4'b0001);
+
+      // line 3 written last, against line 0 accepted in the same write
+      expect_enables(4'b0000, 4'b0000);
+      write_buffer(0, 522, 1);
+      write_buffer(3, 44, 1);
+      expect_enables(4'b1001, 4'b0000);
+      expect_enables(4'b0000, 4'b0000);
+      write_buffer(3, 45, 1);
+      expect_enables(4'b1001, 4'b1000);
+
+      // a CODE write that halves line 3's region clears line 0
+      expect_enables(4'b0000, 4'b0000);
+      reg_write(line_reg(3, R_CODE), {11'b0, 5'd8, 3'b0, 5'd16, 8'd255});
+      reg_check(line_reg(3, R_PAYLOAD));
+      expect_enables(4'b1001, 4'b0000);
+
+      // line 3's last word under line 1, with lines 1 and 2 enabled first
+      expect_enables(4'b0000, 4'b0000);
+      write_buffer(1, 283, 1);
+      write_buffer(2, 1090, 2);
+      expect_enables(4'b0110, 4'b0000);
+      expect_enables(4'b1110, 4'b1000);
+      check_all_regs();
+      expect_enables(4'b0000, 4'b0000);
     endtask
 
     // Resets of each domain alone
