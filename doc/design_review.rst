@@ -12,10 +12,9 @@ Bench runs are named by their ``+test`` plusarg, and ``+test=random`` runs
 with seeds 1 to 3. The cycle model runs as ``python3 -m model.report`` with
 ``--report``, ``--pool`` or ``--rules``, and ``make model`` checks the Murphi
 models of the tracker. Flow checks are the placement stage's
-(``make place-check``) and ``scripts/check_floorplan.py``. In the latest bench
-run on the RTL, ``workload``, ``fullrate``, ``codes``, ``tracker``, ``resets``
-and ``random`` seed 1 pass, while ``fourlines``, ``control`` and ``random``
-seeds 2 and 3 fail. The rows say where that matters.
+(``make place-check``) and ``scripts/check_floorplan.py``. Every bench run
+passes on the RTL at this revision, each at a DINT_DELAY no smaller than the
+safe value for its traffic.
 
 First review
 ============
@@ -36,8 +35,8 @@ First review
      - Codewords go to the lanes alternately by a running count per line,
        which advances by D when a block's first step is taken.
      - ``--report`` (lanes equal at D = 1, 2.6% apart at D = 15).
-       ``+test=fourlines`` has a phase of four lines at D = 1, but the run
-       fails in its first phase (see 4).
+       ``+test=fourlines`` has a phase of four lines at D = 1 (at 328 Mb/s
+       each, because of the tag limit), which passes.
    * - 2
      - One line at the full pair rate needs every access of a single-port
        deinterleave RAM for its writes (D = 1, N = 255), so the read-out
@@ -63,10 +62,10 @@ First review
      - One 256-byte ring per line per lane. Raw payload goes to the reorder
        buffer as the syndromes read it, and corrections follow there by
        read-modify-write.
-     - ``--report`` shows no overrun, but only with the read-out and lane
-       rules the model proposes. ``+test=fourlines`` fails: line 0's first
-       DTU overruns when four lines end D = 16 DTUs together. Open in the
-       specification.
+     - ``--report`` shows no overrun with the read-out and lane rules the
+       model proposes. ``+test=fourlines`` (four lines end D = 16 and D = 8
+       DTUs together) passes since the lanes serve the read-out's most urgent
+       line first. Model rules 2 to 5 are still open.
    * - 5
      - Two-byte ring writes, syndrome reads and copy-out reads need 256
        accesses for 255 bytes of one codeword, so a lane cannot keep one byte
@@ -83,8 +82,7 @@ First review
      - One ring per line, consumed strictly in order, so a context always
        belongs to one codeword.
      - ``+test=fullrate`` (D = 2, N = 32 back to back) passes.
-       ``+test=random`` changes lines on every pair. Seed 3 fails with a
-       D = 2 DTU acknowledged bad, cause not yet traced.
+       ``+test=random`` changes lines on every pair, seeds 1 to 3 pass.
    * - 7
      - Four lines at D = 16, N = 255, R = 16 fill 15,296 of 16,384 bytes with
        DTUs in decoding, so a good DTU behind a gap has no room.
@@ -102,7 +100,7 @@ First review
        derives the smallest safe DINT_DELAY from it (33,209 for any legal
        traffic at four lines).
      - ``--report``. ``+test=fourlines`` (line 0 alone at the full pair rate
-       after the others end DTUs) fails (see 4).
+       after the others end DTUs, at DINT_DELAY 33,211) passes.
    * - 9
      - Line 0 is disabled ten cycles after a DTU ends and set to D = 1,
        N = 32, R = 2. The old block is read out and timed with the new
@@ -125,7 +123,8 @@ First review
        ``rst_n`` must be held low for 4 ``pclk`` cycles.
      - ``+test=resets`` (each reset alone in mid-access and mid-traffic, odd
        and even access counts, an access in the first cycle after release),
-       passes. The short pulse is not tested.
+       passes. ``rst_n`` pulses of 9 ``clk`` cycles around an access start
+       are tested there too, and end with ``pslverr`` and no effect.
    * - 11
      - Reserved Metal5 tracks every 1.68 um and rails every 3.78 um leave a
        legal via stack landing for only about a quarter of the rails, so most
@@ -198,8 +197,8 @@ Second review
      - START_SID, loaded into the expected SID when a line is enabled from
        idle. Software copies EXP_SID into it to resume without a retrain.
      - ``+test=control`` (reprogram once idle, start from START_SID),
-       ``make model`` (retrain to any SID). A retrain with a DTU waiting is
-       not in the bench yet.
+       ``make model`` (retrain to any SID), ``+test=retrain`` (retrain to
+       START_SID 2,900 with a DTU waiting and the egress held).
    * - 3
      - Two DTUs in a row lose their header. Both are acknowledged under the
        expected SID, so the second is never resent.

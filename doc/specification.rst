@@ -1301,7 +1301,7 @@ are not yet in the RTL. ``python3 -m model.report --rules`` compares them.
      - Overruns when short and long codewords share a lane
      - A two-entry queue of finished syndrome sets
    * - 6
-     - D <= 2 restarts at address 0
+     - D <= 2 restarts at address 0 (now fixed: unit 0 held one cycle)
      - Read lead of 1 cycle, and overruns at D = 1 with a slow-then-fast
        sender
      - Keep D <= 2 as a ring over the whole RAM
@@ -1327,12 +1327,12 @@ the RTL. The read-out ranks the line with the least margin below 128 units as
 urgent, and each lane fetches from that line first when its ring holds a word.
 A D <= 2 block holds its unit 0 one cycle in the write queue, so a read-out
 that starts one cycle late still reads unit 0 before the next block writes it.
-``+test=random`` seeds 1 to 3 pass with these changes. In ``+test=fourlines``
-four lines end D = 16 DTUs together and line 0 then sends at the full pair
-rate. Line 0 no longer overruns, but lines 1 to 3 each get one DTU
-acknowledged LATE, because the run's DINT_DELAY of 8,600 is below the value
-that such a burst needs (33,209), and the run's later D = 1 phase ends in the
-watchdog for a reason not yet traced. Rules 2 to 5, 8 and 10 are still open.
+With these changes every bench run passes, each at a DINT_DELAY no smaller than
+the safe value for its traffic. Four lines at 400 Mb/s with D = 1 and N = 255
+show the tag limit of rule 8. Their steady-traffic bound is 2,354 cycles, while
+four tags allow at most 1,609 at a DTU_PERIOD of 540, so ``+test=fourlines``
+runs that phase at 328 Mb/s per line (DTU_PERIOD 660, DINT_DELAY 1,591). Rules
+2 to 5, 8 and 10 are still open.
 
 Block size
 ----------
