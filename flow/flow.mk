@@ -1,4 +1,4 @@
-# Block flow through placement, included by the top Makefile
+# Block flow through global routing, included by the top Makefile
 
 FLOW_DESIGN ?= gfast_fec
 FLOW_DIR ?= build/flow
@@ -30,7 +30,7 @@ flow_run = mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports && \
 
 OPENROAD_STAGE = openroad -exit -no_init -no_splash flow/stages/$(1).tcl
 
-.PHONY: synth floorplan global_place place place-check flow-clean
+.PHONY: synth floorplan global_place place place-check cts global_route place-picture flow-clean
 
 PLACE_ODB = $(FLOW_DIR)/place.odb
 PLACE_DEF = $(FLOW_DIR)/place.def
@@ -43,13 +43,17 @@ place: $(PLACE_ODB)
 $(FLOW_DIR)/%.sum: FORCE
 	@$(call flow_sum,$(FLOW_STAGE_INPUTS_$*))
 
-FLOW_STAGE_INPUTS_synth = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)) flow/stages/synth.tcl $(FLOW_SETUP)
+FLOW_STAGE_INPUTS_synth = $(sort $(wildcard $(FLOW_RTL_DIR)/*.sv)) flow/stages/synth.tcl flow/lib/module_table.py \
+  $(FLOW_SETUP)
 FLOW_STAGE_INPUTS_synth_odb = flow/stages/synth_odb.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_floorplan = flow/stages/floorplan.tcl flow/$(FLOW_DESIGN)/floorplan.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_scan = flow/stages/scan.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_pdn = flow/stages/pdn.tcl flow/$(FLOW_DESIGN)/pdn.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_global_place = flow/stages/global_place.tcl constraints/func.sdc $(FLOW_LIB)
-FLOW_STAGE_INPUTS_place = flow/stages/place.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_place = flow/stages/place.tcl flow/lib/unit_paths.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_cts = flow/stages/cts.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_global_route = flow/stages/global_route.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc \
+  $(FLOW_LIB)
 
 $(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.sum
 	@$(call flow_run,yosys -c flow/stages/synth.tcl,synth)
@@ -71,6 +75,21 @@ $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.sum
 
 $(PLACE_ODB): $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/place.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,place),place)
+
+cts: $(FLOW_DIR)/cts.odb
+global_route: $(FLOW_DIR)/global_route.odb
+
+$(FLOW_DIR)/cts.odb: $(PLACE_ODB) $(FLOW_DIR)/cts.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,cts),cts)
+
+$(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/cts.odb $(FLOW_DIR)/global_route.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,global_route),global_route)
+
+# Layout picture of the placed block, outside CI
+place-picture: $(FLOW_DIR)/reports/place.png
+
+$(FLOW_DIR)/reports/place.png: $(PLACE_ODB) scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(PLACE_DEF) --out $@
 
 # Unconstrained endpoints, names that match nothing, illegal macros, unconnected
 # supplies and the grid, from the stages' reports

@@ -32,3 +32,14 @@ set metal5_reserved_pitch 1.68
 
 # placement
 set place_density 0.60
+# Each tie drives at most the kit's fanout limit.
+set tie_fanout 8
+set place_slew_margin 20
+set place_cap_margin 20
+set place_setup_sequence unbuffer,sizeup,swap,clone,split
+set place_setup_margin 0.0
+set place_repair_tns 100
+
+# global routing
+# Metal2 carries most pin access, so it keeps the largest reserve.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

@@ -80,6 +80,74 @@ proc apply_padding {} {
   set_placement_padding -masters [padded_masters] -left 1 -right 1
 }
 
+# Loads of tie cells in groups of at most $size, split at the median of the
+# wider side until each group fits, so each group is compact.
+proc tie_groups {loads size} {
+  set count [llength $loads]
+  if {$count <= $size} {
+    return [list $loads]
+  }
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide >= $tall ? 1 : 2}] $loads]
+  set first [expr {(($count + $size - 1) / $size / 2) * $size}]
+  return [concat [tie_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [tie_groups [lrange $sorted $first end] $size]]
+}
+
+# Replace the placed design's ties of one master by one tie for every group of
+# up to $size nearby pins, placed at the group's centre. Ties that drive a port
+# stay as they are.
+proc share_ties {master_name size} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set output [lindex [lmap mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {$mterm getName} else {continue}
+  }] 0]
+  set loads {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $output] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          lassign [[$iterm getInst] getLocation] x y
+        }
+        lappend loads [list $iterm $x $y]
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set index 0
+  foreach group [tie_groups $loads $size] {
+    set name ${master_name}_group_$index
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$tie findITerm $output] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      [lindex $load 0] connect $net
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    $tie setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    incr index
+  }
+  return [list [llength $loads] $index]
+}
+
 # Read a mode's SDC and keep every name in it that matched nothing.
 proc read_constraints {sdc} {
   set ::unmatched_names {}

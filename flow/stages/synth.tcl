@@ -16,6 +16,39 @@ read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy --top 
 setattr -unset init
 hierarchy -check -top $design
 
+# Figures per module come from a hierarchical copy mapped the same way. The
+# flow keeps the flat netlist below, which optimizes across module boundaries.
+set liberty_args [list -liberty $kit_cell_lib(slow)]
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+set macro_liberty_args {}
+foreach macro $macros {
+  lappend macro_liberty_args -liberty [kit_macro_lib $macro slow]
+}
+set constraints $out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell sg13g2_buf_4"
+puts $file "set_load 6.0"
+close $file
+
+design -save elaborated
+synth -top $design -run :fine -extra-map $kit_platform/../common/lcu_kogge_stone.v
+synth -top $design -run fine:check -noabc
+chformal -remove
+delete t:\$print
+opt -purge
+techmap -map $kit_platform/cells_latch.v
+dfflibmap {*}$liberty_args {*}$dont_use_args
+opt
+setundef -zero
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+  -constr $constraints -D [expr {round($clock_period * 1000)}]
+opt_clean -purge
+tee -q -o $out/synth_by_module.json stat -json {*}$liberty_args {*}$macro_liberty_args
+design -load elaborated
+
 # coarse, flattened
 synth -flatten -top $design -run :fine -extra-map $kit_platform/../common/lcu_kogge_stone.v
 synth -top $design -run fine:check -noabc
@@ -24,11 +57,6 @@ delete t:\$print
 opt -purge
 
 # registers to the kit's flops
-set liberty_args [list -liberty $kit_cell_lib(slow)]
-set dont_use_args {}
-foreach cell $dont_use {
-  lappend dont_use_args -dont_use $cell
-}
 techmap -map $kit_platform/cells_latch.v
 dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
@@ -40,11 +68,6 @@ splitnets
 yosys rename -wire -suffix _reg t:sg13g2_*df* t:sg13g2_dl*
 
 # ABC with the platform's area script, which maps for delay
-set constraints $out/abc.constr
-set file [open $constraints w]
-puts $file "set_driving_cell sg13g2_buf_4"
-puts $file "set_load 6.0"
-close $file
 abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
   -constr $constraints -D [expr {round($clock_period * 1000)}]
 
@@ -54,10 +77,10 @@ hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
 insbuf -buf sg13g2_buf_1 A X
 
 tee -o $reports/synth_check.rpt check
-tee -o $reports/synth_stat.rpt stat {*}$liberty_args \
-  -liberty [kit_macro_lib $macro_deinterleave slow] \
-  -liberty [kit_macro_lib $macro_codeword slow] \
-  -liberty [kit_macro_lib $macro_reorder slow]
+tee -o $reports/synth_stat.rpt stat {*}$liberty_args {*}$macro_liberty_args
+tee -q -o $out/synth_flat.json stat -json {*}$liberty_args {*}$macro_liberty_args
+exec python3 $::env(FLOW_ROOT)/flow/lib/module_table.py $out/synth_by_module.json $design $kit_cell_lib(slow) \
+  --flat $out/synth_flat.json > $reports/synth_by_module.rpt
 check -assert -mapped
 
 write_verilog -noexpr -nohex -nodec -noattr $out/synth.v
