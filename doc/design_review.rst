@@ -117,7 +117,7 @@ First review
        run an access from payload registers being reset.
      - serious
      - Four-phase handshake, each reset synchronized into the other domain,
-       payload held without reset, and ``pslverr`` until 9 ``pclk`` edges
+       payload held without reset, and ``pslverr`` until 10 ``pclk`` edges
        after either side leaves reset. An ``rst_n`` pulse shorter than about
        two ``clk`` cycles can still let an errored access take effect, so
        ``rst_n`` must be held low for 4 ``pclk`` cycles.

@@ -447,9 +447,9 @@ bench must accept any. An access ends in the next cycle, the first of its
 access phase, with ``pslverr`` high, ``prdata`` 0 and no effect in these cases.
 
 * The core is in reset.
-* Fewer than 9 ``pclk`` edges have passed since ``presetn`` rose, or since the
-  bridge saw the core leave reset. An access in the first ``pclk`` cycle after
-  either reset rises is always in this window.
+* Fewer than 10 ``pclk`` edges have passed since ``presetn`` rose, or fewer
+  than 9 since the bridge saw the core leave reset. An access in the first
+  ``pclk`` cycle after either reset rises is always in this window.
 * The acknowledge of the previous access still reads high. Because ``pready``
   waits for it to fall, this never happens to back-to-back accesses.
 

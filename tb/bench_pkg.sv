@@ -972,7 +972,7 @@ package bench_pkg;
 
     task test_full_rate();
       dtu_c x;
-      watchdog_edges = 80000;
+      watchdog_edges = 100000;
       ready_mode = READY_ON;
       tag_guard = 0;
       full_rate_phase(16, 255, 16, 3000, 4);
@@ -982,6 +982,8 @@ package bench_pkg;
       full_rate_phase(1, 33, 4, 300, 6);
       full_rate_phase(2, 32, 2, 200, 8);
       full_rate_phase(16, 255, 2, 3000, 2);
+      // A one-byte last word with check bytes only, and the lanes at exactly the pair rate
+      full_rate_phase(16, 253, 16, 3000, 5);
 
       // A DINT_DELAY of 0 leaves no time to decode, so the DTU is late
       configure_line(0, 255, 16, 16, 2040, 0, 7, 0, 4, 0);
@@ -1064,6 +1066,9 @@ package bench_pkg;
       // cycles that the model is known to be short.
       aligned_phase(16, 255, 16, DINT_DELAY_RESET + 2, WORKLOAD_PERIOD, 1, 1, 2);
       aligned_phase(8, 200, 8, 6600, 6780, 2, 2, 0);
+      // With N = 32 a full ring of 64 words holds eight codewords of a line, so each lane keeps a
+      // line's eight codeword descriptors at once.
+      aligned_phase(16, 32, 4, 5000, 1400, 2, 3, 0);
       single_codeword_phase(12);
     endtask
 
@@ -1270,6 +1275,30 @@ package bench_pkg;
       set_enables(4'h0);
       wait_idle(4'hF);
       check_all_regs();
+
+      // Nine slots on line 3 with the egress held: eight DTUs take a slot, one of them in the offer and
+      // seven waiting, so the last two find no room, as the slots above BUF_SLOTS stay out of use
+      clear_counters();
+      configure_line(3, 32, 4, 1, 64, 100, 50, 1536, 9, 0);
+      set_enables(4'b1000);
+      ready_mode = READY_OFF;
+      source_spacing[3] = 80;
+      source_next[3] = edge_count + 4;
+      for (int k = 0; k < 10; k++)
+        send_spaced(3, clean_dtu(3, 50 + k));
+      while (!sources_empty())
+        @(posedge vif.clk);
+      wait_edges(600);
+      ready_mode = READY_ON;
+      wait_drained();
+      if (lines[3].count[C_NOROOM] != 2)
+        fail($sformatf("model: line 3 refused %0d DTUs with the egress stopped, not 2", lines[3].count[C_NOROOM]));
+      send_spaced(3, clean_dtu(3, 58));
+      send_spaced(3, clean_dtu(3, 59));
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      check_counters(4'b1000);
     endtask
 
     // Registers, refusals, enable and disable sequences, framing and the tag limit
@@ -1475,16 +1504,22 @@ package bench_pkg;
       reg_check(A_CONTRACT);
       reg_check(line_reg(1, R_EXP_SID), 0);
 
-      // late DTU
-      set_enables(4'b1110);
-      wait_idle(4'b0001);
-      configure_line(0, 255, 16, 16, 2040, 0, 9, 0, 4, 0);
-      set_enables(4'b1111);
+      // late DTUs on lines 0 and 3, judged while their reports are still owed
+      set_enables(4'b0110);
+      wait_idle(4'b1001);
+      configure_line(0, 255, 16, 16, 2040, 0, 9, 0, 1, 0);
+      configure_line(3, 255, 16, 16, 2040, 0, 40, 1536, 1, 0);
+      expect_enables(4'b1111, 4'b0000);
       x = clean_dtu(0, 9);
+      x.expect_late = 1;
+      send(x);
+      x = clean_dtu(3, 40);
       x.expect_late = 1;
       send(x);
       wait_drained();
       wait_edges(4000);
+      if (lines[0].count[C_LATE] != 1 || lines[3].count[C_LATE] != 1)
+        fail("model: the DTUs on lines 0 and 3 were not late");
 
       // counters read and cleared, each field by its own strobes
       set_enables(4'b0000);
@@ -1685,6 +1720,26 @@ package bench_pkg;
       reg_check(line_reg(3, R_GIVEUP));
     endtask
 
+    // Accesses from the first pclk cycle after presetn rises, one start per reset. Fewer than 10 edges
+    // since the rise must refuse the access and 10 or more must not.
+    task settle_window();
+      bit [31:0] rdata;
+      bit slverr;
+      bit ended;
+      for (int edges = 0; edges <= 11; edges++) begin
+        apb_reset(4);
+        repeat (edges) @(negedge vif.pclk);
+        apb_transfer(0, A_ID, 0, 0, 1, rdata, slverr, ended);
+        if (!ended)
+          fail($sformatf("the read %0d pclk edges after presetn did not end", edges));
+        else if (edges < 10 && !slverr)
+          fail($sformatf("a read %0d pclk edges after presetn ended without pslverr", edges));
+        else if (edges >= 10 && (slverr || rdata != ID_VALUE))
+          fail($sformatf("a read %0d pclk edges after presetn gave %08h, pslverr %0d", edges, rdata, slverr));
+        wait_apb_ready();
+      end
+    endtask
+
     task test_resets();
       bit [31:0] rdata;
       bit slverr;
@@ -1692,6 +1747,7 @@ package bench_pkg;
       watchdog_edges = 120000;
       ready_mode = READY_RANDOM;
       ready_percent = 75;
+      settle_window();
       reset_setup();
       queue_from(0, 11, 8);
       queue_from(1, 222, 8);
