@@ -147,7 +147,7 @@ First review
        deinterleave RAMs and a reorder bank (2,155 um of macros), with a
        channel of at least 200 um.
      - ``make place-check``, ``scripts/check_floorplan.py`` (north channel
-       727.6 um, closest macros 40.3 um apart).
+       809.2 um, closest macros 40.3 um apart, run place-3).
    * - 13
      - ``A_DIN`` hold of 0.908 ns at slow plus 50 ps uncertainty against a
        0.5 ns RAM clock lead and 0.32 to 0.44 ns clock-to-Q misses hold at

@@ -11,7 +11,7 @@ whether it is good, and delivers the good DTUs of each line in sequence ID
 on its line's acknowledgment channel a fixed number of cycles after its last
 byte, because the return channel carries the acknowledgment in a set symbol
 slot. The block is one flat hard macro on IHP SG13G2 with eight SRAMs, clocked
-at 105.984 MHz, with |cell_count| standard cells at its first synthesis.
+at 105.984 MHz, with |cell_count| standard cells (run place-3).
 
 Ports and registers are specified in the interface document
 (gfast_fec interface). This document explains how the block works and derives
@@ -973,8 +973,8 @@ Outline and utilization
 The outline is fixed at RTL freeze as a rectangle at 1.6:1, long east-west,
 sized for 52% starting utilization, defined as (synthesized cell area + macro
 area) / core area. The eight macros cover 4 x 264,167 + 2 x 49,488 +
-2 x 263,946 = 1,683,538 um2. With the first synthesis's |cell_area| of cells
-the core needs (1.079 + 1.684) / 0.52 = 5.313 mm2. The floorplan script makes
+2 x 263,946 = 1,683,538 um2. With run place-3's |cell_area| of cells
+the core needs (1.236 + 1.684) / 0.52 = 5.615 mm2. The floorplan script makes
 the die 1.6:1 with core margins of 10.08 um (x) and 11.34 um (y) and solves
 
 .. math::
@@ -982,22 +982,22 @@ the die 1.6:1 with core margins of 10.08 um (x) and 11.34 um (y) and solves
    (1.6\,H - 2 \cdot 10.08)(H - 2 \cdot 11.34) = A_{core}
 
 for the die height H, then rounds the core to whole sites (0.48 um) and rows
-(3.78 um). The first synthesis gives these figures:
+(3.78 um). Run place-3 gives these figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - First synthesis
+     - Run place-3
    * - Cell area
      - |cell_area|
    * - Die
-     - |die_w| x |die_h| (1.5992:1)
+     - |die_w| x |die_h| (1.6008:1)
    * - Core
      - |core_w| x |core_h|
    * - Starting utilization
-     - 0.5197
+     - 0.5203
    * - North channel
      - |north_channel|
    * - Logic band
@@ -1065,55 +1065,80 @@ Sizes and margins
 Size
 ----
 
-The first synthesis of the integrated RTL has |cell_count| cells without the
-buffers that ABC inserts and placement removes (150,548 with them), on
-|cell_area|. It also has 10,619 scan flops. The plan's figure of about 31,000
-cells is corrected to about 70,000. Most of the difference sits in the lanes'
-solvers and syndrome contexts, the tracker's per-line tables and the register
-file's counters. The unit figures below come from each unit's own synthesis,
-so they do not add up exactly to the block's.
+The synthesized netlist of the pipelined RTL has |cell_count| cells without
+the buffers that ABC inserts and placement removes, on |cell_area|, with
+12,320 flops, all of them scan flops after replacement. The first synthesis,
+before pipelining, had 70,431. The plan's figure of about 31,000 cells is
+corrected to about 81,000. Most of the difference sits in the tracker's
+per-line tables, the lanes' solvers and syndrome contexts and the register
+file's counters, and flops alone are 40% of the planned figure. The table
+gives each module's share, from a hierarchical mapping in the same synthesis
+run (run place-3), which counts 7% more cells than the flat netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 14 36
+   :widths: 34 12 16 14 24
 
-   * - Unit
-     - Cells
+   * - Module
+     - Instances
+     - Cells (all instances)
      - Flops
-     - Largest parts
-   * - ``fec_lane`` (each of 2)
-     - 15,000
-     - 2,718
-     - ``kes`` 5,400, ``syndrome_unit`` 3,200, lane logic 3,200,
-       ``correction_queue`` 1,900, ``chien_forney`` 1,600
-   * - ``dtu_tracker``
-     - 15,000
-     - 2,341
-     - 3,500 per line
+     - Share
+   * - ``dtu_line``
+     - 4
+     - 17,894
+     - 2,308
+     - 20.5%
+   * - ``kes``
+     - 2
+     - 13,986
+     - 1,052
+     - 16.0%
+   * - ``fec_lane`` (own logic)
+     - 2
+     - 9,139
+     - 1,813
+     - 10.5%
+   * - ``dint_line``
+     - 4
+     - 8,820
+     - 1,432
+     - 10.1%
    * - ``fec_regs``
-     - 7,100
-     - 1,269
-     - counters 3,200
-   * - ``dint_line`` (each of 4)
-     - 1,600
-     - 351
-     -
+     - 1
+     - 8,150
+     - 1,285
+     - 9.3%
+   * - ``syndrome_unit``
+     - 2
+     - 7,949
+     - 1,458
+     - 9.1%
+   * - ``correction_queue``
+     - 2
+     - 5,418
+     - 962
+     - 6.2%
    * - ``dint_readout``
-     - 3,500
-     - 550
-     -
+     - 1
+     - 4,881
+     - 558
+     - 5.6%
    * - ``reorder_buffer``
-     - 2,300
-     -
-     -
+     - 1
+     - 4,081
+     - 386
+     - 4.7%
+   * - ``chien_forney``
+     - 2
+     - 3,858
+     - 524
+     - 4.4%
    * - ``axis_egress``
-     - 840
-     -
-     -
-   * - ``apb_bridge``
-     - 263
-     -
-     -
+     - 1
+     - 1,498
+     - 229
+     - 1.7%
 
 Throughput
 ----------
@@ -1337,35 +1362,34 @@ runs that phase at 328 Mb/s per line (DTU_PERIOD 660, DINT_DELAY 1,591). Rules
 Block size
 ----------
 
-The block has 70,431 cells against the requirement's figure of about 31,000. The lanes
-(2 x 15,000), the tracker (15,000) and the register file (7,100) are where it
-could shrink. The RTL is being pipelined for timing, which adds cells, so the
-figure is not final.
+The block has |cell_count| cells against the requirement's figure of about
+31,000. The tracker's per-line tables (17,900), the two solvers (14,000) and
+the register file (8,200) are where it could shrink.
 
 Placement timing
 ----------------
 
-Placement timing is not closed. At the slow corner, before the RTL's
-pipelining and without timing repair, the worst setup slack is -8.2 ns, on the
-lanes' hand-off from syndromes to solver, the register file's enable checks
-and the tracker's judgment. The pipelining of these paths is in progress.
+After placement with timing repair the worst setup slack at the slow corner is
+-0.212 ns (TNS -1.860 ns), within 5% of the period, on a lane path of 28 logic
+levels (run place-3). Clock tree, routing and the repair after them are not in
+a recorded run yet.
 
 
 Figures
 =======
 
 The figures used above are defined here once. The sizes and floorplan come
-from the first synthesis and placement (``make place-check``), and the port
+from the synthesis and placement of run place-3 (``make place-check``), and the port
 use from ``python3 -m model.report --report`` and ``--pool``.
 
-.. |cell_count| replace:: 70,431
-.. |cell_area| replace:: 1.079 mm2
-.. |die_w| replace:: 2,943.84 um
-.. |die_h| replace:: 1,840.86 um
-.. |core_w| replace:: 2,923.68 um
-.. |core_h| replace:: 1,818.18 um
-.. |north_channel| replace:: 727.6 um
-.. |logic_band| replace:: 1,046 um
+.. |cell_count| replace:: 80,890
+.. |cell_area| replace:: 1.236 mm2
+.. |die_w| replace:: 3,025.44 um
+.. |die_h| replace:: 1,890.00 um
+.. |core_w| replace:: 3,005.28 um
+.. |core_h| replace:: 1,867.32 um
+.. |north_channel| replace:: 809.2 um
+.. |logic_band| replace:: 1,096 um
 .. |peak_ring_words| replace:: all 64 words whenever more than one line is active
 .. |peak_pool| replace:: 1,912 of 2,048 words with one slot per line
 .. |lane_port_use| replace:: 0.502 accesses per byte
