@@ -2,10 +2,9 @@
 gfast_fec design review
 =======================
 
-The plan was reviewed before design work by reviewers who had no part in it
-and saw only the requirements and the plan. Each worked concrete cases through
-it and reported only faults they could show. A second review of the plan
-added six cases. Each row gives the failing case, its severity, the fix or the
+The plan was reviewed before design work against the requirements, by
+working concrete cases through it and keeping only faults that a case shows.
+A second review of the plan added six cases. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it.
 
 Bench runs are named by their ``+test`` plusarg, and ``+test=random`` runs
