@@ -96,7 +96,7 @@ First review
        rate for as long as it likes, so line 0's decoding waits without bound.
      - serious
      - The per-line traffic contract bounds every burst, and the specification
-       derives the smallest safe DINT_DELAY from it (33,209 for any legal
+       derives the smallest safe DINT_DELAY from it (33,211 for any legal
        traffic at four lines).
      - ``--report``. ``+test=fourlines`` (line 0 alone at the full pair rate
        after the others end DTUs, at DINT_DELAY 33,211) passes.

@@ -577,7 +577,7 @@ Small DTUs at a high rate come closest. A 32-byte DTU (D = 1, N = 32) at
 400 Mb/s arrives every 67.8 cycles, so DINT_DELAY must stay below
 4 x 67.8 - 104, about 167 cycles. The block does not check this at enable, and
 a fifth DTU is handled as described under Tags. At the reset values the
-condition holds with 34,576 against 33,759 cycles.
+condition holds with 34,576 against 33,761 cycles.
 
 Smallest safe DINT_DELAY
 ------------------------
@@ -607,9 +607,9 @@ that may hold the last codeword of every line:
 
 .. math::
 
-   \tau = \tau_s + (R_x + t_x + 4) + 5 t_x + \sum_l (N_l + 3),
+   \tau = \tau_s + (R_x + t_x + 5) + 5 t_x + \sum_l (N_l + 3),
    \qquad
-   \mathrm{DINT\_DELAY}_{min} = \tau + 2 - 2 N_x - 40 .
+   \mathrm{DINT\_DELAY}_{min} = \tau + 3 - 2 N_x - 40 .
 
 ``python3 -m model.report --report`` evaluates this and runs the worst cases
 through the cycle model.
@@ -623,27 +623,27 @@ through the cycle model.
      - DINT_DELAY
      - Acknowledgment after last byte
    * - Four lines at 400 Mb/s (DTU_PERIOD 8,644), any legal traffic
-     - 33,757
-     - 33,209
-     - 33,759
+     - 33,758
+     - 33,211
+     - 33,761
    * - Four lines at 400 Mb/s, steady traffic
-     - 9,277
-     - 8,729
-     - 9,279
+     - 9,278
+     - 8,731
+     - 9,281
    * - One line alone at 1.6 Gb/s (DTU_PERIOD 2,163)
-     - 2,383
-     - 1,835
-     - 2,385
+     - 2,384
+     - 1,837
+     - 2,387
 
-The reset value of DINT_DELAY is 33,209, which is safe for any legal traffic
+The reset value of DINT_DELAY is 33,211, which is safe for any legal traffic
 at the standard four-line configuration. At N = 255 the latency is
-DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,759 cycles
-(318.5 us) after the last byte. The steady figure of 8,729 is not safe
+DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,761 cycles
+(318.5 us) after the last byte. The steady figure of 8,731 is not safe
 for every legal sender, because a line that sends slowly and then at full
 speed reaches 10,804 cycles of decoding. Software may set the smaller value
 only where it knows the traffic is steady. A dominant neighbour raises the
 bound beyond the reset value (a 0.1 Gb/s line beside one at 1.5 Gb/s needs
-38,813), so software derives DINT_DELAY from the model for every other mix.
+38,815), so software derives DINT_DELAY from the model for every other mix.
 
 The cycle model also gives the margins below. They hold with the read-out and
 lane rules that the model proposes, not yet with the RTL's (see Open items).
@@ -1278,7 +1278,7 @@ DTUs later) gives the figures below.
    * - Four slots per line, unbounded
      - at acknowledgment
      - 0
-     - 26,286
+     - 26,214
    * - Four slots per line, unbounded
      - when decoded
      - 0
@@ -1286,9 +1286,9 @@ DTUs later) gives the figures below.
 
 The planned remedy is to release a DTU's slot as soon as it is decoded instead
 of at its acknowledgment. The model shows that it is not enough alone. Decoding
-(9,248 cycles) plus the egress still outlasts the DTU period, so each line
+(9,252 cycles) plus the egress still outlasts the DTU period, so each line
 needs two slots (3,824 words against 2,048), and an ideal page pool would need
-22.7 KB to 26.3 KB with retransmissions against the 16 KB of the two banks.
+22.7 KB to 26.2 KB with retransmissions against the 16 KB of the two banks.
 
 Read-out and lane rules
 -----------------------
@@ -1337,15 +1337,22 @@ are not yet in the RTL. ``python3 -m model.report --rules`` compares them.
      - None yet
    * - 10
      - One DINT_DELAY reset value
-     - A 0.1 Gb/s line beside one at 1.5 Gb/s needs 38,813, above the reset
+     - A 0.1 Gb/s line beside one at 1.5 Gb/s needs 38,815, above the reset
        value
      - Software sets DINT_DELAY from the model for such mixes
 
-The model still counts reports up to 2 cycles before the acknowledgment,
-where the RTL needs 3, and its Berlekamp-Massey term is one cycle shorter
-than the pipelined lane's. Every DINT_DELAY figure it derives is therefore two
-cycles short until it is rerun, and the reset value of 33,209 should become
-33,211.
+One line that sends D = 16, N = 255 DTUs back to back at the full pair rate
+(DTU_PERIOD 2,040, which is 1.70 Gb/s and above the 1.6 Gb/s rate sum) needs a
+DINT_DELAY of 1,839, two cycles more than the 1,837 that the bound gives for
+one line. At 1,837 the cycle model acknowledges 7 of its 8 DTUs late. While a
+DTU's last codewords are corrected, both lanes already write the next DTU's
+payload, and under rule 4 those writes go first on a reorder bank. The bound
+gives each correction two cycles of waiting for the other lane only, so the
+last report comes 2,386 cycles after the last byte against a bound of 2,384.
+The wait depends on the phase of the corrections against the payload writes,
+so one cycle more in the Berlekamp-Massey term costs this case four. At 1.6
+Gb/s (DTU_PERIOD 2,163) the line has 6 cycles in hand, and ``+test=fullrate``
+runs the back-to-back case at a DINT_DELAY of 3,000.
 
 Two bench failures were traced to rules 1 and 6, and both rules are now in
 the RTL. The read-out ranks the line with the least margin below 128 units as
@@ -1354,7 +1361,7 @@ A D <= 2 block holds its unit 0 one cycle in the write queue, so a read-out
 that starts one cycle late still reads unit 0 before the next block writes it.
 With these changes every bench run passes, each at a DINT_DELAY no smaller than
 the safe value for its traffic. Four lines at 400 Mb/s with D = 1 and N = 255
-show the tag limit of rule 8. Their steady-traffic bound is 2,354 cycles, while
+show the tag limit of rule 8. Their steady-traffic bound is 2,356 cycles, while
 four tags allow at most 1,609 at a DTU_PERIOD of 540, so ``+test=fourlines``
 runs that phase at 328 Mb/s per line (DTU_PERIOD 660, DINT_DELAY 1,591). Rules
 2 to 5, 8 and 10 are still open.

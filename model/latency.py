@@ -4,8 +4,8 @@ import math
 from dataclasses import dataclass
 
 ACK_OFFSET = 40
-ACK_PIPE = 2
-BM_EXTRA = 4
+ACK_PIPE = 3
+BM_EXTRA = 5
 FORNEY_PIPE = 3
 CORRECTION_CYCLES = 3
 

@@ -1,6 +1,8 @@
 """Checks of the reference model: RS codec, deinterleave addressing, tracker rules, cycle model."""
 
 import random
+import re
+from pathlib import Path
 
 import numpy as np
 import pytest
@@ -296,6 +298,20 @@ def test_late_dtu():
     assert model.acks[0].outcome == "LATE"
 
 
+def test_report_cutoff_before_acknowledgment():
+    # last byte 98, DINT_DELAY 10, 2N + 40 = 168, so the acknowledgment is at cycle 276
+    outcomes = []
+    for report in (276 - 3, 276 - 2):
+        settings = tracker.LineSettings(n=64, r=8, d=2, dint_delay=10)
+        model = tracker.Tracker([settings, None, None, None])
+        model.dtu_end(0, 0, 98, 100)
+        model.codeword_done(0, 0, 0, True, 150, sid=0)
+        model.codeword_done(0, 0, 1, True, report, sid=0)
+        model.advance(10000)
+        outcomes.append(model.acks[0].outcome)
+    assert outcomes == ["released", "LATE"]
+
+
 def test_disable_releases_waiting():
     settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=100, buf_slots=4)
     model = tracker.Tracker([settings, None, None, None])
@@ -327,3 +343,33 @@ def test_one_line_at_full_rate_keeps_ahead():
     assert result.overruns == 0
     assert result.outcomes == {"released": 4}
     assert result.lines[0]["decode_max"] <= latency.decode_time(contracts, 0)
+
+
+# Smallest safe DINT_DELAY
+def test_reset_value_matches_rtl():
+    standard = [latency.Contract(255, 16, 16, 8644) for _ in range(4)]
+    assert latency.decode_time(standard, 0) == 33758
+    assert latency.dint_delay(standard, 0) == 33211
+    assert latency.dint_delay(standard, 0, steady=True) == 8731
+
+    source = (Path(__file__).resolve().parents[1] / "rtl" / "gfast_fec.sv").read_text()
+    found = re.search(r"\.DINT_DELAY_RESET\s*\(16'd(\d+)\)", source)
+    assert found is not None
+    assert int(found.group(1)) == latency.dint_delay(standard, 0)
+
+
+def test_one_line_back_to_back_needs_two_more_cycles():
+    # Corrections wait behind the next DTU's payload writes, so the derived 1,837 is two cycles short.
+    period = 16 * 255 // 2
+    contracts = [latency.Contract(255, 16, 16, period), None, None, None]
+    assert latency.dint_delay(contracts, 0) == 1837
+    late = {}
+    for delay in (1837, 1839):
+        configs = [cycle_model.LineConfig(n=255, r=16, d=16, dtu_period=period, dint_delay=delay, buf_slots=4),
+                   None, None, None]
+        stream = traffic.build([traffic.Plan(0, 16, 255, period, 0, 4, burst=True)])
+        result = cycle_model.Simulation(configs, stream).run()
+        assert result.overruns == 0
+        assert result.lines[0]["required"] == 1839
+        late[delay] = result.outcomes.get("LATE", 0)
+    assert late[1837] > 0 and late[1839] == 0

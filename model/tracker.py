@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 SID_MODULUS = 4096
 HALF_WINDOW = 2048
 TAGS = 4
-ACK_PIPE = 2
+ACK_PIPE = 3
 EGRESS_LATENCY = 3
 
 

@@ -14,7 +14,7 @@ package tb_pkg;
   // a chained or parked release reaches the offer register within this many cycles
   localparam int OFFER_SLACK = 6;
   localparam int FUZZY_RELEASE = 64;
-  localparam int DINT_DELAY_RESET = 33209;
+  localparam int DINT_DELAY_RESET = 33211;
 
   localparam int C_GOOD = 0;
   localparam int C_BAD = 1;

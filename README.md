@@ -41,7 +41,7 @@ Closed at this commit:
   figures replaced by measured ones.
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing, tracker
   rules, and the cycle model that derives the smallest safe DINT_DELAY
-  (33,209 cycles for any legal traffic at four lines of 400 Mb/s).
+  (33,211 cycles for any legal traffic at four lines of 400 Mb/s).
 - Murphi models of the retransmission messages and of the tracker pipeline
   (`make model`), which pass and catch their seeded bugs.
 - Full RTL at the planned architecture, and the self-checking bench with
