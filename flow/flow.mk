@@ -50,6 +50,7 @@ FLOW_STAGE_INPUTS_floorplan = flow/stages/floorplan.tcl flow/$(FLOW_DESIGN)/floo
 FLOW_STAGE_INPUTS_scan = flow/stages/scan.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_pdn = flow/stages/pdn.tcl flow/$(FLOW_DESIGN)/pdn.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_global_place = flow/stages/global_place.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_stitch = flow/stages/stitch.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_place = flow/stages/place.tcl flow/lib/unit_paths.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_cts = flow/stages/cts.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_global_route = flow/stages/global_route.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc \
@@ -73,7 +74,10 @@ $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/scan.odb $(FLOW_DIR)/pdn.sum
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/pdn.odb $(FLOW_DIR)/global_place.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,global_place),global_place)
 
-$(PLACE_ODB): $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/place.sum
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/global_place.odb $(FLOW_DIR)/stitch.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,stitch),stitch)
+
+$(PLACE_ODB): $(FLOW_DIR)/stitch.odb $(FLOW_DIR)/place.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,place),place)
 
 cts: $(FLOW_DIR)/cts.odb
@@ -100,3 +104,37 @@ flow-clean:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# Routing and hand-off views
+.PHONY: route final gds
+FLOW_STAGE_INPUTS_route = flow/stages/route.tcl flow/$(FLOW_DESIGN)/route.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_final = flow/stages/final.tcl constraints/func.sdc $(FLOW_LIB)
+
+route: $(FLOW_DIR)/route.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/route.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,route),route)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/final.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,final),final)
+
+# The GDS is streamed by the flow's own KLayout scripts. LEF paths in the
+# technology file are written absolute, because KLayout reads them relative to
+# the DEF otherwise and drops the vias with only a warning.
+KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+FLOW_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
+FLOW_STAGE_INPUTS_gds = flow/flow.mk
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
+	@$(call flow_run,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(KIT_PLATFORM)/sg13g2.lyt --output $(abspath $(FLOW_DIR))/klayout.lyt \
+	  --lef-files $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	  $(foreach macro,$(FLOW_MACROS),$(KIT_SRAM)/lef/$(macro).lef) \
+	  --reference-dir $(abspath $(FLOW_DIR)) --map-files $(KIT_PLATFORM)/sg13g2.map,klayout_tech)
+	@$(call flow_run,klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(abspath $(FLOW_DIR))/final.def \
+	  -rd in_files="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(FLOW_MACROS),$(KIT_SRAM)/gds/$(macro).gds)" \
+	  -rd seal_file="" -rd out_file=$(abspath $(FLOW_DIR))/final.gds -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt \
+	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,gds)

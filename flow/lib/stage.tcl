@@ -254,3 +254,11 @@ proc unconstrained_endpoints {} {
   }
   return [list $driven $floating]
 }
+
+# The functional constraints with the scan enable left free, so that the
+# shift paths from each flop to the next are timed, and repaired for hold,
+# alongside the functional ones.
+proc read_flow_constraints {} {
+  read_constraints $::sdc_func
+  unset_case_analysis [get_ports scan_en]
+}

@@ -3,7 +3,7 @@
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/$design/clock.tcl
 open_stage place
-read_constraints $sdc_func
+read_flow_constraints
 set_routing_layers -signal Metal2-Metal5 -clock $clock_trunk_layers
 set block [ord::get_db_block]
 
@@ -210,7 +210,7 @@ repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_flow_constraints
 set_propagated_clock [all_clocks]
 
 repair_timing -setup -sequence $place_setup_sequence -repair_tns $place_repair_tns \

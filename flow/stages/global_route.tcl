@@ -4,7 +4,7 @@ source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/$design/clock.tcl
 open_stage cts
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_flow_constraints
 set_propagated_clock [all_clocks]
 
 # The reserved Metal5 tracks are obstructions from the grid stage, so the
@@ -17,6 +17,12 @@ tee -file $report_dir/global_route.log {
   global_route -allow_congestion -verbose \
     -congestion_report_file $report_dir/global_route_congestion.rpt
 }
+
+# Antennas
+# Diodes go in while the guides are in memory, and the router then takes the
+# changed nets again incrementally.
+repair_antennas -iterations 5 -ratio_margin 20
+check_antennas -report_file $report_dir/global_route_antennas.rpt
 save_stage global_route
 
 # Overflow from the router's own congestion table

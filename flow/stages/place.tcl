@@ -1,8 +1,8 @@
 # Tie groups, port buffers, electrical and setup repair, detailed placement
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
-open_stage global_place
-read_constraints $sdc_func
+open_stage stitch
+read_flow_constraints
 set_routing_layers -signal Metal2-Metal5
 
 # Ties
@@ -30,7 +30,7 @@ foreach port {scan_en test_mode} {
 # enable and test mode are left free until their trees are built.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
-read_constraints $sdc_func
+read_flow_constraints
 set repaired_area [sta::format_area [rsz::design_area] 0]
 
 # Setup repair

@@ -1,0 +1,27 @@
+# Hand-off views of the routed block, and its timing from extracted parasitics
+
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+open_stage route
+save_stage final
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v
+
+# The abstract keeps the reserved Metal5 tracks as obstructions, so the chip's
+# router sees them.
+write_abstract_lef -bloat_occupied_layers $flow_dir/$design.lef
+
+read_flow_constraints
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+set file [open $report_dir/final_timing.rpt w]
+foreach {label scene side} {setup_wns_slow slow max hold_wns_slow slow min setup_wns_fast fast max hold_wns_fast fast min} {
+  puts $file "$label [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]"
+}
+foreach {label scene side} {setup_tns_slow slow max hold_tns_fast fast min} {
+  puts $file "$label [format %.3f [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]]"
+}
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3 >> $report_dir/final_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3 >> $report_dir/final_timing.rpt

@@ -1,0 +1,20 @@
+# Fill and detailed routing
+
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/$design/route.tcl
+open_stage global_route
+
+# Fill
+# Decap cells are left out because their Metal1 breaks the kit's M1.b rule
+# beside some cells. Placed before detailed routing, the fillers route clean.
+filler_placement $fill_cells
+global_connect
+file delete $report_dir/route_legality.rpt
+check_placement -verbose -report_file_name $report_dir/route_legality.rpt
+
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+  -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+save_stage route
+
+# Antennas after routing
+check_antennas -report_file $report_dir/route_antennas.rpt
