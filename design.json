@@ -72,7 +72,8 @@
       "+test=retrain",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

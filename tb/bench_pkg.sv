@@ -3,12 +3,13 @@ package bench_pkg;
   import tb_pkg::*;
 
   class bench_c;
-    // The workload's traffic is steady, so it takes the specification's steady-traffic value
-    // (8,729) plus the two cycles by which the model's latencies are short.
+    // The workload's traffic is steady, so it takes the specification's steady-traffic value.
     localparam int WORKLOAD_DINT_DELAY = 8731;
     localparam int WORKLOAD_PERIOD = 8644;
     localparam int WORKLOAD_PAIRS = 8160;
     localparam int ERROR_LIMIT = 10;
+    // line 1's smallest in-time DINT_DELAY in the lanes run's decode-time phase, measured at N = 32
+    localparam int EDGE_DINT = 8;
 
     localparam int MODE_ROUND = 0;
     localparam int MODE_RANDOM = 1;
@@ -1025,9 +1026,9 @@ package bench_pkg;
     endtask
 
     // Four lines with one codeword per DTU, so that both lanes must share the load
-    // At 400 Mb/s (DTU_PERIOD 540) even steady traffic needs a DINT_DELAY of 2,354, and four tags
-    // allow at most 1,609, so we run at DTU_PERIOD 660 (328 Mb/s). The model's steady bound there
-    // is 1,589, and we add the two cycles that the model is known to be short.
+    // At 400 Mb/s (DTU_PERIOD 540) even steady traffic needs a DINT_DELAY of 2,356, and four tags
+    // allow at most 1,609, so we run at DTU_PERIOD 660 (328 Mb/s), where the model's steady bound
+    // is 1,591.
     task single_codeword_phase(int count);
       int period;
       clear_counters();
@@ -1062,9 +1063,8 @@ package bench_pkg;
       ready_mode = READY_ON;
       tag_guard = 0;
       // Line 0's full-rate DTU after the aligned ends is not steady traffic, so the lines need
-      // the DINT_DELAY that is safe for any legal traffic. That is the reset value plus the two
-      // cycles that the model is known to be short.
-      aligned_phase(16, 255, 16, DINT_DELAY_RESET + 2, WORKLOAD_PERIOD, 1, 1, 2);
+      // the DINT_DELAY that is safe for any legal traffic, which is the reset value.
+      aligned_phase(16, 255, 16, DINT_DELAY_RESET, WORKLOAD_PERIOD, 1, 1, 2);
       aligned_phase(8, 200, 8, 6600, 6780, 2, 2, 0);
       // With N = 32 a full ring of 64 words holds eight codewords of a line, so each lane keeps a
       // line's eight codeword descriptors at once.
@@ -2008,6 +2008,129 @@ package bench_pkg;
     endtask
 
 
+    // Lanes under stress. Lines 0, 1 and 3 send codewords of N = 255 with t errors each, so every
+    // one needs the whole Chien search and t corrections, and lane 1's solver falls behind. Line 2
+    // sends D = 16 blocks of N = 32 (eight ring words per codeword): while its codeword waits for
+    // the solver the line is skipped, and its ring in each lane fills with eight whole codewords,
+    // which is the most that the eight descriptors of a (lane, line) hold.
+    task ring_fill_phase(int offset, int big_count, int small_count);
+      dtu_c x;
+      clear_counters();
+      for (int l = 0; l < 4; l++)
+        if (l == 2)
+          configure_line(l, 32, 2, 16, 420, 3000, 200, 512 * l, 6, 0);
+        else
+          configure_line(l, 255, 16, 2, 780, 3000, 100 * l, 512 * l, 6, 0);
+      set_enables(4'hF);
+      stream_mode = MODE_ROUND;
+      for (int l = 0; l < 4; l++) begin
+        source_spacing[l] = lines[l].latency() / 4 + 8;
+        source_next[l] = edge_count + 4 + (l == 2 ? offset : 0);
+        for (int k = 0; k < (l == 2 ? small_count : big_count); k++) begin
+          x = new_dtu(l, lines[l].exp_sid + k);
+          if (l != 2)
+            for (int c = 0; c < x.d; c++)
+              x.add_errors(c, x.r / 2, rng);
+          x.finish();
+          send(x);
+        end
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      for (int l = 0; l < 4; l++) begin
+        expect_zero(l, C_OVERRUN, "overrun");
+        expect_zero(l, C_LATE, "late");
+        expect_zero(l, C_NOROOM, "refused");
+      end
+      check_counters(4'hF);
+    endtask
+
+    // Decode time, cycle-exact. Line 0 (D = 16, N = na, R = 2) and line 1 (D = 4, N = 255, R = 16)
+    // each send one clean DTU, pair by pair in turn, so line 0 ends first and its codewords share
+    // the lanes word by word with line 1's. A lane takes one byte per cycle, so one more byte per
+    // codeword of line 0 (eight per lane) costs line 1 sixteen cycles from its last byte to its
+    // last report: line 0's DTU ends 16 cycles later, its lane work takes 8 more and line 1's
+    // DTU ends 8 cycles later. Line 1 is programmed at the knife edge: at DINT_DELAY dint its
+    // last report comes exactly 3 cycles before the acknowledgment, and one cycle less is late.
+    // A word of check bytes only, such as the one-byte last word when N mod 4 = 1, carries no
+    // payload write and so may not cost a cycle either.
+    task edge_phase(int na, int dint, bit late);
+      dtu_c x;
+      clear_counters();
+      configure_line(0, na, 2, 16, 4000, 3000, 10, 0, 4, 0);
+      configure_line(1, 255, 16, 4, 4000, dint, 20, 512, 4, 0);
+      set_enables(4'b0011);
+      stream_mode = MODE_ROUND;
+      round_pointer = 1;
+      for (int l = 0; l < 2; l++) begin
+        source_spacing[l] = 4000;
+        source_next[l] = edge_count + 4;
+        x = clean_dtu(l, l == 0 ? 10 : 20);
+        x.expect_late = (l == 1) && late;
+        send(x);
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'h3);
+      expect_zero(0, C_LATE, "late");
+      if (lines[1].count[C_LATE] != int'(late))
+        fail($sformatf("N = %0d, DINT_DELAY %0d: the model counts %0d late DTUs on line 1, expected %0d",
+                       na, dint, lines[1].count[C_LATE], late));
+      check_counters(4'h3);
+    endtask
+
+    // A short DTU decoded beside a long one. Line 0 sends one clean DTU of D = 2, N = 255; line 1
+    // starts 300 cycles later with one clean DTU of D = 2, N = 32, R = 2 at DINT_DELAY 0, so it is
+    // acknowledged 2N + 40 = 104 cycles after its last byte. Each lane holds one codeword of each
+    // line and takes their words in turn, so line 1's codeword reaches its last syndrome byte
+    // about 17 + 2N = 81 cycles after its last byte and reports R + t + 8 = 11 cycles later, 92 in
+    // all, inside the 101 cycles that the acknowledgment leaves. While it waits, line 0's payload
+    // writes go on in the same lane; a report may wait only for a payload write of its own
+    // codeword, so line 1's DTU must be in time.
+    task shared_lane_phase();
+      dtu_c x;
+      clear_counters();
+      configure_line(0, 255, 16, 2, 4000, 3000, 10, 0, 4, 0);
+      configure_line(1, 32, 2, 2, 4000, 0, 20, 512, 4, 0);
+      set_enables(4'b0011);
+      stream_mode = MODE_ROUND;
+      round_pointer = 1;
+      for (int l = 0; l < 2; l++) begin
+        source_spacing[l] = 4000;
+        source_next[l] = edge_count + 4 + (l == 1 ? 300 : 0);
+        send(clean_dtu(l, l == 0 ? 10 : 20));
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'h3);
+      expect_zero(0, C_LATE, "late");
+      expect_zero(1, C_LATE, "late");
+      check_counters(4'h3);
+    endtask
+
+    // +edge_dint=V +edge_na=N runs only the decode-time phase, expecting line 1 in time, which is
+    // how EDGE_DINT is measured: the smallest V that passes at N = 32.
+    task test_lanes();
+      int edge_dint;
+      int edge_na;
+      watchdog_edges = 100000;
+      ready_mode = READY_ON;
+      if ($value$plusargs("edge_dint=%d", edge_dint)) begin
+        edge_na = 32;
+        void'($value$plusargs("edge_na=%d", edge_na));
+        edge_phase(edge_na, edge_dint, 0);
+        return;
+      end
+      ring_fill_phase(1200, 2, 2);
+      shared_lane_phase();
+      // the knife edge measured at N = 32, then one byte more per codeword of line 0
+      edge_phase(32, EDGE_DINT, 0);
+      edge_phase(32, EDGE_DINT - 1, 1);
+      edge_phase(33, EDGE_DINT + 16, 0);
+      edge_phase(33, EDGE_DINT + 15, 1);
+    endtask
+
     task run();
       rng = new(seed * 7919 + 17);
       rs_init();
@@ -2030,6 +2153,7 @@ package bench_pkg;
         "resets": test_resets();
         "random": test_random();
         "retrain": test_retrain();
+        "lanes": test_lanes();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

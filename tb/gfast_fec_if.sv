@@ -2,8 +2,8 @@
 interface gfast_fec_if;
   logic clk = 0;
   logic pclk = 0;
-  logic rst_n = 0;
-  logic presetn = 0;
+  logic rst_n = 1;
+  logic presetn = 1;
   logic [15:0] fin_data = 0;
   logic [1:0] fin_valid = 0;
   logic [1:0] fin_line = 0;
