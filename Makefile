@@ -13,7 +13,7 @@ include flow/flow.mk
 
 # checks of every landing
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/bench
 
 early: place
 	signoff run $(CONFIG) --early $(PLACE_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -26,7 +26,44 @@ model-test:
 
 ci: model-test bench place-check early floorplan-check
 
-# Whole sign-off, outside CI. The flow stops at global route so far, so the checks that need the
-# routed database and the GDS fail until those stages exist.
-signoff: global_route
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/gfast_fec
+# Own checks of the built block, each with its report under build/checks
+CHECKS := build/checks
+SIGNOFF_OUT := build/signoff/gfast_fec
+FINAL_ODB := $(FLOW_DIR)/final.odb
+
+.PHONY: scan-sim xprop-sim rules-check current-density clock-figures
+
+scan-sim: gds
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/reports/scan_chains.rpt \
+	  --out $(CHECKS)/scan
+
+xprop-sim:
+	$(PYTHON) scripts/xprop_sim.py --out $(CHECKS)/xprop
+
+rules-check: gds
+	openroad -python -no_splash -exit scripts/check_manufacturing.py --odb $(FINAL_ODB) --report $(CHECKS)/manufacturing.rpt
+
+# Current density reads the segment currents of the sign-off run's IR analysis.
+current-density:
+	$(PYTHON) scripts/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) --report $(CHECKS)/current_density.rpt
+
+clock-figures: gds
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock_$$corner.rpt \
+	    $$(test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef && echo CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef) \
+	    openroad -exit -no_init -no_splash scripts/clock_figures.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Whole sign-off: the flow to GDS, the signoff command in full, then the own
+# checks. Every step runs even when an earlier one fails, and the target fails
+# at the end if any did.
+signoff: gds
+	@mkdir -p $(CHECKS); \
+	for step in "signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)" \
+	    "$(MAKE) --no-print-directory scan-sim" "$(MAKE) --no-print-directory xprop-sim" \
+	    "$(MAKE) --no-print-directory rules-check" "$(MAKE) --no-print-directory current-density" \
+	    "$(MAKE) --no-print-directory clock-figures"; do \
+	  echo "== $$step"; \
+	  if $$step; then echo "ok    $$step"; else echo "FAIL  $$step"; fi; \
+	done 2>&1 | tee $(CHECKS)/signoff.log; \
+	! grep -q "^FAIL  " $(CHECKS)/signoff.log

@@ -106,18 +106,27 @@ flow-clean:
 FORCE:
 
 # Routing and hand-off views
-.PHONY: route final gds
+.PHONY: route eco final gds
 FLOW_STAGE_INPUTS_route = flow/stages/route.tcl flow/$(FLOW_DESIGN)/route.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_extract = flow/stages/extract.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_eco = flow/stages/eco.tcl flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/eco.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_final = flow/stages/final.tcl constraints/func.sdc $(FLOW_LIB)
 
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/route.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,route),route)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/final.sum
+$(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(FLOW_DIR)/extract.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,extract),extract)
+
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_DIR)/eco.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,eco),eco)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,final),final)
 
 # The GDS is streamed by the flow's own KLayout scripts. LEF paths in the

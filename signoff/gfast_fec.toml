@@ -2,6 +2,9 @@
 include = "signoff/gfast_fec.limits.toml"
 design = "design.json"
 
+# About 95,000 cells and 12,300 flops: equivalence and gate-level runs take longer than the defaults allow.
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

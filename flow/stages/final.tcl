@@ -1,7 +1,7 @@
 # Hand-off views of the routed block, and its timing from extracted parasitics
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
-open_stage route
+open_stage eco
 save_stage final
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
@@ -10,6 +10,8 @@ write_verilog $flow_dir/final.v
 # router sees them.
 write_abstract_lef -bloat_occupied_layers $flow_dir/$design.lef
 
+# Port budgets follow the built tree.
+set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules

@@ -12,8 +12,8 @@ global_connect
 file delete $report_dir/route_legality.rpt
 check_placement -verbose -report_file_name $report_dir/route_legality.rpt
 
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+set_routing_layers -signal Metal1-Metal5
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage route
 
 # Antennas after routing

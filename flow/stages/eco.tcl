@@ -1,0 +1,125 @@
+# Timing ECO on the routed database: repair against extracted parasitics,
+# then place and route only what changed
+
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/$design/route.tcl
+source $::env(FLOW_ROOT)/flow/$design/eco.tcl
+source $::env(FLOW_ROOT)/flow/$design/clock.tcl
+open_stage route
+# Port budgets follow the built tree.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc slack_lines {} {
+  set lines {}
+  foreach {label scene side} {setup_wns_slow slow max setup_tns_slow slow max hold_wns_slow slow min
+      hold_wns_fast fast min hold_tns_fast fast min} {
+    if {[string match *tns* $label]} {
+      set value [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    } else {
+      set value [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    }
+    lappend lines "$label [format %.3f [sta::time_sta_ui $value]]"
+  }
+  return $lines
+}
+
+# Each net's pins with their cells' masters and places, to find the nets that
+# the repair touched
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+read_spef $flow_dir/route.spef
+set before [slack_lines]
+set file [open $report_dir/eco.rpt w]
+report_section $file "before" $before
+puts "before ECO: $before"
+set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+set hold_before [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]], \
+  [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+  report_section $file "changed nets" [list "count 0"]
+  close $file
+  save_stage eco
+  return
+}
+
+set signatures [net_signatures]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock $clock_trunk_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_timing -setup -sequence $eco_setup_sequence -setup_margin $eco_setup_margin -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Only new and resized cells move in legalisation.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+apply_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The router keeps a net's old wires unless they are removed, so every net
+# whose pins changed or moved is routed again from scratch.
+set changed 0
+dict for {name pins} [net_signatures] {
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+global_route -end_incremental -allow_congestion
+report_section $file "changed nets" [list "count $changed"]
+
+set_routing_layers -signal Metal1-Metal5
+detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+filler_placement $fill_cells
+global_connect
+file delete $report_dir/eco_legality.rpt
+check_placement -verbose -report_file_name $report_dir/eco_legality.rpt
+save_stage eco
+
+# Extraction rewrites the router's patches, so it comes after the database is saved.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+report_section $file "after" [slack_lines]
+close $file
+check_antennas -report_file $report_dir/eco_antennas.rpt
