@@ -20,7 +20,9 @@ tee -file $report_dir/global_route.log {
 
 # Antennas
 # Diodes go in while the guides are in memory, and the router then takes the
-# changed nets again incrementally.
+# changed nets again incrementally. The padding is set again first, because the
+# diodes are legalised here and would otherwise abut padded cells.
+apply_padding
 repair_antennas -iterations 5 -ratio_margin 20
 check_antennas -report_file $report_dir/global_route_antennas.rpt
 save_stage global_route
