@@ -113,6 +113,9 @@ set_routing_layers -signal Metal1-Metal5
 detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 filler_placement $fill_cells
 global_connect
+# Padding is judged by the rules check on the final database, so legality is
+# checked here without it, as after routing.
+set_placement_padding -masters [padded_masters] -left 0 -right 0
 file delete $report_dir/eco_legality.rpt
 check_placement -verbose -report_file_name $report_dir/eco_legality.rpt
 save_stage eco
