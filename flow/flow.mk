@@ -136,6 +136,8 @@ KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 FLOW_MACROS = RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 FLOW_STAGE_INPUTS_gds = flow/flow.mk
+# The SRAMs' GDS holds these bit-cell kit cells empty, as the flow's platform allows.
+KIT_SRAM_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
 	@$(call flow_run,$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -143,7 +145,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/gds.sum
 	  --lef-files $(KIT_PLATFORM)/lef/sg13g2_tech.lef $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef \
 	  $(foreach macro,$(FLOW_MACROS),$(KIT_SRAM)/lef/$(macro).lef) \
 	  --reference-dir $(abspath $(FLOW_DIR)) --map-files $(KIT_PLATFORM)/sg13g2.map,klayout_tech)
-	@$(call flow_run,klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(abspath $(FLOW_DIR))/final.def \
+	@$(call flow_run,GDS_ALLOW_EMPTY='$(KIT_SRAM_EMPTY)' klayout -zz -rd design_name=$(FLOW_DESIGN) -rd in_def=$(abspath $(FLOW_DIR))/final.def \
 	  -rd in_files="$(KIT_PLATFORM)/gds/sg13g2_stdcell.gds $(foreach macro,$(FLOW_MACROS),$(KIT_SRAM)/gds/$(macro).gds)" \
 	  -rd seal_file="" -rd out_file=$(abspath $(FLOW_DIR))/final.gds -rd tech_file=$(abspath $(FLOW_DIR))/klayout.lyt \
 	  -rd layer_map=$(KIT_PLATFORM)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py,gds)
