@@ -53,13 +53,7 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow
 set hold_before [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]], \
   [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
-  report_section $file "changed nets" [list "count 0"]
-  close $file
-  save_stage eco
-  return
-}
-
+set timing [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin}]
 set signatures [net_signatures]
 set existing [dict create]
 foreach inst [$block getInsts] {
@@ -67,14 +61,17 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
+# The fillers come out first, so that repair buffers and antenna diodes find room.
 remove_fillers
 set_routing_layers -signal Metal2-Metal5 -clock $clock_trunk_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-repair_timing -setup -sequence $eco_setup_sequence -setup_margin $eco_setup_margin -verbose
-repair_timing -hold -hold_margin $eco_hold_margin -verbose
+if {$timing} {
+  repair_timing -setup -sequence $eco_setup_sequence -setup_margin $eco_setup_margin -verbose
+  repair_timing -hold -hold_margin $eco_hold_margin -verbose
+}
 
 # Only new and resized cells move in legalisation.
 set locked {}
@@ -110,7 +107,23 @@ global_route -end_incremental -allow_congestion
 report_section $file "changed nets" [list "count $changed"]
 
 set_routing_layers -signal Metal1-Metal5
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+if {$changed} {
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+
+# Antennas on the routed wires
+# Each round puts diodes on the nets that still break a ratio and routes
+# them again.
+set rounds 0
+set violations [check_antennas]
+while {$violations && $rounds < $eco_antenna_rounds} {
+  repair_antennas
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [check_antennas]
+  incr rounds
+}
+report_section $file "antenna repair" [list "rounds $rounds" "violating_nets $violations"]
+
 filler_placement $fill_cells
 global_connect
 # Padding is judged by the rules check on the final database, so legality is
