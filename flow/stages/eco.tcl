@@ -44,7 +44,8 @@ proc net_signatures {} {
   return $signatures
 }
 
-read_spef $flow_dir/route.spef
+read_spef -corner slow $flow_dir/route_slow.spef
+read_spef -corner fast $flow_dir/route_fast.spef
 set before [slack_lines]
 set file [open $report_dir/eco.rpt w]
 report_section $file "before" $before
@@ -68,6 +69,7 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 if {$timing} {
   repair_timing -setup -sequence $eco_setup_sequence -setup_margin $eco_setup_margin -verbose
   repair_timing -hold -hold_margin $eco_hold_margin -verbose
