@@ -49,8 +49,8 @@ current-density:
 
 clock-figures: gds
 	for corner in slow fast; do \
-	  CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock_$$corner.rpt \
-	    $$(test -f $(SIGNOFF_OUT)/parasitics/$$corner.spef && echo CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef) \
+	  env CLOCK_ODB=$(FINAL_ODB) CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS)/clock_$$corner.rpt \
+	    $$(ls $(SIGNOFF_OUT)/parasitics/$${corner}_*.spef 2>/dev/null | sed 's/^/CLOCK_SPEF=/') \
 	    openroad -exit -no_init -no_splash scripts/clock_figures.tcl > $(CHECKS)/clock_$$corner.log 2>&1 || exit 1; \
 	done
 
