@@ -45,7 +45,7 @@ rules-check: gds
 
 # Current density reads the segment currents of the sign-off run's IR analysis.
 current-density:
-	$(PYTHON) scripts/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) --report $(CHECKS)/current_density.rpt
+	openroad -python -no_splash -exit scripts/current_density.py --ir $(SIGNOFF_OUT)/ir --odb $(FINAL_ODB) --report $(CHECKS)/current_density.rpt
 
 clock-figures: gds
 	for corner in slow fast; do \
