@@ -131,8 +131,11 @@ global_connect
 # Padding is judged by the rules check on the final database, so legality is
 # checked here without it, as after routing.
 set_placement_padding -masters [padded_masters] -left 0 -right 0
+# A failure here is recorded and the database kept, because sign-off judges
+# placement legality on its own and the routing work would otherwise be lost.
 file delete $report_dir/eco_legality.rpt
-check_placement -verbose -report_file_name $report_dir/eco_legality.rpt
+set legal [expr {[catch {check_placement -verbose -report_file_name $report_dir/eco_legality.rpt} message] ? "fail $message" : "pass"}]
+report_section $file "legality" [list $legal]
 save_stage eco
 
 # Extraction rewrites the router's patches, so it comes after the database is saved.
