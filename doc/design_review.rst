@@ -11,7 +11,8 @@ Bench runs are named by their ``+test`` plusarg, and ``+test=random`` runs
 with seeds 1 to 3. The cycle model runs as ``python3 -m model.report`` with
 ``--report``, ``--pool`` or ``--rules``, and ``make model`` checks the Murphi
 models of the tracker. Flow checks are the placement stage's
-(``make place-check``) and ``scripts/check_floorplan.py``. Every bench run
+(``make place-check``) and ``scripts/check_floorplan.py``, and run signoff-1
+is ``make signoff`` on a clean checkout (see the run records). Every bench run
 passes on the RTL at this revision, each at a DINT_DELAY no smaller than the
 safe value for its traffic.
 
@@ -137,7 +138,9 @@ First review
        crosses.
      - ``make place-check`` (no unconnected supply, grid check passes for
        both nets, no Metal5 grid shape within 0.24 um of a reserved track).
-       IR drop and the rules check on the routed database are not run yet.
+       Run route-1: the grid check and LVS pass, static drop is 0.197%
+       (2.4 mV), and ``make rules-check`` finds no shape on a reserved
+       track.
    * - 12
      - Three codeword RAMs and a reorder bank in the north row need 2,344 to
        2,424 um against a core about 2,345 um wide.
@@ -154,8 +157,11 @@ First review
      - moderate
      - Lead of about 0.7 ns at slow, checked at fast, with the rest repaired
        by delay cells.
-     - The clock tree run's hold report at slow and fast. Not run yet,
-       because the clock tree is not built.
+     - The clock tree stage's report and ``make clock-figures`` give the RAM
+       leads (0.23 to 0.82 ns at slow, 0.14 to 0.34 ns at fast, two RAMs
+       below 0.7 ns), and the sign-off slack check times hold at every RAM
+       input pin at slow and fast. No RAM pin is among the hold misses of
+       run route-1, whose 17 misses are scan inputs.
    * - 14
      - The reference paper's Forney form assumes roots from alpha^1. With
        G.9701's roots from alpha^0 every error value is wrong by X_j.
@@ -229,4 +235,5 @@ Second review
        through a synchronizer, and a request the core has accepted is carried
        out exactly once with its own data.
      - ``+test=resets`` (``presetn`` while a write to line 3 waits), passes.
-       The sign-off crossing check has not run yet.
+       The sign-off crossing check passes on the routed netlist of run
+       route-1, with the payloads as qualified crossings.

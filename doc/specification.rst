@@ -11,7 +11,7 @@ whether it is good, and delivers the good DTUs of each line in sequence ID
 on its line's acknowledgment channel a fixed number of cycles after its last
 byte, because the return channel carries the acknowledgment in a set symbol
 slot. The block is one flat hard macro on IHP SG13G2 with eight SRAMs, clocked
-at 105.984 MHz, with |cell_count| standard cells (run place-3).
+at 105.984 MHz, with |cell_count| standard cells (run signoff-1).
 
 Ports and registers are specified in the interface document
 (gfast_fec interface). This document explains how the block works and derives
@@ -973,8 +973,8 @@ Outline and utilization
 The outline is fixed at RTL freeze as a rectangle at 1.6:1, long east-west,
 sized for 52% starting utilization, defined as (synthesized cell area + macro
 area) / core area. The eight macros cover 4 x 264,167 + 2 x 49,488 +
-2 x 263,946 = 1,683,538 um2. With run place-3's |cell_area| of cells
-the core needs (1.236 + 1.684) / 0.52 = 5.615 mm2. The floorplan script makes
+2 x 263,946 = 1,683,538 um2. With run signoff-1's |cell_area| of cells
+the core needs (1.235 + 1.684) / 0.52 = 5.614 mm2. The floorplan script makes
 the die 1.6:1 with core margins of 10.08 um (x) and 11.34 um (y) and solves
 
 .. math::
@@ -982,22 +982,22 @@ the die 1.6:1 with core margins of 10.08 um (x) and 11.34 um (y) and solves
    (1.6\,H - 2 \cdot 10.08)(H - 2 \cdot 11.34) = A_{core}
 
 for the die height H, then rounds the core to whole sites (0.48 um) and rows
-(3.78 um). Run place-3 gives these figures:
+(3.78 um). Run signoff-1 gives these figures:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - Run place-3
+     - Run signoff-1
    * - Cell area
      - |cell_area|
    * - Die
-     - |die_w| x |die_h| (1.6008:1)
+     - |die_w| x |die_h| (1.6005:1)
    * - Core
      - |core_w| x |core_h|
    * - Starting utilization
-     - 0.5203
+     - 0.5202
    * - North channel
      - |north_channel|
    * - Logic band
@@ -1040,7 +1040,7 @@ Scan flops, 4:1 muxes and cells with five or more signal pins get one site of
 padding on each side, with the list read from the kit's LEF. Every fourth
 Metal5 track, at a pitch of 0.42 um counted from the core origin, stays empty
 across the block for the chip's buses, and TopMetal2 is not used. That
-reserves 1,096 Metal5 tracks. The macros' bottom edges sit on the 1.68 um
+reserves 1,125 Metal5 tracks across the die. The macros' bottom edges sit on the 1.68 um
 period of those tracks so that the RAM grid's straps fall between them.
 
 The power grid has Metal1 follow-pin rails, TopMetal1 straps 4 um wide every
@@ -1067,13 +1067,13 @@ Size
 
 The synthesized netlist of the pipelined RTL has |cell_count| cells without
 the buffers that ABC inserts and placement removes, on |cell_area|, with
-12,320 flops, all of them scan flops after replacement. The first synthesis,
+12,311 flops, all of them scan flops after replacement. The first synthesis,
 before pipelining, had 70,431. The plan's figure of about 31,000 cells is
 corrected to about 81,000. Most of the difference sits in the tracker's
 per-line tables, the lanes' solvers and syndrome contexts and the register
 file's counters, and flops alone are 40% of the planned figure. The table
-gives each module's share, from a hierarchical mapping in the same synthesis
-run (run place-3), which counts 7% more cells than the flat netlist.
+gives each module's share, from a hierarchical mapping in the synthesis of
+run place-3, which counts 7% more cells than the flat netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1242,6 +1242,20 @@ east edge, and the egress uses it only to hold or advance the beat. At
 placement it reaches its registers with 2.03 ns of slack.
 
 
+RTL freeze
+==========
+
+The RTL is frozen at commit 20f5487, whose last change set the DINT_DELAY
+reset value to 33,211. From there on an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit states that
+reason. The bench, the models, the constraints and the flow can still change.
+The open items below stand at the freeze.
+
+The outline is fixed with it. The floorplan of the frozen RTL gives a die of
+3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4) and a core of
+3,004.80 x 1,867.32 um, at a starting utilization of 0.5202.
+
+
 Open items
 ==========
 
@@ -1366,6 +1380,22 @@ four tags allow at most 1,609 at a DTU_PERIOD of 540, so ``+test=fourlines``
 runs that phase at 328 Mb/s per line (DTU_PERIOD 660, DINT_DELAY 1,591). Rules
 2 to 5, 8 and 10 are still open.
 
+Layout
+------
+
+The rules check on the routed database (``make rules-check``) finds the
+clock trunks 98.3% on Metal4 and Metal5 in run route-1, against the rule's
+100%. The rest (754 pieces, 2,981 um) are the detailed router's pin-access
+jogs on Metal2 and Metal3 that run past the routing cell of the pin they
+reach. Padding and the reserved tracks pass after the padding fix at global
+route. After the clock tree stage (estimated wires) the RAM clock lead
+reaches 0.69 to 0.82 ns at slow on the deinterleave RAMs and reorder bank 1,
+but only 0.41 ns on lane 0's codeword RAM and 0.23 ns on reorder bank 0, so
+delay cells repair hold there. With routed wires the leads are 0.39 to
+0.97 ns (Clock tree figures). Four antenna
+diodes of the post-route repair fail the placer's blocked-layer check in run
+signoff-1.
+
 Block size
 ----------
 
@@ -1373,29 +1403,70 @@ The block has |cell_count| cells against the requirement's figure of about
 31,000. The tracker's per-line tables (17,900), the two solvers (14,000) and
 the register file (8,200) are where it could shrink.
 
-Placement timing
-----------------
+Timing after routing
+--------------------
 
-After placement with timing repair the worst setup slack at the slow corner is
--0.212 ns (TNS -1.860 ns), within 5% of the period, on a lane path of 28 logic
-levels (run place-3). Clock tree, routing and the repair after them are not in
-a recorded run yet.
+The kit's extraction rules are nominal, and sign-off times the slow corner
+with their capacitance times 1.12 and the fast corner times 0.88. Straight
+from the router, the block missed setup by 0.820 ns at slow on 298 endpoints
+and hold by 0.036 ns at fast (run route-1), so the flow ends with an ECO on
+the routed database that reads SPEF files scaled the same way. In run
+signoff-1 the ECO reads -0.839 ns setup and -0.041 ns hold before repair,
+and +0.013 ns and +0.061 ns after it, on its own timing. Sign-off has not yet
+judged the repaired database.
+
+Clock tree figures
+------------------
+
+Insertion delay is the propagated arrival of the rising clock edge at a
+register's clock pin, taken midway between the early and late arrival so that
+the OCV derate cancels. Skew is the largest minus the smallest insertion
+delay over one clock's registers, with clock gates and RAM clock pins left
+out. The RAM lead is the mean register insertion delay less the RAM pin's.
+Utilization after routing counts every standard cell but fill, plus the
+macros, over the core area. ``make clock-figures`` measures them one corner
+at a time on the final database, with sign-off's SPEF files.
+
+Run route-1, extracted, one corner per session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 16 16 16
+
+   * - Corner
+     - Utilization
+     - Mean insertion, clk
+     - Skew, clk
+     - Skew, pclk
+     - RAM lead
+   * - slow
+     - 0.5823
+     - 3.138 ns
+     - 0.504 ns
+     - 0.035 ns
+     - 0.39 to 0.97 ns
+   * - fast
+     - 0.5823
+     - 1.421 ns
+     - 0.289 ns
+     - 0.020 ns
+     - 0.22 to 0.40 ns
 
 
 Figures
 =======
 
 The figures used above are defined here once. The sizes and floorplan come
-from the synthesis and placement of run place-3 (``make place-check``), and the port
+from the synthesis and floorplan of run signoff-1, and the port
 use from ``python3 -m model.report --report`` and ``--pool``.
 
-.. |cell_count| replace:: 80,890
-.. |cell_area| replace:: 1.236 mm2
-.. |die_w| replace:: 3,025.44 um
+.. |cell_count| replace:: 80,929
+.. |cell_area| replace:: 1.235 mm2
+.. |die_w| replace:: 3,024.96 um
 .. |die_h| replace:: 1,890.00 um
-.. |core_w| replace:: 3,005.28 um
+.. |core_w| replace:: 3,004.80 um
 .. |core_h| replace:: 1,867.32 um
-.. |north_channel| replace:: 809.2 um
+.. |north_channel| replace:: 808.8 um
 .. |logic_band| replace:: 1,096 um
 .. |peak_ring_words| replace:: all 64 words whenever more than one line is active
 .. |peak_pool| replace:: 1,912 of 2,048 words with one slot per line

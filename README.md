@@ -7,62 +7,87 @@ decodes every codeword of G.9701's shortened RS codes in two decoder lanes
 sequence order on AXI4-Stream and acknowledges every DTU at a fixed time. It is
 one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
-![Placed gfast_fec](doc/layout.png)
+![Routed gfast_fec](doc/layout.png)
 
-The picture is the placed database of run place-3 (north and south rows of
-deinterleave RAMs and reorder banks, the two codeword RAMs in the logic band),
-written by `scripts/layout_picture.py`.
+The picture is the routed database of run route-1 (north and south rows of
+deinterleave RAMs and reorder banks, the two codeword RAMs in the logic band,
+Metal5 in orange), written by `scripts/layout_picture.py`. The strip below it
+is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: not signed off.** The design has reached placement. Clock tree,
-routing, GDS and the full `signoff` run are the next stage.
+**Status: not signed off.** The RTL is frozen at commit `20f5487`. The whole
+flow runs to GDS. The sign-off command has run in full on the routed database
+before the ECO (run route-1), and `make signoff` on a clean checkout (run
+signoff-1) has run through the ECO; its misses stand in `signoff/pending`.
 
 ## Targets and results
 
-Flow figures come from run place-3, the CI flow on a clean clone of commit
-`51414a9`. Bench figures come from `signoff run --only lock,design,bench,mutants`
-on the commit that carries this README; the RTL and flow are the same as in
-`51414a9`.
+Sign-off figures come from run route-1, the full `signoff run` on the routed
+database of the development tree before the ECO stage existed, and ECO figures
+from run signoff-1, `make signoff` on a clean clone (see `runs/`). Bench
+figures come from the bench check of run route-1.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup WNS -0.212 ns, TNS -1.860 ns after placement with repair, ideal clocks (within 5% of the period) | place-3 |
-| Hold | slow and fast, 50 ps | not measured (no clock tree) | |
-| Cells | about 31,000 | 80,890 without ABC's buffers, 12,320 flops; the specification corrects the plan to about 81,000 | place-3 |
-| Outline | 1.6:1, 52% starting utilization | die 3,025.44 x 1,890.00 um (1.6008:1), core 3,005.28 x 1,867.32 um, starting utilization 0.5203 | place-3 |
-| Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | bench workload |
-| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | bench |
-| Static IR drop | 3% (36 mV) per rail | not measured | |
-| Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | not run (no routed database); padding and reserved tracks are applied and checked at placement | place-3 |
+| Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup WNS -0.820 ns at slow with maximum RC, 298 endpoints (route-1); the ECO reads -0.839 ns and repairs to +0.013 ns on its own timing (signoff-1) | route-1, signoff-1 |
+| Hold | slow and fast, 50 ps | hold WNS -0.036 ns at fast, 17 scan-input endpoints (route-1); the ECO repairs to +0.061 ns with 144 buffers (signoff-1) | route-1, signoff-1 |
+| Cells | about 31,000 | 80,929 after synthesis without ABC's buffers (sign-off's ceiling 93,000), 97,384 placed cells after routing (route-1) with tree, repair, ties and diodes; the specification corrects the plan to about 81,000 | signoff-1 |
+| Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 58.2% after routing | route-1 |
+| Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | signoff-1 bench |
+| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | signoff-1 bench |
+| Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.197% (2.4 mV) | route-1 |
+| Power | (workload) | 83.8 mW at typical (internal 65.9, switching 17.9, clock tree 30.0) | route-1 |
+| Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | trunks 98.3% on Metal4/5 (754 pin-access jogs on Metal2/3), 68 padded sides short (fixed in the flow since), no shape on a reserved track | route-1 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.26% lines, 97.45% branches; 28 of 30, 19 of 20 | route-1 |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- Specification, interface and design review table (`doc/`), with the plan's
-  figures replaced by measured ones.
-- Reference model (`model/`): bit-true RS codec, deinterleave addressing, tracker
-  rules, and the cycle model that derives the smallest safe DINT_DELAY
-  (33,211 cycles for any legal traffic at four lines of 400 Mb/s).
-- Murphi models of the retransmission messages and of the tracker pipeline
-  (`make model`), which pass and catch their seeded bugs.
-- Full RTL at the planned architecture, and the self-checking bench with
-  eleven runs, all of which pass in about 28 s.
-- Constraints for `func` and `shift`, and the flow through placement: floorplan
-  from the data flow, scan replacement, power grid with every fourth Metal5 track
-  reserved, padding from the kit's LEF, placement with timing repair.
+- Specification, interface and design review table (`doc/`). Every review
+  finding names its test or run.
+- Reference model (`model/`): bit-true RS codec, deinterleave addressing,
+  tracker rules, and the cycle model that derives the smallest safe DINT_DELAY
+  (33,211 cycles for any legal traffic at four lines of 400 Mb/s, the reset
+  value), and the Murphi models of the tracker (`make model`).
+- Full RTL, frozen at `20f5487`, and the self-checking bench with twelve runs,
+  which pass on the RTL and, in sign-off's gate-level check, on the
+  synthesized and final netlists.
+- Flow to GDS: floorplan, scan replacement, power grid with every fourth
+  Metal5 track reserved, placement, eight scan chains stitched by location,
+  clock tree with Metal4/Metal5 trunks and a RAM clock lead, global route with
+  antenna repair, fill, detailed routing, a timing and antenna ECO on the
+  routed database, hand-off views (netlist, DEF, abstract with the reserved
+  tracks as obstructions) and GDS.
+- Sign-off on the routed database (run route-1, both modes, all corners):
+  placement, size, structure, bench, grid, parasitics, corners, crossings,
+  exceptions, constrained, clocks, sdc, power, coverage, macros, routing, IR
+  drop, equiv, gatesim, LVS, mutants, rtl, DRC and goals pass.
+- Own checks, each seen to fail on a bad input in `tests/cases/`: scan shift
+  simulation through all eight chains on the final netlist, four-state reset
+  simulation of the RTL, rules check on the routed database, current density
+  against the LEF's DC limits, utilization, insertion delay and skew.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
+- Sign-off misses of run route-1 (`signoff/pending`): setup at slow by
+  0.820 ns and hold at fast by 0.036 ns, antenna ratios on 23 nets, slew on
+  the RAM clock gates' test enables and capacitance on two nets. The ECO stage
+  addresses each, and its own timing and antenna figures close, but sign-off
+  has not yet judged its database: run signoff-1 did not finish in the session
+  (DRC alone takes 2.4 hours).
+- Rules check: 98.3% of the trunk length on Metal4/Metal5 against 100%.
+- RAM clock lead of 0.41 ns (lane 0) and 0.23 ns (reorder bank 0) at slow
+  against about 0.7 ns; hold there is repaired by delay cells.
 - The reorder pool holds one 478-word slot per line at D = 16, N = 255, so in
   the workload every second DTU is refused and 661.5 of 1,600.9 Mb/s is
   delivered. Releasing a DTU as soon as it is decoded is the planned remedy,
   and the model shows it is not enough on its own.
-- Read-out and lane rules that the cycle model found insufficient, with the
-  bench runs they fail (specification, Open items).
-- Mutants are in CI: 25 of 30 caught (bar 26) and 19 of 20 in control logic.
-  The five survivors change only a cycle of the lane's timing that no run
-  reaches yet. Coverage joins CI at RTL freeze.
-- Clock tree, routing, GDS, the full `signoff` run, IR drop and the rules check
-  on the routed database (`make signoff` builds only to placement so far).
-- The block is flat, so flat timing across a hierarchy does not apply.
+- Read-out and lane rules that the cycle model found insufficient
+  (specification, Open items), and one line at D = 16 back to back above the
+  1.6 Gb/s rate sum, which needs a DINT_DELAY of 1,839 against the derived
+  1,837.
+- Mutants 12, 30 (codeword sequence number, lane 0) and 97 (control) survive;
+  both bars are met.
+- The block is flat, so flat timing across a hierarchy does not apply. The
+  levels check has no hardened block to judge.
 
 ## Building and testing
 
@@ -76,11 +101,28 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run signoff/gfast_fec.toml --only
-lock,design,bench`, the flow through placement with its checks (unconstrained
-endpoints, names that match nothing, illegal macros, unconnected supplies),
-`signoff run --early` on the placed database, and `scripts/check_floorplan.py`
-on the placed design. Other targets: `make place` (flow to detailed placement),
-`make model` (Murphi models), `make signoff` (the whole sign-off, outside CI).
+lock,design,bench,coverage,mutants`, the flow through placement with its checks
+(unconstrained endpoints, names that match nothing, illegal macros, unconnected
+supplies), `signoff run --early` on the placed database, and
+`scripts/check_floorplan.py` on the placed design.
+
+`make signoff` is the whole sign-off, outside CI. It builds the flow to GDS
+(`make gds`: synthesis to placement, scan stitching, clock tree, global and
+detailed route, extraction, ECO, hand-off views), runs `signoff run
+signoff/gfast_fec.toml` in full, then the own checks, and fails if any step
+failed. Its steps are also targets of their own:
+
+| Target | What it runs | Report |
+|---|---|---|
+| `scan-sim` | `scripts/scan_shift_sim.py`, a pattern through every chain of the final netlist in Icarus | `build/checks/scan/scan_shift.rpt` |
+| `xprop-sim` | `scripts/xprop_sim.py`, four-state reset of the RTL, no control output unknown | `build/checks/xprop/` |
+| `rules-check` | `scripts/check_manufacturing.py` on the final database | `build/checks/manufacturing.rpt` |
+| `current-density` | `scripts/current_density.py` on sign-off's `ir/*.current.csv` | `build/checks/current_density.rpt` |
+| `clock-figures` | `scripts/clock_figures.tcl`, one corner per session | `build/checks/clock_slow.rpt`, `clock_fast.rpt` |
+
+Other targets: `make place` (flow to detailed placement), `make model`
+(Murphi models). Each flow stage reruns only when the content of its inputs
+changes.
 
 | Folder | Content |
 |---|---|
@@ -89,7 +131,8 @@ on the placed design. Other targets: `make place` (flow to detailed placement),
 | `model/` | Python reference and cycle models, Murphi models in `model/murphi/` |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | Tcl flow: `lib/` shared procedures, `gfast_fec/` block settings, floorplan, grid, clock and ECO files, `stages/` one script per stage |
-| `scripts/` | floorplan check and layout picture |
+| `scripts/` | floorplan check, layout picture, scan and reset simulations, rules check, current density, clock figures |
+| `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `doc/` | specification, interface, design review |
 | `runs/` | table of runs and a record of each |
