@@ -160,8 +160,8 @@ First review
      - The clock tree stage's report and ``make clock-figures`` give the RAM
        leads (0.23 to 0.82 ns at slow, 0.14 to 0.34 ns at fast, two RAMs
        below 0.7 ns), and the sign-off slack check times hold at every RAM
-       input pin at slow and fast. No RAM pin is among the hold misses of
-       run route-1, whose 17 misses are scan inputs.
+       input pin at slow and fast. Hold is met at every RAM pin in run
+       signoff-1.
    * - 14
      - The reference paper's Forney form assumes roots from alpha^1. With
        G.9701's roots from alpha^0 every error value is wrong by X_j.

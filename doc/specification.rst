@@ -1384,17 +1384,22 @@ Layout
 ------
 
 The rules check on the routed database (``make rules-check``) finds the
-clock trunks 98.3% on Metal4 and Metal5 in run route-1, against the rule's
-100%. The rest (754 pieces, 2,981 um) are the detailed router's pin-access
-jogs on Metal2 and Metal3 that run past the routing cell of the pin they
-reach. Padding and the reserved tracks pass after the padding fix at global
-route. After the clock tree stage (estimated wires) the RAM clock lead
-reaches 0.69 to 0.82 ns at slow on the deinterleave RAMs and reorder bank 1,
-but only 0.41 ns on lane 0's codeword RAM and 0.23 ns on reorder bank 0, so
-delay cells repair hold there. With routed wires the leads are 0.39 to
-0.97 ns (Clock tree figures). Four antenna
-diodes of the post-route repair fail the placer's blocked-layer check in run
-signoff-1.
+clock trunks 98.1% on Metal4 and Metal5 in run signoff-1 (98.3% in run
+route-1), against the rule's 100%. The rest (776 pieces, 3,366 um) are the
+detailed router's pin-access jogs on Metal2 and Metal3 that run past the
+routing cell of the pin they reach. No shape stands on a reserved track. Five
+padded cells abut an antenna diode that the ECO placed after routing.
+
+After the clock tree stage (estimated wires) the RAM clock lead reaches 0.69
+to 0.82 ns at slow on the deinterleave RAMs and reorder bank 1, but only
+0.41 ns on lane 0's codeword RAM and 0.23 ns on reorder bank 0, so delay
+cells repair hold there, and hold is met at every RAM pin in run signoff-1.
+With routed wires the leads are 0.39 to 0.97 ns (Clock tree figures).
+
+The ECO's electrical repair passes over the nets that ``test_mode`` holds
+constant in the functional constraints, so the RAM clock gates' test enables
+still miss slew (7.5 ns against 2.5 ns), and four of its antenna diodes stand
+on blocked layers (run signoff-1).
 
 Block size
 ----------
@@ -1412,8 +1417,9 @@ from the router, the block missed setup by 0.820 ns at slow on 298 endpoints
 and hold by 0.036 ns at fast (run route-1), so the flow ends with an ECO on
 the routed database that reads SPEF files scaled the same way. In run
 signoff-1 the ECO reads -0.839 ns setup and -0.041 ns hold before repair,
-and +0.013 ns and +0.061 ns after it, on its own timing. Sign-off has not yet
-judged the repaired database.
+and +0.013 ns and +0.061 ns after it, on its own timing. Sign-off then finds
+every hold item met and setup at slow missed by 0.416 ns on 39 endpoints,
+because the ECO timed its new buffers and reroutes on estimated wires.
 
 Clock tree figures
 ------------------

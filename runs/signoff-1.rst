@@ -16,7 +16,7 @@ make was restarted on 4e0e2a8 from the routed database.
    synth: 307 s   global_place: 74 s   stitch: 6 s   place: 370 s
    cts: 387 s     global_route: 207 s  route: 3728 s  extract: 102 s
    eco (first run): about 95 min, stopped at the legality check after fill
-   eco (second run): in progress when this record was written
+   eco (second run): 4771 s   final: 94 s   gds: 18 s
 
 The stages up to the ECO gave the same figures as run route-1: placement
 -0.078 ns setup with ideal clocks, 93,714 instances; after the tree -0.112 ns
@@ -44,6 +44,59 @@ two Metal1 spacing markers from the 4th to the 25th iteration.
 Sign-off
 --------
 
-The second ECO run, the final views, the GDS and the sign-off command had not
-finished when this record was written. The last full sign-off run is route-1,
-on the database before the ECO.
+The sign-off command ran in full on the ECO's database and GDS at -j 12. The
+checks that had finished when the session ended:
+
+.. code-block:: text
+
+   PASS design, bench, size, structure, antenna, grid, crossings, macros,
+        coverage, parasitics, corners, mutants
+   FAIL placement   legal: check_placement: blocked layers (4): ANTENNA_132, ANTENNA_161 and 2 more
+   FAIL electrical  slew/func/slow: 30 pins over; worst u_back_gate.gate_cell_ram7/SCE 7.535 ns
+                    (at most 2.507); capacitance/func/slow: g_lane[0].u_lane.u_ram.u_macro/A_DOUT[16]
+                    65.46 fF (at most 64)
+   FAIL slack       setup/func/slow_1p08V_125C: -0.41643 ns, cd_line[1]_reg/Q to
+                    u_dtu_tracker.g_line[2].u_line.record_tainted[1]_reg/D; 39 of 25225 endpoints
+                    miss, by 4.275 ns in all (41 of 42 items pass: every hold item, and setup at
+                    typical and fast in both modes)
+
+Routing, power, IR drop, equiv, gatesim, LVS, rtl, DRC and the timing
+constraint checks were still running. On the database before the ECO (run
+route-1) all of them passed; DRC alone took 2.4 hours there.
+
+.. list-table:: Before and after the ECO, sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - route-1 (router output)
+     - signoff-1 (after ECO)
+   * - Setup WNS at slow
+     - -0.820 ns, 298 endpoints
+     - -0.416 ns, 39 endpoints
+   * - Hold WNS at fast
+     - -0.036 ns, 17 endpoints
+     - met
+   * - Antenna
+     - 23 nets
+     - met
+   * - Slew at slow
+     - 29 pins, worst 7.365 ns
+     - 30 pins, worst 7.535 ns
+
+The antenna and hold misses are closed. Setup improved but the ECO's own
+timing (+0.013 ns) was 0.43 ns better than sign-off's on the repaired
+database, because the new buffers and reroutes were timed on estimated wires
+until the next extraction. The slew misses remain because the ECO's
+electrical repair reads the functional constraints, which hold ``test_mode``
+constant, and repair_design passes over such nets. The placement stage frees
+those nets for its repair, and the ECO must do the same. The four diodes on
+blocked layers and the five padded cells that abut a diode come from the
+post-route antenna repair, which legalises its diodes without the padding or
+the grid's Metal2 stripes in view.
+
+The own checks ran on the same database: the scan shift simulation passed on
+all eight chains of the final netlist, the four-state reset simulation
+passed, and the rules check failed with the clock trunks 98.1% on Metal4 and
+Metal5 (776 pin-access pieces, 3,366 um on Metal2 and Metal3) and five
+padded sides against a diode. No shape stands on a reserved track, and
+TopMetal2 is empty.

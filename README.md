@@ -9,7 +9,7 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the routed database of run route-1 (north and south rows of
+The picture is the final database of run signoff-1 (north and south rows of
 deinterleave RAMs and reorder banks, the two codeword RAMs in the logic band,
 Metal5 in orange), written by `scripts/layout_picture.py`. The strip below it
 is a close view of the grid and the reserved Metal5 tracks.
@@ -17,26 +17,28 @@ is a close view of the grid and the reserved Metal5 tracks.
 **Status: not signed off.** The RTL is frozen at commit `20f5487`. The whole
 flow runs to GDS. The sign-off command has run in full on the routed database
 before the ECO (run route-1), and `make signoff` on a clean checkout (run
-signoff-1) has run through the ECO; its misses stand in `signoff/pending`.
+signoff-1) has built everything to GDS and run most of the sign-off on the
+ECO's database; DRC, LVS, rtl and a few other checks had not finished when the
+session ended. The misses stand in `signoff/pending`.
 
 ## Targets and results
 
-Sign-off figures come from run route-1, the full `signoff run` on the routed
-database of the development tree before the ECO stage existed, and ECO figures
-from run signoff-1, `make signoff` on a clean clone (see `runs/`). Bench
-figures come from the bench check of run route-1.
+Timing, electrical and antenna figures come from run signoff-1, `make
+signoff` on a clean clone of commit `4e0e2a8` (the flow's last change). The
+checks that run signoff-1 had not finished are taken from run route-1, the
+full `signoff run` on the routed database before the ECO stage (see `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup WNS -0.820 ns at slow with maximum RC, 298 endpoints (route-1); the ECO reads -0.839 ns and repairs to +0.013 ns on its own timing (signoff-1) | route-1, signoff-1 |
-| Hold | slow and fast, 50 ps | hold WNS -0.036 ns at fast, 17 scan-input endpoints (route-1); the ECO repairs to +0.061 ns with 144 buffers (signoff-1) | route-1, signoff-1 |
+| Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup WNS -0.416 ns at slow with maximum RC, 39 endpoints, TNS -4.275 ns (-0.820 ns before the ECO); met at typical and fast | signoff-1 |
+| Hold | slow and fast, 50 ps | met in both modes at every corner (-0.036 ns before the ECO) | signoff-1 |
 | Cells | about 31,000 | 80,929 after synthesis without ABC's buffers (sign-off's ceiling 93,000), 97,384 placed cells after routing (route-1) with tree, repair, ties and diodes; the specification corrects the plan to about 81,000 | signoff-1 |
 | Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 58.2% after routing | route-1 |
 | Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | signoff-1 bench |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | signoff-1 bench |
 | Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.197% (2.4 mV) | route-1 |
 | Power | (workload) | 83.8 mW at typical (internal 65.9, switching 17.9, clock tree 30.0) | route-1 |
-| Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | trunks 98.3% on Metal4/5 (754 pin-access jogs on Metal2/3), 68 padded sides short (fixed in the flow since), no shape on a reserved track | route-1 |
+| Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | trunks 98.1% on Metal4/5 (776 pin-access jogs on Metal2/3), 5 padded cells abut an ECO diode, no shape on a reserved track | signoff-1 |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.26% lines, 97.45% branches; 28 of 30, 19 of 20 | route-1 |
 
 ## What is closed and what is open
@@ -57,23 +59,26 @@ Closed at this commit:
   antenna repair, fill, detailed routing, a timing and antenna ECO on the
   routed database, hand-off views (netlist, DEF, abstract with the reserved
   tracks as obstructions) and GDS.
-- Sign-off on the routed database (run route-1, both modes, all corners):
-  placement, size, structure, bench, grid, parasitics, corners, crossings,
-  exceptions, constrained, clocks, sdc, power, coverage, macros, routing, IR
-  drop, equiv, gatesim, LVS, mutants, rtl, DRC and goals pass.
+- Sign-off on the ECO's database (run signoff-1): design, bench, size,
+  structure, antenna, grid, crossings, macros, coverage, parasitics, corners
+  and mutants pass, and every hold item. On the database before the ECO (run
+  route-1) placement, routing, power, IR drop, equiv, gatesim, LVS, rtl, DRC,
+  clocks, sdc, constrained, exceptions and goals passed as well.
 - Own checks, each seen to fail on a bad input in `tests/cases/`: scan shift
   simulation through all eight chains on the final netlist, four-state reset
   simulation of the RTL, rules check on the routed database, current density
   against the LEF's DC limits, utilization, insertion delay and skew.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Sign-off misses of run route-1 (`signoff/pending`): setup at slow by
-  0.820 ns and hold at fast by 0.036 ns, antenna ratios on 23 nets, slew on
-  the RAM clock gates' test enables and capacitance on two nets. The ECO stage
-  addresses each, and its own timing and antenna figures close, but sign-off
-  has not yet judged its database: run signoff-1 did not finish in the session
-  (DRC alone takes 2.4 hours).
-- Rules check: 98.3% of the trunk length on Metal4/Metal5 against 100%.
+- Sign-off misses of run signoff-1 (`signoff/pending`): setup at slow by
+  0.416 ns on 39 endpoints, slew on the RAM clock gates' test enables (the
+  ECO's electrical repair passes over nets that `test_mode` holds constant),
+  one RAM output 1.5 fF over its limit, four ECO diodes on blocked layers, and
+  no record row yet. Run signoff-1 did not finish DRC, LVS, rtl, routing,
+  power, IR drop, equiv, gatesim and the timing-constraint checks before the
+  session ended (DRC alone takes 2.4 hours); they passed on run route-1.
+- Rules check: 98.1% of the trunk length on Metal4/Metal5 against 100%, and
+  five padded cells abut an ECO diode.
 - RAM clock lead of 0.41 ns (lane 0) and 0.23 ns (reorder bank 0) at slow
   against about 0.7 ns; hold there is repaired by delay cells.
 - The reorder pool holds one 478-word slot per line at D = 16, N = 255, so in
