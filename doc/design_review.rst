@@ -157,9 +157,9 @@ First review
      - moderate
      - Lead of about 0.7 ns at slow, checked at fast, with the rest repaired
        by delay cells.
-     - The clock tree stage's report and ``make clock-figures`` give the RAM
-       leads (0.23 to 0.82 ns at slow, 0.14 to 0.34 ns at fast, two RAMs
-       below 0.7 ns), and the sign-off slack check times hold at every RAM
+     - ``make clock-figures`` on the final database of run signoff-1 gives
+       the RAM leads (0.40 to 1.00 ns at slow, 0.22 to 0.40 ns at fast, two
+       RAMs below 0.7 ns), and the sign-off slack check times hold at every RAM
        input pin at slow and fast. Hold is met at every RAM pin in run
        signoff-1.
    * - 14

@@ -1394,7 +1394,8 @@ After the clock tree stage (estimated wires) the RAM clock lead reaches 0.69
 to 0.82 ns at slow on the deinterleave RAMs and reorder bank 1, but only
 0.41 ns on lane 0's codeword RAM and 0.23 ns on reorder bank 0, so delay
 cells repair hold there, and hold is met at every RAM pin in run signoff-1.
-With routed wires the leads are 0.39 to 0.97 ns (Clock tree figures).
+With routed wires the leads are 0.40 to 1.00 ns, lane 0's RAM 0.49 ns and
+reorder bank 0 0.40 ns (Clock tree figures).
 
 The ECO's electrical repair passes over the nets that ``test_mode`` holds
 constant in the functional constraints, so the RAM clock gates' test enables
@@ -1433,7 +1434,7 @@ Utilization after routing counts every standard cell but fill, plus the
 macros, over the core area. ``make clock-figures`` measures them one corner
 at a time on the final database, with sign-off's SPEF files.
 
-Run route-1, extracted, one corner per session:
+Run signoff-1, with sign-off's SPEF files, one corner per session:
 
 .. list-table::
    :header-rows: 1
@@ -1446,16 +1447,16 @@ Run route-1, extracted, one corner per session:
      - Skew, pclk
      - RAM lead
    * - slow
-     - 0.5823
-     - 3.138 ns
-     - 0.504 ns
-     - 0.035 ns
-     - 0.39 to 0.97 ns
+     - 0.5829
+     - 3.221 ns
+     - 0.560 ns
+     - 0.040 ns
+     - 0.40 to 1.00 ns
    * - fast
-     - 0.5823
-     - 1.421 ns
-     - 0.289 ns
-     - 0.020 ns
+     - 0.5829
+     - 1.369 ns
+     - 0.243 ns
+     - 0.018 ns
      - 0.22 to 0.40 ns
 
 

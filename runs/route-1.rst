@@ -55,7 +55,9 @@ setup with 47 resized cells and 40 pin swaps, and +0.060 ns hold with 134
 buffers. The full run of the new stages is run signoff-1.
 
 The scan shift simulation passed on this database's netlist (all eight
-chains), and the rules check found 754 clock trunk pieces (2,981 um, 1.7% of
+chains), current density from sign-off's IR currents stayed within the LEF's
+DC limits (worst ratio 0.165, a Metal1 rail; vias 0.069 at most), and the
+rules check found 754 clock trunk pieces (2,981 um, 1.7% of
 the trunk length) on Metal2 and Metal3 beyond their pins' routing cells and
 68 padded sides closer than one site. The antenna diodes of global route had
 been legalised without padding, which the global-route stage now sets first.

@@ -50,7 +50,8 @@ checks that had finished when the session ended:
 .. code-block:: text
 
    PASS design, bench, size, structure, antenna, grid, crossings, macros,
-        coverage, parasitics, corners, mutants
+        coverage, parasitics, corners, mutants, exceptions, constrained,
+        clocks, sdc, gatesim, power, routing, equiv, ir
    FAIL placement   legal: check_placement: blocked layers (4): ANTENNA_132, ANTENNA_161 and 2 more
    FAIL electrical  slew/func/slow: 30 pins over; worst u_back_gate.gate_cell_ram7/SCE 7.535 ns
                     (at most 2.507); capacitance/func/slow: g_lane[0].u_lane.u_ram.u_macro/A_DOUT[16]
@@ -60,9 +61,11 @@ checks that had finished when the session ended:
                     miss, by 4.275 ns in all (41 of 42 items pass: every hold item, and setup at
                     typical and fast in both modes)
 
-Routing, power, IR drop, equiv, gatesim, LVS, rtl, DRC and the timing
-constraint checks were still running. On the database before the ECO (run
-route-1) all of them passed; DRC alone took 2.4 hours there.
+LVS, rtl and DRC were still running when the session had to end, and with
+them goals and record, which come last. On the database before the ECO (run
+route-1) LVS, rtl, DRC and goals passed; DRC alone took 2.4 hours there.
+Static drop is 2.4 mV (0.20%) on VSS and 2.2 mV (0.18%) on VDD, fed at the
+TopMetal1 pins.
 
 .. list-table:: Before and after the ECO, sign-off's figures
    :header-rows: 1
@@ -96,7 +99,9 @@ the grid's Metal2 stripes in view.
 
 The own checks ran on the same database: the scan shift simulation passed on
 all eight chains of the final netlist, the four-state reset simulation
-passed, and the rules check failed with the clock trunks 98.1% on Metal4 and
+passed, current density from this run's IR currents stayed within the LEF's
+DC limits (worst ratio 0.166, a Metal1 rail), ``make clock-figures`` gave the
+figures in the specification's Clock tree figures, and the rules check failed with the clock trunks 98.1% on Metal4 and
 Metal5 (776 pin-access pieces, 3,366 um on Metal2 and Metal3) and five
 padded sides against a diode. No shape stands on a reserved track, and
 TopMetal2 is empty.

@@ -18,8 +18,7 @@ is a close view of the grid and the reserved Metal5 tracks.
 flow runs to GDS. The sign-off command has run in full on the routed database
 before the ECO (run route-1), and `make signoff` on a clean checkout (run
 signoff-1) has built everything to GDS and run most of the sign-off on the
-ECO's database; DRC, LVS, rtl and a few other checks had not finished when the
-session ended. The misses stand in `signoff/pending`.
+ECO's database; LVS, rtl and DRC had not finished when the session ended. The misses stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -36,7 +35,7 @@ full `signoff run` on the routed database before the ECO stage (see `runs/`).
 | Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 58.2% after routing | route-1 |
 | Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | signoff-1 bench |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | signoff-1 bench |
-| Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.197% (2.4 mV) | route-1 |
+| Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.20% (2.4 mV) on VSS, 0.18% on VDD; current density within the LEF limits, worst ratio 0.166 | signoff-1 |
 | Power | (workload) | 83.8 mW at typical (internal 65.9, switching 17.9, clock tree 30.0) | route-1 |
 | Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | trunks 98.1% on Metal4/5 (776 pin-access jogs on Metal2/3), 5 padded cells abut an ECO diode, no shape on a reserved track | signoff-1 |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.26% lines, 97.45% branches; 28 of 30, 19 of 20 | route-1 |
@@ -60,10 +59,10 @@ Closed at this commit:
   routed database, hand-off views (netlist, DEF, abstract with the reserved
   tracks as obstructions) and GDS.
 - Sign-off on the ECO's database (run signoff-1): design, bench, size,
-  structure, antenna, grid, crossings, macros, coverage, parasitics, corners
-  and mutants pass, and every hold item. On the database before the ECO (run
-  route-1) placement, routing, power, IR drop, equiv, gatesim, LVS, rtl, DRC,
-  clocks, sdc, constrained, exceptions and goals passed as well.
+  structure, antenna, grid, crossings, macros, coverage, parasitics, corners,
+  mutants, exceptions, constrained, clocks, sdc, gatesim, power, routing,
+  equiv and IR drop pass, and every hold item. On the database before the
+  ECO (run route-1) LVS, rtl, DRC and goals passed as well.
 - Own checks, each seen to fail on a bad input in `tests/cases/`: scan shift
   simulation through all eight chains on the final netlist, four-state reset
   simulation of the RTL, rules check on the routed database, current density
@@ -74,13 +73,14 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   0.416 ns on 39 endpoints, slew on the RAM clock gates' test enables (the
   ECO's electrical repair passes over nets that `test_mode` holds constant),
   one RAM output 1.5 fF over its limit, four ECO diodes on blocked layers, and
-  no record row yet. Run signoff-1 did not finish DRC, LVS, rtl, routing,
-  power, IR drop, equiv, gatesim and the timing-constraint checks before the
-  session ended (DRC alone takes 2.4 hours); they passed on run route-1.
+  no record row yet. Run signoff-1 did not finish LVS, rtl, DRC, goals and
+  record before the session ended (DRC alone takes 2.4 hours); LVS, rtl, DRC
+  and goals passed on run route-1.
 - Rules check: 98.1% of the trunk length on Metal4/Metal5 against 100%, and
   five padded cells abut an ECO diode.
-- RAM clock lead of 0.41 ns (lane 0) and 0.23 ns (reorder bank 0) at slow
-  against about 0.7 ns; hold there is repaired by delay cells.
+- RAM clock lead of 0.49 ns (lane 0) and 0.40 ns (reorder bank 0) at slow
+  on the final database against about 0.7 ns; hold there is met by delay
+  cells.
 - The reorder pool holds one 478-word slot per line at D = 16, N = 255, so in
   the workload every second DTU is refused and 661.5 of 1,600.9 Mb/s is
   delivered. Releasing a DTU as soon as it is decoded is the planned remedy,
