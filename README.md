@@ -32,7 +32,7 @@ full `signoff run` on the routed database before the ECO stage (see `runs/`).
 | Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup WNS -0.416 ns at slow with maximum RC, 39 endpoints, TNS -4.275 ns (-0.820 ns before the ECO); met at typical and fast | signoff-1 |
 | Hold | slow and fast, 50 ps | met in both modes at every corner (-0.036 ns before the ECO) | signoff-1 |
 | Cells | about 31,000 | 80,929 after synthesis without ABC's buffers (sign-off's ceiling 93,000), 97,384 placed cells after routing (route-1) with tree, repair, ties and diodes; the specification corrects the plan to about 81,000 | signoff-1 |
-| Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 58.2% after routing | route-1 |
+| Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 0.583 after routing and ECO (make clock-figures) | signoff-1 |
 | Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | signoff-1 bench |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | signoff-1 bench |
 | Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.20% (2.4 mV) on VSS, 0.18% on VDD; current density within the LEF limits, worst ratio 0.166 | signoff-1 |
