@@ -1,7 +1,7 @@
 # Hand-off views of the routed block, and its timing from extracted parasitics
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
-open_stage eco
+open_stage closure2
 save_stage final
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
@@ -10,11 +10,15 @@ write_verilog $flow_dir/final.v
 # router sees them.
 write_abstract_lef -bloat_occupied_layers $flow_dir/$design.lef
 
-# Port budgets follow the built tree.
+# Port budgets follow the built tree. The timing is read under the
+# functional constraints as sign-off's func mode reads them.
 set ::clock_tree_built 1
-read_flow_constraints
+read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+# The last closure round extracted these wires and scaled them as sign-off
+# scales the corners.
+read_spef -corner slow $flow_dir/closure2_slow.spef
+read_spef -corner fast $flow_dir/closure2_fast.spef
 set file [open $report_dir/final_timing.rpt w]
 foreach {label scene side} {setup_wns_slow slow max hold_wns_slow slow min setup_wns_fast fast max hold_wns_fast fast min} {
   puts $file "$label [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]"

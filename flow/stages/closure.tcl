@@ -1,0 +1,216 @@
+# Closure round on the routed database, after the first ECO: repair against
+# the parasitics extracted from the previous round's wires, move the cells
+# that break padding or sit under the grid's vias, route only what changed,
+# and time the result from its own extraction, which the next round reads.
+# CLOSURE_ROUND numbers the round: round 1 starts from the ECO's database.
+
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/$design/route.tcl
+source $::env(FLOW_ROOT)/flow/$design/closure.tcl
+source $::env(FLOW_ROOT)/flow/$design/clock.tcl
+set round $::env(CLOSURE_ROUND)
+if {$round == 1} {
+  set previous eco
+} else {
+  set previous closure[expr {$round - 1}]
+}
+set stage closure$round
+open_stage $previous
+# Port budgets follow the built tree.
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc closure_slacks {} {
+  set lines {}
+  foreach {label scene side} {setup_wns_slow slow max setup_tns_slow slow max hold_wns_slow slow min
+      hold_wns_fast fast min hold_tns_fast fast min} {
+    if {[string match *tns* $label]} {
+      set value [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    } else {
+      set value [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    }
+    lappend lines "$label [format %.3f [sta::time_sta_ui $value]]"
+  }
+  return $lines
+}
+
+# Each net's pins with their cells' masters and places
+proc closure_net_pins {} {
+  set pins_of [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins_of [$net getName] [lsort $pins]
+  }
+  return $pins_of
+}
+
+proc closure_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Legalise with padding, moving only the cells that $movable accepts; the
+# rest are locked for the call and placed again after it.
+proc closure_legalise {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![{*}$movable $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  apply_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# New or resized cells, and every antenna diode: the post-route repair places
+# its diodes without the padding or the grid's vias in view.
+proc closure_changed_or_diode {inst} {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq $::closure_diode} {
+    return 1
+  }
+  if {![dict exists $::cells_before $name]} {
+    return 1
+  }
+  return [expr {[dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+proc closure_new_diode {inst} {
+  expr {[[$inst getMaster] getName] eq $::closure_diode && ![dict exists $::cells_before_antennas [$inst getName]]}
+}
+
+# Removes the wires of every net whose pins changed or moved since $before,
+# so the router connects it again from scratch. Returns the count.
+proc closure_unroute_changed {before} {
+  set changed 0
+  dict for {name pins} [closure_net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
+
+set pins_before [closure_net_pins]
+set cells_before [closure_cells]
+
+# The fillers come out first, so that repair buffers find room.
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock $clock_trunk_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Placement estimates stand for the nets that repair changes; every other net
+# keeps its extracted parasitics. Without the estimates, a changed net would
+# be timed with no wire at all. They are made after the fillers come out, so
+# that no net waits for new estimates when repair starts (EST-0104).
+estimate_parasitics -placement
+read_spef -corner slow $flow_dir/${previous}_slow.spef
+read_spef -corner fast $flow_dir/${previous}_fast.spef
+# Slacks are reported under the functional constraints as sign-off reads
+# them, with the scan enable held at 0.
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set file [open $report_dir/$stage.rpt w]
+set before [closure_slacks]
+report_section $file "before" $before
+puts "before $stage: $before"
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3
+
+# Repair
+# repair_design passes over nets held constant, so the scan enable and test
+# mode trees are repaired with both free, as in placement.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+# Setup is repaired under the functional constraints as sign-off reads them,
+# with the scan enable held at 0: its input-delay paths to the scan flops'
+# enables are timed in no sign-off mode, and they are the flow's worst.
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+repair_timing -setup -sequence $closure_setup_sequence($round) -setup_margin $closure_setup_margin -verbose
+# Hold with the scan enable free, so that the shift paths keep their margin.
+read_flow_constraints
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $closure_hold_margin -verbose
+closure_legalise closure_changed_or_diode
+set changed [closure_unroute_changed $pins_before]
+global_route -end_incremental -allow_congestion
+report_section $file "repair, estimated, scan enable free" [list "changed_nets $changed" {*}[closure_slacks]]
+
+set_routing_layers -signal Metal1-Metal5
+if {$changed} {
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+
+# Antennas on the routed wires: each round puts diodes on the nets that still
+# break a ratio, legalises them with padding and routes again.
+set rounds 0
+set violations [check_antennas]
+while {$violations && $rounds < $closure_antenna_rounds} {
+  set cells_before_antennas [closure_cells]
+  repair_antennas
+  # The router joins a new diode to the wires in place; a diode that
+  # legalisation moves takes its net's wires away with it.
+  set pins_placed_by_repair [closure_net_pins]
+  closure_legalise closure_new_diode
+  closure_unroute_changed $pins_placed_by_repair
+  detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  set violations [check_antennas]
+  incr rounds
+}
+report_section $file "antenna repair" [list "rounds $rounds" "violating_nets $violations"]
+
+filler_placement $fill_cells
+global_connect
+# Legality without padding, as after routing; the rules check judges padding
+# on the final database. A failure is recorded and the database kept.
+set_placement_padding -masters [padded_masters] -left 0 -right 0
+file delete $report_dir/${stage}_legality.rpt
+set legal [expr {[catch {check_placement -verbose -report_file_name $report_dir/${stage}_legality.rpt} message] ? "fail $message" : "pass"}]
+report_section $file "legality" [list $legal]
+save_stage $stage
+
+# Timing from the new wires. Extraction rewrites the router's patches, so it
+# comes after the database is saved; the SPEF is read back for the timer.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
+adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+write_spef $flow_dir/${stage}_slow.spef
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+write_spef $flow_dir/${stage}_fast.spef
+read_spef -corner slow $flow_dir/${stage}_slow.spef
+read_spef -corner fast $flow_dir/${stage}_fast.spef
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+report_section $file "after, extracted" [closure_slacks]
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3 >> $report_dir/$stage.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 >> $report_dir/$stage.rpt
+report_check_types -max_slew -max_capacitance -violators >> $report_dir/$stage.rpt
+check_antennas -report_file $report_dir/${stage}_antennas.rpt
