@@ -10,6 +10,8 @@ package bench_pkg;
     localparam int ERROR_LIMIT = 10;
     // line 1's smallest in-time DINT_DELAY in the lanes run's decode-time phase, measured at N = 32
     localparam int EDGE_DINT = 8;
+    // line 1's smallest in-time DINT_DELAY in the lanes run's report-order phases, measured for both gaps
+    localparam int ORDER_DINT = 12;
 
     localparam int MODE_ROUND = 0;
     localparam int MODE_RANDOM = 1;
@@ -2109,13 +2111,81 @@ package bench_pkg;
       check_counters(4'h3);
     endtask
 
+    // Report order behind payload writes, cycle-exact. A lane numbers its codewords from its reset
+    // with a 4-bit count, and a report waits for an offered payload write only when the write
+    // carries the report's own count. Line 0 sends one codeword of N = 255 per lane, and its payload
+    // writes go on while short codewords of lines 1 to 3 are decoded beside it. Line 1's codeword in
+    // lane 0 is numbered gap after line 0's (4 or 8, so that the two counts differ in bit 2 or in
+    // bit 3 alone), and with R = 4 it is ready to report in a cycle where one of line 0's writes is
+    // offered. A report that waited for that write would come three cycles later, and line 1 is
+    // programmed at its knife edge, where one cycle more is late.
+    // For gap 4, lines 2 and 3 send three DTUs of D = 2 between line 0's and line 1's. For gap 8,
+    // line 3 first sends a DTU of D = 6, so that line 0's codeword is not the lane's first after the
+    // reset, and then lines 2 and 3 put seven codewords into lane 0 between line 0's and line 1's.
+    task report_order_phase(int gap, int dint);
+      int depth[4];
+      int count[4];
+      int offset[4];
+      int spacing;
+      core_reset(12);
+      wait_apb_ready();
+      if (gap == 4) begin
+        depth = '{2, 2, 2, 2};
+        count = '{1, 1, 2, 1};
+        offset = '{0, 400, 270, 310};
+        spacing = 80;
+      end
+      else begin
+        depth = '{2, 2, 8, 6};
+        count = '{1, 1, 1, 2};
+        offset = '{0, 880, 240, 0};
+        spacing = 300;
+      end
+
+      // registers left at their reset values: START_SID 0, BUF base 512 * line
+      for (int l = 0; l < 4; l++) begin
+        int n;
+        int r;
+        n = l == 0 ? 255 : 32;
+        r = l == 0 ? 16 : (l == 1 ? 4 : 2);
+        reg_write(line_reg(l, R_CODE), {11'b0, 5'(depth[l]), 3'b0, 5'(r), 8'(n)});
+        reg_write(line_reg(l, R_DINT), l == 1 ? dint : (l == 0 ? 300 : 800));
+        if (count[l] > 1) begin
+          reg_write(line_reg(l, R_PERIOD), spacing);
+          reg_write(line_reg(l, R_BUF), {12'b0, 4'(4), 5'b0, 11'(512 * l)});
+        end
+      end
+      set_enables(4'hF);
+      stream_mode = MODE_ROUND;
+      round_pointer = 0;
+      for (int l = 0; l < 4; l++) begin
+        source_spacing[l] = spacing;
+        source_next[l] = edge_count + 4 + offset[l];
+        for (int k = 0; k < count[l]; k++)
+          send(clean_dtu(l, k));
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      reg_check(line_reg(1, R_GOOD + 4 * C_LATE), 0);
+    endtask
+
     // +edge_dint=V +edge_na=N runs only the decode-time phase, expecting line 1 in time, which is
-    // how EDGE_DINT is measured: the smallest V that passes at N = 32.
+    // how EDGE_DINT is measured: the smallest V that passes at N = 32. Likewise +order_dint=V
+    // +order_gap=G runs only the report-order phase, and ORDER_DINT is the smallest V that passes.
     task test_lanes();
       int edge_dint;
       int edge_na;
+      int order_dint;
+      int order_gap;
       watchdog_edges = 100000;
       ready_mode = READY_ON;
+      if ($value$plusargs("order_dint=%d", order_dint)) begin
+        order_gap = 4;
+        void'($value$plusargs("order_gap=%d", order_gap));
+        report_order_phase(order_gap, order_dint);
+        return;
+      end
       if ($value$plusargs("edge_dint=%d", edge_dint)) begin
         edge_na = 32;
         void'($value$plusargs("edge_na=%d", edge_na));
@@ -2129,6 +2199,8 @@ package bench_pkg;
       edge_phase(32, EDGE_DINT - 1, 1);
       edge_phase(33, EDGE_DINT + 16, 0);
       edge_phase(33, EDGE_DINT + 15, 1);
+      report_order_phase(4, ORDER_DINT);
+      report_order_phase(8, ORDER_DINT);
     endtask
 
     task run();
