@@ -134,12 +134,47 @@ read_spef -corner fast $flow_dir/${previous}_fast.spef
 # them, with the scan enable held at 0.
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-set file [open $report_dir/$stage.rpt w]
+set report_file [open $report_dir/$stage.rpt w]
 set before [closure_slacks]
-report_section $file "before" $before
+report_section $report_file "before" $before
 puts "before $stage: $before"
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 3
+
+# Loads near their driver's limit on the extracted wires
+# repair_design judges a net by its placement estimate, which misses the
+# router's detours: lane 0's RAM output A_DOUT[16], 269 um from its flop, read
+# 67 fF against 64 after run signoff-2, and with it buffered the next one read
+# 64.25 fF (run closure-1). So while the worst driver has less than the
+# electrical repair's margin left, a buffer goes in beside it.
+set limits_report $report_dir/${stage}_load_limits.rpt
+set limit_buffers {}
+while {[sta::max_capacitance_check_slack_limit] < $place_cap_margin / 100.0} {
+  if {[llength $limit_buffers] >= $closure_load_buffer_limit} {
+    error "closure: more than $closure_load_buffer_limit drivers near their capacitance limit"
+  }
+  report_check_types -max_capacitance > $limits_report
+  set file [open $limits_report]
+  set worst {}
+  foreach line [split [read $file] \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-?[0-9.]+} $line -> worst]} {
+      break
+    }
+  }
+  close $file
+  set pin [get_pins -quiet $worst]
+  if {[llength $pin] != 1 || [sta::pin_direction $pin] ne "output"} {
+    error "closure: no driver pin found in $limits_report"
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set count [llength $limit_buffers]
+  insert_buffer -buffer_cell $closure_load_buffer -net [get_nets -of_objects $pin] -location $location \
+    -buffer_name ${stage}_load_buffer_$count -net_name ${stage}_load_net_$count
+  lappend limit_buffers $worst
+}
+report_section $report_file "load limits" [list "buffers [llength $limit_buffers]" {*}$limit_buffers]
 
 # Repair
 # repair_design passes over nets held constant, so the scan enable and test
@@ -159,7 +194,7 @@ repair_timing -hold -hold_margin $closure_hold_margin -verbose
 closure_legalise closure_changed_or_diode
 set changed [closure_unroute_changed $pins_before]
 global_route -end_incremental -allow_congestion
-report_section $file "repair, estimated, scan enable free" [list "changed_nets $changed" {*}[closure_slacks]]
+report_section $report_file "repair, estimated, scan enable free" [list "changed_nets $changed" {*}[closure_slacks]]
 
 set_routing_layers -signal Metal1-Metal5
 if {$changed} {
@@ -182,7 +217,7 @@ while {$violations && $rounds < $closure_antenna_rounds} {
   set violations [check_antennas]
   incr rounds
 }
-report_section $file "antenna repair" [list "rounds $rounds" "violating_nets $violations"]
+report_section $report_file "antenna repair" [list "rounds $rounds" "violating_nets $violations"]
 
 filler_placement $fill_cells
 global_connect
@@ -191,7 +226,7 @@ global_connect
 set_placement_padding -masters [padded_masters] -left 0 -right 0
 file delete $report_dir/${stage}_legality.rpt
 set legal [expr {[catch {check_placement -verbose -report_file_name $report_dir/${stage}_legality.rpt} message] ? "fail $message" : "pass"}]
-report_section $file "legality" [list $legal]
+report_section $report_file "legality" [list $legal]
 save_stage $stage
 
 # Timing from the new wires. Extraction rewrites the router's patches, so it
@@ -206,8 +241,8 @@ read_spef -corner slow $flow_dir/${stage}_slow.spef
 read_spef -corner fast $flow_dir/${stage}_fast.spef
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-report_section $file "after, extracted" [closure_slacks]
-close $file
+report_section $report_file "after, extracted" [closure_slacks]
+close $report_file
 report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 3 >> $report_dir/$stage.rpt
 report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
