@@ -11,8 +11,8 @@ Bench runs are named by their ``+test`` plusarg, and ``+test=random`` runs
 with seeds 1 to 3. The cycle model runs as ``python3 -m model.report`` with
 ``--report``, ``--pool`` or ``--rules``, and ``make model`` checks the Murphi
 models of the tracker. Flow checks are the placement stage's
-(``make place-check``) and ``scripts/check_floorplan.py``, and run signoff-1
-is ``make signoff`` on a clean checkout (see the run records). Every bench run
+(``make place-check``) and ``scripts/check_floorplan.py``, and runs signoff-1
+and signoff-2 are ``make signoff`` on a clean checkout (see the run records). Every bench run
 passes on the RTL at this revision, each at a DINT_DELAY no smaller than the
 safe value for its traffic.
 
@@ -157,11 +157,11 @@ First review
      - moderate
      - Lead of about 0.7 ns at slow, checked at fast, with the rest repaired
        by delay cells.
-     - ``make clock-figures`` on the final database of run signoff-1 gives
+     - ``make clock-figures`` on the final database of run signoff-2 gives
        the RAM leads (0.40 to 1.00 ns at slow, 0.22 to 0.40 ns at fast, two
        RAMs below 0.7 ns), and the sign-off slack check times hold at every RAM
        input pin at slow and fast. Hold is met at every RAM pin in run
-       signoff-1.
+       signoff-2.
    * - 14
      - The reference paper's Forney form assumes roots from alpha^1. With
        G.9701's roots from alpha^0 every error value is wrong by X_j.

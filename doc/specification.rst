@@ -1384,23 +1384,27 @@ Layout
 ------
 
 The rules check on the routed database (``make rules-check``) finds the
-clock trunks 98.1% on Metal4 and Metal5 in run signoff-1 (98.3% in run
-route-1), against the rule's 100%. The rest (776 pieces, 3,366 um) are the
-detailed router's pin-access jogs on Metal2 and Metal3 that run past the
-routing cell of the pin they reach. No shape stands on a reserved track. Five
-padded cells abut an antenna diode that the ECO placed after routing.
+clock trunks 98.1% on Metal4 and Metal5 in run signoff-2, against the rule's
+100%. The rest (777 pieces, 3,366 um) are the detailed router's pin-access
+jogs on Metal2 and Metal3 that run past the routing cell of the pin they
+reach. Every padded cell keeps its site on each side, and no shape stands on a
+reserved track.
 
 After the clock tree stage (estimated wires) the RAM clock lead reaches 0.69
 to 0.82 ns at slow on the deinterleave RAMs and reorder bank 1, but only
 0.41 ns on lane 0's codeword RAM and 0.23 ns on reorder bank 0, so delay
-cells repair hold there, and hold is met at every RAM pin in run signoff-1.
+cells repair hold there, and hold is met at every RAM pin in run signoff-2.
 With routed wires the leads are 0.40 to 1.00 ns, lane 0's RAM 0.49 ns and
 reorder bank 0 0.40 ns (Clock tree figures).
 
-The ECO's electrical repair passes over the nets that ``test_mode`` holds
-constant in the functional constraints, so the RAM clock gates' test enables
-still miss slew (7.5 ns against 2.5 ns), and four of its antenna diodes stand
-on blocked layers (run signoff-1).
+Every RAM output drives a flop some hundreds of microns away. Lane 0's RAM
+output ``A_DOUT[16]`` drives one 269 um away, and its routed load is 67.5 fF
+against the RAM's limit of 64 fF in run signoff-2. Electrical repair judges a
+net by its placement estimate, which misses the router's detour. Buffering
+only that output moved the miss to ``A_DOUT[18]`` at 64.25 fF (run
+closure-1), so the closure rounds now put a buffer beside each driver that
+has less than 20% of its limit left on the extracted wires, which picks 13
+RAM outputs on the database of run signoff-2.
 
 Block size
 ----------
@@ -1415,12 +1419,56 @@ Timing after routing
 The kit's extraction rules are nominal, and sign-off times the slow corner
 with their capacitance times 1.12 and the fast corner times 0.88. Straight
 from the router, the block missed setup by 0.820 ns at slow on 298 endpoints
-and hold by 0.036 ns at fast (run route-1), so the flow ends with an ECO on
-the routed database that reads SPEF files scaled the same way. In run
-signoff-1 the ECO reads -0.839 ns setup and -0.041 ns hold before repair,
-and +0.013 ns and +0.061 ns after it, on its own timing. Sign-off then finds
-every hold item met and setup at slow missed by 0.416 ns on 39 endpoints,
-because the ECO timed its new buffers and reroutes on estimated wires.
+and hold by 0.036 ns at fast (run route-1). The flow therefore ends with an
+ECO and two closure rounds on the routed database, and each of them reads the
+previous round's extraction scaled the same way. On the same database this
+extraction gives exactly sign-off's slack (-0.416 ns and -4.275 ns in all
+after the ECO of run signoff-1).
+
+The ECO repairs hold, antennas and the electrical limits, and most of setup.
+Its own timing read +0.013 ns after repair, but sign-off found -0.416 ns on
+39 endpoints (run signoff-1). Repair re-times every net that it touches, and
+with only a SPEF loaded such a net had no wire at all (EST-0027). The closure
+rounds load placement estimates under the SPEF, so a touched net is timed on
+its Steiner tree, and they repair to a margin of 0.15 ns because the router's
+detours still cost about 0.1 ns against that estimate. Setup is repaired under
+the functional constraints with ``scan_en`` held at 0, since its input-delay
+paths are timed in no sign-off mode, and hold with ``scan_en`` free so that
+the shift paths keep their margin. Electrical repair frees ``scan_en`` and
+``test_mode``, as placement does. Each round then legalises its new cells and
+every antenna diode with the padding in force and clear of the grid's vias,
+reroutes the nets whose pins changed, repairs antennas on the routed wires
+and extracts its result for the next round.
+
+In run signoff-2 the first round sized 52 cells and swapped 69 pin pairs
+(-0.416 ns to -0.265 ns, 11 endpoints), and the second rebuffered 11 nets
+behind gates that come in one size only, such as ``sg13g2_nand3_1`` with
+90 fF of routed load. Sign-off then finds setup met by 0.045 ns at slow and
+every hold item met.
+
+.. list-table:: Slack at slow, on each round's extraction
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS, fast
+   * - Router output (run route-1)
+     - -0.820 ns
+     - -61.05 ns
+     - -0.036 ns
+   * - ECO
+     - -0.416 ns
+     - -4.275 ns
+     - 0.049 ns
+   * - Closure round 1
+     - -0.265 ns
+     - -1.390 ns
+     - 0.062 ns
+   * - Closure round 2
+     - 0.045 ns
+     - 0
+     - 0.062 ns
 
 Clock tree figures
 ------------------
@@ -1434,7 +1482,7 @@ Utilization after routing counts every standard cell but fill, plus the
 macros, over the core area. ``make clock-figures`` measures them one corner
 at a time on the final database, with sign-off's SPEF files.
 
-Run signoff-1, with sign-off's SPEF files, one corner per session:
+Run signoff-2, with sign-off's SPEF files, one corner per session:
 
 .. list-table::
    :header-rows: 1
@@ -1447,14 +1495,14 @@ Run signoff-1, with sign-off's SPEF files, one corner per session:
      - Skew, pclk
      - RAM lead
    * - slow
-     - 0.5829
-     - 3.221 ns
-     - 0.560 ns
+     - 0.5830
+     - 3.222 ns
+     - 0.561 ns
      - 0.040 ns
      - 0.40 to 1.00 ns
    * - fast
-     - 0.5829
-     - 1.369 ns
+     - 0.5830
+     - 1.370 ns
      - 0.243 ns
      - 0.018 ns
      - 0.22 to 0.40 ns

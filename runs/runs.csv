@@ -4,4 +4,5 @@ place-2,2026-12-20,work tree of b973a2d (lane and register file pipelining in pr
 place-3,2026-12-20,51414a9 (CI run on a clean clone),place,-0.212,-1.860,-0.569,n/a,n/a,1236040,80890,runs/place-3.rst
 route-1,2026-12-20,development tree of a5cee46 (frozen RTL; route stage of that commit; sign-off on the routed database without ECO),route,-0.820,-61.05,-0.036,0,0,1583719,97384,runs/route-1.rst
 signoff-1,2026-12-21,make signoff on a clean clone (19c9ac8 to 4e0e2a8 pulled before each changed stage; sign-off not finished),final,-0.416,-4.275,met,0,n/a,n/a,n/a,runs/signoff-1.rst
+signoff-2,2026-12-21,make signoff --record on a clean clone of 617a651 (its build folder kept run signoff-1's stages up to the ECO; their inputs are unchanged),final,0.045,0.000,0.062,0,0,1587618,97664,runs/signoff-2.rst
 closure-1,2026-12-21,work tree of 617a651 with load buffers on violators only (closure rounds from the ECO of signoff-1 in a separate build folder; sign-off electrical slack placement antenna routing lvs only),final,0.056,0.000,0.062,0,n/a,1587600,n/a,runs/closure-1.rst

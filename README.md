@@ -9,36 +9,42 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run signoff-1 (north and south rows of
+The picture is the final database of run signoff-2 (north and south rows of
 deinterleave RAMs and reorder banks, the two codeword RAMs in the logic band,
 Metal5 in orange), written by `scripts/layout_picture.py`. The strip below it
 is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: not signed off.** The RTL is frozen at commit `20f5487`. The whole
-flow runs to GDS. The sign-off command has run in full on the routed database
-before the ECO (run route-1), and `make signoff` on a clean checkout (run
-signoff-1) has built everything to GDS and run most of the sign-off on the
-ECO's database; LVS, rtl and DRC had not finished when the session ended. The misses stand in `signoff/pending`.
+**Status: not signed off; sign-off is OPEN on one electrical item.** The RTL
+is frozen at commit `20f5487`. `make signoff` on a clean clone of commit
+`617a651` (run signoff-2) meets setup and hold at every corner in both modes
+and passes 27 sign-off checks, DRC and LVS among them. The one open item is a
+RAM output's capacitance (67.46 fF against 64 fF), which stands in
+`signoff/pending`. The project's rules check still fails on the clock trunks
+(98.1% on Metal4/Metal5 against 100%). The commit after the run (`d4b4963`)
+changes the closure rounds to buffer the RAM outputs near their limit; that
+change has run only in a trial form (run closure-1), and the whole `make
+signoff` of it is still to run.
 
 ## Targets and results
 
-Timing, electrical and antenna figures come from run signoff-1, `make
-signoff` on a clean clone of commit `4e0e2a8` (the flow's last change). The
-checks that run signoff-1 had not finished are taken from run route-1, the
-full `signoff run` on the routed database before the ECO stage (see `runs/`).
+The figures come from run signoff-2 (see `runs/`), `make signoff
+SIGNOFF_ARGS=--record` on a clean clone of `617a651`, whose build folder
+kept the stages up to the ECO from run signoff-1 because their inputs are
+unchanged.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup WNS -0.416 ns at slow with maximum RC, 39 endpoints, TNS -4.275 ns (-0.820 ns before the ECO); met at typical and fast | signoff-1 |
-| Hold | slow and fast, 50 ps | met in both modes at every corner (-0.036 ns before the ECO) | signoff-1 |
-| Cells | about 31,000 | 80,929 after synthesis without ABC's buffers (sign-off's ceiling 93,000), 97,384 placed cells after routing (route-1) with tree, repair, ties and diodes; the specification corrects the plan to about 81,000 | signoff-1 |
-| Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 0.583 after routing and ECO (make clock-figures) | signoff-1 |
-| Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | signoff-1 bench |
-| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | signoff-1 bench |
-| Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.20% (2.4 mV) on VSS, 0.18% on VDD; current density within the LEF limits, worst ratio 0.166 | signoff-1 |
-| Power | (workload) | 83.8 mW at typical (internal 65.9, switching 17.9, clock tree 30.0) | route-1 |
-| Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | trunks 98.1% on Metal4/5 (776 pin-access jogs on Metal2/3), 5 padded cells abut an ECO diode, no shape on a reserved track | signoff-1 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.26% lines, 97.45% branches; 28 of 30, 19 of 20 | route-1 |
+| Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup met by 0.045 ns at slow with maximum RC (-0.820 ns from the router, -0.416 ns after the ECO); met at typical and fast | signoff-2 |
+| Hold | slow and fast, 50 ps | met in both modes at every corner, 0.062 ns at fast | signoff-2 |
+| Cells | about 31,000 | 80,929 after synthesis without ABC's buffers (sign-off's ceiling 93,000), 97,664 placed cells after routing with tree, repair, ties and diodes; the specification corrects the plan to about 81,000 | signoff-2 |
+| Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 0.583 after routing (make clock-figures) | signoff-2 |
+| Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | signoff-2 bench |
+| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | signoff-2 bench |
+| Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.20% (2.4 mV) on VSS, 0.18% (2.2 mV) on VDD; current density within the LEF limits, worst ratio 0.166 | signoff-2 |
+| Power | (workload) | 83.8 mW at typical (internal 65.9, switching 17.9, clock tree 30.0) | signoff-2 |
+| Electrical | Liberty limits at every corner | slew met; one RAM output (lane 0, `A_DOUT[16]`) at 67.46 fF against 64 fF | signoff-2 |
+| Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | trunks 98.1% on Metal4/5 (777 pin-access jogs on Metal2/3), every padded cell padded, no shape on a reserved track | signoff-2 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.26% lines, 97.45% branches; 30 of 30, 19 of 20 | signoff-2 |
 
 ## What is closed and what is open
 
@@ -51,33 +57,35 @@ Closed at this commit:
   value), and the Murphi models of the tracker (`make model`).
 - Full RTL, frozen at `20f5487`, and the self-checking bench with twelve runs,
   which pass on the RTL and, in sign-off's gate-level check, on the
-  synthesized and final netlists.
+  synthesized and final netlists. The lanes run orders a codeword's report
+  behind payload writes whose counts differ in one bit, which catches the
+  mutants that survived run signoff-1.
 - Flow to GDS: floorplan, scan replacement, power grid with every fourth
   Metal5 track reserved, placement, eight scan chains stitched by location,
   clock tree with Metal4/Metal5 trunks and a RAM clock lead, global route with
-  antenna repair, fill, detailed routing, a timing and antenna ECO on the
+  antenna repair, fill, detailed routing, an ECO and two closure rounds on the
   routed database, hand-off views (netlist, DEF, abstract with the reserved
   tracks as obstructions) and GDS.
-- Sign-off on the ECO's database (run signoff-1): design, bench, size,
-  structure, antenna, grid, crossings, macros, coverage, parasitics, corners,
-  mutants, exceptions, constrained, clocks, sdc, gatesim, power, routing,
-  equiv and IR drop pass, and every hold item. On the database before the
-  ECO (run route-1) LVS, rtl, DRC and goals passed as well.
+- Sign-off (run signoff-2): every check passes but electrical, including
+  setup and hold at every corner in both modes, DRC, LVS, rtl, equiv,
+  gatesim, antenna, placement legality, crossings, IR drop, power, coverage
+  and mutants. The run's figures are recorded in `runs/signoff.csv`.
 - Own checks, each seen to fail on a bad input in `tests/cases/`: scan shift
   simulation through all eight chains on the final netlist, four-state reset
   simulation of the RTL, rules check on the routed database, current density
   against the LEF's DC limits, utilization, insertion delay and skew.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Sign-off misses of run signoff-1 (`signoff/pending`): setup at slow by
-  0.416 ns on 39 endpoints, slew on the RAM clock gates' test enables (the
-  ECO's electrical repair passes over nets that `test_mode` holds constant),
-  one RAM output 1.5 fF over its limit, four ECO diodes on blocked layers, and
-  no record row yet. Run signoff-1 did not finish LVS, rtl, DRC, goals and
-  record before the session ended (DRC alone takes 2.4 hours); LVS, rtl, DRC
-  and goals passed on run route-1.
-- Rules check: 98.1% of the trunk length on Metal4/Metal5 against 100%, and
-  five padded cells abut an ECO diode.
+- Electrical: lane 0's RAM output `A_DOUT[16]` drives a flop 269 um away at
+  67.46 fF against 64 fF (`signoff/pending`). repair_design judges that net
+  by its placement estimate, which misses the router's detour. From
+  `d4b4963` the closure rounds buffer every driver with less than 20% of its
+  limit left on the extracted wires (13 RAM outputs on run signoff-2's
+  database). A trial that buffered violators only (run closure-1) closed
+  `A_DOUT[16]` and left `A_DOUT[18]` at 64.25 fF, and the new rule has not yet
+  run through the flow.
+- Rules check: 98.1% of the trunk length on Metal4/Metal5 against 100%. The
+  rest are the detailed router's pin-access jogs on Metal2 and Metal3.
 - RAM clock lead of 0.49 ns (lane 0) and 0.40 ns (reorder bank 0) at slow
   on the final database against about 0.7 ns; hold there is met by delay
   cells.
@@ -89,8 +97,9 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   (specification, Open items), and one line at D = 16 back to back above the
   1.6 Gb/s rate sum, which needs a DINT_DELAY of 1,839 against the derived
   1,837.
-- Mutants 12, 30 (codeword sequence number, lane 0) and 97 (control) survive;
-  both bars are met.
+- Control mutant 97 survives. It adds staging writes only in a line's last
+  column, which the next DTU overwrites before any read, so no port can show
+  it (argued from the RTL and checked by simulation, not proven formally).
 - The block is flat, so flat timing across a hierarchy does not apply. The
   levels check has no hardened block to judge.
 
@@ -113,7 +122,7 @@ supplies), `signoff run --early` on the placed database, and
 
 `make signoff` is the whole sign-off, outside CI. It builds the flow to GDS
 (`make gds`: synthesis to placement, scan stitching, clock tree, global and
-detailed route, extraction, ECO, hand-off views), runs `signoff run
+detailed route, extraction, ECO, two closure rounds, hand-off views), runs `signoff run
 signoff/gfast_fec.toml` in full, then the own checks, and fails if any step
 failed. Its steps are also targets of their own:
 
@@ -135,7 +144,7 @@ changes.
 | `tb/` | top-level bench |
 | `model/` | Python reference and cycle models, Murphi models in `model/murphi/` |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | Tcl flow: `lib/` shared procedures, `gfast_fec/` block settings, floorplan, grid, clock and ECO files, `stages/` one script per stage |
+| `flow/` | Tcl flow: `lib/` shared procedures, `gfast_fec/` block settings, floorplan, grid, clock, ECO and closure files, `stages/` one script per stage |
 | `scripts/` | floorplan check, layout picture, scan and reset simulations, rules check, current density, clock figures |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
