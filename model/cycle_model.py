@@ -1,4 +1,4 @@
-"""Cycle model of the deinterleave read-out, the lanes and the reorder RAM ports."""
+"""Cycle model of the deinterleave read-out, the lanes, the reorder pool and its RAM ports."""
 
 import bisect
 from collections import deque
@@ -10,6 +10,11 @@ from . import deinterleave, latency, tracker
 
 NEVER = 1 << 40
 IDLE, ACTIVE, WAITING = 0, 1, 2
+
+# Reorder pool: 2,048 words of 8 bytes in 64 pages, bank = word address bit 0
+PAGES = 64
+PAGE_BYTES = 256
+PAGE_WORDS = PAGE_BYTES // 8
 
 
 @dataclass
@@ -25,6 +30,8 @@ class Timing:
     correction_cycles: int = latency.CORRECTION_CYCLES
     ring_words: int = 64
     pw_depth: int = 2
+    payload_hold: int = 2
+    writeback_delay: int = 3
     egress_words: int = 3
     ack_pipe: int = latency.ACK_PIPE
 
@@ -36,8 +43,7 @@ class LineConfig:
     d: int = 16
     dtu_period: int = 8644
     dint_delay: int = 0
-    buf_base: int = 0
-    buf_slots: int = 1
+    wait: int = 0
 
     @property
     def t(self):
@@ -48,7 +54,11 @@ class LineConfig:
         return self.d * (self.n - self.r)
 
     @property
-    def slot_words(self):
+    def pages(self):
+        return (self.payload + PAGE_BYTES - 1) // PAGE_BYTES
+
+    @property
+    def words(self):
         return (self.payload + 7) // 8
 
     @property
@@ -66,40 +76,48 @@ class Rules:
     cycles until that block may start (DTU_PERIOD after this one), and lines go strictly by it.
     "urgent" goes by slack only below threshold cycles and serves the oldest block otherwise.
     tie: "line" breaks ties by the lowest line, "age" by the oldest block.
-    syndrome: "round_robin" or "fifo" across lines, or "priority" in the read-out's order.
+    syndrome: how a lane picks the ring it reads next. "round_robin" and "fifo" go across lines,
+    "priority" follows the read-out's order, and "urgent" serves the read-out's most urgent line
+    first (seen urgent_delay cycles late) and the others round robin. The read-out names a line
+    only while it holds one of its blocks, and with "urgent_any" also while the line's next block
+    is written and its rings still hold words of the last one.
     bank: which client goes first on a reorder bank, corrections ("cr") or payload writes ("pw").
     queue: finished syndrome sets that can leave their line contexts before the solver takes them.
-    ring: for D = 1 and 2 (stride 1), "restart" puts every block at address 0, "wrap" carries the
-    address on across blocks so the RAM is one ring of 1,024 units. Urgency is counted as for
-    "restart" either way, so the ring only adds lead.
+    ring: for D = 1 and 2 (stride 1), "restart" puts every block at address 0, "hold" does the same
+    but writes unit 0 one cycle late, and "wrap" carries the address on across blocks so the RAM is
+    one ring of 1,024 units. Urgency is counted as for "restart" either way, so the ring only adds
+    lead.
     done: the read-out learns of a finished block when its last unit is "written", or when the
     last pair is "taken", one cycle sooner where that pair completes two units.
-    release: a good DTU in order goes to egress at its acknowledgment ("ack") or as soon as its
-    last codeword is done ("done"); the acknowledgment keeps its fixed time either way.
+    release: a DTU is decided at its freeze time before the acknowledgment ("ack"), or as soon as
+    its last codeword is reported ("done"); the acknowledgment keeps its fixed time either way.
     """
 
     key: str = "urgent"
     tie: str = "age"
-    syndrome: str = "priority"
+    syndrome: str = "urgent_any"
     bank: str = "pw"
     queue: int = 2
     threshold: int = latency.URGENT
-    ring: str = "wrap"
+    urgent_delay: int = 3
+    ring: str = "hold"
     done: str = "taken"
-    release: str = "ack"
+    release: str = "done"
     errors: int = None
 
 
+BUILT = Rules()
+PROPOSED = Rules(syndrome="priority", ring="wrap")
 SPECIFIED = Rules(key="margin", tie="line", syndrome="round_robin", bank="cr", queue=0, ring="restart",
-                  done="written")
-PROPOSED = Rules()
+                  done="written", release="ack")
 
 
 class Block:
     __slots__ = (
         "line", "seq", "tag", "geometry", "steps", "start", "last_byte", "done_cycle",
         "read_issue", "reads", "step", "lane_base", "wr_index", "cw_done", "overrun", "lost",
-        "slot_base", "margin_units", "margin_cycles", "sid", "failed", "resident", "ring_base",
+        "margin_units", "margin_cycles", "sid", "failed", "resident", "ring_base",
+        "registered", "record", "slot", "pages", "short", "dropped", "writes_left",
     )
 
     def __init__(self, line, seq, geometry, steps, start):
@@ -119,13 +137,24 @@ class Block:
         self.cw_done = [None] * geometry.d
         self.overrun = False
         self.lost = False
-        self.slot_base = None
         self.margin_units = None
         self.margin_cycles = None
         self.sid = seq % tracker.SID_MODULUS
         self.failed = False
         self.resident = 0
         self.ring_base = 0
+        self.registered = False
+        self.record = None
+        self.slot = None
+        self.pages = {}
+        self.short = False
+        self.dropped = False
+        self.writes_left = [0] * geometry.d
+
+    @property
+    def refused(self):
+        """Its payload and corrections no longer go to the pool."""
+        return self.registered and (self.slot is None or self.short or self.dropped)
 
 
 class Word:
@@ -141,6 +170,22 @@ class Word:
         self.written = NEVER
         self.data = NEVER
         self.left = count
+
+
+class PayloadWrite:
+    """Four payload bytes or fewer. A write across a page boundary goes as two parts, low part first."""
+
+    __slots__ = ("block", "codeword", "parts")
+
+    def __init__(self, block, codeword, first, count):
+        self.block = block
+        self.codeword = codeword
+        boundary = (first // PAGE_BYTES + 1) * PAGE_BYTES
+        if first + count > boundary:
+            pieces = [(first, boundary - first), (boundary, first + count - boundary)]
+        else:
+            pieces = [(first, count)]
+        self.parts = [(start, length, sorted({start >> 3, (start + length - 1) >> 3})) for start, length in pieces]
 
 
 class Solved:
@@ -170,6 +215,7 @@ class Lane:
         self.bm_free = 0
         self.chien_free = 0
         self.payload_writes = deque()
+        self.payload_held = 0
         self.bytes = 0
         self.bytes_by_line = [0] * 4
         self.turn = 0
@@ -201,7 +247,7 @@ class Simulation:
     codeword 1 fails; by default SIDs count from 0 and every codeword decodes with t corrections.
     """
 
-    def __init__(self, configs, stream, rules=PROPOSED, timing=None, sids=None, failed=None, use_tracker=True):
+    def __init__(self, configs, stream, rules=BUILT, timing=None, sids=None, failed=None, pages=PAGES):
         self.configs = configs
         self.stream = stream
         self.rules = rules
@@ -243,26 +289,27 @@ class Simulation:
         self.done_events = {}
         self.lost_blocks = 0
 
-        # Lanes and reorder buffer
+        # Lanes and reorder pool
         self.lanes = [Lane(k) for k in range(2)]
         self.reserved = {}
         self.egress = None
+        self.free_pages = [True] * pages
+        self.page_frees = {}
+        self.urgent_seen = deque([None] * self.rules.urgent_delay)
+        self.urgent_now = None
 
         # Tracker
-        self.use_tracker = use_tracker
         settings = [None] * 4
         for index in self.lines:
             c = configs[index]
-            settings[index] = tracker.LineSettings(
-                n=c.n, r=c.r, d=c.d, dint_delay=c.dint_delay, buf_base=c.buf_base, buf_slots=c.buf_slots
-            )
+            settings[index] = tracker.LineSettings(n=c.n, r=c.r, d=c.d, dint_delay=c.dint_delay, wait=c.wait)
         self.tracker = tracker.Tracker(
             settings, egress=False, ack_pipe=self.timing.ack_pipe, early=self.rules.release == "done"
         )
         self.tracker_events = {}
         self.by_tag = {}
-        self.by_sid = {}
-        self.acks_seen = 0
+        self.by_slot = {}
+        self.decisions_seen = 0
 
         # Records
         self.horizon = stream.cycles + 400000
@@ -270,11 +317,12 @@ class Simulation:
         self.port_b = {index: [] for index in self.lines}
         self.bank_use = [dict(cr=0, pw=0, egress=0) for _ in range(2)]
         self.bank_cycles = [[] for _ in range(2)]
-        self.pool_peak_words = 0
-        self.pool_peak_slots = {index: 0 for index in self.lines}
+        self.pages_used = 0
+        self.pool_peak_pages = 0
+        self.pool_peak_cycle = None
         self.pool_peak_bytes = 0
         self.resident_bytes = 0
-        self.pool_changed = False
+        self.short_blocks = 0
         self.cycle = 0
 
     # Input and deinterleaver writes
@@ -306,6 +354,8 @@ class Simulation:
         positions = self.last_position[index]
         while self.next_unit[index] < len(positions) and positions[self.next_unit[index]] < self.received[index]:
             slot = max(t + self.timing.write_delay, self.last_write_slot[index] + 1)
+            if self.rules.ring == "hold" and c.d <= 2 and self.next_unit[index] == 0:
+                slot += 1
             self.last_write_slot[index] = slot
             self.write_queue[index].append((slot, block, self.next_unit[index]))
             self.next_unit[index] += 1
@@ -376,6 +426,11 @@ class Simulation:
     def _block_done(self, t):
         for block in self.done_events.pop(t, []):
             index = block.line
+
+            # A DTU discarded for want of a tag never reaches the read-out.
+            if block.registered and block.record is None:
+                block.lost = True
+                continue
             block.lane_base = self.lane_next[index]
             self.lane_next[index] = (self.lane_next[index] + self.configs[index].d) % 2
             if self.current[index] is None:
@@ -424,6 +479,18 @@ class Simulation:
                 return (0, value, index)
             return (1, self._tie(index, block), index)
         return (value, self._tie(index, block), index)
+
+    def _urgent_line(self, urgency):
+        """The line the read-out names to the lanes: the most urgent one below the threshold."""
+        limit = self.rules.threshold // 2 if self.rules.key == "margin" else self.rules.threshold
+        best = None
+        for index in self.lines:
+            if self.current[index] is None and self.rules.syndrome == "urgent":
+                continue
+            value = urgency[index]
+            if value < limit and (best is None or (value, index) < best):
+                best = (value, index)
+        return None if best is None else best[1]
 
     def _readout(self, t, urgency):
         for lane, index in self.credit_returns.pop(t, []):
@@ -515,7 +582,8 @@ class Simulation:
         if lane.solving:
             still = []
             for solved in lane.solving:
-                if solved.chien_end <= t and solved.remaining == 0 and solved.last_write < t:
+                written = solved.block.writes_left[solved.codeword] == 0
+                if solved.chien_end <= t and solved.remaining == 0 and solved.last_write < t and written:
                     self._codeword_done(solved, t)
                 else:
                     still.append(solved)
@@ -534,7 +602,8 @@ class Simulation:
         if payload:
             first = word.codeword * (c.n - c.r) + word.index * 4
             count = min(word.count, c.n - c.r - word.index * 4)
-            lane.payload_writes.append([word.block, first, count, None])
+            lane.payload_writes.append(PayloadWrite(word.block, word.codeword, first, count))
+            word.block.writes_left[word.codeword] += 1
         return True
 
     def _solve(self, lane, solved, t):
@@ -589,6 +658,12 @@ class Simulation:
         candidates = [index for index in self.lines if self._eligible(lane, index, t)]
         if not candidates:
             return None
+        if self.rules.syndrome.startswith("urgent"):
+            choice = self.urgent_now
+            if choice not in candidates:
+                choice = next(i % 4 for i in range(lane.turn, lane.turn + 4) if i % 4 in candidates)
+            lane.turn = (choice + 1) % 4
+            return choice
         if self.rules.syndrome == "round_robin":
             for offset in range(4):
                 index = (lane.turn + offset) % 4
@@ -611,12 +686,13 @@ class Simulation:
     def _codeword_done(self, solved, t):
         block = solved.block
         block.cw_done[solved.codeword] = t
-        if self.use_tracker:
-            ok = not (block.failed and solved.codeword == 1)
-            self.tracker.codeword_done(block.line, block.tag, solved.codeword, ok, t, fixed=ok, sid=block.sid)
+        ok = not (block.failed and solved.codeword == 1)
+        self.tracker.codeword_done(block.line, block.tag, solved.codeword, ok, t, fixed=ok, sid=block.sid)
 
-    # Reorder buffer ports
+    # Reorder pool ports
     def _reorder(self, t):
+        for block, indices in self.page_frees.pop(t, []):
+            self._free_pages(block, indices)
         used = [None, None]
         for bank in self.reserved.pop(t, []):
             used[bank] = "cr"
@@ -633,122 +709,160 @@ class Simulation:
                 self.bank_cycles[bank].append(t)
 
     def _corrections(self, t, used):
+        """One correction read per cycle, lane 0 first; a lane's correction waits behind its own
+        held payload write."""
         for lane in self.lanes:
             if not lane.corrections or lane.corrections[0][0] > t or lane.correction_free > t:
                 continue
+            if lane.payload_held > t:
+                continue
             _, solved, offset = lane.corrections[0]
-            base = solved.block.slot_base
-            if base is None:
+            block = solved.block
+            if block.refused:
                 lane.corrections.popleft()
                 solved.remaining -= 1
                 solved.last_write = max(solved.last_write, t)
                 continue
 
-            # Read now, write the corrected word two cycles later on the same bank.
-            bank = (base + (offset >> 3)) & 1
-            if used[bank] is None and bank not in self.reserved.get(t + 2, []):
+            # Read now, write the corrected byte back on the same bank writeback_delay cycles later.
+            bank = (offset >> 3) & 1
+            writeback = t + self.timing.writeback_delay
+            if used[bank] is None and bank not in self.reserved.get(writeback, []):
                 used[bank] = "cr"
-                self.reserved.setdefault(t + 2, []).append(bank)
+                self.reserved.setdefault(writeback, []).append(bank)
                 lane.corrections.popleft()
                 lane.correction_free = t + self.timing.correction_cycles
                 solved.remaining -= 1
-                solved.last_write = max(solved.last_write, t + 2)
+                solved.last_write = max(solved.last_write, writeback)
+                return
 
     def _payload(self, t, used):
+        """Payload writes, lane 0 first. A write takes its page when it is the first into that page
+        index of its DTU, one page per cycle, and needs all its banks in one cycle."""
+        allocated = False
         for lane in self.lanes:
             if not lane.payload_writes:
                 continue
-            entry = lane.payload_writes[0]
-            block, first, count, left = entry
-            if block.slot_base is None:
-                lane.payload_writes.popleft()
+
+            # The request register holds a write for payload_hold cycles at the least, so the
+            # lane's corrections wait that long behind every payload write.
+            lane.payload_held = t + self.timing.payload_hold
+            write = lane.payload_writes[0]
+            block = write.block
+            if not block.registered:
                 continue
-            if left is None:
-                left = sorted({block.slot_base + (first >> 3), block.slot_base + ((first + count - 1) >> 3)})
-                entry[3] = left
-            for address in list(left):
-                if used[address & 1] is None:
-                    used[address & 1] = "pw"
-                    left.remove(address)
-            if not left:
-                lane.payload_writes.popleft()
-                block.resident += count
-                self.resident_bytes += count
-                self.pool_peak_bytes = max(self.pool_peak_bytes, self.resident_bytes)
+            if block.refused:
+                self._payload_done(lane, write)
+                continue
+            start, length, words = write.parts[0]
+            index = start // PAGE_BYTES
+            if index not in block.pages:
+                if allocated:
+                    continue
+                allocated = True
+                page = self._allocate(t)
+                if page is None:
+                    block.short = True
+                    self.short_blocks += 1
+                    self.tracker.short(block.line, block.tag, t)
+                    self._payload_done(lane, write)
+                    continue
+                block.pages[index] = page
+            banks = {word & 1 for word in words}
+            if any(used[bank] is not None for bank in banks):
+                continue
+            for bank in banks:
+                used[bank] = "pw"
+            write.parts.pop(0)
+            block.resident += length
+            self.resident_bytes += length
+            self.pool_peak_bytes = max(self.pool_peak_bytes, self.resident_bytes)
+            if not write.parts:
+                self._payload_done(lane, write)
+
+    def _payload_done(self, lane, write):
+        lane.payload_writes.popleft()
+        write.block.writes_left[write.codeword] -= 1
+
+    def _allocate(self, t):
+        for page, free in enumerate(self.free_pages):
+            if free:
+                self.free_pages[page] = False
+                self.pages_used += 1
+                if self.pages_used > self.pool_peak_pages:
+                    self.pool_peak_pages = self.pages_used
+                    self.pool_peak_cycle = t
+                return page
+        return None
+
+    def _free_pages(self, block, indices=None):
+        for index in list(block.pages) if indices is None else indices:
+            page = block.pages.pop(index)
+            assert not self.free_pages[page]
+            self.free_pages[page] = True
+            self.pages_used -= 1
+        if not block.pages:
+            self.resident_bytes -= block.resident
+            block.resident = 0
 
     def _egress(self, t, used):
-        if self.egress is None and self.tracker.release_queue:
-            release = self.tracker.release_queue.pop(0)
-            c = self.configs[release.line]
-            block = self.by_sid.get((release.line, release.sid))
-            self.egress = dict(
-                release=release, base=c.buf_base + release.slot * c.slot_words, words=c.slot_words,
-                read=0, data=[], beats=(c.payload + 3) // 4, sent=0, block=block,
-            )
         if self.egress is None:
-            return
+            release = self.tracker.next_offer()
+            if release is None:
+                return
+            c = self.configs[release.line]
+            self.egress = dict(
+                release=release, block=self.by_slot[(release.line, release.slot)], words=c.words, read=0,
+                data=[], beats=(c.payload + 3) // 4, sent=0,
+            )
         e = self.egress
         beat_word = e["sent"] // 2
         if e["sent"] < e["beats"] and beat_word < len(e["data"]) and e["data"][beat_word] <= t:
             e["sent"] += 1
             if e["sent"] == e["beats"]:
-                self._release_resident(e["block"])
                 self.tracker.sent(e["release"].line, e["release"].slot, t)
-                self.pool_changed = True
                 self.egress = None
                 return
         if e["read"] < e["words"] and e["read"] - beat_word < self.timing.egress_words:
-            address = e["base"] + e["read"]
-            if used[address & 1] is None:
-                used[address & 1] = "egress"
+            word = e["read"]
+            if used[word & 1] is None:
+                used[word & 1] = "egress"
                 e["data"].append(t + self.timing.read_latency)
                 e["read"] += 1
 
-    def _release_resident(self, block):
-        if block is not None:
-            self.resident_bytes -= block.resident
-            block.resident = 0
-            block.slot_base = None
+                # A page is free from the cycle after its last word is read.
+                if word % PAGE_WORDS == PAGE_WORDS - 1 or word == e["words"] - 1:
+                    self._schedule_free(t + 1, e["block"], [word // PAGE_WORDS])
+
+    def _schedule_free(self, cycle, block, indices):
+        self.page_frees.setdefault(cycle, []).append((block, indices))
 
     # Tracker
     def _tracker_cycle(self, t):
         for kind, block in self.tracker_events.pop(t, []):
-            self.pool_changed = True
             if kind == "end":
-                c = self.configs[block.line]
-                slot = self.tracker.dtu_end(block.line, block.tag, block.last_byte, t) if self.use_tracker else 0
-                if slot is not None:
-                    block.slot_base = c.buf_base + slot * c.slot_words
-                self.by_tag[(block.line, block.tag)] = block
-                self.by_sid[(block.line, block.sid)] = block
-            elif kind == "overrun" and self.use_tracker:
+                record = self.tracker.dtu_end(block.line, block.tag, block.last_byte, t)
+                block.registered = True
+                block.record = record
+                if record is not None:
+                    block.slot = record.slot
+                    self.by_tag[(block.line, block.tag)] = block
+                if block.slot is not None:
+                    self.by_slot[(block.line, block.slot)] = block
+            elif kind == "overrun":
                 self.tracker.overrun(block.line, block.tag, t)
-        if not self.use_tracker:
-            return
-        before = (len(self.tracker.acks), len(self.tracker.releases))
         self.tracker.advance(t)
-        if not self.pool_changed and before == (len(self.tracker.acks), len(self.tracker.releases)):
-            return
-        self.pool_changed = False
 
-        # Dropped DTUs give their pages back when decided; released ones after egress.
-        for index in self.lines:
-            for tag, record in self.tracker.lines[index].pending.items():
-                if record.outcome is not None and record.outcome not in ("released", "waiting"):
-                    self._release_resident(self.by_tag.get((index, tag)))
-        acks = self.tracker.acks
-        while self.acks_seen < len(acks):
-            ack = acks[self.acks_seen]
-            self.acks_seen += 1
-            block = self.by_tag.get((ack.line, ack.tag))
-            if block is not None and ack.outcome not in ("released", "waiting"):
-                self._release_resident(block)
-        words = 0
-        for index in self.lines:
-            held = sum(1 for owner in self.tracker.lines[index].slots if owner is not None)
-            self.pool_peak_slots[index] = max(self.pool_peak_slots[index], held)
-            words += held * self.configs[index].slot_words
-        self.pool_peak_words = max(self.pool_peak_words, words)
+        # Dropped DTUs give their pages back a few cycles after the decision, so that a correction
+        # already in its read-modify-write lands first.
+        decisions = self.tracker.decisions
+        while self.decisions_seen < len(decisions):
+            decision = decisions[self.decisions_seen]
+            self.decisions_seen += 1
+            if decision.outcome in tracker.DROPPED:
+                block = self.by_tag[(decision.line, decision.tag)]
+                block.dropped = True
+                self._schedule_free(decision.cycle + tracker.DROP_DELAY, block, None)
 
     @staticmethod
     def _schedule(table, cycle, item):
@@ -770,7 +884,7 @@ class Simulation:
                 return False
             if lane.payload_writes or any(lane.rings):
                 return False
-        if self.egress or self.tracker.release_queue or self.tracker_events:
+        if self.egress or self.tracker.release_queue or self.tracker_events or self.page_frees:
             return False
         return True
 
@@ -782,6 +896,9 @@ class Simulation:
             self._writes(t)
             self._block_done(t)
             urgency = Urgency(self, t)
+            if self.rules.syndrome.startswith("urgent"):
+                self.urgent_seen.append(self._urgent_line(urgency))
+                self.urgent_now = self.urgent_seen.popleft()
             self._readout(t, urgency)
             arriving = self.deliveries.pop(t, [])
             for lane in self.lanes:
@@ -790,7 +907,7 @@ class Simulation:
             self._tracker_cycle(t)
             if t % 16 == 0 and self._quiet(t, ignore_input=True):
                 following = bisect.bisect_right(active, t)
-                due = self.tracker._next_event() if self.use_tracker else None
+                due = self.tracker._next_event()
                 if following == len(active) and due is None:
                     break
                 target = int(active[following]) if following < len(active) else NEVER
@@ -834,7 +951,6 @@ class Result:
                 port_a_peak=window_peak(s.port_a[index]),
                 port_b_peak=window_peak(s.port_b[index]),
                 required=None if worst is None else max(0, worst + s.timing.ack_pipe - 2 * c.n - latency.ACK_OFFSET),
-                pool_slots=s.pool_peak_slots[index],
             )
         self.lanes = []
         for lane in s.lanes:
@@ -856,12 +972,20 @@ class Result:
                 total=sum(use.values()) / cycles, peak=window_peak(s.bank_cycles[bank]),
             ))
         self.ring_peak = [list(row) for row in s.peak_ring]
-        self.pool_peak_words = s.pool_peak_words
+        self.pool_peak_pages = s.pool_peak_pages
+        self.pool_peak_cycle = s.pool_peak_cycle
         self.pool_peak_bytes = s.pool_peak_bytes
-        self.counters = {index: s.tracker.counters(index) for index in s.lines} if s.use_tracker else {}
+        self.short = s.short_blocks
+        self.counters = {index: s.tracker.counters(index) for index in s.lines}
+        self.delivered = {index: list(s.tracker.lines[index].delivered) for index in s.lines}
         self.outcomes = {}
+        self.acknowledged = {index: [] for index in s.lines}
         for ack in s.tracker.acks:
             self.outcomes[ack.outcome] = self.outcomes.get(ack.outcome, 0) + 1
+            self.acknowledged[ack.line].append((ack.sid, ack.outcome))
+
+    def refused(self, kinds=("NOROOM", "CONTRACT")):
+        return sum(counters.get(kind, 0) for counters in self.counters.values() for kind in kinds)
 
     @property
     def overruns(self):

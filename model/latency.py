@@ -8,6 +8,13 @@ ACK_PIPE = 3
 BM_EXTRA = 5
 FORNEY_PIPE = 3
 CORRECTION_CYCLES = 3
+WRITEBACK = 3
+
+# Payload writes go first on a reorder bank. When every correction of both lanes falls in one bank,
+# each takes a read and a write-back there, and the two lanes' payload writes can hold that bank
+# every other cycle, so the pool finishes one correction every CORRECTION_SHARE cycles for both
+# lanes together.
+CORRECTION_SHARE = 4
 
 # A line counts as urgent when its next block could reach its first unread unit within this
 # many cycles at the full pair rate.
@@ -29,6 +36,10 @@ class Contract:
     def lane_share(self):
         """Bytes of one block that the busier lane decodes: its codewords alternate lanes."""
         return math.ceil(self.d / 2) * self.n
+
+    @property
+    def t(self):
+        return self.r // 2
 
     @property
     def fastest_block(self):
@@ -55,14 +66,16 @@ def decode_time(lines, x, steady=False, limit=1 << 22):
 
     Every enabled line may have one block ahead of x on the busier lane, plus the younger blocks
     that overtake; a line with odd D alternates its extra codeword between the lanes. After the
-    last syndrome, the solver may still hold the last codeword of every line.
+    last syndrome, the solver may still hold the last codeword of every line, and the corrections
+    of x's last codeword share the pool with those of a codeword on the other lane.
     """
     own = lines[x]
-    t = own.r // 2
-    # Both lanes may correct in one bank at once, between payload writes, so each correction
-    # can take two cycles more than its own read-modify-write.
-    solver = (own.r + t + BM_EXTRA) + (CORRECTION_CYCLES + 2) * t
-    solver += sum(line.n + FORNEY_PIPE for line in lines if line is not None)
+    enabled = [line for line in lines if line is not None]
+    if not corrections_keep_up(enabled):
+        return None
+    solver = own.r + own.t + BM_EXTRA
+    solver += sum(line.n + FORNEY_PIPE for line in enabled)
+    solver += CORRECTION_SHARE * (own.t + max(line.t for line in enabled)) + WRITEBACK + 1
     wait = PIPELINE
     while wait < limit:
         work = PIPELINE + own.lane_share
@@ -73,6 +86,13 @@ def decode_time(lines, x, steady=False, limit=1 << 22):
             return wait + solver
         wait = work
     return None
+
+
+def corrections_keep_up(lines):
+    """The corrections of every codeword take no longer than its syndrome pass, so a lane never falls
+    behind on them. Below that N the corrections of t errors in one bank can queue up without limit,
+    and the bound does not hold."""
+    return all(2 * CORRECTION_SHARE * line.t <= line.n for line in lines if line is not None)
 
 
 def dint_delay(lines, x, steady=False):

@@ -7,7 +7,7 @@ from pathlib import Path
 import numpy as np
 import pytest
 
-from . import cycle_model, deinterleave, latency, rs, tracker, traffic
+from . import cycle_model, deinterleave, latency, report, rs, tracker, traffic
 
 
 # Field and generator
@@ -233,8 +233,8 @@ def test_unit_written_at_its_last_byte():
 
 
 # Tracker rules
-def run_line(sids, failed=(), slots=4, giveup=0, d=2, delay=100, spacing=300):
-    settings = tracker.LineSettings(n=64, r=8, d=d, dint_delay=delay, buf_slots=slots, giveup=giveup)
+def run_line(sids, failed=(), wait=3, giveup=0, d=2, delay=100, spacing=300):
+    settings = tracker.LineSettings(n=64, r=8, d=d, dint_delay=delay, wait=wait, giveup=giveup)
     model = tracker.Tracker([settings, None, None, None])
     cycle = 0
     for count, sid in enumerate(sids):
@@ -260,16 +260,50 @@ def test_acknowledgment_time():
 
 
 def test_duplicates_of_delivered_and_waiting():
-    model = run_line([0, 2, 2, 0, 1], slots=4)
+    model = run_line([0, 2, 2, 0, 1], wait=3)
     assert [a.outcome for a in model.acks] == ["released", "waiting", "DUP", "DUP", "released"]
     assert model.lines[0].delivered == [0, 1, 2]
     assert all(a.good for a in model.acks)
 
 
 def test_no_room_to_wait():
-    model = run_line([0, 2, 3], slots=2)
+    model = run_line([0, 2, 3], wait=1)
     assert [a.outcome for a in model.acks] == ["released", "waiting", "NOROOM"]
     assert not model.acks[2].good
+    model = run_line([0, 2], wait=0)
+    assert [a.outcome for a in model.acks] == ["released", "NOROOM"]
+
+
+def test_decided_early_and_acknowledged_on_time():
+    model = run_line([0, 1])
+    assert [d.cycle for d in model.decisions] == [300 + 50 + 2, 600 + 50 + 2]
+    assert [a.cycle for a in model.acks] == [298 + 100 + 2 * 64 + 40, 598 + 100 + 2 * 64 + 40]
+    assert [r.cycle for r in model.releases] == [352, 652]
+
+
+def test_decisions_three_cycles_apart():
+    # Three DTUs complete together and are decided 3 cycles apart. A fifth DTU that could be decided
+    # early at 276 would meet the late fourth one's freeze-time decision at 277, so it waits for it.
+    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=0)
+    model = tracker.Tracker([settings, None, None, None])
+    for tag in range(3):
+        model.dtu_end(0, tag, 100 + tag, 102 + tag)
+    for tag in range(3):
+        model.codeword_done(0, tag, 0, True, 150, sid=tag)
+    model.dtu_end(0, 3, 110, 112)
+    model.dtu_end(0, 4, 200, 202)
+    model.codeword_done(0, 4, 0, True, 274, sid=3)
+    model.advance(1000)
+    assert [(d.tag, d.cycle) for d in model.decisions] == [(0, 152), (1, 155), (2, 158), (3, 277), (4, 280)]
+    assert [d.outcome for d in model.decisions] == ["released"] * 3 + ["LATE", "released"]
+
+
+def test_ninth_dtu_is_discarded():
+    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=1000)
+    model = tracker.Tracker([settings, None, None, None])
+    records = [model.dtu_end(0, tag % tracker.TAGS, 100 + 10 * tag, 102 + 10 * tag) for tag in range(9)]
+    assert all(r is not None for r in records[:8]) and records[8] is None
+    assert model.counters(0)["CONTRACT"] == 1
 
 
 def test_give_up():
@@ -313,7 +347,7 @@ def test_report_cutoff_before_acknowledgment():
 
 
 def test_disable_releases_waiting():
-    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=100, buf_slots=4)
+    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=100, wait=3)
     model = tracker.Tracker([settings, None, None, None])
     model.dtu_end(0, 0, 98, 100)
     model.codeword_done(0, 0, 0, True, 150, sid=3)
@@ -335,7 +369,7 @@ def test_enable_loads_start_sid():
 # Cycle model
 def test_one_line_at_full_rate_keeps_ahead():
     period = traffic.dtu_period(16, 255, traffic.RATE_SUM_BPS)
-    configs = [cycle_model.LineConfig(n=255, r=16, d=16, dtu_period=period, buf_slots=4), None, None, None]
+    configs = [cycle_model.LineConfig(n=255, r=16, d=16, dtu_period=period), None, None, None]
     contracts = [configs[0].contract, None, None, None]
     configs = cycle_model.with_delay(configs, [latency.dint_delay(contracts, 0), 0, 0, 0])
     stream = traffic.build([traffic.Plan(0, 16, 255, period, 0, 4, burst=True)])
@@ -345,12 +379,137 @@ def test_one_line_at_full_rate_keeps_ahead():
     assert result.lines[0]["decode_max"] <= latency.decode_time(contracts, 0)
 
 
+# Reorder pool
+def pool_simulation(pages=cycle_model.PAGES):
+    """A simulation whose pool ports are driven by hand, with one registered DTU."""
+    configs = [cycle_model.LineConfig(n=64, r=8, d=2, dtu_period=1000), None, None, None]
+    stream = traffic.build([traffic.Plan(0, 2, 64, 1000, 0, 1)])
+    simulation = cycle_model.Simulation(configs, stream, pages=pages)
+    block = cycle_model.Block(0, 0, simulation.geometry[0], simulation.steps[0], 0)
+    block.registered = True
+    block.slot = 0
+    return simulation, block
+
+
+def queue_write(lane, block, first, count=4):
+    lane.payload_writes.append(cycle_model.PayloadWrite(block, 0, first, count))
+    block.writes_left[0] += 1
+
+
+def test_page_taken_lowest_first_one_per_cycle():
+    simulation, block = pool_simulation()
+    simulation.free_pages[0] = False
+    queue_write(simulation.lanes[0], block, 0)
+    queue_write(simulation.lanes[1], block, 256)
+    simulation._reorder(10)
+    assert block.pages == {0: 1}
+    assert len(simulation.lanes[1].payload_writes) == 1
+    simulation._reorder(11)
+    assert block.pages == {0: 1, 1: 2}
+    assert not simulation.lanes[1].payload_writes
+    assert simulation.pool_peak_pages == 2
+
+
+def test_write_across_pages_goes_in_two_parts():
+    simulation, block = pool_simulation()
+    write = cycle_model.PayloadWrite(block, 0, 254, 4)
+    assert [(start, length) for start, length, _ in write.parts] == [(254, 2), (256, 2)]
+    queue_write(simulation.lanes[0], block, 254)
+    simulation._reorder(10)
+    assert block.pages == {0: 0} and block.resident == 2
+    simulation._reorder(11)
+    assert block.pages == {0: 0, 1: 1} and block.resident == 4
+    assert not simulation.lanes[0].payload_writes and block.writes_left[0] == 0
+
+
+def run_recording(configs, stream, pages=cycle_model.PAGES):
+    """Run a simulation and note pages in use per cycle and when pages were given back."""
+    simulation = cycle_model.Simulation(configs, stream, pages=pages)
+    used, frees = [], []
+    reorder, free = simulation._reorder, simulation._free_pages
+
+    def recording_reorder(t):
+        simulation.now_cycle = t
+        reorder(t)
+        used.append((t, simulation.pages_used))
+
+    def recording_free(block, indices=None):
+        frees.append((simulation.now_cycle, len(block.pages) if indices is None else len(indices)))
+        free(block, indices)
+
+    simulation._reorder = recording_reorder
+    simulation._free_pages = recording_free
+    return simulation, simulation.run(), used, frees
+
+
+def test_pages_given_back_as_the_egress_reads():
+    # 956 payload bytes in four pages; the egress reads one 8-byte word about every other cycle.
+    configs = [cycle_model.LineConfig(n=255, r=16, d=4, dtu_period=600, dint_delay=800), None, None, None]
+    stream = traffic.build([traffic.Plan(0, 4, 255, 600, 0, 1, burst=True)])
+    simulation, result, used, frees = run_recording(configs, stream)
+    assert result.outcomes == {"released": 1} and result.pool_peak_pages == 4
+    assert [count for _, count in frees] == [1, 1, 1, 1]
+    cycles = [cycle for cycle, _ in frees]
+    assert all(later - earlier >= 32 for earlier, later in zip(cycles, cycles[1:]))
+    assert used[-1][1] == 0
+
+
+def test_short_dtu_is_refused_and_gives_its_pages_back():
+    configs = [cycle_model.LineConfig(n=255, r=16, d=4, dtu_period=600, dint_delay=800), None, None, None]
+    stream = traffic.build([traffic.Plan(0, 4, 255, 600, 0, 1, burst=True)])
+    simulation, result, used, frees = run_recording(configs, stream, pages=2)
+    assert result.short == 1 and result.pool_peak_pages == 2
+    assert result.outcomes == {"NOROOM": 1} and result.counters[0]["NOROOM"] == 1
+    decision = simulation.tracker.decisions[0]
+    assert frees == [(decision.cycle + tracker.DROP_DELAY, 2)]
+    assert all(simulation.free_pages)
+
+
+def test_short_dtu_in_tracker():
+    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=100)
+    model = tracker.Tracker([settings, None, None, None])
+    model.dtu_end(0, 0, 98, 100)
+    model.short(0, 0, 120)
+    model.codeword_done(0, 0, 0, True, 150, sid=0)
+    model.advance(10000)
+    assert model.acks[0].outcome == "NOROOM" and not model.acks[0].good
+    assert model.lines[0].delivered == [] and not model.busy(0)
+
+
+# Waiting room against the pool's capacity
+def capacity(d, r):
+    steady = report.run(report.steady_case(d, r, "together"))
+    pages = report.pages_per_dtu(d, r)
+    return (cycle_model.PAGES - steady.pool_peak_pages) // pages
+
+
+def test_waiting_room_at_the_edge():
+    # D = 10: the steady need leaves room for two waiting DTUs, which wait and leave in SID order.
+    assert capacity(10, 16) == 2
+    result = report.run(report.retransmission(10, 16, wait=2))
+    assert result.delivered[0] == [0, 1, 2, 3, 4, 5, 6]
+    assert [outcome for _, outcome in result.acknowledged[0]][2:6] == ["BAD", "waiting", "waiting", "released"]
+    assert result.short == 0 and result.refused() == 0 and result.pool_peak_pages <= cycle_model.PAGES
+
+
+def test_waiting_room_one_past_the_edge():
+    # D = 11 leaves room for one. With WAIT = 1 the second DTU behind the gap is refused and sent again;
+    # with WAIT = 2 the pool runs short instead.
+    assert capacity(11, 16) == 1
+    result = report.run(report.retransmission(11, 16, wait=1))
+    assert result.acknowledged[0][4] == (4, "NOROOM")
+    assert result.delivered[0] == [0, 1, 2, 3, 4, 5, 6]
+    assert result.short == 0 and result.refused() == 1
+    above = report.run(report.retransmission(11, 16, wait=2))
+    assert above.short > 0
+
+
 # Smallest safe DINT_DELAY
 def test_reset_value_matches_rtl():
     standard = [latency.Contract(255, 16, 16, 8644) for _ in range(4)]
-    assert latency.decode_time(standard, 0) == 33758
-    assert latency.dint_delay(standard, 0) == 33211
-    assert latency.dint_delay(standard, 0, steady=True) == 8731
+    assert latency.decode_time(standard, 0) == 33786
+    assert latency.dint_delay(standard, 0) == 33239
+    assert latency.dint_delay(standard, 0, steady=True) == 8759
 
     source = (Path(__file__).resolve().parents[1] / "rtl" / "gfast_fec.sv").read_text()
     found = re.search(r"\.DINT_DELAY_RESET\s*\(16'd(\d+)\)", source)
@@ -358,18 +517,24 @@ def test_reset_value_matches_rtl():
     assert int(found.group(1)) == latency.dint_delay(standard, 0)
 
 
-def test_one_line_back_to_back_needs_two_more_cycles():
-    # Corrections wait behind the next DTU's payload writes, so the derived 1,837 is two cycles short.
-    period = 16 * 255 // 2
+@pytest.mark.parametrize("period,need", [(2163, 1849), (2040, 1853)])
+def test_one_line_d16_within_the_bound(period, need):
+    # At 1.6 Gb/s and back to back (above the rate sum) the last report needs a few cycles less than
+    # the bound's 1,865, and one cycle less than that need makes DTUs late.
     contracts = [latency.Contract(255, 16, 16, period), None, None, None]
-    assert latency.dint_delay(contracts, 0) == 1837
+    assert latency.dint_delay(contracts, 0) == 1865
+    assert latency.feasible(contracts) == (period == 2163)
     late = {}
-    for delay in (1837, 1839):
-        configs = [cycle_model.LineConfig(n=255, r=16, d=16, dtu_period=period, dint_delay=delay, buf_slots=4),
-                   None, None, None]
+    for delay in (need - 1, need):
+        configs = [cycle_model.LineConfig(n=255, r=16, d=16, dtu_period=period, dint_delay=delay), None, None, None]
         stream = traffic.build([traffic.Plan(0, 16, 255, period, 0, 4, burst=True)])
         result = cycle_model.Simulation(configs, stream).run()
         assert result.overruns == 0
-        assert result.lines[0]["required"] == 1839
+        assert result.lines[0]["required"] == need
         late[delay] = result.outcomes.get("LATE", 0)
-    assert late[1837] > 0 and late[1839] == 0
+    assert late[need - 1] > 0 and late[need] == 0
+
+
+def test_no_bound_where_corrections_fall_behind():
+    assert latency.decode_time([latency.Contract(64, 16, 16, 543), None, None, None], 0) is not None
+    assert latency.decode_time([latency.Contract(63, 16, 16, 543), None, None, None], 0) is None

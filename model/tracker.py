@@ -1,4 +1,4 @@
-"""DTU tracker at transaction level: dispositions, acknowledgments, slots and release order."""
+"""DTU tracker at transaction level: decisions, acknowledgments, slots and release order."""
 
 import argparse
 from collections import Counter
@@ -6,9 +6,19 @@ from dataclasses import dataclass, field
 
 SID_MODULUS = 4096
 HALF_WINDOW = 2048
-TAGS = 4
+TAGS = 8
+SLOTS = 15
+WAIT_MAX = 7
 ACK_PIPE = 3
 EGRESS_LATENCY = 3
+
+# Decision pipeline of a line, in cycles
+DECISION_SPACING = 3
+RELEASE_STEP = 2
+DROP_DELAY = 3
+
+DROPPED = ("OVERRUN", "LATE", "BAD", "NOROOM", "DUP")
+GOOD = ("released", "waiting", "DUP")
 
 
 @dataclass
@@ -17,8 +27,7 @@ class LineSettings:
     r: int = 16
     d: int = 16
     dint_delay: int = 0
-    buf_base: int = 0
-    buf_slots: int = 1
+    wait: int = 0
     giveup: int = 0
     start_sid: int = 0
 
@@ -27,8 +36,8 @@ class LineSettings:
         return self.d * (self.n - self.r)
 
     @property
-    def slot_words(self):
-        return (self.payload + 7) // 8
+    def pages(self):
+        return (self.payload + 255) // 256
 
     @property
     def latency(self):
@@ -44,6 +53,9 @@ class Record:
     done: dict = field(default_factory=dict)
     sid: int = None
     overrun: bool = False
+    short: bool = False
+    complete: int = None
+    decided: int = None
     outcome: str = None
 
 
@@ -55,6 +67,15 @@ class Ack:
     good: bool
     sid: int
     sid_valid: bool
+    outcome: str
+
+
+@dataclass
+class Decision:
+    cycle: int
+    line: int
+    tag: int
+    slot: int
     outcome: str
 
 
@@ -80,13 +101,13 @@ class Line:
         self.expected = settings.start_sid
         self.pending = {}
         self.waiting = []
-        self.slots = [None] * settings.buf_slots
+        self.slots = [None] * SLOTS
+        self.frees = []
         self.queued = 0
         self.counters = Counter()
         self.delivered = []
-
-    def free_slots(self):
-        return sum(1 for owner in self.slots if owner is None)
+        self.last_decision = -DECISION_SPACING
+        self.step_free = 0
 
     def busy(self):
         used = any(owner is not None for owner in self.slots)
@@ -94,20 +115,21 @@ class Line:
 
 
 class Tracker:
-    """Feed it DTU ends, codeword results and overruns in time order, then call advance(cycle).
+    """Feed it DTU ends, codeword results, overruns and short DTUs in time order, then call advance(cycle).
 
-    With egress=True it also sends released DTUs one at a time at one 4-byte beat per cycle
-    and frees their slots; otherwise the caller reports each finished packet with sent().
-    With early=True a DTU is disposed of as soon as its last codeword is done, and only its
-    acknowledgment waits for the fixed time.
+    With egress=True it also sends released DTUs one at a time at one 4-byte beat per cycle and frees
+    their slots; otherwise the caller reports each finished packet with sent(). A DTU is decided once
+    all its codeword reports are in, and at the latest in the cycle before its acknowledgment; with
+    early=False always then.
     """
 
-    def __init__(self, settings, egress=True, ack_pipe=ACK_PIPE, early=False):
+    def __init__(self, settings, egress=True, ack_pipe=ACK_PIPE, early=True):
         self.lines = [Line(s) if s is not None else None for s in settings]
         self.egress = egress
         self.early = early
         self.ack_pipe = ack_pipe
         self.acks = []
+        self.decisions = []
         self.releases = []
         self.release_queue = []
         self.egress_busy_until = 0
@@ -129,8 +151,9 @@ class Tracker:
         self.lines[index].enabled = False
         self._flush_if_idle(index, cycle)
 
-    # Events from the deinterleavers and lanes
+    # Events from the deinterleavers, lanes and pool
     def dtu_end(self, index, tag, last_byte, cycle):
+        """The DTU's record, or None when it is discarded for want of a tag."""
         self.advance(cycle)
         line = self.lines[index]
         if len(line.pending) >= TAGS or tag in line.pending:
@@ -144,13 +167,13 @@ class Tracker:
                 break
         record = Record(tag, last_byte, last_byte + line.settings.latency, slot)
         line.pending[tag] = record
-        return slot
+        return record
 
     def codeword_done(self, index, tag, codeword, ok, cycle, fixed=False, sid=None):
         self.advance(cycle)
         line = self.lines[index]
         record = line.pending.get(tag)
-        if record is None or cycle > record.ack_cycle - self.ack_pipe:
+        if record is None or record.decided is not None or cycle > record.ack_cycle - self.ack_pipe:
             return
         record.done[codeword] = ok
         if ok and fixed:
@@ -159,14 +182,20 @@ class Tracker:
             line.counters["CW_FAIL"] += 1
         if codeword == 0 and ok:
             record.sid = sid
-        if self.early and len(record.done) == line.settings.d and not record.overrun:
-            record.outcome = self._decide(index, record, cycle)
+        if len(record.done) == line.settings.d:
+            record.complete = cycle
 
     def overrun(self, index, tag, cycle):
         self.advance(cycle)
         record = self.lines[index].pending.get(tag)
         if record is not None:
             record.overrun = True
+
+    def short(self, index, tag, cycle):
+        self.advance(cycle)
+        record = self.lines[index].pending.get(tag)
+        if record is not None:
+            record.short = True
 
     def sent(self, index, slot, cycle):
         line = self.lines[index]
@@ -181,25 +210,84 @@ class Tracker:
             if due is None or due > cycle:
                 break
             self.now = max(self.now, due)
-            self._run_egress(due)
-            for index, line in enumerate(self.lines):
-                if line is None:
-                    continue
-                for tag, record in sorted(line.pending.items(), key=lambda item: item[1].ack_cycle):
-                    if record.ack_cycle <= due:
-                        del line.pending[tag]
-                        self._acknowledge(index, record)
-                self._give_up(index, due)
-                self._flush_if_idle(index, due)
-            self._run_egress(due)
+            self._step(due)
         self.now = max(self.now, cycle)
+
+    def _step(self, t):
+        self._run_egress(t)
+        for index, line in enumerate(self.lines):
+            if line is None:
+                continue
+
+            # Decisions, the freeze time first
+            decided = False
+            for record in sorted(line.pending.values(), key=lambda r: r.ack_cycle):
+                if record.decided is None and record.ack_cycle - 1 <= t:
+                    self._decide(index, record, t)
+                    decided = True
+            if not decided and self.early:
+                for record in sorted(line.pending.values(), key=lambda r: r.ack_cycle):
+                    if record.decided is None and record.complete is not None and record.complete + 2 <= t:
+                        if self._early_time(line, record) <= t:
+                            self._decide(index, record, t)
+                            decided = True
+                        break
+
+            # Slots of dropped DTUs
+            for entry in [e for e in line.frees if e[0] <= t]:
+                line.frees.remove(entry)
+                line.slots[entry[1]] = None
+
+            # Release step
+            if not decided and t >= line.step_free:
+                match = [w for w in line.waiting if w.sid == line.expected]
+                if match:
+                    line.waiting.remove(match[0])
+                    self._release(index, match[0].sid, match[0].slot, t)
+                    line.step_free = t + RELEASE_STEP
+                    decided = True
+
+            # Acknowledgments
+            for tag, record in sorted(line.pending.items(), key=lambda item: item[1].ack_cycle):
+                if record.ack_cycle <= t:
+                    del line.pending[tag]
+                    self._acknowledge(index, record)
+            if not decided:
+                self._give_up(index, t)
+            self._flush_if_idle(index, t)
+        self._run_egress(t)
+
+    def _early_time(self, line, record):
+        """First cycle an early decision may take: decisions stay DECISION_SPACING apart and a
+        freeze-time decision never waits."""
+        when = max(record.complete + 2, line.last_decision + DECISION_SPACING)
+        freezes = sorted(r.ack_cycle - 1 for r in line.pending.values() if r.decided is None and r is not record)
+        moved = True
+        while moved:
+            moved = False
+            for freeze in freezes:
+                if when <= freeze < when + DECISION_SPACING:
+                    when = freeze + DECISION_SPACING
+                    moved = True
+        return min(when, record.ack_cycle - 1)
 
     def _next_event(self):
         candidates = []
         for line in self.lines:
             if line is None:
                 continue
-            candidates += [r.ack_cycle for r in line.pending.values()]
+            for record in line.pending.values():
+                candidates.append(record.ack_cycle)
+                if record.decided is None:
+                    candidates.append(record.ack_cycle - 1)
+
+                    # An early decision found due but not taken waits for an older DTU, so try
+                    # again in the next cycle.
+                    if self.early and record.complete is not None:
+                        candidates.append(max(self._early_time(line, record), self.now + 1))
+            candidates += [when for when, _ in line.frees]
+            if any(w.sid == line.expected for w in line.waiting):
+                candidates.append(max(line.step_free, self.now))
             if line.waiting and line.settings.giveup:
                 candidates.append(min(w.since for w in line.waiting) + line.settings.giveup)
         if self.egress and self.egress_current is not None:
@@ -216,35 +304,37 @@ class Tracker:
             outcome = "LATE"
         elif not all(record.done.values()):
             outcome = "BAD"
-        elif record.slot is None:
+        elif record.slot is None or record.short:
             outcome = "NOROOM"
         else:
             outcome = self._dispose(index, record, cycle)
-        if outcome in ("OVERRUN", "LATE", "BAD", "NOROOM", "DUP"):
+        record.outcome = outcome
+        record.decided = cycle
+        line.last_decision = cycle
+        line.step_free = max(line.step_free, cycle + 1)
+        if outcome in DROPPED:
             line.counters[outcome] += 1
             if record.slot is not None:
-                line.slots[record.slot] = None
-        return outcome
+                line.frees.append((cycle + DROP_DELAY, record.slot))
+        self.decisions.append(Decision(cycle, index, record.tag, record.slot, outcome))
 
     def _acknowledge(self, index, record):
         sid_valid = record.done.get(0, False)
         sid = record.sid if sid_valid else 0
-        outcome = record.outcome or self._decide(index, record, record.ack_cycle)
-        good = outcome in ("released", "waiting", "DUP")
-        self.acks.append(Ack(record.ack_cycle, index, record.tag, good, sid, sid_valid, outcome))
+        good = record.outcome in GOOD
+        self.acks.append(Ack(record.ack_cycle, index, record.tag, good, sid, sid_valid, record.outcome))
 
     def _dispose(self, index, record, cycle):
         line = self.lines[index]
+        if any(w.sid == record.sid for w in line.waiting):
+            return "DUP"
         distance = (record.sid - line.expected) % SID_MODULUS
         if distance == 0:
             self._release(index, record.sid, record.slot, cycle)
-            self._release_in_order(index, cycle)
             return "released"
         if distance >= HALF_WINDOW:
             return "DUP"
-        if any(w.sid == record.sid for w in line.waiting):
-            return "DUP"
-        if line.free_slots() >= 1:
+        if len(line.waiting) < line.settings.wait:
             line.slots[record.slot] = ("waiting", record.sid)
             line.waiting.append(Waiting(record.sid, record.slot, cycle))
             return "waiting"
@@ -261,15 +351,6 @@ class Tracker:
         self.releases.append(release)
         self.release_queue.append(release)
 
-    def _release_in_order(self, index, cycle):
-        line = self.lines[index]
-        while True:
-            match = [w for w in line.waiting if w.sid == line.expected]
-            if not match:
-                return
-            line.waiting.remove(match[0])
-            self._release(index, match[0].sid, match[0].slot, cycle)
-
     def _give_up(self, index, cycle):
         line = self.lines[index]
         if not line.waiting or not line.settings.giveup:
@@ -279,7 +360,8 @@ class Tracker:
         nearest = min(line.waiting, key=lambda w: (w.sid - line.expected) % SID_MODULUS)
         line.counters["LOST"] += (nearest.sid - line.expected) % SID_MODULUS
         line.expected = nearest.sid
-        self._release_in_order(index, cycle)
+        for waiting in line.waiting:
+            waiting.since = cycle
 
     def _flush_if_idle(self, index, cycle):
         line = self.lines[index]
@@ -291,6 +373,14 @@ class Tracker:
             line.waiting.remove(waiting)
             self._release(index, waiting.sid, waiting.slot, cycle)
 
+    def next_offer(self):
+        """The egress takes the oldest offer, the lower line first on a tie."""
+        if not self.release_queue:
+            return None
+        offer = min(self.release_queue, key=lambda r: (r.cycle, r.line))
+        self.release_queue.remove(offer)
+        return offer
+
     def _run_egress(self, cycle):
         if not self.egress:
             return
@@ -299,7 +389,7 @@ class Tracker:
             self.egress_current = None
             self.sent(release.line, release.slot, self.egress_busy_until)
         if self.egress_current is None and self.release_queue:
-            release = self.release_queue.pop(0)
+            release = self.next_offer()
             beats = (self.lines[release.line].settings.payload + 3) // 4
             start = max(cycle, release.cycle)
             self.egress_current = release
@@ -314,17 +404,17 @@ class Tracker:
 
 def example():
     """A gap on line 0, its retransmission, a duplicate of a waiting DTU and one of a delivered DTU."""
-    settings = LineSettings(n=64, r=8, d=2, dint_delay=100, buf_slots=4)
+    settings = LineSettings(n=64, r=8, d=2, dint_delay=100, wait=3)
     tracker = Tracker([settings, None, None, None])
     sids = [0, 1, 2, 3, 2, 1, 0]
     failed = {1: 0}
     cycle = 0
-    for tag_count, sid in enumerate(sids):
-        tag = tag_count % TAGS
+    for count, sid in enumerate(sids):
+        tag = count % TAGS
         cycle += 300
         tracker.dtu_end(0, tag, cycle - 2, cycle)
         for codeword in range(settings.d):
-            ok = failed.get(tag_count) != codeword
+            ok = failed.get(count) != codeword
             tracker.codeword_done(0, tag, codeword, ok, cycle + 50, sid=sid)
         tracker.advance(cycle + 299)
     tracker.advance(cycle + 5000)

@@ -84,3 +84,14 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_coded_mbps"
 min = 1600
+
+# four lines at 400 Mb/s, coded bits of the DTUs delivered on m_axis
+[[goal]]
+figure = "bench_delivered_mbps"
+min = 1600
+
+# outline fixed at RTL freeze: 3,024.96 x 1,890.00 um, 1.6:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5717174
+max = 5717175
