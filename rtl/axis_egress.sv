@@ -1,14 +1,13 @@
 // AXI4-Stream egress: one packet per released DTU, four payload bytes per beat.
-// The fetch side reads a DTU's words from the reorder buffer into a two-word queue and reserves an entry
-// for each read the reorder buffer has taken, so that the fixed-latency data lands in order. The beat side
+// The fetch side looks up each page of a DTU in the reorder buffer's page table, reads its words into a
+// two-word queue and gives the page back once its last word has been read. It reserves a queue entry for
+// each read the reorder buffer has taken, so that the fixed-latency data lands in order. The beat side
 // splits each word into two beats and frees the slot when the last beat of the packet is taken. Fetching
 // runs ahead into the next DTU while the current packet drains.
 module axis_egress (
   input  logic              clk,
   input  logic              rst_n,
 
-  input  logic [3:0][10:0]  cfg_buf_base,
-  input  logic [3:0][8:0]   cfg_slot_words,
   input  logic [3:0][11:0]  cfg_payload,
 
   // released DTUs from the tracker
@@ -19,6 +18,17 @@ module axis_egress (
   output logic              free_valid,
   output logic [1:0]        free_line,
   output logic [3:0]        free_slot,
+
+  // reorder buffer page lookups and returns
+  output logic              lookup_valid,
+  output logic [1:0]        lookup_line,
+  output logic [3:0]        lookup_slot,
+  output logic [3:0]        lookup_index,
+  input  logic              lookup_done,
+  input  logic              lookup_hit,
+  input  logic [5:0]        lookup_page,
+  output logic              page_free_valid,
+  output logic [5:0]        page_free,
 
   // reorder buffer reads
   output logic              read_valid,
@@ -38,6 +48,7 @@ module axis_egress (
   typedef enum logic [1:0] {
     FETCH_IDLE,
     FETCH_START,
+    FETCH_LOOKUP,
     FETCH_READ
   } fetch_state_t;
 
@@ -45,6 +56,10 @@ module axis_egress (
   logic [1:0]    fetch_line;
   logic [3:0]    fetch_slot;
   logic [8:0]    words_left;
+  logic [8:0]    fetch_word;
+  logic [5:0]    fetch_page;
+  logic          page_found;
+  logic          page_end;
 
   // word queue: entries are reserved at the read, filled when the data comes back
   logic [63:0]   entry_data [2];
@@ -76,15 +91,29 @@ module axis_egress (
   assign queue_room = (reserve_pointer - drain_pointer) != 2'd2;
   assign read_valid = fetch_state == FETCH_READ && queue_room;
 
+  assign lookup_valid = fetch_state == FETCH_LOOKUP;
+  assign lookup_line = fetch_line;
+  assign lookup_slot = fetch_slot;
+  assign lookup_index = fetch_word[8:5];
+  assign page_end = words_left == 9'd1 || fetch_word[4:0] == 5'd31;
+
+  // A released DTU has written every page it reads, so a lookup that misses cannot happen. Should one,
+  // the DTU reads page 0 and gives nothing back.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_state <= FETCH_IDLE;
       fetch_line <= 2'd0;
       fetch_slot <= 4'd0;
       words_left <= 9'd0;
+      fetch_word <= 9'd0;
+      fetch_page <= 6'd0;
+      page_found <= 1'b0;
       read_address <= 11'd0;
       reserve_pointer <= 2'd0;
+      page_free_valid <= 1'b0;
+      page_free <= 6'd0;
     end else begin
+      page_free_valid <= 1'b0;
       case (fetch_state)
         FETCH_IDLE: begin
           if (release_valid) begin
@@ -94,17 +123,29 @@ module axis_egress (
           end
         end
         FETCH_START: begin
-          read_address <= cfg_buf_base[fetch_line] + 11'(fetch_slot * cfg_slot_words[fetch_line]);
-          words_left <= cfg_slot_words[fetch_line];
-          fetch_state <= FETCH_READ;
+          words_left <= cfg_payload[fetch_line][11:3] + 9'(cfg_payload[fetch_line][2:0] != 3'd0);
+          fetch_word <= 9'd0;
+          fetch_state <= FETCH_LOOKUP;
+        end
+        FETCH_LOOKUP: begin
+          if (lookup_done) begin
+            fetch_page <= lookup_page;
+            page_found <= lookup_hit;
+            read_address <= {lookup_hit ? lookup_page : 6'd0, fetch_word[4:0]};
+            fetch_state <= FETCH_READ;
+          end
         end
         FETCH_READ: begin
           if (read_taken) begin
             read_address <= read_address + 11'd1;
             words_left <= words_left - 9'd1;
+            fetch_word <= fetch_word + 9'd1;
             reserve_pointer <= reserve_pointer + 2'd1;
-            if (words_left == 9'd1)
-              fetch_state <= FETCH_IDLE;
+            if (page_end) begin
+              page_free_valid <= page_found;
+              page_free <= fetch_page;
+              fetch_state <= words_left == 9'd1 ? FETCH_IDLE : FETCH_LOOKUP;
+            end
           end
         end
         default: begin

@@ -13,7 +13,7 @@ module correction_queue
   // allocation
   input  logic                    allocate,
   input  logic [1:0]              allocate_line,
-  input  logic [1:0]              allocate_tag,
+  input  logic [TAG_BITS-1:0]     allocate_tag,
   input  logic [3:0]              allocate_cw,
   input  logic                    allocate_last_cw,
   input  logic [3:0]              allocate_sequence,
@@ -40,7 +40,7 @@ module correction_queue
   // corrections
   output logic                    cr_valid,
   output logic [1:0]              cr_line,
-  output logic [1:0]              cr_tag,
+  output logic [TAG_BITS-1:0]     cr_tag,
   output logic [11:0]             cr_offset,
   output logic [7:0]              cr_value,
   input  logic                    cr_ready,
@@ -49,7 +49,7 @@ module correction_queue
   // codeword done
   output logic                    cd_valid,
   output logic [1:0]              cd_line,
-  output logic [1:0]              cd_tag,
+  output logic [TAG_BITS-1:0]     cd_tag,
   output logic [3:0]              cd_cw,
   output logic                    cd_last_cw,
   output logic                    cd_ok,
@@ -62,7 +62,7 @@ module correction_queue
 
   // result slots
   logic [1:0]  slot_line [SLOTS];
-  logic [1:0]  slot_tag [SLOTS];
+  logic [TAG_BITS-1:0] slot_tag [SLOTS];
   logic [3:0]  slot_cw [SLOTS];
   logic        slot_last_cw [SLOTS];
   logic [3:0]  slot_sequence [SLOTS];

@@ -5,36 +5,39 @@
 // a block goes to address m * stride mod (W-1), so each block lands in the words in the order the
 // read-out takes the previous one, and the stride of the next block is the address of unit Dh.
 // D = 1 is handled as two rows of ceil(N/2) columns, which yields the same four-byte units in order.
-module dint_line (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        cfg_enable,
-  input  logic [7:0]  cfg_n,
-  input  logic [4:0]  cfg_d,
-  input  logic [15:0] cfg_dtu_period,
-  input  logic [1:0]  in_valid,
-  input  logic [15:0] in_data,
-  input  logic        in_start,
-  input  logic        rd_busy,
-  input  logic [10:0] rd_index,
-  input  logic [3:0]  tag_taken,
-  output logic        ram_a_wen,
-  output logic [9:0]  ram_a_addr,
-  output logic [31:0] ram_a_din,
-  output logic        blk_done,
-  output logic [1:0]  blk_tag,
-  output logic [9:0]  blk_wm1,
-  output logic [9:0]  blk_stride,
-  output logic        wr_active,
-  output logic [9:0]  wr_index,
-  output logic        dtu_end,
-  output logic        dtu_abort,
-  output logic [1:0]  dtu_tag,
-  output logic        overrun,
-  output logic [1:0]  overrun_tag,
-  output logic        framing,
-  output logic        contract,
-  output logic        busy
+module dint_line
+  import fec_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                cfg_enable,
+  input  logic [7:0]          cfg_n,
+  input  logic [4:0]          cfg_d,
+  input  logic [15:0]         cfg_dtu_period,
+  input  logic [1:0]          in_valid,
+  input  logic [15:0]         in_data,
+  input  logic                in_start,
+  input  logic                rd_busy,
+  input  logic [10:0]         rd_index,
+  input  logic [TAGS-1:0]     tag_taken,
+  output logic                ram_a_wen,
+  output logic [9:0]          ram_a_addr,
+  output logic [31:0]         ram_a_din,
+  output logic                blk_done,
+  output logic [TAG_BITS-1:0] blk_tag,
+  output logic [9:0]          blk_wm1,
+  output logic [9:0]          blk_stride,
+  output logic                wr_active,
+  output logic                wr_start,
+  output logic [9:0]          wr_index,
+  output logic                dtu_end,
+  output logic                dtu_abort,
+  output logic [TAG_BITS-1:0] dtu_tag,
+  output logic                overrun,
+  output logic [TAG_BITS-1:0] overrun_tag,
+  output logic                framing,
+  output logic                contract,
+  output logic                busy
 );
 
   // Block geometry
@@ -101,7 +104,7 @@ module dint_line (
   logic [9:0]  stride;
   logic [9:0]  stride_wrap;
   logic [9:0]  next_stride;
-  logic [1:0]  tag;
+  logic [TAG_BITS-1:0] tag;
   logic        queue_valid;
   logic        queue_last_column;
   logic        queue_first_unit;
@@ -113,7 +116,7 @@ module dint_line (
   logic        line_live;
   logic [15:0] spacing;
   logic        spacing_armed;
-  logic [3:0]  taken_seen;
+  logic [TAGS-1:0] taken_seen;
   logic        discard_held;
 
   // Input decode
@@ -251,21 +254,22 @@ module dint_line (
       stride <= 10'd1;
       stride_wrap <= 10'd0;
       next_stride <= 10'd1;
-      tag <= 2'd0;
+      tag <= '0;
       ram_a_wen <= 1'b0;
       ram_a_addr <= 10'd0;
       blk_done <= 1'b0;
       overrun <= 1'b0;
-      overrun_tag <= 2'd0;
+      overrun_tag <= '0;
       dtu_end <= 1'b0;
       dtu_abort <= 1'b0;
-      dtu_tag <= 2'd0;
+      dtu_tag <= '0;
       framing <= 1'b0;
       contract <= 1'b0;
+      wr_start <= 1'b0;
       line_live <= 1'b0;
       spacing <= 16'd0;
       spacing_armed <= 1'b0;
-      taken_seen <= 4'd0;
+      taken_seen <= '0;
       discard_held <= 1'b0;
     end else begin
       // The tracker's view is a cycle old. A tag only becomes taken by this line's own dtu_end, so
@@ -306,7 +310,7 @@ module dint_line (
       // Unit write and address step
       ram_a_wen <= load;
       overrun <= load && rd_busy && {1'b0, unit_index} >= rd_index;
-      overrun_tag <= tag - 2'd1;
+      overrun_tag <= tag - TAG_BITS'(1);
       if (load) begin
         ram_a_addr <= unit_address;
         if (unit_index == {6'd0, row_pairs}) begin
@@ -316,7 +320,7 @@ module dint_line (
           unit_index <= 10'd0;
           unit_address <= 10'd0;
           if (!discard && !discard_held)
-            tag <= tag + 2'd1;
+            tag <= tag + TAG_BITS'(1);
           stride <= next_stride;
         end else begin
           unit_index <= unit_index + 10'd1;
@@ -346,6 +350,7 @@ module dint_line (
       dtu_abort <= dtu_open && (!cfg_enable || start);
       dtu_tag <= tag;
       framing <= dropped;
+      wr_start <= start;
 
       // DTU spacing
       if (start) begin
@@ -401,11 +406,12 @@ module dint_line (
     end
   end
 
-  // The next stride stays put until unit Dh of the following block, long after blk_done.
+  // The next stride stays put until unit Dh of the following block, long after blk_done. A queued
+  // last unit belongs to the block already handed over, so it does not count as writing.
   assign blk_tag = dtu_tag;
   assign blk_stride = next_stride;
   assign blk_wm1 = last_unit;
-  assign wr_active = dtu_open || queue_valid;
+  assign wr_active = dtu_open;
   assign wr_index = unit_index;
 
   // The tail after a disable keeps the gated clock running until the stride chain has restarted.

@@ -3,53 +3,59 @@
 // A finished block is read back unit by unit in codeword order, two units per two-cycle step, and
 // the two codewords of a row pair leave as 32-bit words for the two lanes. Every line keeps its own
 // read pointer and step position, so the engine may change line at any step boundary without a
-// bubble. Among lines whose target rings have room, the one with the least margin over its writer
-// goes first, and the lanes are told which line is closest to an overrun so that they drain its rings
-// first. A finished block waits in a one-entry pending register until its first step.
-module dint_readout (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [3:0][4:0]  cfg_d,
-  input  logic [3:0][7:0]  cfg_n,
-  input  logic [3:0]       blk_done,
-  input  logic [3:0][1:0]  blk_tag,
-  input  logic [3:0][9:0]  blk_wm1,
-  input  logic [3:0][9:0]  blk_stride,
-  input  logic [3:0]       wr_active,
-  input  logic [3:0][9:0]  wr_index,
-  input  logic [3:0][31:0] ram_b_dout,
-  output logic [3:0]       ram_b_ren,
-  output logic [3:0][9:0]  ram_b_addr,
-  output logic [3:0]       rd_busy,
-  output logic [3:0][10:0] rd_index,
-  output logic [3:0]       blk_lost,
-  output logic [3:0][1:0]  blk_lost_tag,
-  output logic [3:0]       urgent_line,
-  output logic [1:0]       rw_valid,
-  output logic [1:0][1:0]  rw_line,
-  output logic [1:0][31:0] rw_data,
-  output logic [1:0]       rw_first,
-  output logic [1:0][1:0]  rw_tag,
-  output logic [1:0][3:0]  rw_cw,
-  output logic [1:0]       rw_last_cw,
-  input  logic [1:0]       ring_pop,
-  input  logic [1:0][1:0]  ring_pop_line
+// bubble. Among lines whose target rings have room, a line whose next block could reach its unread
+// units within 256 cycles goes first, least slack first, and the others go oldest block first. The
+// lanes are told which urgent line has the least slack so that they drain its rings first.
+module dint_readout
+  import fec_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [3:0][4:0]          cfg_d,
+  input  logic [3:0][7:0]          cfg_n,
+  input  logic [3:0][15:0]         cfg_dtu_period,
+  input  logic [3:0]               blk_done,
+  input  logic [3:0][TAG_BITS-1:0] blk_tag,
+  input  logic [3:0][9:0]          blk_wm1,
+  input  logic [3:0][9:0]          blk_stride,
+  input  logic [3:0]               wr_active,
+  input  logic [3:0]               wr_start,
+  input  logic [3:0][9:0]          wr_index,
+  input  logic [3:0][31:0]         ram_b_dout,
+  output logic [3:0]               ram_b_ren,
+  output logic [3:0][9:0]          ram_b_addr,
+  output logic [3:0]               rd_busy,
+  output logic [3:0][10:0]         rd_index,
+  output logic [3:0]               blk_lost,
+  output logic [3:0][TAG_BITS-1:0] blk_lost_tag,
+  output logic [3:0]               urgent_line,
+  output logic [1:0]               rw_valid,
+  output logic [1:0][1:0]          rw_line,
+  output logic [1:0][31:0]         rw_data,
+  output logic [1:0]               rw_first,
+  output logic [1:0][TAG_BITS-1:0] rw_tag,
+  output logic [1:0][3:0]          rw_cw,
+  output logic [1:0]               rw_last_cw,
+  input  logic [1:0]               ring_pop,
+  input  logic [1:0][1:0]          ring_pop_line
 );
 
-  localparam int LINES = 4;
   localparam int LANES = 2;
 
+  // slack in cycles below which a line is urgent, 128 units at the full pair rate
+  localparam logic signed [13:0] URGENT = 14'sd256;
+
   typedef struct packed {
-    logic [1:0] line;
-    logic       single_mode;
-    logic       two_units;
-    logic       send_odd;
-    logic       lane;
-    logic       first;
-    logic [1:0] tag;
-    logic [2:0] pair;
-    logic       last_even;
-    logic       last_odd;
+    logic [1:0]          line;
+    logic                single_mode;
+    logic                two_units;
+    logic                send_odd;
+    logic                lane;
+    logic                first;
+    logic [TAG_BITS-1:0] tag;
+    logic [2:0]          pair;
+    logic                last_even;
+    logic                last_odd;
   } step_t;
 
   // Line geometry
@@ -89,13 +95,13 @@ module dint_readout (
   // Block state
   logic [LINES-1:0] current_valid;
   logic [LINES-1:0] current_lane;
-  logic [1:0]       current_tag [LINES];
+  logic [TAG_BITS-1:0] current_tag [LINES];
   logic [9:0]       current_stride [LINES];
   logic [9:0]       current_wrap [LINES];
   logic [2:0]       current_pair [LINES];
   logic [5:0]       current_word [LINES];
   logic [LINES-1:0] pending_valid;
-  logic [1:0]       pending_tag [LINES];
+  logic [TAG_BITS-1:0] pending_tag [LINES];
   logic [9:0]       pending_stride [LINES];
   logic [LINES-1:0] lane_next;
   logic [10:0]      read_count [LINES];
@@ -112,7 +118,7 @@ module dint_readout (
   logic [LINES-1:0] fresh;
   logic [LINES-1:0] has_step;
   logic [LINES-1:0] step_lane;
-  logic [1:0]       step_tag [LINES];
+  logic [TAG_BITS-1:0] step_tag [LINES];
   logic [2:0]       step_pair [LINES];
   logic [5:0]       step_word [LINES];
   logic [LINES-1:0] step_last_pair;
@@ -152,29 +158,23 @@ module dint_readout (
   end
 
   // Arbitration
-  // A block that has not started is where the margin is smallest, so such lines go first and the
-  // registered margin order, one cycle old, only ranks lines within each group.
-  logic [LINES-1:0] urgent;
+  // The order between lines is registered, so it is one cycle old. No step is granted in the cycle
+  // after a grant, so the line just served is always ranked again from its new read position.
   logic [LINES-1:0] win;
   logic [LINES-1:0] grant;
   logic [LINES-1:0] promote;
+  logic [LINES-1:0] finish;
   logic [LINES-1:0] second_read;
   logic [1:0]       grant_line;
   logic             step_granted;
   step_t            granted_step;
 
-  assign urgent = pending_valid | blk_done;
-
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       win[line] = eligible[line];
       for (int other = 0; other < LINES; other++) begin
-        if (other != line && eligible[other]) begin
-          if (urgent[other] && !urgent[line]) begin
-            win[line] = 1'b0;
-          end else if (urgent[other] == urgent[line] && !precede[line][other]) begin
-            win[line] = 1'b0;
-          end
+        if (other != line && eligible[other] && !precede[line][other]) begin
+          win[line] = 1'b0;
         end
       end
     end
@@ -183,6 +183,7 @@ module dint_readout (
   // A new step may be granted in any cycle except the first cycle of a step.
   assign grant = stage_valid[0] ? '0 : win;
   assign promote = grant & ~current_valid;
+  assign finish = grant & step_last_word & step_last_pair;
   assign step_granted = grant != '0;
 
   always_comb begin
@@ -259,14 +260,14 @@ module dint_readout (
       lane_next <= '0;
       blk_lost <= '0;
       for (int line = 0; line < LINES; line++) begin
-        current_tag[line] <= 2'd0;
+        current_tag[line] <= '0;
         current_stride[line] <= 10'd1;
         current_wrap[line] <= 10'd0;
         current_pair[line] <= 3'd0;
         current_word[line] <= 6'd0;
-        pending_tag[line] <= 2'd0;
+        pending_tag[line] <= '0;
         pending_stride[line] <= 10'd1;
-        blk_lost_tag[line] <= 2'd0;
+        blk_lost_tag[line] <= '0;
       end
     end else begin
       for (int line = 0; line < LINES; line++) begin
@@ -336,20 +337,90 @@ module dint_readout (
     end
   end
 
-  // Margins
-  // An idle writer counts as standing at unit 0, where it restarts. The order between lines is taken
-  // from the previous cycle to keep the subtract and compare out of the grant path. Ties go to the
-  // lower line.
-  logic [10:0]        read_position [LINES];
-  logic signed [11:0] margin [LINES];
+  // Next start
+  // start_wait counts down to the first cycle in which the line's next DTU may start, DTU_PERIOD
+  // after its last start. wr_start comes two cycles after the start pair is on the pins, and the
+  // ranking below is used a cycle after it is formed, so the count is loaded 4 short.
+  logic [15:0] start_wait [LINES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int line = 0; line < LINES; line++) begin
+        start_wait[line] <= 16'd0;
+      end
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        if (wr_start[line]) begin
+          start_wait[line] <= cfg_dtu_period[line] > 16'd4 ? cfg_dtu_period[line] - 16'd4 : 16'd0;
+        end else if (start_wait[line] != 16'd0) begin
+          start_wait[line] <= start_wait[line] - 16'd1;
+        end
+      end
+    end
+  end
+
+  // Slack
+  // Slack is the number of cycles, two per unit, that the line's next block needs at the full pair
+  // rate to reach the first unread unit. Before that block starts, the wait for its start is added.
+  // A line that holds no block is ranked as if its block had just ended, so that a block can take its
+  // first step in the cycle it is handed over.
+  logic [LINES-1:0]   has_block;
+  logic [LINES-1:0]   must_go;
+  logic [LINES-1:0]   writing;
+  logic [11:0]        read_cycles [LINES];
+  logic signed [13:0] write_lead [LINES];
+  logic [13:0]        start_lead [LINES];
+  logic signed [11:0] slack [LINES];
+  logic [LINES-1:0]   urgent;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      read_position[line] = urgent[line] ? 11'd0 : read_count[line];
-      if (wr_active[line]) begin
-        margin[line] = $signed({1'b0, read_position[line]}) - $signed({2'b00, wr_index[line]});
+      has_block[line] = current_valid[line] || pending_valid[line];
+      must_go[line] = current_valid[line] && pending_valid[line];
+      writing[line] = has_block[line] && wr_active[line];
+      read_cycles[line] = current_valid[line] ? {read_count[line], 1'b0} : 12'd0;
+      write_lead[line] = $signed({2'b00, read_cycles[line]}) - $signed({3'b000, wr_index[line], 1'b0});
+      start_lead[line] = {6'd0, start_wait[line][7:0]} + {2'b00, read_cycles[line]};
+      if (writing[line]) begin
+        slack[line] = write_lead[line][11:0];
+        urgent[line] = must_go[line] || write_lead[line] < URGENT;
       end else begin
-        margin[line] = $signed({1'b0, read_position[line]});
+        slack[line] = $signed(start_lead[line][11:0]);
+        urgent[line] = must_go[line]
+                       || (start_wait[line][15:8] == 8'd0 && $signed(start_lead[line]) < URGENT);
+      end
+    end
+  end
+
+  // Ranking
+  // Lines with a second block waiting come first, then urgent lines by slack, then the rest by the
+  // age of their block, and ties go to the lower line. A line without a block ranks as the youngest.
+  // The order is registered to keep the subtract and compare out of the grant path.
+  logic [7:0]       age_before [8];
+  logic [LINES-1:0] head_slot;
+  logic [2:0]       head_age [LINES];
+  logic [LINES-1:0] ahead [LINES];
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      head_age[line] = {2'(line), head_slot[line]};
+      ahead[line][line] = 1'b1;
+    end
+    for (int line = 0; line < LINES; line++) begin
+      for (int other = line + 1; other < LINES; other++) begin
+        if (must_go[line] != must_go[other]) begin
+          ahead[line][other] = must_go[line];
+        end else if (must_go[line]) begin
+          ahead[line][other] = 1'b1;
+        end else if (urgent[line] != urgent[other]) begin
+          ahead[line][other] = urgent[line];
+        end else if (urgent[line]) begin
+          ahead[line][other] = slack[line] <= slack[other];
+        end else begin
+          ahead[line][other] = !has_block[other]
+                            || (has_block[line] && age_before[head_age[line]][head_age[other]]);
+        end
+        ahead[other][line] = !ahead[line][other];
       end
     end
   end
@@ -361,11 +432,44 @@ module dint_readout (
       end
     end else begin
       for (int line = 0; line < LINES; line++) begin
-        for (int other = 0; other < LINES; other++) begin
-          if (other > line) begin
-            precede[line][other] <= margin[line] <= margin[other];
-          end else begin
-            precede[line][other] <= margin[line] < margin[other];
+        precede[line] <= ahead[line];
+      end
+    end
+  end
+
+  // Block age
+  // Each line has two age slots, one for the block being read and one for the block behind it, and
+  // head_slot names the first. age_before[s][u] holds for slots s < u of different lines whether the
+  // block in s came first. A block handed over is younger than every block held, and of two handed
+  // over in one cycle the lower line counts as older.
+  logic [LINES-1:0] entry_slot;
+  logic [7:0]       entering;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      entry_slot[line] = head_slot[line] ^ (current_valid[line] || (pending_valid[line] && promote[line]));
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      entering[slot] = blk_done[slot / 2] && entry_slot[slot / 2] == 1'(slot % 2);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_slot <= '0;
+      for (int slot = 0; slot < 8; slot++) begin
+        age_before[slot] <= '0;
+      end
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        if (finish[line]) begin
+          head_slot[line] <= !head_slot[line];
+        end
+      end
+      for (int slot = 0; slot < 8; slot++) begin
+        for (int other = (slot / 2 + 1) * 2; other < 8; other++) begin
+          if (entering[slot] || entering[other]) begin
+            age_before[slot][other] <= !entering[slot] || entering[other];
           end
         end
       end
@@ -373,34 +477,54 @@ module dint_readout (
   end
 
   // Most urgent line for the lanes
-  // Only a line whose next block is being written can be overrun, and we name it to the lanes only
-  // once its margin is below 128 units (256 cycles at the full pair rate). Earlier, it would hold
-  // off the other lines' codewords for no gain. The lanes see this two cycles after the margins,
-  // which is ample against writers that gain at most half a unit per cycle.
-  logic [LINES-1:0] close;
-  logic [LINES-1:0] at_risk;
-  logic [LINES-1:0] least_margin;
+  // The lanes are told the line with the least slack below 256 cycles, a line with a second block
+  // waiting first. A line whose block the read-out holds has the slack above. A line whose block has been read out counts the cycles until
+  // its next block is complete at the full pair rate (the time to its start added when it has not
+  // started), because the lanes must clear that line's rings before the read-out starts the next
+  // block. A line whose rings are empty is passed over by the lanes. The lanes see this two cycles
+  // after the slack, which is ample against writers that gain at most half a unit per cycle.
+  logic [LINES-1:0]   close;
+  logic signed [13:0] name_slack [LINES];
+  logic signed [13:0] named_slack [LINES];
+  logic [LINES-1:0]   least_slack;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      if (must_go[line])
+        name_slack[line] = -14'sd4096;
+      else if (has_block[line])
+        name_slack[line] = 14'(slack[line]);
+      else if (wr_active[line])
+        name_slack[line] = $signed({3'b000, blk_wm1[line] - wr_index[line], 1'b0});
+      else if (start_wait[line][15:8] != 8'd0)
+        name_slack[line] = 14'sd4095;
+      else
+        name_slack[line] = $signed({6'd0, start_wait[line][7:0]}) + $signed({3'b000, blk_wm1[line], 1'b0}) + 14'sd2;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close <= '0;
+      for (int line = 0; line < LINES; line++) begin
+        named_slack[line] <= 14'sd0;
+      end
     end else begin
       for (int line = 0; line < LINES; line++) begin
-        close[line] <= wr_active[line] && margin[line] < 12'sd128;
+        close[line] <= (has_block[line] && urgent[line]) || (!has_block[line] && name_slack[line] < URGENT);
+        named_slack[line] <= name_slack[line];
       end
     end
   end
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      at_risk[line] = close[line] && (current_valid[line] || pending_valid[line]);
-    end
-    for (int line = 0; line < LINES; line++) begin
-      least_margin[line] = at_risk[line];
+      least_slack[line] = close[line];
       for (int other = 0; other < LINES; other++) begin
-        if (other != line && at_risk[other] && !precede[line][other]) begin
-          least_margin[line] = 1'b0;
-        end
+        if (other < line && close[other] && named_slack[other] <= named_slack[line])
+          least_slack[line] = 1'b0;
+        if (other > line && close[other] && named_slack[other] < named_slack[line])
+          least_slack[line] = 1'b0;
       end
     end
   end
@@ -409,7 +533,7 @@ module dint_readout (
     if (!rst_n) begin
       urgent_line <= '0;
     end else begin
-      urgent_line <= least_margin;
+      urgent_line <= least_slack;
     end
   end
 

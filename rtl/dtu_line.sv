@@ -1,11 +1,13 @@
 // Acknowledgment records, slot table and expected SID of one line.
-// Every DTU gets a record, indexed by its tag, and the lowest free buffer slot at its dtu_end. Two cycles
-// before its acknowledgment the record is frozen and its SID is looked up among the waiting DTUs, and in
-// the next cycle the DTU is released towards the egress, parked behind a gap or dropped, and the
-// acknowledgment is loaded. Events count for a DTU when they come at least three cycles before its
-// acknowledgment cycle. One comparator per slot serves the lookup, the release chain and the give-up
-// search in turn.
-module dtu_line #(
+// Every DTU gets a record, indexed by its tag, and the lowest free slot at its dtu_end. A DTU is decided
+// as soon as its record owes no report, or when it is frozen two cycles before its acknowledgment: its
+// SID is looked up among the waiting DTUs, and in the next cycle the DTU is released towards the egress,
+// parked behind a gap or dropped. The acknowledgment leaves at its fixed time, from the decision or from
+// the record that stored it. One comparator per slot serves the lookup, the release chain and the
+// give-up search in turn.
+module dtu_line
+  import fec_pkg::*;
+#(
   parameter int LANES = 2
 ) (
   input  logic                   clk,
@@ -17,7 +19,7 @@ module dtu_line #(
   input  logic [4:0]             cfg_d,
   input  logic [15:0]            cfg_dint_delay,
   input  logic [11:0]            cfg_start_sid,
-  input  logic [3:0]             cfg_buf_slots,
+  input  logic [2:0]             cfg_wait,
   input  logic [23:0]            cfg_giveup,
 
   input  logic [16:0]            now,
@@ -25,15 +27,15 @@ module dtu_line #(
 
   // deinterleaver and read-out
   input  logic                   dtu_end,
-  input  logic [1:0]             dtu_tag,
+  input  logic [TAG_BITS-1:0]    dtu_tag,
   input  logic                   overrun,
-  input  logic [1:0]             overrun_tag,
+  input  logic [TAG_BITS-1:0]    overrun_tag,
   input  logic                   blk_lost,
-  input  logic [1:0]             blk_lost_tag,
+  input  logic [TAG_BITS-1:0]    blk_lost_tag,
 
   // codeword reports, selected for this line
   input  logic [LANES-1:0]       cd_valid,
-  input  logic [LANES-1:0][1:0]  cd_tag,
+  input  logic [LANES-1:0][TAG_BITS-1:0] cd_tag,
   input  logic [LANES-1:0]       cd_header,
   input  logic [LANES-1:0]       cd_ok,
   input  logic [LANES-1:0]       cd_fixed,
@@ -46,19 +48,16 @@ module dtu_line #(
   input  logic                   free_valid,
   input  logic [3:0]             free_slot,
 
-  // slot address, computed by the tracker for the newest record
-  output logic                   address_request,
-  output logic [3:0]             address_slot,
-  input  logic                   address_grant,
-  input  logic [10:0]            address_value,
-
-  // slot map for the reorder buffer, by tag
-  output logic [3:0]             slot_owned,
-  output logic [3:0]             slot_valid,
-  output logic [3:0][10:0]       slot_addr,
+  // slot map for the reorder buffer, by tag, and its page events
+  output logic [TAGS-1:0]        slot_owned,
+  output logic [TAGS-1:0][3:0]   slot_of,
+  input  logic                   short_valid,
+  input  logic [TAG_BITS-1:0]    short_tag,
+  output logic                   discard_valid,
+  output logic [3:0]             discard_slot,
 
   // tags the deinterleaver must not hand out yet
-  output logic [3:0]             tag_taken,
+  output logic [TAGS-1:0]        tag_taken,
 
   output logic                   ack_valid,
   output logic                   ack_good,
@@ -81,7 +80,6 @@ module dtu_line #(
   output logic                   ev_contract
 );
 
-  localparam int TAGS = 4;
   localparam int SLOTS = 15;
 
   typedef enum logic [1:0] {
@@ -97,11 +95,12 @@ module dtu_line #(
 
   // records
   logic [TAGS-1:0]        record_open;
+  logic [TAGS-1:0]        record_decided;
+  logic [TAGS-1:0]        record_good;
+  logic [TAGS-1:0]        record_short;
   logic [TAGS-1:0][16:0]  record_due;
   logic [TAGS-1:0]        record_has_slot;
   logic [TAGS-1:0][3:0]   record_slot;
-  logic [TAGS-1:0][10:0]  record_addr;
-  logic [TAGS-1:0]        record_addr_ready;
   logic [TAGS-1:0][5:0]   record_owed;
   logic [TAGS-1:0]        record_tainted;
   logic [TAGS-1:0]        record_failed;
@@ -111,7 +110,12 @@ module dtu_line #(
   logic [TAGS-1:0]        judge;
   logic [TAGS-1:0]        judge_next;
 
+  logic [TAGS-1:0][5:0]   owed_counted;
   logic [TAGS-1:0][5:0]   owed_next;
+  logic [5:0]             lost_base;
+  logic [5:0]             lost_owed;
+  logic [5:0]             end_base;
+  logic [5:0]             end_owed;
   logic [TAGS-1:0]        failed_next;
   logic [TAGS-1:0]        overrun_next;
   logic [TAGS-1:0][11:0]  sid_next;
@@ -119,9 +123,27 @@ module dtu_line #(
 
   logic                   collision;
   logic                   open_record;
-  logic                   address_pending;
-  logic [1:0]             address_tag;
   logic [16:0]            due_time;
+  logic [TAG_BITS-1:0]    newest_tag;
+
+  // entries to the decision pipeline
+  logic [TAGS-1:0]        due_in_three;
+  logic [TAGS-1:0]        due_in_two;
+  logic [TAGS-1:0]        freeze_judge;
+  logic [TAGS-1:0]        freeze_ack;
+  logic [TAGS-1:0]        due_soon;
+  logic                   oldest_found;
+  logic [TAG_BITS-1:0]    oldest_tag;
+  logic                   early_start;
+  logic                   judge_next_early;
+  logic                   judge_early;
+  logic [TAG_BITS-1:0]    judge_tag;
+
+  // acknowledgment of a DTU decided early, from its record
+  logic                   stored_ack_next;
+  logic [2:0]             stored_ack;
+  logic [TAG_BITS-1:0]    stored_tag_next;
+  logic [2:0][TAG_BITS-1:0] stored_tag;
 
   // slot table
   slot_state_t            slot_state [SLOTS];
@@ -130,9 +152,9 @@ module dtu_line #(
   logic [SLOTS-1:0]       slot_waiting;
   logic [SLOTS-1:0]       slot_used;
   logic                   any_free;
-  logic                   two_free;
   logic                   any_waiting;
   logic [3:0]             lowest_free;
+  logic [3:0]             waiting_count;
 
   // judgment, first cycle
   logic                   judge_any;
@@ -141,6 +163,7 @@ module dtu_line #(
   logic                   judge_failed;
   logic                   judge_overrun;
   logic                   judge_has_slot;
+  logic                   judge_short;
   logic [3:0]             judge_slot;
   logic [11:0]            judge_sid;
   logic                   judge_sid_valid;
@@ -156,6 +179,9 @@ module dtu_line #(
   logic                   verdict_failed;
   logic                   verdict_overrun;
   logic                   verdict_has_slot;
+  logic                   verdict_short;
+  logic                   verdict_early;
+  logic [TAG_BITS-1:0]    verdict_tag;
   logic [3:0]             verdict_slot;
   logic                   verdict_duplicate;
   logic                   verdict_in_order;
@@ -168,6 +194,7 @@ module dtu_line #(
   logic                   ahead;
   logic                   park;
   logic                   refuse;
+  logic                   decision_good;
 
   // SID search
   logic [11:0]            search_key;
@@ -177,6 +204,9 @@ module dtu_line #(
 
   // expected SID, release chain, give-up
   logic [11:0]            expected;
+  logic [11:0]            tail;
+  logic [3:0]             queued;
+  logic                   queue_in_order;
   logic                   enable_before;
   logic                   enable_load;
   logic                   search_free;
@@ -212,21 +242,21 @@ module dtu_line #(
   // closed record are only counted off, and reports of an open one also set its flags.
   always_comb begin
     for (int r = 0; r < TAGS; r++) begin
-      owed_next[r] = record_owed[r];
+      owed_counted[r] = record_owed[r];
       failed_next[r] = record_failed[r];
       sid_next[r] = record_sid[r];
       sid_valid_next[r] = record_sid_valid[r];
       overrun_next[r] = record_overrun[r];
-      if (overrun && overrun_tag == 2'(r))
+      if (overrun && overrun_tag == TAG_BITS'(r))
         overrun_next[r] = 1'b1;
-      if (blk_lost && blk_lost_tag == 2'(r))
+      if (blk_lost && blk_lost_tag == TAG_BITS'(r))
         overrun_next[r] = 1'b1;
-      if (collision && dtu_tag == 2'(r))
+      if (collision && dtu_tag == TAG_BITS'(r))
         overrun_next[r] = 1'b1;
       for (int k = 0; k < LANES; k++) begin
-        if (cd_valid[k] && cd_tag[k] == 2'(r) && owed_next[r] != 6'd0)
-          owed_next[r] = owed_next[r] - 6'd1;
-        if (cd_valid[k] && cd_tag[k] == 2'(r) && record_open[r] && !judge[r]) begin
+        if (cd_valid[k] && cd_tag[k] == TAG_BITS'(r) && owed_counted[r] != 6'd0)
+          owed_counted[r] = owed_counted[r] - 6'd1;
+        if (cd_valid[k] && cd_tag[k] == TAG_BITS'(r) && record_open[r] && !judge[r]) begin
           if (!cd_ok[k])
             failed_next[r] = 1'b1;
           if (cd_ok[k] && cd_header[k] && !record_sid_valid[r]) begin
@@ -235,12 +265,24 @@ module dtu_line #(
           end
         end
       end
-      // a dropped block never reports
-      if (blk_lost && blk_lost_tag == 2'(r))
-        owed_next[r] = owed_next[r] > 6'(cfg_d) ? owed_next[r] - 6'(cfg_d) : 6'd0;
-      // a discarded block that still reached the lanes reports under the older DTU's tag
-      if (collision && dtu_tag == 2'(r))
-        owed_next[r] = owed_next[r] > 6'd47 ? 6'd63 : owed_next[r] + 6'(cfg_d);
+    end
+  end
+
+  // A dropped block never reports. A DTU end owes D reports more, also when it collides, because a
+  // discarded block that still reached the lanes reports under the older DTU's tag. Each event names
+  // one tag, so one adder serves every record.
+  assign lost_base = owed_counted[blk_lost_tag];
+  assign lost_owed = lost_base > 6'(cfg_d) ? lost_base - 6'(cfg_d) : 6'd0;
+  assign end_base = blk_lost && blk_lost_tag == dtu_tag ? lost_owed : owed_counted[dtu_tag];
+  assign end_owed = end_base > 6'd47 ? 6'd63 : end_base + 6'(cfg_d);
+
+  always_comb begin
+    for (int r = 0; r < TAGS; r++) begin
+      owed_next[r] = owed_counted[r];
+      if (blk_lost && blk_lost_tag == TAG_BITS'(r))
+        owed_next[r] = lost_owed;
+      if (dtu_end && dtu_tag == TAG_BITS'(r))
+        owed_next[r] = end_owed;
     end
   end
 
@@ -263,20 +305,59 @@ module dtu_line #(
   // because the discarded one's payload and reports carry the same tag.
   always_comb begin
     for (int r = 0; r < TAGS; r++) begin
-      tag_taken[r] = (record_open[r] && !judge[r]) || record_owed[r] != 6'd0;
+      tag_taken[r] = (record_open[r] && !judge[r]) || record_decided[r] || record_owed[r] != 6'd0;
     end
   end
 
-  assign collision = dtu_end && record_open[dtu_tag] && !judge[dtu_tag];
+  assign collision = dtu_end && ((record_open[dtu_tag] && !judge[dtu_tag]) || record_decided[dtu_tag]);
   assign open_record = dtu_end && !collision;
   assign due_time = now + 17'(cfg_dint_delay) + 17'({cfg_n, 1'b0}) + FREEZE_OFFSET;
 
 
+  // Decision entries. A frozen record that is still open is decided now, and one decided early only
+  // sends its stored acknowledgment. The oldest open record may be decided early once it owes no
+  // report, when no decision is in the pipeline and no open record freezes in this or the next cycle,
+  // so that decisions never overlap and the stored result is in place before its own freeze.
+  // One comparator per record: a due time three cycles ahead is two cycles ahead in the next cycle.
+  always_comb begin
+    for (int r = 0; r < TAGS; r++) begin
+      due_in_three[r] = record_due[r] == now + 17'd3;
+      freeze_judge[r] = record_open[r] && !record_decided[r] && due_in_two[r];
+      freeze_ack[r] = record_decided[r] && due_in_two[r];
+      due_soon[r] = record_open[r] && !record_decided[r] && (due_in_two[r] || due_in_three[r]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_in_two <= '0;
+    end else begin
+      due_in_two <= due_in_three;
+    end
+  end
+
+  always_comb begin
+    logic [TAG_BITS-1:0] candidate;
+    oldest_found = 1'b0;
+    oldest_tag = '0;
+    for (int i = 1; i <= TAGS; i++) begin
+      candidate = newest_tag + TAG_BITS'(i);
+      if (!oldest_found && record_open[candidate] && !record_decided[candidate]) begin
+        oldest_found = 1'b1;
+        oldest_tag = candidate;
+      end
+    end
+  end
+
+  assign early_start = oldest_found && record_owed[oldest_tag] == 6'd0 && !judge[oldest_tag]
+                       && !(|due_soon) && !(|judge_next) && !judge_any && !verdict_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       record_open <= '0;
+      record_decided <= '0;
       record_has_slot <= '0;
-      record_addr_ready <= '0;
+      record_short <= '0;
       record_owed <= '0;
       record_tainted <= '0;
       record_failed <= '0;
@@ -284,35 +365,38 @@ module dtu_line #(
       record_sid_valid <= '0;
       judge <= '0;
       judge_next <= '0;
-      address_pending <= 1'b0;
-      address_tag <= 2'd0;
+      judge_next_early <= 1'b0;
+      judge_early <= 1'b0;
+      newest_tag <= '1;
     end else begin
+      judge_next_early <= early_start;
+      judge_early <= judge_next_early;
       if (open_record)
-        address_pending <= 1'b1;
-      else if (address_grant)
-        address_pending <= 1'b0;
-      if (open_record)
-        address_tag <= dtu_tag;
+        newest_tag <= dtu_tag;
       for (int r = 0; r < TAGS; r++) begin
-        // freeze times, flagged two cycles ahead
-        judge_next[r] <= record_open[r] && record_due[r] == now + 17'd2;
+        judge_next[r] <= freeze_judge[r] || (early_start && oldest_tag == TAG_BITS'(r));
         judge[r] <= judge_next[r];
         record_owed[r] <= owed_next[r];
         if (record_open[r]) begin
           record_failed[r] <= failed_next[r];
           record_overrun[r] <= overrun_next[r];
           record_sid_valid[r] <= sid_valid_next[r];
+          if (short_valid && short_tag == TAG_BITS'(r))
+            record_short[r] <= 1'b1;
         end
         if (judge[r])
           record_open[r] <= 1'b0;
-        if (address_pending && address_grant && address_tag == 2'(r))
-          record_addr_ready[r] <= 1'b1;
-        if (open_record && dtu_tag == 2'(r)) begin
+        if (early_start && oldest_tag == TAG_BITS'(r))
+          record_decided[r] <= 1'b1;
+        if (stored_ack[2] && stored_tag[2] == TAG_BITS'(r))
+          record_decided[r] <= 1'b0;
+        if (open_record && dtu_tag == TAG_BITS'(r)) begin
           record_open[r] <= 1'b1;
+          record_decided[r] <= 1'b0;
           record_has_slot[r] <= any_free;
-          record_addr_ready[r] <= 1'b0;
-          record_owed[r] <= owed_next[r] > 6'd47 ? 6'd63 : owed_next[r] + 6'(cfg_d);
-          record_tainted[r] <= owed_next[r] != 6'd0;
+          record_short[r] <= 1'b0;
+          record_owed[r] <= owed_next[r];
+          record_tainted[r] <= end_base != 6'd0;
           record_failed[r] <= 1'b0;
           record_overrun[r] <= 1'b0;
           record_sid_valid[r] <= 1'b0;
@@ -326,23 +410,19 @@ module dtu_line #(
     for (int r = 0; r < TAGS; r++) begin
       if (record_open[r])
         record_sid[r] <= sid_next[r];
-      if (open_record && dtu_tag == 2'(r)) begin
+      if (open_record && dtu_tag == TAG_BITS'(r)) begin
         record_due[r] <= due_time;
         record_slot[r] <= lowest_free;
       end
     end
-    if (address_pending && address_grant)
-      record_addr[address_tag] <= address_value;
+    if (verdict_valid && verdict_early)
+      record_good[verdict_tag] <= decision_good;
   end
-
-  assign address_request = address_pending;
-  assign address_slot = record_slot[address_tag];
 
   always_comb begin
     for (int r = 0; r < TAGS; r++) begin
-      slot_owned[r] = record_open[r] && record_has_slot[r];
-      slot_valid[r] = record_open[r] && record_has_slot[r] && record_addr_ready[r];
-      slot_addr[r] = record_addr[r];
+      slot_owned[r] = record_open[r] && record_has_slot[r] && !record_short[r];
+      slot_of[r] = record_slot[r];
     end
   end
 
@@ -351,18 +431,18 @@ module dtu_line #(
 
   always_comb begin
     any_free = 1'b0;
-    two_free = 1'b0;
     lowest_free = 4'd0;
+    waiting_count = 4'd0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      slot_free[i] = slot_state[i] == SLOT_FREE && 4'(i) < cfg_buf_slots;
+      slot_free[i] = slot_state[i] == SLOT_FREE;
       slot_waiting[i] = slot_state[i] == SLOT_WAIT;
       slot_used[i] = slot_state[i] != SLOT_FREE;
       if (slot_free[i])
         lowest_free = 4'(i);
     end
     for (int i = 0; i < SLOTS; i++) begin
-      two_free = two_free || (any_free && slot_free[i]);
       any_free = any_free || slot_free[i];
+      waiting_count = waiting_count + 4'(slot_waiting[i]);
     end
     any_waiting = |slot_waiting;
   end
@@ -419,7 +499,7 @@ module dtu_line #(
   // lookup starts from registers. The SID and the stage flag are copied a cycle early to keep the record
   // mux off the comparators.
 
-  // The copy holds through the second cycle, since a line's judgments are at least 16 cycles apart.
+  // The copy holds through the second cycle, since a line's decisions are at least four cycles apart.
   always_comb begin
     judge_sid_next = 12'd0;
     judge_sid_valid_next = 1'b0;
@@ -451,9 +531,13 @@ module dtu_line #(
     judge_failed = 1'b0;
     judge_overrun = 1'b0;
     judge_has_slot = 1'b0;
+    judge_short = 1'b0;
     judge_slot = 4'd0;
+    judge_tag = '0;
     for (int r = 0; r < TAGS; r++) begin
       if (judge[r]) begin
+        judge_short = record_short[r];
+        judge_tag = TAG_BITS'(r);
         judge_owed = record_owed[r];
         judge_tainted = record_tainted[r];
         judge_failed = record_failed[r];
@@ -465,7 +549,7 @@ module dtu_line #(
   end
 
   assign judge_distance = judge_sid - expected;
-  assign in_order = judge_sid == expected;
+  assign in_order = judge_sid == tail;
   assign behind = judge_distance >= 12'd2048;
 
   // A DTU that reused a tag still owed reports from an earlier late DTU counts as late, because the
@@ -478,10 +562,16 @@ module dtu_line #(
       verdict_failed <= 1'b0;
       verdict_overrun <= 1'b0;
       verdict_has_slot <= 1'b0;
+      verdict_short <= 1'b0;
+      verdict_early <= 1'b0;
+      verdict_tag <= '0;
       verdict_slot <= 4'd0;
       verdict_duplicate <= 1'b0;
       verdict_in_order <= 1'b0;
     end else begin
+      verdict_short <= judge_short;
+      verdict_early <= judge_early;
+      verdict_tag <= judge_tag;
       verdict_valid <= judge_any;
       verdict_complete <= judge_owed == 6'd0 && !judge_tainted;
       verdict_failed <= judge_failed;
@@ -497,19 +587,45 @@ module dtu_line #(
   // Judgment, second cycle: disposition and acknowledgment
 
   assign decode_clean = verdict_valid && verdict_complete && !verdict_failed && !verdict_overrun;
-  assign decode_good = decode_clean && verdict_has_slot;
+  assign decode_good = decode_clean && verdict_has_slot && !verdict_short;
 
-  // A DTU allocated in this same cycle takes a free slot first, so waiting then needs two.
-  assign room = (open_record && any_free) ? two_free : any_free;
+  // DTUs queued in order behind a taken offer do not count as waiting room.
+  assign room = waiting_count - queued < {1'b0, cfg_wait};
 
-  // An in-order DTU that finds the offer register taken parks in its own slot without the room check,
-  // and the release chain sends it on once the egress has taken the offer.
+  // An in-order DTU that finds the offer register taken, or others queued before it, parks in its own
+  // slot without the room check and extends the queue, whose end is the SID that counts as in order.
+  // The release chain sends queued DTUs on in SID order as the egress takes the offer.
   assign duplicate = decode_good && verdict_duplicate;
   assign in_order_good = decode_good && !verdict_duplicate && verdict_in_order;
-  assign release_judged = in_order_good && !offer_valid;
+  assign release_judged = in_order_good && !offer_valid && queued == 4'd0;
+  assign queue_in_order = in_order_good && (offer_valid || queued != 4'd0);
   assign ahead = decode_good && !verdict_duplicate && !verdict_in_order;
-  assign park = (ahead && room) || (in_order_good && offer_valid);
+  assign park = (ahead && room) || queue_in_order;
   assign refuse = ahead && !room;
+  assign decision_good = duplicate || release_judged || park;
+
+  // A stored acknowledgment takes the same four cycles from the freeze as a decision does.
+  always_comb begin
+    stored_tag_next = '0;
+    for (int r = 0; r < TAGS; r++) begin
+      if (freeze_ack[r])
+        stored_tag_next = TAG_BITS'(r);
+    end
+  end
+
+  assign stored_ack_next = |freeze_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stored_ack <= 3'b000;
+    end else begin
+      stored_ack <= {stored_ack[1:0], stored_ack_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stored_tag <= {stored_tag[1:0], stored_tag_next};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -517,11 +633,27 @@ module dtu_line #(
       ack_good <= 1'b0;
       ack_sid <= 12'd0;
       ack_sid_valid <= 1'b0;
+    end else if (stored_ack[2]) begin
+      ack_valid <= 1'b1;
+      ack_good <= record_good[stored_tag[2]];
+      ack_sid <= record_sid_valid[stored_tag[2]] ? record_sid[stored_tag[2]] : 12'd0;
+      ack_sid_valid <= record_sid_valid[stored_tag[2]];
     end else begin
-      ack_valid <= verdict_valid;
-      ack_good <= duplicate || release_judged || park;
-      ack_sid <= verdict_valid && judge_sid_valid ? judge_sid : 12'd0;
-      ack_sid_valid <= verdict_valid && judge_sid_valid;
+      ack_valid <= verdict_valid && !verdict_early;
+      ack_good <= decision_good && !verdict_early;
+      ack_sid <= verdict_valid && !verdict_early && judge_sid_valid ? judge_sid : 12'd0;
+      ack_sid_valid <= verdict_valid && !verdict_early && judge_sid_valid;
+    end
+  end
+
+  // Pages of a dropped DTU go back to the pool.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard_valid <= 1'b0;
+      discard_slot <= 4'd0;
+    end else begin
+      discard_valid <= verdict_valid && verdict_has_slot && !release_judged && !park;
+      discard_slot <= verdict_slot;
     end
   end
 
@@ -540,18 +672,36 @@ module dtu_line #(
   assign jump = search_free && probing && probe_hit;
   assign line_changed = park || advance || enable_load;
 
+  // A chain step hands over the queue's head, or a DTU that waited behind a gap when none is queued.
+  // A give-up finds no queue, because the chain always has the expected SID to send first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       expected <= 12'd0;
+      tail <= 12'd0;
+      queued <= 4'd0;
       enable_before <= 1'b0;
     end else begin
       enable_before <= cfg_enable;
-      if (enable_load)
+      if (enable_load) begin
         expected <= cfg_start_sid;
-      else if (advance)
+        tail <= cfg_start_sid;
+        queued <= 4'd0;
+      end else if (release_judged) begin
         expected <= expected + 12'd1;
-      else if (jump)
+        tail <= tail + 12'd1;
+      end else if (queue_in_order) begin
+        tail <= tail + 12'd1;
+        queued <= queued + 4'd1;
+      end else if (chain_step) begin
+        expected <= expected + 12'd1;
+        if (queued == 4'd0)
+          tail <= tail + 12'd1;
+        else
+          queued <= queued - 4'd1;
+      end else if (jump) begin
         expected <= probe - 12'd1;
+        tail <= probe - 12'd1;
+      end
     end
   end
 
@@ -643,12 +793,13 @@ module dtu_line #(
       ev_cw_fail <= 2'd0;
       ev_contract <= 1'b0;
     end else begin
-      line_busy <= dtu_open || (|record_open) || verdict_valid || (|slot_used);
+      line_busy <= dtu_open || (|record_open) || (|record_decided) || (|tag_taken) || verdict_valid
+                   || (|slot_used);
       ev_good <= free_valid;
       ev_overrun <= verdict_valid && verdict_overrun;
       ev_late <= verdict_valid && !verdict_overrun && !verdict_complete;
       ev_bad <= verdict_valid && !verdict_overrun && verdict_complete && verdict_failed;
-      ev_noroom <= refuse || (decode_clean && !verdict_has_slot);
+      ev_noroom <= refuse || (decode_clean && (!verdict_has_slot || verdict_short));
       ev_dup <= duplicate;
       ev_lost <= jump;
       ev_lost_n <= jump ? probe - 12'd1 - expected : 12'd0;

@@ -1,7 +1,9 @@
 // DTU tracker: four line trackers, the time base for acknowledgments, and the choice of the next DTU
 // for the egress. Each line offers at most one released DTU at a time, and the egress takes the oldest
 // offer, so DTUs of different lines leave in the order they were released.
-module dtu_tracker #(
+module dtu_tracker
+  import fec_pkg::*;
+#(
   parameter int LANES = 2
 ) (
   input  logic                   clk,
@@ -13,34 +15,36 @@ module dtu_tracker #(
   input  logic [3:0][4:0]        cfg_d,
   input  logic [3:0][15:0]       cfg_dint_delay,
   input  logic [3:0][11:0]       cfg_start_sid,
-  input  logic [3:0][10:0]       cfg_buf_base,
-  input  logic [3:0][3:0]        cfg_buf_slots,
-  input  logic [3:0][8:0]        cfg_slot_words,
+  input  logic [3:0][2:0]        cfg_wait,
   input  logic [3:0][23:0]       cfg_giveup,
 
   // deinterleavers and read-out
   input  logic [3:0]             dtu_open,
   input  logic [3:0]             dtu_end,
-  input  logic [3:0][1:0]        dtu_tag,
+  input  logic [3:0][TAG_BITS-1:0] dtu_tag,
   input  logic [3:0]             overrun,
-  input  logic [3:0][1:0]        overrun_tag,
+  input  logic [3:0][TAG_BITS-1:0] overrun_tag,
   input  logic [3:0]             blk_lost,
-  input  logic [3:0][1:0]        blk_lost_tag,
+  input  logic [3:0][TAG_BITS-1:0] blk_lost_tag,
 
   // codeword reports from the lanes
   input  logic [LANES-1:0]       cd_valid,
   input  logic [LANES-1:0][1:0]  cd_line,
-  input  logic [LANES-1:0][1:0]  cd_tag,
+  input  logic [LANES-1:0][TAG_BITS-1:0] cd_tag,
   input  logic [LANES-1:0][3:0]  cd_cw,
   input  logic [LANES-1:0]       cd_ok,
   input  logic [LANES-1:0]       cd_fixed,
   input  logic [LANES-1:0][11:0] cd_sid,
 
-  // slot map for the reorder buffer, [line][tag]
-  output logic [3:0][3:0]        slot_owned,
-  output logic [3:0][3:0]        slot_valid,
-  output logic [3:0][3:0][10:0]  slot_addr,
-  output logic [3:0][3:0]        tag_taken,
+  // slot map and page events of the reorder buffer, [line][tag]
+  output logic [3:0][TAGS-1:0]   slot_owned,
+  output logic [3:0][TAGS-1:0][3:0] slot_of,
+  input  logic                   short_valid,
+  input  logic [1:0]             short_line,
+  input  logic [TAG_BITS-1:0]    short_tag,
+  output logic [3:0]             discard_valid,
+  output logic [3:0][3:0]        discard_slot,
+  output logic [3:0][TAGS-1:0]   tag_taken,
 
   // egress
   output logic                   release_valid,
@@ -79,11 +83,6 @@ module dtu_tracker #(
   logic [3:0][3:0]       line_release_slot;
   logic [3:0]            line_release_take;
   logic [3:0]            line_free;
-  logic [3:0]            address_request;
-  logic [3:0][3:0]       address_slot;
-  logic [3:0]            address_grant;
-  logic [1:0]            address_line;
-  logic [10:0]           address_value;
 
   // offer age: older[i][j] is set while line i's offer is older than line j's
   logic [3:0][3:0]       older;
@@ -131,7 +130,7 @@ module dtu_tracker #(
       .cfg_d          (cfg_d[l]),
       .cfg_dint_delay (cfg_dint_delay[l]),
       .cfg_start_sid  (cfg_start_sid[l]),
-      .cfg_buf_slots  (cfg_buf_slots[l]),
+      .cfg_wait       (cfg_wait[l]),
       .cfg_giveup     (cfg_giveup[l]),
       .now            (now),
       .dtu_open       (dtu_open[l]),
@@ -152,13 +151,12 @@ module dtu_tracker #(
       .release_take   (line_release_take[l]),
       .free_valid     (line_free[l]),
       .free_slot      (free_slot),
-      .address_request (address_request[l]),
-      .address_slot   (address_slot[l]),
-      .address_grant  (address_grant[l]),
-      .address_value  (address_value),
       .slot_owned     (slot_owned[l]),
-      .slot_valid     (slot_valid[l]),
-      .slot_addr      (slot_addr[l]),
+      .slot_of        (slot_of[l]),
+      .short_valid    (short_valid && short_line == 2'(l)),
+      .short_tag      (short_tag),
+      .discard_valid  (discard_valid[l]),
+      .discard_slot   (discard_slot[l]),
       .tag_taken      (tag_taken[l]),
       .ack_valid      (ack_valid[l]),
       .ack_good       (ack_good[l]),
@@ -179,22 +177,6 @@ module dtu_tracker #(
       .ev_contract    (ev_contract[l])
     );
   end
-
-  // Slot addresses, one line per cycle. A line asks again at most every 16 cycles, so the wait is
-  // short, and the reorder buffer holds a write for a slot whose address is still to come.
-  always_comb begin
-    address_line = 2'd0;
-    for (int l = 3; l >= 0; l--) begin
-      if (address_request[l])
-        address_line = 2'(l);
-    end
-    for (int l = 0; l < 4; l++) begin
-      address_grant[l] = address_request[l] && address_line == 2'(l);
-    end
-  end
-
-  assign address_value = cfg_buf_base[address_line]
-                         + 11'(address_slot[address_line] * cfg_slot_words[address_line]);
 
   // Oldest offer. A new offer is younger than every standing one, and offers made in the same cycle
   // count the lower line as older.

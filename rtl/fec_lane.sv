@@ -16,7 +16,7 @@ module fec_lane
   input  logic [1:0]              rw_line,
   input  logic [31:0]             rw_data,
   input  logic                    rw_first,
-  input  logic [1:0]              rw_tag,
+  input  logic [TAG_BITS-1:0]     rw_tag,
   input  logic [3:0]              rw_cw,
   input  logic                    rw_last_cw,
   output logic                    ring_pop,
@@ -26,7 +26,7 @@ module fec_lane
   // payload writes
   output logic                    pw_valid,
   output logic [1:0]              pw_line,
-  output logic [1:0]              pw_tag,
+  output logic [TAG_BITS-1:0]     pw_tag,
   output logic [11:0]             pw_offset,
   output logic [31:0]             pw_data,
   output logic [3:0]              pw_mask,
@@ -35,7 +35,7 @@ module fec_lane
   // corrections
   output logic                    cr_valid,
   output logic [1:0]              cr_line,
-  output logic [1:0]              cr_tag,
+  output logic [TAG_BITS-1:0]     cr_tag,
   output logic [11:0]             cr_offset,
   output logic [7:0]              cr_value,
   input  logic                    cr_ready,
@@ -44,7 +44,7 @@ module fec_lane
   // codeword done
   output logic                    cd_valid,
   output logic [1:0]              cd_line,
-  output logic [1:0]              cd_tag,
+  output logic [TAG_BITS-1:0]     cd_tag,
   output logic [3:0]              cd_cw,
   output logic                    cd_last_cw,
   output logic                    cd_ok,
@@ -54,7 +54,7 @@ module fec_lane
 
   localparam int DESCRIPTORS = 8;
   localparam int QUEUE_DEPTH = 4;
-  localparam int CODEWORD_BITS = 11;
+  localparam int CODEWORD_BITS = 9 + TAG_BITS;
   localparam int SOLVER_BITS = 2 + 16 + CODEWORD_BITS;
 
   // payload bytes per codeword, N - R
@@ -67,7 +67,7 @@ module fec_lane
   logic [LINES-1:0] ring_occupied;
 
   // descriptors, {last_cw, cw, tag}
-  logic [6:0] descriptor [LINES][DESCRIPTORS];
+  logic [TAG_BITS+4:0] descriptor [LINES][DESCRIPTORS];
   logic [3:0] descriptor_write [LINES];
   logic [3:0] descriptor_read [LINES];
 
@@ -78,7 +78,7 @@ module fec_lane
   logic [LINES-1:0] word_last;
   logic [3:0]       word_mask [LINES];
   logic [3:0]       mask_following [LINES];
-  logic [1:0]       current_tag [LINES];
+  logic [TAG_BITS-1:0] current_tag [LINES];
   logic [3:0]       current_cw [LINES];
   logic             current_last_cw [LINES];
   logic [3:0]       current_sequence [LINES];
@@ -101,9 +101,9 @@ module fec_lane
   logic [1:0]       fetched_last_index;
   logic [3:0]       fetched_mask;
   logic [2:0]       fetched_pointer;
-  logic [6:0]       fetched_descriptor;
+  logic [TAG_BITS+4:0] fetched_descriptor;
 
-  // lines whose last word is fetched but not yet taken by the solver, in solver order
+  // lines whose last word is fetched but whose set has not yet left its context
   logic [LINES-1:0] pending;
   logic [1:0]       pending_line [LINES];
   logic [1:0]       pending_head;
@@ -129,7 +129,7 @@ module fec_lane
   logic [1:0]             queue_last_index [QUEUE_DEPTH];
   logic [3:0]             queue_mask [QUEUE_DEPTH];
   logic [11:0]            queue_offset [QUEUE_DEPTH];
-  logic [1:0]             queue_tag [QUEUE_DEPTH];
+  logic [TAG_BITS-1:0]    queue_tag [QUEUE_DEPTH];
   logic [3:0]             queue_cw [QUEUE_DEPTH];
   logic                   queue_last_cw [QUEUE_DEPTH];
   logic [3:0]             queue_sequence [QUEUE_DEPTH];
@@ -163,6 +163,9 @@ module fec_lane
   logic [CHECK_MAX-1:0][7:0]  syndrome;
   logic [15:0]                syndrome_header;
   logic [CODEWORD_BITS-1:0]   syndrome_descriptor;
+  logic                       set_queued;
+  logic [1:0]                 set_queued_line;
+  logic                       queue_room;
   logic                       syndrome_take;
   logic                       solver_idle;
   logic                       result_valid;
@@ -176,7 +179,7 @@ module fec_lane
   logic [3:0]                 result_sequence;
   logic                       result_last_cw;
   logic [3:0]                 result_cw;
-  logic [1:0]                 result_tag;
+  logic [TAG_BITS-1:0]        result_tag;
   logic                       search_ready;
   logic                       search_start;
   logic                       allocate_ready;
@@ -212,12 +215,15 @@ module fec_lane
   end
 
   // The line the read-out finds closest to an overrun goes first, and the others
-  // round robin. Lines with a codeword waiting for the solver are skipped, except
-  // the one the solver takes next. A prefetched first word would otherwise stall
-  // the byte engine behind a held context while other lines have words.
+  // round robin. A line is skipped from the fetch of a codeword's last word until
+  // its syndrome set has left the line's context, because a prefetched first word
+  // would stall the byte engine behind a held context. The oldest skipped line
+  // may go on while the solver's queue has room, because its set is the next to
+  // enter the queue, and as a last resort when no other line has words.
   always_comb begin
     for (int l = 0; l < LINES; l++)
-      eligible[l] = ring_occupied[l] && !pending[l];
+      eligible[l] = ring_occupied[l]
+                    && (!pending[l] || (queue_room && pending_line[pending_head] == 2'(l)));
     fallback = pending_count != 3'd0 && ring_occupied[pending_line[pending_head]];
     fetch_found = 1'b0;
     fetch_line = pending_line[pending_head];
@@ -344,7 +350,7 @@ module fec_lane
     end
   end
 
-  // solver order
+  // lines whose finished set has not yet left its context, in completion order
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -357,16 +363,16 @@ module fec_lane
       for (int l = 0; l < LINES; l++) begin
         if (fetch_fire && fetch_last_word && fetch_line == 2'(l))
           pending[l] <= 1'b1;
-        else if (syndrome_take && syndrome_line == 2'(l))
+        else if (set_queued && set_queued_line == 2'(l))
           pending[l] <= 1'b0;
       end
       if (fetch_fire && fetch_last_word)
         pending_tail <= pending_tail + 2'd1;
-      if (syndrome_take) begin
-        assert (pending_line[pending_head] == syndrome_line);
+      if (set_queued) begin
+        assert (pending_line[pending_head] == set_queued_line);
         pending_head <= pending_head + 2'd1;
       end
-      pending_count <= pending_count + {2'b00, fetch_fire && fetch_last_word} - {2'b00, syndrome_take};
+      pending_count <= pending_count + {2'b00, fetch_fire && fetch_last_word} - {2'b00, set_queued};
       if (fetch_fire && fetch_last_word)
         pending_line[pending_tail] <= fetch_line;
     end
@@ -537,6 +543,9 @@ module fec_lane
     .byte_header         (head_data[15:0]),
     .byte_descriptor     ({queue_sequence[queue_head], queue_last_cw[queue_head], head_cw, queue_tag[queue_head]}),
     .line_free           (line_free),
+    .set_queued          (set_queued),
+    .set_queued_line     (set_queued_line),
+    .queue_room          (queue_room),
     .syndrome_valid      (syndrome_valid),
     .syndrome_line       (syndrome_line),
     .syndrome            (syndrome),

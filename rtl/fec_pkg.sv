@@ -5,6 +5,10 @@ package fec_pkg;
   localparam int CHECK_MAX = 16;
   localparam int T_MAX = 8;
 
+  // DTU tags per line, so at most eight DTUs of a line await acknowledgment
+  localparam int TAG_BITS = 3;
+  localparam int TAGS = 1 << TAG_BITS;
+
   // multiply by alpha
   function automatic logic [7:0] gf_xtime(input logic [7:0] value);
     return {value[6:0], 1'b0} ^ (value[7] ? 8'h1D : 8'h00);

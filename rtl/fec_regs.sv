@@ -1,9 +1,9 @@
 // Register file of the block in the core clock domain, with the per-line configuration, the enable
 // checks and the event counters. An APB access arrives from apb_bridge as a four-phase request: we
 // copy its held payload when the synchronised req is seen, decode the address into registered selects
-// in the next cycle, and check and carry the access out in the one after. A write to CODE or BUF
-// then works out the line's P and SLOT_WORDS and the overlap of its buffer region with every other
-// line's, one operation per cycle, and ack rises only when that is done. After a core reset a request
+// in the next cycle, and check and carry the access out in the one after. A write to CODE then works
+// out the line's P, its page count and the validity of its code in two more cycles, and ack rises only
+// when that is done. After a core reset a request
 // is ignored until req has been seen low once, so an access held across the reset is never carried
 // out again.
 
@@ -34,11 +34,10 @@ module fec_regs #(
   output logic [3:0][15:0]  cfg_dtu_period,
   output logic [3:0][15:0]  cfg_dint_delay,
   output logic [3:0][11:0]  cfg_start_sid,
-  output logic [3:0][10:0]  cfg_buf_base,
-  output logic [3:0][3:0]   cfg_buf_slots,
+  output logic [3:0][2:0]   cfg_wait,
   output logic [3:0][23:0]  cfg_giveup,
   output logic [3:0][11:0]  cfg_payload,
-  output logic [3:0][8:0]   cfg_slot_words,
+  output logic [3:0][4:0]   cfg_pages,
 
   // status and events
   input  logic [3:0]        line_busy,
@@ -59,9 +58,9 @@ module fec_regs #(
 
   localparam logic [31:0] ID_VALUE = 32'h4746_0001;
 
-  // P and SLOT_WORDS of the reset code (N = 255, R = 16, D = 16)
-  localparam logic [11:0] RESET_PAYLOAD    = 12'd3824;
-  localparam logic [8:0]  RESET_SLOT_WORDS = 9'd478;
+  // P and pages of the reset code (N = 255, R = 16, D = 16)
+  localparam logic [11:0] RESET_PAYLOAD = 12'd3824;
+  localparam logic [4:0]  RESET_PAGES   = 5'd15;
 
   // global registers, by word
   localparam logic [2:0] WORD_ID       = 3'd0;
@@ -102,13 +101,10 @@ module fec_regs #(
   localparam logic [2:0] STATE_EXECUTE  = 3'd3;
   localparam logic [2:0] STATE_DERIVE   = 3'd4;
 
-  // steps of the derived values, one per cycle; LOAD, REGION and LIMIT run once for every line
-  localparam logic [2:0] STEP_DATA_BYTES = 3'd0;
-  localparam logic [2:0] STEP_PAYLOAD    = 3'd1;
-  localparam logic [2:0] STEP_SLOT_WORDS = 3'd2;
-  localparam logic [2:0] STEP_LOAD       = 3'd3;
-  localparam logic [2:0] STEP_REGION     = 3'd4;
-  localparam logic [2:0] STEP_LIMIT      = 3'd5;
+  // steps of the derived values, one per cycle
+  localparam logic [1:0] STEP_DATA_BYTES = 2'd0;
+  localparam logic [1:0] STEP_PAYLOAD    = 2'd1;
+  localparam logic [1:0] STEP_PAGES      = 2'd2;
 
   logic        req_sync;
   logic        apb_down;
@@ -164,23 +160,14 @@ module fec_regs #(
 
   logic [3:0] cfg_error;
   logic [3:0] config_valid;
-  logic [5:0] pair_overlap;
-  logic [15:0] regions_overlap;
 
-  logic [2:0]  derive_step;
-  logic [1:0]  derive_line;
-  logic        derive_own;
-  logic [12:0] derive_value;
-  logic [10:0] derive_operand;
-  logic [11:0] derive_end;
-  logic [10:0] derive_base;
+  logic [1:0]  derive_step;
+  logic [11:0] derive_value;
+  logic [4:0]  derive_operand;
   logic        derive_code_ok;
-  logic        derive_overlap;
   logic [7:0]  derive_data_bytes;
   logic [11:0] derive_payload;
-  logic [8:0]  derive_slot_words;
-  logic [12:0] derive_region_words;
-  logic [13:0] derive_limit;
+  logic [4:0]  derive_pages;
 
   // counter k of line l at index COUNTERS * l + k
   logic [4*COUNTERS-1:0][15:0] event_count;
@@ -196,15 +183,6 @@ module fec_regs #(
                                               input logic [2:0] strobe);
     for (int b = 0; b < 3; b++)
       write_bytes[8*b +: 8] = strobe[b] ? data[8*b +: 8] : current[8*b +: 8];
-  endfunction
-
-  // bit of pair_overlap for two different lines
-  function automatic logic [2:0] pair_index(input logic [1:0] line, input logic [1:0] other);
-    logic [2:0] high;
-    logic [2:0] low;
-    high = 3'(line > other ? line : other);
-    low  = 3'(line > other ? other : line);
-    pair_index = high * (high - 3'd1) / 3'd2 + low;
   endfunction
 
   // A clear keeps the event of its own cycle.
@@ -253,7 +231,6 @@ module fec_regs #(
       ack         <= 1'b0;
       apb_down    <= 1'b1;
       derive_step <= STEP_DATA_BYTES;
-      derive_line <= 2'd0;
     end else begin
       apb_down <= apb_in_reset;
       case (state)
@@ -272,7 +249,6 @@ module fec_regs #(
         end
         STATE_EXECUTE: begin
           derive_step <= STEP_DATA_BYTES;
-          derive_line <= command_line;
           if (derive_needed) begin
             state <= STATE_DERIVE;
           end else begin
@@ -281,15 +257,10 @@ module fec_regs #(
           end
         end
         default: begin
-          if (derive_step == STEP_LIMIT) begin
-            derive_step <= STEP_LOAD;
-            derive_line <= derive_line + 2'd1;
-            if (derive_line + 2'd1 == command_line) begin
-              state <= STATE_WAIT_LOW;
-              ack   <= 1'b1;
-            end
-          end else begin
-            derive_step <= derive_step + 3'd1;
+          derive_step <= derive_step + 2'd1;
+          if (derive_step == STEP_PAGES) begin
+            state <= STATE_WAIT_LOW;
+            ack   <= 1'b1;
           end
         end
       endcase
@@ -372,9 +343,9 @@ module fec_regs #(
         REG_DTU_PERIOD: config_data = {16'd0, cfg_dtu_period[command_line]};
         REG_DINT_DELAY: config_data = {16'd0, cfg_dint_delay[command_line]};
         REG_START_SID:  config_data = {20'd0, cfg_start_sid[command_line]};
-        REG_BUF:        config_data = {12'd0, cfg_buf_slots[command_line], 5'd0, cfg_buf_base[command_line]};
+        REG_BUF:        config_data = {29'd0, cfg_wait[command_line]};
         REG_GIVEUP:     config_data = {8'd0, cfg_giveup[command_line]};
-        REG_PAYLOAD:    config_data = {7'd0, cfg_slot_words[command_line], 4'd0, cfg_payload[command_line]};
+        REG_PAYLOAD:    config_data = {11'd0, cfg_pages[command_line], 4'd0, cfg_payload[command_line]};
         default:        config_data = 32'd0;
       endcase
     end else if (global_page) begin
@@ -418,42 +389,15 @@ module fec_regs #(
   // An enable is only set through strobe 0, so the write data bits are the enables asked for.
   assign set_request = {4{enable_strobe}} & command_wdata[3:0] & ~cfg_enable;
 
-  always_comb begin
-    for (int line = 0; line < 4; line++) begin
-      for (int other = 0; other < 4; other++) begin
-        if (other == line)
-          regions_overlap[4 * line + other] = 1'b0;
-        else
-          regions_overlap[4 * line + other] = pair_overlap[pair_index(2'(line), 2'(other))];
-      end
-    end
-  end
-
-  // Lines are taken in order, so a line set in the same write as a lower one is checked against it.
-  // A disabled line that is still busy keeps its buffer region.
-  always_comb begin
-    logic clash;
-    enable_accepted = 4'd0;
-    enable_refused  = 4'd0;
-    for (int line = 0; line < 4; line++) begin
-      clash = 1'b0;
-      for (int other = 0; other < 4; other++) begin
-        if (regions_overlap[4 * line + other]
-            && (line_busy[other] || (cfg_enable[other] && command_wdata[other]) || enable_accepted[other]))
-          clash = 1'b1;
-      end
-      enable_accepted[line] = set_request[line] && config_valid[line] && !clash;
-      enable_refused[line]  = set_request[line] && !enable_accepted[line];
-    end
-  end
+  assign enable_accepted = set_request & config_valid;
+  assign enable_refused  = set_request & ~config_valid;
 
   assign access_error = !mapped
                         || (command_write && (read_only
                                               || (config_access && (line_select & ~rw_allowed) != 4'd0)
                                               || enable_refused != 4'd0));
 
-  assign derive_needed = config_write != 4'd0
-                         && (command_register == REG_CODE || command_register == REG_BUF);
+  assign derive_needed = config_write != 4'd0 && command_register == REG_CODE;
 
   // Response, held while ack is high. The configuration part of the read data cannot change before
   // the access is carried out, so it is loaded a cycle early to keep it off the counter read mux.
@@ -477,8 +421,7 @@ module fec_regs #(
         cfg_dtu_period[line] <= 16'd8644;
         cfg_dint_delay[line] <= DINT_DELAY_RESET;
         cfg_start_sid[line]  <= 12'd0;
-        cfg_buf_base[line]   <= 11'(512 * line);
-        cfg_buf_slots[line]  <= 4'd1;
+        cfg_wait[line]       <= 3'd0;
         cfg_giveup[line]     <= 24'd0;
       end
     end else begin
@@ -510,10 +453,8 @@ module fec_regs #(
                                                      command_strb[2:0]));
             end
             REG_BUF: begin
-              cfg_buf_base[line] <= 11'(write_bytes(24'(cfg_buf_base[line]), command_wdata[23:0],
-                                                    command_strb[2:0]));
-              if (command_strb[2])
-                cfg_buf_slots[line] <= command_wdata[19:16];
+              if (command_strb[0])
+                cfg_wait[line] <= command_wdata[2:0];
             end
             default: begin
               cfg_giveup[line] <= write_bytes(cfg_giveup[line], command_wdata[23:0], command_strb[2:0]);
@@ -577,55 +518,25 @@ module fec_regs #(
   end
 
   // ---------------------------------------------------------------------------------------------
-  // DERIVE: P and SLOT_WORDS of the line just written, then the buffer region of each line in turn,
-  // starting with that line. Its own region decides its validity, and every other region the overlap
-  // of that pair, so the derived values of the other lines never need a change. A field is loaded
-  // into derive_operand a step before its operation, so every operation starts from registers.
-  // D*N <= 4080 and N-R >= 2 follow from the field widths and the limits on N, R and D.
+  // DERIVE: P and the page count of the line just written, and whether its code is valid. D*N <= 4080
+  // and N-R >= 2 follow from the field widths and the limits on N, R and D.
 
-  assign derive_own          = derive_line == command_line;
-  assign derive_data_bytes   = cfg_n[derive_line] - 8'(cfg_r[derive_line]);
-  assign derive_payload      = 12'(derive_operand[4:0] * derive_value[7:0]);
-  assign derive_slot_words   = derive_value[11:3] + 9'(derive_value[2:0] != 3'd0);
-  assign derive_region_words = derive_operand[3:0] * derive_value[8:0];
-  assign derive_limit        = 14'(derive_operand) + 14'(derive_value);
-  assign derive_overlap      = {1'b0, derive_base} < derive_limit[11:0]
-                               && {1'b0, derive_operand} < derive_end;
-
-  // BUF_BASE of the line just written, through the one-hot line_select to keep it off the wide
-  // fanout of the address
-  always_comb begin
-    derive_base = 11'd0;
-    for (int line = 0; line < 4; line++)
-      derive_base = derive_base | ({11{line_select[line]}} & cfg_buf_base[line]);
-  end
+  assign derive_data_bytes = cfg_n[command_line] - 8'(cfg_r[command_line]);
+  assign derive_payload    = 12'(derive_operand * derive_value[7:0]);
+  assign derive_pages      = {1'b0, derive_value[11:8]} + 5'(derive_value[7:0] != 8'd0);
 
   always_ff @(posedge clk) begin
     if (state == STATE_DERIVE) begin
       case (derive_step)
         STEP_DATA_BYTES: begin
-          derive_value   <= 13'(derive_data_bytes);
-          derive_operand <= 11'(cfg_d[derive_line]);
-          derive_code_ok <= cfg_n[derive_line] >= 8'd32
-                            && cfg_r[derive_line] >= 5'd2 && cfg_r[derive_line] <= 5'd16
-                            && cfg_d[derive_line] >= 5'd1 && cfg_d[derive_line] <= 5'd16;
+          derive_value   <= 12'(derive_data_bytes);
+          derive_operand <= cfg_d[command_line];
+          derive_code_ok <= cfg_n[command_line] >= 8'd32
+                            && cfg_r[command_line] >= 5'd2 && cfg_r[command_line] <= 5'd16
+                            && cfg_d[command_line] >= 5'd1 && cfg_d[command_line] <= 5'd16;
         end
         STEP_PAYLOAD: begin
-          derive_value <= 13'(derive_payload);
-        end
-        STEP_LOAD: begin
-          derive_value   <= 13'(cfg_slot_words[derive_line]);
-          derive_operand <= 11'(cfg_buf_slots[derive_line]);
-        end
-        STEP_REGION: begin
-          derive_value   <= derive_region_words;
-          derive_operand <= cfg_buf_base[derive_line];
-          if (derive_own)
-            derive_code_ok <= derive_code_ok && derive_operand[3:0] != 4'd0;
-        end
-        STEP_LIMIT: begin
-          if (derive_own)
-            derive_end <= derive_limit[11:0];
+          derive_value <= derive_payload;
         end
         default: begin
         end
@@ -635,25 +546,19 @@ module fec_regs #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pair_overlap <= 6'd0;
       for (int line = 0; line < 4; line++) begin
-        cfg_payload[line]    <= RESET_PAYLOAD;
-        cfg_slot_words[line] <= RESET_SLOT_WORDS;
-        config_valid[line]   <= 1'b1;
+        cfg_payload[line]  <= RESET_PAYLOAD;
+        cfg_pages[line]    <= RESET_PAGES;
+        config_valid[line] <= 1'b1;
       end
     end else if (state == STATE_DERIVE) begin
       case (derive_step)
         STEP_PAYLOAD: begin
           cfg_payload[command_line] <= derive_payload;
         end
-        STEP_SLOT_WORDS: begin
-          cfg_slot_words[command_line] <= derive_slot_words;
-        end
-        STEP_LIMIT: begin
-          if (derive_own)
-            config_valid[command_line] <= derive_code_ok && derive_limit <= 14'd2048;
-          else
-            pair_overlap[pair_index(command_line, derive_line)] <= derive_overlap;
+        STEP_PAGES: begin
+          cfg_pages[command_line]    <= derive_pages;
+          config_valid[command_line] <= derive_code_ok;
         end
         default: begin
         end

@@ -1,7 +1,9 @@
 // Upstream Reed-Solomon decoder with retransmission tracking for four G.fast lines.
 // Bytes enter at the west edge, are deinterleaved per line, decoded by LANES lanes into the reorder
 // pool, and leave at the east edge as in-order DTUs with one acknowledgment per DTU at a fixed time.
-module gfast_fec #(
+module gfast_fec
+  import fec_pkg::*;
+#(
   parameter int LANES = 2
 ) (
   // clocks, resets, test
@@ -105,11 +107,10 @@ module gfast_fec #(
   logic [3:0][15:0]  cfg_dtu_period;
   logic [3:0][15:0]  cfg_dint_delay;
   logic [3:0][11:0]  cfg_start_sid;
-  logic [3:0][10:0]  cfg_buf_base;
-  logic [3:0][3:0]   cfg_buf_slots;
+  logic [3:0][2:0]   cfg_wait;
   logic [3:0][23:0]  cfg_giveup;
   logic [3:0][11:0]  cfg_payload;
-  logic [3:0][8:0]   cfg_slot_words;
+  logic [3:0][4:0]   cfg_pages;
 
   logic [3:0]        line_busy;
   logic [3:0][11:0]  exp_sid;
@@ -155,7 +156,7 @@ module gfast_fec #(
   // DINT_DELAY resets to the smallest value that is safe for any legal traffic at the standard
   // four-line configuration (four lines at 400 Mb/s, D = 16, N = 255, R = 16).
   fec_regs #(
-    .DINT_DELAY_RESET (16'd33211)
+    .DINT_DELAY_RESET (16'd33239)
   ) u_fec_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
@@ -175,11 +176,10 @@ module gfast_fec #(
     .cfg_dtu_period (cfg_dtu_period),
     .cfg_dint_delay (cfg_dint_delay),
     .cfg_start_sid  (cfg_start_sid),
-    .cfg_buf_base   (cfg_buf_base),
-    .cfg_buf_slots  (cfg_buf_slots),
+    .cfg_wait       (cfg_wait),
     .cfg_giveup     (cfg_giveup),
     .cfg_payload    (cfg_payload),
-    .cfg_slot_words (cfg_slot_words),
+    .cfg_pages      (cfg_pages),
     .line_busy      (line_busy),
     .exp_sid        (exp_sid),
     .ev_good        (ev_good),
@@ -221,18 +221,19 @@ module gfast_fec #(
   logic [3:0]        rd_busy;
   logic [3:0][10:0]  rd_index;
   logic [3:0]        blk_done;
-  logic [3:0][1:0]   blk_tag;
+  logic [3:0][TAG_BITS-1:0] blk_tag;
   logic [3:0][9:0]   blk_wm1;
   logic [3:0][9:0]   blk_stride;
   logic [3:0]        wr_active;
+  logic [3:0]        wr_start;
   logic [3:0][9:0]   wr_index;
   logic [3:0]        dtu_end;
   logic [3:0]        dtu_abort;
-  logic [3:0][1:0]   dtu_tag;
+  logic [3:0][TAG_BITS-1:0] dtu_tag;
   logic [3:0]        overrun;
-  logic [3:0][1:0]   overrun_tag;
+  logic [3:0][TAG_BITS-1:0] overrun_tag;
   logic [3:0]        dint_busy;
-  logic [3:0][3:0]   tag_taken;
+  logic [3:0][TAGS-1:0] tag_taken;
   logic [3:0]        ram_b_ren;
   logic [3:0][9:0]   ram_b_addr;
   logic [3:0][31:0]  ram_b_dout;
@@ -285,6 +286,7 @@ module gfast_fec #(
       .blk_wm1        (blk_wm1[line]),
       .blk_stride     (blk_stride[line]),
       .wr_active      (wr_active[line]),
+      .wr_start       (wr_start[line]),
       .wr_index       (wr_index[line]),
       .dtu_end        (dtu_end[line]),
       .dtu_abort      (dtu_abort[line]),
@@ -312,13 +314,13 @@ module gfast_fec #(
   logic [LANES-1:0][1:0]   rw_line;
   logic [LANES-1:0][31:0]  rw_data;
   logic [LANES-1:0]        rw_first;
-  logic [LANES-1:0][1:0]   rw_tag;
+  logic [LANES-1:0][TAG_BITS-1:0] rw_tag;
   logic [LANES-1:0][3:0]   rw_cw;
   logic [LANES-1:0]        rw_last_cw;
   logic [LANES-1:0]        ring_pop;
   logic [LANES-1:0][1:0]   ring_pop_line;
   logic [3:0]              blk_lost;
-  logic [3:0][1:0]         blk_lost_tag;
+  logic [3:0][TAG_BITS-1:0] blk_lost_tag;
   logic [3:0]              urgent_line;
 
   dint_readout u_dint_readout (
@@ -326,11 +328,13 @@ module gfast_fec #(
     .rst_n         (core_rst_n),
     .cfg_d         (cfg_d),
     .cfg_n         (cfg_n),
+    .cfg_dtu_period (cfg_dtu_period),
     .blk_done      (blk_done),
     .blk_tag       (blk_tag),
     .blk_wm1       (blk_wm1),
     .blk_stride    (blk_stride),
     .wr_active     (wr_active),
+    .wr_start      (wr_start),
     .wr_index      (wr_index),
     .ram_b_dout    (ram_b_dout),
     .ram_b_ren     (ram_b_ren),
@@ -354,21 +358,21 @@ module gfast_fec #(
   // decoder lanes
   logic [LANES-1:0]        pw_valid;
   logic [LANES-1:0][1:0]   pw_line;
-  logic [LANES-1:0][1:0]   pw_tag;
+  logic [LANES-1:0][TAG_BITS-1:0] pw_tag;
   logic [LANES-1:0][11:0]  pw_offset;
   logic [LANES-1:0][31:0]  pw_data;
   logic [LANES-1:0][3:0]   pw_mask;
   logic [LANES-1:0]        pw_ready;
   logic [LANES-1:0]        cr_valid;
   logic [LANES-1:0][1:0]   cr_line;
-  logic [LANES-1:0][1:0]   cr_tag;
+  logic [LANES-1:0][TAG_BITS-1:0] cr_tag;
   logic [LANES-1:0][11:0]  cr_offset;
   logic [LANES-1:0][7:0]   cr_value;
   logic [LANES-1:0]        cr_ready;
   logic [LANES-1:0]        cr_idle;
   logic [LANES-1:0]        cd_valid;
   logic [LANES-1:0][1:0]   cd_line;
-  logic [LANES-1:0][1:0]   cd_tag;
+  logic [LANES-1:0][TAG_BITS-1:0] cd_tag;
   logic [LANES-1:0][3:0]   cd_cw;
   logic [LANES-1:0]        cd_last_cw;
   logic [LANES-1:0]        cd_ok;
@@ -446,9 +450,22 @@ module gfast_fec #(
     .gated_clk   (back_clock)
   );
 
-  logic [3:0][3:0]       slot_owned;
-  logic [3:0][3:0]       slot_valid;
-  logic [3:0][3:0][10:0] slot_addr;
+  logic [3:0][TAGS-1:0]  slot_owned;
+  logic [3:0][TAGS-1:0][3:0] slot_of;
+  logic                  short_valid;
+  logic [1:0]            short_line;
+  logic [TAG_BITS-1:0]   short_tag;
+  logic [3:0]            discard_valid;
+  logic [3:0][3:0]       discard_slot;
+  logic                  lookup_valid;
+  logic [1:0]            lookup_line;
+  logic [3:0]            lookup_slot;
+  logic [3:0]            lookup_index;
+  logic                  lookup_done;
+  logic                  lookup_hit;
+  logic [5:0]            lookup_page;
+  logic                  page_free_valid;
+  logic [5:0]            page_free;
   logic                  release_valid;
   logic [1:0]            release_line;
   logic [3:0]            release_slot;
@@ -472,9 +489,7 @@ module gfast_fec #(
     .cfg_d          (cfg_d),
     .cfg_dint_delay (cfg_dint_delay),
     .cfg_start_sid  (cfg_start_sid),
-    .cfg_buf_base   (cfg_buf_base),
-    .cfg_buf_slots  (cfg_buf_slots),
-    .cfg_slot_words (cfg_slot_words),
+    .cfg_wait       (cfg_wait),
     .cfg_giveup     (cfg_giveup),
     .dtu_open       (dint_busy),
     .dtu_end        (dtu_end),
@@ -491,8 +506,12 @@ module gfast_fec #(
     .cd_fixed       (cd_fixed),
     .cd_sid         (cd_sid),
     .slot_owned     (slot_owned),
-    .slot_valid     (slot_valid),
-    .slot_addr      (slot_addr),
+    .slot_of        (slot_of),
+    .short_valid    (short_valid),
+    .short_line     (short_line),
+    .short_tag      (short_tag),
+    .discard_valid  (discard_valid),
+    .discard_slot   (discard_slot),
     .tag_taken      (tag_taken),
     .release_valid  (release_valid),
     .release_line   (release_line),
@@ -526,8 +545,12 @@ module gfast_fec #(
     .clk               (back_clock),
     .rst_n             (core_rst_n),
     .slot_owned        (slot_owned),
-    .slot_valid        (slot_valid),
-    .slot_addr         (slot_addr),
+    .slot_of           (slot_of),
+    .short_valid       (short_valid),
+    .short_line        (short_line),
+    .short_tag         (short_tag),
+    .discard_valid     (discard_valid),
+    .discard_slot      (discard_slot),
     .pw_valid          (pw_valid),
     .pw_line           (pw_line),
     .pw_tag            (pw_tag),
@@ -542,18 +565,25 @@ module gfast_fec #(
     .cr_value          (cr_value),
     .cr_ready          (cr_ready),
     .cr_idle           (cr_idle),
+    .lookup_valid      (lookup_valid),
+    .lookup_line       (lookup_line),
+    .lookup_slot       (lookup_slot),
+    .lookup_index      (lookup_index),
+    .lookup_done       (lookup_done),
+    .lookup_hit        (lookup_hit),
+    .lookup_page       (lookup_page),
     .egress_read       (egress_read),
     .egress_address    (egress_address),
     .egress_taken      (egress_taken),
     .egress_data_valid (egress_data_valid),
-    .egress_data       (egress_data)
+    .egress_data       (egress_data),
+    .page_free_valid   (page_free_valid),
+    .page_free         (page_free)
   );
 
   axis_egress u_axis_egress (
     .clk             (back_clock),
     .rst_n           (core_rst_n),
-    .cfg_buf_base    (cfg_buf_base),
-    .cfg_slot_words  (cfg_slot_words),
     .cfg_payload     (cfg_payload),
     .release_valid   (release_valid),
     .release_line    (release_line),
@@ -562,6 +592,15 @@ module gfast_fec #(
     .free_valid      (free_valid),
     .free_line       (free_line),
     .free_slot       (free_slot),
+    .lookup_valid    (lookup_valid),
+    .lookup_line     (lookup_line),
+    .lookup_slot     (lookup_slot),
+    .lookup_index    (lookup_index),
+    .lookup_done     (lookup_done),
+    .lookup_hit      (lookup_hit),
+    .lookup_page     (lookup_page),
+    .page_free_valid (page_free_valid),
+    .page_free       (page_free),
     .read_valid      (egress_read),
     .read_address    (egress_address),
     .read_taken      (egress_taken),

@@ -2,11 +2,13 @@
 // Each line keeps its own context of 16 syndromes, so words of different lines
 // may alternate. Bytes are registered on entry together with one-hot line
 // selects, and the Horner step runs in the next cycle from those flops. A
-// finished context is held, in completion order, until the solver copies it.
+// finished set goes straight into a two-entry queue for the solver, which frees
+// its line's context at once. Only while the queue is full does a finished
+// context stay held, in completion order, until it is copied into the queue.
 module syndrome_unit
   import fec_pkg::*;
 #(
-  parameter int DESCRIPTOR_BITS = 11
+  parameter int DESCRIPTOR_BITS = 12
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -21,6 +23,11 @@ module syndrome_unit
   input  logic [DESCRIPTOR_BITS-1:0]   byte_descriptor,
   output logic [LINES-1:0]             line_free,
 
+  // finished sets leaving their contexts
+  output logic                         set_queued,
+  output logic [1:0]                   set_queued_line,
+  output logic                         queue_room,
+
   // finished syndromes
   output logic                         syndrome_valid,
   output logic [1:0]                   syndrome_line,
@@ -33,10 +40,11 @@ module syndrome_unit
 
   // Each line select is kept in COPIES flops, every one driving a quarter of
   // a context, so the select nets stay short. This holds for the entry stage
-  // and for the hand-off to the solver. The copies carry keep, or synthesis
+  // and for the copy of a held context. The copies carry keep, or synthesis
   // would merge them.
   localparam int COPIES = 4;
   localparam int SHARE = CHECK_MAX / COPIES;
+  localparam int QUEUE_DEPTH = 2;
 
   logic [CHECK_MAX-1:0][7:0]  context_syndrome [LINES];
   logic [15:0]                context_header [LINES];
@@ -55,22 +63,43 @@ module syndrome_unit
   logic [LINES*COPIES-1:0]    entry_write;
   logic [LINES*COPIES-1:0]    entry_read;
 
-  // completion order
+  // held contexts in completion order
   logic [LINES-1:0]           held;
   logic [1:0]                 order_line [LINES];
   logic [1:0]                 order_head;
   logic [1:0]                 order_tail;
   logic [2:0]                 order_count;
-  logic                       push;
-  logic                       pop;
-  logic                       take_due;
-
-  // head of the order, and release of held lines
   logic [1:0]                 head_next;
   logic [1:0]                 head_line_next;
+  logic [1:0]                 head_line;
   logic [LINES*COPIES-1:0]    head_select;
-  logic                       release_valid;
-  logic [1:0]                 release_line;
+
+  // queue of finished sets, entry 0 oldest
+  logic [CHECK_MAX-1:0][7:0]  queue_syndrome [QUEUE_DEPTH];
+  logic [15:0]                queue_header [QUEUE_DEPTH];
+  logic [DESCRIPTOR_BITS-1:0] queue_descriptor [QUEUE_DEPTH];
+  logic [1:0]                 queue_line [QUEUE_DEPTH];
+  logic [1:0]                 queue_count;
+
+  // queue control
+  logic                       push;
+  logic                       pop;
+  logic                       room;
+  logic                       copy;
+  logic                       direct;
+  logic                       hold;
+  logic                       shift;
+  logic                       load_first;
+  logic                       load_second;
+
+  // set entering the queue
+  logic [CHECK_MAX-1:0][7:0]  held_syndrome;
+  logic [15:0]                held_header;
+  logic [DESCRIPTOR_BITS-1:0] held_descriptor;
+  logic [15:0]                finished_header;
+  logic [CHECK_MAX-1:0][7:0]  queued_syndrome;
+  logic [15:0]                queued_header;
+  logic [DESCRIPTOR_BITS-1:0] queued_descriptor;
 
   // entry registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,50 +157,68 @@ module syndrome_unit
     end
   end
 
-  // completion order
+  // Queue control
+  // A set completes in the cycle its last byte is on entry, and goes into the
+  // queue from the Horner result unless an older held context is copied first.
+  // The solver takes entry 0 in the same cycle, which makes room.
   assign push = entry_valid && entry_last;
   assign pop = syndrome_take;
+  assign room = queue_count != 2'(QUEUE_DEPTH) || pop;
+  assign copy = order_count != 3'd0 && room;
+  assign direct = push && order_count == 3'd0 && room;
+  assign hold = push && !direct;
+  assign shift = pop && queue_count == 2'd2;
+  assign load_first = (copy || direct) && (queue_count == 2'd0 || (queue_count == 2'd1 && pop));
+  assign load_second = (copy || direct) && ((queue_count == 2'd1 && !pop) || (queue_count == 2'd2 && pop));
 
-  // A line is held from the entry of its last byte, one cycle before its
-  // context is complete, so no first byte can slip in behind it.
+  assign set_queued = copy || direct;
+  assign set_queued_line = copy ? head_line : entry_line;
+  assign queue_room = queue_count != 2'(QUEUE_DEPTH) || solver_idle;
+
+  // A line is held from the entry of its last byte, one cycle before its set
+  // is complete, so no first byte can slip in behind it. It is free again in
+  // the cycle its set enters the queue, and its next first byte reaches the
+  // context a cycle later, behind the copy.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held <= '0;
       order_head <= '0;
       order_tail <= '0;
       order_count <= '0;
-      take_due <= 1'b0;
-      syndrome_line <= '0;
+      head_line <= '0;
       for (int l = 0; l < LINES; l++)
         order_line[l] <= '0;
     end else begin
       for (int l = 0; l < LINES; l++) begin
         if (byte_valid && byte_last && byte_line == 2'(l))
           held[l] <= 1'b1;
-        else if (pop && syndrome_line == 2'(l))
+        else if (set_queued && set_queued_line == 2'(l))
           held[l] <= 1'b0;
       end
       if (byte_valid && byte_first)
         assert (line_free[byte_line]);
-      if (push)
+      if (hold) begin
+        assert (order_count != 3'd4);
         order_tail <= order_tail + 2'd1;
-      if (pop)
-        order_head <= order_head + 2'd1;
-      order_count <= order_count + {2'b00, push} - {2'b00, pop};
-      if (push)
         order_line[order_tail] <= entry_line;
-      syndrome_line <= head_line_next;
-      take_due <= release_valid && order_count == 3'd0;
-      if (take_due)
-        assert (pop);
+      end
+      if (copy)
+        order_head <= order_head + 2'd1;
+      order_count <= order_count + {2'b00, hold} - {2'b00, copy};
+      head_line <= head_line_next;
     end
   end
 
-  // The head line is kept in flops, encoded and as one-hot selects. A push
-  // fills the head slot itself when the order is empty, or when it holds one
-  // line that is taken in the same cycle.
-  assign head_next = pop ? order_head + 2'd1 : order_head;
-  assign head_line_next = push && order_tail == head_next ? entry_line : order_line[head_next];
+  always_comb begin
+    for (int l = 0; l < LINES; l++)
+      line_free[l] = !held[l] || (direct && entry_line == 2'(l)) || (copy && head_line == 2'(l));
+  end
+
+  // The oldest held line is kept in flops, encoded and as one-hot selects. A
+  // held set becomes the oldest at once when none is older or the only older
+  // one is copied in the same cycle.
+  assign head_next = copy ? order_head + 2'd1 : order_head;
+  assign head_line_next = hold && order_tail == head_next ? entry_line : order_line[head_next];
 
   for (genvar l = 0; l < LINES; l++) begin : g_head
     for (genvar c = 0; c < COPIES; c++) begin : g_copy
@@ -185,33 +232,62 @@ module syndrome_unit
     end
   end
 
-  // hand-off
-  assign syndrome_valid = order_count != 3'd0;
-
+  // set entering the queue
   always_comb begin
-    syndrome = '0;
-    syndrome_header = '0;
-    syndrome_descriptor = '0;
+    held_syndrome = '0;
+    held_header = '0;
+    held_descriptor = '0;
+    finished_header = '0;
     for (int l = 0; l < LINES; l++) begin
       for (int k = 0; k < CHECK_MAX; k++)
         if (head_select[l*COPIES + k/SHARE])
-          syndrome[k] = syndrome[k] | context_syndrome[l][k];
+          held_syndrome[k] = held_syndrome[k] | context_syndrome[l][k];
       if (head_select[l*COPIES])
-        syndrome_header = syndrome_header | context_header[l];
+        held_header = held_header | context_header[l];
       if (head_select[l*COPIES+1])
-        syndrome_descriptor = syndrome_descriptor | context_descriptor[l];
+        held_descriptor = held_descriptor | context_descriptor[l];
+      if (entry_write[l*COPIES+2])
+        finished_header = finished_header | context_header[l];
     end
   end
 
-  // A held line is released to the byte engine in the cycle its context is
-  // copied, or one cycle ahead when the idle solver will copy it next. Its
-  // first byte reaches the context a cycle after entry, behind the copy.
-  assign release_valid = solver_idle && (order_count != 3'd0 || push);
-  assign release_line = order_count != 3'd0 ? syndrome_line : entry_line;
+  assign queued_syndrome = copy ? held_syndrome : updated;
+  assign queued_header = copy ? held_header : finished_header;
+  assign queued_descriptor = copy ? held_descriptor : entry_descriptor;
 
-  always_comb begin
-    for (int l = 0; l < LINES; l++)
-      line_free[l] = !held[l] || (release_valid && release_line == 2'(l));
+  // queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      queue_count <= '0;
+    else
+      queue_count <= queue_count + {1'b0, set_queued} - {1'b0, pop};
   end
+
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      queue_syndrome[0] <= queue_syndrome[1];
+      queue_header[0] <= queue_header[1];
+      queue_descriptor[0] <= queue_descriptor[1];
+      queue_line[0] <= queue_line[1];
+    end else if (load_first) begin
+      queue_syndrome[0] <= queued_syndrome;
+      queue_header[0] <= queued_header;
+      queue_descriptor[0] <= queued_descriptor;
+      queue_line[0] <= set_queued_line;
+    end
+    if (load_second) begin
+      queue_syndrome[1] <= queued_syndrome;
+      queue_header[1] <= queued_header;
+      queue_descriptor[1] <= queued_descriptor;
+      queue_line[1] <= set_queued_line;
+    end
+  end
+
+  // hand-off
+  assign syndrome_valid = queue_count != 2'd0;
+  assign syndrome_line = queue_line[0];
+  assign syndrome = queue_syndrome[0];
+  assign syndrome_header = queue_header[0];
+  assign syndrome_descriptor = queue_descriptor[0];
 
 endmodule
