@@ -4,7 +4,10 @@ gfast_fec design review
 
 The plan was reviewed before design work against the requirements, by
 working concrete cases through it and keeping only faults that a case shows.
-A second review of the plan added six cases. Each row gives the failing case, its severity, the fix or the
+A second review of the plan added six cases. A third review, given the
+requirements and the changed sections of the specification only, worked
+cases through the shared reorder pool, the early decision and the eight tags
+before their RTL was written. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it.
 
 Bench runs are named by their ``+test`` plusarg, and ``+test=random`` runs
@@ -97,10 +100,10 @@ First review
        rate for as long as it likes, so line 0's decoding waits without bound.
      - serious
      - The per-line traffic contract bounds every burst, and the specification
-       derives the smallest safe DINT_DELAY from it (33,211 for any legal
+       derives the smallest safe DINT_DELAY from it (33,239 for any legal
        traffic at four lines).
      - ``--report``. ``+test=fourlines`` (line 0 alone at the full pair rate
-       after the others end DTUs, at DINT_DELAY 33,211) passes.
+       after the others end DTUs, at DINT_DELAY 33,239) passes.
    * - 9
      - Line 0 is disabled ten cycles after a DTU ends and set to D = 1,
        N = 32, R = 2. The old block is read out and timed with the new
@@ -188,13 +191,13 @@ Second review
        pool, so a good DTU behind a gap never finds room and everything after
        a failed DTU is refused until it comes back.
      - serious
-     - Each line owns BUF_SLOTS slots of its own DTU size, one kept for
-       decoding, and an enable whose region leaves the pool or overlaps
-       another is refused. Still open at the standard configuration, where
-       one slot per line refuses every second DTU. Releasing a slot when its
-       DTU is decoded is planned, but the model shows it is not enough alone.
-     - ``+test=workload``, ``+test=tracker`` (two to eight slots per line),
-       ``--pool``. Open in the specification.
+     - Replaced by the shared pool of 64 pages with decisions as soon as a
+       DTU is decoded (third review). Four lines at 400 Mb/s now lose no DTU
+       at any D, but at D = 13 to 16 no good DTU can wait behind a gap, which
+       stays open in the specification.
+     - ``+test=workload`` (1,600.9 Mb/s delivered), ``+test=steady``,
+       ``+test=tracker`` (waiting room at the rule's edge and one past it),
+       ``--pool``.
    * - 2
      - A line expecting SID 1500 is retrained and the far end restarts at 0,
        so the new DTUs look delivered and are dropped.
@@ -237,3 +240,132 @@ Second review
      - ``+test=resets`` (``presetn`` while a write to line 3 waits), passes.
        The sign-off crossing check passes on the routed netlist of run
        route-1, with the payloads as qualified crossings.
+
+Third review, shared pool
+=========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four lines at 400 Mb/s, D = 16, N = 255, end their DTUs together. The
+       read-out keeps them level, they finish decoding together and fill the
+       pool, and the next DTUs find no page (70 pages needed at R = 2 by the
+       reviewer's estimate).
+     - serious
+     - Lanes are told about an urgent line also once its block has been read
+       out, so they clear its rings before its next block, which staggers the
+       finishes. The cycle model needs 60 pages at R = 16 and 64 at R = 2,
+       and 60 at D = 15, where naming only held lines needed 68. No waiting
+       room is left at D = 13 to 16 (Open items).
+     - ``--pool`` (every D from 1 to 16, R = 2 and 16, two phases),
+       ``+test=steady``, ``+test=workload``.
+   * - 2
+     - Both lanes start codewords 0 and 1 of a DTU in one cycle, both miss
+       page index 0, and lane 1 takes a second page for it, so the packet
+       carries bytes nobody wrote.
+     - serious
+     - Lane 0 takes the page, and lane 1 looks the table up again in the next
+       cycle and shares it. The text said otherwise and was corrected.
+     - Every run with D >= 2 starts DTUs this way (``+test=steady``,
+       ``+test=workload``, ``+test=codes``), ``make model`` (page model).
+   * - 3
+     - The give-up search passes a retransmission that starts waiting behind
+       the search pointer, which then waits forever.
+     - serious
+     - A DTU that starts waiting or queues stops the search, which restarts
+       from E (as built). The text now says so.
+     - ``make model`` (give-up in the pipeline model). No bench run parks a
+       DTU during a search yet.
+   * - 4
+     - Four D = 1 lines with N = 33 at 400 Mb/s need 72 read-out cycles in
+       every 70 and overrun without limit, within the old contract.
+     - serious
+     - The contract now bounds the read-out's share over all lines.
+     - Contract only. Traffic outside it is not tested.
+   * - 5
+     - A slow D = 1 DTU followed by fast ones ends a ninth DTU while eight
+       await acknowledgment, inside the old tag contract.
+     - serious
+     - The contract counts the last bytes of nine DTUs,
+       7 DTU_PERIOD + ceil(D N/2) - 1 > DINT_DELAY + 2N + 40.
+     - ``+test=control`` (the ninth DTU is discarded and counted),
+       ``+test=fourlines`` (D = 1 at 400 Mb/s within the contract).
+   * - 6
+     - A DTU parked behind a busy egress offer makes the next in-order DTUs
+       of its line look ahead of a gap, so with WAIT = 0 a D = 1 line beside
+       three D = 16 lines loses four good DTUs in every period.
+     - serious
+     - In-order DTUs queue behind the offer without the room check (Q in
+       Dispositions) and do not count as waiting room.
+     - ``make model`` (pipeline model with a busy offer). No bench run mixes
+       D = 1 and D = 16 lines with WAIT = 0 yet.
+   * - 7
+     - At D = 1 a younger DTU is decided early before an older one of its
+       line and refused NOROOM.
+     - moderate
+     - Only the line's oldest undecided DTU can enter early (as built). Text
+       corrected.
+     - ``make model``, ``+test=fourlines``.
+   * - 8
+     - A correction of a dropped DTU waits behind payload writes and lands in
+       a page already given back and taken by another DTU.
+     - moderate
+     - Every held write and correction looks its page up in each cycle and is
+       dropped once its record has closed, and a dropped DTU's pages go back
+       4 cycles after its decision, after any granted correction has written
+       back. Reports come only after a codeword's corrections are written.
+     - ``make model`` (the seeded early return of pages is caught).
+   * - 9
+     - The read-out section still gave the old tie and margin rules.
+     - moderate
+     - Rules 2 and 3 are written out under Read-out and lanes.
+     - ``+test=rules``.
+   * - 10
+     - A DTU ending on a tag held by a late DTU is counted under LATE in one
+       place and CONTRACT in another.
+     - moderate
+     - CONTRACT only. The LATE register text was corrected.
+     - ``+test=control``.
+   * - 11
+     - A counter cleared in the cycle of an event was said to read 1, which
+       is false for LOST and CW.
+     - moderate
+     - The field keeps that cycle's increment. Text corrected.
+     - Not covered by a directed test for LOST or CW.
+   * - 12
+     - Busy had three definitions, which disagree on a write to CODE after a
+       late DTU's acknowledgment but before its last report.
+     - moderate
+     - One definition. Busy now also covers a tag that owes reports, so N and
+       D cannot change under codewords still in the lanes (RTL changed).
+     - ``+test=control`` (RW* refused while busy). The late-report case is
+       not run.
+   * - 13
+     - A re-enable during the release that a disable started was unspecified,
+       and the retransmitted gap DTU could then be dropped as a duplicate.
+     - moderate
+     - The release runs only while the line stays disabled, and a re-enable
+       stops it (as built). Text added.
+     - Not covered by a directed test.
+   * - 14
+     - A core reset cuts a packet without ``m_axis_tlast``, and a receiver
+       that is not reset merges it with the next packet.
+     - moderate
+     - None in the block. The integration notes require the stream receiver
+       to be reset with ``rst_n``.
+     - ``+test=resets`` (the cut packet).
+   * - 15
+     - Text: DTU_PERIOD 8,644 is 400.2 Mb/s, so four lines run 0.06% above
+       the 1.6 Gb/s sum. Rule 8 still spoke of two-bit tags.
+     - minor
+     - The period stays (the workload measures 1,600.9 Mb/s coded). Tag text
+       corrected.
+     - ``+test=workload``.
+

@@ -209,8 +209,11 @@ bytes of codeword 0, after correction, and its SID is
 Each line has a traffic contract. Consecutive DTU starts are at least
 DTU_PERIOD cycles apart, and the four lines' rates add up to at most 1.6 Gb/s.
 A line with D = 1 also needs DTU_PERIOD >= 2 ceil(N/4). The contract also
-needs 4 DTU_PERIOD > DINT_DELAY + 2N + 40, so that no more than four DTUs of a
-line await their acknowledgment. The block does not check these at enable.
+needs 7 DTU_PERIOD + ceil(D N/2) - 1 > DINT_DELAY + 2N + 40, so that no more
+than eight DTUs of a line await their acknowledgment, and the read-out must
+keep up with the four lines together: the sum over the lines of
+S / DTU_PERIOD must not exceed 1, with S = ceil(D/2) ceil(N/2) for D >= 2
+and S = 2 ceil(N/4) for D = 1. The block does not check these at enable.
 
 The following input is dropped and counted in the line's FRAMING counter,
 which counts at most one event per cycle. The data of the line's open DTU is
@@ -343,7 +346,7 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x08
      - DINT_DELAY
      - RW*
-     - ``[15:0]`` cycles. Reset 33,211.
+     - ``[15:0]`` cycles. Reset 33,239.
    * - +0x0C
      - START_SID
      - RW*
@@ -352,8 +355,9 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x10
      - BUF
      - RW*
-     - ``[10:0]`` BUF_BASE in 8-byte words, ``[19:16]`` BUF_SLOTS (1 to 15).
-       Reset BUF_BASE = 512 l, BUF_SLOTS = 1.
+     - ``[2:0]`` WAIT, the good DTUs that may wait behind a gap (0 to 7).
+       Reset 0. The specification gives the rule for setting it from the
+       pool's 64 pages.
    * - +0x14
      - GIVEUP
      - RW*
@@ -365,8 +369,9 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x1C
      - PAYLOAD
      - RO
-     - ``[11:0]`` P = D (N - R), ``[24:16]`` SLOT_WORDS = ceil(P/8). Updated
-       before the write to CODE that changes them ends.
+     - ``[11:0]`` P = D (N - R), ``[20:16]`` PAGES = ceil(P/256), the pool
+       pages of one DTU. Updated before the write to CODE that changes them
+       ends.
    * - +0x20
      - GOOD
      - RO, write clears
@@ -378,8 +383,7 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x28
      - LATE
      - RO, write clears
-     - ``[15:0]`` DTUs not finished at their acknowledgment, or ending on a
-       tag that a late DTU still holds.
+     - ``[15:0]`` DTUs not finished at their acknowledgment.
    * - +0x2C
      - OVERRUN
      - RO, write clears
@@ -387,7 +391,8 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x30
      - NOROOM
      - RO, write clears
-     - ``[15:0]`` good DTUs refused for lack of a slot or of waiting room.
+     - ``[15:0]`` good DTUs refused for lack of a slot, a pool page or
+       waiting room.
    * - +0x34
      - LOST
      - RO, write clears
@@ -406,8 +411,9 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
 Counters are 16 bits unless stated and saturate. A write to a counter register
 clears a field when any of its bytes is strobed, whatever the data:
 ``pstrb[1:0]`` for the 16-bit counters and CW_FIXED, ``pstrb[3:2]`` for
-CW_FAIL, and ``pstrb[l]`` for line l's FRAMING and CONTRACT. An event in the
-clearing cycle still counts, so the field then reads 1. A DTU acknowledged bad
+CW_FAIL, and ``pstrb[l]`` for line l's FRAMING and CONTRACT. Events in the
+clearing cycle still count, so the field then holds that cycle's increment
+(1 for a single event, more for LOST or CW). A DTU acknowledged bad
 is counted once, under the first that applies of OVERRUN, LATE, BAD and
 NOROOM. Reads have no side effects.
 
@@ -419,13 +425,8 @@ Otherwise ``pstrb`` selects the bytes of a write, and a write with
 
 Only enable bits that go from 0 to 1 are checked, line 0 first. Setting one is
 refused when the line's configuration is invalid: N < 32, R < 2 or R > 16,
-D < 1 or D > 16, BUF_SLOTS = 0, or BUF_BASE + BUF_SLOTS x SLOT_WORDS > 2,048.
-These limits and the field widths already keep D x N at most 4,080 and N - R at
-least 16. It is also refused when the line's buffer region overlaps the region
-of a line that stays enabled, of a busy line even when that line is disabled,
-or of a lower line accepted in the same write. Regions are half-open ranges of
-words from BUF_BASE, so adjacent regions and a region that ends exactly at
-word 2,048 are allowed. A refused bit stays 0, the line's CFG_ERR bit is set
+or D < 1 or D > 16. These limits and the field widths already keep D x N at
+most 4,080 and N - R at least 16. A refused bit stays 0, the line's CFG_ERR bit is set
 and the access ends with ``pslverr``. Bits of the same write that are not
 refused take effect.
 
@@ -433,15 +434,15 @@ An enable that finds the line idle loads EXP_SID from START_SID. After a
 retrain, START_SID must be the SID of the far end's first DTU. To resume a
 link that kept its SID sequence, software waits until the line is idle and
 copies EXP_SID into START_SID before the enable. STATUS shows a line busy
-while it has an incomplete DTU, a DTU awaiting its acknowledgment or judgment,
-or any slot in use.
+while it has an incomplete DTU, a DTU awaiting its decision or its
+acknowledgment, a tag that still owes codeword reports, or any slot in use.
 
 APB accesses
 ------------
 
 An access starts on the first ``pclk`` cycle with ``psel`` (``penable`` and
 ``pprot`` are not read). It crosses into the core domain over a four-phase
-handshake and waits with ``pready`` low, for 9 to 11 ``pclk`` cycles, or up to 18 for a write to CODE or BUF. The
+handshake and waits with ``pready`` low, for 9 to 11 ``pclk`` cycles, or up to 13 for a write to CODE. The
 number depends on the synchronizers in each direction and is not fixed, so a
 bench must accept any. An access ends in the next cycle, the first of its
 access phase, with ``pslverr`` high, ``prdata`` 0 and no effect in these cases.
@@ -499,10 +500,8 @@ resource, or says that their order is free.
    * - Write to CODE, DTU_PERIOD, DINT_DELAY, START_SID, BUF or GIVEUP of an
        enabled or busy line
      - Ignored, with ``pslverr``, whatever ``pstrb``.
-   * - Enable with an invalid configuration or an overlapping buffer region
+   * - Enable with an invalid configuration
      - Refused as described above.
-   * - Two enables with overlapping regions in one write
-     - If the lower line is accepted, the higher one is refused.
    * - Counter cleared in the cycle of an event
      - The field reads 1 afterwards.
    * - Enable bit cleared in mid-DTU
@@ -513,14 +512,19 @@ resource, or says that their order is free.
        skipped SIDs counted in LOST. STATUS shows the line busy until its
        last acknowledgment and packet have left.
    * - Enable bit set while the line is still busy
-     - Intake resumes with the same configuration and EXP_SID is kept.
+     - Intake resumes with the same configuration and EXP_SID is kept. A
+       release of waiting DTUs that the disable had started stops, and
+       those not yet released keep waiting.
    * - DTU with a SID already delivered (d >= 2048)
      - Acknowledged good, dropped, DUP + 1.
    * - DTU with the SID of a waiting DTU
      - Acknowledged good, dropped, DUP + 1, whatever its distance from
        EXP_SID. The waiting copy is delivered once.
-   * - DTU ahead of a gap with no free slot left after it
+   * - DTU ahead of a gap while WAIT DTUs of its line already wait
      - Acknowledged bad, dropped, NOROOM + 1. The far end sends it again.
+   * - Payload write that finds no free pool page
+     - The DTU's later writes are dropped, and it is acknowledged bad,
+       NOROOM + 1. The pages it holds are freed 4 cycles after its decision.
    * - DTU ending with no free slot in its line
      - Decoded and acknowledged bad, NOROOM + 1, data dropped.
    * - Gap given up
@@ -533,14 +537,20 @@ resource, or says that their order is free.
        under another DTU's SID.
    * - DTU not finished at its acknowledgment time
      - Acknowledged bad, LATE + 1, data dropped.
-   * - A fifth DTU of a line ending while four await acknowledgment
-     - The fifth DTU is discarded without acknowledgment and never read out,
-       CONTRACT + 1. The four in flight are unaffected.
+   * - A ninth DTU of a line ending while eight await acknowledgment
+     - The ninth DTU is discarded without acknowledgment and never read out,
+       CONTRACT + 1. The eight in flight are unaffected.
    * - A DTU ending on a tag that a late DTU still holds
      - Discarded without acknowledgment, CONTRACT + 1.
    * - Two lanes writing one reorder bank in one cycle
-     - Corrections first, then payload writes, lane 0 before lane 1, then the
-       egress. The order is internal and not visible at the ports.
+     - A correction's write-back first, then payload writes, lane 0 before
+       lane 1, then a correction read, then the egress. The order is internal
+       and not visible at the ports.
+   * - Two lanes needing a pool page in one cycle
+     - Lane 0 takes the lowest free page. Lane 1 looks again in the next
+       cycle and shares that page when it wanted the same page index of the
+       same DTU, or takes the next free one. Internal and not visible at the
+       ports.
    * - Several acknowledgments due in one cycle
      - Each line has its own channel, so all four can be high in one cycle.
        One line never has two.
@@ -549,8 +559,10 @@ resource, or says that their order is free.
    * - ``m_axis_tready`` held low
      - The beat holds. Acknowledgments keep their times. A line's next
        in-order DTU parks in its slot until the line's offer is taken, and
-       EXP_SID moves only then. Released DTUs keep their slots, so later good
-       DTUs of a line with no free slot are acknowledged bad (NOROOM).
+       EXP_SID moves only then. Later in-order DTUs queue behind it without
+       using waiting room. Released and queued DTUs keep their slots and
+       pages, so later good DTUs that find no free slot or page are
+       acknowledged bad (NOROOM).
    * - Overrun in the deinterleaver
      - The DTU that lost data is acknowledged bad, OVERRUN + 1.
    * - A block finishing while the line's previous block still waits for the

@@ -212,9 +212,13 @@ Y = 0x10. The paper's form divides by Lambda'(X^-1) = 0x08 instead and gives
 Lane timing
 -----------
 
-A lane fetches syndrome work from its rings round robin over the lines, but
-skips a line whose last codeword still waits for the solver, unless the solver
-takes that line next. The solver's results come out in the order it takes
+A lane fetches syndrome work from its rings from the read-out's most urgent
+line first, then round robin over the lines. A finished syndrome set moves
+into a two-entry queue in front of the solver in the cycle its last byte
+enters, which frees the line's context at once, so a line with short
+codewords is not held up behind a long codeword's solve. Only when the queue
+is full does the context stay held until the set is copied in, and the lane
+then skips that line. The solver's results come out in the order it takes
 codewords, which is in order within a line but not across lines. The Chien
 search takes a single cycle when L = 0 or L > t, and the locator is held to
 nine coefficients, which is exact whenever L <= t. A codeword counts as fixed
@@ -278,7 +282,7 @@ line's context (address, stride, row, column) is selected and updated in the
 cycle of the line change, so line changes cost no bubble.
 
 The stride chain goes back to s = 1 only while the line is disabled and the
-read-out holds none of its blocks. The line's two-bit tag keeps counting
+read-out holds none of its blocks. The line's three-bit tag keeps counting
 across a disable, and only a reset clears it. A DTU cut short by a new start
 or by a disable uses no tag and no stride step. Its units already written stay
 in the RAM, and they are flagged as an overrun if they land on unread data.
@@ -347,11 +351,18 @@ which is one cycle more than the DTU itself takes when N mod 4 is 1 or 2
 (N = 33 needs 18 cycles, and N = 255 needs 128, the same as its arrival).
 
 The read-out serves one line per step and switches lines only between steps.
-Lines with a block waiting in the pending register, or one that has just
-finished, go first. Among the rest it serves the line with the least margin,
-which is the read index less the write index of the block being written (less
-0 when none is). The margin order is registered, so it is one cycle old, and a
-tie goes to the lower line. A write that reaches a unit not yet read is an
+A line with a second block waiting in the pending register goes first. The
+others are ranked by their slack, the cycles left before the line's next
+block could reach the first unit not yet read at the full pair rate. While
+the next block is being written, the slack is twice the read index less the
+write index. Before it starts, the slack adds the cycles still to wait for
+it, which a per-line countdown from DTU_PERIOD gives, so a line whose next
+start is near counts as short of time even before its writer runs. A line
+with less than 256 cycles of slack is urgent, and urgent lines go by least
+slack. The other lines go oldest block first, which keeps a long block from
+waiting behind a line that sends small DTUs back to back. Blocks handed over
+in the same cycle count the lower line as older. The order is registered,
+so it is one cycle old. A write that reaches a unit not yet read is an
 overrun, and the DTU that lost data is acknowledged bad and counted.
 
 
@@ -362,155 +373,269 @@ Dispositions
 ------------
 
 A DTU is good when all D codewords decode, no overrun touched it, it was not
-late, and it holds a slot in the reorder pool. The tracker decides in the
-cycle before the acknowledgment, together with the room check. A codeword
-report, an overrun or a lost block counts toward the decision only when its
-pulse comes at least 3 cycles before the acknowledgment cycle, and a DTU whose
-last report comes later is late. The DTU's SID is taken from its first report
-of codeword 0.
+late, and its payload found room in the pool. The tracker decides a DTU as
+soon as its last codeword report is in, and at the latest in the cycle before
+its acknowledgment. The acknowledgment keeps its fixed time and carries the
+decision. Deciding early lets a good DTU leave for the egress about DINT_DELAY
+cycles sooner than its acknowledgment, which is what keeps the pool from
+filling at the full rate (see Reorder pool and capacity). A codeword report,
+an overrun or a lost block counts only when its pulse comes at least 3 cycles
+before the acknowledgment cycle, and a DTU whose last report comes later is
+late. The DTU's SID is taken from its first report of codeword 0.
 
-The tracker keeps an expected SID E per line. A good DTU with SID s and
-d = (s - E) mod 4096 is handled as follows.
+The tracker keeps an expected SID E per line, and a count Q of in-order DTUs
+queued behind the line's egress offer, whose SIDs are E to E + Q - 1. A good
+DTU with SID s, d = (s - E) mod 4096 and q = (s - E - Q) mod 4096 is handled
+as follows.
 
-1. If a waiting DTU of the line has SID s, the DTU is a duplicate. It is
-   acknowledged good and dropped, and DUP counts it. This check comes before
-   the distance, d = 0 included.
-2. With d = 0 the DTU is handed to the egress and E increments. Waiting DTUs
-   whose SID then equals E follow, one release step per cycle.
-3. With 1 <= d < 2048 the DTU is ahead of a gap. It waits in its slot if at
-   least one other slot of the line stays free, and is otherwise acknowledged
-   bad and dropped (NOROOM).
+1. If a waiting or queued DTU of the line has SID s, the DTU is a duplicate.
+   It is acknowledged good and dropped, and DUP counts it. This check comes
+   before the distances, d = 0 included.
+2. With q = 0 the DTU is in order. When the offer is free and nothing is
+   queued, it is handed to the egress and E increments. Otherwise it queues
+   in its slot without the room check and Q increments. Queued DTUs, and then
+   waiting DTUs whose SID equals E, are handed over in SID order, one release
+   step every other cycle, and each moves E on.
+3. With 1 <= q and d < 2048 the DTU is ahead of a gap. It waits in its slot if
+   fewer than WAIT DTUs of the line are waiting (queued ones do not count),
+   and is otherwise acknowledged bad and dropped (NOROOM).
 4. With d >= 2048 the SID was delivered already. The DTU is acknowledged good
    and dropped (DUP).
+
+Queuing keeps a line that sends small DTUs from losing good ones while the
+egress is busy with other lines' packets. For example a D = 1 line beside
+three D = 16 lines decides a DTU every 540 cycles, while the egress may need
+about 3,000 cycles for three large packets. While the egress holds the offer,
+DTUs that waited behind a gap which has since been filled still count as
+waiting room until the release steps reach them.
 
 A bad DTU is dropped and acknowledged bad. When the header codeword failed,
 the acknowledgment carries ``ack_sid_valid`` low and SID 0, and the far end
 identifies the DTU by its acknowledgment time. The tracker never substitutes
 the expected SID.
 
-Per line and per cycle at most one of the disposition, a release step and a
-give-up changes E. The disposition always goes first, because its
-acknowledgment cannot wait, and a release step or give-up that finds the
-expected SID busy waits a cycle.
+Decision pipeline
+-----------------
+
+A line decides one DTU at a time in a two-cycle pipeline. In the first cycle
+the DTU's SID is looked up among the waiting SIDs, and in the second the
+disposition is made and E, the slot and the offer are updated. A DTU enters
+the pipeline in one of two ways.
+
+* At its freeze time, two cycles before its acknowledgment cycle, when it has
+  not been decided yet. This entry cannot wait, because the acknowledgment
+  is loaded from the second cycle.
+* Early, once its record owes no report. Only the line's oldest undecided
+  DTU can enter early, so a line's DTUs are decided in the order they ended.
+  It enters when the pipeline is empty and no undecided DTU of the line
+  reaches its freeze time in the same or the next cycle. Otherwise it waits,
+  and at the latest it enters at its own freeze time.
+
+So a line's decisions are at least four cycles apart, and each sees the E
+that the previous one left. A lane reports a line's codewords in order, and
+only after the codeword's corrections have been written, so a DTU whose
+record owes no report is complete in the pool. An early decision is stored in the DTU's record
+with its SID, and the record stays until the acknowledgment has been sent
+from it at the fixed time. Per line and per cycle at most one of a decision,
+a release step and a give-up changes E. A decision goes first, and a release
+step or give-up that finds the comparators busy waits a cycle.
 
 Egress offers
 -------------
 
 Each line offers the egress one DTU at a time. The egress takes the oldest
 offer, and the lower line first when two lines offer in the same cycle. While
-a line's offer is still occupied, its next in-order DTU parks in its own slot
-without the room check, and E advances only when that DTU is handed over. So
-under egress backpressure EXP_SID lags the DTUs already judged in order, and
-packets of different lines leave in the order of their offers rather than of
-their acknowledgments. The egress reads the pool with a two-word prefetch at
-one 8-byte word every 2 cycles, which keeps one beat per cycle on the port.
+a line's offer is still occupied, its next in-order DTUs queue in their own
+slots without the room check (Q in Dispositions), and E advances as each is
+handed over. So under egress backpressure EXP_SID lags the DTUs already
+decided in order, and packets of different lines leave in the order of their
+offers. The egress looks up each page of a DTU in the page table as it comes
+to it, gives the page back once it has read its last word, and reads the
+pool with a two-word prefetch at one 8-byte word every 2 cycles, which keeps
+one beat per cycle on the port.
 
 Reorder pool and capacity
 -------------------------
 
-Each line owns BUF_SLOTS slots (1 to 15) of SLOT_WORDS = ceil(P/8) words from
-word BUF_BASE of the pool, where P = D (N - R) is the DTU's payload. A DTU
-takes the lowest free slot of its line at its last byte and keeps it until it
-is dropped or its packet has left. The slot address is known at most about 5
-cycles after the DTU's end, and payload writes that come sooner are held. One
-slot of the line always stays free for decoding, so at most BUF_SLOTS - 1 DTUs
-of a line wait behind a gap. An enable is refused when the line's region
-leaves the pool or overlaps the region of another line that is enabled or
-busy.
+The pool is 64 pages of 32 words (256 bytes), shared by the four lines. A
+DTU's payload byte o lies in page index o / 256 of the DTU, so a DTU of
+P = D (N - R) bytes uses up to ceil(P/256) pages (16 at D = 16, N = 255). A
+page table of 64 entries maps (line, slot, page index) to a page. A page is
+taken, the lowest free one, by the first payload write into its page index,
+and given back as soon as the egress has read its last word. A payload
+write that finds no free page marks its DTU short, the DTU's later writes
+are dropped, and it is decided NOROOM. One page is taken per cycle, lane 0
+first. A lane that did not take a page looks the table up again in the next
+cycle, so when both lanes start on the same page index they share the page
+that lane 0 took.
+
+Every held write and correction looks its page up again in each cycle until
+it is granted, and one whose DTU's record has closed is dropped. The pages
+of a dropped DTU go back 4 cycles after its decision, by which time a
+correction granted before the record closed has written its byte back.
+
+Each line has 15 slots, which now only name its DTUs from their end until
+they are dropped or their packet has left. A DTU takes the lowest free slot
+of its line at its last byte, and a DTU that finds none is decided NOROOM.
 
 The pool's two banks serve payload writes from both lanes, the lanes'
-corrections and the egress. A lower-priority client yields to a
-higher-priority request, in the order corrections, payload writes (lane 0
-first), egress. One correction read is done per cycle. A payload write that
-straddles both banks waits until it has both, and a lane's correction waits
-behind its own held payload write. Each lane issues at most one payload write
-every 3 cycles.
+corrections and the egress. A correction's write-back goes first, then the
+payload writes (lane 0 first), then one correction read, then the egress.
+Payload goes ahead of corrections because a correction can wait without
+harm, while a held payload write stalls its lane's syndrome pass. A payload
+write that straddles both banks waits until it has both, and one that
+straddles two pages is done as two writes. A lane's correction waits behind
+its own held payload write. Each lane issues at most one payload write every
+3 cycles.
 
-The pool holds 2,048 words, which bounds what can wait. The table gives the
-worst cases of four lines sharing the pool equally.
+The pool holds what is written and not yet read. In steady traffic a line's
+DTU is written during its decoding, about one DTU period, and read out soon
+after its last codeword. The worst phase is four lines whose DTUs end
+together, because the read-out then keeps them level and they finish decoding
+close together. Four lines at 400 Mb/s and D = 16, N = 255 need 60 pages at
+R = 16 and all 64 at R = 2 in that phase, and 18 to 19 pages when their ends
+are a quarter period apart. No DTU is refused at any D from 1 to 16 with
+R = 2 or 16 (cycle model, ``python3 -m model.report --pool``). What is left
+over is room for DTUs waiting behind a gap.
 
-.. list-table::
+The waiting room of line l is WAIT_l DTUs (register BUF, 0 to 7). Software
+must keep
+
+.. math::
+
+   \sum_l \mathrm{WAIT}_l \lceil P_l / 256 \rceil + S \le 64
+
+where S is the steady need of the four lines' configuration from the table
+below. With that, every good DTU up to WAIT behind a gap waits and leaves in
+SID order, and the next one is acknowledged bad and counted in NOROOM. A
+setting above the rule is not refused, but then a line's DTUs can be decided
+NOROOM for lack of a page while another line's DTUs wait. For configurations
+that the table does not give, S <= 4 ceil(P/256) + 8 held at every point the
+model checked (five other codes at N = 32 to 200 among them), and software
+can use that bound.
+
+.. list-table:: Steady need of four lines at 400 Mb/s, N = 255, ending together (cycle model, ``--pool``)
    :header-rows: 1
-   :widths: 22 12 14 16 18 18
+   :widths: 8 18 18 28 28
 
-   * - D, N, R
-     - P (bytes)
-     - SLOT_WORDS
-     - Slots in the pool
-     - Slots per line, four lines
-     - DTUs that can wait per line
-   * - 16, 255, 16
-     - 3,824
-     - 478
-     - 4
-     - 1
-     - 0
-   * - 16, 255, 2
-     - 4,048
-     - 506
-     - 4
-     - 1
-     - 0
-   * - 8, 255, 16
-     - 1,912
-     - 239
-     - 8
-     - 2
-     - 1
-   * - 8, 200, 16
-     - 1,472
-     - 184
-     - 11
-     - 2
-     - 1
-   * - 4, 255, 16
-     - 956
-     - 120
-     - 17
-     - 4
-     - 3
-   * - 1, 255, 16
-     - 239
-     - 30
-     - 68
-     - 15
-     - 14
+   * - D
+     - Pages per DTU, R = 2 / 16
+     - Peak pages S, R = 2 / 16
+     - WAIT for one line, R = 2 / 16
+     - DTUs refused, short, late or overrun
+   * - 1
+     - 1 / 1
+     - 11 / 12
+     - 7 / 7
+     - none
+   * - 2
+     - 2 / 2
+     - 14 / 12
+     - 7 / 7
+     - none
+   * - 3
+     - 3 / 3
+     - 18 / 18
+     - 7 / 7
+     - none
+   * - 4
+     - 4 / 4
+     - 20 / 19
+     - 7 / 7
+     - none
+   * - 5
+     - 5 / 5
+     - 25 / 25
+     - 7 / 7
+     - none
+   * - 6
+     - 6 / 6
+     - 31 / 29
+     - 5 / 5
+     - none
+   * - 7
+     - 7 / 7
+     - 31 / 31
+     - 4 / 4
+     - none
+   * - 8
+     - 8 / 8
+     - 37 / 36
+     - 3 / 3
+     - none
+   * - 9
+     - 9 / 9
+     - 41 / 37
+     - 2 / 3
+     - none
+   * - 10
+     - 10 / 10
+     - 43 / 43
+     - 2 / 2
+     - none
+   * - 11
+     - 11 / 11
+     - 47 / 48
+     - 1 / 1
+     - none
+   * - 12
+     - 12 / 12
+     - 51 / 52
+     - 1 / 1
+     - none
+   * - 13
+     - 13 / 13
+     - 54 / 54
+     - 0 / 0
+     - none
+   * - 14
+     - 14 / 14
+     - 58 / 58
+     - 0 / 0
+     - none
+   * - 15
+     - 15 / 15
+     - 60 / 60
+     - 0 / 0
+     - none
+   * - 16
+     - 16 / 15
+     - 64 / 60
+     - 0 / 0
+     - none
 
-Four lines at the largest DTU get one slot each, because two slots of 478
-words for each of four lines would need 3,824 words. A line can keep one DTU
-waiting on all four lines only while P is at most 2,048 bytes, and two lines
-at the largest DTU get two slots each. How many waiting DTUs a line needs is
-the number that arrive between a failed DTU and its retransmission, which
-depends on the far end's retransmission delay. Software sets BUF_BASE and
-BUF_SLOTS from that figure.
-
-At the standard four-line configuration one slot per line is not even enough
-for decoding. A DTU holds its slot from its end until its packet has left,
-about 9,150 + 956 cycles, which is longer than the 8,644-cycle DTU period, so
-every second DTU is refused. The workload run shows this, and Open items gives
-the figures.
+For example, four lines at D = 8, N = 255, R = 16 need S = 36 pages, which
+leaves 28 pages, so one line can hold three DTUs of 8 pages behind a gap
+(WAIT = 3) while the others keep WAIT = 0. The model runs the rule's edge at
+D = 10 (WAIT = 2): line 0 loses SID 2, which comes again two DTUs later, and
+SIDs 3 and 4 wait and leave in order. One past the edge, at D = 11 with
+WAIT = 1, SID 4 is acknowledged bad (NOROOM), sent again and delivered in
+order. At D = 13 to 16 the four lines leave no room for a whole DTU, so no
+good DTU can wait behind a gap at the standard configuration (see Open
+items).
 
 Tags and DTUs in flight
 -----------------------
 
-Each line numbers its DTUs with a two-bit tag that counts at every block. The
-tag names the DTU's record in the tracker and travels with its codewords
+Each line numbers its DTUs with a three-bit tag that counts at every block.
+The tag names the DTU's record in the tracker and travels with its codewords
 through the read-out and the lanes, so a tag stays taken from the DTU's last
 byte until both its acknowledgment has gone and its last codeword report has
-come.
+come. Eight tags let four lines at 400 Mb/s send D = 1, N = 255 DTUs, whose
+acknowledgment comes about five DTU periods after their end.
 
-A fifth DTU that ends while four of its line still await acknowledgment
+A ninth DTU that ends while eight of its line still await acknowledgment
 would need the tag of the oldest of them. The tracker tells each deinterleaver
-which tags are taken (a record open and not yet judged, or codeword reports
-still owed), so the fifth DTU is discarded without acknowledgment and counted
-under CONTRACT, its block is never handed to the read-out, and the tag count
-does not move. The four DTUs in flight are unaffected. A DTU whose tag still
-owes reports from a DTU that was late is discarded the same way.
+which tags are taken, so the ninth DTU is discarded without acknowledgment
+and counted under CONTRACT, its block is never handed to the read-out, and
+the tag count does not move. The eight DTUs in flight are unaffected. A DTU
+whose tag still owes reports from a DTU that was late is discarded the same
+way.
 
-A late DTU is acknowledged bad and gives up its slot at once. Its remaining
-payload writes and corrections are dropped, and its remaining codeword reports
-are only counted off, which may happen in the cycle of the acknowledgment
-itself.
+A late DTU is acknowledged bad and gives up its slot and pages. Its remaining
+payload writes and corrections are dropped, and its remaining codeword
+reports are only counted off, which may happen in the cycle of the
+acknowledgment itself.
 
 Each acknowledged bad DTU is counted once, under the first that applies of
 OVERRUN, LATE, BAD and NOROOM.
@@ -522,15 +647,21 @@ The give-up timer of a line runs while a DTU of the line waits, and restarts
 whenever E advances, so it measures the current gap rather than the age of the
 oldest waiting DTU. When it reaches GIVEUP, the tracker searches forward from
 E one SID per cycle, and E jumps to the nearest waiting SID when the search
-finds it, a few cycles after the timer ran out. LOST counts the skipped SIDs,
-and the release steps go on from there. GIVEUP = 0 turns this off.
+finds it, a few cycles after the timer ran out. A DTU that starts waiting
+or queues while the search runs stops it, and the search starts again from
+E. LOST counts the skipped SIDs, and the release steps go on from there.
+GIVEUP = 0 turns this off.
 
 Clearing a line's enable bit discards its incomplete DTU at once, without an
 acknowledgment, and the line ignores its input. DTUs that had ended keep their
-acknowledgment time and disposition. Once none is pending, the waiting DTUs
-are released in SID order, and E moves past each of them as after a give-up,
-with the skipped SIDs counted as LOST. The line is busy while it has an open
-DTU, an open record, a judgment in progress or any slot in use.
+acknowledgment time and disposition. Once none of them awaits its decision,
+and as long as the line stays disabled, the waiting DTUs are released in SID
+order, and E moves past each of them as after a give-up, with the skipped SIDs
+counted as LOST. Setting the enable bit again stops this, and DTUs not yet
+released keep waiting. The line is busy while it has an open DTU, a record
+that awaits its decision or its acknowledgment, a tag that still owes
+codeword reports, a decision in progress, or any slot in use. This is the
+busy bit of STATUS, and RW* registers can be written only while it is low.
 
 Setting the enable bit of an idle line loads E from START_SID. After a retrain,
 START_SID must be the first SID the far end sends. To resume a link that kept
@@ -557,7 +688,17 @@ are at least DTU_PERIOD cycles apart, counted from start to start. At 400 Mb/s
 a line sends 0.4718 bytes per cycle, so a 4,080-byte DTU takes 8,648 cycles.
 The reset value of DTU_PERIOD, 8,644 cycles, corresponds to 400.2 Mb/s. The
 four lines' rates add up to at most 1.6 Gb/s, and a line with D = 1 also needs
-DTU_PERIOD >= 2 ceil(N/4) (see Read-out and lanes). A start that comes sooner
+DTU_PERIOD >= 2 ceil(N/4) (see Read-out and lanes). The read-out serves one
+line per step, so the lines together must also leave it time,
+
+.. math::
+
+   \sum_l \frac{S_l}{\mathrm{DTU\_PERIOD}_l} \le 1 ,
+
+where a block takes S = ceil(D/2) ceil(N/2) cycles of the read-out for
+D >= 2 and S = 2 ceil(N/4) for D = 1. Four D = 16, N = 255 lines at the reset
+period use 0.47 of it, but four D = 1, N = 33 lines at 400 Mb/s would need 72
+cycles in every 70. A start that comes sooner
 than DTU_PERIOD is counted under CONTRACT and the DTU is still taken. The first
 start after an enable is not checked.
 
@@ -566,18 +707,22 @@ Acknowledgment latency
 
 Every DTU is acknowledged exactly L = DINT_DELAY + 2N + 40 cycles after the
 cycle that carried its last byte, which is the requirement's bound taken as
-the constant. Because tags are two bits, no more than four DTUs of a line may
-lie between last byte and acknowledgment, which the contract keeps when
+the constant. Because tags are three bits, no more than eight DTUs of a line
+may lie between last byte and acknowledgment. The last bytes of nine
+consecutive DTUs can be as close as 7 DTU_PERIOD + ceil(D N/2) - 1 cycles,
+when the first DTU arrives slowly and the others at the pair rate, so the
+contract keeps the limit when
 
 .. math::
 
-   4\,\mathrm{DTU\_PERIOD} > \mathrm{DINT\_DELAY} + 2N + 40 .
+   7\,\mathrm{DTU\_PERIOD} + \lceil D N / 2 \rceil - 1 > \mathrm{DINT\_DELAY} + 2N + 40 .
 
-Small DTUs at a high rate come closest. A 32-byte DTU (D = 1, N = 32) at
-400 Mb/s arrives every 67.8 cycles, so DINT_DELAY must stay below
-4 x 67.8 - 104, about 167 cycles. The block does not check this at enable, and
-a fifth DTU is handled as described under Tags. At the reset values the
-condition holds with 34,576 against 33,761 cycles.
+Small DTUs at a high rate come closest. A D = 1, N = 255 line at 400 Mb/s
+(DTU_PERIOD 540) allows a DINT_DELAY up to 3,356 cycles, and a 32-byte DTU
+(D = 1, N = 32) at 400 Mb/s, every 67.8 cycles, one up to about 385. The
+block does not check this at enable, and a ninth DTU is handled as described
+under Tags. At the reset values the condition holds with 62,547 against
+33,789 cycles.
 
 Smallest safe DINT_DELAY
 ------------------------
@@ -602,12 +747,16 @@ pins to the first byte in a lane. A younger block overtakes at most once per
 DTU_PERIOD, and for any legal traffic the first time can be at once, which the
 +1 in k_l covers. With steady traffic, where every DTU spreads over its whole
 period, the +1 is dropped. The solver then adds Berlekamp-Massey, the
-corrections of up to t_x errors at 5 cycles each, and a Chien and Forney queue
-that may hold the last codeword of every line:
+corrections of the last two codewords, and a Chien and Forney queue that may
+hold the last codeword of every line. The last two codewords of a DTU, one
+per lane, are corrected together while both lanes already write the next
+DTU's payload, which goes first on the banks. One correction read is made per
+cycle and written back 3 cycles later, so the corrections take about 4 cycles
+each for both lanes (t_max is the largest t of the enabled lines):
 
 .. math::
 
-   \tau = \tau_s + (R_x + t_x + 5) + 5 t_x + \sum_l (N_l + 3),
+   \tau = \tau_s + (R_x + t_x + 5) + 4 (t_x + t_{max}) + 4 + \sum_l (N_l + 3),
    \qquad
    \mathrm{DINT\_DELAY}_{min} = \tau + 3 - 2 N_x - 40 .
 
@@ -623,30 +772,41 @@ through the cycle model.
      - DINT_DELAY
      - Acknowledgment after last byte
    * - Four lines at 400 Mb/s (DTU_PERIOD 8,644), any legal traffic
-     - 33,758
-     - 33,211
-     - 33,761
+     - 33,786
+     - 33,239
+     - 33,789
    * - Four lines at 400 Mb/s, steady traffic
-     - 9,278
-     - 8,731
-     - 9,281
-   * - One line alone at 1.6 Gb/s (DTU_PERIOD 2,163)
+     - 9,306
+     - 8,759
+     - 9,309
+   * - Four lines at D = 1 at 400 Mb/s (DTU_PERIOD 541), steady traffic
+     - 2,931
      - 2,384
-     - 1,837
-     - 2,387
+     - 2,934
+   * - One line alone at 1.6 Gb/s (DTU_PERIOD 2,163)
+     - 2,412
+     - 1,865
+     - 2,415
 
-The reset value of DINT_DELAY is 33,211, which is safe for any legal traffic
+The reset value of DINT_DELAY is 33,239, which is safe for any legal traffic
 at the standard four-line configuration. At N = 255 the latency is
-DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,761 cycles
-(318.5 us) after the last byte. The steady figure of 8,731 is not safe
+DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,789 cycles
+(318.8 us) after the last byte. Four D = 1 lines at 400 Mb/s fit the eight
+tags only with their steady value, since the value for any legal traffic
+(3,914) would put the acknowledgment beyond eight DTU periods. The bound is
+given only where every enabled line has N >= 8t (N >= 64 at R = 16), because
+with fewer bytes per error the corrections, all in one bank in the worst
+case, fall behind the syndromes without limit. In 2,128 one-line runs of the
+model (D from 1 to 16, N from 32 to 255, R from 2 to 16) no run within the
+contract exceeded the bound, the closest by 4 cycles. The steady figure of 8,759 is not safe
 for every legal sender, because a line that sends slowly and then at full
 speed reaches 10,804 cycles of decoding. Software may set the smaller value
 only where it knows the traffic is steady. A dominant neighbour raises the
 bound beyond the reset value (a 0.1 Gb/s line beside one at 1.5 Gb/s needs
 38,815), so software derives DINT_DELAY from the model for every other mix.
 
-The cycle model also gives the margins below. They hold with the read-out and
-lane rules that the model proposes, not yet with the RTL's (see Open items).
+The cycle model also gives the margins below, with the read-out and lane
+rules as built (rule set ``BUILT`` of the model).
 
 .. list-table::
    :header-rows: 1
@@ -906,7 +1066,8 @@ the APB side is not in reset, it copies the payload into its own command
 registers, carries the access out, loads the response and raises ``ack``.
 Seeing ``ack``, the bridge drops ``req`` and takes the read data, and it raises
 ``pready`` only once ``ack`` reads low again, so back-to-back accesses never
-meet a busy handshake. An access takes 9 to 11 ``pclk`` cycles. A write to CODE or BUF takes up to 18, because the core then recomputes P, SLOT_WORDS and every line's buffer region and overlaps, one step per cycle, before it acknowledges.
+meet a busy handshake. An access takes 9 to 11 ``pclk`` cycles. A write to CODE takes up to 13, because the core then derives P and the page
+count and checks the code, one step per cycle, before it acknowledges.
 
 The settle counter reloads to 7 at the bridge's reset and while the core is in
 reset, so the first access is accepted 9 ``pclk`` edges after the bridge's
@@ -1245,15 +1406,20 @@ placement it reaches its registers with 2.03 ns of slack.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 20f5487, whose last change set the DINT_DELAY
-reset value to 33,211. From there on an RTL change needs a reason from a
-report, a review finding or a failing test, and its commit states that
-reason. The bench, the models, the constraints and the flow can still change.
-The open items below stand at the freeze.
+The RTL was first frozen at commit 20f5487. It was changed once after that,
+at commit c6cc5ee, for the shared reorder pool, the early decision, the eight
+tags and read-out and lane rules 2 to 5 (third review), because the workload
+run delivered 661.5 of 1,600.9 Mb/s, and it is frozen again there. From there
+on an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit states that reason. The bench, the models, the
+constraints and the flow can still change. The open items below stand at the
+freeze.
 
-The outline is fixed with it. The floorplan of the frozen RTL gives a die of
-3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4) and a core of
-3,004.80 x 1,867.32 um, at a starting utilization of 0.5202.
+The outline is fixed with it. The floorplan of the first frozen RTL gave a
+die of 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4) and a core of
+3,004.80 x 1,867.32 um, at a starting utilization of 0.5202. These figures
+are now fixed settings of the floorplan rather than derived from the netlist,
+and the netlist of c6cc5ee starts at a utilization of 0.5620.
 
 
 Open items
@@ -1262,123 +1428,88 @@ Open items
 These gaps remain in the design as built. Where one misses a requirement, the
 requirement stands unchanged.
 
-Reorder pool capacity
----------------------
+Waiting room at the standard configuration
+------------------------------------------
 
-At the standard configuration (four lines, D = 16, N = 255, R = 16) each line
-gets one 478-word slot. A DTU holds it from its end until its packet has left,
-about 9,150 + 956 cycles, which is longer than the 8,644-cycle DTU period, so
-every second DTU is refused (NOROOM). The workload run delivers 661.5 Mb/s of
-1,600.9 Mb/s coded, and no good DTU can wait behind a gap. The cycle model
-(``python3 -m model.report --pool``, line 0 losing one DTU that comes back two
-DTUs later) gives the figures below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Pool
-     - Slot released
-     - DTUs refused (NOROOM)
-     - Bytes written and not yet sent
-   * - One slot per line, 2,048 words
-     - at acknowledgment
-     - 23 of 28
-     - 15,296
-   * - One slot per line, 2,048 words
-     - when decoded
-     - 21 of 28
-     - 15,296
-   * - Four slots per line, unbounded
-     - at acknowledgment
-     - 0
-     - 26,214
-   * - Four slots per line, unbounded
-     - when decoded
-     - 0
-     - 22,738
-
-The planned remedy is to release a DTU's slot as soon as it is decoded instead
-of at its acknowledgment. The model shows that it is not enough alone. Decoding
-(9,252 cycles) plus the egress still outlasts the DTU period, so each line
-needs two slots (3,824 words against 2,048), and an ideal page pool would need
-22.7 KB to 26.2 KB with retransmissions against the 16 KB of the two banks.
+Four lines at 400 Mb/s with D = 13 to 16 at N = 255 need 54 to 64 of the
+pool's 64 pages in steady traffic at the worst phase (Reorder pool and
+capacity), which leaves no room for a whole DTU. So at the standard
+configuration WAIT must be 0 on every line, a good DTU ahead of a gap is
+acknowledged bad (NOROOM) and the far end sends it again, while the
+requirement has good DTUs behind a gap wait in the 16 KB buffer. The full
+rate itself is met: the workload run delivers 1,600.9 Mb/s. A line whose
+neighbours send smaller DTUs, or fewer lines, leave room by the capacity rule.
 
 Read-out and lane rules
 -----------------------
 
-The cycle model found the rules below insufficient and proposes a change for
-each. The margins in Smallest safe DINT_DELAY assume the proposed rules, which
-are not yet in the RTL. ``python3 -m model.report --rules`` compares them.
+The cycle model found the first rules of the read-out and the lanes
+insufficient, and each rule was changed in the RTL with the model. The table
+gives each failing case and the bench run that now holds it.
+``python3 -m model.report --rules`` compares the rules as built with the
+earlier forms.
 
 .. list-table::
    :header-rows: 1
    :widths: 6 30 34 30
 
    * - Rule
-     - As built
+     - First form
      - Failing case
-     - Proposed
+     - As built
    * - 1
-     - Syndrome fetch round robin over the lines (now fixed: urgent line first)
-     - Overruns when one line bursts after the others end their DTUs
-     - Serve the rings in the read-out's order
+     - Syndrome fetch round robin over the lines
+     - Overruns when one line bursts after the others end their DTUs, and
+       68 pool pages at D = 15 with the lines ending together while the most
+       urgent line was named only when the read-out held its block
+     - The lanes fetch from the read-out's most urgent line first, also once
+       that line's block has been read out (``+test=fourlines``,
+       ``+test=steady``)
    * - 2
      - Read-out ties go to the lower line
-     - Decoding takes up to 15,848 cycles
-     - Break ties by the oldest block
+     - A D = 16 block waits behind two lines that send D = 2 DTUs back to
+       back and is acknowledged late
+     - Oldest block first (``+test=rules``)
    * - 3
      - Margin counted only while the next block is written
-     - Overruns at D = 3, N = 66 with a slow-then-fast sender
-     - Count urgency in cycles, including the time to the next start
+     - A D = 1 line that sends slowly, then at once at the full pair rate,
+       overruns beside a D = 16 block
+     - Slack in cycles, including the time to the next start
+       (``+test=rules``)
    * - 4
      - Corrections before payload writes on a reorder bank
-     - Overruns and late DTUs at D = 15 back to back
-     - Payload writes first
+     - Late DTUs for one line at D = 16 at 1.6 Gb/s
+     - Payload writes first (``+test=rules``, ``+test=lanes``)
    * - 5
      - Syndrome contexts held until the solver takes them
-     - Overruns when short and long codewords share a lane
-     - A two-entry queue of finished syndrome sets
+     - Overrun when a line bursts twice after four lines ended together
+     - A two-entry queue of finished syndrome sets (``+test=rules``)
    * - 6
-     - D <= 2 restarts at address 0 (now fixed: unit 0 held one cycle)
+     - D <= 2 restarts at address 0
      - Read lead of 1 cycle, and overruns at D = 1 with a slow-then-fast
        sender
-     - Keep D <= 2 as a ring over the whole RAM
+     - Unit 0 held one cycle (``+test=fullrate``)
    * - 8
      - Two-bit tags
-     - Small DTUs at high rates are capped (D = 1, N = 32 at 400 Mb/s
-       needs DINT_DELAY below about 167)
-     - None yet
+     - D = 1, N = 255 at 400 Mb/s on four lines discards DTUs
+     - Three-bit tags (``+test=fourlines`` at 400 Mb/s)
    * - 10
      - One DINT_DELAY reset value
      - A 0.1 Gb/s line beside one at 1.5 Gb/s needs 38,815, above the reset
        value
-     - Software sets DINT_DELAY from the model for such mixes
+     - Still open: software sets DINT_DELAY from the model for such mixes
 
-One line that sends D = 16, N = 255 DTUs back to back at the full pair rate
-(DTU_PERIOD 2,040, which is 1.70 Gb/s and above the 1.6 Gb/s rate sum) needs a
-DINT_DELAY of 1,839, two cycles more than the 1,837 that the bound gives for
-one line. At 1,837 the cycle model acknowledges 7 of its 8 DTUs late. While a
-DTU's last codewords are corrected, both lanes already write the next DTU's
-payload, and under rule 4 those writes go first on a reorder bank. The bound
-gives each correction two cycles of waiting for the other lane only, so the
-last report comes 2,386 cycles after the last byte against a bound of 2,384.
-The wait depends on the phase of the corrections against the payload writes,
-so one cycle more in the Berlekamp-Massey term costs this case four. At 1.6
-Gb/s (DTU_PERIOD 2,163) the line has 6 cycles in hand, and ``+test=fullrate``
-runs the back-to-back case at a DINT_DELAY of 3,000.
+The one line that sends D = 16, N = 255 DTUs back to back (DTU_PERIOD 2,040,
+1.70 Gb/s) lies outside the contract's rate sum. The old bound of 1,837 was
+short for it and, once the correction port was modelled as built, also for
+the same line at 1.6 Gb/s, which needs 1,849. The bound's correction term now
+gives 1,865 for both (Smallest safe DINT_DELAY).
 
-Two bench failures were traced to rules 1 and 6, and both rules are now in
-the RTL. The read-out ranks the line with the least margin below 128 units as
-urgent, and each lane fetches from that line first when its ring holds a word.
-A D <= 2 block holds its unit 0 one cycle in the write queue, so a read-out
-that starts one cycle late still reads unit 0 before the next block writes it.
-With these changes every bench run passes, each at a DINT_DELAY no smaller than
-the safe value for its traffic. Four lines at 400 Mb/s with D = 1 and N = 255
-show the tag limit of rule 8. Their steady-traffic bound is 2,356 cycles, while
-four tags allow at most 1,609 at a DTU_PERIOD of 540, so ``+test=fourlines``
-runs that phase at 328 Mb/s per line (DTU_PERIOD 660, DINT_DELAY 1,591). Rules
-2 to 5, 8 and 10 are still open.
+Codes with fewer than 8 bytes per correctable error (N < 8t) have no safe
+DINT_DELAY in the model, because t errors in every codeword, all in one bank,
+let the corrections fall behind the syndromes. D = 16, N = 32, R = 16 at
+1.6 Gb/s reaches 1,156 cycles of decoding after eight DTUs and keeps growing.
+Software must not run such a code at a high rate.
 
 Layout
 ------
