@@ -16,6 +16,12 @@ WRITEBACK = 3
 # lanes together.
 CORRECTION_SHARE = 4
 
+# A correction whose page is not in its lane's last translation for the line waits for the pool's
+# three-stage page lookup, about PAGE_LOOKUP cycles. The last two codewords of a DTU span at most
+# two pages each, so their corrections meet PAGE_LOOKUPS such waits.
+PAGE_LOOKUP = 4
+PAGE_LOOKUPS = 4
+
 # A line counts as urgent when its next block could reach its first unread unit within this
 # many cycles at the full pair rate.
 URGENT = 256
@@ -76,6 +82,7 @@ def decode_time(lines, x, steady=False, limit=1 << 22):
     solver = own.r + own.t + BM_EXTRA
     solver += sum(line.n + FORNEY_PIPE for line in enabled)
     solver += CORRECTION_SHARE * (own.t + max(line.t for line in enabled)) + WRITEBACK + 1
+    solver += PAGE_LOOKUP * PAGE_LOOKUPS
     wait = PIPELINE
     while wait < limit:
         work = PIPELINE + own.lane_share

@@ -2,8 +2,8 @@
 // A page table maps (line, slot, page index) to a page. A payload write takes the lowest free page the
 // first time it lands in a page index of its DTU, the egress gives each page back once it has read its
 // last word, and the pages of a dropped DTU go back a few cycles after the tracker drops it. Each lane's
-// payload writes and corrections, and the egress, keep their last translation and ask the table through
-// one shared lookup port only when they move to another page. A held request goes to its banks when they
+// payload writes and corrections, and the egress, keep their last translation for each line and ask the
+// table through one shared, three-stage lookup port only when they move to another page. A held request goes to its banks when they
 // are free, in the order correction write-back, payload writes (lane 0 first), correction read, egress.
 module reorder_buffer
   import fec_pkg::*;
@@ -105,7 +105,8 @@ module reorder_buffer
   logic [CLIENTS-1:0][3:0][3:0] cache_index;
   logic [CLIENTS-1:0][3:0][5:0] cache_page;
 
-  // shared lookup port: a client is chosen in one cycle and looked up in the next
+  // shared lookup port: a client is chosen in one cycle, looked up in the table in the next, and its
+  // result acted on in the third
   logic                    port_request;
   logic [2:0]              port_chosen;
   logic                    port_valid;
@@ -116,6 +117,13 @@ module reorder_buffer
   logic                    port_current;
   logic                    port_found;
   logic [5:0]              port_page;
+  logic                    match_valid;
+  logic [2:0]              match_client;
+  logic [1:0]              match_line;
+  logic [3:0]              match_slot;
+  logic [3:0]              match_index;
+  logic                    match_found;
+  logic [5:0]              match_page;
   logic                    port_writes;
   logic                    allocate;
   logic                    port_fill;
@@ -228,7 +236,8 @@ module reorder_buffer
     port_request = 1'b0;
     port_chosen = 3'd0;
     for (int c = CLIENTS - 1; c >= 0; c--) begin
-      if (key_wanted[c] && !key_known[c] && !(port_valid && port_client == 3'(c))) begin
+      if (key_wanted[c] && !key_known[c] && !(port_valid && port_client == 3'(c))
+          && !(match_valid && match_client == 3'(c))) begin
         port_request = 1'b1;
         port_chosen = 3'(c);
       end
@@ -251,6 +260,8 @@ module reorder_buffer
     port_index <= key_index[port_chosen];
   end
 
+  // A page that the third stage takes in this cycle is not in the table yet, so a lookup of the same
+  // key is given that page.
   always_comb begin
     port_current = port_valid && key_wanted[port_client] && key_line[port_client] == port_line
                    && key_slot[port_client] == port_slot && key_index[port_client] == port_index;
@@ -262,6 +273,28 @@ module reorder_buffer
         port_page = port_page | 6'(p);
       end
     end
+    if (allocate && match_line == port_line && match_slot == port_slot && match_index == port_index) begin
+      port_found = 1'b1;
+      port_page = lowest_free_page;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_valid <= 1'b0;
+      match_client <= 3'd0;
+    end else begin
+      match_valid <= port_current;
+      match_client <= port_client;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    match_line <= port_line;
+    match_slot <= port_slot;
+    match_index <= port_index;
+    match_found <= port_found;
+    match_page <= port_page;
   end
 
   always_comb begin
@@ -277,16 +310,16 @@ module reorder_buffer
 
   // A payload write that misses takes the lowest free page, or marks its DTU short and is dropped when
   // there is none. A correction that misses is dropped, and the egress is told of its miss.
-  assign port_writes = port_client < 3'(LANES);
-  assign allocate = port_current && port_writes && !port_found && any_page_free;
-  assign port_fill = port_current && (port_found || allocate || port_client == 3'(EGRESS));
+  assign port_writes = match_client < 3'(LANES);
+  assign allocate = match_valid && port_writes && !match_found && any_page_free;
+  assign port_fill = match_valid && (match_found || allocate || match_client == 3'(EGRESS));
 
   always_comb begin
     pw_short = '0;
     cr_missing = '0;
     for (int k = 0; k < LANES; k++) begin
-      pw_short[k] = port_current && port_client == 3'(k) && !port_found && !any_page_free;
-      cr_missing[k] = port_current && port_client == 3'(LANES + k) && !port_found;
+      pw_short[k] = match_valid && match_client == 3'(k) && !match_found && !any_page_free;
+      cr_missing[k] = match_valid && match_client == 3'(LANES + k) && !match_found;
     end
   end
 
@@ -298,9 +331,9 @@ module reorder_buffer
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
         for (int l = 0; l < 4; l++) begin
-          if (port_fill && port_client == 3'(c) && port_line == 2'(l)) begin
+          if (port_fill && match_client == 3'(c) && match_line == 2'(l)) begin
             cache_valid[c][l] <= 1'b1;
-            cache_found[c][l] <= port_found || allocate;
+            cache_found[c][l] <= match_found || allocate;
           end else if (cache_found[c][l] && ((page_free_valid && page_free == cache_page[c][l])
                                             || page_discarded[cache_page[c][l]])) begin
             cache_valid[c][l] <= 1'b0;
@@ -314,9 +347,9 @@ module reorder_buffer
 
   always_ff @(posedge clk) begin
     if (port_fill) begin
-      cache_slot[port_client][port_line] <= port_slot;
-      cache_index[port_client][port_line] <= port_index;
-      cache_page[port_client][port_line] <= port_found ? port_page : lowest_free_page;
+      cache_slot[match_client][match_line] <= match_slot;
+      cache_index[match_client][match_line] <= match_index;
+      cache_page[match_client][match_line] <= match_found ? match_page : lowest_free_page;
     end
   end
 
@@ -327,8 +360,8 @@ module reorder_buffer
       short_tag <= '0;
     end else begin
       short_valid <= |pw_short;
-      short_line <= port_line;
-      short_tag <= pw_held_tag[port_client[0]];
+      short_line <= match_line;
+      short_tag <= pw_held_tag[match_client[0]];
     end
   end
 
@@ -387,9 +420,9 @@ module reorder_buffer
 
   always_ff @(posedge clk) begin
     if (allocate) begin
-      page_line[lowest_free_page] <= port_line;
-      page_slot[lowest_free_page] <= port_slot;
-      page_index[lowest_free_page] <= port_index;
+      page_line[lowest_free_page] <= match_line;
+      page_slot[lowest_free_page] <= match_slot;
+      page_index[lowest_free_page] <= match_index;
     end
   end
 
