@@ -507,9 +507,9 @@ def test_waiting_room_one_past_the_edge():
 # Smallest safe DINT_DELAY
 def test_reset_value_matches_rtl():
     standard = [latency.Contract(255, 16, 16, 8644) for _ in range(4)]
-    assert latency.decode_time(standard, 0) == 33786
-    assert latency.dint_delay(standard, 0) == 33239
-    assert latency.dint_delay(standard, 0, steady=True) == 8759
+    assert latency.decode_time(standard, 0) == 33802
+    assert latency.dint_delay(standard, 0) == 33255
+    assert latency.dint_delay(standard, 0, steady=True) == 8775
 
     source = (Path(__file__).resolve().parents[1] / "rtl" / "gfast_fec.sv").read_text()
     found = re.search(r"\.DINT_DELAY_RESET\s*\(16'd(\d+)\)", source)
@@ -519,10 +519,11 @@ def test_reset_value_matches_rtl():
 
 @pytest.mark.parametrize("period,need", [(2163, 1849), (2040, 1853)])
 def test_one_line_d16_within_the_bound(period, need):
-    # At 1.6 Gb/s and back to back (above the rate sum) the last report needs a few cycles less than
-    # the bound's 1,865, and one cycle less than that need makes DTUs late.
+    # At 1.6 Gb/s and back to back (above the rate sum) the model's last report needs less than the
+    # bound's 1,881, which also covers the RTL's page lookups, and one cycle less than that need makes
+    # DTUs late.
     contracts = [latency.Contract(255, 16, 16, period), None, None, None]
-    assert latency.dint_delay(contracts, 0) == 1865
+    assert latency.dint_delay(contracts, 0) == 1881
     assert latency.feasible(contracts) == (period == 2163)
     late = {}
     for delay in (need - 1, need):
