@@ -723,8 +723,8 @@ module dtu_line
   // Release chain and give-up search act a cycle after the comparators, on registered hits. A chain step
   // is carried out in the next free cycle, so the chain moves at most every other cycle, and the probe
   // has moved one SID on when its hit is seen. The search must not start while the expected SID itself
-  // waits for the chain, or the jump would pass over it, so a change in the previous cycle holds the
-  // start back until that check is fresh.
+  // waits for the chain, or the jump would pass over it, so a change holds the start back until a free
+  // cycle has refreshed that check, also when a decision takes the comparators right after a jump.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       probing <= 1'b0;
@@ -734,7 +734,10 @@ module dtu_line
       chain_pending <= 1'b0;
       chain_slot <= 4'd0;
     end else begin
-      changed <= line_changed || jump;
+      if (line_changed || jump)
+        changed <= 1'b1;
+      else if (search_free && !probing)
+        changed <= 1'b0;
       if (chain_step || !any_waiting) begin
         chain_pending <= 1'b0;
       end else if (search_free && !probing) begin
