@@ -110,12 +110,7 @@ module dtu_line
   logic [TAGS-1:0]        judge;
   logic [TAGS-1:0]        judge_next;
 
-  logic [TAGS-1:0][5:0]   owed_counted;
   logic [TAGS-1:0][5:0]   owed_next;
-  logic [5:0]             lost_base;
-  logic [5:0]             lost_owed;
-  logic [5:0]             end_base;
-  logic [5:0]             end_owed;
   logic [TAGS-1:0]        failed_next;
   logic [TAGS-1:0]        overrun_next;
   logic [TAGS-1:0][11:0]  sid_next;
@@ -242,7 +237,7 @@ module dtu_line
   // closed record are only counted off, and reports of an open one also set its flags.
   always_comb begin
     for (int r = 0; r < TAGS; r++) begin
-      owed_counted[r] = record_owed[r];
+      owed_next[r] = record_owed[r];
       failed_next[r] = record_failed[r];
       sid_next[r] = record_sid[r];
       sid_valid_next[r] = record_sid_valid[r];
@@ -254,8 +249,8 @@ module dtu_line
       if (collision && dtu_tag == TAG_BITS'(r))
         overrun_next[r] = 1'b1;
       for (int k = 0; k < LANES; k++) begin
-        if (cd_valid[k] && cd_tag[k] == TAG_BITS'(r) && owed_counted[r] != 6'd0)
-          owed_counted[r] = owed_counted[r] - 6'd1;
+        if (cd_valid[k] && cd_tag[k] == TAG_BITS'(r) && owed_next[r] != 6'd0)
+          owed_next[r] = owed_next[r] - 6'd1;
         if (cd_valid[k] && cd_tag[k] == TAG_BITS'(r) && record_open[r] && !judge[r]) begin
           if (!cd_ok[k])
             failed_next[r] = 1'b1;
@@ -265,24 +260,12 @@ module dtu_line
           end
         end
       end
-    end
-  end
-
-  // A dropped block never reports. A DTU end owes D reports more, also when it collides, because a
-  // discarded block that still reached the lanes reports under the older DTU's tag. Each event names
-  // one tag, so one adder serves every record.
-  assign lost_base = owed_counted[blk_lost_tag];
-  assign lost_owed = lost_base > 6'(cfg_d) ? lost_base - 6'(cfg_d) : 6'd0;
-  assign end_base = blk_lost && blk_lost_tag == dtu_tag ? lost_owed : owed_counted[dtu_tag];
-  assign end_owed = end_base > 6'd47 ? 6'd63 : end_base + 6'(cfg_d);
-
-  always_comb begin
-    for (int r = 0; r < TAGS; r++) begin
-      owed_next[r] = owed_counted[r];
+      // a dropped block never reports
       if (blk_lost && blk_lost_tag == TAG_BITS'(r))
-        owed_next[r] = lost_owed;
-      if (dtu_end && dtu_tag == TAG_BITS'(r))
-        owed_next[r] = end_owed;
+        owed_next[r] = owed_next[r] > 6'(cfg_d) ? owed_next[r] - 6'(cfg_d) : 6'd0;
+      // a discarded block that still reached the lanes reports under the older DTU's tag
+      if (collision && dtu_tag == TAG_BITS'(r))
+        owed_next[r] = owed_next[r] > 6'd47 ? 6'd63 : owed_next[r] + 6'(cfg_d);
     end
   end
 
@@ -395,8 +378,8 @@ module dtu_line
           record_decided[r] <= 1'b0;
           record_has_slot[r] <= any_free;
           record_short[r] <= 1'b0;
-          record_owed[r] <= owed_next[r];
-          record_tainted[r] <= end_base != 6'd0;
+          record_owed[r] <= owed_next[r] > 6'd47 ? 6'd63 : owed_next[r] + 6'(cfg_d);
+          record_tainted[r] <= owed_next[r] != 6'd0;
           record_failed[r] <= 1'b0;
           record_overrun[r] <= 1'b0;
           record_sid_valid[r] <= 1'b0;

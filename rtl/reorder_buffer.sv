@@ -297,15 +297,28 @@ module reorder_buffer
     match_page <= port_page;
   end
 
+  // Lowest free page in two levels: the lowest free page of each group of eight, then the lowest
+  // group with one, which keeps the search to a few gates instead of a chain of 64.
   always_comb begin
-    any_page_free = 1'b0;
-    lowest_free_page = 6'd0;
-    for (int p = PAGES - 1; p >= 0; p--) begin
-      if (!page_valid[p]) begin
-        any_page_free = 1'b1;
-        lowest_free_page = 6'(p);
+    logic [7:0]      group_free;
+    logic [7:0][2:0] group_lowest;
+    logic [2:0]      group;
+    group_free = '0;
+    group_lowest = '0;
+    for (int g = 0; g < 8; g++) begin
+      group_free[g] = !(&page_valid[8 * g +: 8]);
+      for (int i = 7; i >= 0; i--) begin
+        if (!page_valid[8 * g + i])
+          group_lowest[g] = 3'(i);
       end
     end
+    group = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_free[g])
+        group = 3'(g);
+    end
+    any_page_free = |group_free;
+    lowest_free_page = {group, group_lowest[group]};
   end
 
   // A payload write that misses takes the lowest free page, or marks its DTU short and is dropped when
