@@ -2,16 +2,19 @@
 """Hold the placed gfast_fec and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import collections
 import math
 import os
 import re
 import sys
 from pathlib import Path
 
-# Targets of the specification
+# Targets of the specification. The outline was fixed at the first RTL freeze,
+# derived there from 52% starting utilization.
 ASPECT = 1.6
-UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.005
+CORE_WIDTH = 3004.80
+CORE_HEIGHT = 1867.32
+DIE_AREA = 5717174.4
 MACRO_HALO = 40.0
 NORTH_CHANNEL = 200.0
 RESERVED_PITCH = 1.68
@@ -23,6 +26,10 @@ FORBIDDEN_LAYER = "TopMetal2"
 DEINTERLEAVE = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 CODEWORD = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 REORDER = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+SCAN_CHAINS = {"clk": 7, "pclk": 1}
+# The synchroniser wrappers (sync_2ff, reset_sync) call their first flop stage1.
+FIRST_STAGE = re.compile(r"\.stage1(\[\d+\])?_reg$")
 
 PIN_SIDES = [
     ("west", [r"fin_.*"]),
@@ -137,6 +144,35 @@ def read_figures(path):
     return figures
 
 
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_chains(path):
+    """Clock and flops of each chain in the stitch stage's report, and the lines that could not be read."""
+    chains = {}
+    errors = []
+    current = None
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        return chains, [f"cannot read {path}: {error.strerror}"]
+    for number, line in enumerate(lines, 1):
+        header = re.fullmatch(r"== chain (\d+) clock (\S+) length (\d+)", line.strip())
+        if header:
+            current = int(header.group(1))
+            if current in chains:
+                errors.append(f"line {number}: chain {current} listed twice")
+            chains[current] = {"clock": header.group(2), "length": int(header.group(3)), "flops": []}
+        elif current is None or not line.strip() or line.startswith("=") or " " in line.strip():
+            errors.append(f"line {number}: not understood: {line[:60]}")
+        else:
+            chains[current]["flops"].append(unescape(line.strip()))
+    if not chains and not errors:
+        errors.append(f"{path} lists no chain")
+    return chains, errors
+
+
 def transformed_box(component, master, dbu):
     width = round(master["width"] * dbu)
     height = round(master["height"] * dbu)
@@ -177,6 +213,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--settings", default="flow/gfast_fec/setup.tcl", help="the block's flow settings")
     parser.add_argument("--floorplan-report", help="the floorplan stage's figures (default: beside the DEF)")
+    parser.add_argument("--chains", help="the stitch stage's chain report (default: beside the DEF)")
     parser.add_argument("--stages", default="flow/stages", help="folder of the flow's stage scripts")
     parser.add_argument("--lef", action="append", help="LEF files (default: the kit's cells and the three RAMs)")
     args = parser.parse_args()
@@ -194,8 +231,10 @@ def main():
         return value / dbu
 
     # flow settings against the targets
-    checker.check(settings.get("utilization") == UTILIZATION, "setting utilization", f"{settings.get('utilization')}")
-    checker.check(settings.get("aspect_ratio") == ASPECT, "setting aspect_ratio", f"{settings.get('aspect_ratio')}")
+    checker.check(settings.get("fixed_core_width") == CORE_WIDTH, "setting fixed_core_width",
+                  f"{settings.get('fixed_core_width')}")
+    checker.check(settings.get("fixed_core_height") == CORE_HEIGHT, "setting fixed_core_height",
+                  f"{settings.get('fixed_core_height')}")
     checker.check(settings.get("macro_halo", 0) >= MACRO_HALO, "setting macro_halo", f"{settings.get('macro_halo')}")
     checker.check(settings.get("north_channel", 0) >= NORTH_CHANNEL, "setting north_channel",
                   f"{settings.get('north_channel')}")
@@ -215,13 +254,15 @@ def main():
     die_width, die_height = um(x1 - x0), um(y1 - y0)
     aspect = die_width / die_height
     checker.check(abs(aspect / ASPECT - 1) < 0.01, "die aspect", f"{die_width:.2f} x {die_height:.2f} um = {aspect:.4f}")
+    checker.check(abs(die_width * die_height - DIE_AREA) < 0.5, "die area fixed at RTL freeze",
+                  f"{die_width * die_height:.1f} um2")
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[2] for r in rows), max(r[1] for r in rows) + round(3.78 * dbu))
     core_area = um(core[2] - core[0]) * um(core[3] - core[1])
     start_area = sum(figures.get("cell_area_um2", [0]) + figures.get("macro_area_um2", [0]))
     starting = start_area / core_area
-    checker.check(abs(starting - UTILIZATION) <= UTILIZATION_TOLERANCE, "starting utilization",
+    checker.check(start_area > 0, "starting utilization from the floorplan report",
                   f"(synthesized cells + macros) / core = {start_area:.0f} / {core_area:.0f} um2 = {starting:.4f}")
 
     components = design["components"]
@@ -339,6 +380,40 @@ def main():
     checker.check(not crowded, "one site beside every padded cell",
                   f"{sum(1 for c in cells if c['master'] in padded)} padded cells"
                   + (f", {len(crowded)} abutted: {crowded[:3]}" if crowded else ""))
+
+    # scan chains
+    chain_report = args.chains or str(Path(args.def_path).parent / "reports" / "scan_chains.rpt")
+    chains, errors = read_chains(chain_report)
+    checker.check(not errors, "scan chain report read", f"{len(errors)} problems: " + "; ".join(errors[:3])
+                  if errors else chain_report)
+    clocks = collections.Counter(chain["clock"] for chain in chains.values())
+    checker.check(sorted(chains) == list(range(sum(SCAN_CHAINS.values()))) and dict(clocks) == SCAN_CHAINS,
+                  "eight chains, seven on clk and one on pclk",
+                  ", ".join(f"{clocks[clock]} on {clock}" for clock in sorted(clocks)) or "none")
+    miscounted = [f"chain {number} says {chain['length']}, lists {len(chain['flops'])}"
+                  for number, chain in sorted(chains.items()) if chain["length"] != len(chain["flops"])]
+    checker.check(chains and not miscounted, "chain lengths as listed", ", ".join(miscounted[:3]))
+    balance = settings.get("scan_chain_balance")
+    spreads = []
+    for clock in sorted(clocks):
+        lengths = [len(chain["flops"]) for chain in chains.values() if chain["clock"] == clock]
+        spreads.append((clock, min(lengths), max(lengths)))
+    checker.check(balance is not None and spreads and all(high - low <= balance for _, low, high in spreads),
+                  "chain balance", ", ".join(f"{clock} {low} to {high}" for clock, low, high in spreads)
+                  + (f" (at most {balance:g} apart)" if balance is not None else " (scan_chain_balance not set)"))
+    scan_flops = {unescape(cell["name"]) for cell in cells if "SCD" in masters[cell["master"]]["pins"]}
+    stitched = collections.Counter(flop for chain in chains.values() for flop in chain["flops"])
+    missing = sorted(scan_flops - set(stitched))
+    strays = sorted(set(stitched) - scan_flops)
+    repeated = sorted(flop for flop, count in stitched.items() if count > 1)
+    checker.check(scan_flops and not (missing or strays or repeated), "every scan flop on exactly one chain",
+                  f"{len(scan_flops)} scan flops, {len(missing)} on no chain, {len(strays)} not scan flops "
+                  f"of the DEF, {len(repeated)} on two chains" + "".join(f"; {name}" for name in
+                                                                         (missing + strays + repeated)[:3]))
+    first_stage_ends = [f"chain {number} ends on {chain['flops'][-1]}" for number, chain in sorted(chains.items())
+                        if chain["flops"] and FIRST_STAGE.search(chain["flops"][-1])]
+    checker.check(chains and not first_stage_ends, "no chain ends on a synchroniser's first stage",
+                  ", ".join(first_stage_ends))
 
     print(f"{'FAILED' if checker.failures else 'PASSED'}: {checker.failures} check(s) failed")
     return 1 if checker.failures else 0

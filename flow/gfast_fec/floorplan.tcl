@@ -32,7 +32,8 @@ proc macro_instances {master_name} {
   return $ordered
 }
 
-# Outline from the synthesized netlist
+# Outline, fixed at RTL freeze. The starting utilization of this netlist is
+# reported against it.
 set cell_count 0
 set cell_area 0.0
 set macro_area 0.0
@@ -46,18 +47,10 @@ foreach inst [$block getInsts] {
     incr cell_count
   }
 }
-set target_core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# The die is the 1.6:1 rectangle. Solve (aspect*H - 2mx)(H - 2my) = core area for
-# the die height H, then round the core to whole sites and rows.
-set a $aspect_ratio
 set mx $core_margin_x
 set my $core_margin_y
-set b [expr {-2.0 * ($mx + $a * $my)}]
-set c [expr {4.0 * $mx * $my - $target_core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_width [expr {round(($a * $die_height - 2.0 * $mx) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2.0 * $my) / $row_height) * $row_height}]
+set core_width $fixed_core_width
+set core_height $fixed_core_height
 set die_width [expr {$core_width + 2.0 * $mx}]
 set die_height [expr {$core_height + 2.0 * $my}]
 
@@ -187,3 +180,4 @@ set floorplan_figures [list \
   "utilization [format %.4f [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]" \
   "north_channel_um [format %.2f [expr {$channel_east - $channel_west}]]" \
   "logic_band_um [format %.2f [expr {$band_north - $band_south}]]"]
+

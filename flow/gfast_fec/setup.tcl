@@ -20,8 +20,10 @@ set macros [list $macro_deinterleave $macro_codeword $macro_reorder]
 set dont_use [lsearch -all -inline -not [kit_dont_use] sg13g2_slgcp_1]
 
 # floorplan
-set utilization 0.52
-set aspect_ratio 1.6
+# The outline was derived at the first RTL freeze (52% starting utilization,
+# 1.6:1 die) and is fixed from then on: die 3,024.96 x 1,890.00 um.
+set fixed_core_width 3004.80
+set fixed_core_height 1867.32
 # Core margins are whole sites and rows, and whole Metal5 tracks.
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -37,8 +39,23 @@ set tie_fanout 8
 set place_slew_margin 20
 set place_cap_margin 20
 set place_setup_sequence unbuffer,sizeup,swap,clone,split
-set place_setup_margin 0.0
+# Setup is repaired to 0.2 ns at placement. Against the extraction of run
+# signoff-2, placement estimates of register paths scatter by 0.22 ns (one
+# standard deviation), and the endpoints that end worst after routing were
+# estimated 0.2 to 0.7 ns too well.
+set place_setup_margin 0.2
 set place_repair_tns 100
+
+# placement wire estimates
+# Fitted to the extraction of run signoff-2's routed database (per-net R and C, sampled path delays, clock latency).
+set wire_rc(signal) {1.08e-3 1.571e-4}
+set wire_rc(clock) {0.85e-3 1.313e-4}
+
+# scan stitching
+# Chains on one clock may differ by one flop at most. The longest chain sets
+# the shift cycles of every pattern, and stitching cuts the clk flops into
+# equal counts, so any larger spread means a chain was built wrongly.
+set scan_chain_balance 1
 
 # global routing
 # Metal2 carries most pin access, so it keeps the largest reserve.

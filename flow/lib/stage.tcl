@@ -35,6 +35,18 @@ proc open_stage {stage} {
   set_dont_use $::dont_use
 }
 
+# Wire estimates before routing: the block's own values, in kohm and pF per
+# micron at nominal extraction, for signal and clock nets, scaled for each
+# corner as the extraction is.
+proc set_wire_estimates {} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    foreach kind {signal clock} {
+      lassign $::wire_rc($kind) resistance capacitance
+      set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+
 proc save_stage {stage} {
   write_db $::flow_dir/$stage.odb
 }

@@ -7,8 +7,7 @@ read_flow_constraints
 set_routing_layers -signal Metal2-Metal5 -clock $clock_trunk_layers
 set block [ord::get_db_block]
 
-# Clock wires are estimated as trunk wires on Metal4.
-set_wire_rc -clock -layer Metal4
+set_wire_estimates
 
 # The RAM clock pins leave their gated nets while the tree is built, so the
 # tree balances the registers alone. Each RAM is clocked afterwards by its own

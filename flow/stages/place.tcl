@@ -5,6 +5,8 @@ open_stage stitch
 read_flow_constraints
 set_routing_layers -signal Metal2-Metal5
 
+set_wire_estimates
+
 # Ties
 # The floorplan gives every tied pin its own tie, which global placement puts
 # beside it. Now that the pins have places, nearby pins share one tie.
