@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 12
 CONFIG := signoff/gfast_fec.toml
 
 include flow/flow.mk
+include flow/handoff.mk
 -include model/model.mk
 
 .PHONY: ci bench early floorplan-check model-test signoff
@@ -19,7 +20,8 @@ early: place
 	signoff run $(CONFIG) --early $(PLACE_ODB) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 floorplan-check: place
-	$(PYTHON_EXE) scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/gfast_fec/setup.tcl
+	$(PYTHON_EXE) scripts/check_floorplan.py --def $(PLACE_DEF) --settings flow/gfast_fec/setup.tcl \
+	  --chains $(FLOW_DIR)/reports/scan_chains.rpt
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -62,7 +64,7 @@ signoff: gds
 	for step in "signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)" \
 	    "$(MAKE) --no-print-directory scan-sim" "$(MAKE) --no-print-directory xprop-sim" \
 	    "$(MAKE) --no-print-directory rules-check" "$(MAKE) --no-print-directory current-density" \
-	    "$(MAKE) --no-print-directory clock-figures"; do \
+	    "$(MAKE) --no-print-directory clock-figures" "$(MAKE) --no-print-directory handoff"; do \
 	  echo "== $$step"; \
 	  if $$step; then echo "ok    $$step"; else echo "FAIL  $$step"; fi; \
 	done 2>&1 | tee $(CHECKS)/signoff.log; \

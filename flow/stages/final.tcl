@@ -1,14 +1,11 @@
-# Hand-off views of the routed block, and its timing from extracted parasitics
+# Final database, DEF and netlist of the routed block, and its timing from
+# extracted parasitics. The hand-off views are built from it by flow/handoff.mk.
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 open_stage closure2
 save_stage final
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
-
-# The abstract keeps the reserved Metal5 tracks as obstructions, so the chip's
-# router sees them.
-write_abstract_lef -bloat_occupied_layers $flow_dir/$design.lef
 
 # Port budgets follow the built tree. The timing is read under the
 # functional constraints as sign-off's func mode reads them.
