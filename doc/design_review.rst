@@ -100,10 +100,10 @@ First review
        rate for as long as it likes, so line 0's decoding waits without bound.
      - serious
      - The per-line traffic contract bounds every burst, and the specification
-       derives the smallest safe DINT_DELAY from it (33,239 for any legal
+       derives the smallest safe DINT_DELAY from it (33,255 for any legal
        traffic at four lines).
      - ``--report``. ``+test=fourlines`` (line 0 alone at the full pair rate
-       after the others end DTUs, at DINT_DELAY 33,239) passes.
+       after the others end DTUs, at DINT_DELAY 33,255) passes.
    * - 9
      - Line 0 is disabled ten cycles after a DTU ends and set to D = 1,
        N = 32, R = 2. The old block is read out and timed with the new
@@ -281,8 +281,9 @@ Third review, shared pool
      - serious
      - A DTU that starts waiting or queues stops the search, which restarts
        from E (as built). The text now says so.
-     - ``make model`` (give-up in the pipeline model). No bench run parks a
-       DTU during a search yet.
+     - ``make model`` (the pipeline model's give-up, a start and a jump to
+       the nearest waiting SID; it found the stall fixed in 46e3b94). No
+       bench run parks a DTU during a search yet.
    * - 4
      - Four D = 1 lines with N = 33 at 400 Mb/s need 72 read-out cycles in
        every 70 and overrun without limit, within the old contract.
@@ -304,8 +305,9 @@ Third review, shared pool
      - serious
      - In-order DTUs queue behind the offer without the room check (Q in
        Dispositions) and do not count as waiting room.
-     - ``make model`` (pipeline model with a busy offer). No bench run mixes
-       D = 1 and D = 16 lines with WAIT = 0 yet.
+     - ``make model`` (run ``pipeline_egress``, an in-order DTU queued
+       behind a taken offer), ``+test=tracker`` (a queued egress-held case).
+       No bench run mixes D = 1 and D = 16 lines with WAIT = 0 yet.
    * - 7
      - At D = 1 a younger DTU is decided early before an older one of its
        line and refused NOROOM.

@@ -11,7 +11,8 @@ whether it is good, and delivers the good DTUs of each line in sequence ID
 on its line's acknowledgment channel a fixed number of cycles after its last
 byte, because the return channel carries the acknowledgment in a set symbol
 slot. The block is one flat hard macro on IHP SG13G2 with eight SRAMs, clocked
-at 105.984 MHz, with |cell_count| standard cells (run signoff-1).
+at 105.984 MHz, with |cell_count| standard cells (synthesis of the RTL frozen
+at 76f4495).
 
 Ports and registers are specified in the interface document
 (gfast_fec interface). This document explains how the block works and derives
@@ -722,7 +723,7 @@ Small DTUs at a high rate come closest. A D = 1, N = 255 line at 400 Mb/s
 (D = 1, N = 32) at 400 Mb/s, every 67.8 cycles, one up to about 385. The
 block does not check this at enable, and a ninth DTU is handled as described
 under Tags. At the reset values the condition holds with 62,547 against
-33,789 cycles.
+33,805 cycles.
 
 Smallest safe DINT_DELAY
 ------------------------
@@ -752,11 +753,14 @@ hold the last codeword of every line. The last two codewords of a DTU, one
 per lane, are corrected together while both lanes already write the next
 DTU's payload, which goes first on the banks. One correction read is made per
 cycle and written back 3 cycles later, so the corrections take about 4 cycles
-each for both lanes (t_max is the largest t of the enabled lines):
+each for both lanes (t_max is the largest t of the enabled lines). A
+correction whose page its lane has not looked up last waits about 4 cycles
+for the pool's three-stage page lookup, and the last two codewords span at
+most two pages each:
 
 .. math::
 
-   \tau = \tau_s + (R_x + t_x + 5) + 4 (t_x + t_{max}) + 4 + \sum_l (N_l + 3),
+   \tau = \tau_s + (R_x + t_x + 5) + 4 (t_x + t_{max}) + 4 + 4 \cdot 4 + \sum_l (N_l + 3),
    \qquad
    \mathrm{DINT\_DELAY}_{min} = \tau + 3 - 2 N_x - 40 .
 
@@ -772,33 +776,33 @@ through the cycle model.
      - DINT_DELAY
      - Acknowledgment after last byte
    * - Four lines at 400 Mb/s (DTU_PERIOD 8,644), any legal traffic
-     - 33,786
-     - 33,239
-     - 33,789
+     - 33,802
+     - 33,255
+     - 33,805
    * - Four lines at 400 Mb/s, steady traffic
-     - 9,306
-     - 8,759
-     - 9,309
+     - 9,322
+     - 8,775
+     - 9,325
    * - Four lines at D = 1 at 400 Mb/s (DTU_PERIOD 541), steady traffic
-     - 2,931
-     - 2,384
-     - 2,934
+     - 2,947
+     - 2,400
+     - 2,950
    * - One line alone at 1.6 Gb/s (DTU_PERIOD 2,163)
-     - 2,412
-     - 1,865
-     - 2,415
+     - 2,428
+     - 1,881
+     - 2,431
 
-The reset value of DINT_DELAY is 33,239, which is safe for any legal traffic
+The reset value of DINT_DELAY is 33,255, which is safe for any legal traffic
 at the standard four-line configuration. At N = 255 the latency is
-DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,789 cycles
-(318.8 us) after the last byte. Four D = 1 lines at 400 Mb/s fit the eight
+DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,805 cycles
+(318.9 us) after the last byte. Four D = 1 lines at 400 Mb/s fit the eight
 tags only with their steady value, since the value for any legal traffic
-(3,914) would put the acknowledgment beyond eight DTU periods. The bound is
+(3,930) would put the acknowledgment beyond eight DTU periods. The bound is
 given only where every enabled line has N >= 8t (N >= 64 at R = 16), because
 with fewer bytes per error the corrections, all in one bank in the worst
 case, fall behind the syndromes without limit. In 2,128 one-line runs of the
 model (D from 1 to 16, N from 32 to 255, R from 2 to 16) no run within the
-contract exceeded the bound, the closest by 4 cycles. The steady figure of 8,759 is not safe
+contract exceeded the bound, the closest by 4 cycles. The steady figure of 8,775 is not safe
 for every legal sender, because a line that sends slowly and then at full
 speed reaches 10,804 cycles of decoding. Software may set the smaller value
 only where it knows the traffic is steady. A dominant neighbour raises the
@@ -847,47 +851,70 @@ tracker's protocol before trusting its RTL. Two Murphi models, checked with
 rumur, are in ``model/murphi`` and ``make model`` runs them (outside CI).
 
 The message model follows one line: the far-end sender with its window of
-unacknowledged DTUs, the line, the tracker's records, slots, expected SID,
-waiting DTUs and release queue, and the return channel, on which an
-acknowledgment can be lost. Every transmission gets one acknowledgment slot
+unacknowledged DTUs, the line, the tracker's records, slots, pool pages,
+expected SID, waiting DTUs and release queue, and the return channel, on which
+an acknowledgment can be lost. Every transmission gets one acknowledgment slot
 in order, and an empty slot (lost, discarded or from a disabled line) counts
 as a negative acknowledgment, after which the sender retransmits. A DTU can
 end good, with a failed codeword, with a failed header, or be lost to a
-framing error. The line can also retrain, be disabled and enabled again, and
-give up a gap. A message that a state does not expect is an error. For example
-the sender stops when an acknowledgment names another DTU than the one it sent
-in that slot.
+framing error. Once decoded, a DTU with a slot holds one page, or is short
+when none is free. The oldest undecided DTU may then be decided early, and a
+DTU still undecided at its acknowledgment time is decided then. The record
+keeps the outcome until the acknowledgment has been sent from it. The line
+can also retrain, be disabled and enabled again, and give up a gap. A message
+that a state does not expect is an error. For example the sender stops when
+an acknowledgment names another DTU than the one it sent in that slot.
 
-The pipeline model is the tracker cycle by cycle. Every unit reads the
-registered tables and writes the next state: records by tag, the pending
-acknowledgments in order, slots, the expected SID, waiting DTUs, the release
-queue and the egress. A lane writes each codeword's payload and reports the
-codeword done in a later cycle. The only stalls are the ones stated above: a
-lane reports a codeword only after its payload write was accepted, the egress
-holds while ``m_axis_tready`` is low, and the expected SID has one writer per
-cycle. There are no bypasses, so an allocation does not see a slot freed in
-the same cycle.
+The pipeline model is the tracker of one line with the reorder pool and the
+egress, cycle by cycle. Every unit reads the registered state and writes the
+next one, as the RTL does: records by tag with their owed reports, stored
+SID and stored outcome, the two decision cycles, the stored acknowledgments,
+the slot table, the expected SID with the release chain and the give-up
+search, the offer to the egress, the page table, the lane's held payload write
+and correction with their page lookups, the correction's read-modify-write
+stages, the bank commands, the delayed page return of dropped DTUs, and the
+egress with its page lookup, reads and page returns. A lane takes each
+codeword's payload writes, then its correction, and reports the codeword once
+they have all landed. Each DTU reaches its freeze time when the model chooses,
+in the order the DTUs ended. The only stalls are the ones stated above: a
+payload write that takes a page looks it up again in the next cycle, a
+correction waits behind its lane's held payload write and for its bank, the
+egress waits for its bank, a decision holds the comparators for two cycles,
+and the expected SID has one writer per cycle. There are no bypasses, so a
+slot or page freed in a cycle is taken again in the next one at the earliest.
 
-Both models check the same properties.
+Both models check these properties.
 
-* Ownership. A slot is held by exactly one record, the release queue, the
-  egress, or as a waiting DTU, and never by two. One slot of the line stays
-  free while DTUs wait.
+* Ownership. A slot is held by exactly one record, the offer or release
+  queue, the egress, or a waiting DTU. A page is taken by one DTU only, and
+  every payload write, correction and egress read that reaches a bank finds
+  its page still taken by its own DTU. At most WAIT DTUs of the line wait
+  ahead of the expected SID, and no more DTUs are in flight than there are
+  tags.
 * Data. Every DTU carries its data identity (its place in the sender's
   sequence, with twice the SID range), and a delivered DTU must be the one
-  sent with that SID, with its own payload, delivered once. A good DTU dropped
-  as already delivered must really be behind the delivered ones.
+  sent with that SID, with its own payload and its correction, delivered
+  once. A good DTU dropped as already delivered must really be behind the
+  delivered ones.
 * Order. DTUs leave in SID order, and a gap is skipped only by a give-up or a
-  disable.
-* Progress. From every reachable state the line must drain to idle within a
-  bound when the far end stops sending new DTUs but keeps retransmitting what
-  is missing, nothing more is lost, the lanes run and ``m_axis_tready`` stays
-  high. Passing shows that such a path always exists.
+  disable. Each DTU is acknowledged exactly once, at its fixed time, with its
+  own SID and with the outcome it was decided with.
+* Progress. The line must drain to idle within a bound when the far end stops
+  sending new DTUs but sends a missing one again, nothing more is lost, every
+  request goes as soon as it can and each DTU freezes once it owes no report.
+  Passing shows that such a path always exists.
+
+The pipeline model also lists the collisions it must reach, for example an
+early decision while a stored acknowledgment is on its way, a correction in
+flight while its dropped DTU's pages wait for their return, a slot taken again
+in that window, and a DTU short of a page. A run that misses one fails.
 
 Results
 -------
 
-All runs are at the committed sizes, on two threads.
+All runs are at the committed sizes, on two threads. The times are those of
+the checking itself in one run of ``make model``. Generating and compiling
+the 21 verifiers takes most of the target's 37 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -899,35 +926,111 @@ All runs are at the committed sizes, on two threads.
      - Time
      - Result
    * - ``messages``
-     - one line, sender window 2, 3 slots, 2 tags, SIDs modulo 8
-     - 143,296
-     - 10 s
+     - one line, sender window 2, 3 slots, 2 tags, 2 pages, WAIT 1, SIDs
+       modulo 8
+     - 392,268
+     - 46 s
      - pass
    * - ``messages_window3``
-     - as above with window 3 and 2 slots
-     - 574,902
-     - 56 s
+     - window 3 and 2 slots, without retrain, disable and enable
+     - 1,419,902
+     - 218 s
      - pass
    * - ``pipeline``
-     - one line, one lane, one codeword per DTU, 3 slots, 2 tags, window 2
-     - 63,598
-     - 29 s
+     - one line, one lane, 2 tags, 2 slots, 1 page, WAIT 0, one payload word
+       and one correction per DTU, progress from every state
+     - 102,796
+     - 27 s
      - pass
+   * - ``pipeline_timing``
+     - as ``pipeline`` with the lane's start and the egress reads free,
+       progress from every quiet state
+     - 448,913
+     - 46 s
+     - pass
+   * - ``pipeline_wait``
+     - 2 pages, WAIT 1, give-up, no corrections
+     - 469,659
+     - 45 s
+     - pass
+   * - ``pipeline_pages``
+     - three payload words on pages of two words, 2 pages
+     - 218,503
+     - 13 s
+     - pass
+   * - ``pipeline_egress``
+     - 3 slots, 3 pages, egress reads free, no corrections
+     - 1,355,716
+     - 169 s
+     - pass
+   * - ``pipeline_tags3``
+     - 3 tags
+     - 1,853,355
+     - 167 s
+     - pass
+
+Each seeded bug, and each setting outside the rules, must be caught.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 10 20
+
+   * - Run
+     - Change
+     - States
+     - Caught by
    * - ``messages_seeded``
-     - no duplicate check against waiting DTUs
-     - under 1,000
-     - 0 s
-     - caught (the stored copy never drains)
+     - no duplicate check against waiting DTUs (window 3, WAIT 2, 3 pages)
+     - 6,462
+     - progress (the stored copy never leaves)
    * - ``messages_header``
      - failed header acknowledged under the expected SID
-     - under 200
-     - 0 s
-     - caught (acknowledgment names another DTU)
-   * - ``pipeline_seeded``
-     - lane reports a codeword done before its payload write
-     - under 200
-     - 0 s
-     - caught (egress reads payload never written)
+     - 42
+     - acknowledgment names another DTU
+   * - ``messages_stored``
+     - an early decision is made again at the acknowledgment
+     - 1
+     - progress (a delivered DTU is acknowledged bad for good)
+   * - ``messages_overbooked``
+     - WAIT 2 with 2 pages, above the pool rule
+     - 110
+     - progress (the missing DTU never finds a page)
+   * - ``pipeline_report``
+     - lane reports a codeword before its writes have landed
+     - 38,581
+     - delivered word misses its correction
+   * - ``pipeline_freeze``
+     - early decision starts in the cycle its record freezes
+     - 5,406
+     - acknowledgment missing at its fixed time
+   * - ``pipeline_tag``
+     - tag freed while its stored acknowledgment is still to be sent
+     - 6,948
+     - more DTUs in flight than tags
+   * - ``pipeline_room``
+     - ahead DTU waits when WAIT already wait
+     - 6,515
+     - waiting room exceeded
+   * - ``pipeline_giveup``
+     - give-up hold cleared one cycle after a change, as first built
+     - 37,548
+     - progress
+   * - ``pipeline_short``
+     - write that finds no page dropped without marking its DTU short
+     - 9,517
+     - egress finds no page of a released DTU
+   * - ``pipeline_page_end``
+     - egress gives a page back after every word it reads
+     - 32,887
+     - egress reads a page given back
+   * - ``pipeline_release``
+     - pages of a dropped DTU returned at once, not 3 cycles later
+     - 217
+     - correction lands in a page given back
+   * - ``pipeline_readout``
+     - first payload write 2 cycles after the DTU's end
+     - 1,131
+     - payload write lands in a page given back
 
 Findings
 --------
@@ -979,10 +1082,20 @@ counterexample below changed a rule.
        again. E stays at 1, and a later copy of SID 1 is delivered twice.
      - One writer of E per line and cycle: disposition, then release step,
        then give-up.
+   * - Give-up search started on a stale lookup (pipeline)
+     - SID 1 waits ahead of the gap, and a DTU of SID 0 reaches its freeze
+       time as the give-up timer hits. The search finds SID 1 and E jumps to 1,
+       while the frozen DTU's decision holds the comparators for the next two
+       cycles. The hold on a new search lasted one cycle, so in the first free
+       cycle the timer (GIVEUP of 2) starts the search again. The release
+       step's lookup from before the jump still says that nothing waits for
+       E, and the search, which starts one past E, finds nothing. SID 1 waits
+       until another DTU parks or the search has gone round all 4,096 SIDs.
+     - A change of E holds the next give-up search back until a free cycle
+       has looked the new E up, which is the cycle that also renews the
+       release step's lookup.
 
-The committed pipeline model still has the plan's form of the tag rule, so
-``make model`` does not yet check the RTL's. The counterexamples are covered
-by these bench steps, in which every delivered packet is compared with the
+The counterexamples are also covered by these bench steps, in which every delivered packet is compared with the
 reference model and every acknowledgment is checked for its time, SID and good
 bit.
 
@@ -992,34 +1105,44 @@ bit.
   a disable with DTUs waiting, and the egress held off.
 * ``+test=control``: a disable one pair after a DTU ends with a refused
   reprogram and an enable at once, a reprogram once idle that starts from
-  START_SID, a modem that stops in mid-DTU, a fifth DTU pending, and a late
+  START_SID, a modem that stops in mid-DTU, a ninth DTU pending, and a late
   DTU.
 
 ``+test=retrain`` covers a retrain to an arbitrary START_SID with a DTU
 waiting and the egress held, and GIVEUP stepped from 6 cycles before to 5
-after a copy's acknowledgment. ``+test=control`` checks the fifth DTU's
-outcome (the first four delivered, the fifth discarded).
+after a copy's acknowledgment. ``+test=control`` checks the ninth DTU's
+outcome (the first eight delivered, the ninth discarded).
 
 What the models leave out
 -------------------------
 
-The message model runs one line, because lines share no tracker state now that
-slots are per line. It has two tags instead of four, a window of at most
-three DTUs, and SIDs modulo 8 with the same split into ahead and behind halves
-as 4,096. Timing is not modelled, so acknowledgments are only in order, the
-contract and the give-up timer are free choices, and counters are not checked.
-It was also run once with three slots and a window of three, without the
-pause and resume rules, and passed with 3,066,576 states in 250 s on two
-threads. That is too close to the five-minute budget to be part of ``make
-model``.
+Both models run one line. Lines now share the pool, and the models stand
+for the pages of the other lines by a pool of one to three pages.
 
-The pipeline model runs one line, one lane and one codeword per DTU, so it
-does not cover two lanes reporting codewords of one DTU in one cycle, nor the
-order between lines in the egress. It leaves out the reorder RAM banks and
-their arbitration, the read-out and the rings' flow control, bad codewords,
-failed headers, and disable and enable, which the message model covers. The
-model with two lanes and two codewords per DTU passed 310,000 states in 200 s
-without the progress check and was still growing, so we cut it to one lane.
+The message model has two tags, a window of at most three DTUs, and SIDs
+modulo 8 with the same split into ahead and behind halves as 4,096. A DTU
+takes one page, and a dropped DTU's page is free at once. Timing is not
+modelled, so acknowledgments are only in order, the contract and the give-up
+timer are free choices, and counters are not checked. The run with a window
+of three leaves out retrain, disable and enable, because with them it grew
+past the five-minute budget.
+
+The pipeline model runs one lane and one codeword per DTU, so it does not
+cover two lanes reporting codewords of one DTU in one cycle, two lanes taking
+pages in one cycle, nor the order between lines in the egress. Each codeword
+has one correction, on its first payload word. It leaves out the read-out and
+the rings' flow control, bad codewords, failed headers, overruns, lost blocks,
+and disable and enable, which the message model covers. The egress is its
+page lookup, its reads and its page returns, and the beats with
+``m_axis_tready`` are folded into the wait for a read. The banks are
+arbitrated only among the requests that the model has, and the other lanes'
+and lines' traffic appears as a free wait for a correction read or an egress
+read. The give-up timer is a free choice, and its search is a start and a
+jump to the nearest waiting SID ahead, not one SID per cycle. Waiting room
+is checked with two slots, an in-order DTU that parks behind a taken offer
+needs three slots and is reached only in ``pipeline_egress``, and three tags
+are run only with two slots and one page. An earlier form with two lanes and two
+codewords per DTU grew past the budget, so the model keeps one lane.
 The bench covers what is left out (``+test=fourlines``, ``+test=tracker``,
 ``+test=workload``, ``+test=random``).
 
@@ -1027,12 +1150,38 @@ Decisions
 ---------
 
 Writing the models needed these decisions, which the rules above now state.
+
 The far end's window is at most half the SID space. START_SID is the far
-end's first SID after a retrain, and software copies EXP_SID into it to resume
-without one. Progress is shown with one fair schedule, so it proves that a
-path to idle exists from every state. Payload writes address the slot that the
-record holds in the cycle they are issued, and allocation does not see a slot
-freed in the same cycle.
+end's first SID after a retrain, and software copies EXP_SID into it to
+resume without one. Progress is shown with one fair schedule, so it proves
+that a path to idle exists. In ``pipeline`` it is checked from every state,
+and in the wider runs from every state with nothing on its way through a
+pipeline, which any state that cannot drain reaches under the same schedule.
+
+DTUs reach their freeze time in the order they ended, at least two cycles
+apart (in the RTL at least 16, since a DTU takes at least 16 pairs), and at
+any time after their end, so that late DTUs are covered. The deinterleaver's
+view of the taken tags is taken as current, although the RTL's is one cycle
+old, which only lets the model take more DTUs. An early decision starts only
+when the pipeline is empty and the oldest open record does not freeze in this
+cycle or the next. Freezes come in end order, so the record that would
+freeze next is always the early candidate itself, and its stored
+acknowledgment would work without the next-cycle test (the committed setting
+passes without it, 105,789 states). Decisions are therefore at least four
+cycles apart.
+
+The pages of a dropped DTU are found by line and slot, and its slot is free
+at once, so the return 3 cycles after the drop relies on the read-out. A DTU
+that takes the slot must not write its first payload word within 3 cycles of
+its end, or the return frees its pages under it (``pipeline_readout``). The
+model allows the first write from 3 cycles after the end, and the read-out
+takes at least 15 (17 cycles from the last byte to the lane, the end 2
+cycles after the last byte).
+
+The model tells the DTUs that used one tag apart by a generation that the RTL
+does not have, so that a write or read of an older DTU on the same tag is
+seen. Free slots and free pages are alike, so the model keeps both tables
+sorted and counts each arrangement once.
 
 
 Clocks, resets, modes and test
@@ -1226,15 +1375,26 @@ Sizes and margins
 Size
 ----
 
-The synthesized netlist of the pipelined RTL has |cell_count| cells without
-the buffers that ABC inserts and placement removes, on |cell_area|, with
-12,311 flops, all of them scan flops after replacement. The first synthesis,
-before pipelining, had 70,431. The plan's figure of about 31,000 cells is
-corrected to about 81,000. Most of the difference sits in the tracker's
-per-line tables, the lanes' solvers and syndrome contexts and the register
-file's counters, and flops alone are 40% of the planned figure. The table
-gives each module's share, from a hierarchical mapping in the synthesis of
-run place-3, which counts 7% more cells than the flat netlist.
+The synthesized netlist of the RTL frozen at 76f4495 has 103,491 cells
+without the buffers that ABC inserts and placement removes, on 1,537,884 um2,
+with 15,122 flops, all of them scan flops after replacement. The first frozen RTL
+had 80,929, and the first synthesis, before pipelining, 70,431. The plan's
+figure of about 31,000 cells was corrected to about 81,000, and the shared
+pool, the early decision and the eight tags add about 22,500 more: the
+tracker's per-line records doubled with the tags (dtu_line from 17,894 to
+27,635 cells), the pool's page table, lookup port and translations grew
+reorder_buffer from 4,081 to 13,220, and the two-entry syndrome queues and the
+read-out's new ranking add about 5,000. The sign-off's size check allows 1.5
+times the 62,000-cell ceiling, 93,000 cells, so it fails by 11% (Open items).
+Nothing was padded or cut. One shared lookup port in place of one per client
+took about 7,000 cells out of the first form of the change. A shared adder
+for the tracker's rare report-count changes saved another 2,000 but made the
+reports' path 43 cells deep, 1.25 ns short at placement, so it was undone.
+Note that ABC's result moves by some thousand cells with small changes
+elsewhere (``kes`` counted 14,112 to 17,934 cells in runs whose ``kes`` RTL
+was the same). The table gives each module's share, from a hierarchical
+mapping in the synthesis of the refrozen RTL, which counts 7% more cells
+than the flat netlist.
 
 .. list-table::
    :header-rows: 1
@@ -1247,59 +1407,59 @@ run place-3, which counts 7% more cells than the flat netlist.
      - Share
    * - ``dtu_line``
      - 4
-     - 17,894
-     - 2,308
-     - 20.5%
+     - 27,635
+     - 3,157
+     - 25.0%
    * - ``kes``
      - 2
-     - 13,986
-     - 1,052
-     - 16.0%
-   * - ``fec_lane`` (own logic)
-     - 2
-     - 9,139
-     - 1,813
-     - 10.5%
-   * - ``dint_line``
-     - 4
-     - 8,820
-     - 1,432
-     - 10.1%
-   * - ``fec_regs``
-     - 1
-     - 8,150
-     - 1,285
-     - 9.3%
-   * - ``syndrome_unit``
-     - 2
-     - 7,949
-     - 1,458
-     - 9.1%
-   * - ``correction_queue``
-     - 2
-     - 5,418
-     - 962
-     - 6.2%
-   * - ``dint_readout``
-     - 1
-     - 4,881
-     - 558
-     - 5.6%
+     - 14,112
+     - 1,054
+     - 12.8%
    * - ``reorder_buffer``
      - 1
-     - 4,081
-     - 386
-     - 4.7%
+     - 13,220
+     - 1,500
+     - 12.0%
+   * - ``syndrome_unit``
+     - 2
+     - 11,198
+     - 2,105
+     - 10.1%
+   * - ``fec_lane`` (own logic)
+     - 2
+     - 9,539
+     - 1,892
+     - 8.6%
+   * - ``dint_line``
+     - 4
+     - 8,876
+     - 1,460
+     - 8.0%
+   * - ``fec_regs``
+     - 1
+     - 7,244
+     - 1,193
+     - 6.6%
+   * - ``dint_readout``
+     - 1
+     - 6,894
+     - 717
+     - 6.2%
+   * - ``correction_queue``
+     - 2
+     - 5,482
+     - 974
+     - 5.0%
    * - ``chien_forney``
      - 2
-     - 3,858
+     - 3,936
      - 524
-     - 4.4%
+     - 3.6%
    * - ``axis_egress``
      - 1
-     - 1,498
-     - 229
-     - 1.7%
+     - 1,260
+     - 253
+     - 1.1%
 
 Throughput
 ----------
@@ -1406,10 +1566,15 @@ placement it reaches its registers with 2.03 ns of slack.
 RTL freeze
 ==========
 
-The RTL was first frozen at commit 20f5487. It was changed once after that,
-at commit c6cc5ee, for the shared reorder pool, the early decision, the eight
+The RTL was first frozen at commit 20f5487. It was changed after that, at
+commit c6cc5ee, for the shared reorder pool, the early decision, the eight
 tags and read-out and lane rules 2 to 5 (third review), because the workload
-run delivered 661.5 of 1,600.9 Mb/s, and it is frozen again there. From there
+run delivered 661.5 of 1,600.9 Mb/s, at commit 00548ce, where the pool's
+page lookup took three stages because its single stage missed setup by
+0.9 ns at placement, at commit 46e3b94 for a stall of the give-up search
+that the pipeline model found, and at commit 76f4495 for two paths that
+missed setup at placement by 1.25 and 0.88 ns. It is frozen again at
+76f4495. From there
 on an RTL change needs a reason from a report, a review finding or a failing
 test, and its commit states that reason. The bench, the models, the
 constraints and the flow can still change. The open items below stand at the
@@ -1419,7 +1584,7 @@ The outline is fixed with it. The floorplan of the first frozen RTL gave a
 die of 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4) and a core of
 3,004.80 x 1,867.32 um, at a starting utilization of 0.5202. These figures
 are now fixed settings of the floorplan rather than derived from the netlist,
-and the netlist of c6cc5ee starts at a utilization of 0.5620.
+and the netlist of 76f4495 starts at a utilization of 0.5742.
 
 
 Open items
@@ -1502,8 +1667,11 @@ earlier forms.
 The one line that sends D = 16, N = 255 DTUs back to back (DTU_PERIOD 2,040,
 1.70 Gb/s) lies outside the contract's rate sum. The old bound of 1,837 was
 short for it and, once the correction port was modelled as built, also for
-the same line at 1.6 Gb/s, which needs 1,849. The bound's correction term now
-gives 1,865 for both (Smallest safe DINT_DELAY).
+the same line at 1.6 Gb/s, which needs 1,849 in the cycle model. The RTL
+needs 1,877 for that line (``+test=lanes``, rule 4 phase), 28 cycles more,
+because the model leaves out the pool's page lookups. The bound's
+correction and lookup terms now give 1,881 for both cases (Smallest safe
+DINT_DELAY).
 
 Codes with fewer than 8 bytes per correctable error (N < 8t) have no safe
 DINT_DELAY in the model, because t errors in every codeword, all in one bank,
@@ -1537,12 +1705,23 @@ closure-1), so the closure rounds now put a buffer beside each driver that
 has less than 20% of its limit left on the extracted wires, which picks 13
 RAM outputs on the database of run signoff-2.
 
+Keeping the RAM read registers at the RAM pins failed twice on the netlist
+of the shared pool (run place-4). A fence in strips along the pin edges made
+global placement diverge, and registers fixed in rows beside each RAM left
+ties and repair buffers that legalisation could not place. The registers are
+placed freely, and the closure rounds' buffers stand in for them until a
+third way is found.
+
 Block size
 ----------
 
-The block has |cell_count| cells against the requirement's figure of about
-31,000. The tracker's per-line tables (17,900), the two solvers (14,000) and
-the register file (8,200) are where it could shrink.
+The block has 103,491 synthesized cells (RTL 76f4495) against the
+requirement's figure of about 31,000, and above the 93,000 that the
+sign-off's size check allows. The tracker's per-line records (27,600 with
+eight tags), the two solvers (14,100), the pool's page table (13,200) and the
+register file (7,200) are where it could shrink. Fewer records per line would
+need a different tag scheme for small DTUs, and a page table in flops costs
+about 9,000 cells more than the fixed slots it replaced.
 
 Timing after routing
 --------------------
@@ -1643,11 +1822,11 @@ Figures
 =======
 
 The figures used above are defined here once. The sizes and floorplan come
-from the synthesis and floorplan of run signoff-1, and the port
+from the synthesis and floorplan of the RTL frozen at 76f4495, and the port
 use from ``python3 -m model.report --report`` and ``--pool``.
 
-.. |cell_count| replace:: 80,929
-.. |cell_area| replace:: 1.235 mm2
+.. |cell_count| replace:: 103,491
+.. |cell_area| replace:: 1.538 mm2
 .. |die_w| replace:: 3,024.96 um
 .. |die_h| replace:: 1,890.00 um
 .. |core_w| replace:: 3,004.80 um
@@ -1655,7 +1834,7 @@ use from ``python3 -m model.report --report`` and ``--pool``.
 .. |north_channel| replace:: 808.8 um
 .. |logic_band| replace:: 1,096 um
 .. |peak_ring_words| replace:: all 64 words whenever more than one line is active
-.. |peak_pool| replace:: 1,912 of 2,048 words with one slot per line
+.. |peak_pool| replace:: 60 of 64 pages at R = 16, 64 at R = 2, four lines ending together
 .. |lane_port_use| replace:: 0.502 accesses per byte
 .. |bank_use| replace:: payload 0.31, corrections 0.06, egress 0.11, total 0.48 (peak 0.68 over 256 cycles)
 .. |dint_port_use| replace:: port A 0.50, port B 0.50 (peak 0.99 over 256 cycles)

@@ -9,99 +9,76 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run signoff-2 (north and south rows of
+The picture is the final database of run signoff-2, of the first frozen RTL (north and south rows of
 deinterleave RAMs and reorder banks, the two codeword RAMs in the logic band,
 Metal5 in orange), written by `scripts/layout_picture.py`. The strip below it
 is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: not signed off; sign-off is OPEN on one electrical item.** The RTL
-is frozen at commit `20f5487`. `make signoff` on a clean clone of commit
-`617a651` (run signoff-2) meets setup and hold at every corner in both modes
-and passes 27 sign-off checks, DRC and LVS among them. The one open item is a
-RAM output's capacitance (67.46 fF against 64 fF), which stands in
-`signoff/pending`. The project's rules check still fails on the clock trunks
-(98.1% on Metal4/Metal5 against 100%). The commit after the run (`d4b4963`)
-changes the closure rounds to buffer the RAM outputs near their limit; that
-change has run only in a trial form (run closure-1), and the whole `make
-signoff` of it is still to run.
+**Status: not signed off.** The RTL was changed after its first freeze so
+that the block carries the full load, and it is frozen again at `76f4495`:
+a shared reorder pool of 64 pages, DTUs decided as soon as they are decoded,
+eight tags per line and the read-out and lane rules of the cycle model. The
+workload run now delivers 1,600.9 Mb/s (it delivered 661.5 before). The
+rebuilt block has been synthesized and placed but not yet routed, so no
+sign-off run has judged it. The last full sign-off run, signoff-2, was of the
+first frozen RTL (`20f5487`) and stays in `runs/` as history. The synthesized
+netlist has 103,491 cells against the 93,000 that sign-off's size check
+allows, and at the standard configuration no good DTU can wait behind a gap
+(both in `signoff/pending`).
 
 ## Targets and results
 
-The figures come from run signoff-2 (see `runs/`), `make signoff
-SIGNOFF_ARGS=--record` on a clean clone of `617a651`, whose build folder
-kept the stages up to the ECO from run signoff-1 because their inputs are
-unchanged.
+Figures of the rebuilt block come from the bench and model runs at this
+commit and the flow's synthesis and placement of `76f4495` (run place-4).
+Layout figures are of run signoff-2 (first frozen RTL) until the rebuilt
+block is routed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 105.984 MHz (9.435 ns) at slow, 1.08 V, 125 C, 5% OCV, 283 ps | setup met by 0.045 ns at slow with maximum RC (-0.820 ns from the router, -0.416 ns after the ECO); met at typical and fast | signoff-2 |
-| Hold | slow and fast, 50 ps | met in both modes at every corner, 0.062 ns at fast | signoff-2 |
-| Cells | about 31,000 | 80,929 after synthesis without ABC's buffers (sign-off's ceiling 93,000), 97,664 placed cells after routing with tree, repair, ties and diodes; the specification corrects the plan to about 81,000 | signoff-2 |
-| Outline | 1.6:1, 52% starting utilization | die 3,024.96 x 1,890.00 um (1.6005:1, die_area_um2 5,717,174.4), core 3,004.80 x 1,867.32 um, starting utilization 0.5202, 0.583 after routing (make clock-figures) | signoff-2 |
-| Throughput | 1,600 Mb/s coded (four lines at 400 Mb/s) | 1,600.9 coded, 661.5 delivered (pool refusals, below) | signoff-2 bench |
-| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run | signoff-2 bench |
-| Static IR drop | 3% (36 mV) per rail, fed at the TopMetal1 pins | 0.20% (2.4 mV) on VSS, 0.18% (2.2 mV) on VDD; current density within the LEF limits, worst ratio 0.166 | signoff-2 |
-| Power | (workload) | 83.8 mW at typical (internal 65.9, switching 17.9, clock tree 30.0) | signoff-2 |
-| Electrical | Liberty limits at every corner | slew met; one RAM output (lane 0, `A_DOUT[16]`) at 67.46 fF against 64 fF | signoff-2 |
-| Rules check on the routed database | 100% trunks on Metal4/5, padding, reserved tracks | trunks 98.1% on Metal4/5 (777 pin-access jogs on Metal2/3), every padded cell padded, no shape on a reserved track | signoff-2 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.26% lines, 97.45% branches; 30 of 30, 19 of 20 | signoff-2 |
+| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16 (`+test=steady`, `--pool`) | bench at this commit |
+| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 33,255 for any legal traffic | bench, `python3 -m model.report --report` |
+| Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
+| Cells | about 31,000 (sign-off allows 93,000) | 103,491 after synthesis without ABC's buffers | place-4 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5742 with the rebuilt netlist | place-4 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | placement (ideal clocks): WNS -0.296 ns, TNS -0.589 ns; first frozen RTL after routing and closure: +0.045 ns | place-4, signoff-2 |
+| Hold | slow and fast | first frozen RTL: met, 0.062 ns at fast | signoff-2 |
+| Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
+| Electrical | Liberty limits | first frozen RTL: one RAM output at 67.46 fF against 64 fF | signoff-2 |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | first frozen RTL: trunks 98.1%, padding and tracks met | signoff-2 |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- Specification, interface and design review table (`doc/`). Every review
-  finding names its test or run.
+- Specification, interface, design review (three reviews, each finding with
+  its test or a plain note that none covers it yet), and integration notes
+  for the chip team (`doc/`).
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing,
-  tracker rules, and the cycle model that derives the smallest safe DINT_DELAY
-  (33,211 cycles for any legal traffic at four lines of 400 Mb/s, the reset
-  value), and the Murphi models of the tracker (`make model`).
-- Full RTL, frozen at `20f5487`, and the self-checking bench with twelve runs,
-  which pass on the RTL and, in sign-off's gate-level check, on the
-  synthesized and final netlists. The lanes run orders a codeword's report
-  behind payload writes whose counts differ in one bit, which catches the
-  mutants that survived run signoff-1.
-- Flow to GDS: floorplan, scan replacement, power grid with every fourth
-  Metal5 track reserved, placement, eight scan chains stitched by location,
-  clock tree with Metal4/Metal5 trunks and a RAM clock lead, global route with
-  antenna repair, fill, detailed routing, an ECO and two closure rounds on the
-  routed database, hand-off views (netlist, DEF, abstract with the reserved
-  tracks as obstructions) and GDS.
-- Sign-off (run signoff-2): every check passes but electrical, including
-  setup and hold at every corner in both modes, DRC, LVS, rtl, equiv,
-  gatesim, antenna, placement legality, crossings, IR drop, power, coverage
-  and mutants. The run's figures are recorded in `runs/signoff.csv`.
-- Own checks, each seen to fail on a bad input in `tests/cases/`: scan shift
-  simulation through all eight chains on the final netlist, four-state reset
-  simulation of the RTL, rules check on the routed database, current density
-  against the LEF's DC limits, utilization, insertion delay and skew.
+  tracker rules and the cycle model of the shared pool. It derives the safe
+  DINT_DELAY (33,255 cycles for any legal traffic at four lines of 400 Mb/s,
+  the reset value) and the pool's capacity rule. The Murphi models follow the
+  early decision, the stored acknowledgment and the page table (`make model`,
+  each seeded bug caught, one counterexample fixed in the RTL).
+- RTL with the shared pool, refrozen at `76f4495`, and the self-checking
+  bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
+  this one (see the commit of `c6cc5ee`).
+- Hand-off views (`make handoff`): GDS, an abstract that leaves the reserved
+  Metal5 tracks open with its own check, Liberty at three corners checked
+  against the port budgets, netlists, SPEF, stand-alone SDC and the rules
+  check report. Tried on run signoff-2's database.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Electrical: lane 0's RAM output `A_DOUT[16]` drives a flop 269 um away at
-  67.46 fF against 64 fF (`signoff/pending`). repair_design judges that net
-  by its placement estimate, which misses the router's detour. From
-  `d4b4963` the closure rounds buffer every driver with less than 20% of its
-  limit left on the extracted wires (13 RAM outputs on run signoff-2's
-  database). A trial that buffered violators only (run closure-1) closed
-  `A_DOUT[16]` and left `A_DOUT[18]` at 64.25 fF, and the new rule has not yet
-  run through the flow.
-- Rules check: 98.1% of the trunk length on Metal4/Metal5 against 100%. The
-  rest are the detailed router's pin-access jogs on Metal2 and Metal3.
-- RAM clock lead of 0.49 ns (lane 0) and 0.40 ns (reorder bank 0) at slow
-  on the final database against about 0.7 ns; hold there is met by delay
-  cells.
-- The reorder pool holds one 478-word slot per line at D = 16, N = 255, so in
-  the workload every second DTU is refused and 661.5 of 1,600.9 Mb/s is
-  delivered. Releasing a DTU as soon as it is decoded is the planned remedy,
-  and the model shows it is not enough on its own.
-- Read-out and lane rules that the cycle model found insufficient
-  (specification, Open items), and one line at D = 16 back to back above the
-  1.6 Gb/s rate sum, which needs a DINT_DELAY of 1,839 against the derived
-  1,837.
-- Control mutant 97 survives. It adds staging writes only in a line's last
-  column, which the next DTU overwrites before any read, so no port can show
-  it (argued from the RTL and checked by simulation, not proven formally).
-- The block is flat, so flat timing across a hierarchy does not apply. The
-  levels check has no hardened block to judge.
+- The rebuilt block is placed, not yet routed or signed off. Placement
+  timing at slow: WNS -0.296 ns, TNS -0.589 ns (run place-4); the clock
+  tree, routing, ECO and closure rounds of this netlist are still to run.
+- Size: 103,491 synthesized cells against 93,000.
+- Waiting room: at the standard configuration WAIT must be 0.
+- RAM read registers next to the RAM pins: a fence diverged in global
+  placement and a fixed placement left 57 cells that legalisation could not
+  place (run place-4), so they are placed freely as before, and the closure
+  rounds buffer RAM outputs near their limit.
+- Rules check: clock trunks 98.1% on Metal4/Metal5 (run signoff-2); RAM clock
+  lead below the plan on two RAMs.
+- Control mutant 97 of the last sign-off draw survived (argued equivalent).
 
 ## Building and testing
 
@@ -133,9 +110,11 @@ failed. Its steps are also targets of their own:
 | `rules-check` | `scripts/check_manufacturing.py` on the final database | `build/checks/manufacturing.rpt` |
 | `current-density` | `scripts/current_density.py` on sign-off's `ir/*.current.csv` | `build/checks/current_density.rpt` |
 | `clock-figures` | `scripts/clock_figures.tcl`, one corner per session | `build/checks/clock_slow.rpt`, `clock_fast.rpt` |
+| `handoff` | every hand-off view from the final database, with the abstract and Liberty checks and the rules report | `build/handoff/` |
 
 Other targets: `make place` (flow to detailed placement), `make model`
-(Murphi models). Each flow stage reruns only when the content of its inputs
+(Murphi models), `make abstract-check-selftest` (the abstract check rejects
+`tests/cases/abstract_bad.lef`). Each flow stage reruns only when the content of its inputs
 changes.
 
 | Folder | Content |
@@ -148,5 +127,5 @@ changes.
 | `scripts/` | floorplan check, layout picture, scan and reset simulations, rules check, current density, clock figures |
 | `tests/cases/` | bad inputs that each own check must fail on |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 | `runs/` | table of runs and a record of each |
