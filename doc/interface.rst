@@ -503,7 +503,8 @@ resource, or says that their order is free.
    * - Enable with an invalid configuration
      - Refused as described above.
    * - Counter cleared in the cycle of an event
-     - The field reads 1 afterwards.
+     - The field holds that cycle's increment afterwards (1 for a single
+       event).
    * - Enable bit cleared in mid-DTU
      - The incomplete DTU is discarded at once without acknowledgment and
        the line's input is ignored. DTUs that had ended keep their

@@ -727,7 +727,7 @@ module dtu_line
         chain_pending <= search_any;
         chain_slot <= search_slot;
       end
-      if (line_changed || jump || !any_waiting) begin
+      if (line_changed || jump || !any_waiting || (cfg_enable && !enable_before)) begin
         probing <= 1'b0;
         probe_hit <= 1'b0;
       end else if (probe_start) begin
