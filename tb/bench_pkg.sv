@@ -4,18 +4,37 @@ package bench_pkg;
 
   class bench_c;
     // The workload's traffic is steady, so it takes the specification's steady-traffic value.
-    localparam int WORKLOAD_DINT_DELAY = 8731;
+    localparam int WORKLOAD_DINT_DELAY = 8775;
     localparam int WORKLOAD_PERIOD = 8644;
     localparam int WORKLOAD_PAIRS = 8160;
     localparam int ERROR_LIMIT = 10;
     // line 1's smallest in-time DINT_DELAY in the lanes run's decode-time phase, measured at N = 32
-    localparam int EDGE_DINT = 8;
-    // line 1's smallest in-time DINT_DELAY in the lanes run's report-order phases, measured for both gaps
-    localparam int ORDER_DINT = 12;
+    localparam int EDGE_DINT = 14;
+    // line 1's smallest in-time DINT_DELAY in the lanes run's shared-lane and report-order phases
+    localparam int SHARED_DINT = 43;
+    localparam int ORDER_DINT_GAP4 = 32;
+    localparam int ORDER_DINT_GAP8 = 17;
+    // Line 0's DINT_DELAY in the queued-offer phase. The specification's steady bound (6,990) would
+    // put line 0's acknowledgments beyond its eight tags (at most 3,363), and the line is in time from
+    // 184 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
+    localparam int QUEUE_DINT = 1000;
+    // The held-blocks phase: lines 1 to 3 are in time from 11,113 on the RTL (the cycle model gives
+    // 10,069 cycles of decoding), and line 0 from 1,647, with eight tags up to 2,694.
+    localparam int BLOCKS_DINT = 13000;
+    localparam int HELD_LINE_DINT = 2600;
+    // The CW clear sweep's two D = 1 DTUs, one in each lane: the first's payload corrections, and the
+    // cycles that the second starts later than its DTU_PERIOD allows. Both lanes then report in the
+    // same cycle, as seen in simulation of the RTL, and one cycle apart at a gap of 1 or 3.
+    localparam int CW_CORRECTIONS = 3;
+    localparam int CW_GAP = 2;
+    // line 3's DINT_DELAY in the rule 2 phase, midway between its smallest in-time values measured with
+    // read-out ties to the oldest block (3,903) and to the lower line (4,537)
+    localparam int AGE_DINT = 4220;
 
     localparam int MODE_ROUND = 0;
     localparam int MODE_RANDOM = 1;
     localparam int MODE_PATTERN = 2;
+    localparam int MODE_PLAN = 3;
 
     localparam int READY_ON = 0;
     localparam int READY_RANDOM = 1;
@@ -36,7 +55,13 @@ package bench_pkg;
     localparam int R_EXP_SID = 12'h18;
     localparam int R_PAYLOAD = 12'h1C;
     localparam int R_GOOD = 12'h20;
+    localparam int R_LATE = 12'h28;
+    localparam int R_OVERRUN = 12'h2C;
+    localparam int R_NOROOM = 12'h30;
     localparam int R_CW = 12'h3C;
+
+    // the specification's throughput target, four lines at 400 Mb/s
+    localparam real TARGET_MBPS = 1600.0;
 
     virtual gfast_fec_if vif;
     real period_ns = 9.435;
@@ -67,6 +92,21 @@ package bench_pkg;
     longint pattern_count = 0;
     int pattern_period = WORKLOAD_PERIOD;
     int pattern_pairs = WORKLOAD_PAIRS;
+    // traffic plans as the cycle model builds them
+    bit plan_on[4];
+    int plan_period[4];
+    int plan_count[4];
+    longint plan_first[4];
+    longint plan_starts[4][$];
+    bit plan_bursts[4][$];
+    real plan_rate[4];
+    int plan_dtus_sent[4];
+    int plan_left[4];
+    longint plan_opened[4];
+    int plan_sent[4];
+    longint plan_next[4];
+    bit plan_bursting[4];
+    int plan_turn = 0;
     bit [1:0] raw_line[$];
     bit [1:0] raw_valid[$];
     dtu_c start_events[$];
@@ -101,8 +141,8 @@ package bench_pkg;
     int apb_accesses = 0;
 
     // Stream driver: inputs change on the falling edge and are sampled on the next rising edge.
-    // A new DTU must not end while four of its line are pending, so a start waits
-    // until at most three older DTUs can still be unacknowledged at its earliest end.
+    // A new DTU must not end while TAGS of its line are pending, so a start waits until
+    // fewer older DTUs can still be unacknowledged at its earliest end.
     function bit tag_room(int l, longint edge_next);
       int outstanding;
       longint earliest_end;
@@ -117,7 +157,7 @@ package bench_pkg;
         if (!inflight[l][i].finished() &&
             (inflight[l][i].t_last < 0 || inflight[l][i].t_last + lines[l].latency() >= earliest_end))
           outstanding++;
-      return outstanding <= 3;
+      return outstanding < TAGS;
     endfunction
 
     function bit can_send(int l, longint edge_next);
@@ -188,6 +228,100 @@ package bench_pkg;
       end
     endfunction
 
+    // Plan traffic: a line opens its next DTU no sooner than its listed start and one DTU_PERIOD
+    // after its previous one. A bursting DTU takes the stream while it is open, the other lines
+    // share it pair by pair in turn, and a line with a rate sends no faster than that rate
+    // within its DTU. This is the cycle model's traffic, cycle for cycle.
+    function longint plan_start_of(int l, int k, longint previous);
+      longint start;
+      start = k < plan_starts[l].size() ? plan_starts[l][k] : plan_first[l] + longint'(k) * plan_period[l];
+      return start > previous + plan_period[l] ? start : previous + plan_period[l];
+    endfunction
+
+    function void plan_reset();
+      for (int l = 0; l < 4; l++) begin
+        plan_on[l] = 0;
+        plan_first[l] = 0;
+        plan_starts[l].delete();
+        plan_bursts[l].delete();
+        plan_rate[l] = 0.0;
+        plan_dtus_sent[l] = 0;
+        plan_left[l] = 0;
+        plan_sent[l] = 0;
+        plan_bursting[l] = 0;
+      end
+      plan_turn = 0;
+      stream_mode = MODE_PLAN;
+      pattern_origin = 1 << 40;
+    endfunction
+
+    function void plan_line(int l, int count, longint first, bit burst, real rate);
+      plan_on[l] = 1;
+      plan_period[l] = lines[l].period;
+      plan_count[l] = count;
+      plan_first[l] = first;
+      plan_rate[l] = rate;
+      plan_dtus_sent[l] = 0;
+      plan_left[l] = 0;
+      plan_next[l] = plan_start_of(l, 0, -plan_period[l]);
+      for (int k = plan_bursts[l].size(); k < count; k++)
+        plan_bursts[l].push_back(burst);
+    endfunction
+
+    function int plan_choice(longint cycle);
+      int order[$];
+      int ready[$];
+      int bursting[$];
+      int candidates[$];
+      int chosen;
+      if (cycle < 0)
+        return -1;
+      for (int l = 0; l < 4; l++)
+        if (plan_on[l])
+          order.push_back(l);
+      foreach (order[i]) begin
+        int l;
+        l = order[i];
+        if (plan_left[l] == 0) begin
+          if (plan_dtus_sent[l] >= plan_count[l] || cycle < plan_next[l])
+            continue;
+        end
+        else if (plan_rate[l] > 0.0 && !plan_bursting[l]) begin
+          if (real'(plan_sent[l] + 2) > plan_rate[l] * real'(cycle - plan_opened[l] + 1) + 1.0)
+            continue;
+        end
+        ready.push_back(l);
+      end
+      if (ready.size() == 0)
+        return -1;
+      foreach (ready[i])
+        if (plan_left[ready[i]] == 0)
+          plan_bursting[ready[i]] = plan_bursts[ready[i]][plan_dtus_sent[ready[i]]];
+      foreach (ready[i])
+        if (plan_bursting[ready[i]])
+          bursting.push_back(ready[i]);
+      candidates = bursting.size() > 0 ? bursting : ready;
+      chosen = -1;
+      for (int offset = 0; offset < order.size() && chosen < 0; offset++)
+        foreach (candidates[i])
+          if (candidates[i] == order[(plan_turn + offset) % order.size()])
+            chosen = candidates[i];
+      foreach (order[i])
+        if (order[i] == chosen)
+          plan_turn = (i + 1) % order.size();
+      if (plan_left[chosen] == 0) begin
+        plan_left[chosen] = lines[chosen].d * lines[chosen].n;
+        plan_opened[chosen] = cycle;
+        plan_sent[chosen] = 0;
+        plan_dtus_sent[chosen]++;
+        if (plan_dtus_sent[chosen] < plan_count[chosen])
+          plan_next[chosen] = plan_start_of(chosen, plan_dtus_sent[chosen], cycle);
+      end
+      plan_sent[chosen] += plan_left[chosen] >= 2 ? 2 : 1;
+      plan_left[chosen] -= plan_left[chosen] >= 2 ? 2 : 1;
+      return chosen;
+    endfunction
+
     function void drive_step();
       longint edge_next;
       longint phase;
@@ -222,6 +356,9 @@ package bench_pkg;
           if (candidates.size() > 0 && !rng.chance(idle_percent))
             chosen = candidates[rng.range(0, candidates.size() - 1)];
         end
+        MODE_PLAN: begin
+          chosen = plan_choice(edge_next - pattern_origin);
+        end
         default: begin
           phase = (edge_next - pattern_origin) % pattern_period;
           if (edge_next >= pattern_origin &&
@@ -253,10 +390,11 @@ package bench_pkg;
 
     // Egress checks
     // A packet starts when its first beat is presented. Its offer was made no earlier than its
-    // release and than the offer of the line's previous packet, and an offer still standing was
-    // made no later than its release or the presentation of its line's previous packet, since the
-    // egress takes an offer before it presents it. The egress takes the oldest offer, the lower
-    // line first in one cycle, so an offer surely older than this packet's must not still stand.
+    // earliest possible decision and than the offer of the line's previous packet, and an offer
+    // still standing was made no later than its release in the model or the presentation of its
+    // line's previous packet, since the egress takes an offer before it presents it. The egress
+    // takes the oldest offer, so an offer surely older than this packet's must not still stand.
+    // Decisions come early and unseen, so offers in the same cycle cannot be told apart.
     function void packet_start(int l);
       dtu_c x;
       dtu_c head;
@@ -266,6 +404,8 @@ package bench_pkg;
       pkt_bad = 0;
       pkt_dtu = null;
       if (lines[l].sendq.size() == 0 || lines[l].sendq[0].presented)
+        void'(lines[l].decide_early());
+      if (lines[l].sendq.size() == 0 || lines[l].sendq[0].presented)
         void'(lines[l].release_early(MARGIN));
       if (lines[l].sendq.size() == 0 || lines[l].sendq[0].presented) begin
         fail($sformatf("packet on line %0d with no DTU released", l));
@@ -273,20 +413,19 @@ package bench_pkg;
       end
       x = lines[l].sendq[0];
       pkt_dtu = x;
-      if (!x.rel_fuzzy && now_edge < x.rel_edge)
-        fail($sformatf("%s starts at edge %0d, before its acknowledgment at %0d", x.name(), now_edge, x.rel_edge));
+      if (!x.rel_fuzzy && now_edge < x.decide_lo)
+        fail($sformatf("%s starts at edge %0d, before its last codeword can be decoded at %0d", x.name(), now_edge,
+                       x.decide_lo));
       x.offer_lo = x.rel_lo > lines[l].last_offer_lo ? x.rel_lo : lines[l].last_offer_lo;
       x.offer_hi = offer_bound(l, x);
       for (int m = 0; m < 4; m++) begin
-        bit exact;
         if (m == l || lines[m].sendq.size() == 0)
           continue;
         head = lines[m].sendq[0];
         if (head.presented)
           continue;
         head.offer_hi = offer_bound(m, head);
-        exact = head.rel_exact && x.rel_exact && head.offer_hi == head.rel_lo && x.offer_hi == x.offer_lo;
-        if (head.offer_hi < x.offer_lo || (exact && m < l && head.offer_hi == x.offer_lo))
+        if (head.offer_hi < x.offer_lo)
           fail($sformatf("%s (offered from %0d) sent before %s (offered by %0d)",
                          x.name(), x.offer_lo, head.name(), head.offer_hi));
       end
@@ -346,6 +485,7 @@ package bench_pkg;
           end
           pkt_pos++;
         end
+        pkt_dtu.sent_bytes = pkt_pos;
         if (vif.m_axis_tlast && pkt_pos < pkt_dtu.paylen)
           fail($sformatf("%s: tlast after %0d of %0d bytes", pkt_dtu.name(), pkt_pos, pkt_dtu.paylen));
       end
@@ -524,8 +664,6 @@ package bench_pkg;
       bit [31:0] merged;
       bit [3:0] refused;
       bit [3:0] was_enabled;
-      bit [3:0] was_busy;
-      bit [3:0] accepted;
       line_model_c m;
       word = addr & 12'hFFC;
       if (!is_mapped(word))
@@ -534,24 +672,14 @@ package bench_pkg;
         if (!strb[0])
           return 0;
         refused = 0;
-        accepted = 0;
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < 4; i++)
           was_enabled[i] = lines[i].enabled;
-          was_busy[i] = lines[i].busy();
-        end
         for (int i = 0; i < 4; i++) begin
           if (data[i] && !was_enabled[i]) begin
-            bit clash;
-            clash = 0;
-            for (int j = 0; j < 4; j++)
-              if (j != i && regions_overlap(i, j) &&
-                  ((was_enabled[j] && data[j]) || was_busy[j] || (j < i && accepted[j])))
-                clash = 1;
-            if (!lines[i].config_valid() || clash) begin
+            if (!lines[i].config_valid()) begin
               refused[i] = 1;
             end
             else begin
-              accepted[i] = 1;
               lines[i].on_enable();
             end
           end
@@ -613,10 +741,7 @@ package bench_pkg;
         R_PERIOD: m.period = merged[15:0];
         R_DINT: m.dint_delay = merged[15:0];
         R_START: m.start_sid = merged[11:0];
-        R_BUF: begin
-          m.buf_base = merged[10:0];
-          m.buf_slots = merged[19:16];
-        end
+        R_BUF: m.wait_room = merged[2:0];
         default: m.giveup = merged[23:0];
       endcase
       return 0;
@@ -673,13 +798,13 @@ package bench_pkg;
       return 12'h100 + 12'h40 * l + offset;
     endfunction
 
-    task configure_line(int l, int n, int r, int d, int period, int dint, int start_sid,
-                        int base, int slots, int giveup);
+    task configure_line(int l, int n, int r, int d, int period, int dint, int start_sid, int wait_room,
+                        int giveup);
       reg_write(line_reg(l, R_CODE), {11'b0, 5'(d), 3'b0, 5'(r), 8'(n)});
       reg_write(line_reg(l, R_PERIOD), period);
       reg_write(line_reg(l, R_DINT), dint);
       reg_write(line_reg(l, R_START), start_sid);
-      reg_write(line_reg(l, R_BUF), {12'b0, 4'(slots), 5'b0, 11'(base)});
+      reg_write(line_reg(l, R_BUF), wait_room);
       reg_write(line_reg(l, R_GIVEUP), giveup);
     endtask
 
@@ -790,20 +915,30 @@ package bench_pkg;
     endtask
 
     // disabled lines in mask must report idle
+    // A late DTU's last reports keep its line busy for a time that the bench only bounds, so the
+    // poll waits longer while one may still come, and an idle line has them all.
     task wait_idle(bit [3:0] mask);
       bit [31:0] status;
+      bit unsure;
       int tries;
       wait_drained();
       tries = 0;
       do begin
         reg_read(A_STATUS, status);
         tries++;
-      end while ((status[3:0] & mask) != 0 && tries < 60);
+        unsure = 0;
+        for (int l = 0; l < 4; l++)
+          if (mask[l] && status[l] && lines[l].busy_unsure())
+            unsure = 1;
+      end while ((status[3:0] & mask) != 0 && (tries < 60 || (unsure && tries < 600)));
       if ((status[3:0] & mask) != 0)
         fail($sformatf("STATUS %08h: lines %b still busy", status, status[3:0] & mask));
-      for (int l = 0; l < 4; l++)
+      for (int l = 0; l < 4; l++) begin
+        if (mask[l] && !status[l] && lines[l].busy_unsure())
+          lines[l].owed_hi = now_edge;
         if (mask[l] && lines[l].busy())
           fail($sformatf("model of line %0d still busy", l));
+      end
     endtask
 
     task check_counters(bit [3:0] mask);
@@ -822,6 +957,7 @@ package bench_pkg;
           reg_write(line_reg(l, offset), 32'hFFFF_FFFF);
       reg_write(A_FRAMING, 0);
       reg_write(A_CONTRACT, 0);
+      forget_counts();
     endtask
 
     task expect_zero(int l, int which, string what);
@@ -844,6 +980,7 @@ package bench_pkg;
       raw_line.delete();
       raw_valid.delete();
       model_reset(dint_reset);
+      forget_counts();
       repeat (cycles) @(negedge vif.clk);
       vif.rst_n = 1;
     endtask
@@ -910,9 +1047,11 @@ package bench_pkg;
     // Workload: four lines at 400 Mb/s, one pair slot pattern repeating every DTU period
     task test_workload();
       real window_us;
+      real coded_mbps;
+      real delivered_mbps;
       watchdog_edges = 60000;
       for (int l = 0; l < 4; l++)
-        configure_line(l, 255, 16, 16, WORKLOAD_PERIOD, workload_dint, 0, l * 512, 1, 0);
+        configure_line(l, 255, 16, 16, WORKLOAD_PERIOD, workload_dint, 0, 0, 0);
       set_enables(4'hF);
       pattern_origin = edge_count + 16;
       pattern_count = 0;
@@ -933,31 +1072,30 @@ package bench_pkg;
       for (int l = 0; l < 4; l++) begin
         expect_zero(l, C_LATE, "late");
         expect_zero(l, C_OVERRUN, "overrun");
+        expect_zero(l, C_NOROOM, "refused");
       end
       check_counters(4'hF);
       window_us = real'(window_end - window_start) * period_ns / 1000.0;
-      $display("FIGURE coded_mbps %0.1f", real'(accepted_bytes) * 8.0 / window_us);
-      $display("FIGURE delivered_mbps %0.1f", real'(delivered_bytes) * 8.0 / window_us);
+      coded_mbps = real'(accepted_bytes) * 8.0 / window_us;
+      delivered_mbps = real'(delivered_bytes) * 8.0 / window_us;
+      $display("FIGURE coded_mbps %0.1f", coded_mbps);
+      $display("FIGURE delivered_mbps %0.1f", delivered_mbps);
       $display("workload: DINT_DELAY %0d, %0d of %0d window bytes decoded in time, %0d delivered",
                workload_dint, accepted_bytes, 4 * 2 * 4080, delivered_bytes);
+      if (delivered_mbps < TARGET_MBPS)
+        fail($sformatf("%0.1f Mb/s delivered on m_axis, below %0.0f", delivered_mbps, TARGET_MBPS));
     endtask
 
     // One line at the full pair rate, DTUs as close as the tag limit allows
     task full_rate_phase(int d, int n, int r, int dint, int count);
-      int slot_words;
-      int slots;
       int spacing;
       int pairs;
       clear_counters();
-      slot_words = (d * (n - r) + 7) / 8;
-      slots = 2048 / slot_words;
-      if (slots > 15)
-        slots = 15;
       pairs = (d * n + 1) / 2;
-      spacing = (dint + 2 * n + 40) / 4 + 1;
+      spacing = (dint + 2 * n + 40) / TAGS + 1;
       if (spacing < pairs)
         spacing = pairs;
-      configure_line(0, n, r, d, spacing, dint, 0, 0, slots, 0);
+      configure_line(0, n, r, d, spacing, dint, 0, 0, 0);
       set_enables(4'b0001);
       stream_mode = MODE_ROUND;
       source_spacing[0] = spacing;
@@ -989,7 +1127,7 @@ package bench_pkg;
       full_rate_phase(16, 253, 16, 3000, 5);
 
       // A DINT_DELAY of 0 leaves no time to decode, so the DTU is late
-      configure_line(0, 255, 16, 16, 2040, 0, 7, 0, 4, 0);
+      configure_line(0, 255, 16, 16, 2040, 0, 7, 0, 0);
       set_enables(4'b0001);
       x = clean_dtu(0, 7);
       x.expect_late = 1;
@@ -1003,12 +1141,11 @@ package bench_pkg;
       check_counters(4'b0001);
     endtask
 
-    // Four lines ending DTUs together
     // Four lines ending DTUs together, then line 0 alone at the full pair rate
-    task aligned_phase(int d, int n, int r, int dint, int period, int slots, int rounds, int bursts);
+    task aligned_phase(int d, int n, int r, int dint, int period, int rounds, int bursts);
       clear_counters();
       for (int l = 0; l < 4; l++)
-        configure_line(l, n, r, d, period, dint, 0, 512 * l, slots, 0);
+        configure_line(l, n, r, d, period, dint, 0, 0, 0);
       set_enables(4'hF);
       stream_mode = MODE_ROUND;
       for (int l = 0; l < 4; l++) begin
@@ -1027,16 +1164,36 @@ package bench_pkg;
       check_counters(4'hF);
     endtask
 
-    // Four lines with one codeword per DTU, so that both lanes must share the load
-    // At 400 Mb/s (DTU_PERIOD 540) even steady traffic needs a DINT_DELAY of 2,356, and four tags
-    // allow at most 1,609, so we run at DTU_PERIOD 660 (328 Mb/s), where the model's steady bound
-    // is 1,591.
+    // DTU_PERIOD of a line at 400 Mb/s, rounded up so that four lines stay within 1.6 Gb/s
+    function int line_period(int d, int n);
+      return (d * n * 211968 + 99999) / 100000;
+    endfunction
+
+    // four lines of one configuration
+    function int uniform_dint(int d, int n, int r, int period, bit steady);
+      int depth[4];
+      int length[4];
+      int check[4];
+      int spacing[4];
+      for (int l = 0; l < 4; l++) begin
+        depth[l] = d;
+        length[l] = n;
+        check[l] = r;
+        spacing[l] = period;
+      end
+      return safe_dint_delay(depth, length, check, spacing, 0, steady);
+    endfunction
+
+    // Four lines at 400 Mb/s with one codeword per DTU, so that both lanes share the load. At the
+    // steady-traffic DINT_DELAY of 2,384 six DTUs of a line await acknowledgment, more than four tags hold.
     task single_codeword_phase(int count);
       int period;
+      int dint;
       clear_counters();
-      period = 660;
+      period = line_period(1, 255);
+      dint = uniform_dint(1, 255, 16, period, 1);
       for (int l = 0; l < 4; l++)
-        configure_line(l, 255, 16, 1, period, 1591, 100 * l, 512 * l, 15, 0);
+        configure_line(l, 255, 16, 1, period, dint, 100 * l, 0, 0);
       set_enables(4'hF);
       pattern_origin = edge_count + 16;
       pattern_count = 0;
@@ -1056,22 +1213,106 @@ package bench_pkg;
         expect_zero(l, C_OVERRUN, "overrun");
         expect_zero(l, C_LATE, "late");
         expect_zero(l, C_NOROOM, "refused");
+        expect_zero(l, C_CONTRACT, "discarded");
       end
+      expect_clean("four lines, D = 1 at 400 Mb/s", 4'hF);
       check_counters(4'hF);
     endtask
 
+    // In-order DTUs queue behind a busy offer without taking waiting room. Line 0 sends D = 1 DTUs at
+    // 400 Mb/s beside three lines whose D = 16 DTUs at 400 Mb/s end together, with WAIT 0 on every
+    // line and the sink always ready. The egress then sends three packets of 3,824 bytes back to
+    // back, about 2,900 cycles, while line 0 decides a DTU every 541 cycles, so line 0's next DTUs
+    // queue behind its offer, and none may be refused. The other lines run at their steady-traffic
+    // DINT_DELAY. Each line sends three periods of DTUs, because the three large packets meet
+    // line 0's offer in only some of them.
+    task queue_offer_phase(int dint);
+      dtu_c sent[$];
+      int queued;
+      real rate;
+      plan_reset();
+      clear_counters();
+      rate = 400.0e6 / 8.0 / 105.984e6;
+      configure_line(0, 255, 16, 1, line_period(1, 255), dint, 0, 0, 0);
+      for (int l = 1; l < 4; l++)
+        configure_line(l, 255, 16, 16, line_period(16, 255), 0, 0, 0, 0);
+      for (int l = 1; l < 4; l++)
+        reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 1));
+      for (int k = 0; k < 48; k++) begin
+        sent.push_back(sporadic_dtu(0, k, 1));
+        send(sent[k]);
+      end
+      plan_line(0, 48, 0, 0, rate);
+      for (int l = 1; l < 4; l++) begin
+        for (int k = 0; k < 3; k++)
+          send(sporadic_dtu(l, k, 2));
+        plan_line(l, 3, 0, 0, rate);
+      end
+      plan_go("D = 1 beside three D = 16 lines, WAIT 0", 4'hF, 60000);
+
+      // A DTU acknowledged before its predecessor's first beat was surely decided while the
+      // predecessor still held the offer, so it queued.
+      queued = 0;
+      for (int k = 1; k < sent.size(); k++)
+        if (sent[k].ack_edge < sent[k - 1].present_edge)
+          queued++;
+      $display("D = 1 beside three D = 16 lines: %0d of line 0's DTUs surely queued behind its offer", queued);
+      if (queued == 0)
+        fail("no DTU of line 0 surely queued behind its offer, so the phase shows nothing");
+    endtask
+
+    // Rule 1's case from the cycle model: lines 1 to 3 each send one D = 16 block, sharing the stream
+    // pair by pair, and line 0 then sends twelve D = 3 DTUs at the full pair rate, one every 409
+    // cycles, while the lanes still decode the three blocks. Line 0's blocks are read out at once, so
+    // unless the lanes keep taking line 0 first as the read-out's most urgent line after its block has
+    // been read, its rings drain at a quarter rate and its next block overruns the unread units.
+    // Lines 1 to 3 send one DTU each and take the largest DTU_PERIOD the register holds, since the
+    // model's 1,000,000 does not fit, so by their periods the four rates add up to 1.74 Gb/s. With
+    // line 0 at 450 cycles, within 1.6 Gb/s, the first form of rule 1 no longer overruns here.
+    task held_blocks_phase(int blocks_dint);
+      plan_reset();
+      clear_counters();
+      configure_line(0, 255, 16, 3, 409, HELD_LINE_DINT, 0, 0, 0);
+      for (int l = 1; l < 4; l++)
+        configure_line(l, 255, 16, 16, 65535, blocks_dint, 0, 0, 0);
+      for (int k = 0; k < 12; k++)
+        send(full_error_dtu(0, k));
+      plan_line(0, 12, 3 * 2040 + 1, 1, 0.0);
+      for (int l = 1; l < 4; l++) begin
+        send(full_error_dtu(l, 0));
+        plan_line(l, 1, 0, 0, 0.0);
+      end
+      plan_go("D = 3 at the pair rate beside three held blocks", 4'hF, 40000);
+    endtask
+
+    // +queue_dint=V runs only the queued-offer phase with line 0 at V, and +blocks_dint=V only the
+    // held-blocks phase with lines 1 to 3 at V, which is how QUEUE_DINT and BLOCKS_DINT are measured.
     task test_four_lines();
-      watchdog_edges = 160000;
+      int queue_dint;
+      int blocks_dint;
+      watchdog_edges = 1000000;
       ready_mode = READY_ON;
       tag_guard = 0;
-      // Line 0's full-rate DTU after the aligned ends is not steady traffic, so the lines need
-      // the DINT_DELAY that is safe for any legal traffic, which is the reset value.
-      aligned_phase(16, 255, 16, DINT_DELAY_RESET, WORKLOAD_PERIOD, 1, 1, 2);
-      aligned_phase(8, 200, 8, 6600, 6780, 2, 2, 0);
+      if ($value$plusargs("queue_dint=%d", queue_dint)) begin
+        queue_offer_phase(queue_dint);
+        return;
+      end
+      if ($value$plusargs("blocks_dint=%d", blocks_dint)) begin
+        held_blocks_phase(blocks_dint);
+        return;
+      end
+
+      // Four lines end D = 16 DTUs together and line 0 then takes the stream at the full pair rate,
+      // at the DINT_DELAY that is safe for any legal traffic (rule 5's phase). The steady sweep at the
+      // end has four lines end DTUs together at every D.
+      rule_queue_phase();
       // With N = 32 a full ring of 64 words holds eight codewords of a line, so each lane keeps a
       // line's eight codeword descriptors at once.
-      aligned_phase(16, 32, 4, 5000, 1400, 2, 3, 0);
+      aligned_phase(16, 32, 4, 5000, 1400, 3, 0);
       single_codeword_phase(12);
+      queue_offer_phase(QUEUE_DINT);
+      held_blocks_phase(BLOCKS_DINT);
+      steady_sweep();
     endtask
 
     // Every R from 2 to 16 with 0 to t errors, more than t, and failed headers
@@ -1089,7 +1330,7 @@ package bench_pkg;
           d = t + 2;
         if (d < 1)
           d = 1;
-        configure_line(l, n_values[l], r_values[l], d, 64, 3000, start_base + 97 * l, 512 * l, 4, 0);
+        configure_line(l, n_values[l], r_values[l], d, 64, 3000, start_base + 97 * l, 3, 0);
       end
       set_enables(4'hF);
       stream_mode = MODE_RANDOM;
@@ -1164,12 +1405,12 @@ package bench_pkg;
 
     task test_tracker();
       dtu_c waiter;
-      watchdog_edges = 90000;
+      watchdog_edges = 300000;
       ready_mode = READY_ON;
-      configure_line(0, 64, 8, 2, 64, 400, 0, 0, 4, 0);
-      configure_line(1, 64, 8, 2, 64, 400, 0, 512, 8, 2500);
-      configure_line(2, 64, 8, 2, 64, 400, 0, 1024, 3, 0);
-      configure_line(3, 64, 8, 2, 64, 400, 0, 1536, 2, 0);
+      configure_line(0, 64, 8, 2, 64, 400, 0, 3, 0);
+      configure_line(1, 64, 8, 2, 64, 400, 0, 7, 2500);
+      configure_line(2, 64, 8, 2, 64, 400, 0, 2, 0);
+      configure_line(3, 64, 8, 2, 64, 400, 0, 0, 0);
       set_enables(4'hF);
       stream_mode = MODE_ROUND;
       for (int l = 0; l < 4; l++) begin
@@ -1192,7 +1433,7 @@ package bench_pkg;
       send_spaced(0, clean_dtu(0, 6));
       send_spaced(0, clean_dtu(0, 7));
 
-      // four slots: a dropped duplicate must have freed its own, so three wait and the fourth is refused
+      // WAIT 3: a dropped duplicate does not wait, so three wait and the fourth is refused
       send_spaced(0, failing_dtu(0, 8, 1));
       send_spaced(0, clean_dtu(0, 9));
       send_spaced(0, clean_dtu(0, 10));
@@ -1211,7 +1452,7 @@ package bench_pkg;
       send_spaced(1, clean_dtu(1, 1), 2000);
       send_spaced(1, clean_dtu(1, 4));
 
-      // three slots: two DTUs wait, the next ones find no room
+      // WAIT 2: two DTUs wait, the next ones find no room
       send_spaced(2, failing_dtu(2, 0, 1));
       send_spaced(2, clean_dtu(2, 1));
       send_spaced(2, clean_dtu(2, 2));
@@ -1221,13 +1462,14 @@ package bench_pkg;
       send_spaced(2, clean_dtu(2, 3));
       send_spaced(2, clean_dtu(2, 4));
 
-      // the expected SID moves when the gap has been waited for, not before
-      while (waiter.wait_edge < 0)
+      // The expected SID moves when the gap has been waited for, not before. The block starts the
+      // wait at its decision, which the bench only bounds: from the earliest decode to the freeze.
+      while (waiter.decide_lo < 0)
         @(posedge vif.clk);
-      while (edge_count < waiter.wait_edge + 2500 - 150)
+      while (edge_count < waiter.decide_lo + 2500 - 60)
         @(posedge vif.clk);
       reg_check(line_reg(1, R_EXP_SID), 0);
-      while (edge_count < waiter.wait_edge + 2500 + 40)
+      while (edge_count < waiter.ack_edge + 2500 + 40)
         @(posedge vif.clk);
       reg_check(line_reg(1, R_EXP_SID), 0);
       wait_drained();
@@ -1236,7 +1478,7 @@ package bench_pkg;
       if (lines[2].count[C_NOROOM] != 2)
         fail("model: line 2 did not refuse two DTUs");
       if (lines[0].count[C_NOROOM] != 1 || lines[0].exp_sid != 13)
-        fail("model: line 0 did not fill its four slots as planned");
+        fail("model: line 0 did not fill its waiting room as planned");
       check_counters(4'hF);
 
       // a disable with DTUs waiting releases them once the last one is acknowledged
@@ -1255,7 +1497,8 @@ package bench_pkg;
       source_hold[2] = 0;
       check_counters(4'hF);
 
-      // egress held off: released DTUs keep their slots, so later ones find none
+      // Egress held: each line's next DTU takes its offer and the later ones queue behind it in
+      // order, so line 3 refuses none although it has no waiting room.
       ready_mode = READY_OFF;
       send_spaced(3, clean_dtu(3, 0));
       send_spaced(3, clean_dtu(3, 1));
@@ -1269,43 +1512,265 @@ package bench_pkg;
       ready_mode = READY_RANDOM;
       ready_percent = 60;
       wait_drained();
-      if (lines[3].count[C_NOROOM] != 2)
-        fail("model: line 3 did not refuse two DTUs with the egress stopped");
-      send_spaced(3, clean_dtu(3, 2));
-      send_spaced(3, clean_dtu(3, 3));
+      if (lines[3].count[C_NOROOM] != 0 || lines[0].count[C_NOROOM] != 1)
+        fail($sformatf("line 3 refused %0d DTUs and line 0 %0d in all with the egress stopped, expected 0 and 1",
+                       lines[3].count[C_NOROOM], lines[0].count[C_NOROOM]));
+
+      // With no waiting room, as at the standard configuration, a good DTU ahead of a gap is refused
+      // and comes again after the gap.
+      send_spaced(3, failing_dtu(3, 4, 1));
+      send_spaced(3, clean_dtu(3, 5));
+      send_spaced(3, clean_dtu(3, 4));
+      send_spaced(3, clean_dtu(3, 5));
       wait_drained();
+      if (lines[3].count[C_NOROOM] != 1)
+        fail("model: line 3 did not refuse SID 5 without waiting room");
       set_enables(4'h0);
       wait_idle(4'hF);
       check_all_regs();
 
-      // Nine slots on line 3 with the egress held: eight DTUs take a slot, one of them in the offer and
-      // seven waiting, so the last two find no room, as the slots above BUF_SLOTS stay out of use
+      // Egress held on a line of 15-page DTUs. One presented, one in the offer and two queued hold
+      // 60 of the 64 pages, so the fifth finds no page. DTUs are spaced beyond their acknowledgment,
+      // so that each is decided before the next one ends.
       clear_counters();
-      configure_line(3, 32, 4, 1, 64, 100, 50, 1536, 9, 0);
+      configure_line(3, 255, 16, 16, 2040, 2000, 50, 0, 0);
       set_enables(4'b1000);
       ready_mode = READY_OFF;
-      source_spacing[3] = 80;
+      source_spacing[3] = 2700;
       source_next[3] = edge_count + 4;
-      for (int k = 0; k < 10; k++)
+      for (int k = 0; k < 5; k++)
         send_spaced(3, clean_dtu(3, 50 + k));
       while (!sources_empty())
         @(posedge vif.clk);
-      wait_edges(600);
+      wait_edges(3000);
       ready_mode = READY_ON;
       wait_drained();
-      if (lines[3].count[C_NOROOM] != 2)
-        fail($sformatf("model: line 3 refused %0d DTUs with the egress stopped, not 2", lines[3].count[C_NOROOM]));
-      send_spaced(3, clean_dtu(3, 58));
-      send_spaced(3, clean_dtu(3, 59));
+      if (lines[3].count[C_NOROOM] != 1)
+        fail($sformatf("line 3 refused %0d DTUs for pool pages with the egress stopped, not 1",
+                       lines[3].count[C_NOROOM]));
+      send_spaced(3, clean_dtu(3, 54));
       wait_drained();
       set_enables(4'h0);
       wait_idle(4'hF);
       check_counters(4'b1000);
+
+      // A good DTU in order leaves once decoded, long before its acknowledgment: its first beat
+      // comes within the time that the smallest safe DINT_DELAY allows for decoding.
+      early_release_phase();
+      giveup_search_phase();
+      reenable_release_phase();
+
+      // Capacity rule with the steady need S of four lines at 400 Mb/s: at D = 8, R = 16 (8 pages,
+      // S = 36) line 0 may hold three DTUs behind a gap. The standard D = 16 leaves none (WAIT 0), which
+      // line 3 above and the four-lines run's steady sweep cover.
+      ready_mode = READY_ON;
+      capacity_phase(4'hF, 8, 16, 3);
+    endtask
+
+    task wait_sent(dtu_c x, int limit);
+      longint deadline;
+      deadline = edge_count + limit;
+      while (x.free_edge < 0 && edge_count < deadline)
+        @(posedge vif.clk);
+      if (x.free_edge < 0)
+        fail($sformatf("%s not delivered within %0d cycles", x.name(), limit));
+    endtask
+
+    // A DTU that starts waiting or queues while the give-up search runs stops the search, which then
+    // starts again from E. Line 1 loses a SID while one about 2,000 SIDs ahead waits, so the search
+    // runs about 2,000 cycles, one SID per cycle. The retransmission that comes during it is decided
+    // from 64 to 568 cycles after its last byte, which the phase places 300 cycles after the latest
+    // start of the search and at least 600 before its end.
+    // First a DTU three SIDs ahead starts waiting during the search, is found first and leaves, and
+    // the far one leaves after a second give-up. Then, with the egress held, the line's next DTU
+    // holds the offer, its successor is lost, and its retransmission queues behind the offer during
+    // the search. It must leave before the far one is given up for.
+    task giveup_search_phase();
+      localparam int GIVEUP_CYCLES = 300;
+      localparam int DECIDED = 568;
+      dtu_c far;
+      dtu_c x;
+      int first;
+      clear_counters();
+      configure_line(1, 64, 8, 2, 64, 400, 0, 7, GIVEUP_CYCLES);
+      set_enables(4'b0010);
+      stream_mode = MODE_ROUND;
+      source_spacing[1] = 64;
+      source_next[1] = edge_count + 4;
+      far = clean_dtu(1, 2000);
+      send(failing_dtu(1, 0, 1));
+      send(far);
+      while (far.t_last < 0)
+        @(posedge vif.clk);
+      source_next[1] = far.t_last + GIVEUP_CYCLES + DECIDED + 300 - 31;
+      send(clean_dtu(1, 3));
+      wait_sent(far, 20000);
+      if (lines[1].count[C_LOST] != 1999)
+        fail($sformatf("model: line 1 lost %0d SIDs in the parked search, expected 1,999", lines[1].count[C_LOST]));
+
+      // the queued retransmission
+      first = lines[1].exp_sid;
+      ready_mode = READY_OFF;
+      far = clean_dtu(1, first + 1992);
+      send(clean_dtu(1, first));
+      send(clean_dtu(1, first + 1));
+      send(failing_dtu(1, first + 2, 1));
+      send(far);
+      while (far.t_last < 0)
+        @(posedge vif.clk);
+      source_next[1] = far.t_last + GIVEUP_CYCLES + DECIDED + 300 - 31;
+      x = clean_dtu(1, first + 2);
+      send(x);
+      while (!x.acked)
+        @(posedge vif.clk);
+      wait_edges(200);
+      ready_mode = READY_ON;
+      wait_sent(far, 20000);
+      if (lines[1].count[C_LOST] != 1999 + 1989)
+        fail($sformatf("model: line 1 lost %0d SIDs after the queued search, expected 3,988", lines[1].count[C_LOST]));
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'b0010);
+      check_counters(4'b0010);
+    endtask
+
+    // A re-enable stops the release that a disable started, and the DTUs not yet released keep
+    // waiting. Line 2 loses SID 0 while SIDs 1, 2 and 1,500 wait. The disable releases SIDs 1 and 2
+    // and then searches about 1,500 cycles for SID 1,500, and the line is enabled again during that
+    // search. SID 1,500 keeps waiting, so the retransmitted SID 3 is delivered in order, and a second
+    // disable releases SID 1,500.
+    task reenable_release_phase();
+      dtu_c second;
+      dtu_c far;
+      clear_counters();
+      configure_line(2, 64, 8, 2, 64, 400, 0, 7, 0);
+      set_enables(4'b0100);
+      stream_mode = MODE_ROUND;
+      source_spacing[2] = 64;
+      source_next[2] = edge_count + 4;
+      second = clean_dtu(2, 2);
+      far = clean_dtu(2, 1500);
+      send(failing_dtu(2, 0, 1));
+      send(clean_dtu(2, 1));
+      send(second);
+      send(far);
+      while (!far.acked)
+        @(posedge vif.clk);
+      set_enables(4'b0000);
+      while (!second.presented)
+        @(posedge vif.clk);
+      wait_edges(300);
+      set_enables(4'b0100);
+      wait_edges(2000);
+      send(clean_dtu(2, 3));
+      wait_drained();
+      reg_check(line_reg(2, R_EXP_SID));
+      if (lines[2].waiting.size() != 1 || lines[2].exp_sid != 4)
+        fail("model: SID 1,500 of line 2 did not keep waiting after the re-enable");
+      set_enables(4'b0000);
+      wait_sent(far, 5000);
+      wait_idle(4'b0100);
+      check_counters(4'b0100);
+    endtask
+
+    task early_release_phase();
+      dtu_c sent[$];
+      int bound;
+      clear_counters();
+      configure_line(2, 255, 16, 4, 3000, 6000, 0, 0, 0);
+      set_enables(4'b0100);
+      bound = safe_dint(2, 4'b0100, 0) + 2 * 255 + 40;
+      stream_mode = MODE_ROUND;
+      source_spacing[2] = 3000;
+      source_next[2] = edge_count + 4;
+      for (int k = 0; k < 3; k++) begin
+        sent.push_back(sporadic_dtu(2, k, 2));
+        send(sent[k]);
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'b0100);
+      foreach (sent[k])
+        if (!sent[k].presented || sent[k].present_edge > sent[k].t_last + bound)
+          fail($sformatf("%s: first beat at edge %0d, more than %0d cycles after its last byte at %0d", sent[k].name(),
+                         sent[k].present_edge, bound, sent[k].t_last));
+      check_counters(4'b0100);
+    endtask
+
+    // Capacity rule of the reorder pool. Line 0 loses SID 0, so that SIDs 1 to WAIT wait for it and
+    // SID WAIT + 1 finds the room taken and is refused. SID 0 and then SID WAIT + 1 come again, and
+    // all leave in SID order. The other lines in mask send in order, all at 400 Mb/s with DTUs ending
+    // together, at the steady-traffic DINT_DELAY, and no DTU may be refused for a pool page.
+    task capacity_phase(bit [3:0] mask, int d, int r, int wait_room);
+      int period;
+      int pairs;
+      int sids[$];
+      int lost[$];
+      int delivered;
+      int count;
+      string label;
+      label = $sformatf("capacity, lines %b at D = %0d, R = %0d, WAIT %0d", mask, d, r, wait_room);
+      clear_counters();
+      period = line_period(d, 255);
+      for (int l = 0; l < 4; l++)
+        if (mask[l])
+          configure_line(l, 255, r, d, period, 0, 0, l == 0 ? wait_room : 0, 0);
+      for (int l = 0; l < 4; l++)
+        if (mask[l])
+          reg_write(line_reg(l, R_DINT), safe_dint(l, mask, 1));
+
+      lost.push_back(0);
+      for (int k = 0; k <= wait_room + 1; k++)
+        sids.push_back(k);
+      sids.push_back(0);
+      sids.push_back(wait_room + 1);
+      delivered = wait_room + 2;
+      count = sids.size();
+
+      set_enables(mask);
+      if (cfg_err != 0)
+        fail($sformatf("%s: enables %b refused", label, cfg_err));
+      pairs = (d * 255 + 1) / 2;
+      pattern_origin = edge_count + 16;
+      pattern_count = 0;
+      pattern_period = period;
+      pattern_pairs = 4 * pairs;
+      stream_mode = MODE_PATTERN;
+      for (int l = 0; l < 4; l++) begin
+        if (!mask[l])
+          continue;
+        source_next[l] = pattern_origin;
+        source_spacing[l] = period;
+        for (int k = 0; k < count; k++)
+          if (l > 0)
+            send(sporadic_dtu(l, k, 1));
+          else if (k inside {lost})
+            send(failing_dtu(0, sids[k], rng.range(0, d - 1)));
+          else
+            send(sporadic_dtu(0, sids[k], 1));
+      end
+      wait_drained(count * period + 20000);
+      set_enables(4'h0);
+      wait_idle(mask);
+      for (int l = 0; l < 4; l++)
+        if (mask[l]) begin
+          expect_zero(l, C_OVERRUN, "overrun");
+          expect_zero(l, C_LATE, "late");
+          expect_zero(l, C_CONTRACT, "discarded");
+          expect_zero(l, C_LOST, "lost");
+          if (lines[l].count[C_NOROOM] != (l == 0 ? 1 : 0))
+            fail($sformatf("%s: line %0d refused %0d DTUs, expected %0d", label, l, lines[l].count[C_NOROOM],
+                           l == 0 ? 1 : 0));
+        end
+      if (lines[0].count[C_GOOD] != delivered)
+        fail($sformatf("%s: line 0 delivered %0d DTUs, expected %0d", label, lines[0].count[C_GOOD], delivered));
+      check_counters(mask);
     endtask
 
     // Registers, refusals, enable and disable sequences, framing and the tag limit
     task test_control();
       dtu_c x;
+      dtu_c late;
       bit [31:0] value;
       bit slverr;
       bit ended;
@@ -1346,8 +1811,8 @@ package bench_pkg;
       check_line_regs(2);
 
       // refused enables
-      configure_line(0, 128, 8, 4, 64, 800, 0, 0, 6, 0);
-      configure_line(1, 31, 8, 4, 64, 800, 0, 512, 2, 0);
+      configure_line(0, 128, 8, 4, 64, 800, 0, 5, 0);
+      configure_line(1, 31, 8, 4, 64, 800, 0, 1, 0);
       set_enables(4'b0011);
       reg_check(A_CFG_ERR);
       reg_check(A_LINE_EN);
@@ -1362,26 +1827,21 @@ package bench_pkg;
       reg_write(line_reg(1, R_CODE), {11'b0, 5'd17, 3'b0, 5'd8, 8'd128});
       set_enables(4'b0011);
       reg_write(line_reg(1, R_CODE), {11'b0, 5'd4, 3'b0, 5'd8, 8'd128});
-      reg_write(line_reg(1, R_BUF), {12'b0, 4'd0, 5'b0, 11'd512});
-      set_enables(4'b0011);
-      reg_write(line_reg(1, R_BUF), {12'b0, 4'd15, 5'b0, 11'd1900});
-      set_enables(4'b0011);
-      reg_write(line_reg(1, R_BUF), {12'b0, 4'd2, 5'b0, 11'd300});
-      set_enables(4'b0011);
-      reg_check(A_CFG_ERR);
-      reg_write(line_reg(1, R_BUF), {12'b0, 4'd2, 5'b0, 11'd512});
-      set_enables(4'b0011);
-      reg_check(A_CFG_ERR);
+
+      // WAIT is not held to the pool at enable, and is refused with the rest while enabled
+      reg_write(line_reg(0, R_BUF), 7);
+      reg_write(line_reg(1, R_BUF), 7);
+      expect_enables(4'b0011, 4'b0000);
+      reg_write(line_reg(1, R_BUF), 2);
+      reg_check(line_reg(1, R_BUF));
       reg_write(line_reg(1, R_CODE), {11'b0, 5'd4, 3'b0, 5'd8, 8'd128});
       reg_check(line_reg(1, R_CODE));
       reg_check(A_STATUS);
       set_enables(4'b0000);
-      reg_write(line_reg(1, R_BUF), {12'b0, 4'd2, 5'b0, 11'd300});
-      set_enables(4'b0011);
-      reg_check(A_CFG_ERR);
-      reg_check(A_LINE_EN);
+      reg_write(line_reg(0, R_BUF), 5);
+      reg_write(line_reg(1, R_BUF), 0);
+      expect_enables(4'b0011, 4'b0000);
       set_enables(4'b0001);
-      reg_write(line_reg(1, R_BUF), {12'b0, 4'd2, 5'b0, 11'd512});
 
       // disable one pair after a DTU ends, a refused reprogram, re-enable at once
       stream_mode = MODE_ROUND;
@@ -1413,7 +1873,7 @@ package bench_pkg;
       reg_write(line_reg(0, R_CODE), {11'b0, 5'd2, 3'b0, 5'd4, 8'd64});
       wait_idle(4'b0001);
       source_hold[0] = 0;
-      configure_line(0, 77, 6, 5, 200, 700, 3000, 0, 6, 0);
+      configure_line(0, 77, 6, 5, 200, 700, 3000, 5, 0);
       set_enables(4'b0001);
       send(sporadic_dtu(0, 3000, 2));
       send(sporadic_dtu(0, 3001, 2));
@@ -1437,7 +1897,7 @@ package bench_pkg;
       wait_drained();
 
       // disabled while its bytes still arrive
-      configure_line(2, 64, 8, 8, 300, 900, 0, 1024, 4, 0);
+      configure_line(2, 64, 8, 8, 300, 900, 0, 3, 0);
       set_enables(4'b0101);
       x = clean_dtu(2, 0);
       send(x);
@@ -1452,7 +1912,7 @@ package bench_pkg;
       wait_drained();
 
       // illegal pairs inside a DTU saturate FRAMING
-      configure_line(3, 64, 8, 2, 64, 400, 0, 1536, 4, 0);
+      configure_line(3, 64, 8, 2, 64, 400, 0, 3, 0);
       set_enables(4'b1101);
       x = clean_dtu(3, 0);
       x.illegal_pairs = 300;
@@ -1487,38 +1947,57 @@ package bench_pkg;
       wait_drained();
       reg_check(A_CONTRACT);
 
-      // A fifth DTU pending is discarded before the read-out, and the four in flight keep
-      // their tags. The fifth comes again, and so does the first, as a copy of a delivered DTU.
-      configure_line(1, 32, 2, 1, 16, 300, 0, 512, 15, 0);
+      // A ninth DTU pending is discarded before the read-out, and the eight in flight keep
+      // their tags. The ninth comes again, and so does the first, as a copy of a delivered DTU.
+      configure_line(1, 32, 2, 1, 16, 300, 0, 7, 0);
       set_enables(4'b1111);
       source_spacing[1] = 16;
       source_next[1] = edge_count + 4;
       tag_guard = 0;
-      for (int k = 0; k < 5; k++)
+      for (int k = 0; k < TAGS + 1; k++)
         send(clean_dtu(1, k));
       wait_drained();
       tag_guard = 1;
       if (lines[1].count[C_OVERRUN] != 0 || lines[1].count[C_CONTRACT] != 1)
-        fail("model: the fifth DTU did not meet a pending tag");
+        fail("model: the ninth DTU did not meet a pending tag");
       send(clean_dtu(1, 0));
-      send(clean_dtu(1, 4));
+      send(clean_dtu(1, TAGS));
       wait_drained();
       reg_check(A_CONTRACT);
       reg_check(line_reg(1, R_EXP_SID), 0);
 
-      // late DTUs on lines 0 and 3, judged while their reports are still owed
+      // Late DTUs on lines 0 and 3, judged while their reports are still owed. Line 0 is disabled
+      // after its DTU's last byte. Its acknowledgment comes 550 cycles after that byte, while its
+      // busier lane still decodes eight codewords of 255 bytes, at least 2,040 cycles in all. A
+      // write to CODE in between finds the line busy and is refused, and once STATUS shows the line
+      // idle it is taken.
       set_enables(4'b0110);
       wait_idle(4'b1001);
-      configure_line(0, 255, 16, 16, 2040, 0, 9, 0, 1, 0);
-      configure_line(3, 255, 16, 16, 2040, 0, 40, 1536, 1, 0);
+      configure_line(0, 255, 16, 16, 2040, 0, 9, 0, 0);
+      configure_line(3, 255, 16, 16, 2040, 0, 40, 0, 0);
       expect_enables(4'b1111, 4'b0000);
-      x = clean_dtu(0, 9);
-      x.expect_late = 1;
-      send(x);
+      late = clean_dtu(0, 9);
+      late.expect_late = 1;
+      late.hold_after = 1;
+      send(late);
       x = clean_dtu(3, 40);
       x.expect_late = 1;
       send(x);
+      while (late.t_last < 0)
+        @(posedge vif.clk);
+      set_enables(4'b1110);
+      while (!late.acked)
+        @(posedge vif.clk);
+      reg_check(A_STATUS);
+      reg_write(line_reg(0, R_CODE), {11'b0, 5'd8, 3'b0, 5'd16, 8'd200});
+      if (edge_count >= late.t_last + 2040)
+        fail("the write to CODE came after the late DTU's reports may have ended");
+      reg_check(line_reg(0, R_CODE));
       wait_drained();
+      wait_idle(4'b0001);
+      reg_write(line_reg(0, R_CODE), {11'b0, 5'd8, 3'b0, 5'd16, 8'd200});
+      reg_check(line_reg(0, R_CODE));
+      source_hold[0] = 0;
       wait_edges(4000);
       if (lines[0].count[C_LATE] != 1 || lines[3].count[C_LATE] != 1)
         fail("model: the DTUs on lines 0 and 3 were not late");
@@ -1541,11 +2020,9 @@ package bench_pkg;
       reg_write(A_CONTRACT, 1);
       check_all_regs();
 
-      overlap_cases();
-    endtask
-
-    task write_buffer(int l, int base, int slots);
-      reg_write(line_reg(l, R_BUF), {12'b0, 4'(slots), 5'b0, 11'(base)});
+      payload_cases();
+      clear_sweep(C_LOST, 3);
+      clear_sweep(C_FIXED, 2);
     endtask
 
     // The model must agree with the refusals that the case intends, so that a fault shared by
@@ -1558,57 +2035,161 @@ package bench_pkg;
       reg_check(A_CFG_ERR);
     endtask
 
-    // Buffer regions met exactly and by one word, from above and below, on idle lines
-    task overlap_cases();
-      for (int l = 0; l < 4; l++) begin
-        reg_write(line_reg(l, R_CODE), {11'b0, 5'd16, 3'b0, 5'd16, 8'd255});
-        write_buffer(l, 512 * l, 1);
+    // Counters cleared in the cycle of an event keep that cycle's increment. The bench sees neither
+    // cycle, so each trial launches the clear at an offset from a packet that the event releases a
+    // fixed number of cycles later, and the offsets are searched until two adjacent ones read
+    // differently: the clear met the event in one of those two trials. Every value read must be the
+    // event's increment or 0. An earlier event keeps the field above 0 before the clear, so a clear
+    // that lost to the event reads more, and one that took part of the increment reads less. A
+    // clear that wins over its cycle's event looks the same as a clear one cycle later, which no
+    // test at the ports can tell apart.
+    // LOST: line 3 loses SID 0 while SIDs 2 and 6 wait. The first give-up skips two SIDs, and the
+    // second, which the trial aims at, skips three and releases SID 6.
+    // CW: line 2 sends a D = 1 DTU with one correction, then two DTUs one after the other, in the two
+    // lanes, whose corrections and start times make both lanes report a fixed codeword in the same
+    // cycle. The second carries its errors in its check bytes only.
+    task clear_trial(int which, longint period, longint aim, int shift, output bit [15:0] value,
+                     output longint offset, output longint delay);
+      dtu_c x;
+      dtu_c marker;
+      longint base;
+      longint launch;
+      bit [31:0] rdata;
+      bit slverr;
+      bit ended;
+      int l;
+      l = which == C_LOST ? 3 : 2;
+      set_enables(4'b0001 << l);
+      source_next[l] = edge_count + 4 + shift;
+      if (which == C_LOST) begin
+        send(failing_dtu(3, 0, 0));
+        x = clean_dtu(3, 2);
+        send(x);
+        marker = clean_dtu(3, 6);
+        send(marker);
       end
+      else begin
+        x = new_dtu(2, lines[2].exp_sid);
+        void'(x.add_error_at(0, 5, rng));
+        x.finish();
+        send(x);
+        x = new_dtu(2, lines[2].exp_sid + 1);
+        for (int p = 0; p < 4; p++)
+          void'(x.add_error_at(0, p < CW_CORRECTIONS ? 3 + 2 * p : x.k + 2 * p, rng));
+        x.finish();
+        send_spaced(2, x, 200);
+        marker = x;
+        x = new_dtu(2, lines[2].exp_sid + 2);
+        for (int p = 0; p < 4; p++)
+          void'(x.add_error_at(0, x.k + 2 * p, rng));
+        x.finish();
+        send_spaced(2, x, CW_GAP);
+      end
+      while (x.t_last < 0)
+        @(posedge vif.clk);
+      base = x.t_last;
 
-      // line 0 written above and below an enabled line 3 (478 words at 1,000)
-      write_buffer(3, 1000, 1);
-      expect_enables(4'b1000, 4'b0000);
-      write_buffer(0, 1478, 1);
-      expect_enables(4'b1001, 4'b0000);
-      expect_enables(4'b1000, 4'b0000);
-      write_buffer(0, 1477, 1);
-      expect_enables(4'b1001, 4'b0001);
-      write_buffer(0, 522, 1);
-      expect_enables(4'b1001, 4'b0000);
-      expect_enables(4'b1000, 4'b0000);
-      write_buffer(0, 523, 1);
-      expect_enables(4'b1001, 4'b0001);
+      // the clear, and the pclk edge at which the bridge takes it
+      while (edge_count < base + period + aim - 2)
+        @(posedge vif.clk);
+      @(negedge vif.pclk);
+      lines[l].known[which] = 0;
+      fork
+        apb_transfer(1, line_reg(l, which == C_LOST ? 12'h34 : R_CW), 0, 4'b0011, 1, rdata, slverr, ended);
+        begin
+          @(posedge vif.pclk);
+          launch = edge_count;
+        end
+      join
+      if (slverr)
+        fail("a counter clear ended with pslverr");
+      wait_drained();
+      set_enables(4'b0000);
+      wait_idle(4'b0001 << l);
+      apb_transfer(0, line_reg(l, which == C_LOST ? 12'h34 : R_CW), 0, 0, 0, rdata, slverr, ended);
+      value = rdata[15:0];
+      lines[l].count[which] = value;
+      lines[l].known[which] = 1;
+      offset = launch - marker.present_edge;
+      delay = marker.present_edge - base;
+    endtask
 
-      // line 3 written last, against line 0 accepted in the same write
-      expect_enables(4'b0000, 4'b0000);
-      write_buffer(0, 522, 1);
-      write_buffer(3, 44, 1);
-      expect_enables(4'b1001, 4'b0000);
-      expect_enables(4'b0000, 4'b0000);
-      write_buffer(3, 45, 1);
-      expect_enables(4'b1001, 4'b1000);
+    task clear_sweep(int which, int increment);
+      bit [15:0] value;
+      longint offset;
+      longint delay;
+      longint period;
+      longint below;
+      longint above;
+      longint aim;
+      string label;
+      string caveat;
+      label = which == C_LOST ? "LOST" : "CW_FIXED";
+      caveat = "";
+      if (which != C_LOST)
+        caveat = " (or the lanes no longer report in one cycle)";
+      ready_mode = READY_ON;
+      stream_mode = MODE_ROUND;
+      configure_line(3, 32, 2, 1, 64, 100, 0, 7, 150);
+      configure_line(2, 32, 8, 1, 16, 200, 0, 0, 0);
+      source_spacing[2] = 16;
+      source_spacing[3] = 64;
+      clear_trial(which, 3000, 0, 0, value, offset, period);
+      if (value != 0)
+        fail($sformatf("%s cleared long after its event reads %0d", label, value));
+      below = -1000;
+      above = 1000;
+      aim = 0;
+      // The clear can start only on a pclk edge, so the DTUs start up to two cycles later until the
+      // offset falls between the two found so far.
+      for (int trial = 0; trial < 24 && above != below + 1; trial++) begin
+        clear_trial(which, period, aim, trial % 3, value, offset, delay);
+        $display("%s cleared %0d cycles from the event's packet reads %0d (packet %0d after the last byte)", label,
+                 offset, value, delay);
+        if (delay != period)
+          fail($sformatf("%s: the event's packet came %0d cycles after the last byte, not %0d as before", label,
+                         delay, period));
+        if (value == increment && offset > below)
+          below = offset;
+        else if (value == 0 && offset < above)
+          above = offset;
+        else if (value != increment && value != 0)
+          fail($sformatf("%s cleared in the cycle of an event reads %0d, expected %0d or 0%s", label, value,
+                         increment, caveat));
+        if (below >= above)
+          fail($sformatf("%s reads %0d at offset %0d but 0 at %0d", label, increment, below, above));
+        if (below == -1000)
+          aim = above - 6;
+        else if (above == 1000)
+          aim = below + 6;
+        else if (offset <= below || offset >= above)
+          aim = (below + above) / 2;
+      end
+      if (above != below + 1)
+        fail($sformatf("%s: no clear met its event (offsets %0d and %0d)", label, below, above));
+    endtask
 
-      // a CODE write that halves line 3's region clears line 0
-      expect_enables(4'b0000, 4'b0000);
-      reg_write(line_reg(3, R_CODE), {11'b0, 5'd8, 3'b0, 5'd16, 8'd255});
-      reg_check(line_reg(3, R_PAYLOAD));
-      expect_enables(4'b1001, 4'b0000);
-
-      // line 3's last word under line 1, with lines 1 and 2 enabled first
-      expect_enables(4'b0000, 4'b0000);
-      write_buffer(1, 283, 1);
-      write_buffer(2, 1090, 2);
-      expect_enables(4'b0110, 4'b0000);
-      expect_enables(4'b1110, 4'b1000);
+    // PAYLOAD at page boundaries: P of 256 and 512 bytes fill whole pages, 258 and 514 start one more
+    task payload_cases();
+      int codes[6][3] = '{'{140, 12, 2}, '{141, 12, 2}, '{144, 16, 4}, '{145, 16, 4}, '{255, 2, 16}, '{255, 16, 15}};
+      int expected[6] = '{1, 2, 2, 3, 16, 15};
+      for (int i = 0; i < 6; i++) begin
+        reg_write(line_reg(i % 4, R_CODE), {11'b0, 5'(codes[i][2]), 3'b0, 5'(codes[i][1]), 8'(codes[i][0])});
+        if (lines[i % 4].pages() != expected[i])
+          fail($sformatf("model: D = %0d, N = %0d, R = %0d gives %0d pages, expected %0d", codes[i][2],
+                         codes[i][0], codes[i][1], lines[i % 4].pages(), expected[i]));
+        reg_check(line_reg(i % 4, R_PAYLOAD));
+      end
+      expect_enables(4'hF, 4'b0000);
       check_all_regs();
       expect_enables(4'b0000, 4'b0000);
     endtask
 
     // Resets of each domain alone
     task reset_setup();
-      configure_line(0, 100, 10, 4, 100, 1500, 11, 0, 8, 50000);
-      configure_line(1, 77, 8, 3, 100, 1500, 222, 512, 8, 0);
-      configure_line(2, 64, 4, 5, 100, 1500, 4000, 1024, 8, 123456);
+      configure_line(0, 100, 10, 4, 100, 1500, 11, 7, 50000);
+      configure_line(1, 77, 8, 3, 100, 1500, 222, 7, 0);
+      configure_line(2, 64, 4, 5, 100, 1500, 4000, 7, 123456);
       set_enables(4'b0111);
       stream_mode = MODE_RANDOM;
       idle_percent = 20;
@@ -1842,8 +2423,8 @@ package bench_pkg;
     // Retrain to another START_SID with a DTU waiting and the egress held
     task retrain_phase();
       dtu_c x;
-      configure_line(0, 64, 8, 2, 64, 400, 100, 0, 6, 0);
-      configure_line(1, 64, 8, 2, 64, 400, 3000, 512, 6, 0);
+      configure_line(0, 64, 8, 2, 64, 400, 100, 5, 0);
+      configure_line(1, 64, 8, 2, 64, 400, 3000, 5, 0);
       set_enables(4'b0011);
       stream_mode = MODE_ROUND;
       for (int l = 0; l < 2; l++) begin
@@ -1900,7 +2481,7 @@ package bench_pkg;
       localparam int GIVEUP_BASE = 400;
       dtu_c x;
       for (int l = 0; l < 4; l++)
-        configure_line(l, 32, 4, 1, 16, 100, 0, 512 * l, 4, GIVEUP_BASE + 4 * round + l - 6);
+        configure_line(l, 32, 4, 1, 16, 100, 0, 3, GIVEUP_BASE + 4 * round + l - 6);
       set_enables(4'hF);
       stream_mode = MODE_ROUND;
       for (int l = 0; l < 4; l++) begin
@@ -1941,7 +2522,6 @@ package bench_pkg;
       int total;
       int sid;
       int pending_bad;
-      int slot_words;
       dtu_c x;
       total = 0;
       for (int l = 0; l < 4; l++) begin
@@ -1953,12 +2533,9 @@ package bench_pkg;
         total += d[l] * n[l];
       end
       dint = total + 900;
-      for (int l = 0; l < 4; l++) begin
-        slot_words = (d[l] * (n[l] - r[l]) + 7) / 8;
-        configure_line(l, n[l], r[l], d[l], (dint + 2 * n[l] + 40) / 4 + 16, dint, rng.range(0, 4095), 512 * l,
-                       512 / slot_words > 15 ? 15 : 512 / slot_words,
+      for (int l = 0; l < 4; l++)
+        configure_line(l, n[l], r[l], d[l], (dint + 2 * n[l] + 40) / 4 + 16, dint, rng.range(0, 4095), rng.range(0, 7),
                        rng.chance(50) ? 0 : 3 * (dint + 2 * n[l] + 40) + rng.range(5000, 9000));
-      end
       set_enables(4'hF);
       stream_mode = MODE_RANDOM;
       idle_percent = rng.range(5, 40);
@@ -2020,9 +2597,9 @@ package bench_pkg;
       clear_counters();
       for (int l = 0; l < 4; l++)
         if (l == 2)
-          configure_line(l, 32, 2, 16, 420, 3000, 200, 512 * l, 6, 0);
+          configure_line(l, 32, 2, 16, 420, 3000, 200, 5, 0);
         else
-          configure_line(l, 255, 16, 2, 780, 3000, 100 * l, 512 * l, 6, 0);
+          configure_line(l, 255, 16, 2, 780, 3000, 100 * l, 5, 0);
       set_enables(4'hF);
       stream_mode = MODE_ROUND;
       for (int l = 0; l < 4; l++) begin
@@ -2057,11 +2634,14 @@ package bench_pkg;
     // last report comes exactly 3 cycles before the acknowledgment, and one cycle less is late.
     // A word of check bytes only, such as the one-byte last word when N mod 4 = 1, carries no
     // payload write and so may not cost a cycle either.
+    // The knife-edge phases start from a core reset, because the lanes' codeword counts and the
+    // lines' lane order carry over from earlier traffic and move a report by a cycle or two.
     task edge_phase(int na, int dint, bit late);
       dtu_c x;
-      clear_counters();
-      configure_line(0, na, 2, 16, 4000, 3000, 10, 0, 4, 0);
-      configure_line(1, 255, 16, 4, 4000, dint, 20, 512, 4, 0);
+      core_reset(12);
+      wait_apb_ready();
+      configure_line(0, na, 2, 16, 4000, 3000, 10, 3, 0);
+      configure_line(1, 255, 16, 4, 4000, dint, 20, 3, 0);
       set_enables(4'b0011);
       stream_mode = MODE_ROUND;
       round_pointer = 1;
@@ -2082,46 +2662,50 @@ package bench_pkg;
       check_counters(4'h3);
     endtask
 
-    // A short DTU decoded beside a long one. Line 0 sends one clean DTU of D = 2, N = 255; line 1
-    // starts 300 cycles later with one clean DTU of D = 2, N = 32, R = 2 at DINT_DELAY 0, so it is
-    // acknowledged 2N + 40 = 104 cycles after its last byte. Each lane holds one codeword of each
-    // line and takes their words in turn, so line 1's codeword reaches its last syndrome byte
-    // about 17 + 2N = 81 cycles after its last byte and reports R + t + 8 = 11 cycles later, 92 in
-    // all, inside the 101 cycles that the acknowledgment leaves. While it waits, line 0's payload
-    // writes go on in the same lane; a report may wait only for a payload write of its own
-    // codeword, so line 1's DTU must be in time.
-    task shared_lane_phase();
+    // A short DTU decoded beside a long one. Line 0 sends one clean DTU of D = 2, N = 255, and line 1
+    // starts 300 cycles later with one clean DTU of D = 2, N = 32, R = 2, acknowledged DINT_DELAY + 104
+    // cycles after its last byte. Line 1's block waits for the read-out to finish line 0's older block,
+    // so its first ring write comes about 60 cycles after its last byte. Each lane then holds one
+    // codeword of each line and takes their words in turn, so line 1's last syndrome byte comes about
+    // 130 cycles after its last byte, and its report R + t + 8 = 11 cycles later and a few cycles
+    // behind line 0's payload writes in the pool. Line 1 is programmed at its knife edge, so a report
+    // held for line 0's codeword, or a lane that does not take the lines' words in turn, makes it late.
+    task shared_lane_phase(int dint, bit late);
       dtu_c x;
-      clear_counters();
-      configure_line(0, 255, 16, 2, 4000, 3000, 10, 0, 4, 0);
-      configure_line(1, 32, 2, 2, 4000, 0, 20, 512, 4, 0);
+      core_reset(12);
+      wait_apb_ready();
+      configure_line(0, 255, 16, 2, 4000, 3000, 10, 3, 0);
+      configure_line(1, 32, 2, 2, 4000, dint, 20, 3, 0);
       set_enables(4'b0011);
       stream_mode = MODE_ROUND;
       round_pointer = 1;
       for (int l = 0; l < 2; l++) begin
         source_spacing[l] = 4000;
         source_next[l] = edge_count + 4 + (l == 1 ? 300 : 0);
-        send(clean_dtu(l, l == 0 ? 10 : 20));
+        x = clean_dtu(l, l == 0 ? 10 : 20);
+        x.expect_late = (l == 1) && late;
+        send(x);
       end
       wait_drained();
       set_enables(4'h0);
       wait_idle(4'h3);
       expect_zero(0, C_LATE, "late");
-      expect_zero(1, C_LATE, "late");
+      if (lines[1].count[C_LATE] != int'(late))
+        fail($sformatf("shared lane, DINT_DELAY %0d: the model counts %0d late DTUs on line 1, expected %0d", dint,
+                       lines[1].count[C_LATE], late));
       check_counters(4'h3);
     endtask
 
     // Report order behind payload writes, cycle-exact. A lane numbers its codewords from its reset
     // with a 4-bit count, and a report waits for an offered payload write only when the write
-    // carries the report's own count. Line 0 sends one codeword of N = 255 per lane, and its payload
-    // writes go on while short codewords of lines 1 to 3 are decoded beside it. Line 1's codeword in
-    // lane 0 is numbered gap after line 0's (4 or 8, so that the two counts differ in bit 2 or in
-    // bit 3 alone), and with R = 4 it is ready to report in a cycle where one of line 0's writes is
-    // offered. A report that waited for that write would come three cycles later, and line 1 is
-    // programmed at its knife edge, where one cycle more is late.
-    // For gap 4, lines 2 and 3 send three DTUs of D = 2 between line 0's and line 1's. For gap 8,
-    // line 3 first sends a DTU of D = 6, so that line 0's codeword is not the lane's first after the
-    // reset, and then lines 2 and 3 put seven codewords into lane 0 between line 0's and line 1's.
+    // carries the report's own count. Line 0 sends the lane's first codewords after the reset, one of
+    // N = 255 per lane, and its payload writes go on while short codewords of lines 1 to 3 are decoded
+    // beside it. Every line sends D = 2, one codeword per lane and DTU. Lines 2 and 3 send three DTUs
+    // (gap 4) or seven (gap 8) between line 0's and line 1's, so that line 1's codeword in lane 0 is
+    // numbered gap after line 0's and the two counts differ in bit 2 or in bit 3 alone. Line 1 starts
+    // where its report, with R = 4, is ready in a cycle in which one of line 0's writes is offered
+    // (for gap 8 any start from 496 to 632 cycles does). A report that waited for that write would
+    // come a cycle later, and line 1 is programmed at its knife edge, where one cycle more is late.
     task report_order_phase(int gap, int dint);
       int depth[4];
       int count[4];
@@ -2129,20 +2713,18 @@ package bench_pkg;
       int spacing;
       core_reset(12);
       wait_apb_ready();
+      depth = '{2, 2, 2, 2};
+      spacing = 80;
       if (gap == 4) begin
-        depth = '{2, 2, 2, 2};
         count = '{1, 1, 2, 1};
         offset = '{0, 400, 270, 310};
-        spacing = 80;
       end
       else begin
-        depth = '{2, 2, 8, 6};
-        count = '{1, 1, 1, 2};
-        offset = '{0, 880, 240, 0};
-        spacing = 300;
+        count = '{1, 1, 4, 3};
+        offset = '{0, 560, 270, 310};
       end
 
-      // registers left at their reset values: START_SID 0, BUF base 512 * line
+      // registers left at their reset values: START_SID 0, WAIT 0
       for (int l = 0; l < 4; l++) begin
         int n;
         int r;
@@ -2150,10 +2732,8 @@ package bench_pkg;
         r = l == 0 ? 16 : (l == 1 ? 4 : 2);
         reg_write(line_reg(l, R_CODE), {11'b0, 5'(depth[l]), 3'b0, 5'(r), 8'(n)});
         reg_write(line_reg(l, R_DINT), l == 1 ? dint : (l == 0 ? 300 : 800));
-        if (count[l] > 1) begin
+        if (count[l] > 1)
           reg_write(line_reg(l, R_PERIOD), spacing);
-          reg_write(line_reg(l, R_BUF), {12'b0, 4'(4), 5'b0, 11'(512 * l)});
-        end
       end
       set_enables(4'hF);
       stream_mode = MODE_ROUND;
@@ -2170,16 +2750,331 @@ package bench_pkg;
       reg_check(line_reg(1, R_GOOD + 4 * C_LATE), 0);
     endtask
 
+    // Smallest safe DINT_DELAY of line x for the lines in mask as configured now
+    function int safe_dint(int x, bit [3:0] mask, bit steady);
+      int depth[4];
+      int length[4];
+      int check[4];
+      int spacing[4];
+      int delay;
+      for (int l = 0; l < 4; l++) begin
+        depth[l] = mask[l] ? lines[l].d : 0;
+        length[l] = lines[l].n;
+        check[l] = lines[l].r;
+        spacing[l] = lines[l].period;
+      end
+      delay = safe_dint_delay(depth, length, check, spacing, x, steady);
+      if (delay < 0)
+        fail($sformatf("no safe DINT_DELAY for line %0d of lines %b", x, mask));
+      return delay;
+    endfunction
+
+    // Overruns, late DTUs, refusals and discards as the block counts them since the last call,
+    // so that a phase that expects none reports them all before it fails
+    int seen_counts[4][4];
+
+    function void forget_counts();
+      for (int l = 0; l < 4; l++)
+        for (int i = 0; i < 4; i++)
+          seen_counts[l][i] = 0;
+    endfunction
+
+    task expect_clean(string label, bit [3:0] mask);
+      bit [31:0] contract;
+      bit [31:0] value;
+      int found[4];
+      int total;
+      total = 0;
+      reg_read(A_CONTRACT, contract);
+      for (int l = 0; l < 4; l++) begin
+        if (!mask[l])
+          continue;
+        reg_read(line_reg(l, R_OVERRUN), value);
+        found[0] = value[15:0];
+        reg_read(line_reg(l, R_LATE), value);
+        found[1] = value[15:0];
+        reg_read(line_reg(l, R_NOROOM), value);
+        found[2] = value[15:0];
+        found[3] = contract[8*l +: 8];
+        for (int i = 0; i < 4; i++) begin
+          int counted;
+          counted = found[i] >= seen_counts[l][i] ? found[i] - seen_counts[l][i] : found[i];
+          seen_counts[l][i] = found[i];
+          found[i] = counted;
+        end
+        $display("%s: line %0d OVERRUN %0d LATE %0d NOROOM %0d CONTRACT %0d", label, l, found[0], found[1],
+                 found[2], found[3]);
+        total += found[0] + found[1] + found[2] + found[3];
+      end
+      if (total > 0)
+        fail($sformatf("%s: %0d DTUs overrun, late, refused or discarded", label, total));
+    endtask
+
+    // t errors in the first payload bytes of every codeword, which the Chien search finds last,
+    // so that every codeword ends with t corrections into the pool
+    function dtu_c full_error_dtu(int l, int sid);
+      dtu_c x;
+      x = new_dtu(l, sid);
+      for (int c = 0; c < x.d; c++)
+        for (int p = 0; p < x.r / 2; p++)
+          void'(x.add_error_at(c, p, rng));
+      x.finish();
+      return x;
+    endfunction
+
+    task plan_go(string label, bit [3:0] mask, int limit);
+      set_enables(mask);
+      if (cfg_err != 0)
+        fail($sformatf("%s: enables %b refused", label, cfg_err));
+      tag_guard = 0;
+      pattern_origin = edge_count + 16;
+      wait_drained(limit);
+      stream_mode = MODE_ROUND;
+      set_enables(4'h0);
+      wait_idle(mask);
+      expect_clean(label, mask);
+      check_counters(mask);
+    endtask
+
+    // Rule 4: one line at 1.6 Gb/s sends D = 16 DTUs at the full pair rate, so that both lanes
+    // write the next DTU's payload while this one's last corrections go to the pool. With
+    // payload writes first on a pool bank the cycle model's last report comes 2,396 cycles after
+    // the last byte, within the 2,412 that the one-line DINT_DELAY of 1,865 allows, and with
+    // corrections first the lanes stall and DTUs are late.
+    task rule_bank_phase(int bank_dint);
+      plan_reset();
+      clear_counters();
+      configure_line(0, 255, 16, 16, 2163, 0, 0, 0, 0);
+      reg_write(line_reg(0, R_DINT), bank_dint > 0 ? bank_dint : safe_dint(0, 4'b0001, 0));
+      for (int k = 0; k < 8; k++)
+        send(full_error_dtu(0, k));
+      plan_line(0, 8, 0, 1, 0.0);
+      plan_go("rule 4, D = 16 at 1.6 Gb/s", 4'b0001, 40000);
+    endtask
+
+    // Rule 2: lines 0 and 1 send D = 2 DTUs at the full pair rate, one after the other, while
+    // line 3's one D = 16 block waits to be read. With ties to the lower line, lines 0 and 1 take
+    // the read-out whenever they have a block, and in the cycle model line 3's last report comes
+    // 4,410 cycles after its last byte, against 4,168 with ties to the oldest block.
+    task rule_age_phase(int age_dint);
+      plan_reset();
+      clear_counters();
+      configure_line(0, 255, 2, 2, 1082, 1200, 0, 0, 0);
+      configure_line(1, 255, 2, 2, 1082, 1200, 0, 0, 0);
+      configure_line(3, 255, 16, 16, WORKLOAD_PERIOD, age_dint, 0, 0, 0);
+      for (int l = 0; l < 2; l++) begin
+        for (int k = 0; k < 7; k++) begin
+          send(full_error_dtu(l, k));
+          plan_starts[l].push_back(1082 * k + l);
+        end
+        plan_line(l, 7, 0, 1, 0.0);
+      end
+      send(full_error_dtu(3, 0));
+      plan_line(3, 1, 510, 0, 0.0);
+      plan_go("rule 2, oldest block first", 4'b1011, 30000);
+    endtask
+
+    // Rule 3: line 1 sends one D = 16 block at the full pair rate, and line 0 (D = 1, N = 66)
+    // then sends one DTU at 400 Mb/s and the next at once at the full pair rate. With urgency as a
+    // margin counted only while the next block is written, line 0's first block is not urgent
+    // until its second starts, and in the cycle model the writer overtakes the read-out. Counted
+    // in cycles up to the next start, the read-out leads by two units.
+    task rule_urgency_phase();
+      plan_reset();
+      clear_counters();
+      configure_line(0, 66, 10, 1, 140, 4397, 0, 0, 0);
+      configure_line(1, 255, 16, 16, WORKLOAD_PERIOD, 2726, 0, 0, 0);
+      for (int k = 0; k < 2; k++)
+        send(full_error_dtu(0, k));
+      plan_starts[0] = '{2540, 2680};
+      plan_bursts[0] = '{0, 1};
+      plan_line(0, 2, 0, 0, 400.0e6 / 8.0 / 105.984e6);
+      send(full_error_dtu(1, 0));
+      plan_line(1, 1, 0, 1, 0.0);
+      plan_go("rule 3, D = 1 behind a block", 4'b0011, 20000);
+    endtask
+
+    // The cycle model's rules case for urgency: line 0 (D = 3, N = 66) sends one DTU at 400 Mb/s
+    // and the next at the full pair rate, 48 in all, while lines 1 to 3 send two D = 16 blocks each
+    // (the model's case has 96 and four). Line 0 runs at DINT_DELAY 1,400, below the 1,508 at which
+    // four DTUs await acknowledgment at its DTU_PERIOD of 420, and the other lines at their safe value
+    // for any legal traffic.
+    task slow_then_fast_phase();
+      plan_reset();
+      clear_counters();
+      configure_line(0, 66, 10, 3, 420, 1400, 0, 0, 0);
+      for (int l = 1; l < 4; l++)
+        configure_line(l, 255, 16, 16, WORKLOAD_PERIOD, 0, 0, 0, 0);
+      for (int l = 1; l < 4; l++)
+        reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 0));
+      for (int k = 0; k < 48; k++) begin
+        send(full_error_dtu(0, k));
+        plan_bursts[0].push_back(k % 2);
+      end
+      for (int l = 1; l < 4; l++)
+        for (int k = 0; k < 2; k++)
+          send(full_error_dtu(l, k));
+      plan_line(0, 48, 0, 0, 400.0e6 / 8.0 / 105.984e6);
+      for (int l = 1; l < 4; l++)
+        plan_line(l, 2, 0, 0, 0.0);
+      plan_go("slow then fast, D = 3", 4'hF, 60000);
+    endtask
+
+    // Rule 5: four lines end D = 16 DTUs together, then line 0 sends two more at the full pair
+    // rate, and lines 1 to 3 their second ones between them. With syndrome contexts held until
+    // the solver takes them, the lanes fall behind and in the cycle model line 0's third DTU
+    // overwrites units of its second that were not read. The lines run at their safe value for
+    // any legal traffic.
+    task rule_queue_phase();
+      plan_reset();
+      clear_counters();
+      for (int l = 0; l < 4; l++)
+        configure_line(l, 255, 16, 16, WORKLOAD_PERIOD, 0, 0, 0, 0);
+      for (int l = 0; l < 4; l++)
+        reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 0));
+      for (int k = 0; k < 3; k++)
+        send(full_error_dtu(0, k));
+      plan_bursts[0] = '{0, 1, 1};
+      plan_line(0, 3, 0, 0, 0.0);
+      for (int l = 1; l < 4; l++) begin
+        for (int k = 0; k < 2; k++)
+          send(full_error_dtu(l, k));
+        plan_line(l, 2, 0, 0, 0.0);
+      end
+      plan_go("rule 5, line 0 bursts after aligned ends", 4'hF, 60000);
+    endtask
+
+    // Short and long codewords in both lanes: lines 0, 1 and 3 send D = 2, N = 255 DTUs and line 2
+    // D = 16, N = 48 DTUs, all at 400 Mb/s and sharing the stream pair by pair, at their
+    // steady-traffic DINT_DELAY. Line 2's short codewords wait behind long ones for the solver.
+    task mixed_codeword_phase();
+      plan_reset();
+      clear_counters();
+      for (int l = 0; l < 4; l++) begin
+        if (l == 2)
+          configure_line(l, 48, 2, 16, 1628, 0, 0, 0, 0);
+        else
+          configure_line(l, 255, 16, 2, 1082, 0, 0, 0, 0);
+      end
+      for (int l = 0; l < 4; l++) begin
+        reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 1));
+        for (int k = 0; k < (l == 2 ? 12 : 8); k++)
+          send(full_error_dtu(l, k));
+        plan_line(l, l == 2 ? 12 : 8, 0, 0, 0.0);
+      end
+      plan_go("short and long codewords", 4'hF, 40000);
+    endtask
+
+    // The lanes run leaves rule 5's phase to the four-lines run.
+    task rules_phases(bit with_queue);
+      ready_mode = READY_ON;
+      rule_bank_phase(0);
+      rule_age_phase(AGE_DINT);
+      rule_urgency_phase();
+      slow_then_fast_phase();
+      if (with_queue)
+        rule_queue_phase();
+      mixed_codeword_phase();
+    endtask
+
+    // +age_dint=V runs only the rule 2 phase with line 3 at V, which is how AGE_DINT is measured, and
+    // +bank_dint=V only the rule 4 phase at V
+    task test_rules();
+      int age_dint;
+      int bank_dint;
+      watchdog_edges = 400000;
+      if ($value$plusargs("bank_dint=%d", bank_dint)) begin
+        ready_mode = READY_ON;
+        rule_bank_phase(bank_dint);
+        return;
+      end
+      if ($value$plusargs("age_dint=%d", age_dint)) begin
+        ready_mode = READY_ON;
+        rule_age_phase(age_dint);
+        return;
+      end
+      rules_phases(1);
+    endtask
+
+    // Steady traffic: four lines at 400 Mb/s end their DTUs together, at the steady-traffic
+    // DINT_DELAY, for every D with the most and the fewest check bytes. Each point sends enough
+    // DTUs that as many await acknowledgment as in steady traffic, and at least two.
+    task steady_point(int d, int r);
+      int period;
+      int dint;
+      int count;
+      period = line_period(d, 255);
+      dint = uniform_dint(d, 255, r, period, 1);
+      count = (dint + 2 * 255 + 40) / period + 1;
+      if (count < 2)
+        count = 2;
+      for (int l = 0; l < 4; l++) begin
+        reg_write(line_reg(l, R_CODE), {11'b0, 5'(d), 3'b0, 5'(r), 8'd255});
+        reg_write(line_reg(l, R_PERIOD), period);
+        reg_write(line_reg(l, R_DINT), dint);
+      end
+      set_enables(4'hF);
+      if (cfg_err != 0)
+        fail($sformatf("steady D = %0d, R = %0d: enables %b refused", d, r, cfg_err));
+      pattern_origin = edge_count + 16;
+      pattern_count = 0;
+      pattern_period = period;
+      pattern_pairs = 4 * ((d * 255 + 1) / 2);
+      stream_mode = MODE_PATTERN;
+      for (int l = 0; l < 4; l++) begin
+        source_next[l] = pattern_origin;
+        source_spacing[l] = period;
+        for (int k = 0; k < count; k++)
+          send(sporadic_dtu(l, 1000 * l + k, 2));
+      end
+      wait_drained(count * period + dint + 20000);
+      set_enables(4'h0);
+      wait_idle(4'hF);
+    endtask
+
+    // Every acknowledgment is checked at its point, so the block's counts are read once at the end.
+    // Accesses follow each other closely here to keep the sweep short.
+    task steady_sweep();
+      int gap;
+      gap = apb_gap;
+      apb_gap = 1;
+      ready_mode = READY_ON;
+      tag_guard = 0;
+      clear_counters();
+      for (int l = 0; l < 4; l++) begin
+        reg_write(line_reg(l, R_START), 1000 * l);
+        reg_write(line_reg(l, R_BUF), 0);
+        reg_write(line_reg(l, R_GIVEUP), 0);
+      end
+      for (int r = 16; r >= 2; r -= 14)
+        for (int d = 1; d <= 16; d++)
+          steady_point(d, r);
+      expect_clean("steady sweep, 32 points", 4'hF);
+      check_counters(4'hF);
+      apb_gap = gap;
+    endtask
+
+    task test_steady();
+      watchdog_edges = 1000000;
+      steady_sweep();
+    endtask
+
     // +edge_dint=V +edge_na=N runs only the decode-time phase, expecting line 1 in time, which is
     // how EDGE_DINT is measured: the smallest V that passes at N = 32. Likewise +order_dint=V
-    // +order_gap=G runs only the report-order phase, and ORDER_DINT is the smallest V that passes.
+    // +order_gap=G runs only the report-order phase and +shared_dint=V only the shared-lane phase,
+    // and ORDER_DINT_GAP4, ORDER_DINT_GAP8 and SHARED_DINT are the smallest V that pass.
     task test_lanes();
       int edge_dint;
       int edge_na;
       int order_dint;
       int order_gap;
-      watchdog_edges = 100000;
+      int shared_dint;
+      watchdog_edges = 450000;
       ready_mode = READY_ON;
+      if ($value$plusargs("shared_dint=%d", shared_dint)) begin
+        shared_lane_phase(shared_dint, 0);
+        return;
+      end
       if ($value$plusargs("order_dint=%d", order_dint)) begin
         order_gap = 4;
         void'($value$plusargs("order_gap=%d", order_gap));
@@ -2193,14 +3088,16 @@ package bench_pkg;
         return;
       end
       ring_fill_phase(1200, 2, 2);
-      shared_lane_phase();
+      shared_lane_phase(SHARED_DINT, 0);
+      shared_lane_phase(SHARED_DINT - 1, 1);
       // the knife edge measured at N = 32, then one byte more per codeword of line 0
       edge_phase(32, EDGE_DINT, 0);
       edge_phase(32, EDGE_DINT - 1, 1);
       edge_phase(33, EDGE_DINT + 16, 0);
       edge_phase(33, EDGE_DINT + 15, 1);
-      report_order_phase(4, ORDER_DINT);
-      report_order_phase(8, ORDER_DINT);
+      report_order_phase(4, ORDER_DINT_GAP4);
+      report_order_phase(8, ORDER_DINT_GAP8);
+      rules_phases(0);
     endtask
 
     task run();
@@ -2226,6 +3123,8 @@ package bench_pkg;
         "random": test_random();
         "retrain": test_retrain();
         "lanes": test_lanes();
+        "rules": test_rules();
+        "steady": test_steady();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

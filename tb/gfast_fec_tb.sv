@@ -92,7 +92,7 @@ module gfast_fec_tb;
 
   // hard limit in simulated time as well
   initial begin
-    #5ms;
+    #12ms;
     $display("ERROR watchdog: simulated time limit");
     $display("BENCH FAIL watchdog");
     $finish;

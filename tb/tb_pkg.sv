@@ -14,7 +14,15 @@ package tb_pkg;
   // a chained or parked release reaches the offer register within this many cycles
   localparam int OFFER_SLACK = 6;
   localparam int FUZZY_RELEASE = 64;
-  localparam int DINT_DELAY_RESET = 33211;
+  localparam int DINT_DELAY_RESET = 33255;
+
+  // DTU tags per line, so at most this many DTUs of a line await acknowledgment
+  localparam int TAGS = 8;
+
+  // slots per line and the shared reorder pool
+  localparam int SLOTS = 15;
+  localparam int POOL_PAGES = 64;
+  localparam int PAGE_BYTES = 256;
 
   localparam int C_GOOD = 0;
   localparam int C_BAD = 1;
@@ -176,7 +184,6 @@ package tb_pkg;
     longint present_edge;
     longint offer_lo;
     longint offer_hi;
-    bit rel_exact;
     bit presented;
     int tag;
     bit victim;
@@ -194,6 +201,17 @@ package tb_pkg;
     bit abandoned;
     bit ack_matched;
     bit released;
+    int pages;
+    int sent_bytes;
+    bit decided;
+    longint decide_lo;
+    longint decide_edge;
+    bit dropped;
+    bit from_waiting;
+    bit want_good;
+    bit want_sid_valid;
+    int want_sid;
+    bit sid_matters;
 
     function new(int line, int sid, int d, int n, int r, int serial, rng_c rng);
       this.line = line;
@@ -236,7 +254,6 @@ package tb_pkg;
       present_edge = -1;
       offer_lo = -1;
       offer_hi = -1;
-      rel_exact = 0;
       presented = 0;
       tag = -1;
       victim = 0;
@@ -254,6 +271,13 @@ package tb_pkg;
       abandoned = 0;
       ack_matched = 0;
       released = 0;
+      pages = (paylen + PAGE_BYTES - 1) / PAGE_BYTES;
+      sent_bytes = 0;
+      decided = 0;
+      decide_lo = -1;
+      decide_edge = -1;
+      dropped = 0;
+      from_waiting = 0;
     endfunction
 
     function void encode(int c);
@@ -482,8 +506,49 @@ package tb_pkg;
     end
   endfunction
 
+  // Smallest safe DINT_DELAY of line x, from the fixed point of the specification's bound on
+  // the time from a DTU's last byte to its last codeword report. Lines with d = 0 are off. The
+  // bound holds only where the corrections of a codeword keep up with its syndrome pass (8 t <= N
+  // on every line), and -1 stands for none.
+  function automatic int safe_dint_delay(int d[4], int n[4], int r[4], int period[4], int x, bit steady);
+    int wait_cycles;
+    int work;
+    int solver;
+    int overtakes;
+    int t_most;
+    t_most = 0;
+    for (int l = 0; l < 4; l++)
+      if (d[l] > 0) begin
+        if (8 * (r[l] / 2) > n[l])
+          return -1;
+        if (r[l] / 2 > t_most)
+          t_most = r[l] / 2;
+      end
+    // solver, corrections of the last two codewords and their page lookups
+    solver = r[x] + r[x] / 2 + 5 + 4 * (r[x] / 2 + t_most) + 4 + 4 * 4;
+    for (int l = 0; l < 4; l++)
+      if (d[l] > 0)
+        solver += n[l] + 3;
+    wait_cycles = 17;
+    while (wait_cycles < (1 << 22)) begin
+      work = 17 + (d[x] + 1) / 2 * n[x];
+      for (int l = 0; l < 4; l++)
+        if (d[l] > 0 && l != x) begin
+          overtakes = (wait_cycles + 256) / period[l] + (steady ? 0 : 1);
+          work += ((1 + overtakes) * d[l] + 1) / 2 * n[l];
+        end
+      if (work <= wait_cycles)
+        return wait_cycles + solver + 3 - 2 * n[x] - 40 > 0 ? wait_cycles + solver + 3 - 2 * n[x] - 40 : 0;
+      wait_cycles = work;
+    end
+    return -1;
+  endfunction
+
   // Tracker and register model of one line
   class line_model_c;
+    // every line's model, for the pages that the lines share
+    static line_model_c peers[4];
+
     int line;
     int n;
     int r;
@@ -491,8 +556,7 @@ package tb_pkg;
     int period;
     int dint_delay;
     int start_sid;
-    int buf_base;
-    int buf_slots;
+    int wait_room;
     int giveup;
     bit enabled;
     int exp_sid;
@@ -512,9 +576,18 @@ package tb_pkg;
     longint timer_hi;
     longint last_present;
     longint last_offer_lo;
+    // give-up search restarted by a DTU that started waiting, and the release after a disable
+    longint search_restart;
+    longint flush_from;
+    // reports that a late DTU still owes: surely until owed_lo, possibly until owed_hi
+    longint owed_lo;
+    longint owed_hi;
+    longint tag_owed_lo[TAGS];
+    longint tag_owed_hi[TAGS];
 
     function new(int line, int dint_default);
       this.line = line;
+      peers[line] = this;
       reset(dint_default);
     endfunction
 
@@ -525,8 +598,7 @@ package tb_pkg;
       period = 8644;
       dint_delay = dint_default;
       start_sid = 0;
-      buf_base = line * 512;
-      buf_slots = 1;
+      wait_room = 0;
       giveup = 0;
       enabled = 0;
       exp_sid = 0;
@@ -548,14 +620,22 @@ package tb_pkg;
       timer_hi = 0;
       last_present = -1;
       last_offer_lo = -1;
+      search_restart = -1;
+      flush_from = -1;
+      owed_lo = -1;
+      owed_hi = -1;
+      foreach (tag_owed_lo[t]) begin
+        tag_owed_lo[t] = -1;
+        tag_owed_hi[t] = -1;
+      end
     endfunction
 
     function int payload();
       return d * (n - r);
     endfunction
 
-    function int slot_words();
-      return (payload() + 7) / 8;
+    function int pages();
+      return (payload() + PAGE_BYTES - 1) / PAGE_BYTES;
     endfunction
 
     function int latency();
@@ -563,15 +643,61 @@ package tb_pkg;
     endfunction
 
     function bit busy();
-      return open_dtu || pend.size() > 0 || waiting.size() > 0 || sendq.size() > 0;
+      return open_dtu || pend.size() > 0 || waiting.size() > 0 || sendq.size() > 0 || now_edge < owed_lo;
+    endfunction
+
+    // busy only while a late DTU's last reports may still come
+    function bit busy_unsure();
+      return !busy() && now_edge < owed_hi;
+    endfunction
+
+    // A late DTU's lane that holds ceil(D/2) of its codewords takes one byte per cycle, so its reports
+    // surely come no sooner than that after the last byte, and no later than the specification's bound
+    // for the lines enabled now.
+    function void owe_reports(dtu_c x);
+      int depth[4];
+      int length[4];
+      int check[4];
+      int spacing[4];
+      int delay;
+      longint low;
+      longint high;
+      for (int l = 0; l < 4; l++) begin
+        depth[l] = (peers[l].enabled || l == line) ? peers[l].d : 0;
+        length[l] = peers[l].n;
+        check[l] = peers[l].r;
+        spacing[l] = peers[l].period;
+      end
+      delay = safe_dint_delay(depth, length, check, spacing, line, 0);
+      low = x.t_last + longint'((x.d + 1) / 2 * x.n);
+      high = delay < 0 ? x.t_last + (1 << 24) : x.t_last + delay + 2 * x.n + 40;
+      if (low > owed_lo)
+        owed_lo = low;
+      if (high > owed_hi)
+        owed_hi = high;
+      tag_owed_lo[x.tag] = low;
+      tag_owed_hi[x.tag] = high;
+    endfunction
+
+    // nearest waiting SID ahead of E, which the give-up search reaches one SID per cycle
+    function int nearest_distance();
+      int best;
+      best = 4096;
+      foreach (waiting[i])
+        if (((waiting[i].hdr_sid - exp_sid) & 12'hFFF) < best)
+          best = (waiting[i].hdr_sid - exp_sid) & 12'hFFF;
+      return best;
+    endfunction
+
+    function bit all_decided();
+      foreach (pend[i])
+        if (!pend[i].decided)
+          return 0;
+      return 1;
     endfunction
 
     function bit config_valid();
-      if (n < 32 || n > 255 || r < 2 || r > 16 || n - r < 2 || d < 1 || d > 16 || d * n > 4080)
-        return 0;
-      if (buf_slots == 0 || buf_base + buf_slots * slot_words() > 2048)
-        return 0;
-      return 1;
+      return !(n < 32 || n > 255 || r < 2 || r > 16 || n - r < 2 || d < 1 || d > 16 || d * n > 4080);
     endfunction
 
     function void add(int which, int amount);
@@ -580,6 +706,19 @@ package tb_pkg;
       count[which] = count[which] + amount;
       if (count[which] > limit)
         count[which] = limit;
+    endfunction
+
+    // The block decides a DTU when its last report is in, which the bench cannot see. A DTU the
+    // model has not decided yet may already be decided once its earliest decision time has passed.
+    function bit maybe_decided(dtu_c u, longint t);
+      return !u.decided && t >= u.decide_lo;
+    endfunction
+
+    function bit undecided_open();
+      foreach (pend[i])
+        if (maybe_decided(pend[i], now_edge))
+          return 1;
+      return 0;
     endfunction
 
     // slots held at edge t by DTUs other than skip: sure and unsure counts
@@ -596,7 +735,7 @@ package tb_pkg;
           continue;
         near = (u.alloc_edge >= t - MARGIN) ||
                (u.free_edge >= 0 && u.free_edge <= t + MARGIN) ||
-               u.slot == SLOT_MAYBE;
+               u.slot == SLOT_MAYBE || maybe_decided(u, t);
         if (near)
           unsure++;
         else
@@ -625,6 +764,37 @@ package tb_pkg;
           break;
         void'(users.pop_front());
       end
+    endfunction
+
+    // Pool pages for x, judged at its decision: 1 when the pool surely had room for all of x's pages,
+    // 0 when other DTUs surely held so many pages all through x's writes that it had none, and 2
+    // when the order of allocations decides.
+    function int pool_room(dtu_c x);
+      int held;
+      int most;
+      held = 0;
+      most = 0;
+      for (int m = 0; m < 4; m++)
+        foreach (peers[m].users[i]) begin
+          dtu_c u;
+          u = peers[m].users[i];
+          if (u == x || u.slot == SLOT_NONE || u.t_last > now_edge)
+            continue;
+          if (u.free_edge >= 0 && u.free_edge + MARGIN < x.t_last)
+            continue;
+          most += u.pages;
+
+          // A packet in progress gives a page back once the egress has read its last word, and
+          // the egress reads at most three words ahead of the beats taken.
+          if (u.decided && !u.dropped && u.decide_edge + MARGIN <= x.t_last && u.slot == SLOT_HAS &&
+              u.free_edge < 0)
+            held += u.pages - (u.presented ? (u.sent_bytes + 24) / PAGE_BYTES : 0);
+        end
+      if (held + x.pages > POOL_PAGES)
+        return 0;
+      if (most + x.pages <= POOL_PAGES)
+        return 1;
+      return 2;
     endfunction
 
     // DTU start sampled at edge t
@@ -663,13 +833,13 @@ package tb_pkg;
       high = count + recent >= 1 ? count + recent - 1 : 0;
     endfunction
 
-    // EXP_SID as the register shows it, and whether parked DTUs leave it open
+    // EXP_SID as the register shows it, and whether parked or undecided DTUs leave it open
     function void visible_exp_sid(output int value, output bit sure);
       int low;
       int high;
       parked_range(low, high);
       value = (exp_sid - high) & 12'hFFF;
-      sure = low == high;
+      sure = low == high && !undecided_open();
     endfunction
 
     // called at the edge two cycles after the last byte was sampled
@@ -699,17 +869,27 @@ package tb_pkg;
           note($sformatf("%s ends on the tag of %s and is discarded", x.name(), older.name()));
           return;
         end
-      tag_count = (tag_count + 1) % 4;
+      if (now_edge < tag_owed_lo[x.tag]) begin
+        add(C_CONTRACT, 1);
+        x.discarded = 1;
+        x.slot = SLOT_NONE;
+        note($sformatf("%s ends on a tag that a late DTU still holds and is discarded", x.name()));
+        return;
+      end
+      if (now_edge < tag_owed_hi[x.tag])
+        ambiguous($sformatf("tag of %s may still be held by a late DTU", x.name()));
+      tag_count = (tag_count + 1) % TAGS;
       pend.push_back(x);
       x.ack_edge = x.t_last + latency();
+      x.decide_lo = x.t_last + n;
       ack_due[x.ack_edge] = x;
       slot_use(now_edge, x, sure, unsure);
       ahead = slot_changes_ahead(now_edge, egress_line, egress_beats_left);
       x.alloc_edge = now_edge;
-      if (buf_slots - sure - unsure >= 1) begin
+      if (SLOTS - sure - unsure >= 1) begin
         x.slot = SLOT_HAS;
       end
-      else if (buf_slots - sure >= 1 || ahead > 0) begin
+      else if (SLOTS - sure >= 1 || ahead > 0) begin
         x.slot = SLOT_MAYBE;
         ambiguous($sformatf("slot for %s", x.name()));
       end
@@ -723,11 +903,14 @@ package tb_pkg;
 
     function void drop(dtu_c x);
       x.free_edge = now_edge;
+      x.dropped = 1;
     endfunction
 
-    function void moved();
-      timer_lo = now_edge;
+    // E moved at a decision made somewhere from edge low to now
+    function void moved(longint low);
+      timer_lo = low > timer_lo ? low : timer_lo;
       timer_hi = now_edge;
+      search_restart = -1;
     endfunction
 
     function void start_waiting(dtu_c x);
@@ -737,30 +920,33 @@ package tb_pkg;
         parked_range(low, high);
         timer_hi = now_edge;
         if (high == 0)
-          timer_lo = now_edge;
+          timer_lo = x.decide_lo > timer_lo ? x.decide_lo : timer_lo;
+      end
+      else if (giveup != 0 && now_edge >= timer_lo + giveup) begin
+        search_restart = now_edge;
       end
       x.wait_edge = now_edge;
       waiting.push_back(x);
     endfunction
 
-    // index counts the steps of a release chain, fuzzy marks a give-up or disable release
-    function void release_one(dtu_c x, bit fuzzy, int index);
+    // index counts the steps of a release chain, fuzzy marks a give-up or disable release, and
+    // low is the earliest edge of the decision that started the chain
+    function void release_one(dtu_c x, bit fuzzy, int index, longint low);
       x.rel_edge = now_edge;
       x.rel_fuzzy = fuzzy;
-      x.rel_exact = !fuzzy && index == 0;
-      x.rel_lo = fuzzy ? now_edge - FUZZY_RELEASE : now_edge;
-      x.rel_hi = fuzzy ? now_edge + FUZZY_RELEASE : now_edge + (index == 0 ? 0 : 2 * index + OFFER_SLACK);
+      x.rel_lo = fuzzy ? now_edge - FUZZY_RELEASE : low;
+      x.rel_hi = fuzzy ? now_edge + FUZZY_RELEASE : now_edge + 2 * index + OFFER_SLACK;
       x.released = 1;
       sendq.push_back(x);
       exp_sid = (exp_sid + 1) & 12'hFFF;
-      moved();
+      moved(fuzzy ? now_edge - FUZZY_RELEASE : low);
     endfunction
 
-    function void release_chain(dtu_c x, bit fuzzy);
+    function void release_chain(dtu_c x, bit fuzzy, longint low);
       bit found;
       int index;
       index = 0;
-      release_one(x, fuzzy, index);
+      release_one(x, fuzzy, index, low);
       do begin
         found = 0;
         foreach (waiting[i])
@@ -768,8 +954,9 @@ package tb_pkg;
             dtu_c w;
             w = waiting[i];
             waiting.delete(i);
+            w.from_waiting = 1;
             index++;
-            release_one(w, fuzzy, index);
+            release_one(w, fuzzy, index, low);
             found = 1;
             break;
           end
@@ -793,62 +980,103 @@ package tb_pkg;
       end
       w = waiting[best];
       waiting.delete(best);
+      w.from_waiting = 1;
       add(C_LOST, best_distance);
       exp_sid = w.hdr_sid;
-      release_chain(w, 1);
+      release_chain(w, 1, now_edge);
     endfunction
 
-    // a packet appeared while DTUs wait: a give-up or disable release that the model
-    // would make within the next cycles is taken now
+    // A packet appeared while DTUs wait: a give-up or disable release that the model would make
+    // within the next cycles is taken now. A disabled line releases once its DTUs are decided,
+    // which may be before their acknowledgments.
     function bit release_early(int window);
       if (waiting.size() == 0)
         return 0;
-      if (!enabled && pend.size() == 0) begin
-        tick();
+      if (!enabled) begin
+        foreach (pend[i])
+          if (!pend[i].decided && !maybe_decided(pend[i], now_edge))
+            return 0;
+        foreach (pend[i])
+          if (!pend[i].decided)
+            decide(pend[i], 1);
+        if (waiting.size() == 0)
+          return 0;
+        if (flush_from < 0)
+          flush_from = now_edge - window;
+        if (now_edge + window < flush_from + nearest_distance() - 1)
+          return 0;
+        give_up();
+        flush_from = now_edge;
         return 1;
       end
       if (giveup == 0)
         return 0;
-      if (now_edge + window >= timer_lo + giveup) begin
+      if (now_edge + window >= timer_lo + giveup + nearest_distance() - 1) begin
         give_up();
         return 1;
       end
       return 0;
     endfunction
 
-    // room for a DTU that must wait behind a gap; returns 0 or 1, or 2 when the outcome is open
-    function int room_for(dtu_c x);
-      int sure;
-      int unsure;
-      slot_use(now_edge, x, sure, unsure);
-      if (buf_slots - 1 - sure - unsure >= 1)
-        return 1;
-      if (buf_slots - 1 - sure >= 1)
-        return 2;
+    // A packet appeared with no released DTU in the model: the block decided DTUs ahead of their
+    // acknowledgment. Those it may have decided are decided now, oldest first, until one leaves.
+    function bit decide_early();
+      int offered;
+      offered = unpresented();
+      foreach (pend[i]) begin
+        if (pend[i].decided)
+          continue;
+        if (!maybe_decided(pend[i], now_edge))
+          break;
+        decide(pend[i], 1);
+        if (unpresented() > offered)
+          return 1;
+      end
       return 0;
     endfunction
 
-    // acknowledgment seen at this edge; returns the expected fields
-    function void on_ack(dtu_c x, bit seen_good, output bit want_good, output bit want_sid_valid,
-                         output int want_sid, output bit sid_matters);
+    // DTUs that waited behind a gap which has since been filled count as waiting room until the
+    // release steps hand them to the egress, and the model released them already. Those not yet
+    // presented may still wait, and all but two of them surely do.
+    function void filled_range(output int low, output int high);
+      high = 0;
+      foreach (sendq[i])
+        if (sendq[i].from_waiting && !sendq[i].presented)
+          high++;
+      low = high >= 2 ? high - 2 : 0;
+    endfunction
+
+    // Waiting room for a DTU ahead of a gap; 1 or 0, or 2 when filled gaps leave it open. DTUs
+    // queued in order behind the egress offer take no room.
+    function int room_for(dtu_c x);
+      int low;
+      int high;
+      filled_range(low, high);
+      if (waiting.size() + high < wait_room)
+        return 1;
+      if (waiting.size() + low >= wait_room)
+        return 0;
+      return 2;
+    endfunction
+
+    // The disposition, made early or at the latest at the acknowledgment. seen_good is the
+    // acknowledgment's value where the block's order of events decides, or 1 for an early decision,
+    // which a packet on the port called for.
+    function void decide(dtu_c x, bit seen_good);
       int distance;
       bit duplicate;
       int room;
-      int parked_low;
-      int parked_high;
-      foreach (pend[i])
-        if (pend[i] == x) begin
-          pend.delete(i);
-          break;
-        end
-      ack_due.delete(x.ack_edge);
-      x.acked = 1;
-      want_sid_valid = x.hdr_ok;
-      want_sid = x.hdr_ok ? x.hdr_sid : 0;
-      sid_matters = 1;
-      want_good = 0;
+      int pool;
+      int filled_low;
+      int filled_high;
+      x.decided = 1;
+      x.decide_edge = now_edge;
+      x.want_sid_valid = x.hdr_ok;
+      x.want_sid = x.hdr_ok ? x.hdr_sid : 0;
+      x.sid_matters = 1;
+      x.want_good = 0;
 
-      // a fifth DTU took the tag, so its reports are mixed with this DTU's
+      // a later DTU took the tag, so its reports are mixed with this DTU's
       if (x.victim) begin
         add(C_OVERRUN, 1);
         add(C_FIXED, x.fixed_count);
@@ -857,12 +1085,13 @@ package tb_pkg;
         return;
       end
       if (x.expect_late) begin
+        owe_reports(x);
         add(C_LATE, 1);
         if (x.fixed_count > 0 || x.fail_count > 0) begin
           known[C_FIXED] = 0;
           known[C_FAIL] = 0;
         end
-        sid_matters = 0;
+        x.sid_matters = 0;
         drop(x);
         return;
       end
@@ -870,10 +1099,7 @@ package tb_pkg;
       add(C_FAIL, x.fail_count);
 
       if (x.slot == SLOT_MAYBE) begin
-        if (!x.all_ok) begin
-          x.slot = SLOT_HAS;
-        end
-        else if (seen_good) begin
+        if (!x.all_ok || seen_good) begin
           x.slot = SLOT_HAS;
         end
         else begin
@@ -896,69 +1122,74 @@ package tb_pkg;
         add(C_NOROOM, 1);
         return;
       end
+      pool = pool_room(x);
+      if (pool == 2)
+        ambiguous($sformatf("pool pages for %s", x.name()));
+      if (pool == 0 || (pool == 2 && !seen_good)) begin
+        add(C_NOROOM, 1);
+        drop(x);
+        return;
+      end
 
+      duplicate = 0;
+      foreach (waiting[i])
+        if (waiting[i].hdr_sid == x.hdr_sid)
+          duplicate = 1;
       distance = (x.hdr_sid - exp_sid) & 12'hFFF;
-      if (distance == 0) begin
-        // With parked DTUs ahead of it, EXP_SID still lags, so the DTU is judged as one
-        // behind a gap and needs room to wait.
-        parked_range(parked_low, parked_high);
-        if (parked_high == 0) begin
-          want_good = 1;
-        end
-        else begin
-          room = room_for(x);
-          if (room == 1) begin
-            want_good = 1;
-          end
-          else if (room == 2 || parked_low == 0) begin
-            ambiguous($sformatf("EXP_SID behind parked DTUs for %s", x.name()));
-            want_good = seen_good;
-          end
-          else begin
-            want_good = 0;
-          end
-        end
-        if (want_good) begin
-          release_chain(x, 0);
-        end
-        else begin
-          add(C_NOROOM, 1);
-          drop(x);
-        end
-      end
-      else if (distance < 2048) begin
-        duplicate = 0;
-        foreach (waiting[i])
-          if (waiting[i].hdr_sid == x.hdr_sid)
-            duplicate = 1;
-        if (duplicate) begin
-          want_good = 1;
-          add(C_DUP, 1);
-          drop(x);
-        end
-        else begin
-          room = room_for(x);
-          if (room == 2) begin
-            ambiguous($sformatf("waiting room for %s", x.name()));
-            want_good = seen_good;
-          end
-          else begin
-            want_good = room == 1;
-          end
-          if (want_good) begin
-            start_waiting(x);
-          end
-          else begin
-            add(C_NOROOM, 1);
-            drop(x);
-          end
-        end
-      end
-      else begin
-        want_good = 1;
+      if (duplicate || distance >= 2048) begin
+        x.want_good = 1;
         add(C_DUP, 1);
         drop(x);
+        return;
       end
+
+      // The next SID after all that was released is in order and queues without room, unless DTUs of
+      // a filled gap still wait ahead of it, which makes it a DTU ahead of a gap.
+      filled_low = 0;
+      filled_high = 0;
+      if (distance == 0)
+        filled_range(filled_low, filled_high);
+      if (distance == 0 && filled_high == 0) begin
+        room = 1;
+      end
+      else begin
+        room = room_for(x);
+        if (distance == 0 && filled_low == 0 && room == 0)
+          room = 2;
+      end
+      if (room == 2) begin
+        ambiguous($sformatf("waiting room for %s", x.name()));
+        room = seen_good;
+      end
+      x.want_good = room == 1;
+      if (!x.want_good) begin
+        add(C_NOROOM, 1);
+        drop(x);
+      end
+      else if (distance == 0) begin
+        release_chain(x, 0, x.decide_lo);
+      end
+      else begin
+        start_waiting(x);
+      end
+    endfunction
+
+    // acknowledgment seen at this edge; returns the expected fields
+    function void on_ack(dtu_c x, bit seen_good, output bit want_good, output bit want_sid_valid,
+                         output int want_sid, output bit sid_matters);
+      foreach (pend[i])
+        if (pend[i] == x) begin
+          pend.delete(i);
+          break;
+        end
+      ack_due.delete(x.ack_edge);
+      x.acked = 1;
+      if (!x.decided)
+        decide(x, seen_good);
+      want_good = x.want_good;
+      want_sid_valid = x.want_sid_valid;
+      want_sid = x.want_sid;
+      sid_matters = x.sid_matters;
     endfunction
 
     // first beat of x on the pins at this edge; a parked DTU behind it is handed over about now
@@ -982,17 +1213,30 @@ package tb_pkg;
     endfunction
 
     // give-up timer and release of waiting DTUs of a disabled line
+    // The search for the nearest waiting SID moves one SID per cycle from E + 1, so a jump comes
+    // distance - 1 cycles after its search starts, and a DTU that starts waiting restarts it from E.
+    // After a disable each jump starts the next search.
     function void tick();
-      if (waiting.size() == 0)
+      longint start;
+      if (waiting.size() == 0) begin
+        flush_from = -1;
         return;
+      end
       if (!enabled && pend.size() == 0) begin
-        while (waiting.size() > 0)
+        if (flush_from < 0)
+          flush_from = now_edge;
+        if (now_edge >= flush_from + nearest_distance() - 1) begin
           give_up();
+          flush_from = now_edge;
+        end
         return;
       end
       if (giveup == 0)
         return;
-      if (now_edge >= timer_hi + giveup) begin
+      start = timer_hi + giveup;
+      if (search_restart > start)
+        start = search_restart;
+      if (now_edge >= start + nearest_distance() - 1) begin
         foreach (ack_due[due])
           if (due >= now_edge - MARGIN && due <= now_edge + MARGIN)
             ambiguous($sformatf("give-up on line %0d next to an acknowledgment", line));
@@ -1002,9 +1246,10 @@ package tb_pkg;
 
     // an enable that goes from 0 to 1; the first start after it is not held to DTU_PERIOD
     function void on_enable();
+      flush_from = -1;
       if (!busy()) begin
         exp_sid = start_sid;
-        moved();
+        moved(now_edge);
       end
       enabled = 1;
       last_start = -1;
@@ -1036,14 +1281,6 @@ package tb_pkg;
     end
   endfunction
 
-  function automatic bit regions_overlap(int a, int b);
-    int a_end;
-    int b_end;
-    a_end = lines[a].buf_base + lines[a].buf_slots * lines[a].slot_words();
-    b_end = lines[b].buf_base + lines[b].buf_slots * lines[b].slot_words();
-    return lines[a].buf_base < b_end && lines[b].buf_base < a_end;
-  endfunction
-
   function automatic bit is_mapped(int addr);
     int word;
     word = addr & 12'hFFC;
@@ -1071,6 +1308,8 @@ package tb_pkg;
       for (int i = 0; i < 4; i++) begin
         value[i] = lines[i].busy();
         value[4 + i] = lines[i].enabled;
+        if (lines[i].busy_unsure())
+          mask[i] = 0;
       end
       if (!check_busy)
         mask[3:0] = 0;
@@ -1096,7 +1335,7 @@ package tb_pkg;
         12'h04: value = {16'b0, 16'(m.period)};
         12'h08: value = {16'b0, 16'(m.dint_delay)};
         12'h0C: value = {20'b0, 12'(m.start_sid)};
-        12'h10: value = {12'b0, 4'(m.buf_slots), 5'b0, 11'(m.buf_base)};
+        12'h10: value = {29'b0, 3'(m.wait_room)};
         12'h14: value = {8'b0, 24'(m.giveup)};
         12'h18: begin
           int visible;
@@ -1106,7 +1345,7 @@ package tb_pkg;
           if (!sure)
             mask = 0;
         end
-        12'h1C: value = {7'b0, 9'(m.slot_words()), 4'b0, 12'(m.payload())};
+        12'h1C: value = {11'b0, 5'(m.pages()), 4'b0, 12'(m.payload())};
         12'h3C: begin
           value = {16'(m.count[C_FAIL]), 16'(m.count[C_FIXED])};
           if (!m.known[C_FIXED])
