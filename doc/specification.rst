@@ -1572,9 +1572,12 @@ tags and read-out and lane rules 2 to 5 (third review), because the workload
 run delivered 661.5 of 1,600.9 Mb/s, at commit 00548ce, where the pool's
 page lookup took three stages because its single stage missed setup by
 0.9 ns at placement, at commit 46e3b94 for a stall of the give-up search
-that the pipeline model found, and at commit 76f4495 for two paths that
-missed setup at placement by 1.25 and 0.88 ns. It is frozen again at
-76f4495. From there
+that the pipeline model found, at commit 76f4495 for two paths that missed
+setup at placement by 1.25 and 0.88 ns, and at commit cbc34e6 because a
+re-enable did not stop the release search of a disable (bench,
+``+test=tracker``). It is frozen again at cbc34e6. The flow figures below
+are of 76f4495, and cbc34e6 adds one term to the condition that stops the
+search. From there
 on an RTL change needs a reason from a report, a review finding or a failing
 test, and its commit states that reason. The bench, the models, the
 constraints and the flow can still change. The open items below stand at the

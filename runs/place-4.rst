@@ -74,5 +74,20 @@ The RAM output load therefore stays open until the rebuilt block is routed.
 
 The floorplan check passed on the placed design, with the new scan targets
 (eight chains of 2,148 flops on ``clk`` and one of 86 on ``pclk``). The clock
-tree, global and detailed routing, ECO, closure and sign-off of this netlist
-have not run yet.
+tree and global route of the same netlist followed:
+
+.. code-block:: text
+
+   cts: 491 s
+   setup_wns_slow -0.057   setup_tns_slow -0.109
+   hold_wns_slow 0.031     hold_wns_fast 0.030
+   registers slow: insertion 3.307 to 3.657 ns
+   RAM clock lead at slow: 0.526 (line 0) to 0.868 ns (line 1), lanes 0.720 and 0.708
+   global route: overflow 0, 1,028 trunk nets with no guide off Metal4/Metal5
+   setup_wns_slow -0.616 (global-route estimates)   hold_wns_fast -0.048
+
+Setup after the tree is within 0.06 ns, where run route-1 of the first frozen
+RTL came to +0.001, so the placement margin and the fitted wire estimates
+bring this netlist to the tree about as close to closure. Detailed routing
+was started on this database, and the ECO, closure rounds and sign-off of the
+netlist have not run yet.

@@ -6,4 +6,4 @@ route-1,2026-12-20,development tree of a5cee46 (frozen RTL; route stage of that 
 signoff-1,2026-12-21,make signoff on a clean clone (19c9ac8 to 4e0e2a8 pulled before each changed stage; sign-off not finished),final,-0.416,-4.275,met,0,n/a,n/a,n/a,runs/signoff-1.rst
 signoff-2,2026-12-21,make signoff --record on a clean clone of 617a651 (its build folder kept run signoff-1's stages up to the ECO; their inputs are unchanged),final,0.045,0.000,0.062,0,0,1587618,97664,runs/signoff-2.rst
 closure-1,2026-12-21,work tree of 617a651 with load buffers on violators only (closure rounds from the ECO of signoff-1 in a separate build folder; sign-off electrical slack placement antenna routing lvs only),final,0.056,0.000,0.062,0,n/a,1587600,n/a,runs/closure-1.rst
-place-4,2026-12-21,development tree of 76f4495 (RTL with the shared pool; fixed outline; three earlier placements of c6cc5ee to 46e3b94 in the record),place,-0.296,-0.589,-0.593,n/a,n/a,1890496,119879,runs/place-4.rst
+place-4,2026-12-21,development tree of 76f4495 (RTL with the shared pool; fixed outline; placement -0.296 and tree -0.057 ns in the record; three earlier placements of c6cc5ee to 46e3b94),global_route,-0.616,-18.386,-0.048,0,n/a,1890496,119879,runs/place-4.rst

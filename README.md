@@ -15,7 +15,7 @@ Metal5 in orange), written by `scripts/layout_picture.py`. The strip below it
 is a close view of the grid and the reserved Metal5 tracks.
 
 **Status: not signed off.** The RTL was changed after its first freeze so
-that the block carries the full load, and it is frozen again at `76f4495`:
+that the block carries the full load, and it is frozen again at `cbc34e6`:
 a shared reorder pool of 64 pages, DTUs decided as soon as they are decoded,
 eight tags per line and the read-out and lane rules of the cycle model. The
 workload run now delivers 1,600.9 Mb/s (it delivered 661.5 before). The
@@ -29,7 +29,9 @@ allows, and at the standard configuration no good DTU can wait behind a gap
 ## Targets and results
 
 Figures of the rebuilt block come from the bench and model runs at this
-commit and the flow's synthesis and placement of `76f4495` (run place-4).
+commit and the flow's synthesis, placement, clock tree and global route of
+`76f4495` (run place-4), which differs from `cbc34e6` by one term in the
+tracker's search stop.
 Layout figures are of run signoff-2 (first frozen RTL) until the rebuilt
 block is routed.
 
@@ -40,8 +42,8 @@ block is routed.
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
 | Cells | about 31,000 (sign-off allows 93,000) | 103,491 after synthesis without ABC's buffers | place-4 |
 | Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5742 with the rebuilt netlist | place-4 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | placement (ideal clocks): WNS -0.296 ns, TNS -0.589 ns; first frozen RTL after routing and closure: +0.045 ns | place-4, signoff-2 |
-| Hold | slow and fast | first frozen RTL: met, 0.062 ns at fast | signoff-2 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | placement -0.296 ns, after the clock tree -0.057 ns (TNS -0.109 ns), global route -0.616 ns on its estimates; first frozen RTL after routing and closure: +0.045 ns | place-4, signoff-2 |
+| Hold | slow and fast | after the clock tree 0.031 ns slow, 0.030 ns fast; first frozen RTL after routing: 0.062 ns at fast | place-4, signoff-2 |
 | Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
 | Electrical | Liberty limits | first frozen RTL: one RAM output at 67.46 fF against 64 fF | signoff-2 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | first frozen RTL: trunks 98.1%, padding and tracks met | signoff-2 |
@@ -58,7 +60,7 @@ Closed at this commit:
   the reset value) and the pool's capacity rule. The Murphi models follow the
   early decision, the stored acknowledgment and the page table (`make model`,
   each seeded bug caught, one counterexample fixed in the RTL).
-- RTL with the shared pool, refrozen at `76f4495`, and the self-checking
+- RTL with the shared pool, refrozen at `cbc34e6`, and the self-checking
   bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
   this one (see the commit of `c6cc5ee`).
 - Hand-off views (`make handoff`): GDS, an abstract that leaves the reserved
@@ -67,17 +69,21 @@ Closed at this commit:
   check report. Tried on run signoff-2's database.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- The rebuilt block is placed, not yet routed or signed off. Placement
-  timing at slow: WNS -0.296 ns, TNS -0.589 ns (run place-4); the clock
-  tree, routing, ECO and closure rounds of this netlist are still to run.
+- The rebuilt block is placed, with its clock tree and global route (no
+  overflow, every trunk guide on Metal4/Metal5), not yet detail-routed or
+  signed off. Setup after the tree: -0.057 ns (run place-4); the routing,
+  ECO and closure rounds of this netlist are still to run.
 - Size: 103,491 synthesized cells against 93,000.
 - Waiting room: at the standard configuration WAIT must be 0.
 - RAM read registers next to the RAM pins: a fence diverged in global
   placement and a fixed placement left 57 cells that legalisation could not
   place (run place-4), so they are placed freely as before, and the closure
   rounds buffer RAM outputs near their limit.
-- Rules check: clock trunks 98.1% on Metal4/Metal5 (run signoff-2); RAM clock
-  lead below the plan on two RAMs.
+- Rules check: clock trunks 98.1% on Metal4/Metal5 (run signoff-2). The
+  check now excuses only the via stack over a pin, and the flow routes the
+  trunks first on Metal4/Metal5 alone; neither has run through a routed
+  block yet. The RAM clock lead after the tree is 0.53 to 0.87 ns at slow
+  (lane 0 0.72, reorder bank 0 0.70) against the planned 0.7.
 - Control mutant 97 of the last sign-off draw survived (argued equivalent).
 
 ## Building and testing
