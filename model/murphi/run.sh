@@ -52,8 +52,12 @@ check() {
     elif [ "$expect" = pass ]; then
         if [ "$code" -eq 0 ] && grep -q "No error found" "$out/$name.log"; then
             result=pass
-        else
+        elif grep -q 'error trace for' "$out/$name.log"; then
             result="FAIL ($(grep -m 1 -A 2 'error trace for' "$out/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//'))"
+        elif grep -q 'not hit' "$out/$name.log"; then
+            result="FAIL ($(grep -m 1 'not hit' "$out/$name.log" | sed 's/^[[:space:]]*//'))"
+        else
+            result="FAIL (exit $code)"
         fi
     else
         if [ "$code" -ne 0 ] && grep -q "$expect" "$out/$name.log"; then
@@ -63,21 +67,37 @@ check() {
         fi
     fi
 
-    printf '%-24s %10s states %5s s  %s\n' "$name" "${states:-?}" "$seconds" "$result"
+    printf '%-26s %10s states %5s s  %s\n' "$name" "${states:-?}" "$seconds" "$result"
     case $result in
         FAIL*) failures=$((failures + 1)) ;;
     esac
 }
 
-# the design at two sizes of the message model
-check messages          tracker_messages pass
-check messages_window3  tracker_messages pass WINDOW=3 SLOTS=2
-check pipeline          tracker_pipeline pass
+# the design: the message model at two sizes, the pipeline model in its
+# committed setting and with one part widened in each further run
+check messages           tracker_messages pass
+check messages_window3   tracker_messages pass WINDOW=3 SLOTS=2 CONTROL=0
+check pipeline           tracker_pipeline pass
+check pipeline_timing    tracker_pipeline pass LANE_FREE=1 EGRESS_FREE=1 DRAIN_CHECK=1
+check pipeline_wait      tracker_pipeline pass PAGES=2 WAIT=1 GIVE_UP=1 CORRECTIONS=0 DRAIN_CHECK=1
+check pipeline_pages     tracker_pipeline pass WORDS=3 PAGE_WORDS=2 PAGES=2 DRAIN_CHECK=1
+check pipeline_egress    tracker_pipeline pass SLOTS=3 PAGES=3 EGRESS_FREE=1 CORRECTIONS=0 AGES=7 DRAIN_CHECK=1
+check pipeline_tags3     tracker_pipeline pass TAGS=3 DRAIN_CHECK=1
 
-# each model once with a seeded bug
-check messages_seeded   tracker_messages "line drains" SEEDED_BUG=1
-check messages_header   tracker_messages "acknowledgment names another DTU" SEEDED_BUG=2
-check pipeline_seeded   tracker_pipeline "payload word never written" SEEDED_BUG=1
+# seeded bugs and settings outside the rules, each of which must be caught
+check messages_seeded    tracker_messages "line drains" SEEDED_BUG=1 WINDOW=3 WAIT=2 PAGES=3
+check messages_header    tracker_messages "acknowledgment names another DTU" SEEDED_BUG=2
+check messages_stored    tracker_messages "line drains" SEEDED_BUG=3
+check messages_overbooked tracker_messages "line drains" WINDOW=3 WAIT=2 CONTROL=0
+check pipeline_report    tracker_pipeline "delivered word misses its correction" SEEDED_BUG=1 DRAIN_CHECK=0
+check pipeline_freeze    tracker_pipeline "acknowledgment missing at its fixed time" SEEDED_BUG=2 DRAIN_CHECK=0
+check pipeline_tag       tracker_pipeline "more DTUs in flight than tags" SEEDED_BUG=3 DRAIN_CHECK=0
+check pipeline_room      tracker_pipeline "waiting room exceeded" SEEDED_BUG=4 DRAIN_CHECK=0
+check pipeline_giveup    tracker_pipeline "line drains" SEEDED_BUG=5 PAGES=2 WAIT=1 GIVE_UP=1 CORRECTIONS=0 DRAIN_CHECK=1
+check pipeline_short     tracker_pipeline "egress finds no page of a released DTU" SEEDED_BUG=6 DRAIN_CHECK=0
+check pipeline_page_end  tracker_pipeline "egress reads a page given back" SEEDED_BUG=7 WORDS=3 PAGE_WORDS=2 PAGES=2 DRAIN_CHECK=0
+check pipeline_release   tracker_pipeline "correction lands in a page given back" DISCARD_DELAY=0 DRAIN_CHECK=0
+check pipeline_readout   tracker_pipeline "payload write lands in a page given back" READOUT=3 DRAIN_CHECK=0
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures model check(s) failed; traces in $out"

@@ -7,13 +7,19 @@ const
   WINDOW: 2;
   SLOTS: 3;
   TAGS: 2;
+  WAIT: 1;
+  PAGES: 2;
   LINE_DEPTH: 1;
   TIMELINE_DEPTH: 3;
   RETURN_DEPTH: 1;
   DRAIN_STEPS: 60;
 
+  -- 1 lets the line retrain and software disable and enable it
+  CONTROL: 1;
+
   -- 0 for the design; 1 drops the check for a duplicate of a waiting DTU,
-  -- 2 reports a failed header under the expected SID
+  -- 2 reports a failed header under the expected SID, 3 decides an early
+  -- decided DTU again at its acknowledgment
   SEEDED_BUG: 0;
 
 type
@@ -41,11 +47,17 @@ type
     seq: array [0..LINE_DEPTH-1] of seq_t;
   end;
 
+  -- A record stays busy from the DTU's end until its acknowledgment has
+  -- been sent. Its payload takes one pool page when it is written.
   record_t: record
     busy: boolean;
     seq: seq_t;
     outcome: outcome_t;
     slot: slot_ref_t;
+    decoded: boolean;
+    short: boolean;
+    decided: boolean;
+    good: boolean;
   end;
 
   slot_entry_t: record
@@ -53,6 +65,7 @@ type
     sid: sid_t;
     seq: seq_t;
     after_gap: boolean;
+    page: boolean;
   end;
 
   tracker_t: record
@@ -124,6 +137,41 @@ begin
   return n;
 end;
 
+function pages_used(var x: system_t): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for s: slot_t do
+    if x.tracker.slots[s].page then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function waiting_count(var x: system_t): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for s: slot_t do
+    if x.tracker.slots[s].state = Waiting then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+-- the undecided record of the oldest DTU that awaits its acknowledgment
+function oldest_undecided(var x: system_t): tag_ref_t;
+var t: tag_ref_t;
+begin
+  for i: 0..TIMELINE_DEPTH-1 do
+    if i < x.timeline_count then
+      t := x.timeline[i].tag;
+      if t != TAGS then
+        if !x.tracker.records[t].decided then return t; endif;
+      endif;
+    endif;
+  endfor;
+  return TAGS;
+end;
+
 function records_busy(var x: system_t): 0..TAGS;
 var n: 0..TAGS;
 begin
@@ -182,6 +230,7 @@ begin
   undefine x.tracker.slots[s].sid;
   undefine x.tracker.slots[s].seq;
   undefine x.tracker.slots[s].after_gap;
+  x.tracker.slots[s].page := false;
 end;
 
 procedure free_record(var x: system_t; t: tag_t);
@@ -190,6 +239,10 @@ begin
   undefine x.tracker.records[t].seq;
   undefine x.tracker.records[t].outcome;
   undefine x.tracker.records[t].slot;
+  undefine x.tracker.records[t].decoded;
+  undefine x.tracker.records[t].short;
+  undefine x.tracker.records[t].decided;
+  undefine x.tracker.records[t].good;
 end;
 
 procedure release(var x: system_t; s: slot_t);
@@ -379,6 +432,9 @@ begin
       x.tracker.records[t].seq := seq;
       x.tracker.records[t].outcome := outcome;
       x.tracker.records[t].slot := s;
+      x.tracker.records[t].decoded := false;
+      x.tracker.records[t].short := false;
+      x.tracker.records[t].decided := false;
       if s != SLOTS then x.tracker.slots[s].state := Decoding; endif;
       x.tracker.next_tag := (t + 1) % TAGS;
       x.timeline[n].tag := t;
@@ -386,43 +442,52 @@ begin
   endif;
 end;
 
--- disposition at the acknowledgment time
-procedure acknowledge(var x: system_t; t: tag_t; sent: seq_t);
+-- The last codeword report of a DTU. A DTU with a slot has written its
+-- payload, which took a page, or found none and is short.
+procedure decode(var x: system_t; t: tag_t);
+var s: slot_ref_t;
+begin
+  s := x.tracker.records[t].slot;
+  if s != SLOTS then
+    if pages_used(x) < PAGES then
+      x.tracker.slots[s].page := true;
+    else
+      x.tracker.records[t].short := true;
+    endif;
+  endif;
+  x.tracker.records[t].decoded := true;
+end;
+
+-- Disposition, early once the DTU is decoded or at its freeze. The record
+-- keeps the outcome for the acknowledgment.
+procedure decide(var x: system_t; t: tag_t);
 var
   r: record_t;
   sid: sid_t;
   d: sid_t;
   good: boolean;
-  sid_valid: boolean;
-  ack_sid: sid_t;
   other: slot_ref_t;
 begin
   r := x.tracker.records[t];
   sid := sid_of(r.seq);
   good := false;
-  sid_valid := r.outcome != HeaderFail;
-  if sid_valid then ack_sid := sid; endif;
-  if SEEDED_BUG = 2 & !sid_valid then
-    ack_sid := x.tracker.expected;
-    sid_valid := true;
-  endif;
 
-  if r.outcome = Good & r.slot != SLOTS then
+  if r.outcome = Good & r.decoded & r.slot != SLOTS & !r.short then
     d := sid_distance(x.tracker.expected, sid);
     other := waiting_with(x, sid);
     x.tracker.slots[r.slot].sid := sid;
     x.tracker.slots[r.slot].seq := r.seq;
     x.tracker.slots[r.slot].after_gap := false;
-    if d = 0 then
+    if other != SLOTS & SEEDED_BUG != 1 then
+      assert x.tracker.slots[other].seq = r.seq "duplicate carries other data";
+      good := true;
+      clear_slot(x, r.slot);
+    elsif d = 0 then
       good := true;
       release(x, r.slot);
       release_chain(x);
     elsif d < HALF then
-      if other != SLOTS & SEEDED_BUG != 1 then
-        assert x.tracker.slots[other].seq = r.seq "duplicate carries other data";
-        good := true;
-        clear_slot(x, r.slot);
-      elsif free_slots(x) >= 1 then
+      if waiting_count(x) < WAIT then
         assert seq_distance(x.released_seq, r.seq) >= 1
              & seq_distance(x.released_seq, r.seq) < HALF
           "DTU waits but is not ahead of the gap";
@@ -442,8 +507,28 @@ begin
     clear_slot(x, r.slot);
   endif;
 
+  x.tracker.records[t].decided := true;
+  x.tracker.records[t].good := good;
+  x.tracker.records[t].slot := SLOTS;
+end;
+
+-- acknowledgment at the fixed time, with the decision stored in the record
+procedure acknowledge(var x: system_t; t: tag_t; sent: seq_t);
+var
+  sid_valid: boolean;
+  ack_sid: sid_t;
+begin
+  if !x.tracker.records[t].decided | SEEDED_BUG = 3 then
+    decide(x, t);
+  endif;
+  sid_valid := x.tracker.records[t].outcome != HeaderFail;
+  if sid_valid then ack_sid := sid_of(x.tracker.records[t].seq); endif;
+  if SEEDED_BUG = 2 & !sid_valid then
+    ack_sid := x.tracker.expected;
+    sid_valid := true;
+  endif;
+  push_return(x, true, x.tracker.records[t].good, sid_valid, ack_sid, sent);
   free_record(x, t);
-  push_return(x, true, good, sid_valid, ack_sid, sent);
 end;
 
 procedure acknowledgment_due(var x: system_t);
@@ -525,14 +610,23 @@ var
   x: system_t;
   n: 0..DRAIN_STEPS;
   busy: boolean;
+  t: tag_ref_t;
 begin
   x := x0;
   n := 0;
   busy := true;
   while busy & !quiescent(x) & n < DRAIN_STEPS do
     n := n + 1;
+    t := oldest_undecided(x);
     if x.return_count > 0 then
       receive_ack(x, false);
+    elsif exists u: tag_t do
+            x.tracker.records[u].busy & !x.tracker.records[u].decoded endexists then
+      for u: tag_t do
+        if x.tracker.records[u].busy & !x.tracker.records[u].decoded then decode(x, u); endif;
+      endfor;
+    elsif t != TAGS then
+      decide(x, t);
     elsif x.timeline_count > 0 then
       acknowledgment_due(x);
     elsif x.line.count > 0 then
@@ -601,6 +695,26 @@ ruleset outcome: outcome_t do
   end;
 endruleset;
 
+ruleset t: tag_t do
+  rule "DTU decoded"
+    st.tracker.records[t].busy & !st.tracker.records[t].decoded
+  ==>
+  begin
+    decode(st, t);
+    normalize(st);
+  end;
+endruleset;
+
+-- Only the oldest undecided DTU may be decided early, once it is decoded.
+rule "DTU decided early"
+  oldest_undecided(st) != TAGS
+  & st.tracker.records[oldest_undecided(st)].decoded
+==>
+begin
+  decide(st, oldest_undecided(st));
+  normalize(st);
+end;
+
 rule "acknowledgment due"
   st.timeline_count > 0 & (st.return_count < RETURN_DEPTH | !st.sender.up)
 ==>
@@ -635,7 +749,7 @@ end;
 
 -- The link drops and the line is disabled; the far end forgets its window.
 rule "line retrains"
-  st.sender.up
+  CONTROL = 1 & st.sender.up
 ==>
 begin
   st.tracker.enabled := false;
@@ -652,7 +766,7 @@ end;
 
 -- Software disables the line while the far end keeps sending.
 rule "line disabled"
-  st.sender.up & st.tracker.enabled
+  CONTROL = 1 & st.sender.up & st.tracker.enabled
 ==>
 begin
   st.tracker.enabled := false;
@@ -716,6 +830,7 @@ invariant "slot held by exactly its owner"
     (st.tracker.slots[s].state = Decoding)
       = (exists t: tag_t do
            st.tracker.records[t].busy & st.tracker.records[t].slot = s endexists)
+    & (st.tracker.slots[s].page -> st.tracker.slots[s].state != Free)
     & (st.tracker.slots[s].state = Queued)
       = (exists i: 0..SLOTS-1 do
            i < st.tracker.queue_count & st.tracker.queue[i] = s endexists)
@@ -731,8 +846,11 @@ invariant "no slot owned twice"
     (i < j & j < st.tracker.queue_count) -> st.tracker.queue[i] != st.tracker.queue[j]
   endforall endforall;
 
-invariant "one slot kept free for decoding"
-  exists s: slot_t do st.tracker.slots[s].state != Waiting endexists;
+invariant "pool overbooked"
+  pages_used(st) <= PAGES;
+
+invariant "waiting room exceeded"
+  waiting_count(st) <= WAIT;
 
 invariant "line drains"
   drains(st);
