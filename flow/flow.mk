@@ -107,7 +107,7 @@ FORCE:
 
 # Routing and hand-off views
 .PHONY: route eco closure final gds
-FLOW_STAGE_INPUTS_route = flow/stages/route.tcl flow/$(FLOW_DESIGN)/route.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_route = flow/stages/route.tcl flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/clock.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_extract = flow/stages/extract.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_eco = flow/stages/eco.tcl flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/eco.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_eco_extract = flow/stages/eco_extract.tcl $(FLOW_LIB)

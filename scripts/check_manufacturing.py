@@ -6,7 +6,6 @@
 # Exit status: 0 every rule holds, 1 a rule is broken, 2 an input could not be read.
 
 import argparse
-import bisect
 import os
 import re
 import sys
@@ -121,34 +120,56 @@ def is_trunk(net):
     return False
 
 
-def pin_regions(net, grid_x, grid_y, die):
-    """For each pin of the net, the box of the global-routing cells that the pin touches."""
-    def span(grid, low, high, end):
-        first = max(bisect.bisect_right(grid, low) - 1, 0)
-        last = max(bisect.bisect_right(grid, high) - 1, 0)
-        stop = grid[last + 1] if last + 1 < len(grid) else end
-        return grid[first], stop
-
-    regions = []
-    for box in pin_boxes(net):
-        x0, x1 = span(grid_x, box[0], box[2], die.xMax())
-        y0, y1 = span(grid_y, box[1], box[3], die.yMax())
-        regions.append((x0, y0, x1, y1))
-    return regions
+def pin_shapes(net):
+    """Every shape of every pin on the net, instance pins and ports, whatever its layer."""
+    shapes = []
+    for iterm in net.getITerms():
+        shapes += [box_tuple(rect) for layer, rect in iterm.getGeometries()]
+    for bterm in net.getBTerms():
+        for bpin in bterm.getBPins():
+            shapes += [box_tuple(box) for box in bpin.getBoxes()]
+    return shapes
 
 
-def pin_boxes(net):
-    boxes = [box_tuple(iterm.getBBox()) for iterm in net.getITerms()]
-    return boxes + [box_tuple(bterm.getBBox()) for bterm in net.getBTerms()]
+def via_enclosure(layer):
+    """Largest overhang of a cut by a routing layer, from the ENCLOSURE rules of the cut layers next to it."""
+    overhang = None
+    for cut, layer_above_cut in ((layer.getLowerLayer(), True), (layer.getUpperLayer(), False)):
+        if cut is None or cut.getType() != "CUT":
+            continue
+        for rule in cut.getTechLayerCutEnclosureRules():
+            if rule.getType() == odb.dbTechLayerCutEnclosureRule.EOL:
+                continue
+            if (layer_above_cut and rule.isBelow()) or (not layer_above_cut and rule.isAbove()):
+                continue
+            overhang = max(overhang or 0, rule.getFirstOverhang(), rule.getSecondOverhang())
+    if overhang is None:
+        raise ReadError(f"the technology gives no via enclosure on {layer.getName()}")
+    return overhang
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def covered(box, rects):
+    """True when the union of the rectangles covers the box."""
+    rects = [r for r in rects if r[0] < box[2] and r[2] > box[0] and r[1] < box[3] and r[3] > box[1]]
+    edges = sorted({box[0], box[2]} | {min(max(x, box[0]), box[2]) for r in rects for x in (r[0], r[2])})
+    for left, right in zip(edges, edges[1:]):
+        reach = box[1]
+        for low, high in sorted((r[1], r[3]) for r in rects if r[0] <= left and r[2] >= right):
+            if low > reach:
+                break
+            reach = max(reach, high)
+        if reach < box[3]:
+            return False
+    return True
 
 
 def gap(box, other):
     """Manhattan distance between two boxes, 0 where they touch."""
     return max(other[0] - box[2], box[0] - other[2], 0) + max(other[1] - box[3], box[1] - other[3], 0)
-
-
-def inside(box, region):
-    return box[0] >= region[0] and box[1] >= region[1] and box[2] <= region[2] and box[3] <= region[3]
 
 
 def centreline_length(box):
@@ -158,7 +179,7 @@ def centreline_length(box):
     return max(dx, dy) - min(dx, dy)
 
 
-def check_trunks(block, tech, trunk_layer_names, report):
+def check_trunks(block, tech, trunk_layer_names, report, only=None):
     dbu = block.getDbUnitsPerMicron()
     trunk_layers = set()
     for name in trunk_layer_names:
@@ -166,30 +187,29 @@ def check_trunks(block, tech, trunk_layer_names, report):
         if layer is None:
             raise ReadError(f"trunk layer {name} is not in the technology")
         trunk_layers.add(layer.getName())
-    grid = block.getGCellGrid()
-    if grid is None or not grid.getGridX() or not grid.getGridY():
-        raise ReadError("the database has no global-routing grid, so pin via stacks cannot be told apart")
-    grid_x = list(grid.getGridX())
-    grid_y = list(grid.getGridY())
-    die = block.getDieArea()
+    lowest = min(tech.findLayer(name).getRoutingLevel() for name in trunk_layers)
+    enclosure = {layer.getName(): via_enclosure(layer) for layer in tech.getLayers()
+                 if layer.getType() == "ROUTING" and 0 < layer.getRoutingLevel() < lowest}
 
     nets = [net for net in clock_nets(block) if is_trunk(net)]
+    if only is not None:
+        nets = [net for net in nets if net.getName() == only]
+        if not nets:
+            raise ReadError(f"{only} is not a clock trunk")
     total = {}
-    excluded_length = 0
-    excluded_pieces = 0
-    longest_excluded = 0
+    off_layer = {}
+    stack_length = 0
+    stack_pieces = 0
     cuts = 0
     unrouted = []
     violations = []
-    violation_length = 0
     touching = 0
     for net in nets:
         wire = net.getWire()
         if wire is None:
             unrouted.append(net.getName())
             continue
-        regions = pin_regions(net, grid_x, grid_y, die)
-        pins = pin_boxes(net)
+        pins = pin_shapes(net)
         for layer, box, is_via in wire_shapes(wire):
             if layer.getType() == "CUT":
                 cuts += 1
@@ -200,19 +220,19 @@ def check_trunks(block, tech, trunk_layer_names, report):
             total[name] = total.get(name, 0) + length
             if name in trunk_layers:
                 continue
-            if any(inside(box, region) for region in regions):
-                excluded_length += length
-                excluded_pieces += 1
-                longest_excluded = max(longest_excluded, length)
+            if name in enclosure and covered(box, [grow(pin, enclosure[name]) for pin in pins]):
+                stack_length += length
+                stack_pieces += 1
                 continue
-            violation_length += length
-            if min(gap(box, pin) for pin in pins) == 0:
+            off_layer[name] = off_layer.get(name, 0) + length
+            if pins and min(gap(box, pin) for pin in pins) == 0:
                 touching += 1
-            violations.append(f"{net.getName()} {name} {microns(length, dbu):.3f} um at "
-                              f"({microns(box[0], dbu):.3f}, {microns(box[1], dbu):.3f})-"
-                              f"({microns(box[2], dbu):.3f}, {microns(box[3], dbu):.3f})")
+            violations.append((length, f"{net.getName()} {name} {microns(length, dbu):.3f} um at "
+                                        f"({microns(box[0], dbu):.3f}, {microns(box[1], dbu):.3f})-"
+                                        f"({microns(box[2], dbu):.3f}, {microns(box[3], dbu):.3f})"))
 
-    judged = sum(total.values()) - excluded_length
+    violation_length = sum(off_layer.values())
+    judged = sum(total.values()) - stack_length
     on_layers = sum(length for name, length in total.items() if name in trunk_layers)
     percent = 100.0 * on_layers / judged if judged > 0 else 0.0
     lines = [
@@ -221,13 +241,12 @@ def check_trunks(block, tech, trunk_layer_names, report):
         f"unrouted_trunk_nets {len(unrouted)}",
     ]
     lines += [f"length_{name}_um {microns(total[name], dbu):.1f}" for name in sorted(total)]
-    cell = microns(grid_x[1] - grid_x[0], dbu) if len(grid_x) > 1 else 0.0
     lines += [
-        f"note: vias are not counted, nor pieces on other layers that lie wholly inside the "
-        f"global-routing cells ({cell:.2f} um) that a pin of the net touches",
-        f"excluded_pin_stack_pieces {excluded_pieces}",
-        f"excluded_pin_stack_length_um {microns(excluded_length, dbu):.1f}",
-        f"longest_excluded_piece_um {microns(longest_excluded, dbu):.3f}",
+        "note: vias are not counted, nor wire pieces that lie wholly within a pin of their net grown by the "
+        "via enclosure (" + ", ".join(f"{name} {microns(enclosure[name], dbu):.3f} um" for name in sorted(enclosure))
+        + ")",
+        f"pin_stack_pieces {stack_pieces}",
+        f"pin_stack_length_um {microns(stack_length, dbu):.1f}",
         f"via_cuts_not_counted {cuts}",
         f"judged_length_um {microns(judged, dbu):.1f}",
         f"on_trunk_layers_pct {percent:.3f}",
@@ -235,7 +254,8 @@ def check_trunks(block, tech, trunk_layer_names, report):
         f"off_layer_pieces_touching_a_pin {touching}",
         f"off_layer_length_um {microns(violation_length, dbu):.1f}",
     ]
-    lines += violations[:EXAMPLES]
+    lines += [f"off_layer_length_{name}_um {microns(off_layer[name], dbu):.1f}" for name in sorted(off_layer)]
+    lines += [line for length, line in sorted(violations, key=lambda item: -item[0])[:EXAMPLES]]
     lines += [f"unrouted {name}" for name in unrouted[:EXAMPLES]]
     report.section("rule a: clock trunks on " + " and ".join(trunk_layer_names), lines)
     failures = []
@@ -529,6 +549,7 @@ def main():
     parser.add_argument("--setup", default=os.path.join(ROOT, "flow/gfast_fec/setup.tcl"))
     parser.add_argument("--clock", default=os.path.join(ROOT, "flow/gfast_fec/clock.tcl"))
     parser.add_argument("--rules", default="a,b,c", help="rules to check, for example a,c")
+    parser.add_argument("--trunk-net", help="judge rule a on this clock trunk alone")
     args = parser.parse_args()
     rules = set(args.rules.split(","))
 
@@ -551,7 +572,7 @@ def main():
                                     f"instances {len(block.getInsts())}", f"nets {len(block.getNets())}",
                                     f"rules {','.join(sorted(rules))}"])
         if "a" in rules:
-            failures += check_trunks(block, tech, trunk_layer_names, report)
+            failures += check_trunks(block, tech, trunk_layer_names, report, args.trunk_net)
         if "b" in rules:
             failures += check_padding(db, block, report)
         if "c" in rules:

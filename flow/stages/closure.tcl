@@ -127,6 +127,7 @@ global_route -start_incremental
 # keeps its extracted parasitics. Without the estimates, a changed net would
 # be timed with no wire at all. They are made after the fillers come out, so
 # that no net waits for new estimates when repair starts (EST-0104).
+set_wire_estimates
 estimate_parasitics -placement
 read_spef -corner slow $flow_dir/${previous}_slow.spef
 read_spef -corner fast $flow_dir/${previous}_fast.spef
@@ -198,6 +199,7 @@ report_section $report_file "repair, estimated, scan enable free" [list "changed
 
 set_routing_layers -signal Metal1-Metal5
 if {$changed} {
+  route_trunks $report_dir/${stage}_trunks_drc.rpt
   detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 
@@ -213,6 +215,7 @@ while {$violations && $rounds < $closure_antenna_rounds} {
   set pins_placed_by_repair [closure_net_pins]
   closure_legalise closure_new_diode
   closure_unroute_changed $pins_placed_by_repair
+  route_trunks $report_dir/${stage}_trunks_drc.rpt
   detailed_route -output_drc $report_dir/${stage}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   set violations [check_antennas]
   incr rounds

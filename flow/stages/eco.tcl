@@ -110,6 +110,7 @@ report_section $file "changed nets" [list "count $changed"]
 
 set_routing_layers -signal Metal1-Metal5
 if {$changed} {
+  route_trunks $report_dir/eco_trunks_drc.rpt
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 }
 

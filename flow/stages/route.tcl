@@ -2,6 +2,7 @@
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/$design/route.tcl
+source $::env(FLOW_ROOT)/flow/$design/clock.tcl
 open_stage global_route
 
 # Fill
@@ -12,6 +13,8 @@ global_connect
 file delete $report_dir/route_legality.rpt
 check_placement -verbose -report_file_name $report_dir/route_legality.rpt
 
+# Detailed routing, clock trunks first
+route_trunks $report_dir/route_trunks_drc.rpt
 set_routing_layers -signal Metal1-Metal5
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 save_stage route
