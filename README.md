@@ -79,7 +79,7 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   placement and a fixed placement left 57 cells that legalisation could not
   place (run place-4), so they are placed freely as before, and the closure
   rounds buffer RAM outputs near their limit.
-- Rules check: clock trunks 98.1% on Metal4/Metal5 (run signoff-2). The
+- Rules check: clock trunks 97.3% on Metal4/Metal5 on run signoff-2's database by the stricter check (98.1% by the old one). The
   check now excuses only the via stack over a pin, and the flow routes the
   trunks first on Metal4/Metal5 alone; neither has run through a routed
   block yet. The RAM clock lead after the tree is 0.53 to 0.87 ns at slow
