@@ -38,8 +38,8 @@ First review
      - Codewords go to the lanes alternately by a running count per line,
        which advances by D when a block's first step is taken.
      - ``--report`` (lanes equal at D = 1, 2.6% apart at D = 15).
-       ``+test=fourlines`` has a phase of four lines at D = 1 (at 328 Mb/s
-       each, because of the tag limit), which passes.
+       ``+test=fourlines`` has a phase of four lines at D = 1 at 400 Mb/s
+       each, which passes.
    * - 2
      - One line at the full pair rate needs every access of a single-port
        deinterleave RAM for its writes (D = 1, N = 255), so the read-out
@@ -281,9 +281,9 @@ Third review, shared pool
      - serious
      - A DTU that starts waiting or queues stops the search, which restarts
        from E (as built). The text now says so.
-     - ``make model`` (the pipeline model's give-up, a start and a jump to
-       the nearest waiting SID; it found the stall fixed in 46e3b94). No
-       bench run parks a DTU during a search yet.
+     - ``+test=tracker`` (a DTU that parks, and one that queues, during a
+       search), ``make model`` (the pipeline model's give-up; it found the
+       stall fixed in 46e3b94).
    * - 4
      - Four D = 1 lines with N = 33 at 400 Mb/s need 72 read-out cycles in
        every 70 and overrun without limit, within the old contract.
@@ -305,9 +305,9 @@ Third review, shared pool
      - serious
      - In-order DTUs queue behind the offer without the room check (Q in
        Dispositions) and do not count as waiting room.
-     - ``make model`` (run ``pipeline_egress``, an in-order DTU queued
-       behind a taken offer), ``+test=tracker`` (a queued egress-held case).
-       No bench run mixes D = 1 and D = 16 lines with WAIT = 0 yet.
+     - ``+test=fourlines`` (one D = 1 line beside three D = 16 lines with
+       WAIT = 0, up to 8 DTUs queued, none refused), ``+test=tracker``,
+       ``make model`` (run ``pipeline_egress``).
    * - 7
      - At D = 1 a younger DTU is decided early before an older one of its
        line and refused NOROOM.
@@ -340,22 +340,27 @@ Third review, shared pool
        is false for LOST and CW.
      - moderate
      - The field keeps that cycle's increment. Text corrected.
-     - Not covered by a directed test for LOST or CW.
+     - ``+test=control`` (clears stepped over a give-up of three SIDs and a
+       cycle with two codeword reports). A clear that comes after the event
+       in the same cycle cannot be told from one a cycle later at the
+       ports.
    * - 12
      - Busy had three definitions, which disagree on a write to CODE after a
        late DTU's acknowledgment but before its last report.
      - moderate
      - One definition. Busy now also covers a tag that owes reports, so N and
        D cannot change under codewords still in the lanes (RTL changed).
-     - ``+test=control`` (RW* refused while busy). The late-report case is
-       not run.
+     - ``+test=control`` (a write to CODE after a late DTU's acknowledgment
+       is refused until its last report, then accepted).
    * - 13
      - A re-enable during the release that a disable started was unspecified,
        and the retransmitted gap DTU could then be dropped as a duplicate.
      - moderate
      - The release runs only while the line stays disabled, and a re-enable
-       stops it (as built). Text added.
-     - Not covered by a directed test.
+       stops it. Text added. The RTL let a started search run on, which the
+       bench found, and was fixed in cbc34e6.
+     - ``+test=tracker`` (re-enable during the release, then the
+       retransmitted gap DTU is delivered).
    * - 14
      - A core reset cuts a packet without ``m_axis_tlast``, and a receiver
        that is not reset merges it with the next packet.

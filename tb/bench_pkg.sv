@@ -13,7 +13,8 @@ package bench_pkg;
     // line 1's smallest in-time DINT_DELAY in the lanes run's shared-lane and report-order phases
     localparam int SHARED_DINT = 43;
     localparam int ORDER_DINT_GAP4 = 32;
-    localparam int ORDER_DINT_GAP8 = 17;
+    localparam int ORDER_DINT_GAP8 = 19;
+    localparam int ORDER_START_GAP8 = 640;
     // Line 0's DINT_DELAY in the queued-offer phase. The specification's steady bound (6,990) would
     // put line 0's acknowledgments beyond its eight tags (at most 3,363), and the line is in time from
     // 184 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
@@ -27,8 +28,8 @@ package bench_pkg;
     // same cycle, as seen in simulation of the RTL, and one cycle apart at a gap of 1 or 3.
     localparam int CW_CORRECTIONS = 3;
     localparam int CW_GAP = 2;
-    // line 3's DINT_DELAY in the rule 2 phase, midway between its smallest in-time values measured with
-    // read-out ties to the oldest block (3,903) and to the lower line (4,537)
+    // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
+    // read-out ties to the oldest block (3,904) and, on the RTL frozen before, to the lower line (4,537)
     localparam int AGE_DINT = 4220;
 
     localparam int MODE_ROUND = 0;
@@ -1580,7 +1581,7 @@ package bench_pkg;
     // starts again from E. Line 1 loses a SID while one about 2,000 SIDs ahead waits, so the search
     // runs about 2,000 cycles, one SID per cycle. The retransmission that comes during it is decided
     // from 64 to 568 cycles after its last byte, which the phase places 300 cycles after the latest
-    // start of the search and at least 600 before its end.
+    // start of the search and at least 600 before its end. A DTU starts 31 cycles before its last byte.
     // First a DTU three SIDs ahead starts waiting during the search, is found first and leaves, and
     // the far one leaves after a second give-up. Then, with the egress held, the line's next DTU
     // holds the offer, its successor is lost, and its retransmission queues behind the offer during
@@ -2698,14 +2699,16 @@ package bench_pkg;
 
     // Report order behind payload writes, cycle-exact. A lane numbers its codewords from its reset
     // with a 4-bit count, and a report waits for an offered payload write only when the write
-    // carries the report's own count. Line 0 sends the lane's first codewords after the reset, one of
-    // N = 255 per lane, and its payload writes go on while short codewords of lines 1 to 3 are decoded
-    // beside it. Every line sends D = 2, one codeword per lane and DTU. Lines 2 and 3 send three DTUs
-    // (gap 4) or seven (gap 8) between line 0's and line 1's, so that line 1's codeword in lane 0 is
-    // numbered gap after line 0's and the two counts differ in bit 2 or in bit 3 alone. Line 1 starts
-    // where its report, with R = 4, is ready in a cycle in which one of line 0's writes is offered
-    // (for gap 8 any start from 496 to 632 cycles does). A report that waited for that write would
-    // come a cycle later, and line 1 is programmed at its knife edge, where one cycle more is late.
+    // carries the report's own count. Line 0 sends one codeword of N = 255 per lane, and its payload
+    // writes go on while short codewords of lines 1 to 3 are decoded beside it. Every line sends
+    // D = 2, one codeword per lane and DTU. For gap 4, line 0's codewords are the lanes' first after
+    // the reset and lines 2 and 3 send three DTUs before line 1's. For gap 8, line 2 first sends three
+    // DTUs, so that a count that wraps at 8 differs from one that wraps at 16, and lines 2 and 3 then
+    // send seven between line 0's and line 1's. Line 1's codeword in lane 0 is so numbered gap after
+    // line 0's, and the two counts differ in bit 2 or in bit 3 alone. Line 1 starts where its report,
+    // with R = 4, is ready in a cycle in which one of line 0's writes is offered (for gap 8 any start
+    // from 520 to 768 cycles does). A report that waited for that write would come later, and line 1
+    // is programmed at its knife edge, where one cycle more is late.
     task report_order_phase(int gap, int dint);
       int depth[4];
       int count[4];
@@ -2714,14 +2717,15 @@ package bench_pkg;
       core_reset(12);
       wait_apb_ready();
       depth = '{2, 2, 2, 2};
-      spacing = 80;
       if (gap == 4) begin
         count = '{1, 1, 2, 1};
         offset = '{0, 400, 270, 310};
+        spacing = 80;
       end
       else begin
-        count = '{1, 1, 4, 3};
-        offset = '{0, 560, 270, 310};
+        count = '{1, 1, 7, 3};
+        offset = '{120, ORDER_START_GAP8, 0, 420};
+        spacing = 40;
       end
 
       // registers left at their reset values: START_SID 0, WAIT 0
@@ -2742,7 +2746,7 @@ package bench_pkg;
         source_spacing[l] = spacing;
         source_next[l] = edge_count + 4 + offset[l];
         for (int k = 0; k < count[l]; k++)
-          send(clean_dtu(l, k));
+          send_spaced(l, clean_dtu(l, k), gap == 8 && l == 2 && k == 3 ? 240 : 0);
       end
       wait_drained();
       set_enables(4'h0);
