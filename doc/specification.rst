@@ -1141,7 +1141,7 @@ read. The give-up timer is a free choice, and its search is a start and a
 jump to the nearest waiting SID ahead, not one SID per cycle. Waiting room
 is checked with two slots, an in-order DTU that parks behind a taken offer
 needs three slots and is reached only in ``pipeline_egress``, and three tags
-are run only with two slots and one page. An earlier form with two lanes and two
+are run only with two slots, one page and no corrections. An earlier form with two lanes and two
 codewords per DTU grew past the budget, so the model keeps one lane.
 The bench covers what is left out (``+test=fourlines``, ``+test=tracker``,
 ``+test=workload``, ``+test=random``).

@@ -82,7 +82,7 @@ check pipeline_timing    tracker_pipeline pass LANE_FREE=1 EGRESS_FREE=1 DRAIN_C
 check pipeline_wait      tracker_pipeline pass PAGES=2 WAIT=1 GIVE_UP=1 CORRECTIONS=0 DRAIN_CHECK=1
 check pipeline_pages     tracker_pipeline pass WORDS=3 PAGE_WORDS=2 PAGES=2 DRAIN_CHECK=1
 check pipeline_egress    tracker_pipeline pass SLOTS=3 PAGES=3 EGRESS_FREE=1 CORRECTIONS=0 AGES=7 DRAIN_CHECK=1
-check pipeline_tags3     tracker_pipeline pass TAGS=3 DRAIN_CHECK=1
+check pipeline_tags3     tracker_pipeline pass TAGS=3 CORRECTIONS=0 DRAIN_CHECK=1
 
 # seeded bugs and settings outside the rules, each of which must be caught
 check messages_seeded    tracker_messages "line drains" SEEDED_BUG=1 WINDOW=3 WAIT=2 PAGES=3
