@@ -47,6 +47,7 @@ block is routed.
 | Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
 | Electrical | Liberty limits | first frozen RTL: one RAM output at 67.46 fF against 64 fF | signoff-2 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | first frozen RTL: trunks 98.1%, padding and tracks met | signoff-2 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | coverage passes; 26 of 30 mutants killed, 18 of 20 control (survivors 23, 26, 29, 30, 94, 96 still need better tests) | CI of cd7801c |
 
 ## What is closed and what is open
 
