@@ -869,13 +869,13 @@ The pipeline model is the tracker of one line with the reorder pool and the
 egress, cycle by cycle. Every unit reads the registered state and writes the
 next one, as the RTL does: records by tag with their owed reports, stored
 SID and stored outcome, the two decision cycles, the stored acknowledgments,
-the slot table, the expected SID with the release chain and the give-up
-search, the offer to the egress, the page table, the lane's held payload write
-and correction with their page lookups, the correction's read-modify-write
-stages, the bank commands, the delayed page return of dropped DTUs, and the
-egress with its page lookup, reads and page returns. A lane takes each
-codeword's payload writes, then its correction, and reports the codeword once
-they have all landed. Each DTU reaches its freeze time when the model chooses,
+the slot table, the expected SID with the in-order queue, the release chain
+and the give-up search, the offer to the egress, the page table, the lane's
+held payload write and correction with their page lookups, the correction's
+read-modify-write stages, the bank commands, the delayed page return of
+dropped DTUs, and the egress with its page lookup, reads and page returns. A
+lane takes each codeword's payload writes, then its correction, and reports
+the codeword once they have all landed. Each DTU reaches its freeze time when the model chooses,
 in the order the DTUs ended. The only stalls are the ones stated above: a
 payload write that takes a page looks it up again in the next cycle, a
 correction waits behind its lane's held payload write and for its bank, the
@@ -883,7 +883,8 @@ egress waits for its bank, a decision holds the comparators for two cycles,
 and the expected SID has one writer per cycle. There are no bypasses, so a
 slot or page freed in a cycle is taken again in the next one at the earliest.
 
-Both models check these properties.
+The models check these properties, those of the pool in the pipeline model
+only.
 
 * Ownership. A slot is held by exactly one record, the offer or release
   queue, the egress, or a waiting DTU. A page is taken by one DTU only, and
@@ -914,7 +915,9 @@ Results
 
 All runs are at the committed sizes, on two threads. The times are those of
 the checking itself in one run of ``make model``. Generating and compiling
-the 21 verifiers takes most of the target's 37 minutes.
+the 21 verifiers takes most of the target's 38 minutes. The seeded runs stop
+at their first error, and with two threads which error comes first, and after
+how many states, varies between runs.
 
 .. list-table::
    :header-rows: 1
@@ -929,44 +932,44 @@ the 21 verifiers takes most of the target's 37 minutes.
      - one line, sender window 2, 3 slots, 2 tags, 2 pages, WAIT 1, SIDs
        modulo 8
      - 392,268
-     - 46 s
+     - 47 s
      - pass
    * - ``messages_window3``
      - window 3 and 2 slots, without retrain, disable and enable
      - 1,419,902
-     - 218 s
+     - 213 s
      - pass
    * - ``pipeline``
      - one line, one lane, 2 tags, 2 slots, 1 page, WAIT 0, one payload word
        and one correction per DTU, progress from every state
-     - 102,796
-     - 27 s
+     - 134,672
+     - 42 s
      - pass
    * - ``pipeline_timing``
      - as ``pipeline`` with the lane's start and the egress reads free,
        progress from every quiet state
-     - 448,913
-     - 46 s
+     - 622,491
+     - 59 s
      - pass
    * - ``pipeline_wait``
      - 2 pages, WAIT 1, give-up, no corrections
-     - 469,659
-     - 45 s
+     - 607,185
+     - 49 s
      - pass
    * - ``pipeline_pages``
      - three payload words on pages of two words, 2 pages
-     - 218,503
-     - 13 s
+     - 295,175
+     - 20 s
      - pass
    * - ``pipeline_egress``
      - 3 slots, 3 pages, egress reads free, no corrections
-     - 1,355,716
-     - 169 s
+     - 1,939,849
+     - 202 s
      - pass
    * - ``pipeline_tags3``
-     - 3 tags
-     - 1,853,355
-     - 167 s
+     - 3 tags, no corrections
+     - 1,356,341
+     - 107 s
      - pass
 
 Each seeded bug, and each setting outside the rules, must be caught.
@@ -981,7 +984,7 @@ Each seeded bug, and each setting outside the rules, must be caught.
      - Caught by
    * - ``messages_seeded``
      - no duplicate check against waiting DTUs (window 3, WAIT 2, 3 pages)
-     - 6,462
+     - 7,421
      - progress (the stored copy never leaves)
    * - ``messages_header``
      - failed header acknowledged under the expected SID
@@ -993,43 +996,43 @@ Each seeded bug, and each setting outside the rules, must be caught.
      - progress (a delivered DTU is acknowledged bad for good)
    * - ``messages_overbooked``
      - WAIT 2 with 2 pages, above the pool rule
-     - 110
+     - 43
      - progress (the missing DTU never finds a page)
    * - ``pipeline_report``
      - lane reports a codeword before its writes have landed
-     - 38,581
-     - delivered word misses its correction
+     - 15,244
+     - correction reads a page given back
    * - ``pipeline_freeze``
      - early decision starts in the cycle its record freezes
-     - 5,406
+     - 10,763
      - acknowledgment missing at its fixed time
    * - ``pipeline_tag``
      - tag freed while its stored acknowledgment is still to be sent
-     - 6,948
+     - 2,309
      - more DTUs in flight than tags
    * - ``pipeline_room``
      - ahead DTU waits when WAIT already wait
-     - 6,515
+     - 9,789
      - waiting room exceeded
    * - ``pipeline_giveup``
      - give-up hold cleared one cycle after a change, as first built
-     - 37,548
+     - 34,296
      - progress
    * - ``pipeline_short``
      - write that finds no page dropped without marking its DTU short
-     - 9,517
+     - 10,844
      - egress finds no page of a released DTU
    * - ``pipeline_page_end``
      - egress gives a page back after every word it reads
-     - 32,887
+     - 63,058
      - egress reads a page given back
    * - ``pipeline_release``
-     - pages of a dropped DTU returned at once, not 3 cycles later
-     - 217
+     - pages of a dropped DTU returned at once, not 4 cycles later
+     - 183
      - correction lands in a page given back
    * - ``pipeline_readout``
-     - first payload write 2 cycles after the DTU's end
-     - 1,131
+     - first payload write 3 cycles after the DTU's end
+     - 1,598
      - payload write lands in a page given back
 
 Findings
@@ -1116,6 +1119,15 @@ outcome (the first eight delivered, the ninth discarded).
 What the models leave out
 -------------------------
 
+The pool's per-client translations, its three-stage lookup port with the
+bypass for a page taken in the same cycle, and the per-line queue of page
+returns are not in the pipeline model, whose pool looks every request up in
+every cycle. A fill and a return of the same page in one cycle, a translation
+of a slot that a new DTU takes while the old DTU's pages wait for their
+return, and a second drop of a line while its first is pending are left to
+the bench.
+
+
 Both models run one line. Lines now share the pool, and the models stand
 for the pages of the other lines by a pool of one to three pages.
 
@@ -1132,17 +1144,23 @@ cover two lanes reporting codewords of one DTU in one cycle, two lanes taking
 pages in one cycle, nor the order between lines in the egress. Each codeword
 has one correction, on its first payload word. It leaves out the read-out and
 the rings' flow control, bad codewords, failed headers, overruns, lost blocks,
-and disable and enable, which the message model covers. The egress is its
-page lookup, its reads and its page returns, and the beats with
+and disable and enable, which the message model covers. Every held request
+looks the page table up in each cycle, as Reorder pool and capacity states
+it. The RTL keeps each client's last translation per line and shares one
+three-stage lookup port between the clients, and it returns the drops of
+several lines one line at a time. The model leaves these out. The egress is
+its page lookup, its reads and its page returns, and the beats with
 ``m_axis_tready`` are folded into the wait for a read. The banks are
 arbitrated only among the requests that the model has, and the other lanes'
 and lines' traffic appears as a free wait for a correction read or an egress
 read. The give-up timer is a free choice, and its search is a start and a
 jump to the nearest waiting SID ahead, not one SID per cycle. Waiting room
-is checked with two slots, an in-order DTU that parks behind a taken offer
-needs three slots and is reached only in ``pipeline_egress``, and three tags
-are run only with two slots, one page and no corrections. An earlier form with two lanes and two
-codewords per DTU grew past the budget, so the model keeps one lane.
+is checked with two slots. An in-order DTU queued behind a taken offer needs
+three slots and is reached only in ``pipeline_egress``, and then only one at a
+time, so the room is checked with at most one DTU queued. Three tags are run
+only with two slots, one page and no corrections. An earlier form with two
+lanes and two codewords per DTU grew past the budget, so the model keeps one
+lane.
 The bench covers what is left out (``+test=fourlines``, ``+test=tracker``,
 ``+test=workload``, ``+test=random``).
 
@@ -1155,8 +1173,10 @@ The far end's window is at most half the SID space. START_SID is the far
 end's first SID after a retrain, and software copies EXP_SID into it to
 resume without one. Progress is shown with one fair schedule, so it proves
 that a path to idle exists. In ``pipeline`` it is checked from every state,
-and in the wider runs from every state with nothing on its way through a
-pipeline, which any state that cannot drain reaches under the same schedule.
+and in the wider runs, to keep them within the budget, from every state with
+nothing on its way through a pipeline. A state that cannot drain leads to
+such a state under the same schedule, unless a request or decision stays in
+flight for good, which only ``pipeline`` would see.
 
 DTUs reach their freeze time in the order they ended, at least two cycles
 apart (in the RTL at least 16, since a DTU takes at least 16 pairs), and at
@@ -1167,16 +1187,17 @@ when the pipeline is empty and the oldest open record does not freeze in this
 cycle or the next. Freezes come in end order, so the record that would
 freeze next is always the early candidate itself, and its stored
 acknowledgment would work without the next-cycle test (the committed setting
-passes without it, 105,789 states). Decisions are therefore at least four
+passes without it, 138,650 states). Decisions are therefore at least four
 cycles apart.
 
 The pages of a dropped DTU are found by line and slot, and its slot is free
-at once, so the return 3 cycles after the drop relies on the read-out. A DTU
-that takes the slot must not write its first payload word within 3 cycles of
-its end, or the return frees its pages under it (``pipeline_readout``). The
-model allows the first write from 3 cycles after the end, and the read-out
-takes at least 15 (17 cycles from the last byte to the lane, the end 2
-cycles after the last byte).
+at once, so the return 4 cycles after the drop relies on the read-out. A DTU
+that takes the slot must not write its first payload word within 4 cycles of
+its end, or the return frees its pages under it (``pipeline_readout``). Drops
+of other lines queued ahead add up to 3 cycles, so the worst case needs 7.
+The model allows the first write from 4 cycles after the end, and the
+read-out takes at least 15 (17 cycles from the last byte to the lane, the end
+2 cycles after the last byte).
 
 The model tells the DTUs that used one tag apart by a generation that the RTL
 does not have, so that a write or read of an older DTU on the same tag is
