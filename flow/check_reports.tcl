@@ -16,6 +16,7 @@ set checks {
   global_place_checks.rpt "supply pins"             unconnected {0}
   global_place_checks.rpt "power grid VDD"          pass        {}
   global_place_checks.rpt "power grid VSS"          pass        {}
+  ram_registers.rpt      "RAM read registers"      unmoved      {0}
   place_checks.rpt       "supply pins"             unconnected  {0}
   place_checks.rpt       "power grid VDD"          pass         {}
   place_checks.rpt       "power grid VSS"          pass         {}

@@ -61,8 +61,14 @@ proc route_trunks {drc_report} {
     }
   }
 
+  # Pin access is computed for all layers, as the pass over all nets will
+  # compute it. Access points found with the trunk layers alone differ, and
+  # that pass would find their Metal1 via pads too close and route the trunks
+  # again with every layer open.
+  set_routing_layers -signal Metal1-Metal5
+  pin_access
   set_routing_layers -signal $::clock_trunk_layers
-  detailed_route -output_drc $drc_report -droute_end_iter $::trunk_route_end_iteration -verbose 1
+  detailed_route -no_pin_access -output_drc $drc_report -droute_end_iter $::trunk_route_end_iteration -verbose 1
   set_routing_layers -signal Metal1-Metal5
 
   # The database puts each new guide first, so they go back in reverse.

@@ -38,7 +38,9 @@ set place_density 0.60
 set tie_fanout 8
 set place_slew_margin 20
 set place_cap_margin 20
-set place_setup_sequence unbuffer,sizeup,swap,clone,split
+# The kit has one size of many gates (nand3, o21ai, a22oi), so a long net
+# from one of them can only be mended by a buffer.
+set place_setup_sequence unbuffer,sizeup,swap,buffer,clone,split
 # Setup is repaired to 0.2 ns at placement. Against the extraction of run
 # signoff-2, placement estimates of register paths scatter by 0.22 ns (one
 # standard deviation), and the endpoints that end worst after routing were

@@ -7,7 +7,23 @@ read_constraints $sdc_func
 apply_padding
 set_routing_layers -signal Metal2-Metal5
 
+# RAM read registers
+# Each register whose D pin is the only load of a RAM output is put in front
+# of that pin and held there while the rest is placed around it, so that the
+# logic it feeds comes to it rather than the other way round.
+source $::env(FLOW_ROOT)/flow/$design/ram_registers.tcl
+set file [open $report_dir/ram_registers.rpt w]
+report_section $file "RAM read registers" [place_ram_registers]
+close $file
+set ram_registers [ram_register_instances]
+foreach inst $ram_registers {
+  $inst setPlacementStatus FIRM
+}
+
 global_placement -density $place_density -skip_io
+foreach inst $ram_registers {
+  $inst setPlacementStatus PLACED
+}
 save_stage global_place
 
 lassign [unconstrained_endpoints] unconstrained floating

@@ -36,11 +36,8 @@ read_flow_constraints
 set repaired_area [sta::format_area [rsz::design_area] 0]
 
 # Setup repair
-# Rebuffering is left out of the move sequence, because repair_timing can
-# string long chains of rebuffer cells along a side path and then stop on it.
-# Sizing, pin swaps, removing the fanout buffers of critical nets, cloning
-# and load splitting act on the paths themselves. Every violating endpoint is
-# worked, so what still fails after placement is left for the RTL.
+# Every violating endpoint is worked, so what still fails after placement is
+# left for the RTL.
 estimate_parasitics -placement
 repair_timing -setup -sequence $place_setup_sequence -repair_tns $place_repair_tns \
   -setup_margin $place_setup_margin -verbose
