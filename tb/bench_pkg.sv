@@ -15,6 +15,8 @@ package bench_pkg;
     localparam int ORDER_DINT_GAP4 = 32;
     localparam int ORDER_DINT_GAP8 = 19;
     localparam int ORDER_START_GAP8 = 640;
+    // line 1's smallest in-time DINT_DELAY in the lanes run's back-to-back phase
+    localparam int BACK_DINT = 180;
     // Line 0's DINT_DELAY in the queued-offer phase. The specification's steady bound (6,990) would
     // put line 0's acknowledgments beyond its eight tags (at most 3,363), and the line is in time from
     // 184 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
@@ -2504,6 +2506,46 @@ package bench_pkg;
           fail($sformatf("model: line %0d did not give up its gap in round %0d", l, round));
     endtask
 
+    // A decision in the cycles right after a give-up jump. Line 1 (D = 1, N = 32, R = 4) gives up
+    // after GIVEUP 1 or 2 cycles. In each round it loses SID s, so SID s + 1, which has t errors and
+    // needs the Chien search, waits, and a DTU with a failed codeword, which needs none, starts
+    // gap cycles after it and is decided a few cycles after it. The gap runs over 12 values, so that
+    // in some round the bad DTU takes the comparators in the cycle after E jumps to s + 1. A decision
+    // that leaves E alone must not hold back the release that the jump began: SID s + 1 leaves a few
+    // cycles after its decision, and so no later than RELEASE_BOUND cycles after its acknowledgment.
+    // If the search may start again before a free cycle has looked E up, it starts from s + 2, and
+    // SID s + 1 leaves only once the search has passed all 4,096 SIDs.
+    task giveup_jump_phase();
+      localparam int RELEASE_BOUND = 64;
+      dtu_c waiter;
+      int first;
+      clear_counters();
+      for (int giveup = 1; giveup <= 2; giveup++) begin
+        configure_line(1, 32, 4, 1, 16, 100, 0, 3, giveup);
+        set_enables(4'b0010);
+        stream_mode = MODE_ROUND;
+        source_spacing[1] = 16;
+        for (int gap = 0; gap < 12; gap++) begin
+          first = lines[1].exp_sid;
+          source_next[1] = edge_count + 4;
+          waiter = new_dtu(1, first + 1);
+          waiter.add_errors(0, 2, rng);
+          waiter.finish();
+          send(waiter);
+          send_spaced(1, failing_dtu(1, first + 2, 0), gap);
+          wait_drained();
+          if (!waiter.presented || waiter.present_edge > waiter.ack_edge + RELEASE_BOUND)
+            fail($sformatf("GIVEUP %0d, gap %0d: %s acknowledged at edge %0d, first beat at %0d", giveup, gap,
+                           waiter.name(), waiter.ack_edge, waiter.present_edge));
+        end
+        set_enables(4'h0);
+        wait_idle(4'b0010);
+      end
+      if (lines[1].count[C_LOST] != 24)
+        fail($sformatf("model: line 1 lost %0d SIDs in the jump rounds, expected 24", lines[1].count[C_LOST]));
+      check_counters(4'b0010);
+    endtask
+
     task test_retrain();
       watchdog_edges = 60000;
       retrain_phase();
@@ -2512,6 +2554,7 @@ package bench_pkg;
       for (int round = 0; round < 3; round++)
         giveup_round(round);
       check_counters(4'hF);
+      giveup_jump_phase();
     endtask
 
     // Random configurations, errors, retransmissions and egress stalls
@@ -2591,8 +2634,8 @@ package bench_pkg;
     // Lanes under stress. Lines 0, 1 and 3 send codewords of N = 255 with t errors each, so every
     // one needs the whole Chien search and t corrections, and lane 1's solver falls behind. Line 2
     // sends D = 16 blocks of N = 32 (eight ring words per codeword): while its codeword waits for
-    // the solver the line is skipped, and its ring in each lane fills with eight whole codewords,
-    // which is the most that the eight descriptors of a (lane, line) hold.
+    // the solver the line is skipped, and its ring in each lane fills with several whole codewords
+    // (six at most in simulation of the RTL). The backlog phase below fills all eight.
     task ring_fill_phase(int offset, int big_count, int small_count);
       dtu_c x;
       clear_counters();
@@ -2624,6 +2667,91 @@ package bench_pkg;
         expect_zero(l, C_NOROOM, "refused");
       end
       check_counters(4'hF);
+    endtask
+
+    // A ring full of codewords. Line 2 sends four D = 16, N = 32, R = 16 DTUs back to back at the
+    // full pair rate, with t errors in every codeword. Below N = 8t the corrections fall behind the
+    // syndromes, so both lanes lag the read-out until line 2's 256-byte ring in each lane holds eight
+    // whole codewords that no fetch has started, the most a ring can hold at N = 32. Each of them
+    // must still be decoded into its own place in its DTU. In simulation of the RTL six DTUs
+    // overrun the deinterleaver, and the four are in time from DINT_DELAY 642, since the bound does
+    // not hold below N = 8t.
+    task ring_backlog_phase();
+      clear_counters();
+      configure_line(2, 32, 16, 16, 256, 1500, 300, 0, 0);
+      set_enables(4'b0100);
+      stream_mode = MODE_ROUND;
+      source_spacing[2] = 256;
+      source_next[2] = edge_count + 4;
+      for (int k = 0; k < 4; k++)
+        send(full_error_dtu(2, 300 + k));
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'b0100);
+      expect_clean("four DTUs behind their corrections", 4'b0100);
+      check_counters(4'b0100);
+    endtask
+
+    // Codewords of one line back to back in a lane. After a core reset line 0 sends one D = 2,
+    // N = 32 DTU, a codeword for each lane, and 400 cycles later, with both lanes idle, line 1 sends
+    // one clean D = 16, N = 32 DTU. Line 1's codewords then follow each other in each lane, and since
+    // the solver's queue has room, no codeword's context is held and the lane never skips the line:
+    // it takes the first byte of the next codeword right after the last byte of the one before. A
+    // lane that waits instead for each finished set to enter the queue loses a few cycles per
+    // codeword. Line 0's codeword goes first in each lane, so that line 1's codewords are not the
+    // first that a lane finishes after the reset, and line 1 is programmed at its knife edge.
+    task back_to_back_phase(int dint, bit late);
+      dtu_c x;
+      core_reset(12);
+      wait_apb_ready();
+      configure_line(0, 32, 2, 2, 4000, 3000, 10, 3, 0);
+      configure_line(1, 32, 2, 16, 4000, dint, 20, 3, 0);
+      set_enables(4'b0011);
+      stream_mode = MODE_ROUND;
+      round_pointer = 1;
+      for (int l = 0; l < 2; l++) begin
+        source_spacing[l] = 4000;
+        source_next[l] = edge_count + 4 + (l == 1 ? 400 : 0);
+        x = clean_dtu(l, l == 0 ? 10 : 20);
+        x.expect_late = (l == 1) && late;
+        send(x);
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'h3);
+      expect_zero(0, C_LATE, "late");
+      if (lines[1].count[C_LATE] != int'(late))
+        fail($sformatf("back to back, DINT_DELAY %0d: the model counts %0d late DTUs on line 1, expected %0d", dint,
+                       lines[1].count[C_LATE], late));
+      check_counters(4'h3);
+    endtask
+
+    // DTUs that no report reaches in time. After a core reset line 2 sends eight D = 16, N = 64,
+    // R = 16 DTUs at DINT_DELAY 0, one on each tag, with t errors in the first payload bytes of
+    // every codeword. A codeword's report comes no sooner than 17 + N - 1 + (R + t + N + 8 + t)
+    // = 2N + 56 cycles after the DTU's last byte, past the last cycle that still counts before the
+    // acknowledgment at 2N + 40. So every DTU is late with all sixteen reports owed, is acknowledged
+    // bad, and its reports are only counted off.
+    task late_block_phase();
+      dtu_c x;
+      core_reset(12);
+      wait_apb_ready();
+      configure_line(2, 64, 16, 16, 800, 0, 30, 3, 0);
+      set_enables(4'b0100);
+      stream_mode = MODE_ROUND;
+      source_spacing[2] = 800;
+      source_next[2] = edge_count + 4;
+      for (int k = 0; k < TAGS; k++) begin
+        x = full_error_dtu(2, 30 + k);
+        x.expect_late = 1;
+        send(x);
+      end
+      wait_drained();
+      set_enables(4'h0);
+      wait_idle(4'b0100);
+      if (lines[2].count[C_LATE] != TAGS)
+        fail($sformatf("model: line 2 counts %0d late DTUs, expected %0d", lines[2].count[C_LATE], TAGS));
+      check_counters(4'b0100);
     endtask
 
     // Decode time, cycle-exact. Line 0 (D = 16, N = na, R = 2) and line 1 (D = 4, N = 255, R = 16)
@@ -3065,18 +3193,24 @@ package bench_pkg;
 
     // +edge_dint=V +edge_na=N runs only the decode-time phase, expecting line 1 in time, which is
     // how EDGE_DINT is measured: the smallest V that passes at N = 32. Likewise +order_dint=V
-    // +order_gap=G runs only the report-order phase and +shared_dint=V only the shared-lane phase,
-    // and ORDER_DINT_GAP4, ORDER_DINT_GAP8 and SHARED_DINT are the smallest V that pass.
+    // +order_gap=G runs only the report-order phase, +shared_dint=V only the shared-lane phase and
+    // +back_dint=V only the back-to-back phase, and ORDER_DINT_GAP4, ORDER_DINT_GAP8, SHARED_DINT and
+    // BACK_DINT are the smallest V that pass.
     task test_lanes();
       int edge_dint;
       int edge_na;
       int order_dint;
       int order_gap;
       int shared_dint;
+      int back_dint;
       watchdog_edges = 450000;
       ready_mode = READY_ON;
       if ($value$plusargs("shared_dint=%d", shared_dint)) begin
         shared_lane_phase(shared_dint, 0);
+        return;
+      end
+      if ($value$plusargs("back_dint=%d", back_dint)) begin
+        back_to_back_phase(back_dint, 0);
         return;
       end
       if ($value$plusargs("order_dint=%d", order_dint)) begin
@@ -3092,6 +3226,7 @@ package bench_pkg;
         return;
       end
       ring_fill_phase(1200, 2, 2);
+      ring_backlog_phase();
       shared_lane_phase(SHARED_DINT, 0);
       shared_lane_phase(SHARED_DINT - 1, 1);
       // the knife edge measured at N = 32, then one byte more per codeword of line 0
@@ -3101,6 +3236,9 @@ package bench_pkg;
       edge_phase(33, EDGE_DINT + 15, 1);
       report_order_phase(4, ORDER_DINT_GAP4);
       report_order_phase(8, ORDER_DINT_GAP8);
+      back_to_back_phase(BACK_DINT, 0);
+      back_to_back_phase(BACK_DINT - 1, 1);
+      late_block_phase();
       rules_phases(0);
     endtask
 
