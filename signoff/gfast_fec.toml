@@ -5,9 +5,13 @@ design = "design.json"
 # About 95,000 cells and 12,300 flops: equivalence and gate-level runs take longer than the defaults allow.
 patience = 3
 
+# An intermediate database can be judged with -D stage=closure1 (no GDS before final).
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 [[mode]]

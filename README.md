@@ -47,7 +47,7 @@ block is routed.
 | Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
 | Electrical | Liberty limits | first frozen RTL: one RAM output at 67.46 fF against 64 fF | signoff-2 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | first frozen RTL: trunks 98.1%, padding and tracks met | signoff-2 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | coverage passes; 26 of 30 mutants killed, 18 of 20 control (survivors 23, 26, 29, 30, 94, 96 still need better tests) | CI of cd7801c |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | coverage passes (CI of cd7801c); 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | sign-off bench and mutants at -j 2 with the bench of fbb440e |
 
 ## What is closed and what is open
 
@@ -85,7 +85,24 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   trunks first on Metal4/Metal5 alone; neither has run through a routed
   block yet. The RAM clock lead after the tree is 0.53 to 0.87 ns at slow
   (lane 0 0.72, reorder bank 0 0.70) against the planned 0.7.
-- Control mutant 97 of the last sign-off draw survived (argued equivalent).
+- Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
+  caught in a sign-off run at -j 2 with the bench of `fbb440e`). The three
+  survivors are argued equivalent, with bench probes as support, not proof:
+  - 26 (`record_tainted` of line 2 with the owed count forced to zero): a
+    record opens only two cycles after the deinterleaver saw its tag free
+    with no reports owed, and an owed count rises only when a DTU ends on
+    the same tag, so the count is zero whenever a record opens. Of 1,402
+    record opens in the twelve bench runs none was tainted.
+  - control 94 (`record_open[6]` of line 0 held high in `failed_next`): the
+    value is stored only while the record is open and used only when it
+    enters a decision, and a record that enters a decision is open in that
+    cycle. 174 reports reached closed records in the bench, and none fed a
+    decision.
+  - control 96 (`!at_last_column` held high in line 2's `stage_write`): the
+    extra write falls in the last, unpaired even column, which no staging
+    read of that block follows, and the next DTU writes every entry of
+    column 0 before column 1 is read. None of 300,975 staging reads in the
+    bench returned such a write.
 
 ## Building and testing
 
