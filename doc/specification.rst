@@ -1396,14 +1396,14 @@ Sizes and margins
 Size
 ----
 
-The synthesized netlist of the RTL frozen at 76f4495 has 103,491 cells
-without the buffers that ABC inserts and placement removes, on 1,537,884 um2,
+The synthesized netlist of the RTL frozen at cbc34e6 has 103,502 cells
+without the buffers that ABC inserts and placement removes, on 1,539,439 um2,
 with 15,122 flops, all of them scan flops after replacement. The first frozen RTL
 had 80,929, and the first synthesis, before pipelining, 70,431. The plan's
 figure of about 31,000 cells was corrected to about 81,000, and the shared
 pool, the early decision and the eight tags add about 22,500 more: the
 tracker's per-line records doubled with the tags (dtu_line from 17,894 to
-27,635 cells), the pool's page table, lookup port and translations grew
+27,672 cells), the pool's page table, lookup port and translations grew
 reorder_buffer from 4,081 to 13,220, and the two-entry syndrome queues and the
 read-out's new ranking add about 5,000. The sign-off's size check allows 1.5
 times the 62,000-cell ceiling, 93,000 cells, so it fails by 11% (Open items).
@@ -1428,7 +1428,7 @@ than the flat netlist.
      - Share
    * - ``dtu_line``
      - 4
-     - 27,635
+     - 27,672
      - 3,157
      - 25.0%
    * - ``kes``
@@ -1608,7 +1608,7 @@ The outline is fixed with it. The floorplan of the first frozen RTL gave a
 die of 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4) and a core of
 3,004.80 x 1,867.32 um, at a starting utilization of 0.5202. These figures
 are now fixed settings of the floorplan rather than derived from the netlist,
-and the netlist of 76f4495 starts at a utilization of 0.5742.
+and the netlist of cbc34e6 starts at a utilization of 0.5744 (run place-5).
 
 
 Open items
@@ -1729,17 +1729,20 @@ closure-1), so the closure rounds now put a buffer beside each driver that
 has less than 20% of its limit left on the extracted wires, which picks 13
 RAM outputs on the database of run signoff-2.
 
-Keeping the RAM read registers at the RAM pins failed twice on the netlist
-of the shared pool (run place-4). A fence in strips along the pin edges made
-global placement diverge, and registers fixed in rows beside each RAM left
-ties and repair buffers that legalisation could not place. The registers are
-placed freely, and the closure rounds' buffers stand in for them until a
-third way is found.
+The first two ways of keeping the RAM read registers at the RAM pins failed
+on the netlist of the shared pool (run place-4). A fence in strips along the
+pin edges made global placement diverge, and registers fixed in rows beside
+each RAM left ties and repair buffers that legalisation could not place.
+The flow now puts each register whose D pin is a RAM output's only load in
+front of its pin, in the first rows outside the macro's halo, and holds it
+there while global placement places the rest around it. Legalisation then
+moves it by a few sites. In run place-5 every RAM output drives its register
+directly, 68 um from the pin at most, with no buffer.
 
 Block size
 ----------
 
-The block has 103,491 synthesized cells (RTL 76f4495) against the
+The block has 103,502 synthesized cells (RTL cbc34e6, run place-5) against the
 requirement's figure of about 31,000, and above the 93,000 that the
 sign-off's size check allows. The tracker's per-line records (27,600 with
 eight tags), the two solvers (14,100), the pool's page table (13,200) and the
@@ -1846,11 +1849,11 @@ Figures
 =======
 
 The figures used above are defined here once. The sizes and floorplan come
-from the synthesis and floorplan of the RTL frozen at 76f4495, and the port
+from the synthesis and floorplan of the RTL frozen at cbc34e6 (run place-5), and the port
 use from ``python3 -m model.report --report`` and ``--pool``.
 
-.. |cell_count| replace:: 103,491
-.. |cell_area| replace:: 1.538 mm2
+.. |cell_count| replace:: 103,502
+.. |cell_area| replace:: 1.539 mm2
 .. |die_w| replace:: 3,024.96 um
 .. |die_h| replace:: 1,890.00 um
 .. |core_w| replace:: 3,004.80 um
