@@ -8,3 +8,5 @@ signoff-2,2026-12-21,make signoff --record on a clean clone of 617a651 (its buil
 closure-1,2026-12-21,work tree of 617a651 with load buffers on violators only (closure rounds from the ECO of signoff-1 in a separate build folder; sign-off electrical slack placement antenna routing lvs only),final,0.056,0.000,0.062,0,n/a,1587600,n/a,runs/closure-1.rst
 place-4,2026-12-21,development tree of 76f4495 (RTL with the shared pool; fixed outline; placement -0.296 and tree -0.057 ns in the record; three earlier placements of c6cc5ee to 46e3b94),global_route,-0.616,-18.386,-0.048,0,n/a,1890496,119879,runs/place-4.rst
 place-5,2026-12-21,development tree of 7283b53 (RTL cbc34e6; RAM read registers at their pins; buffering in placement repair; stages to stitching reused and equal to a clean clone's),global_route,-1.778,-76.158,-0.062,0,n/a,1960875,123907,runs/place-5.rst
+route-2,2026-12-21,development tree of 045e86e (database of run place-5; trunks routed first with pin access over all layers; extraction scaled as sign-off scales it),route,-2.779,-204.449,-0.218,0,0,1960875,123907,runs/route-2.rst
+place-6,2026-12-21,separate folder from run place-5's scan-stitched database (electrical repair splits wires over 500 um in placement and tree),global_route,-0.960,-75.939,-0.080,0,n/a,n/a,n/a,runs/route-2.rst

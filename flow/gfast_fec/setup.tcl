@@ -38,6 +38,10 @@ set place_density 0.60
 set tie_fanout 8
 set place_slew_margin 20
 set place_cap_margin 20
+# Single-size gates drove nets of 1,000 um and more in run route-2, whose
+# extracted load was twice the placement estimate. Electrical repair splits
+# longer wires.
+set place_max_wire_length 500
 # The kit has one size of many gates (nand3, o21ai, a22oi), so a long net
 # from one of them can only be mended by a buffer.
 set place_setup_sequence unbuffer,sizeup,swap,buffer,clone,split

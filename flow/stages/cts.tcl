@@ -205,7 +205,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # The copies lengthen the gates' enable nets across the block.
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin -max_wire_length $place_max_wire_length
 
 # Port budgets follow the built tree, so the constraints are read again.
 set ::clock_tree_built 1

@@ -31,7 +31,7 @@ foreach port {scan_en test_mode} {
 # builds the fanout trees. It passes over nets held constant, so the scan
 # enable and test mode are left free until their trees are built.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin -max_wire_length $place_max_wire_length
 read_flow_constraints
 set repaired_area [sta::format_area [rsz::design_area] 0]
 

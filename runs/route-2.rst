@@ -1,0 +1,103 @@
+Detailed route of the refrozen RTL, trunks first
+================================================
+
+This run routed the database of run place-5 (RTL cbc34e6) in the
+development tree of 045e86e at 8 threads, with the clock trunks routed
+first and alone on Metal4 and Metal5, and extracted the result.
+
+.. code-block:: text
+
+   route: 4615 s   extract: 89 s
+   trunk pass: pin access 4:10, routing 7:03 (2,182 violations, then 0)
+   pass over all nets: pin access 4:41, routing 58:05, 0 violations
+   wire 7,568,414 um, 944,788 vias
+
+Trunk pass
+----------
+
+The first trunk-first route (on run place-4's database, in the previous
+session) had its pass over all nets at 10% of the first iteration after 39
+minutes, where a route without the trunk pass reached it after 1:34 at 6
+threads. The trunk pass had computed pin access with only Metal4 and Metal5
+open, and the pass over all nets then found the trunks' Metal1 via pads too
+close to its own access points. With pin access computed over all layers
+before the trunk pass (``pin_access``, then ``detailed_route
+-no_pin_access``), the pass over all nets ran at 2:32 and 6:15 for 10% and
+20% on the same database and 6 threads, and in this run at 1:44 and 4:27 at
+8 threads.
+
+The trunks are still off their layers after the pass over all nets, which
+rips up and reroutes nets it finds in conflict, the pre-routed trunks too:
+
+.. code-block:: text
+
+   == rule a: clock trunks on Metal4 and Metal5
+   trunk_nets 1083
+   length_Metal2_um 968.1
+   length_Metal3_um 4241.2
+   on_trunk_layers_pct 97.478
+   off_layer_pieces 1772
+   off_layer_pieces_touching_a_pin 1416
+
+That is the same share as without the trunk pass (97.3% on run signoff-2's
+database), for about 15 minutes more routing. Wire type FIXED does not hold
+a net's wires against the router, so a further attempt must take the trunks
+out of the router's reach while the other nets are routed (as special nets,
+spliced back afterwards).
+
+Timing of the routed wires
+--------------------------
+
+Read with the extraction scaled as sign-off scales it, the routed database
+misses setup by 2.779 ns at slow (TNS -204.4 ns) and hold by 0.218 ns at
+fast, where the tree stage had read -0.014 ns on placement estimates and
+global route -1.778 ns on its own. The worst path is the register file's
+DERIVE step, from ``u_fec_regs.command_addr[7]_reg`` to
+``derive_value[7]_reg``:
+
+.. code-block:: text
+
+     8    0.253    1.305    1.126    8.580 v fanout18833/X (sg13g2_buf_1)
+     5    0.242    2.241    1.823   11.496 v _330861_/Y (sg13g2_nand2_1)
+     1    0.172    2.442    2.778   14.274 ^ _330866_/Y (sg13g2_a21oi_1)
+                                    -2.779   slack (VIOLATED)
+
+The extracted loads of these nets are 2.2 times their placement estimates
+(0.242 against 0.112 pF and 0.172 against 0.080 pF), and the slews stay
+just under the Liberty limit of 2.51 ns, so neither electrical repair nor
+sizing acts on them. The selected line's configuration (``cfg_n``,
+``cfg_r``, ``cfg_d`` of ``command_line``) is spread over the die with the
+line logic that reads it. The tracker's ``judge_sid`` and ``record_due``
+paths follow at -1.3 to -0.8 ns.
+
+Wire length limit in placement
+------------------------------
+
+From the same scan-stitched database, placement and the tree were run again
+in a separate folder at 4 threads with electrical repair splitting every
+wire longer than 500 um (``repair_design -max_wire_length 500``), and judged
+at global route (run place-6):
+
+.. list-table:: Placement, tree and global route of cbc34e6 at slow (ns)
+   :header-rows: 1
+
+   * - Stage
+     - place-5
+     - place-6 (500 um limit)
+   * - placement WNS / TNS
+     - -0.059 / -0.206
+     - -0.106 / -0.374
+   * - after the tree WNS / TNS
+     - -0.014 / -0.014
+     - -0.044 / -0.110
+   * - global route WNS / TNS
+     - -1.778 / -76.2
+     - -0.960 / -75.9
+   * - buffers from electrical repair
+     - 14,519
+     - 16,702
+
+The limit takes 0.8 ns off the worst path at global route and adds 2,183
+buffers (cell area +1.2 points), and it is now a flow setting. The DERIVE
+path stays the worst (-0.960 ns), and about 60 tracker paths
+(``record_owed``) remain at -0.56 to -0.69 ns, so TNS does not move.
