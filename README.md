@@ -9,45 +9,44 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run signoff-2, of the first frozen RTL (north and south rows of
-deinterleave RAMs and reorder banks, the two codeword RAMs in the logic band,
-Metal5 in orange), written by `scripts/layout_picture.py`. The strip below it
-is a close view of the grid and the reserved Metal5 tracks.
+The picture is the ECO database of run route-2, of the refrozen RTL (north
+and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
+in the logic band, Metal5 in orange, the RAM read registers in rows along
+each RAM's pin edge), written by `scripts/layout_picture.py`. The strip below
+it is a close view of the grid and the reserved Metal5 tracks.
 
 **Status: not signed off.** The RTL was changed after its first freeze so
 that the block carries the full load, and it is frozen again at `cbc34e6`:
 a shared reorder pool of 64 pages, DTUs decided as soon as they are decoded,
 eight tags per line and the read-out and lane rules of the cycle model. The
-workload run now delivers 1,600.9 Mb/s (it delivered 661.5 before). The
-rebuilt block has been synthesized and placed but not yet routed, so no
-sign-off run has judged it. The last full sign-off run, signoff-2, was of the
-first frozen RTL (`20f5487`) and stays in `runs/` as history. The synthesized
-netlist has 103,491 cells against the 93,000 that sign-off's size check
-allows, and at the standard configuration no good DTU can wait behind a gap
-(both in `signoff/pending`).
+workload run delivers 1,600.9 Mb/s (661.5 before). The rebuilt block is
+placed, routed without violations and through its ECO, but it misses setup
+by 2.4 ns on the extracted wires, so no sign-off run has judged it yet. The
+last full sign-off run, signoff-2, was of the first frozen RTL (`20f5487`)
+and stays in `runs/` as history. The netlist has 103,502 cells against the
+93,000 that sign-off's size check allows, and at the standard configuration
+no good DTU can wait behind a gap (both in `signoff/pending`).
 
 ## Targets and results
 
 Figures of the rebuilt block come from the bench and model runs at this
-commit and the flow's synthesis, placement, clock tree and global route of
-`76f4495` (run place-4), which differs from `cbc34e6` by one term in the
-tracker's search stop.
-Layout figures are of run signoff-2 (first frozen RTL) until the rebuilt
-block is routed.
+commit and from the flow runs of `cbc34e6` named in the last column
+(`runs/`). Sign-off figures (IR drop, electrical at every corner) are of run
+signoff-2, of the first frozen RTL, until the rebuilt block is signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16 (`+test=steady`, `--pool`) | bench at this commit |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 33,255 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | 103,491 after synthesis without ABC's buffers | place-4 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5742 with the rebuilt netlist | place-4 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | placement -0.296 ns, after the clock tree -0.057 ns (TNS -0.109 ns), global route -0.616 ns on its estimates; first frozen RTL after routing and closure: +0.045 ns | place-4, signoff-2 |
-| Hold | slow and fast | after the clock tree 0.031 ns slow, 0.030 ns fast; first frozen RTL after routing: 0.062 ns at fast | place-4, signoff-2 |
+| Cells | about 31,000 (sign-off allows 93,000) | 103,502 after synthesis without ABC's buffers | place-5 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5744 | place-5 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | placement -0.059 ns, after the tree -0.014 ns, global route -1.778 ns on its estimates; routed -2.779 ns (TNS -204.4), after the ECO -2.399 ns (TNS -406.7) on the extraction scaled as sign-off scales it | place-5, route-2 |
+| Hold | slow and fast | routed -0.218 ns at fast; after the ECO 0.009 ns fast, 0.041 ns slow | route-2 |
 | Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
-| Electrical | Liberty limits | first frozen RTL: one RAM output at 67.46 fF against 64 fF | signoff-2 |
-| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | first frozen RTL: trunks 98.1%, padding and tracks met | signoff-2 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | coverage passes (CI of cd7801c); 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | sign-off bench and mutants at -j 2 with the bench of fbb440e |
+| Electrical | Liberty limits | every RAM output drives its read register alone, 68 um from the pin at most (run signoff-2 had 67.46 fF against 64 fF on one); not yet judged on the rebuilt block | place-5, signoff-2 |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | trunks 97.5% (1,772 pieces off, 5,207 um) on the routed rebuilt block | route-2 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | coverage passes; 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | CI of fbb440e on a clean clone |
 
 ## What is closed and what is open
 
@@ -63,28 +62,32 @@ Closed at this commit:
   each seeded bug caught, one counterexample fixed in the RTL).
 - RTL with the shared pool, refrozen at `cbc34e6`, and the self-checking
   bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
-  this one (see the commit of `c6cc5ee`).
+  this one (see the commit of `c6cc5ee`). The give-up stall that the Murphi
+  model found has a bench step that fails on the RTL before `46e3b94`.
+- RAM read registers at the RAM pins by design: the flow holds each one in
+  front of its pin through global placement (run place-5).
 - Hand-off views (`make handoff`): GDS, an abstract that leaves the reserved
   Metal5 tracks open with its own check, Liberty at three corners checked
   against the port budgets, netlists, SPEF, stand-alone SDC and the rules
   check report. Tried on run signoff-2's database.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- The rebuilt block is placed, with its clock tree and global route (no
-  overflow, every trunk guide on Metal4/Metal5), not yet detail-routed or
-  signed off. Setup after the tree: -0.057 ns (run place-4); the routing,
-  ECO and closure rounds of this netlist are still to run.
-- Size: 103,491 synthesized cells against 93,000.
+- Setup of the routed block: -2.399 ns (TNS -406.7 ns) after the ECO (run
+  route-2). The extracted loads of long nets driven by the kit's single-size
+  gates are about twice their placement estimates; the worst path is the
+  register file's DERIVE step, which selects one line's configuration from
+  registers spread over the die. The flow now splits wires over 500 um in
+  placement and after the tree, which took the worst path at global route
+  from -1.778 to -0.960 ns (run place-6); that database is being routed.
+  The closure rounds of run route-2's database were still running at this
+  commit.
+- Size: 103,502 synthesized cells against 93,000.
 - Waiting room: at the standard configuration WAIT must be 0.
-- RAM read registers next to the RAM pins: a fence diverged in global
-  placement and a fixed placement left 57 cells that legalisation could not
-  place (run place-4), so they are placed freely as before, and the closure
-  rounds buffer RAM outputs near their limit.
-- Rules check: clock trunks 97.3% on Metal4/Metal5 on run signoff-2's database by the stricter check (98.1% by the old one). The
-  check now excuses only the via stack over a pin, and the flow routes the
-  trunks first on Metal4/Metal5 alone; neither has run through a routed
-  block yet. The RAM clock lead after the tree is 0.53 to 0.87 ns at slow
-  (lane 0 0.72, reorder bank 0 0.70) against the planned 0.7.
+- Rules check: clock trunks 97.5% on Metal4/Metal5 on the routed rebuilt
+  block. Routing the trunks first on Metal4/Metal5 alone did not change the
+  share, because the pass over all nets reroutes them, and it costs about 15
+  minutes of routing. The RAM clock lead after the tree is 0.45 to 1.08 ns
+  at slow (lane 0 0.78, reorder bank 0 0.72) against the planned 0.7.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
   caught in a sign-off run at -j 2 with the bench of `fbb440e`). The three
   survivors are argued equivalent, with bench probes as support, not proof:
