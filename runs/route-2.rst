@@ -101,3 +101,30 @@ The limit takes 0.8 ns off the worst path at global route and adds 2,183
 buffers (cell area +1.2 points), and it is now a flow setting. The DERIVE
 path stays the worst (-0.960 ns), and about 60 tracker paths
 (``record_owed``) remain at -0.56 to -0.69 ns, so TNS does not move.
+
+Sign-off of the ECO database
+----------------------------
+
+The ECO (4,180 s) repaired on the extraction and rerouted 1,719 nets, with
+two antenna rounds. Its own figures after repair (-0.040 ns) time the
+changed nets without wires and mean little; the first closure round reads
+its extraction. Sign-off's slack and electrical checks were run on the ECO's
+database (``signoff run ... -D stage=eco --only electrical,slack -j 3``):
+
+.. code-block:: text
+
+   FAIL  slack        setup/func/slow_1p08V_125C: -2.3988 ns,
+                      g_line[3].u_dint_line.cfg_enable_reg/Q to
+                      u_dtu_tracker.g_line[3].u_line.tail[8]_reg/D;
+                      441 of 30847 endpoints miss, by 406.7 ns in all
+                      (41 of 42 items pass; hold 0.0085 ns)
+   OPEN  electrical   slew/func/slow: 61 pins over; worst
+                      g_line[2].u_gate.gate_cell_ram4/SCE 4.167 ns (at most 2.507)
+                      capacitance/func/slow: 3 pins over; worst fanout27046/X
+                      497.4 fF (at most 300)
+
+The flow's own extraction gave the same setup figure (-2.399 ns). No RAM
+output is over a limit at any corner. The remaining electrical misses are on
+the test-mode and scan-enable trees (the clock gates' ``SCE`` and the
+fanout buffers that feed them), which the closure rounds repair with those
+ports freed, as in run signoff-2.

@@ -44,7 +44,7 @@ signoff-2, of the first frozen RTL, until the rebuilt block is signed off.
 | Clock | 105.984 MHz at slow with OCV, 283 ps | placement -0.059 ns, after the tree -0.014 ns, global route -1.778 ns on its estimates; routed -2.779 ns (TNS -204.4), after the ECO -2.399 ns (TNS -406.7) on the extraction scaled as sign-off scales it | place-5, route-2 |
 | Hold | slow and fast | routed -0.218 ns at fast; after the ECO 0.009 ns fast, 0.041 ns slow | route-2 |
 | Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
-| Electrical | Liberty limits | every RAM output drives its read register alone, 68 um from the pin at most (run signoff-2 had 67.46 fF against 64 fF on one); not yet judged on the rebuilt block | place-5, signoff-2 |
+| Electrical | Liberty limits | no RAM output over a limit at any corner (each drives its read register alone, 68 um from the pin at most); 61 slew and 3 capacitance misses on the test-mode and scan-enable trees after the ECO (worst 4.167 ns at a clock gate's SCE, 497.4 fF) | place-5, route-2 (sign-off's electrical check on the ECO database) |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | trunks 97.5% (1,772 pieces off, 5,207 um) on the routed rebuilt block | route-2 |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | coverage passes; 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | CI of fbb440e on a clean clone |
 
