@@ -128,3 +128,34 @@ output is over a limit at any corner. The remaining electrical misses are on
 the test-mode and scan-enable trees (the clock gates' ``SCE`` and the
 fanout buffers that feed them), which the closure rounds repair with those
 ports freed, as in run signoff-2.
+
+First closure round
+-------------------
+
+The first closure round (4,537 s) loaded placement estimates and the ECO's
+extraction, buffered 15 drivers with less than 20% of their load limit left
+(the test-mode and scan-enable fanout buffers among them), sized up 123
+cells, swapped 64 pin pairs, added 25 hold buffers, rerouted 507 nets and
+repaired antennas in two rounds. Legality passed and no antenna violation
+remained.
+
+.. code-block:: text
+
+   == after, extracted
+   setup_wns_slow -0.308
+   setup_tns_slow -0.967
+   hold_wns_slow 0.078
+   hold_wns_fast 0.060
+   u_fec_regs.derive_value[7]_reg/D    -0.308 (VIOLATED)
+   rsp_rdata[0]_reg/D                  -0.288 (VIOLATED)
+   u_fec_regs.derive_value[6]_reg/D    -0.234 (VIOLATED)
+   u_fec_regs.derive_value[5]_reg/D    -0.133 (VIOLATED)
+   rsp_rdata[7]_reg/D                  -0.003 (VIOLATED)
+
+Five endpoints of the register file still miss. The second round, whose
+sequence may buffer, was running at the stop and did not finish.
+
+The database of run place-6 (wire length limit) was routed in its own
+folder in the meantime (4,751 s, 0 violations) and reads -2.167 ns (TNS
+-160.9) and hold -0.156 ns at fast before its ECO, against -2.779 ns
+(TNS -204.4) for this run. Its ECO was stopped unfinished.
