@@ -20,8 +20,9 @@ that the block carries the full load, and it is frozen again at `cbc34e6`:
 a shared reorder pool of 64 pages, DTUs decided as soon as they are decoded,
 eight tags per line and the read-out and lane rules of the cycle model. The
 workload run delivers 1,600.9 Mb/s (661.5 before). The rebuilt block is
-placed, routed without violations and through its ECO, but it misses setup
-by 2.4 ns on the extracted wires, so no sign-off run has judged it yet. The
+placed, routed without violations and through its ECO and one closure
+round, which leaves setup 0.308 ns short on five register-file endpoints
+(hold met), so no full sign-off run has judged it yet. The
 last full sign-off run, signoff-2, was of the first frozen RTL (`20f5487`)
 and stays in `runs/` as history. The netlist has 103,502 cells against the
 93,000 that sign-off's size check allows, and at the standard configuration
@@ -41,8 +42,8 @@ signoff-2, of the first frozen RTL, until the rebuilt block is signed off.
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
 | Cells | about 31,000 (sign-off allows 93,000) | 103,502 after synthesis without ABC's buffers | place-5 |
 | Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5744 | place-5 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | placement -0.059 ns, after the tree -0.014 ns, global route -1.778 ns on its estimates; routed -2.779 ns (TNS -204.4), after the ECO -2.399 ns (TNS -406.7) on the extraction scaled as sign-off scales it | place-5, route-2 |
-| Hold | slow and fast | routed -0.218 ns at fast; after the ECO 0.009 ns fast, 0.041 ns slow | route-2 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | placement -0.059 ns, after the tree -0.014 ns, global route -1.778 ns on its estimates; routed -2.779 ns (TNS -204.4), after the ECO -2.399 ns (sign-off's slack check: -2.3988 ns), after the first closure round -0.308 ns (TNS -0.967, five endpoints) on the extraction scaled as sign-off scales it | place-5, route-2 |
+| Hold | slow and fast | routed -0.218 ns at fast; after the first closure round 0.060 ns fast, 0.078 ns slow | route-2 |
 | Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
 | Electrical | Liberty limits | no RAM output over a limit at any corner (each drives its read register alone, 68 um from the pin at most); 61 slew and 3 capacitance misses on the test-mode and scan-enable trees after the ECO (worst 4.167 ns at a clock gate's SCE, 497.4 fF) | place-5, route-2 (sign-off's electrical check on the ECO database) |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | trunks 97.5% (1,772 pieces off, 5,207 um) on the routed rebuilt block | route-2 |
@@ -72,15 +73,15 @@ Closed at this commit:
   check report. Tried on run signoff-2's database.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Setup of the routed block: -2.399 ns (TNS -406.7 ns) after the ECO (run
-  route-2). The extracted loads of long nets driven by the kit's single-size
-  gates are about twice their placement estimates; the worst path is the
-  register file's DERIVE step, which selects one line's configuration from
-  registers spread over the die. The flow now splits wires over 500 um in
-  placement and after the tree, which took the worst path at global route
-  from -1.778 to -0.960 ns (run place-6); that database is being routed.
-  The closure rounds of run route-2's database were still running at this
-  commit.
+- Setup of the routed block: -0.308 ns (TNS -0.967 ns, five endpoints of
+  the register file's DERIVE step and read data) after the ECO and the
+  first closure round (run route-2); the second round did not finish. The
+  routed database starts 2.8 ns short, because the extracted loads of long
+  nets driven by the kit's single-size gates are about twice their
+  placement estimates. The flow now splits wires over 500 um in placement
+  and after the tree, which took global route from -1.778 to -0.960 ns and
+  the routed database from -2.779 to -2.167 ns (run place-6); the gap
+  between placement and routing is still open.
 - Size: 103,502 synthesized cells against 93,000.
 - Waiting room: at the standard configuration WAIT must be 0.
 - Rules check: clock trunks 97.5% on Metal4/Metal5 on the routed rebuilt
