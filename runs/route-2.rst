@@ -159,3 +159,17 @@ The database of run place-6 (wire length limit) was routed in its own
 folder in the meantime (4,751 s, 0 violations) and reads -2.167 ns (TNS
 -160.9) and hold -0.156 ns at fast before its ECO, against -2.779 ns
 (TNS -204.4) for this run. Its ECO was stopped unfinished.
+
+Sign-off's slack and electrical checks on the first round's database
+(``-D stage=closure1 --only electrical,slack -j 4``, 464 s):
+
+.. code-block:: text
+
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row gfast_fec:electrical: remove the row
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.30819 ns,
+                      u_fec_regs.command_addr[7]_reg/Q to u_fec_regs.derive_value[7]_reg/D;
+                      5 of 30847 endpoints miss, by 0.9667 ns in all (hold 0.0599 ns)
+
+Every electrical item passes at every corner in both modes, so the
+electrical row left the open items.

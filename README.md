@@ -45,7 +45,7 @@ signoff-2, of the first frozen RTL, until the rebuilt block is signed off.
 | Clock | 105.984 MHz at slow with OCV, 283 ps | placement -0.059 ns, after the tree -0.014 ns, global route -1.778 ns on its estimates; routed -2.779 ns (TNS -204.4), after the ECO -2.399 ns (sign-off's slack check: -2.3988 ns), after the first closure round -0.308 ns (TNS -0.967, five endpoints) on the extraction scaled as sign-off scales it | place-5, route-2 |
 | Hold | slow and fast | routed -0.218 ns at fast; after the first closure round 0.060 ns fast, 0.078 ns slow | route-2 |
 | Static IR drop | 3% per rail | first frozen RTL: 0.20% VSS, 0.18% VDD | signoff-2 |
-| Electrical | Liberty limits | no RAM output over a limit at any corner (each drives its read register alone, 68 um from the pin at most); 61 slew and 3 capacitance misses on the test-mode and scan-enable trees after the ECO (worst 4.167 ns at a clock gate's SCE, 497.4 fF) | place-5, route-2 (sign-off's electrical check on the ECO database) |
+| Electrical | Liberty limits | met: sign-off's electrical check passes every item (slew, capacitance, fanout, every corner, both modes) on the first closure round's database; each RAM output drives its read register alone, 68 um from the pin at most | route-2 (`signoff run ... -D stage=closure1 --only electrical,slack`), place-5 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | trunks 97.5% (1,772 pieces off, 5,207 um) on the routed rebuilt block | route-2 |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | coverage passes; 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | CI of fbb440e on a clean clone |
 
@@ -66,7 +66,9 @@ Closed at this commit:
   this one (see the commit of `c6cc5ee`). The give-up stall that the Murphi
   model found has a bench step that fails on the RTL before `46e3b94`.
 - RAM read registers at the RAM pins by design: the flow holds each one in
-  front of its pin through global placement (run place-5).
+  front of its pin through global placement (run place-5), and sign-off's
+  electrical check passes on the first closure round's database (run
+  route-2).
 - Hand-off views (`make handoff`): GDS, an abstract that leaves the reserved
   Metal5 tracks open with its own check, Liberty at three corners checked
   against the port budgets, netlists, SPEF, stand-alone SDC and the rules
