@@ -847,8 +847,8 @@ Protocol models
 ===============
 
 Retransmission tracking is a main job of the block, so we model-checked the
-tracker's protocol before trusting its RTL. Two Murphi models, checked with
-rumur, are in ``model/murphi`` and ``make model`` runs them (outside CI).
+tracker's protocol before trusting its RTL. Three Murphi models, checked with
+rumur, are in ``model/murphi``, and ``make model`` runs them (outside CI).
 
 The message model follows one line: the far-end sender with its window of
 unacknowledged DTUs, the line, the tracker's records, slots, pool pages,
@@ -883,8 +883,32 @@ egress waits for its bank, a decision holds the comparators for two cycles,
 and the expected SID has one writer per cycle. There are no bypasses, so a
 slot or page freed in a cycle is taken again in the next one at the earliest.
 
-The models check these properties, those of the pool in the pipeline model
-only.
+The pool port model is the reorder pool of ``reorder_buffer.sv`` with the
+fetch side of ``axis_egress.sv``, cycle by cycle, for two lines. It has all
+of the pool's tables: the page table with its free pages, each client's last
+translation per line, the three-stage lookup port (choose, look up, act) with
+the bypass for the page that its third stage takes, the held payload writes
+and corrections with their placed and dropping flags, the bank arbitration
+with the correction's read-modify-write, the return register of each line
+(``discard_pending`` and its slot) with the three stages after it, and the
+egress with its lookup handshake (``lookup_done``), its reads and its page
+returns. A lane offers a codeword's payload words one at a time through its
+payload register, then the codeword's correction, and reports the codeword
+once nothing of the lane is in flight. A payload write that misses takes the
+lowest free page or marks its DTU short, and a correction that misses is
+dropped unless its lane holds a payload write, in which case it looks again.
+A request whose record has closed is dropped in the cycle after it is found
+unowned, and one that was placed before goes to its bank. The tracker is
+reduced to what the pool sees of it. Each line has one DTU in flight with its
+slot, ``slot_owned`` and short mark, and decides at most once every four
+cycles. A DTU is kept once all of its codewords are reported, or dropped at
+any time, also with writes in flight. The egress takes kept DTUs and gives
+the slot back in the cycle after its last read. Lines ahead of the modelled
+ones in the return queue only drop DTUs, at the same pace. The stalls and the
+bypass are those of the RTL.
+
+The message and pipeline models check these properties, those of the pool in
+the pipeline model only.
 
 * Ownership. A slot is held by exactly one record, the offer or release
   queue, the egress, or a waiting DTU. A page is taken by one DTU only, and
@@ -910,14 +934,39 @@ early decision while a stored acknowledgment is on its way, a correction in
 flight while its dropped DTU's pages wait for their return, a slot taken again
 in that window, and a DTU short of a page. A run that misses one fails.
 
+The pool port model checks the pool on its own.
+
+* Ownership. No two taken pages have the same line, slot and page index.
+  Every taken page belongs to a DTU that still holds its slot or to a dropped
+  DTU whose return is on its way, so no page is lost and the free and the
+  taken pages always add up to the pool. A valid translation names a taken
+  page with the translation's own key.
+* Data. Every payload write, correction read, write-back and egress read
+  that reaches a bank finds its page taken by its own DTU, and the egress
+  reads each word as its DTU wrote and corrected it.
+* Return queue. A line's second drop never arrives while its first waits in
+  ``discard_pending``.
+* Progress. When no DTU ends any more, the pool drains from every state with
+  nothing in flight (from every state in ``pool_port_lanes``): every page
+  back and every slot free.
+
+Its runs must reach a translation filled in a cycle in which a page goes back,
+a fill that replaces a translation whose page goes back, an old DTU's
+translation while a new DTU holds the slot, a lookup given the page taken in
+the same cycle (two lanes), a drop waiting behind another line's, a drop that
+arrives as its line's last one leaves the queue (four lines), a correction
+written back while its DTU's pages wait to go back, a placed write of a
+closed record, and a DTU short of a page.
+
 Results
 -------
 
-All runs are at the committed sizes, on two threads. The times are those of
-the checking itself in one run of ``make model``. Generating and compiling
-the 21 verifiers takes most of the target's 38 minutes. The seeded runs stop
-at their first error, and with two threads which error comes first, and after
-how many states, varies between runs.
+All runs are at the committed sizes, on two threads. The figures come from
+one run of ``make model`` over the committed models, and the times are those
+of the checking itself. Generating and compiling the 34 verifiers takes most
+of the target's 60 minutes. The seeded runs stop at their first error, and
+with two threads which error comes first, and after how many states, varies
+between runs.
 
 .. list-table::
    :header-rows: 1
@@ -932,18 +981,18 @@ how many states, varies between runs.
      - one line, sender window 2, 3 slots, 2 tags, 2 pages, WAIT 1, SIDs
        modulo 8
      - 392,268
-     - 47 s
+     - 38 s
      - pass
    * - ``messages_window3``
      - window 3 and 2 slots, without retrain, disable and enable
      - 1,419,902
-     - 213 s
+     - 187 s
      - pass
    * - ``pipeline``
      - one line, one lane, 2 tags, 2 slots, 1 page, WAIT 0, one payload word
        and one correction per DTU, progress from every state
      - 134,672
-     - 42 s
+     - 37 s
      - pass
    * - ``pipeline_timing``
      - as ``pipeline`` with the lane's start and the egress reads free,
@@ -954,21 +1003,44 @@ how many states, varies between runs.
    * - ``pipeline_wait``
      - 2 pages, WAIT 1, give-up, no corrections
      - 607,185
-     - 49 s
+     - 46 s
      - pass
    * - ``pipeline_pages``
      - three payload words on pages of two words, 2 pages
      - 295,175
-     - 20 s
+     - 18 s
      - pass
    * - ``pipeline_egress``
      - 3 slots, 3 pages, egress reads free, no corrections
      - 1,939,849
-     - 202 s
+     - 203 s
      - pass
    * - ``pipeline_tags3``
      - 3 tags, no corrections
      - 1,356,341
+     - 96 s
+     - pass
+   * - ``pool_port``
+     - two lines, one lane, 2 slots per line, 2 pages, two payload words per
+       DTU on pages of one word, a correction per codeword, first payload word
+       8 cycles after the end
+     - 1,603,525
+     - 69 s
+     - pass
+   * - ``pool_port_queue``
+     - one line behind three lines that only drop DTUs
+     - 2,342,154
+     - 99 s
+     - pass
+   * - ``pool_port_lanes``
+     - two lanes, two codewords per DTU of one word each on one page, 1 slot
+       per line, progress from every state
+     - 380,682
+     - 91 s
+     - pass
+   * - ``pool_port_free``
+     - one line behind two dropping lines, lanes and egress free to hold back
+     - 1,812,794
      - 107 s
      - pass
 
@@ -984,11 +1056,11 @@ Each seeded bug, and each setting outside the rules, must be caught.
      - Caught by
    * - ``messages_seeded``
      - no duplicate check against waiting DTUs (window 3, WAIT 2, 3 pages)
-     - 7,421
+     - 2,132
      - progress (the stored copy never leaves)
    * - ``messages_header``
      - failed header acknowledged under the expected SID
-     - 42
+     - 126
      - acknowledgment names another DTU
    * - ``messages_stored``
      - an early decision is made again at the acknowledgment
@@ -996,44 +1068,86 @@ Each seeded bug, and each setting outside the rules, must be caught.
      - progress (a delivered DTU is acknowledged bad for good)
    * - ``messages_overbooked``
      - WAIT 2 with 2 pages, above the pool rule
-     - 43
+     - 70
      - progress (the missing DTU never finds a page)
    * - ``pipeline_report``
      - lane reports a codeword before its writes have landed
-     - 15,244
+     - 13,642
      - correction reads a page given back
    * - ``pipeline_freeze``
      - early decision starts in the cycle its record freezes
-     - 10,763
+     - 11,259
      - acknowledgment missing at its fixed time
    * - ``pipeline_tag``
      - tag freed while its stored acknowledgment is still to be sent
-     - 2,309
+     - 8,471
      - more DTUs in flight than tags
    * - ``pipeline_room``
      - ahead DTU waits when WAIT already wait
-     - 9,789
+     - 13,109
      - waiting room exceeded
    * - ``pipeline_giveup``
      - give-up hold cleared one cycle after a change, as first built
-     - 34,296
+     - 110,575
      - progress
    * - ``pipeline_short``
      - write that finds no page dropped without marking its DTU short
-     - 10,844
+     - 13,324
      - egress finds no page of a released DTU
    * - ``pipeline_page_end``
      - egress gives a page back after every word it reads
-     - 63,058
+     - 63,326
      - egress reads a page given back
    * - ``pipeline_release``
      - pages of a dropped DTU returned at once, not 4 cycles later
-     - 183
+     - 254
      - correction lands in a page given back
    * - ``pipeline_readout``
      - first payload write 3 cycles after the DTU's end
-     - 1,598
+     - 6,685
      - payload write lands in a page given back
+   * - ``pool_port_bypass``
+     - no bypass of the page that the third stage takes (two lanes)
+     - 1,640
+     - two pages for one key
+   * - ``pool_port_invalidate``
+     - a page given back by a drop leaves its translations in place
+     - 5,698
+     - translation names a page given back or taken again
+   * - ``pool_port_register``
+     - one return register for all lines, so a drop overwrites another line's
+     - 17,391
+     - page lost
+   * - ``pool_port_slot``
+     - a translation is matched by page index without its slot (free timing)
+     - 766,202
+     - correction reads a page given back
+   * - ``pool_port_return``
+     - pages of a dropped DTU go back at the first stage after the queue, not
+       the third
+     - 12,531
+     - correction lands in a page given back
+   * - ``pool_port_readout``
+     - first payload word 4 cycles after the DTU's end
+     - 200,402
+     - payload write lands in a page given back
+   * - ``pool_port_queue_readout``
+     - first payload word 5 cycles after the end, behind three dropping lines
+     - 479,506
+     - translation names a page given back or taken again
+   * - ``pool_port_gap``
+     - decisions of a line 3 cycles apart, behind three dropping lines
+     - 461,984
+     - second drop of a line while its first waits for its return
+   * - ``pool_port_correction``
+     - a correction leaves the lane while its last payload word still waits in
+       the lane's register
+     - 202,301
+     - delivered word misses its correction
+
+The pool port model's progress check was seen to fail in a hand run on a
+copy in which a translation filled by an allocation is not marked as found,
+so the payload write that took the page never goes (5 states).
 
 Findings
 --------
@@ -1116,20 +1230,124 @@ waiting and the egress held, and GIVEUP stepped from 6 cycles before to 5
 after a copy's acknowledgment. ``+test=control`` checks the ninth DTU's
 outcome (the first eight delivered, the ninth discarded).
 
+The pool port model found no fault in the RTL at the design's timing. Its
+counterexamples come from settings outside that timing, and each one shows a
+margin that the pool relies on. The hand runs named below were made once on
+the committed model with the constant shown, or on a copy where a rule was
+taken out or a counter added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Finding
+     - Counterexample
+     - Margin in the RTL
+   * - A correction that misses between two held payload writes is lost
+       (``pool_port_correction``)
+     - The retry tests ``pw_held`` only. In the cycle after a grant that is
+       low, while the lane's next word still waits in its payload register,
+       so a correction whose page that word takes is dropped (trace below).
+     - A codeword's corrections leave the correction queue only after its
+       Chien search has passed all N positions (N is at least 32), which
+       starts after the codeword's last byte. A payload word waits in the
+       lane's register only while the one before it is held, at most 6
+       cycles in the model (hand runs with a counter). With corrections
+       after their last word is held the design setting passes, and it
+       passes without the retry too (hand run, 1,603,525 states). No bench
+       step can make the solver that fast.
+   * - A new DTU in a dropped DTU's slot uses the old page
+       (``pool_port_readout``, ``pool_port_queue_readout``)
+     - With the first payload word 4 cycles after the end, the lane's
+       translation from the old DTU is still valid, and the write lands in
+       the page that the return frees. Behind three dropping lines, at 5
+       cycles, the second stage finds the old page in the cycle in which it
+       goes back, and the third stage fills the translation with the freed
+       page.
+     - The model passes from 5 cycles (hand run, 1,314,594 states) and from
+       6 behind three dropping lines (hand run, 2,363,102 states). The
+       read-out gives 16.
+   * - A line's second drop can arrive in the cycle its first leaves the
+       queue (reached in ``pool_port_queue``)
+     - The line behind three others waits 3 cycles for its turn, and its
+       next drop, 4 cycles after the first, comes in the cycle the first
+       leaves. With decisions 3 cycles apart it overwrites the slot that
+       still waits (``pool_port_gap``).
+     - None. The queue holds because a line decides at most once every 4
+       cycles and there are 4 lines.
+   * - Pages of a dropped DTU could go back one stage earlier
+       (``pool_port_return``)
+     - Returned at the first stage after the queue, the pages are free when
+       a correction granted in the cycle after its record closed writes its
+       byte back.
+     - One cycle. Returning at the second stage passes (hand run with
+       RETURN_STAGE 1, 1,191,399 states).
+   * - With one lane the bypass is never used
+     - A correction looks its page up only after its payload word has taken
+       it, so only the two lanes' writes to one page meet in the port, and
+       without the bypass they take two pages for one key
+       (``pool_port_bypass``).
+     - The one-lane design setting passes without the bypass (hand run with
+       SEEDED_BUG 1, 1,603,525 states).
+
+The trace of ``pool_port_correction``, from the run above. Line 0's DTU has
+two payload words on pages of one word, and its correction is in word 1.
+The signals are those of ``reorder_buffer.sv`` during the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Event
+   * - 1
+     - The DTU ends and takes slot 0.
+   * - 10
+     - Word 0 is held and chosen for a lookup. Word 1 is loaded into the
+       lane's payload register.
+   * - 12
+     - Word 0 misses in the third stage and takes page 0. The correction is
+       offered (``cr_valid``), as word 1 is already in the lane's register.
+   * - 13
+     - The correction is held and chosen for a lookup.
+   * - 14
+     - Word 0 is granted.
+   * - 15
+     - The correction misses in the third stage while ``pw_held`` is low,
+       so ``cr_dropping`` is set. Word 1 moves into the held register at the
+       end of the cycle.
+   * - 16
+     - The correction is dropped.
+   * - 18
+     - Word 1 misses in the third stage and takes page 1.
+   * - 21
+     - The codeword is reported.
+   * - 22
+     - The DTU is kept.
+   * - 37
+     - The egress reads word 1, which has no correction.
+
 What the models leave out
 -------------------------
 
-The pool's per-client translations, its three-stage lookup port with the
-bypass for a page taken in the same cycle, and the per-line queue of page
-returns are not in the pipeline model, whose pool looks every request up in
-every cycle. A fill and a return of the same page in one cycle, a translation
-of a slot that a new DTU takes while the old DTU's pages wait for their
-return, and a second drop of a line while its first is pending are left to
-the bench.
+The pool port model leaves out the tracker's SIDs, acknowledgments, waiting
+room and release order. A line has one DTU in flight, as if it had one tag,
+so two DTUs of one line never write at the same time. The pool has two pages
+of one or two words, every payload write is one whole word in one bank, so
+writes split over two pages or two banks are not modelled, and each codeword
+has one correction, on its last payload word. At most two lines have DTUs
+and pages, and a lane holds at most one codeword of each line. The beats are
+left out, and the egress gives the slot back in the cycle after its last
+read, earlier than the RTL does. To stay within the budget, two lanes are
+run only with one slot per line, the three dropping lines only ahead of one
+modelled line, and free timing of the lanes and the egress only for one
+modelled line behind two dropping lines. In the other runs a lane sends each
+payload word and correction as soon as it can, and the egress takes and
+reads as soon as it can.
 
-
-Both models run one line. Lines now share the pool, and the models stand
-for the pages of the other lines by a pool of one to three pages.
+The message and pipeline models run one line. Lines now share the pool, and
+these models stand for the pages of the other lines by a pool of one to three
+pages.
 
 The message model has two tags, a window of at most three DTUs, and SIDs
 modulo 8 with the same split into ahead and behind halves as 4,096. A DTU
@@ -1148,19 +1366,19 @@ and disable and enable, which the message model covers. Every held request
 looks the page table up in each cycle, as Reorder pool and capacity states
 it. The RTL keeps each client's last translation per line and shares one
 three-stage lookup port between the clients, and it returns the drops of
-several lines one line at a time. The model leaves these out. The egress is
-its page lookup, its reads and its page returns, and the beats with
-``m_axis_tready`` are folded into the wait for a read. The banks are
-arbitrated only among the requests that the model has, and the other lanes'
-and lines' traffic appears as a free wait for a correction read or an egress
-read. The give-up timer is a free choice, and its search is a start and a
-jump to the nearest waiting SID ahead, not one SID per cycle. Waiting room
-is checked with two slots. An in-order DTU queued behind a taken offer needs
-three slots and is reached only in ``pipeline_egress``, and then only one at a
-time, so the room is checked with at most one DTU queued. Three tags are run
-only with two slots, one page and no corrections. An earlier form with two
-lanes and two codewords per DTU grew past the budget, so the model keeps one
-lane.
+several lines one line at a time. The model leaves these to the pool port
+model. The egress is its page lookup, its reads and its page returns, and
+the beats with ``m_axis_tready`` are folded into the wait for a read. The
+banks are arbitrated only among the requests that the model has, and the
+other lanes' and lines' traffic appears as a free wait for a correction read
+or an egress read. The give-up timer is a free choice, and its search is a
+start and a jump to the nearest waiting SID ahead, not one SID per cycle.
+Waiting room is checked with two slots. An in-order DTU queued behind a taken
+offer needs three slots and is reached only in ``pipeline_egress``, and then
+only one at a time, so the room is checked with at most one DTU queued. Three
+tags are run only with two slots, one page and no corrections. An earlier
+form with two lanes and two codewords per DTU grew past the budget, so the
+model keeps one lane.
 The bench covers what is left out (``+test=fourlines``, ``+test=tracker``,
 ``+test=workload``, ``+test=random``).
 
@@ -1203,6 +1421,18 @@ The model tells the DTUs that used one tag apart by a generation that the RTL
 does not have, so that a write or read of an older DTU on the same tag is
 seen. Free slots and free pages are alike, so the model keeps both tables
 sorted and counts each arrangement once.
+
+In the pool port model the first payload word is in the lane's register 8
+cycles after the DTU's end. The RTL's comes at 16 at the earliest, and a
+later word is the same as a later end, which the model leaves free. With the
+translations and the return queue the model passes from 5 cycles, and from 6
+behind three dropping lines, so the RTL has 10 cycles to spare. A correction
+leaves its lane only once the last payload word of its codeword is held in
+the pool, which the solver's latency gives (see Findings). A line decides at
+most once every four cycles, as the decision pipeline allows, and the
+dropping lines ahead in the queue keep the same pace. A DTU is told apart
+from the earlier DTUs of its line by an age that the RTL does not have, and
+the page table is kept sorted like the pipeline model's.
 
 
 Clocks, resets, modes and test

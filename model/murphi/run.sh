@@ -86,6 +86,14 @@ check pipeline_pages     tracker_pipeline pass WORDS=3 PAGE_WORDS=2 PAGES=2 DRAI
 check pipeline_egress    tracker_pipeline pass SLOTS=3 PAGES=3 EGRESS_FREE=1 CORRECTIONS=0 AGES=7 DRAIN_CHECK=1
 check pipeline_tags3     tracker_pipeline pass TAGS=3 CORRECTIONS=0 DRAIN_CHECK=1
 
+# the pool's lookup port and page returns: two lines on one lane, one line
+# behind three lines that only drop, two lanes on shared pages, and free
+# timing of lanes and egress behind two dropping lines
+check pool_port          pool_port pass
+check pool_port_queue    pool_port pass LINES=1 QUEUE_LINES=4
+check pool_port_lanes    pool_port pass LANES=2 CODEWORDS=2 CODEWORD_WORDS=1 PAGE_WORDS=2 SLOTS=1 DRAIN_CHECK=2
+check pool_port_free     pool_port pass LINES=1 QUEUE_LINES=3 LANE_FREE=1 EGRESS_FREE=1
+
 # seeded bugs and settings outside the rules, each of which must be caught
 check messages_seeded    tracker_messages "line drains" SEEDED_BUG=1 WINDOW=3 WAIT=2 PAGES=3
 check messages_header    tracker_messages "acknowledgment names another DTU" SEEDED_BUG=2
@@ -100,6 +108,15 @@ check pipeline_short     tracker_pipeline "egress finds no page of a released DT
 check pipeline_page_end  tracker_pipeline "egress reads a page given back\|egress reads another DTU's page" SEEDED_BUG=7 WORDS=3 PAGE_WORDS=2 PAGES=2 DRAIN_CHECK=0
 check pipeline_release   tracker_pipeline "correction lands in" DISCARD_DELAY=0 DRAIN_CHECK=0
 check pipeline_readout   tracker_pipeline "page given back\|another DTU's page" READOUT=3 DRAIN_CHECK=0
+check pool_port_bypass   pool_port "two pages" SEEDED_BUG=1 LANES=2 CODEWORDS=2 CODEWORD_WORDS=1 PAGE_WORDS=2 SLOTS=1 DRAIN_CHECK=0
+check pool_port_invalidate pool_port "translation names a page given back" SEEDED_BUG=2 DRAIN_CHECK=0
+check pool_port_register pool_port "page lost\|pool drains" SEEDED_BUG=3 DRAIN_CHECK=0
+check pool_port_slot     pool_port "page given back\|another DTU's page\|translation names" SEEDED_BUG=4 LINES=1 QUEUE_LINES=3 LANE_FREE=1 EGRESS_FREE=1 DRAIN_CHECK=0
+check pool_port_return   pool_port "lands in a page given back" RETURN_STAGE=0 DRAIN_CHECK=0
+check pool_port_readout  pool_port "page given back\|another DTU's page\|translation names" READOUT=4 DRAIN_CHECK=0
+check pool_port_queue_readout pool_port "page given back\|another DTU's page\|translation names" READOUT=5 LINES=1 QUEUE_LINES=4 DRAIN_CHECK=0
+check pool_port_gap      pool_port "second drop of a line" DECISION_GAP=3 LINES=1 QUEUE_LINES=4 DRAIN_CHECK=0
+check pool_port_correction pool_port "misses its correction" CORRECTION_LEAD=0 DRAIN_CHECK=0
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures model check(s) failed; traces in $out"
