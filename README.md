@@ -29,7 +29,11 @@ nets that the router leaves in violation are routed again, and a trunk
 stage routes the clock trunks on Metal4 and Metal5 only. Run route-3 builds
 the block with these changes. Its first closure round took setup from
 -2.167 to -0.557 ns on seven endpoints with hold met, and its later rounds
-had not run at this commit, so no release run has been made. The netlist has 103,502
+had not run when its build cache was lost with the machine. Run route-4
+rebuilt the block from the committed files on a new machine and repeated
+run route-3's figures exactly up to global route (-0.960 ns); its routing
+and closure rounds were still running at this commit, so no release run has
+been made. The netlist has 103,502
 cells against the 93,000 that sign-off's size check allows, and at the
 standard configuration no good DTU can wait behind a gap (both in
 `signoff/pending`).
@@ -99,8 +103,16 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   net held, took a copy of that database to 100% (run route-3), but it has
   not yet run in a full build. The RAM clock lead after the tree is 0.45 to
   1.08 ns at slow (lane 0 0.78, reorder bank 0 0.72) against the planned 0.7.
-- Release 1.0: waits for a final database of run route-3 and a `make
+- Release 1.0: waits for a final database (run route-4 rebuilds run
+  route-3's chain; route-3's cache was lost with its machine) and a `make
   signoff` on a clean checkout with the hand-off views.
+- Flow time: the RTL to a routed database takes about two hours at 8
+  threads, a closure round up to three, and a full sign-off two and a half
+  to three, so a verdict from the RTL is longer than one working session
+  and rests on the build cache (run route-4). The closure rounds route all
+  nets again for each reroute and antenna round; routing only the changed
+  nets with every other net held, as the trunk stage does, is not yet in
+  them.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
   caught in a sign-off run at -j 2 with the bench of `fbb440e`). The three
   survivors are argued equivalent, with bench probes as support, not proof:
