@@ -11,7 +11,7 @@ exactly on another machine at a fixed thread count.
 
    synth: 459 s   synth_odb: 13 s   floorplan: 8 s   scan: 5 s   pdn: 10 s
    global_place: 100 s   stitch: 4 s   place: 512 s   cts: 484 s
-   global_route: 316 s
+   global_route: 316 s   route: 4971 s   extract: 98 s   (0 violations)
 
 Figures against runs place-6 and route-3 (same flow stages, other machine):
 
@@ -24,6 +24,17 @@ Figures against runs place-6 and route-3 (same flow stages, other machine):
    global_route   setup_tns_slow   -75.939     -75.939
    global_route   hold_wns_fast     -0.080      -0.080
    global_route   overflow           0           0
+   route          setup_wns_slow    -2.167      -2.167
+   route          setup_tns_slow  -160.389    -160.389
+   route          hold_wns_slow     -0.316      -0.316
+   route          hold_wns_fast     -0.156      -0.156
+   route          hold_tns_fast     -9.830      -9.830
+
+The routed figures are those that the first closure round reads before its
+repair, on the flow's extraction scaled as sign-off scales it
+(`logs/closure1.log`). The router ended with 0 violations, and
+`check_antennas` on the routed wires names 13 nets, which the closure
+rounds repair.
 
 The worst endpoints read the same as well: at placement
 `u_reorder_buffer.command_data[14]_reg` (-0.106 ns), after the tree tracker
@@ -32,6 +43,10 @@ line 3's `judge_next[5]` (-0.044 ns), at global route the register file's
 trunk nets keep Metal3 pieces after the trunk pass of the route stage
 (`reports/global_route.rpt`); the trunk stage after the closure rounds is
 the flow's answer to them.
+
+The first closure round started on this database at 16:17 UTC and was
+running when this record was written; its result, and the later rounds,
+are not in this record.
 
 Time budget
 -----------

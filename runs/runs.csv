@@ -15,3 +15,4 @@ route-2-final,2026-12-22,route-2's chain after its second closure round (closure
 route-3,2026-12-22,separate folder from run place-6's database (electrical repair splits wires over 500 um; route stage of 045e86e; extraction scaled as sign-off scales it),route,-2.167,-160.389,-0.156,0,0,n/a,n/a,runs/route-3.rst
 route-3-closure1,2026-12-22,closure round 1 of d2d23e7 on run route-3's routed database (11,398 s; extraction scaled as sign-off scales it),closure1,-0.557,-2.133,0.045,0,0,n/a,n/a,runs/route-3.rst
 route-4,2026-12-22,make gds from the committed files of 16ac535 on a new machine (RTL cbc34e6; 8 threads; repeat of place-6 and route-3),global_route,-0.960,-75.939,-0.080,0,n/a,n/a,n/a,runs/route-4.rst
+route-4-route,2026-12-22,route stage of run route-4 (16ac535 on a new machine; 8 threads; extraction scaled as sign-off scales it),route,-2.167,-160.389,-0.156,0,0,n/a,n/a,runs/route-4.rst
