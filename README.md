@@ -31,12 +31,11 @@ the block with these changes. Its first closure round took setup from
 -2.167 to -0.557 ns on seven endpoints with hold met, and its later rounds
 had not run when its build cache was lost with the machine. Run route-4
 rebuilt the block from the committed files on a new machine and repeated
-run route-3's figures exactly up to global route (-0.960 ns); its routing
-figures repeat run route-3 too (-2.167 ns), and its closure rounds were still running at this commit, so no release run has
-been made. The netlist has 103,502
-cells against the 93,000 that sign-off's size check allows, and at the
-standard configuration no good DTU can wait behind a gap (both in
-`signoff/pending`).
+run route-3's figures exactly through routing (-0.960 ns at global route,
+-2.167 ns routed); its closure rounds were still running at this commit,
+so no release run has been made. The netlist has 103,502 cells against the
+93,000 that sign-off's size check allows, and at the standard configuration
+no good DTU can wait behind a gap (both in `signoff/pending`).
 
 ## Targets and results
 
