@@ -109,12 +109,12 @@ FORCE:
 .PHONY: route closure trunks final gds
 FLOW_STAGE_INPUTS_route = flow/stages/route.tcl flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/clock.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_extract = flow/stages/extract.tcl $(FLOW_LIB)
-FLOW_STAGE_INPUTS_closure1 = flow/stages/closure.tcl flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/closure.tcl \
-  flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_closure1 = flow/stages/closure.tcl flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl \
+  flow/$(FLOW_DESIGN)/closure.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_closure2 = $(FLOW_STAGE_INPUTS_closure1)
 FLOW_STAGE_INPUTS_closure3 = $(FLOW_STAGE_INPUTS_closure1)
-FLOW_STAGE_INPUTS_trunks = flow/stages/trunks.py flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/closure.tcl \
-  flow/$(FLOW_DESIGN)/clock.tcl $(FLOW_LIB)
+FLOW_STAGE_INPUTS_trunks = flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/closure.tcl \
+  flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_final = flow/stages/final.tcl constraints/func.sdc $(FLOW_LIB)
 
 route: $(FLOW_DIR)/route.odb
@@ -131,22 +131,28 @@ $(FLOW_DIR)/route.spef: $(FLOW_DIR)/route.odb $(FLOW_DIR)/extract.sum
 
 # Closure rounds on the routed database: each repairs what the extraction of
 # the previous round's wires shows (round 1 reads the routed database's),
-# routes only what changed, and extracts its own result for the next. A round
-# whose start already meets setup and hold changes nothing.
+# routes only what changed with every other net held, and extracts its own
+# result for the next. A round whose start already meets setup and hold
+# changes nothing.
+HELD_ROUTE = openroad -python -no_splash -exit -threads $(FLOW_THREADS) flow/stages/held_route.py
+
 $(FLOW_DIR)/closure1.odb: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef $(FLOW_DIR)/closure1.sum
 	@$(call flow_run,env CLOSURE_ROUND=1 $(call OPENROAD_STAGE,closure),closure1)
+	@$(call flow_run,$(HELD_ROUTE) --input closure1_repair --output closure1 --start-nets $(FLOW_DIR)/closure1_nets.txt,closure1_route)
 
 $(FLOW_DIR)/closure2.odb: $(FLOW_DIR)/closure1.odb $(FLOW_DIR)/closure2.sum
 	@$(call flow_run,env CLOSURE_ROUND=2 $(call OPENROAD_STAGE,closure),closure2)
+	@$(call flow_run,$(HELD_ROUTE) --input closure2_repair --output closure2 --start-nets $(FLOW_DIR)/closure2_nets.txt,closure2_route)
 
 $(FLOW_DIR)/closure3.odb: $(FLOW_DIR)/closure2.odb $(FLOW_DIR)/closure3.sum
 	@$(call flow_run,env CLOSURE_ROUND=3 $(call OPENROAD_STAGE,closure),closure3)
+	@$(call flow_run,$(HELD_ROUTE) --input closure3_repair --output closure3 --start-nets $(FLOW_DIR)/closure3_nets.txt,closure3_route)
 
 # The pass over all nets reroutes the clock trunks with pin-access jogs on
 # Metal2 and Metal3, so the trunks are routed again on Metal4 and Metal5 with
 # every other net held, and then the nets that they meet.
 $(FLOW_DIR)/trunks.odb: $(FLOW_DIR)/closure3.odb $(FLOW_DIR)/trunks.sum
-	@$(call flow_run,openroad -python -no_splash -exit -threads $(FLOW_THREADS) flow/stages/trunks.py,trunks)
+	@$(call flow_run,$(HELD_ROUTE),trunks)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/trunks.odb $(FLOW_DIR)/final.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,final),final)

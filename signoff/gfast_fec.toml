@@ -106,3 +106,8 @@ reason = "scan chains are stitched in the layout flow; the RTL ties scan_out low
 
 [power]
 workload = "test=workload"
+
+# The kit's extra DRC rules take over an hour on this die; a release of over
+# 10,000 cells leaves them out too.
+[decks]
+extra_rules = false

@@ -21,12 +21,16 @@ set closure_setup_margin 0.15
 # the estimate for nets under 200 um and 0.99 to 1.04 above.
 set closure_wire_cap_scale 1.10
 set closure_hold_margin 0.06
+# On routed wires electrical repair works to the kit's limits with the usual
+# 20% margin, so that it changes few nets after routing.
+set closure_slew_margin 20
 set closure_antenna_rounds 3
-# Router passes after repair. A pass that cannot clear a violation repeats it
-# to the last iteration, so the limit is lower than the full route's, and the
-# nets left in violation are routed again from scratch instead.
-set closure_route_end_iteration 20
-set closure_drc_reroutes 2
+# Router iterations of the first pass over the changed nets. The markers that
+# remain are mostly shorts against held nets under new or moved cells, which
+# only the next pass can clear by routing those nets too. In the first round
+# on run route-5's database, iterations 5 to 20 took the count from 564 to
+# 523 in 13 minutes.
+set closure_route_end_iteration 5
 set closure_diode sg13g2_antennanp
 
 # A register more than this far from its clock leaf buffer gets a leaf

@@ -36,7 +36,11 @@ set metal5_reserved_pitch 1.68
 set place_density 0.60
 # Each tie drives at most the kit's fanout limit.
 set tie_fanout 8
-set place_slew_margin 20
+# Before routing, slews are held to 40% of the kit's 2.51 ns limit. On run
+# route-5's global routes the worst path crossed a nand2_1 and an a21oi_1 at
+# 1.5 and 2.1 ns of slew, whose routed loads came out 1.1 to 1.5 times the
+# estimate (run route-2). A slow edge turns such an error into delay.
+set place_slew_margin 60
 set place_cap_margin 20
 # Single-size gates drove nets of 1,000 um and more in run route-2, whose
 # extracted load was twice the placement estimate. Electrical repair splits
@@ -50,6 +54,8 @@ set place_setup_sequence unbuffer,sizeup,swap,buffer,clone,split
 # standard deviation), and the endpoints that end worst after routing were
 # estimated 0.2 to 0.7 ns too well.
 set place_setup_margin 0.2
+# Setup repair on the global routes aims as high as placement's.
+set route_setup_margin 0.2
 set place_repair_tns 100
 
 # placement wire estimates

@@ -1,10 +1,10 @@
-# Closure round on the routed database: repair against the parasitics
-# extracted from the previous round's wires, move the cells that break
-# padding or sit under the grid's vias, route only what changed, and time the
-# result from its own extraction, which the next round reads. CLOSURE_ROUND
-# numbers the round: round 1 starts from the routed database and its
-# extraction. A later round whose start already meets setup, hold and the
-# load limits passes the database on unchanged.
+# Repair of a closure round on the routed database, against the parasitics
+# extracted from the previous round's wires. The changed nets are routed
+# afterwards with every other net held (held_route.py), which also repairs
+# antennas and extracts the result for the next round. CLOSURE_ROUND numbers
+# the round: round 1 starts from the routed database and its extraction. A
+# later round whose start already meets setup, hold and the load limits
+# changes nothing.
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/$design/route.tcl
@@ -93,58 +93,33 @@ proc closure_changed_or_diode {inst} {
   return [expr {[dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
 }
 
-proc closure_new_diode {inst} {
-  expr {[[$inst getMaster] getName] eq $::closure_diode && ![dict exists $::cells_before_antennas [$inst getName]]}
-}
-
 # Removes the wires of every net whose pins changed or moved since $before,
-# so the router connects it again from scratch. Returns the count.
+# so the router connects it again from scratch. Returns the names of those
+# with two pins or more, which the router must connect.
 proc closure_unroute_changed {before} {
-  set changed 0
+  set changed {}
   dict for {name pins} [closure_net_pins] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
       continue
     }
-    set wire [[[ord::get_db_block] findNet $name] getWire]
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
-    incr changed
+    if {[llength $pins] + [llength [$net getBTerms]] >= 2} {
+      lappend changed $name
+    }
   }
   return $changed
 }
 
-# Detailed route of the unrouted nets, trunks first. The router does not move
-# an unchanged net's wire away from a cell placed on it in this round, and in
-# run route-3 it kept 791 such violations through all its iterations. So the
-# signal nets named in its report lose their wires and are routed again.
-proc closure_route {} {
-  set report $::report_dir/${::stage}_drc.rpt
-  route_trunks $::report_dir/${::stage}_trunks_drc.rpt
-  detailed_route -output_drc $report -droute_end_iter $::closure_route_end_iteration -verbose 1
-  for {set pass 0} {$pass < $::closure_drc_reroutes} {incr pass} {
-    set file [open $report]
-    set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-    close $file
-    set count 0
-    foreach name $names {
-      set net [[ord::get_db_block] findNet [string range $name 4 end]]
-      if {$net eq "NULL" || [$net isSpecial]} {
-        continue
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr count
-    }
-    puts "closure_route: pass [expr {$pass + 1}] routes $count nets in violation again"
-    if {!$count} {
-      break
-    }
-    route_trunks $::report_dir/${::stage}_trunks_drc.rpt
-    detailed_route -output_drc $report -droute_end_iter $::closure_route_end_iteration -verbose 1
-  }
+# Repaired database and the nets to route
+proc closure_save {changed} {
+  set file [open $::flow_dir/${::stage}_nets.txt w]
+  puts -nonewline $file [join [lmap name $changed {string cat $name \n}] ""]
+  close $file
+  save_stage ${::stage}_repair
 }
 
 set pins_before [closure_net_pins]
@@ -272,16 +247,8 @@ if {$round > 1} {
   if {$setup_start >= 0 && $hold_start >= 0 && $slew_start >= 0 && $cap_start >= $place_cap_margin / 100.0} {
     report_section $report_file "passed on" [list "setup_wns_slow $setup_start" "hold_wns $hold_start" \
       "slew_limit_slack $slew_start" "capacitance_limit_slack $cap_start"]
-    # The fillers taken out above go back where they were.
-    filler_placement $fill_cells
-    global_connect
-    save_stage $stage
-    foreach corner {slow fast} {
-      file copy -force $flow_dir/${previous}_$corner.spef $flow_dir/${stage}_$corner.spef
-    }
-    report_section $report_file "after, extracted" $before
     close $report_file
-    check_antennas -report_file $report_dir/${stage}_antennas.rpt
+    closure_save {}
     exit
   }
   read_constraints $sdc_func
@@ -327,7 +294,7 @@ report_section $report_file "load limits" [list "buffers [llength $limit_buffers
 # repair_design passes over nets held constant, so the scan enable and test
 # mode trees are repaired with both free, as in placement.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin
+repair_design -slew_margin $closure_slew_margin -cap_margin $place_cap_margin
 # Setup is repaired under the functional constraints as sign-off reads them,
 # with the scan enable held at 0: its input-delay paths to the scan flops'
 # enables are timed in no sign-off mode, and they are the flow's worst.
@@ -341,58 +308,11 @@ repair_timing -hold -hold_margin $closure_hold_margin -verbose
 closure_legalise closure_changed_or_diode
 set changed [closure_unroute_changed $pins_before]
 global_route -end_incremental -allow_congestion
-report_section $report_file "repair, estimated, scan enable free" [list "changed_nets $changed" {*}[closure_slacks]]
-
-set_routing_layers -signal Metal1-Metal5
-if {$changed} {
-  closure_route
-}
-
-# Antennas on the routed wires: each round puts diodes on the nets that still
-# break a ratio, legalises them with padding and routes again.
-set rounds 0
-set violations [check_antennas]
-while {$violations && $rounds < $closure_antenna_rounds} {
-  set cells_before_antennas [closure_cells]
-  repair_antennas
-  # The router joins a new diode to the wires in place; a diode that
-  # legalisation moves takes its net's wires away with it.
-  set pins_placed_by_repair [closure_net_pins]
-  closure_legalise closure_new_diode
-  closure_unroute_changed $pins_placed_by_repair
-  closure_route
-  set violations [check_antennas]
-  incr rounds
-}
-report_section $report_file "antenna repair" [list "rounds $rounds" "violating_nets $violations"]
-
-filler_placement $fill_cells
-global_connect
-# Legality without padding, as after routing; the rules check judges padding
-# on the final database. A failure is recorded and the database kept.
-set_placement_padding -masters [padded_masters] -left 0 -right 0
-file delete $report_dir/${stage}_legality.rpt
-set legal [expr {[catch {check_placement -verbose -report_file_name $report_dir/${stage}_legality.rpt} message] ? "fail $message" : "pass"}]
-report_section $report_file "legality" [list $legal]
-save_stage $stage
-
-# Timing from the new wires. Extraction rewrites the router's patches, so it
-# comes after the database is saved; the SPEF is read back for the timer.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
-adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $flow_dir/${stage}_slow.spef
-adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $flow_dir/${stage}_fast.spef
-read_spef -corner slow $flow_dir/${stage}_slow.spef
-read_spef -corner fast $flow_dir/${stage}_fast.spef
-read_constraints $sdc_func
-set_propagated_clock [all_clocks]
-report_section $report_file "after, extracted" [closure_slacks]
+report_section $report_file "repair, estimated, scan enable free" [list "changed_nets [llength $changed]" {*}[closure_slacks]]
 close $report_file
-report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 -sort_by_slack \
-  -format end -digits 3 >> $report_dir/$stage.rpt
-report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 3 >> $report_dir/$stage.rpt
-report_check_types -max_slew -max_capacitance -violators >> $report_dir/$stage.rpt
-check_antennas -report_file $report_dir/${stage}_antennas.rpt
+
+# The new and moved cells get pin access on every signal layer, as the full
+# route computes it.
+set_routing_layers -signal Metal1-Metal5
+pin_access
+closure_save $changed

@@ -7,6 +7,19 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
 
+proc global_route_slacks {} {
+  set lines {}
+  foreach {label scene side} {setup_wns_slow slow max setup_tns_slow slow max hold_wns_fast fast min hold_wns_slow slow min} {
+    if {[string match *tns* $label]} {
+      set value [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    } else {
+      set value [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    }
+    lappend lines "$label [format %.3f [sta::time_sta_ui $value]]"
+  }
+  return $lines
+}
+
 # The reserved Metal5 tracks are obstructions from the grid stage, so the
 # router takes them out of the Metal5 capacity.
 set_routing_layers -signal Metal2-Metal5 -clock $clock_trunk_layers
@@ -17,6 +30,35 @@ tee -file $report_dir/global_route.log {
   global_route -allow_congestion -verbose \
     -congestion_report_file $report_dir/global_route_congestion.rpt
 }
+
+# Repair on the global routes
+# Placement estimates miss the router's layers and detours: run place-6 read
+# -0.044 ns after the tree and -0.960 ns on its own global routes. So the
+# block is repaired again on the parasitics of the global routes, and the
+# cells that repair adds or moves are legalised and routed incrementally.
+estimate_parasitics -global_routing
+set file [open $report_dir/global_route.rpt w]
+report_section $file "timing before repair" [global_route_slacks]
+close $file
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $place_slew_margin -cap_margin $place_cap_margin -max_wire_length $place_max_wire_length
+global_route -start_incremental
+apply_padding
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+# Setup under the functional constraints as sign-off reads them, hold with
+# the scan enable free, as in the closure rounds.
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+repair_timing -setup -sequence $place_setup_sequence -repair_tns $place_repair_tns \
+  -setup_margin $route_setup_margin -verbose
+read_flow_constraints
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin $clock_hold_margin -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 
 # Antennas
 # Diodes go in while the guides are in memory, and the router then takes the
@@ -89,19 +131,10 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 estimate_parasitics -global_routing
-set file [open $report_dir/global_route.rpt w]
+set file [open $report_dir/global_route.rpt a]
 report_section $file overflow [list "total $overflow"]
 report_section $file "clock trunks" [list "count $trunks" "off_layers [llength $off_layers]" {*}[lrange $off_layers 0 19]]
-set lines {}
-foreach {label scene side} {setup_wns_slow slow max setup_tns_slow slow max hold_wns_fast fast min hold_wns_slow slow min} {
-  if {[string match *tns* $label]} {
-    set value [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
-  } else {
-    set value [sta::worst_slack_scene [sta::find_scene $scene] $side]
-  }
-  lappend lines "$label [format %.3f [sta::time_sta_ui $value]]"
-}
-report_section $file timing $lines
+report_section $file timing [global_route_slacks]
 close $file
 report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 3 >> $report_dir/global_route.rpt

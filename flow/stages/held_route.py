@@ -1,4 +1,5 @@
-# Clock trunks routed again on the trunk layers, with every other net held
+# Nets routed with every other net held: the clock trunks again on the trunk
+# layers, or the nets that a closure round changed
 
 import argparse
 import hashlib
@@ -15,6 +16,7 @@ from openroad import Design, Tech
 parser = argparse.ArgumentParser()
 parser.add_argument("--input", default="closure3", help="stage to read")
 parser.add_argument("--output", default="trunks", help="stage to write")
+parser.add_argument("--start-nets", help="file of the nets to route first; all trunks without it")
 parser.add_argument("--first-iterations", type=int, default=8)
 parser.add_argument("--iterations", type=int, default=16)
 parser.add_argument("--passes", type=int, default=4, help="router passes at most, the first included")
@@ -173,7 +175,7 @@ def route_step():
             wire.detach()
             held.append((net, wire))
         aside.append((net, guides))
-    print(f"trunks: routing {len(nets)} nets on {args.layers}, {len(held)} held", flush=True)
+    print(f"{args.output}: routing {len(nets)} nets on {args.layers}, {len(held)} held", flush=True)
 
     minimum_layer = block.getMinRoutingLayer()
     maximum_layer = block.getMaxRoutingLayer()
@@ -274,7 +276,27 @@ def finish_step():
     tcl(f"write_spef $flow_dir/{args.output}_slow.spef")
     tcl("adjust_rc -cc_factor 0.88 -gndc_factor 0.88")
     tcl(f"write_spef $flow_dir/{args.output}_fast.spef")
-    write_result({"legality": legal})
+
+    # Timing from the new wires, under the functional constraints
+    tcl(f"read_spef -corner slow $flow_dir/{args.output}_slow.spef")
+    tcl(f"read_spef -corner fast $flow_dir/{args.output}_fast.spef")
+    tcl("set ::clock_tree_built 1")
+    tcl("read_constraints $sdc_func")
+    tcl("set_propagated_clock [all_clocks]")
+    slacks = []
+    for label, scene, side in (("setup_wns_slow", "slow", "max"), ("setup_tns_slow", "slow", "max"),
+                               ("hold_wns_slow", "slow", "min"), ("hold_wns_fast", "fast", "min"),
+                               ("hold_tns_fast", "fast", "min")):
+        command = "total_negative_slack_scene_cmd" if "tns" in label else "worst_slack_scene"
+        value = float(tcl(f"sta::time_sta_ui [sta::{command} [sta::find_scene {scene}] {side}]"))
+        slacks.append(f"{label} {value:.3f}")
+    timing_report = os.path.join(report_dir, f"{args.output}_timing.rpt")
+    tcl(f"report_checks -path_delay max -scenes slow -group_path_count 30 -endpoint_path_count 1 "
+        f"-sort_by_slack -format end -digits 3 > {timing_report}")
+    tcl(f"report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 "
+        f"-sort_by_slack -fields {{slew cap fanout}} -digits 3 >> {timing_report}")
+    tcl(f"report_check_types -max_slew -max_capacitance -violators >> {timing_report}")
+    write_result({"legality": legal, "slacks": slacks})
 
 
 if args.step:
@@ -290,6 +312,9 @@ report = []
 failures = []
 held_calls = 0
 held_changed = 0
+after = []
+# A closure round writes its own report, so this one is kept apart.
+report_name = f"{args.output}_route.rpt" if args.start_nets else f"{args.output}.rpt"
 work_dir = os.path.join(flow_dir, f"{args.output}_work")
 os.makedirs(work_dir, exist_ok=True)
 work_odb = os.path.join(work_dir, "work.odb")
@@ -302,7 +327,7 @@ def step(label):
     global step_start
     now = time.time()
     steps.append(f"{label} {now - step_start:.0f} s")
-    print(f"trunks: {label} {now - step_start:.0f} s", flush=True)
+    print(f"{args.output}: {label} {now - step_start:.0f} s", flush=True)
     step_start = now
 
 
@@ -395,9 +420,10 @@ def finish():
         ("routing", report),
         ("held nets", [f"routing_calls {held_calls}", f"held_nets_changed {held_changed}"]),
         ("failures", failures or ["none"]),
+        ("after, extracted", after),
         ("wall time", steps + [f"total {time.time() - start:.0f} s"]),
     ]
-    with open(os.path.join(report_dir, f"{args.output}.rpt"), "w") as file:
+    with open(os.path.join(report_dir, report_name), "w") as file:
         for title, lines in sections:
             file.write(f"== {title}\n")
             file.writelines(f"{line}\n" for line in lines)
@@ -407,9 +433,24 @@ def finish():
     shutil.rmtree(work_dir)
 
 
-# Trunks
-report.append(f"trunks {len(trunk_names)}")
-route_until_clean("trunks", [("trunks", sorted(trunk_names), trunk_layers)], args.first_iterations)
+# First nets
+def split_groups(names):
+    signal = sorted(name for name in names if name not in trunk_names)
+    trunks = sorted(name for name in names if name in trunk_names)
+    return [(group, nets, layers) for group, nets, layers in
+            (("signal", signal, signal_layers), ("trunks", trunks, trunk_layers)) if nets]
+
+
+if args.start_nets:
+    first_iterations = int(tcl("set closure_route_end_iteration"))
+    with open(args.start_nets) as file:
+        start_names = [line.strip() for line in file if line.strip()]
+    report.append(f"changed nets {len(start_names)}")
+    if start_names:
+        route_until_clean("changed", split_groups(start_names), first_iterations)
+else:
+    report.append(f"trunks {len(trunk_names)}")
+    route_until_clean("trunks", [("trunks", sorted(trunk_names), trunk_layers)], args.first_iterations)
 if failures:
     finish()
 
@@ -428,16 +469,15 @@ for round_number in range(1, antenna_rounds + 2):
     if not repair:
         failures.append(f"{result['violations']} antenna violations left after {antenna_rounds} rounds")
         finish()
-    if result["changed"] or not result["nets"]:
-        failures.append(f"antenna repair {round_number}: {len(result['nets'])} nets with diodes, "
-                        f"{len(result['changed'])} other nets changed")
+    if not result["nets"]:
+        failures.append(f"antenna repair {round_number}: no net got a diode")
         finish()
+
+    # A net whose wires or guides the repair touched besides those given
+    # diodes (three in run route-6's first round) is routed again with them.
     current = work_odb
     held_changed += len(result["changed"])
-    groups = [(name, nets, layers) for name, nets, layers in
-              (("signal", [net for net in result["nets"] if net not in trunk_names], signal_layers),
-               ("trunks", [net for net in result["nets"] if net in trunk_names], trunk_layers)) if nets]
-    route_until_clean(f"antenna{round_number}", groups, args.iterations)
+    route_until_clean(f"antenna{round_number}", split_groups(result["nets"] + result["changed"]), args.iterations)
     if failures:
         finish()
 
@@ -447,4 +487,6 @@ result = run_step("finish", current)
 step("fill, legality, save and extraction")
 if result is not None:
     report.append(f"legality {result['legality']}")
+    after = result["slacks"]
+    print("after, extracted: " + " ".join(after), flush=True)
 finish()
