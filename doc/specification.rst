@@ -2002,6 +2002,18 @@ same database this extraction gives exactly sign-off's slack (-0.416 ns and
 -4.275 ns in all on the database of run signoff-1, and -0.30819 ns on the
 first closure round of run route-2).
 
+Most of what routing cost came from single-size gates driving long nets
+with slow edges. On the DERIVE step of the register file a ``nand2_1`` and an
+``a21oi_1`` switched at 1.5 and 2.1 ns on the estimates of the global routes,
+their routed loads came out 1.3 to 1.4 times higher, and the two gates lost
+1.2 ns between global route and routing (run route-5). Averaged over all nets
+the estimates of the global routes are fair (0.87 of the extracted wire
+capacitance, and 1.03 on nets of 50 to 100 fF). So, before routing, every
+repair holds slews to 40% of the kit's 2.51 ns limit, and the global-route
+stage repairs the electrical limits, setup and hold again on the parasitics of
+its own routes. Together they took the routed start from -2.167 ns to
+-0.927 ns (run route-6), with 937 more cells.
+
 Each round repairs the electrical limits, setup and hold, and antennas. Repair
 re-times every net that it touches, and with only a SPEF loaded such a net has
 no wire at all (EST-0027). An ECO that worked that way read +0.013 ns after
@@ -2018,9 +2030,12 @@ can still cost more. Setup is repaired under the functional constraints with
 mode, and hold with ``scan_en`` free so that the shift paths keep their
 margin. Electrical repair frees ``scan_en`` and ``test_mode``, as placement
 does. Each round then legalises its new cells and every antenna diode with the
-padding in force and clear of the grid's vias, reroutes the nets whose pins
-changed, repairs antennas on the routed wires and extracts its result for the
-next round. Rounds 2 and 3 may also rebuffer, because the endpoints that
+padding in force and clear of the grid's vias, and routes the nets whose pins
+changed with every other net held as fixed wiring. A held net that a new cell
+stands on is named in the router's report and routed again in the next pass.
+Then the round repairs antennas on the routed wires and extracts its result
+for the next round. Run route-6's first round took 1,162 s in all this way,
+where run route-3's, routing all nets in each pass, took 11,398 s. Rounds 2 and 3 may also rebuffer, because the endpoints that
 rounds without buffering left behind sat behind gates that come in one size
 only, such as ``sg13g2_nand3_1`` driving 90 fF of routed load (run signoff-2).
 Round 1 neither rebuffers nor removes buffers, and it routes globally afresh

@@ -113,7 +113,7 @@ FLOW_STAGE_INPUTS_closure1 = flow/stages/closure.tcl flow/stages/held_route.py f
   flow/$(FLOW_DESIGN)/closure.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_closure2 = $(FLOW_STAGE_INPUTS_closure1)
 FLOW_STAGE_INPUTS_closure3 = $(FLOW_STAGE_INPUTS_closure1)
-FLOW_STAGE_INPUTS_trunks = flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/closure.tcl \
+FLOW_STAGE_INPUTS_trunks = flow/stages/held_route.py flow/stages/trunk_fallback.py flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/closure.tcl \
   flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_final = flow/stages/final.tcl constraints/func.sdc $(FLOW_LIB)
 
@@ -150,9 +150,10 @@ $(FLOW_DIR)/closure3.odb: $(FLOW_DIR)/closure2.odb $(FLOW_DIR)/closure3.sum
 
 # The pass over all nets reroutes the clock trunks with pin-access jogs on
 # Metal2 and Metal3, so the trunks are routed again on Metal4 and Metal5 with
-# every other net held, and then the nets that they meet.
+# every other net held, and then the nets that they meet. A trunk still in
+# violation after the last pass is routed on every layer.
 $(FLOW_DIR)/trunks.odb: $(FLOW_DIR)/closure3.odb $(FLOW_DIR)/trunks.sum
-	@$(call flow_run,$(HELD_ROUTE),trunks)
+	@$(call flow_run,sh -c '$(HELD_ROUTE) || $(PYTHON_EXE) flow/stages/trunk_fallback.py',trunks)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/trunks.odb $(FLOW_DIR)/final.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,final),final)
