@@ -1959,6 +1959,69 @@ cells repair hold there, and hold is met at every RAM pin in run signoff-2.
 With routed wires the leads are 0.40 to 1.00 ns, lane 0's RAM 0.49 ns and
 reorder bank 0 0.40 ns (Clock tree figures).
 
+The plan's 0.7 ns is not needed at every macro. What each macro needs follows
+from its own paths on the final database of run route-6
+(``scripts/ram_lead.tcl``, extracted wires, ``func``). A later RAM clock
+gives hold into the RAM away and setup out of it, and an earlier one gives
+setup into it and hold out of it, so the worst slack of each kind bounds the
+lead at each corner. The leads below are measured against the mean register
+clock arrival.
+
+.. list-table:: RAM clock lead, measured and allowed (ns)
+   :header-rows: 1
+
+   * - Macro
+     - Slow, measured
+     - Slow, allowed
+     - Fast, measured
+     - Fast, allowed
+   * - Lane 0 codeword RAM
+     - 0.636
+     - 0.465 to 4.41
+     - 0.305
+     - 0.241 to 1.56
+   * - Lane 1 codeword RAM
+     - 0.563
+     - 0.359 to 4.71
+     - 0.252
+     - 0.193 to 1.69
+   * - Line 0 deinterleave RAM
+     - 0.489
+     - 0.389 to 5.97
+     - 0.243
+     - 0.150 to 2.41
+   * - Line 1 deinterleave RAM
+     - 1.201
+     - 0.407 to 5.76
+     - 0.486
+     - 0.211 to 2.46
+   * - Line 2 deinterleave RAM
+     - 0.750
+     - 0.556 to 6.00
+     - 0.325
+     - 0.240 to 2.48
+   * - Line 3 deinterleave RAM
+     - 0.749
+     - 0.616 to 5.99
+     - 0.326
+     - 0.267 to 2.43
+   * - Reorder bank 0
+     - 0.760
+     - 0.370 to 6.78
+     - 0.290
+     - 0.209 to 2.44
+   * - Reorder bank 1
+     - 0.716
+     - 0.318 to 6.66
+     - 0.260
+     - 0.182 to 2.39
+
+The lower bounds are set by hold into the RAM and include the hold delay
+cells that repair put in, so each macro needs about 0.3 to 0.6 ns at slow and
+0.15 to 0.27 ns at fast with those cells in place. The upper bounds are set
+by hold out of the RAM, where the macro's own clock-to-output leaves 1.2 to
+2.2 ns at fast.
+
 Every RAM output drives a flop some hundreds of microns away. Lane 0's RAM
 output ``A_DOUT[16]`` drives one 269 um away, and its routed load is 67.5 fF
 against the RAM's limit of 64 fF in run signoff-2. Electrical repair judges a
@@ -2031,13 +2094,18 @@ mode, and hold with ``scan_en`` free so that the shift paths keep their
 margin. Electrical repair frees ``scan_en`` and ``test_mode``, as placement
 does. Each round then legalises its new cells and every antenna diode with the
 padding in force and clear of the grid's vias, and routes the nets whose pins
-changed with every other net held as fixed wiring. A held net that a new cell
-stands on is named in the router's report and routed again in the next pass.
+changed with every other net held as fixed wiring. The router checks no held
+wire against a cell, so before routing a sweep finds every net whose Metal1
+wire or via pad overlaps a Metal1 pin or obstruction of another net's cell,
+and those nets are routed too (49 on the final database of run route-6, which
+had failed sign-off's DRC and LVS for them, run signoff-3). Nets that the
+router names in its markers are routed again in the next pass.
 Then the round repairs antennas on the routed wires and extracts its result
 for the next round. Run route-6's first round took 1,162 s in all this way,
-where run route-3's, routing all nets in each pass, took 11,398 s. Rounds 2 and 3 may also rebuffer, because the endpoints that
-rounds without buffering left behind sat behind gates that come in one size
-only, such as ``sg13g2_nand3_1`` driving 90 fF of routed load (run signoff-2).
+where run route-3's, routing all nets in each pass, took 11,398 s. Rounds 2
+and 3 may also rebuffer, because the endpoints that rounds without buffering
+left behind sat behind gates that come in one size only, such as
+``sg13g2_nand3_1`` driving 90 fF of routed load (run signoff-2).
 Round 1 neither rebuffers nor removes buffers, and it routes globally afresh
 before its incremental global route, because on the router's own database
 setup repair stopped the incremental global route twice with GRT-0703 (run
@@ -2082,6 +2150,33 @@ every hold item met.
      - 0.045 ns
      - 0
      - 0.062 ns
+
+On the refrozen RTL, with repair on the global routes and closure rounds that
+route only what they change (run route-6):
+
+.. list-table:: Slack at slow, refrozen RTL
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS, fast
+   * - Router output
+     - -0.927 ns
+     - -45.49 ns
+     - -0.067 ns
+   * - Closure round 1
+     - -0.306 ns
+     - -0.665 ns
+     - 0.008 ns
+   * - Closure round 2 (round 3 passes it on)
+     - 0.075 ns
+     - 0
+     - 0.044 ns
+   * - Final, after the trunk stage
+     - 0.075 ns
+     - 0
+     - 0.033 ns
 
 Clock tree figures
 ------------------

@@ -80,3 +80,74 @@ Round 2 rebuffered where round 1 could not (one buffer removed, three
 inserted, 12 cells sized up, 10 pin swaps, 4 hold buffers) and changed 70
 nets. It ended with setup met by 0.075 ns at slow (TNS 0) and hold by 0.044
 ns at fast and 0.089 ns at slow.
+
+Round 3 found setup, hold and the load limits met at its start (slew limit
+slack 0.65 of the limit) and passed the database on, through the antenna
+check, fill and extraction of the held routing (137 s + 143 s).
+
+Trunk stage
+-----------
+
+The trunk stage routed all 1,083 trunks again on Metal4 and Metal5 with
+every other net held:
+
+.. code-block:: text
+
+   pass 1 trunks  1083 nets  Metal4-Metal5  332 markers  411 s
+   pass 2 signal   170 nets  Metal1-Metal5    0 markers  180 s
+   pass 2 trunks     5 nets  Metal4-Metal5    4 markers  124 s
+   pass 3 signal     2 nets                   0 markers   79 s
+   pass 3 trunks     3 nets                   2 markers  114 s
+   pass 4 signal     1 net                    0 markers  113 s
+   pass 4 trunks     1 net                    2 markers  109 s
+   trunks: failed: trunks: 2 router markers left
+
+The net left is ``g_line[1].u_dint_line.clk``, from line 1's clock gate to
+the root buffer of its tree 5 um away. Its two via stacks from Metal4 down
+to the pins leave a Metal4 spacing marker against the trunk itself and a
+neighbouring signal net (``net30623``), whatever the router does on Metal4
+and Metal5 alone. The stage now routes such a trunk once more with every
+layer open (``flow/stages/trunk_fallback.py``), then repairs antennas, fills
+and extracts as before. On this run the fallback was added after the stage
+had stopped, and it was run by hand on the stage's work folder (a first
+try of 103 s stopped on an antenna violation that it did not yet repair,
+then 1,062 s); the final stage and the GDS
+were then run by their recipes, outside `make`.
+
+.. code-block:: text
+
+   fallback: nets 2 (g_line\[1\].u_dint_line.clk net30623) layers Metal1-Metal5
+             markers 0, held nets changed 0
+   antenna check 1: 1 violation, 1 diode; reroute 1 net, 0 markers
+   antenna check 2: 0 violations; legality pass
+
+Final database
+--------------
+
+.. code-block:: text
+
+   final_timing.rpt (flow extraction, scaled as sign-off scales it)
+   setup_wns_slow 0.075   setup_tns_slow 0.000   setup_wns_fast 2.844
+   hold_wns_slow  0.097   hold_wns_fast  0.033   hold_tns_fast  0.000
+
+   rules check (scripts/check_manufacturing.py)
+   rule a: trunk_nets 1083, on_trunk_layers_pct 99.997,
+           off_layer_length_Metal2_um 6.6 (all on g_line\[1\].u_dint_line.clk)
+   rule b: sides_closer_than_one_site 0
+   rule c: shapes_on_reserved_tracks 0, shapes_within_spacing_of_reserved_tracks 0
+   TopMetal2: 0 shapes
+   result: FAIL 1 (6 clock trunk pieces off Metal4/Metal5)
+
+RAM clock lead on the final paths (``scripts/ram_lead.tcl``, ns; the
+specification derives the allowed range from the same report):
+
+.. code-block:: text
+
+   macro                        lead slow  lead fast  hold in, fast  hold out, fast
+   lane 0 codeword RAM            0.636      0.305       0.064          1.255
+   line 1 deinterleave RAM        1.201      0.486       0.275          1.970
+   reorder bank 0                 0.760      0.290       0.081          2.152
+
+Sign-off of this database and the ECO that followed are in run signoff-3:
+closure-round cells stood on held Metal1 wires, which the held routing now
+finds and routes again (49 nets on the final database).

@@ -16,3 +16,9 @@ route-3,2026-12-22,separate folder from run place-6's database (electrical repai
 route-3-closure1,2026-12-22,closure round 1 of d2d23e7 on run route-3's routed database (11,398 s; extraction scaled as sign-off scales it),closure1,-0.557,-2.133,0.045,0,0,n/a,n/a,runs/route-3.rst
 route-4,2026-12-22,make gds from the committed files of 16ac535 on a new machine (RTL cbc34e6; 8 threads; repeat of place-6 and route-3),global_route,-0.960,-75.939,-0.080,0,n/a,n/a,n/a,runs/route-4.rst
 route-4-route,2026-12-22,route stage of run route-4 (16ac535 on a new machine; 8 threads; extraction scaled as sign-off scales it),route,-2.167,-160.389,-0.156,0,0,n/a,n/a,runs/route-4.rst
+route-5,2026-12-22,make build/flow/route.spef from the committed files of 8fb5ce3 on a new machine (8 threads; repeat of route-4),route,-2.167,-160.389,-0.156,0,0,n/a,n/a,runs/route-5.rst
+route-5-A,2026-12-22,route-5's tree with repair on the global routes (4 threads; separate folder),global_route,-0.008,-0.015,0.025,0,n/a,n/a,n/a,runs/route-5.rst
+route-6,2026-12-22,make gds from 9c271b4 (repair on the global routes; slews to 40% of the limit before routing; 8 threads),global_route,-0.027,-0.057,0.024,0,n/a,n/a,122898,runs/route-6.rst
+route-6-route,2026-12-22,route stage of run route-6 (extraction scaled as sign-off scales it),route,-0.927,-45.490,-0.067,0,0,n/a,n/a,runs/route-6.rst
+route-6-closure2,2026-12-22,closure rounds 1 and 2 of 9c271b4 on run route-6 (changed nets routed with every other net held),closure2,0.075,0.000,0.044,0,0,n/a,n/a,runs/route-6.rst
+signoff-3,2026-12-22,signoff run --record on run route-6's final database (trunk stage stopped; its fallback of fa3f0d7 and the final stage run by hand),final,0.0746,0.000,0.0332,0,91,2032630,n/a,runs/signoff-3.rst

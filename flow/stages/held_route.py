@@ -20,7 +20,7 @@ parser.add_argument("--start-nets", help="file of the nets to route first; all t
 parser.add_argument("--first-iterations", type=int, default=8)
 parser.add_argument("--iterations", type=int, default=16)
 parser.add_argument("--passes", type=int, default=4, help="router passes at most, the first included")
-parser.add_argument("--step", choices=["route", "antennas", "finish"], help="one step, run by the stage itself")
+parser.add_argument("--step", choices=["blocked", "route", "antennas", "finish"], help="one step, run by the stage itself")
 parser.add_argument("--read")
 parser.add_argument("--write")
 parser.add_argument("--result")
@@ -254,6 +254,107 @@ def antennas_step():
     write_result(result)
 
 
+# Blocked wires
+# A held net keeps its wires, and the router checks no held shape against a
+# cell placed after them. In run route-6, Metal1 wires of unchanged nets ran
+# through hold buffers that the closure rounds had placed on them (89 Metal1
+# spacing markers and 12 shorts in sign-off's DRC and LVS). So before routing
+# every net whose Metal1 wire or via overlaps a cell's Metal1 shape of another
+# net (pins and obstructions, fill aside) is routed again. Shapes are grown by
+# just under the Metal1 spacing, so that legal neighbours do not count.
+def blocked_nets():
+    metal1 = block.getDataBase().getTech().findLayer("Metal1")
+    reach = 170
+    bucket = 5000
+    grid = {}
+    master_shapes = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.getName().startswith(("sg13g2_fill", "sg13g2_decap")) or master.isBlock():
+            continue
+        if master.getName() not in master_shapes:
+            shapes = []
+            for mterm in master.getMTerms():
+                for mpin in mterm.getMPins():
+                    for box in mpin.getGeometry():
+                        if box.getTechLayer() == metal1:
+                            shapes.append((mterm.getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            for box in master.getObstructions():
+                if box.getTechLayer() == metal1:
+                    shapes.append((None, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+            master_shapes[master.getName()] = shapes
+        box = inst.getBBox()
+        origin_x, origin_y = box.xMin(), box.yMin()
+        width, height = master.getWidth(), master.getHeight()
+        orient = inst.getOrient()
+        for pin, (lx0, ly0, lx1, ly1) in master_shapes[master.getName()]:
+            if orient in ("MY", "R180"):
+                lx0, lx1 = width - lx1, width - lx0
+            if orient in ("MX", "R180"):
+                ly0, ly1 = height - ly1, height - ly0
+            elif orient not in ("R0", "MY"):
+                sys.exit(f"blocked_nets: {inst.getName()} has orientation {orient}")
+            rect = odb.Rect(origin_x + lx0, origin_y + ly0, origin_x + lx1, origin_y + ly1)
+            net = None
+            if pin is not None:
+                iterm = inst.findITerm(pin)
+                net = iterm.getNet().getId() if iterm is not None and iterm.getNet() is not None else None
+            entry = (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax(), net)
+            for gx in range(rect.xMin() // bucket, rect.xMax() // bucket + 1):
+                for gy in range(rect.yMin() // bucket, rect.yMax() // bucket + 1):
+                    grid.setdefault((gx, gy), []).append(entry)
+
+    blocked = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if net.isSpecial() or wire is None:
+            continue
+        identifier = net.getId()
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        hit = False
+        while not hit and paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while not hit and paths.getNextShape(item):
+                shape = item.shape
+                if shape.isVia():
+                    via = shape.getTechVia()
+                    if via is None or via.getBottomLayer() != metal1:
+                        continue
+                    x, y = shape.getViaXY()
+                    pads = [box for box in via.getBoxes() if box.getTechLayer() == metal1]
+                    if not pads:
+                        continue
+                    box = (x + pads[0].xMin(), y + pads[0].yMin(), x + pads[0].xMax(), y + pads[0].yMax())
+                elif shape.getTechLayer() != metal1:
+                    continue
+                else:
+                    box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                x0, y0 = box[0] - reach, box[1] - reach
+                x1, y1 = box[2] + reach, box[3] + reach
+                for gx in range(x0 // bucket, x1 // bucket + 1):
+                    for gy in range(y0 // bucket, y1 // bucket + 1):
+                        for ex0, ey0, ex1, ey1, owner in grid.get((gx, gy), ()):
+                            if owner != identifier and ex0 < x1 and x0 < ex1 and ey0 < y1 and y0 < ey1:
+                                hit = True
+                                break
+                        if hit:
+                            break
+                    if hit:
+                        break
+        if hit:
+            blocked.append(net.getName())
+    return sorted(blocked)
+
+
+def blocked_step():
+    global block
+    design.readDb(args.read)
+    block = design.getBlock()
+    write_result({"blocked": blocked_nets()})
+
+
 # Closing step
 def finish_step():
     global block
@@ -300,7 +401,8 @@ def finish_step():
 
 
 if args.step:
-    {"route": route_step, "antennas": antennas_step, "finish": finish_step}[args.step]()
+    {"blocked": blocked_step, "route": route_step, "antennas": antennas_step,
+     "finish": finish_step}[args.step]()
     sys.exit(0)
 
 
@@ -441,16 +543,28 @@ def split_groups(names):
             (("signal", signal, signal_layers), ("trunks", trunks, trunk_layers)) if nets]
 
 
+def blocked(read):
+    result = run_step("blocked", read)
+    if result is None:
+        finish()
+    return result["blocked"]
+
+
+start_blocked = blocked(current)
+report.append(f"blocked nets {len(start_blocked)}")
 if args.start_nets:
     first_iterations = int(tcl("set closure_route_end_iteration"))
     with open(args.start_nets) as file:
         start_names = [line.strip() for line in file if line.strip()]
     report.append(f"changed nets {len(start_names)}")
-    if start_names:
-        route_until_clean("changed", split_groups(start_names), first_iterations)
+    names = sorted(set(start_names) | set(start_blocked))
+    if names:
+        route_until_clean("changed", split_groups(names), first_iterations)
 else:
     report.append(f"trunks {len(trunk_names)}")
-    route_until_clean("trunks", [("trunks", sorted(trunk_names), trunk_layers)], args.first_iterations)
+    signal = [name for name in start_blocked if name not in trunk_names]
+    route_until_clean("trunks", [("trunks", sorted(trunk_names), trunk_layers)] +
+                      ([("signal", signal, signal_layers)] if signal else []), args.first_iterations)
 if failures:
     finish()
 
@@ -477,7 +591,8 @@ for round_number in range(1, antenna_rounds + 2):
     # diodes (three in run route-6's first round) is routed again with them.
     current = work_odb
     held_changed += len(result["changed"])
-    route_until_clean(f"antenna{round_number}", split_groups(result["nets"] + result["changed"]), args.iterations)
+    nets = set(result["nets"]) | set(result["changed"]) | set(blocked(current))
+    route_until_clean(f"antenna{round_number}", split_groups(sorted(nets)), args.iterations)
     if failures:
         finish()
 

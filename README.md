@@ -9,41 +9,42 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the ECO database of run route-2, of the refrozen RTL (north
+The picture is the final database of run route-6, of the refrozen RTL (north
 and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
-in the logic band, Metal5 in orange, the RAM read registers in rows along
-each RAM's pin edge), written by `scripts/layout_picture.py`. The strip below
-it is a close view of the grid and the reserved Metal5 tracks.
+in the logic band, Metal5 in orange), written by `scripts/layout_picture.py`.
+The strip below it is a close view of the grid and the reserved Metal5 tracks.
 
 **Status: not signed off.** The RTL was changed after its first freeze so
-that the block carries the full load, and it is frozen again at `cbc34e6`:
-a shared reorder pool of 64 pages, DTUs decided as soon as they are decoded,
-eight tags per line and the read-out and lane rules of the cycle model. The
-workload run delivers 1,600.9 Mb/s (661.5 before). A full sign-off run on
-the last database of run route-2 passed DRC, LVS, antenna, placement,
-electrical, IR drop, gate-level simulation, equivalence, power and mutants,
-and failed setup by 0.377 ns on one read-data endpoint and the clock slew
-limit on one clock leaf. The flow has since been changed at those causes:
-closure rounds start from the router's output, long clock leaves are split,
-nets that the router leaves in violation are routed again, and a trunk
-stage routes the clock trunks on Metal4 and Metal5 only. Run route-3 builds
-the block with these changes. Its first closure round took setup from
--2.167 to -0.557 ns on seven endpoints with hold met, and its later rounds
-had not run when its build cache was lost with the machine. Run route-4
-rebuilt the block from the committed files on a new machine and repeated
-run route-3's figures exactly through routing (-0.960 ns at global route,
--2.167 ns routed); its closure rounds were still running at this commit,
-so no release run has been made. The netlist has 103,502 cells against the
-93,000 that sign-off's size check allows, and at the standard configuration
-no good DTU can wait behind a gap (both in `signoff/pending`).
+that the block carries the full load, and it is frozen again at `cbc34e6`.
+The workload run delivers 1,600.9 Mb/s (661.5 before). Run route-6 built the
+flow of `9c271b4` and `fa3f0d7` and is the first of this RTL to meet setup
+and hold after routing: +0.075 ns at slow and 0.033 ns hold at fast on the
+flow's extraction of its final database. Two changes made that possible.
+Repair now runs again on the parasitics of the global routes and slews are
+held to 40% of the kit's limit before routing, which took the routed start
+from -2.167 to -0.927 ns (run route-5 has the cause). And the closure rounds
+route only the nets that they change, with every other net held, so a round
+takes about 20 minutes instead of three hours. A full sign-off run on
+route-6's final database (run signoff-3) passed 25 checks, slack,
+electrical, clocks, IR drop, equivalence and gate-level simulation among
+them, and failed DRC, LVS and the routing check on Metal1: cells that the
+closure rounds had placed stood on wires of nets that the rounds held. The
+held routing now finds such nets and routes them again. Done as an ECO on
+that database (49 nets), it passed sign-off's routing, DRC, LVS, antenna,
+slack, electrical and clock checks. The repaired chain has not yet run from the
+RTL in one `make signoff`, so there is no release run.
+Still open: 103,502 cells against the 93,000 that sign-off's size check
+allows, no room for a good DTU behind a gap at the standard configuration,
+and one 5 um clock trunk that is routed on Metal2 (rules check 99.997%), all
+in `signoff/pending`.
 
 ## Targets and results
 
 Figures of the rebuilt block come from the bench and model runs at this
 commit and from the flow and sign-off runs of `cbc34e6` named in the last
-column (`runs/`). Run route-2-final is a full `signoff run` on the last
-database of run route-2, whose flow settings have changed since, so it is
-not a release run.
+column (`runs/`). Run signoff-3 is a full `signoff run` on the final
+database of run route-6, whose last stages were run by hand, so it is not a
+release run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -52,12 +53,12 @@ not a release run.
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
 | Cells | about 31,000 (sign-off allows 93,000) | 103,502 after synthesis without ABC's buffers | place-5 |
 | Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5744 | place-5 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: -0.377 ns on one endpoint (`rsp_rdata[0]`), 30,846 of 30,847 met; flow: placement -0.059 ns, tree -0.014 ns, routed -2.779 ns, after two closure rounds -0.377 ns. Run route-3 (wire length limit): routed -2.167 ns, first closure round -0.557 ns (TNS -2.133, seven endpoints) | route-2-final, route-2, route-3 |
-| Hold | slow and fast | sign-off: 0.0599 ns (fast), 0.0783 ns (slow), both modes | route-2-final |
-| Static IR drop | 3% per rail | 0.20% (2.42 mV) | route-2-final |
-| Electrical | Liberty limits | met: every item at every corner in both modes; each RAM output drives its read register alone, 68 um from the pin at most; clock slew 172 ps at typical on one leaf against 150 (sign-off's clock check), split by the closure rounds since | route-2-final, place-5 |
-| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 97.3% on route-2's final database; the trunk stage took a copy of it to 100% with rules b and c passing (patches judged too) | route-2, route-3 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.17% lines, 97.29% branches; 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | route-2-final |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup met by 0.0746 ns at slow (every item of both modes); flow: placement -0.034 ns, tree -0.050 ns, global route -0.027 ns after its repair, routed -0.927 ns, closure rounds -0.306 and +0.075 ns | signoff-3, route-6 |
+| Hold | slow and fast | sign-off: 0.0332 ns (fast), 0.0970 ns (slow), both modes | signoff-3 |
+| Static IR drop | 3% per rail | 0.21% (2.57 mV) | signoff-3 |
+| Electrical | Liberty limits | met: every item at every corner in both modes; clock slew 110 ps (sign-off's clock check passes) | signoff-3 |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 99.997% (6.6 um of one 5 um gate-to-buffer trunk on Metal2); padding and reserved tracks pass | route-6 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.17% lines, 97.29% branches; 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | signoff-3 |
 
 ## What is closed and what is open
 
@@ -77,41 +78,42 @@ Closed at this commit:
   model found has a bench step that fails on the RTL before `46e3b94`.
 - RAM read registers at the RAM pins by design: the flow holds each one in
   front of its pin through global placement (run place-5), and sign-off's
-  electrical check passes every item on the last database of run route-2
-  (run route-2-final).
+  electrical check passes every item on run route-6's final database (run
+  signoff-3).
+- Setup, hold, electrical limits, clock figures, IR drop, antennas,
+  equivalence, gate-level simulation and power on run route-6's final
+  database (run signoff-3): setup 0.0746 ns at slow, hold 0.0332 ns at fast.
+- RAM clock lead: the lead that each macro's paths allow is given in the
+  specification (Open items, Layout, from `scripts/ram_lead.tcl` on run
+  route-6's final database); every RAM meets it.
 - Hand-off views (`make handoff`): GDS, an abstract that leaves the reserved
   Metal5 tracks open with its own check, Liberty at three corners checked
   against the port budgets, netlists, SPEF, stand-alone SDC and the rules
   check report. Tried on run signoff-2's database.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Setup of the routed block. Run route-2's chain ended 0.377 ns short on one
-  read-data endpoint of the register file (sign-off, run route-2-final).
-  Run route-3 starts from -2.167 ns after routing, and its first closure
-  round reads -0.557 ns (TNS -2.133 ns, seven endpoints: `rsp_rdata[8]` and
-  tracker line 3's `judge_next` and `record_decided`), hold 0.045 ns at
-  fast, legal and without antenna violations, where its repair had read
-  -0.107 ns on its estimates. Its second and third rounds, the trunk stage
-  and the final database had not run at this commit. The gap between global
-  route (-0.960 ns) and routing is not explained by the wire capacitance
-  estimates, which sampled nets match within 10% (run route-3).
 - Size: 103,502 synthesized cells against 93,000.
 - Waiting room: at the standard configuration WAIT must be 0.
-- Rules check: clock trunks 97.3% on Metal4/Metal5 on route-2's final
-  database. The trunk stage, which routes the trunks again with every other
-  net held, took a copy of that database to 100% (run route-3), but it has
-  not yet run in a full build. The RAM clock lead after the tree is 0.45 to
-  1.08 ns at slow (lane 0 0.78, reorder bank 0 0.72) against the planned 0.7.
-- Release 1.0: waits for a final database (run route-4 rebuilds run
-  route-3's chain; route-3's cache was lost with its machine) and a `make
-  signoff` on a clean checkout with the hand-off views.
-- Flow time: the RTL to a routed database takes about two hours at 8
-  threads, a closure round up to three, and a full sign-off two and a half
-  to three, so a verdict from the RTL is longer than one working session
-  and rests on the build cache (run route-4). The closure rounds route all
-  nets again for each reroute and antenna round; routing only the changed
-  nets with every other net held, as the trunk stage does, is not yet in
-  them.
+- Rules check: clock trunks 99.997% on Metal4/Metal5 on run route-6's final
+  database. One trunk, from line 1's clock gate to a buffer 5 um away, kept a
+  Metal4 spacing marker through four router passes on Metal4 and Metal5
+  alone, so the trunk stage routed it on every layer (6.6 um on Metal2).
+  Rules b and c pass.
+- How route-6's final database was made: the trunk stage ran under `make`
+  and stopped on that trunk's marker; its fallback on every layer
+  (`flow/stages/trunk_fallback.py`, committed in `fa3f0d7`) was run by hand
+  on the stage's work folder, and the final stage and the GDS by their
+  recipes. The ECO of the 49 blocked nets was run by hand in the same way
+  (run signoff-3). A `make signoff` on a clean checkout, which release 1.0
+  needs, has not run, and the closure rounds and trunk stage with the
+  sweep for blocked nets have not run in a full build.
+- Hand-off views of route-6's final database: not built, because `make
+  handoff` takes the GDS that a full sign-off run judged, and run
+  signoff-3's full run judged the database before the ECO.
+- Flow time: the RTL to a routed database takes about 65 minutes at 8
+  threads on this machine, the three closure rounds about 45, the trunk
+  stage about 40 with its fallback, and a sign-off run about 45 minutes at -j 10 (2,545 s in run signoff-3). Placement
+  now takes 17 minutes, most of it in setup repair.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
   caught in a sign-off run at -j 2 with the bench of `fbb440e`). The three
   survivors are argued equivalent, with bench probes as support, not proof:
