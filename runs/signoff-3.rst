@@ -44,6 +44,17 @@ Metal1 spacing) names 49 nets on this database, among them ``_143289_``,
 runs that sweep before its first pass and after each antenna repair, and
 routes the nets it names with the others.
 
+That first sweep grew the shapes as boxes, so it also named via pads that
+face a neighbouring pin corner to corner at a legal 0.22 um. Measured corner
+to corner, as the spacing rule measures, the sweep names:
+
+.. code-block:: text
+
+   database                                        nets named
+   route-5 routed (router output, 0 violations)        0
+   route-6 closure3 (held routing, cells on wires)    33   (_143289_, _143029_, net13334 among them)
+   route-6 final after the ECO below                    0
+
 ECO
 ---
 

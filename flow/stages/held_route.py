@@ -260,8 +260,9 @@ def antennas_step():
 # through hold buffers that the closure rounds had placed on them (89 Metal1
 # spacing markers and 12 shorts in sign-off's DRC and LVS). So before routing
 # every net whose Metal1 wire or via overlaps a cell's Metal1 shape of another
-# net (pins and obstructions, fill aside) is routed again. Shapes are grown by
-# just under the Metal1 spacing, so that legal neighbours do not count.
+# net (pins and obstructions, fill aside) is routed again. A shape counts when
+# it comes closer than just under the Metal1 spacing, measured corner to corner
+# as the rule measures it, so that legal neighbours do not count.
 def blocked_nets():
     metal1 = block.getDataBase().getTech().findLayer("Metal1")
     reach = 170
@@ -331,12 +332,14 @@ def blocked_nets():
                     continue
                 else:
                     box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                x0, y0 = box[0] - reach, box[1] - reach
-                x1, y1 = box[2] + reach, box[3] + reach
-                for gx in range(x0 // bucket, x1 // bucket + 1):
-                    for gy in range(y0 // bucket, y1 // bucket + 1):
+                for gx in range((box[0] - reach) // bucket, (box[2] + reach) // bucket + 1):
+                    for gy in range((box[1] - reach) // bucket, (box[3] + reach) // bucket + 1):
                         for ex0, ey0, ex1, ey1, owner in grid.get((gx, gy), ()):
-                            if owner != identifier and ex0 < x1 and x0 < ex1 and ey0 < y1 and y0 < ey1:
+                            if owner == identifier:
+                                continue
+                            apart_x = max(ex0 - box[2], box[0] - ex1, 0)
+                            apart_y = max(ey0 - box[3], box[1] - ey1, 0)
+                            if apart_x * apart_x + apart_y * apart_y < reach * reach:
                                 hit = True
                                 break
                         if hit:

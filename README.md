@@ -29,8 +29,8 @@ route-6's final database (run signoff-3) passed 25 checks, slack,
 electrical, clocks, IR drop, equivalence and gate-level simulation among
 them, and failed DRC, LVS and the routing check on Metal1: cells that the
 closure rounds had placed stood on wires of nets that the rounds held. The
-held routing now finds such nets and routes them again. Done as an ECO on
-that database (49 nets), it passed sign-off's routing, DRC, LVS, antenna,
+held routing now finds such nets and routes them again (`93a8de6`, its
+sweep corrected since). Done as an ECO on that database (49 nets), it passed sign-off's routing, DRC, LVS, antenna,
 slack, electrical and clock checks. The repaired chain has not yet run from the
 RTL in one `make signoff`, so there is no release run.
 Still open: 103,502 cells against the 93,000 that sign-off's size check
