@@ -2097,8 +2097,9 @@ padding in force and clear of the grid's vias, and routes the nets whose pins
 changed with every other net held as fixed wiring. The router checks no held
 wire against a cell, so before routing a sweep finds every net whose Metal1
 wire or via pad overlaps a Metal1 pin or obstruction of another net's cell,
-and those nets are routed too (49 on the final database of run route-6, which
-had failed sign-off's DRC and LVS for them, run signoff-3). Nets that the
+and those nets are routed too. Without the sweep, run route-6's closure
+rounds left 33 such nets, which failed sign-off's DRC and LVS (run
+signoff-3). Nets that the
 router names in its markers are routed again in the next pass.
 Then the round repairs antennas on the routed wires and extracts its result
 for the next round. Run route-6's first round took 1,162 s in all this way,
