@@ -112,8 +112,9 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   signoff-3's full run judged the database before the ECO.
 - Flow time: the RTL to a routed database takes about 65 minutes at 8
   threads on this machine, the three closure rounds about 45, the trunk
-  stage about 40 with its fallback, and a sign-off run about 45 minutes at -j 10 (2,545 s in run signoff-3). Placement
-  now takes 17 minutes, most of it in setup repair.
+  stage about 40 with its fallback, and a sign-off run about 45 minutes at
+  -j 10 (2,545 s in run signoff-3), so a verdict from the RTL now fits a
+  working session. Placement takes 17 minutes, most of it in setup repair.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
   caught in a sign-off run at -j 2 with the bench of `fbb440e`). The three
   survivors are argued equivalent, with bench probes as support, not proof:
