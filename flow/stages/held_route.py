@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -28,6 +29,7 @@ parser.add_argument("--nets")
 parser.add_argument("--layers")
 parser.add_argument("--drc-report")
 parser.add_argument("--repair", action="store_true")
+parser.add_argument("--release-near", help="file of marker boxes whose held neighbours are routed too")
 args = parser.parse_args()
 
 tech = Tech()
@@ -138,6 +140,51 @@ def read_markers(path):
     return markers
 
 
+# Each marker's box in microns and its layer, in the report's order
+def read_marker_boxes(path):
+    boxes = []
+    pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+    with open(path) as file:
+        for line in file:
+            if line.startswith("violation type:"):
+                boxes.append(None)
+            match = pattern.search(line)
+            if match:
+                if not boxes or boxes[-1] is not None:
+                    sys.exit(f"read_marker_boxes: a box without its marker in {path}")
+                boxes[-1] = [match.group(5)] + [float(match.group(index)) for index in range(1, 5)]
+    if None in boxes:
+        sys.exit(f"read_marker_boxes: a marker without a box in {path}")
+    return boxes
+
+
+# Held signal nets with a wire shape within reach of one of the boxes (any
+# layer). Clock nets stay held, since they keep to their own layers.
+def nets_near(boxes, excluded):
+    dbu = block.getDbUnitsPerMicron()
+    reach = dbu
+    grown = [(round(x0 * dbu) - reach, round(y0 * dbu) - reach, round(x1 * dbu) + reach, round(y1 * dbu) + reach)
+             for _, x0, y0, x1, y1 in boxes]
+    found = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.isSpecial() or net.getId() in excluded or net.getSigType() == "CLOCK":
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        hit = False
+        while not hit and paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while not hit and paths.getNextShape(item):
+                shape = item.shape
+                hit = any(shape.xMin() <= x1 and shape.xMax() >= x0 and shape.yMin() <= y1 and shape.yMax() >= y0
+                          for x0, y0, x1, y1 in grown)
+        if hit:
+            found.append(net)
+    return found
+
+
 
 # Router step
 # Every net but the routed ones that has a wire is copied into special
@@ -157,6 +204,13 @@ def route_step():
     if None in nets:
         sys.exit(f"net {names[nets.index(None)]} not found")
     routed_ids = {net.getId() for net in nets}
+    released = []
+    if args.release_near:
+        with open(args.release_near) as file:
+            released = nets_near(json.load(file), routed_ids)
+        nets += released
+        routed_ids.update(net.getId() for net in released)
+        print(f"{args.output}: {len(released)} held nets beside the markers routed too", flush=True)
     before = snapshot()
     for net in nets:
         if net.getWire() is not None:
@@ -201,7 +255,9 @@ def route_step():
     unrouted = [net.getName() for net in nets if net.getWire() is None]
     design.writeDb(args.write)
     write_result({"held": len(held), "changed": changed, "unrouted": unrouted,
-                  "markers": [sorted(names) for names in read_markers(args.drc_report)]})
+                  "released": sorted(net.getName() for net in released),
+                  "markers": [sorted(names) for names in read_markers(args.drc_report)],
+                  "boxes": read_marker_boxes(args.drc_report)})
 
 
 # Antenna step
@@ -482,37 +538,55 @@ def marker_groups(markers):
 
 
 # Route the groups, then the nets that the router's report names, until a
-# pass leaves no marker. Returns every net routed.
+# pass leaves no marker. A marker that a signal net keeps from one pass to
+# the next against a pin or a held wire (run route-7's third closure round: a
+# resized buffer's output short to its own VSS pin, four passes alike) gets
+# its held neighbours routed with it in the next pass. Returns every net routed.
 def route_until_clean(label, groups, iterations):
     global current, held_calls, held_changed
     routed = set()
     markers = []
+    previous = set()
+    release = []
     for number in range(1, args.passes + 1):
         markers = []
+        seen = set()
         for name, nets, layers in groups:
             nets_file = os.path.join(work_dir, "nets.txt")
             with open(nets_file, "w") as file:
                 file.writelines(f"{net}\n" for net in nets)
             drc_report = os.path.join(report_dir, f"{args.output}_{label}_{number}_{name}_drc.rpt")
-            result = run_step("route", current, "--nets", nets_file, "--layers", layers, "--iterations",
-                              str(iterations if number == 1 else args.iterations), "--drc-report", drc_report)
+            options = ["--nets", nets_file, "--layers", layers, "--iterations",
+                       str(iterations if number == 1 else args.iterations), "--drc-report", drc_report]
+            if name == "signal" and release:
+                release_file = os.path.join(work_dir, "release.json")
+                with open(release_file, "w") as file:
+                    json.dump(release, file)
+                options += ["--release-near", release_file]
+            result = run_step("route", current, *options)
             step(f"{label} pass {number} {name}")
             if result is None:
                 return routed
             current = work_odb
             routed.update(nets)
+            routed.update(result["released"])
             held_calls += 1
             held_changed += len(result["changed"])
             report.append(f"{label} pass {number} {name} nets {len(nets)} layers {layers} "
                           f"markers {len(result['markers'])} held_nets {result['held']} "
-                          f"held_nets_changed {len(result['changed'])} unrouted {len(result['unrouted'])}")
+                          f"held_nets_changed {len(result['changed'])} unrouted {len(result['unrouted'])}"
+                          + (f" released {len(result['released'])}" if result["released"] else ""))
             if result["changed"] or result["unrouted"]:
                 failures.append(f"{label} pass {number} {name}: {len(result['changed'])} held nets changed "
                                 f"({' '.join(result['changed'][:5])}), {len(result['unrouted'])} nets without wire")
                 return routed
             markers += result["markers"]
+            seen.update((tuple(names), tuple(box)) for names, box in zip(result["markers"], result["boxes"]))
         if not markers:
             return routed
+        release = [list(box) for names, box in sorted(seen & previous)
+                   if not any(name in trunk_names for name in names)]
+        previous = seen
         groups = marker_groups(markers)
         if not groups:
             break

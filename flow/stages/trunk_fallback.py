@@ -1,22 +1,69 @@
-# Trunks that the trunk stage left in violation, routed once more on every signal layer
+# Trunks that the trunk stage left in violation, routed once more
 #
-# Run route-6 left one short trunk (a clock gate 5 um from its buffer) with a
-# Metal4 spacing marker against itself after four passes on Metal4 and Metal5,
-# because the via stacks at its two pins lie too close together. Such a trunk
-# is routed with every layer open, and the rules check reports its pieces.
+# Run route-6 left one short trunk (a clock gate 5 um from its buffer) with
+# Metal4 spacing markers after four passes on Metal4 and Metal5: one against
+# itself and one against a signal net (net30623) beside its via stacks. The
+# stage routes the signal net again with the trunk held, then the trunk with
+# the signal net held, so each pass puts the signal net back where it blocks
+# the trunk. Routed in the other order, with the signal net's wire taken away
+# while the trunk is routed on Metal4 and Metal5, and the signal net then
+# routed on every layer around the trunk, both ended without a marker on
+# route-6's final database. So the fallback first takes that order; only
+# where markers are left does it route the marker nets on every layer, and
+# the rules check then reports the trunk's pieces off Metal4 and Metal5.
+#
+# Run under Python, it drives OpenROAD; run by OpenROAD with --clear, it
+# removes the wires of the given signal nets (their guides stay).
 
 import json
 import os
 import re
-import shutil
 import subprocess
 import sys
+
+
+# OpenROAD side: read a database, take away the wires of the signal nets
+# named (never a trunk's), write it, and list which of the names are trunks.
+def clear(read, write, nets_file, result_file):
+    from openroad import Design, Tech
+    import odb
+    tech = Tech()
+    design = Design(tech)
+    tcl = design.evalTclString
+    tcl("source $::env(FLOW_ROOT)/flow/lib/stage.tcl")
+    tcl("source $::env(FLOW_ROOT)/flow/$design/route.tcl")
+    tcl("source $::env(FLOW_ROOT)/flow/$design/clock.tcl")
+    tcl(f"read_db {{{read}}}")
+    block = design.getBlock()
+    trunks = {line for line in tcl("join [lmap net [trunk_nets] {$net getName}] \\n").split("\n") if line}
+    with open(nets_file) as file:
+        names = [line.strip() for line in file if line.strip()]
+    cleared = []
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit(f"trunk_fallback: net {name} not found")
+        if name in trunks or net.isSpecial():
+            continue
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        cleared.append(name)
+    design.writeDb(write)
+    with open(result_file, "w") as file:
+        json.dump({"trunks": sorted(name for name in names if name in trunks), "cleared": cleared,
+                   "trunk_layers": tcl("set clock_trunk_layers")}, file)
+
+
+if "--clear" in sys.argv:
+    clear(*sys.argv[sys.argv.index("--clear") + 1:][:4])
+    sys.exit(0)
 
 flow_dir = os.environ["FLOW_DIR"]
 report_dir = os.path.join(flow_dir, "reports")
 work_dir = os.path.join(flow_dir, "trunks_work")
 stage_report = os.path.join(report_dir, "trunks.rpt")
 held_route = os.path.join(os.path.dirname(os.path.abspath(__file__)), "held_route.py")
+threads = os.environ["FLOW_THREADS"]
 
 
 def section(text, title):
@@ -26,13 +73,19 @@ def section(text, title):
     return [line for line in match.group(1).splitlines() if line]
 
 
-def step(name, read, write, *options):
+# One step of the held routing; a failed step ends the fallback, or gives
+# None where a later route can still serve.
+def step(name, read, write, *options, required=True):
     result_file = os.path.join(work_dir, f"fallback_{name}.json")
-    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", os.environ["FLOW_THREADS"], held_route,
+    if os.path.exists(result_file):
+        os.remove(result_file)
+    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", threads, held_route,
                "--step", name, "--output", "trunks", "--read", read, "--write", write, "--result", result_file,
                *options]
     if subprocess.run(command).returncode or not os.path.exists(result_file):
-        sys.exit(f"trunk_fallback: {name} step failed")
+        if required:
+            sys.exit(f"trunk_fallback: {name} step failed")
+        return None
     with open(result_file) as file:
         return json.load(file)
 
@@ -57,30 +110,81 @@ with open(os.path.join(report_dir, reports[-1][1])) as file:
 if not names:
     sys.exit("trunk_fallback: the last trunk pass names no net")
 
+def write_nets(path, nets):
+    with open(path, "w") as file:
+        file.writelines(f"{name}\n" for name in sorted(nets))
+
+
+def clean(result):
+    return not (result["markers"] or result["changed"] or result["unrouted"])
+
+
+def summary(label, nets, layers, result):
+    return (f"{label}: nets {len(nets)} ({' '.join(sorted(nets))}) layers {layers} markers {len(result['markers'])} "
+            f"held_nets_changed {len(result['changed'])} unrouted {len(result['unrouted'])}")
+
+
 nets_file = os.path.join(work_dir, "fallback_nets.txt")
-with open(nets_file, "w") as file:
-    file.writelines(f"{name}\n" for name in sorted(names))
+write_nets(nets_file, names)
 work_odb = os.path.join(work_dir, "work.odb")
-fallback_odb = os.path.join(work_dir, "fallback.odb")
-drc_report = os.path.join(report_dir, "trunks_fallback_drc.rpt")
-routed = step("route", work_odb, fallback_odb, "--nets", nets_file, "--layers", "Metal1-Metal5",
-              "--iterations", "16", "--drc-report", drc_report)
-lines = [f"nets {len(names)} ({' '.join(sorted(names))}) layers Metal1-Metal5 markers {len(routed['markers'])} "
-         f"held_nets_changed {len(routed['changed'])} unrouted {len(routed['unrouted'])}"]
-if routed["markers"] or routed["changed"] or routed["unrouted"]:
-    with open(stage_report, "a") as file:
-        file.write("== fallback on every layer\n")
-        file.writelines(f"{line}\n" for line in lines + ["markers, changed held nets or nets without wire left"])
-    sys.exit("trunk_fallback: the pass on every layer did not end clean")
+lines = []
+
+# First the other order: the signal nets' wires taken away, the trunks on
+# their layers, then the signal nets on every layer with the trunks held.
+cleared_odb = os.path.join(work_dir, "fallback_cleared.odb")
+trunk_odb = os.path.join(work_dir, "fallback_trunks.odb")
+ordered_odb = os.path.join(work_dir, "fallback_ordered.odb")
+result_file = os.path.join(work_dir, "fallback_clear.json")
+command = ["openroad", "-python", "-no_splash", "-exit", "-threads", threads, os.path.abspath(__file__),
+           "--clear", work_odb, cleared_odb, nets_file, result_file]
+if subprocess.run(command).returncode or not os.path.exists(result_file):
+    sys.exit("trunk_fallback: clearing the signal nets failed")
+with open(result_file) as file:
+    cleared = json.load(file)
+trunks, signals, trunk_layers = cleared["trunks"], cleared["cleared"], cleared["trunk_layers"]
+if not trunks:
+    sys.exit("trunk_fallback: the last trunk pass names no trunk")
+trunks_file = os.path.join(work_dir, "fallback_trunks.txt")
+write_nets(trunks_file, trunks)
+routed = step("route", cleared_odb, trunk_odb, "--nets", trunks_file, "--layers", trunk_layers,
+              "--iterations", "16", "--drc-report", os.path.join(report_dir, "trunks_fallback_trunks_drc.rpt"),
+              required=False)
+lines.append(summary("trunks first, signal nets taken away", trunks, trunk_layers, routed) if routed else
+             "trunks first, signal nets taken away: the router step failed")
+ordered = routed is not None and clean(routed)
+if ordered and signals:
+    signals_file = os.path.join(work_dir, "fallback_signals.txt")
+    write_nets(signals_file, signals)
+    routed = step("route", trunk_odb, ordered_odb, "--nets", signals_file, "--layers", "Metal1-Metal5",
+                  "--iterations", "16", "--drc-report", os.path.join(report_dir, "trunks_fallback_signals_drc.rpt"),
+                  required=False)
+    lines.append(summary("then the signal nets", signals, "Metal1-Metal5", routed) if routed else
+                 "then the signal nets: the router step failed")
+    ordered = routed is not None and clean(routed)
+elif ordered:
+    ordered_odb = trunk_odb
+if ordered:
+    fallback_odb = ordered_odb
+else:
+    # Every layer open for the marker nets, from the stage's database
+    fallback_odb = os.path.join(work_dir, "fallback.odb")
+    routed = step("route", work_odb, fallback_odb, "--nets", nets_file, "--layers", "Metal1-Metal5",
+                  "--iterations", "16", "--drc-report", os.path.join(report_dir, "trunks_fallback_drc.rpt"))
+    lines.append(summary("every layer", names, "Metal1-Metal5", routed))
+    if not clean(routed):
+        with open(stage_report, "a") as file:
+            file.write("== fallback\n")
+            file.writelines(f"{line}\n" for line in lines + ["markers, changed held nets or nets without wire left"])
+        sys.exit("trunk_fallback: the pass on every layer did not end clean")
 with open(stage_report, "a") as file:
-    file.write("== fallback on every layer\n")
+    file.write("== fallback\n")
     file.writelines(f"{line}\n" for line in lines)
 
 # Antennas, fill, legality and extraction as the stage would have done them,
 # by the stage itself with no net to route first (report trunks_route.rpt)
 empty = os.path.join(flow_dir, "trunks_fallback_nets.txt")
 open(empty, "w").close()
-command = ["openroad", "-python", "-no_splash", "-exit", "-threads", os.environ["FLOW_THREADS"], held_route,
+command = ["openroad", "-python", "-no_splash", "-exit", "-threads", threads, held_route,
            "--input", os.path.relpath(fallback_odb, flow_dir)[:-len(".odb")], "--output", "trunks",
            "--start-nets", empty]
 sys.exit(subprocess.run(command).returncode)
