@@ -106,7 +106,7 @@ flow-clean:
 FORCE:
 
 # Routing and hand-off views
-.PHONY: route closure trunks final gds
+.PHONY: route closure trunks eco final gds
 FLOW_STAGE_INPUTS_route = flow/stages/route.tcl flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/clock.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_extract = flow/stages/extract.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_closure1 = flow/stages/closure.tcl flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl \
@@ -115,11 +115,14 @@ FLOW_STAGE_INPUTS_closure2 = $(FLOW_STAGE_INPUTS_closure1)
 FLOW_STAGE_INPUTS_closure3 = $(FLOW_STAGE_INPUTS_closure1)
 FLOW_STAGE_INPUTS_trunks = flow/stages/held_route.py flow/stages/trunk_fallback.py flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/closure.tcl \
   flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_eco = flow/stages/hold_eco.tcl flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl \
+  flow/$(FLOW_DESIGN)/closure.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_final = flow/stages/final.tcl constraints/func.sdc $(FLOW_LIB)
 
 route: $(FLOW_DIR)/route.odb
 closure: $(FLOW_DIR)/closure3.odb
 trunks: $(FLOW_DIR)/trunks.odb
+eco: $(FLOW_DIR)/eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -157,7 +160,14 @@ $(FLOW_DIR)/closure3.odb: $(FLOW_DIR)/closure2.odb $(FLOW_DIR)/closure3.sum
 $(FLOW_DIR)/trunks.odb: $(FLOW_DIR)/closure3.odb $(FLOW_DIR)/trunks.sum
 	@$(call flow_run,sh -c '$(HELD_ROUTE) || $(PYTHON_EXE) flow/stages/trunk_fallback.py',trunks)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/trunks.odb $(FLOW_DIR)/final.sum
+# Hold ECO on the extracted wires of the trunk stage's database: hold repair
+# alone, so that unchanged nets keep their extracted parasitics, then the
+# changed nets routed with every other net held (flow/stages/hold_eco.tcl).
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/trunks.odb $(FLOW_DIR)/eco.sum
+	@$(call flow_run,$(call OPENROAD_STAGE,hold_eco),eco)
+	@$(call flow_run,$(HELD_ROUTE) --input eco_repair --output eco --start-nets $(FLOW_DIR)/eco_nets.txt,eco_route)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,final),final)
 
 # The GDS is streamed by the flow's own KLayout scripts. LEF paths in the

@@ -48,9 +48,28 @@ def clear(read, write, nets_file, result_file):
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         cleared.append(name)
+    # Every router call of the held routing writes the block pins' access
+    # points again without removing the old ones, so their count doubles with
+    # each call: 10,132 on run route-6's third closure round, 16,173,756 after
+    # the trunk stage's passes. Global routing then compares every pair of a
+    # pin's points, and the antenna repair after the fallback took over two
+    # hours before it started. The copies are removed here.
+    duplicates = 0
+    for bterm in block.getBTerms():
+        for bpin in bterm.getBPins():
+            seen = set()
+            for point in bpin.getAccessPoints():
+                location = point.getPoint()
+                key = (tuple(location), point.getLayer().getName())
+                if key in seen:
+                    odb.dbAccessPoint_destroy(point)
+                    duplicates += 1
+                else:
+                    seen.add(key)
     design.writeDb(write)
     with open(result_file, "w") as file:
         json.dump({"trunks": sorted(name for name in names if name in trunks), "cleared": cleared,
+                   "duplicate_access_points": duplicates,
                    "trunk_layers": tcl("set clock_trunk_layers")}, file)
 
 

@@ -1,0 +1,186 @@
+# Hold ECO on the trunk stage's database, against its extracted parasitics
+#
+# The closure rounds repair on placement estimates: repair_design estimates
+# every net again, so the extracted wires that the round read are no longer
+# in view once it has run. In run route-7 the second round left two hold
+# misses on the extraction (g_line[3]'s RAM A_DIN[12] at -0.182 ns slow,
+# u_fec_regs.event_count[0] at -0.108 ns), which the third round's hold repair
+# did not see ("No hold violations found"): after repair_design the same paths
+# read +0.280 and +0.193 ns. This stage repairs hold alone, with no
+# electrical or setup repair, so that every unchanged net keeps its extracted
+# parasitics, and the changed nets are then routed with every other net held
+# (held_route.py), as in a closure round. A database that meets hold with the
+# margin passes on unchanged.
+
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/$design/route.tcl
+source $::env(FLOW_ROOT)/flow/$design/closure.tcl
+source $::env(FLOW_ROOT)/flow/$design/clock.tcl
+set previous [expr {[info exists ::env(ECO_PREVIOUS)] ? $::env(ECO_PREVIOUS) : "trunks"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "eco"}]
+open_stage $previous
+set ::clock_tree_built 1
+read_flow_constraints
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+proc closure_slacks {} {
+  set lines {}
+  foreach {label scene side} {setup_wns_slow slow max setup_tns_slow slow max hold_wns_slow slow min
+      hold_wns_fast fast min hold_tns_fast fast min} {
+    if {[string match *tns* $label]} {
+      set value [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]
+    } else {
+      set value [sta::worst_slack_scene [sta::find_scene $scene] $side]
+    }
+    lappend lines "$label [format %.3f [sta::time_sta_ui $value]]"
+  }
+  return $lines
+}
+
+# Each net's pins with their cells' masters and places
+proc closure_net_pins {} {
+  set pins_of [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set pins_of [$net getName] [lsort $pins]
+  }
+  return $pins_of
+}
+
+proc closure_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# Legalise with padding, moving only the cells that $movable accepts; the
+# rest are locked for the call and placed again after it.
+proc closure_legalise {movable} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![{*}$movable $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  apply_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# New or resized cells, and every antenna diode: the post-route repair places
+# its diodes without the padding or the grid's vias in view.
+proc closure_changed_or_diode {inst} {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq $::closure_diode} {
+    return 1
+  }
+  if {![dict exists $::cells_before $name]} {
+    return 1
+  }
+  return [expr {[dict get $::cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+# Removes the wires of every net whose pins changed or moved since $before,
+# so the router connects it again from scratch. Returns the names of those
+# with two pins or more, which the router must connect.
+proc closure_unroute_changed {before} {
+  set changed {}
+  dict for {name pins} [closure_net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [[ord::get_db_block] findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {[llength $pins] + [llength [$net getBTerms]] >= 2} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Repaired database and the nets to route
+proc closure_save {changed} {
+  set file [open $::flow_dir/${::stage}_nets.txt w]
+  puts -nonewline $file [join [lmap name $changed {string cat $name \n}] ""]
+  close $file
+  save_stage ${::stage}_repair
+}
+
+set pins_before [closure_net_pins]
+set cells_before [closure_cells]
+
+remove_fillers
+set_routing_layers -signal Metal2-Metal5 -clock $clock_trunk_layers
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Only the extracted parasitics are read. With placement estimates set as
+# well, repair_timing estimates every net again when it starts: on route-7's
+# second-round database it then read the -0.182 ns miss as +0.061 ns and
+# inserted nothing. The nets that repair adds are timed with no wire, which
+# reads their delay short, so hold is judged on the safe side.
+read_spef -corner slow $flow_dir/${previous}_slow.spef
+read_spef -corner fast $flow_dir/${previous}_fast.spef
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+set report_file [open $report_dir/$stage.rpt w]
+set before [closure_slacks]
+report_section $report_file "before" $before
+puts "before $stage: $before"
+
+# Hold with the scan enable free, as in the closure rounds
+read_flow_constraints
+set_propagated_clock [all_clocks]
+proc worst_hold {} {
+  return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]], \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
+}
+set hold_start [worst_hold]
+puts "start of $stage: hold $hold_start"
+report_checks -path_delay min -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3
+if {$hold_start >= 0} {
+  report_section $report_file "passed on" [list "hold_wns $hold_start"]
+  close $report_file
+  closure_save {}
+  exit
+}
+repair_timing -hold -hold_margin $closure_hold_margin -verbose
+set hold_after [worst_hold]
+closure_legalise closure_changed_or_diode
+set changed [closure_unroute_changed $pins_before]
+global_route -end_incremental -allow_congestion
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+report_section $report_file "hold repair, scan enable free" [list "hold_wns_before $hold_start" "hold_wns_after $hold_after"]
+report_section $report_file "repair, estimated" [list "changed_nets [llength $changed]" {*}[closure_slacks]]
+close $report_file
+if {$hold_after < 0} {
+  error "$stage: hold repair left $hold_after ns"
+}
+
+# The new and moved cells get pin access on every signal layer, as the full
+# route computes it.
+set_routing_layers -signal Metal1-Metal5
+pin_access
+closure_save $changed
