@@ -1949,7 +1949,30 @@ trunks held, and antennas are repaired the same way. The stage checks by
 digest that no held net changed. On a copy of run route-2's final database it
 took the trunks from 97.3% to 100%, with no marker left and one diode added
 (run route-3). The rules check judges the router's minimum-area patches too,
-so a Metal2 or Metal3 patch passes only over a pin of its net. Every padded
+so a Metal2 or Metal3 patch passes only over a pin of its net.
+
+On the refrozen RTL one trunk, from line 1's clock gate to its root buffer
+5 um away (``g_line[1].u_dint_line.clk``), kept two Metal4 spacing markers
+through four passes: against a signal net beside its via stacks
+(``net30623``) and against itself. Each pass routed the signal net again with
+the trunk held and then the trunk with the signal net held, which put the
+signal net back where it blocked the trunk. The stage's fallback now takes
+the other order: the signal nets of the markers lose their wires, the trunk
+is routed on Metal4 and Metal5, and the signal nets are then routed on every
+layer around it. Both ended without a marker, and rule a read 100.000% on
+run route-6's trunk stage (the rules check on a copy of it). Routing the
+marker nets on every layer stays as the last resort; run route-6 used it and
+read 99.997% (6.6 um on Metal2).
+
+Every router call of the held routing writes the block pins' access points
+again without removing the old ones, so their count doubles with each call
+(10,132 after route-6's third closure round, 16,173,756 after the trunk
+stage's passes). Global routing compares every pair of a pin's points, so the
+antenna repair after the fallback spent 7,904 s starting its global routing
+in a test. The fallback's first step removes the copies (4,044,544 of them on
+run route-7's trunk stage, 464 points left), and global routing then starts
+in 7 s. The closure rounds, with two to four router calls each, still double
+the count; removing the copies in every router call is open. Every padded
 cell keeps its site on each side, and no shape stands on a reserved track.
 
 After the clock tree stage (estimated wires) the RAM clock lead reaches 0.69
@@ -2113,6 +2136,26 @@ setup repair stopped the incremental global route twice with GRT-0703 (run
 route-3). A round whose start
 already meets setup, hold and the load limits passes the database on
 unchanged.
+
+The rounds do not repair on the extracted wires as the paragraph above
+intends. Once placement estimates are set, ``repair_design`` and
+``repair_timing`` estimate every net again when they start, so after the
+electrical repair the unchanged nets are timed on their estimates too. Run
+route-7's second round left two hold misses on its extraction, at g_line[3]'s
+RAM input ``A_DIN[12]`` (-0.182 ns at slow, -0.047 ns at fast) and at
+``u_fec_regs.event_count[0]`` (-0.108 ns at slow). The third round read them
+as +0.280 and +0.193 ns once its electrical repair had run, and its hold
+repair found nothing. So the flow ends with a hold ECO stage after the trunk
+stage (``flow/stages/hold_eco.tcl``). It reads the extracted parasitics
+alone, repairs hold and nothing else, and routes the changed nets with every
+other net held, as a round does. The nets that it adds are timed with no wire,
+which reads their delay short and so judges hold on the safe side. On
+route-7's second-round database it inserted four hold buffers, and the
+extraction then read +0.095 ns at slow and +0.061 ns at fast, with setup
+unchanged at +0.073 ns. The rounds' setup repair still works on estimates,
+and a round can still leave a setup miss that only the extraction shows
+(route-7's third round ended at -0.040 ns after reading -0.030 ns on its
+estimates); making the rounds keep the extraction in view is open.
 
 The tree stage gives the few registers that the tree builder hangs on a trunk
 a leaf buffer of their own, placed at their centre. Where those registers lie

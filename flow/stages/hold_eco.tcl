@@ -1,4 +1,5 @@
-# Hold ECO on the trunk stage's database, against its extracted parasitics
+# Hold and setup ECO on the trunk stage's database, against its extracted
+# parasitics
 #
 # The closure rounds repair on placement estimates: repair_design estimates
 # every net again, so the extracted wires that the round read are no longer
@@ -6,11 +7,13 @@
 # misses on the extraction (g_line[3]'s RAM A_DIN[12] at -0.182 ns slow,
 # u_fec_regs.event_count[0] at -0.108 ns), which the third round's hold repair
 # did not see ("No hold violations found"): after repair_design the same paths
-# read +0.280 and +0.193 ns. This stage repairs hold alone, with no
-# electrical or setup repair, so that every unchanged net keeps its extracted
-# parasitics, and the changed nets are then routed with every other net held
-# (held_route.py), as in a closure round. A database that meets hold with the
-# margin passes on unchanged.
+# read +0.280 and +0.193 ns. The third round also ended at -0.040 ns of
+# setup on its extraction, where its estimates read -0.030 ns. This stage
+# repairs on the extraction alone: setup by sizing and pin swaps only, which
+# add no net, then hold. Every unchanged net keeps its extracted parasitics,
+# and the changed nets are then routed with every other net held
+# (held_route.py), as in a closure round. A database that meets setup and
+# hold passes on unchanged.
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/$design/route.tcl
@@ -146,25 +149,38 @@ set before [closure_slacks]
 report_section $report_file "before" $before
 puts "before $stage: $before"
 
-# Hold with the scan enable free, as in the closure rounds
-read_flow_constraints
-set_propagated_clock [all_clocks]
+# Setup under the functional constraints, as the closure rounds repair it,
+# by moves that add no net; then hold with the scan enable free.
+set setup_start [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+puts "start of $stage: setup $setup_start"
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -format end -digits 3
 proc worst_hold {} {
   return [expr {min([sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]], \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]])}]
 }
+read_flow_constraints
+set_propagated_clock [all_clocks]
 set hold_start [worst_hold]
 puts "start of $stage: hold $hold_start"
 report_checks -path_delay min -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 3
-if {$hold_start >= 0} {
-  report_section $report_file "passed on" [list "hold_wns $hold_start"]
+if {$setup_start >= 0 && $hold_start >= 0} {
+  report_section $report_file "passed on" [list "setup_wns_slow $setup_start" "hold_wns $hold_start"]
   close $report_file
   closure_save {}
   exit
 }
+read_constraints $sdc_func
+set_propagated_clock [all_clocks]
+if {$setup_start < 0} {
+  repair_timing -setup -sequence sizeup,swap -setup_margin $closure_setup_margin -verbose
+}
+set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+read_flow_constraints
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin $closure_hold_margin -verbose
 set hold_after [worst_hold]
 closure_legalise closure_changed_or_diode
@@ -172,11 +188,15 @@ set changed [closure_unroute_changed $pins_before]
 global_route -end_incremental -allow_congestion
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-report_section $report_file "hold repair, scan enable free" [list "hold_wns_before $hold_start" "hold_wns_after $hold_after"]
-report_section $report_file "repair, estimated" [list "changed_nets [llength $changed]" {*}[closure_slacks]]
+report_section $report_file "repair on the extraction" [list "setup_wns_slow_before $setup_start" \
+  "setup_wns_slow_after $setup_after" "hold_wns_before $hold_start" "hold_wns_after $hold_after"]
+report_section $report_file "after repair, new nets without wire" [list "changed_nets [llength $changed]" {*}[closure_slacks]]
 close $report_file
 if {$hold_after < 0} {
   error "$stage: hold repair left $hold_after ns"
+}
+if {$setup_after < 0} {
+  error "$stage: setup repair left $setup_after ns"
 }
 
 # The new and moved cells get pin access on every signal layer, as the full
