@@ -95,15 +95,20 @@ proc closure_changed_or_diode {inst} {
 
 # Removes the wires of every net whose pins changed or moved since $before,
 # so the router connects it again from scratch. Returns the names of those
-# with two pins or more, which the router must connect.
+# with two pins or more, which the router must connect, and of every such net
+# left without a wire.
 proc closure_unroute_changed {before} {
   set changed {}
   dict for {name pins} [closure_net_pins] {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
-      continue
-    }
     set net [[ord::get_db_block] findNet $name]
     set wire [$net getWire]
+    # A net whose pins are as before keeps its wire, unless repair took the
+    # wire away: a move that repair tries and then undoes leaves the net's
+    # pins as they were and its wire gone (run route-7's second round: three
+    # such nets, unrouted until sign-off).
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && $wire ne "NULL"} {
+      continue
+    }
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }

@@ -407,11 +407,21 @@ def blocked_nets():
     return sorted(blocked)
 
 
+# Nets with two pins or more and no wire. Repair that tries a move and undoes
+# it leaves a net's pins as they were and its wire gone, so the list of
+# changed nets misses it (run route-7: g_line[3].ram_a_din[12] and two more
+# were unrouted from the second closure round to sign-off).
+def wireless_nets():
+    return sorted(net.getName() for net in design.getBlock().getNets()
+                  if not net.isSpecial() and net.getWire() is None
+                  and len(net.getITerms()) + len(net.getBTerms()) >= 2)
+
+
 def blocked_step():
     global block
     design.readDb(args.read)
     block = design.getBlock()
-    write_result({"blocked": blocked_nets()})
+    write_result({"blocked": blocked_nets(), "wireless": wireless_nets()})
 
 
 # Closing step
@@ -456,7 +466,7 @@ def finish_step():
     tcl(f"report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 "
         f"-sort_by_slack -fields {{slew cap fanout}} -digits 3 >> {timing_report}")
     tcl(f"report_check_types -max_slew -max_capacitance -violators >> {timing_report}")
-    write_result({"legality": legal, "slacks": slacks})
+    write_result({"legality": legal, "slacks": slacks, "wireless": wireless_nets()})
 
 
 if args.step:
@@ -624,11 +634,15 @@ def blocked(read):
     result = run_step("blocked", read)
     if result is None:
         finish()
-    return result["blocked"]
+    return result["blocked"] + result["wireless"]
 
 
-start_blocked = blocked(current)
-report.append(f"blocked nets {len(start_blocked)}")
+start_result = run_step("blocked", current)
+if start_result is None:
+    finish()
+start_blocked = start_result["blocked"] + start_result["wireless"]
+report.append(f"blocked nets {len(start_result['blocked'])}")
+report.append(f"nets without wire {len(start_result['wireless'])}")
 if args.start_nets:
     first_iterations = int(tcl("set closure_route_end_iteration"))
     with open(args.start_nets) as file:
@@ -679,6 +693,9 @@ result = run_step("finish", current)
 step("fill, legality, save and extraction")
 if result is not None:
     report.append(f"legality {result['legality']}")
+    report.append(f"nets without wire at the end {len(result['wireless'])}")
+    if result["wireless"]:
+        failures.append(f"{len(result['wireless'])} nets without wire: {' '.join(result['wireless'][:5])}")
     after = result["slacks"]
     print("after, extracted: " + " ".join(after), flush=True)
 finish()
