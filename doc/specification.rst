@@ -2157,6 +2157,48 @@ and a round can still leave a setup miss that only the extraction shows
 (route-7's third round ended at -0.040 ns after reading -0.030 ns on its
 estimates); making the rounds keep the extraction in view is open.
 
+The two hold misses of route-7 had a second cause. The nets through which
+they run, ``g_line[3].ram_a_din[12]`` and
+``u_dtu_tracker.g_line[0].u_line.ev_good``, had no wire at all from the
+second round on, so they were timed with no wire and read short, and the
+release run's sign-off found them open (run signoff-4). Repair that tries a
+move and undoes it leaves a net's pins as they were and its wire gone, and
+the rounds and the ECO listed only the nets whose pins had changed. They now
+list every net with two pins or more and no wire, the held routing routes
+any such net at its start and after each antenna repair, and it fails when
+one is left at its end. Redone on route-7's trunk-stage database, the ECO
+left no net without wire, and its extraction read hold +0.094 ns at slow and
++0.044 ns at fast, with setup -0.0014 ns at slow at the tracker's
+``judge_next[7]``. The fixed chain has not run in a full build.
+
+.. list-table:: Slack at slow on each stage's extraction, run route-7
+   :header-rows: 1
+
+   * - Database
+     - Setup WNS
+     - Hold WNS, slow / fast
+   * - Router output (as route-6)
+     - -0.927 ns
+     - -0.136 / -0.067 ns
+   * - Closure round 1
+     - -0.314 ns
+     - 0.087 / 0.008 ns
+   * - Closure round 2
+     - 0.073 ns
+     - -0.182 / -0.047 ns (two nets without wire)
+   * - Closure round 3
+     - -0.040 ns
+     - -0.182 / -0.047 ns
+   * - Trunk stage
+     - -0.025 ns
+     - 0.097 / 0.033 ns (its antenna repair routed the nets again)
+   * - ECO, final (sign-off: -0.0014 ns, -0.187 ns)
+     - -0.001 ns
+     - -0.187 / -0.045 ns
+   * - ECO redone with the fix
+     - -0.0014 ns
+     - 0.094 / 0.044 ns
+
 The tree stage gives the few registers that the tree builder hangs on a trunk
 a leaf buffer of their own, placed at their centre. Where those registers lie
 far apart, that leaf is long. In run route-2 one spanned 800 um, and sign-off's

@@ -22,3 +22,8 @@ route-6,2026-12-22,make gds from 9c271b4 (repair on the global routes; slews to 
 route-6-route,2026-12-22,route stage of run route-6 (extraction scaled as sign-off scales it),route,-0.927,-45.490,-0.067,0,0,n/a,n/a,runs/route-6.rst
 route-6-closure2,2026-12-22,closure rounds 1 and 2 of 9c271b4 on run route-6 (changed nets routed with every other net held),closure2,0.075,0.000,0.044,0,0,n/a,n/a,runs/route-6.rst
 signoff-3,2026-12-22,signoff run --record on run route-6's final database (trunk stage stopped; its fallback of fa3f0d7 and the final stage run by hand),final,0.0746,0.000,0.0332,0,91,2032630,n/a,runs/signoff-3.rst
+route-7,2026-12-23,make signoff from a clean clone of 7d5b1ec fast-forwarded to 854fb98 a292105 and 9aa28c7 at restarts (8 threads),route,-0.927,-45.490,-0.067,0,0,n/a,n/a,runs/route-7.rst
+route-7-closure3,2026-12-23,closure rounds of 854fb98 on run route-7 (neighbours of a kept marker routed too),closure3,-0.040,-0.040,-0.047,0,0,n/a,n/a,runs/route-7.rst
+route-7-final,2026-12-23,trunk stage of a292105 and ECO stage of 9aa28c7 on run route-7 (two nets left without wire),final,-0.001,-0.001,-0.045,0,0,n/a,n/a,runs/route-7.rst
+route-7-ecofix,2026-12-23,ECO stage of the commit after 9aa28c7 on run route-7's trunk-stage database (folder of its own),eco,-0.0014,-0.0014,0.044,0,0,n/a,n/a,runs/route-7.rst
+signoff-4,2026-12-23,release run: signoff run --record in make signoff on run route-7's final database (clone at 9aa28c7),final,-0.001368,-0.001,-0.187298,0,0,2033345,103500,runs/signoff-4.rst

@@ -9,42 +9,41 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run route-6, of the refrozen RTL (north
+The picture is the final database of run route-7, the release build (north
 and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
 in the logic band, Metal5 in orange), written by `scripts/layout_picture.py`.
 The strip below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: not signed off.** The RTL was changed after its first freeze so
-that the block carries the full load, and it is frozen again at `cbc34e6`.
-The workload run delivers 1,600.9 Mb/s (661.5 before). Run route-6 built the
-flow of `9c271b4` and `fa3f0d7` and is the first of this RTL to meet setup
-and hold after routing: +0.075 ns at slow and 0.033 ns hold at fast on the
-flow's extraction of its final database. Two changes made that possible.
-Repair now runs again on the parasitics of the global routes and slews are
-held to 40% of the kit's limit before routing, which took the routed start
-from -2.167 to -0.927 ns (run route-5 has the cause). And the closure rounds
-route only the nets that they change, with every other net held, so a round
-takes about 20 minutes instead of three hours. A full sign-off run on
-route-6's final database (run signoff-3) passed 25 checks, slack,
-electrical, clocks, IR drop, equivalence and gate-level simulation among
-them, and failed DRC, LVS and the routing check on Metal1: cells that the
-closure rounds had placed stood on wires of nets that the rounds held. The
-held routing now finds such nets and routes them again (`93a8de6`, its
-sweep corrected since). Done as an ECO on that database (49 nets), it passed sign-off's routing, DRC, LVS, antenna,
-slack, electrical and clock checks. The repaired chain has not yet run from the
-RTL in one `make signoff`, so there is no release run.
-Still open: 103,502 cells against the 93,000 that sign-off's size check
-allows, no room for a good DTU behind a gap at the standard configuration,
-and one 5 um clock trunk that is routed on Metal2 (rules check 99.997%), all
-in `signoff/pending`.
+**Status: release 1.0, not signed off.** The release run, signoff-4, is a
+`make signoff` in a clone of the repository with an empty build folder; it
+began at `7d5b1ec`, and the clone was fast-forwarded to `854fb98`, `a292105`
+and `9aa28c7` when the flow stopped on faults that were mended on the way
+(run route-7). Sign-off and everything after the trunk stage ran with the
+files of `9aa28c7`. Its verdict is SIGNOFF FAIL: 24 checks pass, DRC,
+antennas, electrical limits, clocks, IR drop, equivalence, gate-level
+simulation and power among them, and four fail. Routing, LVS and parasitics
+fail on two nets that the closure rounds and the ECO left without wire, and
+slack fails on the hold paths through them (-0.187 ns at slow) and on
+1.4 ps of setup at slow. Repair that tries a move and undoes it leaves a
+net's pins as they were and takes its wire away, and the rounds listed only
+nets whose pins had changed. The fix came after the run: the rounds and the
+ECO now route every net left without wire, and the held routing fails if one
+remains. Redone on route-7's trunk-stage database, the ECO left none and met
+hold (+0.044 ns at fast), with setup still 1.4 ps short. The fixed chain has
+not run in a full build. Also open: 103,502 cells against the 93,000 that
+sign-off's size check allows, and no room for a good DTU behind a gap at the
+standard configuration. Every miss is in `signoff/pending`, so `signoff run
+--release` was not run. The RTL is frozen at `cbc34e6`; the workload run
+delivers 1,600.9 Mb/s. The rules check passes on the release database (clock
+trunks 100% on Metal4 and Metal5), and every hand-off view was built and
+checked (run signoff-4).
 
 ## Targets and results
 
 Figures of the rebuilt block come from the bench and model runs at this
-commit and from the flow and sign-off runs of `cbc34e6` named in the last
-column (`runs/`). Run signoff-3 is a full `signoff run` on the final
-database of run route-6, whose last stages were run by hand, so it is not a
-release run.
+commit and from the release run signoff-4 (flow run route-7, RTL `cbc34e6`,
+flow and sign-off files of `9aa28c7`) unless the last column names another
+run (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,12 +52,12 @@ release run.
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
 | Cells | about 31,000 (sign-off allows 93,000) | 103,502 after synthesis without ABC's buffers | place-5 |
 | Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5744 | place-5 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup met by 0.0746 ns at slow (every item of both modes); flow: placement -0.034 ns, tree -0.050 ns, global route -0.027 ns after its repair, routed -0.927 ns, closure rounds -0.306 and +0.075 ns | signoff-3, route-6 |
-| Hold | slow and fast | sign-off: 0.0332 ns (fast), 0.0970 ns (slow), both modes | signoff-3 |
-| Static IR drop | 3% per rail | 0.21% (2.57 mV) | signoff-3 |
-| Electrical | Liberty limits | met: every item at every corner in both modes; clock slew 110 ps (sign-off's clock check passes) | signoff-3 |
-| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 99.997% (6.6 um of one 5 um gate-to-buffer trunk on Metal2); padding and reserved tracks pass | route-6 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | 99.17% lines, 97.29% branches; 29 of 30 mutants caught, 18 of 20 control, survivors 26, 94 and 96 argued equivalent (below) | signoff-3 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup misses by 0.0014 ns at slow on one endpoint (tracker `judge_next[7]`); flow: routed -0.927 ns, closure rounds -0.314, +0.073, -0.040 ns, ECO -0.001 ns | signoff-4, route-7 |
+| Hold | slow and fast | sign-off: -0.187 ns at slow, -0.045 ns at fast, on two paths through nets without wire; with the ECO redone after the fix, +0.094 ns slow and +0.044 ns fast (flow extraction) | signoff-4, route-7 |
+| Static IR drop | 3% per rail | 0.21% (2.565 mV) | signoff-4 |
+| Electrical | Liberty limits | met: every item at every corner in both modes; clock slew 110.2 ps (sign-off's clock check passes) | signoff-4 |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,083 trunks); padding and reserved tracks pass | signoff-4 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | sign-off's coverage passes; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-4 |
 
 ## What is closed and what is open
 
@@ -78,43 +77,53 @@ Closed at this commit:
   model found has a bench step that fails on the RTL before `46e3b94`.
 - RAM read registers at the RAM pins by design: the flow holds each one in
   front of its pin through global placement (run place-5), and sign-off's
-  electrical check passes every item on run route-6's final database (run
-  signoff-3).
-- Setup, hold, electrical limits, clock figures, IR drop, antennas,
-  equivalence, gate-level simulation and power on run route-6's final
-  database (run signoff-3): setup 0.0746 ns at slow, hold 0.0332 ns at fast.
+  electrical check passes every item on the release database (run
+  signoff-4).
+- Electrical limits, clocks, IR drop, DRC, antennas, equivalence, gate-level
+  simulation and power pass on the release database (run signoff-4), as do
+  the own checks: scan shift and four-state reset simulations, the rules
+  check (clock trunks 100% on Metal4 and Metal5), current density and clock
+  figures. Setup and hold passed on run route-6's final database (run
+  signoff-3: 0.0746 ns at slow, 0.0332 ns hold at fast).
+- Rules check, trunks: the trunk stage's fallback routes the last trunk on
+  Metal4 and Metal5 once the signal net beside its via stacks is taken away
+  and routed after it (`a292105`); 100.000% on the release database.
 - RAM clock lead: the lead that each macro's paths allow is given in the
   specification (Open items, Layout, from `scripts/ram_lead.tcl` on run
   route-6's final database); every RAM meets it.
-- Hand-off views (`make handoff`): GDS, an abstract that leaves the reserved
-  Metal5 tracks open with its own check, Liberty at three corners checked
-  against the port budgets, netlists, SPEF, stand-alone SDC and the rules
-  check report. Tried on run signoff-2's database.
+- Hand-off views (`make handoff`, also built by `make signoff`): GDS, an
+  abstract that leaves the reserved Metal5 tracks open with its own check,
+  Liberty at three corners checked against the port budgets, netlists, SPEF,
+  stand-alone SDC and the rules check report, all built by the release run
+  (run signoff-4 lists each). They are views of a database that fails
+  sign-off.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
 - Size: 103,502 synthesized cells against 93,000.
 - Waiting room: at the standard configuration WAIT must be 0.
-- Rules check: clock trunks 99.997% on Metal4/Metal5 on run route-6's final
-  database. One trunk, from line 1's clock gate to a buffer 5 um away, kept a
-  Metal4 spacing marker through four router passes on Metal4 and Metal5
-  alone, so the trunk stage routed it on every layer (6.6 um on Metal2).
-  Rules b and c pass.
-- How route-6's final database was made: the trunk stage ran under `make`
-  and stopped on that trunk's marker; its fallback on every layer
-  (`flow/stages/trunk_fallback.py`, committed in `fa3f0d7`) was run by hand
-  on the stage's work folder, and the final stage and the GDS by their
-  recipes. The ECO of the 49 blocked nets was run by hand in the same way
-  (run signoff-3). A `make signoff` on a clean checkout, which release 1.0
-  needs, has not run, and the closure rounds and trunk stage with the
-  sweep for blocked nets have not run in a full build.
-- Hand-off views of route-6's final database: not built, because `make
-  handoff` takes the GDS that a full sign-off run judged, and run
-  signoff-3's full run judged the database before the ECO.
-- Flow time: the RTL to a routed database takes about 65 minutes at 8
-  threads on this machine, the three closure rounds about 45, the trunk
-  stage about 40 with its fallback, and a sign-off run about 45 minutes at
-  -j 10 (2,545 s in run signoff-3), so a verdict from the RTL now fits a
-  working session. Placement takes 17 minutes, most of it in setup repair.
+- Sign-off of the release database (run signoff-4): routing, LVS and
+  parasitics fail on two nets without wire (`g_line[3].ram_a_din[12]`,
+  `u_dtu_tracker.g_line[0].u_line.ev_good`), and slack on the hold paths
+  through them (-0.187 ns at slow) and on 1.4 ps of setup at slow. The fix
+  for the nets (the commit after `9aa28c7`: rounds and ECO route every net
+  left without wire, and the held routing fails when one remains) was tried
+  only by redoing the ECO on route-7's trunk-stage database (no net without
+  wire, hold +0.044 ns at fast, setup -0.0014 ns); the chain has not run in a
+  full build. The setup miss stays: the ECO's sizing read +0.155 ns before
+  its nets were routed again.
+- The closure rounds repair on estimates, not on the extraction they read:
+  `repair_design` and `repair_timing` estimate every net again once placement
+  estimates are set (specification, Open items, Timing after routing). The
+  ECO stage after the trunk stage repairs on the extraction alone.
+- Each router call of the held routing doubles the block pins' access
+  points; the trunk fallback removes the copies, the closure rounds do not
+  yet.
+- The release run is not one uninterrupted `make signoff` of one commit: the
+  clone was fast-forwarded three times at restarts, and each restart reran
+  only the stages whose inputs had changed in content.
+- Flow time (run route-7, 8 threads): the RTL to a routed database about
+  75 minutes, the three closure rounds about 40, the trunk stage 32, the ECO
+  20, sign-off 29 at -j 12, own checks and hand-off views about 15.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
   caught in a sign-off run at -j 2 with the bench of `fbb440e`). The three
   survivors are argued equivalent, with bench probes as support, not proof:
@@ -153,7 +162,7 @@ supplies), `signoff run --early` on the placed database, and
 
 `make signoff` is the whole sign-off, outside CI. It builds the flow to GDS
 (`make gds`: synthesis to placement, scan stitching, clock tree, global and
-detailed route, extraction, three closure rounds, the trunk stage, hand-off views), runs `signoff run
+detailed route, extraction, three closure rounds, the trunk stage, the hold and setup ECO on the extraction, hand-off views), runs `signoff run
 signoff/gfast_fec.toml` in full, then the own checks, and fails if any step
 failed. Its steps are also targets of their own:
 
