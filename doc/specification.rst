@@ -2147,8 +2147,8 @@ RAM input ``A_DIN[12]`` (-0.182 ns at slow, -0.047 ns at fast) and at
 as +0.280 and +0.193 ns once its electrical repair had run, and its hold
 repair found nothing. So the flow ends with a hold ECO stage after the trunk
 stage (``flow/stages/hold_eco.tcl``). It reads the extracted parasitics
-alone, repairs hold and nothing else, and routes the changed nets with every
-other net held, as a round does. The nets that it adds are timed with no wire,
+alone, repairs setup by sizing cells up and then hold, and routes the changed
+nets with every other net held, as a round does. The nets that it adds are timed with no wire,
 which reads their delay short and so judges hold on the safe side. On
 route-7's second-round database it inserted four hold buffers, and the
 extraction then read +0.095 ns at slow and +0.061 ns at fast, with setup
@@ -2169,7 +2169,19 @@ any such net at its start and after each antenna repair, and it fails when
 one is left at its end. Redone on route-7's trunk-stage database, the ECO
 left no net without wire, and its extraction read hold +0.094 ns at slow and
 +0.044 ns at fast, with setup -0.0014 ns at slow at the tracker's
-``judge_next[7]``. The fixed chain has not run in a full build.
+``judge_next[7]``.
+
+That setup miss came from the ECO's pin swaps. Its setup repair first sized
+cells and swapped pins, and a swap moves a net to a pin that the extraction
+does not hold, so the swapped nets were timed with no wire. The ECO swapped
+the inputs of two gates on the path to ``judge_next[7]``
+(``sg13g2_nor4_2`` and ``sg13g2_nand4_1``, the second driving 78 fF), read
++0.155 ns, and the routed path came out 0.09 ns slower through those two
+gates than before the ECO. Sizing keeps every net's pins and so its
+extraction, and the ECO now sizes only. Redone on route-7's trunk-stage
+database it sized three cells up, read +0.155 ns, and the routed extraction
+read setup +0.155 ns and hold +0.094 ns at slow and +0.044 ns at fast. These
+two fixes had not run in a full build when this was written.
 
 .. list-table:: Slack at slow on each stage's extraction, run route-7
    :header-rows: 1
@@ -2197,6 +2209,9 @@ left no net without wire, and its extraction read hold +0.094 ns at slow and
      - -0.187 / -0.045 ns
    * - ECO redone with the fix
      - -0.0014 ns
+     - 0.094 / 0.044 ns
+   * - ECO redone, sizing only
+     - 0.155 ns
      - 0.094 / 0.044 ns
 
 The tree stage gives the few registers that the tree builder hangs on a trunk

@@ -9,8 +9,8 @@
 # did not see ("No hold violations found"): after repair_design the same paths
 # read +0.280 and +0.193 ns. The third round also ended at -0.040 ns of
 # setup on its extraction, where its estimates read -0.030 ns. This stage
-# repairs on the extraction alone: setup by sizing and pin swaps only, which
-# add no net, then hold. Every unchanged net keeps its extracted parasitics,
+# repairs on the extraction alone: setup by sizing only, which adds no net
+# and keeps every net's pins, then hold. Every unchanged net keeps its extracted parasitics,
 # and the changed nets are then routed with every other net held
 # (held_route.py), as in a closure round. A database that meets setup and
 # hold passes on unchanged.
@@ -155,7 +155,15 @@ report_section $report_file "before" $before
 puts "before $stage: $before"
 
 # Setup under the functional constraints, as the closure rounds repair it,
-# by moves that add no net; then hold with the scan enable free.
+# by sizing alone; then hold with the scan enable free. Sizing keeps each
+# net's pins, so the net keeps its extracted parasitics. A pin swap moves a
+# net to another pin, which the extraction does not hold: the swapped nets
+# are then timed with no wire and read better than they are. On route-7's
+# trunk-stage database the ECO swapped pins on two cells of the worst path
+# (tracker judge_next[7]), read +0.155 ns, and the routed path came out at
+# -0.0014 ns, 0.09 ns slower through those two cells than before the ECO.
+# Redone with sizing alone, three cells were sized up, the ECO read +0.155 ns
+# and the routed extraction read +0.155 ns too.
 set setup_start [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 puts "start of $stage: setup $setup_start"
 report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
@@ -181,7 +189,7 @@ if {$setup_start >= 0 && $hold_start >= 0} {
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 if {$setup_start < 0} {
-  repair_timing -setup -sequence sizeup,swap -setup_margin $closure_setup_margin -verbose
+  repair_timing -setup -sequence sizeup -setup_margin $closure_setup_margin -verbose
 }
 set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 read_flow_constraints
