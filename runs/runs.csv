@@ -27,3 +27,6 @@ route-7-closure3,2026-12-23,closure rounds of 854fb98 on run route-7 (neighbours
 route-7-final,2026-12-23,trunk stage of a292105 and ECO stage of 9aa28c7 on run route-7 (two nets left without wire),final,-0.001,-0.001,-0.045,0,0,n/a,n/a,runs/route-7.rst
 route-7-ecofix,2026-12-23,ECO stage of the commit after 9aa28c7 on run route-7's trunk-stage database (folder of its own),eco,-0.0014,-0.0014,0.044,0,0,n/a,n/a,runs/route-7.rst
 signoff-4,2026-12-23,release run: signoff run --record in make signoff on run route-7's final database (clone at 9aa28c7),final,-0.001368,-0.001,-0.187298,0,0,2033345,103500,runs/signoff-4.rst
+route-7-ecosize,2026-12-23,ECO stage of 46f6ad5 (sizing only) on run route-7's trunk-stage database (folder of its own),eco,0.155,0.000,0.044,0,0,n/a,n/a,runs/route-7.rst
+synth-abc-base,2026-12-23,synthesis of 46f6ad5 without the per-module copy (platform area script),synth,0.279,n/a,n/a,n/a,n/a,n/a,103567,runs/synth-abc.rst
+synth-abc-default,2026-12-23,same with Yosys's own ABC script (the flow's from the next commit),synth,1.172,n/a,n/a,n/a,n/a,n/a,86611,runs/synth-abc.rst

@@ -43,8 +43,7 @@ techmap -map $kit_platform/cells_latch.v
 dfflibmap {*}$liberty_args {*}$dont_use_args
 opt
 setundef -zero
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraints -D [expr {round($clock_period * 1000)}]
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D [expr {round($clock_period * 1000)}]
 opt_clean -purge
 tee -q -o $out/synth_by_module.json stat -json {*}$liberty_args {*}$macro_liberty_args
 design -load elaborated
@@ -67,9 +66,15 @@ setundef -zero
 splitnets
 yosys rename -wire -suffix _reg t:sg13g2_*df* t:sg13g2_dl*
 
-# ABC with the platform's area script, which maps for delay
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraints -D [expr {round($clock_period * 1000)}]
+# ABC with Yosys's own script for a cell library, which optimizes the logic
+# (fraiging, rewriting) before it maps for delay at the clock period. The
+# platform's area script, used up to RTL cbc34e6's first runs, maps without
+# that optimization: on the same RTL it gave 103,567 cells without buffers and
+# ties against 86,611 here, and 4.08 against 3.23 mm2 with ABC's buffers. With
+# no wire and the high-fanout nets buffered, its worst path on clk read
+# +0.279 ns (tracker record_decided) against +1.172 ns here (a RAM's read
+# data). Figures from the synthesis-only comparison in runs/synth-abc.rst.
+abc {*}$liberty_args {*}$dont_use_args -constr $constraints -D [expr {round($clock_period * 1000)}]
 
 splitnets
 opt_clean -purge
