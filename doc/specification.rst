@@ -2186,8 +2186,25 @@ the inputs of two gates on the path to ``judge_next[7]``
 gates than before the ECO. Sizing keeps every net's pins and so its
 extraction, and the ECO now sizes only. Redone on route-7's trunk-stage
 database it sized three cells up, read +0.155 ns, and the routed extraction
-read setup +0.155 ns and hold +0.094 ns at slow and +0.044 ns at fast. These
-two fixes had not run in a full build when this was written.
+read setup +0.155 ns and hold +0.094 ns at slow and +0.044 ns at fast. Both
+fixes ran in the full build route-8 (old netlist), whose sign-off passes every
+design item (run signoff-5).
+
+Port registers. Sign-off holds the clock arrival at the registers on port
+paths within 500 ps of their mean, for each clock and corner; the tree
+builder balances the whole tree and not that set. In the first build with
+Yosys's ABC script (run route-9), ``u_core_reset``'s two synchronizer flops,
+on ``rst_n``'s path, hung on a leaf under a branch that drives 0.43 pF and
+arrived 0.511 ns after the mean at slow (sign-off, run signoff-6). The ECO
+stage now finds the port registers by tracing each port's net through logic
+to the first registers (scan and clock ports left out), takes each clock's
+mean arrival at slow, and connects a register that arrives more than 0.40 ns
+after its clock's mean to the net above its leaf buffer, where that net's
+driver keeps a fanout of 8 at most. Its hold repair and the held routing then
+follow as for any change. On route-9's trunk-stage database it found 135
+port registers on ``clk`` (mean 3.497 ns with the late derate) and 84 on
+``pclk``, and moved five on ``clk``: the two ``u_core_reset`` flops (0.547 ns
+after the mean) and three of ``u_apb_reset_to_core``'s (0.507 to 0.520 ns).
 
 .. list-table:: Slack at slow on each stage's extraction, run route-7
    :header-rows: 1

@@ -30,3 +30,7 @@ signoff-4,2026-12-23,release run: signoff run --record in make signoff on run ro
 route-7-ecosize,2026-12-23,ECO stage of 46f6ad5 (sizing only) on run route-7's trunk-stage database (folder of its own),eco,0.155,0.000,0.044,0,0,n/a,n/a,runs/route-7.rst
 synth-abc-base,2026-12-23,synthesis of 46f6ad5 without the per-module copy (platform area script),synth,0.279,n/a,n/a,n/a,n/a,n/a,103567,runs/synth-abc.rst
 synth-abc-default,2026-12-23,same with Yosys's own ABC script (the flow's from the next commit),synth,1.172,n/a,n/a,n/a,n/a,n/a,86611,runs/synth-abc.rst
+route-8,2026-12-23,make signoff from a clean clone of 814c6ed fast-forwarded to 46f6ad5 before the ECO stage (8 threads; area-script netlist),route,-0.927,-45.490,-0.067,0,0,n/a,n/a,runs/route-8.rst
+route-8-closure2,2026-12-23,closure round 2 of run route-8 (nets without wire routed too),closure2,0.090,0.000,0.044,0,0,n/a,n/a,runs/route-8.rst
+route-8-final,2026-12-23,trunk stage and ECO (passed on) of run route-8,final,0.091,0.000,0.033,0,0,n/a,n/a,runs/route-8.rst
+signoff-5,2026-12-23,signoff run --record in make signoff on run route-8 (files of 46f6ad5; FAIL on four stale pending rows; size open),final,0.090973,0.000,0.033199,0,0,2032618,103500,runs/signoff-5.rst

@@ -154,6 +154,118 @@ set before [closure_slacks]
 report_section $report_file "before" $before
 puts "before $stage: $before"
 
+# Port registers: sign-off holds the clock arrival at every register on a
+# port path within 500 ps of their mean (2% of the period or 300 ps, and 3%
+# or 500 ps with macros). The tree builder balances the whole tree, not these
+# registers: in the release run of 011a79b, u_core_reset's two synchronizer
+# flops (rst_n) hung on a leaf under a branch that drives 0.43 pF, and
+# arrived 0.511 ns after the mean of the 145 port registers at slow. A port
+# register whose arrival at slow lies more than $port_register_spread after
+# the mean is connected to the net that feeds its leaf buffer, one level up
+# the tree, as long as that net's driver keeps a fanout of 8 at most; hold
+# repair below then sees the change. Nothing moves, and the two clock nets
+# are routed again with the changed nets.
+set port_register_spread 0.40
+proc port_registers {} {
+  set registers [dict create]
+  set skipped {^(clk|pclk|scan_en|test_mode|scan_in.*|scan_out.*)$}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp $skipped [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set seen [dict create]
+    set front [list $net]
+    for {set depth 0} {$depth < 12 && [llength $front]} {incr depth} {
+      set next {}
+      foreach net $front {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [$inst getMaster]
+          if {[$master isBlock] || [dict exists $seen [$inst getName]]} {
+            continue
+          }
+          if {[[$iterm getMTerm] getIoType] ne ($forward ? "INPUT" : "OUTPUT")} {
+            continue
+          }
+          dict set seen [$inst getName] 1
+          if {[string match *df* [$master getName]]} {
+            dict set registers [$inst getName] 1
+            continue
+          }
+          foreach other [$inst getITerms] {
+            if {[[$other getMTerm] getIoType] eq ($forward ? "OUTPUT" : "INPUT") && [$other getNet] ne "NULL"
+                && [[$other getNet] getSigType] eq "SIGNAL"} {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+      set front $next
+    }
+  }
+  return [dict keys $registers]
+}
+proc clock_arrival {inst} {
+  return [get_property [get_pins $inst/CLK] arrival_max_rise]
+}
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+proc register_clock {inst} {
+  return [lsort [lmap clock [get_property [get_pins $inst/CLK] clocks] {get_name $clock}]]
+}
+set port_moves {}
+set port_moved 0
+set registers [port_registers]
+set arrivals [lmap name $registers {clock_arrival $name}]
+set clocks [lmap name $registers {register_clock $name}]
+set means [dict create]
+foreach clock [lsort -unique $clocks] {
+  set own {}
+  foreach arrival $arrivals other $clocks {
+    if {$other eq $clock} {
+      lappend own $arrival
+    }
+  }
+  dict set means $clock [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  lappend port_moves "clock {$clock}: [llength $own] registers, mean arrival at slow [format %.3f [dict get $means $clock]] ns"
+}
+foreach name $registers arrival $arrivals clock $clocks {
+  set mean [dict get $means $clock]
+  if {$arrival - $mean <= $port_register_spread} {
+    continue
+  }
+  set clock_pin [[$block findInst $name] findITerm CLK]
+  set leaf_net [$clock_pin getNet]
+  set leaf [lindex [lmap iterm [$leaf_net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {$iterm getInst} else {continue}
+  }] 0]
+  set upper [[$leaf findITerm A] getNet]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]] || [sink_count $upper] >= 8} {
+    lappend port_moves "$name [format %.3f [expr {$arrival - $mean}]] left: no room above [$leaf getName]"
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  incr port_moved
+  lappend port_moves "$name [format %.3f [expr {$arrival - $mean}]] from [$leaf_net getName] to [$upper getName]"
+}
+report_section $report_file "port registers" [list "count [llength $registers]" \
+  "spread_allowed $port_register_spread" {*}$port_moves]
+puts "port registers: [llength $registers]; moved $port_moved"
+puts [join $port_moves \n]
+
 # Setup under the functional constraints, as the closure rounds repair it,
 # by sizing alone; then hold with the scan enable free. Sizing keeps each
 # net's pins, so the net keeps its extracted parasitics. A pin swap moves a
@@ -180,7 +292,7 @@ report_checks -path_delay min -scenes slow -group_path_count 5 -endpoint_path_co
   -format end -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
   -format end -digits 3
-if {$setup_start >= 0 && $hold_start >= 0} {
+if {$setup_start >= 0 && $hold_start >= 0 && !$port_moved} {
   report_section $report_file "passed on" [list "setup_wns_slow $setup_start" "hold_wns $hold_start"]
   close $report_file
   closure_save {}
