@@ -1629,8 +1629,8 @@ Size
 The flow maps with Yosys's own ABC script from the commit after 46f6ad5 on.
 On the same RTL it gives 86,611 cells without buffers and ties, against
 103,567 with the platform's area script, and a shallower worst path at no
-wire (runs/synth-abc.rst); the release run signoff-6 gives the count that
-sign-off reads. The figures below are those of the area script.
+wire (runs/synth-abc.rst); the release run signoff-6 reads 86,308 (sign-off's
+size check passes). The figures below are those of the area script.
 
 With the area script, the synthesized netlist of the RTL frozen at cbc34e6 had 103,502 cells
 without the buffers that ABC inserts and placement removes, on 1,539,439 um2,

@@ -34,3 +34,8 @@ route-8,2026-12-23,make signoff from a clean clone of 814c6ed fast-forwarded to 
 route-8-closure2,2026-12-23,closure round 2 of run route-8 (nets without wire routed too),closure2,0.090,0.000,0.044,0,0,n/a,n/a,runs/route-8.rst
 route-8-final,2026-12-23,trunk stage and ECO (passed on) of run route-8,final,0.091,0.000,0.033,0,0,n/a,n/a,runs/route-8.rst
 signoff-5,2026-12-23,signoff run --record in make signoff on run route-8 (files of 46f6ad5; FAIL on four stale pending rows; size open),final,0.090973,0.000,0.033199,0,0,2032618,103500,runs/signoff-5.rst
+route-9,2026-12-23,make signoff from a clean clone of 011a79b (8 threads; Yosys ABC script); ECO and later stages again at d2e594e,route,-0.598,-14.357,-0.073,0,0,n/a,n/a,runs/route-9.rst
+route-9-closure2,2026-12-23,closure round 2 of run route-9,closure2,0.073,0.000,0.055,0,0,n/a,n/a,runs/route-9.rst
+route-9-final,2026-12-23,ECO of d2e594e on route-9 (five port registers moved up the clock tree),final,0.073,0.000,0.049,0,0,n/a,n/a,runs/route-9.rst
+signoff-6-first,2026-12-23,first sign-off of route-9 at 011a79b (FAIL: port skew 0.51088 ns of 0.5),final,0.072718,0.000,0.033174,0,0,1994860,86308,runs/route-9.rst
+signoff-6,2026-12-23,release run: signoff run --record on route-9's final database (files of d2e594e); SIGNOFF PASS,final,0.072718,0.000,0.048902,0,0,1995546,86308,runs/signoff-6.rst

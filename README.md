@@ -14,29 +14,19 @@ and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
 in the logic band, Metal5 in orange), written by `scripts/layout_picture.py`.
 The strip below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: release 1.0, not signed off.** The release run, signoff-4, is a
-`make signoff` in a clone of the repository with an empty build folder; it
-began at `7d5b1ec`, and the clone was fast-forwarded to `854fb98`, `a292105`
-and `9aa28c7` when the flow stopped on faults that were mended on the way
-(run route-7). Sign-off and everything after the trunk stage ran with the
-files of `9aa28c7`. Its verdict is SIGNOFF FAIL: 24 checks pass, DRC,
-antennas, electrical limits, clocks, IR drop, equivalence, gate-level
-simulation and power among them, and four fail. Routing, LVS and parasitics
-fail on two nets that the closure rounds and the ECO left without wire, and
-slack fails on the hold paths through them (-0.187 ns at slow) and on
-1.4 ps of setup at slow. Repair that tries a move and undoes it leaves a
-net's pins as they were and takes its wire away, and the rounds listed only
-nets whose pins had changed. The fix came after the run: the rounds and the
-ECO now route every net left without wire, and the held routing fails if one
-remains. Redone on route-7's trunk-stage database, the ECO left none and met
-hold (+0.044 ns at fast), with setup still 1.4 ps short. The fixed chain has
-not run in a full build. Also open: 103,502 cells against the 93,000 that
-sign-off's size check allows, and no room for a good DTU behind a gap at the
-standard configuration. Every miss is in `signoff/pending`, so `signoff run
---release` was not run. The RTL is frozen at `cbc34e6`; the workload run
-delivers 1,600.9 Mb/s. The rules check passes on the release database (clock
-trunks 100% on Metal4 and Metal5), and every hand-off view was built and
-checked (run signoff-4).
+**Status: release 1.0, SIGNOFF PASS.** The release run, signoff-6, is
+`make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=signoff-6` in a clone with an
+empty build folder: it built everything at `011a79b` (Yosys's own ABC script,
+86,308 cells), whose sign-off failed one item (port-register clock skew,
+0.511 ns of 0.5); the clone was then fast-forwarded to `d2e594e`, which
+changes only the ECO stage, and the rerun of the ECO stage and all after it
+gave SIGNOFF PASS (29 checks, run route-9). Setup +0.0727 ns at slow, hold
++0.0489 ns at fast, 86,308 cells against 93,000, IR 0.34%, power 102.64 mW;
+every own check and every hand-off view passed. Still open: no room for a good
+DTU behind a gap at four lines with D = 13 to 16 (`signoff/pending`,
+`waiting-room`), so `signoff run --release` was not run. The picture above is
+still route-7's. The RTL is frozen at `cbc34e6`. Figures below marked
+signoff-4 or route-7 are of the earlier netlist (103,500 cells).
 
 ## Targets and results
 
@@ -50,11 +40,11 @@ run (`runs/`).
 | Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16 (`+test=steady`, `--pool`) | bench at this commit |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 33,255 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | 103,502 after synthesis without ABC's buffers | place-5 |
+| Cells | about 31,000 (sign-off allows 93,000) | 86,308 after synthesis without ABC's buffers (103,502 with the area script, place-5) | signoff-6 |
 | Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5744 | place-5 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup misses by 0.0014 ns at slow on one endpoint (tracker `judge_next[7]`); flow: routed -0.927 ns, closure rounds -0.314, +0.073, -0.040 ns, ECO -0.001 ns | signoff-4, route-7 |
-| Hold | slow and fast | sign-off: -0.187 ns at slow, -0.045 ns at fast, on two paths through nets without wire; with the ECO redone after the fix, +0.094 ns slow and +0.044 ns fast (flow extraction) | signoff-4, route-7 |
-| Static IR drop | 3% per rail | 0.21% (2.565 mV) | signoff-4 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.0727 ns at slow; flow: routed -0.598 ns, closure rounds -0.071, +0.073 ns, ECO +0.073 ns | signoff-6, route-9 |
+| Hold | slow and fast | sign-off: +0.0739 ns at slow, +0.0489 ns at fast, both modes | signoff-6 |
+| Static IR drop | 3% per rail | 0.34% (4.111 mV) | signoff-6 |
 | Electrical | Liberty limits | met: every item at every corner in both modes; clock slew 110.2 ps (sign-off's clock check passes) | signoff-4 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,083 trunks); padding and reserved tracks pass | signoff-4 |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | sign-off's coverage passes; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-4 |
@@ -99,7 +89,7 @@ Closed at this commit:
   sign-off.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Size: 103,502 synthesized cells against 93,000.
+- Size: closed by the synthesis change (86,308 cells, run signoff-6).
 - Waiting room: at the standard configuration WAIT must be 0.
 - Sign-off of the release database (run signoff-4): routing, LVS and
   parasitics fail on two nets without wire (`g_line[3].ram_a_din[12]`,
