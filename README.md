@@ -91,16 +91,9 @@ Closed at this commit:
 Open (each stands in `signoff/pending` or in the specification's Open items):
 - Size: closed by the synthesis change (86,308 cells, run signoff-6).
 - Waiting room: at the standard configuration WAIT must be 0.
-- Sign-off of the release database (run signoff-4): routing, LVS and
-  parasitics fail on two nets without wire (`g_line[3].ram_a_din[12]`,
-  `u_dtu_tracker.g_line[0].u_line.ev_good`), and slack on the hold paths
-  through them (-0.187 ns at slow) and on 1.4 ps of setup at slow. The fix
-  for the nets (the commit after `9aa28c7`: rounds and ECO route every net
-  left without wire, and the held routing fails when one remains) was tried
-  only by redoing the ECO on route-7's trunk-stage database (no net without
-  wire, hold +0.044 ns at fast, setup -0.0014 ns); the chain has not run in a
-  full build. The setup miss stays: the ECO's sizing read +0.155 ns before
-  its nets were routed again.
+- Sign-off: closed (run signoff-6, SIGNOFF PASS at `d2e594e`). The items
+  of run signoff-4 (two open nets, 1.4 ps of setup) were fixed in `66fae7f`
+  and `46f6ad5` (runs signoff-5, signoff-6).
 - The closure rounds repair on estimates, not on the extraction they read:
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
