@@ -9,7 +9,7 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run route-7, the release build (north
+The picture is the final database of run route-9, the release build (north
 and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
 in the logic band, Metal5 in orange), written by `scripts/layout_picture.py`.
 The strip below it is a close view of the grid and the reserved Metal5 tracks.
@@ -24,8 +24,7 @@ gave SIGNOFF PASS (29 checks, run route-9). Setup +0.0727 ns at slow, hold
 +0.0489 ns at fast, 86,308 cells against 93,000, IR 0.34%, power 102.64 mW;
 every own check and every hand-off view passed. Still open: no room for a good
 DTU behind a gap at four lines with D = 13 to 16 (`signoff/pending`,
-`waiting-room`), so `signoff run --release` was not run. The picture above is
-still route-7's. The RTL is frozen at `cbc34e6`. Figures below marked
+`waiting-room`), so `signoff run --release` was not run. The RTL is frozen at `cbc34e6`. Figures below marked
 signoff-4 or route-7 are of the earlier netlist (103,500 cells).
 
 ## Targets and results
@@ -45,9 +44,9 @@ run (`runs/`).
 | Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.0727 ns at slow; flow: routed -0.598 ns, closure rounds -0.071, +0.073 ns, ECO +0.073 ns | signoff-6, route-9 |
 | Hold | slow and fast | sign-off: +0.0739 ns at slow, +0.0489 ns at fast, both modes | signoff-6 |
 | Static IR drop | 3% per rail | 0.34% (4.111 mV) | signoff-6 |
-| Electrical | Liberty limits | met: every item at every corner in both modes; clock slew 110.2 ps (sign-off's clock check passes) | signoff-4 |
-| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,083 trunks); padding and reserved tracks pass | signoff-4 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | sign-off's coverage passes; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-4 |
+| Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 78.3 ps (sign-off's clock check passes) | signoff-6 |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,202 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-6 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | sign-off's coverage passes; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-6 |
 
 ## What is closed and what is open
 
