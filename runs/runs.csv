@@ -39,3 +39,5 @@ route-9-closure2,2026-12-23,closure round 2 of run route-9,closure2,0.073,0.000,
 route-9-final,2026-12-23,ECO of d2e594e on route-9 (five port registers moved up the clock tree),final,0.073,0.000,0.049,0,0,n/a,n/a,runs/route-9.rst
 signoff-6-first,2026-12-23,first sign-off of route-9 at 011a79b (FAIL: port skew 0.51088 ns of 0.5),final,0.072718,0.000,0.033174,0,0,1994860,86308,runs/route-9.rst
 signoff-6,2026-12-23,release run: signoff run --record on route-9's final database (files of d2e594e); SIGNOFF PASS,final,0.072718,0.000,0.048902,0,0,1995546,86308,runs/signoff-6.rst
+route-10,2026-12-23,make signoff from a clean clone of 821c5b0 (8 threads; one commit; every database equal to route-9's),final,0.073,0.000,0.049,0,0,n/a,n/a,runs/signoff-7.rst
+signoff-7,2026-12-23,release run: signoff run --record in make signoff of 821c5b0 on run route-10; SIGNOFF PASS,final,0.072718,0.000,0.048876,0,0,1995546,86308,runs/signoff-7.rst

@@ -9,51 +9,50 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run route-9, the release build (north
+The picture is the final database of run route-10, the release build (north
 and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
 in the logic band, Metal5 in orange), written by `scripts/layout_picture.py`.
 The strip below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: release 1.0, SIGNOFF PASS.** The release run, signoff-6, is
-`make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=signoff-6` in a clone with an
-empty build folder: it built everything at `011a79b` (Yosys's own ABC script,
-86,308 cells), whose sign-off failed one item (port-register clock skew,
-0.511 ns of 0.5); the clone was then fast-forwarded to `d2e594e`, which
-changes only the ECO stage, and the rerun of the ECO stage and all after it
-gave SIGNOFF PASS (29 checks, run route-9). Setup +0.0727 ns at slow, hold
-+0.0489 ns at fast, 86,308 cells against 93,000, IR 0.34%, power 102.64 mW;
-every own check and every hand-off view passed. Still open: no room for a good
-DTU behind a gap at four lines with D = 13 to 16 (`signoff/pending`,
-`waiting-room`), so `signoff run --release` was not run. The RTL is frozen at `cbc34e6`. Figures below marked
-signoff-4 or route-7 are of the earlier netlist (103,500 cells).
+**Status: release 1.0, SIGNOFF PASS.** The release run, signoff-7, is one
+uninterrupted `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=signoff-7` of
+`821c5b0` in a clone whose build folder started empty (flow run route-10, 8
+threads, 2.5 hours to the last hand-off view). Sign-off passed 29 checks:
+setup +0.0727 ns at slow, hold +0.0489 ns at fast, 86,308 cells against
+93,000, IR 0.34%, power 102.64 mW. Every own check and every hand-off view
+passed. The databases are the same as those of the earlier release build
+route-9 (signoff-6), which was built across two commits. Still open: no room
+for a good DTU behind a gap at four lines with D = 13 to 16
+(`signoff/pending`, `waiting-room`), so `signoff run --release` was not run.
+The RTL is frozen at `cbc34e6`.
 
 ## Targets and results
 
-Figures of the rebuilt block come from the bench and model runs at this
-commit and from the release run signoff-4 (flow run route-7, RTL `cbc34e6`,
-flow and sign-off files of `9aa28c7`) unless the last column names another
-run (`runs/`).
+Figures come from the bench and model runs at this commit and from the
+release run signoff-7 (flow run route-10 of `821c5b0`, RTL `cbc34e6`) unless
+the last column names another run (`runs/`). Runs signoff-6 and route-9 gave
+the same figures on the same databases.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16 (`+test=steady`, `--pool`) | bench at this commit |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 33,255 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | 86,308 after synthesis without ABC's buffers (103,502 with the area script, place-5) | signoff-6 |
+| Cells | about 31,000 (sign-off allows 93,000) | 86,308 after synthesis without ABC's buffers (103,502 with the area script, place-5) | signoff-7 |
 | Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5744 | place-5 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.0727 ns at slow; flow: routed -0.598 ns, closure rounds -0.071, +0.073 ns, ECO +0.073 ns | signoff-6, route-9 |
-| Hold | slow and fast | sign-off: +0.0739 ns at slow, +0.0489 ns at fast, both modes | signoff-6 |
-| Static IR drop | 3% per rail | 0.34% (4.111 mV) | signoff-6 |
-| Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 78.3 ps (sign-off's clock check passes) | signoff-6 |
-| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,202 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-6 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | sign-off's coverage passes; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-6 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.0727 ns at slow; flow: routed -0.598 ns, closure rounds -0.071, +0.073 ns, ECO +0.073 ns | signoff-7, route-10 |
+| Hold | slow and fast | sign-off: +0.0739 ns at slow, +0.0489 ns at fast, both modes | signoff-7 |
+| Static IR drop | 3% per rail | 0.34% (4.111 mV) | signoff-7 |
+| Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 78.3 ps (sign-off's clock check passes) | signoff-7 |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,202 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-7 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | sign-off's coverage passes; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-7 |
 
 ## What is closed and what is open
 
 Closed at this commit:
 - Specification, interface, design review (three reviews, each finding with
   its test or a plain note that none covers it yet), and integration notes
-  for the chip team (`doc/`).
+  for the chip team with the figures of the release database (`doc/`).
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing,
   tracker rules and the cycle model of the shared pool. It derives the safe
   DINT_DELAY (33,255 cycles for any legal traffic at four lines of 400 Mb/s,
@@ -64,50 +63,41 @@ Closed at this commit:
   bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
   this one (see the commit of `c6cc5ee`). The give-up stall that the Murphi
   model found has a bench step that fails on the RTL before `46e3b94`.
+- Sign-off: `make signoff` on a clean checkout of `821c5b0` gives SIGNOFF
+  PASS with 29 checks (run signoff-7): setup and hold in both modes at slow
+  and fast, electrical limits, clocks and port skew, IR drop, DRC, LVS,
+  routing, antennas, equivalence, gate-level simulation, power, coverage,
+  mutants, size and the goals. The own checks pass in the same run: scan
+  shift and four-state reset simulations, the rules check (clock trunks
+  100.000% on Metal4 and Metal5), current density and clock figures.
 - RAM read registers at the RAM pins by design: the flow holds each one in
-  front of its pin through global placement (run place-5), and sign-off's
-  electrical check passes every item on the release database (run
-  signoff-4).
-- Electrical limits, clocks, IR drop, DRC, antennas, equivalence, gate-level
-  simulation and power pass on the release database (run signoff-4), as do
-  the own checks: scan shift and four-state reset simulations, the rules
-  check (clock trunks 100% on Metal4 and Metal5), current density and clock
-  figures. Setup and hold passed on run route-6's final database (run
-  signoff-3: 0.0746 ns at slow, 0.0332 ns hold at fast).
-- Rules check, trunks: the trunk stage's fallback routes the last trunk on
-  Metal4 and Metal5 once the signal net beside its via stacks is taken away
-  and routed after it (`a292105`); 100.000% on the release database.
+  front of its pin through global placement (run place-5).
 - RAM clock lead: the lead that each macro's paths allow is given in the
   specification (Open items, Layout, from `scripts/ram_lead.tcl` on run
-  route-6's final database); every RAM meets it.
+  route-6's final database).
 - Hand-off views (`make handoff`, also built by `make signoff`): GDS, an
   abstract that leaves the reserved Metal5 tracks open with its own check,
-  Liberty at three corners checked against the port budgets, netlists, SPEF,
-  stand-alone SDC and the rules check report, all built by the release run
-  (run signoff-4 lists each). They are views of a database that fails
-  sign-off.
+  Liberty at three corners (one session each) checked against the port
+  budgets, netlists, SPEF, stand-alone SDC and the rules check report, all
+  built and checked by the release run signoff-7 and not committed.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Size: closed by the synthesis change (86,308 cells, run signoff-6).
-- Waiting room: at the standard configuration WAIT must be 0.
-- Sign-off: closed (run signoff-6, SIGNOFF PASS at `d2e594e`). The items
-  of run signoff-4 (two open nets, 1.4 ps of setup) were fixed in `66fae7f`
-  and `46f6ad5` (runs signoff-5, signoff-6).
+- Waiting room: at the standard configuration WAIT must be 0, because four
+  lines with D = 13 to 16 need 54 to 64 of the pool's 64 pages. This row
+  keeps the pending list from being empty, so `signoff run --release` was
+  not run.
 - The closure rounds repair on estimates, not on the extraction they read:
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
   ECO stage after the trunk stage repairs on the extraction alone.
 - Each router call of the held routing doubles the block pins' access
-  points; the trunk fallback removes the copies, the closure rounds do not
+  points. The trunk fallback removes the copies, the closure rounds do not
   yet.
-- The release run is not one uninterrupted `make signoff` of one commit: the
-  clone was fast-forwarded three times at restarts, and each restart reran
-  only the stages whose inputs had changed in content.
-- Flow time (run route-7, 8 threads): the RTL to a routed database about
-  75 minutes, the three closure rounds about 40, the trunk stage 32, the ECO
-  20, sign-off 29 at -j 12, own checks and hand-off views about 15.
+- Flow time (run route-10, 8 threads): the RTL to a routed database about
+  53 minutes, the three closure rounds about 37, the trunk stage 16, the ECO
+  13, sign-off 21 at -j 12, own checks and hand-off views about 10.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
-  caught in a sign-off run at -j 2 with the bench of `fbb440e`). The three
+  caught, run signoff-7). The three
   survivors are argued equivalent, with bench probes as support, not proof:
   - 26 (`record_tainted` of line 2 with the owed count forced to zero): a
     record opens only two cycles after the deinterleaver saw its tag free
