@@ -1629,7 +1629,7 @@ Size
 The flow maps with Yosys's own ABC script from the commit after 46f6ad5 on.
 On the same RTL it gives 86,611 cells without buffers and ties, against
 103,567 with the platform's area script, and a shallower worst path at no
-wire (runs/synth-abc.rst); the release run signoff-6 reads 86,308 (sign-off's
+wire (runs/synth-abc.rst). The release run signoff-7 reads 86,308 (sign-off's
 size check passes). The figures below are those of the area script.
 
 With the area script, the synthesized netlist of the RTL frozen at cbc34e6 had 103,502 cells
@@ -2073,9 +2073,10 @@ directly, 68 um from the pin at most, with no buffer.
 Block size
 ----------
 
-The block has 103,502 synthesized cells (RTL cbc34e6, run place-5) against the
-requirement's figure of about 31,000, and above the 93,000 that the
-sign-off's size check allows. The tracker's per-line records (27,600 with
+The block has 86,308 synthesized cells (RTL cbc34e6, Yosys's own ABC script,
+run signoff-7) against the requirement's figure of about 31,000, within the
+93,000 that the sign-off's size check allows (103,502 with the platform's
+area script, run place-5). With the area script, the tracker's per-line records (27,600 with
 eight tags), the two solvers (14,100), the pool's page table (13,200) and the
 register file (7,200) are where it could shrink. Fewer records per line would
 need a different tag scheme for small DTUs, and a page table in flops costs
