@@ -437,6 +437,22 @@ copies EXP_SID into START_SID before the enable. STATUS shows a line busy
 while it has an incomplete DTU, a DTU awaiting its decision or its
 acknowledgment, a tag that still owes codeword reports, or any slot in use.
 
+WAIT is not checked against the pool. Software must keep the four lines'
+waiting rooms within the pool's 64 pages of 256 bytes:
+
+.. math::
+
+   \sum_l \mathrm{WAIT}_l \lceil P_l / 256 \rceil + S \le 64, \qquad P_l = D_l (N_l - R_l)
+
+S is the steady need of the lines' configuration, which the specification
+tabulates (Reorder pool and capacity) for four lines at 400 Mb/s and
+N = 255. Where the table gives no figure, software can use S = 4 ceil(P/256)
++ 8, a bound that held at every point the cycle model checked. Within the rule, every good DTU up
+to WAIT behind a gap waits and leaves in SID order, and the next one is
+acknowledged bad and counted in NOROOM. For example, four lines at D = 8,
+N = 255, R = 16 allow WAIT = 3 on one line, while at D = 13 to 16 the rule
+leaves no room and WAIT must be 0.
+
 APB accesses
 ------------
 
