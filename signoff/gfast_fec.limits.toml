@@ -90,8 +90,10 @@ min = 1600
 figure = "bench_delivered_mbps"
 min = 1600
 
-# outline fixed at RTL freeze: 3,024.96 x 1,890.00 um, 1.6:1 at 52% starting utilization
+# outline fixed at the RTL freeze of cbc34e6: 1.6:1 at 52% starting utilization of its
+# synthesized netlist (1,502,363 um2 of cells and 1,683,538 um2 of macros, core about
+# 6.127 mm2); the range is 51.85% to 52.15%, for rounding the core to sites and rows
 [[goal]]
 figure = "die_area_um2"
-min = 5717174
-max = 5717175
+min = 6220000
+max = 6256000
