@@ -1533,38 +1533,48 @@ Outline and utilization
 
 The outline is fixed at RTL freeze as a rectangle at 1.6:1, long east-west,
 sized for 52% starting utilization, defined as (synthesized cell area + macro
-area) / core area. The eight macros cover 4 x 264,167 + 2 x 49,488 +
-2 x 263,946 = 1,683,538 um2. With run signoff-1's |cell_area| of cells
-the core needs (1.235 + 1.684) / 0.52 = 5.614 mm2. The floorplan script makes
-the die 1.6:1 with core margins of 10.08 um (x) and 11.34 um (y) and solves
+area) / core area. The cell area is that of the flow's synthesized netlist
+once ABC's buffers are removed, as the floorplan stage reads it. The eight
+macros cover 4 x 264,167 + 2 x 49,488 + 2 x 263,946 = 1,683,538 um2. The RTL
+was refrozen at cbc34e6, and its netlist holds |cell_area| of cells, so the
+core needs (1.502 + 1.684) / 0.52 = 6.127 mm2. The die is 1.6:1 with core
+margins of 10.08 um (x, 21 sites) and 11.34 um (y, 27 tracks of 0.42 um,
+so the reserved Metal5 tracks count from the core origin), and the die
+height H solves
 
 .. math::
 
    (1.6\,H - 2 \cdot 10.08)(H - 2 \cdot 11.34) = A_{core}
 
-for the die height H, then rounds the core to whole sites (0.48 um) and rows
-(3.78 um). Run signoff-1 gives these figures:
+which gives H = 1,974.48 um and a core of 3,139.01 x 1,951.80 um. The core is
+then rounded to the nearest whole sites (0.48 um, 6,540 sites) and rows
+(3.78 um, 516 rows). The settings ``fixed_core_width`` and
+``fixed_core_height`` hold the result, and the floorplan check holds the
+placed block to it. Release 1.0 kept the outline of the first freeze (core
+3,004.80 x 1,867.32 um), on which this netlist starts at 0.5678.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Figure
-     - Run signoff-1
+     - Floorplan stage, netlist of cbc34e6
    * - Cell area
-     - |cell_area|
+     - |cell_area| (86,310 cells)
    * - Die
-     - |die_w| x |die_h| (1.6005:1)
+     - |die_w| x |die_h| (1.6012:1, 6,233,922.8 um2)
    * - Core
      - |core_w| x |core_h|
    * - Starting utilization
-     - 0.5202
+     - 0.5203
    * - North channel
      - |north_channel|
    * - Logic band
      - |logic_band|
-   * - Closest macros
-     - 40.3 um apart
+
+The specification's limits hold the die area between 6,220,000 and
+6,256,000 um2 (51.85% to 52.15%), which leaves room for the rounding to
+sites and rows.
 
 
 Macro rows and the logic band
@@ -1601,7 +1611,7 @@ Scan flops, 4:1 muxes and cells with five or more signal pins get one site of
 padding on each side, with the list read from the kit's LEF. Every fourth
 Metal5 track, at a pitch of 0.42 um counted from the core origin, stays empty
 across the block for the chip's buses, and TopMetal2 is not used. That
-reserves 1,125 Metal5 tracks across the die. The macros' bottom edges sit on the 1.68 um
+reserves 1,174 Metal5 tracks across the die (run route-11's power grid stage). The macros' bottom edges sit on the 1.68 um
 period of those tracks so that the RAM grid's straps fall between them.
 
 The power grid has Metal1 follow-pin rails, TopMetal1 straps 4 um wide every
@@ -1615,7 +1625,7 @@ work. Instead a 0.8 um Metal2 stripe runs under each TopMetal1 strap, with a
 Via1 on every rail of that strap's net. The stripe reaches TopMetal1 only
 where a Metal5 strap of the net crosses it, so every stack lands on a strap.
 The RAMs get their own grid with a 40 um halo, with Metal5 straps across each
-RAM to reach its Metal4 supply pins. None of the 18,422 Metal5 grid shapes
+RAM to reach its Metal4 supply pins. None of the 19,497 Metal5 grid shapes
 comes closer than 0.24 um to a reserved track. Static IR drop must stay within
 3% (36 mV) on each rail, fed at the TopMetal1 pins.
 
@@ -1629,8 +1639,11 @@ Size
 The flow maps with Yosys's own ABC script from the commit after 46f6ad5 on.
 On the same RTL it gives 86,611 cells without buffers and ties, against
 103,567 with the platform's area script, and a shallower worst path at no
-wire (runs/synth-abc.rst). The release run signoff-7 reads 86,308 (sign-off's
-size check passes). The figures below are those of the area script.
+wire (runs/synth-abc.rst). The release netlist of cbc34e6 has 86,308 logic
+cells (91,773 with ABC's buffers) in sign-off's size check of run signoff-7,
+within the 93,000 that the check allows (1.5 times the 62,000-cell
+ceiling), so the check passes. The rest of this section gives the figures of
+the area script, whose netlist the release no longer uses.
 
 With the area script, the synthesized netlist of the RTL frozen at cbc34e6 had 103,502 cells
 without the buffers that ABC inserts and placement removes, on 1,539,439 um2,
@@ -1641,9 +1654,8 @@ pool, the early decision and the eight tags add about 22,500 more: the
 tracker's per-line records doubled with the tags (dtu_line from 17,894 to
 27,672 cells), the pool's page table, lookup port and translations grew
 reorder_buffer from 4,081 to 13,220, and the two-entry syndrome queues and the
-read-out's new ranking add about 5,000. The sign-off's size check allows 1.5
-times the 62,000-cell ceiling, 93,000 cells, so it fails by 11% (Open items).
-Nothing was padded or cut. One shared lookup port in place of one per client
+read-out's new ranking add about 5,000. Against the size check's 93,000
+cells this netlist would have been 11% over. Nothing was padded or cut. One shared lookup port in place of one per client
 took about 7,000 cells out of the first form of the change. A shared adder
 for the tracker's rare report-count changes saved another 2,000 but made the
 reports' path 43 cells deep, 1.25 ns short at placement, so it was undone.
@@ -1840,12 +1852,11 @@ test, and its commit states that reason. The bench, the models, the
 constraints and the flow can still change. The open items below stand at the
 freeze.
 
-The outline is fixed with it. The floorplan of the first frozen RTL gave a
-die of 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4) and a core of
-3,004.80 x 1,867.32 um, at a starting utilization of 0.5202. These figures
-are now fixed settings of the floorplan rather than derived from the netlist,
-and the netlist of cbc34e6 starts at a utilization of 0.5744 (run place-5).
-
+The outline is fixed with it. The first freeze fixed a die of 3,024.96 x
+1,890.00 um, and release 1.0 was built on it. Because the refrozen netlist
+starts at 0.5678 there, the outline was derived again from the netlist of
+cbc34e6 (Outline and utilization) and is fixed as the settings of the
+floorplan at 3,159.36 x 1,973.16 um, a starting utilization of 0.5203.
 
 Open items
 ==========
@@ -2344,18 +2355,20 @@ Run signoff-2, with sign-off's SPEF files, one corner per session:
 Figures
 =======
 
-The figures used above are defined here once. The sizes and floorplan come
-from the synthesis and floorplan of the RTL frozen at cbc34e6 (run place-5), and the port
-use from ``python3 -m model.report --report`` and ``--pool``.
+The figures used above are defined here once. The outline figures come
+from the floorplan stage of run route-11 (the flow's synthesis of cbc34e6 at
+the outline fixed for it), the cell count from the area script's synthesis
+of cbc34e6 (run place-5), and the port use from ``python3 -m model.report
+--report`` and ``--pool``.
 
 .. |cell_count| replace:: 103,502
-.. |cell_area| replace:: 1.539 mm2
-.. |die_w| replace:: 3,024.96 um
-.. |die_h| replace:: 1,890.00 um
-.. |core_w| replace:: 3,004.80 um
-.. |core_h| replace:: 1,867.32 um
-.. |north_channel| replace:: 808.8 um
-.. |logic_band| replace:: 1,096 um
+.. |cell_area| replace:: 1,502,363 um2
+.. |die_w| replace:: 3,159.36 um
+.. |die_h| replace:: 1,973.16 um
+.. |core_w| replace:: 3,139.20 um
+.. |core_h| replace:: 1,950.48 um
+.. |north_channel| replace:: 943.2 um
+.. |logic_band| replace:: 1,179 um
 .. |peak_ring_words| replace:: all 64 words whenever more than one line is active
 .. |peak_pool| replace:: 60 of 64 pages at R = 16, 64 at R = 2, four lines ending together
 .. |lane_port_use| replace:: 0.502 accesses per byte

@@ -9,12 +9,13 @@ import re
 import sys
 from pathlib import Path
 
-# Targets of the specification. The outline was fixed at the first RTL freeze,
-# derived there from 52% starting utilization.
+# Targets of the specification. The outline is fixed at the RTL freeze of
+# cbc34e6, derived there from 52% starting utilization.
 ASPECT = 1.6
-CORE_WIDTH = 3004.80
-CORE_HEIGHT = 1867.32
-DIE_AREA = 5717174.4
+CORE_WIDTH = 3139.20
+CORE_HEIGHT = 1950.48
+DIE_AREA = 6233922.78
+STARTING_UTILIZATION = (0.5185, 0.5215)
 MACRO_HALO = 40.0
 NORTH_CHANNEL = 200.0
 RESERVED_PITCH = 1.68
@@ -262,7 +263,8 @@ def main():
     core_area = um(core[2] - core[0]) * um(core[3] - core[1])
     start_area = sum(figures.get("cell_area_um2", [0]) + figures.get("macro_area_um2", [0]))
     starting = start_area / core_area
-    checker.check(start_area > 0, "starting utilization from the floorplan report",
+    checker.check(start_area > 0 and STARTING_UTILIZATION[0] <= starting <= STARTING_UTILIZATION[1],
+                  "starting utilization from the floorplan report",
                   f"(synthesized cells + macros) / core = {start_area:.0f} / {core_area:.0f} um2 = {starting:.4f}")
 
     components = design["components"]

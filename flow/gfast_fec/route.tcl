@@ -67,8 +67,10 @@ proc route_trunks {drc_report} {
   # again with every layer open.
   set_routing_layers -signal Metal1-Metal5
   pin_access
+  log_access_points "trunk pin access"
   set_routing_layers -signal $::clock_trunk_layers
   detailed_route -no_pin_access -output_drc $drc_report -droute_end_iter $::trunk_route_end_iteration -verbose 1
+  log_access_points "trunk route"
   set_routing_layers -signal Metal1-Metal5
 
   # The database puts each new guide first, so they go back in reverse.

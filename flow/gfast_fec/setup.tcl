@@ -20,10 +20,14 @@ set macros [list $macro_deinterleave $macro_codeword $macro_reorder]
 set dont_use [lsearch -all -inline -not [kit_dont_use] sg13g2_slgcp_1]
 
 # floorplan
-# The outline was derived at the first RTL freeze (52% starting utilization,
-# 1.6:1 die) and is fixed from then on: die 3,024.96 x 1,890.00 um.
-set fixed_core_width 3004.80
-set fixed_core_height 1867.32
+# The outline is fixed at the RTL freeze of cbc34e6 (specification, Outline
+# and utilization): 52% starting utilization of that commit's synthesized
+# netlist after ABC's buffers are removed (1,502,363.1 um2 of cells and
+# 1,683,538.4 um2 of macros), 1.6:1 die. Core 3,139.20 x 1,950.48 um (6,540
+# sites, 516 rows), die 3,159.36 x 1,973.16 um. Release 1.0 used the outline
+# of the first freeze, core 3,004.80 x 1,867.32 um.
+set fixed_core_width 3139.20
+set fixed_core_height 1950.48
 # Core margins are whole sites and rows, and whole Metal5 tracks.
 set core_margin_x 10.08
 set core_margin_y 11.34

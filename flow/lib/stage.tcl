@@ -51,6 +51,36 @@ proc save_stage {stage} {
   write_db $::flow_dir/$stage.odb
 }
 
+# Pin access and each router call write the block pins' access points again
+# without removing the old ones, so every call would double them. The copies
+# are removed after each call. Returns the points found and the copies removed.
+proc remove_access_point_copies {} {
+  set found 0
+  set removed 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set seen [dict create]
+      foreach point [$bpin getAccessPoints] {
+        incr found
+        set location [$point getPoint]
+        set key [list [$location getX] [$location getY] [[$point getLayer] getName]]
+        if {[dict exists $seen $key]} {
+          odb::dbAccessPoint_destroy $point
+          incr removed
+        } else {
+          dict set seen $key 1
+        }
+      }
+    }
+  }
+  return [list $found $removed]
+}
+
+proc log_access_points {label} {
+  lassign [remove_access_point_copies] found removed
+  puts "access_points $label found $found copies_removed $removed left [expr {$found - $removed}]"
+}
+
 # Report writer for the checks that CI reads: every section opens with a
 # header line, so a missing section is noticed.
 proc report_section {file title lines} {

@@ -320,4 +320,5 @@ close $report_file
 # route computes it.
 set_routing_layers -signal Metal1-Metal5
 pin_access
+log_access_points "$stage pin access"
 closure_save $changed

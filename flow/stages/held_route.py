@@ -235,6 +235,7 @@ def route_step():
     maximum_layer = block.getMaxRoutingLayer()
     tcl(f"set_routing_layers -signal {args.layers}")
     tcl(f"detailed_route -no_pin_access -output_drc {args.drc_report} -droute_end_iter {args.iterations} -verbose 1")
+    access_points = [int(value) for value in tcl("remove_access_point_copies").split()]
     block.setMinRoutingLayer(minimum_layer)
     block.setMaxRoutingLayer(maximum_layer)
 
@@ -255,7 +256,7 @@ def route_step():
     unrouted = [net.getName() for net in nets if net.getWire() is None]
     design.writeDb(args.write)
     write_result({"held": len(held), "changed": changed, "unrouted": unrouted,
-                  "released": sorted(net.getName() for net in released),
+                  "released": sorted(net.getName() for net in released), "access_points": access_points,
                   "markers": [sorted(names) for names in read_markers(args.drc_report)],
                   "boxes": read_marker_boxes(args.drc_report)})
 
@@ -304,6 +305,7 @@ def antennas_step():
     # layers, as the full route computes it.
     tcl(f"set_routing_layers -signal {signal_layers}")
     tcl("pin_access")
+    result["access_points"] = [int(value) for value in tcl("remove_access_point_copies").split()]
     result.update(diodes=len(diodes), nets=sorted(affected.values()),
                   changed=changed_nets(before, set(affected)))
     design.writeDb(args.write)
@@ -584,7 +586,8 @@ def route_until_clean(label, groups, iterations):
             held_changed += len(result["changed"])
             report.append(f"{label} pass {number} {name} nets {len(nets)} layers {layers} "
                           f"markers {len(result['markers'])} held_nets {result['held']} "
-                          f"held_nets_changed {len(result['changed'])} unrouted {len(result['unrouted'])}"
+                          f"held_nets_changed {len(result['changed'])} unrouted {len(result['unrouted'])} "
+                          f"access_points {result['access_points'][0]} copies_removed {result['access_points'][1]}"
                           + (f" released {len(result['released'])}" if result["released"] else ""))
             if result["changed"] or result["unrouted"]:
                 failures.append(f"{label} pass {number} {name}: {len(result['changed'])} held nets changed "
@@ -668,7 +671,9 @@ for round_number in range(1, antenna_rounds + 2):
     if result is None:
         finish()
     report.append(f"antenna check {round_number} violations {result['violations']} diodes {result['diodes']} "
-                  f"nets {len(result['nets'])} other_nets_changed {len(result['changed'])}")
+                  f"nets {len(result['nets'])} other_nets_changed {len(result['changed'])}"
+                  + (f" access_points {result['access_points'][0]} copies_removed {result['access_points'][1]}"
+                     if "access_points" in result else ""))
     if not result["violations"]:
         break
     if not repair:

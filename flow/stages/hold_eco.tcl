@@ -328,4 +328,5 @@ if {$setup_after < 0} {
 # route computes it.
 set_routing_layers -signal Metal1-Metal5
 pin_access
+log_access_points "$stage pin access"
 closure_save $changed

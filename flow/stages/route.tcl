@@ -17,6 +17,7 @@ check_placement -verbose -report_file_name $report_dir/route_legality.rpt
 route_trunks $report_dir/route_trunks_drc.rpt
 set_routing_layers -signal Metal1-Metal5
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+log_access_points "route"
 save_stage route
 
 # Antennas after routing
