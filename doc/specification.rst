@@ -615,6 +615,115 @@ order. At D = 13 to 16 the four lines leave no room for a whole DTU, so no
 good DTU can wait behind a gap at the standard configuration (see Open
 items).
 
+The limit follows from the lanes' margin. Two lanes decode 2 bytes per cycle,
+and four lines at 400 Mb/s offer 4 x 0.4718 = 1.887, so the lanes have 6.0%
+in hand. Each line holds one block in place, so its read-out must stay ahead
+of its next block, which arrives at 0.4718 bytes per cycle from the cycle
+after the last one ended. When four blocks end together, each line therefore
+takes at least 0.4718 bytes per cycle of the lanes, and the line served first
+gets at most 2 - 3 x 0.4718 = 0.585. Its DTU finishes no sooner than 0.807 of
+a DTU period after its last byte, whatever the order, and by then each of the
+other lines has decoded at least what its next block has brought, 0.807 of a
+DTU. So the pool holds one whole DTU and three partial ones at that cycle
+(N = 255, figures from ``python3 -m model.report --policies``):
+
+.. list-table:: Pages held when the first of four aligned DTUs finishes
+   :header-rows: 1
+   :widths: 8 18 18 16 22 18
+
+   * - D
+     - Pages per DTU, R = 16 / 2
+     - Four whole DTUs
+     - First finish (cycles)
+     - Pages held, R = 16 / 2
+     - Pages left
+   * - 13
+     - 13 / 13
+     - 52 / 52
+     - 5,670
+     - 43 / 46
+     - 21 / 18
+   * - 14
+     - 14 / 14
+     - 56 / 56
+     - 6,106
+     - 47 / 50
+     - 17 / 14
+   * - 15
+     - 15 / 15
+     - 60 / 60
+     - 6,542
+     - 51 / 51
+     - 13 / 13
+   * - 16
+     - 15 / 16
+     - 60 / 64
+     - 6,978
+     - 54 / 55
+     - 10 / 9
+
+The figure takes each line's decoding as far as its arrival. That holds while
+the read-out keeps every line as far ahead of its writer as the line's two
+rings can hold (512 bytes, which the 256-cycle urgency of the read-out
+aims at). A read-out with less lead can park the difference in the rings and
+hold fewer pages. At D = 15 and 16 no read-out or lane order at this lead
+leaves room for a whole DTU, because 9 to 13 pages are left against DTUs of
+15 or 16. At D = 13 and 14 the bound leaves room for one DTU. There the pool
+fills only because the lanes fetch round robin and keep the four DTUs level,
+so all four are whole in the pool when they finish, next to what the egress
+has not yet read of the DTUs before them.
+
+The cycle model agrees. The table gives the pages needed at the worst of ten
+start phases (the lines together, staggered, or in pairs, up to 1/8 period
+apart), with each line held to exactly 400 Mb/s and a large pool
+(``python3 -m model.report --policies``). "Lanes oldest first" has the lanes
+follow the read-out's order (rule ``syndrome = priority``), and the third
+order also lowers the urgency threshold to 128 cycles. Neither is built.
+
+.. list-table:: Pages needed at the worst phase, D = 13 to 16, R = 2 / 16
+   :header-rows: 1
+   :widths: 30 10 10 10 10 30
+
+   * - Order
+     - D = 13
+     - D = 14
+     - D = 15
+     - D = 16
+     - Whole DTUs that fit
+   * - Built
+     - 54 / 53
+     - 61 / 60
+     - 65 / 66
+     - 68 / 62
+     - none
+   * - Lanes oldest first
+     - 52 / 52
+     - 54 / 53
+     - 59 / 59
+     - 62 / 59
+     - none
+   * - Lanes oldest first, urgent below 128
+     - 52 / 51
+     - 44 / 42
+     - 57 / 56
+     - 52 / 50
+     - one at D = 14, and at D = 13 with R = 16 (13 pages left)
+
+The worst cases of ``--report`` and ``--rules`` (24 cases) were also run
+with these orders. With the threshold at 64 cycles a D = 3 line beside three
+held blocks overruns 7 DTUs, so the lead cannot be cut much further. The two
+orders in the table had no late or overrun DTU there, but DINT_DELAY was
+derived for the built order and random traffic was not run with them. Reserving pages for the waiting
+room or giving pages back sooner cannot help. A good DTU's pages can go back
+only after its decision and at the egress's 4 bytes per cycle, which the
+pool already does, and reserved pages are taken from the DTUs in decoding,
+which then go short. These two were argued, not run.
+
+Note that the steady need S above was measured with the lines sharing the
+stream pair by pair or a quarter period apart. With each line held to
+exactly 400 Mb/s the built rules need more at D = 14 to 16 (table above),
+and at 64 pages they refuse DTUs with WAIT = 0 (Open items).
+
 Tags and DTUs in flight
 -----------------------
 
@@ -1864,6 +1973,26 @@ acknowledged bad (NOROOM) and the far end sends it again, while the
 requirement has good DTUs behind a gap wait in the 16 KB buffer. The full
 rate itself is met: the workload run delivers 1,600.9 Mb/s. A line whose
 neighbours send smaller DTUs, or fewer lines, leave room by the capacity rule.
+
+The limit is the lanes' margin of 6.0% over four lines at 400 Mb/s. With
+four blocks ending together the first DTU cannot finish before 0.807 of a
+DTU period, and the pool then holds at least 51 to 55 pages at D = 15 and 16
+whatever the read-out order, so a DTU of 15 or 16 pages never fits in the two
+1024x64 banks there. Only more pool or more lane throughput can change that.
+At D = 13 and 14 a lane order that follows the read-out, with urgency at 128
+cycles, leaves room for one DTU in the cycle model, but the RTL does not have
+it.
+
+Pool at exactly 400 Mb/s
+------------------------
+
+With each of four lines held to exactly 400 Mb/s and their DTUs starting
+together, or in two pairs 1/64 period apart, the built rules need 65 to 68
+pages at D = 15 and 16 (R = 2 and 16), more than the pool has. At 64 pages
+the model then refuses good DTUs for room with WAIT = 0: 5 of 28 at D = 15
+(pairs) and 10 of 24 at D = 16, R = 2 (``python3 -m model.report
+--policies``). They are sent again and not lost. The steady need S of the
+capacity rule was measured with other phases and is too small there.
 
 Read-out and lane rules
 -----------------------

@@ -458,6 +458,93 @@ def rules_cases():
             slow_then_fast(1, 255, 16, count=48), fast_line()[2]]
 
 
+# Read-out and lane orders tried for the waiting room; a threshold of 64 cycles overruns a D = 3 line
+# (fast_line), so it is left out.
+OLDEST_FIRST = replace(cycle_model.BUILT, syndrome="priority")
+EARLY_FINISH = replace(OLDEST_FIRST, threshold=128)
+PHASES = [("stagger", 0)] + [(pattern, fraction) for pattern in ("stagger", "pairs", "one")
+                             for fraction in (1 / 64, 1 / 32, 1 / 8)]
+
+
+def lane_margin():
+    """Decode capacity of the lanes over the coded rate of four lines at 400 Mb/s."""
+    return 2 / (4 * traffic.bytes_per_cycle(LINE_RATE)) - 1
+
+
+def first_finish_bound(d, r, n=255, lines=4):
+    """Pages held when the first DTU of lines ending together finishes, for any read-out order.
+
+    Every other line must have been decoded as far as its next block has arrived, and the lanes
+    decode two bytes per cycle, so the first DTU finishes no sooner than D N / (2 - 3 a).
+    """
+    rate = traffic.bytes_per_cycle(LINE_RATE)
+    finish = d * n / (2 - (lines - 1) * rate)
+    codewords, rest = divmod(rate * finish, n)
+    payload = codewords * (n - r) + min(rest, n - r)
+    return finish, pages_per_dtu(d, r, n) + (lines - 1) * math.ceil(payload / cycle_model.PAGE_BYTES)
+
+
+def phase_case(d, r, pattern, fraction):
+    """Four lines at exactly 400 Mb/s, N = 255. "stagger" starts line l at l times the shift,
+    "pairs" lines 2 and 3 one shift after lines 0 and 1, "one" line 3 alone one shift late."""
+    period = traffic.dtu_period(d, 255, LINE_RATE)
+    count = max(5, math.ceil(6 * STANDARD_PERIOD / period))
+    shift = int(fraction * period)
+    offsets = {"stagger": [l * shift for l in range(4)], "pairs": [0, 0, shift, shift],
+               "one": [0, 0, 0, shift]}[pattern]
+    rate = traffic.bytes_per_cycle(LINE_RATE)
+    return Case(f"4 lines D={d} R={r} {pattern} {fraction:.4f}", [config(d, 255, r, period) for _ in range(4)],
+                [traffic.Plan(l, d, 255, period, offsets[l], count, rate=rate) for l in range(4)], steady=True)
+
+
+def section_policies():
+    rate = traffic.bytes_per_cycle(LINE_RATE)
+    print(f"\nLanes 2 bytes per cycle against four lines of {rate:.4f}: {lane_margin() * 100:.1f}% in hand. "
+          f"The first DTU of four ending together finishes at {rate / (2 - 3 * rate):.3f} of a DTU period at the earliest.")
+    print("  D  R pages  4 whole  first finish (cycle, pages)  room")
+    for d in range(13, 17):
+        for r in (16, 2):
+            finish, bound = first_finish_bound(d, r)
+            pages = pages_per_dtu(d, r)
+            print(f"  {d:2d} {r:2d} {pages:5d} {4 * pages:8d} {finish:14.0f} {bound:12d}  {cycle_model.PAGES - bound:4d}")
+
+    rule_sets = [("built", cycle_model.BUILT), ("lanes oldest first", OLDEST_FIRST),
+                 ("lanes oldest first, urgent below 128", EARLY_FINISH)]
+    keys = [(d, r) for d in range(13, 17) for r in (2, 16)]
+    jobs = [(phase_case(d, r, pattern, fraction), rules, LARGE_POOL)
+            for _, rules in rule_sets for d, r in keys for pattern, fraction in PHASES]
+    results = iter(run_all(jobs))
+    print("\nFour lines at exactly 400 Mb/s, N=255, large pool: pages needed at the worst of "
+          f"{len(PHASES)} phases, that phase, room for whole DTUs in 64 pages, DTUs late or overrun")
+    failures = 0
+    over = []
+    for label, _ in rule_sets:
+        print(f"  {label}")
+        for d, r in keys:
+            worst = None
+            bad = 0
+            for pattern, fraction in PHASES:
+                result = next(results)
+                bad += result.outcomes.get("LATE", 0) + result.overruns
+                if worst is None or result.pool_peak_pages > worst[0]:
+                    worst = (result.pool_peak_pages, f"{pattern} {fraction:.4f}", pattern, fraction)
+            if label == "built":
+                failures += bad
+            left = cycle_model.PAGES - worst[0]
+            print(f"    D={d:2d} R={r:2d} need {worst[0]:3d} at {worst[1]:14s} room {left:3d} "
+                  f"({max(left, 0) // pages_per_dtu(d, r)} DTUs)  late or overrun {bad}")
+            if label == "built" and left < 0:
+                over.append((phase_case(d, r, worst[2], worst[3]), cycle_model.BUILT, cycle_model.PAGES))
+
+    # The built rules in the pool itself, where the worst phase needs more than it has
+    print("\n  built rules, 64 pages, where the worst phase needs more: DTUs refused for room (NOROOM) of all")
+    for (case, _, _), result in zip(over, run_all(over)):
+        dtus = sum(line["dtus"] for line in result.lines.values())
+        print(f"    {case.name:34s} NOROOM {result.refused(('NOROOM',)):3d} of {dtus}, short {result.short}")
+        failures += result.refused(("NOROOM",))
+    return failures
+
+
 def section_sweep(seed, count):
     print(f"\nRandom legal traffic, seed {seed}: lines D/N/R/DTU_PERIOD, overruns, late, refused, "
           "longest decode, its steady and general bounds")
@@ -482,10 +569,11 @@ def main():
     parser.add_argument("--report", action="store_true", help="derivation, worst cases and port use")
     parser.add_argument("--pool", action="store_true", help="reorder pool use and capacity")
     parser.add_argument("--rules", action="store_true", help="the built arbitration rules against the others")
+    parser.add_argument("--policies", action="store_true", help="read-out and lane orders for the waiting room")
     parser.add_argument("--sweep", type=int, metavar="COUNT", help="random legal traffic")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
-    if not (arguments.report or arguments.pool or arguments.rules or arguments.sweep):
+    if not (arguments.report or arguments.pool or arguments.rules or arguments.policies or arguments.sweep):
         parser.print_help()
         return
     started = time.time()
@@ -499,6 +587,8 @@ def main():
         failures += section_pool()
     if arguments.rules:
         section_rules()
+    if arguments.policies:
+        failures += section_policies()
     if arguments.sweep:
         failures += section_sweep(arguments.seed, arguments.sweep)
     print(f"\n{failures} overrun, late, refused or over-bound DTUs with the built rules, {time.time() - started:.0f} s")

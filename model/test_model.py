@@ -539,3 +539,18 @@ def test_one_line_d16_within_the_bound(period, need):
 def test_no_bound_where_corrections_fall_behind():
     assert latency.decode_time([latency.Contract(64, 16, 16, 543), None, None, None], 0) is not None
     assert latency.decode_time([latency.Contract(63, 16, 16, 543), None, None, None], 0) is None
+
+
+def test_lane_margin_and_first_finish_bound():
+    assert round(report.lane_margin() * 100, 1) == 6.0
+    assert [report.first_finish_bound(d, 16)[1] for d in (13, 14, 15, 16)] == [43, 47, 51, 54]
+    assert report.first_finish_bound(16, 2)[1] == 55
+
+
+def test_lanes_oldest_first_hold_fewer_pages():
+    case = report.steady_case(16, 16, "together")
+    built = report.run(case, pages=report.LARGE_POOL)
+    oldest = report.run(case, report.OLDEST_FIRST, report.LARGE_POOL)
+    assert oldest.pool_peak_pages < built.pool_peak_pages
+    assert oldest.pool_peak_pages > cycle_model.PAGES - report.pages_per_dtu(16, 16)
+    assert oldest.overruns == 0 and "LATE" not in oldest.outcomes
