@@ -62,8 +62,7 @@ proc remove_access_point_copies {} {
       set seen [dict create]
       foreach point [$bpin getAccessPoints] {
         incr found
-        set location [$point getPoint]
-        set key [list [$location getX] [$location getY] [[$point getLayer] getName]]
+        set key [list {*}[$point getPoint] [[$point getLayer] getName]]
         if {[dict exists $seen $key]} {
           odb::dbAccessPoint_destroy $point
           incr removed
