@@ -7,8 +7,10 @@ working concrete cases through it and keeping only faults that a case shows.
 A second review of the plan added six cases. A third review, given the
 requirements and the changed sections of the specification only, worked
 cases through the shared reorder pool, the early decision and the eight tags
-before their RTL was written. Each row gives the failing case, its severity, the fix or the
-reason for none, and the test or run that covers it.
+before their RTL was written. A fourth review read the floorplan derived
+again at the RTL freeze of cbc34e6 from its floorplan and power grid stages,
+before its first placement. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it.
 
 Bench runs are named by their ``+test`` plusarg, and ``+test=random`` runs
 with seeds 1 to 3. The cycle model runs as ``python3 -m model.report`` with
@@ -375,4 +377,61 @@ Third review, shared pool
      - The period stays (the workload measures 1,600.9 Mb/s coded). Tag text
        corrected.
      - ``+test=workload``.
+
+
+Fourth review, outline at the refrozen RTL
+==========================================
+
+The review recomputed the outline (0.5203 starting utilization, 1.6012:1,
+6,233,922.8 um2 of die), the north channel (943.15 um), the logic band
+(1,178.71 um), every macro's position and orientation, the Metal5 straps
+against the 1,174 reserved tracks (none within 0.24 um), the pin edges, the
+first free row in front of each RAM (40.3 to 41.8 um from the pin edge, none
+farther than before) and the west-to-east spans, and found no fault in the
+geometry. The longest RAM-to-RAM spans grew by 109 um (5.9%) and the clock
+port's reach to the farthest RAM by 150 um (5.1%), which the clock tree and
+routing stages of run route-11 measure. Its faults were in the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The specification still gave the first outline's grid figures: 1,125
+       reserved tracks and 18,422 Metal5 grid shapes, where the power grid
+       stage reports 1,174 and 19,497. Integration checks against this
+       count.
+     - moderate
+     - Figures corrected, with the run that gives them.
+     - Run route-11's power grid report, the abstract check of the release
+       run.
+   * - 2
+     - The specification's Figures section named run place-5, on the old
+       outline, as the source of the new outline figures.
+     - minor
+     - Both sources named (place-5 for the area script's cell count,
+       route-11's floorplan stage for the outline).
+     - Run route-11.
+   * - 3
+     - The x core margin was said to be whole periods of the reserved
+       Metal5 tracks. Those tracks are horizontal, so the y margin (27
+       tracks of 0.42 um) is the one that the reservation needs. The x
+       margin is 21 sites.
+     - minor
+     - Text corrected.
+     - ``scripts/check_floorplan.py`` (every fourth Metal5 track blocked
+       across the die).
+   * - 4
+     - The README and the integration notes still described release 1.0's
+       outline (3,024.96 x 1,890.00 um), which the limits now reject.
+     - minor
+     - README states that release 1.0 was signed off on the first freeze's
+       outline. The README figures and the integration notes come from the
+       release run at the new outline.
+     - The release run of release 1.1.
 
