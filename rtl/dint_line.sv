@@ -406,6 +406,30 @@ module dint_line
     end
   end
 
+`ifndef SYNTHESIS
+  // Skipped staging entries
+  // The last, unpaired even column leaves staging alone, because no read can return a write there. We
+  // mark the entries it passes until they are written again, and no read may meet a mark. The marks
+  // serve only this check, so synthesis leaves them out.
+  logic [7:0] staging_skipped;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staging_skipped <= '0;
+    end else begin
+      if (stage_write)
+        staging_skipped[start ? 3'd0 : row[3:1]] <= 1'b0;
+      if (pair_taken && !row_odd && !at_last_row && !column_odd && at_last_column)
+        staging_skipped[row[3:1]] <= 1'b1;
+      // skipped entries never read
+      if (!queue_valid && first_unit && !hold_first && column_odd)
+        assert (!staging_skipped[row[3:1]]);
+      if (queue_valid && queue_first_unit)
+        assert (!staging_skipped[0]);
+    end
+  end
+`endif
+
   // The next stride stays put until unit Dh of the following block, long after blk_done. A queued
   // last unit belongs to the block already handed over, so it does not count as writing.
   assign blk_tag = dtu_tag;

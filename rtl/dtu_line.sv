@@ -356,7 +356,13 @@ module dtu_line
       judge_early <= judge_next_early;
       if (open_record)
         newest_tag <= dtu_tag;
+      // nothing owed at open
+      if (open_record)
+        assert (owed_next[dtu_tag] == 6'd0);
       for (int r = 0; r < TAGS; r++) begin
+        // decisions take open records
+        if (judge_next[r])
+          assert (record_open[r]);
         judge_next[r] <= freeze_judge[r] || (early_start && oldest_tag == TAG_BITS'(r));
         judge[r] <= judge_next[r];
         record_owed[r] <= owed_next[r];
