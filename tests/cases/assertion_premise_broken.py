@@ -1,5 +1,6 @@
 # RTL copy that breaks one premise of the equivalence assertions (1 owed count at open, 2 open record at
-# a decision, 3 staging read of a skipped entry):  python3 tests/cases/assertion_premise_broken.py RTL_DIR N
+# a decision, 3 staging read of a skipped entry, 4 staging read of a skipped entry by a queued first
+# unit):  python3 tests/cases/assertion_premise_broken.py RTL_DIR N
 
 import sys
 
@@ -21,6 +22,10 @@ rewrites = {
         "                    || (pair_taken && !row_odd && !at_last_row && !column_odd && !at_last_column);",
         "                    || (pair_taken && !row_odd && !at_last_row && !column_odd && !at_last_column"
         " && column != 8'd0);"),
+    # with D <= 2 the start pair is not staged
+    4: ("dint_line.sv",
+        "  assign stage_write = start\n",
+        "  assign stage_write = (start && !short_column)\n"),
 }
 
 name, old, new = rewrites[premise]
