@@ -18,7 +18,7 @@ Stage times (this machine ran about 1.3 times faster than during route-9):
    closure3 106 + 140 s, trunks 932 s, eco 282 + 508 s, final 62 s,
    gds 11 s (flow 7,186 s); sign-off 1,232 s; own checks and views 29 min
 
-The flow repeated run route-9 exactly: ``synth.v``, ``scan.v`` and every
+On the same machine, the flow repeated run route-9 exactly: ``synth.v``, ``scan.v`` and every
 database from global placement to ``final.odb`` and ``final.def`` have the
 same digests as route-9's. Only the GDS differs, in its time stamp. So the
 figures by stage are those of runs/route-9.rst, and the sign-off figures

@@ -97,23 +97,33 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   53 minutes, the three closure rounds about 37, the trunk stage 16, the ECO
   13, sign-off 21 at -j 12, own checks and hand-off views about 10.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
-  caught, run signoff-7). The three
-  survivors are argued equivalent, with bench probes as support, not proof:
+  caught; the draw is the same with the assertions below in the RTL). The
+  three survivors are argued equivalent, not proven. Each argument's premise
+  is an assertion in the RTL, which every bench run checks and which the
+  flow's synthesis drops (its netlist keeps the same digest). No premise
+  failed in any bench run. A copy made by
+  `tests/cases/assertion_premise_broken.py` breaks each premise, and its
+  assertion then fails (copies 1 to 4).
   - 26 (`record_tainted` of line 2 with the owed count forced to zero): a
     record opens only two cycles after the deinterleaver saw its tag free
     with no reports owed, and an owed count rises only when a DTU ends on
-    the same tag, so the count is zero whenever a record opens. Of 1,402
-    record opens in the twelve bench runs none was tainted.
+    the same tag, so the count is zero whenever a record opens (assertion
+    "nothing owed at open", `rtl/dtu_line.sv`). The bench never reuses a tag
+    that still owes reports, so this assertion has nothing to catch in the
+    passing runs, and its failing copy forces the count rather than
+    breaking the tag rule.
   - control 94 (`record_open[6]` of line 0 held high in `failed_next`): the
     value is stored only while the record is open and used only when it
     enters a decision, and a record that enters a decision is open in that
-    cycle. 174 reports reached closed records in the bench, and none fed a
-    decision.
+    cycle (assertion "decisions take open records", `rtl/dtu_line.sv`).
   - control 96 (`!at_last_column` held high in line 2's `stage_write`): the
     extra write falls in the last, unpaired even column, which no staging
     read of that block follows, and the next DTU writes every entry of
-    column 0 before column 1 is read. None of 300,975 staging reads in the
-    bench returned such a write.
+    column 0 before column 1 is read (assertion "skipped entries never
+    read", `rtl/dint_line.sv`, with one mark per staging entry in a block
+    that synthesis leaves out). Its check on the staged read fails in 7 of
+    12 runs on broken copy 3, and its check on a queued first unit (D of 1
+    or 2) in 4 of 12 on copy 4.
 
 ## Building and testing
 
@@ -146,6 +156,20 @@ failed. Its steps are also targets of their own:
 | `current-density` | `scripts/current_density.py` on sign-off's `ir/*.current.csv` | `build/checks/current_density.rpt` |
 | `clock-figures` | `scripts/clock_figures.tcl`, one corner per session | `build/checks/clock_slow.rpt`, `clock_fast.rpt` |
 | `handoff` | every hand-off view from the final database, with the abstract and Liberty checks and the rules report | `build/handoff/` |
+
+Runs repeat on one machine at one thread count, which every flow stage
+pins (`FLOW_THREADS`, 8 by default). Run route-10 gave the same digests of
+`synth.v`, `scan.v` and every database as route-9 on the same machine. They
+need not repeat across machines of the same kind. A clean `make signoff` of
+`21e704e` on another such machine, at 8 flow threads, gave SIGNOFF PASS with
+30 checks in 218 minutes. It matched route-10 through global routing
+(placement -0.246 ns, tree -0.030 ns, global route -1.083 ns before repair)
+and parted at detailed routing (router output -0.600 ns against -0.598 ns).
+It ended at setup +0.1107 ns at slow, hold +0.0489 ns at fast and
+1,995,495 um2 of cells, against route-10's +0.0727 ns, +0.0489 ns and
+1,995,546 um2. So the figures up to global routing repeat across machines,
+and the router's result and all after it move by some hundredths of a
+nanosecond. That run's records are not in `runs/`.
 
 Other targets: `make place` (flow to detailed placement), `make model`
 (Murphi models), `make abstract-check-selftest` (the abstract check rejects
