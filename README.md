@@ -157,10 +157,15 @@ failed. Its steps are also targets of their own:
 | `clock-figures` | `scripts/clock_figures.tcl`, one corner per session | `build/checks/clock_slow.rpt`, `clock_fast.rpt` |
 | `handoff` | every hand-off view from the final database, with the abstract and Liberty checks and the rules report | `build/handoff/` |
 
-Runs repeat on one machine at one thread count, which every flow stage
-pins (`FLOW_THREADS`, 8 by default). Run route-10 gave the same digests of
-`synth.v`, `scan.v` and every database as route-9 on the same machine. They
-need not repeat across machines of the same kind. A clean `make signoff` of
+Every flow stage pins its thread count (`FLOW_THREADS`, 8 by default).
+Runs route-9 and route-10, on one machine, gave the same digests of
+`synth.v`, `scan.v` and every database. That is not assured even on one
+machine: runs route-11 and route-12, on one machine with the same netlist
+and the same settings, parted at detailed placement, where 4 of about
+105,000 cells took another orientation (placement timing the same to the
+last digit, global route after repair -0.080 against -0.128 ns). Their
+stage library differed only in the text of a procedure that placement does
+not call. Runs need not repeat across machines of the same kind either. A clean `make signoff` of
 `21e704e` on another such machine, at 8 flow threads, gave SIGNOFF PASS with
 30 checks in 218 minutes. It matched route-10 through global routing
 (placement -0.246 ns, tree -0.030 ns, global route -1.083 ns before repair)
