@@ -41,3 +41,6 @@ signoff-6-first,2026-12-23,first sign-off of route-9 at 011a79b (FAIL: port skew
 signoff-6,2026-12-23,release run: signoff run --record on route-9's final database (files of d2e594e); SIGNOFF PASS,final,0.072718,0.000,0.048902,0,0,1995546,86308,runs/signoff-6.rst
 route-10,2026-12-23,make signoff from a clean clone of 821c5b0 (8 threads; one commit; every database equal to route-9's),final,0.073,0.000,0.049,0,0,n/a,n/a,runs/signoff-7.rst
 signoff-7,2026-12-23,release run: signoff run --record in make signoff of 821c5b0 on run route-10; SIGNOFF PASS,final,0.072718,0.000,0.048876,0,0,1995546,86308,runs/signoff-7.rst
+route-11,2026-12-23,flow of cb9404d and 949b14f at the outline of cbc34e6 (8 threads; development tree),route,-0.810,-18.637,-0.067,0,2,n/a,n/a,runs/route-11.rst
+route-11-closure2,2026-12-23,closure round 2 of run route-11,closure2,0.131,0.000,0.021,0,0,n/a,n/a,runs/route-11.rst
+route-11-trunks,2026-12-23,trunk stage of run route-11 (FAIL: 3 markers on two trunks; fallback on every layer leaves 24.3 um off Metal4/5),trunks,n/a,n/a,n/a,0,3,n/a,n/a,runs/route-11.rst

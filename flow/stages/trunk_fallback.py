@@ -185,11 +185,15 @@ elif ordered:
 if ordered:
     fallback_odb = ordered_odb
 else:
-    # Every layer open for the marker nets, from the stage's database
+    # Every layer open for the marker nets, from the stage's database. A
+    # supply net named by a marker keeps its grid.
     fallback_odb = os.path.join(work_dir, "fallback.odb")
-    routed = step("route", work_odb, fallback_odb, "--nets", nets_file, "--layers", "Metal1-Metal5",
+    every = set(trunks) | set(signals)
+    every_file = os.path.join(work_dir, "fallback_every.txt")
+    write_nets(every_file, every)
+    routed = step("route", work_odb, fallback_odb, "--nets", every_file, "--layers", "Metal1-Metal5",
                   "--iterations", "16", "--drc-report", os.path.join(report_dir, "trunks_fallback_drc.rpt"))
-    lines.append(summary("every layer", names, "Metal1-Metal5", routed))
+    lines.append(summary("every layer", every, "Metal1-Metal5", routed))
     if not clean(routed):
         with open(stage_report, "a") as file:
             file.write("== fallback\n")
