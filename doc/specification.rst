@@ -2005,6 +2005,24 @@ the model then refuses good DTUs for room with WAIT = 0: 5 of 28 at D = 15
 --policies``). They are sent again and not lost. The steady need S of the
 capacity rule was measured with other phases and is too small there.
 
+Clock trunks at the outline of cbc34e6
+--------------------------------------
+
+At the outline derived from the refrozen netlist, two clock trunks keep
+router markers through the trunk stage's four passes and through its
+fallback on the trunk layers, in runs route-11 and route-12 alike.
+``clknet_3_2_1_back_clock`` leaves a 0.04 um notch with itself where its
+Via3 pad meets a Metal4 jog at the input pin of
+``clkbuf_4_4_0_back_clock``. ``clknet_1_1_2_clk_regs`` runs on Metal5 over
+the top left corner of lane 0's codeword RAM and drops to Metal4 onto the
+RAM's ``VSS`` pin. The fallback then routes both on every layer, which ends
+clean but leaves 140.9 um in 13 pieces on Metal1 to Metal3 (99.931% on
+Metal4 and Metal5, run signoff-8), so the rules check fails. Metal5 kept off
+the macros during the trunk passes, tried once on route-12's database, only
+moved the second trunk's markers to the RAM's corner. Moving the buffer
+whose pin makes the notch and guiding the second trunk around the RAM are
+the fixes not yet tried.
+
 Read-out and lane rules
 -----------------------
 
@@ -2117,8 +2135,9 @@ stage's passes). Global routing compares every pair of a pin's points, so the
 antenna repair after the fallback spent 7,904 s starting its global routing
 in a test. The fallback's first step removes the copies (4,044,544 of them on
 run route-7's trunk stage, 464 points left), and global routing then starts
-in 7 s. The closure rounds, with two to four router calls each, still double
-the count; removing the copies in every router call is open. Every padded
+in 7 s. Pin access and every router call now remove the copies they wrote
+(a second pin access writes all 464 points again, a router call the points
+of its nets' pins, 28 to 34 here), so the count stays at 464 (run route-11). Every padded
 cell keeps its site on each side, and no shape stands on a reserved track.
 
 After the clock tree stage (estimated wires) the RAM clock lead reaches 0.69

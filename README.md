@@ -14,32 +14,36 @@ and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
 in the logic band, Metal5 in orange), written by `scripts/layout_picture.py`.
 The strip below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: release 1.0, SIGNOFF PASS.** The release run, signoff-7, is one
-uninterrupted `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=signoff-7` of
-`821c5b0` in a clone whose build folder started empty (flow run route-10, 8
-threads, 2.5 hours to the last hand-off view). Sign-off passed 29 checks:
-setup +0.0727 ns at slow, hold +0.0489 ns at fast, 86,308 cells against
-93,000, IR 0.34%, power 102.64 mW. Every own check and every hand-off view
-passed. The databases are the same as those of the earlier release build
-route-9 (signoff-6), which was built across two commits. Still open: no room
-for a good DTU behind a gap at four lines with D = 13 to 16
-(`signoff/pending`, `waiting-room`), so `signoff run --release` was not run.
-The RTL is frozen at `cbc34e6`.
+**Status: release 1.0 is the released build. Release 1.1, at the outline
+of the refrozen RTL, is not signed off.** Release 1.0 is one `make signoff` of
+`821c5b0` (run signoff-7, flow run route-10, SIGNOFF PASS with every own
+check and hand-off view), built on the outline of the first RTL freeze (die
+3,024.96 x 1,890.00 um), which the specification's limits no longer accept.
+The outline is now derived from the netlist of `cbc34e6` (die 3,159.36 x
+1,973.16 um, starting utilization 0.5203). At that outline, run signoff-8
+(flow run route-12, from `f349d9b` up to the closure rounds and `d33b543`
+from the trunk stage on) gives SIGNOFF PASS with 29 checks: setup +0.0291 ns
+at slow, hold +0.0559 ns at fast, port skew 0.497 ns of 0.5, IR 0.19%,
+power 100.87 mW. Its own rules check fails: two clock trunks keep router
+markers on Metal4 and Metal5, and the fallback routes them with 140.9 um on
+Metal1 to Metal3 (99.931% on the trunk layers, `signoff/pending`,
+`trunk-layers`). The RTL is frozen at `cbc34e6`. The figures below are those
+of release 1.0 unless a row names run signoff-8.
 
 ## Targets and results
 
 Figures come from the bench and model runs at this commit and from the
 release run signoff-7 (flow run route-10 of `821c5b0`, RTL `cbc34e6`) unless
-the last column names another run (`runs/`). Runs signoff-6 and route-9 gave
-the same figures on the same databases.
+the last column names another run (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16 (`+test=steady`, `--pool`) | bench at this commit |
+| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16, in the bench's and `--pool`'s phases (`+test=steady`); the cycle model refuses good DTUs at D = 15 and 16 with each line at exactly 400 Mb/s (`--policies`, open) | bench at this commit, model |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 33,255 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
 | Cells | about 31,000 (sign-off allows 93,000) | 86,308 after synthesis without ABC's buffers (103,502 with the area script, place-5) | signoff-7 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,024.96 x 1,890.00 um (die_area_um2 5,717,174.4), fixed; starting utilization 0.5744 | place-5 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678; now die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 | signoff-7, signoff-8 |
+| Outline at `cbc34e6`, sign-off | all checks | SIGNOFF PASS, setup +0.0291 ns at slow, hold +0.0559 ns at fast, port skew 0.497 ns, clock slew 128.6 ps, IR 0.19% (2.339 mV), power 100.87 mW, wire 7.122 m; rules check fails (trunks 99.931% on Metal4 and Metal5) | signoff-8 |
 | Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.0727 ns at slow; flow: routed -0.598 ns, closure rounds -0.071, +0.073 ns, ECO +0.073 ns | signoff-7, route-10 |
 | Hold | slow and fast | sign-off: +0.0739 ns at slow, +0.0489 ns at fast, both modes | signoff-7 |
 | Static IR drop | 3% per rail | 0.34% (4.111 mV) | signoff-7 |
@@ -50,9 +54,16 @@ the same figures on the same databases.
 ## What is closed and what is open
 
 Closed at this commit:
-- Specification, interface, design review (three reviews, each finding with
+- Specification, interface, design review (four reviews, each finding with
   its test or a plain note that none covers it yet), and integration notes
-  for the chip team with the figures of the release database (`doc/`).
+  for the chip team with the figures of release 1.0's database (`doc/`).
+- Outline derived again from the netlist of `cbc34e6` and fixed as the
+  floorplan's settings (specification, Outline and utilization). The
+  floorplan check holds it and fails on release 1.0's outline
+  (`tests/cases/floorplan_old_outline.py`).
+- Block-pin access points: pin access and every router call remove the
+  copies they wrote, so the count stays at 464 through the closure rounds
+  and the trunk stage (run route-11; before, it doubled with each call).
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing,
   tracker rules and the cycle model of the shared pool. It derives the safe
   DINT_DELAY (33,255 cycles for any legal traffic at four lines of 400 Mb/s,
@@ -82,20 +93,41 @@ Closed at this commit:
   built and checked by the release run signoff-7 and not committed.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Waiting room: at the standard configuration WAIT must be 0, because four
-  lines with D = 13 to 16 need 54 to 64 of the pool's 64 pages. This row
-  keeps the pending list from being empty, so `signoff run --release` was
-  not run.
+- Clock trunks at the outline of `cbc34e6` (`trunk-layers`): in runs
+  route-11 and route-12 the same two trunks keep router markers on Metal4
+  and Metal5, a notch at the input pin of `clkbuf_4_4_0_back_clock` and
+  `clknet_1_1_2_clk_regs` against lane 0's RAM `VSS` pin at its corner. The
+  fallback routes them on every layer (140.9 um off the trunk layers, run
+  signoff-8), so release 1.1 is not signed off. Keeping Metal5 off the
+  macros during the trunk passes did not help (runs/route-12.rst).
+- Waiting room (`waiting-room`): at the standard configuration WAIT must be
+  0, because four lines with D = 13 to 16 need 54 to 64 of the pool's 64
+  pages. The limit is the lanes' 6.0% margin over four lines at 400 Mb/s:
+  when four aligned DTUs end together the first finishes no sooner than 0.807
+  of a DTU period, and the pool then holds at least 51 to 55 pages at D = 15
+  and 16 whatever the read-out order (specification, Reorder pool and
+  capacity). In the cycle model no read-out or lane order leaves room for a
+  whole DTU at D = 16 (14 pages left against 15 at best).
+- Pool at exactly 400 Mb/s (`pool-exact-rate`): with each line held to
+  exactly 400 Mb/s and aligned or paired starts, the built rules need 65 to
+  68 pages at D = 15 and 16, and the model refuses 5 of 28 good DTUs at
+  D = 15 and 10 of 24 at D = 16, R = 2, with WAIT = 0. The capacity rule's
+  steady need was measured at other phases and is too small there.
+- The worst placement path of a run elsewhere,
+  `u_reorder_buffer.discard_stage_line` to `cache_valid[14]`, spends about
+  4.6 of its 8.7 ns in fan-out buffers, and both clock pins sit 22 cells
+  down the gated `back_clock` tree. It met at every stage of runs route-11
+  and route-12, so no fix was made (runs/route-11.rst).
 - The closure rounds repair on estimates, not on the extraction they read:
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
   ECO stage after the trunk stage repairs on the extraction alone.
-- Each router call of the held routing doubles the block pins' access
-  points. The trunk fallback removes the copies, the closure rounds do not
-  yet.
 - Flow time (run route-10, 8 threads): the RTL to a routed database about
   53 minutes, the three closure rounds about 37, the trunk stage 16, the ECO
-  13, sign-off 21 at -j 12, own checks and hand-off views about 10.
+  13, sign-off 21 at -j 12, own checks and hand-off views about 10. At the
+  new outline (run route-12, beside another run) the routed database took
+  71 minutes, the closure rounds 58, the trunk stage 31 with its fallback,
+  the ECO 11 and sign-off 27.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
   caught; the draw is the same with the assertions below in the RTL). The
   three survivors are argued equivalent, not proven. Each argument's premise
