@@ -69,9 +69,12 @@ of the final database then reads:
    clknet_1_1_2_clk_regs Metal1 48.480 um at (1361.680, 1128.460)-(1410.320, 1128.620)
    clknet_1_1_2_clk_regs Metal2 48.300 um at (1361.660, 1080.140)-(1361.860, 1128.640)
    clknet_3_2_1_back_clock Metal3 1.920 um at (1885.340, 1562.720)-(1887.460, 1562.920)
+   off_layer_patches 3
    shapes_on_reserved_tracks 0
 
-So the rules check fails, and release 1.1 is not signed off (signoff/pending,
+The own checks of the same ``make signoff`` read: scan-sim, xprop-sim,
+current-density, clock-figures and handoff ok, rules-check FAIL (13 trunk
+pieces and 3 trunk patches off Metal4 and Metal5). So the rules check fails, and release 1.1 is not signed off (signoff/pending,
 ``trunk-layers``). Release 1.0 (821c5b0, run signoff-7) stays the released
 build. The first marker is a 0.04 um notch of ``clknet_3_2_1_back_clock``
 with itself at the input pin of ``clkbuf_4_4_0_back_clock``, at the same

@@ -25,9 +25,10 @@ The outline is now derived from the netlist of `cbc34e6` (die 3,159.36 x
 from the trunk stage on) gives SIGNOFF PASS with 29 checks: setup +0.0291 ns
 at slow, hold +0.0559 ns at fast, port skew 0.497 ns of 0.5, IR 0.19%,
 power 100.87 mW. Its own rules check fails: two clock trunks keep router
-markers on Metal4 and Metal5, and the fallback routes them with 140.9 um on
-Metal1 to Metal3 (99.931% on the trunk layers, `signoff/pending`,
-`trunk-layers`). The RTL is frozen at `cbc34e6`. The figures below are those
+markers on Metal4 and Metal5, and the fallback routes them with 140.9 um and
+3 patches on Metal1 to Metal3 (99.931% on the trunk layers,
+`signoff/pending`, `trunk-layers`). Its other own checks and every hand-off
+view passed. The RTL is frozen at `cbc34e6`. The figures below are those
 of release 1.0 unless a row names run signoff-8.
 
 ## Targets and results
