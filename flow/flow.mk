@@ -155,8 +155,9 @@ $(FLOW_DIR)/closure3.odb: $(FLOW_DIR)/closure2.odb $(FLOW_DIR)/closure3.sum
 # Metal2 and Metal3, so the trunks are routed again on Metal4 and Metal5 with
 # every other net held, and then the nets that they meet. A trunk still in
 # violation after the last pass is routed again with the signal nets of its
-# markers taken away and then routed around it, and on every layer only if
-# that leaves a marker (flow/stages/trunk_fallback.py).
+# markers, and every signal net within 20 um (then 40 um) of a marker, taken
+# away, and those nets are then routed around it; on every layer only if that
+# leaves a marker (flow/stages/trunk_fallback.py).
 $(FLOW_DIR)/trunks.odb: $(FLOW_DIR)/closure3.odb $(FLOW_DIR)/trunks.sum
 	@$(call flow_run,sh -c '$(HELD_ROUTE) || $(PYTHON_EXE) flow/stages/trunk_fallback.py',trunks)
 

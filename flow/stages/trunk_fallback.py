@@ -12,6 +12,21 @@
 # where markers are left does it route the marker nets on every layer, and
 # the rules check then reports the trunk's pieces off Metal4 and Metal5.
 #
+# A marker may name no signal net at all. In runs route-11 and route-12 two
+# trunks kept theirs through four passes: clknet_3_2_1_back_clock a 0.04 um
+# Metal4 notch of its own at a buffer's input pin, and clknet_1_1_2_clk_regs
+# a short to lane 0's RAM VSS pin, where Metal4 columns west of that RAM were
+# full of held signal wires and the trunk stepped into the RAM's pin strip to
+# reach a free Metal5 track. Taking away only the named signal nets took
+# away none, and the fallback left 140.9 um of both trunks off Metal4 and
+# Metal5. So the other order also takes away every held signal net with a
+# wire within a reach of a marker of the last trunk pass, first 20 um, then
+# 40 um. On route-12's trunk database, routed again from the point where
+# both trunks' wires were taken away, a reach of 3 um removed the notch and
+# 8 um moved the short to the RAM's VDD pin; 20 um (233 signal nets) and
+# 40 um (570) left the trunks without a marker, and the signal nets then
+# routed on every layer without one.
+#
 # Run under Python, it drives OpenROAD; run by OpenROAD with --clear, it
 # removes the wires of the given signal nets (their guides stay).
 
@@ -23,8 +38,10 @@ import sys
 
 
 # OpenROAD side: read a database, take away the wires of the signal nets
-# named (never a trunk's), write it, and list which of the names are trunks.
-def clear(read, write, nets_file, result_file):
+# named (never a trunk's) and of every held signal net (no clock net) with a
+# wire shape within the reach, in microns, of one of the marker boxes, write
+# it, and list which of the names are trunks.
+def clear(read, write, nets_file, result_file, boxes_file, reach):
     from openroad import Design, Tech
     import odb
     tech = Tech()
@@ -48,6 +65,33 @@ def clear(read, write, nets_file, result_file):
         if net.getWire() is not None:
             odb.dbWire_destroy(net.getWire())
         cleared.append(name)
+    named = list(cleared)
+    dbu = block.getDbUnitsPerMicron()
+    with open(boxes_file) as file:
+        boxes = json.load(file)
+    margin = round(float(reach) * dbu)
+    grown = [(round(x0 * dbu) - margin, round(y0 * dbu) - margin, round(x1 * dbu) + margin, round(y1 * dbu) + margin)
+             for _, x0, y0, x1, y1 in boxes]
+    near = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.isSpecial() or net.getSigType() == "CLOCK" or net.getName() in trunks:
+            continue
+        paths = odb.dbWirePathItr()
+        paths.begin(wire)
+        path = odb.dbWirePath()
+        hit = False
+        while not hit and paths.getNextPath(path):
+            item = odb.dbWirePathShape()
+            while not hit and paths.getNextShape(item):
+                shape = item.shape
+                hit = any(shape.xMin() <= x1 and shape.xMax() >= x0 and shape.yMin() <= y1 and shape.yMax() >= y0
+                          for x0, y0, x1, y1 in grown)
+        if hit:
+            near.append(net)
+    for net in near:
+        odb.dbWire_destroy(net.getWire())
+        cleared.append(net.getName())
     # Every router call of the held routing writes the block pins' access
     # points again without removing the old ones, so their count doubles with
     # each call: 10,132 on run route-6's third closure round, 16,173,756 after
@@ -68,13 +112,14 @@ def clear(read, write, nets_file, result_file):
                     seen.add(key)
     design.writeDb(write)
     with open(result_file, "w") as file:
-        json.dump({"trunks": sorted(name for name in names if name in trunks), "cleared": cleared,
+        json.dump({"trunks": sorted(name for name in names if name in trunks), "cleared": sorted(cleared),
+                   "named": sorted(named), "near": len(near),
                    "duplicate_access_points": duplicates,
                    "trunk_layers": tcl("set clock_trunk_layers")}, file)
 
 
 if "--clear" in sys.argv:
-    clear(*sys.argv[sys.argv.index("--clear") + 1:][:4])
+    clear(*sys.argv[sys.argv.index("--clear") + 1:][:6])
     sys.exit(0)
 
 flow_dir = os.environ["FLOW_DIR"]
@@ -121,13 +166,25 @@ reports = sorted((int(match.group(1)), name) for name in os.listdir(report_dir)
 if not reports:
     sys.exit("trunk_fallback: no report of a trunk pass")
 names = set()
+boxes = []
+box_pattern = re.compile(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
+markers = 0
 with open(os.path.join(report_dir, reports[-1][1])) as file:
     for line in file:
         words = line.split()
-        if words and words[0] == "srcs:":
+        if line.startswith("violation type:"):
+            markers += 1
+        elif words and words[0] == "srcs:":
             names.update(word[4:] for word in words[1:] if word.startswith("net:"))
+        elif words and words[0] == "bbox":
+            match = box_pattern.search(line)
+            if not match:
+                sys.exit(f"trunk_fallback: unparsed line in {reports[-1][1]}: {line.strip()}")
+            boxes.append([match.group(5)] + [float(match.group(index)) for index in range(1, 5)])
 if not names:
     sys.exit("trunk_fallback: the last trunk pass names no net")
+if len(boxes) != markers:
+    sys.exit(f"trunk_fallback: {markers} markers and {len(boxes)} boxes in {reports[-1][1]}")
 
 def write_nets(path, nets):
     with open(path, "w") as file:
@@ -148,47 +205,64 @@ write_nets(nets_file, names)
 work_odb = os.path.join(work_dir, "work.odb")
 lines = []
 
-# First the other order: the signal nets' wires taken away, the trunks on
-# their layers, then the signal nets on every layer with the trunks held.
-cleared_odb = os.path.join(work_dir, "fallback_cleared.odb")
-trunk_odb = os.path.join(work_dir, "fallback_trunks.odb")
-ordered_odb = os.path.join(work_dir, "fallback_ordered.odb")
-result_file = os.path.join(work_dir, "fallback_clear.json")
-command = ["openroad", "-python", "-no_splash", "-exit", "-threads", threads, os.path.abspath(__file__),
-           "--clear", work_odb, cleared_odb, nets_file, result_file]
-if subprocess.run(command).returncode or not os.path.exists(result_file):
-    sys.exit("trunk_fallback: clearing the signal nets failed")
-with open(result_file) as file:
-    cleared = json.load(file)
-trunks, signals, trunk_layers = cleared["trunks"], cleared["cleared"], cleared["trunk_layers"]
-if not trunks:
-    sys.exit("trunk_fallback: the last trunk pass names no trunk")
-trunks_file = os.path.join(work_dir, "fallback_trunks.txt")
-write_nets(trunks_file, trunks)
-routed = step("route", cleared_odb, trunk_odb, "--nets", trunks_file, "--layers", trunk_layers,
-              "--iterations", "16", "--drc-report", os.path.join(report_dir, "trunks_fallback_trunks_drc.rpt"),
-              required=False)
-lines.append(summary("trunks first, signal nets taken away", trunks, trunk_layers, routed) if routed else
-             "trunks first, signal nets taken away: the router step failed")
-ordered = routed is not None and clean(routed)
-if ordered and signals:
-    signals_file = os.path.join(work_dir, "fallback_signals.txt")
-    write_nets(signals_file, signals)
-    routed = step("route", trunk_odb, ordered_odb, "--nets", signals_file, "--layers", "Metal1-Metal5",
-                  "--iterations", "16", "--drc-report", os.path.join(report_dir, "trunks_fallback_signals_drc.rpt"),
-                  required=False)
-    lines.append(summary("then the signal nets", signals, "Metal1-Metal5", routed) if routed else
-                 "then the signal nets: the router step failed")
+# First the other order: the signal nets' wires taken away, those named by
+# the markers and those within a reach of one, the trunks on their layers,
+# then the signal nets on every layer with the trunks held. Each reach starts
+# again from the stage's database.
+boxes_file = os.path.join(work_dir, "fallback_boxes.json")
+with open(boxes_file, "w") as file:
+    json.dump(boxes, file)
+ordered = False
+trunks = signals = None
+for reach in (20, 40):
+    label = f"reach {reach} um"
+    cleared_odb = os.path.join(work_dir, "fallback_cleared.odb")
+    trunk_odb = os.path.join(work_dir, "fallback_trunks.odb")
+    ordered_odb = os.path.join(work_dir, "fallback_ordered.odb")
+    result_file = os.path.join(work_dir, "fallback_clear.json")
+    if os.path.exists(result_file):
+        os.remove(result_file)
+    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", threads, os.path.abspath(__file__),
+               "--clear", work_odb, cleared_odb, nets_file, result_file, boxes_file, str(reach)]
+    if subprocess.run(command).returncode or not os.path.exists(result_file):
+        sys.exit("trunk_fallback: clearing the signal nets failed")
+    with open(result_file) as file:
+        cleared = json.load(file)
+    trunks, signals, trunk_layers = cleared["trunks"], cleared["cleared"], cleared["trunk_layers"]
+    if not trunks:
+        sys.exit("trunk_fallback: the last trunk pass names no trunk")
+    lines.append(f"{label}: signal nets taken away {len(signals)}, {cleared['near']} of them within the reach")
+    trunks_file = os.path.join(work_dir, "fallback_trunks.txt")
+    write_nets(trunks_file, trunks)
+    routed = step("route", cleared_odb, trunk_odb, "--nets", trunks_file, "--layers", trunk_layers,
+                  "--iterations", "16",
+                  "--drc-report", os.path.join(report_dir, f"trunks_fallback_{reach}_trunks_drc.rpt"), required=False)
+    lines.append(summary(f"{label}, trunks first", trunks, trunk_layers, routed) if routed else
+                 f"{label}, trunks first: the router step failed")
     ordered = routed is not None and clean(routed)
-elif ordered:
-    ordered_odb = trunk_odb
+    if ordered and signals:
+        signals_file = os.path.join(work_dir, "fallback_signals.txt")
+        write_nets(signals_file, signals)
+        routed = step("route", trunk_odb, ordered_odb, "--nets", signals_file, "--layers", "Metal1-Metal5",
+                      "--iterations", "16",
+                      "--drc-report", os.path.join(report_dir, f"trunks_fallback_{reach}_signals_drc.rpt"),
+                      required=False)
+        lines.append(f"{label}, then the signal nets: nets {len(signals)} layers Metal1-Metal5 "
+                     f"markers {len(routed['markers'])} held_nets_changed {len(routed['changed'])} "
+                     f"unrouted {len(routed['unrouted'])}" if routed else
+                     f"{label}, then the signal nets: the router step failed")
+        ordered = routed is not None and clean(routed)
+    elif ordered:
+        ordered_odb = trunk_odb
+    if ordered:
+        break
 if ordered:
     fallback_odb = ordered_odb
 else:
     # Every layer open for the marker nets, from the stage's database. A
     # supply net named by a marker keeps its grid.
     fallback_odb = os.path.join(work_dir, "fallback.odb")
-    every = set(trunks) | set(signals)
+    every = set(trunks) | set(cleared["named"])
     every_file = os.path.join(work_dir, "fallback_every.txt")
     write_nets(every_file, every)
     routed = step("route", work_odb, fallback_odb, "--nets", every_file, "--layers", "Metal1-Metal5",
