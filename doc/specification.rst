@@ -2128,6 +2128,23 @@ run route-6's trunk stage (the rules check on a copy of it). Routing the
 marker nets on every layer stays as the last resort; run route-6 used it and
 read 99.997% (6.6 um on Metal2).
 
+At the outline of ``cbc34e6`` two trunks kept markers that name no signal
+net, so taking away the named nets took away none. One was a 0.04 um Metal4
+notch of ``clknet_3_2_1_back_clock`` with itself at the input pin of
+``clkbuf_4_4_0_back_clock``. The other was ``clknet_1_1_2_clk_regs``, which
+must pass both codeword RAMs to reach lane 1's clock gate. West of lane 0's
+RAM every Metal4 column was taken by held signal wires, so the trunk stepped
+into the RAM's pin strip to reach a free Metal5 track and shorted the RAM's
+``VSS`` pin. The fallback therefore also takes away every held signal net
+with a wire within 20 um of a marker of the last trunk pass, or within 40 um
+if markers are left. With both trunks' wires taken away on route-12's trunk
+database, a reach of 3 um cleared the notch and 8 um only moved the short to
+the RAM's ``VDD`` pin, while 20 um (233 signal nets) and 40 um (570) left no
+marker. Run on route-12's third closure round as the stage runs it
+(route-12-trunks2), the fallback took away 411 signal nets at 20 um, routed
+both trunks on Metal4 and Metal5 and the 411 nets on every layer without a
+marker, and rule a read 100.000% on the stage's database.
+
 Every router call of the held routing writes the block pins' access points
 again without removing the old ones, so their count doubles with each call
 (10,132 after route-6's third closure round, 16,173,756 after the trunk

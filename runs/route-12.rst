@@ -87,3 +87,63 @@ trunk's markers to the RAM's corner, 17 markers against 6, and was not
 kept. The port skew of 0.497 ns is within 3 ps of its limit. The
 ``--record`` of this run was not copied back, so runs/signoff.csv still
 holds release 1.0's figures.
+
+Trunk stage again with the wider fallback (route-12-trunks2)
+------------------------------------------------------------
+
+Both trunk markers name no signal net, so the fallback's first step took no
+net away. Routed again from route-12's trunk database with both trunks'
+wires taken away, the wire of ``clknet_1_1_2_clk_regs`` showed the cause of
+the short. The trunk must pass both codeword RAMs to reach lane 1's clock
+gate below them, and the Metal4 columns west of lane 0's RAM were taken by
+held signal wires of the RAM's pins. It came down Metal4 at x = 1,382.88 um
+from a Metal5 track at y = 1,127.70 um into the RAM's pin strip (top edge
+1,126.36 um) to reach the next free Metal5 track at y = 1,122.66 um, and so
+met the ``VSS`` pin. Taking away every held signal net within a reach of
+the markers before the trunks are routed gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reach
+     - Signal nets taken away
+     - Trunk markers
+     - Markers after the signal nets
+   * - 0 (named nets only)
+     - 0
+     - 3 (notch, ``VSS`` short)
+     - n/a
+   * - 3 um
+     - 23
+     - 2 (``VSS`` short)
+     - 0
+   * - 8 um
+     - 69
+     - 2 (short moved to the RAM's ``VDD`` pin)
+     - 0
+   * - 20 um
+     - 233
+     - 0
+     - 0
+   * - 40 um
+     - 570
+     - 0
+     - 0
+
+The fallback now takes away the nets within 20 um, then within 40 um if
+markers are left (3438735). The trunk stage of that commit was run on a
+copy of route-12's third closure round at 4 threads. Its four passes ended
+as before, with 5 markers on the same two trunks, and the fallback then
+reported:
+
+.. code-block:: text
+
+   reach 20 um: signal nets taken away 411, 410 of them within the reach
+   reach 20 um, trunks first: nets 2 (clknet_1_1_2_clk_regs clknet_3_2_1_back_clock) layers Metal4-Metal5 markers 0
+   reach 20 um, then the signal nets: nets 411 layers Metal1-Metal5 markers 0 held_nets_changed 0 unrouted 0
+   after, extracted: setup_wns_slow 0.019 setup_tns_slow 0.000 hold_wns_slow 0.112 hold_wns_fast 0.047
+
+The rules check on the stage's database read ``on_trunk_layers_pct
+100.000``, no piece or patch off Metal4 and Metal5, and PASS on rules a, b
+and c. The ECO, final and sign-off stages were not run on it. The release
+run signoff-9 builds the whole flow of that commit from a clean checkout.

@@ -46,3 +46,4 @@ route-11-closure2,2026-12-23,closure round 2 of run route-11,closure2,0.131,0.00
 route-11-trunks,2026-12-23,trunk stage of run route-11 (FAIL: 3 markers on two trunks; fallback on every layer leaves 24.3 um off Metal4/5),trunks,n/a,n/a,n/a,0,3,n/a,n/a,runs/route-11.rst
 route-12,2026-12-23,make signoff from a clean clone of f349d9b (8 threads); trunk stage and later at d33b543,final,0.029,0.000,0.062,0,0,n/a,n/a,runs/route-12.rst
 signoff-8,2026-12-24,signoff run --record in make signoff on run route-12; SIGNOFF PASS but the rules check fails (trunks 99.931% on Metal4/5),final,0.029083,0.000,0.055911,0,0,1981646,86308,runs/route-12.rst
+route-12-trunks2,2026-12-24,trunk stage of 3438735 on a copy of route-12's closure3 database (4 threads); fallback at 20 um clean,trunks,0.019,0.000,0.047,0,0,n/a,n/a,runs/route-12.rst
