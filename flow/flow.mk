@@ -106,7 +106,7 @@ flow-clean:
 FORCE:
 
 # Routing and hand-off views
-.PHONY: route closure trunks eco final gds
+.PHONY: route closure trunks eco reserved final gds
 FLOW_STAGE_INPUTS_route = flow/stages/route.tcl flow/$(FLOW_DESIGN)/route.tcl flow/$(FLOW_DESIGN)/clock.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_extract = flow/stages/extract.tcl $(FLOW_LIB)
 FLOW_STAGE_INPUTS_closure1 = flow/stages/closure.tcl flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl \
@@ -117,12 +117,15 @@ FLOW_STAGE_INPUTS_trunks = flow/stages/held_route.py flow/stages/trunk_fallback.
   flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_eco = flow/stages/hold_eco.tcl flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl \
   flow/$(FLOW_DESIGN)/closure.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
+FLOW_STAGE_INPUTS_reserved = flow/stages/obstruction_nets.py flow/stages/held_route.py flow/$(FLOW_DESIGN)/route.tcl \
+  flow/$(FLOW_DESIGN)/closure.tcl flow/$(FLOW_DESIGN)/clock.tcl constraints/func.sdc $(FLOW_LIB)
 FLOW_STAGE_INPUTS_final = flow/stages/final.tcl constraints/func.sdc $(FLOW_LIB)
 
 route: $(FLOW_DIR)/route.odb
 closure: $(FLOW_DIR)/closure3.odb
 trunks: $(FLOW_DIR)/trunks.odb
 eco: $(FLOW_DIR)/eco.odb
+reserved: $(FLOW_DIR)/reserved.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 
@@ -168,7 +171,17 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/trunks.odb $(FLOW_DIR)/eco.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,hold_eco),eco)
 	@$(call flow_run,$(HELD_ROUTE) --input eco_repair --output eco --start-nets $(FLOW_DIR)/eco_nets.txt,eco_route)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/final.sum
+# The router can leave a signal net's wrong-way jog across a reserved Metal5
+# track (run route-11: net20469 at the top edge of lane 0's codeword RAM,
+# two shorts with the track's obstruction in the route stage's own report),
+# and no later stage routes that net again. So every signal net with a shape
+# on a block obstruction is routed again with every other net held.
+$(FLOW_DIR)/reserved.odb: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/reserved.sum
+	@$(call flow_run,openroad -python -no_splash -exit flow/stages/obstruction_nets.py \
+	  --odb $(abspath $(FLOW_DIR))/eco.odb --nets $(abspath $(FLOW_DIR))/reserved_nets.txt,reserved_nets)
+	@$(call flow_run,$(HELD_ROUTE) --input eco --output reserved --start-nets $(FLOW_DIR)/reserved_nets.txt,reserved)
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/reserved.odb $(FLOW_DIR)/final.sum
 	@$(call flow_run,$(call OPENROAD_STAGE,final),final)
 
 # The GDS is streamed by the flow's own KLayout scripts. LEF paths in the

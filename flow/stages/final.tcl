@@ -2,7 +2,7 @@
 # extracted parasitics. The hand-off views are built from it by flow/handoff.mk.
 
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
-open_stage eco
+open_stage reserved
 save_stage final
 write_def $flow_dir/final.def
 write_verilog $flow_dir/final.v
@@ -12,10 +12,10 @@ write_verilog $flow_dir/final.v
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-# The hold ECO stage extracted these wires and scaled them as sign-off scales
-# the corners.
-read_spef -corner slow $flow_dir/eco_slow.spef
-read_spef -corner fast $flow_dir/eco_fast.spef
+# The last held routing extracted these wires and scaled them as sign-off
+# scales the corners.
+read_spef -corner slow $flow_dir/reserved_slow.spef
+read_spef -corner fast $flow_dir/reserved_fast.spef
 set file [open $report_dir/final_timing.rpt w]
 foreach {label scene side} {setup_wns_slow slow max hold_wns_slow slow min setup_wns_fast fast max hold_wns_fast fast min} {
   puts $file "$label [format %.3f [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]]"
