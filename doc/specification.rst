@@ -2005,24 +2005,6 @@ the model then refuses good DTUs for room with WAIT = 0: 5 of 28 at D = 15
 --policies``). They are sent again and not lost. The steady need S of the
 capacity rule was measured with other phases and is too small there.
 
-Clock trunks at the outline of cbc34e6
---------------------------------------
-
-At the outline derived from the refrozen netlist, two clock trunks keep
-router markers through the trunk stage's four passes and through its
-fallback on the trunk layers, in runs route-11 and route-12 alike.
-``clknet_3_2_1_back_clock`` leaves a 0.04 um notch with itself where its
-Via3 pad meets a Metal4 jog at the input pin of
-``clkbuf_4_4_0_back_clock``. ``clknet_1_1_2_clk_regs`` runs on Metal5 over
-the top left corner of lane 0's codeword RAM and drops to Metal4 onto the
-RAM's ``VSS`` pin. The fallback then routes both on every layer, which ends
-clean but leaves 140.9 um in 13 pieces on Metal1 to Metal3 (99.931% on
-Metal4 and Metal5, run signoff-8), so the rules check fails. Metal5 kept off
-the macros during the trunk passes, tried once on route-12's database, only
-moved the second trunk's markers to the RAM's corner. Moving the buffer
-whose pin makes the notch and guiding the second trunk around the RAM are
-the fixes not yet tried.
-
 Read-out and lane rules
 -----------------------
 
@@ -2144,6 +2126,17 @@ marker. Run on route-12's third closure round as the stage runs it
 (route-12-trunks2), the fallback took away 411 signal nets at 20 um, routed
 both trunks on Metal4 and Metal5 and the 411 nets on every layer without a
 marker, and rule a read 100.000% on the stage's database.
+
+The router can also leave a signal net's wrong-way Metal5 jog across a
+reserved track, which it reports as a short with the track's obstruction
+and then keeps. Runs route-11 and route-13 ended their detailed routing with
+two such jogs of ``net20469`` at the top edge of lane 0's codeword RAM, and
+since the closure rounds, the trunk stage and the ECO route again only the
+nets they change, sign-off's routing check found both shorts (run
+signoff-9). A stage after the ECO therefore routes again, with every other
+net held, every signal net that has a shape on a block obstruction. On run
+route-13 it rerouted ``net20469`` without a marker and added one antenna
+diode.
 
 Every router call of the held routing writes the block pins' access points
 again without removing the old ones, so their count doubles with each call

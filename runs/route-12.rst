@@ -39,7 +39,8 @@ Sign-off passed every check (``SIGNOFF PASS gfast_fec: 29 passed``):
 .. code-block:: text
 
    setup func slow +0.029083 ns; hold +0.055911 ns (shift, fast)
-   port skew 0.4972 ns of 0.5; clock slew 128.6 ps; clock latency 3.418 ns
+   port skew 0.343 ns of 0.5 (func, clk), 0.4972 ns of 1.2 (shift, clk)
+   clock slew 128.6 ps; clock latency 3.418 ns
    size 86,308 logic cells (91,773 with buffers), cell area 1,981,646 um2
    IR 0.19% (2.339 mV); power 100.87 mW (clock 33.64 mW); wire 7.122 m
    die 3,159.36 x 1,973.16 um, 6,233,922.8 um2; utilization 59.9%
@@ -84,7 +85,9 @@ onto the RAM's ``VSS`` pin. A trunk stage on a copy of this run's
 closure-round database with Metal5 obstructed over every macro during the
 trunk passes (6 threads, stopped after its second pass) moved the second
 trunk's markers to the RAM's corner, 17 markers against 6, and was not
-kept. The port skew of 0.497 ns is within 3 ps of its limit. The
+kept. The report's port-skew figure of 0.497 ns is that of scan shift, whose
+limit is 1.2 ns. In the functional mode the ``clk`` port registers spread
+by 0.343 ns of 0.5 and the ``pclk`` ones by 0.041 ns of 0.6. The
 ``--record`` of this run was not copied back, so runs/signoff.csv still
 holds release 1.0's figures.
 

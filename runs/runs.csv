@@ -47,3 +47,6 @@ route-11-trunks,2026-12-23,trunk stage of run route-11 (FAIL: 3 markers on two t
 route-12,2026-12-23,make signoff from a clean clone of f349d9b (8 threads); trunk stage and later at d33b543,final,0.029,0.000,0.062,0,0,n/a,n/a,runs/route-12.rst
 signoff-8,2026-12-24,signoff run --record in make signoff on run route-12; SIGNOFF PASS but the rules check fails (trunks 99.931% on Metal4/5),final,0.029083,0.000,0.055911,0,0,1981646,86308,runs/route-12.rst
 route-12-trunks2,2026-12-24,trunk stage of 3438735 on a copy of route-12's closure3 database (4 threads); fallback at 20 um clean,trunks,0.019,0.000,0.047,0,0,n/a,n/a,runs/route-12.rst
+route-13,2026-12-24,make signoff from a clean clone of 3438735 (8 threads) to the ECO; reserved-track stage and later at fa4a0d6 in the same folder,final,0.135,0.000,0.037,0,0,n/a,n/a,runs/route-13.rst
+signoff-9,2026-12-24,signoff run --record in make signoff of 3438735 on run route-13 before the reserved-track stage; SIGNOFF FAIL (routing: net20469 shorts with two reserved-track obstructions),final,0.135042,0.000,0.037412,0,2,1982301,86308,runs/route-13.rst
+signoff-10,2026-12-24,signoff run --record in make signoff at fa4a0d6 on run route-13 (stages to the ECO from 3438735); SIGNOFF PASS with every own check,final,0.135042,0.000,0.037412,0,0,1982306,86308,runs/route-13.rst

@@ -9,55 +9,58 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run route-10, the release build (north
-and south rows of deinterleave RAMs and reorder banks, the two codeword RAMs
-in the logic band, Metal5 in orange), written by `scripts/layout_picture.py`.
-The strip below it is a close view of the grid and the reserved Metal5 tracks.
+The picture is the final database of run route-13 (north and south rows of
+deinterleave RAMs and reorder banks, the two codeword RAMs in the logic
+band, Metal5 in orange), written by `scripts/layout_picture.py`. The strip
+below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: release 1.0 is the released build. Release 1.1, at the outline
-of the refrozen RTL, is not signed off.** Release 1.0 is one `make signoff` of
-`821c5b0` (run signoff-7, flow run route-10, SIGNOFF PASS with every own
-check and hand-off view), built on the outline of the first RTL freeze (die
-3,024.96 x 1,890.00 um), which the specification's limits no longer accept.
-The outline is now derived from the netlist of `cbc34e6` (die 3,159.36 x
-1,973.16 um, starting utilization 0.5203). At that outline, run signoff-8
-(flow run route-12, from `f349d9b` up to the closure rounds and `d33b543`
-from the trunk stage on) gives SIGNOFF PASS with 29 checks: setup +0.0291 ns
-at slow, hold +0.0559 ns at fast, port skew 0.497 ns of 0.5, IR 0.19%,
-power 100.87 mW. Its own rules check fails: two clock trunks keep router
-markers on Metal4 and Metal5, and the fallback routes them with 140.9 um and
-3 patches on Metal1 to Metal3 (99.931% on the trunk layers,
-`signoff/pending`, `trunk-layers`). Its other own checks and every hand-off
-view passed. The RTL is frozen at `cbc34e6`. The figures below are those
-of release 1.0 unless a row names run signoff-8.
+**Status: the database of release 1.1 passes sign-off and every own check,
+but it does not come from one clean `make signoff`, so release 1.0 is still
+the released build.** Run signoff-10 (flow run route-13) gives SIGNOFF PASS
+with 29 checks at the outline of the refrozen RTL (die 3,159.36 x
+1,973.16 um, starting utilization 0.5203): setup +0.1350 ns at slow, hold
++0.0374 ns at fast, port-register skew 0.354 ns of 0.5, IR 0.19%, power
+100.86 mW. Its own checks (scan shift, four-state reset, rules check with
+trunks 100.000% on Metal4 and Metal5, current density, clock figures) and
+every hand-off view pass. The flow ran from an empty build folder at
+`3438735` up to the ECO stage. Sign-off then failed on two shorts that the
+router had left on reserved Metal5 tracks (run signoff-9), and the fix,
+`fa4a0d6`, added a stage after the ECO. Make reran that stage and all after
+it in the same folder and kept the earlier ones, whose inputs are the same
+at both commits. A clean `make signoff` of `fa4a0d6` or later has not been
+run (`signoff/pending`, `release-run`). Release 1.0 is one `make signoff`
+of `821c5b0` (run signoff-7, flow run route-10) on the outline of the first
+RTL freeze (die 3,024.96 x 1,890.00 um), which the specification's limits
+no longer accept. The RTL is frozen at `cbc34e6`. The figures below are
+those of run signoff-10 unless a row names another run.
 
 ## Targets and results
 
-Figures come from the bench and model runs at this commit and from the
-release run signoff-7 (flow run route-10 of `821c5b0`, RTL `cbc34e6`) unless
-the last column names another run (`runs/`).
+Figures come from the bench and model runs at this commit and from run
+signoff-10 (flow run route-13, RTL `cbc34e6`) unless the last column names
+another run (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16, in the bench's and `--pool`'s phases (`+test=steady`); the cycle model refuses good DTUs at D = 15 and 16 with each line at exactly 400 Mb/s (`--policies`, open) | bench at this commit, model |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 33,255 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | 86,308 after synthesis without ABC's buffers (103,502 with the area script, place-5) | signoff-7 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678; now die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 | signoff-7, signoff-8 |
-| Outline at `cbc34e6`, sign-off | all checks | SIGNOFF PASS, setup +0.0291 ns at slow, hold +0.0559 ns at fast, port skew 0.497 ns, clock slew 128.6 ps, IR 0.19% (2.339 mV), power 100.87 mW, wire 7.122 m; rules check fails (trunks 99.931% on Metal4 and Metal5) | signoff-8 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.0727 ns at slow; flow: routed -0.598 ns, closure rounds -0.071, +0.073 ns, ECO +0.073 ns | signoff-7, route-10 |
-| Hold | slow and fast | sign-off: +0.0739 ns at slow, +0.0489 ns at fast, both modes | signoff-7 |
-| Static IR drop | 3% per rail | 0.34% (4.111 mV) | signoff-7 |
-| Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 78.3 ps (sign-off's clock check passes) | signoff-7 |
-| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,202 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-7 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | sign-off's coverage passes; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-7 |
+| Cells | about 31,000 (sign-off allows 93,000) | 86,308 after synthesis without ABC's buffers (91,773 with them, 103,502 with the area script, place-5) | signoff-10 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203; release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-10, signoff-7 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1350 ns at slow; flow: routed -0.810 ns, closure rounds -0.003, +0.131, +0.131 ns, trunk stage and ECO +0.135 ns | signoff-10, route-13 |
+| Hold | slow and fast | sign-off: +0.1764 ns at slow, +0.0374 ns at fast, both modes | signoff-10 |
+| Static IR drop | 3% per rail | 0.19% (2.301 mV) | signoff-10 |
+| Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 122.3 ps (sign-off's clock check passes) | signoff-10 |
+| Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.354 ns and 0.052 ns at slow | signoff-10 |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.2%, branches 97.3%; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-10 |
 
 ## What is closed and what is open
 
 Closed at this commit:
 - Specification, interface, design review (four reviews, each finding with
   its test or a plain note that none covers it yet), and integration notes
-  for the chip team with the figures of release 1.0's database (`doc/`).
+  for the chip team with the figures of run signoff-10's database (`doc/`).
 - Outline derived again from the netlist of `cbc34e6` and fixed as the
   floorplan's settings (specification, Outline and utilization). The
   floorplan check holds it and fails on release 1.0's outline
@@ -75,13 +78,25 @@ Closed at this commit:
   bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
   this one (see the commit of `c6cc5ee`). The give-up stall that the Murphi
   model found has a bench step that fails on the RTL before `46e3b94`.
-- Sign-off: `make signoff` on a clean checkout of `821c5b0` gives SIGNOFF
-  PASS with 29 checks (run signoff-7): setup and hold in both modes at slow
-  and fast, electrical limits, clocks and port skew, IR drop, DRC, LVS,
-  routing, antennas, equivalence, gate-level simulation, power, coverage,
-  mutants, size and the goals. The own checks pass in the same run: scan
-  shift and four-state reset simulations, the rules check (clock trunks
-  100.000% on Metal4 and Metal5), current density and clock figures.
+- Sign-off of release 1.0: `make signoff` on a clean checkout of `821c5b0`
+  gives SIGNOFF PASS with 29 checks (run signoff-7) on the first outline.
+- Sign-off at the outline of `cbc34e6`: run signoff-10 gives SIGNOFF PASS
+  with 29 checks (setup and hold in both modes at slow and fast, electrical
+  limits, clocks and port skew, IR drop, DRC, LVS, routing, antennas,
+  equivalence, gate-level simulation, power, coverage, mutants, size and the
+  goals), and the own checks pass in the same `make signoff`: scan shift and
+  four-state reset simulations, the rules check (clock trunks 100.000% on
+  Metal4 and Metal5, no shape on a reserved track), current density and
+  clock figures. Its build folder was made at two commits (Status above).
+- Clock trunks at the new outline: where a trunk keeps router markers after
+  the trunk stage's passes, the fallback takes away every held signal net
+  within 20 um of a marker (40 um if markers remain), routes the trunk on
+  Metal4 and Metal5 and then those nets on every layer. In run route-13 it
+  cleared two trunks with 352 nets taken away (runs/route-12.rst,
+  runs/route-13.rst).
+- Reserved tracks: a stage after the ECO routes again every signal net with
+  a shape on a block obstruction, which removed the two Metal5 jogs of
+  `net20469` that the router had left on reserved tracks (run route-13).
 - RAM read registers at the RAM pins by design: the flow holds each one in
   front of its pin through global placement (run place-5).
 - RAM clock lead: the lead that each macro's paths allow is given in the
@@ -91,16 +106,14 @@ Closed at this commit:
   abstract that leaves the reserved Metal5 tracks open with its own check,
   Liberty at three corners (one session each) checked against the port
   budgets, netlists, SPEF, stand-alone SDC and the rules check report, all
-  built and checked by the release run signoff-7 and not committed.
+  built and checked by run signoff-10 and not committed.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Clock trunks at the outline of `cbc34e6` (`trunk-layers`): in runs
-  route-11 and route-12 the same two trunks keep router markers on Metal4
-  and Metal5, a notch at the input pin of `clkbuf_4_4_0_back_clock` and
-  `clknet_1_1_2_clk_regs` against lane 0's RAM `VSS` pin at its corner. The
-  fallback routes them on every layer (140.9 um off the trunk layers, run
-  signoff-8), so release 1.1 is not signed off. Keeping Metal5 off the
-  macros during the trunk passes did not help (runs/route-12.rst).
+- Release run (`release-run`): no `make signoff` of `fa4a0d6` or later from
+  an empty build folder has been run. Run signoff-10 reused the stages up
+  to the ECO from a clean build of `3438735`, and runs on one machine need
+  not repeat (Building and testing). A clean run takes about 3 h 30 min at
+  8 flow threads.
 - Waiting room (`waiting-room`): at the standard configuration WAIT must be
   0, because four lines with D = 13 to 16 need 54 to 64 of the pool's 64
   pages. The limit is the lanes' 6.0% margin over four lines at 400 Mb/s:
@@ -123,12 +136,12 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
   ECO stage after the trunk stage repairs on the extraction alone.
-- Flow time (run route-10, 8 threads): the RTL to a routed database about
-  53 minutes, the three closure rounds about 37, the trunk stage 16, the ECO
-  13, sign-off 21 at -j 12, own checks and hand-off views about 10. At the
-  new outline (run route-12, beside another run) the routed database took
-  71 minutes, the closure rounds 58, the trunk stage 31 with its fallback,
-  the ECO 11 and sign-off 27.
+- Flow time (run route-13, 8 threads): the RTL to a routed database took
+  68 minutes, the three closure rounds 46, the trunk stage 31 with its
+  fallback, the ECO 14, the reserved-track stage 10 and sign-off 28 at
+  -j 12; the own checks and hand-off views about 10 more. Release 1.0's
+  run route-10, at the first outline, took 53, 37, 16 and 13 minutes for
+  the first four.
 - Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
   caught; the draw is the same with the assertions below in the RTL). The
   three survivors are argued equivalent, not proven. Each argument's premise
@@ -198,7 +211,9 @@ and the same settings, parted at detailed placement, where 4 of about
 105,000 cells took another orientation (placement timing the same to the
 last digit, global route after repair -0.080 against -0.128 ns). Their
 stage library differed only in the text of a procedure that placement does
-not call. Runs need not repeat across machines of the same kind either. A clean `make signoff` of
+not call. Run route-13, from a clean clone of `3438735`, had the placement
+of route-11: its global routing and router results equal route-11's to the
+last digit (-0.080 ns after repair, -0.810 ns from the router). Runs need not repeat across machines of the same kind either. A clean `make signoff` of
 `21e704e` on another such machine, at 8 flow threads, gave SIGNOFF PASS with
 30 checks in 218 minutes. It matched route-10 through global routing
 (placement -0.246 ns, tree -0.030 ns, global route -1.083 ns before repair)
