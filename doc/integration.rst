@@ -6,16 +6,24 @@ gfast_fec is the upstream FEC decoder of the four-line DPU chip: one flat hard
 block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz, which decodes
 the four lines' upstream Reed-Solomon streams and tracks their
 retransmissions. These notes are for the chip team that places it. The
-figures come from the database of run signoff-7 (flow run route-10) and from
-the hand-off views built from it. That run ended SIGNOFF PASS with 29 checks
-passed, with +0.0727 ns of setup slack at slow and +0.0489 ns of hold slack
-at fast, and the rules check finds 100.000% of the clock trunk length
-(1,202 trunk nets) on Metal4 and Metal5. Run signoff-7 is one
-``make signoff`` of a clean checkout. One requirement is still open, because
-at four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap
-(gfast_fec specification, Open items). That open item is why the sign-off
-command's release mode (``signoff run --release``) was not run. The views
-below are rebuilt whenever the database changes.
+figures come from the database of run signoff-8 (flow run route-12), one
+``make signoff`` of a clean checkout, and each names the run it comes from.
+Run signoff-8 ended SIGNOFF PASS with 29 checks passed, with +0.0291 ns of
+setup slack at slow and +0.0559 ns of hold slack at fast.
+
+The rules check fails rule a on this database. It finds 99.931% of the clock
+trunk length (1,050 trunk nets) on Metal4 and Metal5, because two trunk nets
+(``clknet_1_1_2_clk_regs`` and ``clknet_3_2_1_back_clock``) keep 13 pieces,
+140.9 um in all, and 3 patches on Metal1 to Metal3. Rules b and c pass (rules
+check, run signoff-8). Until the trunks are rerouted, this database does not
+meet the specification's clock routing rule.
+
+Two requirements are still open (gfast_fec specification, Open items). At
+four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap,
+and four lines held to exactly 400 Mb/s at D = 15 and 16 can have good DTUs
+refused for room. These open items are why the sign-off command's release
+mode (``signoff run --release``) was not run. The views below are rebuilt
+whenever the database changes.
 
 
 Hand-off views
@@ -69,16 +77,18 @@ within Metal5 spacing of a reserved track, when anything is on TopMetal2, or
 when any metal of the GDS on Metal1 to Metal5 or TopMetal1 lies outside the
 abstract's obstructions and pins. ``make abstract-check-selftest`` shows it
 rejecting a bad abstract kept in ``tests/cases/abstract_bad.lef``. On the
-abstract of run signoff-7 the check passes: 234 pins for 234 ports, none of
-the 1,125 Metal5 strips within spacing of a track, and no metal of the GDS
-outside the abstract.
+abstract of run signoff-8 the check passes: 234 pins for 234 ports, 1,174
+reserved tracks open, none of the 1,175 Metal5 strips within spacing of a
+track, and no metal of the GDS outside the abstract.
 
 
 Outline and layers
 ==================
 
-The die is 3,024.96 x 1,890.00 um with its origin at the lower left corner,
-long east-west. The core starts at (10.08, 11.34) um. The block uses
+The die is 3,159.36 x 1,973.16 um with its origin at the lower left corner,
+long east-west. The core is 3,139.20 x 1,950.48 um and starts at
+(10.08, 11.34) um, so the margins are 10.08 um at the west and east edges and
+11.34 um at the south and north edges (run route-12). The block uses
 Metal1 to Metal5 for signals and its grid, and TopMetal1 for its supply
 straps and pins. It draws nothing on TopMetal2, which belongs to the chip.
 Mirroring the block moves its reserved tracks, as given below.
@@ -99,15 +109,15 @@ horizontal lines
 
 .. math::
 
-   y_k = 11.34 + 1.68\,k \ \mathrm{um}, \qquad k = -6 \ldots 1118,
+   y_k = 11.34 + 1.68\,k \ \mathrm{um}, \qquad k = -6 \ldots 1167,
 
-which is 1,125 tracks from y = 1.26 um to y = 1,889.58 um, each running the
-full width of the block. The pitch is four Metal5 routing pitches (0.42 um),
-and the origin is the core's lower edge, so every reserved track lies on the
-kit's Metal5 track grid counted from the block origin (y = 0.42 n with
-n = 3, 7, 11 and so on). Each track takes a minimum-width wire of 0.20 um.
-Mirrored (MX), the tracks lie at y = 0.42 + 1.68 k from the block's lower
-edge.
+which is 1,174 tracks from y = 1.26 um to y = 1,971.90 um (run route-12), each
+running the full width of the block. The pitch is four Metal5 routing pitches
+(0.42 um), and the origin is the core's lower edge, so every reserved track
+lies on the kit's Metal5 track grid counted from the block origin (y = 0.42 n
+with n = 3, 7, 11 and so on). Each track takes a minimum-width wire of
+0.20 um. The die height is 1,174.5 track pitches, so mirrored (MX) the tracks
+fall on the same lines, y = 1.26 + 1.68 k from the block's lower edge.
 
 The chip's track plan matches when the block origin sits on the chip's
 Metal5 grid and one of the y\ :sub:`k` falls on a reserved track of the chip.
@@ -115,12 +125,14 @@ For example, with the chip's reserved tracks at 0.84 + 1.68 j um, an R0
 block may be placed at y = 201.18 um, where its track k = 0 falls on
 j = 126.
 
-In the abstract, Metal5 is obstructed by 1,125 strips between the tracks.
-Each strip ends 0.21 um (the minimum Metal5 spacing) from the edge of the
-track's wire and carries ``DESIGNRULEWIDTH 0.2``, so a router applies the
-minimum spacing to it and a minimum-width wire on the track is legal. The
-block's own Metal5 shapes keep that spacing, and its 1.0 um straps keep the
-wide-wire spacing of 0.24 um (rules check, rule c, run signoff-7). A wider
+In the abstract, Metal5 is obstructed by 1,175 strips between and beside the
+tracks (run signoff-8). Each strip ends 0.21 um (the minimum Metal5 spacing)
+from the edge of the track's wire and carries ``DESIGNRULEWIDTH 0.2``, so a
+router applies the minimum spacing to it and a minimum-width wire on the track
+is legal. The block's own Metal5 shapes keep that spacing, and its 1.0 um
+straps keep the wide-wire spacing of 0.24 um. The rules check finds none of
+the 67,192 Metal5 shapes of the final database within spacing of a track, the
+19,497 shapes of the power grid among them (rule c, run signoff-8). A wider
 wire does not fit on a reserved track. Note that a router that merges a
 macro's obstructions of one layer into their bounding box, as OpenROAD's
 global router does, sees no free Metal5 across the block at all. Buses on
@@ -142,7 +154,7 @@ every input driven by ``sg13g2_buf_4`` and 20 fF on every output. In
 on ``clk`` (2.359 ns) and chain 7 on ``pclk`` (5 ns).
 
 The table is generated by ``scripts/pin_table.py`` from the abstract of run
-signoff-7 and from ``constraints/func.sdc``. The positions are the pin
+signoff-8 and from ``constraints/func.sdc``. The positions are the pin
 centres along their edge, in block coordinates.
 
 .. list-table::
@@ -160,224 +172,224 @@ centres along their edge, in block coordinates.
      - in
      - north
      - Metal2
-     - 1464.48 to 1537.44
+     - 1464.96 to 1551.36
      - ``pclk``
      - 9 ns
    * - ``psel``
      - in
      - north
      - Metal2
-     - 1543.68
+     - 1559.04
      - ``pclk``
      - 9 ns
    * - ``penable``
      - in
      - north
      - Metal2
-     - 1550.40
+     - 1567.20
      - ``pclk``
      - 9 ns
    * - ``pwrite``
      - in
      - north
      - Metal2
-     - 1557.12
+     - 1574.88
      - ``pclk``
      - 9 ns
    * - ``pwdata[31:0]``
      - in
      - north
      - Metal2
-     - 1563.84 to 1769.28
+     - 1582.56 to 1825.92
      - ``pclk``
      - 9 ns
    * - ``pstrb[3:0]``
      - in
      - north
      - Metal2
-     - 1776.00 to 1795.68
+     - 1833.60 to 1857.12
      - ``pclk``
      - 9 ns
    * - ``pprot[2:0]``
      - in
      - north
      - Metal2
-     - 1802.40 to 1815.36
+     - 1865.28 to 1881.12
      - ``pclk``
      - 9 ns
    * - ``clk``
      - in
      - north
      - Metal2
-     - 1822.08
+     - 1888.80
      - clock
      - 
    * - ``rst_n``
      - in
      - north
      - Metal2
-     - 1828.80
+     - 1896.48
      - ``clk``
      - 2.359 ns
    * - ``pclk``
      - in
      - north
      - Metal2
-     - 1835.52
+     - 1904.64
      - clock
      - 
    * - ``presetn``
      - in
      - north
      - Metal2
-     - 1842.24
+     - 1912.32
      - ``pclk``
      - 5 ns
    * - ``scan_en``
      - in
      - north
      - Metal2
-     - 1848.48
+     - 1920.00
      - ``clk``
      - 2.359 ns
    * - ``test_mode``
      - in
      - north
      - Metal2
-     - 1855.20
+     - 1928.16
      - ``clk``
      - 2.359 ns
    * - ``scan_in[7:0]``
      - in
      - north
      - Metal2
-     - 1861.92 to 1908.48
+     - 1935.84 to 1990.56
      - ``clk``, ``pclk``
      - 2.359 ns / 5 ns
    * - ``scan_out[7:0]``
      - out
      - north
      - Metal2
-     - 1914.72 to 1961.28
+     - 1998.72 to 2053.44
      - ``clk``, ``pclk``
      - 2.359 ns / 5 ns
    * - ``prdata[31:0]``
      - out
      - north
      - Metal2
-     - 1968.00 to 2173.44
+     - 2061.60 to 2304.48
      - ``pclk``
      - 9 ns
    * - ``pready``
      - out
      - north
      - Metal2
-     - 2179.68
+     - 2312.64
      - ``pclk``
      - 9 ns
    * - ``pslverr``
      - out
      - north
      - Metal2
-     - 2186.40
+     - 2320.32
      - ``pclk``
      - 9 ns
    * - ``fin_data[15:0]``
      - in
      - west
      - Metal3
-     - 460.74 to 1186.50
+     - 462.84 to 1247.40
      - ``clk``
      - 3.8 ns
    * - ``fin_valid[1:0]``
      - in
      - west
      - Metal3
-     - 1235.22 to 1283.52
+     - 1299.90 to 1351.98
      - ``clk``
      - 3.8 ns
    * - ``fin_line[1:0]``
      - in
      - west
      - Metal3
-     - 1331.82 to 1380.12
+     - 1404.48 to 1456.56
      - ``clk``
      - 3.8 ns
    * - ``fin_start``
      - in
      - west
      - Metal3
-     - 1428.84
+     - 1509.06
      - ``clk``
      - 3.8 ns
    * - ``m_axis_tdata[31:0]``
      - out
      - east
      - Metal3
-     - 441.42 to 753.48
+     - 441.84 to 779.10
      - ``clk``
      - 4.7 ns
    * - ``m_axis_tkeep[3:0]``
      - out
      - east
      - Metal3
-     - 763.56 to 793.80
+     - 790.02 to 822.78
      - ``clk``
      - 4.7 ns
    * - ``m_axis_tlast``
      - out
      - east
      - Metal3
-     - 803.88
+     - 833.70
      - ``clk``
      - 4.7 ns
    * - ``m_axis_tready``
      - in
      - east
      - Metal3
-     - 813.96
+     - 844.62
      - ``clk``
      - 4.7 ns
    * - ``m_axis_tuser[1:0]``
      - out
      - east
      - Metal3
-     - 824.04 to 834.12
+     - 855.12 to 866.04
      - ``clk``
      - 4.7 ns
    * - ``m_axis_tvalid``
      - out
      - east
      - Metal3
-     - 844.20
+     - 876.96
      - ``clk``
      - 4.7 ns
    * - ``ack_valid[3:0]``
      - out
      - east
      - Metal3
-     - 854.28 to 884.52
+     - 887.88 to 920.64
      - ``clk``
      - 4.7 ns
    * - ``ack_good[3:0]``
      - out
      - east
      - Metal3
-     - 894.18 to 924.42
+     - 931.56 to 963.90
      - ``clk``
      - 4.7 ns
    * - ``ack_sid_valid[3:0]``
      - out
      - east
      - Metal3
-     - 934.50 to 964.74
+     - 974.82 to 1007.58
      - ``clk``
      - 4.7 ns
    * - ``ack_sid[47:0]``
      - out
      - east
      - Metal3
-     - 974.82 to 1447.74
+     - 1018.50 to 1529.64
      - ``clk``
      - 4.7 ns
 
@@ -396,7 +408,7 @@ both run at 25 MHz from the tester, again with no phase relation needed.
 The chip's clock tree ends at the block's clock pins. Behind them, the
 block's own tree adds the insertion delays below, the propagated arrival of
 the rising edge at the registers, taken midway between early and late (run
-signoff-7, sign-off's SPEF). The chip balances its own sinks against these.
+signoff-8, sign-off's SPEF). The chip balances its own sinks against these.
 
 .. list-table::
    :header-rows: 1
@@ -407,18 +419,19 @@ signoff-7, sign-off's SPEF). The chip balances its own sinks against these.
      - typical
      - fast
    * - ``clk``
-     - 3.340 ns
-     - 2.097 ns
-     - 1.419 ns
+     - 3.418 ns
+     - 2.146 ns
+     - 1.448 ns
    * - ``pclk``
-     - 0.908 ns
-     - 0.568 ns
-     - 0.379 ns
+     - 0.898 ns
+     - 0.562 ns
+     - 0.375 ns
 
-Skew over the ``clk`` registers is 1.068 ns at slow, and the registers at
-the ports stay within 0.371 ns of the mean (run signoff-7). The clock pins
-load the chip's driver with 220 fF (``clk``) and 127 fF (``pclk``), as the
-slow model gives them.
+Skew over the ``clk`` registers is 0.664 ns at slow and 0.315 ns at fast,
+and the ``clk`` registers at the ports stay within 0.343 ns of the mean at
+slow, the ``pclk`` ones within 0.041 ns (run signoff-8). The clock pins load
+the chip's driver with 219 fF (``clk``) and 127 fF (``pclk``), as the slow
+model of run signoff-8 gives them.
 
 
 Constraints and timing model
@@ -431,9 +444,10 @@ nothing is sourced from the sign-off install. An input budget B becomes an
 input delay of B plus the arrival and an output budget B an output delay of B
 less the arrival, both against the ideal clock edge at the pin. The sign-off
 run counts the same budgets from a register's clock pin, whose late
-arrival carries the 5% OCV derate. At slow the numbers therefore time inputs
-0.17 ns more optimistically and outputs 0.16 ns more pessimistically than
-sign-off does.
+arrival carries the 5% OCV derate. At slow, with a mean ``clk`` arrival of
+3.418 ns, the numbers therefore time inputs 0.17 ns more optimistically and
+outputs 0.17 ns more pessimistically than sign-off does (run signoff-8,
+``m_axis_tready`` and ``ack_good[0]``).
 
 The Liberty models are written by ``write_timing_model`` from the final
 database with sign-off's SPEF, one session per corner, under the
@@ -448,7 +462,7 @@ times its ports in sta under the same SDC, with propagated clocks and the
 SDC's 5% derates. It compares them with the block's own timing of the same
 ports, on its netlist with sign-off's SPEF under the same SDC, from the
 session that wrote the model. The worst slacks at slow, in ns (hand-off of
-run signoff-7):
+run signoff-8):
 
 .. list-table::
    :header-rows: 1
@@ -463,106 +477,106 @@ run signoff-7):
    * - ``fin_*`` in
      - 3.8 ns
      - setup
-     - 3.876
-     - 4.017
-     - 0.141
+     - 3.879
+     - 4.031
+     - 0.152
    * - ``fin_*`` in
      -
      - hold
-     - 0.580
-     - 0.849
-     - 0.269
+     - 0.474
+     - 0.753
+     - 0.279
    * - ``m_axis_tready`` in
      - 4.7 ns
      - setup
-     - 0.322
-     - 0.595
-     - 0.273
+     - 0.653
+     - 0.923
+     - 0.270
    * - ``m_axis_tready`` in
      -
      - hold
-     - 0.752
-     - 0.988
-     - 0.236
+     - 0.823
+     - 1.062
+     - 0.239
    * - ``m_axis_*``, ``ack_*`` out
      - 4.7 ns
      - setup
-     - 2.412
-     - 2.474
+     - 2.345
+     - 2.407
      - 0.062
    * - ``m_axis_*``, ``ack_*`` out
      -
      - hold
-     - 0.476
-     - 0.420
+     - 0.408
+     - 0.351
+     - -0.057
+   * - APB in
+     - 9.0 ns
+     - setup
+     - 7.198
+     - 7.344
+     - 0.146
+   * - APB in
+     -
+     - hold
+     - 0.557
+     - 0.659
+     - 0.102
+   * - APB out
+     - 9.0 ns
+     - setup
+     - 9.234
+     - 9.296
+     - 0.062
+   * - APB out
+     -
+     - hold
+     - 0.717
+     - 0.661
      - -0.056
-   * - APB in
-     - 9.0 ns
-     - setup
-     - 6.967
-     - 7.124
-     - 0.157
-   * - APB in
-     -
-     - hold
-     - 0.466
-     - 0.562
-     - 0.096
-   * - APB out
-     - 9.0 ns
-     - setup
-     - 9.216
-     - 9.273
-     - 0.057
-   * - APB out
-     -
-     - hold
-     - 0.723
-     - 0.671
-     - -0.052
 
 Every budget is met both in the block's own timing and through the model, at
-slow, typical and fast. The model is at most 0.27 ns more optimistic than
+slow, typical and fast. The model is at most 0.28 ns more optimistic than
 the block at slow, 0.19 ns at typical and 0.14 ns at fast. The check allows
 10% of the clock period and fails beyond it. So the chip should hold the
 block to the port budgets above, and count the model's slack at the block's
-inputs as up to 0.27 ns optimistic at slow.
+inputs as up to 0.28 ns optimistic at slow.
 
 The narrowest budget is ``m_axis_tready``, which sign-off itself times at
-0.155 ns of setup slack at slow (run signoff-7).
+0.482 ns of setup slack at slow (run signoff-8).
 
 The resets are not compared. Their worst paths are the crossing bounds
 (``set_max_delay -ignore_clock_latency``) into the other domain's reset
 synchronizer, which leave the clock latency out, while the model's arcs hold
-it. Through the model, ``rst_n`` shows 2.796 ns at slow against 2.017 ns in
-the block.
+it. Through the model, ``rst_n`` shows 2.887 ns at slow against 2.132 ns in
+the block (run signoff-8).
 
 
 Power
 =====
 
-The block's supply pins are its TopMetal1 straps, 4.0 um wide and running
-from y = 11.12 to y = 1,878.88 um: 39 ``VDD`` straps at x = 67.88 + 75.6 k um
-and 40 ``VSS`` straps at x = 30.08 + 75.6 k um (strap centres). The chip's
-grid lands on them from TopMetal2 with TopVia2, and every strap must be
-connected, because the block's static drop was computed with every strap
-fed. Below TopMetal1 the block has its own Metal5 straps between the
-reserved tracks, Metal2 stripes under each TopMetal1 strap and Metal1 rails
-(gfast_fec specification, Clock tree and manufacturability rules).
+The block's supply pins are its TopMetal1 straps, 4.0 um wide and running from
+y = 11.12 to y = 1,962.04 um: 41 ``VDD`` straps at x = 67.88 + 75.6 k um and
+42 ``VSS`` straps at x = 30.08 + 75.6 k um (strap centres, run route-12). The
+chip's grid lands on them from TopMetal2 with TopVia2, and every strap must be
+connected, because the block's static drop was computed with every strap fed.
+Below TopMetal1 the block has its own Metal5 straps between the reserved
+tracks, Metal2 stripes under each TopMetal1 strap and Metal1 rails (gfast_fec
+specification, Clock tree and manufacturability rules).
 
 On the workload run (``test=workload``, four lines at 400 Mb/s, 1,600.9 Mb/s
-coded) the block takes an estimated 102.6 mW at typical, 1.20 V and 25 C,
-in ``func``: 81.2 mW internal, 21.4 mW switching and 0.03 mW leakage, of
-which the clock tree is 35.4 mW and the SRAMs 2.8 mW (run signoff-7). That
-is an average of 86 mA on each rail.
+coded) the block takes an estimated 100.9 mW at typical, 1.20 V and 25 C,
+in ``func``: 80.0 mW internal, 20.8 mW switching and 0.03 mW leakage, of
+which the clock tree is 33.6 mW and the SRAMs 2.8 mW (run signoff-8). That
+is an average of 84 mA on each rail.
 
 The block's own static drop at that power, fed at its TopMetal1 pins, is
-4.11 mV (0.34%) on ``VDD`` and 2.38 mV (0.20%) on ``VSS`` (run signoff-7).
-Every grid segment stays within the DC current limits of the kit's LEF, and
-the most loaded one, a Metal1 rail of ``VDD``, carries 23.5% of its limit
-(current density check, run signoff-7). Of the chip's 3% (36 mV) per rail,
-the block uses 11.4% on ``VDD`` and 6.6% on ``VSS``, which leaves 31.9 mV
-and 33.6 mV for the chip's grid down to the straps.
+2.34 mV (0.19%) on ``VDD`` and 2.09 mV (0.17%) on ``VSS`` (run signoff-8).
+Of the chip's 3% (36 mV) per rail, the block uses 6.5% on ``VDD`` and 5.8%
+on ``VSS``, which leaves 33.7 mV and 33.9 mV for the chip's grid down to the
+straps. Every grid segment stays within the DC current limits of the kit's
+LEF, and the most loaded one, a Metal1 rail of ``VDD``, carries 15.9% of its
+limit (current density check, run signoff-8).
 
 
 Scan
@@ -570,7 +584,7 @@ Scan
 
 Both domains have full scan with muxed-D flops, in eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. The lengths are those stitched in the
-database of run signoff-7.
+database of run route-12.
 
 .. list-table::
    :header-rows: 1
@@ -593,7 +607,7 @@ must be held high while shifting. In normal operation ``test_mode`` and
 ``scan_en`` are held low. Chains never change clock, so no lock-up latches
 are needed, and no chain ends on a synchronizer's first stage. A scan shift
 simulation of a pattern through every chain of the final netlist passes
-(run signoff-7). The constraints have the two modes ``func`` and ``shift``,
+(run signoff-8). The constraints have the two modes ``func`` and ``shift``,
 so capture (``scan_en`` low with ``test_mode`` high) is not timed as a mode
 of its own.
 
