@@ -311,11 +311,15 @@ module dtu_line
     end
   end
 
+  // The comparison in the cycle a tag opens still sees the previous DTU's due time, or an unknown one
+  // after reset, so the copy of an opening record is cleared.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       due_in_two <= '0;
     end else begin
-      due_in_two <= due_in_three;
+      for (int r = 0; r < TAGS; r++) begin
+        due_in_two[r] <= due_in_three[r] && !(open_record && dtu_tag == TAG_BITS'(r));
+      end
     end
   end
 
