@@ -1,9 +1,8 @@
 // AXI4-Stream egress: one packet per released DTU, four payload bytes per beat.
-// The fetch side looks up each page of a DTU in the reorder buffer's page table, reads its words into a
-// two-word queue and gives the page back once its last word has been read. It reserves a queue entry for
-// each read the reorder buffer has taken, so that the fixed-latency data lands in order. The beat side
-// splits each word into two beats and frees the slot when the last beat of the packet is taken. Fetching
-// runs ahead into the next DTU while the current packet drains.
+// The fetch side reads a DTU's words into a three-word queue, one read every 2 cycles, and gives each
+// page back once its last word has been read. It looks up the DTU's next page in the reorder buffer's
+// page table while the current page is read, so the reads run on across a page end. The beat side
+// splits each word into two beats and frees the slot when the last beat of the packet is taken.
 module axis_egress (
   input  logic              clk,
   input  logic              rst_n,
@@ -56,19 +55,29 @@ module axis_egress (
   logic [1:0]    fetch_line;
   logic [3:0]    fetch_slot;
   logic [8:0]    words_left;
-  logic [8:0]    fetch_word;
   logic [5:0]    fetch_page;
   logic          page_found;
   logic          page_end;
 
-  // word queue: entries are reserved at the read, filled when the data comes back
-  logic [63:0]   entry_data [2];
-  logic [1:0]    entry_last;
-  logic [1:0][1:0] entry_line;
-  logic [1:0][3:0] entry_slot;
-  logic [1:0]    reserve_pointer;
-  logic [1:0]    fill_pointer;
-  logic [1:0]    drain_pointer;
+  // page lookups, one page ahead of the reads
+  logic [3:0]    last_index;
+  logic          next_known;
+  logic [5:0]    next_page;
+  logic          next_found;
+  logic          next_ready;
+  logic [5:0]    next_source_page;
+  logic          next_source_found;
+
+  // Word queue: entries are reserved at the read and filled when the data comes back. A word holds
+  // its entry for 4 cycles from the read, so three entries keep a read going every 2 cycles.
+  // Pointers count the entry in [1:0] and flip [2] on each wrap.
+  logic [63:0]   entry_data [3];
+  logic [2:0]    entry_last;
+  logic [2:0][1:0] entry_line;
+  logic [2:0][3:0] entry_slot;
+  logic [2:0]    reserve_pointer;
+  logic [2:0]    fill_pointer;
+  logic [2:0]    drain_pointer;
   logic          queue_room;
   logic          head_ready;
 
@@ -84,18 +93,25 @@ module axis_egress (
   logic          load;
   logic [3:0]    out_slot;
 
+  function automatic logic [2:0] next_entry(logic [2:0] pointer);
+    return pointer[1:0] == 2'd2 ? {!pointer[2], 2'd0} : pointer + 3'd1;
+  endfunction
+
   // ---------------------------------------------------------------------------------------------
   // Fetch
 
   assign release_ready = fetch_state == FETCH_IDLE;
-  assign queue_room = (reserve_pointer - drain_pointer) != 2'd2;
+  assign queue_room = reserve_pointer[1:0] != drain_pointer[1:0] || reserve_pointer[2] == drain_pointer[2];
   assign read_valid = fetch_state == FETCH_READ && queue_room;
 
-  assign lookup_valid = fetch_state == FETCH_LOOKUP;
   assign lookup_line = fetch_line;
   assign lookup_slot = fetch_slot;
-  assign lookup_index = fetch_word[8:5];
-  assign page_end = words_left == 9'd1 || fetch_word[4:0] == 5'd31;
+  assign page_end = words_left == 9'd1 || read_address[4:0] == 5'd31;
+
+  // next page, from the finished lookup or from the one done in this cycle
+  assign next_ready = next_known || lookup_done;
+  assign next_source_page = next_known ? next_page : lookup_page;
+  assign next_source_found = next_known ? next_found : lookup_hit;
 
   // A released DTU has written every page it reads, so a lookup that misses cannot happen. Should one,
   // the DTU reads page 0 and gives nothing back.
@@ -105,13 +121,18 @@ module axis_egress (
       fetch_line <= 2'd0;
       fetch_slot <= 4'd0;
       words_left <= 9'd0;
-      fetch_word <= 9'd0;
       fetch_page <= 6'd0;
       page_found <= 1'b0;
       read_address <= 11'd0;
-      reserve_pointer <= 2'd0;
+      reserve_pointer <= 3'd0;
       page_free_valid <= 1'b0;
       page_free <= 6'd0;
+      lookup_valid <= 1'b0;
+      lookup_index <= 4'd0;
+      last_index <= 4'd0;
+      next_known <= 1'b0;
+      next_page <= 6'd0;
+      next_found <= 1'b0;
     end else begin
       page_free_valid <= 1'b0;
       case (fetch_state)
@@ -124,27 +145,48 @@ module axis_egress (
         end
         FETCH_START: begin
           words_left <= cfg_payload[fetch_line][11:3] + 9'(cfg_payload[fetch_line][2:0] != 3'd0);
-          fetch_word <= 9'd0;
+          last_index <= 4'((cfg_payload[fetch_line] - 12'd1) >> 8);
+          lookup_valid <= 1'b1;
+          lookup_index <= 4'd0;
+          next_known <= 1'b0;
           fetch_state <= FETCH_LOOKUP;
         end
         FETCH_LOOKUP: begin
           if (lookup_done) begin
             fetch_page <= lookup_page;
             page_found <= lookup_hit;
-            read_address <= {lookup_hit ? lookup_page : 6'd0, fetch_word[4:0]};
+            read_address <= {lookup_hit ? lookup_page : 6'd0, 5'd0};
+            lookup_valid <= lookup_index != last_index;
+            lookup_index <= lookup_index + 4'd1;
             fetch_state <= FETCH_READ;
           end
         end
         FETCH_READ: begin
+          if (lookup_done) begin
+            next_known <= 1'b1;
+            next_page <= lookup_page;
+            next_found <= lookup_hit;
+            lookup_valid <= 1'b0;
+          end
           if (read_taken) begin
             read_address <= read_address + 11'd1;
             words_left <= words_left - 9'd1;
-            fetch_word <= fetch_word + 9'd1;
-            reserve_pointer <= reserve_pointer + 2'd1;
+            reserve_pointer <= next_entry(reserve_pointer);
             if (page_end) begin
               page_free_valid <= page_found;
               page_free <= fetch_page;
-              fetch_state <= words_left == 9'd1 ? FETCH_IDLE : FETCH_LOOKUP;
+              if (words_left == 9'd1) begin
+                fetch_state <= FETCH_IDLE;
+              end else if (next_ready) begin
+                fetch_page <= next_source_page;
+                page_found <= next_source_found;
+                read_address <= {next_source_found ? next_source_page : 6'd0, 5'd0};
+                next_known <= 1'b0;
+                lookup_valid <= lookup_index != last_index;
+                lookup_index <= lookup_index + 4'd1;
+              end else begin
+                fetch_state <= FETCH_LOOKUP;
+              end
             end
           end
         end
@@ -157,19 +199,19 @@ module axis_egress (
 
   always_ff @(posedge clk) begin
     if (read_taken) begin
-      entry_last[reserve_pointer[0]] <= words_left == 9'd1;
-      entry_line[reserve_pointer[0]] <= fetch_line;
-      entry_slot[reserve_pointer[0]] <= fetch_slot;
+      entry_last[reserve_pointer[1:0]] <= words_left == 9'd1;
+      entry_line[reserve_pointer[1:0]] <= fetch_line;
+      entry_slot[reserve_pointer[1:0]] <= fetch_slot;
     end
     if (read_data_valid)
-      entry_data[fill_pointer[0]] <= read_data;
+      entry_data[fill_pointer[1:0]] <= read_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_pointer <= 2'd0;
+      fill_pointer <= 3'd0;
     end else if (read_data_valid) begin
-      fill_pointer <= fill_pointer + 2'd1;
+      fill_pointer <= next_entry(fill_pointer);
     end
   end
 
@@ -177,9 +219,9 @@ module axis_egress (
   // Beats
 
   assign head_ready = fill_pointer != drain_pointer;
-  assign head_line = entry_line[drain_pointer[0]];
-  assign head_slot = entry_slot[drain_pointer[0]];
-  assign head_last = entry_last[drain_pointer[0]];
+  assign head_line = entry_line[drain_pointer[1:0]];
+  assign head_slot = entry_slot[drain_pointer[1:0]];
+  assign head_last = entry_last[drain_pointer[1:0]];
   assign head_payload = cfg_payload[head_line][2:0];
 
   // The last word carries one beat when the payload ends in its lower half.
@@ -200,7 +242,7 @@ module axis_egress (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      drain_pointer <= 2'd0;
+      drain_pointer <= 3'd0;
       half <= 1'b0;
       m_axis_tvalid <= 1'b0;
       m_axis_tdata <= 32'd0;
@@ -217,13 +259,13 @@ module axis_egress (
       free_slot <= out_slot;
       if (load) begin
         m_axis_tvalid <= 1'b1;
-        m_axis_tdata <= half ? entry_data[drain_pointer[0]][63:32] : entry_data[drain_pointer[0]][31:0];
+        m_axis_tdata <= half ? entry_data[drain_pointer[1:0]][63:32] : entry_data[drain_pointer[1:0]][31:0];
         m_axis_tkeep <= last_beat ? last_keep : 4'b1111;
         m_axis_tuser <= head_line;
         m_axis_tlast <= last_beat;
         out_slot <= head_slot;
         if (half == final_half) begin
-          drain_pointer <= drain_pointer + 2'd1;
+          drain_pointer <= next_entry(drain_pointer);
           half <= 1'b0;
         end else begin
           half <= 1'b1;
