@@ -156,7 +156,7 @@ module gfast_fec
   // DINT_DELAY resets to the smallest value that is safe for any legal traffic at the standard
   // four-line configuration (four lines at 400 Mb/s, D = 16, N = 255, R = 16).
   fec_regs #(
-    .DINT_DELAY_RESET (16'd33255)
+    .DINT_DELAY_RESET (16'd34314)
   ) u_fec_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
