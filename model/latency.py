@@ -10,17 +10,27 @@ FORNEY_PIPE = 3
 CORRECTION_CYCLES = 3
 WRITEBACK = 3
 
-# Payload writes go first on a reorder bank. When every correction of both lanes falls in one bank,
-# each takes a read and a write-back there, and the two lanes' payload writes can hold that bank
-# every other cycle, so the pool finishes one correction every CORRECTION_SHARE cycles for both
-# lanes together.
-CORRECTION_SHARE = 4
+# While both lanes write payload, a lane's correction goes only in a cycle where its own lane holds no
+# payload write and no other request holds the bank. That leaves one correction every
+# CORRECTION_SPACING cycles on each lane, and a correction of the other lane can take one of those
+# chances (OTHER_LANE_SHARE cycles each).
+CORRECTION_SPACING = 8
+OTHER_LANE_SHARE = 4
+
+# After its last correction read, a codeword waits for the write-back, then up to PAYLOAD_DRAIN cycles
+# until its lane holds no payload write, and is reported in the next cycle.
+PAYLOAD_DRAIN = 3
 
 # A correction whose page is not in its lane's last translation for the line waits for the pool's
 # three-stage page lookup, about PAGE_LOOKUP cycles. The last two codewords of a DTU span at most
 # two pages each, so their corrections meet PAGE_LOOKUPS such waits.
 PAGE_LOOKUP = 4
 PAGE_LOOKUPS = 4
+
+# A payload write that moves to another page waits for the lookup, and the lane's next word waits for
+# it. A codeword's payload touches at most two pages, so a lane loses up to CODEWORD_STALL cycles per
+# codeword on top of its N bytes.
+CODEWORD_STALL = 2 * PAGE_LOOKUP
 
 # A line counts as urgent when its next block could reach its first unread unit within this
 # many cycles at the full pair rate.
@@ -40,8 +50,12 @@ class Contract:
 
     @property
     def lane_share(self):
-        """Bytes of one block that the busier lane decodes: its codewords alternate lanes."""
-        return math.ceil(self.d / 2) * self.n
+        """Cycles of one block on the busier lane: its codewords alternate lanes."""
+        return self.lane_cycles(self.d)
+
+    def lane_cycles(self, codewords):
+        """Cycles that the busier lane spends on this many of the line's codewords."""
+        return math.ceil(codewords / 2) * (self.n + CODEWORD_STALL)
 
     @property
     def t(self):
@@ -73,7 +87,7 @@ def decode_time(lines, x, steady=False, limit=1 << 22):
     Every enabled line may have one block ahead of x on the busier lane, plus the younger blocks
     that overtake; a line with odd D alternates its extra codeword between the lanes. After the
     last syndrome, the solver may still hold the last codeword of every line, and the corrections
-    of x's last codeword share the pool with those of a codeword on the other lane.
+    of x's last codeword go between both lanes' payload writes and those of a codeword on the other lane.
     """
     own = lines[x]
     enabled = [line for line in lines if line is not None]
@@ -81,14 +95,15 @@ def decode_time(lines, x, steady=False, limit=1 << 22):
         return None
     solver = own.r + own.t + BM_EXTRA
     solver += sum(line.n + FORNEY_PIPE for line in enabled)
-    solver += CORRECTION_SHARE * (own.t + max(line.t for line in enabled)) + WRITEBACK + 1
+    solver += CORRECTION_SPACING * own.t + OTHER_LANE_SHARE * max(line.t for line in enabled)
+    solver += WRITEBACK + PAYLOAD_DRAIN + 1
     solver += PAGE_LOOKUP * PAGE_LOOKUPS
     wait = PIPELINE
     while wait < limit:
         work = PIPELINE + own.lane_share
         for index, count in overtaking(lines, x, wait, steady).items():
             line = lines[index]
-            work += math.ceil((1 + count) * line.d / 2) * line.n
+            work += line.lane_cycles((1 + count) * line.d)
         if work <= wait:
             return wait + solver
         wait = work
@@ -97,9 +112,9 @@ def decode_time(lines, x, steady=False, limit=1 << 22):
 
 def corrections_keep_up(lines):
     """The corrections of every codeword take no longer than its syndrome pass, so a lane never falls
-    behind on them. Below that N the corrections of t errors in one bank can queue up without limit,
-    and the bound does not hold."""
-    return all(2 * CORRECTION_SHARE * line.t <= line.n for line in lines if line is not None)
+    behind on them. Below that N the corrections of t errors can queue up without limit, and the
+    bound does not hold."""
+    return all(CORRECTION_SPACING * line.t <= line.n for line in lines if line is not None)
 
 
 def dint_delay(lines, x, steady=False):

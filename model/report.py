@@ -255,8 +255,8 @@ def section_derivation():
     print(f"  rate of the back-to-back line within the contract's 1.6 Gb/s sum: {latency.feasible(burst)}")
 
     print(f"\nThe bound needs every line's corrections to keep up with its syndromes, "
-          f"N >= {2 * latency.CORRECTION_SHARE} t")
-    print("  " + ", ".join(f"R={r}: N >= {2 * latency.CORRECTION_SHARE * (r // 2)}" for r in range(16, 5, -2)))
+          f"N >= {latency.CORRECTION_SPACING} t")
+    print("  " + ", ".join(f"R={r}: N >= {latency.CORRECTION_SPACING * (r // 2)}" for r in range(16, 5, -2)))
 
 
 def section_cases():
