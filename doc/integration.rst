@@ -676,12 +676,12 @@ the enable bit is set last. At start-up, after the first access succeeds:
 1. Write CODE (N, R, D) and DTU_PERIOD for each line from its training
    result, then read PAYLOAD, whose PAGES field gives the pool pages of one
    DTU, ceil(P/256).
-2. Write DINT_DELAY. The reset value, 33,255 cycles, is safe for any legal
+2. Write DINT_DELAY. The reset value, 34,314 cycles, is safe for any legal
    traffic at the standard configuration (four lines at 400 Mb/s, D = 16,
-   N = 255, R = 16), with an acknowledgment 33,805 cycles (318.9 us) after a
+   N = 255, R = 16), with an acknowledgment 34,864 cycles (329.0 us) after a
    DTU's last byte. Any other mix needs the value from the cycle model,
    ``python3 -m model.report``, for that configuration. Steady-traffic
-   values (8,775 at the standard configuration, 2,400 for four D = 1 lines)
+   values (15,378 at the standard configuration, 2,491 for four D = 1 lines)
    are safe only where the sender is known to spread every DTU over its
    period. A D = 1 line at 400 Mb/s fits its eight tags only with the steady
    value, because the tag contract needs

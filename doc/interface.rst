@@ -346,7 +346,7 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x08
      - DINT_DELAY
      - RW*
-     - ``[15:0]`` cycles. Reset 33,255.
+     - ``[15:0]`` cycles. Reset 34,314.
    * - +0x0C
      - START_SID
      - RW*

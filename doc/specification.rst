@@ -832,7 +832,7 @@ Small DTUs at a high rate come closest. A D = 1, N = 255 line at 400 Mb/s
 (D = 1, N = 32) at 400 Mb/s, every 67.8 cycles, one up to about 385. The
 block does not check this at enable, and a ninth DTU is handled as described
 under Tags. At the reset values the condition holds with 62,547 against
-33,805 cycles.
+34,864 cycles.
 
 Smallest safe DINT_DELAY
 ------------------------
@@ -842,13 +842,18 @@ codeword report, less 2N + 40, plus the cut-off before the acknowledgment.
 The cycle model bounds that time for line x in two parts. While line x waits
 for its codewords to be read and syndromed, the busier lane decodes its own
 ceil(D_x/2) codewords, one block of every other line that went ahead, and the
-younger blocks of other lines that overtake because they became urgent. That
-wait is the fixed point of
+younger blocks of other lines that overtake because they became urgent. A
+lane takes one byte per cycle, except that a payload write moving to another
+page waits for the pool's three-stage page lookup, one cycle more when the
+other lane's lookup goes first, and the lane's next word waits for it. Such
+a write costs the lane up to 4 cycles, and a codeword's payload touches at
+most two pages, so a codeword takes up to N + 8 cycles. That wait is the
+fixed point of
 
 .. math::
 
-   \tau_s = 17 + \lceil D_x/2 \rceil N_x
-          + \sum_{l \ne x} \lceil (1+k_l) D_l / 2 \rceil N_l ,
+   \tau_s = 17 + \lceil D_x/2 \rceil (N_x + 8)
+          + \sum_{l \ne x} \lceil (1+k_l) D_l / 2 \rceil (N_l + 8) ,
    \qquad
    k_l = \left\lfloor \frac{\tau_s + 256}{P_l} \right\rfloor + 1 ,
 
@@ -856,20 +861,23 @@ with P_l the DTU_PERIOD of line l. The 17 cycles run from the last byte on the
 pins to the first byte in a lane. A younger block overtakes at most once per
 DTU_PERIOD, and for any legal traffic the first time can be at once, which the
 +1 in k_l covers. With steady traffic, where every DTU spreads over its whole
-period, the +1 is dropped. The solver then adds Berlekamp-Massey, the
-corrections of the last two codewords, and a Chien and Forney queue that may
-hold the last codeword of every line. The last two codewords of a DTU, one
-per lane, are corrected together while both lanes already write the next
-DTU's payload, which goes first on the banks. One correction read is made per
-cycle and written back 3 cycles later, so the corrections take about 4 cycles
-each for both lanes (t_max is the largest t of the enabled lines). A
-correction whose page its lane has not looked up last waits about 4 cycles
-for the pool's three-stage page lookup, and the last two codewords span at
-most two pages each:
+period, the +1 is dropped. The solver then adds Berlekamp-Massey, a Chien and
+Forney queue that may hold the last codeword of every line, and the
+corrections of the last two codewords. These two, one per lane, are corrected
+while both lanes already write the next DTU's payload, which goes first on the
+banks. A correction goes only in a cycle in which its own lane holds no
+payload write and no other request holds its bank, which can leave one
+correction every 8 cycles. Each correction of the other lane's codeword can
+take one of these chances, at 4 cycles each (t_max is the largest t of the
+enabled lines). After the last correction read, the write-back takes 3 cycles,
+the lane's payload register can hold the report for 3 more, and the report
+takes 1. A correction whose page its lane has not looked up last waits about
+4 cycles for the lookup, and the last two codewords span at most two pages
+each:
 
 .. math::
 
-   \tau = \tau_s + (R_x + t_x + 5) + 4 (t_x + t_{max}) + 4 + 4 \cdot 4 + \sum_l (N_l + 3),
+   \tau = \tau_s + (R_x + t_x + 5) + \sum_l (N_l + 3) + 8 t_x + 4 t_{max} + 7 + 4 \cdot 4,
    \qquad
    \mathrm{DINT\_DELAY}_{min} = \tau + 3 - 2 N_x - 40 .
 
@@ -885,38 +893,52 @@ through the cycle model.
      - DINT_DELAY
      - Acknowledgment after last byte
    * - Four lines at 400 Mb/s (DTU_PERIOD 8,644), any legal traffic
-     - 33,802
-     - 33,255
-     - 33,805
+     - 34,861
+     - 34,314
+     - 34,864
    * - Four lines at 400 Mb/s, steady traffic
-     - 9,322
-     - 8,775
-     - 9,325
+     - 15,925
+     - 15,378
+     - 15,928
    * - Four lines at D = 1 at 400 Mb/s (DTU_PERIOD 541), steady traffic
-     - 2,947
-     - 2,400
-     - 2,950
+     - 3,038
+     - 2,491
+     - 3,041
    * - One line alone at 1.6 Gb/s (DTU_PERIOD 2,163)
-     - 2,428
-     - 1,881
-     - 2,431
+     - 2,527
+     - 1,980
+     - 2,530
 
-The reset value of DINT_DELAY is 33,255, which is safe for any legal traffic
+The reset value of DINT_DELAY is 34,314, which is safe for any legal traffic
 at the standard four-line configuration. At N = 255 the latency is
-DINT_DELAY + 550 cycles, so the acknowledgment then comes 33,805 cycles
-(318.9 us) after the last byte. Four D = 1 lines at 400 Mb/s fit the eight
+DINT_DELAY + 550 cycles, so the acknowledgment then comes 34,864 cycles
+(329.0 us) after the last byte. Four D = 1 lines at 400 Mb/s fit the eight
 tags only with their steady value, since the value for any legal traffic
-(3,930) would put the acknowledgment beyond eight DTU periods. The bound is
+(4,069) would put the acknowledgment beyond eight DTU periods. The bound is
 given only where every enabled line has N >= 8t (N >= 64 at R = 16), because
-with fewer bytes per error the corrections, all in one bank in the worst
-case, fall behind the syndromes without limit. In 2,128 one-line runs of the
-model (D from 1 to 16, N from 32 to 255, R from 2 to 16) no run within the
-contract exceeded the bound, the closest by 4 cycles. The steady figure of 8,775 is not safe
-for every legal sender, because a line that sends slowly and then at full
-speed reaches 10,804 cycles of decoding. Software may set the smaller value
-only where it knows the traffic is steady. A dominant neighbour raises the
-bound beyond the reset value (a 0.1 Gb/s line beside one at 1.5 Gb/s needs
-38,815), so software derives DINT_DELAY from the model for every other mix.
+with fewer bytes per error a lane's corrections, one every 8 cycles at worst,
+fall behind its syndromes without limit.
+
+The stall and correction terms are taken from the RTL, since the cycle model
+leaves out the page lookups. In RTL runs of one line at N = 255, the least
+DINT_DELAY without a late DTU is 1,892 for R = 16, D = 16 and DTU_PERIOD 2,163
+with t errors in each of the last two codewords and the next DTU at the pair
+rate.
+With steady traffic and errors in every codeword it is 1,301 (R = 2, D = 12,
+DTU_PERIOD 1,672, one error), 1,334 (R = 8, D = 12, four errors) and 1,819
+(R = 2, D = 16, DTU_PERIOD 2,163, one error). The bound gives 1,980, 1,349,
+1,394 and 1,875 for these. The model's 2,128 one-line runs (D from 1 to 16,
+N from 32 to 255, R from 2 to 16) all stay within the bound, but they do not
+exercise these terms.
+
+At the standard configuration the steady wait of the first pass (8,433
+cycles) comes within 256 cycles of DTU_PERIOD, so the next block of every
+other line counts as overtaking once, which gives the steady value of 15,378.
+It holds only where every DTU spreads over its period, so software may set it
+only where it knows the traffic is steady. A
+dominant neighbour raises the bound beyond the reset value (a 0.1 Gb/s line
+beside one at 1.5 Gb/s needs 52,734), so software derives DINT_DELAY from the
+model for every other mix.
 
 The cycle model also gives the margins below, with the read-out and lane
 rules as built (rule set ``BUILT`` of the model).
@@ -2060,7 +2082,7 @@ earlier forms.
      - Three-bit tags (``+test=fourlines`` at 400 Mb/s)
    * - 10
      - One DINT_DELAY reset value
-     - A 0.1 Gb/s line beside one at 1.5 Gb/s needs 38,815, above the reset
+     - A 0.1 Gb/s line beside one at 1.5 Gb/s needs 52,734, above the reset
        value
      - Still open: software sets DINT_DELAY from the model for such mixes
 
@@ -2069,9 +2091,8 @@ The one line that sends D = 16, N = 255 DTUs back to back (DTU_PERIOD 2,040,
 short for it and, once the correction port was modelled as built, also for
 the same line at 1.6 Gb/s, which needs 1,849 in the cycle model. The RTL
 needs 1,877 for that line (``+test=lanes``, rule 4 phase), 28 cycles more,
-because the model leaves out the pool's page lookups. The bound's
-correction and lookup terms now give 1,881 for both cases (Smallest safe
-DINT_DELAY).
+because the model leaves out the pool's page lookups. The bound gives 1,980
+for both cases (Smallest safe DINT_DELAY).
 
 Codes with fewer than 8 bytes per correctable error (N < 8t) have no safe
 DINT_DELAY in the model, because t errors in every codeword, all in one bank,
