@@ -650,22 +650,23 @@ alone does the following (gfast_fec specification, Reset of one domain):
        packet in progress is cut off without ``m_axis_tlast``. ``ack_valid``
        and ``m_axis_tvalid`` stay low until the lines are enabled again.
      - The bridge keeps running. An access in flight ends with ``pslverr``
-       once the bridge sees the core in reset. Accesses are refused until
-       9 ``pclk`` edges after the bridge sees the reset end.
+       once the bridge sees the core in reset. Accesses are refused for 10
+       to 11 ``pclk`` edges after the release (below).
    * - ``presetn`` alone
      - Traffic and registers are unaffected. A request that the core took
        before it saw the APB reset is carried out exactly once, and any
        other is not.
-     - The bridge is cleared. Accesses are refused until 10 ``pclk`` edges
-       after ``presetn`` rises.
+     - The bridge is cleared. Accesses are refused for 10 to 11 ``pclk``
+       edges after the release (below).
 
 Since each reset alone leaves the block in a defined state, the two may be
-asserted and released in either order. The bridge sees the end of ``rst_n``
-through a two-flop synchronizer on ``pclk``, so the first access is accepted
-10 ``pclk`` edges after ``presetn`` rises and about 11 after ``rst_n`` rises,
-whichever comes later. An access before that ends at once with ``pslverr``
-and has no effect, so software may also repeat a read of ID (0x000) until it
-ends without ``pslverr``.
+asserted and released in either order. An access whose setup cycle ends at
+one of the first 10 ``pclk`` edges after ``presetn`` or ``rst_n`` rises is
+refused. From the 12th edge on it is carried out, and at the 11th either can
+happen. A refused access ends with ``pslverr`` and no effect in the first
+cycle of its access phase, or at the 4th ``pclk`` edge after ``presetn``
+rises if that is later. Software may also repeat a read of ID (0x000) until
+it ends without ``pslverr``.
 
 Programming at start-up and after a retrain
 ===========================================

@@ -458,17 +458,21 @@ APB accesses
 
 An access starts on the first ``pclk`` cycle with ``psel`` (``penable`` and
 ``pprot`` are not read). It crosses into the core domain over a four-phase
-handshake and waits with ``pready`` low, for 9 to 11 ``pclk`` cycles, or up to 13 for a write to CODE. The
-number depends on the synchronizers in each direction and is not fixed, so a
-bench must accept any. An access ends in the next cycle, the first of its
-access phase, with ``pslverr`` high, ``prdata`` 0 and no effect in these cases.
+handshake. An access takes 9 to 11 ``pclk`` cycles from its setup cycle to
+the cycle with ``pready`` high, both counted, or up to 13 for a write to CODE.
+The number depends on the synchronizers in each direction and is not fixed,
+so a bench must accept any. An access is refused, with ``pslverr`` high,
+``prdata`` 0 and no effect, in these cases.
 
 * The core is in reset.
-* Fewer than 10 ``pclk`` edges have passed since ``presetn`` rose, or fewer
-  than 9 since the bridge saw the core leave reset. An access in the first
-  ``pclk`` cycle after either reset rises is always in this window.
+* Its setup cycle ends at one of the first 10 ``pclk`` edges after
+  ``presetn`` or ``rst_n`` rises. From the 12th edge on it is carried out,
+  and at the 11th either can happen.
 * The acknowledge of the previous access still reads high. Because ``pready``
   waits for it to fall, this never happens to back-to-back accesses.
+
+A refused access ends in the first cycle of its access phase, or at the 4th
+``pclk`` edge after ``presetn`` rises if that is later.
 
 Other access errors end with ``pslverr`` after the normal wait: an unmapped
 address (reads return 0, writes are ignored), a write to a read-only register

@@ -1587,24 +1587,29 @@ Register access
 An APB access starts on the first ``pclk`` cycle with ``psel``, because
 ``penable`` is not read. The bridge refuses it when the core is in reset (as
 seen through a synchronizer), when its settle counter has not run out, or when
-the previous access's acknowledge still reads high. A refused access ends in
-the next cycle, the first of its access phase, with ``pslverr`` high and
-``prdata`` 0. Otherwise the bridge loads the payload registers (address, data,
-strobes, direction) and raises ``req``.
+the previous access's acknowledge still reads high. A refused access ends
+with ``pslverr`` high and ``prdata`` 0 in the first cycle of its access phase,
+or at the 4th ``pclk`` edge after ``presetn`` rises if that is later, because
+the bridge leaves ``presetn`` through a two-flop synchronizer. Otherwise the
+bridge loads the payload registers (address, data, strobes, direction) and
+raises ``req``.
 
 The core brings ``req`` through two flops. When it sees ``req`` while idle and
 the APB side is not in reset, it copies the payload into its own command
 registers, carries the access out, loads the response and raises ``ack``.
 Seeing ``ack``, the bridge drops ``req`` and takes the read data, and it raises
 ``pready`` only once ``ack`` reads low again, so back-to-back accesses never
-meet a busy handshake. An access takes 9 to 11 ``pclk`` cycles. A write to CODE takes up to 13, because the core then derives P and the page
-count and checks the code, one step per cycle, before it acknowledges.
+meet a busy handshake. An access takes 9 to 11 ``pclk`` cycles from its setup
+cycle to the cycle with ``pready`` high, both counted. A write to CODE takes
+up to 13, because the core then derives P and the page count and checks the
+code, one step per cycle, before it acknowledges.
 
 The settle counter reloads to 7 at the bridge's reset and while the core is in
-reset, so the first access is accepted 9 ``pclk`` edges after the bridge's
-reset ends or after it sees the core's reset end. After its own reset the core
-waits until it has seen ``req`` low once, so a request held across the reset is
-never carried out again.
+reset. An access whose setup cycle ends at one of the first 10 ``pclk`` edges
+after ``presetn`` or ``rst_n`` rises is therefore refused. From the 12th edge
+on it is carried out, and at the 11th either can happen. After its own reset
+the core waits until it has seen ``req`` low once, so a request held across the
+reset is never carried out again.
 
 Reset of one domain
 -------------------
@@ -1627,15 +1632,15 @@ domain. ``rst_n`` must stay low for at least 4 ``pclk`` cycles (80 ns).
        the input is ignored until the reset is released.
      - The bridge keeps running. An access in flight ends with ``pslverr``
        once the bridge sees the core in reset, or normally if it had
-       completed before. Accesses are refused until 9 ``pclk`` edges after
-       the bridge sees the reset end.
+       completed before. Accesses are refused for 10 to 11 ``pclk`` edges
+       after the release (Register access).
    * - ``presetn`` alone
      - Traffic and registers are unaffected. The payload registers have no
        reset. A request the core accepted before it saw the APB reset is
        carried out exactly once with its own data, and any other is not
        carried out.
-     - The bridge and ``req`` are cleared. Accesses are refused until 9
-       ``pclk`` edges after the release.
+     - The bridge and ``req`` are cleared. Accesses are refused for 10 to 11
+       ``pclk`` edges after the release (Register access).
 
 With an ``rst_n`` pulse shorter than about two ``clk`` cycles that comes
 within about two ``clk`` cycles of an access start, the core can be out of
