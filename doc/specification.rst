@@ -1887,8 +1887,8 @@ and prints ``FIGURE coded_mbps``. The goal is at least 1,600.
      - 1,600.9
      - meets the goal
    * - ``delivered_mbps``
-     - 661.5
-     - every second DTU refused for room (Open items)
+     - 1,600.9
+     - no DTU refused (``signoff run --only bench`` at commit 99289fc)
 
 RAM timing
 ----------
