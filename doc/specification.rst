@@ -228,7 +228,8 @@ too. Every word that carries payload is written to the reorder pool at byte
 offset c (N - R) + 4w of the DTU, for word w of codeword c.
 
 From the last syndrome byte to the codeword's report, with the solver free, a
-lane takes the cycles below (W is the wait for a reorder bank).
+lane takes the cycles below. W is the wait for a reorder bank, at most 3k + 1
+cycles while the pool is otherwise idle.
 
 .. list-table::
    :header-rows: 1
@@ -243,7 +244,9 @@ lane takes the cycles below (W is the wait for a reorder bank).
    * - k corrections
      - R + t + N + 8 + k + W
 
-The bench measured 66 to 74 cycles at N = 32 and 291 to 299 at N = 255. When
+For one D = 1 codeword with 1, 8, 8 and 3 corrections at N = 32, 32, 255 and
+100, W was 4, 8, 24 and 10 cycles, so 8 corrections at R = 16 take 80 cycles
+at N = 32 and 319 at N = 255. When
 four lines end blocks together, codewords queue at the Chien search for up to
 about 4N cycles (1,047 cycles measured at N = 255).
 
