@@ -207,7 +207,8 @@ bytes of codeword 0, after correction, and its SID is
 ``{byte1[3:0], byte0}``.
 
 Each line has a traffic contract. Consecutive DTU starts are at least
-DTU_PERIOD cycles apart, and the four lines' rates add up to at most 1.6 Gb/s.
+DTU_PERIOD cycles apart, and a line's rate is D N bytes per DTU_PERIOD
+cycles. The four lines' rates add up to at most 1.6 Gb/s.
 A line with D = 1 also needs DTU_PERIOD >= 2 ceil(N/4). The contract also
 needs 7 DTU_PERIOD + ceil(D N/2) - 1 > DINT_DELAY + 2N + 40, so that no more
 than eight DTUs of a line await their acknowledgment, and the read-out must
@@ -236,10 +237,11 @@ unaffected unless stated.
      - Byte ``[7:0]`` is taken as the DTU's last byte and the DTU ends. Byte
        ``[15:8]`` is dropped.
    * - A start while the line's DTU is incomplete
-     - The incomplete DTU is discarded without acknowledgment, and a new DTU
-       opens with this pair. The discarded DTU uses no tag. Units it had
-       written stay in the RAM, and if they overwrote unread units of an
-       earlier DTU, that DTU is acknowledged bad as an overrun.
+     - The start counts in FRAMING. The incomplete DTU is discarded without
+       acknowledgment, and a new DTU opens with this pair. The discarded DTU
+       uses no tag. Units it had written stay in the RAM, and if they overwrote
+       unread units of an earlier DTU, that DTU is acknowledged bad as an
+       overrun.
    * - Bytes of a disabled line
      - Ignored and not counted.
 
@@ -296,8 +298,9 @@ acknowledgment time.
 Registers
 =========
 
-The register file is 32 bits wide on word addresses. Per-line registers
-repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
+The register file is 32 bits wide on word addresses. Bits that no field names
+read 0 and ignore writes. Per-line registers repeat for line l at
+0x100 + 0x40 l. Reset values apply after ``rst_n``, and
 ``presetn`` changes no register.
 
 .. list-table::
@@ -320,7 +323,9 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - 0x008
      - STATUS
      - RO
-     - ``[3:0]`` busy, ``[7:4]`` enabled, per line.
+     - ``[3:0]`` busy, ``[7:4]`` enabled, per line. Busy falls within 24
+       cycles after the line's last acknowledgment and the last beat of its
+       last packet, or after the last codeword report of a late DTU.
    * - 0x00C
      - CFG_ERR
      - RO
@@ -365,13 +370,15 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
    * - +0x18
      - EXP_SID
      - RO
-     - ``[11:0]`` expected SID.
+     - ``[11:0]`` expected SID. Reset 0.
    * - +0x1C
      - PAYLOAD
      - RO
      - ``[11:0]`` P = D (N - R), ``[20:16]`` PAGES = ceil(P/256), the pool
        pages of one DTU. Updated before the write to CODE that changes them
-       ends.
+       ends. After a CODE write that an enable would refuse, P is still
+       D (N - R) of the written fields, with N - R taken modulo 256 and the
+       product modulo 4,096, and PAGES is ceil(P/256).
    * - +0x20
      - GOOD
      - RO, write clears
@@ -406,7 +413,8 @@ repeat for line l at 0x100 + 0x40 l. Reset values apply after ``rst_n``, and
      - RO, write clears
      - ``[15:0]`` CW_FIXED, codewords decoded with at least one correction
        (check bytes included), ``[31:16]`` CW_FAIL, codewords that failed.
-       Only codewords of DTUs with a record count.
+       Only codewords of DTUs with a record count. Codewords of a late DTU
+       count only when reported before its acknowledgment.
 
 Counters are 16 bits unless stated and saturate. A write to a counter register
 clears a field when any of its bytes is strobed, whatever the data:
@@ -445,13 +453,15 @@ waiting rooms within the pool's 64 pages of 256 bytes:
    \sum_l \mathrm{WAIT}_l \lceil P_l / 256 \rceil + S \le 64, \qquad P_l = D_l (N_l - R_l)
 
 S is the steady need of the lines' configuration, which the specification
-tabulates (Reorder pool and capacity) for four lines at 400 Mb/s and
-N = 255. Where the table gives no figure, software can use S = 4 ceil(P/256)
-+ 8, a bound that held at every point the cycle model checked. Within the rule, every good DTU up
-to WAIT behind a gap waits and leaves in SID order, and the next one is
-acknowledged bad and counted in NOROOM. For example, four lines at D = 8,
-N = 255, R = 16 allow WAIT = 3 on one line, while at D = 13 to 16 the rule
-leaves no room and WAIT must be 0.
+tabulates (Reorder pool and capacity) for four lines at 400 Mb/s and N = 255.
+Where the table gives no figure, software can use S = 4 ceil(P/256) + 8 with
+the largest P of the enabled lines, a bound that held at every point the cycle
+model checked (four lines of one code). Where that exceeds 64 pages, as for one
+line alone at D = 15 or 16 (68 and 72 pages), no WAIT meets the rule and WAIT
+must be 0. Within the rule, every good DTU up to WAIT behind a gap waits and
+leaves in SID order, and the next one is acknowledged bad and counted in
+NOROOM. For example, four lines at D = 8, N = 255, R = 16 allow WAIT = 3 on one
+line, while at D = 13 to 16 the rule leaves no room and WAIT must be 0.
 
 APB accesses
 ------------
@@ -549,10 +559,11 @@ resource, or says that their order is free.
    * - DTU ending with no free slot in its line
      - Decoded and acknowledged bad, NOROOM + 1, data dropped.
    * - Gap given up
-     - GIVEUP cycles after EXP_SID last moved, EXP_SID jumps to the nearest
-       waiting SID, a few cycles later for a distant one. LOST counts the
-       skipped SIDs, and the waiting DTUs leave in order. A later copy of a
-       skipped SID is acknowledged good and dropped.
+     - GIVEUP cycles after EXP_SID last moved or a DTU began to wait, whichever
+       is later, EXP_SID jumps to the nearest waiting SID, a few cycles later
+       for a distant one. LOST counts the skipped SIDs, and the waiting DTUs
+       leave in order. A later copy of a skipped SID is acknowledged good and
+       dropped.
    * - Failed header codeword
      - Acknowledged bad with ``ack_sid_valid`` low and ``ack_sid`` 0, never
        under another DTU's SID.
@@ -578,11 +589,13 @@ resource, or says that their order is free.
    * - Several lines offering DTUs in one cycle
      - Their packets leave in line order, each whole.
    * - ``m_axis_tready`` held low
-     - The beat holds. Acknowledgments keep their times. A line's next
-       in-order DTU parks in its slot until the line's offer is taken, and
-       EXP_SID moves only then. Later in-order DTUs queue behind it without
-       using waiting room. Released and queued DTUs keep their slots and
-       pages, so later good DTUs that find no free slot or page are
+     - The beat holds. Acknowledgments keep their times. A line's next in-order
+       DTU parks in its slot until the line's offer is taken, and EXP_SID moves
+       only then. Later in-order DTUs queue behind it without using waiting
+       room, except after a filled gap. Then the DTUs that waited behind the
+       gap count against WAIT until the release steps reach them, and later
+       DTUs are judged ahead of a gap. Released and queued DTUs keep their
+       slots and pages, so later good DTUs that find no free slot or page are
        acknowledged bad (NOROOM).
    * - Overrun in the deinterleaver
      - The DTU that lost data is acknowledged bad, OVERRUN + 1.

@@ -516,7 +516,11 @@ setting above the rule is not refused, but then a line's DTUs can be decided
 NOROOM for lack of a page while another line's DTUs wait. For configurations
 that the table does not give, S <= 4 ceil(P/256) + 8 held at every point the
 model checked (five other codes at N = 32 to 200 among them), and software
-can use that bound.
+can use that bound with the largest P of the enabled lines. Every point
+checked had four lines of one code, so the bound counts four lines even when
+fewer are enabled. Where it exceeds 64 pages, as for one line alone at D = 15
+or 16 (68 and 72 pages), no WAIT meets the rule and WAIT must be 0. Such a
+line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
 
 .. list-table:: Steady need of four lines at 400 Mb/s, N = 255, ending together (cycle model, ``--pool``)
    :header-rows: 1
@@ -797,7 +801,8 @@ Traffic contract
 The stream carries at most one byte pair per cycle, of one line, with no
 backpressure. A line may send at the full pair rate within a DTU, and lines
 may alternate on any pair. The contract is per line: consecutive DTU starts
-are at least DTU_PERIOD cycles apart, counted from start to start. At 400 Mb/s
+are at least DTU_PERIOD cycles apart, counted from start to start, and a
+line's rate is D N bytes per DTU_PERIOD cycles. At 400 Mb/s
 a line sends 0.4718 bytes per cycle, so a 4,080-byte DTU takes 8,648 cycles.
 The reset value of DTU_PERIOD, 8,644 cycles, corresponds to 400.2 Mb/s. The
 four lines' rates add up to at most 1.6 Gb/s, and a line with D = 1 also needs
