@@ -512,7 +512,6 @@ def test_reset_value():
     assert latency.dint_delay(standard, 0, steady=True) == 15378
 
 
-@pytest.mark.xfail(strict=True, reason="rtl/gfast_fec.sv still resets DINT_DELAY to 33,255")
 def test_reset_value_matches_rtl():
     standard = [latency.Contract(255, 16, 16, 8644) for _ in range(4)]
     source = (Path(__file__).resolve().parents[1] / "rtl" / "gfast_fec.sv").read_text()
