@@ -103,6 +103,8 @@ package bench_pkg;
     longint plan_starts[4][$];
     bit plan_bursts[4][$];
     real plan_rate[4];
+    // a rate per DTU where listed, 0 for none
+    real plan_rates[4][$];
     int plan_dtus_sent[4];
     int plan_left[4];
     longint plan_opened[4];
@@ -112,6 +114,9 @@ package bench_pkg;
     int plan_turn = 0;
     bit [1:0] raw_line[$];
     bit [1:0] raw_valid[$];
+    // pairs without a start on one line, in every cycle that no DTU takes, up to an edge
+    int filler_line = -1;
+    longint filler_until = -1;
     dtu_c start_events[$];
     dtu_c end_events[$];
 
@@ -131,6 +136,12 @@ package bench_pkg;
     logic held_tlast = 0;
     int packets_seen = 0;
     int acks_seen = 0;
+    // beats of each packet and the cycles from its first beat to its last
+    longint pkt_first_beat = -1;
+    int pkt_beats = 0;
+    int packet_lines[$];
+    int packet_beats[$];
+    longint packet_spans[$];
     int core_reset_edges = 0;
 
     // throughput window
@@ -248,6 +259,7 @@ package bench_pkg;
         plan_starts[l].delete();
         plan_bursts[l].delete();
         plan_rate[l] = 0.0;
+        plan_rates[l].delete();
         plan_dtus_sent[l] = 0;
         plan_left[l] = 0;
         plan_sent[l] = 0;
@@ -271,6 +283,12 @@ package bench_pkg;
         plan_bursts[l].push_back(burst);
     endfunction
 
+    function real dtu_rate(int l);
+      if (plan_dtus_sent[l] >= 1 && plan_dtus_sent[l] <= plan_rates[l].size())
+        return plan_rates[l][plan_dtus_sent[l] - 1];
+      return plan_rate[l];
+    endfunction
+
     function int plan_choice(longint cycle);
       int order[$];
       int ready[$];
@@ -289,8 +307,8 @@ package bench_pkg;
           if (plan_dtus_sent[l] >= plan_count[l] || cycle < plan_next[l])
             continue;
         end
-        else if (plan_rate[l] > 0.0 && !plan_bursting[l]) begin
-          if (real'(plan_sent[l] + 2) > plan_rate[l] * real'(cycle - plan_opened[l] + 1) + 1.0)
+        else if (dtu_rate(l) > 0.0 && !plan_bursting[l]) begin
+          if (real'(plan_sent[l] + 2) > dtu_rate(l) * real'(cycle - plan_opened[l] + 1) + 1.0)
             continue;
         end
         ready.push_back(l);
@@ -373,8 +391,14 @@ package bench_pkg;
           end
         end
       endcase
-      if (chosen >= 0)
+      if (chosen >= 0) begin
         send_pair(chosen, edge_next);
+      end
+      else if (filler_line >= 0 && edge_next <= filler_until) begin
+        vif.fin_line = 2'(filler_line);
+        vif.fin_valid = 2'b11;
+        vif.fin_data = 16'(rng.next());
+      end
     endfunction
 
     function void falling_edge();
@@ -406,6 +430,7 @@ package bench_pkg;
       pkt_pos = 0;
       pkt_bad = 0;
       pkt_dtu = null;
+      pkt_beats = 0;
       if (lines[l].sendq.size() == 0 || lines[l].sendq[0].presented)
         void'(lines[l].decide_early());
       if (lines[l].sendq.size() == 0 || lines[l].sendq[0].presented)
@@ -471,6 +496,9 @@ package bench_pkg;
       if (!contiguous)
         fail($sformatf("m_axis_tkeep %b is not contiguous from bit 0", vif.m_axis_tkeep));
       count = vif.m_axis_tkeep[0] + vif.m_axis_tkeep[1] + vif.m_axis_tkeep[2] + vif.m_axis_tkeep[3];
+      if (pkt_beats == 0)
+        pkt_first_beat = now_edge;
+      pkt_beats++;
       if (!vif.m_axis_tlast && vif.m_axis_tkeep != 4'b1111)
         fail($sformatf("m_axis_tkeep %b on a beat without tlast", vif.m_axis_tkeep));
       if (pkt_dtu != null) begin
@@ -498,6 +526,9 @@ package bench_pkg;
           delivered_bytes += pkt_dtu.window_bytes;
         end
         packets_seen++;
+        packet_lines.push_back(pkt_line);
+        packet_beats.push_back(pkt_beats);
+        packet_spans.push_back(now_edge - pkt_first_beat + 1);
         pkt_active = 0;
       end
     endfunction
@@ -1116,7 +1147,7 @@ package bench_pkg;
 
     task test_full_rate();
       dtu_c x;
-      watchdog_edges = 100000;
+      watchdog_edges = 120000;
       ready_mode = READY_ON;
       tag_guard = 0;
       full_rate_phase(16, 255, 16, 3000, 4);
@@ -1142,6 +1173,7 @@ package bench_pkg;
       if (lines[0].count[C_LATE] != 1)
         fail("the late DTU was not counted by the model");
       check_counters(4'b0001);
+      egress_phase();
     endtask
 
     // Four lines ending DTUs together, then line 0 alone at the full pair rate
@@ -1408,7 +1440,7 @@ package bench_pkg;
 
     task test_tracker();
       dtu_c waiter;
-      watchdog_edges = 300000;
+      watchdog_edges = 500000;
       ready_mode = READY_ON;
       configure_line(0, 64, 8, 2, 64, 400, 0, 3, 0);
       configure_line(1, 64, 8, 2, 64, 400, 0, 7, 2500);
@@ -1568,6 +1600,7 @@ package bench_pkg;
       // line 3 above and the four-lines run's steady sweep cover.
       ready_mode = READY_ON;
       capacity_phase(4'hF, 8, 16, 3);
+      reuse_phase();
     endtask
 
     task wait_sent(dtu_c x, int limit);
@@ -1777,7 +1810,7 @@ package bench_pkg;
       bit [31:0] value;
       bit slverr;
       bit ended;
-      watchdog_edges = 90000;
+      watchdog_edges = 110000;
       ready_mode = READY_RANDOM;
       ready_percent = 85;
 
@@ -2026,6 +2059,7 @@ package bench_pkg;
       payload_cases();
       clear_sweep(C_LOST, 3);
       clear_sweep(C_FIXED, 2);
+      enable_phase();
     endtask
 
     // The model must agree with the refusals that the case intends, so that a fault shared by
@@ -3203,7 +3237,7 @@ package bench_pkg;
       int order_gap;
       int shared_dint;
       int back_dint;
-      watchdog_edges = 450000;
+      watchdog_edges = 600000;
       ready_mode = READY_ON;
       if ($value$plusargs("shared_dint=%d", shared_dint)) begin
         shared_lane_phase(shared_dint, 0);
@@ -3240,6 +3274,284 @@ package bench_pkg;
       back_to_back_phase(BACK_DINT - 1, 1);
       late_block_phase();
       rules_phases(0);
+      urgency_case(0);
+      urgency_case(1);
+    endtask
+
+    // A reused tag. Line 0 (D = 4, N = 64, R = 8, DINT_DELAY 2,007, so L = 2,175) sends ten clean DTUs
+    // at the pair rate, 16,655 cycles apart. DTU k + 8 takes the tag of DTU k and starts
+    // 133,240 = DINT_DELAY + 2N + 33 + 2^17 cycles after it, so that modulo 2^17 it ends 7 cycles
+    // before the acknowledgment time of DTU k. Every DTU must be acknowledged good at last byte + L
+    // and delivered.
+    task reuse_phase();
+      localparam int SPACING = 16655;
+      dtu_c sent[$];
+      bit delivered;
+      clear_counters();
+      configure_line(0, 64, 8, 4, 400, 2007, 0, 0, 0);
+      set_enables(4'b0001);
+      stream_mode = MODE_ROUND;
+      ready_mode = READY_ON;
+      source_spacing[0] = SPACING;
+      source_next[0] = edge_count + 4;
+      for (int k = 0; k < 10; k++) begin
+        sent.push_back(clean_dtu(0, k));
+        send(sent[k]);
+      end
+      wait_drained(10 * SPACING + 5000);
+      set_enables(4'b0000);
+      wait_idle(4'b0001);
+      for (int k = 8; k < 10; k++) begin
+        delivered = sent[k].presented && sent[k].sent_bytes == sent[k].paylen;
+        $display({"reuse: DTU %0d starts %0d cycles after DTU %0d, last byte at edge %0d, ",
+                  "acknowledged good at + %0d: %0s, delivered: %0s"}, k, sent[k].t_start - sent[k - 8].t_start,
+                 k - 8, sent[k].t_last, lines[0].latency(), sent[k].ack_matched ? "yes" : "no",
+                 delivered ? "yes" : "no");
+        if (sent[k].t_start - sent[k - 8].t_start != 8 * SPACING)
+          fail($sformatf("reuse: DTU %0d started %0d cycles after DTU %0d, not %0d", k,
+                         sent[k].t_start - sent[k - 8].t_start, k - 8, 8 * SPACING));
+      end
+      foreach (sent[k])
+        if (!sent[k].presented || sent[k].sent_bytes != sent[k].paylen)
+          fail($sformatf("reuse: %s was not delivered", sent[k].name()));
+      expect_clean("reuse", 4'b0001);
+      check_counters(4'b0001);
+    endtask
+
+    // Urgency of the lanes with a slow sender that turns fast. Lines 0 and 1 keep the reset
+    // configuration (D = 16, N = 255, R = 16, DTU_PERIOD 8,644, DINT_DELAY from reset). Line 1 sends
+    // SID 0 at 400 Mb/s, so that its last byte comes 8,634 cycles after its start (T0), and SID 1 from
+    // T0 + 10 in every cycle that line 0 leaves free. Line 0 does the same 4,000 cycles later. In
+    // case A lines 2 and 3 have not been enabled since reset. In case B they are enabled at D = 1,
+    // N = 32, R = 4, DTU_PERIOD 2,000 with the bound's DINT_DELAY and send nothing. All DTUs are
+    // clean, and all four must be good and delivered, none overrun.
+    task urgency_case(bit idle_lines);
+      real rate;
+      dtu_c sent[2][$];
+      string label;
+      label = idle_lines ? "urgency B, lines 2 and 3 enabled and idle" : "urgency A, lines 2 and 3 never enabled";
+      core_reset(12);
+      wait_apb_ready();
+      plan_reset();
+      clear_counters();
+      ready_mode = READY_ON;
+      if (idle_lines) begin
+        for (int l = 2; l < 4; l++)
+          configure_line(l, 32, 4, 1, 2000, 0, 0, 0, 0);
+        for (int l = 2; l < 4; l++)
+          reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 0));
+        $display("%s: DINT_DELAY %0d on lines 2 and 3, bound %0d for lines 0 and 1 against %0d set", label,
+                 lines[2].dint_delay, safe_dint(0, 4'hF, 0), lines[0].dint_delay);
+      end
+
+      // The last pair of a DTU at this rate comes 8,634 cycles after its first.
+      rate = 4079.0 / 8634.5;
+      for (int l = 0; l < 2; l++) begin
+        for (int k = 0; k < 2; k++) begin
+          sent[l].push_back(clean_dtu(l, k));
+          send(sent[l][k]);
+        end
+        plan_starts[l] = '{4000 * (1 - l), 4000 * (1 - l) + 8644};
+        plan_bursts[l] = '{0, 0};
+        plan_rates[l] = '{rate, 0.0};
+        plan_line(l, 2, 0, 0, rate);
+      end
+      plan_go(label, idle_lines ? 4'hF : 4'b0011, 70000);
+      for (int l = 1; l >= 0; l--)
+        for (int k = 0; k < 2; k++)
+          $display({"%s: line %0d SID %0d starts at %0d, last byte at %0d, acknowledged as expected: %0s, ",
+                    "delivered: %0s"}, label, l, k, sent[l][k].t_start - pattern_origin,
+                   sent[l][k].t_last - pattern_origin, sent[l][k].ack_matched ? "yes" : "no",
+                   sent[l][k].presented && sent[l][k].sent_bytes == sent[l][k].paylen ? "yes" : "no");
+      for (int l = 0; l < 2; l++)
+        foreach (sent[l][k])
+          if (!sent[l][k].presented || sent[l][k].sent_bytes != sent[l][k].paylen)
+            fail($sformatf("%s: %s was not delivered", label, sent[l][k].name()));
+    endtask
+
+    // Enable while pairs without a start arrive. After a core reset line 1 is set to D = 1, N = 32,
+    // R = 4, DTU_PERIOD 100, DINT_DELAY 300, and pairs without a start come on it in every cycle that
+    // no DTU takes. The first edge whose pair counts in FRAMING is where the LINE_EN write takes
+    // effect. With lead < 0 the trial finds it: the pairs stop 60 cycles after the clk edge that
+    // first sees the request, and lead returns the cycles from that edge to the first counted pair.
+    // Otherwise a clean 16-pair DTU starts offset cycles after the write takes effect, and 40 pairs
+    // follow it, so FRAMING must read 40 + offset and the DTU must be acknowledged and delivered.
+    task enable_trial(int offset, inout int lead);
+      dtu_c x;
+      longint sampled;
+      bit [31:0] value;
+      int counted;
+      core_reset(12);
+      wait_apb_ready();
+      configure_line(1, 32, 4, 1, 100, 300, 0, 0, 0);
+      stream_mode = MODE_ROUND;
+      ready_mode = READY_ON;
+      filler_line = 1;
+      filler_until = 1 << 40;
+      wait_edges(20);
+      fork
+        set_enables(4'b0010);
+        begin
+          wait (vif.psel === 1'b1);
+          @(posedge vif.pclk);
+          sampled = edge_count + 1;
+          if (lead < 0) begin
+            filler_until = sampled + 60;
+          end
+          else begin
+            x = clean_dtu(1, 0);
+            source_spacing[1] = 100;
+            source_next[1] = sampled + lead + offset;
+            send(x);
+            filler_until = sampled + lead + offset + 16 + 39;
+          end
+        end
+      join
+      while (edge_count <= filler_until + 2)
+        @(posedge vif.clk);
+      wait_drained(3000);
+      filler_line = -1;
+      reg_read(A_FRAMING, value);
+      counted = value[15:8];
+      if (lead < 0) begin
+        lead = 61 - counted;
+        $display("enable: the LINE_EN write takes effect %0d cycles after the clk edge that first sees it", lead);
+        if (counted < 1 || counted > 60)
+          fail($sformatf("enable: FRAMING counted %0d of the pairs after the write, so it took no effect in time",
+                         counted));
+        lines[1].count[C_FRAMING] = counted;
+      end
+      else begin
+        lines[1].add(C_FRAMING, 40 + offset);
+        $display({"enable: DTU starts %0d cycles after the write takes effect: FRAMING %0d (expected %0d), ",
+                  "acknowledged as expected: %0s, delivered: %0s"}, offset, counted, 40 + offset,
+                 x.ack_matched ? "yes" : "no", x.presented && x.sent_bytes == x.paylen ? "yes" : "no");
+        if (x.t_start != sampled + lead + offset)
+          fail($sformatf("enable: the DTU started at edge %0d, not %0d", x.t_start, sampled + lead + offset));
+        if (counted != 40 + offset)
+          fail($sformatf("enable: FRAMING %0d with the DTU %0d cycles after the enable, expected %0d", counted,
+                         offset, 40 + offset));
+        if (!x.presented || x.sent_bytes != x.paylen)
+          fail($sformatf("enable: %s was not delivered", x.name()));
+      end
+      set_enables(4'b0000);
+      wait_idle(4'b0010);
+      check_counters(4'b0010);
+    endtask
+
+    task enable_phase();
+      int lead;
+      lead = -1;
+      enable_trial(0, lead);
+      for (int offset = 0; offset < 3; offset++)
+        enable_trial(offset, lead);
+    endtask
+
+    // Egress rate. Line 0 (D = 2, N = 255, R = 16, DTU_PERIOD 2,000, DINT_DELAY 2,000) sends three
+    // clean DTUs with the sink always ready, so each packet of 120 beats must take 120 consecutive
+    // cycles.
+    task egress_phase();
+      int first;
+      int beats;
+      longint cycles;
+      clear_counters();
+      configure_line(0, 255, 16, 2, 2000, 2000, 0, 0, 0);
+      set_enables(4'b0001);
+      ready_mode = READY_ON;
+      stream_mode = MODE_ROUND;
+      source_spacing[0] = 2000;
+      source_next[0] = edge_count + 4;
+      first = packet_spans.size();
+      for (int k = 0; k < 3; k++)
+        send(clean_dtu(0, k));
+      wait_drained();
+      set_enables(4'b0000);
+      wait_idle(4'b0001);
+      check_counters(4'b0001);
+      beats = 0;
+      cycles = 0;
+      for (int i = first; i < packet_spans.size(); i++) begin
+        $display("egress: packet %0d of line %0d, %0d beats in %0d cycles", i - first, packet_lines[i],
+                 packet_beats[i], packet_spans[i]);
+        if (packet_spans[i] != packet_beats[i])
+          fail($sformatf("egress: a packet of %0d beats took %0d cycles with m_axis_tready high", packet_beats[i],
+                         packet_spans[i]));
+        beats += packet_beats[i];
+        cycles += packet_spans[i];
+      end
+      if (packet_spans.size() - first != 3)
+        fail($sformatf("egress: %0d packets, expected 3", packet_spans.size() - first));
+      if (cycles > 0)
+        $display("egress: %0d beats in %0d cycles, %0.2f bytes per cycle", beats, cycles,
+                 real'(3 * 2 * (255 - 16)) / real'(cycles));
+    endtask
+
+    // Four lines held to exactly 400 Mb/s, N = 255, WAIT 0, with t errors in every codeword as the
+    // cycle model has them. The lines start together (shift 0) or lines 2 and 3 one shift later, at
+    // their steady-traffic DINT_DELAY. The good DTUs that the block refuses are read from NOROOM. A
+    // refused SID is not sent again, so the later DTUs of its line are refused as ahead of a gap, as
+    // in the cycle model's case. Only the acknowledgments and packets are checked here.
+    task pool_rate_point(int d, int r, int shift);
+      int period;
+      int count;
+      real rate;
+      bit [31:0] value;
+      int refused;
+      int delivered;
+      int counts[4];
+      bit [31:0] contract;
+      string label;
+      period = line_period(d, 255);
+      count = (6 * WORKLOAD_PERIOD + period - 1) / period;
+      if (count < 5)
+        count = 5;
+      rate = 400.0e6 / 8.0 / 105.984e6;
+      label = $sformatf("pool at 400 Mb/s, D = %0d, R = %0d, lines 2 and 3 %0d cycles later", d, r, shift);
+      plan_reset();
+      clear_counters();
+      for (int l = 0; l < 4; l++)
+        configure_line(l, 255, r, d, period, 0, 1000 * l, 0, 0);
+      for (int l = 0; l < 4; l++)
+        reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 1));
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < count; k++)
+          send(full_error_dtu(l, 1000 * l + k));
+        plan_line(l, count, l >= 2 ? shift : 0, 0, rate);
+      end
+      set_enables(4'hF);
+      tag_guard = 0;
+      pattern_origin = edge_count + 16;
+      wait_drained(count * period + 30000);
+      stream_mode = MODE_ROUND;
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      refused = 0;
+      delivered = 0;
+      reg_read(A_CONTRACT, contract);
+      for (int l = 0; l < 4; l++) begin
+        reg_read(line_reg(l, R_NOROOM), value);
+        counts[0] = value[15:0];
+        reg_read(line_reg(l, R_GOOD), value);
+        counts[1] = value[15:0];
+        reg_read(line_reg(l, R_LATE), value);
+        counts[2] = value[15:0];
+        reg_read(line_reg(l, R_OVERRUN), value);
+        counts[3] = value[15:0];
+        $display("%s: line %0d NOROOM %0d GOOD %0d LATE %0d OVERRUN %0d CONTRACT %0d", label, l, counts[0],
+                 counts[1], counts[2], counts[3], contract[8*l +: 8]);
+        refused += counts[0];
+        delivered += counts[1];
+      end
+      $display("%s: NOROOM %0d of %0d DTUs, %0d delivered", label, refused, 4 * count, delivered);
+    endtask
+
+    task test_pool_rate();
+      watchdog_edges = 1200000;
+      ready_mode = READY_ON;
+      for (int d = 15; d <= 16; d++) begin
+        pool_rate_point(d, 2, 0);
+        pool_rate_point(d, 2, line_period(d, 255) / 64);
+      end
     endtask
 
     task run();
@@ -3267,6 +3579,24 @@ package bench_pkg;
         "lanes": test_lanes();
         "rules": test_rules();
         "steady": test_steady();
+        "reuse": begin
+          watchdog_edges = 200000;
+          reuse_phase();
+        end
+        "urgency": begin
+          watchdog_edges = 200000;
+          urgency_case(0);
+          urgency_case(1);
+        end
+        "enable": begin
+          watchdog_edges = 40000;
+          enable_phase();
+        end
+        "egress": begin
+          watchdog_edges = 40000;
+          egress_phase();
+        end
+        "poolrate": test_pool_rate();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
