@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of the RTL in Icarus: no control output may be unknown after reset."""
+"""Four-state reset simulation of the RTL in Icarus: no control output may be unknown after reset,
+nor while one clean DTU passes through a line."""
 
 import argparse
 import os
@@ -29,6 +30,16 @@ IDLE = {
 DATA_INPUTS = {"scan_in", "fin_data", "fin_line", "paddr", "pwdata", "pstrb", "pprot"}
 CLOCKS_AND_RESETS = {"clk", "pclk", "rst_n", "presetn"}
 
+# The DTU after reset: line 0 at D = 1, N = 32, R = 4, SID 0, which START_SID 0 makes the next in order.
+# Its record is the first of the line since reset, so every field it reads must have been written.
+DTU_LINE = 0
+DTU_N = 32
+DTU_R = 4
+DTU_PERIOD = 100
+DTU_DINT_DELAY = 300
+LATENCY = DTU_DINT_DELAY + 2 * DTU_N + 40
+BEATS = -(-(DTU_N - DTU_R) // 4)
+
 # Output rules by port, clock and qualifier. A port with a qualifier may be unknown only while
 # the qualifier bit of its channel is a known 0. Every other port must be 0 or 1 throughout.
 RULES = [
@@ -50,6 +61,44 @@ RULES = [
 
 class Failure(Exception):
     pass
+
+
+def gf_mul(a, b):
+    product = 0
+    while b:
+        if b & 1:
+            product ^= a
+        a <<= 1
+        if a & 0x100:
+            a ^= 0x11D
+        b >>= 1
+    return product
+
+
+def codeword(payload, check):
+    """Systematic Reed-Solomon codeword over x^8+x^4+x^3+x^2+1, generator roots alpha^0 to alpha^(R-1)."""
+    generator = [1]
+    root = 1
+    for _ in range(check):
+        shifted = [0] + generator
+        for j, coefficient in enumerate(generator):
+            shifted[j] ^= gf_mul(coefficient, root)
+        generator = shifted
+        root = gf_mul(root, 2)
+    remainder = [0] * check
+    for byte in payload:
+        feedback = byte ^ remainder[-1]
+        remainder = [gf_mul(feedback, generator[0])] + [remainder[j - 1] ^ gf_mul(feedback, generator[j])
+                                                         for j in range(1, check)]
+    return list(payload) + remainder[::-1]
+
+
+def dtu_pairs():
+    payload = [(37 * i + 11) & 0xFF for i in range(DTU_N - DTU_R)]
+    payload[0] = 0
+    payload[1] &= 0xF0
+    stream = codeword(payload, DTU_R)
+    return [stream[i] | stream[i + 1] << 8 for i in range(0, len(stream), 2)]
 
 
 def run(command, log, cwd, timeout):
@@ -133,10 +182,75 @@ def write_bench(path, ports, data_x, x_cycles, idle_cycles, check_cycles):
         "",
         *[f"  integer allowed_{port} = 0;" for port, _, qualifier in RULES if qualifier and port in ports],
         "",
+        "  integer clk_edges = 0;",
+        "  integer last_edge = -1;",
+        "  integer acks = 0;",
+        "  integer ack_edge = -1;",
+        "  logic [2:0] ack_fields = 3'b0;",
+        "  logic [11:0] ack_number = 0;",
+        "  integer beats = 0;",
+        "  logic last_beat = 1'b0;",
+        "  integer apb_errors = 0;",
+        "  always @(posedge clk) clk_edges++;",
+        "",
         "  task automatic unknown(input string port, input string clock, input integer cycle, input string value);",
         "    reports++;",
         '    if (reports <= 200) $display("UNKNOWN %s %s %0d %0t %s", port, clock, cycle, $realtime, value);',
         "  endtask",
+        "",
+    ]
+
+    # An APB write, repeated while the bridge refuses it after reset
+    rest = {name: ("'x" if data_x and name in DATA_INPUTS else IDLE[name])
+            for name in ("paddr", "pwdata", "pstrb", "pwrite", "psel", "penable", "fin_data", "fin_line",
+                         "fin_valid", "fin_start")}
+    lines += [
+        "  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);",
+        "    integer attempt;",
+        "    integer waited;",
+        "    logic done;",
+        "    done = 1'b0;",
+        "    for (attempt = 0; attempt < 40 && !done; attempt++) begin",
+        "      @(negedge pclk);",
+        "      paddr = address;",
+        "      pwdata = data;",
+        "      pstrb = 4'hF;",
+        "      pwrite = 1'b1;",
+        "      psel = 1'b1;",
+        "      penable = 1'b0;",
+        "      @(posedge pclk);",
+        "      @(negedge pclk);",
+        "      penable = 1'b1;",
+        "      waited = 0;",
+        "      do begin",
+        "        @(posedge pclk);",
+        "        waited++;",
+        "      end while (pready !== 1'b1 && waited < 100);",
+        "      done = pready === 1'b1 && pslverr === 1'b0;",
+        "      @(negedge pclk);",
+        *[f"      {name} = {rest[name]};" for name in ("psel", "penable", "pwrite", "paddr", "pwdata", "pstrb")],
+        "    end",
+        "    if (!done) apb_errors++;",
+        "  endtask",
+        "",
+    ]
+
+    # acknowledgment and beats, each seen before the clk edge that samples it
+    lines += [
+        "  always @(negedge clk) if (checking) begin",
+        f"    if (ack_valid[{DTU_LINE}] === 1'b1) begin",
+        "      acks++;",
+        "      if (ack_edge < 0) begin",
+        "        ack_edge = clk_edges + 1;",
+        f"        ack_fields = {{ack_valid[{DTU_LINE}], ack_good[{DTU_LINE}], ack_sid_valid[{DTU_LINE}]}};",
+        f"        ack_number = ack_sid[{12 * DTU_LINE + 11}:{12 * DTU_LINE}];",
+        "      end",
+        "    end",
+        "    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin",
+        "      beats++;",
+        "      last_beat = m_axis_tlast;",
+        "    end",
+        "  end",
         "",
     ]
 
@@ -175,6 +289,25 @@ def write_bench(path, ports, data_x, x_cycles, idle_cycles, check_cycles):
         "    @(negedge pclk) presetn = 1'b1;",
         "    checking = 1'b1;",
         f"    repeat ({check_cycles}) @(posedge clk);",
+        "",
+        f"    // one clean DTU on line {DTU_LINE}, started once its configuration has settled",
+        f"    apb_write(12'h{0x100 + 0x40 * DTU_LINE:03X}, 32'h{(1 << 16) | (DTU_R << 8) | DTU_N:08X});",
+        f"    apb_write(12'h{0x104 + 0x40 * DTU_LINE:03X}, 32'd{DTU_PERIOD});",
+        f"    apb_write(12'h{0x108 + 0x40 * DTU_LINE:03X}, 32'd{DTU_DINT_DELAY});",
+        f"    apb_write(12'h004, 32'h{1 << DTU_LINE:X});",
+        "    repeat (40) @(posedge clk);",
+        *[line for index, pair in enumerate(dtu_pairs()) for line in (
+            "    @(negedge clk);",
+            f"    fin_line = 2'd{DTU_LINE};",
+            "    fin_valid = 2'b11;",
+            f"    fin_start = 1'b{int(index == 0)};",
+            f"    fin_data = 16'h{pair:04X};")],
+        "    last_edge = clk_edges + 1;",
+        "    @(negedge clk);",
+        *[f"    {name} = {rest[name]};" for name in ("fin_valid", "fin_start", "fin_data", "fin_line")],
+        f"    repeat ({LATENCY + 200}) @(posedge clk);",
+        '    $display("DTU last %0d acks %0d ack %0d fields %b sid %h beats %0d tlast %b apb %0d", last_edge, acks, '
+        'ack_edge, ack_fields, ack_number, beats, last_beat, apb_errors);',
         *[f'    $display("ALLOWED {port} %0d", allowed_{port});' for port, _, qualifier in RULES
           if qualifier and port in ports],
         '    $display("DONE clk %0d pclk %0d unknown %0d", clk_cycle, pclk_cycle, reports);',
@@ -195,7 +328,7 @@ def main():
                         help="leave data inputs unknown after reset while their valid or select is low")
     parser.add_argument("--x-cycles", type=int, default=8, help="clk cycles of reset with unknown inputs")
     parser.add_argument("--idle-cycles", type=int, default=8, help="clk cycles of reset with idle inputs")
-    parser.add_argument("--cycles", type=int, default=600, help="clk cycles checked after reset")
+    parser.add_argument("--cycles", type=int, default=600, help="clk cycles checked after reset before the DTU")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
     args = parser.parse_args()
 
@@ -231,6 +364,20 @@ def main():
         if code != 0 or not done:
             raise Failure(f"simulation did not finish ({code}), see {out / 'run.log'}")
         report.append(f"checked {done.group(1)} clk and {done.group(2)} pclk falling edges after reset")
+        step = re.search(r"^DTU last (-?\d+) acks (\d+) ack (-?\d+) fields (\S+) sid (\S+) beats (\d+) "
+                         r"tlast (\S+) apb (\d+)", log, re.M)
+        if not step:
+            raise Failure(f"the DTU step did not report, see {out / 'run.log'}")
+        last, acks, ack, fields, sid, beats, tlast, apb = step.groups()
+        report.append(f"DTU on line {DTU_LINE} (D = 1, N = {DTU_N}, R = {DTU_R}, SID 0): last byte at edge {last}, "
+                      f"{acks} acknowledgment(s), the first at edge {ack} (valid, good, SID valid {fields}, "
+                      f"SID {sid} hex), {beats} beats, tlast {tlast}")
+        if int(apb):
+            failed.append(f"{apb} configuration writes ended with pslverr or no pready")
+        if int(acks) != 1 or int(ack) - int(last) != LATENCY or fields != "111" or sid != "000":
+            failed.append(f"the DTU was not acknowledged once, good and with SID 0, at last byte + {LATENCY}")
+        if int(beats) != BEATS or tlast != "1":
+            failed.append(f"the DTU's packet was not {BEATS} beats ending with tlast")
 
         events = {}
         for match in re.finditer(r"^UNKNOWN (\S+) (\S+) (\d+) (\S+) (\S+)", log, re.M):

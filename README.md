@@ -197,7 +197,7 @@ failed. Its steps are also targets of their own:
 | Target | What it runs | Report |
 |---|---|---|
 | `scan-sim` | `scripts/scan_shift_sim.py`, a pattern through every chain of the final netlist in Icarus | `build/checks/scan/scan_shift.rpt` |
-| `xprop-sim` | `scripts/xprop_sim.py`, four-state reset of the RTL, no control output unknown | `build/checks/xprop/` |
+| `xprop-sim` | `scripts/xprop_sim.py`, four-state reset of the RTL and one clean DTU after it, no control output unknown | `build/checks/xprop/` |
 | `rules-check` | `scripts/check_manufacturing.py` on the final database | `build/checks/manufacturing.rpt` |
 | `current-density` | `scripts/current_density.py` on sign-off's `ir/*.current.csv` | `build/checks/current_density.rpt` |
 | `clock-figures` | `scripts/clock_figures.tcl`, one corner per session | `build/checks/clock_slow.rpt`, `clock_fast.rpt` |
