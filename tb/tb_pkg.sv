@@ -14,7 +14,7 @@ package tb_pkg;
   // a chained or parked release reaches the offer register within this many cycles
   localparam int OFFER_SLACK = 6;
   localparam int FUZZY_RELEASE = 64;
-  localparam int DINT_DELAY_RESET = 33255;
+  localparam int DINT_DELAY_RESET = 34314;
 
   // DTU tags per line, so at most this many DTUs of a line await acknowledgment
   localparam int TAGS = 8;
@@ -524,18 +524,18 @@ package tb_pkg;
         if (r[l] / 2 > t_most)
           t_most = r[l] / 2;
       end
-    // solver, corrections of the last two codewords and their page lookups
-    solver = r[x] + r[x] / 2 + 5 + 4 * (r[x] / 2 + t_most) + 4 + 4 * 4;
+    // solver, corrections of the last codeword, write-back and page lookups
+    solver = r[x] + r[x] / 2 + 5 + 8 * (r[x] / 2) + 4 * t_most + 7 + 4 * 4;
     for (int l = 0; l < 4; l++)
       if (d[l] > 0)
         solver += n[l] + 3;
     wait_cycles = 17;
     while (wait_cycles < (1 << 22)) begin
-      work = 17 + (d[x] + 1) / 2 * n[x];
+      work = 17 + (d[x] + 1) / 2 * (n[x] + 8);
       for (int l = 0; l < 4; l++)
         if (d[l] > 0 && l != x) begin
           overtakes = (wait_cycles + 256) / period[l] + (steady ? 0 : 1);
-          work += ((1 + overtakes) * d[l] + 1) / 2 * n[l];
+          work += ((1 + overtakes) * d[l] + 1) / 2 * (n[l] + 8);
         end
       if (work <= wait_cycles)
         return wait_cycles + solver + 3 - 2 * n[x] - 40 > 0 ? wait_cycles + solver + 3 - 2 * n[x] - 40 : 0;
