@@ -290,8 +290,12 @@ read-out holds none of its blocks. The line's three-bit tag keeps counting
 across a disable, and only a reset clears it. A DTU cut short by a new start
 or by a disable uses no tag and no stride step. Its units already written stay
 in the RAM, and they are flagged as an overrun if they land on unread data.
-The values derived from the line's configuration (Dh, Nh, W and the like)
-settle 3 cycles after the line's clock starts running.
+The values derived from the line's configuration (Dh, Nh, W, the last unit
+and the address wrap point) are registers on the free-running clock, not the
+line's gated clock. They settle 3 cycles after a CODE write (the wrap point
+4), and the register file carries out the next LINE_EN write no sooner than
+11 cycles after it, so they hold the new configuration in the cycle the
+enable takes effect.
 
 Worked example, D = 3 and N = 5
 -------------------------------
@@ -453,10 +457,16 @@ a line's offer is still occupied, its next in-order DTUs queue in their own
 slots without the room check (Q in Dispositions), and E advances as each is
 handed over. So under egress backpressure EXP_SID lags the DTUs already
 decided in order, and packets of different lines leave in the order of their
-offers. The egress looks up each page of a DTU in the page table as it comes
-to it, gives the page back once it has read its last word, and reads the
-pool with a two-word prefetch at one 8-byte word every 2 cycles, which keeps
-one beat per cycle on the port.
+offers. The egress reads the pool at one 8-byte word every 2 cycles into a
+three-word queue. A word holds its entry for 4 cycles from the read, so three
+entries keep one beat per cycle on the port. The egress looks up a DTU's
+first page when it takes the DTU, and each later page while it reads the one
+before, so reads run on across a page end. It gives a page back once it has
+read the page's last word. Between the packets of DTUs released back to back
+the egress spends 6 cycles on the release, the start and the first page's
+lookup. The pool grants the egress read after the payload writes and
+corrections of the same bank, so under the lanes' traffic a read can be
+delayed and the packet then has idle cycles.
 
 Reorder pool and capacity
 -------------------------
