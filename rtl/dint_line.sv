@@ -9,6 +9,7 @@ module dint_line
   import fec_pkg::*;
 (
   input  logic                clk,
+  input  logic                free_clk,
   input  logic                rst_n,
   input  logic                cfg_enable,
   input  logic [7:0]          cfg_n,
@@ -60,8 +61,10 @@ module dint_line
   assign d_plus_one = {1'b0, cfg_d} + 6'd1;
   assign unit_product = {6'd0, row_pairs} * {2'd0, column_pairs};
 
-  // Derived values settle three cycles after a configuration write, long before the line is enabled.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The geometry is clocked by the free clock, because the line's gated clock stops while the line
+  // is disabled and a start may come in the cycle the enable takes effect. It settles three cycles
+  // after a CODE write, and the register file sets an enable at least 11 cycles after that write.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       last_row <= 5'd0;
       second_last_row <= 5'd0;
@@ -252,7 +255,6 @@ module dint_line
       unit_index <= 10'd0;
       unit_address <= 10'd0;
       stride <= 10'd1;
-      stride_wrap <= 10'd0;
       next_stride <= 10'd1;
       tag <= '0;
       ram_a_wen <= 1'b0;
@@ -334,7 +336,6 @@ module dint_line
       if (restart) begin
         stride <= 10'd1;
       end
-      stride_wrap <= last_unit - stride;
 
       // Events
       // The block is handed over with its last byte, one cycle before a queued last unit is
@@ -372,6 +373,16 @@ module dint_line
       end else if (restart) begin
         line_live <= 1'b0;
       end
+    end
+  end
+
+  // Wrap point of the address chain
+  // It is on the free clock with the geometry, so that it is valid for the first unit after an enable.
+  always_ff @(posedge free_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stride_wrap <= 10'd0;
+    end else begin
+      stride_wrap <= last_unit - stride;
     end
   end
 

@@ -7,6 +7,7 @@ module fec_lane
   import fec_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    free_clk,
   input  logic                    rst_n,
   input  logic [LINES-1:0][7:0]   cfg_n,
   input  logic [LINES-1:0][4:0]   cfg_r,
@@ -196,8 +197,9 @@ module fec_lane
   logic       event_fixed;
   logic [1:0] event_slot;
 
-  // The configuration is static while a line has traffic, so the extra cycle is harmless.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The payload length is clocked by the free clock, so that it follows a configuration write
+  // while every line is disabled and the lane's gated clock stops.
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n)
       payload_length <= '0;
     else

@@ -267,6 +267,7 @@ module gfast_fec
 
     dint_line u_dint_line (
       .clk            (line_clock[line]),
+      .free_clk       (clk),
       .rst_n          (core_rst_n),
       .cfg_enable     (cfg_enable[line]),
       .cfg_n          (cfg_n[line]),
@@ -402,6 +403,7 @@ module gfast_fec
 
     fec_lane u_lane (
       .clk           (lane_clock),
+      .free_clk      (clk),
       .rst_n         (core_rst_n),
       .cfg_n         (cfg_n),
       .cfg_r         (cfg_r),
