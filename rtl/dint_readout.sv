@@ -478,15 +478,31 @@ module dint_readout
 
   // Most urgent line for the lanes
   // The lanes are told the line with the least slack below 256 cycles, a line with a second block
-  // waiting first. A line whose block the read-out holds has the slack above. A line whose block has been read out counts the cycles until
-  // its next block is complete at the full pair rate (the time to its start added when it has not
-  // started), because the lanes must clear that line's rings before the read-out starts the next
-  // block. A line whose rings are empty is passed over by the lanes. The lanes see this two cycles
-  // after the slack, which is ample against writers that gain at most half a unit per cycle.
+  // waiting first. A line whose block the read-out holds has the slack above. A line whose block has
+  // been read out counts the cycles until its next block is complete at the full pair rate (the time
+  // to its start added when it has not started), because the lanes must clear that line's rings
+  // before the read-out starts the next block. An idle line, with no block here, no DTU open and no
+  // words in either ring, is never named, because it would keep the place from a line that is short
+  // of time. A lane passes over a named line whose ring in it is empty and fetches round robin. The
+  // lanes see this two cycles after the slack, which is ample against writers that gain at most half
+  // a unit per cycle.
+  logic [LINES-1:0]   ring_words;
+  logic [LINES-1:0]   active;
   logic [LINES-1:0]   close;
   logic signed [13:0] name_slack [LINES];
   logic signed [13:0] named_slack [LINES];
   logic [LINES-1:0]   least_slack;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      ring_words[line] = 1'b0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (free_words[lane][line] != 7'd64)
+          ring_words[line] = 1'b1;
+      end
+      active[line] = wr_active[line] || ring_words[line];
+    end
+  end
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
@@ -511,7 +527,8 @@ module dint_readout
       end
     end else begin
       for (int line = 0; line < LINES; line++) begin
-        close[line] <= (has_block[line] && urgent[line]) || (!has_block[line] && name_slack[line] < URGENT);
+        close[line] <= (has_block[line] && urgent[line])
+                       || (!has_block[line] && active[line] && name_slack[line] < URGENT);
         named_slack[line] <= name_slack[line];
       end
     end
