@@ -214,7 +214,10 @@ Lane timing
 -----------
 
 A lane fetches syndrome work from its rings from the read-out's most urgent
-line first, then round robin over the lines. A finished syndrome set moves
+line first, then round robin over the lines. The read-out names a line only
+while it holds one of the line's blocks, the line has a DTU open, or a ring
+holds or awaits the line's words, so an idle or disabled line is never named.
+A lane passes over a named line whose ring in it is empty. A finished syndrome set moves
 into a two-entry queue in front of the solver in the cycle its last byte
 enters, which frees the line's context at once, so a line with short
 codewords is not held up behind a long codeword's solve. Only when the queue
@@ -2049,6 +2052,30 @@ the model then refuses good DTUs for room with WAIT = 0: 5 of 28 at D = 15
 (pairs) and 10 of 24 at D = 16, R = 2 (``python3 -m model.report
 --policies``). They are sent again and not lost. The steady need S of the
 capacity rule was measured with other phases and is too small there.
+
+The testbench's ``+test=poolrate``, which is a measurement and not one of
+the sign-off runs, drives the same traffic into the RTL. A refused SID is
+not sent again there, so each refusal also refuses the line's later DTUs as
+ahead of a gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, R = 2
+     - Refused for room (NOROOM)
+     - Delivered
+   * - D = 15, starts together
+     - 24 of 28
+     - 4
+   * - D = 15, pairs 126 cycles apart
+     - 0 of 28
+     - 28
+   * - D = 16, starts together
+     - 20 of 24
+     - 4
+   * - D = 16, pairs 135 cycles apart
+     - 10 of 24
+     - 14
 
 Read-out and lane rules
 -----------------------
