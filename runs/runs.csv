@@ -50,3 +50,4 @@ route-12-trunks2,2026-12-24,trunk stage of 3438735 on a copy of route-12's closu
 route-13,2026-12-24,make signoff from a clean clone of 3438735 (8 threads) to the ECO; reserved-track stage and later at fa4a0d6 in the same folder,final,0.135,0.000,0.037,0,0,n/a,n/a,runs/route-13.rst
 signoff-9,2026-12-24,signoff run --record in make signoff of 3438735 on run route-13 before the reserved-track stage; SIGNOFF FAIL (routing: net20469 shorts with two reserved-track obstructions),final,0.135042,0.000,0.037412,0,2,1982301,86308,runs/route-13.rst
 signoff-10,2026-12-24,signoff run --record in make signoff at fa4a0d6 on run route-13 (stages to the ECO from 3438735); SIGNOFF PASS with every own check,final,0.135042,0.000,0.037412,0,0,1982306,86308,runs/route-13.rst
+route-14,2026-12-24,make signoff from a clean clone of 99289fc (8 threads); stopped in closure round 2 when the RTL changed,closure1,-0.120,-0.250,0.019,0,n/a,n/a,n/a,runs/route-14.rst
