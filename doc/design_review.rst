@@ -102,10 +102,10 @@ First review
        rate for as long as it likes, so line 0's decoding waits without bound.
      - serious
      - The per-line traffic contract bounds every burst, and the specification
-       derives the smallest safe DINT_DELAY from it (33,255 for any legal
+       derives the smallest safe DINT_DELAY from it (34,314 for any legal
        traffic at four lines).
      - ``--report``. ``+test=fourlines`` (line 0 alone at the full pair rate
-       after the others end DTUs, at DINT_DELAY 33,255) passes.
+       after the others end DTUs, at DINT_DELAY 34,314) passes.
    * - 9
      - Line 0 is disabled ten cycles after a DTU ends and set to D = 1,
        N = 32, R = 2. The old block is read out and timed with the new
@@ -435,3 +435,68 @@ routing stages of run route-11 measure. Its faults were in the documents.
        release run at the new outline.
      - The release run of release 1.1.
 
+
+Fifth review, faults at the ports of the refrozen RTL
+=====================================================
+
+Each case below keeps the traffic contract, and each was seen at the ports
+of the RTL of ``cbc34e6``. The RTL mends are in one change, and each case
+is a testbench phase that fails on ``cbc34e6`` and passes on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - One line at N 64, R 8, D 4, DINT_DELAY 2,007. DTUs 8 and 9 start
+       133,240 cycles after DTUs 0 and 1, so each opens its tag when the old
+       DTU's due time equals the cycle counter plus 3. They are acknowledged
+       bad 7 cycles after their last byte and never delivered. In a
+       four-state simulation a line's first DTU makes ``ack_valid`` and
+       ``m_axis_tvalid`` unknown.
+     - serious
+     - The registered due comparison of a tag is cleared in the cycle the
+       tag opens (``dtu_line``).
+     - ``+test=tracker`` (reuse phase), ``make xprop-sim`` (one DTU after
+       reset).
+   * - 2
+     - Lines 0 and 1 at the reset configuration, each sending one DTU
+       slowly and the next at the full pair rate. Lines 2 and 3 never
+       enabled, or enabled at D = 1 and idle, are named to the lanes as the
+       most urgent line, so the lanes fetch round robin and line 0 overruns.
+     - serious
+     - The read-out names a line only while it holds the line's block, the
+       line has a DTU open, or a ring holds or awaits its words.
+     - ``+test=lanes`` (urgency phase, both cases).
+   * - 3
+     - Line 1 is set to N 32, R 4, D 1 while disabled, and a DTU starts in
+       the cycle the enable takes effect. It is taken with the reset
+       geometry (FRAMING 24 against 40) and not delivered. A never-enabled
+       line also keeps its block size at 0, which is half of case 2.
+     - serious
+     - The values derived from the configuration are clocked by the
+       free-running clock, not the line's or lane's gated clock.
+     - ``+test=control`` (enable phase, starts 0, 1 and 2 cycles after the
+       enable).
+   * - 4
+     - One line at N 255, R 16, D 2 with ``m_axis_tready`` high: each
+       120-beat packet takes 180 cycles, 2.66 bytes per cycle, where the
+       pool's sizing assumes 4.
+     - moderate
+     - The egress queue holds three words, and the next page is looked up
+       while the current one is read.
+     - ``+test=fullrate`` (egress phase, 120 beats in 120 cycles).
+   * - 5
+     - The specification's smallest safe DINT_DELAY was short: one line at
+       N 255, R 16, D 16, DTU_PERIOD 2,163 and the table's 1,881 cycles is
+       late with 8 errors in each of its last two codewords.
+     - serious
+     - The bound counts up to 8 stall cycles per codeword and one
+       correction per 8 cycles on each lane. The reset value is 34,314.
+     - ``python3 -m pytest model`` (least values measured on the RTL), every
+       bench run at the bound.
