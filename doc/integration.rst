@@ -9,7 +9,11 @@ retransmissions. These notes are for the chip team that places it. The
 figures come from the database of run signoff-10 (flow run route-13), and
 each names the run it comes from. That flow ran from an empty build folder
 at commit 3438735 up to the ECO stage, and from the reserved-track stage on
-at fa4a0d6, whose earlier stages have the same inputs.
+at fa4a0d6, whose earlier stages have the same inputs. That database is
+of the RTL of cbc34e6. The current RTL mends four faults of that RTL, raises
+the DINT_DELAY reset value to 34,314 and has not yet been laid out, so the
+port timing, Liberty and abstract of the next database will differ slightly
+from the figures below, while the ports, pin positions and outline stay.
 Run signoff-10 ended SIGNOFF PASS with 29 checks passed, with +0.1350 ns of
 setup slack at slow and +0.0374 ns of hold slack at fast.
 
