@@ -2077,6 +2077,22 @@ ahead of a gap.
      - 10 of 24
      - 14
 
+Lanes and egress
+----------------
+
+The read-out can name to the lanes a line with a DTU open whose rings are
+empty, and the lanes then fetch round robin until that line's words come.
+Naming only lines with words in the lane's ring was tried and made a line
+that is not urgent overrun in the lanes run's phase of short and long
+codewords (least write lead -78 and -14 cycles), because its full ring was
+never drained without the round-robin fallback.
+
+The egress reads the pool at one word every 2 cycles only while no lane
+write or correction holds the bank. In the workload run, packets had 2,050
+idle cycles (7,073 before the three-word queue and the early page lookup),
+and between the packets of DTUs released back to back it spends 6 cycles.
+Pages are then held longer than the capacity figures assume.
+
 Read-out and lane rules
 -----------------------
 

@@ -14,53 +14,55 @@ deinterleave RAMs and reorder banks, the two codeword RAMs in the logic
 band, Metal5 in orange), written by `scripts/layout_picture.py`. The strip
 below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: the database of release 1.1 passes sign-off and every own check,
-but it does not come from one clean `make signoff`, so release 1.0 is still
-the released build.** Run signoff-10 (flow run route-13) gives SIGNOFF PASS
-with 29 checks at the outline of the refrozen RTL (die 3,159.36 x
-1,973.16 um, starting utilization 0.5203): setup +0.1350 ns at slow, hold
-+0.0374 ns at fast, port-register skew 0.354 ns of 0.5, IR 0.19%, power
-100.86 mW. Its own checks (scan shift, four-state reset, rules check with
-trunks 100.000% on Metal4 and Metal5, current density, clock figures) and
-every hand-off view pass. The flow ran from an empty build folder at
-`3438735` up to the ECO stage. Sign-off then failed on two shorts that the
-router had left on reserved Metal5 tracks (run signoff-9), and the fix,
-`fa4a0d6`, added a stage after the ECO. Make reran that stage and all after
-it in the same folder and kept the earlier ones, whose inputs are the same
-at both commits. A clean `make signoff` of `fa4a0d6` or later has not been
-run (`signoff/pending`, `release-run`). Release 1.0 is one `make signoff`
-of `821c5b0` (run signoff-7, flow run route-10) on the outline of the first
+**Status: the RTL changed at `5f65b88` and has not been laid out since, so
+no database of the current RTL is signed off, and release 1.0 is still the
+released build.** The change mends four faults that legal traffic showed at
+the ports of the RTL frozen at `cbc34e6`, and raises the DINT_DELAY reset
+value to 34,314 cycles, the corrected bound (specification, Smallest safe
+DINT_DELAY; design review, fifth review). The bench, coverage and mutants
+pass on it at this commit, each fault with a bench phase that fails on
+`cbc34e6`. Its flow was run to placement (run place-7): 86,338 cells after
+synthesis and starting utilization 0.5203 on the same outline. The layout
+of `cbc34e6`, release 1.1's database, passes sign-off and every own check
+(run signoff-10, flow run route-13, SIGNOFF PASS with 29 checks, setup
++0.1350 ns at slow, hold +0.0374 ns at fast), but it was built in one
+folder at two commits, and the clean run of it (route-14) was stopped when
+the RTL changed. A clean `make signoff` of the current RTL is the next run
+(`signoff/pending`, `release-run`). On the machine of route-14 it takes
+about 6 h 30 min at 8 flow threads. Release 1.0 is one `make signoff` of
+`821c5b0` (run signoff-7, flow run route-10) on the outline of the first
 RTL freeze (die 3,024.96 x 1,890.00 um), which the specification's limits
-no longer accept. The RTL is frozen at `cbc34e6`. The figures below are
-those of run signoff-10 unless a row names another run.
+no longer accept. Layout figures below are those of run signoff-10, on the
+RTL of `cbc34e6`, unless a row names another run.
 
 ## Targets and results
 
-Figures come from the bench and model runs at this commit and from run
-signoff-10 (flow run route-13, RTL `cbc34e6`) unless the last column names
-another run (`runs/`).
+Bench, coverage, mutant and model figures come from runs at this commit, on
+the current RTL. Layout figures come from run signoff-10 (flow run route-13,
+RTL `cbc34e6`) unless the last column names another run (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16, in the bench's and `--pool`'s phases (`+test=steady`); the cycle model refuses good DTUs at D = 15 and 16 with each line at exactly 400 Mb/s (`--policies`, open) | bench at this commit, model |
-| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 33,255 for any legal traffic | bench, `python3 -m model.report --report` |
+| Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 34,314 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | 86,308 after synthesis without ABC's buffers (91,773 with them, 103,502 with the area script, place-5) | signoff-10 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203; release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-10, signoff-7 |
+| Cells | about 31,000 (sign-off allows 93,000) | current RTL: 86,338 after synthesis without ABC's buffers (place-7); `cbc34e6`: 86,308 (91,773 with ABC's buffers, 103,502 with the area script, place-5) | place-7, signoff-10 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6` and for the current RTL (place-7); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-10, signoff-7 |
 | Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1350 ns at slow; flow: routed -0.810 ns, closure rounds -0.003, +0.131, +0.131 ns, trunk stage and ECO +0.135 ns | signoff-10, route-13 |
 | Hold | slow and fast | sign-off: +0.1764 ns at slow, +0.0374 ns at fast, both modes | signoff-10 |
 | Static IR drop | 3% per rail | 0.19% (2.301 mV) | signoff-10 |
 | Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 122.3 ps (sign-off's clock check passes) | signoff-10 |
 | Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.354 ns and 0.052 ns at slow | signoff-10 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.2%, branches 97.3%; 29 of 30 mutants and 18 of 20 control caught (96.7%, 90.0%), survivors 26, 94 and 96 argued equivalent (below) | signoff-10 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 26, 94 and 95 argued equivalent, 12 open (below) | `signoff run --only coverage,mutants` at this commit |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- Specification, interface, design review (four reviews, each finding with
+- Specification, interface, design review (five reviews, each finding with
   its test or a plain note that none covers it yet), and integration notes
-  for the chip team with the figures of run signoff-10's database (`doc/`).
+  for the chip team with the figures of run signoff-10's database, which is
+  of the RTL of `cbc34e6` (`doc/`).
 - Outline derived again from the netlist of `cbc34e6` and fixed as the
   floorplan's settings (specification, Outline and utilization). The
   floorplan check holds it and fails on release 1.0's outline
@@ -70,14 +72,25 @@ Closed at this commit:
   and the trunk stage (run route-11; before, it doubled with each call).
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing,
   tracker rules and the cycle model of the shared pool. It derives the safe
-  DINT_DELAY (33,255 cycles for any legal traffic at four lines of 400 Mb/s,
-  the reset value) and the pool's capacity rule. The Murphi models follow the
+  DINT_DELAY (34,314 cycles for any legal traffic at four lines of 400 Mb/s,
+  the reset value) and the pool's capacity rule. The bound counts up to 8
+  stall cycles per codeword on a lane and one correction per 8 cycles on
+  each lane, and covers the least values measured on the RTL
+  (`python3 -m pytest model`). The Murphi models follow the
   early decision, the stored acknowledgment and the page table (`make model`,
   each seeded bug caught, one counterexample fixed in the RTL).
 - RTL with the shared pool, refrozen at `cbc34e6`, and the self-checking
   bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
   this one (see the commit of `c6cc5ee`). The give-up stall that the Murphi
   model found has a bench step that fails on the RTL before `46e3b94`.
+- Four faults of `cbc34e6` mended in the RTL at `5f65b88`, each with a bench
+  phase that fails on `cbc34e6` and passes now (design review, fifth
+  review): a reused tag judged with its old due time (`+test=tracker`, and
+  `make xprop-sim` for a line's first DTU), idle or disabled lines named to
+  the lanes as most urgent (`+test=lanes`), configuration-derived values
+  behind stopped line and lane clocks (`+test=control`, starts 0 to 2
+  cycles after the enable) and the egress at 2.66 bytes per cycle (`+test=fullrate`,
+  120 beats in 120 cycles).
 - Sign-off of release 1.0: `make signoff` on a clean checkout of `821c5b0`
   gives SIGNOFF PASS with 29 checks (run signoff-7) on the first outline.
 - Sign-off at the outline of `cbc34e6`: run signoff-10 gives SIGNOFF PASS
@@ -109,11 +122,28 @@ Closed at this commit:
   built and checked by run signoff-10 and not committed.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Release run (`release-run`): no `make signoff` of `fa4a0d6` or later from
-  an empty build folder has been run. Run signoff-10 reused the stages up
-  to the ECO from a clean build of `3438735`, and runs on one machine need
-  not repeat (Building and testing). A clean run takes about 3 h 30 min at
-  8 flow threads.
+- Release run (`release-run`): the current RTL has no layout. A clean
+  `make signoff` of this commit is the next run, and it must pass sign-off
+  and every own check before release 1.1 can be named. Run signoff-10
+  passed on the RTL of `cbc34e6` with stages from two commits, and the
+  clean run of that RTL (route-14) was stopped when the RTL changed.
+- Lane order among the lines the lanes can fetch from: the read-out never
+  names an idle or disabled line, but it can name a line with a DTU open
+  whose rings are empty, and the lanes then fetch round robin. A stricter
+  rule (naming only lines with words in the lane's ring) made the lanes
+  run's phase of short and long codewords overrun (least write lead -78
+  and -14 cycles), because a line that is not urgent then never has its full
+  ring drained, so the built rule keeps the round-robin fallback.
+- Egress rate outside a packet: between the packets of DTUs released back
+  to back the egress spends 6 cycles (a 17-byte payload, the smallest,
+  leaves at 1.42 bytes per cycle), and the pool grants its reads after the
+  lanes' writes and corrections of the same bank, so under decoding traffic
+  packets have idle cycles (2,050 in the workload run, 7,073 before the
+  mend). Pages are then held longer than the capacity figures assume.
+- Bench time: the twelve runs take 56 s together, over the 40 s that
+  sign-off's note asks for, because the reused-tag phase must pass the
+  17-bit cycle counter's wrap (131,072 cycles). Gate-level simulation and
+  mutants take longer in proportion.
 - Waiting room (`waiting-room`): at the standard configuration WAIT must be
   0, because four lines with D = 13 to 16 need 54 to 64 of the pool's 64
   pages. The limit is the lanes' 6.0% margin over four lines at 400 Mb/s:
@@ -136,15 +166,20 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
   ECO stage after the trunk stage repairs on the extraction alone.
-- Flow time (run route-13, 8 threads): the RTL to a routed database took
+- Flow time: on the machine of run route-14 every stage took 1.6 to 2.2
+  times as long as in run route-13, so a clean `make signoff` takes about
+  6 h 30 min. Run route-13 (8 threads): the RTL to a routed database took
   68 minutes, the three closure rounds 46, the trunk stage 31 with its
   fallback, the ECO 14, the reserved-track stage 10 and sign-off 28 at
   -j 12; the own checks and hand-off views about 10 more. Release 1.0's
   run route-10, at the first outline, took 53, 37, 16 and 13 minutes for
   the first four.
-- Mutant survivors of the draw of `cbc34e6` (29 of 30 and 18 of 20 control
-  caught; the draw is the same with the assertions below in the RTL). The
-  three survivors are argued equivalent, not proven. Each argument's premise
+- Mutant survivors of the draw at this commit (28 of 30 and 18 of 20
+  control caught). Survivor 12 (bit 2 of `slot_sequence[slot_head]`
+  inverted in lane 0's `result_go`, which lets a codeword's report go while
+  its own last payload write is still offered) is new with the changed
+  RTL's timing and has no better test yet. The other three were survivors
+  of the draw of `cbc34e6` too and are argued equivalent, not proven. Each argument's premise
   is an assertion in the RTL, which every bench run checks and which the
   flow's synthesis drops (its netlist keeps the same digest). No premise
   failed in any bench run. A copy made by
@@ -162,7 +197,7 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
     value is stored only while the record is open and used only when it
     enters a decision, and a record that enters a decision is open in that
     cycle (assertion "decisions take open records", `rtl/dtu_line.sv`).
-  - control 96 (`!at_last_column` held high in line 2's `stage_write`): the
+  - control 95 (`!at_last_column` held high in line 2's `stage_write`): the
     extra write falls in the last, unpaired even column, which no staging
     read of that block follows, and the next DTU writes every entry of
     column 0 before column 1 is read (assertion "skipped entries never
