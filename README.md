@@ -54,7 +54,7 @@ RTL `cbc34e6`) unless the last column names another run (`runs/`).
 | Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 122.3 ps (sign-off's clock check passes) | signoff-10 |
 | Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.354 ns and 0.052 ns at slow | signoff-10 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 26, 94 and 95 argued equivalent, 12 open (below) | `signoff run --only coverage,mutants` at this commit |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 12, 26, 94 and 95 argued equivalent (below) | `signoff run --only coverage,mutants` at this commit |
 
 ## What is closed and what is open
 
@@ -175,11 +175,24 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   run route-10, at the first outline, took 53, 37, 16 and 13 minutes for
   the first four.
 - Mutant survivors of the draw at this commit (28 of 30 and 18 of 20
-  control caught). Survivor 12 (bit 2 of `slot_sequence[slot_head]`
-  inverted in lane 0's `result_go`, which lets a codeword's report go while
-  its own last payload write is still offered) is new with the changed
-  RTL's timing and has no better test yet. The other three were survivors
-  of the draw of `cbc34e6` too and are argued equivalent, not proven. Each argument's premise
+  control caught), each argued equivalent, not proven. No bench phase was
+  found that shows survivor 12 at the ports, and the argument below has a
+  margin of one cycle that rests on reading the RTL. Survivors 26, 94 and
+  95 were survivors of the draw of `cbc34e6` too.
+  - 12 (bit 2 of `slot_sequence[slot_head]` inverted in lane 0's
+    `result_go`, so the guard no longer holds a codeword's result while its
+    own last payload write is offered): lane 0 holds a payload word for at
+    most 12 cycles from loading it until the pool takes it (10 for a write
+    across a page end, one more for a write-back on each part), because its
+    writes rank first at the pool and the lookup port. The codeword's search
+    ends at least 13 cycles after that load (one payload byte and R >= 2
+    check bytes, then R + t + 8 cycles). So the word is always in the pool
+    before the result, and `cr_idle` already holds the result until then.
+    Probes in all 12 runs measured at most 10 and at least 13 cycles. The
+    mutant also holds a result while lane 0 offers a word of sequence
+    number XOR 4, by at most 12 cycles, which no run showed at the ports.
+    Lane 1's payload writes rank below lane 0's, so there the guard is
+    needed, and no mutant of it was drawn. Each argument's premise
   is an assertion in the RTL, which every bench run checks and which the
   flow's synthesis drops (its netlist keeps the same digest). No premise
   failed in any bench run. A copy made by
