@@ -51,3 +51,4 @@ route-13,2026-12-24,make signoff from a clean clone of 3438735 (8 threads) to th
 signoff-9,2026-12-24,signoff run --record in make signoff of 3438735 on run route-13 before the reserved-track stage; SIGNOFF FAIL (routing: net20469 shorts with two reserved-track obstructions),final,0.135042,0.000,0.037412,0,2,1982301,86308,runs/route-13.rst
 signoff-10,2026-12-24,signoff run --record in make signoff at fa4a0d6 on run route-13 (stages to the ECO from 3438735); SIGNOFF PASS with every own check,final,0.135042,0.000,0.037412,0,0,1982306,86308,runs/route-13.rst
 route-14,2026-12-24,make signoff from a clean clone of 99289fc (8 threads); stopped in closure round 2 when the RTL changed,closure1,-0.120,-0.250,0.019,0,n/a,n/a,n/a,runs/route-14.rst
+place-7,2026-12-24,make place and global_route from a clean clone of 768213e (RTL 5f65b88; 8 threads),global_route,-0.097,-0.262,0.031,0,n/a,3583983,105013,runs/place-7.rst
