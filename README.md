@@ -21,8 +21,9 @@ the ports of the RTL frozen at `cbc34e6`, and raises the DINT_DELAY reset
 value to 34,314 cycles, the corrected bound (specification, Smallest safe
 DINT_DELAY; design review, fifth review). The bench, coverage and mutants
 pass on it at this commit, each fault with a bench phase that fails on
-`cbc34e6`. Its flow was run to placement (run place-7): 86,338 cells after
-synthesis and starting utilization 0.5203 on the same outline. The layout
+`cbc34e6`. Its flow was run to global route (run place-7): 86,338 cells
+after synthesis, starting utilization 0.5203 on the same outline, no
+overflow and -0.097 ns after global route's repair (route-13 had -0.080). The layout
 of `cbc34e6`, release 1.1's database, passes sign-off and every own check
 (run signoff-10, flow run route-13, SIGNOFF PASS with 29 checks, setup
 +0.1350 ns at slow, hold +0.0374 ns at fast), but it was built in one
