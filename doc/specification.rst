@@ -213,12 +213,28 @@ Y = 0x10. The paper's form divides by Lambda'(X^-1) = 0x08 instead and gives
 Lane timing
 -----------
 
-A lane fetches syndrome work from its rings from the read-out's most urgent
-line first, then round robin over the lines. The read-out names a line only
-while it holds one of the line's blocks, the line has a DTU open, or a ring
-holds or awaits the line's words, so an idle or disabled line is never named.
-A lane passes over a named line whose ring in it is empty. A finished syndrome set moves
-into a two-entry queue in front of the solver in the cycle its last byte
+A lane fetches syndrome work from its rings in the read-out's line order,
+among the lines whose ring in that lane holds words and that are not held by
+the solver queue (below). The read-out gives two ordered sets. A line is
+close when it is near an overrun, and the close lines go first, least slack
+first. A line is due when it is close or its next block completes within 256
+cycles at the full pair rate, and the due lines go next, soonest first with
+ties to the lower line. The other lines go round robin. An idle or disabled
+line, or one whose DTU is open while its rings are empty, never takes a
+place ahead of a line that the lane can fetch from.
+
+For a line whose block the read-out holds, the slack is the read-out's own
+(see below). For a line whose block has been read out, it is the time until
+that line's next block could be overwritten, the later of the block's
+completion at the full pair rate and the next start, no sooner than
+DTU_PERIOD after the last one. Until then the lanes must clear the line's
+rings, or the read-out of that block stalls on them. The due order serves
+the pool. Lines that end their DTUs together finish their last codewords one
+at a time, so the first DTU leaves the pool early. In round robin all four
+would finish together, and at D = 16 the full pool would have no page for
+the next blocks' payload.
+
+A finished syndrome set moves into a two-entry queue in front of the solver in the cycle its last byte
 enters, which frees the line's context at once, so a line with short
 codewords is not held up behind a long codeword's solve. Only when the queue
 is full does the context stay held until the set is copied in, and the lane
@@ -2077,15 +2093,8 @@ ahead of a gap.
      - 10 of 24
      - 14
 
-Lanes and egress
-----------------
-
-The read-out can name to the lanes a line with a DTU open whose rings are
-empty, and the lanes then fetch round robin until that line's words come.
-Naming only lines with words in the lane's ring was tried and made a line
-that is not urgent overrun in the lanes run's phase of short and long
-codewords (least write lead -78 and -14 cycles), because its full ring was
-never drained without the round-robin fallback.
+Egress rate
+-----------
 
 The egress reads the pool at one word every 2 cycles only while no lane
 write or correction holds the bank. In the workload run, packets had 2,050
@@ -2115,9 +2124,9 @@ earlier forms.
      - Overruns when one line bursts after the others end their DTUs, and
        68 pool pages at D = 15 with the lines ending together while the most
        urgent line was named only when the read-out held its block
-     - The lanes fetch from the read-out's most urgent line first, also once
-       that line's block has been read out (``+test=fourlines``,
-       ``+test=steady``)
+     - The lanes fetch from the read-out's close and due lines first, also
+       once a line's block has been read out (``+test=fourlines``,
+       ``+test=steady``, ``+test=urgency``)
    * - 2
      - Read-out ties go to the lower line
      - A D = 16 block waits behind two lines that send D = 2 DTUs back to

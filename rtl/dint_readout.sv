@@ -5,7 +5,8 @@
 // read pointer and step position, so the engine may change line at any step boundary without a
 // bubble. Among lines whose target rings have room, a line whose next block could reach its unread
 // units within 256 cycles goes first, least slack first, and the others go oldest block first. The
-// lanes are told which urgent line has the least slack so that they drain its rings first.
+// lanes are told which lines are close to an overrun and their order by slack, so that each lane
+// drains first the closest of the lines it can fetch from.
 module dint_readout
   import fec_pkg::*;
 (
@@ -28,7 +29,10 @@ module dint_readout
   output logic [3:0][10:0]         rd_index,
   output logic [3:0]               blk_lost,
   output logic [3:0][TAG_BITS-1:0] blk_lost_tag,
-  output logic [3:0]               urgent_line,
+  output logic [3:0]               urgent_close,
+  output logic [3:0][3:0]          urgent_order,
+  output logic [3:0]               due_lines,
+  output logic [3:0][3:0]          due_order,
   output logic [1:0]               rw_valid,
   output logic [1:0][1:0]          rw_line,
   output logic [1:0][31:0]         rw_data,
@@ -476,22 +480,37 @@ module dint_readout
     end
   end
 
-  // Most urgent line for the lanes
-  // The lanes are told the line with the least slack below 256 cycles, a line with a second block
-  // waiting first. A line whose block the read-out holds has the slack above. A line whose block has
-  // been read out counts the cycles until its next block is complete at the full pair rate (the time
-  // to its start added when it has not started), because the lanes must clear that line's rings
-  // before the read-out starts the next block. An idle line, with no block here, no DTU open and no
-  // words in either ring, is never named, because it would keep the place from a line that is short
-  // of time. A lane passes over a named line whose ring in it is empty and fetches round robin. The
-  // lanes see this two cycles after the slack, which is ample against writers that gain at most half
-  // a unit per cycle.
+  // Line order for the lanes
+  // A line is close when its slack is below 256 cycles or a second block of it waits, and the close
+  // lines are ordered by slack, a line with a second block waiting first. A line whose block the
+  // read-out holds has the slack above. A line whose block has been read out counts the cycles until
+  // its next block can be overwritten: that block must be complete, at the full pair rate, and the
+  // DTU after it started, no sooner than DTU_PERIOD after the last start. The lanes must clear the
+  // line's rings by then, or the read-out of that block stalls on them. For a line with no DTU open
+  // the time to its next start and the block's writing at the full pair rate are added. An idle
+  // line, with no block here, no DTU open and no words in either ring, is never close.
+  //
+  // A line is due when it is close, or when it has a DTU open whose block completes within 256
+  // cycles at the full pair rate, and the due lines are ordered by that time, ties to the lower line.
+  // Draining these one at a time lets each line's last codewords finish, and its DTU leave the pool,
+  // ahead of the others. Lines that end their DTUs together would otherwise finish together, and the
+  // pool, full at D = 16, would have no page for the next blocks' payload.
+  //
+  // Each lane takes, among the lines it can fetch from, the first close line, then the first due
+  // line, then the others round robin, so a line with nothing in that lane's ring never holds the
+  // place of a line that is short of time. The lanes see this two cycles after the slack, which is
+  // ample against writers that gain at most half a unit per cycle.
   logic [LINES-1:0]   ring_words;
   logic [LINES-1:0]   active;
   logic [LINES-1:0]   close;
+  logic [10:0]        to_complete [LINES];
   logic signed [13:0] name_slack [LINES];
   logic signed [13:0] named_slack [LINES];
-  logic [LINES-1:0]   least_slack;
+  logic signed [13:0] due_slack [LINES];
+  logic signed [13:0] due_named [LINES];
+  logic [LINES-1:0]   due;
+  logic [3:0][3:0]    due_first;
+  logic [3:0][3:0]    close_order;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
@@ -506,51 +525,70 @@ module dint_readout
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
+      to_complete[line] = {blk_wm1[line] - wr_index[line], 1'b0};
       if (must_go[line])
         name_slack[line] = -14'sd4096;
       else if (has_block[line])
         name_slack[line] = 14'(slack[line]);
-      else if (wr_active[line])
-        name_slack[line] = $signed({3'b000, blk_wm1[line] - wr_index[line], 1'b0});
       else if (start_wait[line][15:8] != 8'd0)
         name_slack[line] = 14'sd4095;
+      else if (wr_active[line])
+        name_slack[line] = {3'b000, to_complete[line]} > {6'd0, start_wait[line][7:0]}
+                           ? $signed({3'b000, to_complete[line]}) : $signed({6'd0, start_wait[line][7:0]});
       else
         name_slack[line] = $signed({6'd0, start_wait[line][7:0]}) + $signed({3'b000, blk_wm1[line], 1'b0}) + 14'sd2;
+      if (!has_block[line] && wr_active[line])
+        due_slack[line] = $signed({3'b000, to_complete[line]});
+      else
+        due_slack[line] = name_slack[line];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close <= '0;
+      due <= '0;
       for (int line = 0; line < LINES; line++) begin
         named_slack[line] <= 14'sd0;
+        due_named[line] <= 14'sd0;
       end
     end else begin
       for (int line = 0; line < LINES; line++) begin
         close[line] <= (has_block[line] && urgent[line])
                        || (!has_block[line] && active[line] && name_slack[line] < URGENT);
         named_slack[line] <= name_slack[line];
+        due[line] <= (has_block[line] && urgent[line])
+                      || (!has_block[line] && active[line] && due_slack[line] < URGENT);
+        due_named[line] <= due_slack[line];
       end
     end
   end
 
+  // line before other, the lower line on a tie
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      least_slack[line] = close[line];
-      for (int other = 0; other < LINES; other++) begin
-        if (other < line && close[other] && named_slack[other] <= named_slack[line])
-          least_slack[line] = 1'b0;
-        if (other > line && close[other] && named_slack[other] < named_slack[line])
-          least_slack[line] = 1'b0;
+      close_order[line][line] = 1'b0;
+      due_first[line][line] = 1'b0;
+      for (int other = line + 1; other < LINES; other++) begin
+        close_order[line][other] = named_slack[line] <= named_slack[other];
+        close_order[other][line] = !close_order[line][other];
+        due_first[line][other] = due_named[line] <= due_named[other];
+        due_first[other][line] = !due_first[line][other];
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      urgent_line <= '0;
+      urgent_close <= '0;
+      urgent_order <= '0;
+      due_lines <= '0;
+      due_order <= '0;
     end else begin
-      urgent_line <= least_slack;
+      urgent_close <= close;
+      urgent_order <= close_order;
+      due_lines <= due;
+      due_order <= due_first;
     end
   end
 

@@ -22,7 +22,10 @@ module fec_lane
   input  logic                    rw_last_cw,
   output logic                    ring_pop,
   output logic [1:0]              ring_pop_line,
-  input  logic [LINES-1:0]        urgent_line,
+  input  logic [LINES-1:0]        urgent_close,
+  input  logic [LINES-1:0][LINES-1:0] urgent_order,
+  input  logic [LINES-1:0]        due_lines,
+  input  logic [LINES-1:0][LINES-1:0] due_order,
 
   // payload writes
   output logic                    pw_valid,
@@ -86,7 +89,12 @@ module fec_lane
   logic [3:0]       sequence_next;
   logic [1:0]       fetch_last;
   logic [LINES-1:0] eligible;
-  logic [LINES-1:0] urgent_seen;
+  logic [LINES-1:0] close_seen;
+  logic [LINES-1:0][LINES-1:0] order_seen;
+  logic [LINES-1:0] first_close;
+  logic [LINES-1:0] due_seen;
+  logic [LINES-1:0][LINES-1:0] due_order_seen;
+  logic [LINES-1:0] first_due;
   logic             fallback;
   logic             fetch_found;
   logic [1:0]       fetch_line;
@@ -207,17 +215,25 @@ module fec_lane
         payload_length[l] <= cfg_n[l] - {3'b000, cfg_r[l]};
   end
 
-  // The read-out's most urgent line comes from the far side of the logic band, so
-  // it is registered here first.
+  // The read-out's line order comes from the far side of the logic band, so it
+  // is registered here first.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      urgent_seen <= '0;
-    else
-      urgent_seen <= urgent_line;
+    if (!rst_n) begin
+      close_seen <= '0;
+      order_seen <= '0;
+      due_seen <= '0;
+      due_order_seen <= '0;
+    end else begin
+      close_seen <= urgent_close;
+      order_seen <= urgent_order;
+      due_seen <= due_lines;
+      due_order_seen <= due_order;
+    end
   end
 
-  // The line the read-out finds closest to an overrun goes first, and the others
-  // round robin. A line is skipped from the fetch of a codeword's last word until
+  // Among the lines this lane can fetch from, the first close line in the
+  // read-out's order goes first, then the first due line, and the others round
+  // robin. A line is skipped from the fetch of a codeword's last word until
   // its syndrome set has left the line's context, because a prefetched first word
   // would stall the byte engine behind a held context. The oldest skipped line
   // may go on while the solver's queue has room, because its set is the next to
@@ -227,10 +243,28 @@ module fec_lane
       eligible[l] = ring_occupied[l]
                     && (!pending[l] || (queue_room && pending_line[pending_head] == 2'(l)));
     fallback = pending_count != 3'd0 && ring_occupied[pending_line[pending_head]];
+    for (int l = 0; l < LINES; l++) begin
+      first_close[l] = close_seen[l] && eligible[l];
+      for (int o = 0; o < LINES; o++)
+        if (o != l && close_seen[o] && eligible[o] && order_seen[o][l])
+          first_close[l] = 1'b0;
+    end
+    for (int l = 0; l < LINES; l++) begin
+      first_due[l] = due_seen[l] && eligible[l];
+      for (int o = 0; o < LINES; o++)
+        if (o != l && due_seen[o] && eligible[o] && due_order_seen[o][l])
+          first_due[l] = 1'b0;
+    end
     fetch_found = 1'b0;
     fetch_line = pending_line[pending_head];
     for (int l = 0; l < LINES; l++) begin
-      if (!fetch_found && urgent_seen[l] && eligible[l]) begin
+      if (!fetch_found && first_close[l]) begin
+        fetch_found = 1'b1;
+        fetch_line = 2'(l);
+      end
+    end
+    for (int l = 0; l < LINES; l++) begin
+      if (!fetch_found && first_due[l]) begin
         fetch_found = 1'b1;
         fetch_line = 2'(l);
       end

@@ -322,7 +322,10 @@ module gfast_fec
   logic [LANES-1:0][1:0]   ring_pop_line;
   logic [3:0]              blk_lost;
   logic [3:0][TAG_BITS-1:0] blk_lost_tag;
-  logic [3:0]              urgent_line;
+  logic [3:0]              urgent_close;
+  logic [3:0][3:0]         urgent_order;
+  logic [3:0]              due_lines;
+  logic [3:0][3:0]         due_order;
 
   dint_readout u_dint_readout (
     .clk           (clk),
@@ -344,7 +347,10 @@ module gfast_fec
     .rd_index      (rd_index),
     .blk_lost      (blk_lost),
     .blk_lost_tag  (blk_lost_tag),
-    .urgent_line   (urgent_line),
+    .urgent_close  (urgent_close),
+    .urgent_order  (urgent_order),
+    .due_lines     (due_lines),
+    .due_order     (due_order),
     .rw_valid      (rw_valid),
     .rw_line       (rw_line),
     .rw_data       (rw_data),
@@ -416,7 +422,10 @@ module gfast_fec
       .rw_last_cw    (rw_last_cw[lane]),
       .ring_pop      (ring_pop[lane]),
       .ring_pop_line (ring_pop_line[lane]),
-      .urgent_line   (urgent_line),
+      .urgent_close  (urgent_close),
+      .urgent_order  (urgent_order),
+      .due_lines     (due_lines),
+      .due_order     (due_order),
       .pw_valid      (pw_valid[lane]),
       .pw_line       (pw_line[lane]),
       .pw_tag        (pw_tag[lane]),

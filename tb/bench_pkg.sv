@@ -3276,6 +3276,7 @@ package bench_pkg;
       rules_phases(0);
       urgency_case(0);
       urgency_case(1);
+      urgency_case(2);
     endtask
 
     // A reused tag. Line 0 (D = 4, N = 64, R = 8, DINT_DELAY 2,007, so L = 2,175) sends ten clean DTUs
@@ -3321,49 +3322,74 @@ package bench_pkg;
     // Urgency of the lanes with a slow sender that turns fast. Lines 0 and 1 keep the reset
     // configuration (D = 16, N = 255, R = 16, DTU_PERIOD 8,644, DINT_DELAY from reset). Line 1 sends
     // SID 0 at 400 Mb/s, so that its last byte comes 8,634 cycles after its start (T0), and SID 1 from
-    // T0 + 10 in every cycle that line 0 leaves free. Line 0 does the same 4,000 cycles later. In
-    // case A lines 2 and 3 have not been enabled since reset. In case B they are enabled at D = 1,
-    // N = 32, R = 4, DTU_PERIOD 2,000 with the bound's DINT_DELAY and send nothing. All DTUs are
-    // clean, and all four must be good and delivered, none overrun.
-    task urgency_case(bit idle_lines);
+    // T0 + 10 in every cycle that the other lines leave free. Line 0 does the same 4,000 cycles later.
+    // In case A lines 2 and 3 have not been enabled since reset. In cases B and C they are enabled at
+    // D = 1, N = 32, R = 4, DTU_PERIOD 2,000 with the bound's DINT_DELAY and START_SID 200 and 300.
+    // In case B they send nothing. In case C each sends 14 clean DTUs 2,000 cycles apart, the first
+    // at T0 - 12,000 on line 2 and T0 - 11,000 on line 3, with the 16 pairs of each spread evenly
+    // over 1,990 cycles, so that each always has a DTU open whose words reach the lanes only when it
+    // ends. T0 is 8,634 cycles after the traffic's origin in cases A and B and 14,000 in case C. All
+    // DTUs are clean, and all must be good and delivered, none overrun.
+    task urgency_case(int lines_case);
       real rate;
-      dtu_c sent[2][$];
+      real open_rate;
+      int origin;
+      dtu_c sent[4][$];
       string label;
-      label = idle_lines ? "urgency B, lines 2 and 3 enabled and idle" : "urgency A, lines 2 and 3 never enabled";
+      case (lines_case)
+        0: label = "urgency A, lines 2 and 3 never enabled";
+        1: label = "urgency B, lines 2 and 3 enabled and idle";
+        default: label = "urgency C, lines 2 and 3 with DTUs open";
+      endcase
       core_reset(12);
       wait_apb_ready();
       plan_reset();
       clear_counters();
       ready_mode = READY_ON;
-      if (idle_lines) begin
+      if (lines_case != 0) begin
         for (int l = 2; l < 4; l++)
-          configure_line(l, 32, 4, 1, 2000, 0, 0, 0, 0);
+          configure_line(l, 32, 4, 1, 2000, 0, l == 2 ? 200 : 300, 0, 0);
         for (int l = 2; l < 4; l++)
           reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 0));
         $display("%s: DINT_DELAY %0d on lines 2 and 3, bound %0d for lines 0 and 1 against %0d set", label,
                  lines[2].dint_delay, safe_dint(0, 4'hF, 0), lines[0].dint_delay);
       end
 
-      // The last pair of a DTU at this rate comes 8,634 cycles after its first.
+      // The last pair of a DTU at this rate comes 8,634 cycles after its first, and that of an open
+      // DTU of lines 2 and 3 1,990 cycles after its first.
       rate = 4079.0 / 8634.5;
+      open_rate = 31.0 / 1990.5;
+      origin = lines_case == 2 ? 5366 : 0;
       for (int l = 0; l < 2; l++) begin
         for (int k = 0; k < 2; k++) begin
           sent[l].push_back(clean_dtu(l, k));
           send(sent[l][k]);
         end
-        plan_starts[l] = '{4000 * (1 - l), 4000 * (1 - l) + 8644};
+        plan_starts[l] = '{origin + 4000 * (1 - l), origin + 4000 * (1 - l) + 8644};
         plan_bursts[l] = '{0, 0};
         plan_rates[l] = '{rate, 0.0};
         plan_line(l, 2, 0, 0, rate);
       end
-      plan_go(label, idle_lines ? 4'hF : 4'b0011, 70000);
+      if (lines_case == 2) begin
+        for (int l = 2; l < 4; l++) begin
+          for (int k = 0; k < 14; k++) begin
+            sent[l].push_back(clean_dtu(l, (l == 2 ? 200 : 300) + k));
+            send(sent[l][k]);
+            plan_starts[l].push_back(1000 * l + 2000 * k);
+            plan_bursts[l].push_back(0);
+            plan_rates[l].push_back(open_rate);
+          end
+          plan_line(l, 14, 0, 0, open_rate);
+        end
+      end
+      plan_go(label, lines_case != 0 ? 4'hF : 4'b0011, 70000);
       for (int l = 1; l >= 0; l--)
         for (int k = 0; k < 2; k++)
           $display({"%s: line %0d SID %0d starts at %0d, last byte at %0d, acknowledged as expected: %0s, ",
                     "delivered: %0s"}, label, l, k, sent[l][k].t_start - pattern_origin,
                    sent[l][k].t_last - pattern_origin, sent[l][k].ack_matched ? "yes" : "no",
                    sent[l][k].presented && sent[l][k].sent_bytes == sent[l][k].paylen ? "yes" : "no");
-      for (int l = 0; l < 2; l++)
+      for (int l = 0; l < 4; l++)
         foreach (sent[l][k])
           if (!sent[l][k].presented || sent[l][k].sent_bytes != sent[l][k].paylen)
             fail($sformatf("%s: %s was not delivered", label, sent[l][k].name()));
@@ -3587,6 +3613,7 @@ package bench_pkg;
           watchdog_edges = 200000;
           urgency_case(0);
           urgency_case(1);
+          urgency_case(2);
         end
         "enable": begin
           watchdog_edges = 40000;
