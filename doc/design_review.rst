@@ -467,12 +467,17 @@ is a testbench phase that fails on ``cbc34e6`` and passes on the mended RTL.
    * - 2
      - Lines 0 and 1 at the reset configuration, each sending one DTU
        slowly and the next at the full pair rate. Lines 2 and 3 never
-       enabled, or enabled at D = 1 and idle, are named to the lanes as the
-       most urgent line, so the lanes fetch round robin and line 0 overruns.
+       enabled, enabled at D = 1 and idle, or at D = 1 with a slow DTU
+       always open, are named to the lanes as the most urgent line though
+       their rings are empty, so the lanes fetch round robin and line 0
+       overruns.
      - serious
-     - The read-out names a line only while it holds the line's block, the
-       line has a DTU open, or a ring holds or awaits its words.
-     - ``+test=lanes`` (urgency phase, both cases).
+     - Each lane takes, among the lines whose ring in it holds words, the
+       read-out's close lines first and then its due lines (specification,
+       Lane timing). A line with a DTU open counts its slack to the later
+       of its next block's completion and its next start.
+     - ``+test=lanes`` and ``+test=urgency`` (urgency phase, cases A, B
+       and C).
    * - 3
      - Line 1 is set to N 32, R 4, D 1 while disabled, and a DTU starts in
        the cycle the enable takes effect. It is taken with the reset

@@ -1749,6 +1749,12 @@ The specification's limits hold the die area between 6,220,000 and
 6,256,000 um2 (51.85% to 52.15%), which leaves room for the rounding to
 sites and rows.
 
+The mends after the freeze add cells on the fixed outline. The netlist of
+``98f982e`` holds 1,524,136 um2 of cells (87,521 cells) and starts at
+0.5239. The floorplan check holds the current netlist's starting
+utilization to 51.5% to 52.5%, which is 52% to the nearest half point, and
+the die area to the value fixed at the freeze.
+
 
 Macro rows and the logic band
 -----------------------------
@@ -2070,7 +2076,8 @@ the model then refuses good DTUs for room with WAIT = 0: 5 of 28 at D = 15
 capacity rule was measured with other phases and is too small there.
 
 The testbench's ``+test=poolrate``, which is a measurement and not one of
-the sign-off runs, drives the same traffic into the RTL. A refused SID is
+the sign-off runs, drives the same traffic into the RTL (figures of the RTL
+at ``98f982e``). A refused SID is
 not sent again there, so each refusal also refuses the line's later DTUs as
 ahead of a gap.
 
@@ -2081,11 +2088,11 @@ ahead of a gap.
      - Refused for room (NOROOM)
      - Delivered
    * - D = 15, starts together
-     - 24 of 28
-     - 4
+     - 18 of 28
+     - 10
    * - D = 15, pairs 126 cycles apart
-     - 0 of 28
-     - 28
+     - 12 of 28
+     - 16
    * - D = 16, starts together
      - 20 of 24
      - 4

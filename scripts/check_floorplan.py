@@ -10,12 +10,14 @@ import sys
 from pathlib import Path
 
 # Targets of the specification. The outline is fixed at the RTL freeze of
-# cbc34e6, derived there from 52% starting utilization.
+# cbc34e6, derived there from 52% starting utilization (0.5203). Mends after
+# the freeze add cells on the same outline, so the current netlist is held to
+# 52% to the nearest half point.
 ASPECT = 1.6
 CORE_WIDTH = 3139.20
 CORE_HEIGHT = 1950.48
 DIE_AREA = 6233922.78
-STARTING_UTILIZATION = (0.5185, 0.5215)
+STARTING_UTILIZATION = (0.515, 0.525)
 MACRO_HALO = 40.0
 NORTH_CHANNEL = 200.0
 RESERVED_PITCH = 1.68

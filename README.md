@@ -14,27 +14,23 @@ deinterleave RAMs and reorder banks, the two codeword RAMs in the logic
 band, Metal5 in orange), written by `scripts/layout_picture.py`. The strip
 below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: the RTL changed at `5f65b88` and has not been laid out since, so
-no database of the current RTL is signed off, and release 1.0 is still the
-released build.** The change mends four faults that legal traffic showed at
-the ports of the RTL frozen at `cbc34e6`, and raises the DINT_DELAY reset
+**Status: the RTL changed at `5f65b88` and at `98f982e` and has not been
+signed off since, so release 1.0 is still the released build.** The two
+changes mend the faults that legal traffic showed at the ports of the RTL
+frozen at `cbc34e6` (design review, fifth review): a reused tag judged with
+its old due time, the lanes' line order, configuration-derived values behind
+stopped clocks and the egress rate. They also raise the DINT_DELAY reset
 value to 34,314 cycles, the corrected bound (specification, Smallest safe
-DINT_DELAY; design review, fifth review). The bench, coverage and mutants
-pass on it at this commit, each fault with a bench phase that fails on
-`cbc34e6`. Its flow was run to global route (run place-7): 86,338 cells
-after synthesis, starting utilization 0.5203 on the same outline, no
-overflow and -0.097 ns after global route's repair (route-13 had -0.080). The layout
-of `cbc34e6`, release 1.1's database, passes sign-off and every own check
-(run signoff-10, flow run route-13, SIGNOFF PASS with 29 checks, setup
-+0.1350 ns at slow, hold +0.0374 ns at fast), but it was built in one
-folder at two commits, and the clean run of it (route-14) was stopped when
-the RTL changed. A clean `make signoff` of the current RTL is the next run
-(`signoff/pending`, `release-run`). On the machine of route-14 it takes
-about 6 h 30 min at 8 flow threads. Release 1.0 is one `make signoff` of
-`821c5b0` (run signoff-7, flow run route-10) on the outline of the first
-RTL freeze (die 3,024.96 x 1,890.00 um), which the specification's limits
-no longer accept. Layout figures below are those of run signoff-10, on the
-RTL of `cbc34e6`, unless a row names another run.
+DINT_DELAY). The bench, coverage and mutants pass on the current RTL, and
+each fault has a bench phase that fails on the RTL before its mend. RELEASE_RUN_STATUS
+The layout of `cbc34e6`, release 1.1's database, passes sign-off and every
+own check (run signoff-10, flow run route-13, SIGNOFF PASS with 29 checks,
+setup +0.1350 ns at slow, hold +0.0374 ns at fast), but it was built in one
+folder at two commits. Release 1.0 is one `make signoff` of `821c5b0` (run
+signoff-7, flow run route-10) on the outline of the first RTL freeze (die
+3,024.96 x 1,890.00 um), which the specification's limits no longer accept.
+Layout figures below are those of run signoff-10, on the RTL of `cbc34e6`,
+unless a row names another run.
 
 ## Targets and results
 
@@ -48,14 +44,14 @@ RTL `cbc34e6`) unless the last column names another run (`runs/`).
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 34,314 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
 | Cells | about 31,000 (sign-off allows 93,000) | current RTL: 86,338 after synthesis without ABC's buffers (place-7); `cbc34e6`: 86,308 (91,773 with ABC's buffers, 103,502 with the area script, place-5) | place-7, signoff-10 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6` and for the current RTL (place-7); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-10, signoff-7 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6` and 0.5239 for the current RTL (route-15, the floorplan check allows 0.515 to 0.525 after the freeze); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-10, signoff-7 |
 | Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1350 ns at slow; flow: routed -0.810 ns, closure rounds -0.003, +0.131, +0.131 ns, trunk stage and ECO +0.135 ns | signoff-10, route-13 |
 | Hold | slow and fast | sign-off: +0.1764 ns at slow, +0.0374 ns at fast, both modes | signoff-10 |
 | Static IR drop | 3% per rail | 0.19% (2.301 mV) | signoff-10 |
 | Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 122.3 ps (sign-off's clock check passes) | signoff-10 |
 | Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.354 ns and 0.052 ns at slow | signoff-10 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 12, 26, 94 and 95 argued equivalent (below) | `signoff run --only coverage,mutants` at this commit |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; MUTANT_FIGURES | `signoff run --only coverage,mutants` at MUTANT_COMMIT |
 
 ## What is closed and what is open
 
@@ -84,14 +80,15 @@ Closed at this commit:
   bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
   this one (see the commit of `c6cc5ee`). The give-up stall that the Murphi
   model found has a bench step that fails on the RTL before `46e3b94`.
-- Four faults of `cbc34e6` mended in the RTL at `5f65b88`, each with a bench
-  phase that fails on `cbc34e6` and passes now (design review, fifth
-  review): a reused tag judged with its old due time (`+test=tracker`, and
-  `make xprop-sim` for a line's first DTU), idle or disabled lines named to
-  the lanes as most urgent (`+test=lanes`), configuration-derived values
-  behind stopped line and lane clocks (`+test=control`, starts 0 to 2
-  cycles after the enable) and the egress at 2.66 bytes per cycle (`+test=fullrate`,
-  120 beats in 120 cycles).
+- Faults of `cbc34e6` mended in the RTL at `5f65b88` and `98f982e`, each
+  with a bench phase that fails on the RTL before its mend and passes now
+  (design review, fifth review): a reused tag judged with its old due time
+  (`+test=tracker`, and `make xprop-sim` for a line's first DTU), lanes held
+  to a line with nothing in its rings, idle, disabled or with a DTU open
+  (`+test=lanes` and `+test=urgency`, cases A to C), configuration-derived
+  values behind stopped line and lane clocks (`+test=control`, starts 0 to
+  2 cycles after the enable) and the egress at 2.66 bytes per cycle
+  (`+test=fullrate`, 120 beats in 120 cycles).
 - Sign-off of release 1.0: `make signoff` on a clean checkout of `821c5b0`
   gives SIGNOFF PASS with 29 checks (run signoff-7) on the first outline.
 - Sign-off at the outline of `cbc34e6`: run signoff-10 gives SIGNOFF PASS
@@ -128,13 +125,6 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   and every own check before release 1.1 can be named. Run signoff-10
   passed on the RTL of `cbc34e6` with stages from two commits, and the
   clean run of that RTL (route-14) was stopped when the RTL changed.
-- Lane order among the lines the lanes can fetch from: the read-out never
-  names an idle or disabled line, but it can name a line with a DTU open
-  whose rings are empty, and the lanes then fetch round robin. A stricter
-  rule (naming only lines with words in the lane's ring) made the lanes
-  run's phase of short and long codewords overrun (least write lead -78
-  and -14 cycles), because a line that is not urgent then never has its full
-  ring drained, so the built rule keeps the round-robin fallback.
 - Egress rate outside a packet: between the packets of DTUs released back
   to back the egress spends 6 cycles (a 17-byte payload, the smallest,
   leaves at 1.42 bytes per cycle), and the pool grants its reads after the
