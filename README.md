@@ -22,7 +22,7 @@ its old due time, the lanes' line order, configuration-derived values behind
 stopped clocks and the egress rate. They also raise the DINT_DELAY reset
 value to 34,314 cycles, the corrected bound (specification, Smallest safe
 DINT_DELAY). The bench, coverage and mutants pass on the current RTL, and
-each fault has a bench phase that fails on the RTL before its mend. RELEASE_RUN_STATUS
+each fault has a bench phase that fails on the RTL before its mend. A clean `make signoff` of `98f982e` at 12 flow threads (run route-15, runs/route-15.rst) started from an empty build folder and had not ended when these figures were written.
 The layout of `cbc34e6`, release 1.1's database, passes sign-off and every
 own check (run signoff-10, flow run route-13, SIGNOFF PASS with 29 checks,
 setup +0.1350 ns at slow, hold +0.0374 ns at fast), but it was built in one
@@ -51,7 +51,7 @@ RTL `cbc34e6`) unless the last column names another run (`runs/`).
 | Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 122.3 ps (sign-off's clock check passes) | signoff-10 |
 | Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.354 ns and 0.052 ns at slow | signoff-10 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; MUTANT_FIGURES | `signoff run --only coverage,mutants` at MUTANT_COMMIT |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 27 of 30 mutants and 17 of 20 control caught (90.0%, 85.0%); survivors 5, 12, 27, 94, 95 and 96 (below) | `signoff run --only coverage,mutants` at `98f982e` |
 
 ## What is closed and what is open
 
@@ -170,11 +170,15 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   -j 12; the own checks and hand-off views about 10 more. Release 1.0's
   run route-10, at the first outline, took 53, 37, 16 and 13 minutes for
   the first four.
-- Mutant survivors of the draw at this commit (28 of 30 and 18 of 20
-  control caught), each argued equivalent, not proven. No bench phase was
-  found that shows survivor 12 at the ports, and the argument below has a
-  margin of one cycle that rests on reading the RTL. Survivors 26, 94 and
-  95 were survivors of the draw of `cbc34e6` too.
+- Mutant survivors of the draw at `98f982e` (27 of 30 and 17 of 20 control
+  caught). Survivors 12, 27, 94 and 96 are argued equivalent below, not
+  proven. No bench phase was found that shows survivor 12 at the ports, and
+  its argument has a margin of one cycle that rests on reading the RTL.
+  Survivors 27, 94 and 96 are those of the draw of `cbc34e6` (there 26, 94
+  and 95). Survivors 5 (`due_first[6]` of the read-out inverted) and control 95 (lane 1's
+  `first_close` guard inverted) come with the lane-order mend and change the
+  lanes' order among lines only in narrow cases. No bench phase shows them
+  yet, and they are not argued equivalent.
   - 12 (bit 2 of `slot_sequence[slot_head]` inverted in lane 0's
     `result_go`, so the guard no longer holds a codeword's result while its
     own last payload write is offered): lane 0 holds a payload word for at
@@ -194,7 +198,7 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   failed in any bench run. A copy made by
   `tests/cases/assertion_premise_broken.py` breaks each premise, and its
   assertion then fails (copies 1 to 4).
-  - 26 (`record_tainted` of line 2 with the owed count forced to zero): a
+  - 27 (`record_tainted` of line 2 with the owed count forced to zero): a
     record opens only two cycles after the deinterleaver saw its tag free
     with no reports owed, and an owed count rises only when a DTU ends on
     the same tag, so the count is zero whenever a record opens (assertion
@@ -206,7 +210,7 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
     value is stored only while the record is open and used only when it
     enters a decision, and a record that enters a decision is open in that
     cycle (assertion "decisions take open records", `rtl/dtu_line.sv`).
-  - control 95 (`!at_last_column` held high in line 2's `stage_write`): the
+  - control 96 (`!at_last_column` held high in line 2's `stage_write`): the
     extra write falls in the last, unpaired even column, which no staging
     read of that block follows, and the next DTU writes every entry of
     column 0 before column 1 is read (assertion "skipped entries never
