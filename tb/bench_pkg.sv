@@ -30,6 +30,12 @@ package bench_pkg;
     // same cycle, as seen in simulation of the RTL, and one cycle apart at a gap of 1 or 3.
     localparam int CW_CORRECTIONS = 3;
     localparam int CW_GAP = 2;
+    // The lanes run's lane-order phases. With lines 1 and 2 due, line 1 is in time from DINT_DELAY
+    // 58, and would need 186 if the lanes took line 2's codeword first. With lines 3 and 1 close,
+    // line 3 is in time from 0, its last report then 44 cycles ahead of the acknowledgment, and
+    // would need 76 if a lane took line 1's codeword first.
+    localparam int DUE_ORDER_DINT = 122;
+    localparam int CLOSE_ORDER_DINT = 18;
     // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
     // read-out ties to the oldest block (3,904) and, on the RTL frozen before, to the lower line (4,537)
     localparam int AGE_DINT = 4220;
@@ -2825,6 +2831,39 @@ package bench_pkg;
       check_counters(4'h3);
     endtask
 
+    // Lane order between a short and a long codeword. After a core reset the short line (D = 2,
+    // N = 64) and the long line (D = 2, N = 255), both R = 2 and DTU_PERIOD 1,082, send one or two
+    // clean DTUs each. Every DTU is spread evenly over 1,076 cycles and the two lines' DTUs start
+    // together, so each lane gets one codeword of each line as the first DTUs end.
+    // With two DTUs the second ones are open while the lanes decode the first. Once the long
+    // line's block has been read out neither line is close and both are due, the short line the
+    // sooner, since its block completes within 62 cycles at the full pair rate and the long line's
+    // within 254. With one DTU no DTU is open at the end and both lines are close, the long line
+    // while the read-out holds its block. The short line may start its next DTU at once, so its
+    // slack is the 64 cycles of its next block at the full pair rate, less than the long line's
+    // once a quarter of that block is read. Either way the lanes finish the short line's codeword
+    // first, and the short line is programmed below the DINT_DELAY it would need if a lane
+    // finished the long one first.
+    task lane_order_phase(int short_line, int long_line, int count, int dint);
+      real short_rate;
+      real long_rate;
+      core_reset(12);
+      wait_apb_ready();
+      plan_reset();
+      configure_line(short_line, 64, 2, 2, 1082, dint, 10, 3, 0);
+      configure_line(long_line, 255, 2, 2, 1082, 3000, 20, 3, 0);
+      short_rate = 127.0 / 1076.0;
+      long_rate = 509.0 / 1076.0;
+      for (int k = 0; k < count; k++) begin
+        send(clean_dtu(short_line, 10 + k));
+        send(clean_dtu(long_line, 20 + k));
+      end
+      plan_line(short_line, count, 0, 0, short_rate);
+      plan_line(long_line, count, 0, 0, long_rate);
+      plan_go($sformatf("lane order, line %0d before line %0d", short_line, long_line),
+              4'(1 << short_line) | 4'(1 << long_line), 20000);
+    endtask
+
     // A short DTU decoded beside a long one. Line 0 sends one clean DTU of D = 2, N = 255, and line 1
     // starts 300 cycles later with one clean DTU of D = 2, N = 32, R = 2, acknowledged DINT_DELAY + 104
     // cycles after its last byte. Line 1's block waits for the read-out to finish line 0's older block,
@@ -3229,7 +3268,8 @@ package bench_pkg;
     // how EDGE_DINT is measured: the smallest V that passes at N = 32. Likewise +order_dint=V
     // +order_gap=G runs only the report-order phase, +shared_dint=V only the shared-lane phase and
     // +back_dint=V only the back-to-back phase, and ORDER_DINT_GAP4, ORDER_DINT_GAP8, SHARED_DINT and
-    // BACK_DINT are the smallest V that pass.
+    // BACK_DINT are the smallest V that pass. +due_order_dint=V and +close_order_dint=V run only the
+    // lane-order phase of lines 1 and 2 or of lines 3 and 1 at V.
     task test_lanes();
       int edge_dint;
       int edge_na;
@@ -3237,8 +3277,17 @@ package bench_pkg;
       int order_gap;
       int shared_dint;
       int back_dint;
+      int lane_order_dint;
       watchdog_edges = 600000;
       ready_mode = READY_ON;
+      if ($value$plusargs("due_order_dint=%d", lane_order_dint)) begin
+        lane_order_phase(1, 2, 2, lane_order_dint);
+        return;
+      end
+      if ($value$plusargs("close_order_dint=%d", lane_order_dint)) begin
+        lane_order_phase(3, 1, 1, lane_order_dint);
+        return;
+      end
       if ($value$plusargs("shared_dint=%d", shared_dint)) begin
         shared_lane_phase(shared_dint, 0);
         return;
@@ -3273,6 +3322,9 @@ package bench_pkg;
       back_to_back_phase(BACK_DINT, 0);
       back_to_back_phase(BACK_DINT - 1, 1);
       late_block_phase();
+      // due order, then close order
+      lane_order_phase(1, 2, 2, DUE_ORDER_DINT);
+      lane_order_phase(3, 1, 1, CLOSE_ORDER_DINT);
       rules_phases(0);
       urgency_case(0);
       urgency_case(1);
