@@ -3437,8 +3437,8 @@ package bench_pkg;
       plan_go(label, lines_case != 0 ? 4'hF : 4'b0011, 70000);
       for (int l = 1; l >= 0; l--)
         for (int k = 0; k < 2; k++)
-          $display({"%s: line %0d SID %0d starts at %0d, last byte at %0d, acknowledged as expected: %0s, ",
-                    "delivered: %0s"}, label, l, k, sent[l][k].t_start - pattern_origin,
+          $display("%s: line %0d SID %0d starts at %0d, last byte at %0d, acknowledged as expected: %0s, delivered: %0s",
+                   label, l, k, sent[l][k].t_start - pattern_origin,
                    sent[l][k].t_last - pattern_origin, sent[l][k].ack_matched ? "yes" : "no",
                    sent[l][k].presented && sent[l][k].sent_bytes == sent[l][k].paylen ? "yes" : "no");
       for (int l = 0; l < 4; l++)
