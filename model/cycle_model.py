@@ -80,7 +80,9 @@ class Rules:
     "priority" follows the read-out's order, and "urgent" serves the read-out's most urgent line
     first (seen urgent_delay cycles late) and the others round robin. The read-out names a line
     only while it holds one of its blocks, and with "urgent_any" also while the line's next block
-    is written and its rings still hold words of the last one.
+    is written and its rings still hold words of the last one. "close_due" gives the lanes two
+    ordered sets, seen urgent_delay cycles late, and each lane takes the first close line it can
+    fetch from, else the first due line, else round robin (see _lane_order).
     bank: which client goes first on a reorder bank, corrections ("cr") or payload writes ("pw").
     queue: finished syndrome sets that can leave their line contexts before the solver takes them.
     ring: for D = 1 and 2 (stride 1), "restart" puts every block at address 0, "hold" does the same
@@ -95,7 +97,7 @@ class Rules:
 
     key: str = "urgent"
     tie: str = "age"
-    syndrome: str = "urgent_any"
+    syndrome: str = "close_due"
     bank: str = "pw"
     queue: int = 2
     threshold: int = latency.URGENT
@@ -492,6 +494,53 @@ class Simulation:
                 best = (value, index)
         return None if best is None else best[1]
 
+    def _lane_order(self, urgency, t):
+        """Close and due lines for the lanes, each list in the order the lanes try them.
+
+        A line whose block the read-out holds is close and due while it is urgent, by its slack. A
+        line without a block counts only while it has a DTU open or words in a ring. Its close
+        slack is the later of its open block's completion at the full pair rate and its next start,
+        or the next start plus a whole block when no DTU is open, and a next start 256 or more
+        cycles away never makes it close. Its due slack is the completion alone while a DTU is open.
+        The completion counts two cycles per unit still to be written, as the RTL does, where
+        urgent_any counts the bytes still to come.
+        """
+        close, due = [], []
+        limit = self.rules.threshold
+        margin = self.rules.key == "margin"
+        for index in self.lines:
+            if self.current[index] is not None:
+                value = urgency[index]
+                if value < (limit // 2 if margin else limit):
+                    close.append((value, index))
+                    due.append((value, index))
+                continue
+
+            # The margin key counts in units and has no slack for a line without a block.
+            if margin:
+                continue
+            writing = self.open_block[index]
+            in_rings = any(self.credit[lane][index] < self.timing.ring_words for lane in (0, 1))
+            if writing is None and not in_rings:
+                continue
+
+            c = self.configs[index]
+            units = self.geometry[index].units
+            start_wait = max(0, self.blocks[index][-1].start + c.dtu_period - t)
+            complete = None if writing is None else 2 * max(0, units - 1 - writing.wr_index)
+            if start_wait >= limit:
+                name = NEVER
+            elif complete is not None:
+                name = max(complete, start_wait)
+            else:
+                name = start_wait + 2 * units
+            if name < limit:
+                close.append((name, index))
+            due_slack = name if complete is None else complete
+            if due_slack < limit:
+                due.append((due_slack, index))
+        return [index for _, index in sorted(close)], [index for _, index in sorted(due)]
+
     def _readout(self, t, urgency):
         for lane, index in self.credit_returns.pop(t, []):
             self.credit[lane][index] += 1
@@ -661,6 +710,15 @@ class Simulation:
         if self.rules.syndrome.startswith("urgent"):
             choice = self.urgent_now
             if choice not in candidates:
+                choice = next(i % 4 for i in range(lane.turn, lane.turn + 4) if i % 4 in candidates)
+            lane.turn = (choice + 1) % 4
+            return choice
+        if self.rules.syndrome == "close_due":
+            close, due = self.urgent_now or ((), ())
+            choice = next((i for i in close if i in candidates), None)
+            if choice is None:
+                choice = next((i for i in due if i in candidates), None)
+            if choice is None:
                 choice = next(i % 4 for i in range(lane.turn, lane.turn + 4) if i % 4 in candidates)
             lane.turn = (choice + 1) % 4
             return choice
@@ -898,6 +956,9 @@ class Simulation:
             urgency = Urgency(self, t)
             if self.rules.syndrome.startswith("urgent"):
                 self.urgent_seen.append(self._urgent_line(urgency))
+                self.urgent_now = self.urgent_seen.popleft()
+            elif self.rules.syndrome == "close_due":
+                self.urgent_seen.append(self._lane_order(urgency, t))
                 self.urgent_now = self.urgent_seen.popleft()
             self._readout(t, urgency)
             arriving = self.deliveries.pop(t, [])

@@ -126,6 +126,28 @@ def slow_then_fast(d=2, n=255, r=16, count=24):
     )
 
 
+def open_lines_case(lag=3000):
+    """Lines 0 and 1 send one DTU at 400 Mb/s and the next at the full pair rate, line 0 lag cycles
+    after line 1. Lines 2 and 3 (D = 1, N = 32) spread each DTU over 1,990 cycles, so each always has
+    one open while its rings are empty.
+
+    The bench runs this with a lag of 4,000. Without the page lookups that slow the RTL's lanes, the
+    model's read-out has taken all of line 1's block before line 0 bursts there, so the model uses
+    3,000 to keep both blocks in the read-out at once.
+    """
+    origin = 5366
+    rate = 4079 / 8634.5
+    configs = [config() for _ in (0, 1)] + [config(1, 32, 4, 2000) for _ in (2, 3)]
+    plans = []
+    for l in (0, 1):
+        first = origin + lag * (1 - l)
+        plans.append(traffic.Plan(l, 16, 255, STANDARD_PERIOD, starts=[first, first + STANDARD_PERIOD],
+                                  bursts=[False, True], rate=rate))
+    plans += [traffic.Plan(l, 1, 32, 2000, starts=[1000 * l + 2000 * k for k in range(14)], rate=31 / 1990.5)
+              for l in (2, 3)]
+    return Case(f"lines 0-1 slow then fast {lag} apart, 2-3 open", configs, plans)
+
+
 def random_case(generator):
     """Legal traffic: random lines, codes and rates within 1.6 Gb/s, random phases and bursts."""
     lines = sorted(generator.sample(range(4), generator.randint(1, 4)))
@@ -431,8 +453,8 @@ def room(need, pages):
 def section_rules():
     cases = rules_cases()
     variants = [("built", cycle_model.BUILT)]
-    for field, value in (("key", "margin"), ("tie", "line"), ("syndrome", "urgent"), ("syndrome", "priority"),
-                         ("syndrome", "round_robin"),
+    for field, value in (("key", "margin"), ("tie", "line"), ("syndrome", "urgent_any"), ("syndrome", "urgent"),
+                         ("syndrome", "priority"), ("syndrome", "round_robin"),
                          ("bank", "cr"), ("queue", 0), ("ring", "restart"), ("ring", "wrap"), ("done", "written"),
                          ("release", "ack")):
         variants.append((f"{field}={value}", replace(cycle_model.BUILT, **{field: value})))
@@ -455,7 +477,7 @@ def section_rules():
 
 def rules_cases():
     return [finding_two()[5], finding_eight()[1], finding_eight()[2], slow_then_fast(3, 66, 10, count=96),
-            slow_then_fast(1, 255, 16, count=48), fast_line()[2]]
+            slow_then_fast(1, 255, 16, count=48), fast_line()[2], open_lines_case()]
 
 
 # Read-out and lane orders tried for the waiting room; a threshold of 64 cycles overruns a D = 3 line

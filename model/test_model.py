@@ -2,6 +2,7 @@
 
 import random
 import re
+from dataclasses import replace
 from pathlib import Path
 
 import numpy as np
@@ -298,6 +299,20 @@ def test_decisions_three_cycles_apart():
     assert [d.outcome for d in model.decisions] == ["released"] * 3 + ["LATE", "released"]
 
 
+def test_early_decisions_in_end_order():
+    # A DTU whose codeword finishes on the other lane before its elder's is decided after it.
+    settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=1000)
+    model = tracker.Tracker([settings, None, None, None])
+    model.dtu_end(0, 0, 100, 102)
+    model.dtu_end(0, 1, 200, 202)
+    model.codeword_done(0, 1, 0, True, 250, sid=1)
+    model.codeword_done(0, 0, 0, True, 300, sid=0)
+    model.advance(5000)
+    assert [(d.tag, d.outcome) for d in model.decisions] == [(0, "released"), (1, "released")]
+    assert model.decisions[1].cycle > model.decisions[0].cycle
+    assert model.lines[0].delivered == [0, 1]
+
+
 def test_ninth_dtu_is_discarded():
     settings = tracker.LineSettings(n=64, r=8, d=1, dint_delay=1000)
     model = tracker.Tracker([settings, None, None, None])
@@ -569,3 +584,18 @@ def test_lanes_oldest_first_hold_fewer_pages():
     assert oldest.pool_peak_pages < built.pool_peak_pages
     assert oldest.pool_peak_pages > cycle_model.PAGES - report.pages_per_dtu(16, 16)
     assert oldest.overruns == 0 and "LATE" not in oldest.outcomes
+
+
+def test_open_lines_do_not_hold_the_lanes():
+    # With lines 2 and 3 named while their rings are empty, the lanes fetch lines 0 and 1 round robin
+    # and line 0's block falls behind its burst. Without lines 2 and 3 the earlier rule holds too.
+    case = report.open_lines_case()
+    earlier = replace(cycle_model.BUILT, syndrome="urgent_any")
+    built = report.run(case)
+    assert built.overruns == 0 and built.outcomes == {"released": 32}
+    assert built.lines[0]["lead_cycles"] > 0
+    failed = report.run(case, earlier)
+    assert failed.lines[0]["overrun"] == 1 and failed.counters[0]["NOROOM"] == 1
+    case.configs[2] = case.configs[3] = None
+    case.plans = case.plans[:2]
+    assert report.run(case, earlier).overruns == 0

@@ -225,13 +225,16 @@ class Tracker:
                 if record.decided is None and record.ack_cycle - 1 <= t:
                     self._decide(index, record, t)
                     decided = True
+            # Only the oldest undecided DTU may go early, so a line decides in end order.
             if not decided and self.early:
                 for record in sorted(line.pending.values(), key=lambda r: r.ack_cycle):
-                    if record.decided is None and record.complete is not None and record.complete + 2 <= t:
+                    if record.decided is not None:
+                        continue
+                    if record.complete is not None and record.complete + 2 <= t:
                         if self._early_time(line, record) <= t:
                             self._decide(index, record, t)
                             decided = True
-                        break
+                    break
 
             # Slots of dropped DTUs
             for entry in [e for e in line.frees if e[0] <= t]:
