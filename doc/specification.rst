@@ -524,12 +524,14 @@ its own held payload write. Each lane issues at most one payload write every
 The pool holds what is written and not yet read. In steady traffic a line's
 DTU is written during its decoding, about one DTU period, and read out soon
 after its last codeword. The worst phase is four lines whose DTUs end
-together, because the read-out then keeps them level and they finish decoding
-close together. Four lines at 400 Mb/s and D = 16, N = 255 need 60 pages at
-R = 16 and all 64 at R = 2 in that phase, and 18 to 19 pages when their ends
-are a quarter period apart. No DTU is refused at any D from 1 to 16 with
-R = 2 or 16 (cycle model, ``python3 -m model.report --pool``). What is left
-over is room for DTUs waiting behind a gap.
+together, because the read-out then keeps them level and they finish
+decoding close together. Four lines at 400 Mb/s and D = 16, N = 255 need 60
+pages at R = 16 and all 64 at R = 2 in that phase, and 18 to 19 pages when
+their ends are a quarter period apart. At D = 15 the lines ending together
+need more than the pool's 64 pages (table below), and good DTUs are refused
+for room there (Open items). At every other D from 1 to 16, with R = 2 or
+16, no DTU is refused (cycle model, ``python3 -m model.report --pool``).
+What is left over is room for DTUs waiting behind a gap.
 
 The waiting room of line l is WAIT_l DTUs (register BUF, 0 to 7). Software
 must keep
@@ -542,14 +544,17 @@ where S is the steady need of the four lines' configuration from the table
 below. With that, every good DTU up to WAIT behind a gap waits and leaves in
 SID order, and the next one is acknowledged bad and counted in NOROOM. A
 setting above the rule is not refused, but then a line's DTUs can be decided
-NOROOM for lack of a page while another line's DTUs wait. For configurations
-that the table does not give, S <= 4 ceil(P/256) + 8 held at every point the
-model checked (five other codes at N = 32 to 200 among them), and software
-can use that bound with the largest P of the enabled lines. Every point
+NOROOM for lack of a page while another line's DTUs wait. Where S itself
+exceeds 64 pages, as for four lines at D = 15, no setting meets the rule, and
+DTUs are refused for room even with WAIT = 0. For configurations that the
+table does not give, S <= 4 ceil(P/256) + 10 held at every point the model
+checked (five other codes at N = 64 to 200 among them), and software can use
+that bound with the largest P of the enabled lines. The constant comes from
+D = 7 with R = 2, where S is 38 pages against four DTUs of 7. Every point
 checked had four lines of one code, so the bound counts four lines even when
-fewer are enabled. Where it exceeds 64 pages, as for one line alone at D = 15
-or 16 (68 and 72 pages), no WAIT meets the rule and WAIT must be 0. Such a
-line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
+fewer are enabled. Where it exceeds 64 pages, as for one line alone at D = 14
+to 16 (66, 70 and 74 pages), no WAIT meets the rule and WAIT must be 0. Such
+a line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
 
 .. list-table:: Steady need of four lines at 400 Mb/s, N = 255, ending together (cycle model, ``--pool``)
    :header-rows: 1
@@ -557,12 +562,12 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
 
    * - D
      - Pages per DTU, R = 2 / 16
-     - Peak pages S, R = 2 / 16
+     - Pages needed S, R = 2 / 16
      - WAIT for one line, R = 2 / 16
-     - DTUs refused, short, late or overrun
+     - DTUs refused, short, late or overrun at 64 pages, R = 2 / 16
    * - 1
      - 1 / 1
-     - 11 / 12
+     - 12 / 13
      - 7 / 7
      - none
    * - 2
@@ -572,7 +577,7 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 3
      - 3 / 3
-     - 18 / 18
+     - 20 / 19
      - 7 / 7
      - none
    * - 4
@@ -582,7 +587,7 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 5
      - 5 / 5
-     - 25 / 25
+     - 28 / 28
      - 7 / 7
      - none
    * - 6
@@ -592,8 +597,8 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 7
      - 7 / 7
-     - 31 / 31
-     - 4 / 4
+     - 38 / 37
+     - 3 / 3
      - none
    * - 8
      - 8 / 8
@@ -602,8 +607,8 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 9
      - 9 / 9
-     - 41 / 37
-     - 2 / 3
+     - 44 / 44
+     - 2 / 2
      - none
    * - 10
      - 10 / 10
@@ -612,7 +617,7 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 11
      - 11 / 11
-     - 47 / 48
+     - 51 / 52
      - 1 / 1
      - none
    * - 12
@@ -622,7 +627,7 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 13
      - 13 / 13
-     - 54 / 54
+     - 60 / 60
      - 0 / 0
      - none
    * - 14
@@ -632,9 +637,9 @@ line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 15
      - 15 / 15
-     - 60 / 60
-     - 0 / 0
-     - none
+     - 68 / 68
+     - no setting
+     - some refused for room (Open items)
    * - 16
      - 16 / 15
      - 64 / 60
@@ -704,10 +709,8 @@ rings can hold (512 bytes, which the 256-cycle urgency of the read-out
 aims at). A read-out with less lead can park the difference in the rings and
 hold fewer pages. At D = 15 and 16 no read-out or lane order at this lead
 leaves room for a whole DTU, because 9 to 13 pages are left against DTUs of
-15 or 16. At D = 13 and 14 the bound leaves room for one DTU. There the pool
-fills only because the lanes fetch round robin and keep the four DTUs level,
-so all four are whole in the pool when they finish, next to what the egress
-has not yet read of the DTUs before them.
+15 or 16. At D = 13 and 14 the bound leaves room for one DTU, but the built
+order does not reach it (60 and 61 pages at the worst phase, table below).
 
 The cycle model agrees. The table gives the pages needed at the worst of ten
 start phases (the lines together, staggered, or in pairs, up to 1/8 period
@@ -727,9 +730,9 @@ order also lowers the urgency threshold to 128 cycles. Neither is built.
      - D = 16
      - Whole DTUs that fit
    * - Built
-     - 54 / 53
+     - 60 / 60
      - 61 / 60
-     - 65 / 66
+     - 69 / 68
      - 68 / 62
      - none
    * - Lanes oldest first
@@ -757,8 +760,9 @@ which then go short. These two were argued, not run.
 
 Note that the steady need S above was measured with the lines sharing the
 stream pair by pair or a quarter period apart. With each line held to
-exactly 400 Mb/s the built rules need more at D = 14 to 16 (table above),
-and at 64 pages they refuse DTUs with WAIT = 0 (Open items).
+exactly 400 Mb/s the built rules need more at D = 14 and 16, and at D = 15
+with R = 2 (69 pages against 68), as the table above shows. At 64 pages they
+refuse DTUs at D = 15 and 16 with WAIT = 0 (Open items).
 
 Tags and DTUs in flight
 -----------------------
@@ -2046,9 +2050,10 @@ requirement stands unchanged.
 Waiting room at the standard configuration
 ------------------------------------------
 
-Four lines at 400 Mb/s with D = 13 to 16 at N = 255 need 54 to 64 of the
+Four lines at 400 Mb/s with D = 13 to 16 at N = 255 need 58 to 68 of the
 pool's 64 pages in steady traffic at the worst phase (Reorder pool and
-capacity), which leaves no room for a whole DTU. So at the standard
+capacity), which leaves no room for a whole DTU, and at D = 15 the need is
+more than the pool holds (Model and RTL at D = 15). So at the standard
 configuration WAIT must be 0 on every line, a good DTU ahead of a gap is
 acknowledged bad (NOROOM) and the far end sends it again, while the
 requirement has good DTUs behind a gap wait in the 16 KB buffer. The full
@@ -2068,18 +2073,19 @@ Pool at exactly 400 Mb/s
 ------------------------
 
 With each of four lines held to exactly 400 Mb/s and their DTUs starting
-together, or in two pairs 1/64 period apart, the built rules need 65 to 68
-pages at D = 15 and 16 (R = 2 and 16), more than the pool has. At 64 pages
-the model then refuses good DTUs for room with WAIT = 0: 5 of 28 at D = 15
-(pairs) and 10 of 24 at D = 16, R = 2 (``python3 -m model.report
---policies``). They are sent again and not lost. The steady need S of the
-capacity rule was measured with other phases and is too small there.
+together, which is the worst of the ten phases here, the built rules need 69
+and 68 pages at D = 15 (R = 2 and 16) and 68 at D = 16 with R = 2, more than
+the pool has. At 64 pages the model then refuses good DTUs for room with
+WAIT = 0: 12 of 28 at D = 15 with R = 2, 13 of 28 with R = 16, and 10 of 24
+at D = 16 with R = 2 (``python3 -m model.report --policies``). They are sent
+again and not lost. The model's steady need S already exceeds 64 pages at
+D = 15 (Reorder pool and capacity). At D = 16 it was measured with other
+phases and is too small for this traffic.
 
 The testbench's ``+test=poolrate``, which is a measurement and not one of
 the sign-off runs, drives the same traffic into the RTL (figures of the RTL
-at ``98f982e``). A refused SID is
-not sent again there, so each refusal also refuses the line's later DTUs as
-ahead of a gap.
+at ``98f982e``). A refused SID is not sent again there or in the model, so
+each refusal also refuses the line's later DTUs as ahead of a gap.
 
 .. list-table::
    :header-rows: 1
@@ -2099,6 +2105,26 @@ ahead of a gap.
    * - D = 16, pairs 135 cycles apart
      - 10 of 24
      - 14
+
+Model and RTL at D = 15
+-----------------------
+
+For four lines at 400 Mb/s that end D = 15, N = 255 DTUs together, the cycle
+model needs more than the pool's 64 pages and refuses 12 of 28 good DTUs at
+R = 2 and 18 of 28 at R = 16, of which 6 and 9 run short (``python3 -m
+model.report --pool``). The testbench's steady sweep (``+test=steady``, also
+run in ``+test=fourlines``) refuses none at either R on the RTL at
+``98f982e``. The two runs share DTU_PERIOD 8,108, the steady DINT_DELAY
+(14,484 at R = 2 and 14,589 at R = 16), WAIT = 0 and the four lines starting
+one pair apart, but their traffic is not the same. The bench spreads each
+line's pairs evenly over its DTU_PERIOD, sends two DTUs per line and puts
+errors in at most two codewords of each DTU. The model lets the four lines
+take the stream pair by pair with no rate limit, so each DTU ends 7,652
+cycles after its start and the stream then idles until the next start. It
+sends seven DTUs per line and corrects t errors in every codeword. With seven
+DTUs per line held to exactly 400 Mb/s and t errors in every codeword, the
+RTL refuses DTUs at D = 15 too (Pool at exactly 400 Mb/s). Why the RTL
+refuses none in the steady sweep is not known.
 
 Egress rate
 -----------
@@ -2128,9 +2154,11 @@ earlier forms.
      - As built
    * - 1
      - Syndrome fetch round robin over the lines
-     - Overruns when one line bursts after the others end their DTUs, and
-       68 pool pages at D = 15 with the lines ending together while the most
-       urgent line was named only when the read-out held its block
+     - Overruns when one line bursts after the others end their DTUs. The
+       later forms named one urgent line to the lanes. Named only while the
+       read-out held its block, a D = 3 line beside three held blocks
+       overran. Named also after that, two D = 1 lines with DTUs open held
+       the name and a D = 16 line overran (``--rules`` cases 6 and 7)
      - The lanes fetch from the read-out's close and due lines first, also
        once a line's block has been read out (``+test=fourlines``,
        ``+test=steady``, ``+test=urgency``)
@@ -2167,6 +2195,11 @@ earlier forms.
      - A 0.1 Gb/s line beside one at 1.5 Gb/s needs 52,734, above the reset
        value
      - Still open: software sets DINT_DELAY from the model for such mixes
+
+Rule 1 does not lower the pool's need at D = 15. With four lines ending
+DTUs together there, the built lanes need as many pages as the form that
+named a line only while the read-out held its block (``--pool``, last
+column).
 
 The one line that sends D = 16, N = 255 DTUs back to back (DTU_PERIOD 2,040,
 1.70 Gb/s) lies outside the contract's rate sum. The old bound of 1,837 was
@@ -2631,9 +2664,9 @@ of cbc34e6 (run place-5), and the port use from ``python3 -m model.report
 .. |north_channel| replace:: 943.2 um
 .. |logic_band| replace:: 1,179 um
 .. |peak_ring_words| replace:: all 64 words whenever more than one line is active
-.. |peak_pool| replace:: 60 of 64 pages at R = 16, 64 at R = 2, four lines ending together
+.. |peak_pool| replace:: 60 of 64 pages at R = 16 and 64 at R = 2, four lines ending D = 16 DTUs together (all 64 at D = 15, where more are needed)
 .. |lane_port_use| replace:: 0.502 accesses per byte
-.. |bank_use| replace:: payload 0.31, corrections 0.06, egress 0.11, total 0.48 (peak 0.68 over 256 cycles)
+.. |bank_use| replace:: payload 0.31, corrections 0.06, egress 0.11, total 0.48 on each bank (peak 0.71 and 0.67 over 256 cycles)
 .. |dint_port_use| replace:: port A 0.50, port B 0.50 (peak 0.99 over 256 cycles)
 .. |lane_balance| replace:: equal at D = 1, 2.6% apart at D = 15 over 5 DTUs (1% takes about 28 DTUs per line)
 .. |ram_hold_slack| replace:: not yet measured (clock tree not built)
