@@ -23,8 +23,8 @@ shape stands on a reserved Metal5 track (rules check, run signoff-10).
 
 Two requirements are still open (gfast_fec specification, Open items). At
 four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap,
-and four lines held to exactly 400 Mb/s at D = 15 and 16 can have good DTUs
-refused for room. These open items are why the sign-off command's release
+and four lines at D = 15 ending together, or held to exactly 400 Mb/s at
+D = 15 and 16, can have good DTUs refused for room in the cycle model. These open items are why the sign-off command's release
 mode (``signoff run --release``) was not run. The views below are rebuilt
 whenever the database changes.
 
@@ -694,7 +694,7 @@ the enable bit is set last. At start-up, after the first access succeeds:
 3. Write BUF (WAIT) by the capacity rule of the specification (Reorder pool
    and capacity): the sum over the lines of WAIT x PAGES plus the steady need
    S of the configuration must not exceed 64 pages, with S from the
-   specification's table, or S = 4 PAGES + 8 where the table has no entry.
+   specification's table, or S = 4 PAGES + 10 where the table has no entry.
    At the standard configuration S is 60 pages, so WAIT stays 0 on every
    line and a good DTU ahead of a gap is acknowledged bad (NOROOM). Four
    lines at D = 8, N = 255, R = 16 need S = 36 pages, so one of them may hold

@@ -454,14 +454,16 @@ waiting rooms within the pool's 64 pages of 256 bytes:
 
 S is the steady need of the lines' configuration, which the specification
 tabulates (Reorder pool and capacity) for four lines at 400 Mb/s and N = 255.
-Where the table gives no figure, software can use S = 4 ceil(P/256) + 8 with
+Where the table gives no figure, software can use S = 4 ceil(P/256) + 10 with
 the largest P of the enabled lines, a bound that held at every point the cycle
 model checked (four lines of one code). Where that exceeds 64 pages, as for one
-line alone at D = 15 or 16 (68 and 72 pages), no WAIT meets the rule and WAIT
-must be 0. Within the rule, every good DTU up to WAIT behind a gap waits and
-leaves in SID order, and the next one is acknowledged bad and counted in
+line alone at D = 14 to 16 (66, 70 and 74 pages), no WAIT meets the rule and
+WAIT must be 0. Within the rule, every good DTU up to WAIT behind a gap waits
+and leaves in SID order, and the next one is acknowledged bad and counted in
 NOROOM. For example, four lines at D = 8, N = 255, R = 16 allow WAIT = 3 on one
-line, while at D = 13 to 16 the rule leaves no room and WAIT must be 0.
+line, while at D = 13 to 16 the rule leaves no room and WAIT must be 0. At
+D = 15 the steady need itself exceeds the pool in the cycle model
+(specification, Open items).
 
 APB accesses
 ------------

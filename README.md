@@ -40,7 +40,7 @@ RTL `cbc34e6`) unless the last column names another run (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16, in the bench's and `--pool`'s phases (`+test=steady`); the cycle model refuses good DTUs at D = 15 and 16 with each line at exactly 400 Mb/s (`--policies`, open) | bench at this commit, model |
+| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16, in the bench's steady sweep (`+test=steady`); the cycle model refuses good DTUs at D = 15 with the lines ending together (`--pool`, 12 and 18 of 28) and at D = 15 and 16 with each line at exactly 400 Mb/s (`--policies`), open | bench at this commit, model |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 34,314 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
 | Cells | about 31,000 (sign-off allows 93,000) | current RTL: 86,338 after synthesis without ABC's buffers (place-7); `cbc34e6`: 86,308 (91,773 with ABC's buffers, 103,502 with the area script, place-5) | place-7, signoff-10 |
@@ -68,7 +68,9 @@ Closed at this commit:
   copies they wrote, so the count stays at 464 through the closure rounds
   and the trunk stage (run route-11; before, it doubled with each call).
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing,
-  tracker rules and the cycle model of the shared pool. It derives the safe
+  tracker rules and the cycle model of the shared pool, whose lanes follow
+  the RTL's close and due orders (69 tests pass at this commit, one of them
+  the urgency case C that the earlier order overruns). It derives the safe
   DINT_DELAY (34,314 cycles for any legal traffic at four lines of 400 Mb/s,
   the reset value) and the pool's capacity rule. The bound counts up to 8
   stall cycles per codeword on a lane and one correction per 8 cycles on
@@ -141,18 +143,26 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   17-bit cycle counter's wrap (131,072 cycles). Gate-level simulation and
   mutants take longer in proportion.
 - Waiting room (`waiting-room`): at the standard configuration WAIT must be
-  0, because four lines with D = 13 to 16 need 54 to 64 of the pool's 64
-  pages. The limit is the lanes' 6.0% margin over four lines at 400 Mb/s:
+  0, because four lines with D = 13 to 16 need 58 to 68 of the pool's 64
+  pages (more than the pool at D = 15). The limit is the lanes' 6.0% margin
+  over four lines at 400 Mb/s:
   when four aligned DTUs end together the first finishes no sooner than 0.807
   of a DTU period, and the pool then holds at least 51 to 55 pages at D = 15
   and 16 whatever the read-out order (specification, Reorder pool and
   capacity). In the cycle model no read-out or lane order leaves room for a
   whole DTU at D = 16 (14 pages left against 15 at best).
 - Pool at exactly 400 Mb/s (`pool-exact-rate`): with each line held to
-  exactly 400 Mb/s and aligned or paired starts, the built rules need 65 to
-  68 pages at D = 15 and 16, and the model refuses 5 of 28 good DTUs at
-  D = 15 and 10 of 24 at D = 16, R = 2, with WAIT = 0. The capacity rule's
-  steady need was measured at other phases and is too small there.
+  exactly 400 Mb/s and aligned starts, the built rules need 69 and 68 pages
+  at D = 15 (R = 2 and 16) and 68 at D = 16, R = 2, and the model refuses
+  12 and 13 of 28 good DTUs at D = 15 and 10 of 24 at D = 16, R = 2, with
+  WAIT = 0. At D = 15 the capacity rule's steady need is itself above 64
+  pages, and at D = 16 it was measured at other phases and is too small
+  there. The RTL's own counts (`+test=poolrate`) are in the pending row.
+- Model and RTL at D = 15: the cycle model (`--pool`) refuses 12 and 18 of
+  28 good DTUs at D = 15 with the four lines ending together, and the
+  bench's steady sweep on the RTL at `98f982e` refuses none. The two runs'
+  traffic differs (pacing, DTUs per line, errors), and the cause is not
+  known (specification, Open items).
 - The worst placement path of a run elsewhere,
   `u_reorder_buffer.discard_stage_line` to `cache_valid[14]`, spends about
   4.6 of its 8.7 ns in fan-out buffers, and both clock pins sit 22 cells
