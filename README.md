@@ -51,7 +51,7 @@ RTL `cbc34e6`) unless the last column names another run (`runs/`).
 | Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 122.3 ps (sign-off's clock check passes) | signoff-10 |
 | Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.354 ns and 0.052 ns at slow | signoff-10 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 27 of 30 mutants and 17 of 20 control caught (90.0%, 85.0%); survivors 5, 12, 27, 94, 95 and 96 (below) | `signoff run --only coverage,mutants` at `98f982e` |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 12, 27, 94 and 96 argued equivalent (below) | `signoff run --only coverage,mutants` at `4967629` |
 
 ## What is closed and what is open
 
@@ -138,7 +138,7 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   and read nothing during a lookup. The mended egress looks the next page up
   while it reads the current one and holds three words, so `make model` does
   not check that fetch yet.
-- Bench time: the twelve runs take 56 s together, over the 40 s that
+- Bench time: the twelve runs take 54 s together (sign-off bench check at `4967629`), over the 40 s that
   sign-off's note asks for, because the reused-tag phase must pass the
   17-bit cycle counter's wrap (131,072 cycles). Gate-level simulation and
   mutants take longer in proportion.
@@ -180,15 +180,14 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   -j 12; the own checks and hand-off views about 10 more. Release 1.0's
   run route-10, at the first outline, took 53, 37, 16 and 13 minutes for
   the first four.
-- Mutant survivors of the draw at `98f982e` (27 of 30 and 17 of 20 control
-  caught). Survivors 12, 27, 94 and 96 are argued equivalent below, not
-  proven. No bench phase was found that shows survivor 12 at the ports, and
-  its argument has a margin of one cycle that rests on reading the RTL.
-  Survivors 27, 94 and 96 are those of the draw of `cbc34e6` (there 26, 94
-  and 95). Survivors 5 (`due_first[6]` of the read-out inverted) and control 95 (lane 1's
-  `first_close` guard inverted) come with the lane-order mend and change the
-  lanes' order among lines only in narrow cases. No bench phase shows them
-  yet, and they are not argued equivalent.
+- Mutant survivors of the draw at `4967629` (28 of 30 and 18 of 20 control
+  caught), each argued equivalent, not proven. No bench phase was found that
+  shows survivor 12 at the ports, and its argument has a margin of one
+  cycle that rests on reading the RTL. Survivors 27, 94 and 96 are those of
+  the draw of `cbc34e6` (there 26, 94 and 95). The lane-order mend brought
+  two survivors of its own (5, the read-out's `due_first[6]` inverted, and
+  control 95, lane 1's `first_close` guard inverted), which the lanes run's
+  lane-order phase now catches as late acknowledgments.
   - 12 (bit 2 of `slot_sequence[slot_head]` inverted in lane 0's
     `result_go`, so the guard no longer holds a codeword's result while its
     own last payload write is offered): lane 0 holds a payload word for at
