@@ -1036,28 +1036,41 @@ and the expected SID has one writer per cycle. There are no bypasses, so a
 slot or page freed in a cycle is taken again in the next one at the earliest.
 
 The pool port model is the reorder pool of ``reorder_buffer.sv`` with the
-fetch side of ``axis_egress.sv``, cycle by cycle, for two lines. It has all
-of the pool's tables: the page table with its free pages, each client's last
+egress of ``axis_egress.sv``, cycle by cycle, for two lines. It has all of the
+pool's tables: the page table with its free pages, each client's last
 translation per line, the three-stage lookup port (choose, look up, act) with
 the bypass for the page that its third stage takes, the held payload writes
 and corrections with their placed and dropping flags, the bank arbitration
 with the correction's read-modify-write, the return register of each line
 (``discard_pending`` and its slot) with the three stages after it, and the
-egress with its lookup handshake (``lookup_done``), its reads and its page
-returns. A lane offers a codeword's payload words one at a time through its
-payload register, then the codeword's correction, and reports the codeword
-once nothing of the lane is in flight. A payload write that misses takes the
-lowest free page or marks its DTU short, and a correction that misses is
-dropped unless its lane holds a payload write, in which case it looks again.
-A request whose record has closed is dropped in the cycle after it is found
-unowned, and one that was placed before goes to its bank. The tracker is
-reduced to what the pool sees of it. Each line has one DTU in flight with its
-slot, ``slot_owned`` and short mark, and decides at most once every four
-cycles. A DTU is kept once all of its codewords are reported, or dropped at
-any time, also with writes in flight. The egress takes kept DTUs and gives
-the slot back in the cycle after its last read. Lines ahead of the modelled
-ones in the return queue only drop DTUs, at the same pace. The stalls and the
-bypass are those of the RTL.
+egress read pipeline (``egress_stage``). A lane offers a codeword's payload
+words one at a time through its payload register, then the codeword's
+correction, and reports the codeword once nothing of the lane is in flight. A
+payload write that misses takes the lowest free page or marks its DTU short,
+and a correction that misses is dropped unless its lane holds a payload write,
+in which case it looks again. A request whose record has closed is dropped in
+the cycle after it is found unowned, and one that was placed before goes to
+its bank. The tracker is reduced to what the pool sees of it. Each line has
+one DTU in flight with its slot, ``slot_owned`` and short mark, and decides at
+most once every four cycles. A DTU is kept once all of its codewords are
+reported, or dropped at any time, also with writes in flight. Lines ahead of
+the modelled ones in the return queue only drop DTUs, at the same pace.
+
+The egress takes a kept DTU and looks up its first page. From then on it looks
+up the next page while it reads the current one (``lookup_valid`` with
+``lookup_index``, up to the DTU's last page) and keeps the answer in
+``next_known`` and ``next_page`` once ``lookup_done`` comes. At a page end it
+moves on at once to the page found ahead, or to the page whose lookup is done
+in that same cycle, and otherwise waits in FETCH_LOOKUP for the lookup. Each
+page is given back after its last read. Reads go at most every second cycle
+and only while the three-word queue has room. An entry is taken when the pool
+takes the read (``egress_taken``), filled when the data comes back two cycles
+later, and freed when the word's second beat is loaded, or its only beat when
+the payload ends in the lower half of the DTU's last word. The beat side is
+modelled with ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tready`` but
+without the data, and the tracker frees the slot on ``free_valid``, a cycle
+after the packet's last beat is taken. The stalls and the bypass are those of
+the RTL.
 
 The message and pipeline models check these properties, those of the pool in
 the pipeline model only.
@@ -1096,6 +1109,13 @@ The pool port model checks the pool on its own.
 * Data. Every payload write, correction read, write-back and egress read
   that reaches a bank finds its page taken by its own DTU, and the egress
   reads each word as its DTU wrote and corrected it.
+* Egress. The egress looks up only the page it is about to read or, while it
+  reads a page, the page after it, and never one past its DTU's last page. A
+  page found ahead is the next page of the DTU being sent, and like the page
+  being read it is still taken by that DTU, which holds its slot until the
+  last beat. No queue entry is taken while its word is still being sent,
+  read data never comes back without a reserved entry, and the egress frees
+  only the slot of a DTU that it sends.
 * Return queue. A line's second drop never arrives while its first waits in
   ``discard_pending``.
 * Progress. When no DTU ends any more, the pool drains from every state with
@@ -1107,18 +1127,24 @@ a fill that replaces a translation whose page goes back, an old DTU's
 translation while a new DTU holds the slot, a lookup given the page taken in
 the same cycle (two lanes), a drop waiting behind another line's, a drop that
 arrives as its line's last one leaves the queue (four lines), a correction
-written back while its DTU's pages wait to go back, a placed write of a
-closed record, and a DTU short of a page.
+written back while its DTU's pages wait to go back, a placed write of a closed
+record, and a DTU short of a page. The egress must reach a page end at which
+it moves to a page found ahead, one at which the lookup is done in the same
+cycle, and one that comes before the page ahead is found. The first two are
+asked only of runs with pages of two words, because a page of one word ends
+two cycles after the egress gets it and the lookup ahead is done four cycles
+after at the earliest. With ``m_axis_tready`` free the runs must also fill the
+queue, and read a DTU while the beats of the one before are still going out.
 
 Results
 -------
 
-All runs are at the committed sizes, on two threads. The figures come from
-one run of ``make model`` over the committed models, and the times are those
-of the checking itself. Generating and compiling the 34 verifiers takes most
-of the target's 60 minutes. The seeded runs stop at their first error, and
-with two threads which error comes first, and after how many states, varies
-between runs.
+All runs are at the committed sizes, on two threads. The figures come from one
+run of ``make model`` over the committed models, and the times are those of
+the checking itself. The target took 76 minutes on a machine shared with other
+jobs, most of it spent generating and compiling the 39 verifiers. The seeded
+runs stop at their first error, and with two threads which error comes first,
+and after how many states, varies between runs.
 
 .. list-table::
    :header-rows: 1
@@ -1138,24 +1164,24 @@ between runs.
    * - ``messages_window3``
      - window 3 and 2 slots, without retrain, disable and enable
      - 1,419,902
-     - 187 s
+     - 184 s
      - pass
    * - ``pipeline``
      - one line, one lane, 2 tags, 2 slots, 1 page, WAIT 0, one payload word
        and one correction per DTU, progress from every state
      - 134,672
-     - 37 s
+     - 40 s
      - pass
    * - ``pipeline_timing``
      - as ``pipeline`` with the lane's start and the egress reads free,
        progress from every quiet state
      - 622,491
-     - 59 s
+     - 61 s
      - pass
    * - ``pipeline_wait``
      - 2 pages, WAIT 1, give-up, no corrections
      - 607,185
-     - 46 s
+     - 55 s
      - pass
    * - ``pipeline_pages``
      - three payload words on pages of two words, 2 pages
@@ -1165,35 +1191,48 @@ between runs.
    * - ``pipeline_egress``
      - 3 slots, 3 pages, egress reads free, no corrections
      - 1,939,849
-     - 203 s
+     - 198 s
      - pass
    * - ``pipeline_tags3``
      - 3 tags, no corrections
      - 1,356,341
-     - 96 s
+     - 91 s
      - pass
    * - ``pool_port``
      - two lines, one lane, 2 slots per line, 2 pages, two payload words per
        DTU on pages of one word, a correction per codeword, first payload word
        8 cycles after the end
-     - 1,603,525
-     - 69 s
+     - 2,197,223
+     - 108 s
      - pass
    * - ``pool_port_queue``
      - one line behind three lines that only drop DTUs
-     - 2,342,154
-     - 99 s
+     - 3,164,594
+     - 110 s
      - pass
    * - ``pool_port_lanes``
      - two lanes, two codewords per DTU of one word each on one page, 1 slot
        per line, progress from every state
-     - 380,682
-     - 91 s
+     - 700,399
+     - 173 s
      - pass
    * - ``pool_port_free``
-     - one line behind two dropping lines, lanes and egress free to hold back
-     - 1,812,794
-     - 107 s
+     - one line behind one dropping line, lanes and egress free to hold
+       back, ``m_axis_tready`` free, a last word of one beat
+     - 535,034
+     - 35 s
+     - pass
+   * - ``pool_port_ahead``
+     - two lines, 1 slot per line, 3 pages, three payload words per DTU on
+       pages of two words
+     - 874,640
+     - 43 s
+     - pass
+   * - ``pool_port_ahead_free``
+     - as ``pool_port_ahead`` for one line with 2 slots behind one dropping
+       line, lanes and egress free to hold back, ``m_axis_tready`` free
+     - 1,169,686
+     - 78 s
      - pass
 
 Each seeded bug, and each setting outside the rules, must be caught.
@@ -1208,11 +1247,11 @@ Each seeded bug, and each setting outside the rules, must be caught.
      - Caught by
    * - ``messages_seeded``
      - no duplicate check against waiting DTUs (window 3, WAIT 2, 3 pages)
-     - 2,132
+     - 6,415
      - progress (the stored copy never leaves)
    * - ``messages_header``
      - failed header acknowledged under the expected SID
-     - 126
+     - 42
      - acknowledgment names another DTU
    * - ``messages_stored``
      - an early decision is made again at the acknowledgment
@@ -1224,82 +1263,104 @@ Each seeded bug, and each setting outside the rules, must be caught.
      - progress (the missing DTU never finds a page)
    * - ``pipeline_report``
      - lane reports a codeword before its writes have landed
-     - 13,642
+     - 15,014
      - correction reads a page given back
    * - ``pipeline_freeze``
      - early decision starts in the cycle its record freezes
-     - 11,259
+     - 5,350
      - acknowledgment missing at its fixed time
    * - ``pipeline_tag``
      - tag freed while its stored acknowledgment is still to be sent
-     - 8,471
+     - 8,089
      - more DTUs in flight than tags
    * - ``pipeline_room``
      - ahead DTU waits when WAIT already wait
-     - 13,109
+     - 13,252
      - waiting room exceeded
    * - ``pipeline_giveup``
      - give-up hold cleared one cycle after a change, as first built
-     - 110,575
+     - 115,695
      - progress
    * - ``pipeline_short``
      - write that finds no page dropped without marking its DTU short
-     - 13,324
+     - 13,309
      - egress finds no page of a released DTU
    * - ``pipeline_page_end``
      - egress gives a page back after every word it reads
-     - 63,326
+     - 42,512
      - egress reads a page given back
    * - ``pipeline_release``
      - pages of a dropped DTU returned at once, not 4 cycles later
-     - 254
+     - 638
      - correction lands in a page given back
    * - ``pipeline_readout``
      - first payload write 3 cycles after the DTU's end
-     - 6,685
+     - 1,616
      - payload write lands in a page given back
    * - ``pool_port_bypass``
      - no bypass of the page that the third stage takes (two lanes)
-     - 1,640
+     - 451
      - two pages for one key
    * - ``pool_port_invalidate``
      - a page given back by a drop leaves its translations in place
-     - 5,698
+     - 5,263
      - translation names a page given back or taken again
    * - ``pool_port_register``
      - one return register for all lines, so a drop overwrites another line's
-     - 17,391
+     - 6,968
      - page lost
    * - ``pool_port_slot``
-     - a translation is matched by page index without its slot (free timing)
-     - 766,202
-     - correction reads a page given back
+     - a translation is matched by page index without its slot (DTUs of
+       one page)
+     - 170,303
+     - payload write lands in another DTU's page
    * - ``pool_port_return``
      - pages of a dropped DTU go back at the first stage after the queue, not
        the third
-     - 12,531
+     - 13,113
      - correction lands in a page given back
    * - ``pool_port_readout``
      - first payload word 4 cycles after the DTU's end
-     - 200,402
+     - 340,398
      - payload write lands in a page given back
    * - ``pool_port_queue_readout``
      - first payload word 5 cycles after the end, behind three dropping lines
-     - 479,506
+     - 531,287
      - translation names a page given back or taken again
    * - ``pool_port_gap``
      - decisions of a line 3 cycles apart, behind three dropping lines
-     - 461,984
+     - 406,459
      - second drop of a line while its first waits for its return
    * - ``pool_port_correction``
      - a correction leaves the lane while its last payload word still waits in
        the lane's register
-     - 202,301
+     - 135,152
      - delivered word misses its correction
+   * - ``pool_port_next``
+     - ``next_known`` stays set when the egress moves to the page found
+       ahead (one line, three payload words on pages of two)
+     - 10,358
+     - egress page ahead is not the next page of its DTU
+   * - ``pool_port_index``
+     - ``lookup_index`` is not advanced when a DTU's first lookup is done,
+       so the lookup ahead asks for the page being read
+     - 105,944
+     - egress looks up a page other than the next of its DTU
+   * - ``pool_port_room``
+     - the egress queue's room is counted from ``fill_pointer``, not
+       ``drain_pointer`` (free timing)
+     - 330,548
+     - egress queue entry taken while its word is sent
 
-The pool port model's progress check was seen to fail in a hand run on a
-copy in which a translation filled by an allocation is not marked as found,
-so the payload write that took the page never goes (5 states).
+The pool port model's progress check was seen to fail in a hand run on a copy
+in which a translation filled by an allocation is not marked as found, so the
+payload write that took the page never goes (5 states). The egress checks that
+no seeded bug reaches were also seen to fail, each in a hand run on a copy. In
+the copies the egress stays on the old page at a page end (egress reads a page
+that is not its DTU's, 10,023 states), the read data is counted in the cycle
+the read is taken (egress read data for no reserved entry, 152,531 states), or
+``free_valid`` is raised without ``m_axis_tready`` under free timing (egress
+frees a slot it does not send, 201,608 states).
 
 Findings
 --------
@@ -1382,11 +1443,12 @@ waiting and the egress held, and GIVEUP stepped from 6 cycles before to 5
 after a copy's acknowledgment. ``+test=control`` checks the ninth DTU's
 outcome (the first eight delivered, the ninth discarded).
 
-The pool port model found no fault in the RTL at the design's timing. Its
-counterexamples come from settings outside that timing, and each one shows a
-margin that the pool relies on. The hand runs named below were made once on
-the committed model with the constant shown, or on a copy where a rule was
-taken out or a counter added.
+The pool port model found no fault in the RTL at the design's timing, and the
+egress with its lookup ahead and three-word queue met every property in every
+run, free timing included. Its counterexamples come from settings outside that
+timing, and each one shows a margin that the pool relies on. The hand runs
+named below were made once on the committed model with the constant shown, or
+on a copy where a rule was taken out or a counter added.
 
 .. list-table::
    :header-rows: 1
@@ -1406,7 +1468,7 @@ taken out or a counter added.
        lane's register only while the one before it is held, at most 6
        cycles in the model (hand runs with a counter). With corrections
        after their last word is held the design setting passes, and it
-       passes without the retry too (hand run, 1,603,525 states). No bench
+       passes without the retry too (hand run, 2,197,223 states). No bench
        step can make the solver that fast.
    * - A new DTU in a dropped DTU's slot uses the old page
        (``pool_port_readout``, ``pool_port_queue_readout``)
@@ -1416,8 +1478,8 @@ taken out or a counter added.
        cycles, the second stage finds the old page in the cycle in which it
        goes back, and the third stage fills the translation with the freed
        page.
-     - The model passes from 5 cycles (hand run, 1,314,594 states) and from
-       6 behind three dropping lines (hand run, 2,363,102 states). The
+     - The model passes from 5 cycles (hand run, 1,816,601 states) and from
+       6 behind three dropping lines (hand run, 3,506,733 states). The
        read-out gives 16.
    * - A line's second drop can arrive in the cycle its first leaves the
        queue (reached in ``pool_port_queue``)
@@ -1433,18 +1495,19 @@ taken out or a counter added.
        a correction granted in the cycle after its record closed writes its
        byte back.
      - One cycle. Returning at the second stage passes (hand run with
-       RETURN_STAGE 1, 1,191,399 states).
+       RETURN_STAGE 1, 1,649,325 states).
    * - With one lane the bypass is never used
      - A correction looks its page up only after its payload word has taken
        it, so only the two lanes' writes to one page meet in the port, and
        without the bypass they take two pages for one key
        (``pool_port_bypass``).
      - The one-lane design setting passes without the bypass (hand run with
-       SEEDED_BUG 1, 1,603,525 states).
+       SEEDED_BUG 1, 2,197,223 states).
 
 The trace of ``pool_port_correction``, from the run above. Line 0's DTU has
-two payload words on pages of one word, and its correction is in word 1.
-The signals are those of ``reorder_buffer.sv`` during the cycle.
+two payload words on pages of one word, and its correction is in word 1. A
+DTU of line 1 also ends, in cycle 9, but it does not move any of line 0's
+events. The signals are those of ``reorder_buffer.sv`` during the cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1476,7 +1539,7 @@ The signals are those of ``reorder_buffer.sv`` during the cycle.
      - The codeword is reported.
    * - 22
      - The DTU is kept.
-   * - 37
+   * - 35
      - The egress reads word 1, which has no correction.
 
 What the models leave out
@@ -1484,18 +1547,22 @@ What the models leave out
 
 The pool port model leaves out the tracker's SIDs, acknowledgments, waiting
 room and release order. A line has one DTU in flight, as if it had one tag,
-so two DTUs of one line never write at the same time. The pool has two pages
-of one or two words, every payload write is one whole word in one bank, so
-writes split over two pages or two banks are not modelled, and each codeword
-has one correction, on its last payload word. At most two lines have DTUs
-and pages, and a lane holds at most one codeword of each line. The beats are
-left out, and the egress gives the slot back in the cycle after its last
-read, earlier than the RTL does. To stay within the budget, two lanes are
-run only with one slot per line, the three dropping lines only ahead of one
-modelled line, and free timing of the lanes and the egress only for one
-modelled line behind two dropping lines. In the other runs a lane sends each
-payload word and correction as soon as it can, and the egress takes and
-reads as soon as it can.
+so two DTUs of one line never write at the same time. The pool has two or
+three pages of one or two words, every payload write is one whole word in
+one bank, so writes split over two pages or two banks are not modelled, and
+each codeword has one correction, on its last payload word. A DTU has at
+most two pages, so the egress moves to a page found ahead at most once per
+DTU. At most two lines have DTUs and pages, and a lane holds at most one
+codeword of each line. The beats carry no data, and a DTU's last word has
+two beats except in ``pool_port_free``, where it has one. To stay within the
+budget, two lanes are run only with one slot per line, the three dropping
+lines only ahead of one modelled line, and the lookup ahead on two lines only
+with one slot per line. Free timing of the lanes and the egress is run only
+for one modelled line behind one dropping line, because with
+``m_axis_tready`` free a second dropping line took the run past 8 million
+states and out of time. In the other runs a lane sends each payload word and
+correction as soon as it can, the egress takes each DTU as soon as it can,
+and ``m_axis_tready`` stays high.
 
 The message and pipeline models run one line. Lines now share the pool, and
 these models stand for the pages of the other lines by a pool of one to three
@@ -1584,7 +1651,11 @@ the pool, which the solver's latency gives (see Findings). A line decides at
 most once every four cycles, as the decision pipeline allows, and the
 dropping lines ahead in the queue keep the same pace. A DTU is told apart
 from the earlier DTUs of its line by an age that the RTL does not have, and
-the page table is kept sorted like the pipeline model's.
+the page table is kept sorted like the pipeline model's. The egress's word
+queue is kept in order from its head, so that where the RTL's pointers stand
+does not count as a state. The runs of the lookup ahead use DTUs of three
+words on pages of two, the smallest DTU at which the page ahead can be found
+before, at and after the page end.
 
 
 Clocks, resets, modes and test

@@ -1,4 +1,5 @@
--- Reorder pool: page table, lookup port, translations and page returns, one clock cycle per step
+-- Reorder pool and egress fetch: page table, lookup port, translations, page
+-- returns and word queue, one clock cycle per step
 
 const
   LINES: 2;
@@ -28,10 +29,15 @@ const
   RETURN_STAGE: 2;
 
   -- 1 lets a lane hold back a payload word or a correction that could go,
-  -- and the egress hold back a take or a read; 0 sends each as soon as it
-  -- can
+  -- the egress hold back a take, and the stream sink hold tready low; 0
+  -- sends each as soon as it can, with tready always high
   LANE_FREE: 0;
   EGRESS_FREE: 0;
+
+  -- egress word queue, and the beats of a packet's last word (1 when the
+  -- payload ends in the word's lower half)
+  QUEUE_WORDS: 3;
+  LAST_BEATS: 2;
 
   AGES: 4;
 
@@ -43,7 +49,10 @@ const
   -- 0 for the design; 1 drops the bypass of the page taken by the third
   -- stage, 2 keeps translations of pages that a drop gives back, 3 keeps one
   -- return register for all lines, 4 compares a translation's page index
-  -- and not its slot
+  -- and not its slot, 5 leaves next_known set when the egress moves to the
+  -- page it found ahead, 6 leaves lookup_index on the first page when its
+  -- lookup is done, 7 counts the egress queue's room from fill_pointer and
+  -- not from drain_pointer
   SEEDED_BUG: 0;
 
   DTU_WORDS: CODEWORDS * CODEWORD_WORDS;
@@ -73,8 +82,12 @@ type
   stage_t: 0..RETURN_STAGE;
   rmw_stage_t: 0..2;
   gap_t: 0..DECISION_GAP-1;
+  entry_t: 0..QUEUE_WORDS-1;
+  entry_count_t: 0..QUEUE_WORDS;
+  lookup_index_t: 0..INDICES;
+  read_stage_t: 0..2;
 
-  slot_state_t: enum { SlotFree, SlotDecode, SlotKept, SlotFetch, SlotDrain };
+  slot_state_t: enum { SlotFree, SlotDecode, SlotKept, SlotFetch };
   word_state_t: enum { WordEmpty, WordWritten, WordCorrected };
   event_t: enum { NoEvent, DtuEnd, DtuKeep, DtuDrop };
   command_kind_t: enum { NoCommand, PayloadWrite, WriteBack, CorrectionRead, EgressRead };
@@ -188,6 +201,8 @@ type
     age: age_t;
   end;
 
+  -- word is the next word to read (words_left and read_address), and
+  -- index the lookup_index of the lookup under way or last done
   fetch_t: record
     state: fetch_state_t;
     line: line_t;
@@ -196,7 +211,31 @@ type
     word: word_t;
     page: page_t;
     found: boolean;
-    taken: boolean;
+    lookup: boolean;
+    index: lookup_index_t;
+    next_known: boolean;
+    next_page: page_t;
+    next_found: boolean;
+  end;
+
+  queue_entry_t: record
+    line: line_t;
+    slot: slot_t;
+    last: boolean;
+  end;
+
+  -- m_axis_tvalid and tlast, with tuser and the slot kept for the last beat
+  beat_t: record
+    valid: boolean;
+    last: boolean;
+    line: line_t;
+    slot: slot_t;
+  end;
+
+  slot_free_t: record
+    valid: boolean;
+    line: line_t;
+    slot: slot_t;
   end;
 
   page_reg_t: record
@@ -235,9 +274,20 @@ type
     rmw: array [rmw_stage_t] of rmw_t;
     commands: array [bank_t] of command_t;
 
-    -- egress
+    -- egress: the fetch, egress_stage of the pool's read pipeline, the word
+    -- queue and the beats
     fetch: fetch_t;
+    reads: array [read_stage_t] of boolean;
     page_free: page_reg_t;
+
+    -- The queue is kept from its head (drain_pointer), so that states which
+    -- differ only in where the pointers stand are one state.
+    queue: array [entry_t] of queue_entry_t;
+    reserved: entry_count_t;
+    filled: entry_count_t;
+    half: boolean;
+    beat: beat_t;
+    free: slot_free_t;
 
     -- line events of the next cycle, chosen one step ahead of the rest
     choosing: boolean;
@@ -251,7 +301,7 @@ type
     word: array [lane_t] of line_ref_t;
     correction: array [lane_t] of line_ref_t;
     take: line_ref_t;
-    hold: boolean;
+    ready: boolean;
   end;
 
 var
@@ -423,7 +473,9 @@ begin
        & (forall i: stage_t do !x.stages[i].valid endforall)
        & (forall q: queue_t do !x.discards[q].valid & !x.pending[q].valid endforall)
        & (forall l: line_t do !x.verdicts[l].valid endforall)
-       & x.fetch.state = FetchIdle;
+       & x.fetch.state = FetchIdle & !x.fetch.lookup
+       & (forall i: read_stage_t do !x.reads[i] endforall)
+       & x.reserved = 0 & !x.beat.valid & !x.free.valid;
 end;
 
 function idle(var x: system_t): boolean;
@@ -534,7 +586,8 @@ begin
   undefine c.corrected;
 end;
 
-procedure clear_fetch(var f: fetch_t);
+-- the DTU's fields only, as lookup_valid and next_known keep their value
+procedure end_fetch(var f: fetch_t);
 begin
   f.state := FetchIdle;
   undefine f.line;
@@ -543,7 +596,43 @@ begin
   undefine f.word;
   undefine f.page;
   undefine f.found;
-  f.taken := false;
+  if !f.lookup then undefine f.index; endif;
+end;
+
+procedure forget_next(var f: fetch_t);
+begin
+  f.next_known := false;
+  undefine f.next_page;
+  undefine f.next_found;
+end;
+
+procedure clear_fetch(var f: fetch_t);
+begin
+  f.lookup := false;
+  forget_next(f);
+  end_fetch(f);
+end;
+
+procedure clear_entry(var e: queue_entry_t);
+begin
+  undefine e.line;
+  undefine e.slot;
+  undefine e.last;
+end;
+
+procedure clear_beat(var b: beat_t);
+begin
+  b.valid := false;
+  undefine b.last;
+  undefine b.line;
+  undefine b.slot;
+end;
+
+procedure clear_slot_free(var r: slot_free_t);
+begin
+  r.valid := false;
+  undefine r.line;
+  undefine r.slot;
 end;
 
 procedure clear_page_reg(var r: page_reg_t);
@@ -796,6 +885,9 @@ var
   correction_drop: array [lane_t] of boolean;
   egress_grant: boolean;
   lookup_done: boolean;
+  queue_room: boolean;
+  drained: boolean;
+  final_half: boolean;
   reported: boolean;
   lane: lane_t;
   c: client_t;
@@ -837,11 +929,11 @@ begin
       endif;
     endif;
   endfor;
-  if x.fetch.state = FetchLookup then
+  if x.fetch.lookup then
     wanted[EGRESS] := true;
     key_line[EGRESS] := x.fetch.line;
     key_slot[EGRESS] := x.fetch.slot;
-    key_index[EGRESS] := index_of(x.fetch.word);
+    key_index[EGRESS] := x.fetch.index;
   endif;
   for i: client_t do
     if wanted[i] then
@@ -1085,7 +1177,12 @@ begin
 
   -- the egress request still stands in the cycle after its grant
   egress_grant := false;
-  if x.fetch.state = FetchRead & !in.hold & !x.fetch.taken then
+  if SEEDED_BUG = 7 then
+    queue_room := x.reserved - x.filled < QUEUE_WORDS;
+  else
+    queue_room := x.reserved < QUEUE_WORDS;
+  endif;
+  if x.fetch.state = FetchRead & queue_room & !x.reads[0] then
     b := bank_of(x.fetch.word);
     if !bank_wanted[b] then
       egress_grant := true;
@@ -1193,7 +1290,9 @@ begin
   ---------------------------------------------------------------------------
   -- egress fetch
   clear_page_reg(y.page_free);
-  y.fetch.taken := egress_grant;
+  y.reads[0] := egress_grant;
+  y.reads[1] := x.reads[0];
+  y.reads[2] := x.reads[1];
   switch x.fetch.state
   case FetchIdle:
     if in.take != LINES then
@@ -1208,25 +1307,49 @@ begin
   case FetchStart:
     y.fetch.state := FetchLookup;
     y.fetch.word := 0;
+    y.fetch.lookup := true;
+    y.fetch.index := 0;
+    forget_next(y.fetch);
   case FetchLookup:
     if lookup_done then
       if !found[EGRESS] then error "egress finds no page of a released DTU"; endif;
       y.fetch.page := key_page[EGRESS];
       y.fetch.found := true;
       y.fetch.state := FetchRead;
+      y.fetch.lookup := x.fetch.index != INDICES - 1;
+      if SEEDED_BUG != 6 then y.fetch.index := x.fetch.index + 1; endif;
     endif;
   case FetchRead:
-    if x.fetch.taken then
+    if lookup_done then
+      if !found[EGRESS] then error "egress finds no page of a released DTU"; endif;
+      y.fetch.next_known := true;
+      y.fetch.next_page := key_page[EGRESS];
+      y.fetch.next_found := true;
+      y.fetch.lookup := false;
+    endif;
+    if x.reads[0] then
       w := x.fetch.word;
       if page_end(w) then
         y.page_free.valid := x.fetch.found;
         y.page_free.page := x.fetch.page;
-        undefine y.fetch.page;
-        undefine y.fetch.found;
         if w = DTU_WORDS - 1 then
-          y.slots[x.fetch.line][x.fetch.slot].state := SlotDrain;
-          clear_fetch(y.fetch);
+          end_fetch(y.fetch);
+        elsif x.fetch.next_known | lookup_done then
+          -- the page found ahead, or the one whose lookup is done now
+          if x.fetch.next_known then
+            y.fetch.page := x.fetch.next_page;
+            y.fetch.found := x.fetch.next_found;
+          else
+            y.fetch.page := key_page[EGRESS];
+            y.fetch.found := true;
+          endif;
+          if SEEDED_BUG != 5 then forget_next(y.fetch); endif;
+          y.fetch.lookup := x.fetch.index != INDICES - 1;
+          y.fetch.index := x.fetch.index + 1;
+          y.fetch.word := w + 1;
         else
+          undefine y.fetch.page;
+          undefine y.fetch.found;
           y.fetch.word := w + 1;
           y.fetch.state := FetchLookup;
         endif;
@@ -1236,15 +1359,64 @@ begin
     endif;
   endswitch;
 
-  -- the beat side frees a slot once its packet has left
-  for j: line_t do
-    for i: slot_t do
-      if x.slots[j][i].state = SlotDrain then
-        y.slots[j][i].state := SlotFree;
-        undefine y.slots[j][i].age;
+  ---------------------------------------------------------------------------
+  -- word queue and beats: a word leaves as two beats, the last word of a
+  -- packet as LAST_BEATS, and gives its entry back with the last of them
+  clear_slot_free(y.free);
+  if x.beat.valid & in.ready & x.beat.last then
+    y.free.valid := true;
+    y.free.line := x.beat.line;
+    y.free.slot := x.beat.slot;
+  endif;
+  drained := false;
+  if x.filled > 0 & (!x.beat.valid | in.ready) then
+    final_half := !(x.queue[0].last & LAST_BEATS = 1);
+    y.beat.valid := true;
+    y.beat.last := x.queue[0].last & x.half = final_half;
+    if y.beat.last then
+      y.beat.line := x.queue[0].line;
+      y.beat.slot := x.queue[0].slot;
+    else
+      undefine y.beat.line;
+      undefine y.beat.slot;
+    endif;
+    drained := x.half = final_half;
+    y.half := !drained;
+  elsif in.ready then
+    clear_beat(y.beat);
+  endif;
+
+  if drained then
+    for i: entry_t do
+      if i < QUEUE_WORDS - 1 then
+        y.queue[i] := x.queue[i + 1];
+      else
+        clear_entry(y.queue[i]);
       endif;
     endfor;
-  endfor;
+    y.reserved := x.reserved - 1;
+    y.filled := x.filled - 1;
+  endif;
+  if x.reads[2] then
+    if y.filled = y.reserved then error "egress read data for no reserved entry"; endif;
+    y.filled := y.filled + 1;
+  endif;
+  if x.reads[0] then
+    if y.reserved = QUEUE_WORDS then error "egress queue entry taken while its word is sent"; endif;
+    y.queue[y.reserved].line := x.fetch.line;
+    y.queue[y.reserved].slot := x.fetch.slot;
+    y.queue[y.reserved].last := x.fetch.word = DTU_WORDS - 1;
+    y.reserved := y.reserved + 1;
+  endif;
+
+  -- the tracker frees the slot on free_valid
+  if x.free.valid then
+    if x.slots[x.free.line][x.free.slot].state != SlotFetch then
+      error "egress frees a slot it does not send";
+    endif;
+    y.slots[x.free.line][x.free.slot].state := SlotFree;
+    undefine y.slots[x.free.line][x.free.slot].age;
+  endif;
 
   ---------------------------------------------------------------------------
   -- tracker: dispositions, decisions and DTU ends of each line
@@ -1377,6 +1549,7 @@ begin
   for i: rmw_stage_t do rename_page(x.rmw[i].page, place); endfor;
   for b: bank_t do rename_page(x.commands[b].page, place); endfor;
   rename_page(x.fetch.page, place);
+  rename_page(x.fetch.next_page, place);
   rename_page(x.page_free.page, place);
 end;
 
@@ -1456,8 +1629,9 @@ begin
   in.take := LINES;
   if egress_hold % 2 = 0 then in.take := ready_line(x, 0, 2, take_pick); endif;
   if egress_hold % 2 = 1 & ready_line(x, 0, 2, 0) = LINES then return false; endif;
-  in.hold := egress_hold / 2 = 1;
-  if in.hold & !(x.fetch.state = FetchRead & !x.fetch.taken) then return false; endif;
+  -- tready matters only while tvalid is high
+  in.ready := egress_hold / 2 = 0;
+  if !in.ready & !x.beat.valid then return false; endif;
   return true;
 end;
 
@@ -1490,7 +1664,7 @@ begin
       in.correction[k] := ready_line(x, k, 1, 0);
     endfor;
     in.take := ready_line(x, 0, 2, 0);
-    in.hold := false;
+    in.ready := true;
     cycle(x, in);
   endwhile;
   return true;
@@ -1647,7 +1821,14 @@ begin
   for i: rmw_stage_t do clear_rmw(st.rmw[i]); endfor;
   for b: bank_t do clear_command(st.commands[b]); endfor;
   clear_fetch(st.fetch);
+  for i: read_stage_t do st.reads[i] := false; endfor;
   clear_page_reg(st.page_free);
+  for i: entry_t do clear_entry(st.queue[i]); endfor;
+  st.reserved := 0;
+  st.filled := 0;
+  st.half := false;
+  clear_beat(st.beat);
+  clear_slot_free(st.free);
   st.choosing := true;
 end;
 
@@ -1699,6 +1880,34 @@ invariant "translation names a page given back or taken again"
           & st.pages[st.caches[c][l].page].slot = st.caches[c][l].slot
           & st.pages[st.caches[c][l].page].index = st.caches[c][l].index)
   endforall endforall;
+
+-- The egress looks up, holds and reads only pages of the DTU it sends,
+-- which keeps its slot until the last beat: the page it reads, and one
+-- lookup or one page found ahead for the page after it.
+function sent_page(var x: system_t; p: page_t; i: lookup_index_t): boolean;
+begin
+  return i < INDICES & x.pages[p].valid
+       & x.pages[p].line = x.fetch.line & x.pages[p].slot = x.fetch.slot
+       & x.pages[p].age = x.fetch.age & x.pages[p].index = i
+       & x.slots[x.fetch.line][x.fetch.slot].state = SlotFetch
+       & x.slots[x.fetch.line][x.fetch.slot].age = x.fetch.age;
+end;
+
+invariant "egress reads a page that is not its DTU's"
+  st.fetch.state = FetchRead
+    -> st.fetch.found & sent_page(st, st.fetch.page, index_of(st.fetch.word));
+
+invariant "egress looks up a page other than the next of its DTU"
+  st.fetch.lookup
+    -> (st.fetch.state = FetchLookup & st.fetch.index = index_of(st.fetch.word))
+       | (st.fetch.state = FetchRead & !st.fetch.next_known
+          & index_of(st.fetch.word) + 1 < INDICES
+          & st.fetch.index = index_of(st.fetch.word) + 1);
+
+invariant "egress page ahead is not the next page of its DTU"
+  st.fetch.next_known
+    -> st.fetch.state = FetchRead & st.fetch.next_found
+       & sent_page(st, st.fetch.next_page, index_of(st.fetch.word) + 1);
 
 invariant "pool drains"
   !st.choosing | DRAIN_CHECK = 0 | (DRAIN_CHECK = 1 & !quiet(st)) | drains(st);
@@ -1761,5 +1970,42 @@ cover "DTU short of a page"
   PAGES >= LINES * SLOTS * INDICES | LINES = 1 | (st.choosing & st.short.valid);
 
 cover "egress looks up while a drop's pages go back"
-  st.choosing & st.fetch.state = FetchLookup & st.stages[RETURN_STAGE].valid
+  st.choosing & st.fetch.lookup & st.stages[RETURN_STAGE].valid
   & st.stages[RETURN_STAGE].line >= OTHER_LINES;
+
+function egress_done(var x: system_t): boolean;
+var e: cache_t;
+begin
+  if !x.fetch.lookup then return false; endif;
+  e := x.caches[EGRESS][x.fetch.line];
+  return e.valid & e.slot = x.fetch.slot & e.index = x.fetch.index;
+end;
+
+function page_change(var x: system_t): boolean;
+begin
+  return x.choosing & x.fetch.state = FetchRead & x.reads[0] & page_end(x.fetch.word)
+       & x.fetch.word != DTU_WORDS - 1;
+end;
+
+-- A page of one word ends two cycles after the egress gets it, and the
+-- lookup ahead is done four cycles after at the earliest, so these two are
+-- asked only of runs with longer pages.
+cover "egress moves to a page found ahead"
+  INDICES = 1 | PAGE_WORDS = 1 | (page_change(st) & st.fetch.next_known);
+
+cover "egress moves to a page found in the same cycle"
+  INDICES = 1 | PAGE_WORDS = 1 | (page_change(st) & !st.fetch.next_known & egress_done(st));
+
+cover "egress reaches a page end before the page ahead is found"
+  INDICES = 1 | (page_change(st) & !st.fetch.next_known & !egress_done(st));
+
+-- With tready high the last DTU's beats are gone before the next DTU's
+-- first lookup is done.
+cover "egress reads a DTU while the last one's beats go out"
+  EGRESS_FREE = 0 | (st.choosing & st.fetch.state = FetchRead
+    & exists i: entry_t do
+        i < st.reserved & (st.queue[i].line != st.fetch.line | st.queue[i].slot != st.fetch.slot)
+      endexists);
+
+cover "egress queue full"
+  EGRESS_FREE = 0 | (st.choosing & st.reserved = QUEUE_WORDS);

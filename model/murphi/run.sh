@@ -87,12 +87,19 @@ check pipeline_egress    tracker_pipeline pass SLOTS=3 PAGES=3 EGRESS_FREE=1 COR
 check pipeline_tags3     tracker_pipeline pass TAGS=3 CORRECTIONS=0 DRAIN_CHECK=1
 
 # the pool's lookup port and page returns: two lines on one lane, one line
-# behind three lines that only drop, two lanes on shared pages, and free
-# timing of lanes and egress behind two dropping lines
+# behind three lines that only drop, two lanes on shared pages, free timing
+# of lanes and egress behind one dropping line, and the egress's lookup
+# ahead on DTUs of two pages, for two lines and under free timing
 check pool_port          pool_port pass
 check pool_port_queue    pool_port pass LINES=1 QUEUE_LINES=4
 check pool_port_lanes    pool_port pass LANES=2 CODEWORDS=2 CODEWORD_WORDS=1 PAGE_WORDS=2 SLOTS=1 DRAIN_CHECK=2
-check pool_port_free     pool_port pass LINES=1 QUEUE_LINES=3 LANE_FREE=1 EGRESS_FREE=1
+# With tready free, two dropping lines ran past 8 million states and out of
+# time, so the free runs keep one.
+check pool_port_free     pool_port pass LINES=1 QUEUE_LINES=2 LANE_FREE=1 EGRESS_FREE=1 LAST_BEATS=1
+# In a hand run two slots per line took 3.3 million states and 172 s with
+# the machine loaded, too near the limit, so this run has one.
+check pool_port_ahead    pool_port pass SLOTS=1 CODEWORD_WORDS=3 PAGE_WORDS=2 PAGES=3
+check pool_port_ahead_free pool_port pass LINES=1 QUEUE_LINES=2 CODEWORD_WORDS=3 PAGE_WORDS=2 PAGES=3 LANE_FREE=1 EGRESS_FREE=1
 
 # seeded bugs and settings outside the rules, each of which must be caught
 check messages_seeded    tracker_messages "line drains" SEEDED_BUG=1 WINDOW=3 WAIT=2 PAGES=3
@@ -111,12 +118,17 @@ check pipeline_readout   tracker_pipeline "page given back\|another DTU's page" 
 check pool_port_bypass   pool_port "two pages" SEEDED_BUG=1 LANES=2 CODEWORDS=2 CODEWORD_WORDS=1 PAGE_WORDS=2 SLOTS=1 DRAIN_CHECK=0
 check pool_port_invalidate pool_port "translation names a page given back" SEEDED_BUG=2 DRAIN_CHECK=0
 check pool_port_register pool_port "page lost\|pool drains" SEEDED_BUG=3 DRAIN_CHECK=0
-check pool_port_slot     pool_port "page given back\|another DTU's page\|translation names" SEEDED_BUG=4 LINES=1 QUEUE_LINES=3 LANE_FREE=1 EGRESS_FREE=1 DRAIN_CHECK=0
+# With DTUs of one page a lane still holds the last DTU's translation when
+# the next DTU writes its first word.
+check pool_port_slot     pool_port "page given back\|another DTU's page\|translation names" SEEDED_BUG=4 PAGE_WORDS=2 DRAIN_CHECK=0
 check pool_port_return   pool_port "lands in a page given back" RETURN_STAGE=0 DRAIN_CHECK=0
 check pool_port_readout  pool_port "page given back\|another DTU's page\|translation names" READOUT=4 DRAIN_CHECK=0
 check pool_port_queue_readout pool_port "page given back\|another DTU's page\|translation names" READOUT=5 LINES=1 QUEUE_LINES=4 DRAIN_CHECK=0
 check pool_port_gap      pool_port "second drop of a line" DECISION_GAP=3 LINES=1 QUEUE_LINES=4 DRAIN_CHECK=0
 check pool_port_correction pool_port "misses its correction" CORRECTION_LEAD=0 DRAIN_CHECK=0
+check pool_port_next     pool_port "page ahead is not the next page" SEEDED_BUG=5 LINES=1 QUEUE_LINES=2 CODEWORD_WORDS=3 PAGE_WORDS=2 PAGES=3 DRAIN_CHECK=0
+check pool_port_index    pool_port "looks up a page other than the next" SEEDED_BUG=6 DRAIN_CHECK=0
+check pool_port_room     pool_port "queue entry taken while its word is sent" SEEDED_BUG=7 LINES=1 QUEUE_LINES=2 LANE_FREE=1 EGRESS_FREE=1 DRAIN_CHECK=0
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures model check(s) failed; traces in $out"

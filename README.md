@@ -141,11 +141,6 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   lanes' writes and corrections of the same bank, so under decoding traffic
   packets have idle cycles (2,050 in the workload run, 7,073 before the
   mend). Pages are then held longer than the capacity figures assume.
-- Murphi pool model: `model/murphi/pool_port.m` still has the egress of
-  `cbc34e6`, which looked each page up when it came to it, held two words
-  and read nothing during a lookup. The mended egress looks the next page up
-  while it reads the current one and holds three words, so `make model` does
-  not check that fetch yet.
 - Bench time: the twelve runs take 56 s together, over the 40 s that
   sign-off's note asks for, because the reused-tag phase must pass the
   17-bit cycle counter's wrap (131,072 cycles). Gate-level simulation and
