@@ -76,8 +76,10 @@ Closed at this commit:
   stall cycles per codeword on a lane and one correction per 8 cycles on
   each lane, and covers the least values measured on the RTL
   (`python3 -m pytest model`). The Murphi models follow the
-  early decision, the stored acknowledgment and the page table (`make model`,
-  each seeded bug caught, one counterexample fixed in the RTL).
+  early decision, the stored acknowledgment, the page table and the
+  egress's fetch with its next-page lookahead and three-word queue (`make
+  model`, 39 checks in 76 min, each seeded bug caught, one counterexample
+  fixed in the RTL).
 - RTL with the shared pool, refrozen at `cbc34e6`, and the self-checking
   bench (`tb/`), whose new phases fail on the first frozen RTL and pass on
   this one (see the commit of `c6cc5ee`). The give-up stall that the Murphi
@@ -133,12 +135,8 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   lanes' writes and corrections of the same bank, so under decoding traffic
   packets have idle cycles (2,050 in the workload run, 7,073 before the
   mend). Pages are then held longer than the capacity figures assume.
-- Murphi pool model: `model/murphi/pool_port.m` still has the egress of
-  `cbc34e6`, which looked each page up when it came to it, held two words
-  and read nothing during a lookup. The mended egress looks the next page up
-  while it reads the current one and holds three words, so `make model` does
-  not check that fetch yet.
-- Bench time: the twelve runs take 54 s together (sign-off bench check at `4967629`), over the 40 s that
+- Bench time: the twelve runs take 54 s together (sign-off bench check at
+  `4967629`), over the 40 s that
   sign-off's note asks for, because the reused-tag phase must pass the
   17-bit cycle counter's wrap (131,072 cycles). Gate-level simulation and
   mutants take longer in proportion.
