@@ -52,3 +52,7 @@ signoff-9,2026-12-24,signoff run --record in make signoff of 3438735 on run rout
 signoff-10,2026-12-24,signoff run --record in make signoff at fa4a0d6 on run route-13 (stages to the ECO from 3438735); SIGNOFF PASS with every own check,final,0.135042,0.000,0.037412,0,0,1982306,86308,runs/route-13.rst
 route-14,2026-12-24,make signoff from a clean clone of 99289fc (8 threads); stopped in closure round 2 when the RTL changed,closure1,-0.120,-0.250,0.019,0,n/a,n/a,n/a,runs/route-14.rst
 place-7,2026-12-24,make place and global_route from a clean clone of 768213e (RTL 5f65b88; 8 threads),global_route,-0.097,-0.262,0.031,0,n/a,3583983,105013,runs/place-7.rst
+route-15,2026-12-25,make signoff from a clean clone of 98f982e (12 threads),route,-0.497,-2.815,-0.055,0,0,n/a,n/a,runs/route-15.rst
+route-15-closure1,2026-12-25,closure round 1 of run route-15 (rounds 2 and 3 unchanged),closure1,0.152,0.000,0.041,0,0,n/a,n/a,runs/route-15.rst
+route-15-final,2026-12-25,trunk stage without fallback and ECO passed on of run route-15,final,0.122,0.000,0.027,0,0,n/a,n/a,runs/route-15.rst
+signoff-11,2026-12-25,release run: signoff run --record in make signoff of 98f982e on run route-15; SIGNOFF PASS with every own check,final,0.122064,0.000,0.026582,0,0,2010949,87519,runs/route-15.rst

@@ -9,57 +9,55 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run route-13 (north and south rows of
+The picture is the final database of run route-15 (north and south rows of
 deinterleave RAMs and reorder banks, the two codeword RAMs in the logic
 band, Metal5 in orange), written by `scripts/layout_picture.py`. The strip
 below it is a close view of the grid and the reserved Metal5 tracks.
 
-**Status: the RTL changed at `5f65b88` and at `98f982e` and has not been
-signed off since, so release 1.0 is still the released build.** The two
-changes mend the faults that legal traffic showed at the ports of the RTL
-frozen at `cbc34e6` (design review, fifth review): a reused tag judged with
-its old due time, the lanes' line order, configuration-derived values behind
-stopped clocks and the egress rate. They also raise the DINT_DELAY reset
+**Status: release 1.1 is one clean `make signoff` of `98f982e` (flow run
+route-15, sign-off run signoff-11), which gives SIGNOFF PASS with 29 checks,
+and every own check and hand-off view passes in the same run.** Setup is
++0.1221 ns at slow and hold +0.0266 ns at fast. The RTL of `98f982e` mends
+the faults that legal traffic showed at the ports of the RTL frozen at
+`cbc34e6` (design review, fifth review): a reused tag judged with its old
+due time, the lanes' line order, configuration-derived values behind
+stopped clocks and the egress rate. It also raises the DINT_DELAY reset
 value to 34,314 cycles, the corrected bound (specification, Smallest safe
-DINT_DELAY). The bench, coverage and mutants pass on the current RTL, and
-each fault has a bench phase that fails on the RTL before its mend. A clean `make signoff` of `98f982e` at 12 flow threads (run route-15, runs/route-15.rst) started from an empty build folder and had not ended when these figures were written.
-The layout of `cbc34e6`, release 1.1's database, passes sign-off and every
-own check (run signoff-10, flow run route-13, SIGNOFF PASS with 29 checks,
-setup +0.1350 ns at slow, hold +0.0374 ns at fast), but it was built in one
-folder at two commits. Release 1.0 is one `make signoff` of `821c5b0` (run
-signoff-7, flow run route-10) on the outline of the first RTL freeze (die
-3,024.96 x 1,890.00 um), which the specification's limits no longer accept.
-Layout figures below are those of run signoff-10, on the RTL of `cbc34e6`,
-unless a row names another run.
+DINT_DELAY). Each fault has a bench phase that fails on the RTL before its
+mend. Commits after `98f982e` change the bench, the models, the documents
+and the floorplan check, not the RTL or the flow, so the release database is
+that of this commit too. Release 1.0 is one `make signoff` of `821c5b0`
+(run signoff-7) on the outline of the first RTL freeze, which the
+specification's limits no longer accept. Layout figures below are those of
+run signoff-11 unless a row names another run.
 
 ## Targets and results
 
 Bench, coverage, mutant and model figures come from runs at this commit, on
-the current RTL. Layout figures come from run signoff-10 (flow run route-13,
-RTL `cbc34e6`) unless the last column names another run (`runs/`).
+the current RTL. Layout figures come from run signoff-11 (flow run route-15,
+RTL `98f982e`) unless the last column names another run (`runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16, in the bench's steady sweep (`+test=steady`); the cycle model refuses good DTUs at D = 15 with the lines ending together (`--pool`, 12 and 18 of 28) and at D = 15 and 16 with each line at exactly 400 Mb/s (`--policies`), open | bench at this commit, model |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 34,314 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | current RTL: 86,338 after synthesis without ABC's buffers (place-7); `cbc34e6`: 86,308 (91,773 with ABC's buffers, 103,502 with the area script, place-5) | place-7, signoff-10 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6` and 0.5239 for the current RTL (route-15, the floorplan check allows 0.515 to 0.525 after the freeze); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-10, signoff-7 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1350 ns at slow; flow: routed -0.810 ns, closure rounds -0.003, +0.131, +0.131 ns, trunk stage and ECO +0.135 ns | signoff-10, route-13 |
-| Hold | slow and fast | sign-off: +0.1764 ns at slow, +0.0374 ns at fast, both modes | signoff-10 |
-| Static IR drop | 3% per rail | 0.19% (2.301 mV) | signoff-10 |
-| Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 122.3 ps (sign-off's clock check passes) | signoff-10 |
-| Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.354 ns and 0.052 ns at slow | signoff-10 |
+| Cells | about 31,000 (sign-off allows 93,000) | 87,519 logic cells (93,004 with ABC's buffers), 111,299 placed with the tree, repair and fill; cell area 2,010,949 um2 | signoff-11 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6` and 0.5239 for the current RTL (route-15, the floorplan check allows 0.515 to 0.525 after the freeze); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-11, signoff-7 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1221 ns at slow; flow: routed -0.497 ns, closure rounds +0.152 ns each, trunk stage and ECO +0.122 ns | signoff-11, route-15 |
+| Hold | slow and fast | sign-off: +0.0783 ns at slow, +0.0266 ns at fast, both modes | signoff-11 |
+| Static IR drop | 3% per rail | 0.22% (2.61 mV) on VDD, 0.20% on VSS | signoff-11 |
+| Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 72.0 ps (sign-off's clock check passes) | signoff-11 |
+| Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.336 ns and 0.026 ns at slow | signoff-11 |
 | Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
 | Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 12, 27, 94 and 96 argued equivalent (below) | `signoff run --only coverage,mutants` at `4967629` |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- Specification, interface, design review (five reviews, each finding with
-  its test or a plain note that none covers it yet), and integration notes
-  for the chip team with the figures of run signoff-10's database, which is
-  of the RTL of `cbc34e6` (`doc/`).
+- Specification, interface and design review (five reviews, each finding
+  with its test or a plain note that none covers it yet) of the current RTL
+  (`doc/`).
 - Outline derived again from the netlist of `cbc34e6` and fixed as the
   floorplan's settings (specification, Outline and utilization). The
   floorplan check holds it and fails on release 1.0's outline
@@ -95,20 +93,22 @@ Closed at this commit:
   (`+test=fullrate`, 120 beats in 120 cycles).
 - Sign-off of release 1.0: `make signoff` on a clean checkout of `821c5b0`
   gives SIGNOFF PASS with 29 checks (run signoff-7) on the first outline.
-- Sign-off at the outline of `cbc34e6`: run signoff-10 gives SIGNOFF PASS
-  with 29 checks (setup and hold in both modes at slow and fast, electrical
-  limits, clocks and port skew, IR drop, DRC, LVS, routing, antennas,
-  equivalence, gate-level simulation, power, coverage, mutants, size and the
-  goals), and the own checks pass in the same `make signoff`: scan shift and
-  four-state reset simulations, the rules check (clock trunks 100.000% on
-  Metal4 and Metal5, no shape on a reserved track), current density and
-  clock figures. Its build folder was made at two commits (Status above).
+- Sign-off of release 1.1: one `make signoff` of `98f982e` from an empty
+  build folder (run signoff-11, flow run route-15) gives SIGNOFF PASS with 29
+  checks (setup and hold in both modes at slow and fast, electrical limits,
+  clocks and port skew, IR drop, DRC, LVS, routing, antennas, equivalence,
+  gate-level simulation, power, coverage, mutants, size and the goals), and
+  the own checks pass in the same run: scan shift and four-state reset
+  simulations, the rules check (1,152 clock trunks 100.000% on Metal4 and
+  Metal5, no shape on a reserved track), current density and clock figures
+  (insertion 3.382 ns mean at slow). runs/signoff.csv holds its record.
 - Clock trunks at the new outline: where a trunk keeps router markers after
   the trunk stage's passes, the fallback takes away every held signal net
   within 20 um of a marker (40 um if markers remain), routes the trunk on
   Metal4 and Metal5 and then those nets on every layer. In run route-13 it
   cleared two trunks with 352 nets taken away (runs/route-12.rst,
-  runs/route-13.rst).
+  runs/route-13.rst). In run route-15 the trunk stage's own passes cleared
+  every marker and the fallback was not needed.
 - Reserved tracks: a stage after the ECO routes again every signal net with
   a shape on a block obstruction, which removed the two Metal5 jogs of
   `net20469` that the router had left on reserved tracks (run route-13).
@@ -121,14 +121,14 @@ Closed at this commit:
   abstract that leaves the reserved Metal5 tracks open with its own check,
   Liberty at three corners (one session each) checked against the port
   budgets, netlists, SPEF, stand-alone SDC and the rules check report, all
-  built and checked by run signoff-10 and not committed.
+  built and checked by run signoff-11 and not committed.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Release run (`release-run`): the current RTL has no layout. A clean
-  `make signoff` of this commit is the next run, and it must pass sign-off
-  and every own check before release 1.1 can be named. Run signoff-10
-  passed on the RTL of `cbc34e6` with stages from two commits, and the
-  clean run of that RTL (route-14) was stopped when the RTL changed.
+- Integration notes (`doc/integration.rst`): their figures (pin and track
+  positions, port timing, clock latency, power, IR drop) are those of run
+  signoff-10's database, of the RTL of `cbc34e6`. The release database is
+  now signoff-11's, whose hand-off views `make signoff` builds and checks,
+  and the notes have not been renewed from it.
 - Egress rate outside a packet: between the packets of DTUs released back
   to back the egress spends 6 cycles (a 17-byte payload, the smallest,
   leaves at 1.42 bytes per cycle), and the pool grants its reads after the
@@ -170,14 +170,12 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
   ECO stage after the trunk stage repairs on the extraction alone.
-- Flow time: on the machine of run route-14 every stage took 1.6 to 2.2
-  times as long as in run route-13, so a clean `make signoff` takes about
-  6 h 30 min. Run route-13 (8 threads): the RTL to a routed database took
-  68 minutes, the three closure rounds 46, the trunk stage 31 with its
-  fallback, the ECO 14, the reserved-track stage 10 and sign-off 28 at
-  -j 12; the own checks and hand-off views about 10 more. Release 1.0's
-  run route-10, at the first outline, took 53, 37, 16 and 13 minutes for
-  the first four.
+- Flow time: on this machine kind (route-14, route-15) every stage takes 1.6
+  to 2.2 times as long as in run route-13. Run route-15 at 12 flow threads
+  took 4 h 40 min from an empty folder to the end of the hand-off views:
+  the RTL to a routed database 100 min, the three closure rounds 60, the
+  trunk stage 25, the ECO and reserved-track stages 12, sign-off 47 at
+  -j 12, and the own checks and hand-off views about 25.
 - Mutant survivors of the draw at `4967629` (28 of 30 and 18 of 20 control
   caught), each argued equivalent, not proven. No bench phase was found that
   shows survivor 12 at the ports, and its argument has a margin of one
