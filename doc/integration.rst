@@ -6,16 +6,16 @@ gfast_fec is the upstream FEC decoder of the four-line DPU chip: one flat hard
 block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz, which decodes
 the four lines' upstream Reed-Solomon streams and tracks their
 retransmissions. These notes are for the chip team that places it. The
-figures come from the database of run signoff-10 (flow run route-13), and
-each names the run it comes from. That flow ran from an empty build folder
-at commit 3438735 up to the ECO stage, and from the reserved-track stage on
-at fa4a0d6, whose earlier stages have the same inputs. That database is
-of the RTL of cbc34e6. The current RTL mends four faults of that RTL, raises
-the DINT_DELAY reset value to 34,314 and has not yet been laid out, so the
-port timing, Liberty and abstract of the next database will differ slightly
-from the figures below, while the ports, pin positions and outline stay.
-Run signoff-10 ended SIGNOFF PASS with 29 checks passed, with +0.1350 ns of
-setup slack at slow and +0.0374 ns of hold slack at fast.
+release database is that of run signoff-11 (flow run route-15, one
+``make signoff`` of 98f982e from an empty build folder), which ended
+SIGNOFF PASS with 29 checks passed, with +0.1221 ns of setup slack at slow
+and +0.0266 ns of hold slack at fast, and whose hand-off views the same run
+built and checked. The figures below have not yet been renewed from it.
+They come from the database of run signoff-10 (flow run route-13), of the
+RTL of cbc34e6, and each names the run it comes from. The ports and
+outline are the same in both databases, and the pins are placed by the same
+floorplan settings, while port timing, Liberty, power and IR drop differ (signoff-11: port skew 0.336 ns
+at slow, clock latency 3.382 ns, 103.35 mW, 0.22% IR drop).
 
 The rules check passes rules a, b and c on this database: 100.000% of the
 clock trunk length (1,050 trunk nets) lies on Metal4 and Metal5, and no
@@ -24,7 +24,8 @@ shape stands on a reserved Metal5 track (rules check, run signoff-10).
 Two requirements are still open (gfast_fec specification, Open items). At
 four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap,
 and four lines at D = 15 ending together, or held to exactly 400 Mb/s at
-D = 15 and 16, can have good DTUs refused for room in the cycle model. These open items are why the sign-off command's release
+D = 15 and 16, can have good DTUs refused for room in the cycle model.
+These open items are why the sign-off command's release
 mode (``signoff run --release``) was not run. The views below are rebuilt
 whenever the database changes.
 
