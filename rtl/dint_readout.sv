@@ -3,7 +3,9 @@
 // A finished block is read back unit by unit in codeword order, two units per two-cycle step, and
 // the two codewords of a row pair leave as 32-bit words for the two lanes. Every line keeps its own
 // read pointer and step position, so the engine may change line at any step boundary without a
-// bubble. Among lines whose target rings have room, a line whose next block could reach its unread
+// bubble. The unpaired codeword of a block at odd D goes to the lane that the previous such block
+// of any line did not take, so lines of one odd depth load both lanes alike in every round. Among
+// lines whose target rings have room, a line whose next block could reach its unread
 // units within 256 cycles goes first, least slack first, and the others go oldest block first. The
 // lanes are told which lines are close to an overrun and their order by slack, so that each lane
 // drains first the closest of the lines it can fetch from.
@@ -30,9 +32,10 @@ module dint_readout
   output logic [3:0]               blk_lost,
   output logic [3:0][TAG_BITS-1:0] blk_lost_tag,
   output logic [3:0]               urgent_close,
+  output logic [3:0]               urgent_held,
+  output logic [3:0]               urgent_crit,
   output logic [3:0][3:0]          urgent_order,
-  output logic [3:0]               due_lines,
-  output logic [3:0][3:0]          due_order,
+  output logic [3:0][3:0]          line_order,
   output logic [1:0]               rw_valid,
   output logic [1:0][1:0]          rw_line,
   output logic [1:0][31:0]         rw_data,
@@ -107,7 +110,7 @@ module dint_readout
   logic [LINES-1:0] pending_valid;
   logic [TAG_BITS-1:0] pending_tag [LINES];
   logic [9:0]       pending_stride [LINES];
-  logic [LINES-1:0] lane_next;
+  logic             lane_next;
   logic [10:0]      read_count [LINES];
   logic [LINES-1:0] read_enable_delayed;
   logic [6:0]       free_words [LANES][LINES];
@@ -139,7 +142,7 @@ module dint_readout
     for (int line = 0; line < LINES; line++) begin
       fresh[line] = !current_valid[line] && !pending_valid[line] && blk_done[line];
       has_step[line] = current_valid[line] || pending_valid[line] || blk_done[line];
-      step_lane[line] = current_valid[line] ? current_lane[line] : lane_next[line];
+      step_lane[line] = current_valid[line] ? current_lane[line] : lane_next;
       if (current_valid[line]) begin
         step_tag[line] = current_tag[line];
       end else if (pending_valid[line]) begin
@@ -261,7 +264,7 @@ module dint_readout
       current_valid <= '0;
       current_lane <= '0;
       pending_valid <= '0;
-      lane_next <= '0;
+      lane_next <= 1'b0;
       blk_lost <= '0;
       for (int line = 0; line < LINES; line++) begin
         current_tag[line] <= '0;
@@ -279,8 +282,7 @@ module dint_readout
           current_tag[line] <= step_tag[line];
           current_stride[line] <= start_stride[line];
           current_wrap[line] <= start_wrap[line];
-          current_lane[line] <= lane_next[line];
-          lane_next[line] <= lane_next[line] ^ odd_depth[line];
+          current_lane[line] <= lane_next;
         end
         if (grant[line]) begin
           if (step_last_word[line]) begin
@@ -305,6 +307,9 @@ module dint_readout
           pending_valid[line] <= 1'b0;
         end
       end
+      // At most one block is promoted in a cycle, so one toggle serves every line.
+      if (promote != '0 && odd_depth[grant_line])
+        lane_next <= !lane_next;
     end
   end
 
@@ -490,16 +495,23 @@ module dint_readout
   // the time to its next start and the block's writing at the full pair rate are added. An idle
   // line, with no block here, no DTU open and no words in either ring, is never close.
   //
-  // A line is due when it is close, or when it has a DTU open whose block completes within 256
-  // cycles at the full pair rate, and the due lines are ordered by that time, ties to the lower line.
-  // Draining these one at a time lets each line's last codewords finish, and its DTU leave the pool,
-  // ahead of the others. Lines that end their DTUs together would otherwise finish together, and the
-  // pool, full at D = 16, would have no page for the next blocks' payload.
+  // Every line also has a place in one order for the lanes, so that the lanes finish the oldest
+  // block first and its DTU leaves the pool before the next one is begun. Lines that end their DTUs
+  // together would otherwise finish them together, holding all their pages at once while the next
+  // blocks' payload needs pages. The order is, ties to the lower line:
+  // - due lines, by the time until their next block completes at the full pair rate: a line is due
+  //   when it is close, or when it has a DTU open whose block completes within 256 cycles;
+  // - lines whose blocks have all been read out but whose rings hold words, by the same time;
+  // - lines with a block here, oldest block first;
+  // - the others.
+  // A line that the order leaves behind keeps its rings full, so the read-out cannot read on and the
+  // line's slack falls until it is close. Close lines go first, and they are taken as fast as their
+  // writers fill the block, so a line behind others in the order is never overrun.
   //
-  // Each lane takes, among the lines it can fetch from, the first close line, then the first due
-  // line, then the others round robin, so a line with nothing in that lane's ring never holds the
-  // place of a line that is short of time. The lanes see this two cycles after the slack, which is
-  // ample against writers that gain at most half a unit per cycle.
+  // Each lane takes, among the lines it can fetch from, the first close line, then the first line in
+  // the order, so a line with nothing in that lane's ring never holds the place of a line that is
+  // short of time. The lanes see this two cycles after the slack, which is ample against writers
+  // that gain at most half a unit per cycle.
   logic [LINES-1:0]   ring_words;
   logic [LINES-1:0]   active;
   logic [LINES-1:0]   close;
@@ -509,7 +521,12 @@ module dint_readout
   logic signed [13:0] due_slack [LINES];
   logic signed [13:0] due_named [LINES];
   logic [LINES-1:0]   due;
-  logic [3:0][3:0]    due_first;
+  logic [LINES-1:0]   draining;
+  logic [LINES-1:0]   holding;
+  logic [LINES-1:0]   waiting;
+  logic [LINES-1:0]   critical;
+  logic [LINES-1:0]   older [LINES];
+  logic [3:0][3:0]    lane_first;
   logic [3:0][3:0]    close_order;
 
   always_comb begin
@@ -548,18 +565,28 @@ module dint_readout
     if (!rst_n) begin
       close <= '0;
       due <= '0;
+      draining <= '0;
+      holding <= '0;
+      waiting <= '0;
+      critical <= '0;
       for (int line = 0; line < LINES; line++) begin
         named_slack[line] <= 14'sd0;
         due_named[line] <= 14'sd0;
+        older[line] <= '0;
       end
     end else begin
       for (int line = 0; line < LINES; line++) begin
         close[line] <= (has_block[line] && urgent[line])
                        || (!has_block[line] && active[line] && name_slack[line] < URGENT);
         named_slack[line] <= name_slack[line];
-        due[line] <= (has_block[line] && urgent[line])
-                      || (!has_block[line] && active[line] && due_slack[line] < URGENT);
+        due[line] <= !has_block[line] && active[line] && due_slack[line] < URGENT;
         due_named[line] <= due_slack[line];
+        draining[line] <= !has_block[line] && ring_words[line];
+        holding[line] <= has_block[line];
+        waiting[line] <= has_block[line] && !wr_active[line];
+        critical[line] <= (has_block[line] || active[line]) && name_slack[line] < 14'sd64;
+        for (int other = line + 1; other < LINES; other++)
+          older[line][other] <= age_before[head_age[line]][head_age[other]];
       end
     end
   end
@@ -568,12 +595,21 @@ module dint_readout
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       close_order[line][line] = 1'b0;
-      due_first[line][line] = 1'b0;
+      lane_first[line][line] = 1'b0;
       for (int other = line + 1; other < LINES; other++) begin
         close_order[line][other] = named_slack[line] <= named_slack[other];
         close_order[other][line] = !close_order[line][other];
-        due_first[line][other] = due_named[line] <= due_named[other];
-        due_first[other][line] = !due_first[line][other];
+        if (due[line] != due[other])
+          lane_first[line][other] = due[line];
+        else if (due[line])
+          lane_first[line][other] = due_named[line] <= due_named[other];
+        else if (draining[line] != draining[other])
+          lane_first[line][other] = draining[line];
+        else if (draining[line])
+          lane_first[line][other] = due_named[line] <= due_named[other];
+        else
+          lane_first[line][other] = !holding[other] || (holding[line] && older[line][other]);
+        lane_first[other][line] = !lane_first[line][other];
       end
     end
   end
@@ -581,14 +617,16 @@ module dint_readout
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       urgent_close <= '0;
+      urgent_held <= '0;
+      urgent_crit <= '0;
       urgent_order <= '0;
-      due_lines <= '0;
-      due_order <= '0;
+      line_order <= '0;
     end else begin
       urgent_close <= close;
+      urgent_held <= waiting;
+      urgent_crit <= critical;
       urgent_order <= close_order;
-      due_lines <= due;
-      due_order <= due_first;
+      line_order <= lane_first;
     end
   end
 

@@ -23,9 +23,10 @@ module fec_lane
   output logic                    ring_pop,
   output logic [1:0]              ring_pop_line,
   input  logic [LINES-1:0]        urgent_close,
+  input  logic [LINES-1:0]        urgent_held,
+  input  logic [LINES-1:0]        urgent_crit,
   input  logic [LINES-1:0][LINES-1:0] urgent_order,
-  input  logic [LINES-1:0]        due_lines,
-  input  logic [LINES-1:0][LINES-1:0] due_order,
+  input  logic [LINES-1:0][LINES-1:0] line_order,
 
   // payload writes
   output logic                    pw_valid,
@@ -87,14 +88,16 @@ module fec_lane
   logic             current_last_cw [LINES];
   logic [3:0]       current_sequence [LINES];
   logic [3:0]       sequence_next;
-  logic [1:0]       fetch_last;
   logic [LINES-1:0] eligible;
   logic [LINES-1:0] close_seen;
+  logic [LINES-1:0] held_seen;
+  logic [LINES-1:0] crit_seen;
+  logic [LINES-1:0] first_crit;
+  logic [LINES-1:0] close_now;
   logic [LINES-1:0][LINES-1:0] order_seen;
   logic [LINES-1:0] first_close;
-  logic [LINES-1:0] due_seen;
-  logic [LINES-1:0][LINES-1:0] due_order_seen;
-  logic [LINES-1:0] first_due;
+  logic [LINES-1:0][LINES-1:0] line_order_seen;
+  logic [LINES-1:0] first_line;
   logic             fallback;
   logic             fetch_found;
   logic [1:0]       fetch_line;
@@ -220,43 +223,61 @@ module fec_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       close_seen <= '0;
+      held_seen <= '0;
+      crit_seen <= '0;
       order_seen <= '0;
-      due_seen <= '0;
-      due_order_seen <= '0;
+      line_order_seen <= '0;
     end else begin
       close_seen <= urgent_close;
+      held_seen <= urgent_held;
+      crit_seen <= urgent_crit;
       order_seen <= urgent_order;
-      due_seen <= due_lines;
-      due_order_seen <= due_order;
+      line_order_seen <= line_order;
     end
   end
 
   // Among the lines this lane can fetch from, the first close line in the
-  // read-out's order goes first, then the first due line, and the others round
-  // robin. A line is skipped from the fetch of a codeword's last word until
-  // its syndrome set has left the line's context, because a prefetched first word
-  // would stall the byte engine behind a held context. The oldest skipped line
-  // may go on while the solver's queue has room, because its set is the next to
-  // enter the queue, and as a last resort when no other line has words.
+  // read-out's order goes first, then the first line in the read-out's line
+  // order, which puts the oldest block first. A line is skipped from the fetch of
+  // a codeword's last word until its syndrome set has left the line's context,
+  // because a prefetched first word would stall the byte engine behind a held
+  // context. The oldest skipped line may go on while the solver's queue has room,
+  // because its set is the next to enter the queue, and as a last resort when no
+  // other line has words.
   always_comb begin
     for (int l = 0; l < LINES; l++)
       eligible[l] = ring_occupied[l]
                     && (!pending[l] || (queue_room && pending_line[pending_head] == 2'(l)));
     fallback = pending_count != 3'd0 && ring_occupied[pending_line[pending_head]];
+    for (int l = 0; l < LINES; l++)
+      close_now[l] = close_seen[l] && eligible[l]
+                     && (!held_seen[l] || !word_first[l] || ring_words[l] >= 7'd56);
     for (int l = 0; l < LINES; l++) begin
-      first_close[l] = close_seen[l] && eligible[l];
+      first_crit[l] = crit_seen[l] && eligible[l];
       for (int o = 0; o < LINES; o++)
-        if (o != l && close_seen[o] && eligible[o] && order_seen[o][l])
+        if (o != l && crit_seen[o] && eligible[o] && order_seen[o][l])
+          first_crit[l] = 1'b0;
+    end
+    for (int l = 0; l < LINES; l++) begin
+      first_close[l] = close_now[l];
+      for (int o = 0; o < LINES; o++)
+        if (o != l && close_now[o] && line_order_seen[o][l])
           first_close[l] = 1'b0;
     end
     for (int l = 0; l < LINES; l++) begin
-      first_due[l] = due_seen[l] && eligible[l];
+      first_line[l] = eligible[l];
       for (int o = 0; o < LINES; o++)
-        if (o != l && due_seen[o] && eligible[o] && due_order_seen[o][l])
-          first_due[l] = 1'b0;
+        if (o != l && eligible[o] && line_order_seen[o][l])
+          first_line[l] = 1'b0;
     end
     fetch_found = 1'b0;
     fetch_line = pending_line[pending_head];
+    for (int l = 0; l < LINES; l++) begin
+      if (!fetch_found && first_crit[l]) begin
+        fetch_found = 1'b1;
+        fetch_line = 2'(l);
+      end
+    end
     for (int l = 0; l < LINES; l++) begin
       if (!fetch_found && first_close[l]) begin
         fetch_found = 1'b1;
@@ -264,15 +285,9 @@ module fec_lane
       end
     end
     for (int l = 0; l < LINES; l++) begin
-      if (!fetch_found && first_due[l]) begin
+      if (!fetch_found && first_line[l]) begin
         fetch_found = 1'b1;
         fetch_line = 2'(l);
-      end
-    end
-    for (int offset = 1; offset <= LINES; offset++) begin
-      if (!fetch_found && eligible[fetch_last + offset[1:0]]) begin
-        fetch_found = 1'b1;
-        fetch_line = fetch_last + offset[1:0];
       end
     end
     if (!fetch_found && fallback)
@@ -308,7 +323,6 @@ module fec_lane
         word_last[l] <= 1'b0;
         word_mask[l] <= 4'b1111;
       end
-      fetch_last <= '0;
     end else begin
       for (int l = 0; l < LINES; l++) begin
         if (rw_valid && rw_line == 2'(l)) begin
@@ -335,8 +349,6 @@ module fec_lane
         if (rw_first)
           assert (descriptor_write[rw_line] - descriptor_read[rw_line] != 4'd8);
       end
-      if (fetch_fire)
-        fetch_last <= fetch_line;
     end
   end
 

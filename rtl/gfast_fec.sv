@@ -323,9 +323,10 @@ module gfast_fec
   logic [3:0]              blk_lost;
   logic [3:0][TAG_BITS-1:0] blk_lost_tag;
   logic [3:0]              urgent_close;
+  logic [3:0]              urgent_held;
+  logic [3:0]              urgent_crit;
   logic [3:0][3:0]         urgent_order;
-  logic [3:0]              due_lines;
-  logic [3:0][3:0]         due_order;
+  logic [3:0][3:0]         line_order;
 
   dint_readout u_dint_readout (
     .clk           (clk),
@@ -348,9 +349,10 @@ module gfast_fec
     .blk_lost      (blk_lost),
     .blk_lost_tag  (blk_lost_tag),
     .urgent_close  (urgent_close),
+    .urgent_held   (urgent_held),
+    .urgent_crit   (urgent_crit),
     .urgent_order  (urgent_order),
-    .due_lines     (due_lines),
-    .due_order     (due_order),
+    .line_order    (line_order),
     .rw_valid      (rw_valid),
     .rw_line       (rw_line),
     .rw_data       (rw_data),
@@ -423,9 +425,10 @@ module gfast_fec
       .ring_pop      (ring_pop[lane]),
       .ring_pop_line (ring_pop_line[lane]),
       .urgent_close  (urgent_close),
+      .urgent_held   (urgent_held),
+      .urgent_crit   (urgent_crit),
       .urgent_order  (urgent_order),
-      .due_lines     (due_lines),
-      .due_order     (due_order),
+      .line_order    (line_order),
       .pw_valid      (pw_valid[lane]),
       .pw_line       (pw_line[lane]),
       .pw_tag        (pw_tag[lane]),
