@@ -3564,20 +3564,56 @@ package bench_pkg;
                  real'(3 * 2 * (255 - 16)) / real'(cycles));
     endtask
 
+    // Good DTUs in order with WAIT 0 must all be delivered, none refused for a pool page, at four
+    // lines of 400 Mb/s. Each point reads every line's counts and fails on any DTU overrun, late,
+    // refused or discarded, and on a line that delivered fewer than it sent.
+    task pool_expect(string label, int count);
+      bit [31:0] value;
+      expect_clean(label, 4'hF);
+      for (int l = 0; l < 4; l++) begin
+        reg_read(line_reg(l, R_GOOD), value);
+        if (value[15:0] != 16'(count))
+          fail($sformatf("%s: line %0d delivered %0d of %0d good DTUs", label, l, value[15:0], count));
+      end
+      check_counters(4'hF);
+    endtask
+
+    // Four lines at 400 Mb/s share the stream pair by pair, each sending one pair every 4 cycles from
+    // cycle l, so that their DTUs end within 3 cycles of each other, DTU_PERIOD apart. Every codeword
+    // has t errors, WAIT is 0 and DINT_DELAY the bound for any legal traffic.
+    task pool_together_point(int d, int r, int count);
+      int period;
+      string label;
+      period = line_period(d, 255);
+      label = $sformatf("pool, four lines ending together at 400 Mb/s, D = %0d, R = %0d", d, r);
+      plan_reset();
+      clear_counters();
+      for (int l = 0; l < 4; l++)
+        configure_line(l, 255, r, d, period, 0, 0, 0, 0);
+      for (int l = 0; l < 4; l++)
+        reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 0));
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < count; k++)
+          send(full_error_dtu(l, k));
+        plan_line(l, count, l, 0, 0.5);
+      end
+      set_enables(4'hF);
+      tag_guard = 0;
+      pattern_origin = edge_count + 16;
+      wait_drained(count * period + 40000);
+      stream_mode = MODE_ROUND;
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      pool_expect(label, count);
+    endtask
+
     // Four lines held to exactly 400 Mb/s, N = 255, WAIT 0, with t errors in every codeword as the
-    // cycle model has them. The lines start together (shift 0) or lines 2 and 3 one shift later, at
-    // their steady-traffic DINT_DELAY. The good DTUs that the block refuses are read from NOROOM. A
-    // refused SID is not sent again, so the later DTUs of its line are refused as ahead of a gap, as
-    // in the cycle model's case. Only the acknowledgments and packets are checked here.
+    // cycle model has them. Each DTU's pairs are spread evenly over its period. The lines start
+    // together (shift 0) or lines 2 and 3 one shift later, at their steady-traffic DINT_DELAY.
     task pool_rate_point(int d, int r, int shift);
       int period;
       int count;
       real rate;
-      bit [31:0] value;
-      int refused;
-      int delivered;
-      int counts[4];
-      bit [31:0] contract;
       string label;
       period = line_period(d, 255);
       count = (6 * WORKLOAD_PERIOD + period - 1) / period;
@@ -3603,29 +3639,28 @@ package bench_pkg;
       stream_mode = MODE_ROUND;
       set_enables(4'h0);
       wait_idle(4'hF);
-      refused = 0;
-      delivered = 0;
-      reg_read(A_CONTRACT, contract);
-      for (int l = 0; l < 4; l++) begin
-        reg_read(line_reg(l, R_NOROOM), value);
-        counts[0] = value[15:0];
-        reg_read(line_reg(l, R_GOOD), value);
-        counts[1] = value[15:0];
-        reg_read(line_reg(l, R_LATE), value);
-        counts[2] = value[15:0];
-        reg_read(line_reg(l, R_OVERRUN), value);
-        counts[3] = value[15:0];
-        $display("%s: line %0d NOROOM %0d GOOD %0d LATE %0d OVERRUN %0d CONTRACT %0d", label, l, counts[0],
-                 counts[1], counts[2], counts[3], contract[8*l +: 8]);
-        refused += counts[0];
-        delivered += counts[1];
-      end
-      $display("%s: NOROOM %0d of %0d DTUs, %0d delivered", label, refused, 4 * count, delivered);
+      pool_expect(label, count);
     endtask
 
+    // Every point runs to its end and reports its counts, and the run fails at its end if any did.
+    // +together_d=D +together_r=R runs only the point of lines ending together at D and R, and
+    // +rate_d=D +rate_shift=S only the point of lines at exactly 400 Mb/s at D with R = 2.
     task test_pool_rate();
-      watchdog_edges = 1200000;
+      int d;
+      int r;
+      watchdog_edges = 1500000;
       ready_mode = READY_ON;
+      if ($value$plusargs("together_d=%d", d) && $value$plusargs("together_r=%d", r)) begin
+        pool_together_point(d, r, 7);
+        return;
+      end
+      if ($value$plusargs("rate_d=%d", d) && $value$plusargs("rate_shift=%d", r)) begin
+        pool_rate_point(d, 2, r);
+        return;
+      end
+      pool_together_point(15, 2, 7);
+      pool_together_point(15, 16, 7);
+      pool_together_point(16, 2, 7);
       for (int d = 15; d <= 16; d++) begin
         pool_rate_point(d, 2, 0);
         pool_rate_point(d, 2, line_period(d, 255) / 64);
