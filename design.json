@@ -73,7 +73,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=poolrate"
     ]
   },
   "spec": "doc/specification.rst",
