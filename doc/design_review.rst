@@ -18,8 +18,9 @@ with seeds 1 to 3. The cycle model runs as ``python3 -m model.report`` with
 models of the tracker. Flow checks are the placement stage's
 (``make place-check``) and ``scripts/check_floorplan.py``, and runs signoff-1
 and signoff-2 are ``make signoff`` on a clean checkout (see the run records). Every bench run
-passes on the RTL at this revision, each at a DINT_DELAY no smaller than the
-safe value for its traffic.
+of the sign-off set passes on the RTL at this revision, each at a DINT_DELAY
+no smaller than the safe value for its traffic. ``+test=poolstart`` fails
+(sixth review, case 3).
 
 First review
 ============
@@ -473,9 +474,10 @@ is a testbench phase that fails on ``cbc34e6`` and passes on the mended RTL.
        overruns.
      - serious
      - Each lane takes, among the lines whose ring in it holds words, the
-       read-out's close lines first and then its due lines (specification,
-       Lane timing). A line with a DTU open counts its slack to the later
-       of its next block's completion and its next start.
+       read-out's critical and close lines first and then the others in the
+       read-out's line order (specification, Lane timing). A line with a
+       DTU open counts its slack to the later of its next block's
+       completion and its next start.
      - ``+test=lanes`` and ``+test=urgency`` (urgency phase, cases A, B
        and C).
    * - 3
@@ -505,3 +507,53 @@ is a testbench phase that fails on ``cbc34e6`` and passes on the mended RTL.
        correction per 8 cycles on each lane. The reset value is 34,314.
      - ``python3 -m pytest model`` (least values measured on the RTL), every
        bench run at the bound.
+
+Sixth review, the pool at four lines of 400 Mb/s
+================================================
+
+Each case below keeps the traffic contract, with WAIT = 0 on every line and
+t errors in every codeword, and was seen at the ports of the RTL of
+``98f982e`` (release 1.1). The RTL mend is one change (``66ef4f9``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Four lines at N 255, D 15, R 2, DTU_PERIOD 8,108, each sending one
+       pair every 4 cycles, so that their DTUs end within 3 cycles of each
+       other. The lanes take the lines' words round robin, the four DTUs
+       finish together about 8,400 cycles after their end, and the next
+       DTUs' first payload writes find the pool's 64 pages taken. 12 of 28
+       good DTUs are refused for room (18 of 28 at R 16). All four lines'
+       odd codewords also go to the same lane in every round.
+     - serious
+     - The lanes take critical lines (64 cycles of slack) first, then close
+       lines, then the rest, both in an order that puts the oldest block
+       first, and open no codeword of a line only because its next start
+       is near. The odd codeword of a block alternates lanes across all
+       lines (specification, Lane timing).
+     - ``+test=poolrate`` (lines ending together at D 15 with R 2 and 16,
+       and D 16).
+   * - 2
+     - Four lines held to exactly 400 Mb/s, pairs spread evenly over each
+       DTU_PERIOD, lines 2 and 3 one sixty-fourth of a period later than
+       lines 0 and 1. 12 of 28 good DTUs are refused at D 15 and 10 of 24
+       at D 16.
+     - serious
+     - As case 1.
+     - ``+test=poolrate`` (exact-rate points, D 15 and 16).
+   * - 3
+     - As case 2 with all four lines starting together. 18 of 28 good DTUs
+       are refused at D 15 and 20 of 24 at D 16.
+     - serious
+     - Not mended. After the fix of case 1 the RTL still refuses 12 of 28
+       at D 15 and 15 of 24 at D 16 (specification, Open items, Pool at
+       exactly 400 Mb/s).
+     - ``+test=poolstart``, which fails and is not one of the sign-off
+       runs.

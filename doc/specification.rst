@@ -213,26 +213,47 @@ Y = 0x10. The paper's form divides by Lambda'(X^-1) = 0x08 instead and gives
 Lane timing
 -----------
 
-A lane fetches syndrome work from its rings in the read-out's line order,
-among the lines whose ring in that lane holds words and that are not held by
-the solver queue (below). The read-out gives two ordered sets. A line is
-close when it is near an overrun, and the close lines go first, least slack
-first. A line is due when it is close or its next block completes within 256
-cycles at the full pair rate, and the due lines go next, soonest first with
-ties to the lower line. The other lines go round robin. An idle or disabled
-line, or one whose DTU is open while its rings are empty, never takes a
-place ahead of a line that the lane can fetch from.
+A lane fetches syndrome work from its rings among the lines whose ring in
+that lane holds words and that are not held by the solver queue (below). The
+read-out ranks the lines in three ways. A line is critical when its slack is
+below 64 cycles, and critical lines go first, least slack first. A line is
+close when its slack is below 256 cycles, and close lines go next. Close
+lines, and then all the others, go in the read-out's line order, which puts
+the oldest work first:
+
+1. Due lines, which have no block in the read-out and whose next block
+   completes within 256 cycles at the full pair rate, soonest first.
+2. Lines whose blocks have all been read out but whose rings still hold
+   words, by the same time.
+3. Lines with a block in the read-out, oldest block first.
+4. The others.
+
+Ties go to the lower line. An idle or disabled line, or one whose DTU is
+open while its rings are empty, never takes a place ahead of a line that the
+lane can fetch from.
 
 For a line whose block the read-out holds, the slack is the read-out's own
 (see below). For a line whose block has been read out, it is the time until
 that line's next block could be overwritten, the later of the block's
 completion at the full pair rate and the next start, no sooner than
 DTU_PERIOD after the last one. Until then the lanes must clear the line's
-rings, or the read-out of that block stalls on them. The due order serves
-the pool. Lines that end their DTUs together finish their last codewords one
-at a time, so the first DTU leaves the pool early. In round robin all four
-would finish together, and at D = 16 the full pool would have no page for
-the next blocks' payload.
+rings, or the read-out of that block stalls on them.
+
+A close line whose block the read-out holds, while its next DTU has not yet
+started, is short of time only by the wait for that start. A lane does not
+open a new codeword of such a line until the line's ring in that lane holds
+56 words, because until then the read-out can go on filling the ring by
+itself. A codeword already open goes on.
+
+The line order and this rule serve the pool. Four lines at 400 Mb/s whose
+DTUs end together must each be read about as fast as their writers fill the
+next block, so their DTUs finish close together in any order, holding 60
+pages at D = 15. Had the lanes opened a codeword of every line as soon as
+the next blocks ended, each taking pages, the pool would run out before the
+earlier DTUs leave. The lanes instead finish the oldest block first, take a
+line out of that order only at 64 cycles of slack, and open no line early
+only because its next start is near, so the first DTU leaves the pool before
+the next round needs most of its pages (``+test=poolrate``).
 
 A finished syndrome set moves into a two-entry queue in front of the solver in the cycle its last byte
 enters, which frees the line's context at once, so a line with short
@@ -360,10 +381,13 @@ overrun.
 
 For D >= 2 the read-out reads two units in a two-cycle step and packs the four
 bytes of codeword 2I and of codeword 2I+1 into one word each, for two lanes.
-Codeword c of a DTU goes to lane (n + c) mod 2, where the per-line count n
-advances by D when the block's first step is taken. A lost block does not
-advance it. With D = 3 the lanes get codewords 0, 1, 0 from the first block
-and 1, 0, 1 from the second, so odd D loads both lanes equally. A codeword
+Codeword c of a DTU goes to lane (n + c) mod 2, where the count n is shared
+by all lines and advances by D whenever a block's first step is taken. A
+lost block does not advance it. With D = 3 the lanes get codewords 0, 1, 0
+from the first block of any line and 1, 0, 1 from the next, so lines of one
+odd depth load both lanes equally in every round. With a count per line, four
+lines at D = 15 ending together all put their odd codeword on the same lane,
+which then carried 32 of the round's 60 codewords. A codeword
 starts at a word boundary of its ring and takes ceil(N/4) words.
 
 D = 1 also takes two cycles per step and sends one word, so the read-out moves
@@ -2230,9 +2254,10 @@ earlier forms.
        read-out held its block, a D = 3 line beside three held blocks
        overran. Named also after that, two D = 1 lines with DTUs open held
        the name and a D = 16 line overran (``--rules`` cases 6 and 7)
-     - The lanes fetch from the read-out's close and due lines first, also
-       once a line's block has been read out (``+test=fourlines``,
-       ``+test=steady``, ``+test=urgency``)
+     - The lanes fetch from the read-out's critical and close lines first,
+       also once a line's block has been read out, and then in the
+       read-out's line order, oldest work first (``+test=fourlines``,
+       ``+test=steady``, ``+test=urgency``, ``+test=poolrate``)
    * - 2
      - Read-out ties go to the lower line
      - A D = 16 block waits behind two lines that send D = 2 DTUs back to
