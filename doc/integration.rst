@@ -5,21 +5,19 @@ gfast_fec integration notes
 gfast_fec is the upstream FEC decoder of the four-line DPU chip: one flat hard
 block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz, which decodes
 the four lines' upstream Reed-Solomon streams and tracks their
-retransmissions. These notes are for the chip team that places it. The
-release database is that of run signoff-11 (flow run route-15, one
-``make signoff`` of 98f982e from an empty build folder), which ended
+retransmissions. These notes are for the chip team that places it. They
+describe the release database of run signoff-11, one ``make signoff`` of the
+RTL of 98f982e from an empty build folder with flow run route-15. It ended
 SIGNOFF PASS with 29 checks passed, with +0.1221 ns of setup slack at slow
-and +0.0266 ns of hold slack at fast, and whose hand-off views the same run
-built and checked. The figures below have not yet been renewed from it.
-They come from the database of run signoff-10 (flow run route-13), of the
-RTL of cbc34e6, and each names the run it comes from. The ports and
-outline are the same in both databases, and the pins are placed by the same
-floorplan settings, while port timing, Liberty, power and IR drop differ (signoff-11: port skew 0.336 ns
-at slow, clock latency 3.382 ns, 103.35 mW, 0.22% IR drop).
+and +0.0266 ns of hold slack at fast, and the same run built and checked
+the hand-off views. Every figure below comes from that run and names it.
+The ports, outline, pin positions, reserved tracks and supply straps are
+those of the previous release database (run signoff-10), so a chip
+floorplan made for that one still fits.
 
 The rules check passes rules a, b and c on this database: 100.000% of the
-clock trunk length (1,050 trunk nets) lies on Metal4 and Metal5, and no
-shape stands on a reserved Metal5 track (rules check, run signoff-10).
+clock trunk length (1,152 trunk nets) lies on Metal4 and Metal5, and no
+shape stands on a reserved Metal5 track (rules check, run signoff-11).
 
 Two requirements are still open (gfast_fec specification, Open items). At
 four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap,
@@ -81,7 +79,7 @@ within Metal5 spacing of a reserved track, when anything is on TopMetal2, or
 when any metal of the GDS on Metal1 to Metal5 or TopMetal1 lies outside the
 abstract's obstructions and pins. ``make abstract-check-selftest`` shows it
 rejecting a bad abstract kept in ``tests/cases/abstract_bad.lef``. On the
-abstract of run signoff-10 the check passes: 234 pins for 234 ports, 1,174
+abstract of run signoff-11 the check passes: 234 pins for 234 ports, 1,174
 reserved tracks open, none of the 1,175 Metal5 strips within spacing of a
 track, and no metal of the GDS outside the abstract.
 
@@ -92,7 +90,7 @@ Outline and layers
 The die is 3,159.36 x 1,973.16 um with its origin at the lower left corner,
 long east-west. The core is 3,139.20 x 1,950.48 um and starts at
 (10.08, 11.34) um, so the margins are 10.08 um at the west and east edges and
-11.34 um at the south and north edges (run route-13). The block uses
+11.34 um at the south and north edges (run signoff-11). The block uses
 Metal1 to Metal5 for signals and its grid, and TopMetal1 for its supply
 straps and pins. It draws nothing on TopMetal2, which belongs to the chip.
 Mirroring the block moves its reserved tracks, as given below.
@@ -115,7 +113,7 @@ horizontal lines
 
    y_k = 11.34 + 1.68\,k \ \mathrm{um}, \qquad k = -6 \ldots 1167,
 
-which is 1,174 tracks from y = 1.26 um to y = 1,971.90 um (run route-13), each
+which is 1,174 tracks from y = 1.26 um to y = 1,971.90 um (run signoff-11), each
 running the full width of the block. The pitch is four Metal5 routing pitches
 (0.42 um), and the origin is the core's lower edge, so every reserved track
 lies on the kit's Metal5 track grid counted from the block origin (y = 0.42 n
@@ -130,13 +128,13 @@ block may be placed at y = 201.18 um, where its track k = 0 falls on
 j = 126.
 
 In the abstract, Metal5 is obstructed by 1,175 strips between and beside the
-tracks (run signoff-10). Each strip ends 0.21 um (the minimum Metal5 spacing)
+tracks (run signoff-11). Each strip ends 0.21 um (the minimum Metal5 spacing)
 from the edge of the track's wire and carries ``DESIGNRULEWIDTH 0.2``, so a
 router applies the minimum spacing to it and a minimum-width wire on the track
 is legal. The block's own Metal5 shapes keep that spacing, and its 1.0 um
 straps keep the wide-wire spacing of 0.24 um. The rules check finds none of
-the 67,511 Metal5 shapes of the final database within spacing of a track, the
-19,497 shapes of the power grid among them (rule c, run signoff-10). A wider
+the 66,698 Metal5 shapes of the final database within spacing of a track, the
+19,497 shapes of the power grid among them (rule c, run signoff-11). A wider
 wire does not fit on a reserved track. Note that a router that merges a
 macro's obstructions of one layer into their bounding box, as OpenROAD's
 global router does, sees no free Metal5 across the block at all. Buses on
@@ -158,7 +156,7 @@ every input driven by ``sg13g2_buf_4`` and 20 fF on every output. In
 on ``clk`` (2.359 ns) and chain 7 on ``pclk`` (5 ns).
 
 The table is generated by ``scripts/pin_table.py`` from the abstract of run
-signoff-10 and from ``constraints/func.sdc``. The positions are the pin
+signoff-11 and from ``constraints/func.sdc``. The positions are the pin
 centres along their edge, in block coordinates.
 
 .. list-table::
@@ -412,7 +410,7 @@ both run at 25 MHz from the tester, again with no phase relation needed.
 The chip's clock tree ends at the block's clock pins. Behind them, the
 block's own tree adds the insertion delays below, the propagated arrival of
 the rising edge at the registers, taken midway between early and late (run
-signoff-10, sign-off's SPEF). The chip balances its own sinks against these.
+signoff-11, sign-off's SPEF). The chip balances its own sinks against these.
 
 .. list-table::
    :header-rows: 1
@@ -423,19 +421,19 @@ signoff-10, sign-off's SPEF). The chip balances its own sinks against these.
      - typical
      - fast
    * - ``clk``
-     - 3.391 ns
-     - 2.128 ns
-     - 1.436 ns
+     - 3.382 ns
+     - 2.122 ns
+     - 1.430 ns
    * - ``pclk``
-     - 0.888 ns
-     - 0.555 ns
-     - 0.372 ns
+     - 0.913 ns
+     - 0.572 ns
+     - 0.382 ns
 
-Skew over the ``clk`` registers is 0.730 ns at slow and 0.339 ns at fast,
-and the ``clk`` registers at the ports stay within 0.354 ns of the mean at
-slow, the ``pclk`` ones within 0.052 ns (run signoff-10). The clock pins load
-the chip's driver with 220 fF (``clk``) and 122 fF (``pclk``), as the slow
-model of run signoff-10 gives them.
+Skew over the ``clk`` registers is 0.585 ns at slow and 0.238 ns at fast,
+and the ``clk`` registers at the ports stay within 0.336 ns of the mean at
+slow, the ``pclk`` ones within 0.026 ns (run signoff-11). The clock pins load
+the chip's driver with 219 fF (``clk``) and 136 fF (``pclk``), as the slow
+model of run signoff-11 gives them.
 
 
 Constraints and timing model
@@ -449,9 +447,9 @@ input delay of B plus the arrival and an output budget B an output delay of B
 less the arrival, both against the ideal clock edge at the pin. The sign-off
 run counts the same budgets from a register's clock pin, whose late
 arrival carries the 5% OCV derate. At slow, with a mean ``clk`` arrival of
-3.391 ns, the numbers therefore time inputs 0.17 ns more optimistically and
-outputs 0.17 ns more pessimistically than sign-off does (run signoff-10,
-``m_axis_tready`` and ``ack_good[0]``).
+3.382 ns, the numbers therefore time inputs 0.17 ns more optimistically and
+outputs 0.17 ns more pessimistically than sign-off does (run signoff-11,
+``m_axis_tready`` and ``ack_valid[0]``).
 
 The Liberty models are written by ``write_timing_model`` from the final
 database with sign-off's SPEF, one session per corner, under the
@@ -466,7 +464,8 @@ times its ports in sta under the same SDC, with propagated clocks and the
 SDC's 5% derates. It compares them with the block's own timing of the same
 ports, on its netlist with sign-off's SPEF under the same SDC, from the
 session that wrote the model. The worst slacks at slow, in ns (hand-off of
-run signoff-10):
+run signoff-11), as ``scripts/liberty_table.py`` generates the table from the
+check's report:
 
 .. list-table::
    :header-rows: 1
@@ -481,79 +480,79 @@ run signoff-10):
    * - ``fin_*`` in
      - 3.8 ns
      - setup
-     - 3.903
-     - 4.056
-     - 0.153
+     - 3.803
+     - 3.939
+     - 0.136
    * - ``fin_*`` in
      -
      - hold
-     - 0.451
-     - 0.730
-     - 0.279
+     - 0.464
+     - 0.702
+     - 0.238
    * - ``m_axis_tready`` in
      - 4.7 ns
      - setup
-     - 0.588
-     - 0.861
-     - 0.273
+     - 0.343
+     - 0.626
+     - 0.283
    * - ``m_axis_tready`` in
      -
      - hold
-     - 0.839
-     - 1.076
-     - 0.237
+     - 0.742
+     - 0.978
+     - 0.236
    * - ``m_axis_*``, ``ack_*`` out
      - 4.7 ns
      - setup
-     - 2.361
-     - 2.423
+     - 2.416
+     - 2.478
      - 0.062
    * - ``m_axis_*``, ``ack_*`` out
      -
      - hold
-     - 0.426
-     - 0.369
+     - 0.568
+     - 0.511
      - -0.057
    * - APB in
      - 9.0 ns
      - setup
-     - 7.214
-     - 7.360
-     - 0.146
+     - 6.409
+     - 6.596
+     - 0.187
    * - APB in
      -
      - hold
-     - 0.565
-     - 0.665
-     - 0.100
+     - 0.488
+     - 0.587
+     - 0.099
    * - APB out
      - 9.0 ns
      - setup
-     - 9.240
-     - 9.301
-     - 0.061
+     - 9.153
+     - 9.213
+     - 0.060
    * - APB out
      -
      - hold
-     - 0.707
-     - 0.652
+     - 0.733
+     - 0.678
      - -0.055
 
 Every budget is met both in the block's own timing and through the model, at
 slow, typical and fast. The model is at most 0.28 ns more optimistic than
-the block at slow, 0.19 ns at typical and 0.14 ns at fast. The check allows
-10% of the clock period and fails beyond it. So the chip should hold the
-block to the port budgets above, and count the model's slack at the block's
-inputs as up to 0.28 ns optimistic at slow.
+the block at slow, 0.20 ns at typical and 0.14 ns at fast (run signoff-11).
+The check allows 10% of the clock period and fails beyond it. So the chip
+should hold the block to the port budgets above, and count the model's slack
+at the block's inputs as up to 0.28 ns optimistic at slow.
 
 The narrowest budget is ``m_axis_tready``, which sign-off itself times at
-0.419 ns of setup slack at slow (run signoff-10).
+0.173 ns of setup slack at slow (run signoff-11).
 
 The resets are not compared. Their worst paths are the crossing bounds
 (``set_max_delay -ignore_clock_latency``) into the other domain's reset
 synchronizer, which leave the clock latency out, while the model's arcs hold
-it. Through the model, ``rst_n`` shows 2.931 ns at slow against 2.168 ns in
-the block (run signoff-10).
+it. Through the model, ``rst_n`` shows 2.769 ns at slow against 2.002 ns in
+the block (run signoff-11).
 
 
 Power
@@ -561,7 +560,7 @@ Power
 
 The block's supply pins are its TopMetal1 straps, 4.0 um wide and running from
 y = 11.12 to y = 1,962.04 um: 41 ``VDD`` straps at x = 67.88 + 75.6 k um and
-42 ``VSS`` straps at x = 30.08 + 75.6 k um (strap centres, run route-13). The
+42 ``VSS`` straps at x = 30.08 + 75.6 k um (strap centres, run signoff-11). The
 chip's grid lands on them from TopMetal2 with TopVia2, and every strap must be
 connected, because the block's static drop was computed with every strap fed.
 Below TopMetal1 the block has its own Metal5 straps between the reserved
@@ -569,18 +568,18 @@ tracks, Metal2 stripes under each TopMetal1 strap and Metal1 rails (gfast_fec
 specification, Clock tree and manufacturability rules).
 
 On the workload run (``test=workload``, four lines at 400 Mb/s, 1,600.9 Mb/s
-coded) the block takes an estimated 100.9 mW at typical, 1.20 V and 25 C,
-in ``func``: 80.0 mW internal, 20.8 mW switching and 0.03 mW leakage, of
-which the clock tree is 33.6 mW and the SRAMs 2.8 mW (run signoff-10). That
-is an average of 84 mA on each rail.
+coded) the block takes an estimated 103.3 mW at typical, 1.20 V and 25 C,
+in ``func``: 81.8 mW internal, 21.5 mW switching and 0.03 mW leakage, of
+which the clock tree is 35.3 mW and the SRAMs 2.8 mW (run signoff-11). That
+is an average of 86 mA on each rail.
 
 The block's own static drop at that power, fed at its TopMetal1 pins, is
-2.30 mV (0.19%) on ``VDD`` and 2.08 mV (0.17%) on ``VSS`` (run signoff-10).
-Of the chip's 3% (36 mV) per rail, the block uses 6.4% on ``VDD`` and 5.8%
-on ``VSS``, which leaves 33.7 mV and 33.9 mV for the chip's grid down to the
+2.61 mV (0.22%) on ``VDD`` and 2.40 mV (0.20%) on ``VSS`` (run signoff-11).
+Of the chip's 3% (36 mV) per rail, the block uses 7.3% on ``VDD`` and 6.7%
+on ``VSS``, which leaves 33.4 mV and 33.6 mV for the chip's grid down to the
 straps. Every grid segment stays within the DC current limits of the kit's
-LEF, and the most loaded one, a Metal1 rail of ``VDD``, carries 15.9% of its
-limit (current density check, run signoff-10).
+LEF, and the most loaded one, a Metal1 rail of ``VDD``, carries 21.5% of its
+limit (current density check, run signoff-11).
 
 
 Scan
@@ -588,7 +587,7 @@ Scan
 
 Both domains have full scan with muxed-D flops, in eight chains from
 ``scan_in[i]`` to ``scan_out[i]``. The lengths are those stitched in the
-database of run route-13.
+database of run signoff-11.
 
 .. list-table::
    :header-rows: 1
@@ -597,21 +596,24 @@ database of run route-13.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 6
+   * - 0 to 5
      - ``clk``
-     - 2,148
+     - 2,175
+   * - 6
+     - ``clk``
+     - 2,176
    * - 7
      - ``pclk``
      - 86
 
 For shift, ``test_mode`` and ``scan_en`` are held high and both clocks run
-at 25 MHz, so a load takes 2,148 cycles. ``test_mode`` opens every clock
+at 25 MHz, so a load takes 2,176 cycles. ``test_mode`` opens every clock
 gate and passes ``rst_n`` and ``presetn`` straight to the flops, so both
 must be held high while shifting. In normal operation ``test_mode`` and
 ``scan_en`` are held low. Chains never change clock, so no lock-up latches
 are needed, and no chain ends on a synchronizer's first stage. A scan shift
 simulation of a pattern through every chain of the final netlist passes
-(run signoff-10). The constraints have the two modes ``func`` and ``shift``,
+(run signoff-11). The constraints have the two modes ``func`` and ``shift``,
 so capture (``scan_en`` low with ``test_mode`` high) is not timed as a mode
 of its own.
 
