@@ -584,7 +584,9 @@ module dint_readout
         draining[line] <= !has_block[line] && ring_words[line];
         holding[line] <= has_block[line];
         waiting[line] <= has_block[line] && !wr_active[line];
-        critical[line] <= (has_block[line] || active[line]) && name_slack[line] < 14'sd64;
+        critical[line] <= ((has_block[line] && urgent[line])
+                           || (!has_block[line] && active[line] && name_slack[line] < URGENT))
+                          && name_slack[line] < 14'sd64;
         for (int other = line + 1; other < LINES; other++)
           older[line][other] <= age_before[head_age[line]][head_age[other]];
       end
