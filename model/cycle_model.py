@@ -16,6 +16,9 @@ PAGES = 64
 PAGE_BYTES = 256
 PAGE_WORDS = PAGE_BYTES // 8
 
+# Ring words at which a waiting close line may open a codeword
+WAITING_WORDS = 56
+
 
 @dataclass
 class Timing:
@@ -82,7 +85,13 @@ class Rules:
     only while it holds one of its blocks, and with "urgent_any" also while the line's next block
     is written and its rings still hold words of the last one. "close_due" gives the lanes two
     ordered sets, seen urgent_delay cycles late, and each lane takes the first close line it can
-    fetch from, else the first due line, else round robin (see _lane_order).
+    fetch from, else the first due line, else round robin (see _lane_order). "line_order" gives the
+    lanes critical and close lines and one order of all lines that puts the oldest block first,
+    and each lane takes the first critical line, then the first close line in that order, then the
+    first line in it (see _line_order).
+    unpaired: the unpaired codeword of an odd-depth block goes to the lane that the previous such
+    block of its own "line" did not take, or of any line ("shared"), decided when the read-out
+    takes the block's first step.
     bank: which client goes first on a reorder bank, corrections ("cr") or payload writes ("pw").
     queue: finished syndrome sets that can leave their line contexts before the solver takes them.
     ring: for D = 1 and 2 (stride 1), "restart" puts every block at address 0, "hold" does the same
@@ -97,7 +106,8 @@ class Rules:
 
     key: str = "urgent"
     tie: str = "age"
-    syndrome: str = "close_due"
+    syndrome: str = "line_order"
+    unpaired: str = "shared"
     bank: str = "pw"
     queue: int = 2
     threshold: int = latency.URGENT
@@ -109,9 +119,10 @@ class Rules:
 
 
 BUILT = Rules()
-PROPOSED = Rules(syndrome="priority", ring="wrap")
-SPECIFIED = Rules(key="margin", tie="line", syndrome="round_robin", bank="cr", queue=0, ring="restart",
-                  done="written", release="ack")
+CLOSE_DUE = Rules(syndrome="close_due", unpaired="line")
+PROPOSED = Rules(syndrome="priority", unpaired="line", ring="wrap")
+SPECIFIED = Rules(key="margin", tie="line", syndrome="round_robin", unpaired="line", bank="cr", queue=0,
+                  ring="restart", done="written", release="ack")
 
 
 class Block:
@@ -284,6 +295,7 @@ class Simulation:
         self.pending = {index: None for index in self.lines}
         self.engine_free = 0
         self.lane_next = {index: 0 for index in self.lines}
+        self.shared_lane = 0
         self.credit = [[self.timing.ring_words] * 4 for _ in range(2)]
         self.peak_ring = [[0] * 4 for _ in range(2)]
         self.deliveries = {}
@@ -433,8 +445,9 @@ class Simulation:
             if block.registered and block.record is None:
                 block.lost = True
                 continue
-            block.lane_base = self.lane_next[index]
-            self.lane_next[index] = (self.lane_next[index] + self.configs[index].d) % 2
+            if self.rules.unpaired == "line":
+                block.lane_base = self.lane_next[index]
+                self.lane_next[index] = (self.lane_next[index] + self.configs[index].d) % 2
             if self.current[index] is None:
                 self.current[index] = block
             elif self.pending[index] is None:
@@ -541,6 +554,74 @@ class Simulation:
                 due.append((due_slack, index))
         return [index for _, index in sorted(close)], [index for _, index in sorted(due)]
 
+    def _line_order(self, urgency, t):
+        """Critical lines by slack, close lines, waiting lines and one order of all lines for the lanes.
+
+        Close and its slack are as for _lane_order. A line is critical below 64 cycles of that
+        slack, and waiting while the read-out holds its block and its next DTU has not started.
+        The order puts due lines first by due slack, then lines without a block whose rings hold
+        words by the same slack, then lines with a block by the block's age, then the rest, ties to
+        the lower line. Unlike _lane_order, a line with a block is never due.
+        """
+        limit = self.rules.threshold
+        critical, close, waiting, keys = [], set(), set(), []
+        for index in self.lines:
+            block = self.current[index]
+            writing = self.open_block[index]
+            if block is not None:
+                value = urgency[index]
+
+                # Add only the low 8 bits of the wait for the next start and wrap the sum to 12 bits,
+                # as the RTL does, so that a waiting line can look critical there too.
+                slack = value
+                if writing is None and value >= 0:
+                    start_wait = max(0, self.blocks[index][-1].start + self.configs[index].dtu_period - t)
+                    slack = start_wait % 256 + 2 * block.reads
+                    if slack >= 2048:
+                        slack -= 4096
+                if value < limit:
+                    close.add(index)
+                if slack < 64:
+                    critical.append((slack, index))
+                if writing is None:
+                    waiting.add(index)
+                keys.append(((2, block.done_cycle), index))
+                continue
+
+            in_rings = any(self.credit[lane][index] < self.timing.ring_words for lane in (0, 1))
+            if writing is None and not in_rings:
+                keys.append(((3, 0), index))
+                continue
+            c = self.configs[index]
+            units = self.geometry[index].units
+            start_wait = max(0, self.blocks[index][-1].start + c.dtu_period - t)
+            complete = None if writing is None else 2 * max(0, units - 1 - writing.wr_index)
+            if start_wait >= limit:
+                name = NEVER
+            elif complete is not None:
+                name = max(complete, start_wait)
+            else:
+                name = start_wait + 2 * units
+            due_slack = name if complete is None else complete
+            if name < limit:
+                close.add(index)
+            if name < 64:
+                critical.append((name, index))
+            if due_slack < limit:
+                keys.append(((0, due_slack), index))
+            elif in_rings:
+                keys.append(((1, due_slack), index))
+            else:
+                keys.append(((3, 0), index))
+        order = [index for _, index in sorted(keys)]
+        return [index for _, index in sorted(critical)], close, waiting, order
+
+    def _lane_base(self, block):
+        """Lane of the block's even codewords; a block not yet begun takes the shared toggle."""
+        if self.rules.unpaired == "shared" and block.step == 0:
+            return self.shared_lane
+        return block.lane_base
+
     def _readout(self, t, urgency):
         for lane, index in self.credit_returns.pop(t, []):
             self.credit[lane][index] += 1
@@ -552,7 +633,8 @@ class Simulation:
             if block is None:
                 continue
             step = block.steps[block.step]
-            if any(self.credit[(block.lane_base + w[0]) % 2][index] < 1 for w in step.words):
+            base = self._lane_base(block)
+            if any(self.credit[(base + w[0]) % 2][index] < 1 for w in step.words):
                 continue
             key = self._order(index, block, urgency)
             if best is None or key < best[0]:
@@ -563,6 +645,9 @@ class Simulation:
         index = best[1]
         block = self.current[index]
         step = block.steps[block.step]
+        if self.rules.unpaired == "shared" and block.step == 0:
+            block.lane_base = self.shared_lane
+            self.shared_lane ^= self.configs[index].d % 2
         for offset, k in enumerate(step.indices):
             block.read_issue[k] = t + offset
             self.port_b[index].append(t + offset)
@@ -713,6 +798,8 @@ class Simulation:
                 choice = next(i % 4 for i in range(lane.turn, lane.turn + 4) if i % 4 in candidates)
             lane.turn = (choice + 1) % 4
             return choice
+        if self.rules.syndrome == "line_order":
+            return self._first_in_order(lane, candidates)
         if self.rules.syndrome == "close_due":
             close, due = self.urgent_now or ((), ())
             choice = next((i for i in close if i in candidates), None)
@@ -734,6 +821,21 @@ class Simulation:
             return min(candidates, key=lambda i: self._order(i, lane.rings[i][0].block, urgency))
         return min(candidates, key=lambda i: (self._word_key(i, lane.rings[i][0].block, t, urgency),
                                               self._tie(i, lane.rings[i][0].block), i))
+
+    def _first_in_order(self, lane, candidates):
+        """A waiting line is close only because its next start is near, so it opens no codeword
+        until its ring holds WAITING_WORDS words, and an older block goes ahead of it meanwhile."""
+        critical, close, waiting, order = self.urgent_now or ((), set(), set(), sorted(candidates))
+        choice = next((i for i in critical if i in candidates), None)
+        if choice is not None:
+            return choice
+        for index in order:
+            if index not in candidates or index not in close:
+                continue
+            ring = lane.rings[index]
+            if index not in waiting or ring[0].index > 0 or len(ring) >= WAITING_WORDS:
+                return index
+        return next(i for i in order if i in candidates)
 
     def _word_key(self, index, block, t, urgency):
         """A block already read out competes by its own restart time, not by its line's next block."""
@@ -959,6 +1061,9 @@ class Simulation:
                 self.urgent_now = self.urgent_seen.popleft()
             elif self.rules.syndrome == "close_due":
                 self.urgent_seen.append(self._lane_order(urgency, t))
+                self.urgent_now = self.urgent_seen.popleft()
+            elif self.rules.syndrome == "line_order":
+                self.urgent_seen.append(self._line_order(urgency, t))
                 self.urgent_now = self.urgent_seen.popleft()
             self._readout(t, urgency)
             arriving = self.deliveries.pop(t, [])

@@ -19,7 +19,7 @@ LARGE_POOL = 256
 WORKERS = 4
 
 # Rule 1 as first built: a line is named to the lanes only while the read-out holds one of its blocks
-NAMED_HELD = replace(cycle_model.BUILT, syndrome="urgent")
+NAMED_HELD = replace(cycle_model.CLOSE_DUE, syndrome="urgent")
 
 
 @dataclass
@@ -482,7 +482,7 @@ def rules_cases():
 
 # Read-out and lane orders tried for the waiting room; a threshold of 64 cycles overruns a D = 3 line
 # (fast_line), so it is left out.
-OLDEST_FIRST = replace(cycle_model.BUILT, syndrome="priority")
+OLDEST_FIRST = replace(cycle_model.CLOSE_DUE, syndrome="priority")
 EARLY_FINISH = replace(OLDEST_FIRST, threshold=128)
 PHASES = [("stagger", 0)] + [(pattern, fraction) for pattern in ("stagger", "pairs", "one")
                              for fraction in (1 / 64, 1 / 32, 1 / 8)]

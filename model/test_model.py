@@ -579,9 +579,9 @@ def test_lane_margin_and_first_finish_bound():
 
 def test_lanes_oldest_first_hold_fewer_pages():
     case = report.steady_case(16, 16, "together")
-    built = report.run(case, pages=report.LARGE_POOL)
+    close_due = report.run(case, cycle_model.CLOSE_DUE, report.LARGE_POOL)
     oldest = report.run(case, report.OLDEST_FIRST, report.LARGE_POOL)
-    assert oldest.pool_peak_pages < built.pool_peak_pages
+    assert oldest.pool_peak_pages < close_due.pool_peak_pages
     assert oldest.pool_peak_pages > cycle_model.PAGES - report.pages_per_dtu(16, 16)
     assert oldest.overruns == 0 and "LATE" not in oldest.outcomes
 
@@ -599,3 +599,51 @@ def test_open_lines_do_not_hold_the_lanes():
     case.configs[2] = case.configs[3] = None
     case.plans = case.plans[:2]
     assert report.run(case, earlier).overruns == 0
+
+
+# Line order of the lanes
+@pytest.mark.parametrize("r", [2, 16])
+def test_d15_ending_together_fits_the_pool(r):
+    # Close, then due lines left all four D = 15 DTUs unfinished together and needed 68 pages.
+    case = report.steady_case(15, r, "together")
+    built = report.run(case)
+    assert built.pool_peak_pages <= cycle_model.PAGES
+    assert built.refused() == 0 and built.short == 0
+    assert built.overruns == 0 and "LATE" not in built.outcomes
+    close_due = report.run(case, cycle_model.CLOSE_DUE, report.LARGE_POOL)
+    assert close_due.pool_peak_pages > cycle_model.PAGES
+
+
+def unpaired_lanes(rules):
+    case = report.aligned(3, 64, traffic.dtu_period(3, 64, report.LINE_RATE), count=4)
+    simulation = cycle_model.Simulation(case.configs, traffic.build(case.plans), rules=rules)
+    simulation.run()
+    return [[simulation.blocks[index][k].lane_base for index in range(4)] for k in range(4)]
+
+
+def test_unpaired_codewords_alternate_across_lines():
+    # With a toggle per line the four lines put their unpaired codeword on one lane in each round.
+    for lanes in unpaired_lanes(cycle_model.BUILT):
+        assert sorted(lanes) == [0, 0, 1, 1]
+    for lanes in unpaired_lanes(cycle_model.CLOSE_DUE):
+        assert len(set(lanes)) == 1
+
+
+def waiting_choice(words):
+    """The line lane 0 fetches when line 0 is close and waiting with this many words, codeword start
+    at the head, and line 1 is ahead of it in the line order."""
+    simulation, block = pool_simulation()
+    lane = simulation.lanes[0]
+    for index in (0, 1):
+        for k in range(words if index == 0 else 1):
+            word = cycle_model.Word(block, 0, k % 64, 4, False)
+            word.written = 0
+            lane.rings[index].append(word)
+    simulation.lines = [0, 1]
+    simulation.urgent_now = ([], {0}, {0}, [1, 0])
+    return simulation._choose_word(lane, 10, None)
+
+
+def test_waiting_line_opens_codeword_only_when_ring_nearly_full():
+    assert waiting_choice(cycle_model.WAITING_WORDS - 1) == 1
+    assert waiting_choice(cycle_model.WAITING_WORDS) == 0
