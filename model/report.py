@@ -15,8 +15,8 @@ LINE_RATE = 400e6
 SLOW_PERIOD = 10 ** 6
 LARGE_POOL = 256
 
-# Four worker processes, the most a run here may take.
-WORKERS = 4
+# Six worker processes, the most a run here may take.
+WORKERS = 6
 
 # Rule 1 as first built: a line is named to the lanes only while the read-out holds one of its blocks
 NAMED_HELD = replace(cycle_model.CLOSE_DUE, syndrome="urgent")
@@ -368,16 +368,17 @@ def section_pool():
     results, needs = pool_runs(cases, cycle_model.BUILT)
     named = [steady_case(d, r, "together") for d, r in keys]
     named_results, named_needs = pool_runs(named, NAMED_HELD)
+    previous_results, previous_needs = pool_runs(named, cycle_model.CLOSE_DUE)
 
     failures = 0
     steady_need = {}
     named_need = {}
     print(f"  {'D':>2s} {'R':>2s} {'P':>5s} {'pages':>5s}   {'together':>26s}   {'offset':>26s}   "
-          f"{'together, held lines named':>26s}")
+          f"{'together, held lines named':>26s}   {'together, close then due':>26s}")
     for k, (d, r) in enumerate(keys):
         cells = []
         for result, need in ((results[2 * k], needs[2 * k]), (results[2 * k + 1], needs[2 * k + 1]),
-                             (named_results[k], named_needs[k])):
+                             (named_results[k], named_needs[k]), (previous_results[k], previous_needs[k])):
             cells.append(f"{result.pool_peak_pages:3d} {need:4d} {result.refused():4d} {result.short:3d} "
                          f"{result.outcomes.get('LATE', 0):3d} {result.overruns:3d}")
         for result in results[2 * k:2 * k + 2]:
@@ -453,7 +454,8 @@ def room(need, pages):
 def section_rules():
     cases = rules_cases()
     variants = [("built", cycle_model.BUILT)]
-    for field, value in (("key", "margin"), ("tie", "line"), ("syndrome", "urgent_any"), ("syndrome", "urgent"),
+    for field, value in (("key", "margin"), ("tie", "line"), ("syndrome", "close_due"), ("unpaired", "line"),
+                         ("syndrome", "urgent_any"), ("syndrome", "urgent"),
                          ("syndrome", "priority"), ("syndrome", "round_robin"),
                          ("bank", "cr"), ("queue", 0), ("ring", "restart"), ("ring", "wrap"), ("done", "written"),
                          ("release", "ack")):
@@ -530,8 +532,8 @@ def section_policies():
             pages = pages_per_dtu(d, r)
             print(f"  {d:2d} {r:2d} {pages:5d} {4 * pages:8d} {finish:14.0f} {bound:12d}  {cycle_model.PAGES - bound:4d}")
 
-    rule_sets = [("built", cycle_model.BUILT), ("lanes oldest first", OLDEST_FIRST),
-                 ("lanes oldest first, urgent below 128", EARLY_FINISH)]
+    rule_sets = [("built", cycle_model.BUILT), ("lanes close, then due", cycle_model.CLOSE_DUE),
+                 ("lanes oldest first", OLDEST_FIRST), ("lanes oldest first, urgent below 128", EARLY_FINISH)]
     keys = [(d, r) for d in range(13, 17) for r in (2, 16)]
     jobs = [(phase_case(d, r, pattern, fraction), rules, LARGE_POOL)
             for _, rules in rule_sets for d, r in keys for pattern, fraction in PHASES]
@@ -564,6 +566,19 @@ def section_policies():
         dtus = sum(line["dtus"] for line in result.lines.values())
         print(f"    {case.name:34s} NOROOM {result.refused(('NOROOM',)):3d} of {dtus}, short {result.short}")
         failures += result.refused(("NOROOM",))
+
+    # The phases that the testbench's poolrate test drives, with WAIT = 0 and t errors per codeword
+    print("\n  64 pages, lines starting together and lines 2 and 3 1/64 period later: DTUs refused for room "
+          "(NOROOM) of all, short")
+    phases = [("stagger", 0), ("pairs", 1 / 64)]
+    compared = [("built", cycle_model.BUILT), ("lanes close, then due", cycle_model.CLOSE_DUE)]
+    jobs = [(phase_case(d, r, pattern, fraction), rules, cycle_model.PAGES)
+            for _, rules in compared for d in (15, 16) for r in (2, 16) for pattern, fraction in phases]
+    for (case, rules, _), result in zip(jobs, run_all(jobs)):
+        label = next(label for label, known in compared if known is rules)
+        dtus = sum(line["dtus"] for line in result.lines.values())
+        print(f"    {label:22s} {case.name:34s} NOROOM {result.refused(('NOROOM',)):3d} of {dtus}, "
+              f"short {result.short}")
     return failures
 
 
