@@ -1310,10 +1310,10 @@ package bench_pkg;
     // Lines 1 to 3 send one DTU each and take the largest DTU_PERIOD the register holds, since the
     // model's 1,000,000 does not fit, so by their periods the four rates add up to 1.74 Gb/s. With
     // line 0 at 450 cycles, within 1.6 Gb/s, the first form of rule 1 no longer overruns here.
-    task held_blocks_phase(int blocks_dint);
+    task held_blocks_phase(int blocks_dint, int held_dint);
       plan_reset();
       clear_counters();
-      configure_line(0, 255, 16, 3, 409, HELD_LINE_DINT, 0, 0, 0);
+      configure_line(0, 255, 16, 3, 409, held_dint, 0, 0, 0);
       for (int l = 1; l < 4; l++)
         configure_line(l, 255, 16, 16, 65535, blocks_dint, 0, 0, 0);
       for (int k = 0; k < 12; k++)
@@ -1328,9 +1328,11 @@ package bench_pkg;
 
     // +queue_dint=V runs only the queued-offer phase with line 0 at V, and +blocks_dint=V only the
     // held-blocks phase with lines 1 to 3 at V, which is how QUEUE_DINT and BLOCKS_DINT are measured.
+    // +held_dint=V sets line 0's DINT_DELAY in that phase.
     task test_four_lines();
       int queue_dint;
       int blocks_dint;
+      int held_dint;
       watchdog_edges = 1000000;
       ready_mode = READY_ON;
       tag_guard = 0;
@@ -1338,8 +1340,10 @@ package bench_pkg;
         queue_offer_phase(queue_dint);
         return;
       end
+      held_dint = HELD_LINE_DINT;
+      void'($value$plusargs("held_dint=%d", held_dint));
       if ($value$plusargs("blocks_dint=%d", blocks_dint)) begin
-        held_blocks_phase(blocks_dint);
+        held_blocks_phase(blocks_dint, held_dint);
         return;
       end
 
@@ -1352,7 +1356,7 @@ package bench_pkg;
       aligned_phase(16, 32, 4, 5000, 1400, 3, 0);
       single_codeword_phase(12);
       queue_offer_phase(QUEUE_DINT);
-      held_blocks_phase(BLOCKS_DINT);
+      held_blocks_phase(BLOCKS_DINT, HELD_LINE_DINT);
       steady_sweep();
     endtask
 
