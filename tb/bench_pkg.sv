@@ -11,10 +11,15 @@ package bench_pkg;
     // line 1's smallest in-time DINT_DELAY in the lanes run's decode-time phase, measured at N = 32
     localparam int EDGE_DINT = 14;
     // line 1's smallest in-time DINT_DELAY in the lanes run's shared-lane and report-order phases
-    localparam int SHARED_DINT = 43;
-    localparam int ORDER_DINT_GAP4 = 32;
-    localparam int ORDER_DINT_GAP8 = 19;
+    localparam int SHARED_DINT = 92;
+    localparam int ORDER_DINT_GAP4 = 91;
+    localparam int ORDER_DINT_GAP8 = 91;
     localparam int ORDER_START_GAP8 = 640;
+    // Line 1's DTU_PERIOD in those phases. About 160 cycles after line 1's start its next start is
+    // less than 256 cycles away, and from then on the line order puts it ahead of line 0, whose next
+    // start is far off, while the lanes are still in line 0's codewords. The exact value puts line 1's
+    // report in a cycle in which one of line 0's payload writes is offered.
+    localparam int SHARED_PERIOD = 415;
     // line 1's smallest in-time DINT_DELAY in the lanes run's back-to-back phase
     localparam int BACK_DINT = 180;
     // Line 0's DINT_DELAY in the queued-offer phase. The specification's steady bound (6,990) would
@@ -2871,17 +2876,19 @@ package bench_pkg;
     // A short DTU decoded beside a long one. Line 0 sends one clean DTU of D = 2, N = 255, and line 1
     // starts 300 cycles later with one clean DTU of D = 2, N = 32, R = 2, acknowledged DINT_DELAY + 104
     // cycles after its last byte. Line 1's block waits for the read-out to finish line 0's older block,
-    // so its first ring write comes about 60 cycles after its last byte. Each lane then holds one
-    // codeword of each line and takes their words in turn, so line 1's last syndrome byte comes about
-    // 130 cycles after its last byte, and its report R + t + 8 = 11 cycles later and a few cycles
-    // behind line 0's payload writes in the pool. Line 1 is programmed at its knife edge, so a report
-    // held for line 0's codeword, or a lane that does not take the lines' words in turn, makes it late.
+    // so its first ring write comes about 60 cycles after its last byte. The lanes stay with line 0,
+    // first for its older block and then as the lower line, since both lines' next starts are far
+    // off. With SHARED_PERIOD, line 1's next start comes within 256 cycles about 160 cycles after its
+    // start, and from then on the line order puts line 1 first. Each lane leaves line 0's codeword
+    // for line 1's and goes back to it after line 1's last word, so line 1's reports come in cycles
+    // in which line 0's payload writes are offered. Line 1 is programmed at its knife edge, so a
+    // report held for line 0's writes, or a lane that takes line 1's words later, makes it late.
     task shared_lane_phase(int dint, bit late);
       dtu_c x;
       core_reset(12);
       wait_apb_ready();
       configure_line(0, 255, 16, 2, 4000, 3000, 10, 3, 0);
-      configure_line(1, 32, 2, 2, 4000, dint, 20, 3, 0);
+      configure_line(1, 32, 2, 2, SHARED_PERIOD, dint, 20, 3, 0);
       set_enables(4'b0011);
       stream_mode = MODE_ROUND;
       round_pointer = 1;
@@ -2904,16 +2911,18 @@ package bench_pkg;
 
     // Report order behind payload writes, cycle-exact. A lane numbers its codewords from its reset
     // with a 4-bit count, and a report waits for an offered payload write only when the write
-    // carries the report's own count. Line 0 sends one codeword of N = 255 per lane, and its payload
-    // writes go on while short codewords of lines 1 to 3 are decoded beside it. Every line sends
-    // D = 2, one codeword per lane and DTU. For gap 4, line 0's codewords are the lanes' first after
-    // the reset and lines 2 and 3 send three DTUs before line 1's. For gap 8, line 2 first sends three
-    // DTUs, so that a count that wraps at 8 differs from one that wraps at 16, and lines 2 and 3 then
-    // send seven between line 0's and line 1's. Line 1's codeword in lane 0 is so numbered gap after
-    // line 0's, and the two counts differ in bit 2 or in bit 3 alone. Line 1 starts where its report,
-    // with R = 4, is ready in a cycle in which one of line 0's writes is offered (for gap 8 any start
-    // from 520 to 768 cycles does). A report that waited for that write would come later, and line 1
-    // is programmed at its knife edge, where one cycle more is late.
+    // carries the report's own count. Line 0 sends one codeword of N = 255 per lane, and its next
+    // start is far off. Lines 1 to 3 take short DTU_PERIODs, so the line order puts each of them
+    // ahead of line 0 once its next start is less than 256 cycles away. Their short codewords then
+    // interrupt line 0's, whose payload writes go on between them. Every line sends D = 2, one
+    // codeword per lane and DTU. For gap 4, line 0's codewords are the lanes' first after the reset
+    // and lines 2 and 3 send three DTUs before line 1's. For gap 8, line 2 first sends three DTUs, so
+    // that a count that wraps at 8 differs from one that wraps at 16, and lines 2 and 3 then send
+    // seven between line 0's and line 1's. Line 1's codeword in lane 0 is so numbered gap after line
+    // 0's, and the two counts differ in bit 2 or in bit 3 alone. Line 1 starts where its report, with
+    // R = 4, is ready in a cycle in which one of line 0's writes is offered (for gap 8 any start from
+    // 597 to 675 cycles does). A report that waited for that write would come later, and line 1 is
+    // programmed at its knife edge, where one cycle more is late.
     task report_order_phase(int gap, int dint);
       int depth[4];
       int count[4];
@@ -2941,8 +2950,8 @@ package bench_pkg;
         r = l == 0 ? 16 : (l == 1 ? 4 : 2);
         reg_write(line_reg(l, R_CODE), {11'b0, 5'(depth[l]), 3'b0, 5'(r), 8'(n)});
         reg_write(line_reg(l, R_DINT), l == 1 ? dint : (l == 0 ? 300 : 800));
-        if (count[l] > 1)
-          reg_write(line_reg(l, R_PERIOD), spacing);
+        if (l != 0)
+          reg_write(line_reg(l, R_PERIOD), l == 1 ? SHARED_PERIOD : spacing);
       end
       set_enables(4'hF);
       stream_mode = MODE_ROUND;
