@@ -37,8 +37,8 @@ package bench_pkg;
     localparam int CW_GAP = 2;
     // The lanes run's lane-order phases. With lines 1 and 2 due, line 1 is in time from DINT_DELAY
     // 58, and would need 186 if the lanes took line 2's codeword first. With lines 3 and 1 close,
-    // line 3 is in time from 0, its last report then 44 cycles ahead of the acknowledgment, and
-    // would need 76 if a lane took line 1's codeword first.
+    // line 3 is in time from 0, its last report then 43 cycles ahead of the acknowledgment, and
+    // would need 56 if the lanes took line 1's codeword first among close lines.
     localparam int DUE_ORDER_DINT = 122;
     localparam int CLOSE_ORDER_DINT = 18;
     // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
@@ -2684,7 +2684,7 @@ package bench_pkg;
     // one needs the whole Chien search and t corrections, and lane 1's solver falls behind. Line 2
     // sends D = 16 blocks of N = 32 (eight ring words per codeword): while its codeword waits for
     // the solver the line is skipped, and its ring in each lane fills with several whole codewords
-    // (six at most in simulation of the RTL). The backlog phase below fills all eight.
+    // (all eight in simulation of the RTL, as in the backlog phase below).
     task ring_fill_phase(int offset, int big_count, int small_count);
       dtu_c x;
       clear_counters();
@@ -2804,8 +2804,8 @@ package bench_pkg;
     endtask
 
     // Decode time, cycle-exact. Line 0 (D = 16, N = na, R = 2) and line 1 (D = 4, N = 255, R = 16)
-    // each send one clean DTU, pair by pair in turn, so line 0 ends first and its codewords share
-    // the lanes word by word with line 1's. A lane takes one byte per cycle, so one more byte per
+    // each send one clean DTU, pair by pair in turn, so line 0 ends first and each lane takes all of
+    // its codewords just ahead of line 1's. A lane takes one byte per cycle, so one more byte per
     // codeword of line 0 (eight per lane) costs line 1 sixteen cycles from its last byte to its
     // last report: line 0's DTU ends 16 cycles later, its lane work takes 8 more and line 1's
     // DTU ends 8 cycles later. Line 1 is programmed at the knife edge: at DINT_DELAY dint its
@@ -2813,7 +2813,8 @@ package bench_pkg;
     // A word of check bytes only, such as the one-byte last word when N mod 4 = 1, carries no
     // payload write and so may not cost a cycle either.
     // The knife-edge phases start from a core reset, because the lanes' codeword counts and the
-    // lines' lane order carry over from earlier traffic and move a report by a cycle or two.
+    // lane of the next unpaired codeword carry over from earlier traffic and move a report by a
+    // cycle or two.
     task edge_phase(int na, int dint, bit late);
       dtu_c x;
       core_reset(12);
@@ -2847,12 +2848,12 @@ package bench_pkg;
     // With two DTUs the second ones are open while the lanes decode the first. Once the long
     // line's block has been read out neither line is close and both are due, the short line the
     // sooner, since its block completes within 62 cycles at the full pair rate and the long line's
-    // within 254. With one DTU no DTU is open at the end and both lines are close, the long line
-    // while the read-out holds its block. The short line may start its next DTU at once, so its
-    // slack is the 64 cycles of its next block at the full pair rate, less than the long line's
-    // once a quarter of that block is read. Either way the lanes finish the short line's codeword
-    // first, and the short line is programmed below the DINT_DELAY it would need if a lane
-    // finished the long one first.
+    // within 254. With one DTU no DTU is open at the end. Both lines are first critical, the short
+    // line with the smaller slack, and then close, the long line while the read-out holds its
+    // block. The short line may start its next DTU at once, so it is due, and the lanes take close
+    // lines in the line order, where a due line goes ahead of a line whose block the read-out holds.
+    // Either way the lanes finish the short line's codeword first, and the short line is programmed
+    // below the DINT_DELAY it would need if the lanes finished the long one first.
     task lane_order_phase(int short_line, int long_line, int count, int dint);
       real short_rate;
       real long_rate;
