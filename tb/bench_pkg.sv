@@ -24,10 +24,13 @@ package bench_pkg;
     localparam int BACK_DINT = 180;
     // Line 0's DINT_DELAY in the queued-offer phase. The specification's steady bound (6,990) would
     // put line 0's acknowledgments beyond its eight tags (at most 3,363), and the line is in time from
-    // 184 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
+    // 279 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
     localparam int QUEUE_DINT = 1000;
-    // The held-blocks phase: lines 1 to 3 are in time from 11,113 on the RTL (the cycle model gives
-    // 10,069 cycles of decoding), and line 0 from 1,647, with eight tags up to 2,694.
+    // The held-blocks phase: lines 1 to 3 are in time from 10,492 on the RTL (the cycle model gives
+    // 10,069 cycles of decoding), and eight tags allow line 0 up to 2,694. Line 0's last DTU is late
+    // at 2,600 and would need about 5,860: with no DTU after it, its block ranks by age behind the
+    // three older blocks once its slack passes 256 cycles, and its last report comes 3,253 cycles
+    // after its acknowledgment.
     localparam int BLOCKS_DINT = 13000;
     localparam int HELD_LINE_DINT = 2600;
     // The CW clear sweep's two D = 1 DTUs, one in each lane: the first's payload corrections, and the
