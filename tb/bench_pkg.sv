@@ -45,8 +45,8 @@ package bench_pkg;
     localparam int DUE_ORDER_DINT = 122;
     localparam int CLOSE_ORDER_DINT = 18;
     // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
-    // read-out ties to the oldest block (3,904) and, on the RTL frozen before, to the lower line (4,537)
-    localparam int AGE_DINT = 4220;
+    // read-out ties to the oldest block (3,648) and, on a copy of the RTL, to the lower line (3,793)
+    localparam int AGE_DINT = 3720;
 
     localparam int MODE_ROUND = 0;
     localparam int MODE_RANDOM = 1;
