@@ -11,18 +11,26 @@ package bench_pkg;
     // line 1's smallest in-time DINT_DELAY in the lanes run's decode-time phase, measured at N = 32
     localparam int EDGE_DINT = 14;
     // line 1's smallest in-time DINT_DELAY in the lanes run's shared-lane and report-order phases
-    localparam int SHARED_DINT = 43;
-    localparam int ORDER_DINT_GAP4 = 32;
-    localparam int ORDER_DINT_GAP8 = 19;
+    localparam int SHARED_DINT = 92;
+    localparam int ORDER_DINT_GAP4 = 91;
+    localparam int ORDER_DINT_GAP8 = 91;
     localparam int ORDER_START_GAP8 = 640;
+    // Line 1's DTU_PERIOD in those phases. About 160 cycles after line 1's start its next start is
+    // less than 256 cycles away, and from then on the line order puts it ahead of line 0, whose next
+    // start is far off, while the lanes are still in line 0's codewords. The exact value puts line 1's
+    // report in a cycle in which one of line 0's payload writes is offered.
+    localparam int SHARED_PERIOD = 415;
     // line 1's smallest in-time DINT_DELAY in the lanes run's back-to-back phase
     localparam int BACK_DINT = 180;
     // Line 0's DINT_DELAY in the queued-offer phase. The specification's steady bound (6,990) would
     // put line 0's acknowledgments beyond its eight tags (at most 3,363), and the line is in time from
-    // 184 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
+    // 279 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
     localparam int QUEUE_DINT = 1000;
-    // The held-blocks phase: lines 1 to 3 are in time from 11,113 on the RTL (the cycle model gives
-    // 10,069 cycles of decoding), and line 0 from 1,647, with eight tags up to 2,694.
+    // The held-blocks phase: lines 1 to 3 are in time from 10,492 on the RTL (the cycle model gives
+    // 10,069 cycles of decoding), and eight tags allow line 0 up to 2,694. Line 0's last DTU is late
+    // at 2,600 and would need about 5,860: with no DTU after it, its block ranks by age behind the
+    // three older blocks once its slack passes 256 cycles, and its last report comes 3,253 cycles
+    // after its acknowledgment.
     localparam int BLOCKS_DINT = 13000;
     localparam int HELD_LINE_DINT = 2600;
     // The CW clear sweep's two D = 1 DTUs, one in each lane: the first's payload corrections, and the
@@ -32,13 +40,13 @@ package bench_pkg;
     localparam int CW_GAP = 2;
     // The lanes run's lane-order phases. With lines 1 and 2 due, line 1 is in time from DINT_DELAY
     // 58, and would need 186 if the lanes took line 2's codeword first. With lines 3 and 1 close,
-    // line 3 is in time from 0, its last report then 44 cycles ahead of the acknowledgment, and
-    // would need 76 if a lane took line 1's codeword first.
+    // line 3 is in time from 0, its last report then 43 cycles ahead of the acknowledgment, and
+    // would need 56 if the lanes took line 1's codeword first among close lines.
     localparam int DUE_ORDER_DINT = 122;
     localparam int CLOSE_ORDER_DINT = 18;
     // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
-    // read-out ties to the oldest block (3,904) and, on the RTL frozen before, to the lower line (4,537)
-    localparam int AGE_DINT = 4220;
+    // read-out ties to the oldest block (3,648) and, on a copy of the RTL, to the lower line (3,793)
+    localparam int AGE_DINT = 3720;
 
     localparam int MODE_ROUND = 0;
     localparam int MODE_RANDOM = 1;
@@ -1310,10 +1318,10 @@ package bench_pkg;
     // Lines 1 to 3 send one DTU each and take the largest DTU_PERIOD the register holds, since the
     // model's 1,000,000 does not fit, so by their periods the four rates add up to 1.74 Gb/s. With
     // line 0 at 450 cycles, within 1.6 Gb/s, the first form of rule 1 no longer overruns here.
-    task held_blocks_phase(int blocks_dint);
+    task held_blocks_phase(int blocks_dint, int held_dint);
       plan_reset();
       clear_counters();
-      configure_line(0, 255, 16, 3, 409, HELD_LINE_DINT, 0, 0, 0);
+      configure_line(0, 255, 16, 3, 409, held_dint, 0, 0, 0);
       for (int l = 1; l < 4; l++)
         configure_line(l, 255, 16, 16, 65535, blocks_dint, 0, 0, 0);
       for (int k = 0; k < 12; k++)
@@ -1328,9 +1336,11 @@ package bench_pkg;
 
     // +queue_dint=V runs only the queued-offer phase with line 0 at V, and +blocks_dint=V only the
     // held-blocks phase with lines 1 to 3 at V, which is how QUEUE_DINT and BLOCKS_DINT are measured.
+    // +held_dint=V sets line 0's DINT_DELAY in that phase.
     task test_four_lines();
       int queue_dint;
       int blocks_dint;
+      int held_dint;
       watchdog_edges = 1000000;
       ready_mode = READY_ON;
       tag_guard = 0;
@@ -1338,8 +1348,10 @@ package bench_pkg;
         queue_offer_phase(queue_dint);
         return;
       end
+      held_dint = HELD_LINE_DINT;
+      void'($value$plusargs("held_dint=%d", held_dint));
       if ($value$plusargs("blocks_dint=%d", blocks_dint)) begin
-        held_blocks_phase(blocks_dint);
+        held_blocks_phase(blocks_dint, held_dint);
         return;
       end
 
@@ -1352,7 +1364,7 @@ package bench_pkg;
       aligned_phase(16, 32, 4, 5000, 1400, 3, 0);
       single_codeword_phase(12);
       queue_offer_phase(QUEUE_DINT);
-      held_blocks_phase(BLOCKS_DINT);
+      held_blocks_phase(BLOCKS_DINT, HELD_LINE_DINT);
       steady_sweep();
     endtask
 
@@ -2675,7 +2687,7 @@ package bench_pkg;
     // one needs the whole Chien search and t corrections, and lane 1's solver falls behind. Line 2
     // sends D = 16 blocks of N = 32 (eight ring words per codeword): while its codeword waits for
     // the solver the line is skipped, and its ring in each lane fills with several whole codewords
-    // (six at most in simulation of the RTL). The backlog phase below fills all eight.
+    // (all eight in simulation of the RTL, as in the backlog phase below).
     task ring_fill_phase(int offset, int big_count, int small_count);
       dtu_c x;
       clear_counters();
@@ -2795,8 +2807,8 @@ package bench_pkg;
     endtask
 
     // Decode time, cycle-exact. Line 0 (D = 16, N = na, R = 2) and line 1 (D = 4, N = 255, R = 16)
-    // each send one clean DTU, pair by pair in turn, so line 0 ends first and its codewords share
-    // the lanes word by word with line 1's. A lane takes one byte per cycle, so one more byte per
+    // each send one clean DTU, pair by pair in turn, so line 0 ends first and each lane takes all of
+    // its codewords just ahead of line 1's. A lane takes one byte per cycle, so one more byte per
     // codeword of line 0 (eight per lane) costs line 1 sixteen cycles from its last byte to its
     // last report: line 0's DTU ends 16 cycles later, its lane work takes 8 more and line 1's
     // DTU ends 8 cycles later. Line 1 is programmed at the knife edge: at DINT_DELAY dint its
@@ -2804,7 +2816,8 @@ package bench_pkg;
     // A word of check bytes only, such as the one-byte last word when N mod 4 = 1, carries no
     // payload write and so may not cost a cycle either.
     // The knife-edge phases start from a core reset, because the lanes' codeword counts and the
-    // lines' lane order carry over from earlier traffic and move a report by a cycle or two.
+    // lane of the next unpaired codeword carry over from earlier traffic and move a report by a
+    // cycle or two.
     task edge_phase(int na, int dint, bit late);
       dtu_c x;
       core_reset(12);
@@ -2838,12 +2851,12 @@ package bench_pkg;
     // With two DTUs the second ones are open while the lanes decode the first. Once the long
     // line's block has been read out neither line is close and both are due, the short line the
     // sooner, since its block completes within 62 cycles at the full pair rate and the long line's
-    // within 254. With one DTU no DTU is open at the end and both lines are close, the long line
-    // while the read-out holds its block. The short line may start its next DTU at once, so its
-    // slack is the 64 cycles of its next block at the full pair rate, less than the long line's
-    // once a quarter of that block is read. Either way the lanes finish the short line's codeword
-    // first, and the short line is programmed below the DINT_DELAY it would need if a lane
-    // finished the long one first.
+    // within 254. With one DTU no DTU is open at the end. Both lines are first critical, the short
+    // line with the smaller slack, and then close, the long line while the read-out holds its
+    // block. The short line may start its next DTU at once, so it is due, and the lanes take close
+    // lines in the line order, where a due line goes ahead of a line whose block the read-out holds.
+    // Either way the lanes finish the short line's codeword first, and the short line is programmed
+    // below the DINT_DELAY it would need if the lanes finished the long one first.
     task lane_order_phase(int short_line, int long_line, int count, int dint);
       real short_rate;
       real long_rate;
@@ -2867,17 +2880,19 @@ package bench_pkg;
     // A short DTU decoded beside a long one. Line 0 sends one clean DTU of D = 2, N = 255, and line 1
     // starts 300 cycles later with one clean DTU of D = 2, N = 32, R = 2, acknowledged DINT_DELAY + 104
     // cycles after its last byte. Line 1's block waits for the read-out to finish line 0's older block,
-    // so its first ring write comes about 60 cycles after its last byte. Each lane then holds one
-    // codeword of each line and takes their words in turn, so line 1's last syndrome byte comes about
-    // 130 cycles after its last byte, and its report R + t + 8 = 11 cycles later and a few cycles
-    // behind line 0's payload writes in the pool. Line 1 is programmed at its knife edge, so a report
-    // held for line 0's codeword, or a lane that does not take the lines' words in turn, makes it late.
+    // so its first ring write comes about 60 cycles after its last byte. The lanes stay with line 0,
+    // first for its older block and then as the lower line, since both lines' next starts are far
+    // off. With SHARED_PERIOD, line 1's next start comes within 256 cycles about 160 cycles after its
+    // start, and from then on the line order puts line 1 first. Each lane leaves line 0's codeword
+    // for line 1's and goes back to it after line 1's last word, so line 1's reports come in cycles
+    // in which line 0's payload writes are offered. Line 1 is programmed at its knife edge, so a
+    // report held for line 0's writes, or a lane that takes line 1's words later, makes it late.
     task shared_lane_phase(int dint, bit late);
       dtu_c x;
       core_reset(12);
       wait_apb_ready();
       configure_line(0, 255, 16, 2, 4000, 3000, 10, 3, 0);
-      configure_line(1, 32, 2, 2, 4000, dint, 20, 3, 0);
+      configure_line(1, 32, 2, 2, SHARED_PERIOD, dint, 20, 3, 0);
       set_enables(4'b0011);
       stream_mode = MODE_ROUND;
       round_pointer = 1;
@@ -2900,16 +2915,18 @@ package bench_pkg;
 
     // Report order behind payload writes, cycle-exact. A lane numbers its codewords from its reset
     // with a 4-bit count, and a report waits for an offered payload write only when the write
-    // carries the report's own count. Line 0 sends one codeword of N = 255 per lane, and its payload
-    // writes go on while short codewords of lines 1 to 3 are decoded beside it. Every line sends
-    // D = 2, one codeword per lane and DTU. For gap 4, line 0's codewords are the lanes' first after
-    // the reset and lines 2 and 3 send three DTUs before line 1's. For gap 8, line 2 first sends three
-    // DTUs, so that a count that wraps at 8 differs from one that wraps at 16, and lines 2 and 3 then
-    // send seven between line 0's and line 1's. Line 1's codeword in lane 0 is so numbered gap after
-    // line 0's, and the two counts differ in bit 2 or in bit 3 alone. Line 1 starts where its report,
-    // with R = 4, is ready in a cycle in which one of line 0's writes is offered (for gap 8 any start
-    // from 520 to 768 cycles does). A report that waited for that write would come later, and line 1
-    // is programmed at its knife edge, where one cycle more is late.
+    // carries the report's own count. Line 0 sends one codeword of N = 255 per lane, and its next
+    // start is far off. Lines 1 to 3 take short DTU_PERIODs, so the line order puts each of them
+    // ahead of line 0 once its next start is less than 256 cycles away. Their short codewords then
+    // interrupt line 0's, whose payload writes go on between them. Every line sends D = 2, one
+    // codeword per lane and DTU. For gap 4, line 0's codewords are the lanes' first after the reset
+    // and lines 2 and 3 send three DTUs before line 1's. For gap 8, line 2 first sends three DTUs, so
+    // that a count that wraps at 8 differs from one that wraps at 16, and lines 2 and 3 then send
+    // seven between line 0's and line 1's. Line 1's codeword in lane 0 is so numbered gap after line
+    // 0's, and the two counts differ in bit 2 or in bit 3 alone. Line 1 starts where its report, with
+    // R = 4, is ready in a cycle in which one of line 0's writes is offered (for gap 8 any start from
+    // 597 to 675 cycles does). A report that waited for that write would come later, and line 1 is
+    // programmed at its knife edge, where one cycle more is late.
     task report_order_phase(int gap, int dint);
       int depth[4];
       int count[4];
@@ -2937,8 +2954,8 @@ package bench_pkg;
         r = l == 0 ? 16 : (l == 1 ? 4 : 2);
         reg_write(line_reg(l, R_CODE), {11'b0, 5'(depth[l]), 3'b0, 5'(r), 8'(n)});
         reg_write(line_reg(l, R_DINT), l == 1 ? dint : (l == 0 ? 300 : 800));
-        if (count[l] > 1)
-          reg_write(line_reg(l, R_PERIOD), spacing);
+        if (l != 0)
+          reg_write(line_reg(l, R_PERIOD), l == 1 ? SHARED_PERIOD : spacing);
       end
       set_enables(4'hF);
       stream_mode = MODE_ROUND;
