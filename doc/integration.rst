@@ -697,11 +697,12 @@ the enable bit is set last. At start-up, after the first access succeeds:
 3. Write BUF (WAIT) by the capacity rule of the specification (Reorder pool
    and capacity): the sum over the lines of WAIT x PAGES plus the steady need
    S of the configuration must not exceed 64 pages, with S from the
-   specification's table, or S = 4 PAGES + 10 where the table has no entry.
-   At the standard configuration S is 60 pages, so WAIT stays 0 on every
-   line and a good DTU ahead of a gap is acknowledged bad (NOROOM). Four
-   lines at D = 8, N = 255, R = 16 need S = 36 pages, so one of them may hold
-   three DTUs of 8 pages behind a gap (WAIT = 3).
+   specification's table, or S = 4 PAGES + 9 where the table has no entry.
+   At the standard configuration S is 54 pages, which leaves no room for a
+   DTU of 15 pages, so WAIT stays 0 on every line and a good DTU ahead of a
+   gap is acknowledged bad (NOROOM). Four lines at D = 8, N = 255, R = 16
+   need S = 30 pages, so one of them may hold four DTUs of 8 pages behind a
+   gap (WAIT = 4).
 4. Write START_SID with the SID of the far end's first DTU, and GIVEUP with
    the number of cycles after which a gap is given up (about the far end's
    retransmission round trip, 0 for never).

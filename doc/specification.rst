@@ -548,14 +548,14 @@ its own held payload write. Each lane issues at most one payload write every
 The pool holds what is written and not yet read. In steady traffic a line's
 DTU is written during its decoding, about one DTU period, and read out soon
 after its last codeword. The worst phase is four lines whose DTUs end
-together, because the read-out then keeps them level and they finish
-decoding close together. Four lines at 400 Mb/s and D = 16, N = 255 need 60
-pages at R = 16 and all 64 at R = 2 in that phase, and 18 to 19 pages when
-their ends are a quarter period apart. At D = 15 the lines ending together
-need more than the pool's 64 pages (table below), and good DTUs are refused
-for room there (Open items). At every other D from 1 to 16, with R = 2 or
-16, no DTU is refused (cycle model, ``python3 -m model.report --pool``).
-What is left over is room for DTUs waiting behind a gap.
+together, because each line's read-out must then keep pace with its next
+block and they finish decoding close together. Four lines at 400 Mb/s and
+D = 16, N = 255 need 58 pages at R = 2 and 54 at R = 16 in that phase, and
+18 to 19 pages when their ends are a quarter period apart. At D = 15 they
+need 60 pages. At every D from 1 to 16, with R = 2 or 16, no DTU is refused
+(cycle model, ``python3 -m model.report --pool``, and ``+test=poolrate`` on
+the RTL at D = 15 and 16). What is left over is room for DTUs waiting
+behind a gap.
 
 The waiting room of line l is WAIT_l DTUs (register BUF, 0 to 7). Software
 must keep
@@ -568,17 +568,16 @@ where S is the steady need of the four lines' configuration from the table
 below. With that, every good DTU up to WAIT behind a gap waits and leaves in
 SID order, and the next one is acknowledged bad and counted in NOROOM. A
 setting above the rule is not refused, but then a line's DTUs can be decided
-NOROOM for lack of a page while another line's DTUs wait. Where S itself
-exceeds 64 pages, as for four lines at D = 15, no setting meets the rule, and
-DTUs are refused for room even with WAIT = 0. For configurations that the
-table does not give, S <= 4 ceil(P/256) + 10 held at every point the model
-checked (five other codes at N = 64 to 200 among them), and software can use
-that bound with the largest P of the enabled lines. The constant comes from
-D = 7 with R = 2, where S is 38 pages against four DTUs of 7. Every point
-checked had four lines of one code, so the bound counts four lines even when
-fewer are enabled. Where it exceeds 64 pages, as for one line alone at D = 14
-to 16 (66, 70 and 74 pages), no WAIT meets the rule and WAIT must be 0. Such
-a line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
+NOROOM for lack of a page while another line's DTUs wait. For four lines at
+N = 255, S is at most 60 pages (table below), so WAIT = 0 always meets the
+rule. For configurations that the table does not give, S <= 4 ceil(P/256) +
+9 held at every point the model checked (five other codes at N = 64 to 200
+among them), and software can use that bound with the largest P of the
+enabled lines. The constant comes from D = 7 and 9, where S is 37 and 45
+pages against four DTUs of 7 and 9. Every point checked had four lines of
+one code, so the bound counts four lines even when fewer are enabled. Where
+it exceeds 64 pages, as for one line alone at D = 14 to 16 (65, 69 and 73
+pages), no WAIT meets the rule and WAIT must be 0.
 
 .. list-table:: Steady need of four lines at 400 Mb/s, N = 255, ending together (cycle model, ``--pool``)
    :header-rows: 1
@@ -591,7 +590,7 @@ a line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - DTUs refused, short, late or overrun at 64 pages, R = 2 / 16
    * - 1
      - 1 / 1
-     - 12 / 13
+     - 9 / 10
      - 7 / 7
      - none
    * - 2
@@ -601,42 +600,42 @@ a line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 3
      - 3 / 3
-     - 20 / 19
+     - 18 / 18
      - 7 / 7
      - none
    * - 4
      - 4 / 4
-     - 20 / 19
+     - 19 / 19
      - 7 / 7
      - none
    * - 5
      - 5 / 5
-     - 28 / 28
+     - 28 / 27
      - 7 / 7
      - none
    * - 6
      - 6 / 6
-     - 31 / 29
+     - 30 / 29
      - 5 / 5
      - none
    * - 7
      - 7 / 7
-     - 38 / 37
+     - 37 / 37
      - 3 / 3
      - none
    * - 8
      - 8 / 8
-     - 37 / 36
-     - 3 / 3
+     - 30 / 30
+     - 4 / 4
      - none
    * - 9
      - 9 / 9
-     - 44 / 44
+     - 45 / 45
      - 2 / 2
      - none
    * - 10
      - 10 / 10
-     - 43 / 43
+     - 36 / 36
      - 2 / 2
      - none
    * - 11
@@ -646,33 +645,33 @@ a line alone needs only 18 to 19 pages at 1.6 Gb/s in the cycle model.
      - none
    * - 12
      - 12 / 12
-     - 51 / 52
+     - 46 / 46
      - 1 / 1
      - none
    * - 13
      - 13 / 13
-     - 60 / 60
+     - 57 / 56
      - 0 / 0
      - none
    * - 14
      - 14 / 14
-     - 58 / 58
+     - 54 / 54
      - 0 / 0
      - none
    * - 15
      - 15 / 15
-     - 68 / 68
-     - no setting
-     - some refused for room (Open items)
+     - 60 / 60
+     - 0 / 0
+     - none
    * - 16
      - 16 / 15
-     - 64 / 60
+     - 58 / 54
      - 0 / 0
      - none
 
-For example, four lines at D = 8, N = 255, R = 16 need S = 36 pages, which
-leaves 28 pages, so one line can hold three DTUs of 8 pages behind a gap
-(WAIT = 3) while the others keep WAIT = 0. The model runs the rule's edge at
+For example, four lines at D = 8, N = 255, R = 16 need S = 30 pages, which
+leaves 34 pages, so one line can hold four DTUs of 8 pages behind a gap
+(WAIT = 4) while the others keep WAIT = 0. The model runs the rule's edge at
 D = 10 (WAIT = 2): line 0 loses SID 2, which comes again two DTUs later, and
 SIDs 3 and 4 wait and leave in order. One past the edge, at D = 11 with
 WAIT = 1, SID 4 is acknowledged bad (NOROOM), sent again and delivered in
@@ -2145,10 +2144,9 @@ requirement stands unchanged.
 Waiting room at the standard configuration
 ------------------------------------------
 
-Four lines at 400 Mb/s with D = 13 to 16 at N = 255 need 58 to 68 of the
+Four lines at 400 Mb/s with D = 13 to 16 at N = 255 need 54 to 60 of the
 pool's 64 pages in steady traffic at the worst phase (Reorder pool and
-capacity), which leaves no room for a whole DTU, and at D = 15 the need is
-more than the pool holds (Model and RTL at D = 15). So at the standard
+capacity), which leaves no room for a whole DTU. So at the standard
 configuration WAIT must be 0 on every line, a good DTU ahead of a gap is
 acknowledged bad (NOROOM) and the far end sends it again, while the
 requirement has good DTUs behind a gap wait in the 16 KB buffer. The full
@@ -2168,19 +2166,22 @@ Pool at exactly 400 Mb/s
 ------------------------
 
 With each of four lines held to exactly 400 Mb/s and their DTUs starting
-together, which is the worst of the ten phases here, the built rules need 69
-and 68 pages at D = 15 (R = 2 and 16) and 68 at D = 16 with R = 2, more than
-the pool has. At 64 pages the model then refuses good DTUs for room with
-WAIT = 0: 12 of 28 at D = 15 with R = 2, 13 of 28 with R = 16, and 10 of 24
-at D = 16 with R = 2 (``python3 -m model.report --policies``). They are sent
-again and not lost. The model's steady need S already exceeds 64 pages at
-D = 15 (Reorder pool and capacity). At D = 16 it was measured with other
-phases and is too small for this traffic.
+together, good DTUs are still refused for room with WAIT = 0. Each line's
+pairs are spread evenly over its DTU_PERIOD, so every writer runs from the
+first cycle of the next DTU and the read-out finds every line short of time
+as soon as the blocks end. The lanes must then take all four lines at once
+while the previous DTUs, 60 pages at D = 15 and 64 at D = 16, still wait for
+their last codewords. At D = 15 the lanes' work for a round (about 7,900
+cycles at N + 8 cycles a codeword) and the last codeword's search and
+correction (about 270 cycles) together exceed DTU_PERIOD (8,108), so the
+previous DTUs are never
+complete when the next ones begin, and the pool's 4 spare pages run out.
 
-The testbench's ``+test=poolrate``, which is a measurement and not one of
-the sign-off runs, drives the same traffic into the RTL (figures of the RTL
-at ``98f982e``). A refused SID is not sent again there or in the model, so
-each refusal also refuses the line's later DTUs as ahead of a gap.
+The testbench drives this traffic into the RTL, with t errors in every
+codeword, R = 2 and the steady DINT_DELAY. ``+test=poolstart`` holds the
+phase with the lines starting together and fails, and ``+test=poolrate``
+holds the others and passes. A refused SID is not sent again, so each
+refusal also refuses the line's later DTUs as ahead of a gap.
 
 .. list-table::
    :header-rows: 1
@@ -2189,37 +2190,35 @@ each refusal also refuses the line's later DTUs as ahead of a gap.
      - Refused for room (NOROOM)
      - Delivered
    * - D = 15, starts together
-     - 18 of 28
-     - 10
-   * - D = 15, pairs 126 cycles apart
      - 12 of 28
      - 16
+   * - D = 15, lines 2 and 3 126 cycles later
+     - none
+     - 28
    * - D = 16, starts together
-     - 20 of 24
-     - 4
-   * - D = 16, pairs 135 cycles apart
-     - 10 of 24
-     - 14
+     - 15 of 24
+     - 9
+   * - D = 16, lines 2 and 3 135 cycles later
+     - none
+     - 24
 
-Model and RTL at D = 15
------------------------
+The cycle model (``python3 -m model.report --policies``) refuses 12 of 28 at
+D = 15 with R = 2 and 18 of 28 with R = 16 for starts together, and none at
+D = 16 (Model and RTL at exactly 400 Mb/s).
 
-For four lines at 400 Mb/s that end D = 15, N = 255 DTUs together, the cycle
-model needs more than the pool's 64 pages and refuses 12 of 28 good DTUs at
-R = 2 and 18 of 28 at R = 16, of which 6 and 9 run short (``python3 -m
-model.report --pool``). The testbench's steady sweep (``+test=steady``, also
-run in ``+test=fourlines``) refuses none at either R on the RTL at
-``98f982e``. The two runs share DTU_PERIOD 8,108, the steady DINT_DELAY
-(14,484 at R = 2 and 14,589 at R = 16), WAIT = 0 and the four lines starting
-one pair apart, but their traffic is not the same. The bench spreads each
-line's pairs evenly over its DTU_PERIOD, sends two DTUs per line and puts
-errors in at most two codewords of each DTU. The model lets the four lines
-take the stream pair by pair with no rate limit, so each DTU ends 7,652
-cycles after its start and the stream then idles until the next start. It
-sends seven DTUs per line and corrects t errors in every codeword. With seven
-DTUs per line held to exactly 400 Mb/s and t errors in every codeword, the
-RTL refuses DTUs at D = 15 too (Pool at exactly 400 Mb/s). Why the RTL
-refuses none in the steady sweep is not known.
+Model and RTL at exactly 400 Mb/s
+---------------------------------
+
+For four lines whose DTUs end together, and for lines held to exactly
+400 Mb/s one sixty-fourth of a period apart, the cycle model and the RTL
+agree that no DTU is refused at D = 15 and 16. With the lines at exactly
+400 Mb/s and starting together they agree at D = 15 (12 of 28 refused at
+R = 2), but at D = 16 the model refuses none, with 62 pages at its peak,
+while the RTL refuses 15 of 24. The model leaves out the pool's page
+lookups, the lanes' last-resort fetch of a held line and the egress's pacing
+under the lanes' traffic. A stall of 4 or 8 cycles a codeword in the model,
+as a stand-in for the lookups, left D = 16 without a refusal, so the lookups
+alone do not explain it. The cause is not known.
 
 Egress rate
 -----------

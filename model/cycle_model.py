@@ -557,8 +557,8 @@ class Simulation:
     def _line_order(self, urgency, t):
         """Critical lines by slack, close lines, waiting lines and one order of all lines for the lanes.
 
-        Close and its slack are as for _lane_order. A line is critical below 64 cycles of that
-        slack, and waiting while the read-out holds its block and its next DTU has not started.
+        Close and its slack are as for _lane_order. A line is critical when it is close and below
+        64 cycles of that slack, and waiting while the read-out holds its block and its next DTU has not started.
         The order puts due lines first by due slack, then lines without a block whose rings hold
         words by the same slack, then lines with a block by the block's age, then the rest, ties to
         the lower line. Unlike _lane_order, a line with a block is never due.
@@ -570,19 +570,10 @@ class Simulation:
             writing = self.open_block[index]
             if block is not None:
                 value = urgency[index]
-
-                # Add only the low 8 bits of the wait for the next start and wrap the sum to 12 bits,
-                # as the RTL does, so that a waiting line can look critical there too.
-                slack = value
-                if writing is None and value >= 0:
-                    start_wait = max(0, self.blocks[index][-1].start + self.configs[index].dtu_period - t)
-                    slack = start_wait % 256 + 2 * block.reads
-                    if slack >= 2048:
-                        slack -= 4096
                 if value < limit:
                     close.add(index)
-                if slack < 64:
-                    critical.append((slack, index))
+                if value < 64:
+                    critical.append((value, index))
                 if writing is None:
                     waiting.add(index)
                 keys.append(((2, block.done_cycle), index))
