@@ -73,8 +73,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=lanes",
-      "+test=poolrate"
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1341,7 +1341,7 @@ package bench_pkg;
       int queue_dint;
       int blocks_dint;
       int held_dint;
-      watchdog_edges = 1000000;
+      watchdog_edges = 1500000;
       ready_mode = READY_ON;
       tag_guard = 0;
       if ($value$plusargs("queue_dint=%d", queue_dint)) begin
@@ -1365,6 +1365,7 @@ package bench_pkg;
       single_codeword_phase(12);
       queue_offer_phase(QUEUE_DINT);
       steady_sweep();
+      pool_points();
     endtask
 
     // The held-blocks phase alone. Line 0's last DTU is late on the RTL, so this run is kept out of
@@ -3683,6 +3684,11 @@ package bench_pkg;
         pool_rate_point(d, 2, r);
         return;
       end
+      pool_points();
+    endtask
+
+    // Also the last part of +test=fourlines
+    task pool_points();
       pool_together_point(15, 2, 7);
       pool_together_point(15, 16, 7);
       pool_together_point(16, 2, 7);
