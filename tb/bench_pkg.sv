@@ -44,6 +44,13 @@ package bench_pkg;
     // would need 56 if the lanes took line 1's codeword first among close lines.
     localparam int DUE_ORDER_DINT = 122;
     localparam int CLOSE_ORDER_DINT = 18;
+    // The lanes run's critical-order phase, the lane-order phase with line 2 short and line 0 long
+    // and two DTUs each. As the first DTUs end, both lines are critical for about 65 cycles and swap
+    // places in the slack order every few cycles, since the read-out serves them in turn. Each lane
+    // takes line 2's words while line 2 has the smaller slack, and in lane 1 five of them go ahead of
+    // line 0's waiting words. Line 2 is in time from 56, and would need 76 if lane 1 took line 0, the
+    // lower line, whenever both had words.
+    localparam int CRITICAL_ORDER_DINT = 66;
     // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
     // read-out ties to the oldest block (3,648) and, on a copy of the RTL, to the lower line (3,793)
     localparam int AGE_DINT = 3720;
@@ -3294,8 +3301,9 @@ package bench_pkg;
     // how EDGE_DINT is measured: the smallest V that passes at N = 32. Likewise +order_dint=V
     // +order_gap=G runs only the report-order phase, +shared_dint=V only the shared-lane phase and
     // +back_dint=V only the back-to-back phase, and ORDER_DINT_GAP4, ORDER_DINT_GAP8, SHARED_DINT and
-    // BACK_DINT are the smallest V that pass. +due_order_dint=V and +close_order_dint=V run only the
-    // lane-order phase of lines 1 and 2 or of lines 3 and 1 at V.
+    // BACK_DINT are the smallest V that pass. +due_order_dint=V, +close_order_dint=V and
+    // +critical_order_dint=V run only the lane-order phase of lines 1 and 2, of lines 3 and 1 or of
+    // lines 2 and 0 at V.
     task test_lanes();
       int edge_dint;
       int edge_na;
@@ -3312,6 +3320,10 @@ package bench_pkg;
       end
       if ($value$plusargs("close_order_dint=%d", lane_order_dint)) begin
         lane_order_phase(3, 1, 1, lane_order_dint);
+        return;
+      end
+      if ($value$plusargs("critical_order_dint=%d", lane_order_dint)) begin
+        lane_order_phase(2, 0, 2, lane_order_dint);
         return;
       end
       if ($value$plusargs("shared_dint=%d", shared_dint)) begin
@@ -3348,9 +3360,10 @@ package bench_pkg;
       back_to_back_phase(BACK_DINT, 0);
       back_to_back_phase(BACK_DINT - 1, 1);
       late_block_phase();
-      // due order, then close order
+      // due order, close order, then critical order
       lane_order_phase(1, 2, 2, DUE_ORDER_DINT);
       lane_order_phase(3, 1, 1, CLOSE_ORDER_DINT);
+      lane_order_phase(2, 0, 2, CRITICAL_ORDER_DINT);
       rules_phases(0);
       urgency_case(0);
       urgency_case(1);
