@@ -20,7 +20,7 @@ models of the tracker. Flow checks are the placement stage's
 and signoff-2 are ``make signoff`` on a clean checkout (see the run records). Every bench run
 of the sign-off set passes on the RTL at this revision, each at a DINT_DELAY
 no smaller than the safe value for its traffic. ``+test=poolstart`` fails
-(sixth review, case 3).
+(sixth review, case 3), and so does ``+test=heldblocks`` (case 4).
 
 First review
 ============
@@ -511,9 +511,11 @@ is a testbench phase that fails on ``cbc34e6`` and passes on the mended RTL.
 Sixth review, the pool at four lines of 400 Mb/s
 ================================================
 
-Each case below keeps the traffic contract, with WAIT = 0 on every line and
-t errors in every codeword, and was seen at the ports of the RTL of
-``98f982e`` (release 1.1). The RTL mend is one change (``66ef4f9``).
+Cases 1 to 3 keep the traffic contract, with WAIT = 0 on every line and t
+errors in every codeword, and were seen at the ports of the RTL of
+``98f982e`` (release 1.1). The RTL mend is one change (``66ef4f9``, with the
+critical set corrected in ``506759f``). Case 4 lies beyond the contract's
+rate sum and was seen on the mended RTL.
 
 .. list-table::
    :header-rows: 1
@@ -538,8 +540,8 @@ t errors in every codeword, and was seen at the ports of the RTL of
        first, and open no codeword of a line only because its next start
        is near. The odd codeword of a block alternates lanes across all
        lines (specification, Lane timing).
-     - ``+test=poolrate`` (lines ending together at D 15 with R 2 and 16,
-       and D 16).
+     - ``+test=fourlines`` (pool points, lines ending together at D 15
+       with R 2 and 16, and D 16; ``+test=poolrate`` runs them alone).
    * - 2
      - Four lines held to exactly 400 Mb/s, pairs spread evenly over each
        DTU_PERIOD, lines 2 and 3 one sixty-fourth of a period later than
@@ -547,7 +549,8 @@ t errors in every codeword, and was seen at the ports of the RTL of
        at D 16.
      - serious
      - As case 1.
-     - ``+test=poolrate`` (exact-rate points, D 15 and 16).
+     - ``+test=fourlines`` (pool points at exactly 400 Mb/s, D 15 and
+       16).
    * - 3
      - As case 2 with all four lines starting together. 18 of 28 good DTUs
        are refused at D 15 and 20 of 24 at D 16.
@@ -556,4 +559,18 @@ t errors in every codeword, and was seen at the ports of the RTL of
        at D 15 and 15 of 24 at D 16 (specification, Open items, Pool at
        exactly 400 Mb/s).
      - ``+test=poolstart``, which fails and is not one of the sign-off
+       runs.
+   * - 4
+     - Line 0 sends twelve D 3 DTUs at the full pair rate, 409 cycles
+       apart, beside three held D 16 blocks (rates summing to 1.74 Gb/s)
+       at DINT_DELAY 2,600, the most that its eight tags allow. Found on
+       the RTL of ``506759f``, the mend of case 1: the lanes take the three
+       older blocks first, and line 0's last block, with no DTU after it,
+       never becomes close. Its last report comes 3,253 cycles after its
+       acknowledgment.
+     - minor
+     - Not mended. The traffic is beyond the rate sum and the DINT_DELAY
+       below the bound for it. The lanes' order follows block age, not
+       each line's DINT_DELAY.
+     - ``+test=heldblocks``, which fails and is not one of the sign-off
        runs.

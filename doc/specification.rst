@@ -253,7 +253,7 @@ the next blocks ended, each taking pages, the pool would run out before the
 earlier DTUs leave. The lanes instead finish the oldest block first, take a
 line out of that order only at 64 cycles of slack, and open no line early
 only because its next start is near, so the first DTU leaves the pool before
-the next round needs most of its pages (``+test=poolrate``).
+the next round needs most of its pages (``+test=fourlines``).
 
 A finished syndrome set moves into a two-entry queue in front of the solver in the cycle its last byte
 enters, which frees the line's context at once, so a line with short
@@ -553,7 +553,7 @@ block and they finish decoding close together. Four lines at 400 Mb/s and
 D = 16, N = 255 need 58 pages at R = 2 and 54 at R = 16 in that phase, and
 18 to 19 pages when their ends are a quarter period apart. At D = 15 they
 need 60 pages. At every D from 1 to 16, with R = 2 or 16, no DTU is refused
-(cycle model, ``python3 -m model.report --pool``, and ``+test=poolrate`` on
+(cycle model, ``python3 -m model.report --pool``, and ``+test=fourlines`` on
 the RTL at D = 15 and 16). What is left over is room for DTUs waiting
 behind a gap.
 
@@ -733,14 +733,15 @@ aims at). A read-out with less lead can park the difference in the rings and
 hold fewer pages. At D = 15 and 16 no read-out or lane order at this lead
 leaves room for a whole DTU, because 9 to 13 pages are left against DTUs of
 15 or 16. At D = 13 and 14 the bound leaves room for one DTU, but the built
-order does not reach it (60 and 61 pages at the worst phase, table below).
+order does not reach it (60 and 54 pages at the worst phase, table below).
 
 The cycle model agrees. The table gives the pages needed at the worst of ten
 start phases (the lines together, staggered, or in pairs, up to 1/8 period
 apart), with each line held to exactly 400 Mb/s and a large pool
 (``python3 -m model.report --policies``). "Lanes oldest first" has the lanes
-follow the read-out's order (rule ``syndrome = priority``), and the third
-order also lowers the urgency threshold to 128 cycles. Neither is built.
+follow the read-out's order (rule ``syndrome = priority``), and the last
+order also lowers the urgency threshold to 128 cycles. Both are variants of
+the order before ``66ef4f9``, and neither is built.
 
 .. list-table:: Pages needed at the worst phase, D = 13 to 16, R = 2 / 16
    :header-rows: 1
@@ -753,6 +754,12 @@ order also lowers the urgency threshold to 128 cycles. Neither is built.
      - D = 16
      - Whole DTUs that fit
    * - Built
+     - 60 / 60
+     - 54 / 54
+     - 68 / 67
+     - 62 / 60
+     - none
+   * - Close, then due (the order before ``66ef4f9``)
      - 60 / 60
      - 61 / 60
      - 69 / 68
@@ -2179,8 +2186,9 @@ complete when the next ones begin, and the pool's 4 spare pages run out.
 
 The testbench drives this traffic into the RTL, with t errors in every
 codeword, R = 2 and the steady DINT_DELAY. ``+test=poolstart`` holds the
-phase with the lines starting together and fails, and ``+test=poolrate``
-holds the others and passes. A refused SID is not sent again, so each
+phase with the lines starting together and fails. The other points run at
+the end of ``+test=fourlines``, one of the sign-off runs, and alone as
+``+test=poolrate``, and pass. A refused SID is not sent again, so each
 refusal also refuses the line's later DTUs as ahead of a gap.
 
 .. list-table::
@@ -2256,7 +2264,9 @@ earlier forms.
      - The lanes fetch from the read-out's critical and close lines first,
        also once a line's block has been read out, and then in the
        read-out's line order, oldest work first (``+test=fourlines``,
-       ``+test=steady``, ``+test=urgency``, ``+test=poolrate``)
+       ``+test=steady``, ``+test=urgency``; ``+test=heldblocks`` holds the
+       case of a D = 3 line beside three held blocks, which no longer
+       overruns but has its last DTU late, Open items)
    * - 2
      - Read-out ties go to the lower line
      - A D = 16 block waits behind two lines that send D = 2 DTUs back to
