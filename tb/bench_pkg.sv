@@ -51,6 +51,9 @@ package bench_pkg;
     // line 0's waiting words. Line 2 is in time from 56, and would need 76 if lane 1 took line 0, the
     // lower line, whenever both had words.
     localparam int CRITICAL_ORDER_DINT = 66;
+    // The critical-skip phase, with lines 2 and 3 critical and line 2's ring in lane 1 empty. Line 3
+    // is in time from 76, and would need 106 if lane 1 took line 0's words in those cycles.
+    localparam int CRITICAL_SKIP_DINT = 91;
     // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
     // read-out ties to the oldest block (3,648) and, on a copy of the RTL, to the lower line (3,793)
     localparam int AGE_DINT = 3720;
@@ -2893,6 +2896,31 @@ package bench_pkg;
               4'(1 << short_line) | 4'(1 << long_line), 20000);
     endtask
 
+    // Two critical lines, the first of which has nothing left in a lane. Line 0 (D = 2, N = 255)
+    // starts first, and lines 3 and 2 (D = 2, N = 64) follow 40 and 60 cycles later, all with R = 2,
+    // DTU_PERIOD 1,082 and two clean DTUs spread over 1,076 cycles. As each DTU ends, lines 2 and 3
+    // are critical with line 2 ahead in the slack order, but lane 1 has already taken line 2's
+    // codeword, while line 0 is close and ahead of line 3 in the line order. A critical line with an
+    // empty ring must not hold back the next critical line, so lane 1 takes line 3's words ahead of
+    // line 0's waiting words, four of them per DTU.
+    task critical_skip_phase(int dint);
+      core_reset(12);
+      wait_apb_ready();
+      plan_reset();
+      configure_line(2, 64, 2, 2, 1082, 3000, 10, 3, 0);
+      configure_line(3, 64, 2, 2, 1082, dint, 20, 3, 0);
+      configure_line(0, 255, 2, 2, 1082, 3000, 30, 3, 0);
+      for (int k = 0; k < 2; k++) begin
+        send(clean_dtu(2, 10 + k));
+        send(clean_dtu(3, 20 + k));
+        send(clean_dtu(0, 30 + k));
+      end
+      plan_line(2, 2, 60, 0, 127.0 / 1076.0);
+      plan_line(3, 2, 40, 0, 127.0 / 1076.0);
+      plan_line(0, 2, 0, 0, 509.0 / 1076.0);
+      plan_go("critical skip, line 3 before line 0", 4'b1101, 20000);
+    endtask
+
     // A short DTU decoded beside a long one. Line 0 sends one clean DTU of D = 2, N = 255, and line 1
     // starts 300 cycles later with one clean DTU of D = 2, N = 32, R = 2, acknowledged DINT_DELAY + 104
     // cycles after its last byte. Line 1's block waits for the read-out to finish line 0's older block,
@@ -3303,7 +3331,7 @@ package bench_pkg;
     // +back_dint=V only the back-to-back phase, and ORDER_DINT_GAP4, ORDER_DINT_GAP8, SHARED_DINT and
     // BACK_DINT are the smallest V that pass. +due_order_dint=V, +close_order_dint=V and
     // +critical_order_dint=V run only the lane-order phase of lines 1 and 2, of lines 3 and 1 or of
-    // lines 2 and 0 at V.
+    // lines 2 and 0 at V, and +critical_skip_dint=V only the critical-skip phase.
     task test_lanes();
       int edge_dint;
       int edge_na;
@@ -3324,6 +3352,10 @@ package bench_pkg;
       end
       if ($value$plusargs("critical_order_dint=%d", lane_order_dint)) begin
         lane_order_phase(2, 0, 2, lane_order_dint);
+        return;
+      end
+      if ($value$plusargs("critical_skip_dint=%d", lane_order_dint)) begin
+        critical_skip_phase(lane_order_dint);
         return;
       end
       if ($value$plusargs("shared_dint=%d", shared_dint)) begin
@@ -3360,10 +3392,11 @@ package bench_pkg;
       back_to_back_phase(BACK_DINT, 0);
       back_to_back_phase(BACK_DINT - 1, 1);
       late_block_phase();
-      // due order, close order, then critical order
+      // due order, close order, critical order, then a critical line passed over
       lane_order_phase(1, 2, 2, DUE_ORDER_DINT);
       lane_order_phase(3, 1, 1, CLOSE_ORDER_DINT);
       lane_order_phase(2, 0, 2, CRITICAL_ORDER_DINT);
+      critical_skip_phase(CRITICAL_SKIP_DINT);
       rules_phases(0);
       urgency_case(0);
       urgency_case(1);
