@@ -5,10 +5,10 @@
 // read pointer and step position, so the engine may change line at any step boundary without a
 // bubble. The unpaired codeword of a block at odd D goes to the lane that the previous such block
 // of any line did not take, so lines of one odd depth load both lanes alike in every round. Among
-// lines whose target rings have room, a line whose next block could reach its unread
-// units within 256 cycles goes first, least slack first, and the others go oldest block first. The
-// lanes are told which lines are close to an overrun and their order by slack, so that each lane
-// drains first the closest of the lines it can fetch from.
+// lines whose target rings have room, a line whose next block could reach its unread units within
+// 256 cycles goes first, least slack first, and the others go oldest block first. The lanes get
+// the lines' slack, which lines are close and critical, and one order of all lines that puts the
+// oldest work first.
 module dint_readout
   import fec_pkg::*;
 (
@@ -486,32 +486,31 @@ module dint_readout
   end
 
   // Line order for the lanes
-  // A line is close when its slack is below 256 cycles or a second block of it waits, and the close
-  // lines are ordered by slack, a line with a second block waiting first. A line whose block the
-  // read-out holds has the slack above. A line whose block has been read out counts the cycles until
-  // its next block can be overwritten: that block must be complete, at the full pair rate, and the
-  // DTU after it started, no sooner than DTU_PERIOD after the last start. The lanes must clear the
-  // line's rings by then, or the read-out of that block stalls on them. For a line with no DTU open
-  // the time to its next start and the block's writing at the full pair rate are added. An idle
-  // line, with no block here, no DTU open and no words in either ring, is never close.
+  // A line is close when its slack is below 256 cycles or a second block of it waits, and critical
+  // when it is close and its slack is below 64. A line whose block the read-out holds has the slack
+  // above. A line whose block has been read out counts the cycles until its next block can be
+  // overwritten: that block must be complete, at the full pair rate, and the DTU after it started,
+  // no sooner than DTU_PERIOD after the last start. The lanes must clear the line's rings by then,
+  // or the read-out of that block stalls on them. For a line with no DTU open the time to its next
+  // start and the block's writing at the full pair rate are added. An idle line, with no block
+  // here, no DTU open and no words in either ring, is never close.
   //
-  // Every line also has a place in one order for the lanes, so that the lanes finish the oldest
-  // block first and its DTU leaves the pool before the next one is begun. Lines that end their DTUs
-  // together would otherwise finish them together, holding all their pages at once while the next
-  // blocks' payload needs pages. The order is, ties to the lower line:
-  // - due lines, by the time until their next block completes at the full pair rate: a line is due
-  //   when it is close, or when it has a DTU open whose block completes within 256 cycles;
+  // Every line also has a place in one order, so that the lanes finish the oldest block first and
+  // its DTU leaves the pool before the next round needs its pages. The order is, ties to the lower
+  // line:
+  // - due lines, with no block here and a DTU open whose block completes within 256 cycles at the
+  //   full pair rate, soonest first;
   // - lines whose blocks have all been read out but whose rings hold words, by the same time;
   // - lines with a block here, oldest block first;
   // - the others.
   // A line that the order leaves behind keeps its rings full, so the read-out cannot read on and the
-  // line's slack falls until it is close. Close lines go first, and they are taken as fast as their
-  // writers fill the block, so a line behind others in the order is never overrun.
+  // line's slack falls until it is close, and at 64 cycles critical.
   //
-  // Each lane takes, among the lines it can fetch from, the first close line, then the first line in
-  // the order, so a line with nothing in that lane's ring never holds the place of a line that is
-  // short of time. The lanes see this two cycles after the slack, which is ample against writers
-  // that gain at most half a unit per cycle.
+  // Each lane takes, among the lines it can fetch from, the first critical line by slack, then the
+  // first close line in the order, then the first line in the order. A close line that only waits
+  // for its next start is marked, and a lane opens no codeword of it until its ring is nearly full,
+  // because the read-out can still fill the ring by itself. The lanes see this two cycles after the
+  // slack, which is ample against writers that gain at most half a unit per cycle.
   logic [LINES-1:0]   ring_words;
   logic [LINES-1:0]   active;
   logic [LINES-1:0]   close;

@@ -236,14 +236,16 @@ module fec_lane
     end
   end
 
-  // Among the lines this lane can fetch from, the first close line in the
-  // read-out's order goes first, then the first line in the read-out's line
-  // order, which puts the oldest block first. A line is skipped from the fetch of
-  // a codeword's last word until its syndrome set has left the line's context,
-  // because a prefetched first word would stall the byte engine behind a held
-  // context. The oldest skipped line may go on while the solver's queue has room,
-  // because its set is the next to enter the queue, and as a last resort when no
-  // other line has words.
+  // Among the lines this lane can fetch from, the first critical line by slack
+  // goes first, then the first close line in the read-out's line order, which
+  // puts the oldest block first, then the first line in that order. A close
+  // line that only waits for its next start gets no new codeword until its ring
+  // holds 56 words. A line is skipped from the fetch of a codeword's last word
+  // until its syndrome set has left the line's context, because a prefetched
+  // first word would stall the byte engine behind a held context. The oldest
+  // skipped line may go on while the solver's queue has room, because its set is
+  // the next to enter the queue, and as a last resort when no other line has
+  // words.
   always_comb begin
     for (int l = 0; l < LINES; l++)
       eligible[l] = ring_occupied[l]
