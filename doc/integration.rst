@@ -13,16 +13,21 @@ and +0.0266 ns of hold slack at fast, and the same run built and checked
 the hand-off views. Every figure below comes from that run and names it.
 The ports, outline, pin positions, reserved tracks and supply straps are
 those of the previous release database (run signoff-10), so a chip
-floorplan made for that one still fits.
+floorplan made for that one still fits. The current RTL (506759f) changes
+the decoder lanes' scheduling and keeps the ports; its layout has not been
+signed off yet, so these notes stay with release 1.1's database.
 
 The rules check passes rules a, b and c on this database: 100.000% of the
 clock trunk length (1,152 trunk nets) lies on Metal4 and Metal5, and no
 shape stands on a reserved Metal5 track (rules check, run signoff-11).
 
 Two requirements are still open (gfast_fec specification, Open items). At
-four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap,
-and four lines at D = 15 ending together, or held to exactly 400 Mb/s at
-D = 15 and 16, can have good DTUs refused for room in the cycle model.
+four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap.
+On the RTL of this database, four lines whose DTUs end together at D = 15,
+or held to exactly 400 Mb/s at D = 15 and 16, can have good DTUs refused
+for room with WAIT = 0. The current RTL refuses none when the DTUs end
+together, and still refuses some when the lines are held to exactly
+400 Mb/s and start together.
 These open items are why the sign-off command's release
 mode (``signoff run --release``) was not run. The views below are rebuilt
 whenever the database changes.
@@ -696,13 +701,14 @@ the enable bit is set last. At start-up, after the first access succeeds:
    7 DTU_PERIOD + ceil(D N/2) - 1 > DINT_DELAY + 2N + 40.
 3. Write BUF (WAIT) by the capacity rule of the specification (Reorder pool
    and capacity): the sum over the lines of WAIT x PAGES plus the steady need
-   S of the configuration must not exceed 64 pages, with S from the
-   specification's table, or S = 4 PAGES + 9 where the table has no entry.
-   At the standard configuration S is 54 pages, which leaves no room for a
-   DTU of 15 pages, so WAIT stays 0 on every line and a good DTU ahead of a
-   gap is acknowledged bad (NOROOM). Four lines at D = 8, N = 255, R = 16
-   need S = 30 pages, so one of them may hold four DTUs of 8 pages behind a
-   gap (WAIT = 4).
+   S of the configuration must not exceed 64 pages. For the RTL of this
+   database (98f982e), S = 4 PAGES + 10 held at every point of the cycle
+   model, S is 60 pages at the standard configuration, so WAIT stays 0 on
+   every line and a good DTU ahead of a gap is acknowledged bad (NOROOM),
+   and four lines at D = 8, N = 255, R = 16 need S = 36 pages, so one of
+   them may hold three DTUs of 8 pages behind a gap (WAIT = 3). The
+   specification's table now gives the current RTL's figures, which are
+   smaller at several depths and do not apply to this database.
 4. Write START_SID with the SID of the far end's first DTU, and GIVEUP with
    the number of cycles after which a gap is given up (about the far end's
    retransmission round trip, 0 for never).

@@ -1856,7 +1856,7 @@ sites and rows.
 
 The mends after the freeze add cells on the fixed outline. The netlist of
 ``98f982e`` holds 1,524,136 um2 of cells (87,521 cells) and starts at
-0.5239. The floorplan check holds the current netlist's starting
+0.5239, and that of ``506759f`` (87,651 cells) at 0.5241. The floorplan check holds the current netlist's starting
 utilization to 51.5% to 52.5%, which is 52% to the nearest half point, and
 the die area to the value fixed at the freeze.
 

@@ -56,3 +56,7 @@ route-15,2026-12-25,make signoff from a clean clone of 98f982e (12 threads),rout
 route-15-closure1,2026-12-25,closure round 1 of run route-15 (rounds 2 and 3 unchanged),closure1,0.152,0.000,0.041,0,0,n/a,n/a,runs/route-15.rst
 route-15-final,2026-12-25,trunk stage without fallback and ECO passed on of run route-15,final,0.122,0.000,0.027,0,0,n/a,n/a,runs/route-15.rst
 signoff-11,2026-12-25,release run: signoff run --record in make signoff of 98f982e on run route-15; SIGNOFF PASS with every own check,final,0.122064,0.000,0.026582,0,0,2010949,87519,runs/route-15.rst
+route-16,2026-12-25,make gds from a clean clone of 506759f (12 threads),route,-0.493,-4.961,-0.050,0,0,n/a,n/a,runs/route-16.rst
+route-16-closure1,2026-12-25,closure round 1 of run route-16 (rounds 2 and 3 unchanged),closure1,0.071,0.000,0.012,0,0,n/a,n/a,runs/route-16.rst
+route-16-trunks,2026-12-25,trunk stage without fallback of run route-16; best routed database of 506759f,trunks,0.075,0.000,0.023,0,0,n/a,n/a,runs/route-16.rst
+route-16-eco,2026-12-25,ECO stage of run route-16: hold repair to +0.057 ns; routing left one Metal1 short (VSS and net30638); run stopped,eco,0.075,0.000,0.057,0,1,n/a,n/a,runs/route-16.rst

@@ -9,53 +9,63 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run route-15 (north and south rows of
-deinterleave RAMs and reorder banks, the two codeword RAMs in the logic
-band, Metal5 in orange), written by `scripts/layout_picture.py`. The strip
-below it is a close view of the grid and the reserved Metal5 tracks.
+The picture is the final database of run route-15, of the RTL of `98f982e`
+(north and south rows of deinterleave RAMs and reorder banks, the two
+codeword RAMs in the logic band, Metal5 in orange), written by
+`scripts/layout_picture.py`. The strip below it is a close view of the grid
+and the reserved Metal5 tracks.
 
-**Status: release 1.1 is one clean `make signoff` of `98f982e` (flow run
-route-15, sign-off run signoff-11), which gives SIGNOFF PASS with 29 checks,
-and every own check and hand-off view passes in the same run.** Setup is
-+0.1221 ns at slow and hold +0.0266 ns at fast. The RTL of `98f982e` mends
-the faults that legal traffic showed at the ports of the RTL frozen at
-`cbc34e6` (design review, fifth review): a reused tag judged with its old
-due time, the lanes' line order, configuration-derived values behind
-stopped clocks and the egress rate. It also raises the DINT_DELAY reset
-value to 34,314 cycles, the corrected bound (specification, Smallest safe
-DINT_DELAY). Each fault has a bench phase that fails on the RTL before its
-mend. Commits after `98f982e` change the bench, the models, the documents
-and the floorplan check, not the RTL or the flow, so the release database is
-that of this commit too. Release 1.0 is one `make signoff` of `821c5b0`
-(run signoff-7) on the outline of the first RTL freeze, which the
-specification's limits no longer accept. Layout figures below are those of
-run signoff-11 unless a row names another run.
+**Status: the RTL is at `506759f`, which mends the pool's fault at four
+lines of 400 Mb/s, and it has no signed-off layout yet. Its layout run
+route-16 stopped in the ECO stage with one router marker (a Metal1 short
+between VSS and a new hold cell's net), so there is no release of it. The
+latest release is 1.1, one `make signoff` of `98f982e` (run signoff-11),
+which gives SIGNOFF PASS with 29 checks, and its database is the one the
+integration notes describe.** The mend (design review, sixth review) has
+the lanes finish the oldest block first, take a line out of that order only
+when it is critical, open no line early only because its next start is
+near, and share one toggle for the odd codeword of odd-depth blocks. Four
+lines whose DTUs end together, and lines held to exactly 400 Mb/s one
+sixty-fourth of a period apart, now have no good DTU refused for room at
+D = 15 and 16 (`+test=fourlines`, whose pool points fail on `98f982e`).
+Lines held to exactly 400 Mb/s that also start together still have good
+DTUs refused, and a line beyond the rate sum beside three held blocks has
+its last DTU late; both are open, with failing bench runs kept out of the
+sign-off set. Commit `88b8ee8` changes only comments in `rtl/`, and
+synthesis of it gives a netlist of the same digest as `506759f`. Release
+1.0 is one `make signoff` of `821c5b0` (run signoff-7) on the outline of
+the first RTL freeze. No ECO script or metal patch exists for any release,
+so none is kept in the tree. Layout figures below are those of release 1.1
+(run signoff-11, RTL `98f982e`) unless a row names another run.
 
 ## Targets and results
 
 Bench, coverage, mutant and model figures come from runs at this commit, on
 the current RTL. Layout figures come from run signoff-11 (flow run route-15,
-RTL `98f982e`) unless the last column names another run (`runs/`).
+RTL `98f982e`), the latest signed-off database, unless the last column names
+another run (`runs/`). Run route-16 of the current RTL reached the trunk
+stage with setup +0.075 ns and hold +0.023 ns at fast on the flow's
+extraction and 0 markers (runs/route-16.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); no DTU refused at any D from 1 to 16, R = 2 and 16, in the bench's steady sweep (`+test=steady`); the cycle model refuses good DTUs at D = 15 with the lines ending together (`--pool`, 12 and 18 of 28) and at D = 15 and 16 with each line at exactly 400 Mb/s (`--policies`), open | bench at this commit, model |
+| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); with WAIT = 0 no good DTU refused at any D from 1 to 16, R = 2 and 16, in the steady sweep, nor with the DTUs ending together at D = 15 (R = 2 and 16) and 16 or held to exactly 400 Mb/s 1/64 period apart at D = 15 and 16 (`+test=fourlines`); held to exactly 400 Mb/s with starts together, 12 of 28 refused at D = 15 and 15 of 24 at D = 16 (`+test=poolstart`, open) | bench at this commit |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 34,314 for any legal traffic | bench, `python3 -m model.report --report` |
 | Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | 87,519 logic cells (93,004 with ABC's buffers), 111,299 placed with the tree, repair and fill; cell area 2,010,949 um2 | signoff-11 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6` and 0.5239 for the current RTL (route-15, the floorplan check allows 0.515 to 0.525 after the freeze); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-11, signoff-7 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1221 ns at slow; flow: routed -0.497 ns, closure rounds +0.152 ns each, trunk stage and ECO +0.122 ns | signoff-11, route-15 |
-| Hold | slow and fast | sign-off: +0.0783 ns at slow, +0.0266 ns at fast, both modes | signoff-11 |
+| Cells | about 31,000 (sign-off allows 93,000) | 87,519 logic cells (93,004 with ABC's buffers), 111,299 placed with the tree, repair and fill; cell area 2,010,949 um2; the current RTL synthesizes to 87,651 logic cells (route-16) | signoff-11, route-16 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6`, 0.5239 for `98f982e` and 0.5241 for the current RTL (route-16, the floorplan check allows 0.515 to 0.525 after the freeze); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-11, route-16, signoff-7 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1221 ns at slow; current RTL, flow only: routed -0.493 ns, closure rounds +0.071 ns, trunk stage +0.075 ns, not signed off | signoff-11, route-16 |
+| Hold | slow and fast | sign-off: +0.0783 ns at slow, +0.0266 ns at fast, both modes; current RTL, flow only: +0.023 ns at fast after the trunk stage | signoff-11, route-16 |
 | Static IR drop | 3% per rail | 0.22% (2.61 mV) on VDD, 0.20% on VSS | signoff-11 |
 | Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 72.0 ps (sign-off's clock check passes) | signoff-11 |
 | Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.336 ns and 0.026 ns at slow | signoff-11 |
-| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,050 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-10 |
-| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 12, 27, 94 and 96 argued equivalent (below) | `signoff run --only coverage,mutants` at `4967629` |
+| Rules check | 100% trunks on Metal4/5, padding, reserved tracks | 100.000% (1,152 trunks, no piece off Metal4 and Metal5); padding and reserved tracks pass | signoff-11 |
+| Coverage, mutants | 90% lines and branches; 85% of 30, 70% of 20 control | lines 99.1%, branches 97.3%; 28 of 30 mutants and 18 of 20 control caught (93.3%, 90.0%); survivors 12, 26, 95 and 96 argued equivalent (below) | `make bench` at this commit |
 
 ## What is closed and what is open
 
 Closed at this commit:
-- Specification, interface and design review (five reviews, each finding
+- Specification, interface and design review (six reviews, each finding
   with its test or a plain note that none covers it yet) of the current RTL
   (`doc/`).
 - Outline derived again from the netlist of `cbc34e6` and fixed as the
@@ -67,8 +77,9 @@ Closed at this commit:
   and the trunk stage (run route-11; before, it doubled with each call).
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing,
   tracker rules and the cycle model of the shared pool, whose lanes follow
-  the RTL's close and due orders (69 tests pass at this commit, one of them
-  the urgency case C that the earlier order overruns). It derives the safe
+  the RTL's critical, close and line orders (73 tests pass at this commit,
+  among them four lines at D = 15 ending together within 64 pages and the
+  urgency case C that an earlier order overruns). It derives the safe
   DINT_DELAY (34,314 cycles for any legal traffic at four lines of 400 Mb/s,
   the reset value) and the pool's capacity rule. The bound counts up to 8
   stall cycles per codeword on a lane and one correction per 8 cycles on
@@ -91,6 +102,12 @@ Closed at this commit:
   values behind stopped line and lane clocks (`+test=control`, starts 0 to
   2 cycles after the enable) and the egress at 2.66 bytes per cycle
   (`+test=fullrate`, 120 beats in 120 cycles).
+- Pool at four lines of 400 Mb/s, mended in the RTL at `66ef4f9` and
+  `506759f` (design review, sixth review): four lines whose DTUs end
+  together at D = 15 had 12 of 28 good DTUs refused for room (18 of 28 at
+  R = 16), and lines at exactly 400 Mb/s 1/64 period apart 12 of 28 at
+  D = 15 and 10 of 24 at D = 16. None is refused now (`+test=fourlines`,
+  whose pool points fail on `98f982e`; `+test=poolrate` runs them alone).
 - Sign-off of release 1.0: `make signoff` on a clean checkout of `821c5b0`
   gives SIGNOFF PASS with 29 checks (run signoff-7) on the first outline.
 - Sign-off of release 1.1: one `make signoff` of `98f982e` from an empty
@@ -107,8 +124,8 @@ Closed at this commit:
   within 20 um of a marker (40 um if markers remain), routes the trunk on
   Metal4 and Metal5 and then those nets on every layer. In run route-13 it
   cleared two trunks with 352 nets taken away (runs/route-12.rst,
-  runs/route-13.rst). In run route-15 the trunk stage's own passes cleared
-  every marker and the fallback was not needed.
+  runs/route-13.rst). In runs route-15 and route-16 the trunk stage's own
+  passes cleared every marker and the fallback was not needed.
 - Reserved tracks: a stage after the ECO routes again every signal net with
   a shape on a block obstruction, which removed the two Metal5 jogs of
   `net20469` that the router had left on reserved tracks (run route-13).
@@ -124,43 +141,51 @@ Closed at this commit:
   built and checked by run signoff-11 and not committed.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Integration notes (`doc/integration.rst`): their figures (pin and track
-  positions, port timing, clock latency, power, IR drop) are those of run
-  signoff-10's database, of the RTL of `cbc34e6`. The release database is
-  now signoff-11's, whose hand-off views `make signoff` builds and checks,
-  and the notes have not been renewed from it.
+- Layout of the current RTL (`release-run`): run route-16 of `506759f`
+  stopped in the ECO stage. Its hold repair on the extraction (+0.023 to
+  +0.057 ns at fast, 75 nets) left one Metal1 short between VSS and
+  `net30638`, the net of the new delay cell `hold30646`, which four routing
+  passes did not clear (runs/route-16.rst). So the pool mend has no final
+  database, GDS, sign-off run or hand-off views, and the integration notes
+  describe release 1.1's database of `98f982e`. The next run needs the ECO
+  to move such a cell and route it again, then `make signoff`.
 - Egress rate outside a packet: between the packets of DTUs released back
   to back the egress spends 6 cycles (a 17-byte payload, the smallest,
   leaves at 1.42 bytes per cycle), and the pool grants its reads after the
   lanes' writes and corrections of the same bank, so under decoding traffic
   packets have idle cycles (2,050 in the workload run, 7,073 before the
   mend). Pages are then held longer than the capacity figures assume.
-- Bench time: the twelve runs take 54 s together (sign-off bench check at
-  `4967629`), over the 40 s that
-  sign-off's note asks for, because the reused-tag phase must pass the
-  17-bit cycle counter's wrap (131,072 cycles). Gate-level simulation and
-  mutants take longer in proportion.
+- Bench time: the twelve runs take 74 s together (sign-off bench check of
+  `make bench` at this commit), over the 40 s that sign-off's note asks for,
+  because the reused-tag phase must pass the 17-bit cycle counter's wrap
+  (131,072 cycles) and `+test=fourlines` now ends with the pool points
+  (1,202,297 cycles, 67 s alone). Gate-level simulation and mutants take
+  longer in proportion.
 - Waiting room (`waiting-room`): at the standard configuration WAIT must be
-  0, because four lines with D = 13 to 16 need 58 to 68 of the pool's 64
-  pages (more than the pool at D = 15). The limit is the lanes' 6.0% margin
-  over four lines at 400 Mb/s:
-  when four aligned DTUs end together the first finishes no sooner than 0.807
-  of a DTU period, and the pool then holds at least 51 to 55 pages at D = 15
-  and 16 whatever the read-out order (specification, Reorder pool and
-  capacity). In the cycle model no read-out or lane order leaves room for a
-  whole DTU at D = 16 (14 pages left against 15 at best).
-- Pool at exactly 400 Mb/s (`pool-exact-rate`): with each line held to
-  exactly 400 Mb/s and aligned starts, the built rules need 69 and 68 pages
-  at D = 15 (R = 2 and 16) and 68 at D = 16, R = 2, and the model refuses
-  12 and 13 of 28 good DTUs at D = 15 and 10 of 24 at D = 16, R = 2, with
-  WAIT = 0. At D = 15 the capacity rule's steady need is itself above 64
-  pages, and at D = 16 it was measured at other phases and is too small
-  there. The RTL's own counts (`+test=poolrate`) are in the pending row.
-- Model and RTL at D = 15: the cycle model (`--pool`) refuses 12 and 18 of
-  28 good DTUs at D = 15 with the four lines ending together, and the
-  bench's steady sweep on the RTL at `98f982e` refuses none. The two runs'
-  traffic differs (pacing, DTUs per line, errors), and the cause is not
-  known (specification, Open items).
+  0, because four lines with D = 13 to 16 need 54 to 60 of the pool's 64
+  pages, which leaves no room for a whole DTU. The limit is the lanes' 6.0%
+  margin over four lines at 400 Mb/s: when four aligned DTUs end together
+  the first finishes no sooner than 0.807 of a DTU period, and the pool then
+  holds at least 51 to 55 pages at D = 15 and 16 whatever the read-out order
+  (specification, Reorder pool and capacity).
+- Pool at exactly 400 Mb/s with starts together (`pool-exact-rate`): with
+  each line held to exactly 400 Mb/s and all four starting together, the RTL
+  refuses 12 of 28 good DTUs at D = 15 and 15 of 24 at D = 16, R = 2, with
+  WAIT = 0 (`+test=poolstart`, which fails and is kept out of the sign-off
+  runs). Every writer then runs from the first cycle of the next DTU, so the
+  lanes must take all four lines at once while the previous four DTUs still
+  hold 60 or 64 pages, and at D = 15 a round's decoding and the last
+  codeword's search together exceed DTU_PERIOD. The cycle model refuses 12
+  and 18 of 28 at D = 15 (R = 2 and 16) and none at D = 16; why the RTL
+  refuses at D = 16 is not known (specification, Open items).
+- Held blocks (`held-blocks`): a D = 3 line at the full pair rate beside
+  three held D = 16 blocks, beyond the rate sum and at a DINT_DELAY that its
+  eight tags cap below the bound for that traffic, has its last DTU reported
+  3,253 cycles after its acknowledgment, because the lanes take the three
+  older blocks first and that last block never becomes close
+  (`+test=heldblocks`, which fails and is kept out of the sign-off runs; in
+  time on `98f982e`). The order is by block age, not by each line's
+  DINT_DELAY.
 - The worst placement path of a run elsewhere,
   `u_reorder_buffer.discard_stage_line` to `cache_valid[14]`, spends about
   4.6 of its 8.7 ns in fan-out buffers, and both clock pins sit 22 cells
@@ -170,20 +195,22 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
   ECO stage after the trunk stage repairs on the extraction alone.
-- Flow time: on this machine kind (route-14, route-15) every stage takes 1.6
-  to 2.2 times as long as in run route-13. Run route-15 at 12 flow threads
+- Flow time: on this machine kind (route-14 to route-16) every stage takes
+  1.6 to 2.2 times as long as in run route-13. Run route-16 took 3 h 15 min
+  from an empty folder to the end of the trunk stage. Run route-15 at 12 flow threads
   took 4 h 40 min from an empty folder to the end of the hand-off views:
   the RTL to a routed database 100 min, the three closure rounds 60, the
   trunk stage 25, the ECO and reserved-track stages 12, sign-off 47 at
   -j 12, and the own checks and hand-off views about 25.
-- Mutant survivors of the draw at `4967629` (28 of 30 and 18 of 20 control
-  caught), each argued equivalent, not proven. No bench phase was found that
-  shows survivor 12 at the ports, and its argument has a margin of one
-  cycle that rests on reading the RTL. Survivors 27, 94 and 96 are those of
-  the draw of `cbc34e6` (there 26, 94 and 95). The lane-order mend brought
-  two survivors of its own (5, the read-out's `due_first[6]` inverted, and
-  control 95, lane 1's `first_close` guard inverted), which the lanes run's
-  lane-order phase now catches as late acknowledgments.
+- Mutant survivors of the draw of `make bench` at this commit (28 of 30 and
+  18 of 20 control caught), each
+  argued equivalent, not proven. No bench phase was found that shows
+  survivor 12 at the ports, and its argument has a margin of one cycle that
+  rests on reading the RTL. Survivors 26, 95 and 96 are those of the earlier
+  draws (27, 94 and 96 at `4967629`). The lane-order mend brought one
+  survivor of its own, control 90 (lane 1's `first_crit[3]` no longer held
+  back by a critical line 2 that has no words in that lane), which the lanes
+  run's critical-skip phase now catches as a late acknowledgment.
   - 12 (bit 2 of `slot_sequence[slot_head]` inverted in lane 0's
     `result_go`, so the guard no longer holds a codeword's result while its
     own last payload write is offered): lane 0 holds a payload word for at
@@ -193,7 +220,8 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
     ends at least 13 cycles after that load (one payload byte and R >= 2
     check bytes, then R + t + 8 cycles). So the word is always in the pool
     before the result, and `cr_idle` already holds the result until then.
-    Probes in all 12 runs measured at most 10 and at least 13 cycles. The
+    Probes in all 12 runs of the bench at `4967629` measured at most 10 and
+    at least 13 cycles, and were not run again on this bench. The
     mutant also holds a result while lane 0 offers a word of sequence
     number XOR 4, by at most 12 cycles, which no run showed at the ports.
     Lane 1's payload writes rank below lane 0's, so there the guard is
@@ -203,7 +231,7 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   failed in any bench run. A copy made by
   `tests/cases/assertion_premise_broken.py` breaks each premise, and its
   assertion then fails (copies 1 to 4).
-  - 27 (`record_tainted` of line 2 with the owed count forced to zero): a
+  - 26 (`record_tainted` of line 2 with the owed count forced to zero): a
     record opens only two cycles after the deinterleaver saw its tag free
     with no reports owed, and an owed count rises only when a DTU ends on
     the same tag, so the count is zero whenever a record opens (assertion
@@ -211,7 +239,7 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
     that still owes reports, so this assertion has nothing to catch in the
     passing runs, and its failing copy forces the count rather than
     breaking the tag rule.
-  - control 94 (`record_open[6]` of line 0 held high in `failed_next`): the
+  - control 95 (`record_open[6]` of line 0 held high in `failed_next`): the
     value is stored only while the record is open and used only when it
     enters a decision, and a record that enters a decision is open in that
     cycle (assertion "decisions take open records", `rtl/dtu_line.sv`).
