@@ -215,9 +215,9 @@ Lane timing
 
 A lane fetches syndrome work from its rings among the lines whose ring in
 that lane holds words and that are not held by the solver queue (below). The
-read-out ranks the lines in three ways. A line is critical when its slack is
-below 64 cycles, and critical lines go first, least slack first. A line is
-close when its slack is below 256 cycles, and close lines go next. Close
+read-out ranks the lines in three ways. A line is close when its slack is
+below 256 cycles, and critical when it is close and its slack is below 64
+cycles. Critical lines go first, least slack first, and close lines next. Close
 lines, and then all the others, go in the read-out's line order, which puts
 the oldest work first:
 
