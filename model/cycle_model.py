@@ -88,7 +88,9 @@ class Rules:
     fetch from, else the first due line, else round robin (see _lane_order). "line_order" gives the
     lanes critical and close lines and one order of all lines that puts the oldest block first,
     and each lane takes the first critical line, then the first close line in that order, then the
-    first line in it (see _line_order).
+    first line in it (see _line_order). "critical_order" is the same without the close lines: the
+    first critical line, else the first line in the order.
+    critical: slack in cycles below which a line is critical.
     unpaired: the unpaired codeword of an odd-depth block goes to the lane that the previous such
     block of its own "line" did not take, or of any line ("shared"), decided when the read-out
     takes the block's first step.
@@ -106,11 +108,12 @@ class Rules:
 
     key: str = "urgent"
     tie: str = "age"
-    syndrome: str = "line_order"
+    syndrome: str = "critical_order"
     unpaired: str = "shared"
     bank: str = "pw"
     queue: int = 2
     threshold: int = latency.URGENT
+    critical: int = 128
     urgent_delay: int = 3
     ring: str = "hold"
     done: str = "taken"
@@ -120,6 +123,7 @@ class Rules:
 
 BUILT = Rules()
 CLOSE_DUE = Rules(syndrome="close_due", unpaired="line")
+CLOSE_FIRST = Rules(syndrome="line_order", critical=64)
 PROPOSED = Rules(syndrome="priority", unpaired="line", ring="wrap")
 SPECIFIED = Rules(key="margin", tie="line", syndrome="round_robin", unpaired="line", bank="cr", queue=0,
                   ring="restart", done="written", release="ack")
@@ -558,7 +562,7 @@ class Simulation:
         """Critical lines by slack, close lines, waiting lines and one order of all lines for the lanes.
 
         Close and its slack are as for _lane_order. A line is critical when it is close and below
-        64 cycles of that slack, and waiting while the read-out holds its block and its next DTU has not started.
+        rules.critical cycles of that slack, and waiting while the read-out holds its block and its next DTU has not started.
         The order puts due lines first by due slack, then lines without a block whose rings hold
         words by the same slack, then lines with a block by the block's age, then the rest, ties to
         the lower line. Unlike _lane_order, a line with a block is never due.
@@ -572,7 +576,7 @@ class Simulation:
                 value = urgency[index]
                 if value < limit:
                     close.add(index)
-                if value < 64:
+                if value < self.rules.critical:
                     critical.append((value, index))
                 if writing is None:
                     waiting.add(index)
@@ -596,7 +600,7 @@ class Simulation:
             due_slack = name if complete is None else complete
             if name < limit:
                 close.add(index)
-            if name < 64:
+            if name < self.rules.critical:
                 critical.append((name, index))
             if due_slack < limit:
                 keys.append(((0, due_slack), index))
@@ -789,7 +793,7 @@ class Simulation:
                 choice = next(i % 4 for i in range(lane.turn, lane.turn + 4) if i % 4 in candidates)
             lane.turn = (choice + 1) % 4
             return choice
-        if self.rules.syndrome == "line_order":
+        if self.rules.syndrome in ("line_order", "critical_order"):
             return self._first_in_order(lane, candidates)
         if self.rules.syndrome == "close_due":
             close, due = self.urgent_now or ((), ())
@@ -820,6 +824,8 @@ class Simulation:
         choice = next((i for i in critical if i in candidates), None)
         if choice is not None:
             return choice
+        if self.rules.syndrome == "critical_order":
+            return next(i for i in order if i in candidates)
         for index in order:
             if index not in candidates or index not in close:
                 continue
@@ -1053,7 +1059,7 @@ class Simulation:
             elif self.rules.syndrome == "close_due":
                 self.urgent_seen.append(self._lane_order(urgency, t))
                 self.urgent_now = self.urgent_seen.popleft()
-            elif self.rules.syndrome == "line_order":
+            elif self.rules.syndrome in ("line_order", "critical_order"):
                 self.urgent_seen.append(self._line_order(urgency, t))
                 self.urgent_now = self.urgent_seen.popleft()
             self._readout(t, urgency)

@@ -532,7 +532,8 @@ def section_policies():
             pages = pages_per_dtu(d, r)
             print(f"  {d:2d} {r:2d} {pages:5d} {4 * pages:8d} {finish:14.0f} {bound:12d}  {cycle_model.PAGES - bound:4d}")
 
-    rule_sets = [("built", cycle_model.BUILT), ("lanes close, then due", cycle_model.CLOSE_DUE),
+    rule_sets = [("built", cycle_model.BUILT), ("lanes critical, close, then in order", cycle_model.CLOSE_FIRST),
+                 ("lanes close, then due", cycle_model.CLOSE_DUE),
                  ("lanes oldest first", OLDEST_FIRST), ("lanes oldest first, urgent below 128", EARLY_FINISH)]
     keys = [(d, r) for d in range(13, 17) for r in (2, 16)]
     jobs = [(phase_case(d, r, pattern, fraction), rules, LARGE_POOL)
@@ -571,13 +572,14 @@ def section_policies():
     print("\n  64 pages, lines starting together and lines 2 and 3 1/64 period later: DTUs refused for room "
           "(NOROOM) of all, short")
     phases = [("stagger", 0), ("pairs", 1 / 64)]
-    compared = [("built", cycle_model.BUILT), ("lanes close, then due", cycle_model.CLOSE_DUE)]
+    compared = [("built", cycle_model.BUILT), ("lanes critical, close, then in order", cycle_model.CLOSE_FIRST),
+                ("lanes close, then due", cycle_model.CLOSE_DUE)]
     jobs = [(phase_case(d, r, pattern, fraction), rules, cycle_model.PAGES)
             for _, rules in compared for d in (15, 16) for r in (2, 16) for pattern, fraction in phases]
     for (case, rules, _), result in zip(jobs, run_all(jobs)):
         label = next(label for label, known in compared if known is rules)
         dtus = sum(line["dtus"] for line in result.lines.values())
-        print(f"    {label:22s} {case.name:34s} NOROOM {result.refused(('NOROOM',)):3d} of {dtus}, "
+        print(f"    {label:36s} {case.name:34s} NOROOM {result.refused(('NOROOM',)):3d} of {dtus}, "
               f"short {result.short}")
     return failures
 

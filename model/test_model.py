@@ -395,11 +395,11 @@ def test_one_line_at_full_rate_keeps_ahead():
 
 
 # Reorder pool
-def pool_simulation(pages=cycle_model.PAGES):
+def pool_simulation(pages=cycle_model.PAGES, rules=cycle_model.BUILT):
     """A simulation whose pool ports are driven by hand, with one registered DTU."""
     configs = [cycle_model.LineConfig(n=64, r=8, d=2, dtu_period=1000), None, None, None]
     stream = traffic.build([traffic.Plan(0, 2, 64, 1000, 0, 1)])
-    simulation = cycle_model.Simulation(configs, stream, pages=pages)
+    simulation = cycle_model.Simulation(configs, stream, rules=rules, pages=pages)
     block = cycle_model.Block(0, 0, simulation.geometry[0], simulation.steps[0], 0)
     block.registered = True
     block.slot = 0
@@ -499,23 +499,23 @@ def capacity(d, r):
 
 
 def test_waiting_room_at_the_edge():
-    # D = 10: the steady need leaves room for two waiting DTUs, which wait and leave in SID order.
-    assert capacity(10, 16) == 2
-    result = report.run(report.retransmission(10, 16, wait=2))
+    # D = 12: the steady need leaves room for two waiting DTUs, which wait and leave in SID order.
+    assert capacity(12, 16) == 2
+    result = report.run(report.retransmission(12, 16, wait=2))
     assert result.delivered[0] == [0, 1, 2, 3, 4, 5, 6]
     assert [outcome for _, outcome in result.acknowledged[0]][2:6] == ["BAD", "waiting", "waiting", "released"]
     assert result.short == 0 and result.refused() == 0 and result.pool_peak_pages <= cycle_model.PAGES
 
 
 def test_waiting_room_one_past_the_edge():
-    # D = 11 leaves room for one. With WAIT = 1 the second DTU behind the gap is refused and sent again;
+    # D = 13 leaves room for one. With WAIT = 1 the second DTU behind the gap is refused and sent again;
     # with WAIT = 2 the pool runs short instead.
-    assert capacity(11, 16) == 1
-    result = report.run(report.retransmission(11, 16, wait=1))
+    assert capacity(13, 16) == 1
+    result = report.run(report.retransmission(13, 16, wait=1))
     assert result.acknowledged[0][4] == (4, "NOROOM")
     assert result.delivered[0] == [0, 1, 2, 3, 4, 5, 6]
     assert result.short == 0 and result.refused() == 1
-    above = report.run(report.retransmission(11, 16, wait=2))
+    above = report.run(report.retransmission(13, 16, wait=2))
     assert above.short > 0
 
 
@@ -629,10 +629,10 @@ def test_unpaired_codewords_alternate_across_lines():
         assert len(set(lanes)) == 1
 
 
-def waiting_choice(words):
+def waiting_choice(words, rules=cycle_model.CLOSE_FIRST):
     """The line lane 0 fetches when line 0 is close and waiting with this many words, codeword start
     at the head, and line 1 is ahead of it in the line order."""
-    simulation, block = pool_simulation()
+    simulation, block = pool_simulation(rules=rules)
     lane = simulation.lanes[0]
     for index in (0, 1):
         for k in range(words if index == 0 else 1):
@@ -645,5 +645,12 @@ def waiting_choice(words):
 
 
 def test_waiting_line_opens_codeword_only_when_ring_nearly_full():
+    # the rule of close lines first, kept for comparison
     assert waiting_choice(cycle_model.WAITING_WORDS - 1) == 1
     assert waiting_choice(cycle_model.WAITING_WORDS) == 0
+
+
+def test_built_lanes_take_line_order_over_close():
+    # as built, a close line that is not critical waits behind the first line in the line order
+    for words in (1, cycle_model.WAITING_WORDS, 64):
+        assert waiting_choice(words, cycle_model.BUILT) == 1

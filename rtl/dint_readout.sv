@@ -7,8 +7,8 @@
 // of any line did not take, so lines of one odd depth load both lanes alike in every round. Among
 // lines whose target rings have room, a line whose next block could reach its unread units within
 // 256 cycles goes first, least slack first, and the others go oldest block first. The lanes get
-// the lines' slack, which lines are close and critical, and one order of all lines that puts the
-// oldest work first.
+// the lines' slack, which lines are critical, and one order of all lines that puts the oldest work
+// first.
 module dint_readout
   import fec_pkg::*;
 (
@@ -31,8 +31,6 @@ module dint_readout
   output logic [3:0][10:0]         rd_index,
   output logic [3:0]               blk_lost,
   output logic [3:0][TAG_BITS-1:0] blk_lost_tag,
-  output logic [3:0]               urgent_close,
-  output logic [3:0]               urgent_held,
   output logic [3:0]               urgent_crit,
   output logic [3:0][3:0]          urgent_order,
   output logic [3:0][3:0]          line_order,
@@ -486,14 +484,13 @@ module dint_readout
   end
 
   // Line order for the lanes
-  // A line is close when its slack is below 256 cycles or a second block of it waits, and critical
-  // when it is close and its slack is below 64. A line whose block the read-out holds has the slack
-  // above. A line whose block has been read out counts the cycles until its next block can be
-  // overwritten: that block must be complete, at the full pair rate, and the DTU after it started,
-  // no sooner than DTU_PERIOD after the last start. The lanes must clear the line's rings by then,
-  // or the read-out of that block stalls on them. For a line with no DTU open the time to its next
+  // A line is critical when its slack is below 128 cycles or a second block of it waits. A line whose
+  // block the read-out holds has the slack above. A line whose block has been read out counts the
+  // cycles until its next block can be overwritten: that block must be complete, at the full pair
+  // rate, and the DTU after it started, no sooner than DTU_PERIOD after the last start. The lanes
+  // must clear the line's rings by then, or the read-out of that block stalls on them. For a line with no DTU open the time to its next
   // start and the block's writing at the full pair rate are added. An idle line, with no block
-  // here, no DTU open and no words in either ring, is never close.
+  // here, no DTU open and no words in either ring, is never critical.
   //
   // Every line also has a place in one order, so that the lanes finish the oldest block first and
   // its DTU leaves the pool before the next round needs its pages. The order is, ties to the lower
@@ -504,16 +501,14 @@ module dint_readout
   // - lines with a block here, oldest block first;
   // - the others.
   // A line that the order leaves behind keeps its rings full, so the read-out cannot read on and the
-  // line's slack falls until it is close, and at 64 cycles critical.
+  // line's slack falls until it is critical at 128 cycles.
   //
   // Each lane takes, among the lines it can fetch from, the first critical line by slack, then the
-  // first close line in the order, then the first line in the order. A close line that only waits
-  // for its next start is marked, and a lane opens no codeword of it until its ring is nearly full,
-  // because the read-out can still fill the ring by itself. The lanes see this two cycles after the
-  // slack, which is ample against writers that gain at most half a unit per cycle.
+  // first line in the order. So the lines behind the oldest block are read no faster than their
+  // writers need, and every cycle the lanes have beyond that goes to the oldest block. The lanes see
+  // the slack two cycles late, against writers that gain at most half a unit per cycle.
   logic [LINES-1:0]   ring_words;
   logic [LINES-1:0]   active;
-  logic [LINES-1:0]   close;
   logic [10:0]        to_complete [LINES];
   logic signed [13:0] name_slack [LINES];
   logic signed [13:0] named_slack [LINES];
@@ -522,7 +517,6 @@ module dint_readout
   logic [LINES-1:0]   due;
   logic [LINES-1:0]   draining;
   logic [LINES-1:0]   holding;
-  logic [LINES-1:0]   waiting;
   logic [LINES-1:0]   critical;
   logic [LINES-1:0]   older [LINES];
   logic [3:0][3:0]    lane_first;
@@ -562,11 +556,9 @@ module dint_readout
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close <= '0;
       due <= '0;
       draining <= '0;
       holding <= '0;
-      waiting <= '0;
       critical <= '0;
       for (int line = 0; line < LINES; line++) begin
         named_slack[line] <= 14'sd0;
@@ -575,17 +567,14 @@ module dint_readout
       end
     end else begin
       for (int line = 0; line < LINES; line++) begin
-        close[line] <= (has_block[line] && urgent[line])
-                       || (!has_block[line] && active[line] && name_slack[line] < URGENT);
         named_slack[line] <= name_slack[line];
         due[line] <= !has_block[line] && active[line] && due_slack[line] < URGENT;
         due_named[line] <= due_slack[line];
         draining[line] <= !has_block[line] && ring_words[line];
         holding[line] <= has_block[line];
-        waiting[line] <= has_block[line] && !wr_active[line];
         critical[line] <= ((has_block[line] && urgent[line])
                            || (!has_block[line] && active[line] && name_slack[line] < URGENT))
-                          && name_slack[line] < 14'sd64;
+                          && name_slack[line] < 14'sd128;
         for (int other = line + 1; other < LINES; other++)
           older[line][other] <= age_before[head_age[line]][head_age[other]];
       end
@@ -617,14 +606,10 @@ module dint_readout
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      urgent_close <= '0;
-      urgent_held <= '0;
       urgent_crit <= '0;
       urgent_order <= '0;
       line_order <= '0;
     end else begin
-      urgent_close <= close;
-      urgent_held <= waiting;
       urgent_crit <= critical;
       urgent_order <= close_order;
       line_order <= lane_first;

@@ -22,8 +22,6 @@ module fec_lane
   input  logic                    rw_last_cw,
   output logic                    ring_pop,
   output logic [1:0]              ring_pop_line,
-  input  logic [LINES-1:0]        urgent_close,
-  input  logic [LINES-1:0]        urgent_held,
   input  logic [LINES-1:0]        urgent_crit,
   input  logic [LINES-1:0][LINES-1:0] urgent_order,
   input  logic [LINES-1:0][LINES-1:0] line_order,
@@ -89,13 +87,9 @@ module fec_lane
   logic [3:0]       current_sequence [LINES];
   logic [3:0]       sequence_next;
   logic [LINES-1:0] eligible;
-  logic [LINES-1:0] close_seen;
-  logic [LINES-1:0] held_seen;
   logic [LINES-1:0] crit_seen;
   logic [LINES-1:0] first_crit;
-  logic [LINES-1:0] close_now;
   logic [LINES-1:0][LINES-1:0] order_seen;
-  logic [LINES-1:0] first_close;
   logic [LINES-1:0][LINES-1:0] line_order_seen;
   logic [LINES-1:0] first_line;
   logic             fallback;
@@ -222,14 +216,10 @@ module fec_lane
   // is registered here first.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      close_seen <= '0;
-      held_seen <= '0;
       crit_seen <= '0;
       order_seen <= '0;
       line_order_seen <= '0;
     end else begin
-      close_seen <= urgent_close;
-      held_seen <= urgent_held;
       crit_seen <= urgent_crit;
       order_seen <= urgent_order;
       line_order_seen <= line_order;
@@ -237,10 +227,8 @@ module fec_lane
   end
 
   // Among the lines this lane can fetch from, the first critical line by slack
-  // goes first, then the first close line in the read-out's line order, which
-  // puts the oldest block first, then the first line in that order. A close
-  // line that only waits for its next start gets no new codeword until its ring
-  // holds 56 words. A line is skipped from the fetch of a codeword's last word
+  // goes first, then the first line in the read-out's line order, which puts
+  // the oldest block first. A line is skipped from the fetch of a codeword's last word
   // until its syndrome set has left the line's context, because a prefetched
   // first word would stall the byte engine behind a held context. The oldest
   // skipped line may go on while the solver's queue has room, because its set is
@@ -251,20 +239,11 @@ module fec_lane
       eligible[l] = ring_occupied[l]
                     && (!pending[l] || (queue_room && pending_line[pending_head] == 2'(l)));
     fallback = pending_count != 3'd0 && ring_occupied[pending_line[pending_head]];
-    for (int l = 0; l < LINES; l++)
-      close_now[l] = close_seen[l] && eligible[l]
-                     && (!held_seen[l] || !word_first[l] || ring_words[l] >= 7'd56);
     for (int l = 0; l < LINES; l++) begin
       first_crit[l] = crit_seen[l] && eligible[l];
       for (int o = 0; o < LINES; o++)
         if (o != l && crit_seen[o] && eligible[o] && order_seen[o][l])
           first_crit[l] = 1'b0;
-    end
-    for (int l = 0; l < LINES; l++) begin
-      first_close[l] = close_now[l];
-      for (int o = 0; o < LINES; o++)
-        if (o != l && close_now[o] && line_order_seen[o][l])
-          first_close[l] = 1'b0;
     end
     for (int l = 0; l < LINES; l++) begin
       first_line[l] = eligible[l];
@@ -276,12 +255,6 @@ module fec_lane
     fetch_line = pending_line[pending_head];
     for (int l = 0; l < LINES; l++) begin
       if (!fetch_found && first_crit[l]) begin
-        fetch_found = 1'b1;
-        fetch_line = 2'(l);
-      end
-    end
-    for (int l = 0; l < LINES; l++) begin
-      if (!fetch_found && first_close[l]) begin
         fetch_found = 1'b1;
         fetch_line = 2'(l);
       end

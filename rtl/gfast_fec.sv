@@ -322,8 +322,6 @@ module gfast_fec
   logic [LANES-1:0][1:0]   ring_pop_line;
   logic [3:0]              blk_lost;
   logic [3:0][TAG_BITS-1:0] blk_lost_tag;
-  logic [3:0]              urgent_close;
-  logic [3:0]              urgent_held;
   logic [3:0]              urgent_crit;
   logic [3:0][3:0]         urgent_order;
   logic [3:0][3:0]         line_order;
@@ -348,8 +346,6 @@ module gfast_fec
     .rd_index      (rd_index),
     .blk_lost      (blk_lost),
     .blk_lost_tag  (blk_lost_tag),
-    .urgent_close  (urgent_close),
-    .urgent_held   (urgent_held),
     .urgent_crit   (urgent_crit),
     .urgent_order  (urgent_order),
     .line_order    (line_order),
@@ -424,8 +420,6 @@ module gfast_fec
       .rw_last_cw    (rw_last_cw[lane]),
       .ring_pop      (ring_pop[lane]),
       .ring_pop_line (ring_pop_line[lane]),
-      .urgent_close  (urgent_close),
-      .urgent_held   (urgent_held),
       .urgent_crit   (urgent_crit),
       .urgent_order  (urgent_order),
       .line_order    (line_order),

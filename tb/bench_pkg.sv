@@ -26,11 +26,10 @@ package bench_pkg;
     // put line 0's acknowledgments beyond its eight tags (at most 3,363), and the line is in time from
     // 279 on the RTL. A small value lets the acknowledgments show which DTUs surely queued.
     localparam int QUEUE_DINT = 1000;
-    // The held-blocks phase: lines 1 to 3 are in time from 10,492 on the RTL (the cycle model gives
-    // 10,069 cycles of decoding), and eight tags allow line 0 up to 2,694. Line 0's last DTU is late
-    // at 2,600 and would need about 5,860: with no DTU after it, its block ranks by age behind the
-    // three older blocks once its slack passes 256 cycles, and its last report comes 3,253 cycles
-    // after its acknowledgment.
+    // The held-blocks phase: lines 1 to 3 get 13,000, above the cycle model's 10,069 cycles of
+    // decoding, and eight tags allow line 0 up to 2,694. Line 0's last two DTUs are late at 2,600,
+    // because its blocks rank by age behind the three older blocks and are read only while line 0
+    // is critical; at 9,000 its tags refuse four DTUs, so no DINT_DELAY puts it in time.
     localparam int BLOCKS_DINT = 13000;
     localparam int HELD_LINE_DINT = 2600;
     // The CW clear sweep's two D = 1 DTUs, one in each lane: the first's payload corrections, and the
@@ -38,24 +37,25 @@ package bench_pkg;
     // same cycle, as seen in simulation of the RTL, and one cycle apart at a gap of 1 or 3.
     localparam int CW_CORRECTIONS = 3;
     localparam int CW_GAP = 2;
-    // The lanes run's lane-order phases. With lines 1 and 2 due, line 1 is in time from DINT_DELAY
-    // 58, and would need 186 if the lanes took line 2's codeword first. With lines 3 and 1 close,
-    // line 3 is in time from 0, its last report then 43 cycles ahead of the acknowledgment, and
-    // would need 56 if the lanes took line 1's codeword first among close lines.
-    localparam int DUE_ORDER_DINT = 122;
-    localparam int CLOSE_ORDER_DINT = 18;
+    // The lanes run's lane-order phases, measured on the RTL and on copies of it with one order
+    // changed. With lines 1 and 2 due, line 1's next block completes within 62 cycles at the full
+    // pair rate, so line 1 is critical and goes first by its slack. It is in time from DINT_DELAY 6,
+    // and so it is on a copy whose due lines go latest first, so this phase no longer tells the due
+    // order apart; no phase does. With lines 3 and 1 and one DTU each, both critical, line 3 is in
+    // time from 0, and would need 13 if critical lines went lower line first.
+    localparam int DUE_ORDER_DINT = 10;
+    localparam int SINGLE_ORDER_DINT = 6;
     // The lanes run's critical-order phase, the lane-order phase with line 2 short and line 0 long
-    // and two DTUs each. As the first DTUs end, both lines are critical for about 65 cycles and swap
-    // places in the slack order every few cycles, since the read-out serves them in turn. Each lane
-    // takes line 2's words while line 2 has the smaller slack, and in lane 1 five of them go ahead of
-    // line 0's waiting words. Line 2 is in time from 56, and would need 76 if lane 1 took line 0, the
-    // lower line, whenever both had words.
-    localparam int CRITICAL_ORDER_DINT = 66;
+    // and two DTUs each. As the first DTUs end, both lines are critical and swap places in the slack
+    // order, since the read-out serves them in turn, and each lane takes line 2's words while line 2
+    // has the smaller slack. Line 2 is in time from 4, and would need 25 if critical lines went lower
+    // line first, so that lane 1 took line 0 whenever both had words.
+    localparam int CRITICAL_ORDER_DINT = 14;
     // The critical-skip phase, with lines 2 and 3 critical and line 2's ring in lane 1 empty. Line 3
-    // is in time from 76, and would need 106 if lane 1 took line 0's words in those cycles.
-    localparam int CRITICAL_SKIP_DINT = 91;
+    // is in time from 18, and would need 46 if lane 1 took line 0's words in those cycles.
+    localparam int CRITICAL_SKIP_DINT = 32;
     // line 3's DINT_DELAY in the rule 2 phase, about midway between its smallest in-time values with
-    // read-out ties to the oldest block (3,648) and, on a copy of the RTL, to the lower line (3,793)
+    // read-out ties to the oldest block (3,666) and, on a copy of the RTL, to the lower line (3,792)
     localparam int AGE_DINT = 3720;
 
     localparam int MODE_ROUND = 0;
@@ -135,6 +135,9 @@ package bench_pkg;
     int plan_sent[4];
     longint plan_next[4];
     bit plan_bursting[4];
+    // pacing by span where nonzero: pair k of a DTU of P pairs no sooner than floor(k span / P)
+    // cycles after the DTU opens
+    int plan_span[4];
     int plan_turn = 0;
     bit [1:0] raw_line[$];
     bit [1:0] raw_valid[$];
@@ -288,6 +291,7 @@ package bench_pkg;
         plan_left[l] = 0;
         plan_sent[l] = 0;
         plan_bursting[l] = 0;
+        plan_span[l] = 0;
       end
       plan_turn = 0;
       stream_mode = MODE_PLAN;
@@ -329,6 +333,12 @@ package bench_pkg;
         l = order[i];
         if (plan_left[l] == 0) begin
           if (plan_dtus_sent[l] >= plan_count[l] || cycle < plan_next[l])
+            continue;
+        end
+        else if (plan_span[l] > 0 && !plan_bursting[l]) begin
+          longint pairs;
+          pairs = (longint'(lines[l].d) * lines[l].n + 1) / 2;
+          if (cycle - plan_opened[l] < longint'(plan_sent[l] / 2) * plan_span[l] / pairs)
             continue;
         end
         else if (dtu_rate(l) > 0.0 && !plan_bursting[l]) begin
@@ -1142,6 +1152,12 @@ package bench_pkg;
                workload_dint, accepted_bytes, 4 * 2 * 4080, delivered_bytes);
       if (delivered_mbps < TARGET_MBPS)
         fail($sformatf("%0.1f Mb/s delivered on m_axis, below %0.0f", delivered_mbps, TARGET_MBPS));
+      // Then the pool with four lines held to exactly 400 Mb/s (also +test=poolexact)
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      watchdog_edges = 1100000;
+      ready_mode = READY_ON;
+      exact_points(-1);
     endtask
 
     // One line at the full pair rate, DTUs as close as the tag limit allows
@@ -1351,7 +1367,7 @@ package bench_pkg;
       int queue_dint;
       int blocks_dint;
       int held_dint;
-      watchdog_edges = 1500000;
+      watchdog_edges = 1700000;
       ready_mode = READY_ON;
       tag_guard = 0;
       if ($value$plusargs("queue_dint=%d", queue_dint)) begin
@@ -2868,14 +2884,11 @@ package bench_pkg;
     // clean DTUs each. Every DTU is spread evenly over 1,076 cycles and the two lines' DTUs start
     // together, so each lane gets one codeword of each line as the first DTUs end.
     // With two DTUs the second ones are open while the lanes decode the first. Once the long
-    // line's block has been read out neither line is close and both are due, the short line the
-    // sooner, since its block completes within 62 cycles at the full pair rate and the long line's
-    // within 254. With one DTU no DTU is open at the end. Both lines are first critical, the short
-    // line with the smaller slack, and then close, the long line while the read-out holds its
-    // block. The short line may start its next DTU at once, so it is due, and the lanes take close
-    // lines in the line order, where a due line goes ahead of a line whose block the read-out holds.
-    // Either way the lanes finish the short line's codeword first, and the short line is programmed
-    // below the DINT_DELAY it would need if the lanes finished the long one first.
+    // line's block has been read out both lines are due, the short line the sooner, since its block
+    // completes within 62 cycles at the full pair rate and the long line's within 254, so the short
+    // line is also critical. With one DTU no DTU is open at the end, and both lines are critical,
+    // the short line with the smaller slack. Either way the lanes finish the short line's codeword
+    // first, and the short line is programmed near the smallest DINT_DELAY at which it is in time.
     task lane_order_phase(int short_line, int long_line, int count, int dint);
       real short_rate;
       real long_rate;
@@ -2900,7 +2913,7 @@ package bench_pkg;
     // starts first, and lines 3 and 2 (D = 2, N = 64) follow 40 and 60 cycles later, all with R = 2,
     // DTU_PERIOD 1,082 and two clean DTUs spread over 1,076 cycles. As each DTU ends, lines 2 and 3
     // are critical with line 2 ahead in the slack order, but lane 1 has already taken line 2's
-    // codeword, while line 0 is close and ahead of line 3 in the line order. A critical line with an
+    // codeword, while line 0 is ahead of line 3 in the line order. A critical line with an
     // empty ring must not hold back the next critical line, so lane 1 takes line 3's words ahead of
     // line 0's waiting words, four of them per DTU.
     task critical_skip_phase(int dint);
@@ -3084,6 +3097,37 @@ package bench_pkg;
       for (int c = 0; c < x.d; c++)
         for (int p = 0; p < x.r / 2; p++)
           void'(x.add_error_at(c, p, rng));
+      x.finish();
+      return x;
+    endfunction
+
+    // t byte errors at random places in every codeword
+    function dtu_c spread_error_dtu(int l, int sid);
+      dtu_c x;
+      x = new_dtu(l, sid);
+      for (int c = 0; c < x.d; c++)
+        x.add_errors(c, x.r / 2, rng);
+      x.finish();
+      return x;
+    endfunction
+
+    // exactly one byte error in every codeword
+    function dtu_c single_error_dtu(int l, int sid);
+      dtu_c x;
+      x = new_dtu(l, sid);
+      for (int c = 0; c < x.d; c++)
+        x.add_errors(c, 1, rng);
+      x.finish();
+      return x;
+    endfunction
+
+    // one byte error in each codeword with the given chance in percent
+    function dtu_c scattered_error_dtu(int l, int sid, int percent);
+      dtu_c x;
+      x = new_dtu(l, sid);
+      for (int c = 0; c < x.d; c++)
+        if (rng.range(0, 99) < percent)
+          x.add_errors(c, 1, rng);
       x.finish();
       return x;
     endfunction
@@ -3329,7 +3373,7 @@ package bench_pkg;
     // how EDGE_DINT is measured: the smallest V that passes at N = 32. Likewise +order_dint=V
     // +order_gap=G runs only the report-order phase, +shared_dint=V only the shared-lane phase and
     // +back_dint=V only the back-to-back phase, and ORDER_DINT_GAP4, ORDER_DINT_GAP8, SHARED_DINT and
-    // BACK_DINT are the smallest V that pass. +due_order_dint=V, +close_order_dint=V and
+    // BACK_DINT are the smallest V that pass. +due_order_dint=V, +single_order_dint=V and
     // +critical_order_dint=V run only the lane-order phase of lines 1 and 2, of lines 3 and 1 or of
     // lines 2 and 0 at V, and +critical_skip_dint=V only the critical-skip phase.
     task test_lanes();
@@ -3346,7 +3390,7 @@ package bench_pkg;
         lane_order_phase(1, 2, 2, lane_order_dint);
         return;
       end
-      if ($value$plusargs("close_order_dint=%d", lane_order_dint)) begin
+      if ($value$plusargs("single_order_dint=%d", lane_order_dint)) begin
         lane_order_phase(3, 1, 1, lane_order_dint);
         return;
       end
@@ -3392,9 +3436,9 @@ package bench_pkg;
       back_to_back_phase(BACK_DINT, 0);
       back_to_back_phase(BACK_DINT - 1, 1);
       late_block_phase();
-      // due order, close order, critical order, then a critical line passed over
+      // due lines, one DTU each, critical order, then a critical line passed over
       lane_order_phase(1, 2, 2, DUE_ORDER_DINT);
-      lane_order_phase(3, 1, 1, CLOSE_ORDER_DINT);
+      lane_order_phase(3, 1, 1, SINGLE_ORDER_DINT);
       lane_order_phase(2, 0, 2, CRITICAL_ORDER_DINT);
       critical_skip_phase(CRITICAL_SKIP_DINT);
       rules_phases(0);
@@ -3653,7 +3697,7 @@ package bench_pkg;
     // Four lines at 400 Mb/s share the stream pair by pair, each sending one pair every 4 cycles from
     // cycle l, so that their DTUs end within 3 cycles of each other, DTU_PERIOD apart. Every codeword
     // has t errors, WAIT is 0 and DINT_DELAY the bound for any legal traffic.
-    task pool_together_point(int d, int r, int count);
+    task pool_together_point(int d, int r, int count, bit spread = 0, int data_seed = 0);
       int period;
       string label;
       period = line_period(d, 255);
@@ -3664,9 +3708,11 @@ package bench_pkg;
         configure_line(l, 255, r, d, period, 0, 0, 0, 0);
       for (int l = 0; l < 4; l++)
         reg_write(line_reg(l, R_DINT), safe_dint(l, 4'hF, 0));
+      if (data_seed != 0)
+        rng = new(data_seed);
       for (int l = 0; l < 4; l++) begin
         for (int k = 0; k < count; k++)
-          send(full_error_dtu(l, k));
+          send(spread ? spread_error_dtu(l, k) : full_error_dtu(l, k));
         plan_line(l, count, l, 0, 0.5);
       end
       set_enables(4'hF);
@@ -3714,16 +3760,143 @@ package bench_pkg;
       pool_expect(label, count);
     endtask
 
+    // Four lines held to exactly 400 Mb/s, N = 255, WAIT 0, START_SID 0 on every line. Line l's DTU k
+    // starts floor(k spacing) cycles after the first, lines 2 and 3 shift cycles after lines 0 and 1,
+    // and pair j of a DTU of P pairs goes no sooner than floor(j span / P) cycles after its start.
+    // Errors: 0 gives t in every codeword, 1 one byte error in every codeword, 2 one byte error in
+    // 30% of the codewords. DINT_DELAY: the bound for any legal traffic (dint_mode 0), the
+    // steady-traffic value (1), or that plus 20 (2). Every DTU is good and in order, so every one
+    // must be delivered with NOROOM 0.
+    task pool_exact_point(int d, int r, int period, int count, int shift, int span, real spacing,
+                          int errors, int dint_mode, int off1 = 0, int off2 = 0, int off3 = 0);
+      int offset[4];
+      int dint[4];
+      string label;
+      label = $sformatf("pool at 400 Mb/s, D = %0d, R = %0d, DTU_PERIOD %0d, starts %0.1f apart, lines 2 and 3 %0d later, pairs over %0d, errors %0d, DINT_DELAY mode %0d",
+                        d, r, period, spacing, shift, span, errors, dint_mode);
+      offset = '{0, off1, off2, off3};
+      plan_reset();
+      clear_counters();
+      for (int l = 0; l < 4; l++)
+        configure_line(l, 255, r, d, period, 0, 0, 0, 0);
+      for (int l = 0; l < 4; l++) begin
+        dint[l] = safe_dint(l, 4'hF, dint_mode != 0) + (dint_mode == 2 ? 20 : 0);
+        reg_write(line_reg(l, R_DINT), dint[l]);
+      end
+      $display("%s: DINT_DELAY %0d", label, dint[0]);
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < count; k++) begin
+          case (errors)
+            0: send(full_error_dtu(l, k));
+            1: send(single_error_dtu(l, k));
+            default: send(scattered_error_dtu(l, k, 30));
+          endcase
+          plan_starts[l].push_back((l >= 2 ? shift : 0) + offset[l] + longint'($floor(real'(k) * spacing)));
+        end
+        plan_line(l, count, 0, 0, 0.0);
+        plan_span[l] = span;
+      end
+      set_enables(4'hF);
+      tag_guard = 0;
+      pattern_origin = edge_count + 16;
+      wait_drained(count * period + dint[0] + 30000);
+      stream_mode = MODE_ROUND;
+      set_enables(4'h0);
+      wait_idle(4'hF);
+      pool_expect(label, count);
+    endtask
+
+    // The exact-rate points, each alone with +test=poolexact +exact=K (0 to 7). Points 0 to 5 have one
+    // byte error in every codeword (30% of them in point 5) and points 6 and 7 t errors.
+    task exact_points(int only);
+      int p15;
+      int p16;
+      p15 = line_period(15, 255);
+      p16 = line_period(16, 255);
+      // D = 15, lines 2 and 3 1/64 period later, pairs over DTU_PERIOD - 8, DINT_DELAY at the bound
+      if (only < 0 || only == 0)
+        pool_exact_point(15, 2, p15, 7, p15 / 64, p15 - 8, real'(p15), 1, 0);
+      // the same with all four lines starting together, at D = 15 and 16
+      if (only < 0 || only == 1)
+        pool_exact_point(15, 2, p15, 7, 0, p15 - 8, real'(p15), 1, 0);
+      if (only < 0 || only == 2)
+        pool_exact_point(16, 2, p16, 6, 0, p16 - 8, real'(p16), 1, 0);
+      // D = 16, lines 2 and 3 1/64 period later
+      if (only < 0 || only == 3)
+        pool_exact_point(16, 2, p16, 6, p16 / 64, p16 - 8, real'(p16), 1, 0);
+      // D = 15, 1/64 period apart, pairs over the whole period, steady-traffic DINT_DELAY
+      if (only < 0 || only == 4)
+        pool_exact_point(15, 2, p15, 7, p15 / 64, p15 - 1, real'(p15), 1, 1);
+      // D = 16 with DTU_PERIOD 8,648 and starts 8,648.3 cycles apart on average, exactly 400 Mb/s,
+      // pairs over 8,640 cycles, steady DINT_DELAY plus 20
+      if (only < 0 || only == 5)
+        pool_exact_point(16, 2, 8648, 8, 0, 8640, 8648.3, 2, 2);
+      // starts together with t errors in every codeword at the steady DINT_DELAY, D = 15 and 16
+      if (only < 0 || only == 6)
+        pool_rate_point(15, 2, 0);
+      if (only < 0 || only == 7)
+        pool_rate_point(16, 2, 0);
+    endtask
+
+    task test_pool_exact();
+      int only;
+      int d;
+      int r = 2;
+      int shift = 0;
+      int errors = 1;
+      int dint_mode = 0;
+      int span_short = 8;
+      int off1 = 0;
+      int off2 = 0;
+      int off3 = 0;
+      int period;
+      int count;
+      watchdog_edges = 2500000;
+      ready_mode = READY_ON;
+      if ($value$plusargs("xd=%d", d)) begin
+        // one point of a sweep: +xd=D +xr=R +xshift=S +xerr=E +xdint=M +xspan=cycles short of DTU_PERIOD,
+        // +xoff1= to +xoff3= a start offset of lines 1 to 3
+        period = line_period(d, 255);
+        void'($value$plusargs("xr=%d", r));
+        void'($value$plusargs("xshift=%d", shift));
+        void'($value$plusargs("xerr=%d", errors));
+        void'($value$plusargs("xdint=%d", dint_mode));
+        void'($value$plusargs("xspan=%d", span_short));
+        count = (60000 + period - 1) / period;
+        if (count < 7)
+          count = 7;
+        void'($value$plusargs("xoff1=%d", off1));
+        void'($value$plusargs("xoff2=%d", off2));
+        void'($value$plusargs("xoff3=%d", off3));
+        pool_exact_point(d, r, period, count, shift, period - span_short, real'(period), errors, dint_mode,
+                         off1, off2, off3);
+        return;
+      end
+      if (!$value$plusargs("exact=%d", only))
+        only = -1;
+      exact_points(only);
+    endtask
+
     // Every point runs to its end and reports its counts, and the run fails at its end if any did.
-    // +together_d=D +together_r=R runs only the point of lines ending together at D and R, and
+    // +together_d=D +together_r=R runs only the point of lines ending together at D and R (with
+    // +spread the t errors at random places, +data_seed=S its data, +together_count=K DTUs a line), and
     // +rate_d=D +rate_shift=S only the point of lines at exactly 400 Mb/s at D with R = 2.
     task test_pool_rate();
       int d;
       int r;
+      int s;
+      int count;
       watchdog_edges = 1500000;
       ready_mode = READY_ON;
       if ($value$plusargs("together_d=%d", d) && $value$plusargs("together_r=%d", r)) begin
-        pool_together_point(d, r, 7);
+        if (!$value$plusargs("data_seed=%d", s))
+          s = 0;
+        if (!$value$plusargs("together_count=%d", count)) begin
+          count = (60000 + line_period(d, 255) - 1) / line_period(d, 255);
+          if (count < 7)
+            count = 7;
+        end
+        pool_together_point(d, r, count, $test$plusargs("spread"), s);
         return;
       end
       if ($value$plusargs("rate_d=%d", d) && $value$plusargs("rate_shift=%d", r)) begin
@@ -3737,18 +3910,21 @@ package bench_pkg;
     task pool_points();
       pool_together_point(15, 2, 7);
       pool_together_point(15, 16, 7);
+      // the same with the t errors of every codeword at random places, from data seed 14
+      pool_together_point(15, 16, 7, 1, 14);
       pool_together_point(16, 2, 7);
       for (int d = 15; d <= 16; d++)
         pool_rate_point(d, 2, line_period(d, 255) / 64);
     endtask
 
-    // Lines held to exactly 400 Mb/s that also start together. The RTL refuses good DTUs for room
-    // here, so this run is kept out of the sign-off runs.
+    // Lines held to exactly 400 Mb/s that also start together (also the end of +test=workload)
     task test_pool_start();
       watchdog_edges = 1000000;
       ready_mode = READY_ON;
-      for (int d = 15; d <= 16; d++)
-        pool_rate_point(d, 2, 0);
+      exact_points(1);
+      exact_points(2);
+      exact_points(6);
+      exact_points(7);
     endtask
 
     task run();
@@ -3796,6 +3972,7 @@ package bench_pkg;
         end
         "poolrate": test_pool_rate();
         "poolstart": test_pool_start();
+        "poolexact": test_pool_exact();
         "heldblocks": test_held_blocks();
         default: fail($sformatf("unknown test %s", test_name));
       endcase

@@ -57,9 +57,12 @@ module gfast_fec_tb;
     end
   end
 
-  // APB clock, 20 ns, with its own phase
+  // APB clock, 20 ns, with its own phase (+pclk_phase=ns, 3.7 by default)
   initial begin
-    #3.7;
+    real pclk_phase;
+    pclk_phase = 3.7;
+    if ($value$plusargs("pclk_phase=%f", pclk_phase)) ;
+    #(pclk_phase);
     forever begin
       bus.pclk = 1;
       #10.0;
@@ -92,7 +95,7 @@ module gfast_fec_tb;
 
   // hard limit in simulated time as well
   initial begin
-    #12ms;
+    #20ms;
     $display("ERROR watchdog: simulated time limit");
     $display("BENCH FAIL watchdog");
     $finish;
