@@ -21,7 +21,8 @@ parser.add_argument("--start-nets", help="file of the nets to route first; all t
 parser.add_argument("--first-iterations", type=int, default=8)
 parser.add_argument("--iterations", type=int, default=16)
 parser.add_argument("--passes", type=int, default=4, help="router passes at most, the first included")
-parser.add_argument("--step", choices=["blocked", "route", "antennas", "finish"], help="one step, run by the stage itself")
+parser.add_argument("--step", choices=["blocked", "route", "antennas", "finish", "move"],
+                    help="one step, run by the stage itself")
 parser.add_argument("--read")
 parser.add_argument("--write")
 parser.add_argument("--result")
@@ -30,6 +31,7 @@ parser.add_argument("--layers")
 parser.add_argument("--drc-report")
 parser.add_argument("--repair", action="store_true")
 parser.add_argument("--release-near", help="file of marker boxes whose held neighbours are routed too")
+parser.add_argument("--stuck", help="file of markers against a supply rail whose cells are moved")
 args = parser.parse_args()
 
 tech = Tech()
@@ -426,6 +428,82 @@ def blocked_step():
     write_result({"blocked": blocked_nets(), "wireless": wireless_nets()})
 
 
+# Moving step
+# A marker that a signal net keeps from one pass to the next against a supply
+# rail cannot be cleared by routing held neighbours again, since the rail
+# stays. In run route-16 the ECO's new delay cell hold30646 kept a Metal1
+# short between its output net and VSS, on the rail beside _093797_, through
+# all four passes. So each cell on such a marker's signal nets within 2 um of
+# its box (no macro, no clock cell, nothing fixed) is moved by one cell width
+# at a time along its row, then one row up or down, with every other cell
+# locked, until the legaliser leaves it somewhere else. Its nets lose their
+# wires and are routed with the marker's nets in the next pass.
+def move_step():
+    global block
+    design.readDb(args.read)
+    block = design.getBlock()
+    dbu = block.getDbUnitsPerMicron()
+    reach = 2 * dbu
+    with open(args.stuck) as file:
+        stuck = json.load(file)
+    candidates = {}
+    for names, (_, x0, y0, x1, y1) in stuck:
+        box = (round(x0 * dbu) - reach, round(y0 * dbu) - reach, round(x1 * dbu) + reach, round(y1 * dbu) + reach)
+        for name in names:
+            net = block.findNet(name)
+            if net is None or net.isSpecial():
+                continue
+            for iterm in net.getITerms():
+                inst = iterm.getInst()
+                bbox = inst.getBBox()
+                if inst.getMaster().isBlock() or inst.getPlacementStatus() not in ("PLACED", "LOCKED"):
+                    continue
+                if any(other.getNet() is not None and other.getNet().getSigType() == "CLOCK"
+                       for other in inst.getITerms()):
+                    continue
+                if bbox.xMin() <= box[2] and bbox.xMax() >= box[0] and bbox.yMin() <= box[3] and bbox.yMax() >= box[1]:
+                    candidates[inst.getName()] = inst
+    moved = []
+    nets = set()
+    row_height = block.getRows()[0].getSite().getHeight()
+    for name, inst in sorted(candidates.items()):
+        start = inst.getLocation()
+        width = inst.getMaster().getWidth()
+        tries = [(dx * width, 0) for dx in (1, -1, 2, -2, 3, -3)] + [(0, row_height), (0, -row_height)]
+        others = [other for other in block.getInsts()
+                  if other.getPlacementStatus() == "PLACED" and other.getName() != name]
+        for other in others:
+            other.setPlacementStatus("LOCKED")
+        inst.setPlacementStatus("PLACED")
+        placed = None
+        for dx, dy in tries:
+            inst.setLocation(start[0] + dx, start[1] + dy)
+            inst.setPlacementStatus("PLACED")
+            tcl("apply_padding")
+            tcl("detailed_placement")
+            if tuple(inst.getLocation()) != tuple(start):
+                placed = inst.getLocation()
+                break
+        for other in others:
+            other.setPlacementStatus("PLACED")
+        if placed is None:
+            inst.setLocation(*start)
+            continue
+        moved.append(f"{name} {start[0] / dbu:.2f},{start[1] / dbu:.2f} to {placed[0] / dbu:.2f},{placed[1] / dbu:.2f}")
+        for iterm in inst.getITerms():
+            net = iterm.getNet()
+            if net is not None and not net.isSpecial():
+                if net.getWire() is not None:
+                    odb.dbWire_destroy(net.getWire())
+                nets.add(net.getName())
+    if moved:
+        tcl(f"set_routing_layers -signal {signal_layers}")
+        tcl("pin_access")
+        tcl("remove_access_point_copies")
+    design.writeDb(args.write)
+    write_result({"moved": moved, "nets": sorted(nets)})
+
+
 # Closing step
 def finish_step():
     global block
@@ -473,7 +551,7 @@ def finish_step():
 
 if args.step:
     {"blocked": blocked_step, "route": route_step, "antennas": antennas_step,
-     "finish": finish_step}[args.step]()
+     "finish": finish_step, "move": move_step}[args.step]()
     sys.exit(0)
 
 
@@ -597,10 +675,35 @@ def route_until_clean(label, groups, iterations):
             seen.update((tuple(names), tuple(box)) for names, box in zip(result["markers"], result["boxes"]))
         if not markers:
             return routed
-        release = [list(box) for names, box in sorted(seen & previous)
-                   if not any(name in trunk_names for name in names)]
+        kept = sorted(seen & previous)
+        release = [list(box) for names, box in kept if not any(name in trunk_names for name in names)]
+        # a rail marker counts as kept when the same nets had one in the pass before, wherever its box
+        stuck = [[list(names), list(box)] for names, box in sorted(seen)
+                 if names in {other for other, _ in previous}
+                 and any(name in special_names for name in names) and not any(name in trunk_names for name in names)]
         previous = seen
         groups = marker_groups(markers)
+        if stuck and number < args.passes:
+            stuck_file = os.path.join(work_dir, "stuck.json")
+            with open(stuck_file, "w") as file:
+                json.dump(stuck, file)
+            # A move that fails writes nothing, so the passes go on from the database as it was.
+            result = run_step("move", current, "--stuck", stuck_file)
+            step(f"{label} pass {number} move")
+            if result is None:
+                report.append(f"{label} pass {number} markers_on_rails {len(stuck)} move failed: {failures.pop()}")
+                result = {"moved": [], "nets": []}
+            else:
+                current = work_odb
+                report.append(f"{label} pass {number} markers_on_rails {len(stuck)} moved {len(result['moved'])}"
+                              + "".join(f"; {line}" for line in result["moved"]))
+            if result["nets"]:
+                signal = set(result["nets"])
+                for name, nets, layers in groups:
+                    if name == "signal":
+                        signal.update(nets)
+                groups = [group for group in groups if group[0] != "signal"] + \
+                    [("signal", sorted(signal), signal_layers)]
         if not groups:
             break
     failures.append(f"{label}: {len(markers)} router markers left")
