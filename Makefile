@@ -59,8 +59,9 @@ clock-figures: gds
 # Whole sign-off: the flow to GDS, the signoff command in full, then the own
 # checks. Every step runs even when an earlier one fails, and the target fails
 # at the end if any did. The own checks that read only the flow's database
-# (scan, reset, rules and clock figures) run beside the signoff command; current
-# density and the hand-off views read its results and run after it.
+# (scan, reset and rules) run beside the signoff command; current density, the
+# clock figures (on its parasitics) and the hand-off views read its results and
+# run after it.
 SIGNOFF_STEP = echo "== $$step"; if $$step; then echo "ok    $$step"; else echo "FAIL  $$step"; fi
 
 signoff: gds
@@ -68,11 +69,12 @@ signoff: gds
 	{ step="signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)"; $(SIGNOFF_STEP); } \
 	  > $(CHECKS)/signoff_run.log 2>&1 & \
 	for step in "$(MAKE) --no-print-directory scan-sim" "$(MAKE) --no-print-directory xprop-sim" \
-	    "$(MAKE) --no-print-directory rules-check" "$(MAKE) --no-print-directory clock-figures"; do \
+	    "$(MAKE) --no-print-directory rules-check"; do \
 	  $(SIGNOFF_STEP); \
 	done > $(CHECKS)/own_checks.log 2>&1; \
 	wait; \
-	for step in "$(MAKE) --no-print-directory current-density" "$(MAKE) --no-print-directory handoff"; do \
+	for step in "$(MAKE) --no-print-directory current-density" "$(MAKE) --no-print-directory clock-figures" \
+	    "$(MAKE) --no-print-directory handoff"; do \
 	  $(SIGNOFF_STEP); \
 	done > $(CHECKS)/after_signoff.log 2>&1; \
 	cat $(CHECKS)/signoff_run.log $(CHECKS)/own_checks.log $(CHECKS)/after_signoff.log | tee $(CHECKS)/signoff.log; \

@@ -19,8 +19,9 @@ models of the tracker. Flow checks are the placement stage's
 (``make place-check``) and ``scripts/check_floorplan.py``, and runs signoff-1
 and signoff-2 are ``make signoff`` on a clean checkout (see the run records). Every bench run
 of the sign-off set passes on the RTL at this revision, each at a DINT_DELAY
-no smaller than the safe value for its traffic. ``+test=poolstart`` fails
-(sixth review, case 3), and so does ``+test=heldblocks`` (case 4).
+no smaller than the safe value for its traffic. ``+test=poolstart`` and
+``+test=poolexact`` pass as well. ``+test=heldblocks`` fails (sixth review,
+case 4).
 
 First review
 ============
@@ -535,11 +536,14 @@ rate sum and was seen on the mended RTL.
        good DTUs are refused for room (18 of 28 at R 16). All four lines'
        odd codewords also go to the same lane in every round.
      - serious
-     - The lanes take critical lines (64 cycles of slack) first, then close
-       lines, then the rest, both in an order that puts the oldest block
-       first, and open no codeword of a line only because its next start
-       is near. The odd codeword of a block alternates lanes across all
-       lines (specification, Lane timing).
+     - At ``506759f`` the lanes took critical lines (64 cycles of slack)
+       first, then close lines (256 cycles), then the rest, both in an
+       order that puts the oldest block first. That left the case refused
+       with the errors at random places (seventh review, case 1). As built
+       now, the lanes take critical lines (128 cycles of slack) by slack
+       and then every other line in that order. The odd codeword of a
+       block alternates lanes across all lines (specification, Lane
+       timing).
      - ``+test=fourlines`` (pool points, lines ending together at D 15
        with R 2 and 16, and D 16; ``+test=poolrate`` runs them alone).
    * - 2
@@ -555,11 +559,11 @@ rate sum and was seen on the mended RTL.
      - As case 2 with all four lines starting together. 18 of 28 good DTUs
        are refused at D 15 and 20 of 24 at D 16.
      - serious
-     - Not mended. After the fix of case 1 the RTL still refuses 12 of 28
-       at D 15 and 15 of 24 at D 16 (specification, Open items, Pool at
-       exactly 400 Mb/s).
-     - ``+test=poolstart``, which fails and is not one of the sign-off
-       runs.
+     - Mended with case 1 of the seventh review: none is refused. On
+       ``506759f`` the RTL still refused 12 of 28 at D 15 and 15 of 24 at
+       D 16.
+     - ``+test=workload`` (exact-rate points 6 and 7),
+       ``+test=poolstart``.
    * - 4
      - Line 0 sends twelve D 3 DTUs at the full pair rate, 409 cycles
        apart, beside three held D 16 blocks (rates summing to 1.74 Gb/s)
@@ -567,10 +571,79 @@ rate sum and was seen on the mended RTL.
        the RTL of ``506759f``, the mend of case 1: the lanes take the three
        older blocks first, and line 0's last block, with no DTU after it,
        never becomes close. Its last report comes 3,253 cycles after its
-       acknowledgment.
+       acknowledgment. As built now (critical at 128 cycles, no close
+       lines), its last two DTUs are late and none overruns; with the
+       critical threshold at 64 cycles, 11 of its 12 DTUs overran.
      - minor
      - Not mended. The traffic is beyond the rate sum and the DINT_DELAY
        below the bound for it. The lanes' order follows block age, not
        each line's DINT_DELAY.
      - ``+test=heldblocks``, which fails and is not one of the sign-off
        runs.
+
+
+Seventh review, the pool at exactly 400 Mb/s
+============================================
+
+Each case keeps the traffic contract (rate sum, read-out sum, DTU_PERIOD and
+the tags) with WAIT = 0 on every line and every DTU good and in order, and
+was seen at the ports of the RTL of ``506759f``. A refused SID is not sent
+again, so a refusal also refuses the line's later DTUs as ahead of a gap.
+The mend is one RTL change (3357aef): the lanes take no close line ahead
+of the oldest block, and a line is critical below 128 cycles of slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 31 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Sixth review's case 1 at R 16 and DINT_DELAY 32,736, with the 8
+       errors of every codeword at random places. The lanes take every line
+       below 256 cycles of slack ahead of the oldest block, so all four
+       lines are held at 256 cycles, their read-outs end within 33 cycles
+       of each other about 7,180 cycles after the blocks ended, and the
+       four DTUs finish together. 5 of 28 good DTUs are refused for room
+       (data seed 14; 0 to 8 of 28 with data seeds 1 to 9), and 16 of 28
+       on release 1.1.
+     - serious
+     - The lanes take only critical lines (below 128 cycles of slack)
+       ahead of the line order. The lines behind the oldest block are held
+       at about 128 cycles, no faster than their writers need, and the
+       oldest block takes everything else, so the DTUs of a round finish
+       one after another (specification, Lane timing).
+     - ``+test=fourlines`` (its pool point with data seed 14;
+       ``+test=poolrate`` runs the pool points alone).
+   * - 2
+     - Four lines held to exactly 400 Mb/s at N 255, R 2, D 15,
+       DTU_PERIOD 8,108, seven DTUs a line, pairs spread evenly over
+       DTU_PERIOD - 8 cycles, one byte error in every codeword, DINT_DELAY
+       at the bound (32,631), lines 2 and 3 126 cycles later than lines 0
+       and 1. 12 of 28 are refused, and 12 of 28 with pairs over the whole
+       period at the steady DINT_DELAY (14,484).
+     - serious
+     - As case 1.
+     - ``+test=workload`` (exact-rate points 0 and 4), ``+test=poolexact``.
+   * - 3
+     - As case 2 with all four lines starting together: 12 of 28 refused at
+       D 15. At D 16 (DTU_PERIOD 8,649, six DTUs a line, DINT_DELAY 34,209)
+       this bench's form refuses none on ``506759f``; with t errors in
+       every codeword at the steady DINT_DELAY it refuses 15 of 24 (sixth
+       review, case 3).
+     - serious
+     - As case 1.
+     - ``+test=workload`` (exact-rate points 1, 2, 6 and 7),
+       ``+test=poolstart``.
+   * - 4
+     - D 16, R 2, DTU_PERIOD 8,648, starts 8,648.3 cycles apart on average
+       (exactly 400 Mb/s), pairs over 8,640 cycles, one byte error in 30%
+       of the codewords at random, the steady DINT_DELAY plus 20, the four
+       lines starting together. This bench's form refuses none on
+       ``506759f`` either; it is kept as a check of the mend.
+     - serious
+     - As case 1.
+     - ``+test=workload`` (exact-rate point 5).

@@ -13,7 +13,7 @@ and +0.0266 ns of hold slack at fast, and the same run built and checked
 the hand-off views. Every figure below comes from that run and names it.
 The ports, outline, pin positions, reserved tracks and supply straps are
 those of the previous release database (run signoff-10), so a chip
-floorplan made for that one still fits. The current RTL (506759f) changes
+floorplan made for that one still fits. The current RTL (3357aef) changes
 the decoder lanes' scheduling and keeps the ports; its layout has not been
 signed off yet, so these notes stay with release 1.1's database.
 
@@ -21,13 +21,16 @@ The rules check passes rules a, b and c on this database: 100.000% of the
 clock trunk length (1,152 trunk nets) lies on Metal4 and Metal5, and no
 shape stands on a reserved Metal5 track (rules check, run signoff-11).
 
-Two requirements are still open (gfast_fec specification, Open items). At
-four lines of 400 Mb/s with D = 13 to 16 no good DTU can wait behind a gap.
-On the RTL of this database, four lines whose DTUs end together at D = 15,
-or held to exactly 400 Mb/s at D = 15 and 16, can have good DTUs refused
-for room with WAIT = 0. The current RTL refuses none when the DTUs end
-together, and still refuses some when the lines are held to exactly
-400 Mb/s and start together.
+Two requirements are still open for this database (gfast_fec
+specification, Open items). At four lines of 400 Mb/s with D = 13 to 16 no
+good DTU can wait behind a gap. On the RTL of this database, four lines
+whose DTUs end together at D = 15, or held to exactly 400 Mb/s at D = 15
+and 16, have good DTUs refused for room with WAIT = 0: 16 of 28 with the
+DTUs ending together at R = 16 and the errors at random places, 12 to 22 of
+28 at D = 15 and 10 to 20 of 24 at D = 16 at exactly 400 Mb/s, and none
+with errors in 30% of the codewords at D = 16 (the bench of 3357aef run
+on the RTL of 98f982e). The current RTL refuses none in
+these cases, and at D = 14 leaves room for one DTU behind a gap.
 These open items are why the sign-off command's release
 mode (``signoff run --release``) was not run. The views below are rebuilt
 whenever the database changes.

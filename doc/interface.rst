@@ -454,18 +454,19 @@ waiting rooms within the pool's 64 pages of 256 bytes:
 
 S is the steady need of the lines' configuration, which the specification
 tabulates (Reorder pool and capacity) for four lines at 400 Mb/s and N = 255.
-Where the table gives no figure, software can use S = 4 ceil(P/256) + 9 with
+Where the table gives no figure, software can use S = 4 ceil(P/256) + 6 with
 the largest P of the enabled lines, a bound that held at every point the cycle
 model checked (four lines of one code). Where that exceeds 64 pages, as for one
-line alone at D = 14 to 16 (65, 69 and 73 pages), no WAIT meets the rule and
+line alone at D = 15 and 16 (66 and 70 pages), no WAIT meets the rule and
 WAIT must be 0. Within the rule, every good DTU up to WAIT behind a gap waits
 and leaves in SID order, and the next one is acknowledged bad and counted in
 NOROOM. For example, four lines at D = 8, N = 255, R = 16 allow WAIT = 4 on one
-line, while at D = 13 to 16 the rule leaves no room and WAIT must be 0. With
-WAIT = 0, four lines at 400 Mb/s whose DTUs end together have no good DTU
-refused for room at any D, and lines held to exactly 400 Mb/s whose DTUs also
-start together still have some refused at D = 15 and 16 (specification, Open
-items).
+line, at D = 14 WAIT = 1 on one line, while at D = 13, 15 and 16 the rule
+leaves no room and WAIT must be 0. With WAIT = 0, four lines at 400 Mb/s have
+no good DTU refused for room at any D from 1 to 16 in the cycle model, and on
+the RTL none with the DTUs ending together at D = 15 and 16, nor with the
+lines held to exactly 400 Mb/s at D = 15 and 16, starting together or 1/64
+period apart (specification, Reorder pool and capacity).
 
 APB accesses
 ------------

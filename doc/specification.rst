@@ -215,11 +215,9 @@ Lane timing
 
 A lane fetches syndrome work from its rings among the lines whose ring in
 that lane holds words and that are not held by the solver queue (below). The
-read-out ranks the lines in three ways. A line is close when its slack is
-below 256 cycles, and critical when it is close and its slack is below 64
-cycles. Critical lines go first, least slack first, and close lines next. Close
-lines, and then all the others, go in the read-out's line order, which puts
-the oldest work first:
+read-out ranks the lines in two ways. A line is critical when its slack is
+below 128 cycles. Critical lines go first, least slack first, and all the
+others go in the read-out's line order, which puts the oldest work first:
 
 1. Due lines, which have no block in the read-out and whose next block
    completes within 256 cycles at the full pair rate, soonest first.
@@ -239,21 +237,22 @@ completion at the full pair rate and the next start, no sooner than
 DTU_PERIOD after the last one. Until then the lanes must clear the line's
 rings, or the read-out of that block stalls on them.
 
-A close line whose block the read-out holds, while its next DTU has not yet
-started, is short of time only by the wait for that start. A lane does not
-open a new codeword of such a line until the line's ring in that lane holds
-56 words, because until then the read-out can go on filling the ring by
-itself. A codeword already open goes on.
-
-The line order and this rule serve the pool. Four lines at 400 Mb/s whose
-DTUs end together must each be read about as fast as their writers fill the
-next block, so their DTUs finish close together in any order, holding 60
-pages at D = 15. Had the lanes opened a codeword of every line as soon as
-the next blocks ended, each taking pages, the pool would run out before the
-earlier DTUs leave. The lanes instead finish the oldest block first, take a
-line out of that order only at 64 cycles of slack, and open no line early
-only because its next start is near, so the first DTU leaves the pool before
-the next round needs most of its pages (``+test=fourlines``).
+The order serves the pool. Four lines at 400 Mb/s take about 94% of the
+lanes (Waiting room at the standard configuration), so while the next
+blocks are written every line must be read at least as fast as its writer
+and little is left over. A line behind the oldest block is read only when
+it becomes critical, so it is held at about 128 cycles of slack, no faster
+than its writer needs, and everything else goes to the oldest block. That
+block's DTU then finishes well before the others and leaves the pool, and
+the next oldest takes the lead, so the lines' DTUs finish one after the
+other at every phase that was run (``+test=fourlines``, ``+test=workload``,
+Reorder pool and capacity). Lines below 256 cycles are not taken ahead of
+the oldest block: every line would then be held at 256 cycles, the oldest
+block could not get ahead, and the four DTUs of a round would finish
+together and fill the pool. The threshold of 128 cycles is what a line at
+the full pair rate beside older blocks needs against the lanes' stalls; at
+64 cycles a D = 3 line beside three held blocks, beyond the rate sum,
+overruns (Open items, Held blocks beyond the rate sum).
 
 A finished syndrome set moves into a two-entry queue in front of the solver in the cycle its last byte
 enters, which frees the line's context at once, so a line with short
@@ -547,15 +546,24 @@ its own held payload write. Each lane issues at most one payload write every
 
 The pool holds what is written and not yet read. In steady traffic a line's
 DTU is written during its decoding, about one DTU period, and read out soon
-after its last codeword. The worst phase is four lines whose DTUs end
-together, because each line's read-out must then keep pace with its next
-block and they finish decoding close together. Four lines at 400 Mb/s and
-D = 16, N = 255 need 58 pages at R = 2 and 54 at R = 16 in that phase, and
-18 to 19 pages when their ends are a quarter period apart. At D = 15 they
-need 60 pages. At every D from 1 to 16, with R = 2 or 16, no DTU is refused
-(cycle model, ``python3 -m model.report --pool``, and ``+test=fourlines`` on
-the RTL at D = 15 and 16). What is left over is room for DTUs waiting
-behind a gap.
+after its last codeword. The worst phases are four lines whose DTUs end or
+start together, because each line's read-out must then keep pace with its
+next block while the lanes finish the oldest block first (Lane timing). Four
+lines at 400 Mb/s and D = 16, N = 255 need 46 pages at R = 2 and 43 at
+R = 16 with their DTUs ending together, and 18 to 19 pages when their ends
+are a quarter period apart. At D = 15 they need 58 and 55 pages. With each
+line held to exactly 400 Mb/s the worst of ten start phases needs 54 and 52
+pages at D = 13, 44 and 43 at D = 14, 58 and 55 at D = 15, and 52 and 50 at
+D = 16 (``python3 -m model.report --policies``, which runs these phases at
+D = 13 to 16 only). At every D from 1 to 16, with R = 2 or 16, no DTU is
+refused in the cycle model (``--pool``), nor at D = 13 to 16 at exactly
+400 Mb/s (``--policies``). On the RTL none is refused with the lines ending
+together at D = 15 and 16 (``+test=fourlines``), at exactly 400 Mb/s at
+D = 15 and 16 with the lines starting together or 1/64 period apart
+(``+test=workload``), and in 96 random exact-rate points at D = 7 to 16
+with R from 2 to 16, random start offsets, pacings, errors and DINT_DELAY
+(``python3 scripts/pool_sweep.py``). What is left over is room for DTUs
+waiting behind a gap.
 
 The waiting room of line l is WAIT_l DTUs (register BUF, 0 to 7). Software
 must keep
@@ -569,17 +577,17 @@ below. With that, every good DTU up to WAIT behind a gap waits and leaves in
 SID order, and the next one is acknowledged bad and counted in NOROOM. A
 setting above the rule is not refused, but then a line's DTUs can be decided
 NOROOM for lack of a page while another line's DTUs wait. For four lines at
-N = 255, S is at most 60 pages (table below), so WAIT = 0 always meets the
+N = 255, S is at most 58 pages (table below), so WAIT = 0 always meets the
 rule. For configurations that the table does not give, S <= 4 ceil(P/256) +
-9 held at every point the model checked (five other codes at N = 64 to 200
+6 held at every point the model checked (five other codes at N = 64 to 200
 among them), and software can use that bound with the largest P of the
-enabled lines. The constant comes from D = 7 and 9, where S is 37 and 45
-pages against four DTUs of 7 and 9. Every point checked had four lines of
+enabled lines. The constant comes from D = 1 at R = 16, where S is 10
+pages against four DTUs of one page. Every point checked had four lines of
 one code, so the bound counts four lines even when fewer are enabled. Where
-it exceeds 64 pages, as for one line alone at D = 14 to 16 (65, 69 and 73
+it exceeds 64 pages, as for one line alone at D = 15 and 16 (66 and 70
 pages), no WAIT meets the rule and WAIT must be 0.
 
-.. list-table:: Steady need of four lines at 400 Mb/s, N = 255, ending together (cycle model, ``--pool``)
+.. list-table:: Steady need of four lines at 400 Mb/s, N = 255: ending together (cycle model, ``--pool``), and at D = 13 to 16 the worse of that and the exact-rate phases (``--policies``)
    :header-rows: 1
    :widths: 8 18 18 28 28
 
@@ -600,84 +608,85 @@ pages), no WAIT meets the rule and WAIT must be 0.
      - none
    * - 3
      - 3 / 3
-     - 18 / 18
+     - 17 / 16
      - 7 / 7
      - none
    * - 4
      - 4 / 4
-     - 19 / 19
+     - 16 / 15
      - 7 / 7
      - none
    * - 5
      - 5 / 5
-     - 28 / 27
+     - 23 / 22
      - 7 / 7
      - none
    * - 6
      - 6 / 6
-     - 30 / 29
-     - 5 / 5
+     - 18 / 18
+     - 7 / 7
      - none
    * - 7
      - 7 / 7
-     - 37 / 37
-     - 3 / 3
+     - 30 / 29
+     - 4 / 5
      - none
    * - 8
      - 8 / 8
-     - 30 / 30
+     - 27 / 26
      - 4 / 4
      - none
    * - 9
      - 9 / 9
-     - 45 / 45
-     - 2 / 2
+     - 36 / 36
+     - 3 / 3
      - none
    * - 10
      - 10 / 10
-     - 36 / 36
-     - 2 / 2
+     - 30 / 30
+     - 3 / 3
      - none
    * - 11
      - 11 / 11
-     - 51 / 52
+     - 44 / 44
      - 1 / 1
      - none
    * - 12
      - 12 / 12
-     - 46 / 46
-     - 1 / 1
+     - 36 / 36
+     - 2 / 2
      - none
    * - 13
      - 13 / 13
-     - 57 / 56
+     - 54 / 52
      - 0 / 0
      - none
    * - 14
      - 14 / 14
-     - 54 / 54
-     - 0 / 0
+     - 44 / 43
+     - 1 / 1
      - none
    * - 15
      - 15 / 15
-     - 60 / 60
+     - 58 / 55
      - 0 / 0
      - none
    * - 16
      - 16 / 15
-     - 58 / 54
+     - 52 / 50
      - 0 / 0
      - none
 
-For example, four lines at D = 8, N = 255, R = 16 need S = 30 pages, which
-leaves 34 pages, so one line can hold four DTUs of 8 pages behind a gap
+For example, four lines at D = 8, N = 255, R = 16 need S = 26 pages, which
+leaves 38 pages, so one line can hold four DTUs of 8 pages behind a gap
 (WAIT = 4) while the others keep WAIT = 0. The model runs the rule's edge at
-D = 10 (WAIT = 2): line 0 loses SID 2, which comes again two DTUs later, and
-SIDs 3 and 4 wait and leave in order. One past the edge, at D = 11 with
-WAIT = 1, SID 4 is acknowledged bad (NOROOM), sent again and delivered in
-order. At D = 13 to 16 the four lines leave no room for a whole DTU, so no
-good DTU can wait behind a gap at the standard configuration (see Open
-items).
+D = 12 (WAIT = 2): line 0 loses SID 2, which comes again two DTUs later, and
+SIDs 3 and 4 wait and leave in order. One past the edge, at D = 13 with
+WAIT = 1 and the DTUs ending together (47 to 50 pages), SID 4 is
+acknowledged bad (NOROOM), sent again and delivered in order; with WAIT = 2
+the pool runs short. At D = 13, 15 and 16 the worst phase leaves no room for
+a whole DTU, so no good DTU can wait behind a gap at the standard
+configuration (see Open items), and at D = 14 one line may hold one.
 
 The limit follows from the lanes' margin. Two lanes decode 2 bytes per cycle,
 and four lines at 400 Mb/s offer 4 x 0.4718 = 1.887, so the lanes have 6.0%
@@ -729,19 +738,23 @@ DTU. So the pool holds one whole DTU and three partial ones at that cycle
 The figure takes each line's decoding as far as its arrival. That holds while
 the read-out keeps every line as far ahead of its writer as the line's two
 rings can hold (512 bytes, which the 256-cycle urgency of the read-out
-aims at). A read-out with less lead can park the difference in the rings and
-hold fewer pages. At D = 15 and 16 no read-out or lane order at this lead
-leaves room for a whole DTU, because 9 to 13 pages are left against DTUs of
-15 or 16. At D = 13 and 14 the bound leaves room for one DTU, but the built
-order does not reach it (60 and 54 pages at the worst phase, table below).
+aims at). A lane order with less lead parks the difference in the rings and
+holds fewer pages. At this lead no order leaves room for a whole DTU at
+D = 15 and 16, because 9 to 13 pages are left against DTUs of 15 or 16. The
+built lanes read the lines behind the oldest block only when they are
+critical, about 128 cycles ahead of their writers, so at D = 16 they hold
+fewer pages than the figure. At the worst phase the built order leaves room
+for one whole DTU at D = 14 and none at D = 13, 15 and 16 (table below).
 
 The cycle model agrees. The table gives the pages needed at the worst of ten
 start phases (the lines together, staggered, or in pairs, up to 1/8 period
 apart), with each line held to exactly 400 Mb/s and a large pool
-(``python3 -m model.report --policies``). "Lanes oldest first" has the lanes
-follow the read-out's order (rule ``syndrome = priority``), and the last
-order also lowers the urgency threshold to 128 cycles. Both are variants of
-the order before ``66ef4f9``, and neither is built.
+(``python3 -m model.report --policies``). The second row is the order of
+``506759f``, whose lanes took close lines (256 cycles) ahead of the oldest
+block. "Lanes oldest first" has the lanes follow the read-out's order (rule
+``syndrome = priority``), and the last order also lowers the urgency
+threshold to 128 cycles. Both are variants of the order before ``66ef4f9``,
+and neither is built.
 
 .. list-table:: Pages needed at the worst phase, D = 13 to 16, R = 2 / 16
    :header-rows: 1
@@ -754,6 +767,12 @@ the order before ``66ef4f9``, and neither is built.
      - D = 16
      - Whole DTUs that fit
    * - Built
+     - 54 / 52
+     - 44 / 43
+     - 58 / 55
+     - 52 / 50
+     - one at D = 14
+   * - Critical, close, then in order (``506759f``)
      - 60 / 60
      - 54 / 54
      - 68 / 67
@@ -779,20 +798,23 @@ the order before ``66ef4f9``, and neither is built.
      - one at D = 14, and at D = 13 with R = 16 (13 pages left)
 
 The worst cases of ``--report`` and ``--rules`` (24 cases) were also run
-with these orders. With the threshold at 64 cycles a D = 3 line beside three
-held blocks overruns 7 DTUs, so the lead cannot be cut much further. The two
-orders in the table had no late or overrun DTU there, but DINT_DELAY was
-derived for the built order and random traffic was not run with them. Reserving pages for the waiting
+with the last two orders. With the read-out's urgency threshold at 64 cycles
+a D = 3 line beside three held blocks overruns 7 DTUs, so the lead cannot be
+cut much further. The two orders had no late or overrun DTU there, but
+DINT_DELAY was derived for the built order and random traffic was not run
+with them. The built order has no late or overrun DTU in the seven cases of
+``--rules``. Reserving pages for the waiting
 room or giving pages back sooner cannot help. A good DTU's pages can go back
 only after its decision and at the egress's 4 bytes per cycle, which the
 pool already does, and reserved pages are taken from the DTUs in decoding,
 which then go short. These two were argued, not run.
 
-Note that the steady need S above was measured with the lines sharing the
-stream pair by pair or a quarter period apart. With each line held to
-exactly 400 Mb/s the built rules need more at D = 14 and 16, and at D = 15
-with R = 2 (69 pages against 68), as the table above shows. At 64 pages they
-refuse DTUs at D = 15 and 16 with WAIT = 0 (Open items).
+Note that the model's steady need (``--pool``) is measured with the lines
+sharing the stream pair by pair or a quarter period apart. With each line
+held to exactly 400 Mb/s the built rules need more at D = 13 and 16 (54 and
+52 pages at R = 2, against 50 and 46), and the table of S above takes the
+larger. At 64 pages they refuse no DTU at D = 13 to 16 at exactly 400 Mb/s
+(``--policies``).
 
 Tags and DTUs in flight
 -----------------------
@@ -1856,8 +1878,9 @@ sites and rows.
 
 The mends after the freeze add cells on the fixed outline. The netlist of
 ``98f982e`` holds 1,524,136 um2 of cells (87,521 cells) and starts at
-0.5239, and that of ``506759f`` (87,651 cells) at 0.5241. The floorplan check holds the current netlist's starting
-utilization to 51.5% to 52.5%, which is 52% to the nearest half point, and
+0.5239, that of ``506759f`` (87,651 cells) at 0.5241, and the current one
+(87,106 cells, 1,516,822 um2, flow run route-17) at 0.5227. The floorplan
+check holds the current netlist's starting utilization to 51.5% to 52.5%, which is 52% to the nearest half point, and
 the die area to the value fixed at the freeze.
 
 
@@ -2151,82 +2174,35 @@ requirement stands unchanged.
 Waiting room at the standard configuration
 ------------------------------------------
 
-Four lines at 400 Mb/s with D = 13 to 16 at N = 255 need 54 to 60 of the
-pool's 64 pages in steady traffic at the worst phase (Reorder pool and
-capacity), which leaves no room for a whole DTU. So at the standard
-configuration WAIT must be 0 on every line, a good DTU ahead of a gap is
-acknowledged bad (NOROOM) and the far end sends it again, while the
+Four lines at 400 Mb/s with D = 13, 15 and 16 at N = 255 need 50 to 58 of
+the pool's 64 pages at the worst phase (Reorder pool and capacity), which
+leaves no room for a whole DTU, and at D = 14 they leave room for one. So at
+the standard configuration WAIT must be 0 on every line, a good DTU ahead of
+a gap is acknowledged bad (NOROOM) and the far end sends it again, while the
 requirement has good DTUs behind a gap wait in the 16 KB buffer. The full
 rate itself is met: the workload run delivers 1,600.9 Mb/s. A line whose
 neighbours send smaller DTUs, or fewer lines, leave room by the capacity rule.
 
 The limit is the lanes' margin of 6.0% over four lines at 400 Mb/s. With
 four blocks ending together the first DTU cannot finish before 0.807 of a
-DTU period, and the pool then holds at least 51 to 55 pages at D = 15 and 16
-whatever the read-out order, so a DTU of 15 or 16 pages never fits in the two
-1024x64 banks there. Only more pool or more lane throughput can change that.
-At D = 13 and 14 a lane order that follows the read-out, with urgency at 128
-cycles, leaves room for one DTU in the cycle model, but the RTL does not have
-it.
-
-Pool at exactly 400 Mb/s
-------------------------
-
-With each of four lines held to exactly 400 Mb/s and their DTUs starting
-together, good DTUs are still refused for room with WAIT = 0. Each line's
-pairs are spread evenly over its DTU_PERIOD, so every writer runs from the
-first cycle of the next DTU and the read-out finds every line short of time
-as soon as the blocks end. The lanes must then take all four lines at once
-while the previous DTUs, 60 pages at D = 15 and 64 at D = 16, still wait for
-their last codewords. At D = 15 the lanes' work for a round (about 7,900
-cycles at N + 8 cycles a codeword) and the last codeword's search and
-correction (about 270 cycles) together exceed DTU_PERIOD (8,108), so the
-previous DTUs are never
-complete when the next ones begin, and the pool's 4 spare pages run out.
-
-The testbench drives this traffic into the RTL, with t errors in every
-codeword, R = 2 and the steady DINT_DELAY. ``+test=poolstart`` holds the
-phase with the lines starting together and fails. The other points run at
-the end of ``+test=fourlines``, one of the sign-off runs, and alone as
-``+test=poolrate``, and pass. A refused SID is not sent again, so each
-refusal also refuses the line's later DTUs as ahead of a gap.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Case, R = 2
-     - Refused for room (NOROOM)
-     - Delivered
-   * - D = 15, starts together
-     - 12 of 28
-     - 16
-   * - D = 15, lines 2 and 3 126 cycles later
-     - none
-     - 28
-   * - D = 16, starts together
-     - 15 of 24
-     - 9
-   * - D = 16, lines 2 and 3 135 cycles later
-     - none
-     - 24
-
-The cycle model (``python3 -m model.report --policies``) refuses 12 of 28 at
-D = 15 with R = 2 and 18 of 28 with R = 16 for starts together, and none at
-D = 16 (Model and RTL at exactly 400 Mb/s).
+DTU period, and the other lines must by then have decoded about what their
+next blocks have brought, so a DTU of 15 or 16 pages does not fit beside
+them in the two 1024x64 banks at D = 15, nor at D = 16 at the worst phase.
+Only more pool or more lane throughput can change that.
 
 Model and RTL at exactly 400 Mb/s
 ---------------------------------
 
-For four lines whose DTUs end together, and for lines held to exactly
-400 Mb/s one sixty-fourth of a period apart, the cycle model and the RTL
-agree that no DTU is refused at D = 15 and 16. With the lines at exactly
-400 Mb/s and starting together they agree at D = 15 (12 of 28 refused at
-R = 2), but at D = 16 the model refuses none, with 62 pages at its peak,
-while the RTL refuses 15 of 24. The model leaves out the pool's page
-lookups, the lanes' last-resort fetch of a held line and the egress's pacing
-under the lanes' traffic. A stall of 4 or 8 cycles a codeword in the model,
-as a stand-in for the lookups, left D = 16 without a refusal, so the lookups
-alone do not explain it. The cause is not known.
+With four lines held to exactly 400 Mb/s, starting together or 1/64 period
+apart, the cycle model (``--policies``) and the RTL (``+test=workload``,
+``+test=poolexact``) agree that no DTU is refused at D = 15 and 16. The
+model leaves out the pool's page lookups, the lanes' last-resort fetch of a
+held line and the egress's pacing under the lanes' traffic, so its pages are
+not the RTL's cycle for cycle. For a line beyond the rate sum beside three
+held blocks the model's case (``--rules`` case 6, at the DINT_DELAY the
+model derives for it) has no DTU late or overrun, while the RTL at
+DINT_DELAY 2,600 has two late (Held blocks beyond the rate sum); the two
+were not run at one DINT_DELAY.
 
 Egress rate
 -----------
@@ -2236,6 +2212,19 @@ write or correction holds the bank. In the workload run, packets had 2,050
 idle cycles (7,073 before the three-word queue and the early page lookup),
 and between the packets of DTUs released back to back it spends 6 cycles.
 Pages are then held longer than the capacity figures assume.
+
+Held blocks beyond the rate sum
+-------------------------------
+
+Line 0 sending twelve D = 3 DTUs at the full pair rate, 409 cycles apart,
+beside three held D = 16 blocks (rates summing to 1.74 Gb/s, beyond the rate
+sum) at DINT_DELAY 2,600, the most that its eight tags allow, has its last
+two DTUs late (``+test=heldblocks``, which fails and is kept out of the
+sign-off runs). The lanes take the three older blocks first and line 0 only
+when it is critical, so its slack stays near 128 cycles and its last
+blocks are reported after their acknowledgment time. The lanes' order
+follows block age, not each line's DINT_DELAY. With the critical threshold
+at 64 cycles the same traffic overran 11 of the 12 DTUs.
 
 Read-out and lane rules
 -----------------------
@@ -2261,12 +2250,13 @@ earlier forms.
        read-out held its block, a D = 3 line beside three held blocks
        overran. Named also after that, two D = 1 lines with DTUs open held
        the name and a D = 16 line overran (``--rules`` cases 6 and 7)
-     - The lanes fetch from the read-out's critical and close lines first,
-       also once a line's block has been read out, and then in the
-       read-out's line order, oldest work first (``+test=fourlines``,
-       ``+test=steady``, ``+test=urgency``; ``+test=heldblocks`` holds the
-       case of a D = 3 line beside three held blocks, which no longer
-       overruns but has its last DTU late, Open items)
+     - The lanes fetch from the read-out's critical lines first (below
+       128 cycles of slack), also once a line's block has been read out,
+       and then in the read-out's line order, oldest work first
+       (``+test=fourlines``, ``+test=steady``, ``+test=urgency``;
+       ``+test=heldblocks`` holds the case of a D = 3 line beside three
+       held blocks, beyond the rate sum, which does not overrun but has its
+       last two DTUs late, Held blocks below)
    * - 2
      - Read-out ties go to the lower line
      - A D = 16 block waits behind two lines that send D = 2 DTUs back to

@@ -60,3 +60,7 @@ route-16,2026-12-25,make gds from a clean clone of 506759f (12 threads),route,-0
 route-16-closure1,2026-12-25,closure round 1 of run route-16 (rounds 2 and 3 unchanged),closure1,0.071,0.000,0.012,0,0,n/a,n/a,runs/route-16.rst
 route-16-trunks,2026-12-25,trunk stage without fallback of run route-16; best routed database of 506759f,trunks,0.075,0.000,0.023,0,0,n/a,n/a,runs/route-16.rst
 route-16-eco,2026-12-25,ECO stage of run route-16: hold repair to +0.057 ns; routing left one Metal1 short (VSS and net30638); run stopped,eco,0.075,0.000,0.057,0,1,n/a,n/a,runs/route-16.rst
+route-17,2026-12-26,make gds of 3357aef with the flow of d142b63 from an empty folder (12 threads),route,-0.456,-6.072,-0.091,0,0,n/a,n/a,runs/route-17.rst
+route-17-closure1,2026-12-26,closure round 1 of run route-17 (rounds 2 and 3 unchanged),closure1,0.111,0.000,0.027,0,0,n/a,n/a,runs/route-17.rst
+route-17-trunks,2026-12-26,trunk stage of run route-17 with the fallback at 20 um (136 nets),trunks,0.096,0.000,0.027,0,0,n/a,n/a,runs/route-17.rst
+route-17-final,2026-12-26,ECO (hold +0.027 to +0.041 ns on estimates; 37 nets routed clean) and final stage of run route-17,final,0.096,0.000,0.027,0,0,n/a,n/a,runs/route-17.rst

@@ -9,53 +9,58 @@ one flat block on IHP SG13G2 with eight SRAMs, clocked at 105.984 MHz.
 
 ![Routed gfast_fec](doc/layout.png)
 
-The picture is the final database of run route-15, of the RTL of `98f982e`
+The picture is the final database of run route-17, of the RTL of `3357aef`
 (north and south rows of deinterleave RAMs and reorder banks, the two
 codeword RAMs in the logic band, Metal5 in orange), written by
 `scripts/layout_picture.py`. The strip below it is a close view of the grid
 and the reserved Metal5 tracks.
 
-**Status: the RTL is at `506759f`, which mends the pool's fault at four
-lines of 400 Mb/s, and it has no signed-off layout yet. Its layout run
-route-16 stopped in the ECO stage with one router marker (a Metal1 short
-between VSS and a new hold cell's net), so there is no release of it. The
-latest release is 1.1, one `make signoff` of `98f982e` (run signoff-11),
-which gives SIGNOFF PASS with 29 checks, and its database is the one the
-integration notes describe.** The mend (design review, sixth review) has
-the lanes finish the oldest block first, take a line out of that order only
-when it is critical, open no line early only because its next start is
-near, and share one toggle for the odd codeword of odd-depth blocks. Four
-lines whose DTUs end together, and lines held to exactly 400 Mb/s one
-sixty-fourth of a period apart, now have no good DTU refused for room at
-D = 15 and 16 (`+test=fourlines`, whose pool points fail on `98f982e`).
-Lines held to exactly 400 Mb/s that also start together still have good
-DTUs refused, and a line beyond the rate sum beside three held blocks has
-its last DTU late; both are open, with failing bench runs kept out of the
-sign-off set. Commit `88b8ee8` changes only comments in `rtl/`, and
-synthesis of it gives a netlist of the same digest as `506759f`. Release
-1.0 is one `make signoff` of `821c5b0` (run signoff-7) on the outline of
-the first RTL freeze. No ECO script or metal patch exists for any release,
-so none is kept in the tree. Layout figures below are those of release 1.1
-(run signoff-11, RTL `98f982e`) unless a row names another run.
+**Status: the RTL is at `3357aef`, which mends the pool's fault at four
+lines of 400 Mb/s (design review, sixth and seventh reviews). Its layout run route-17, `make gds` from an
+empty folder, reached the GDS with setup +0.096 ns and hold +0.027 ns at
+fast on the flow's extraction and no router marker, but its `make signoff`
+(run signoff-12) had not finished when this landed, so the mend has no
+signed-off layout and no release yet.
+Release 1.1, one `make signoff` of `98f982e` (run signoff-11), gives
+SIGNOFF PASS with 29 checks, and its database is the one the integration
+notes describe.** The mend has the lanes take a line ahead of the oldest
+block only when it is critical (below 128 cycles of slack), and otherwise
+finish the oldest block first, so the lines behind it are read no faster
+than their writers need and the DTUs of a round finish one after another.
+With WAIT = 0 no good DTU is refused for room with four lines whose DTUs
+end together at D = 15 and 16, nor with the lines held to exactly 400 Mb/s
+at D = 15 and 16, starting together or 1/64 period apart
+(`+test=fourlines` and `+test=workload`, whose pool points fail on
+`506759f` and on `98f982e`), nor in 96 random exact-rate points
+(`scripts/pool_sweep.py`). The RTL of `98f982e` (release 1.1) still
+refuses such DTUs: 16 of 28 with the DTUs ending together at R = 16 and
+the errors at random places, 12 to 22 of 28 at D = 15 and 10 to 20 of 24
+at D = 16 at exactly 400 Mb/s. A line beyond the rate sum beside three held
+blocks has its last two DTUs late (`held-blocks`, open). Release 1.0 is one
+`make signoff` of `821c5b0` (run signoff-7) on the outline of the first RTL
+freeze. No ECO script or metal patch exists for any release, so none is
+kept in the tree. Layout figures below are those of release 1.1 (run
+signoff-11, RTL `98f982e`) unless a row names another run.
 
 ## Targets and results
 
 Bench, coverage, mutant and model figures come from runs at this commit, on
 the current RTL. Layout figures come from run signoff-11 (flow run route-15,
-RTL `98f982e`), the latest signed-off database, unless the last column names
-another run (`runs/`). Run route-16 of the current RTL reached the trunk
-stage with setup +0.075 ns and hold +0.023 ns at fast on the flow's
-extraction and 0 markers (runs/route-16.rst).
+RTL `98f982e`), the latest release database, unless the last column names
+another run (`runs/`). Flow run route-17 of the current RTL ended with setup
++0.096 ns and hold +0.027 ns at fast on the flow's extraction and no router
+marker (runs/route-17.rst), and its sign-off run signoff-12
+had not finished when this landed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); with WAIT = 0 no good DTU refused at any D from 1 to 16, R = 2 and 16, in the steady sweep, nor with the DTUs ending together at D = 15 (R = 2 and 16) and 16 or held to exactly 400 Mb/s 1/64 period apart at D = 15 and 16 (`+test=fourlines`); held to exactly 400 Mb/s with starts together, 12 of 28 refused at D = 15 and 15 of 24 at D = 16 (`+test=poolstart`, open) | bench at this commit |
+| Throughput | four lines at 400 Mb/s, 1,600 Mb/s delivered | 1,600.9 Mb/s delivered, 1,600.9 coded (`+test=workload`); with WAIT = 0 no good DTU refused at any D from 1 to 16, R = 2 and 16, in the steady sweep, nor with the DTUs ending together at D = 15 (R = 2 and 16, errors at the first or at random places) and 16 (`+test=fourlines`), nor held to exactly 400 Mb/s at D = 15 and 16, starting together or 1/64 period apart, with one error, t errors or errors in 30% of the codewords (`+test=workload`), nor in 96 random exact-rate points at D = 7 to 16 (`scripts/pool_sweep.py`, 1 of 96 fails on `506759f`) | bench at this commit |
 | Acknowledgment latency | constant, DINT_DELAY + 2N + 40 | exact on every DTU of every passing run; reset DINT_DELAY 34,314 for any legal traffic | bench, `python3 -m model.report --report` |
-| Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); none at four lines with D = 13 to 16, N = 255 | `--pool` |
-| Cells | about 31,000 (sign-off allows 93,000) | 87,519 logic cells (93,004 with ABC's buffers), 111,299 placed with the tree, repair and fill; cell area 2,010,949 um2; the current RTL synthesizes to 87,651 logic cells (route-16) | signoff-11, route-16 |
-| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6`, 0.5239 for `98f982e` and 0.5241 for the current RTL (route-16, the floorplan check allows 0.515 to 0.525 after the freeze); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-11, route-16, signoff-7 |
-| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1221 ns at slow; current RTL, flow only: routed -0.493 ns, closure rounds +0.071 ns, trunk stage +0.075 ns, not signed off | signoff-11, route-16 |
-| Hold | slow and fast | sign-off: +0.0783 ns at slow, +0.0266 ns at fast, both modes; current RTL, flow only: +0.023 ns at fast after the trunk stage | signoff-11, route-16 |
+| Good DTUs behind a gap | wait in the 16 KB buffer | by the capacity rule (specification, Reorder pool and capacity); at four lines with N = 255 one DTU at D = 14 and none at D = 13, 15 and 16 | `--pool`, `--policies` |
+| Cells | about 31,000 (sign-off allows 93,000) | 87,519 logic cells (93,004 with ABC's buffers), 111,299 placed with the tree, repair and fill; cell area 2,010,949 um2; the current RTL synthesizes to 87,106 logic cells (route-17) | signoff-11, route-17 |
+| Outline | 1.6:1, 52% starting utilization, fixed at RTL freeze | die 3,159.36 x 1,973.16 um (6,233,922.8 um2, limits 6,220,000 to 6,256,000), starting utilization 0.5203 for `cbc34e6`, 0.5239 for `98f982e` and 0.5227 for the current RTL (route-17, the floorplan check allows 0.515 to 0.525 after the freeze); release 1.0: die 3,024.96 x 1,890.00 um, on which the netlist of `cbc34e6` starts at 0.5678 | signoff-11, route-17, signoff-7 |
+| Clock | 105.984 MHz at slow with OCV, 283 ps | sign-off: setup +0.1221 ns at slow; current RTL, flow only: routed -0.456 ns, closure rounds +0.111 ns, trunk stage and final +0.096 ns, not signed off | signoff-11, route-17 |
+| Hold | slow and fast | sign-off: +0.0783 ns at slow, +0.0266 ns at fast, both modes; current RTL, flow only: +0.027 ns at fast after the ECO, not signed off | signoff-11, route-17 |
 | Static IR drop | 3% per rail | 0.22% (2.61 mV) on VDD, 0.20% on VSS | signoff-11 |
 | Electrical | Liberty limits | met: 19 of 19 items at every corner in both modes; clock slew 72.0 ps (sign-off's clock check passes) | signoff-11 |
 | Port registers | skew within 0.5 ns (`clk`), 0.6 ns (`pclk`) in `func` | 0.336 ns and 0.026 ns at slow | signoff-11 |
@@ -77,7 +82,7 @@ Closed at this commit:
   and the trunk stage (run route-11; before, it doubled with each call).
 - Reference model (`model/`): bit-true RS codec, deinterleave addressing,
   tracker rules and the cycle model of the shared pool, whose lanes follow
-  the RTL's critical, close and line orders (73 tests pass at this commit,
+  the RTL's critical set and line order (74 tests pass at this commit,
   among them four lines at D = 15 ending together within 64 pages and the
   urgency case C that an earlier order overruns). It derives the safe
   DINT_DELAY (34,314 cycles for any legal traffic at four lines of 400 Mb/s,
@@ -102,12 +107,15 @@ Closed at this commit:
   values behind stopped line and lane clocks (`+test=control`, starts 0 to
   2 cycles after the enable) and the egress at 2.66 bytes per cycle
   (`+test=fullrate`, 120 beats in 120 cycles).
-- Pool at four lines of 400 Mb/s, mended in the RTL at `66ef4f9` and
-  `506759f` (design review, sixth review): four lines whose DTUs end
-  together at D = 15 had 12 of 28 good DTUs refused for room (18 of 28 at
-  R = 16), and lines at exactly 400 Mb/s 1/64 period apart 12 of 28 at
-  D = 15 and 10 of 24 at D = 16. None is refused now (`+test=fourlines`,
-  whose pool points fail on `98f982e`; `+test=poolrate` runs them alone).
+- Pool at four lines of 400 Mb/s, mended in the RTL at `66ef4f9`,
+  `506759f` and `3357aef` (design review, sixth and seventh reviews). On
+  `98f982e` four lines whose DTUs end together at D = 15 had 12 of 28 good
+  DTUs refused for room (18 of 28 at R = 16), and lines at exactly
+  400 Mb/s up to 22 of 28. On `506759f` the DTUs ending together at R = 16
+  with errors at random places still had 5 of 28 refused, and the lines at
+  exactly 400 Mb/s 12 of 28 at D = 15 and 15 of 24 at D = 16. None is
+  refused now (`+test=fourlines`, `+test=workload`; `+test=poolrate`,
+  `+test=poolexact` and `+test=poolstart` run the pool points alone).
 - Sign-off of release 1.0: `make signoff` on a clean checkout of `821c5b0`
   gives SIGNOFF PASS with 29 checks (run signoff-7) on the first outline.
 - Sign-off of release 1.1: one `make signoff` of `98f982e` from an empty
@@ -125,7 +133,15 @@ Closed at this commit:
   Metal4 and Metal5 and then those nets on every layer. In run route-13 it
   cleared two trunks with 352 nets taken away (runs/route-12.rst,
   runs/route-13.rst). In runs route-15 and route-16 the trunk stage's own
-  passes cleared every marker and the fallback was not needed.
+  passes cleared every marker; in run route-17 the fallback at 20 um
+  cleared the last two markers of one trunk with 136 nets taken away.
+- Markers against a supply rail in held routing (closure rounds, trunk
+  stage, ECO): when such a marker keeps the same nets from one pass to the
+  next, the cells of those nets beside it are moved along their row or a row
+  up or down and routed again (`flow/stages/held_route.py`). Run route-16
+  stopped on such a marker in the ECO stage. The move was tried on run
+  route-17's placed database with a marker made by hand; no pass of
+  route-17 needed it.
 - Reserved tracks: a stage after the ECO routes again every signal net with
   a shape on a block obstruction, which removed the two Metal5 jogs of
   `net20469` that the router had left on reserved tracks (run route-13).
@@ -141,51 +157,48 @@ Closed at this commit:
   built and checked by run signoff-11 and not committed.
 
 Open (each stands in `signoff/pending` or in the specification's Open items):
-- Layout of the current RTL (`release-run`): run route-16 of `506759f`
-  stopped in the ECO stage. Its hold repair on the extraction (+0.023 to
-  +0.057 ns at fast, 75 nets) left one Metal1 short between VSS and
-  `net30638`, the net of the new delay cell `hold30646`, which four routing
-  passes did not clear (runs/route-16.rst). So the pool mend has no final
-  database, GDS, sign-off run or hand-off views, and the integration notes
-  describe release 1.1's database of `98f982e`. The next run needs the ECO
-  to move such a cell and route it again, then `make signoff`.
+- Sign-off of the current RTL (`release-run`): run route-17 of `3357aef`
+  reached the GDS (setup +0.096 ns, hold +0.027 ns at fast on the flow's
+  extraction, no router marker; runs/route-17.rst), and its `make signoff`
+  (run signoff-12) was still running when this landed: its scan, reset and
+  rules checks passed beside the signoff command. So there is no SIGNOFF
+  PASS, hand-off view or renewed integration notes for the current RTL, and
+  the integration notes describe release 1.1's database of `98f982e`. The
+  next step is `make signoff SIGNOFF_ARGS=--record HANDOFF_RUN=signoff-12`
+  on that build folder if it is kept, or from an empty folder (about 5 h).
 - Egress rate outside a packet: between the packets of DTUs released back
   to back the egress spends 6 cycles (a 17-byte payload, the smallest,
   leaves at 1.42 bytes per cycle), and the pool grants its reads after the
   lanes' writes and corrections of the same bank, so under decoding traffic
   packets have idle cycles (2,050 in the workload run, 7,073 before the
   mend). Pages are then held longer than the capacity figures assume.
-- Bench time: the twelve runs take 74 s together (sign-off bench check of
-  `make bench` at this commit), over the 40 s that sign-off's note asks for,
-  because the reused-tag phase must pass the 17-bit cycle counter's wrap
-  (131,072 cycles) and `+test=fourlines` now ends with the pool points
-  (1,202,297 cycles, 67 s alone). Gate-level simulation and mutants take
-  longer in proportion.
+- Bench time: the twelve runs take 81 s together (sign-off bench
+  check of `make bench` at this commit), over the 40 s that sign-off's note
+  asks for, because the reused-tag phase must pass the 17-bit cycle
+  counter's wrap (131,072 cycles), `+test=fourlines` ends with six pool
+  points and `+test=workload` with eight exact-rate pool points. Gate-level
+  simulation and mutants take longer in proportion.
 - Waiting room (`waiting-room`): at the standard configuration WAIT must be
-  0, because four lines with D = 13 to 16 need 54 to 60 of the pool's 64
-  pages, which leaves no room for a whole DTU. The limit is the lanes' 6.0%
-  margin over four lines at 400 Mb/s: when four aligned DTUs end together
-  the first finishes no sooner than 0.807 of a DTU period, and the pool then
-  holds at least 51 to 55 pages at D = 15 and 16 whatever the read-out order
-  (specification, Reorder pool and capacity).
-- Pool at exactly 400 Mb/s with starts together (`pool-exact-rate`): with
-  each line held to exactly 400 Mb/s and all four starting together, the RTL
-  refuses 12 of 28 good DTUs at D = 15 and 15 of 24 at D = 16, R = 2, with
-  WAIT = 0 (`+test=poolstart`, which fails and is kept out of the sign-off
-  runs). Every writer then runs from the first cycle of the next DTU, so the
-  lanes must take all four lines at once while the previous four DTUs still
-  hold 60 or 64 pages, and at D = 15 a round's decoding and the last
-  codeword's search together exceed DTU_PERIOD. The cycle model refuses 12
-  and 18 of 28 at D = 15 (R = 2 and 16) and none at D = 16; why the RTL
-  refuses at D = 16 is not known (specification, Open items).
+  0, because four lines with D = 13, 15 and 16 need 50 to 58 of the pool's
+  64 pages at the worst phase, which leaves no room for a whole DTU (at
+  D = 14 one line may hold one). The limit is the lanes' 6.0% margin over
+  four lines at 400 Mb/s: when four aligned DTUs end together the first
+  finishes no sooner than 0.807 of a DTU period, and the other lines must
+  by then have decoded about what their next blocks brought (specification,
+  Reorder pool and capacity).
 - Held blocks (`held-blocks`): a D = 3 line at the full pair rate beside
   three held D = 16 blocks, beyond the rate sum and at a DINT_DELAY that its
-  eight tags cap below the bound for that traffic, has its last DTU reported
-  3,253 cycles after its acknowledgment, because the lanes take the three
-  older blocks first and that last block never becomes close
-  (`+test=heldblocks`, which fails and is kept out of the sign-off runs; in
-  time on `98f982e`). The order is by block age, not by each line's
-  DINT_DELAY.
+  eight tags cap below the bound for that traffic, has its last two DTUs
+  late, because the lanes take the three older blocks first and that line
+  only when it is critical (`+test=heldblocks`, which fails and is kept out
+  of the sign-off runs; in time on `98f982e`, its last DTU late on
+  `506759f`). The order is by block age, not by each line's DINT_DELAY.
+  With the critical threshold at 64 cycles the same traffic overran 11 of
+  12 DTUs, which is why the threshold is 128.
+- Due order untested: with the critical threshold at 128 cycles, the lanes
+  run's due-order phase has its short line critical, so it is in time from
+  the same DINT_DELAY (6) on the RTL and on a copy whose due lines go latest
+  first. No bench phase tells the order among due lines apart.
 - The worst placement path of a run elsewhere,
   `u_reorder_buffer.discard_stage_line` to `cache_valid[14]`, spends about
   4.6 of its 8.7 ns in fan-out buffers, and both clock pins sit 22 cells
@@ -195,9 +208,9 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   `repair_design` and `repair_timing` estimate every net again once placement
   estimates are set (specification, Open items, Timing after routing). The
   ECO stage after the trunk stage repairs on the extraction alone.
-- Flow time: on this machine kind (route-14 to route-16) every stage takes
-  1.6 to 2.2 times as long as in run route-13. Run route-16 took 3 h 15 min
-  from an empty folder to the end of the trunk stage. Run route-15 at 12 flow threads
+- Flow time: on this machine kind (route-14 to route-17) every stage takes
+  1.6 to 2.2 times as long as in run route-13. Run route-17 took 3 h 54 min
+  from an empty folder to the GDS. Run route-15 at 12 flow threads
   took 4 h 40 min from an empty folder to the end of the hand-off views:
   the RTL to a routed database 100 min, the three closure rounds 60, the
   trunk stage 25, the ECO and reserved-track stages 12, sign-off 47 at
@@ -207,10 +220,12 @@ Open (each stands in `signoff/pending` or in the specification's Open items):
   argued equivalent, not proven. No bench phase was found that shows
   survivor 12 at the ports, and its argument has a margin of one cycle that
   rests on reading the RTL. Survivors 26, 95 and 96 are those of the earlier
-  draws (27, 94 and 96 at `4967629`). The lane-order mend brought one
-  survivor of its own, control 90 (lane 1's `first_crit[3]` no longer held
-  back by a critical line 2 that has no words in that lane), which the lanes
-  run's critical-skip phase now catches as a late acknowledgment.
+  draws (27, 94 and 96 at `4967629`). Control survivor 90 (lane 1's
+  `first_crit[3]` no longer held back by a critical line 2 that has no
+  words in that lane) came back when the critical threshold rose to 128
+  cycles, and the lanes run's constants, measured again on the RTL and on
+  copies with one order changed, catch it again (the critical-order phase
+  now shows it as a late acknowledgment).
   - 12 (bit 2 of `slot_sequence[slot_head]` inverted in lane 0's
     `result_go`, so the guard no longer holds a codeword's result while its
     own last payload write is offered): lane 0 holds a payload word for at
@@ -272,8 +287,10 @@ supplies), `signoff run --early` on the placed database, and
 `make signoff` is the whole sign-off, outside CI. It builds the flow to GDS
 (`make gds`: synthesis to placement, scan stitching, clock tree, global and
 detailed route, extraction, three closure rounds, the trunk stage, the hold and setup ECO on the extraction, hand-off views), runs `signoff run
-signoff/gfast_fec.toml` in full, then the own checks, and fails if any step
-failed. Its steps are also targets of their own:
+signoff/gfast_fec.toml` in full with the own checks that read only the
+flow's database beside it (scan, reset, rules, clock figures), then current
+density and the hand-off views, which read its results, and fails if any
+step failed. Its steps are also targets of their own:
 
 | Target | What it runs | Report |
 |---|---|---|
