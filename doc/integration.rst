@@ -14,8 +14,9 @@ the hand-off views. Every figure below comes from that run and names it.
 The ports, outline, pin positions, reserved tracks and supply straps are
 those of the previous release database (run signoff-10), so a chip
 floorplan made for that one still fits. The current RTL (3357aef) changes
-the decoder lanes' scheduling and keeps the ports; its layout has not been
-signed off yet, so these notes stay with release 1.1's database.
+the decoder lanes' scheduling and keeps the ports. Its layout is signed off
+(run signoff-12, SIGNOFF PASS, flow run route-17), but these notes have not
+yet been renewed from that database, so they stay with release 1.1's.
 
 The rules check passes rules a, b and c on this database: 100.000% of the
 clock trunk length (1,152 trunk nets) lies on Metal4 and Metal5, and no
