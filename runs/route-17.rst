@@ -97,6 +97,10 @@ runs them after the signoff command. The signoff command ended at 05:35 UTC with
 +0.0958 ns at slow and hold +0.0268 ns at fast (+0.1326 ns at slow) in both
 modes, IR drop 0.19% (2.30 mV), 0 DRC markers, LVS clean, 87,104 logic
 cells, 110,679 placed, cell area 1,999,050 um2, 103.2 mW. Its figures are in
-``runs/signoff.csv``. Current density, the clock figures again on its
-parasitics and the hand-off views were running when the work landed, and
-the integration notes were not renewed from this database.
+``runs/signoff.csv``. Current density and the hand-off views then passed
+(``make signoff`` ended with every step ok at 05:42 UTC). The clock
+figures, which had run beside the signoff command, were run again by hand
+after it on its parasitics: 15,225 ``clk`` registers, insertion 3.449 ns
+mean at slow (3.203 to 4.071 ns). The rules check gave 100.000% of the
+1,061 trunks on Metal4 and Metal5. The integration notes were not renewed
+from this database.

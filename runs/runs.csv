@@ -64,4 +64,4 @@ route-17,2026-12-26,make gds of 3357aef with the flow of d142b63 from an empty f
 route-17-closure1,2026-12-26,closure round 1 of run route-17 (rounds 2 and 3 unchanged),closure1,0.111,0.000,0.027,0,0,n/a,n/a,runs/route-17.rst
 route-17-trunks,2026-12-26,trunk stage of run route-17 with the fallback at 20 um (136 nets),trunks,0.096,0.000,0.027,0,0,n/a,n/a,runs/route-17.rst
 route-17-final,2026-12-26,ECO (hold +0.027 to +0.041 ns on estimates; 37 nets routed clean) and final stage of run route-17,final,0.096,0.000,0.027,0,0,n/a,n/a,runs/route-17.rst
-signoff-12,2026-12-26,make signoff --record of 3357aef on run route-17; SIGNOFF PASS (29 checks); hand-off views and integration notes not done at landing,final,0.095793,0.000,0.026821,0,0,1999050,87104,runs/route-17.rst
+signoff-12,2026-12-26,make signoff --record of 3357aef on run route-17; SIGNOFF PASS (29 checks) with every own check and the hand-off views; integration notes not renewed,final,0.095793,0.000,0.026821,0,0,1999050,87104,runs/route-17.rst

@@ -118,7 +118,11 @@ Closed at this commit:
   `+test=poolexact` and `+test=poolstart` run the pool points alone).
 - Sign-off of the current RTL: one `make signoff` of `3357aef` from an empty
   build folder (run signoff-12, flow run route-17) gives SIGNOFF PASS with
-  29 checks; its scan, reset and rules checks pass (runs/route-17.rst).
+  29 checks, and the own checks pass in the same run: scan shift and
+  four-state reset simulations, the rules check (1,061 clock trunks
+  100.000% on Metal4 and Metal5), current density and clock figures
+  (insertion 3.449 ns mean at slow, on sign-off's parasitics, run again
+  after the signoff command; runs/route-17.rst).
 - Sign-off of release 1.0: `make signoff` on a clean checkout of `821c5b0`
   gives SIGNOFF PASS with 29 checks (run signoff-7) on the first outline.
 - Sign-off of release 1.1: one `make signoff` of `98f982e` from an empty
@@ -162,12 +166,11 @@ Closed at this commit:
 Open (each stands in `signoff/pending` or in the specification's Open items):
 - Release of the current RTL (`release-run`): run signoff-12 (`make
   signoff` of `3357aef`, flow run route-17) gives SIGNOFF PASS with 29
-  checks, and its scan, reset and rules checks passed beside it. Its clock
-  figures ran beside the signoff command before its parasitics were
-  written, current density and the hand-off views were still running when
-  this landed, and the integration notes were not renewed from its
-  database. So the current RTL is signed off but not released; the
-  integration notes describe release 1.1's database of `98f982e`.
+  checks, every own check passed in the same run and the hand-off views
+  were built, but the integration notes were not renewed from its
+  database before this landed. So the current RTL is signed off but not
+  released, and the integration notes describe release 1.1's database of
+  `98f982e`.
 - Egress rate outside a packet: between the packets of DTUs released back
   to back the egress spends 6 cycles (a 17-byte payload, the smallest,
   leaves at 1.42 bytes per cycle), and the pool grants its reads after the
